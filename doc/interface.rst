@@ -1,0 +1,243 @@
+Gudgeon-FBP interface specification
+===================================
+
+This is what the neighbours of ``gudgeon`` see at its ports and registers. The
+arithmetic behind the data is in the plan and specification (doc/plan.rst).
+Every output changes only on the rising edge of its clock. "Cycle c" is the
+clock period that ends with rising edge c, in which inputs are sampled.
+
+Ports
+-----
+
+Compute clock, reset and test (south edge)
+
+============== ===== ===== =====================================================
+port           dir   width meaning
+============== ===== ===== =====================================================
+clk            in    1     compute clock, 8.5 ns
+rst_n          in    1     compute reset, active low, asynchronous assertion
+scan_en        in    1     scan shift enable; 0 in ``func``
+test_mode      in    1     test mode (reset bypass, clock-gate control); 0 in ``func``
+scan_in        in    8     scan chain inputs, chains 0 to 6 on clk, 7 on ring_clk
+scan_out       out   8     scan chain outputs; low in functional mode
+============== ===== ===== =====================================================
+
+Detector stream (west edge, budget 3.8 ns)
+
+============== ===== ===== =====================================================
+det_valid      in    1     a sample is present
+det_data       in    16    sample, unsigned Q4.12
+det_first      in    1     first sample of row 0 of a view
+det_last       in    1     last sample (383) of each row
+det_ready      out   1     row credit: a row may start in a cycle where it is high
+============== ===== ===== =====================================================
+
+Filtered rows out (east edge, north half, budget 4.25 ns)
+
+============== ===== ===== =====================================================
+frow_valid     out   1     a filtered sample is present
+frow_ready     in    1     the sample is taken when valid and ready are both high
+frow_data      out   16    filtered sample, signed
+frow_first     out   1     sample 0 of row 0 of a view
+frow_last      out   1     sample 511 of each row
+============== ===== ===== =====================================================
+
+Band fill (east edge, south half, budget 4.25 ns)
+
+============== ===== ===== =====================================================
+band_valid     in    1     a filtered sample of the band stream is present
+band_ready     out   1     the sample is taken when valid and ready are both high
+band_data      in    16    filtered sample, signed
+band_first     in    1     sample 0 of row 0 of a view
+band_last      in    1     sample 511 of each row
+============== ===== ===== =====================================================
+
+Voxel port (east edge, south half, budget 5.5 ns)
+
+============== ===== ===== =====================================================
+vox_req_valid  out   1     a voxel read request is present
+vox_req_ready  in    1     the request is taken when valid and ready are both high
+vox_req_addr   out   24    voxel address z·65536 + y·256 + x
+vox_in_valid   in    1     an old voxel value returns, in request order
+vox_in_data    in    32    old voxel value, signed
+vox_out_valid  out   1     the new value, exactly two cycles after its vox_in
+vox_out_data   out   32    sat32(old + contribution)
+============== ===== ===== =====================================================
+
+Register ring (north edge, budget 20 ns)
+
+============== ===== ===== =====================================================
+ring_clk       in    1     ring clock, 40 ns, asynchronous to clk
+ring_rst_n     in    1     ring reset, active low, asynchronous assertion
+ring_in_valid  in    1     a byte is present
+ring_in_data   in    8     byte from the upstream node
+ring_out_valid out   1     a byte is present
+ring_out_data  out   8     byte to the downstream node
+============== ===== ===== =====================================================
+
+Every output comes straight from a register, and every data input goes into a
+register at the block edge before any logic. ``frow_ready`` and
+``vox_req_ready`` drive only the enable of a two-entry skid buffer at their
+output register, so the stall that the units behind them see is registered.
+
+Stream rules
+------------
+
+- ``det_``: the sender may start a row (its first ``det_valid``) only in a cycle
+  in which ``det_ready`` is high. All 384 samples of a started row are taken,
+  with any number of idle cycles between them. ``det_ready`` falls in the cycle
+  after a row starts and rises again when the next row can be taken.
+- ``frow_`` and ``band_`` are valid/ready streams. ``frow_data`` and the flags
+  hold while ``frow_valid`` is high and ``frow_ready`` low.
+- ``vox_``: reads return in request order with no back-pressure. The controller
+  writes the value on ``vox_out`` back in its own fixed slot, so ``vox_out``
+  carries no address. At most 48 requests are outstanding. A ``vox_in_valid``
+  with no request outstanding is ignored and sets error VOX_UNEXPECTED. The
+  controller's longest read latency is 200 cycles; full rate needs a round trip
+  within 48 cycles.
+- After ``rst_n`` every port is closed until RUN is set. The intake then drops
+  samples up to the next ``det_first``, and the band fill up to the next
+  ``band_first``. Clearing RUN closes ``det_`` and ``band_`` at the next row
+  boundary; work in progress finishes as far as its inputs allow, and setting
+  RUN again goes on from there.
+
+Where requests meet
+-------------------
+
+============================== ================================================
+resource                       outcome
+============================== ================================================
+two ports of a row buffer      The sweep reads port A and writes port B of the
+                               buffer it fills, never at one address in one
+                               cycle. The filter reads port A of the other
+                               buffer only. A buffer is never owned by both.
+kernel SRAM, filter and ring   A kernel write is performed only while the filter
+                               is stopped, when the filter does not read. At any
+                               other time it is refused, the kernel is
+                               unchanged, and REFUSED is set.
+band fill and gather reads     The fill writes only an SRAM whose row is
+                               retired; the gather reads only the SRAMs of the
+                               passes of voxels in flight. They never meet.
+voxel read and write-back      A voxel is read at most once per view. A view
+                               starts only when every request of the previous
+                               view has returned and been written back, so no
+                               read can overtake an outstanding write-back.
+geometry writes, running view  Writes go to the shadow set. A unit copies the
+                               shadow into its active set only at its own view
+                               start, and only if committed. A write to a set
+                               register while that set is committed is refused
+                               and sets SET_REFUSED; the shadow is unchanged.
+two ring requests              The node serves one request at a time. A request
+                               that arrives while one is being served or
+                               answered is discarded and sets OVERRUN.
+register write and read order  Requests are served in arrival order; a read
+                               after a write to one address returns the new
+                               value.
+============================== ================================================
+
+Ring protocol
+-------------
+
+A packet is one unbroken run of ``ring_in_valid`` followed by at least one idle
+cycle. Requests and responses are 8 bytes:
+
+===== ==================================================
+byte  content
+===== ==================================================
+0     hop count
+1     opcode
+2     address bits 15:8
+3     address bits 7:0
+4..7  data bits 31:24, 23:16, 15:8, 7:0
+===== ==================================================
+
+========= =========================================================
+opcode    meaning
+========= =========================================================
+0x01      write request
+0x02      read request
+0x81      write done
+0x82      read done; bytes 4 to 7 hold the value
+0xC1      write refused (compute side in reset, or refused by the register)
+0xC2      read refused (compute side in reset)
+0xC0      unknown opcode; other bytes as received
+========= =========================================================
+
+- A request (opcode bit 7 clear) with a hop count other than 0 is forwarded
+  after one register stage with the hop count less one. A response (bit 7 set)
+  is forwarded unchanged. Forwarding is cut-through, so a malformed packet for
+  another node passes as it came.
+- A request with hop count 0 is this node's. It is not forwarded. Once its run
+  has ended after exactly 8 bytes the node serves it and sends the response
+  (hop count 0, the same address, data as above) as 8 bytes followed by an idle
+  cycle, as soon as no forwarded packet is passing. A run of another length
+  with hop count 0 is discarded and sets MALFORMED.
+- While a request is served or its response is pending or being sent, a new
+  request for this node, or any packet that arrives while the response is
+  being sent, is discarded and sets OVERRUN.
+- Addresses 0xFF00 and up are the node's own and are answered without the
+  compute domain. Other addresses go through the handshake to the register
+  file. While the compute side of the handshake is in reset they are answered
+  at once with 0xC1 or 0xC2; a request caught in the handshake by a compute
+  reset is answered with 0xC1 or 0xC2 too.
+- After ``ring_rst_n`` the node ignores input until ``ring_in_valid`` has been
+  low for a cycle.
+
+The host keeps one request outstanding on the ring and waits for its response.
+A write takes about 25 ring_clk cycles through this node, so a 512-word kernel
+load takes about 0.5 ms.
+
+Registers
+---------
+
+Addresses are 16 bits, data 32 bits. Narrow registers read zero above their
+width, and set registers are sign- or zero-extended as stated. An unmapped
+address reads zero and ignores writes.
+
+Ring node (answered in the ring domain)
+
+======= =============== ===== =================================================
+address name            access content
+======= =============== ===== =================================================
+0xFF00  RING_STATUS     R/W1C bit 0 COMPUTE_READY (read only): the compute side
+                              of the handshake is out of reset; bit 1 OVERRUN;
+                              bit 2 MALFORMED (sticky, write 1 to clear)
+======= =============== ===== =================================================
+
+Register file (compute domain)
+
+======= =============== ===== =================================================
+address name            access content
+======= =============== ===== =================================================
+0x0000  CTRL            R/W   bit 0 RUN
+0x0001  CONFIG          R/W   bits 4:0 GAIN; writable only while stopped
+0x0002  STATUS          R     bit 0 STOPPED, bit 1 ROW_COMMITTED, bit 2
+                              GATHER_COMMITTED, bit 3 INTAKE_BUSY, bit 4
+                              FILTER_BUSY, bit 5 GATHER_BUSY
+0x0003  ERROR           R/W1C bit 0 REFUSED, bit 1 SET_REFUSED, bit 2
+                              GEOMETRY, bit 3 DET_FRAME, bit 4 BAND_FRAME,
+                              bit 5 VOX_UNEXPECTED, bit 6 VIEW
+0x0010  ROW_COMMIT      R/W   write 1: commit the row set; reads the commit
+0x0011  THRESHOLD       R/W   16 bits, Q4.12
+0x0012  MU              R/W   16 bits, Q0.16 attenuation per sample
+0x0013  DIST            R/W   15 bits, Q11.4 source-detector distance, pixels
+0x0014  U0              R/W   13 bits, Q9.4 detector centre column, pixels
+0x0015  V0              R/W   12 bits, Q8.4 detector centre row, pixels
+0x0020  GATHER_COMMIT   R/W   write 1: commit the gather set; reads the commit
+0x0021  P11 .. 0x002C P34 R/W projection matrix, row-major (P11, P12, P13, P14,
+                              P21, ..., P34); P_i1..P_i3 signed 20 bits Q3.16,
+                              P_i4 signed 28 bits Q11.16
+0x002D  VOL_LO          R/W   volume window low corner: bits 7:0 x_lo, 15:8
+                              y_lo, 23:16 z_lo; gather set
+0x002E  VOL_HI          R/W   high corner, inclusive, same fields; reset value
+                              0x00FFFFFF; gather set
+0x1000  KERNEL          W     0x1000 + k writes h[k], k = 0..511, signed 16
+                              bits; only while stopped; reads zero
+======= =============== ===== =================================================
+
+Reading a set register returns its shadow value. Writing 0 to a commit
+register does nothing. The commit is cleared by the unit that takes the set.
+RUN, the commits and GAIN are cleared by ``rst_n``; the shadow and active
+sets are cleared too, except VOL_HI, which resets to the whole cube.
+
+A write refused by a register (REFUSED, SET_REFUSED) is answered with 0xC1.

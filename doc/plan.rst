@@ -1,0 +1,399 @@
+Gudgeon-FBP plan and specification
+==================================
+
+Gudgeon-FBP is the cone-beam filtered backprojection engine of the dental CBCT
+reconstruction processor. It is one flat block, ``gudgeon``, in IHP SG13G2,
+closed at 117.6 MHz (8.5 ns) at the slow corner with seven SRAM macros. Rows of
+a projection come in from the detector preprocessing block, are weighted,
+extended and ramp-filtered and go out to DRAM. The gather unit reads the
+filtered rows back four at a time and adds each voxel's contribution into the
+volume that the DRAM controller streams through the voxel port. Filtering of
+view k+1 and backprojection of view k run at the same time.
+
+This document is the specification. Ports, registers and the ring protocol are
+in the interface specification (doc/interface.rst). The reference model in
+``model/`` implements every formula below bit for bit.
+
+Units
+-----
+
+========== ======================== =============================================
+instance   module                   job
+========== ======================== =============================================
+u_intake   intake                   row intake, truncation fit, extension,
+                                    cosine weight, ping-pong buffer ownership
+u_math     math_unit (in u_intake)  shared square root and reciprocal (divider)
+u_filter   ramp_filter              LANES MAC lanes, kernel SRAM, ``frow_`` port
+u_gather   gather                   band fill, enumerator, projection, bilinear
+                                    interpolation, 1/W² weight, voxel update
+u_ring     ring_node                ring protocol on ``ring_clk``, handshake into
+                                    the compute domain
+u_regs     register_file            configuration, shadow and active sets,
+                                    status and sticky errors
+========== ======================== =============================================
+
+The SRAM wrappers stand at the top level: ``u_row_ram0``, ``u_row_ram1``
+(RM_IHPSG13_2P_512x16_c2_bm_bist), ``u_kernel_ram``
+(RM_IHPSG13_1P_512x16_c2_bm_bist) and ``u_band_ram0`` to ``u_band_ram3``
+(RM_IHPSG13_1P_512x32_c2_bm_bist). Each wrapper ties the BIST inputs off, ties
+A_DLY (and B_DLY) to 1, and registers DOUT in a flop placed at the pins, so a
+read has two cycles of latency: address at edge t, data in the wrapper's
+register after edge t+2. The register always loads DOUT, and DOUT holds while no
+read is issued, so a unit that stalls simply issues no read.
+
+Notation
+--------
+
+All values are integers. ``rnd(n, k)`` is the rounding shift used everywhere,
+to nearest with ties away from zero::
+
+    rnd(n, k) = sign(n) * floor((|n| + 2^(k-1)) / 2^k)      for k >= 1
+    rnd(n, 0) = n
+
+``rdiv(n, d)`` for d > 0 is the rounded quotient ``sign(n) * floor((2|n| + d) /
+(2d))``. ``isqrt(n)`` for n >= 0 is the square root rounded to nearest:
+``f + (n - f*f > f ? 1 : 0)`` with ``f = floor(sqrt(n))``. ``clamp(n, lo, hi)``
+saturates. ``sat16``, ``sat32`` saturate to signed 16 and 32 bits.
+
+Intake
+------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A row is 384 unsigned Q4.12 samples ``x[0..383]``. The sample with ``det_first``
+is sample 0 of row 0 of a view, and ``det_last`` marks sample 383 of every row.
+Rows of a view are numbered 0 to 255. ``det_ready`` is a row credit: the sender
+may start a row only in a cycle in which ``det_ready`` is high, and once started
+every sample with ``det_valid`` is taken, at up to one per cycle, with no stall.
+``det_ready`` is high when the run enable is set, the intake is idle, a row
+buffer is free, and, where the next row is row 0 of a view, the row set is
+committed.
+
+The row is written into the free buffer at addresses 64 to 447 (sample i at
+64 + i) through port B while the fit runs on the same samples. After the row
+the intake fits both ends, then sweeps addresses 0 to 511 once, reading each
+address through port A and writing its weighted value through port B one or
+more cycles later (never the same address in one cycle). The sweep is
+sequential and uses the shared math unit. The buffer is handed to the filter
+at most 30,000 cycles after the last sample.
+
+Truncation detector and fit window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample is high when ``x > THRESHOLD``. The left end is truncated when x[0] is
+high, the right end when x[383] is high.
+
+The fit window has 16 fixed positions k = 0..15, the newest sample at 15. It
+keeps the zeroth moment S0 = Σ x_k (24 bits) and the first moment
+S1 = Σ k·x_k (32 bits), and n, the count of valid samples (1 to 16). The window
+restarts at sample 0 and at every sample i > 0 that is high while x[i-1] is not
+(the detector has moved to a new run). A restart sets S0 = x_i, S1 = 15·x_i,
+n = 1, and the next 15 samples see x_old = 0. Otherwise, with x_old the sample
+leaving position 0 (zero for 15 samples after a restart)::
+
+    S0' = sat24u(S0 + x_new - x_old)
+    S1' = sat32u(S1 - S0' + 16*x_new)
+    n'  = min(n + 1, 16)
+
+This is the frequency-setting loop. x_new − x_old, 16·x_new, 15·x_new and the
+restart decision are formed one stage earlier, so the cycle holds only the two
+adders, the saturation and the restart select. The saturation cannot trigger
+for a 16-bit sample stream (S0 < 2^20, S1 < 2^23), and it is kept so that the
+sums stay bounded under any state that scan or a fault can load.
+
+The left fit uses the first high run, of length m0 = min(16, run length),
+captured after sample m0 − 1 (the window then holds x[0..m0-1] at positions
+16 − m0 to 15, n = m0). The right fit uses the window after sample 383.
+
+Fit constants
+~~~~~~~~~~~~~
+
+For n valid samples, with J1 = n(n−1)/2, J2 = (n−1)n(2n−1)/6 and
+Δ = n·J2 − J1², the least-squares line x(k) = c + g·(k − 15) has::
+
+    c = (S0*(J2 - 15*J1) + J1*S1) / Δ        g = (S0*(J1 - 15*n) + n*S1) / Δ
+
+The table holds A_n, B_n, C_n, D_n, each the exact rational above times 2^22,
+rounded to nearest with ties away from zero (signed 28 bits). For n = 1,
+A = 2^22 and B = C = D = 0. Then::
+
+    c = rnd(A_n*S0 + B_n*S1, 22)        g = rnd(C_n*S0 + D_n*S1, 22)
+
+Right end: E_R = clamp(c, 0, 65535), G_R = clamp(g, −65536, 65535).
+Left end (m0 = n): E_L = clamp(c − g·(m0 − 1), 0, 65535),
+G_L = clamp(−g, −65536, 65535). E is the edge value and G the slope per sample
+pointing away from the row. The four products are formed serially; they are not
+in the one-cycle loop.
+
+Water-cylinder extension
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A water cylinder whose line integral p and slope p' match the edge continues as
+p(d)² = p² + 2·p·p'·d − 4μ²·d² at distance d beyond the edge, so the extension
+needs only a square root. With MU the attenuation per detector sample in Q0.16::
+
+    K    = rnd(MU*MU, 6)                     4μ² in Q8.24
+    R(d) = E*E + 2*E*G*d - K*d*d             exact, signed, Q8.24
+    p(d) = min(isqrt(clamp(R(d), 0, 2^32 - 1)), 65535)
+
+The left extension writes p_L(d) at address 64 − d, the right extension
+p_R(d) at address 447 + d, for d = 1 to 64. An end that is not truncated is
+extended with zeros. R(d) may be formed by forward differences; the result is
+the exact integer either way.
+
+Cosine weight
+~~~~~~~~~~~~~
+
+For buffer address i (0 to 511) of row ``row`` (0 to 255), with DIST, U0 and V0
+in Q.4 pixels::
+
+    du = 16*i - U0         dv = 16*row - V0
+    Q  = DIST*DIST + du*du + dv*dv            < 2^31
+    s  = isqrt(Q)
+    w  = (s == 0) ? 0 : min(rdiv(DIST * 2^15, s), 32768)     Q1.15
+    y  = min(rnd(x * w, 15), 65535)
+
+x is the sample at address i (the extension value at 0 to 63 and 448 to 511),
+and y is the value written back. DIST is 15 bits, U0 13 bits and V0 12 bits
+unsigned, so Q fits 31 bits. The square root and the division are iterative in
+u_math (radix 2), shared with the extension; one sample takes at most 44 cycles,
+so a sweep of 512 addresses plus 128 extension roots stays under 25,000 cycles.
+
+Row set and view start
+~~~~~~~~~~~~~~~~~~~~~~
+
+THRESHOLD, MU, DIST, U0 and V0 form the row set. At the first sample of row 0 of
+a view the intake takes the committed shadow set as its active set and clears
+the commit. Since ``det_ready`` stays low ahead of an expected row 0 until the
+set is committed, an orderly sender always meets a committed set. A
+``det_first`` on any other row restarts the row count at 0; it takes the set if
+committed, and otherwise keeps the active set and sets error VIEW.
+
+A ``det_last`` on a sample other than 383, or a sample 383 without it, sets
+error DET_FRAME, ends the row at that point (the rest of the row is taken as
+zero samples), and the intake then drops input up to the next ``det_first``.
+
+Ping-pong buffers
+~~~~~~~~~~~~~~~~~
+
+Each row buffer is free, filling (intake), full, or filtering. The intake owns
+port B of both buffers and port A of the buffer it fills; the filter owns port A
+of the buffer it filters. Each full buffer carries the row's view-start flag,
+which the filter passes to ``frow_first``. Buffers are handed over in order.
+
+Ramp filter
+-----------
+
+The filter computes, for n = 0 to 511::
+
+    acc[n] = Σ_{m=0}^{511} h[|n - m|] * x[m]        41-bit signed
+    y[n]   = sat16(rnd(acc[n], GAIN))
+
+with x the weighted sample zero-extended to 17 bits, h[0..511] the signed 16-bit
+half kernel in the kernel SRAM, and GAIN 0 to 31.
+
+Schedule. With L = LANES, group g computes outputs n0 − j for lanes j = 0..L−1,
+n0 = g·L + L − 1, and a row has ceil(512/L) groups. Lanes whose n exceeds 511
+are idle. Each group takes exactly 512 cycles: cycle t broadcasts x[511 − t] to
+every lane. Lane 0 reads h[|n0 − 511 + t|] from the kernel SRAM (a tap index
+above 511 reads as zero), and lane j uses the tap that lane j−1 used one cycle
+earlier. In cycles t < j lane j needs h[511 − n0 + j − t]; these L−1 taps are
+the ones lane 0 read in cycles 1 to L−1 of the previous group (for group 0,
+in the last cycles of the previous row's last group), and they are held in L−1
+registers and loaded into the chain at the group switch. A row therefore takes
+ceil(512/L)·512 cycles, 262,144/L where L divides 512. After a kernel load the
+first row is preceded by one fill of L−1 kernel reads, made while the filter is
+stopped.
+
+A group's L results leave in ascending n through a small output FIFO onto
+``frow_``, row after row, with ``frow_first`` on n = 0 of row 0 of a view and
+``frow_last`` on n = 511. Only a ``frow_ready`` held low long enough to fill
+that FIFO stalls the lanes.
+
+Kernel writes and CONFIG writes are accepted only while the filter is stopped:
+run enable clear, the intake idle, no full buffer and the output FIFO empty.
+Any other such write is refused and sets error REFUSED.
+
+Gather
+------
+
+Band
+~~~~
+
+The band port carries the filtered rows of each view in order, 512 signed
+samples a row, ``band_first`` on sample 0 of row 0 of a view and ``band_last``
+on sample 511 of each row. Row k of the view stands in band SRAM k mod 4, word j
+holding sample j in bits 15:0 and sample j+1 in bits 31:16 (sample 512 reads as
+zero). The fill holds sample j and writes word j when sample j+1 arrives, so
+each sample costs one write. An SRAM is free for its next row once the row it
+holds is retired. Row k of a view is last read by pass min(k, 254), and it is
+retired when the enumerator has left that pass and no voxel of that pass (or an
+earlier one) remains at or before the band-read stage. ``band_ready`` is low
+while the target SRAM is not free. Framing errors (``band_last`` out of place, ``band_first`` not
+on row 0) set BAND_FRAME, and the fill drops input up to the next
+``band_first``.
+
+Passes and the enumerator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The active gather set holds the projection matrix P, rows p1, p2, p3, with
+coefficients p_i1..p_i3 signed 20-bit Q3.16 and p_i4 signed 28-bit Q11.16, for
+voxel coordinates X = (x, y, z, 1), each 0 to 255. For detector row k
+(plane k, 0 to 255)::
+
+    q_j = p2j - k*p3j                                 j = 1..4, exact
+    plane k is valid when q_3 > 0
+    a_k = sat32(rdiv(-q_1 * 2^16, q_3))
+    b_k = sat32(rdiv(-q_2 * 2^16, q_3))
+    c_k = sat32(rdiv(-q_4 * 2^16, q_3))
+    Z_k(x, y)  = c_k + a_k*x + b_k*y                  exact
+    zb_k(x, y) = clamp(ceil(Z_k / 2^16), z_lo, z_hi + 1)
+
+The volume window (x_lo..x_hi, y_lo..y_hi, z_lo..z_hi, inclusive, part of the
+gather set) selects the region that is reconstructed; it is the whole cube
+after reset. Pass r (0 to 254) covers, in this order, y = y_lo..y_hi, then
+x = x_lo..x_hi, then z = zb_r(x, y) up to zb_{r+1}(x, y) − 1. The upper bound of pass r is the lower
+bound of pass r+1 by construction, so every voxel is visited at most once per
+view. A pass with an invalid plane emits nothing and sets error GEOMETRY. Passes
+run 0 to 254 for every view.
+
+The three divisions of a plane are made by a serial divider in the background
+during the pass before they are needed. On each line the enumerator clips x to
+the columns where zb_{r+1} > z_lo and zb_r <= z_hi, with a conservative bound
+stepped per line from per-pass values, so no cycle is spent on a column
+outside the volume. A column inside the clip with an empty z range costs one
+cycle. Per-line overhead is at most three cycles.
+
+Per-voxel pipeline
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    U = p11*x + p12*y + p13*z + p14         V, W alike, exact, Q11.16
+    on_range = 2^16 <= W < 2^17              W in [1, 2)
+    wf  = W - 2^16;  r0 = T[wf >> 9]         T[i] = floor(2^23 / (128 + i + 0.5) + 0.5)
+    e   = rnd(2^33 - W*r0, 16)
+    rW  = min(rnd(r0*e, 16), 65536)          1/W in Q1.16
+    u   = rnd(U*rW, 24);  v = rnd(V*rW, 24)  Q.8 detector coordinates
+    on_detector = on_range and 0 <= u < 2^17
+    iu = u >> 8;  fu = u & 255;  fv = clamp(v - 256*r, 0, 255)
+    top = s(r, iu)*(256 - fu) + s(r, iu+1)*fu
+    bot = s(r+1, iu)*(256 - fu) + s(r+1, iu+1)*fu
+    val = top*(256 - fv) + bot*fv
+    w2  = rnd(rW*rW, 16)
+    cont = rnd(rnd(val, 8) * w2, 20)         signed, |cont| < 2^20
+
+s(k, j) is sample j of row k of the band. A voxel that is not on the detector
+gets no read and keeps its value. Every other voxel issues a read at address
+z·65536 + y·256 + x and pushes cont into the 48-entry contribution FIFO when
+the request is accepted. When its old value arrives on ``vox_in`` the block
+sends ``sat32(old + cont)`` on ``vox_out`` exactly two cycles later.
+
+The pipeline moves one voxel a cycle. With ``vox_req_ready`` low, or 48
+contributions outstanding, every stage holds, and voxels may wait at any
+stage for any time. Each voxel carries its pass number, which steers the band
+rows and the retire rule above.
+
+View start
+~~~~~~~~~~
+
+A gather view starts when the gather set is committed, rows 0 and 1 of the view
+are in the band, the last voxel of the previous view has left the U/V/W
+stage, and every request of the previous view has returned, so that no read of
+the new view can overtake a write-back of the old one. The enumerator then takes the shadow set as active, clears the commit,
+and computes planes 0 and 1 before pass 0. ``band_first`` starts the band's row
+count and does not switch the set.
+
+Throughput
+----------
+
+========================================================= ==============
+figure                                                    value
+========================================================= ==============
+budget for one view (60 s, 361 views, 117.6 MHz)          19.5 M cycles
+filter, 256 rows at 65,536 cycles (LANES = 4)             16.8 M cycles
+gather, one cycle a voxel on the detector plus overheads  at most 17.2 M
+intake, per row                                           under 30,000
+========================================================= ==============
+
+Full gather rate needs the controller's round trip, from a request to its old
+voxel on ``vox_in``, to stay within 48 cycles; above that the rate falls to 48
+voxels per round trip.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ===================== ================================
+clock       port         period                domain
+=========== ============ ===================== ================================
+clk         clk          8.5 ns                intake, filter, gather, registers
+ring_clk    ring_clk     40 ns, asynchronous   ring node
+=========== ============ ===================== ================================
+
+In mode ``func`` both clocks run at their periods with ``scan_en`` and
+``test_mode`` at 0. In mode ``shift`` both run at 40 ns with both at 1.
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer of its domain, bypassed while ``test_mode`` is 1 so that scan
+controls it. The compute-side end of the ring handshake is reset by ``rst_n`` or
+by ``ring_rst_n``, and the ring-side end by either, each through a synchronizer
+of its own clock, so a reset of one domain alone clears both ends of a transfer.
+
+``rst_n`` clears the configuration and every compute unit. The ports stay closed
+(``det_ready``, ``band_ready`` and ``vox_req_valid`` low, ``vox_in`` ignored)
+until the run enable is set. The intake and the band fill then drop input up to
+the next ``det_first`` and ``band_first``. Its minimum length is 256 clk cycles
+(2.18 us): the DRAM controller's longest read latency is 200 cycles, so every
+read issued before the reset has returned, and been dropped, before it ends.
+
+``ring_rst_n`` clears the ring node and both ends of the handshake. After it the
+node ignores ``ring_in`` until it has seen ``ring_in_valid`` low, so the tail of
+a packet cut by the reset is never taken as a header. A request that was in the
+handshake when either reset struck is either done whole or not at all. Its
+minimum length is 2 ring_clk cycles (80 ns), which lets the synchronizer in each
+domain see it over a full clock period.
+
+Full scan with eight chains, seven on ``clk`` and one on ``ring_clk``, is
+inserted after the floorplan and stitched by location after global placement.
+Clock gates are the kit's latch gate with a test enable (sg13g2_slgcp_1) behind
+the ``clock_gate`` wrapper, with ``scan_en`` on the test enable. Every unit has
+them: the fit window and the sweep in the intake, idle lanes and the tap
+registers in the filter, stalled stages and the FIFO in the gather, and each
+configuration bank in the register file.
+
+Floorplan
+---------
+
+The die is (standard-cell area + macro area) / 0.54, 1.5 times as tall as wide.
+The first synthesis fixes the cell area; the outline is derived in the flow
+from it and recorded in runs/. The SRAMs block Metal1 to Metal4 and only Metal5
+(horizontal) crosses them, so no logic region may be closed in by macros and
+every vertical path needs a channel.
+
+- North half, the row path. u_row_ram0 and u_row_ram1 stand side by side about
+  40 um below the north edge, pins facing south. u_kernel_ram stands in the row
+  path beside lane 0, pins toward the lanes. The intake sits below the row
+  buffers at the west, next to the ``det_`` pins, and the lanes in the middle
+  and east, next to the ``frow_`` pins. The ring pins are on the north edge over
+  the gap between the row buffers.
+- South half, the voxel path. The four band SRAMs form a 2 x 2 block at the
+  south-west. The lower pair is mirrored so its pins face north, the upper pair
+  faces south, and the 120 um channel between them holds the band read
+  registers and the interpolator. The enumerator, projection and reciprocal sit
+  north of the block. Band fill, the FIFO, the voxel adder and the ``band_`` and
+  ``vox_`` pins are at the east.
+- Channels of at least 40 um between macros and between a macro and the core
+  edge, with soft placement blockages in the narrow ones.
+- Power grid on Metal5 (horizontal) and TopMetal1 (vertical), with Metal5
+  straps across the SRAMs' Metal4 supply pins. TopMetal2 is left to the chip.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The access time is 6.45 ns at the slow corner, so DOUT goes straight into the
+wrapper's register with no logic between, leaving about 1 ns of setup slack.
+The SRAM inputs need 0.85 to 0.95 ns of hold at the slow corner, more than a
+register's clock-to-output, so the macro clocks are built to lead their
+registers by about 0.5 ns. That early clock adds to the DOUT path's slack, and
+the input setup paths have several nanoseconds to spare.

@@ -1,0 +1,91 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# PORTS
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "frow_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "band_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "vox_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# GOALS
+[[goal]]
+figure = "bench_scan_ms"
+max = 60000
+
+[[goal]]
+figure = "bench_voxel_latency_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_intake_stall_cycles"
+max = 0
