@@ -1,0 +1,56 @@
+include = "signoff/gudgeon.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/gudgeon.v"
+def = "build/flow/route/gudgeon.def"
+gds = "build/flow/final/gudgeon.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in by the layout flow after the floorplan, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_ring.ack_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_ring.resp_data"]
+reason = "request and response words held still while the toggle that announces them passes its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-stage reset synchronizer of every domain it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives every register's reset from the pins"
