@@ -1,0 +1,148 @@
+Gudgeon-FBP design review
+=========================
+
+The plan was broken by working concrete cases through it: budgets recomputed,
+area and pin counts set against the floorplan, and each hazard followed cycle
+by cycle. Every finding below has its failing case, the fix that the plan now
+carries and the test or run that covers it. Test names are the testbench's
+runs (``+test=NAME``); layout items name the flow check or the sign-off item.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first moment restarted to 0 but updated with weights 0 to 15, so it
+       stayed wrong for the rest of the row after any restart. A ramp
+       8192 + 100·p fitted a slope of 6,594 or −2,956 per sample.
+     - serious
+     - Fixed window positions, newest at 15. A restart loads S0 = x_new,
+       S1 = 15·x_new and reads x_old as zero for 15 samples. The fit table is
+       indexed by the count of valid samples.
+     - model/check_fit.py against a direct least-squares sum at every sample;
+       run ``intake`` (truncated ramps and restarts, bit-exact)
+   * - R2
+     - Every pass spent a cycle on every column. With the volume inside the
+       cone a view took 20.55 M cycles against 19.5 M, and the scan 63 s.
+     - serious
+     - The enumerator clips x on each line to where the slab meets the volume
+       window.
+     - run ``workload``, FIGURE scan_ms under 60,000
+   * - R3
+     - The tap chain spent LANES − 1 fill cycles per group, 65,920 cycles a
+       row at four lanes against 65,536.
+     - serious
+     - Downward sweep with lane j on n0 − j. The next group's fill taps are
+       captured from lane 0's reads in the current group.
+     - run ``workload`` asserts 262,144/LANES cycles per row
+   * - R4
+     - Weighted samples reach 16.0 but were multiplied as signed 16 bits, so
+       9.0 read as −7.18.
+     - serious
+     - Zero-extend to 17 bits, 17 × 16 signed products, 41-bit accumulators.
+     - run ``intake`` (samples at and above 8.0 and up to 16.0, bit-exact)
+   * - R5
+     - The fill wrote row r+3 into the SRAM still holding row r−1 while the
+       last voxels of pass r−1 waited with ``vox_req_ready`` low.
+     - serious
+     - Each voxel carries its pass. An SRAM goes to the fill only after the
+       band-read stage has retired the last pass that reads its row.
+     - run ``stalls`` (``vox_req_ready`` held low across pass changes while
+       ``band_valid`` is high, bit-exact)
+   * - R6
+     - A compute reset alone in mid-row left the neighbours streaming, and the
+       intake took the tail of the row as a new row 0.
+     - serious
+     - ``det_first``, ``band_first`` and ``frow_first`` mark a view's start.
+       Ports stay closed until RUN, then drop input up to the next flag.
+     - run ``resets`` (rst_n at several points of a row and of a band fill,
+       next whole view bit-exact)
+   * - R7
+     - Kernel writes were taken between rows, so a load starting in a gap lost
+       most of its writes with no trace.
+     - minor
+     - Kernel writes only while stopped. Any other is refused with 0xC1 and
+       sets REFUSED.
+     - run ``busy_writes``
+   * - R8
+     - The two row buffers and the kernel SRAM in one north row need
+       1,202 um with channels, more than the core is wide.
+     - serious
+     - u_kernel_ram leaves the north row and stands beside lane 0.
+     - floorplan check in CI (macros inside the core with their channels)
+   * - R9
+     - A 32-entry FIFO capped the gather at 32 voxels per round trip, 61.3 s
+       at a 34-cycle round trip.
+     - serious
+     - 48 entries. Full rate needs a round trip within 48 cycles, stated in
+       the interface and integration notes with the longest read latency.
+     - run ``workload`` at 48 cycles; run ``long_trip`` at 96 cycles (lower
+       rate, exact results)
+   * - R10
+     - 0.50 mm² for 30,000 cells is low since scan flops alone take 0.318 mm²
+       and the kit has no adder cells.
+     - minor
+     - Area from 63.5 um² per scan flop and 10.5 um² per other cell. The
+       outline is derived again from the first synthesis.
+     - cell and area counts in runs/
+   * - R11
+     - SRAM inputs need 0.85 to 0.95 ns of hold at the slow corner, more than
+       a register's clock-to-output, so about 316 pins miss hold.
+     - minor
+     - The macro clocks lead their registers by about 0.5 ns.
+     - hold at the slow and fast corners in the sign-off run
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The last voxels of pass 254 wait with ``vox_req_ready`` low while rows 0
+       and 1 of the next view are already in the band. Were the new matrix
+       taken at that point, they would be projected with it.
+     - serious
+     - A gather view starts only when the previous view's requests have all
+       returned, which implies every stage is empty. ``band_first`` starts the
+       band's row count and does not switch the set.
+     - run ``view_switch``
+   * - S2
+     - Nothing marked a shadow set complete, so a view could start with 7 new
+       and 5 old coefficients. A host one view ahead could also overwrite the
+       gather's matrix before the gather took it.
+     - serious
+     - Separate row and gather sets, each with a commit bit. A view start waits
+       for the commit and clears it. Writes to a committed set are refused and
+       set SET_REFUSED.
+     - runs ``view_switch`` and ``busy_writes``
+   * - S3
+     - The ring had no packet framing, so after a ring reset in mid-packet the
+       tail bytes could be taken as a write header.
+     - serious
+     - A packet is one unbroken run of valid followed by an idle cycle. After a
+       ring reset the node ignores input until valid has been low. A hop-0 run
+       of another length than 8 is discarded.
+     - run ``ring_faults``
+   * - S4
+     - Ring writes during a compute-only reset were consumed and lost without
+       a trace, and a read had no defined reply.
+     - serious
+     - While the compute side of the handshake is in reset, compute accesses
+       are answered at once with 0xC1 or 0xC2. RING_STATUS.COMPUTE_READY
+       tells the host when the compute side is back.
+     - run ``ring_faults``
