@@ -105,14 +105,13 @@ EDGE_MATRIX_2 = (affine((1.5, 0.75, 6.0), -150.0, (102, 60, 16))
 ROW_SET = model.RowSet(threshold=2048, mu=393, dist=round(FOCAL * 16), u0=256 * 16, v0=128 * 16)
 
 
-def ram_lak_kernel():
-    kernel = [32767] + [0] * (model.ROW_LENGTH - 1)
-    for k in range(1, model.ROW_LENGTH, 2):
-        kernel[k] = -math.floor(32767 * 4 / (math.pi * k) ** 2 + 0.5)
-    return kernel
+def shepp_logan_kernel():
+    # h[k] = 2 / (pi^2 (1 - 4 k^2)), scaled so that h[0] is the largest tap
+    return [math.floor(32767 / abs(1 - 4 * k * k) + 0.5) * (1 if k == 0 else -1)
+            for k in range(model.ROW_LENGTH)]
 
 
-KERNEL_TAPS = ram_lak_kernel()
+KERNEL_TAPS = shepp_logan_kernel()
 WORKLOAD_GAIN = 11
 INTAKE_GAIN = 13
 
