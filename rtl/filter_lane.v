@@ -1,0 +1,82 @@
+// One multiply-accumulate lane of the ramp filter with its result hold register.
+module filter_lane (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire [15:0] sample,
+    input  wire [15:0] tap,
+    input  wire        mul_enable,
+    input  wire        acc_enable,
+    input  wire        acc_first,
+    input  wire        hold_enable,
+    input  wire        hold_load,
+    input  wire [41:0] hold_in,
+    output wire [41:0] hold_out
+);
+
+    // CLOCK GATES
+    wire mul_clk;
+    wire acc_clk;
+    wire hold_clk;
+
+    clock_gate u_mul_gate (
+        .clk         (clk),
+        .enable      (mul_enable),
+        .test_enable (scan_en),
+        .gated_clk   (mul_clk)
+    );
+
+    clock_gate u_acc_gate (
+        .clk         (clk),
+        .enable      (acc_enable),
+        .test_enable (scan_en),
+        .gated_clk   (acc_clk)
+    );
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_enable),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    // PRODUCT
+    wire signed [16:0] sample_signed = {1'b0, sample};
+    wire signed [15:0] tap_signed = tap;
+    wire signed [31:0] product_full = sample_signed * tap_signed;
+    reg         [31:0] product;
+
+    always @(posedge mul_clk) begin
+        product <= product_full;
+    end
+
+    // SPLIT ACCUMULATOR
+    // The low 21 bits and the high 20 bits add in the same cycle. The carry out
+    // of the low half is registered and enters the high half one product later,
+    // so the carry of the final product stays in acc_carry and travels with the sum.
+    reg  [20:0] acc_low;
+    reg         acc_carry;
+    reg  [19:0] acc_high;
+
+    wire [20:0] low_base = acc_first ? 21'd0 : acc_low;
+    wire [19:0] high_base = acc_first ? 20'd0 : acc_high;
+    wire [19:0] high_carry = {19'd0, acc_carry & ~acc_first};
+    wire [19:0] product_high = {{9{product[31]}}, product[31:21]};
+    wire [21:0] low_sum = {1'b0, low_base} + {1'b0, product[20:0]};
+    wire [19:0] high_sum = high_base + product_high + high_carry;
+
+    always @(posedge acc_clk) begin
+        acc_low   <= low_sum[20:0];
+        acc_carry <= low_sum[21];
+        acc_high  <= high_sum;
+    end
+
+    // RESULT HOLD
+    reg [41:0] hold;
+
+    always @(posedge hold_clk) begin
+        hold <= hold_load ? {acc_high, acc_low, acc_carry} : hold_in;
+    end
+
+    assign hold_out = hold;
+
+endmodule

@@ -1,0 +1,185 @@
+// Rounding, saturation and output queue of the ramp filter onto the frow_ port.
+module filter_output #(
+    parameter DEPTH = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [4:0]  gain,
+    input  wire        in_valid,
+    input  wire [41:0] in_sum,
+    input  wire        in_first,
+    input  wire        in_last,
+    output wire        in_room,
+    output wire        busy,
+    output reg         frow_valid,
+    input  wire        frow_ready,
+    output reg  [15:0] frow_data,
+    output reg         frow_first,
+    output reg         frow_last
+);
+
+    localparam POINTER_BITS = (DEPTH > 4) ? 3 : 2;
+    localparam LAST_ENTRY = DEPTH - 1;
+
+    // GAIN AND ROUNDING BIAS
+    reg  [4:0]  shift;
+    wire [30:0] bias_half = (shift == 5'd0) ? 31'd0 : (31'd1 << (shift - 5'd1));
+    wire [30:0] bias_below = (shift == 5'd0) ? 31'd0 : ~({31{1'b1}} << (shift - 5'd1));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift <= 5'd0;
+        end else begin
+            shift <= gain;
+        end
+    end
+
+    // STAGE 1: SIGN, LOW HALF, CARRY FOLD
+    // A negative sum takes a bias one below the half step, so that the
+    // arithmetic shift afterwards rounds ties away from zero.
+    wire [19:0] in_high = in_sum[41:22];
+    wire [20:0] in_low = in_sum[21:1];
+    wire        in_carry = in_sum[0];
+    wire        in_negative = in_high[19] & ~(in_carry & (&in_high));
+    wire [20:0] in_bias = in_negative ? bias_below[20:0] : bias_half[20:0];
+    wire [21:0] in_low_sum = {1'b0, in_low} + {1'b0, in_bias};
+    wire [20:0] in_high_sum = {in_high[19], in_high} + {20'd0, in_carry};
+
+    reg         r1_valid;
+    reg         r1_first;
+    reg         r1_last;
+    reg         r1_negative;
+    reg  [20:0] r1_low;
+    reg         r1_carry;
+    reg  [20:0] r1_high;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r1_valid <= 1'b0;
+        end else begin
+            r1_valid <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        r1_first    <= in_first;
+        r1_last     <= in_last;
+        r1_negative <= in_negative;
+        r1_low      <= in_low_sum[20:0];
+        r1_carry    <= in_low_sum[21];
+        r1_high     <= in_high_sum;
+    end
+
+    // STAGE 2: HIGH HALF
+    wire [9:0]  r1_bias = r1_negative ? bias_below[30:21] : bias_half[30:21];
+    wire [20:0] r1_high_sum = r1_high + {11'd0, r1_bias} + {20'd0, r1_carry};
+
+    reg         r2_valid;
+    reg         r2_first;
+    reg         r2_last;
+    reg  [41:0] r2_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r2_valid <= 1'b0;
+        end else begin
+            r2_valid <= r1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        r2_first <= r1_first;
+        r2_last  <= r1_last;
+        r2_value <= {r1_high_sum, r1_low};
+    end
+
+    // STAGE 3: SHIFT AND SATURATE
+    wire signed [41:0] r2_signed = r2_value;
+    wire        [41:0] shifted = r2_signed >>> shift;
+    wire               in_range = (&shifted[41:15]) | ~(|shifted[41:15]);
+    wire        [15:0] saturated = r2_value[41] ? 16'h8000 : 16'h7fff;
+    wire        [17:0] result = {r2_first, r2_last, in_range ? shifted[15:0] : saturated};
+
+    // RESULT FIFO
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS-1:0] read_pointer;
+    reg  [3:0]              fifo_count;
+    reg  [3:0]              queue_count;    // stages 1 and 2 plus the FIFO
+    reg                     skid_valid;
+    wire [18*DEPTH-1:0]     entries;
+    wire [17:0]             head = entries[18*read_pointer +: 18];
+    wire                    pop = (fifo_count != 4'd0) & ~skid_valid;
+
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire       entry_clk;
+            reg [17:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (r2_valid & (write_pointer == i[POINTER_BITS-1:0])),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= result;
+            end
+
+            assign entries[18*i +: 18] = entry;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= {POINTER_BITS{1'b0}};
+            read_pointer  <= {POINTER_BITS{1'b0}};
+            fifo_count    <= 4'd0;
+            queue_count   <= 4'd0;
+        end else begin
+            if (r2_valid) begin
+                write_pointer <= (write_pointer == LAST_ENTRY[POINTER_BITS-1:0]) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == LAST_ENTRY[POINTER_BITS-1:0]) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+            end
+            fifo_count  <= fifo_count + {3'd0, r2_valid} - {3'd0, pop};
+            queue_count <= queue_count + {3'd0, in_valid} - {3'd0, pop};
+        end
+    end
+
+    assign in_room = (queue_count < DEPTH[3:0]);
+
+    // SKID BUFFER AND OUTPUT REGISTER
+    reg  [17:0] skid;
+    wire        out_enable = ~frow_valid | frow_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            frow_valid <= 1'b0;
+        end else if (out_enable) begin
+            skid_valid <= 1'b0;
+            frow_valid <= skid_valid | pop;
+        end else if (pop) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_enable) begin
+            if (skid_valid) begin
+                {frow_first, frow_last, frow_data} <= skid;
+            end else if (pop) begin
+                {frow_first, frow_last, frow_data} <= head;
+            end
+        end else if (pop) begin
+            skid <= head;
+        end
+    end
+
+    assign busy = (queue_count != 4'd0) | skid_valid | frow_valid;
+
+endmodule
