@@ -1,0 +1,27 @@
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+POPPY := poppy
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# SYNTHESIS
+# $(1) netlist, $(2) stages folder, $(3) SDC, $(4) sources
+synthesize = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3) $(4)
+
+# LAYOUT
+# $(1) stage script; the build folder and the SDC come through the environment.
+layout_stage = $(LAYPNR) -exit $(1)
+
+# EQUIVALENCE
+# $(1) reference, $(2) sources; scan_out is left off because the RTL ties it low.
+equivalence_reference = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(2)
+# run in the working folder, which holds job.yaml and has its inputs one folder below
+equivalence_check = $(EQCHECK) --config job.yaml
+equivalence_job = tools/eqcheck.yaml
+
+# SIMULATION
+# $(1) file list, $(2) bench top
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1
