@@ -1,0 +1,94 @@
+TOP := gudgeon
+SRAMS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EXTRA_RTL ?=
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+BUILD := build
+FLOW_BUILD := $(abspath $(BUILD))/flow
+FLOW_SDC := constraints/func.sdc
+RUNTIME := $(FLOW_BUILD)/runtime.txt
+TIMED := scripts/timed.sh $(RUNTIME)
+
+export FLOW_BUILD FLOW_SDC
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place eqcheck early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
+.DELETE_ON_ERROR:
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# SYNTHESIS
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL) $(EXTRA_RTL) $(FLOW_SDC) tools/synth.tcl | $(BUILD)
+	mkdir -p $(dir $@)
+	rm -rf $(FLOW_BUILD)/synth/stages
+	$(TIMED) synth $(call synthesize,$@,$(FLOW_BUILD)/synth/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL)) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own.
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+define stage_rule
+$(FLOW_BUILD)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+	mkdir -p $(FLOW_BUILD)/$(1)
+	$(TIMED) $(1) $(call layout_stage,flow/$(2).tcl) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+$(eval $(call stage_rule,floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage_rule,scan_swap,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.odb))
+$(eval $(call stage_rule,pdn,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call stage_rule,global_place,global_place,$(FLOW_BUILD)/pdn/pdn.odb))
+$(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place/global_place.odb))
+$(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb))
+
+PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
+floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
+place: $(FLOW_BUILD)/placed/placed.odb
+	@cat $(FLOW_BUILD)/placed/timing.rpt | head -2
+
+# EQUIVALENCE
+# The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+eqcheck: $(FLOW_BUILD)/placed/placed.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	python3 scripts/drop_port.py $(FLOW_BUILD)/placed/placed.v scan_out $(EQ_DIR)/in/net.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
+	$(call equivalence_reference,$(EQ_DIR)/in/ref.v,$(RTL) $(EXTRA_RTL)) > $(EQ_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_job) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eqcheck $(equivalence_check) > run.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
+	tail -3 $(EQ_DIR)/run.log
+
+# SIGN-OFF
+signoff-design: | $(BUILD)
+	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff_design
+
+early: $(FLOW_BUILD)/placed/placed.odb
+	$(TIMED) early $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(FLOW_BUILD)/placed/placed.odb
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl
+
+check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
+	! python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl
+	@echo "the check refuses the bad settings, as it should"
+
+# CONTINUOUS INTEGRATION
+ci: | $(BUILD)
+	rm -f $(RUNTIME)
+	$(TIMED) bench $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
+	cat $(RUNTIME)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(BUILD)/eqcheck

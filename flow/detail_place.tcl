@@ -1,0 +1,32 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage scan_stitch
+read_constraints $::env(FLOW_SDC)
+read_wire_values
+set_routing_layers -signal $routing_layers
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+# PLACED TIMING
+estimate_parasitics -placement
+set report $build/placed/timing.rpt
+file mkdir $build/placed
+report_wns -digits 3 > $report
+report_tns -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_wns -digits 3
+report_tns -digits 3
+
+check_constraints
+check_macros
+check_supplies
+save_stage placed
+write_verilog $build/placed/placed.v

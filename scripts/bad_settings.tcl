@@ -1,0 +1,38 @@
+# FLOORPLAN
+set utilization 0.70                 ;# (cell area + macro area) / die area
+set aspect 1.5                       ;# die height / die width
+set core_margin_x 10.08
+set core_margin_y 11.34
+set channel 20.0                     ;# least gap between macros, and between a macro and the core edge
+set band_channel 120.0               ;# between the upper and lower band pairs
+set kernel_channel 120.0             ;# under the row buffers' pins, above the kernel SRAM
+set halo 5.0                         ;# hard keep-out round every macro
+set narrow_channel 80.0              ;# channels up to this width get a soft blockage
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# ROUTING
+set routing_layers Metal1-TopMetal1
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer_horizontal Metal5
+set strap_layer_vertical TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6                 ;# twenty rows
+set strap_offset 13.6
+set rail_strap_offset 13.02          ;# keeps the Metal5 straps clear of the via stacks of the other net
+set rail_strap_spacing 16.7          ;# five rows less a strap between the VDD and VSS straps
+set macro_strap_width 1.8
+set macro_strap_pitch 20.0
+
+# GLOBAL PLACEMENT
+set placement_density 0.60
+set placement_seed 1
+
+# SCAN
+set clk_chains 7                     ;# scan_in[0..6] and scan_out[0..6]
+set ring_chain 7                     ;# scan_in[7] and scan_out[7] on ring_clk
+set scan_fanout 8

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+import tomllib
+
+# TARGETS
+UTILIZATION = 0.54
+ASPECT = 1.5
+CHANNEL_UM = 40.0
+BAND_CHANNEL_UM = 120.0
+TOP_ROUTING_LAYER = "Metal5"
+CLK_CHAINS = 7
+RING_CHAINS = 1
+ORIENTATIONS = {
+    "u_row_ram0.u_sram": "N", "u_row_ram1.u_sram": "N", "u_kernel_ram.u_sram": "N",
+    "u_band_ram0.u_sram": "FS", "u_band_ram1.u_sram": "FS", "u_band_ram2.u_sram": "N", "u_band_ram3.u_sram": "N",
+}
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", required=True)
+parser.add_argument("--settings", required=True)
+parser.add_argument("--limits", default="signoff/gudgeon.limits.toml")
+args = parser.parse_args()
+
+failures = []
+
+
+def check(ok, text):
+    print(("ok    " if ok else "FAIL  ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def read_settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                name = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and name:
+                sizes[name] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+# INPUTS
+settings = read_settings(args.settings)
+limits = tomllib.load(open(args.limits, "rb"))
+outline = {}
+for line in open(os.path.join(args.build, "floorplan", "outline.txt")):
+    words = line.split()
+    outline.setdefault(words[0], []).append(words[1:])
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+sram_lefs = [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in
+             ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")]
+sizes = lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + sram_lefs)
+
+definition = open(os.path.join(args.build, "placed", "placed.def")).read()
+scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
+components = {}
+for name, master, x, y, orient in re.findall(
+        r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", definition, re.M):
+    components[name.replace("\\", "")] = (master, float(x) / scale, float(y) / scale, orient)
+pins = {}
+pin_section = definition[definition.index("\nPINS"):definition.index("END PINS")]
+for block in pin_section.split("\n    - ")[1:]:
+    name = block.split()[0]
+    layer = re.search(r"\+ LAYER (\S+)", block)
+    place = re.search(r"\+ PLACED \( (\S+) (\S+) \)", block)
+    if layer and place and "USE POWER" not in block and "USE GROUND" not in block:
+        pins[name] = (layer.group(1), float(place.group(1)) / scale, float(place.group(2)) / scale)
+blockages = []
+blockage_section = definition[definition.index("\nBLOCKAGES"):definition.index("END BLOCKAGES")]
+for soft, x0, y0, x1, y1 in re.findall(r"- PLACEMENT (\+ SOFT )?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockage_section):
+    blockages.append((bool(soft), *[float(v) / scale for v in (x0, y0, x1, y1)]))
+
+# SETTINGS AGAINST THE TARGETS
+check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-6, f"utilization setting {settings['utilization']} is {UTILIZATION}")
+check(abs(float(settings["aspect"]) - ASPECT) < 1e-6, f"aspect setting {settings['aspect']} is {ASPECT}")
+check(float(settings["channel"]) >= CHANNEL_UM, f"channel setting {settings['channel']} um is at least {CHANNEL_UM}")
+check(float(settings["band_channel"]) >= BAND_CHANNEL_UM, f"band channel setting {settings['band_channel']} um is at least {BAND_CHANNEL_UM}")
+low, high = settings["routing_layers"].split("-")
+check(high == TOP_ROUTING_LAYER == limits["routing"]["top_layer"],
+      f"routing layers {settings['routing_layers']} end on {TOP_ROUTING_LAYER}, the limits' top layer")
+check(int(settings["clk_chains"]) == CLK_CHAINS, f"{settings['clk_chains']} chains on clk, {CLK_CHAINS} planned")
+
+# OUTLINE
+cell_area = float(outline["cell_area_um2"][0][0])
+macro_area = float(outline["macro_area_um2"][0][0])
+die_width, die_height = (float(v) for v in outline["die_um"][0])
+core = [float(v) for v in outline["core_um"][0]]
+utilization = (cell_area + macro_area) / (die_width * die_height)
+check(abs(utilization - float(settings["utilization"])) < 0.01,
+      f"floorplan utilization {utilization:.3f} against the setting {settings['utilization']}")
+check(abs(die_height / die_width - float(settings["aspect"])) < 0.01,
+      f"die {die_width:.1f} x {die_height:.1f} um, aspect {die_height / die_width:.3f}")
+check(abs(die[2] - die_width) < 0.01 and abs(die[3] - die_height) < 0.01, "placed die equals the floorplan outline")
+
+# MACROS
+halo = float(settings["halo"])
+channel = float(settings["channel"])
+macros = {}
+for name, (master, x, y, orient) in components.items():
+    if master.startswith("RM_IHPSG13"):
+        width, height = sizes[master]
+        macros[name] = (x, y, x + width, y + height)
+        check(orient == ORIENTATIONS.get(name), f"{name} orientation {orient}, planned {ORIENTATIONS.get(name)}")
+check(len(macros) == 7, f"{len(macros)} macros placed")
+for name, (x0, y0, x1, y1) in macros.items():
+    margins = (x0 - core[0], y0 - core[1], core[2] - x1, core[3] - y1)
+    check(min(margins) >= channel - 0.01, f"{name} stands {min(margins):.1f} um from the core edge")
+    covered = any(not soft and b[1] <= x0 - halo + 0.01 and b[2] <= y0 - halo + 0.01 and
+                  b[3] >= x1 + halo - 0.01 and b[4] >= y1 + halo - 0.01 for soft, *b in [(s, 0, *r) for s, *r in blockages])
+    check(covered, f"{name} has a hard keep-out of {halo} um")
+names = sorted(macros)
+for first in range(len(names)):
+    for second in range(first + 1, len(names)):
+        a, b = macros[names[first]], macros[names[second]]
+        gap_x = max(b[0] - a[2], a[0] - b[2])
+        gap_y = max(b[1] - a[3], a[1] - b[3])
+        check(max(gap_x, gap_y) >= channel - 0.01, f"channel between {names[first]} and {names[second]}: {max(gap_x, gap_y):.1f} um")
+band_gap = macros["u_band_ram2.u_sram"][1] - macros["u_band_ram0.u_sram"][3]
+check(band_gap >= BAND_CHANNEL_UM - 0.01, f"band channel {band_gap:.1f} um")
+check(macros["u_band_ram0.u_sram"][0] < die_width / 2 and macros["u_band_ram3.u_sram"][3] < die_height / 2,
+      "band SRAMs form the south-west block")
+check(min(macros["u_row_ram0.u_sram"][1], macros["u_row_ram1.u_sram"][1]) > die_height / 2, "row buffers stand in the north half")
+intruders = []
+for name, (master, x, y, orient) in components.items():
+    if master.startswith("RM_IHPSG13") or master not in sizes:
+        continue
+    width, height = sizes[master]
+    for box in macros.values():
+        if x < box[2] + halo - 0.01 and box[0] - halo + 0.01 < x + width and y < box[3] + halo - 0.01 and box[1] - halo + 0.01 < y + height:
+            intruders.append(name)
+check(not intruders, f"no cell inside a macro's keep-out {intruders[:3]}")
+
+# PINS
+ring_gap = (macros["u_row_ram0.u_sram"][2], macros["u_row_ram1.u_sram"][0])
+west = lambda x, y: abs(x - die[0]) < 2
+east = lambda x, y: abs(x - die[2]) < 2
+south = lambda x, y: abs(y - die[1]) < 2
+north = lambda x, y: abs(y - die[3]) < 2
+rules = [
+    ("det_", west),
+    ("frow_", lambda x, y: east(x, y) and y >= die_height / 2),
+    ("band_", lambda x, y: east(x, y) and y <= die_height / 2),
+    ("vox_", lambda x, y: east(x, y) and y <= die_height / 2),
+    ("ring_", lambda x, y: north(x, y) and ring_gap[0] <= x <= ring_gap[1]),
+    ("clk", south),
+    ("rst_n", south),
+    ("scan_", south),
+    ("test_mode", south),
+]
+top_index = LAYERS.index(TOP_ROUTING_LAYER)
+for name, (layer, x, y) in sorted(pins.items()):
+    rule = next((test for prefix, test in rules if name == prefix or name.startswith(prefix) and prefix.endswith("_")), None)
+    check(rule is not None and rule(x, y), f"pin {name} at ({x:.1f}, {y:.1f}) on its planned side")
+    check(LAYERS.index(layer) <= top_index, f"pin {name} on {layer}")
+check(len(pins) == 192, f"{len(pins)} signal pins placed")
+
+# SCAN CHAINS
+chains = [line.split() for line in open(os.path.join(args.build, "scan_stitch", "chains.txt"))]
+check(len(chains) == CLK_CHAINS + RING_CHAINS, f"{len(chains)} scan chains")
+lengths = [int(chain[3]) for chain in chains if chain[2] == "clk"]
+check(len(lengths) == CLK_CHAINS and max(lengths) - min(lengths) <= 2, f"clk chains balanced: {lengths}")
+check([chain[2] for chain in chains if chain[2] == "ring_clk"] == ["ring_clk"] and chains[-1][2] == "ring_clk",
+      "chain 7 alone on ring_clk")
+for chain in chains:
+    check(".stage1" not in chain[5], f"chain {chain[1]} ends on {chain[5]}, not on a synchronizer's first stage")
+nets = definition[definition.index("\nNETS"):]
+for index in range(len(chains)):
+    net = re.search(r"^\s*- scan_out\\?\[%d\\?\] (.*?);" % index, nets, re.M | re.S)
+    check(net is not None and f"scan_out_gate_{index}" in net.group(1), f"scan_out[{index}] comes from its test-mode gate")
+
+print(f"{len(failures)} failures")
+sys.exit(1 if failures else 0)
