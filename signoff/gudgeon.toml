@@ -15,6 +15,34 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# The scan chains carry no function in func and get half of each clock's period there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
@@ -35,12 +63,12 @@ reason = "the scan flops and chains are put in by the layout flow after the floo
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req_toggle", "u_ring.ack_toggle"]
+from = ["u_ring.u_handshake.req_toggle", "u_ring.u_handshake.ack_toggle"]
 reason = "request and acknowledge toggles of the ring handshake, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_ring.resp_data"]
+from = ["u_ring.u_handshake.held_write", "u_ring.u_handshake.held_addr", "u_ring.u_handshake.held_wdata", "u_ring.u_handshake.hold_rdata", "u_ring.u_handshake.hold_refused"]
 reason = "request and response words held still while the toggle that announces them passes its synchronizer"
 
 [[crossing]]
