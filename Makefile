@@ -48,7 +48,7 @@ $(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stit
 PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
 place: $(FLOW_BUILD)/placed/placed.odb
-	@cat $(FLOW_BUILD)/placed/timing.rpt | head -2
+	@head -4 $(FLOW_BUILD)/placed/timing.rpt
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.

@@ -20,10 +20,14 @@ set report $build/placed/timing.rpt
 file mkdir $build/placed
 report_wns -digits 3 > $report
 report_tns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_wns -digits 3
 report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 check_constraints
 check_macros
