@@ -28,6 +28,11 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
+# A counting run keeps the units whole, each built in place, so that its cells can be told by unit.
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy -in_place $::env(SYNTH_KEEP_UNITS)
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 

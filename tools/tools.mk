@@ -11,6 +11,9 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # $(1) netlist, $(2) stages folder, $(3) SDC, $(4) sources
 synthesize = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3) $(4)
 
+# $(1) netlist, $(2) stages folder, $(3) SDC, $(4) sources, $(5) the unit modules to keep whole
+count_units = SYNTH_KEEP_UNITS="$(5)" $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3) $(4)
+
 # LAYOUT
 # $(1) stage script; the build folder and the SDC come through the environment.
 layout_stage = $(LAYPNR) -exit $(1)
