@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place eqcheck early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
+.PHONY: synth cell-counts floorplan place eqcheck early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -28,6 +28,15 @@ $(SYNTH_NETLIST): $(RTL) $(EXTRA_RTL) $(FLOW_SDC) tools/synth.tcl | $(BUILD)
 	rm -rf $(FLOW_BUILD)/synth/stages
 	$(TIMED) synth $(call synthesize,$@,$(FLOW_BUILD)/synth/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL)) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+
+# Cells by unit, from a separate synthesis that keeps the five units whole
+UNIT_MODULES := intake ramp_filter gather ring_node register_file
+cell-counts: | $(BUILD)
+	mkdir -p $(FLOW_BUILD)/counts
+	rm -rf $(FLOW_BUILD)/counts/stages
+	$(call count_units,$(FLOW_BUILD)/counts/$(TOP).v,$(FLOW_BUILD)/counts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES)) \
+		> $(FLOW_BUILD)/counts/counts.log 2>&1 || { tail -20 $(FLOW_BUILD)/counts/counts.log; exit 1; }
+	grep -E "^=== |cells$$" $(FLOW_BUILD)/counts/$(TOP).cells.rpt
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
