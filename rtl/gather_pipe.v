@@ -1,0 +1,410 @@
+// Per-voxel gather pipeline from voxel coordinates to request address and contribution.
+module gather_pipe (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        stall,            // registered, holds every stage
+    input  wire [19:0] p11,
+    input  wire [19:0] p12,
+    input  wire [19:0] p13,
+    input  wire [27:0] p14,
+    input  wire [19:0] p21,
+    input  wire [19:0] p22,
+    input  wire [19:0] p23,
+    input  wire [27:0] p24,
+    input  wire [19:0] p31,
+    input  wire [19:0] p32,
+    input  wire [19:0] p33,
+    input  wire [27:0] p34,
+    input  wire [1:0]  view_base_low,    // view base mod 4
+    input  wire        vox_valid,
+    input  wire [7:0]  vox_x,
+    input  wire [7:0]  vox_y,
+    input  wire [7:0]  vox_z,
+    input  wire [7:0]  vox_pass,
+    output wire [3:0]  band_ren,
+    output wire [8:0]  band_raddr,
+    input  wire [31:0] band0_dout,
+    input  wire [31:0] band1_dout,
+    input  wire [31:0] band2_dout,
+    input  wire [31:0] band3_dout,
+    output wire        front_valid,      // a voxel at or before the band capture stage
+    output wire [7:0]  front_pass,       // pass of the oldest such voxel
+    output wire        active,
+    output wire        out_valid,
+    output wire [23:0] out_addr,
+    output wire [19:0] out_cont
+);
+
+    localparam STAGES = 16;
+    localparam READ   = 7;               // band read issued from this stage
+    localparam CATCH  = 9;               // band data taken from the wrappers here
+
+    // STAGE CONTROL
+    wire advance = ~stall;
+
+    reg  [STAGES-1:0] valid;
+    reg               advance_q;
+    wire              on_detector;
+
+    wire [STAGES-1:0] valid_in = {valid[STAGES-2:READ], valid[READ-1] & on_detector, valid[READ-2:0], vox_valid};
+    wire [STAGES-1:0] load     = {valid[STAGES-2:0], vox_valid} & {STAGES{advance}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid     <= {STAGES{1'b0}};
+            advance_q <= 1'b0;
+        end else begin
+            if (advance) begin
+                valid <= valid_in;
+            end
+            advance_q <= advance;
+        end
+    end
+
+    assign active    = |valid;
+    assign out_valid = valid[STAGES-1];
+
+    // STAGE CLOCKS
+    wire [STAGES-1:0] stage_clk;
+
+    genvar k;
+    generate
+        for (k = 0; k < STAGES; k = k + 1) begin : g_gate
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load[k]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk[k])
+            );
+        end
+    endgenerate
+
+    // CARRIED FIELDS
+    wire [23:0] coord_0;
+    wire [23:0] coord_3;
+    wire [1:0]  sram_7;
+    wire [1:0]  sram_9;
+    wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
+
+    gather_pipe_delay #(
+        .WIDTH (24),
+        .DEPTH (1)
+    ) u_coord_0 (
+        .stage_clk (stage_clk[0]),
+        .data_in   ({vox_z, vox_y, vox_x}),
+        .data_out  (coord_0)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (24),
+        .DEPTH (3)
+    ) u_coord_3 (
+        .stage_clk (stage_clk[3:1]),
+        .data_in   (coord_0),
+        .data_out  (coord_3)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (24),
+        .DEPTH (STAGES - 4)
+    ) u_coord_out (
+        .stage_clk (stage_clk[STAGES-1:4]),
+        .data_in   (coord_3),
+        .data_out  (out_addr)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (2),
+        .DEPTH (READ + 1)
+    ) u_sram_7 (
+        .stage_clk (stage_clk[READ:0]),
+        .data_in   (view_base_low + vox_pass[1:0]),
+        .data_out  (sram_7)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (2),
+        .DEPTH (CATCH - READ)
+    ) u_sram_9 (
+        .stage_clk (stage_clk[CATCH:READ+1]),
+        .data_in   (sram_7),
+        .data_out  (sram_9)
+    );
+
+    generate
+        for (k = 0; k <= CATCH; k = k + 1) begin : g_pass
+            if (k == 0) begin : g_first
+                gather_pipe_delay #(
+                    .WIDTH (8),
+                    .DEPTH (1)
+                ) u_pass (
+                    .stage_clk (stage_clk[k]),
+                    .data_in   (vox_pass),
+                    .data_out  (pass[7:0])
+                );
+            end else begin : g_next
+                gather_pipe_delay #(
+                    .WIDTH (8),
+                    .DEPTH (1)
+                ) u_pass (
+                    .stage_clk (stage_clk[k]),
+                    .data_in   (pass[8*(k-1) +: 8]),
+                    .data_out  (pass[8*k +: 8])
+                );
+            end
+        end
+    endgenerate
+
+    // DEPTH PRODUCTS
+    wire [7:0] x0 = coord_0[7:0];
+    wire [7:0] y0 = coord_0[15:8];
+    wire [7:0] z0 = coord_0[23:16];
+
+    reg signed [27:0] depth_x;
+    reg signed [27:0] depth_y;
+    reg signed [27:0] depth_z;
+
+    always @(posedge stage_clk[1]) begin
+        depth_x <= $signed(p31) * $signed({1'b0, x0});
+        depth_y <= $signed(p32) * $signed({1'b0, y0});
+        depth_z <= $signed(p33) * $signed({1'b0, z0});
+    end
+
+    // DEPTH SUM
+    wire signed [30:0] depth = {{3{depth_x[27]}}, depth_x} + {{3{depth_y[27]}}, depth_y}
+                             + {{3{depth_z[27]}}, depth_z} + {{3{p34[27]}}, p34};
+
+    reg        on_range_2;
+    reg [15:0] fraction_2;
+
+    always @(posedge stage_clk[2]) begin
+        on_range_2 <= (depth[30:16] == 15'd1);
+        fraction_2 <= depth[15:0];
+    end
+
+    // RECIPROCAL
+    wire [15:0] recip_5;
+
+    gather_recip u_recip (
+        .seed_clk   (stage_clk[3]),
+        .step_clk   (stage_clk[4]),
+        .result_clk (stage_clk[5]),
+        .fraction   (fraction_2),
+        .recip      (recip_5)
+    );
+
+    reg on_range_3;
+    reg on_range_4;
+    reg on_range_5;
+    reg on_range_6;
+
+    always @(posedge stage_clk[3]) begin
+        on_range_3 <= on_range_2;
+    end
+
+    always @(posedge stage_clk[4]) begin
+        on_range_4 <= on_range_3;
+    end
+
+    always @(posedge stage_clk[5]) begin
+        on_range_5 <= on_range_4;
+    end
+
+    always @(posedge stage_clk[6]) begin
+        on_range_6 <= on_range_5;
+    end
+
+    // DETECTOR PRODUCTS
+    wire [7:0] x3 = coord_3[7:0];
+    wire [7:0] y3 = coord_3[15:8];
+    wire [7:0] z3 = coord_3[23:16];
+
+    reg signed [27:0] col_x;
+    reg signed [27:0] col_y;
+    reg signed [27:0] col_z;
+    reg signed [27:0] row_x;
+    reg signed [27:0] row_y;
+    reg signed [27:0] row_z;
+
+    always @(posedge stage_clk[4]) begin
+        col_x <= $signed(p11) * $signed({1'b0, x3});
+        col_y <= $signed(p12) * $signed({1'b0, y3});
+        col_z <= $signed(p13) * $signed({1'b0, z3});
+        row_x <= $signed(p21) * $signed({1'b0, x3});
+        row_y <= $signed(p22) * $signed({1'b0, y3});
+        row_z <= $signed(p23) * $signed({1'b0, z3});
+    end
+
+    // DETECTOR SUMS
+    // U and V saturate to 28 bits. Beyond that range u is off the detector and
+    // fv is clamped either way, so the result is unchanged.
+    wire signed [30:0] col_sum = {{3{col_x[27]}}, col_x} + {{3{col_y[27]}}, col_y}
+                               + {{3{col_z[27]}}, col_z} + {{3{p14[27]}}, p14};
+    wire signed [30:0] row_sum = {{3{row_x[27]}}, row_x} + {{3{row_y[27]}}, row_y}
+                               + {{3{row_z[27]}}, row_z} + {{3{p24[27]}}, p24};
+
+    wire col_fits = (col_sum[30:27] == 4'h0) | (col_sum[30:27] == 4'hf);
+    wire row_fits = (row_sum[30:27] == 4'h0) | (row_sum[30:27] == 4'hf);
+
+    reg [27:0] col_5;
+    reg [27:0] row_5;
+
+    always @(posedge stage_clk[5]) begin
+        col_5 <= col_fits ? col_sum[27:0] : {col_sum[30], {27{~col_sum[30]}}};
+        row_5 <= row_fits ? row_sum[27:0] : {row_sum[30], {27{~row_sum[30]}}};
+    end
+
+    // DETECTOR COORDINATE PRODUCTS
+    // U*rW and V*rW are split at bit 14 of U and V. The low halves carry the
+    // rounding constant 2^23 - [U < 0] of rnd(., 24).
+    wire signed [16:0] recip_signed = {1'b0, recip_5};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [30:0] col_low  = col_5[13:0] * recip_5 + 31'h800000 - {30'd0, col_5[27]};
+    wire        [30:0] row_low  = row_5[13:0] * recip_5 + 31'h800000 - {30'd0, row_5[27]};
+    wire signed [29:0] col_high = $signed(col_5[27:14]) * recip_signed;
+    wire signed [29:0] row_high = $signed(row_5[27:14]) * recip_signed;
+    wire        [31:0] weight   = recip_5 * recip_5 + 32'd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg        [16:0] col_low_6;
+    reg        [16:0] row_low_6;
+    reg signed [29:0] col_high_6;
+    reg signed [29:0] row_high_6;
+    reg        [15:0] weight_6;
+
+    always @(posedge stage_clk[6]) begin
+        col_low_6  <= col_low[30:14];
+        row_low_6  <= row_low[30:14];
+        col_high_6 <= col_high;
+        row_high_6 <= row_high;
+        weight_6   <= weight[31:16];
+    end
+
+    // DETECTOR COORDINATES
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [30:0] u_scaled = {col_high_6[29], col_high_6} + {14'd0, col_low_6};
+    wire signed [30:0] v_scaled = {row_high_6[29], row_high_6} + {14'd0, row_low_6};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign on_detector = on_range_6 & (u_scaled[30:27] == 4'h0);
+
+    reg [8:0]  column_7;
+    reg [7:0]  frac_u_7;
+    reg [12:0] row_7;
+    reg [7:0]  frac_v_7;
+    reg [15:0] weight_7;
+
+    always @(posedge stage_clk[7]) begin
+        column_7 <= u_scaled[26:18];
+        frac_u_7 <= u_scaled[17:10];
+        row_7    <= v_scaled[30:18];
+        frac_v_7 <= v_scaled[17:10];
+        weight_7 <= weight_6;
+    end
+
+    // BAND READ
+    wire [1:0] read_sram = sram_7;
+    wire [1:0] read_next = read_sram + 2'd1;
+    wire       read_go   = valid[READ] & advance;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_read
+            assign band_ren[b] = read_go & ((read_sram == b) | (read_next == b));
+        end
+    endgenerate
+
+    assign band_raddr = column_7;
+
+    // VERTICAL FRACTION
+    wire [7:0]        pass_7  = pass[8*READ +: 8];
+    wire signed [12:0] pass_row = {5'd0, pass_7};
+    wire [7:0]        frac_v  = ($signed(row_7) < pass_row) ? 8'd0 :
+                                ($signed(row_7) > pass_row) ? 8'd255 : frac_v_7;
+
+    reg [7:0]  frac_u_8;
+    reg [7:0]  frac_v_8;
+    reg [15:0] weight_8;
+
+    always @(posedge stage_clk[8]) begin
+        frac_u_8 <= frac_u_7;
+        frac_v_8 <= frac_v;
+        weight_8 <= weight_7;
+    end
+
+    reg [7:0]  frac_u_9;
+    reg [7:0]  frac_v_9;
+    reg [15:0] weight_9;
+
+    always @(posedge stage_clk[9]) begin
+        frac_u_9 <= frac_u_8;
+        frac_v_9 <= frac_v_8;
+        weight_9 <= weight_8;
+    end
+
+    // BAND CAPTURE
+    // The wrapper registers reload from the macros every cycle and a later read
+    // can replace the data while the voxel waits here. The data is therefore
+    // taken straight from the wrappers in the first cycle after an advance and
+    // from a hold register in later cycles.
+    wire [1:0] catch_sram = sram_9;
+    wire [1:0] catch_next = catch_sram + 2'd1;
+
+    wire [127:0] band_dout = {band3_dout, band2_dout, band1_dout, band0_dout};
+    wire [31:0]  row_live  = band_dout[32*catch_sram +: 32];
+    wire [31:0]  next_live = band_dout[32*catch_next +: 32];
+
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (advance_q & valid[CATCH]),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    reg [31:0] row_hold;
+    reg [31:0] next_hold;
+
+    always @(posedge hold_clk) begin
+        row_hold  <= row_live;
+        next_hold <= next_live;
+    end
+
+    wire [31:0] row_word      = advance_q ? row_live : row_hold;
+    wire [31:0] next_row_word = advance_q ? next_live : next_hold;
+
+    // INTERPOLATION AND WEIGHT
+    gather_interp u_interp (
+        .stage_clk     (stage_clk[15:10]),
+        .row_word      (row_word),
+        .next_row_word (next_row_word),
+        .frac_u        (frac_u_9),
+        .frac_v        (frac_v_9),
+        .weight        (weight_9),
+        .contribution  (out_cont)
+    );
+
+    // OLDEST VOXEL BEFORE CAPTURE
+    reg       oldest_valid;
+    reg [7:0] oldest_pass;
+
+    integer s;
+
+    always @(*) begin
+        oldest_valid = 1'b0;
+        oldest_pass  = 8'd0;
+        for (s = 0; s <= CATCH; s = s + 1) begin
+            if (valid[s]) begin
+                oldest_valid = 1'b1;
+                oldest_pass  = pass[8*s +: 8];
+            end
+        end
+    end
+
+    assign front_valid = oldest_valid;
+    assign front_pass  = oldest_pass;
+
+endmodule
