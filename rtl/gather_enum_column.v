@@ -1,0 +1,188 @@
+// Column loop of the enumerator: height stepping, z bounds and voxel emission.
+module gather_enum_column (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        desc_valid,
+    input  wire [7:0]  desc_xs,
+    input  wire [7:0]  desc_xe,
+    input  wire [7:0]  desc_y,
+    input  wire [40:0] desc_z0,
+    input  wire [40:0] desc_z1,
+    output wire        desc_take,
+    input  wire [31:0] a0,
+    input  wire [31:0] a1,
+    input  wire [7:0]  z_lo,
+    input  wire [7:0]  z_hi,
+    input  wire [8:0]  z_cap,
+    input  wire        vox_stall,
+    output wire        vox_valid,
+    output wire [7:0]  vox_x,
+    output wire [7:0]  vox_y,
+    output wire [7:0]  vox_z,
+    output wire        idle
+);
+
+    // STAGE A: HEIGHTS
+    reg        a_v;
+    reg [7:0]  a_x;
+    reg [7:0]  a_xe;
+    reg [7:0]  a_y;
+    reg [40:0] a_z0;
+    reg [40:0] a_z1;
+
+    // STAGE B: Z BOUNDS
+    reg        b_v;
+    reg [7:0]  b_x;
+    reg [7:0]  b_y;
+    reg [8:0]  b_zs;
+    reg [8:0]  b_ze;
+
+    // STAGE C: EMISSION
+    reg        c_v;
+    reg        c_vv;
+    reg        c_last;
+    reg [7:0]  c_x;
+    reg [7:0]  c_y;
+    reg [7:0]  c_z;
+    reg [8:0]  c_ze;
+
+    // HANDSHAKE
+    wire c_done;
+    wire b_adv;
+    wire a_adv;
+    wire a_more;
+
+    assign c_done = ~c_vv | (~vox_stall & c_last);
+    assign b_adv = ~b_v | c_done;
+    assign a_adv = ~a_v | b_adv;
+    assign a_more = a_v & (a_x != a_xe);
+    assign desc_take = a_adv & ~a_more & desc_valid;
+
+    // HEIGHT STEP
+    wire [40:0] step0;
+    wire [40:0] step1;
+    wire        unused_carry0;
+    wire        unused_carry1;
+
+    gather_enum_add #(
+        .WIDTH (41),
+        .CHUNK (11)
+    ) u_step0 (
+        .a    (a_z0),
+        .b    ({{9{a0[31]}}, a0}),
+        .cin  (1'b0),
+        .sum  (step0),
+        .cout (unused_carry0)
+    );
+
+    gather_enum_add #(
+        .WIDTH (41),
+        .CHUNK (11)
+    ) u_step1 (
+        .a    (a_z1),
+        .b    ({{9{a1[31]}}, a1}),
+        .cin  (1'b0),
+        .sum  (step1),
+        .cout (unused_carry1)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_v <= 1'b0;
+        end else if (a_adv) begin
+            a_v <= a_more | desc_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (a_adv) begin
+            if (a_more) begin
+                a_x <= a_x + 8'd1;
+                a_z0 <= step0;
+                a_z1 <= step1;
+            end else begin
+                a_x <= desc_xs;
+                a_xe <= desc_xe;
+                a_y <= desc_y;
+                a_z0 <= desc_z0;
+                a_z1 <= desc_z1;
+            end
+        end
+    end
+
+    // BOUNDS
+    wire [8:0] zs;
+    wire [8:0] ze;
+
+    gather_enum_zbound u_bound0 (
+        .whole     (a_z0[40:16]),
+        .z_lo      (z_lo),
+        .z_hi      (z_hi),
+        .z_cap     (z_cap),
+        .bound     (zs)
+    );
+
+    gather_enum_zbound u_bound1 (
+        .whole     (a_z1[40:16]),
+        .z_lo      (z_lo),
+        .z_hi      (z_hi),
+        .z_cap     (z_cap),
+        .bound     (ze)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_v <= 1'b0;
+        end else if (b_adv) begin
+            b_v <= a_v;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (b_adv) begin
+            b_x <= a_x;
+            b_y <= a_y;
+            b_zs <= zs;
+            b_ze <= ze;
+        end
+    end
+
+    // EMISSION
+    wire [8:0] zs_next;
+    wire [8:0] z_next2;
+
+    assign zs_next = b_zs + 9'd1;
+    assign z_next2 = {1'b0, c_z} + 9'd2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            c_v <= 1'b0;
+            c_vv <= 1'b0;
+            c_last <= 1'b0;
+        end else if (c_done) begin
+            c_v <= b_v;
+            c_vv <= b_v & (b_zs < b_ze);
+            c_last <= (zs_next == b_ze);
+        end else if (!vox_stall) begin
+            c_last <= (z_next2 == c_ze);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (c_done) begin
+            c_x <= b_x;
+            c_y <= b_y;
+            c_z <= b_zs[7:0];
+            c_ze <= b_ze;
+        end else if (!vox_stall) begin
+            c_z <= c_z + 8'd1;
+        end
+    end
+
+    assign vox_valid = c_vv;
+    assign vox_x = c_x;
+    assign vox_y = c_y;
+    assign vox_z = c_z;
+    assign idle = ~a_v & ~b_v & ~c_v;
+
+endmodule

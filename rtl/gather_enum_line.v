@@ -1,0 +1,341 @@
+// Per-line x clip and line start heights for the column loop.
+module gather_enum_line (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        load,
+    input  wire [31:0] load_a0,
+    input  wire [31:0] load_b0,
+    input  wire [23:0] load_s0,
+    input  wire [8:0]  load_thl0,
+    input  wire [8:0]  load_thr0,
+    input  wire [41:0] load_zl0,
+    input  wire [23:0] load_u0,
+    input  wire [41:0] load_zl1,
+    input  wire [23:0] load_u1,
+    input  wire [31:0] a1,
+    input  wire [31:0] b1,
+    input  wire [23:0] s1,
+    input  wire [8:0]  tll1,
+    input  wire [8:0]  tlr1,
+    input  wire [7:0]  x_lo,
+    input  wire [7:0]  width,
+    input  wire [7:0]  y_lo,
+    input  wire [8:0]  lines,
+    output wire [31:0] a0,
+    input  wire        desc_take,
+    output reg         desc_valid,
+    output reg  [7:0]  desc_xs,
+    output reg  [7:0]  desc_xe,
+    output reg  [7:0]  desc_y,
+    output reg  [40:0] desc_z0,
+    output reg  [40:0] desc_z1,
+    output wire        idle
+);
+
+    // PASS CONSTANTS OF PLANE R
+    reg [31:0] pa0;
+    reg [31:0] pb0;
+    reg [23:0] ps0;
+    reg [8:0]  pthl0;
+    reg [8:0]  pthr0;
+
+    wire gclk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk)
+    );
+
+    always @(posedge gclk) begin
+        pa0 <= load_a0;
+        pb0 <= load_b0;
+        ps0 <= load_s0;
+        pthl0 <= load_thl0;
+        pthr0 <= load_thr0;
+    end
+
+    assign a0 = pa0;
+
+    // PIPELINE ADVANCE
+    wire adv;
+
+    assign adv = ~desc_valid | desc_take;
+
+    // LINE ISSUE
+    reg        active;
+    reg [8:0]  line;
+    reg [23:0] u0;
+    reg [23:0] u1;
+
+    wire issue;
+
+    assign issue = active & adv;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            line <= 9'd0;
+        end else if (load) begin
+            active <= (lines != 9'd0);
+            line <= 9'd0;
+        end else if (issue) begin
+            line <= line + 9'd1;
+            active <= (line + 9'd1 != lines);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            u0 <= load_u0;
+            u1 <= load_u1;
+        end else if (issue) begin
+            u0 <= u0 + ps0;
+            u1 <= u1 + s1;
+        end
+    end
+
+    // END TESTS AND CROSSINGS
+    wire tl1;
+    wire tr1;
+    wire tl0;
+    wire tr0;
+
+    // The high tests are inverted because the clip needs Z_r <= z_hi there.
+    assign tl1 = b1[31] ? (line < tll1) : (line >= tll1);
+    assign tr1 = b1[31] ? (line < tlr1) : (line >= tlr1);
+    assign tl0 = ~(pb0[31] ? (line < pthl0) : (line >= pthl0));
+    assign tr0 = ~(pb0[31] ? (line < pthr0) : (line >= pthr0));
+
+    wire [10:0] cross1;
+    wire [10:0] cross0;
+    wire [10:0] cross1_up;
+    wire [10:0] cross0_up;
+    wire [10:0] wide;
+
+    assign cross1 = {u1[23], u1[23:14]};
+    assign cross0 = {u0[23], u0[23:14]};
+    assign cross1_up = cross1 + 11'd1;
+    assign cross0_up = cross0 + 11'd1;
+    assign wide = {3'd0, width};
+
+    wire [7:0] lo1;
+    wire [7:0] hi1;
+    wire [7:0] lo0;
+    wire [7:0] hi0;
+
+    assign lo1 = (tl1 | cross1_up[10]) ? 8'd0 : ($signed(cross1_up) > $signed(wide)) ? width : cross1_up[7:0];
+    assign hi1 = (tr1 | ($signed(cross1) > $signed(wide))) ? width : cross1[10] ? 8'd0 : cross1[7:0];
+    assign lo0 = (tl0 | cross0_up[10]) ? 8'd0 : ($signed(cross0_up) > $signed(wide)) ? width : cross0_up[7:0];
+    assign hi0 = (tr0 | ($signed(cross0) > $signed(wide))) ? width : cross0[10] ? 8'd0 : cross0[7:0];
+
+    // STAGE 1
+    reg       v1;
+    reg       e1;
+    reg [7:0] y1;
+    reg [7:0] l1a;
+    reg [7:0] h1a;
+    reg [7:0] l1b;
+    reg [7:0] h1b;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v1 <= 1'b0;
+        end else if (load) begin
+            v1 <= 1'b0;
+        end else if (adv) begin
+            v1 <= issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (adv) begin
+            e1 <= ~(tl1 | tr1) | ~(tl0 | tr0);
+            y1 <= y_lo + line[7:0];
+            l1a <= lo1;
+            h1a <= hi1;
+            l1b <= lo0;
+            h1b <= hi0;
+        end
+    end
+
+    // STAGE 2
+    reg       v2;
+    reg       e2;
+    reg [7:0] y2;
+    reg [7:0] lo2;
+    reg [7:0] hi2;
+
+    wire [7:0] lo_max;
+    wire [7:0] hi_min;
+
+    assign lo_max = (l1a > l1b) ? l1a : l1b;
+    assign hi_min = (h1a < h1b) ? h1a : h1b;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v2 <= 1'b0;
+        end else if (load) begin
+            v2 <= 1'b0;
+        end else if (adv) begin
+            v2 <= v1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (adv) begin
+            e2 <= e1 | (lo_max > hi_min);
+            y2 <= y1;
+            lo2 <= lo_max;
+            hi2 <= hi_min;
+        end
+    end
+
+    // STAGE 3: PRODUCTS
+    reg        v3;
+    reg        e3;
+    reg [7:0]  y3;
+    reg [7:0]  xs3;
+    reg [7:0]  xe3;
+    reg [23:0] prod0_lo;
+    reg [24:0] prod0_hi;
+    reg [23:0] prod1_lo;
+    reg [24:0] prod1_hi;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v3 <= 1'b0;
+        end else if (load) begin
+            v3 <= 1'b0;
+        end else if (adv) begin
+            v3 <= v2;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (adv) begin
+            e3 <= e2;
+            y3 <= y2;
+            xs3 <= x_lo + lo2;
+            xe3 <= x_lo + hi2;
+            prod0_lo <= pa0[15:0] * lo2;
+            prod0_hi <= $signed(pa0[31:16]) * $signed({1'b0, lo2});
+            prod1_lo <= a1[15:0] * lo2;
+            prod1_hi <= $signed(a1[31:16]) * $signed({1'b0, lo2});
+        end
+    end
+
+    // STAGE 4: LINE START HEIGHTS
+    reg [41:0] zl0;
+    reg [41:0] zl1;
+
+    wire [40:0] part0_hi;
+    wire [40:0] part1_hi;
+    wire [40:0] part0_lo;
+    wire [40:0] part1_lo;
+
+    assign part0_hi = {prod0_hi, 16'd0};
+    assign part1_hi = {prod1_hi, 16'd0};
+    assign part0_lo = {17'd0, prod0_lo};
+    assign part1_lo = {17'd0, prod1_lo};
+
+    // three-input sums as carry-save then carry-select
+    wire [40:0] save0_sum;
+    wire [40:0] save0_carry;
+    wire [40:0] save1_sum;
+    wire [40:0] save1_carry;
+
+    assign save0_sum = zl0[40:0] ^ part0_hi ^ part0_lo;
+    assign save0_carry = {(zl0[39:0] & part0_hi[39:0]) | (zl0[39:0] & part0_lo[39:0]) | (part0_hi[39:0] & part0_lo[39:0]), 1'b0};
+    assign save1_sum = zl1[40:0] ^ part1_hi ^ part1_lo;
+    assign save1_carry = {(zl1[39:0] & part1_hi[39:0]) | (zl1[39:0] & part1_lo[39:0]) | (part1_hi[39:0] & part1_lo[39:0]), 1'b0};
+
+    wire [40:0] start0;
+    wire [40:0] start1;
+    wire [41:0] next0;
+    wire [41:0] next1;
+    wire        unused_carry0;
+    wire        unused_carry1;
+    wire        unused_carry2;
+    wire        unused_carry3;
+
+    gather_enum_add #(
+        .WIDTH (41),
+        .CHUNK (11)
+    ) u_start0 (
+        .a    (save0_sum),
+        .b    (save0_carry),
+        .cin  (1'b0),
+        .sum  (start0),
+        .cout (unused_carry0)
+    );
+
+    gather_enum_add #(
+        .WIDTH (41),
+        .CHUNK (11)
+    ) u_start1 (
+        .a    (save1_sum),
+        .b    (save1_carry),
+        .cin  (1'b0),
+        .sum  (start1),
+        .cout (unused_carry1)
+    );
+
+    gather_enum_add #(
+        .WIDTH (42),
+        .CHUNK (11)
+    ) u_step0 (
+        .a    (zl0),
+        .b    ({{10{pb0[31]}}, pb0}),
+        .cin  (1'b0),
+        .sum  (next0),
+        .cout (unused_carry2)
+    );
+
+    gather_enum_add #(
+        .WIDTH (42),
+        .CHUNK (11)
+    ) u_step1 (
+        .a    (zl1),
+        .b    ({{10{b1[31]}}, b1}),
+        .cin  (1'b0),
+        .sum  (next1),
+        .cout (unused_carry3)
+    );
+
+    always @(posedge clk) begin
+        if (load) begin
+            zl0 <= load_zl0;
+            zl1 <= load_zl1;
+        end else if (adv && v3) begin
+            zl0 <= next0;
+            zl1 <= next1;
+        end
+    end
+
+    // DESCRIPTOR
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_valid <= 1'b0;
+        end else if (load) begin
+            desc_valid <= 1'b0;
+        end else if (adv) begin
+            desc_valid <= v3 & ~e3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (adv) begin
+            desc_xs <= xs3;
+            desc_xe <= xe3;
+            desc_y <= y3;
+            desc_z0 <= start0;
+            desc_z1 <= start1;
+        end
+    end
+
+    assign idle = ~active & ~v1 & ~v2 & ~v3 & ~desc_valid;
+
+endmodule

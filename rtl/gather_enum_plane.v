@@ -1,0 +1,536 @@
+// Serial computation of one plane's coefficients, line thresholds and crossing terms.
+module gather_enum_plane (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        init,
+    input  wire        start,
+    input  wire [19:0] p21,
+    input  wire [19:0] p22,
+    input  wire [19:0] p23,
+    input  wire [27:0] p24,
+    input  wire [19:0] p31,
+    input  wire [19:0] p32,
+    input  wire [19:0] p33,
+    input  wire [27:0] p34,
+    input  wire [7:0]  x_lo,
+    input  wire [7:0]  x_hi,
+    input  wire [7:0]  y_lo,
+    input  wire [7:0]  z_lo,
+    input  wire [7:0]  z_hi,
+    output reg         busy,
+    output reg         plane_valid,
+    output reg  [31:0] plane_a,
+    output reg  [31:0] plane_b,
+    output reg  [23:0] plane_s,      // -b/a, Q10.14 modulo 2^24
+    output reg  [41:0] plane_zl,     // c + a*x_lo + b*y_lo - 1
+    output reg  [23:0] plane_ul,     // crossing of z_lo at y_lo, Q10.14
+    output reg  [23:0] plane_uh,     // crossing of z_hi at y_lo, Q10.14
+    output reg  [8:0]  plane_tll,
+    output reg  [8:0]  plane_tlr,
+    output reg  [8:0]  plane_thl,
+    output reg  [8:0]  plane_thr
+);
+
+    localparam S_IDLE  = 5'd0;
+    localparam S_CHECK = 5'd1;
+    localparam S_ABSQ  = 5'd2;
+    localparam S_DIVQ  = 5'd3;
+    localparam S_WAITQ = 5'd4;
+    localparam S_INCQ  = 5'd5;
+    localparam S_SATQ  = 5'd6;
+    localparam S_MACC  = 5'd7;
+    localparam S_ABSB  = 5'd8;
+    localparam S_NTHR  = 5'd9;
+    localparam S_THR   = 5'd10;
+    localparam S_WAITT = 5'd11;
+    localparam S_ABSA  = 5'd12;
+    localparam S_NU    = 5'd13;
+    localparam S_ABSN  = 5'd14;
+    localparam S_DIVU  = 5'd15;
+    localparam S_WAITU = 5'd16;
+    localparam S_FINU  = 5'd17;
+    localparam S_SB    = 5'd18;
+    localparam S_DIVS  = 5'd19;
+    localparam S_WAITS = 5'd20;
+    localparam S_FINS  = 5'd21;
+    localparam S_STEP  = 5'd22;
+
+    // The crossing terms are widened by 2^-5 column toward the side that keeps the clip conservative.
+    localparam [41:0] MARGIN = 42'd512;
+
+    reg [4:0]  state;
+    reg [1:0]  sel;
+    reg [1:0]  mphase;
+    reg [2:0]  cnt;
+    reg        neg;
+    reg [28:0] q1;
+    reg [28:0] q2;
+    reg [28:0] q3;
+    reg [36:0] q4;
+    reg [41:0] acc;
+    reg [41:0] partial;              // c - 1 + b*y_lo
+    reg [41:0] right_zl;             // c + a*x_hi + b*y_lo - 1
+    reg [31:0] den;
+    reg [39:0] mcand;
+    reg [7:0]  mplier;
+
+    // CLOCK GATE
+    wire gclk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (busy | start | init),
+        .test_enable (scan_en),
+        .gated_clk   (gclk)
+    );
+
+    // DIVIDER
+    reg         div_start;
+    reg  [32:0] div_hi;
+    reg  [54:0] div_lo;
+    reg  [5:0]  div_count;
+    wire        div_busy;
+    wire [32:0] quotient;
+    wire        overflow;
+
+    gather_divider u_div (
+        .clk      (gclk),
+        .rst_n    (rst_n),
+        .start    (div_start),
+        .num_hi   (div_hi),
+        .num_lo   (div_lo),
+        .count    (div_count),
+        .den      (den),
+        .busy     (div_busy),
+        .quotient (quotient),
+        .overflow (overflow)
+    );
+
+    // CONSTANTS
+    wire [41:0] lo_m1;
+    wire [41:0] hi_m1;
+    wire [7:0]  z_lo_m1;
+    wire [7:0]  z_hi_m1;
+
+    assign z_lo_m1 = z_lo - 8'd1;
+    assign z_hi_m1 = z_hi - 8'd1;
+    assign lo_m1 = {{18{z_lo == 8'd0}}, z_lo_m1, 16'hffff};
+    assign hi_m1 = {{18{z_hi == 8'd0}}, z_hi_m1, 16'hffff};
+
+    // OPERANDS
+    wire [41:0] a_ext;
+    wire [41:0] b_ext;
+    wire [41:0] q_abc;
+    wire [41:0] q_step;
+    wire [41:0] p_step;
+    wire [41:0] margin;
+    wire        b_zero;
+    wire        a_zero;
+
+    assign a_ext = {{10{plane_a[31]}}, plane_a};
+    assign b_ext = {{10{plane_b[31]}}, plane_b};
+    assign b_zero = (plane_b == 32'd0);
+    assign a_zero = (plane_a == 32'd0);
+
+    assign q_abc = (sel == 2'd0) ? {{13{q1[28]}}, q1} :
+                   (sel == 2'd1) ? {{13{q2[28]}}, q2} :
+                                   {{5{q4[36]}}, q4};
+
+    assign q_step = (sel == 2'd0) ? {{13{q1[28]}}, q1} :
+                    (sel == 2'd1) ? {{13{q2[28]}}, q2} :
+                    (sel == 2'd2) ? {{13{q3[28]}}, q3} :
+                                    {{5{q4[36]}}, q4};
+
+    assign p_step = (sel == 2'd0) ? {{22{p31[19]}}, p31} :
+                    (sel == 2'd1) ? {{22{p32[19]}}, p32} :
+                    (sel == 2'd2) ? {{22{p33[19]}}, p33} :
+                                    {{14{p34[27]}}, p34};
+
+    assign margin = (sel[0] ? plane_a[31] : ~plane_a[31]) ? (~MARGIN + 42'd1) : MARGIN;
+
+    // ALU
+    reg  [41:0] alu_x;
+    reg  [41:0] alu_y;
+    reg         alu_sub;
+    wire [41:0] alu_sum;
+    wire        unused_alu_carry;
+
+    gather_enum_add #(
+        .WIDTH (42),
+        .CHUNK (11)
+    ) u_alu (
+        .a    (alu_x),
+        .b    (alu_sub ? ~alu_y : alu_y),
+        .cin  (alu_sub),
+        .sum  (alu_sum),
+        .cout (unused_alu_carry)
+    );
+
+    always @(*) begin
+        alu_x = 42'd0;
+        alu_y = acc;
+        alu_sub = 1'b0;
+        case (state)
+            S_ABSQ: begin
+                alu_y = q_abc;
+                alu_sub = q_abc[41];
+            end
+            S_INCQ: begin
+                alu_x = {10'd0, quotient[32:1]};
+                alu_y = {41'd0, quotient[0]};
+            end
+            S_SATQ: begin
+                alu_x = (sel == 2'd2) ? {42{1'b1}} : 42'd0;
+                alu_sub = neg;
+            end
+            S_MACC: begin
+                alu_x = acc;
+                alu_y = mplier[0] ? {{2{mcand[39]}}, mcand} : 42'd0;
+            end
+            S_ABSB, S_SB: begin
+                alu_y = b_ext;
+                alu_sub = plane_b[31];
+            end
+            S_NTHR: begin
+                alu_x = sel[1] ? hi_m1 : lo_m1;
+                alu_y = sel[0] ? right_zl : plane_zl;
+                alu_sub = 1'b1;
+            end
+            S_ABSA: begin
+                alu_y = a_ext;
+                alu_sub = plane_a[31];
+            end
+            S_NU: begin
+                alu_x = sel[0] ? hi_m1 : lo_m1;
+                alu_y = plane_zl;
+                alu_sub = 1'b1;
+            end
+            S_ABSN: begin
+                alu_sub = acc[41];
+            end
+            S_FINU: begin
+                alu_x = margin;
+                alu_y = {18'd0, quotient[23:0]};
+                alu_sub = neg;
+            end
+            S_FINS: begin
+                alu_y = {18'd0, quotient[23:0]};
+                alu_sub = neg;
+            end
+            S_STEP: begin
+                alu_x = q_step;
+                alu_y = p_step;
+                alu_sub = 1'b1;
+            end
+            default: begin
+                alu_x = 42'd0;
+            end
+        endcase
+    end
+
+    // DIVISION REQUESTS
+    wire        thr_trivial;
+    wire [40:0] thr_mag;
+    wire [8:0]  thr_direct;
+
+    assign thr_trivial = plane_b[31] ? ~acc[41] : acc[41];
+    assign thr_mag = plane_b[31] ? ~acc[40:0] : acc[40:0];
+    assign thr_direct = thr_trivial ? 9'd0 : 9'd256;
+
+    always @(*) begin
+        div_start = 1'b0;
+        div_hi = 33'd0;
+        div_lo = 55'd0;
+        div_count = 6'd33;
+        case (state)
+            S_DIVQ: begin
+                div_start = 1'b1;
+                div_hi = {7'd0, acc[41:16]};
+                div_lo = {acc[15:0], 39'd0};
+            end
+            S_THR: begin
+                div_start = ~thr_trivial & ~b_zero;
+                div_hi = thr_mag[40:8];
+                div_lo = {thr_mag[7:0], 47'd0};
+                div_count = 6'd8;
+            end
+            S_DIVU: begin
+                div_start = 1'b1;
+                div_lo = {acc[40:0], 14'd0};
+                div_count = 6'd55;
+            end
+            S_DIVS: begin
+                div_start = 1'b1;
+                div_lo = {acc[31:0], 23'd0};
+                div_count = 6'd46;
+            end
+            default: begin
+                div_start = 1'b0;
+            end
+        endcase
+    end
+
+    // SATURATION
+    wire        mag_over;
+    wire [31:0] sat_ab;
+    wire [41:0] sat_c;
+
+    assign mag_over = overflow | acc[32] | (acc[31] & (~neg | (acc[30:0] != 31'd0)));
+    assign sat_ab = neg ? 32'h80000000 : 32'h7fffffff;
+    assign sat_c = neg ? {{10{1'b1}}, 32'h7fffffff} : {10'd0, 32'h7ffffffe};
+
+    // THRESHOLD RESULT
+    reg        thr_write;
+    reg  [8:0] thr_value;
+
+    always @(*) begin
+        thr_write = 1'b0;
+        thr_value = thr_direct;
+        if (state == S_THR && (thr_trivial || b_zero)) begin
+            thr_write = 1'b1;
+        end
+        if (state == S_WAITT && !div_busy) begin
+            thr_write = 1'b1;
+            thr_value = overflow ? 9'd256 : ({1'b0, quotient[7:0]} + 9'd1);
+        end
+    end
+
+    // SEQUENCE
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            busy <= 1'b0;
+        end else begin
+            case (state)
+                S_IDLE: begin
+                    if (start) begin
+                        state <= S_CHECK;
+                        busy <= 1'b1;
+                    end
+                end
+                S_CHECK: begin
+                    state <= (q3[28] || q3 == 29'd0) ? S_STEP : S_ABSQ;
+                end
+                S_ABSQ: begin
+                    state <= S_DIVQ;
+                end
+                S_DIVQ: begin
+                    state <= S_WAITQ;
+                end
+                S_WAITQ: begin
+                    if (!div_busy) begin
+                        state <= S_INCQ;
+                    end
+                end
+                S_INCQ: begin
+                    state <= S_SATQ;
+                end
+                S_SATQ: begin
+                    state <= (sel == 2'd2) ? S_MACC : S_ABSQ;
+                end
+                S_MACC: begin
+                    if (cnt == 3'd0 && mphase == 2'd2) begin
+                        state <= S_ABSB;
+                    end
+                end
+                S_ABSB: begin
+                    state <= S_NTHR;
+                end
+                S_NTHR: begin
+                    state <= S_THR;
+                end
+                S_THR: begin
+                    if (thr_write) begin
+                        state <= (sel == 2'd3) ? S_ABSA : S_NTHR;
+                    end else begin
+                        state <= S_WAITT;
+                    end
+                end
+                S_WAITT: begin
+                    if (thr_write) begin
+                        state <= (sel == 2'd3) ? S_ABSA : S_NTHR;
+                    end
+                end
+                S_ABSA: begin
+                    state <= a_zero ? S_STEP : S_NU;
+                end
+                S_NU: begin
+                    state <= S_ABSN;
+                end
+                S_ABSN: begin
+                    state <= S_DIVU;
+                end
+                S_DIVU: begin
+                    state <= S_WAITU;
+                end
+                S_WAITU: begin
+                    if (!div_busy) begin
+                        state <= S_FINU;
+                    end
+                end
+                S_FINU: begin
+                    state <= sel[0] ? S_SB : S_NU;
+                end
+                S_SB: begin
+                    state <= S_DIVS;
+                end
+                S_DIVS: begin
+                    state <= S_WAITS;
+                end
+                S_WAITS: begin
+                    if (!div_busy) begin
+                        state <= S_FINS;
+                    end
+                end
+                S_FINS: begin
+                    state <= S_STEP;
+                end
+                S_STEP: begin
+                    if (sel == 2'd3) begin
+                        state <= S_IDLE;
+                        busy <= 1'b0;
+                    end
+                end
+                default: begin
+                    state <= S_IDLE;
+                    busy <= 1'b0;
+                end
+            endcase
+        end
+    end
+
+    // DATAPATH
+    always @(posedge gclk) begin
+        if (init) begin
+            q1 <= {{9{p21[19]}}, p21};
+            q2 <= {{9{p22[19]}}, p22};
+            q3 <= {{9{p23[19]}}, p23};
+            q4 <= {{9{p24[27]}}, p24};
+        end
+
+        case (state)
+            S_CHECK: begin
+                plane_valid <= ~q3[28] & (q3 != 29'd0);
+                den <= {3'd0, q3};
+                sel <= 2'd0;
+            end
+            S_ABSQ: begin
+                acc <= alu_sum;
+                neg <= ~q_abc[41];
+            end
+            S_INCQ: begin
+                acc <= alu_sum;
+            end
+            S_SATQ: begin
+                if (sel == 2'd0) begin
+                    plane_a <= mag_over ? sat_ab : alu_sum[31:0];
+                end
+                if (sel == 2'd1) begin
+                    plane_b <= mag_over ? sat_ab : alu_sum[31:0];
+                end
+                if (sel == 2'd2) begin
+                    acc <= mag_over ? sat_c : alu_sum;
+                    mcand <= {{8{plane_b[31]}}, plane_b};
+                    mplier <= y_lo;
+                    cnt <= 3'd7;
+                    mphase <= 2'd0;
+                end
+                sel <= sel + 2'd1;
+            end
+            S_MACC: begin
+                acc <= alu_sum;
+                mcand <= {mcand[38:0], 1'b0};
+                mplier <= {1'b0, mplier[7:1]};
+                cnt <= cnt - 3'd1;
+                if (cnt == 3'd0) begin
+                    cnt <= 3'd7;
+                    mcand <= {{8{plane_a[31]}}, plane_a};
+                    mphase <= mphase + 2'd1;
+                    if (mphase == 2'd0) begin
+                        partial <= alu_sum;
+                        mplier <= x_lo;
+                    end
+                    if (mphase == 2'd1) begin
+                        plane_zl <= alu_sum;
+                        acc <= partial;
+                        mplier <= x_hi;
+                    end
+                    if (mphase == 2'd2) begin
+                        right_zl <= alu_sum;
+                    end
+                end
+            end
+            S_ABSB: begin
+                den <= alu_sum[31:0];
+                sel <= 2'd0;
+            end
+            S_NTHR: begin
+                acc <= alu_sum;
+            end
+            S_ABSA: begin
+                den <= alu_sum[31:0];
+                sel <= 2'd0;
+                if (a_zero) begin
+                    plane_ul <= 24'd0;
+                    plane_uh <= 24'd0;
+                    plane_s <= 24'd0;
+                end
+            end
+            S_NU: begin
+                acc <= alu_sum;
+            end
+            S_ABSN: begin
+                acc <= alu_sum;
+                neg <= acc[41] ^ plane_a[31];
+            end
+            S_FINU: begin
+                if (sel[0]) begin
+                    plane_uh <= alu_sum[23:0];
+                end else begin
+                    plane_ul <= alu_sum[23:0];
+                end
+                sel <= sel + 2'd1;
+            end
+            S_SB: begin
+                acc <= alu_sum;
+                neg <= ~(plane_b[31] ^ plane_a[31]);
+            end
+            S_FINS: begin
+                plane_s <= alu_sum[23:0];
+                sel <= 2'd0;
+            end
+            S_STEP: begin
+                case (sel)
+                    2'd0: q1 <= alu_sum[28:0];
+                    2'd1: q2 <= alu_sum[28:0];
+                    2'd2: q3 <= alu_sum[28:0];
+                    default: q4 <= alu_sum[36:0];
+                endcase
+                sel <= sel + 2'd1;
+            end
+            default: begin
+                mphase <= mphase;
+            end
+        endcase
+
+        if (state == S_ABSA && a_zero) begin
+            sel <= 2'd0;
+        end
+
+        if (state == S_CHECK && (q3[28] || q3 == 29'd0)) begin
+            sel <= 2'd0;
+        end
+
+        if (thr_write) begin
+            case (sel)
+                2'd0: plane_tll <= thr_value;
+                2'd1: plane_tlr <= thr_value;
+                2'd2: plane_thl <= thr_value;
+                default: plane_thr <= thr_value;
+            endcase
+            sel <= sel + 2'd1;
+        end
+    end
+
+endmodule
