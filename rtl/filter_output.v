@@ -23,19 +23,19 @@ module filter_output #(
     localparam LAST_ENTRY = DEPTH - 1;
 
     // GAIN AND ROUNDING BIAS
-    reg  [4:0]  shift;
-    wire [30:0] bias_half = (shift == 5'd0) ? 31'd0 : (31'd1 << (shift - 5'd1));
-    wire [30:0] bias_below = (shift == 5'd0) ? 31'd0 : ~({31{1'b1}} << (shift - 5'd1));
+    reg  [4:0]  gain_shift;
+    wire [30:0] bias_half = (gain_shift == 5'd0) ? 31'd0 : (31'd1 << (gain_shift - 5'd1));
+    wire [30:0] bias_below = (gain_shift == 5'd0) ? 31'd0 : ~({31{1'b1}} << (gain_shift - 5'd1));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            shift <= 5'd0;
+            gain_shift <= 5'd0;
         end else begin
-            shift <= gain;
+            gain_shift <= gain;
         end
     end
 
-    // STAGE 1: SIGN, LOW HALF, CARRY FOLD
+    // SIGN AND LOW HALF
     // A negative sum takes a bias one below the half step, so that the
     // arithmetic shift afterwards rounds ties away from zero.
     wire [19:0] in_high = in_sum[41:22];
@@ -46,60 +46,60 @@ module filter_output #(
     wire [21:0] in_low_sum = {1'b0, in_low} + {1'b0, in_bias};
     wire [20:0] in_high_sum = {in_high[19], in_high} + {20'd0, in_carry};
 
-    reg         r1_valid;
-    reg         r1_first;
-    reg         r1_last;
-    reg         r1_negative;
-    reg  [20:0] r1_low;
-    reg         r1_carry;
-    reg  [20:0] r1_high;
+    reg         partial_valid;
+    reg         partial_first;
+    reg         partial_last;
+    reg         partial_negative;
+    reg  [20:0] partial_low;
+    reg         partial_carry;
+    reg  [20:0] partial_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            r1_valid <= 1'b0;
+            partial_valid <= 1'b0;
         end else begin
-            r1_valid <= in_valid;
+            partial_valid <= in_valid;
         end
     end
 
     always @(posedge clk) begin
-        r1_first    <= in_first;
-        r1_last     <= in_last;
-        r1_negative <= in_negative;
-        r1_low      <= in_low_sum[20:0];
-        r1_carry    <= in_low_sum[21];
-        r1_high     <= in_high_sum;
+        partial_first    <= in_first;
+        partial_last     <= in_last;
+        partial_negative <= in_negative;
+        partial_low      <= in_low_sum[20:0];
+        partial_carry    <= in_low_sum[21];
+        partial_high     <= in_high_sum;
     end
 
-    // STAGE 2: HIGH HALF
-    wire [9:0]  r1_bias = r1_negative ? bias_below[30:21] : bias_half[30:21];
-    wire [20:0] r1_high_sum = r1_high + {11'd0, r1_bias} + {20'd0, r1_carry};
+    // HIGH HALF
+    wire [9:0]  partial_bias = partial_negative ? bias_below[30:21] : bias_half[30:21];
+    wire [20:0] partial_high_sum = partial_high + {11'd0, partial_bias} + {20'd0, partial_carry};
 
-    reg         r2_valid;
-    reg         r2_first;
-    reg         r2_last;
-    reg  [41:0] r2_value;
+    reg         biased_valid;
+    reg         biased_first;
+    reg         biased_last;
+    reg  [41:0] biased_value;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            r2_valid <= 1'b0;
+            biased_valid <= 1'b0;
         end else begin
-            r2_valid <= r1_valid;
+            biased_valid <= partial_valid;
         end
     end
 
     always @(posedge clk) begin
-        r2_first <= r1_first;
-        r2_last  <= r1_last;
-        r2_value <= {r1_high_sum, r1_low};
+        biased_first <= partial_first;
+        biased_last  <= partial_last;
+        biased_value <= {partial_high_sum, partial_low};
     end
 
-    // STAGE 3: SHIFT AND SATURATE
-    wire signed [41:0] r2_signed = r2_value;
-    wire        [41:0] shifted = r2_signed >>> shift;
+    // SHIFT AND SATURATE
+    wire signed [41:0] biased_signed = biased_value;
+    wire        [41:0] shifted = biased_signed >>> gain_shift;
     wire               in_range = (&shifted[41:15]) | ~(|shifted[41:15]);
-    wire        [15:0] saturated = r2_value[41] ? 16'h8000 : 16'h7fff;
-    wire        [17:0] result = {r2_first, r2_last, in_range ? shifted[15:0] : saturated};
+    wire        [15:0] saturated = biased_value[41] ? 16'h8000 : 16'h7fff;
+    wire        [17:0] result = {biased_first, biased_last, in_range ? shifted[15:0] : saturated};
 
     // RESULT FIFO
     reg  [POINTER_BITS-1:0] write_pointer;
@@ -119,7 +119,7 @@ module filter_output #(
 
             clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (r2_valid & (write_pointer == i[POINTER_BITS-1:0])),
+                .enable      (biased_valid & (write_pointer == i[POINTER_BITS-1:0])),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -139,13 +139,13 @@ module filter_output #(
             fifo_count    <= 4'd0;
             queue_count   <= 4'd0;
         end else begin
-            if (r2_valid) begin
+            if (biased_valid) begin
                 write_pointer <= (write_pointer == LAST_ENTRY[POINTER_BITS-1:0]) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
             end
             if (pop) begin
                 read_pointer <= (read_pointer == LAST_ENTRY[POINTER_BITS-1:0]) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
             end
-            fifo_count  <= fifo_count + {3'd0, r2_valid} - {3'd0, pop};
+            fifo_count  <= fifo_count + {3'd0, biased_valid} - {3'd0, pop};
             queue_count <= queue_count + {3'd0, in_valid} - {3'd0, pop};
         end
     end

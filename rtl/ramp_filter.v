@@ -1,4 +1,4 @@
-// Ramp filter: LANES multiply-accumulate lanes over the row buffer and the kernel SRAM.
+// Ramp filter of LANES multiply-accumulate lanes over the row buffer and the kernel SRAM.
 module ramp_filter #(
     parameter LANES = 4
 ) (
@@ -34,7 +34,7 @@ module ramp_filter #(
 );
 
     localparam GROUPS = (512 + LANES - 1) / LANES;
-    localparam IDLE_LANES = GROUPS * LANES - 512;       // idle in the last group
+    localparam IDLE_LANES = GROUPS * LANES - 512;    // idle in the last group
     localparam FILL_BASE = 512 - LANES;
     localparam LAST_COUNT = LANES - IDLE_LANES;
     localparam LAST_GROUP = GROUPS - 1;
@@ -47,47 +47,47 @@ module ramp_filter #(
 
     reg        row_open;
     reg  [6:0] next_group;
-    reg        own_sel;
+    reg        own_buffer;
     reg        own_first;
-    reg  [9:0] group_kernel;                              // |n0 - 511| of the next group
+    reg  [9:0] group_kernel;    // |n0 - 511| of the next group
 
-    reg        s_valid;
-    reg  [8:0] s_addr;
-    reg        s_last_group;
-    reg        s_view_first;
-    reg        s_sel;
+    reg        issue_valid;
+    reg  [8:0] issue_addr;
+    reg        issue_last_group;
+    reg        issue_view_first;
+    reg        issue_buffer;
 
-    reg  [9:0] k_addr;
-    reg        k_up;
-    reg        k_row;
-    reg        k_fill;
-    reg        k_first;
-    reg        k_end;
-    reg        k_last_group;
-    reg        k_view_first;
-    reg        k_sel;
+    reg  [9:0] read_addr;
+    reg        read_up;
+    reg        read_row;
+    reg        read_fill;
+    reg        read_first;
+    reg        read_end;
+    reg        read_last_group;
+    reg        read_view_first;
+    reg        read_buffer;
 
-    reg        d1_row;
-    reg        d1_fill;
-    reg        d1_first;
-    reg        d1_end;
-    reg        d1_last_group;
-    reg        d1_view_first;
-    reg        d1_sel;
+    reg        return_row;
+    reg        return_fill;
+    reg        return_first;
+    reg        return_end;
+    reg        return_last_group;
+    reg        return_view_first;
+    reg        return_buffer;
 
-    reg        d_row;
-    reg        d_fill;
-    reg        d_first;
-    reg        d_end;
-    reg        d_last_group;
-    reg        d_view_first;
-    reg  [8:0] d_position;
+    reg        operand_row;
+    reg        operand_fill;
+    reg        operand_first;
+    reg        operand_end;
+    reg        operand_last_group;
+    reg        operand_view_first;
+    reg  [8:0] operand_position;
 
-    reg        p_row;
-    reg        p_first;
-    reg        p_end;
-    reg        p_last_group;
-    reg        p_view_first;
+    reg        product_row;
+    reg        product_first;
+    reg        product_end;
+    reg        product_last_group;
+    reg        product_view_first;
 
     reg        acc_full;
     reg        acc_last_group;
@@ -100,39 +100,39 @@ module ramp_filter #(
     wire       out_busy;
 
     // ROW AND GROUP SEQUENCER
-    wire s_first = s_valid & (s_addr == 9'd511);
-    wire s_end = s_valid & (s_addr == 9'd0);
-    wire s_free = ~s_valid | (s_addr == 9'd0);
-    wire lanes_busy = s_valid | k_row | d1_row | d_row | p_row;
+    wire issue_first = issue_valid & (issue_addr == 9'd511);
+    wire issue_end = issue_valid & (issue_addr == 9'd0);
+    wire issue_free = ~issue_valid | (issue_addr == 9'd0);
+    wire lanes_busy = issue_valid | read_row | return_row | operand_row | product_row;
     wire hold_empty = (hold_count == 4'd0);
 
     // A group that starts behind a running one needs an empty hold register
     // when that one completes, because both meet at the accumulators.
     wire start_ok = ~acc_full & (hold_empty | ~lanes_busy);
-    wire group_start = row_open & s_free & start_ok;
+    wire group_start = row_open & issue_free & start_ok;
     wire last_start = (next_group == LAST_GROUP[6:0]);
-    wire take = run & row_full & ~row_open & ~kernel_dirty & ~fill_busy & (~s_valid | (s_addr[8:1] == 8'd0));
+    wire take = run & row_full & ~row_open & ~kernel_dirty & ~fill_busy & (~issue_valid | (issue_addr[8:1] == 8'd0));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            filt_take    <= 1'b0;
-            row_open     <= 1'b0;
-            next_group   <= 7'd0;
-            own_sel      <= 1'b0;
-            own_first    <= 1'b0;
-            group_kernel <= 10'd0;
-            s_valid      <= 1'b0;
-            s_addr       <= 9'd0;
-            s_last_group <= 1'b0;
-            s_view_first <= 1'b0;
-            s_sel        <= 1'b0;
+            filt_take        <= 1'b0;
+            row_open         <= 1'b0;
+            next_group       <= 7'd0;
+            own_buffer       <= 1'b0;
+            own_first        <= 1'b0;
+            group_kernel     <= 10'd0;
+            issue_valid      <= 1'b0;
+            issue_addr       <= 9'd0;
+            issue_last_group <= 1'b0;
+            issue_view_first <= 1'b0;
+            issue_buffer     <= 1'b0;
         end else begin
             filt_take <= take;
 
             if (take) begin
                 row_open   <= 1'b1;
                 next_group <= 7'd0;
-                own_sel    <= row_sel;
+                own_buffer <= row_sel;
                 own_first  <= row_first;
             end else if (group_start) begin
                 row_open   <= ~last_start;
@@ -141,28 +141,28 @@ module ramp_filter #(
 
             if (take) begin
                 group_kernel <= FILL_BASE[9:0];
-            end else if (s_first) begin
+            end else if (issue_first) begin
                 group_kernel <= group_kernel - LANES[9:0];
             end
 
             if (group_start) begin
-                s_valid      <= 1'b1;
-                s_addr       <= 9'd511;
-                s_last_group <= last_start;
-                s_view_first <= own_first & (next_group == 7'd0);
-                s_sel        <= own_sel;
-            end else if (s_valid) begin
-                s_valid <= (s_addr != 9'd0);
-                s_addr  <= s_addr - 9'd1;
+                issue_valid      <= 1'b1;
+                issue_addr       <= 9'd511;
+                issue_last_group <= last_start;
+                issue_view_first <= own_first & (next_group == 7'd0);
+                issue_buffer     <= own_buffer;
+            end else if (issue_valid) begin
+                issue_valid <= (issue_addr != 9'd0);
+                issue_addr  <= issue_addr - 9'd1;
             end
         end
     end
 
-    assign filt_a_ren = s_valid;
-    assign filt_a_addr = s_addr;
+    assign filt_a_ren = issue_valid;
+    assign filt_a_addr = issue_addr;
 
     // KERNEL FILL AFTER A LOAD
-    wire fill_start = kernel_dirty & ~fill_busy & ~kwr_valid & ~row_open & ~s_valid;
+    wire fill_start = kernel_dirty & ~fill_busy & ~kwr_valid & ~row_open & ~issue_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,47 +184,47 @@ module ramp_filter #(
     end
 
     // KERNEL PORT
-    wire [9:0] k_step = (k_up | (k_addr == 10'd0)) ? k_addr + 10'd1 : k_addr - 10'd1;
-    wire [9:0] k_start = s_last_group ? IDLE_LANES[9:0] : group_kernel;
-    wire [9:0] k_next = s_first ? k_start : k_step;
-    wire [9:0] k_fill_addr = FILL_BASE[9:0] + {7'd0, fill_count};
+    wire [9:0] read_step = (read_up | (read_addr == 10'd0)) ? read_addr + 10'd1 : read_addr - 10'd1;
+    wire [9:0] read_start = issue_last_group ? IDLE_LANES[9:0] : group_kernel;
+    wire [9:0] read_next = issue_first ? read_start : read_step;
+    wire [9:0] fill_addr = FILL_BASE[9:0] + {7'd0, fill_count};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kern_men     <= 1'b0;
-            kern_wen     <= 1'b0;
-            kern_ren     <= 1'b0;
-            k_addr       <= 10'd0;
-            k_up         <= 1'b0;
-            k_row        <= 1'b0;
-            k_fill       <= 1'b0;
-            k_first      <= 1'b0;
-            k_end        <= 1'b0;
-            k_last_group <= 1'b0;
-            k_view_first <= 1'b0;
-            k_sel        <= 1'b0;
+            kern_men        <= 1'b0;
+            kern_wen        <= 1'b0;
+            kern_ren        <= 1'b0;
+            read_addr       <= 10'd0;
+            read_up         <= 1'b0;
+            read_row        <= 1'b0;
+            read_fill       <= 1'b0;
+            read_first      <= 1'b0;
+            read_end        <= 1'b0;
+            read_last_group <= 1'b0;
+            read_view_first <= 1'b0;
+            read_buffer     <= 1'b0;
         end else begin
-            kern_wen     <= kwr_valid;
-            k_row        <= s_valid & ~kwr_valid;
-            k_fill       <= fill_busy & ~kwr_valid;
-            k_first      <= s_valid ? s_first : (fill_count == 3'd0);
-            k_end        <= s_end;
-            k_last_group <= s_last_group;
-            k_view_first <= s_view_first;
-            k_sel        <= s_sel;
+            kern_wen        <= kwr_valid;
+            read_row        <= issue_valid & ~kwr_valid;
+            read_fill       <= fill_busy & ~kwr_valid;
+            read_first      <= issue_valid ? issue_first : (fill_count == 3'd0);
+            read_end        <= issue_end;
+            read_last_group <= issue_last_group;
+            read_view_first <= issue_view_first;
+            read_buffer     <= issue_buffer;
             if (kwr_valid) begin
-                kern_men <= 1'b1;
-                kern_ren <= 1'b0;
-                k_addr   <= {1'b0, kwr_addr};
-            end else if (s_valid) begin
-                kern_men <= ~k_next[9];
-                kern_ren <= ~k_next[9];
-                k_addr   <= k_next;
-                k_up     <= s_first ? s_last_group : (k_up | (k_addr == 10'd0));
+                kern_men  <= 1'b1;
+                kern_ren  <= 1'b0;
+                read_addr <= {1'b0, kwr_addr};
+            end else if (issue_valid) begin
+                kern_men  <= ~read_next[9];
+                kern_ren  <= ~read_next[9];
+                read_addr <= read_next;
+                read_up   <= issue_first ? issue_last_group : (read_up | (read_addr == 10'd0));
             end else if (fill_busy) begin
-                kern_men <= (fill_count != 3'd0);
-                kern_ren <= (fill_count != 3'd0);
-                k_addr   <= k_fill_addr;
+                kern_men  <= (fill_count != 3'd0);
+                kern_ren  <= (fill_count != 3'd0);
+                read_addr <= fill_addr;
             end else begin
                 kern_men <= 1'b0;
                 kern_ren <= 1'b0;
@@ -236,61 +236,61 @@ module ramp_filter #(
         kern_din <= kwr_data;
     end
 
-    assign kern_addr = k_addr[8:0];
+    assign kern_addr = read_addr[8:0];
 
     // DATA STAGE CONTROL
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d1_row        <= 1'b0;
-            d1_fill       <= 1'b0;
-            d1_first      <= 1'b0;
-            d1_end        <= 1'b0;
-            d1_last_group <= 1'b0;
-            d1_view_first <= 1'b0;
-            d1_sel        <= 1'b0;
-            d_row         <= 1'b0;
-            d_fill        <= 1'b0;
-            d_first       <= 1'b0;
-            d_end         <= 1'b0;
-            d_last_group  <= 1'b0;
-            d_view_first  <= 1'b0;
-            d_position    <= 9'd0;
-            p_row         <= 1'b0;
-            p_first       <= 1'b0;
-            p_end         <= 1'b0;
-            p_last_group  <= 1'b0;
-            p_view_first  <= 1'b0;
-            filt_done     <= 1'b0;
+            return_row         <= 1'b0;
+            return_fill        <= 1'b0;
+            return_first       <= 1'b0;
+            return_end         <= 1'b0;
+            return_last_group  <= 1'b0;
+            return_view_first  <= 1'b0;
+            return_buffer      <= 1'b0;
+            operand_row        <= 1'b0;
+            operand_fill       <= 1'b0;
+            operand_first      <= 1'b0;
+            operand_end        <= 1'b0;
+            operand_last_group <= 1'b0;
+            operand_view_first <= 1'b0;
+            operand_position   <= 9'd0;
+            product_row        <= 1'b0;
+            product_first      <= 1'b0;
+            product_end        <= 1'b0;
+            product_last_group <= 1'b0;
+            product_view_first <= 1'b0;
+            filt_done          <= 1'b0;
         end else begin
-            d1_row        <= k_row;
-            d1_fill       <= k_fill;
-            d1_first      <= k_first;
-            d1_end        <= k_end;
-            d1_last_group <= k_last_group;
-            d1_view_first <= k_view_first;
-            d1_sel        <= k_sel;
+            return_row        <= read_row;
+            return_fill       <= read_fill;
+            return_first      <= read_first;
+            return_end        <= read_end;
+            return_last_group <= read_last_group;
+            return_view_first <= read_view_first;
+            return_buffer     <= read_buffer;
 
-            d_row         <= d1_row;
-            d_fill        <= d1_fill;
-            d_first       <= d1_first;
-            d_end         <= d1_end;
-            d_last_group  <= d1_last_group;
-            d_view_first  <= d1_view_first;
-            if (d1_row | d1_fill) begin
-                if (d1_first) begin
-                    d_position <= d1_fill ? FILL_BASE[8:0] : (d1_last_group ? IDLE_LANES[8:0] : 9'd0);
+            operand_row        <= return_row;
+            operand_fill       <= return_fill;
+            operand_first      <= return_first;
+            operand_end        <= return_end;
+            operand_last_group <= return_last_group;
+            operand_view_first <= return_view_first;
+            if (return_row | return_fill) begin
+                if (return_first) begin
+                    operand_position <= return_fill ? FILL_BASE[8:0] : (return_last_group ? IDLE_LANES[8:0] : 9'd0);
                 end else begin
-                    d_position <= d_position + 9'd1;
+                    operand_position <= operand_position + 9'd1;
                 end
             end
 
-            p_row        <= d_row;
-            p_first      <= d_first;
-            p_end        <= d_end;
-            p_last_group <= d_last_group;
-            p_view_first <= d_view_first;
+            product_row        <= operand_row;
+            product_first      <= operand_first;
+            product_end        <= operand_end;
+            product_last_group <= operand_last_group;
+            product_view_first <= operand_view_first;
 
-            filt_done <= d1_row & d1_end & d1_last_group;
+            filt_done <= return_row & return_end & return_last_group;
         end
     end
 
@@ -298,8 +298,8 @@ module ramp_filter #(
     // Group g+1 starts its lanes j >= 1 on the taps that lane 0 read in cycles
     // L-j of group g. The next row starts them on h[512-L+j], which the last
     // group (and a fill after a kernel load) reads at that kernel address, so
-    // d_position counts cycles in a group and kernel addresses otherwise.
-    wire       address_mode = d_fill | d_last_group;
+    // operand_position counts cycles in a group and kernel addresses otherwise.
+    wire             address_mode = operand_fill | operand_last_group;
     reg  [LANES-1:1] capture;
 
     genvar j;
@@ -308,31 +308,33 @@ module ramp_filter #(
             localparam GROUP_TARGET = LANES - 1 - j;
             localparam ADDRESS_TARGET = 511 - LANES + j;
 
+            wire group_match = (operand_position == GROUP_TARGET[8:0]);
+            wire address_match = (operand_position == ADDRESS_TARGET[8:0]);
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     capture[j] <= 1'b0;
                 end else begin
-                    capture[j] <= (d_row | d_fill) & (address_mode ? (d_position == ADDRESS_TARGET[8:0])
-                                                                   : (d_position == GROUP_TARGET[8:0]));
+                    capture[j] <= (operand_row | operand_fill) & (address_mode ? address_match : group_match);
                 end
             end
         end
     endgenerate
 
     // SAMPLE AND TAP CHAIN
-    wire               chain_clk;
-    reg         [15:0] sample;
+    wire                chain_clk;
+    reg  [15:0]         sample;
     wire [16*LANES-1:0] taps;
 
     clock_gate u_chain_gate (
         .clk         (clk),
-        .enable      (d1_row),
+        .enable      (return_row),
         .test_enable (scan_en),
         .gated_clk   (chain_clk)
     );
 
     always @(posedge chain_clk) begin
-        sample <= d1_sel ? ram1_a_dout : ram0_a_dout;
+        sample <= return_buffer ? ram1_a_dout : ram0_a_dout;
     end
 
     assign taps[15:0] = kern_dout;
@@ -364,7 +366,7 @@ module ramp_filter #(
             end
 
             always @(posedge chain_clk) begin
-                tap <= d1_first ? start_tap : taps[16*(j-1) +: 16];
+                tap <= return_first ? start_tap : taps[16*(j-1) +: 16];
             end
 
             assign taps[16*j +: 16] = tap;
@@ -373,23 +375,23 @@ module ramp_filter #(
 
     // LANES
     wire [42*LANES-1:0] holds;
-    wire                shift = ~hold_empty & out_room;
+    wire                hold_shift = ~hold_empty & out_room;
     wire                transfer = acc_full & hold_empty;
 
     generate
         for (j = 0; j < LANES; j = j + 1) begin : g_lane
-            wire active_d = ~(d_last_group & (j < IDLE_LANES));
-            wire active_p = ~(p_last_group & (j < IDLE_LANES));
+            wire operand_active = ~(operand_last_group & (j < IDLE_LANES));
+            wire product_active = ~(product_last_group & (j < IDLE_LANES));
 
             filter_lane u_lane (
                 .clk         (clk),
                 .scan_en     (scan_en),
                 .sample      (sample),
                 .tap         (taps[16*j +: 16]),
-                .mul_enable  (d_row & active_d),
-                .acc_enable  (p_row & active_p),
-                .acc_first   (p_first),
-                .hold_enable (transfer | shift),
+                .mul_enable  (operand_row & operand_active),
+                .acc_enable  (product_row & product_active),
+                .acc_first   (product_first),
+                .hold_enable (transfer | hold_shift),
                 .hold_load   (transfer),
                 .hold_in     ((j == 0) ? 42'd0 : holds[42*(j-1) +: 42]),
                 .hold_out    (holds[42*j +: 42])
@@ -407,10 +409,10 @@ module ramp_filter #(
             hold_view_first <= 1'b0;
             hold_last_group <= 1'b0;
         end else begin
-            if (p_row & p_end) begin
+            if (product_row & product_end) begin
                 acc_full       <= 1'b1;
-                acc_last_group <= p_last_group;
-                acc_view_first <= p_view_first;
+                acc_last_group <= product_last_group;
+                acc_view_first <= product_view_first;
             end else if (transfer) begin
                 acc_full <= 1'b0;
             end
@@ -419,7 +421,7 @@ module ramp_filter #(
                 hold_count      <= acc_last_group ? LAST_COUNT[3:0] : LANES[3:0];
                 hold_view_first <= acc_view_first;
                 hold_last_group <= acc_last_group;
-            end else if (shift) begin
+            end else if (hold_shift) begin
                 hold_count      <= hold_count - 4'd1;
                 hold_view_first <= 1'b0;
             end
@@ -434,7 +436,7 @@ module ramp_filter #(
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .gain       (gain),
-        .in_valid   (shift),
+        .in_valid   (hold_shift),
         .in_sum     (holds[42*(LANES-1) +: 42]),
         .in_first   (hold_view_first),
         .in_last    (hold_last_group & (hold_count == 4'd1)),
