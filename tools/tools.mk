@@ -26,5 +26,6 @@ equivalence_check = $(EQCHECK) --config job.yaml
 equivalence_job = tools/eqcheck.yaml
 
 # SIMULATION
-# $(1) file list, $(2) bench top
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1
+# $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
+# checks fire at every edge of a simulation without delays.
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 2 $(3)
