@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth cell-counts floorplan place eqcheck early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
+.PHONY: synth cell-counts floorplan place eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -72,6 +72,20 @@ eqcheck: $(FLOW_BUILD)/placed/placed.odb
 	cd $(EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eqcheck $(equivalence_check) > run.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
+
+# OWN BENCH RUN
+# The workload run of the bench on the RTL with the kit's SRAM and cell models
+KIT_MODELS := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+bench-own: | $(BUILD)
+	mkdir -p $(BUILD)/bench
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(BUILD)/bench/files.f
+	for file in $(EXTRA_RTL) $(KIT_MODELS); do echo $$file; done >> $(BUILD)/bench/files.f
+	$(TIMED) bench-own $(call simulate,$(BUILD)/bench/files.f,$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),+test=workload) \
+		> $(BUILD)/bench/workload.log 2>&1 || { tail -20 $(BUILD)/bench/workload.log; exit 1; }
+	tail -2 $(BUILD)/bench/workload.log
 
 # SIGN-OFF
 signoff-design: | $(BUILD)
