@@ -188,5 +188,14 @@ for index in range(len(chains)):
     net = re.search(r"^\s*- scan_out\\?\[%d\\?\] (.*?);" % index, nets, re.M | re.S)
     check(net is not None and f"scan_out_gate_{index}" in net.group(1), f"scan_out[{index}] comes from its test-mode gate")
 
+for net in re.findall(r"^\s*- \S+ (.*?);", nets, re.M | re.S):
+    pins = re.findall(r"\( (\S+) (\w+) \)", net)
+    first = [name for name, pin in pins if pin == "Q" and ".stage1" in name]
+    if first:
+        stage = first[0].replace("\\", "")
+        readers = {name.replace("\\", "") for name, pin in pins if pin != "Q"}
+        second = stage.split(".stage1")[0] + ".stage2"
+        check(all(reader.startswith(second) for reader in readers), f"{stage} feeds only its second stage")
+
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)
