@@ -56,18 +56,25 @@
     endtask
 
     // MISMATCH REPORTING
+    // Each check reports its first dozen mismatches, named by the text before the first colon.
     int errors = 0;
-    int error_lines = 0;
+    int reported [string];
 
     function automatic void mismatch(string what);
+        string kind;
+        int    cut;
         errors++;
-        if (error_lines < 60) begin
+        cut = 0;
+        while (cut < what.len() && what[cut] != ":")
+            cut++;
+        kind = what.substr(0, cut - 1);
+        if (!reported.exists(kind))
+            reported[kind] = 0;
+        reported[kind] = reported[kind] + 1;
+        if (reported[kind] <= 12)
             $display("MISMATCH [%0d] %s", cyc, what);
-            error_lines++;
-        end else if (error_lines == 60) begin
-            $display("MISMATCH further reports suppressed");
-            error_lines++;
-        end
+        else if (reported[kind] == 13)
+            $display("MISMATCH [%0d] %s: further reports of this check suppressed", cyc, kind);
     endfunction
 
     function automatic void note(string what);

@@ -60,8 +60,6 @@
             if (txn_hook != HOOK_NONE && i == txn_hook_byte) begin
                 if (txn_hook == HOOK_RELEASE_RST) begin
                     @(negedge clk);
-                    while (cyc < rst_release_cyc)
-                        @(negedge clk);
                     rst_n = 1'b1;
                 end else if (txn_hook == HOOK_RING_RESET) begin
                     ring_rst_n = 1'b0;

@@ -125,12 +125,16 @@
         reset_shadow();
     endtask
 
-    // The access whose last byte goes out in the first ring cycle after rst_n rises may be
-    // refused (the compute side is still in reset) or done; VOL_HI holds its reset value.
+    // rst_n rises just after byte 6 of a read goes out, at least at rst_release_cyc, so the
+    // request ends in the first ring cycle after the reset. The read may be refused (the
+    // compute side is still in reset) or done, and VOL_HI then holds its reset value.
     task automatic release_with_access();
         bit          got;
         logic [7:0]  response;
         logic [31:0] value;
+        @(negedge ring_clk);
+        while ((rst_release_cyc - cyc) * clk_period > 7 * 2 * ring_half - 12.0)
+            @(negedge ring_clk);
         txn_hook = HOOK_RELEASE_RST;
         txn_hook_byte = 7;
         fill_request(8'h00, OP_READ, A_VOL_HI, 32'h0);
@@ -158,8 +162,6 @@
     task automatic compute_reset_cycle(int cycles);
         compute_reset_assert();
         rst_release_cyc = rst_release_cyc - 256 + cycles;
-        while (cyc < rst_release_cyc - 45)
-            @(negedge clk);
         release_with_access();
         wait_compute_ready();
         ring_release();
@@ -517,13 +519,18 @@
         return rows_done && voxels_done;
     endfunction
 
-    task automatic watchdog();
-        repeat (watchdog_cycles) @(posedge clk);
-        mismatch($sformatf("watchdog after %0d cycles: det row %0d/%0d, frow %0d/%0d, band %0d/%0d, requests %0d, new values %0d/%0d, sets %0d/%0d %0d/%0d",
-                           watchdog_cycles, det_row, n_rows, fr_idx, n_frow, bd_idx, n_band, vx_req_idx, vx_out_idx,
-                           n_vox, row_groups_done, n_row_groups, gat_groups_done, n_gat_groups));
-        finish_bench();
-    endtask
+    bit streams_finished = 0;
+
+    always @(negedge clk) begin
+        if (!streams_finished && det_enable && streams_done())
+            streams_finished = 1;
+        if (watchdog_cycles > 0 && cyc == watchdog_cycles) begin
+            mismatch($sformatf("watchdog: stop after %0d cycles: det row %0d/%0d, frow %0d/%0d, band %0d/%0d, requests %0d, new values %0d/%0d, sets %0d/%0d %0d/%0d",
+                               watchdog_cycles, det_row, n_rows, fr_idx, n_frow, bd_idx, n_band, vx_req_idx, vx_out_idx,
+                               n_vox, row_groups_done, n_row_groups, gat_groups_done, n_gat_groups));
+            finish_bench();
+        end
+    end
 
     // END OF A RUN
     task automatic final_checks(bit complete);
@@ -577,6 +584,8 @@
     endtask
 
     // MAIN
+    string append_case = "none";
+
     initial begin
         int rt;
         int bench_end;
@@ -616,7 +625,8 @@
             end
             "stall": begin
                 row_case = "workload";
-                gather_case = "gather_edges";
+                gather_case = "workload";
+                append_case = "gather_edges";
                 det_gap_permille = 100;
                 r5_stalls = 1;
                 edge_stalls = 1;
@@ -660,6 +670,9 @@
                  test_name, seed, clk_period, row_case, gather_case, vox_rt);
 
         // vectors
+        void'($value$plusargs("append=%s", append_case));
+        if (append_case != "none")
+            borrow_view(append_case, 1);
         if (row_case != "" && row_case == gather_case)
             load_case(row_case, 1, 1);
         else begin
@@ -669,6 +682,8 @@
                 load_case(gather_case, 0, 1);
         end
         build_program();
+        if (n_vox_extra > 0)
+            append_view();
         build_geometry();
         check_framing();
         if (n_views > 0)
@@ -678,9 +693,6 @@
         vx_rate_from = (vx_cap > 10000) ? 5000 : -1;
 
         clocks_go = 1;
-        fork
-            watchdog();
-        join_none
         reset_shadow();
         start_reset();
         fork
@@ -757,7 +769,7 @@
                     ring_acquire();
                 end
                 wait_cycles(300);
-                rst_release_cyc = cyc + 40;
+                rst_release_cyc = cyc + 60;
                 release_with_access();
                 wait_compute_ready();
                 ring_release();
@@ -791,8 +803,6 @@
                     compute_reset_assert();
                 join
                 ring_idle(2);
-                while (cyc < rst_release_cyc - 45)
-                    @(negedge clk);
                 release_with_access();
                 wait_compute_ready();
                 ring_release();
@@ -815,8 +825,7 @@
             default: ;
         endcase
 
-        while (!streams_done())
-            @(negedge clk);
+        wait (streams_finished);
         bench_end = cyc;
         final_checks(vx_cap < 0);
         report_stats();

@@ -40,6 +40,12 @@
     bit          expect_det_frame = 0;
     bit          expect_band_frame = 0;
 
+    // VIEW BORROWED FROM A SECOND CASE
+    logic [17:0] band_extra [0:256*512-1];
+    logic [87:0] vox_extra  [0:65535];
+    logic [31:0] set_extra  [0:13];
+    int          n_vox_extra = 0;
+
     // PASS MAP OF THE EXPECTED REQUESTS
     bit          passes_known = 0;
     int          view_start [0:VIEW_MAX];           // first request index of each view
@@ -366,6 +372,59 @@
                 $display("BENCH view %0d: requests %0d to %0d", i, view_start[i], view_start[i + 1] - 1);
         end
         passes_known = ok;
+    endtask
+
+    // Takes a later view of another case (its band rows, its requests and its whole
+    // gather set) for appending to the gather case, so that a view of many voxels in its
+    // last passes is followed by a view with another matrix.
+    task automatic borrow_view(string name, int view);
+        string saved_rows, saved;
+        saved_rows = row_case;
+        saved = gather_case;
+        row_case = "";
+        gather_case = name;
+        load_case(name, 0, 1);
+        build_program();
+        build_geometry();
+        build_pass_map();
+        if (!passes_known || view >= n_views || view_start[view + 1] - view_start[view] > 65536) begin
+            mismatch($sformatf("view %0d of case %s cannot be borrowed", view, name));
+            finish_bench();
+        end
+        for (int i = 0; i < 256 * 512; i++)
+            band_extra[i] = band_mem[view * 256 * 512 + i];
+        n_vox_extra = view_start[view + 1] - view_start[view];
+        for (int i = 0; i < n_vox_extra; i++)
+            vox_extra[i] = vox_mem[view_start[view] + i];
+        for (int j = 0; j < 14; j++)
+            set_extra[j] = view_set[view][j];
+        gather_case = saved;
+        row_case = saved_rows;
+        expect_geometry = 0;
+        passes_known = 0;
+        prog_row_commit = 0;
+        prog_gather_commit = 0;
+    endtask
+
+    task automatic append_view();
+        if (n_views + 1 > VIEW_MAX || n_band + 256 * 512 > BAND_MAX || n_vox + n_vox_extra > VOX_MAX
+                || n_gat_groups != n_views - 1) begin
+            mismatch("the borrowed view does not fit");
+            finish_bench();
+        end
+        for (int i = 0; i < 256 * 512; i++)
+            band_mem[n_band + i] = band_extra[i];
+        for (int i = 0; i < n_vox_extra; i++)
+            vox_mem[n_vox + i] = vox_extra[i];
+        gat_group_len[n_gat_groups] = 15;
+        for (int j = 0; j < 14; j++)
+            gat_group[n_gat_groups][j] = {A_P11 + 16'(j), set_extra[j]};
+        gat_group[n_gat_groups][14] = {A_GATHER_COMMIT, 32'h1};
+        n_gat_groups++;
+        n_band += 256 * 512;
+        n_vox += n_vox_extra;
+        n_views++;
+        $display("BENCH view %0d appended: %0d requests", n_views - 1, n_vox_extra);
     endtask
 
     // FRAMING EXPECTATIONS
