@@ -21,6 +21,7 @@ module filter_output #(
 
     localparam POINTER_BITS = (DEPTH > 4) ? 3 : 2;
     localparam LAST_ENTRY = DEPTH - 1;
+    localparam SLOTS = 1 << POINTER_BITS;
 
     // GAIN AND ROUNDING BIAS
     reg  [4:0]  gain_shift;
@@ -107,7 +108,7 @@ module filter_output #(
     reg  [3:0]              fifo_count;
     reg  [3:0]              queue_count;    // stages 1 and 2 plus the FIFO
     reg                     skid_valid;
-    wire [18*DEPTH-1:0]     entries;
+    wire [18*SLOTS-1:0]     entries;
     wire [17:0]             head = entries[18*read_pointer +: 18];
     wire                    pop = (fifo_count != 4'd0) & ~skid_valid;
 
@@ -129,6 +130,10 @@ module filter_output #(
             end
 
             assign entries[18*i +: 18] = entry;
+        end
+
+        for (i = DEPTH; i < SLOTS; i = i + 1) begin : g_spare
+            assign entries[18*i +: 18] = 18'd0;
         end
     endgenerate
 
