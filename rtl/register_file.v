@@ -194,8 +194,8 @@ module register_file (
     end
 
     // ROW SET
-    // Each bank loads only on an edge let through by its clock gate, so the
-    // enables below are the gate enables and the registers need no others.
+    // The four set banks load only on edges that their clock gates let
+    // through, so the gate enable is the only write enable of a bank.
     reg [15:0] threshold_shadow;
     reg [15:0] mu_shadow;
     reg [14:0] dist_shadow;
@@ -207,7 +207,7 @@ module register_file (
     wire row_shadow_clk;
     wire row_active_clk;
 
-    assign row_write = accept & hit_row_set;
+    assign row_write = write_cycle & hit_row_set & ~row_committed;
     assign row_copy  = row_take & row_committed;
 
     clock_gate u_row_shadow_gate (
@@ -282,7 +282,7 @@ module register_file (
     wire gather_shadow_clk;
     wire gather_active_clk;
 
-    assign gather_write = accept & hit_gather_set;
+    assign gather_write = write_cycle & hit_gather_set & ~gather_committed;
     assign gather_copy  = gather_take & gather_committed;
 
     clock_gate u_gather_shadow_gate (
