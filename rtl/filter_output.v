@@ -165,22 +165,24 @@ module filter_output #(
         if (!rst_n) begin
             skid_valid <= 1'b0;
             frow_valid <= 1'b0;
+            frow_first <= 1'b0;
+            frow_last  <= 1'b0;
+            frow_data  <= 16'd0;
         end else if (out_enable) begin
             skid_valid <= 1'b0;
             frow_valid <= skid_valid | pop;
-        end else if (pop) begin
-            skid_valid <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (out_enable) begin
             if (skid_valid) begin
                 {frow_first, frow_last, frow_data} <= skid;
             end else if (pop) begin
                 {frow_first, frow_last, frow_data} <= head;
             end
         end else if (pop) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!out_enable && pop) begin
             skid <= head;
         end
     end
