@@ -23,7 +23,6 @@ module ring_handshake (
     input  wire        reg_refused
 );
 
-    // RING SIDE
     reg        req_toggle;
     reg        ack_seen;
     reg        held_write;
@@ -31,11 +30,13 @@ module ring_handshake (
     reg [31:0] held_wdata;
     wire       ack_sync;
     wire       ack_event;
-
+    wire       req_sync;
+    reg        req_seen;
     reg        ack_toggle;
     reg [31:0] hold_rdata;
     reg        hold_refused;
 
+    // RING SIDE
     sync_bit u_ack_sync (
         .clk      (ring_clk),
         .rst_n    (ring_end_rst_n),
@@ -70,7 +71,8 @@ module ring_handshake (
         end
     end
 
-    // Answer is stable here for at least two ring_clk edges before ack_event.
+    // The answer registers load on the clk edge that moves ack_toggle, so they
+    // have been stable for more than a ring_clk period when ack_event is seen.
     always @(posedge ring_clk) begin
         if (ack_event) begin
             done_rdata   <= hold_rdata;
@@ -79,9 +81,6 @@ module ring_handshake (
     end
 
     // COMPUTE SIDE
-    wire req_sync;
-    reg  req_seen;
-
     sync_bit u_req_sync (
         .clk      (clk),
         .rst_n    (compute_end_rst_n),

@@ -146,6 +146,8 @@ module ring_node (
     );
 
     // CLASSIFY
+    // A run is classified once its hop count is in hold_data and its opcode in
+    // in_data, so forwarding has one stage between the input and output registers.
     wire       hold_last;
     wire       is_response;
     wire       own_request;
