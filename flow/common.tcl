@@ -1,5 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 
+# Four threads at every stage, so that runs repeat exactly
+set_thread_count 4
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set top gudgeon
 set build $::env(FLOW_BUILD)

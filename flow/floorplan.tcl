@@ -34,6 +34,15 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 
+# SUPPLY NETS
+# The connection rules are kept in the database, so every later stage connects its new cells by global_connect.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
 # TRACKS
 # Pitches of 0.48 in x and 0.42 in y fall on the cells' pin grid.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -156,6 +165,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 set_routing_layers -signal $routing_layers
 
+check_macros
+check_supplies
 save_stage floorplan
 set outline [open $build/floorplan/outline.txt w]
 puts $outline [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ndie_um %.2f %.2f\ncore_um %.2f %.2f %.2f %.2f" \

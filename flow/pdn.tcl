@@ -4,11 +4,6 @@ load_stage scan_swap
 read_constraints $::env(FLOW_SDC)
 
 # SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -40,6 +40,8 @@ if {[llength $left]} {
     error "flops without a scan twin remain: [lrange $left 0 4]"
 }
 
+global_connect
 check_constraints
 check_macros
+check_supplies
 save_stage scan_swap

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs a command and appends its wall time to the runtime record.
 set -o pipefail
 record=$1
 stage=$2
