@@ -1,0 +1,211 @@
+// Truncation detector and fit window with the running zeroth and first moments.
+module intake_fit (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire [8:0]  in_index,
+    input  wire [15:0] in_data,
+    input  wire [15:0] threshold,
+    output reg         row_done,
+    output reg         trunc_left,
+    output reg         trunc_right,
+    output reg  [23:0] left_s0,
+    output reg  [31:0] left_s1,
+    output reg  [4:0]  left_count,
+    output reg  [23:0] s0,
+    output reg  [31:0] s1,
+    output reg  [4:0]  count
+);
+
+    integer k;
+
+    // DETECTOR
+    reg high_prev;
+    reg left_open;
+
+    wire high    = in_data > threshold;
+    wire first   = in_index == 9'd0;
+    wire last    = in_index == 9'd383;
+    wire restart = first | (high & ~high_prev);
+
+    wire left_end_low  = left_open & ~first & ~high;
+    wire left_end_full = left_open & (in_index == 9'd15) & high;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_prev   <= 1'b0;
+            left_open   <= 1'b0;
+            trunc_left  <= 1'b0;
+            trunc_right <= 1'b0;
+        end else if (in_valid) begin
+            high_prev <= high;
+            if (first) begin
+                left_open  <= high;
+                trunc_left <= high;
+            end else if (left_end_low | left_end_full) begin
+                left_open <= 1'b0;
+            end
+            if (last) begin
+                trunc_right <= high;
+            end
+        end
+    end
+
+    // WINDOW
+    wire window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    reg [15:0] window [0:15];    // position 15 holds the newest sample
+
+    // A restart clears positions 0 to 14, so the next 15 samples see a zero
+    // leaving sample.
+    always @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 16; k = k + 1) begin
+                window[k] <= 16'd0;
+            end
+        end else begin
+            for (k = 0; k < 15; k = k + 1) begin
+                window[k] <= restart ? 16'd0 : window[k + 1];
+            end
+            window[15] <= in_data;
+        end
+    end
+
+    // UPDATE TERMS
+    wire [15:0] x_old = window[0];
+
+    reg        stage_valid;
+    reg        stage_restart;
+    reg        stage_last;
+    reg        stage_capture;
+    reg        stage_capture_full;
+    reg        capture_late;
+    reg [15:0] stage_x;
+    reg [19:0] stage_x15;               // 15*x_new
+    reg [16:0] stage_diff;              // x_new - x_old, signed
+    reg [20:0] stage_step;              // 15*x_new + x_old
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid        <= 1'b0;
+            stage_restart      <= 1'b0;
+            stage_last         <= 1'b0;
+            stage_capture      <= 1'b0;
+            stage_capture_full <= 1'b0;
+            capture_late       <= 1'b0;
+        end else begin
+            stage_valid        <= in_valid;
+            stage_restart      <= restart;
+            stage_last         <= in_valid & last;
+            stage_capture      <= in_valid & left_end_low;
+            stage_capture_full <= in_valid & left_end_full;
+            capture_late       <= stage_capture_full;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            stage_x    <= in_data;
+            stage_x15  <= {in_data, 4'd0} - {4'd0, in_data};
+            stage_diff <= {1'b0, in_data} - {1'b0, x_old};
+            stage_step <= {1'b0, in_data, 4'd0} - {5'd0, in_data} + {5'd0, x_old};
+        end
+    end
+
+    // MOMENT LOOP
+    // The S1 sum is formed for each possible S0 outcome (in range, clamped
+    // low, clamped high) in parallel with the S0 adder, so the cycle holds
+    // one adder depth, the saturation and the selects.
+    wire signed [25:0] s0_sum   = $signed({2'b00, s0}) + $signed({{9{stage_diff[16]}}, stage_diff});
+    wire               s0_low   = s0_sum[25];
+    wire               s0_high  = ~s0_sum[25] & s0_sum[24];
+
+    wire signed [33:0] s1_mid   = $signed({2'b00, s1}) - $signed({10'd0, s0}) + $signed({13'd0, stage_step});
+    wire        [32:0] s1_low   = {1'b0, s1} + {13'd0, stage_x, 4'd0};
+    wire signed [33:0] s1_high  = $signed({2'b00, s1}) + $signed({10'h3ff, 4'd0, stage_x, 4'd1});
+
+    wire [31:0] s1_mid_sat  = s1_mid[33]  ? 32'd0 : (s1_mid[32]  ? 32'hffffffff : s1_mid[31:0]);
+    wire [31:0] s1_low_sat  = s1_low[32]  ? 32'hffffffff : s1_low[31:0];
+    wire [31:0] s1_high_sat = s1_high[33] ? 32'd0 : (s1_high[32] ? 32'hffffffff : s1_high[31:0]);
+
+    wire loop_clk;
+
+    clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (stage_valid),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    always @(posedge loop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s0    <= 24'd0;
+            s1    <= 32'd0;
+            count <= 5'd0;
+        end else if (stage_restart) begin
+            s0    <= {8'd0, stage_x};
+            s1    <= {12'd0, stage_x15};
+            count <= 5'd1;
+        end else begin
+            if (s0_low) begin
+                s0 <= 24'd0;
+                s1 <= s1_low_sat;
+            end else if (s0_high) begin
+                s0 <= 24'hffffff;
+                s1 <= s1_high_sat;
+            end else begin
+                s0 <= s0_sum[23:0];
+                s1 <= s1_mid_sat;
+            end
+            if (count < 5'd16) begin
+                count <= count + 5'd1;
+            end else begin
+                count <= 5'd16;
+            end
+        end
+    end
+
+    // LEFT CAPTURE
+    // A run that ends low is captured before the low sample updates the
+    // window. A run of 16 is captured one cycle after its last update.
+    wire capture = stage_capture | capture_late;
+
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            left_s0    <= 24'd0;
+            left_s1    <= 32'd0;
+            left_count <= 5'd0;
+        end else begin
+            left_s0    <= s0;
+            left_s1    <= s1;
+            left_count <= count;
+        end
+    end
+
+    // ROW END
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_done <= 1'b0;
+        end else begin
+            row_done <= stage_valid & stage_last;
+        end
+    end
+
+endmodule
