@@ -106,20 +106,14 @@ module gather (
     // off every band SRAM that a voxel up to the capture stage still reads.
     // view_base can move on to the next view while the last voxels of a view
     // are in flight, so the base of the voxels in the pipeline is kept here.
-    // The register delays front_seq by a cycle. The true value never falls,
-    // so the delayed one is conservative.
-    reg [17:0] pipe_base;
-    reg [17:0] front_seq;
+    reg  [17:0] pipe_base;
+    wire [17:0] front_seq = front_valid ? pipe_base + {10'd0, front_pass} : cur_seq;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_base <= 18'd0;
-            front_seq <= 18'd0;
-        end else begin
-            if (enum_valid & ~stall) begin
-                pipe_base <= view_base;
-            end
-            front_seq <= front_valid ? pipe_base + {10'd0, front_pass} : cur_seq;
+        end else if (enum_valid & ~stall) begin
+            pipe_base <= view_base;
         end
     end
 

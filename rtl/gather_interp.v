@@ -1,12 +1,12 @@
 // Bilinear interpolation of the band samples and the 1/W^2 weighted contribution.
 module gather_interp (
-    input  wire [5:0]  stage_clk,       // pipeline stages 10 to 15
+    input  wire [3:0]  stage_clk,       // pipeline stages 10 to 13
     input  wire [31:0] row_word,        // {s(r, iu+1), s(r, iu)}
     input  wire [31:0] next_row_word,   // {s(r+1, iu+1), s(r+1, iu)}
     input  wire [7:0]  frac_u,
     input  wire [7:0]  frac_v,
     input  wire [15:0] weight,          // w2 = rnd(rW*rW, 16)
-    output reg  [19:0] contribution
+    output wire [19:0] contribution     // from the last stage registers
 );
 
     // CORNER DIFFERENCES
@@ -68,42 +68,34 @@ module gather_interp (
         weight_12 <= weight_11;
     end
 
-    // ROUND TO Q.8
+    // WEIGHT PRODUCT
+    // rnd(val, 8) is floor(val / 256) + up, and up*w2 joins the low half of
+    // the 24x16 product, which is split at bit 12 of the rounded value. The
+    // low half also carries 2^19 - [val < 0] of rnd(., 20). A floor of -1 that
+    // rounds up to 0 gives a zero product, where that sign has no effect.
     wire        round_up = value_12[7] & ((|value_12[6:0]) | ~value_12[31]);
-    wire [23:0] rounded  = value_12[31:8] + {23'd0, round_up};
+    wire [15:0] round_term = round_up ? weight_12 : 16'd0;
 
-    reg [23:0] rounded_13;
-    reg [15:0] weight_13;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [28:0] low_product  = value_12[19:8] * weight_12 + {13'd0, round_term}
+                                      + 29'd524288 - {28'd0, value_12[31]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [16:0] weight_signed = {1'b0, weight_12};
+    wire signed [27:0] high_product = $signed(value_12[31:20]) * weight_signed;
+
+    reg        [16:0] low_13;
+    reg signed [27:0] high_13;
 
     always @(posedge stage_clk[3]) begin
-        rounded_13 <= rounded;
-        weight_13  <= weight_12;
-    end
-
-    // WEIGHT PRODUCT
-    // The 24x16 product is split at bit 12 of the value. The low half carries
-    // the rounding constant 2^19 - [value < 0] of rnd(., 20).
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        [28:0] low_product  = rounded_13[11:0] * weight_13 + 29'd524288 - {28'd0, rounded_13[23]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [16:0] weight_signed = {1'b0, weight_13};
-    wire signed [27:0] high_product = $signed(rounded_13[23:12]) * weight_signed;
-
-    reg        [16:0] low_14;
-    reg signed [27:0] high_14;
-
-    always @(posedge stage_clk[4]) begin
-        low_14  <= low_product[28:12];
-        high_14 <= high_product;
+        low_13  <= low_product[28:12];
+        high_13 <= high_product;
     end
 
     // CONTRIBUTION
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [27:0] weighted = high_14 + {11'd0, low_14};
+    wire signed [27:0] weighted = high_13 + {11'd0, low_13};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge stage_clk[5]) begin
-        contribution <= weighted[27:8];
-    end
+    assign contribution = weighted[27:8];
 
 endmodule

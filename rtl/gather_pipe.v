@@ -36,7 +36,7 @@ module gather_pipe (
     output wire [19:0] out_cont
 );
 
-    localparam STAGES = 16;
+    localparam STAGES = 14;
     localparam READ   = 7;               // band read issued from this stage
     localparam CATCH  = 9;               // band data taken from the wrappers here
 
@@ -237,70 +237,72 @@ module gather_pipe (
     end
 
     // DETECTOR SUMS
-    // U and V saturate to 28 bits. Beyond that range u is off the detector and
-    // fv is clamped either way, so the result is unchanged.
+    // U saturates to 27 bits and V is clamped to [0, 2^25). Beyond those
+    // limits u is off the detector and fv is clamped to 0 or 255 for every W
+    // in [1, 2), so the result is unchanged.
     wire signed [30:0] col_sum = {{3{col_x[27]}}, col_x} + {{3{col_y[27]}}, col_y}
                                + {{3{col_z[27]}}, col_z} + {{3{p14[27]}}, p14};
     wire signed [30:0] row_sum = {{3{row_x[27]}}, row_x} + {{3{row_y[27]}}, row_y}
                                + {{3{row_z[27]}}, row_z} + {{3{p24[27]}}, p24};
 
-    wire col_fits = (col_sum[30:27] == 4'h0) | (col_sum[30:27] == 4'hf);
-    wire row_fits = (row_sum[30:27] == 4'h0) | (row_sum[30:27] == 4'hf);
+    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
+    wire row_fits = (row_sum[30:25] == 6'h00);
 
-    reg [27:0] col_5;
-    reg [27:0] row_5;
+    reg [26:0] col_5;
+    reg [24:0] row_5;
 
     always @(posedge stage_clk[5]) begin
-        col_5 <= col_fits ? col_sum[27:0] : {col_sum[30], {27{~col_sum[30]}}};
-        row_5 <= row_fits ? row_sum[27:0] : {row_sum[30], {27{~row_sum[30]}}};
+        col_5 <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
+        row_5 <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
     end
 
     // DETECTOR COORDINATE PRODUCTS
-    // U*rW and V*rW are split at bit 14 of U and V. The low halves carry the
-    // rounding constant 2^23 - [U < 0] of rnd(., 24).
+    // U*rW is split at bit 13 of U and V*rW at bit 12 of V. The low halves
+    // carry the rounding constant 2^23 - [U < 0] of rnd(., 24).
     wire signed [16:0] recip_signed = {1'b0, recip_5};
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        [30:0] col_low  = col_5[13:0] * recip_5 + 31'h800000 - {30'd0, col_5[27]};
-    wire        [30:0] row_low  = row_5[13:0] * recip_5 + 31'h800000 - {30'd0, row_5[27]};
-    wire signed [29:0] col_high = $signed(col_5[27:14]) * recip_signed;
-    wire signed [29:0] row_high = $signed(row_5[27:14]) * recip_signed;
+    wire        [29:0] col_low  = col_5[12:0] * recip_5 + 30'h800000 - {29'd0, col_5[26]};
+    wire        [28:0] row_low  = row_5[11:0] * recip_5 + 29'h800000;
+    wire signed [29:0] col_high = $signed(col_5[26:13]) * recip_signed;
+    wire        [28:0] row_high = row_5[24:12] * recip_5;
     wire        [31:0] weight   = recip_5 * recip_5 + 32'd32768;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg        [16:0] col_low_6;
     reg        [16:0] row_low_6;
     reg signed [29:0] col_high_6;
-    reg signed [29:0] row_high_6;
+    reg        [28:0] row_high_6;
     reg        [15:0] weight_6;
 
     always @(posedge stage_clk[6]) begin
-        col_low_6  <= col_low[30:14];
-        row_low_6  <= row_low[30:14];
+        col_low_6  <= col_low[29:13];
+        row_low_6  <= row_low[28:12];
         col_high_6 <= col_high;
         row_high_6 <= row_high;
         weight_6   <= weight[31:16];
     end
 
     // DETECTOR COORDINATES
+    // u is u_scaled >> 11 and v is v_scaled >> 12.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [30:0] u_scaled = {col_high_6[29], col_high_6} + {14'd0, col_low_6};
-    wire signed [30:0] v_scaled = {row_high_6[29], row_high_6} + {14'd0, row_low_6};
+    wire        [29:0] v_scaled = {1'b0, row_high_6} + {13'd0, row_low_6};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign on_detector = on_range_6 & (u_scaled[30:27] == 4'h0);
+    assign on_detector = on_range_6 & (u_scaled[30:28] == 3'd0);
 
     reg [8:0]  column_7;
     reg [7:0]  frac_u_7;
-    reg [12:0] row_7;
+    reg [9:0]  row_7;
     reg [7:0]  frac_v_7;
     reg [15:0] weight_7;
 
     always @(posedge stage_clk[7]) begin
-        column_7 <= u_scaled[26:18];
-        frac_u_7 <= u_scaled[17:10];
-        row_7    <= v_scaled[30:18];
-        frac_v_7 <= v_scaled[17:10];
+        column_7 <= u_scaled[27:19];
+        frac_u_7 <= u_scaled[18:11];
+        row_7    <= v_scaled[29:20];
+        frac_v_7 <= v_scaled[19:12];
         weight_7 <= weight_6;
     end
 
@@ -319,10 +321,10 @@ module gather_pipe (
     assign band_raddr = column_7;
 
     // VERTICAL FRACTION
-    wire [7:0]        pass_7  = pass[8*READ +: 8];
-    wire signed [12:0] pass_row = {5'd0, pass_7};
-    wire [7:0]        frac_v  = ($signed(row_7) < pass_row) ? 8'd0 :
-                                ($signed(row_7) > pass_row) ? 8'd255 : frac_v_7;
+    wire [7:0] pass_7 = pass[8*READ +: 8];
+    wire [9:0] pass_row = {2'd0, pass_7};
+    wire [7:0] frac_v = (row_7 < pass_row) ? 8'd0 :
+                        (row_7 > pass_row) ? 8'd255 : frac_v_7;
 
     reg [7:0]  frac_u_8;
     reg [7:0]  frac_v_8;
@@ -378,7 +380,7 @@ module gather_pipe (
 
     // INTERPOLATION AND WEIGHT
     gather_interp u_interp (
-        .stage_clk     (stage_clk[15:10]),
+        .stage_clk     (stage_clk[13:10]),
         .row_word      (row_word),
         .next_row_word (next_row_word),
         .frac_u        (frac_u_9),
