@@ -74,12 +74,23 @@ module gather_band_fill (
     reg [1:0]  last_sram;
     reg [17:0] filled;
 
+    // Take front_seq through a register so that its path stays inside the gather, which is safe because it only grows.
+    reg [17:0] front;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front <= 18'd0;
+        end else begin
+            front <= front_seq;
+        end
+    end
+
     wire signed [17:0] seq_ahead;
     wire        writable;
     wire [17:0] next_view;
 
     // row seq may be written while seq < front_seq + 4
-    assign seq_ahead = seq - front_seq;
+    assign seq_ahead = seq - front;
     assign writable = (seq_ahead < 18'sd4);
     assign next_view = {seq[17:8] + 10'd1, 8'd0};
 
@@ -168,12 +179,15 @@ module gather_band_fill (
 
     wire signed [17:0] acc_ahead;
     wire        acc_writable;
+    wire        acc_moves;
     wire        ready_next;
 
-    assign acc_ahead = acc_seq_next - front_seq;
+    // A row start waits one cycle after acc_seq moves, so the retire test never sees a stale row.
+    assign acc_ahead = acc_seq - front;
     assign acc_writable = (acc_ahead < 18'sd4);
+    assign acc_moves = (acc_seq_next != acc_seq);
     assign ready_next = (count_next != 2'd2) &
-                        ((~acc_dropping_next & (acc_sample_next != 9'd0)) | (run & acc_writable));
+                        ((~acc_dropping_next & (acc_sample_next != 9'd0)) | (run & acc_writable & ~acc_moves));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -60,9 +60,13 @@ module gather_enum_line (
     assign a0 = pa0;
 
     // PIPELINE ADVANCE
+    // Lines move every second cycle at most, in the second phase of the multiplier.
+    reg  phase;
     wire adv;
+    wire move;
 
     assign adv = ~desc_valid | desc_take;
+    assign move = adv & phase;
 
     // LINE ISSUE
     reg        active;
@@ -72,7 +76,7 @@ module gather_enum_line (
 
     wire issue;
 
-    assign issue = active & adv;
+    assign issue = active & move;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,13 +149,13 @@ module gather_enum_line (
             v1 <= 1'b0;
         end else if (load) begin
             v1 <= 1'b0;
-        end else if (adv) begin
+        end else if (move) begin
             v1 <= issue;
         end
     end
 
     always @(posedge clk) begin
-        if (adv) begin
+        if (move) begin
             e1 <= ~(tl1 | tr1) | ~(tl0 | tr0);
             y1 <= y_lo + line[7:0];
             l1a <= lo1;
@@ -179,13 +183,13 @@ module gather_enum_line (
             v2 <= 1'b0;
         end else if (load) begin
             v2 <= 1'b0;
-        end else if (adv) begin
+        end else if (move) begin
             v2 <= v1;
         end
     end
 
     always @(posedge clk) begin
-        if (adv) begin
+        if (move) begin
             e2 <= e1 | (lo_max > hi_min);
             y2 <= y1;
             lo2 <= lo_max;
@@ -194,36 +198,63 @@ module gather_enum_line (
     end
 
     // STAGE 3: PRODUCTS
+    // One multiplier serves both planes, plane r in the first cycle of a line and plane r + 1 in the second.
     reg        v3;
     reg        e3;
     reg [7:0]  y3;
     reg [7:0]  xs3;
     reg [7:0]  xe3;
+    reg [23:0] first_lo;
+    reg [24:0] first_hi;
     reg [23:0] prod0_lo;
     reg [24:0] prod0_hi;
     reg [23:0] prod1_lo;
     reg [24:0] prod1_hi;
+
+    wire [31:0] factor;
+    wire [23:0] mult_lo;
+    wire [24:0] mult_hi;
+
+    assign factor = phase ? a1 : pa0;
+    assign mult_lo = factor[15:0] * lo2;
+    assign mult_hi = $signed(factor[31:16]) * $signed({1'b0, lo2});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 1'b0;
+        end else if (load) begin
+            phase <= 1'b0;
+        end else if (!phase) begin
+            phase <= 1'b1;
+        end else if (adv) begin
+            phase <= 1'b0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             v3 <= 1'b0;
         end else if (load) begin
             v3 <= 1'b0;
-        end else if (adv) begin
+        end else if (move) begin
             v3 <= v2;
         end
     end
 
     always @(posedge clk) begin
-        if (adv) begin
+        if (!phase) begin
+            first_lo <= mult_lo;
+            first_hi <= mult_hi;
+        end
+        if (move) begin
             e3 <= e2;
             y3 <= y2;
             xs3 <= x_lo + lo2;
             xe3 <= x_lo + hi2;
-            prod0_lo <= pa0[15:0] * lo2;
-            prod0_hi <= $signed(pa0[31:16]) * $signed({1'b0, lo2});
-            prod1_lo <= a1[15:0] * lo2;
-            prod1_hi <= $signed(a1[31:16]) * $signed({1'b0, lo2});
+            prod0_lo <= first_lo;
+            prod0_hi <= first_hi;
+            prod1_lo <= mult_lo;
+            prod1_hi <= mult_hi;
         end
     end
 
@@ -309,7 +340,7 @@ module gather_enum_line (
         if (load) begin
             zl0 <= load_zl0;
             zl1 <= load_zl1;
-        end else if (adv && v3) begin
+        end else if (move && v3) begin
             zl0 <= next0;
             zl1 <= next1;
         end
@@ -321,13 +352,15 @@ module gather_enum_line (
             desc_valid <= 1'b0;
         end else if (load) begin
             desc_valid <= 1'b0;
-        end else if (adv) begin
+        end else if (move) begin
             desc_valid <= v3 & ~e3;
+        end else if (desc_take) begin
+            desc_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (adv) begin
+        if (move) begin
             desc_xs <= xs3;
             desc_xe <= xe3;
             desc_y <= y3;

@@ -69,7 +69,6 @@ module gather_enum_plane (
     reg [28:0] q3;
     reg [36:0] q4;
     reg [41:0] acc;
-    reg [41:0] partial;              // c - 1 + b*y_lo
     reg [41:0] right_zl;             // c + a*x_hi + b*y_lo - 1
     reg [31:0] den;
     reg [39:0] mcand;
@@ -448,13 +447,11 @@ module gather_enum_plane (
                     mcand <= {{8{plane_a[31]}}, plane_a};
                     mphase <= mphase + 2'd1;
                     if (mphase == 2'd0) begin
-                        partial <= alu_sum;
                         mplier <= x_lo;
                     end
                     if (mphase == 2'd1) begin
                         plane_zl <= alu_sum;
-                        acc <= partial;
-                        mplier <= x_hi;
+                        mplier <= x_hi - x_lo;
                     end
                     if (mphase == 2'd2) begin
                         right_zl <= alu_sum;
