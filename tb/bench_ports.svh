@@ -60,6 +60,7 @@
     bit  det_gate_open = 0;
     int  det_rows_sent = 0;
     int  det_row_start_cyc = 0;
+    int  det_row_end_cyc [0:63];
     int  intake_stall_cycles = 0;
     int  row_groups_done = 0;
     int  det_trigger_row = -1;      // raises det_trigger at sample det_trigger_pos of this row
@@ -256,7 +257,7 @@
                     bd_rows_done = bd_idx / 512 + 1;
                     if (bd_idx / 512 < 1024)
                         bd_row_cyc[bd_idx / 512] = cyc;
-                    if (r5_stalls && chance(RNG_MISC, 300))
+                    if (r5_stalls && chance(RNG_MISC, 150))
                         vox_stall_until = cyc + rand_range(RNG_MISC, 600, 1500);
                     // rows 0 and 1 of a later view are in while the last voxels of the view before wait
                     if (edge_stalls && bd_idx / 512 >= 256 && (bd_idx / 512) % 256 <= 1)

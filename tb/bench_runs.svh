@@ -551,6 +551,10 @@
         if (error[6:0] !== expected[6:0])
             mismatch($sformatf("ERROR reads %08h at the end, expected %08h", error, expected));
         reg_expect(A_RING_STATUS, 32'h1, "RING_STATUS at the end");
+        // the buffer goes to the filter within 30,000 cycles of the last sample, and the first
+        // group of 512 cycles, the kernel fill and the output FIFO come on top
+        if (check_row_rate && n_rows > 0 && fr_row_cyc[0] - det_row_end_cyc[0] > 30000 + 512 + 64)
+            mismatch($sformatf("frow: row 0 starts %0d cycles after its last det sample", fr_row_cyc[0] - det_row_end_cyc[0]));
         if (check_row_rate)
             for (int i = 1; i < n_rows; i++) begin
                 // R3: one row every 262,144/LANES cycles once the filter runs
@@ -580,7 +584,8 @@
         if (passes_known)
             $display("BENCH band retire checks: %0d", r5_checked);
         if (n_rows > 1)
-            $display("BENCH row time %0d cycles", fr_row_cyc[1] - fr_row_cyc[0]);
+            $display("BENCH row time %0d cycles, first row out %0d cycles after its last sample",
+                     fr_row_cyc[1] - fr_row_cyc[0], fr_row_cyc[0] - det_row_end_cyc[0]);
     endtask
 
     // MAIN
@@ -849,6 +854,9 @@
             $display("BENCH filter %0.0f cycles per row, gather %0d cycles on the window, %0.0f for the whole cube",
                      row_cycles, vx_last_out_cyc - bd_row_cyc[1], gather_cycles);
             $display("FIGURE scan_ms %0d", int'(scan_ms));
+            // R2: the worst planned geometry fits the 60 s scan
+            if (scan_ms >= 60000.0)
+                mismatch($sformatf("scan: %0.0f ms extrapolated, the budget is 60,000", scan_ms));
             $display("FIGURE voxel_latency_cycles %0d", vox_latency_max);
             $display("FIGURE intake_stall_cycles %0d", intake_stall_cycles);
             if (intake_stall_cycles != 0)
