@@ -42,7 +42,7 @@ module gather_fifo (
     end
 
     always @(posedge clk) begin
-        if (main_free) begin
+        if (main_free & (spare_valid | push)) begin
             main_addr <= spare_valid ? spare_addr : push_addr;
             main_cont <= spare_valid ? spare_cont : push_cont;
         end

@@ -74,6 +74,6 @@ module gather_voxel (
         vox_out_data <= saturated;
     end
 
-    assign active = in_valid | vox_out_valid;
+    assign active = vox_out_valid;
 
 endmodule
