@@ -75,7 +75,7 @@ module gudgeon #(
     wire        row_take;
     wire [15:0] threshold;
     wire [15:0] mu;
-    wire [14:0] dist;
+    wire [14:0] distance;
     wire [12:0] u0;
     wire [11:0] v0;
     wire        gather_committed;
@@ -211,7 +211,7 @@ module gudgeon #(
         .row_take           (row_take),
         .threshold          (threshold),
         .mu                 (mu),
-        .dist               (dist),
+        .distance           (distance),
         .u0                 (u0),
         .v0                 (v0),
         .gather_committed   (gather_committed),
@@ -252,7 +252,7 @@ module gudgeon #(
         .row_take      (row_take),
         .threshold     (threshold),
         .mu            (mu),
-        .dist          (dist),
+        .distance      (distance),
         .u0            (u0),
         .v0            (v0),
         .err_det_frame (err_det_frame),

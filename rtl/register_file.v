@@ -29,7 +29,7 @@ module register_file (
     input  wire        row_take,
     output reg  [15:0] threshold,
     output reg  [15:0] mu,
-    output reg  [14:0] \dist ,
+    output reg  [14:0] distance,
     output reg  [12:0] u0,
     output reg  [11:0] v0,
 
@@ -84,9 +84,6 @@ module register_file (
     localparam ADDR_VOL_HI        = 16'h002E;
 
     localparam VOL_WHOLE = 24'hFFFFFF;
-
-    // The port dist is written as an escaped name because dist is a keyword
-    // of SystemVerilog, and this file is also read by SystemVerilog front ends.
 
     // REQUEST
     // The request pulse comes from a register that a ring reset can clear at
@@ -252,13 +249,13 @@ module register_file (
         if (!rst_n) begin
             threshold <= 16'd0;
             mu        <= 16'd0;
-            \dist     <= 15'd0;
+            distance <= 15'd0;
             u0        <= 13'd0;
             v0        <= 12'd0;
         end else begin
             threshold <= threshold_shadow;
             mu        <= mu_shadow;
-            \dist     <= dist_shadow;
+            distance <= dist_shadow;
             u0        <= u0_shadow;
             v0        <= v0_shadow;
         end
