@@ -6,8 +6,10 @@ read_wire_values
 set_routing_layers -signal $routing_layers
 
 # REPAIR
+# A setup repair here closes the few input paths that placement leaves short, ahead of the clock tree.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement
