@@ -8,8 +8,9 @@ module gather_enum_column (
     input  wire [7:0]  desc_y,
     input  wire [40:0] desc_z0,
     input  wire [40:0] desc_z1,
+    input  wire [7:0]  desc_pass,
     output wire        desc_take,
-    input  wire [31:0] a0,
+    input  wire [31:0] a0,           // slopes of the descriptor's pass
     input  wire [31:0] a1,
     input  wire [7:0]  z_lo,
     input  wire [7:0]  z_hi,
@@ -19,6 +20,8 @@ module gather_enum_column (
     output wire [7:0]  vox_x,
     output wire [7:0]  vox_y,
     output wire [7:0]  vox_z,
+    output wire [7:0]  vox_pass,
+    output wire [7:0]  oldest_pass,  // pass of the oldest column held, when not idle
     output wire        idle
 );
 
@@ -27,6 +30,9 @@ module gather_enum_column (
     reg [7:0]  a_x;
     reg [7:0]  a_xe;
     reg [7:0]  a_y;
+    reg [7:0]  a_pass;
+    reg [31:0] a_a0;
+    reg [31:0] a_a1;
     reg [40:0] a_z0;
     reg [40:0] a_z1;
 
@@ -34,6 +40,7 @@ module gather_enum_column (
     reg        b_v;
     reg [7:0]  b_x;
     reg [7:0]  b_y;
+    reg [7:0]  b_pass;
     reg [8:0]  b_zs;
     reg [8:0]  b_ze;
 
@@ -43,6 +50,7 @@ module gather_enum_column (
     reg        c_last;
     reg [7:0]  c_x;
     reg [7:0]  c_y;
+    reg [7:0]  c_pass;
     reg [7:0]  c_z;
     reg [8:0]  c_ze;
 
@@ -69,7 +77,7 @@ module gather_enum_column (
         .CHUNK (11)
     ) u_step0 (
         .a    (a_z0),
-        .b    ({{9{a0[31]}}, a0}),
+        .b    ({{9{a_a0[31]}}, a_a0}),
         .cin  (1'b0),
         .sum  (step0),
         .cout (unused_carry0)
@@ -80,7 +88,7 @@ module gather_enum_column (
         .CHUNK (11)
     ) u_step1 (
         .a    (a_z1),
-        .b    ({{9{a1[31]}}, a1}),
+        .b    ({{9{a_a1[31]}}, a_a1}),
         .cin  (1'b0),
         .sum  (step1),
         .cout (unused_carry1)
@@ -104,6 +112,9 @@ module gather_enum_column (
                 a_x <= desc_xs;
                 a_xe <= desc_xe;
                 a_y <= desc_y;
+                a_pass <= desc_pass;
+                a_a0 <= a0;
+                a_a1 <= a1;
                 a_z0 <= desc_z0;
                 a_z1 <= desc_z1;
             end
@@ -142,6 +153,7 @@ module gather_enum_column (
         if (b_adv) begin
             b_x <= a_x;
             b_y <= a_y;
+            b_pass <= a_pass;
             b_zs <= zs;
             b_ze <= ze;
         end
@@ -172,6 +184,7 @@ module gather_enum_column (
         if (c_done) begin
             c_x <= b_x;
             c_y <= b_y;
+            c_pass <= b_pass;
             c_z <= b_zs[7:0];
             c_ze <= b_ze;
         end else if (!vox_stall) begin
@@ -183,6 +196,8 @@ module gather_enum_column (
     assign vox_x = c_x;
     assign vox_y = c_y;
     assign vox_z = c_z;
+    assign vox_pass = c_pass;
+    assign oldest_pass = c_v ? c_pass : b_v ? b_pass : a_pass;
     assign idle = ~a_v & ~b_v & ~c_v;
 
 endmodule

@@ -79,8 +79,8 @@ module gather_enumerator (
     wire signed [17:0] lead;
     wire       rows_in;
 
-    // rows seq and seq + 1 are complete
-    assign lead = filled_seq - seq - 18'd2;
+    // rows r and r + 1 of the pass to start are complete
+    assign lead = filled_seq - {base[17:8], pass} - 18'd2;
     assign rows_in = (lead >= 18'sd0);
 
     // PLANE ENGINE
@@ -221,6 +221,9 @@ module gather_enumerator (
     );
 
     // COLUMN LOOP
+    // The column loop drains a pass while the line generator starts the next one.
+    wire [7:0] oldest_pass;
+
     gather_enum_column u_column (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -230,6 +233,7 @@ module gather_enumerator (
         .desc_y     (desc_y),
         .desc_z0    (desc_z0),
         .desc_z1    (desc_z1),
+        .desc_pass  (pass),
         .desc_take  (desc_take),
         .a0         (a0),
         .a1         (next_a),
@@ -241,8 +245,19 @@ module gather_enumerator (
         .vox_x      (vox_x),
         .vox_y      (vox_y),
         .vox_z      (vox_z),
+        .vox_pass   (vox_pass),
+        .oldest_pass (oldest_pass),
         .idle       (column_idle)
     );
+
+    // OLDEST PASS HELD
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq <= 18'd0;
+        end else begin
+            seq <= {base[17:8], column_idle ? pass : oldest_pass};
+        end
+    end
 
     // VIEW AND PASS SEQUENCE
     always @(posedge clk or negedge rst_n) begin
@@ -250,7 +265,6 @@ module gather_enumerator (
             state <= V_IDLE;
             pass <= 8'd0;
             base <= 18'd0;
-            seq <= 18'd0;
             take <= 1'b0;
             in_view <= 1'b0;
             geometry <= 1'b0;
@@ -294,21 +308,19 @@ module gather_enumerator (
                     end
                 end
                 V_RUN: begin
-                    if (line_idle && column_idle) begin
+                    if (line_idle) begin
                         state <= V_END;
                     end
                 end
                 V_END: begin
-                    if (pass == 8'd254) begin
+                    if (pass != 8'd254) begin
+                        pass <= pass + 8'd1;
+                        state <= V_READY;
+                    end else if (column_idle) begin
                         pass <= 8'd0;
                         base <= {base[17:8] + 10'd1, 8'd0};
-                        seq <= {base[17:8] + 10'd1, 8'd0};
                         in_view <= 1'b0;
                         state <= V_IDLE;
-                    end else begin
-                        pass <= pass + 8'd1;
-                        seq <= seq + 18'd1;
-                        state <= V_READY;
                     end
                 end
                 default: begin
@@ -321,7 +333,6 @@ module gather_enumerator (
     assign gather_take = take;
     assign view_base = base;
     assign cur_seq = seq;
-    assign vox_pass = pass;
     assign err_geometry = geometry;
     assign busy = in_view;
 
