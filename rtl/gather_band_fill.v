@@ -70,7 +70,7 @@ module gather_band_fill (
     reg [17:0] seq;             // row being filled
     reg [8:0]  sample;          // index of the next sample in the row
     reg [15:0] hold;
-    reg        last_word;       // word 511 is written in this cycle
+    reg        last_word;       // word 511 goes out in the next cycle
     reg [1:0]  last_sram;
     reg [17:0] filled;
 

@@ -222,9 +222,7 @@ module gather_enum_plane (
                 alu_y = p_step;
                 alu_sub = 1'b1;
             end
-            default: begin
-                alu_x = 42'd0;
-            end
+            default: ;
         endcase
     end
 
@@ -264,9 +262,7 @@ module gather_enum_plane (
                 div_lo = {acc[31:0], 23'd0};
                 div_count = 6'd46;
             end
-            default: begin
-                div_start = 1'b0;
-            end
+            default: ;
         endcase
     end
 
@@ -506,9 +502,7 @@ module gather_enum_plane (
                 endcase
                 sel <= sel + 2'd1;
             end
-            default: begin
-                mphase <= mphase;
-            end
+            default: ;
         endcase
 
         if (state == S_ABSA && a_zero) begin
