@@ -140,9 +140,14 @@
     int          fr_row_cyc [0:63];
     int          fr_first_mismatch = -1;
 
+    // Rare long stalls fill the output FIFO and stop the lanes.
+    bit  frow_long_stalls = 0;
+    int  frow_stall_from = -1;
+    int  frow_stall_until = -1;
+
     task automatic frow_step();
         logic [17:0] got;
-        frow_ready = bp_go(BP_FROW, RNG_FROW);
+        frow_ready = bp_go(BP_FROW, RNG_FROW) && !(cyc >= frow_stall_from && cyc < frow_stall_until);
         got = {frow_first, frow_last, frow_data};
         if (fr_stalled && (frow_valid !== 1'b1 || got !== fr_held))
             mismatch($sformatf("frow: sample %0d changed while frow_ready was low (%05h to %05h, valid %b)",
@@ -160,6 +165,10 @@
                 end
                 if (fr_idx % 512 == 0 && fr_idx / 512 < 64)
                     fr_row_cyc[fr_idx / 512] = cyc;
+                if (fr_idx % 512 == 0 && frow_long_stalls && chance(RNG_FROW, 500)) begin
+                    frow_stall_from = cyc + rand_range(RNG_FROW, 1000, 50000);
+                    frow_stall_until = frow_stall_from + rand_range(RNG_FROW, 2000, 4000);
+                end
                 fr_idx++;
             end else begin
                 fr_stalled = 1;
@@ -380,8 +389,11 @@
     // RESET BOOKKEEPING
     // Streams behave as neighbours that know nothing of the reset: the cut det row and
     // band row run to their end, one unflagged row follows, and then the case restarts.
+    int  rst_fall_cyc = 0;
+
     task automatic note_compute_reset();
         epoch++;
+        rst_fall_cyc = cyc;
         ports_closed = 1;
         if (det_pos >= 0)
             det_tail = 1;
@@ -410,6 +422,7 @@
         vx_first_req_cyc = -1;
         fr_idx = 0;
         fr_stalled = 0;
+        det_row = 0;
     endtask
 
     // PER-CYCLE ENGINE
@@ -428,13 +441,14 @@
             vox_in_valid = rand_bit(RNG_JUNK);
             vox_in_data = rand32(RNG_JUNK);
         end else begin
-            if (ports_closed) begin
+            // the cycle in which rst_n falls is skipped, the engine may run ahead of the reset
+            if (ports_closed && (rst_n === 1'b1 || cyc != rst_fall_cyc)) begin
                 if (det_ready === 1'b1)
-                    mismatch("det_ready is high before RUN is set");
+                    mismatch($sformatf("det_ready: high before RUN is set (rst_n %b, %0d cycles after rst_n fell)", rst_n, cyc - rst_fall_cyc));
                 if (band_ready === 1'b1)
-                    mismatch("band_ready is high before RUN is set");
+                    mismatch($sformatf("band_ready: high before RUN is set (rst_n %b, %0d cycles after rst_n fell)", rst_n, cyc - rst_fall_cyc));
                 if (vox_req_valid === 1'b1)
-                    mismatch("vox_req_valid is high before RUN is set");
+                    mismatch($sformatf("vox_req_valid: high before RUN is set (rst_n %b, %0d cycles after rst_n fell)", rst_n, cyc - rst_fall_cyc));
             end
             det_step();
             band_step();

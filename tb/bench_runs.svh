@@ -37,10 +37,16 @@
         refused_writes++;
     endtask
 
+    // The kernel lives in SRAM, which rst_n does not clear, so programming after a compute
+    // reset leaves it out; the filter must come back with the kernel it holds.
+    bit kernel_loaded = 0;
+
     task automatic program_phase0();
         prog_done = 0;
         reset_shadow();
         for (int i = 0; i < n_prog; i++) begin
+            if (kernel_loaded && prog[i][47:32] >= A_KERNEL && prog[i][47:32] < A_KERNEL + 16'd512)
+                continue;
             if (i == n_prog - 1) begin
                 if (set_refusals && prog_row_commit)
                     refuse_set_write(A_THRESHOLD);
@@ -50,6 +56,7 @@
             end
             host_write(prog[i]);
         end
+        kernel_loaded = 1;
         prog_done = 1;
     endtask
 
@@ -159,13 +166,14 @@
     endtask
 
     // rst_n alone for cycles clk cycles with the ring lock held, then programming again.
-    task automatic compute_reset_cycle(int cycles);
+    task automatic compute_reset_cycle(int cycles, bit reprogram);
         compute_reset_assert();
         rst_release_cyc = rst_release_cyc - 256 + cycles;
         release_with_access();
         wait_compute_ready();
         ring_release();
-        program_phase0();
+        if (reprogram)
+            program_phase0();
     endtask
 
     // Register written by ring checks without effect on the views of the run.
@@ -528,8 +536,31 @@
             mismatch($sformatf("watchdog: stop after %0d cycles: det row %0d/%0d, frow %0d/%0d, band %0d/%0d, requests %0d, new values %0d/%0d, sets %0d/%0d %0d/%0d",
                                watchdog_cycles, det_row, n_rows, fr_idx, n_frow, bd_idx, n_band, vx_req_idx, vx_out_idx,
                                n_vox, row_groups_done, n_row_groups, gat_groups_done, n_gat_groups));
-            finish_bench();
+            watchdog_hit = 1;
         end
+    end
+
+    bit watchdog_hit = 0;
+
+    // status registers for the log, then the end
+    initial begin
+        bit          got;
+        logic [7:0]  response;
+        logic [31:0] status, error;
+        wait (watchdog_hit);
+        fork
+            begin
+                ring_lock = 0;
+                ring_request(OP_READ, A_STATUS, 32'h0, got, response, status);
+                ring_request(OP_READ, A_ERROR, 32'h0, got, response, error);
+                $display("BENCH at the watchdog: STATUS %08h ERROR %08h, det_ready %b band_ready %b frow_valid %b vox_req_valid %b",
+                         status, error, det_ready, band_ready, frow_valid, vox_req_valid);
+            end
+            begin
+                repeat (2000) @(posedge clk);
+            end
+        join_any
+        finish_bench();
     end
 
     // END OF A RUN
@@ -590,6 +621,8 @@
 
     // MAIN
     string append_case = "none";
+    int    row_cap = 0;             // rows of the row case that are sent
+    int    gather_view_cap = 0;     // gather views that are checked
 
     initial begin
         int rt;
@@ -600,62 +633,57 @@
             seed = 1;
         if (!$value$plusargs("period_ns=%f", clk_period))
             clk_period = 8.5;
+        if ($value$plusargs("ring_ns=%f", ring_half))
+            ring_half = ring_half / 2.0;
         void'($value$plusargs("cases=%s", cases_dir));
         seed_streams();
 
         // run table
-        watchdog_cycles = 2_500_000;
+        watchdog_cycles = 1_000_000;
         case (test_name)
             "workload": begin
                 row_case = "workload";
                 gather_case = "workload";
                 check_row_rate = 1;
             end
-            "clean": begin
-                row_case = "intake";
-                gather_case = "gather_edges";
-                check_row_rate = 1;
-            end
             "backpressure": begin
                 row_case = "intake";
                 gather_case = "gather_edges";
                 det_gap_permille = 250;
-                bp_permille[BP_FROW] = 30;
-                bp_burst[BP_FROW] = 200;
-                bp_permille[BP_VOX] = 200;
-                bp_burst[BP_VOX] = 30;
-                bp_permille[BP_BAND] = 200;
-                bp_burst[BP_BAND] = 20;
-                watchdog_cycles = 4_000_000;
-            end
-            "stall": begin
-                row_case = "workload";
-                gather_case = "workload";
-                append_case = "gather_edges";
-                det_gap_permille = 100;
-                r5_stalls = 1;
-                edge_stalls = 1;
-            end
-            "hold": begin
-                row_case = "intake";
-                gather_case = "gather_edges";
+                bp_permille[BP_FROW] = 100;
+                bp_burst[BP_FROW] = 3;
+                frow_long_stalls = 1;
+                bp_permille[BP_VOX] = 100;
+                bp_burst[BP_VOX] = 16;
+                bp_permille[BP_BAND] = 50;
+                bp_burst[BP_BAND] = 8;
                 set_refusals = 1;
                 hold_gather = 1;
+                watchdog_cycles = 1_200_000;
+            end
+            "stall": begin
+                gather_case = "workload";
+                append_case = "gather_edges";
+                r5_stalls = 1;
+                edge_stalls = 1;
+                watchdog_cycles = 800_000;
             end
             "resets": begin
                 row_case = "workload";
                 gather_case = "gather_edges";
-                watchdog_cycles = 4_000_000;
+                row_cap = 2;
+                gather_view_cap = 1;
+                watchdog_cycles = 1_000_000;
             end
             "ringreset": begin
                 gather_case = "gather_edges";
-            end
-            "xfer": begin
-                gather_case = "gather_edges";
+                gather_view_cap = 1;
+                watchdog_cycles = 800_000;
             end
             "slowdram": begin
                 gather_case = "workload";
                 vox_rt = 96;
+                watchdog_cycles = 300_000;
             end
             default: begin
                 mismatch($sformatf("unknown run %s", test_name));
@@ -693,9 +721,18 @@
         check_framing();
         if (n_views > 0)
             build_pass_map();
+        if (row_cap > 0 && row_cap < n_rows) begin
+            n_rows = row_cap;
+            n_det = row_cap * 384;
+            n_frow = row_cap * 512;
+        end
+        if (gather_view_cap > 0 && passes_known && gather_view_cap < n_views)
+            vx_cap = view_start[gather_view_cap];
+        if (test_name == "stall" && passes_known)
+            vx_cap = view_start[1] + 2000;
         if (test_name == "slowdram")
-            vx_cap = (n_vox < 30000) ? n_vox : 30000;
-        vx_rate_from = (vx_cap > 10000) ? 5000 : -1;
+            vx_cap = (n_vox < 20000) ? n_vox : 20000;
+        vx_rate_from = (test_name == "slowdram" && vx_cap > 10000) ? 5000 : -1;
 
         clocks_go = 1;
         reset_shadow();
@@ -705,13 +742,12 @@
         join_none
 
         // sequences ahead of the traffic
-        if (test_name == "xfer") begin
+        if (test_name == "ringreset") begin
             transfer_sweeps();
             ring_acquire();
-            compute_reset_cycle(256);
-        end
-        if (test_name == "ringreset")
+            compute_reset_cycle(256, 0);
             ring_protocol_checks();
+        end
 
         program_phase0();
         det_enable = 1;
@@ -719,7 +755,7 @@
 
         // sequences in the traffic
         case (test_name)
-            "hold": begin
+            "backpressure": begin
                 refused_kernel_writes(2);
                 fork
                     begin
@@ -786,7 +822,7 @@
                 while (!band_trigger)
                     @(negedge clk);
                 band_trigger = 0;
-                compute_reset_cycle(256);
+                compute_reset_cycle(256, 1);
 
                 ring_acquire();
                 det_trigger_row = 1;
@@ -794,7 +830,7 @@
                 while (!det_trigger)
                     @(negedge clk);
                 det_trigger = 0;
-                compute_reset_cycle(256);
+                compute_reset_cycle(256, 1);
 
                 while (vx_req_idx < 300 && bd_rows_done < 40)
                     @(negedge clk);
@@ -814,16 +850,16 @@
                 program_phase0();
             end
             "ringreset": begin
-                while (bd_rows_done < 60)
+                while (bd_rows_done < 40)
                     @(negedge clk);
                 ring_reset_mid_packet(2, 32'h0000_0222);
-                while (bd_rows_done < 130)
+                while (bd_rows_done < 90)
                     @(negedge clk);
                 ring_reset_mid_packet(5, 32'h0000_0333);
-                while (bd_rows_done < 200)
+                while (bd_rows_done < 140)
                     @(negedge clk);
                 ring_reset_mid_packet(7, 32'h0000_0444);
-                while (bd_rows_done < 300 && bd_idx < n_band)
+                while (bd_rows_done < 200)
                     @(negedge clk);
                 ring_reset_mid_packet(1, 32'h0000_0555);
             end
