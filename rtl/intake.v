@@ -15,7 +15,7 @@ module intake (
     output reg         row_take,
     input  wire [15:0] threshold,
     input  wire [15:0] mu,
-    input  wire [14:0] dist,
+    input  wire [14:0] distance,
     input  wire [12:0] u0,
     input  wire [11:0] v0,
     output reg         err_det_frame,
@@ -213,36 +213,25 @@ module intake (
         end
     end
 
-    // ACTIVE ROW SET
-    wire set_clk;
+    // FIT INPUT
+    // The register file holds the active row set and loads it in the cycle
+    // of row_take, so the fit sees each sample one cycle after its write to
+    // have the new threshold on sample 0 of a view.
+    reg        fit_valid;
+    reg [8:0]  fit_index;
+    reg [15:0] fit_data;
 
-    clock_gate u_set_gate (
-        .clk         (clk),
-        .enable      (take),
-        .test_enable (scan_en),
-        .gated_clk   (set_clk)
-    );
-
-    reg [15:0] active_threshold;
-    reg [15:0] active_mu;
-    reg [14:0] active_dist;
-    reg [12:0] active_u0;
-    reg [11:0] active_v0;
-
-    always @(posedge set_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_threshold <= 16'd0;
-            active_mu        <= 16'd0;
-            active_dist      <= 15'd0;
-            active_u0        <= 13'd0;
-            active_v0        <= 12'd0;
+            fit_valid <= 1'b0;
         end else begin
-            active_threshold <= threshold;
-            active_mu        <= mu;
-            active_dist      <= dist;
-            active_u0        <= u0;
-            active_v0        <= v0;
+            fit_valid <= sample_valid;
         end
+    end
+
+    always @(posedge clk) begin
+        fit_index <= sample_index;
+        fit_data  <= sample_data;
     end
 
     // FIT
@@ -260,10 +249,10 @@ module intake (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
-        .in_valid    (sample_valid),
-        .in_index    (sample_index),
-        .in_data     (sample_data),
-        .threshold   (active_threshold),
+        .in_valid    (fit_valid),
+        .in_index    (fit_index),
+        .in_data     (fit_data),
+        .threshold   (threshold),
         .row_done    (fit_done),
         .trunc_left  (trunc_left),
         .trunc_right (trunc_right),
@@ -293,37 +282,37 @@ module intake (
     wire        sweep_finish;
 
     intake_sweep u_sweep (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .start       (fit_done),
-        .trunc_left  (trunc_left),
-        .trunc_right (trunc_right),
-        .left_s0     (left_s0),
-        .left_s1     (left_s1),
-        .left_count  (left_count),
-        .right_s0    (right_s0),
-        .right_s1    (right_s1),
-        .right_count (right_count),
-        .mu          (active_mu),
-        .dist        (active_dist),
-        .u0          (active_u0),
-        .v0          (active_v0),
-        .row         (row_index),
-        .math_start  (math_start),
-        .math_divide (math_divide),
-        .math_num    (math_num),
-        .math_den    (math_den),
-        .math_busy   (math_busy),
-        .math_done   (math_done),
-        .math_result (math_result),
-        .read_en     (sweep_read_en),
-        .read_addr   (sweep_read_addr),
-        .read_data   (sweep_read_data),
-        .write_en    (sweep_write_en),
-        .write_addr  (sweep_write_addr),
-        .write_data  (sweep_write_data),
-        .done        (sweep_finish)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .start           (fit_done),
+        .trunc_left      (trunc_left),
+        .trunc_right     (trunc_right),
+        .left_s0         (left_s0),
+        .left_s1         (left_s1),
+        .left_count      (left_count),
+        .right_s0        (right_s0),
+        .right_s1        (right_s1),
+        .right_count     (right_count),
+        .mu              (mu),
+        .source_distance (distance),
+        .u0              (u0),
+        .v0              (v0),
+        .row             (row_index),
+        .math_start      (math_start),
+        .math_divide     (math_divide),
+        .math_num        (math_num),
+        .math_den        (math_den),
+        .math_busy       (math_busy),
+        .math_done       (math_done),
+        .math_result     (math_result),
+        .read_en         (sweep_read_en),
+        .read_addr       (sweep_read_addr),
+        .read_data       (sweep_read_data),
+        .write_en        (sweep_write_en),
+        .write_addr      (sweep_write_addr),
+        .write_data      (sweep_write_data),
+        .done            (sweep_finish)
     );
 
     math_unit u_math (

@@ -13,7 +13,7 @@ module intake_sweep (
     input  wire [31:0] right_s1,
     input  wire [4:0]  right_count,
     input  wire [15:0] mu,
-    input  wire [14:0] dist,
+    input  wire [14:0] source_distance,
     input  wire [12:0] u0,
     input  wire [11:0] v0,
     input  wire [7:0]  row,
@@ -142,8 +142,8 @@ module intake_sweep (
 
     // EXTENSION COUNTERS
     reg        slope_ready;
-    reg [6:0]  distance;                // next d to evaluate, 1 to 65
-    reg [12:0] distance_sq;
+    reg [6:0]  ext_distance;                // next d to evaluate, 1 to 65
+    reg [12:0] ext_distance_sq;
     reg [6:0]  ext_written;
 
     wire ext_trunc = ext_side ? trunc_right : trunc_left;
@@ -188,10 +188,10 @@ module intake_sweep (
                 if (ext_trunc & ~slope_ready) begin
                     request     = 1'b1;
                     request_job = J_EG;
-                end else if (ext_trunc & (distance != 7'd65) & ~radicand_valid) begin
+                end else if (ext_trunc & (ext_distance != 7'd65) & ~radicand_valid) begin
                     request     = 1'b1;
                     request_job = J_R;
-                    request_tag = ext_side ? 9'd447 + {2'd0, distance} : 9'd64 - {2'd0, distance};
+                    request_tag = ext_side ? 9'd447 + {2'd0, ext_distance} : 9'd64 - {2'd0, ext_distance};
                 end
             end
             PH_SWEEP: begin
@@ -332,26 +332,26 @@ module intake_sweep (
                     end
                     3'd1: begin
                         op_a = {1'b0, edge_slope[15:0]};
-                        op_b = {9'd0, distance, 1'b0};
+                        op_b = {9'd0, ext_distance, 1'b0};
                     end
                     3'd2: begin
                         op_a     = {1'b0, edge_slope[31:16]};
-                        op_b     = {9'd0, distance, 1'b0};
+                        op_b     = {9'd0, ext_distance, 1'b0};
                         op_shift = 2'd1;
                     end
                     3'd3: begin
                         op_a     = {17{edge_slope[32]}};
-                        op_b     = {9'd0, distance, 1'b0};
+                        op_b     = {9'd0, ext_distance, 1'b0};
                         op_shift = 2'd2;
                     end
                     3'd4: begin
                         op_a      = {1'b0, k_coef[15:0]};
-                        op_b      = {4'd0, distance_sq};
+                        op_b      = {4'd0, ext_distance_sq};
                         op_negate = 1'b1;
                     end
                     default: begin
                         op_a      = {7'd0, k_coef[25:16]};
-                        op_b      = {4'd0, distance_sq};
+                        op_b      = {4'd0, ext_distance_sq};
                         op_shift  = 2'd1;
                         op_negate = 1'b1;
                         op_last   = 1'b1;
@@ -361,8 +361,8 @@ module intake_sweep (
             J_Q: begin
                 case (op_index)
                     3'd0: begin
-                        op_a = {2'd0, dist};
-                        op_b = {2'd0, dist};
+                        op_a = {2'd0, source_distance};
+                        op_b = {2'd0, source_distance};
                     end
                     3'd1: begin
                         op_a = {{4{delta_v[12]}}, delta_v};
@@ -551,8 +551,8 @@ module intake_sweep (
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_ready    <= 1'b0;
-            distance       <= 7'd1;
-            distance_sq    <= 13'd1;
+            ext_distance       <= 7'd1;
+            ext_distance_sq    <= 13'd1;
             ext_written    <= 7'd0;
             root_next      <= 10'd0;
             read_next      <= 10'd0;
@@ -573,8 +573,8 @@ module intake_sweep (
             // end changes
             if (side_complete) begin
                 slope_ready <= 1'b0;
-                distance    <= 7'd1;
-                distance_sq <= 13'd1;
+                ext_distance    <= 7'd1;
+                ext_distance_sq <= 13'd1;
                 ext_written <= 7'd0;
             end
 
@@ -586,8 +586,8 @@ module intake_sweep (
                 radicand       <= extension_radicand;
                 radicand_tag   <= job_tag;
                 radicand_valid <= 1'b1;
-                distance       <= distance + 7'd1;
-                distance_sq    <= distance_sq + {5'd0, distance, 1'b1};
+                ext_distance       <= ext_distance + 7'd1;
+                ext_distance_sq    <= ext_distance_sq + {5'd0, ext_distance, 1'b1};
             end
             if (finish & (job == J_Q)) begin
                 radicand       <= acc[31:0];
@@ -686,7 +686,7 @@ module intake_sweep (
         end else if (math_state == T_ROOT) begin
             math_start  = math_done & (phase == PH_SWEEP) & (math_result != 17'd0);
             math_divide = 1'b1;
-            math_num    = {2'd0, dist, 15'd0};
+            math_num    = {2'd0, source_distance, 15'd0};
             math_den    = math_result;
         end
     end
