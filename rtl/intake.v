@@ -102,9 +102,9 @@ module intake (
     wire take    = accept & in_first & row_committed;
     wire receive = accept | ((rx_state == RX_ROW) & in_valid);
 
-    wire [8:0] take_index = accept ? 9'd0 : rx_index;
-    wire       take_end   = take_index == 9'd383;
-    wire       frame_bad  = in_last ^ take_end;
+    wire [8:0] receive_index = accept ? 9'd0 : rx_index;
+    wire       receive_end   = receive_index == 9'd383;
+    wire       frame_bad  = in_last ^ receive_end;
 
     // SAMPLE REGISTER
     // It feeds the fit window and is also the port B write of the sample.
@@ -121,8 +121,8 @@ module intake (
         end else begin
             sample_valid <= receive | (rx_state == RX_PAD);
             if (receive) begin
-                sample_index <= take_index;
-                sample_addr  <= take_index + 9'd64;
+                sample_index <= receive_index;
+                sample_addr  <= receive_index + 9'd64;
             end else begin
                 sample_index <= rx_index;
                 sample_addr  <= rx_index + 9'd64;
@@ -179,8 +179,8 @@ module intake (
                 end
                 default: begin
                     if (receive) begin
-                        rx_index <= take_index + 9'd1;
-                        if (take_end) begin
+                        rx_index <= receive_index + 9'd1;
+                        if (receive_end) begin
                             rx_state <= RX_IDLE;
                         end else if (in_last) begin
                             rx_state <= RX_PAD;
@@ -267,8 +267,8 @@ module intake (
     // SWEEP AND MATH UNIT
     wire        math_start;
     wire        math_divide;
-    wire [31:0] math_num;
-    wire [16:0] math_den;
+    wire [31:0] math_numerator;
+    wire [16:0] math_denominator;
     wire        math_busy;
     wire        math_done;
     wire [16:0] math_result;
@@ -282,50 +282,50 @@ module intake (
     wire        sweep_finish;
 
     intake_sweep u_sweep (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (scan_en),
-        .start           (fit_done),
-        .trunc_left      (trunc_left),
-        .trunc_right     (trunc_right),
-        .left_s0         (left_s0),
-        .left_s1         (left_s1),
-        .left_count      (left_count),
-        .right_s0        (right_s0),
-        .right_s1        (right_s1),
-        .right_count     (right_count),
-        .mu              (mu),
-        .source_distance (distance),
-        .u0              (u0),
-        .v0              (v0),
-        .row             (row_index),
-        .math_start      (math_start),
-        .math_divide     (math_divide),
-        .math_num        (math_num),
-        .math_den        (math_den),
-        .math_busy       (math_busy),
-        .math_done       (math_done),
-        .math_result     (math_result),
-        .read_en         (sweep_read_en),
-        .read_addr       (sweep_read_addr),
-        .read_data       (sweep_read_data),
-        .write_en        (sweep_write_en),
-        .write_addr      (sweep_write_addr),
-        .write_data      (sweep_write_data),
-        .done            (sweep_finish)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .start            (fit_done),
+        .trunc_left       (trunc_left),
+        .trunc_right      (trunc_right),
+        .left_s0          (left_s0),
+        .left_s1          (left_s1),
+        .left_count       (left_count),
+        .right_s0         (right_s0),
+        .right_s1         (right_s1),
+        .right_count      (right_count),
+        .mu               (mu),
+        .source_distance  (distance),
+        .u0               (u0),
+        .v0               (v0),
+        .row              (row_index),
+        .math_start       (math_start),
+        .math_divide      (math_divide),
+        .math_numerator   (math_numerator),
+        .math_denominator (math_denominator),
+        .math_busy        (math_busy),
+        .math_done        (math_done),
+        .math_result      (math_result),
+        .read_en          (sweep_read_en),
+        .read_addr        (sweep_read_addr),
+        .read_data        (sweep_read_data),
+        .write_en         (sweep_write_en),
+        .write_addr       (sweep_write_addr),
+        .write_data       (sweep_write_data),
+        .done             (sweep_finish)
     );
 
     math_unit u_math (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .scan_en (scan_en),
-        .start   (math_start),
-        .divide  (math_divide),
-        .num     (math_num),
-        .den     (math_den),
-        .busy    (math_busy),
-        .done    (math_done),
-        .result  (math_result)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .start       (math_start),
+        .divide      (math_divide),
+        .numerator   (math_numerator),
+        .denominator (math_denominator),
+        .busy        (math_busy),
+        .done        (math_done),
+        .result      (math_result)
     );
 
     always @(posedge clk or negedge rst_n) begin

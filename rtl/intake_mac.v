@@ -7,14 +7,14 @@ module intake_mac (
     input  wire        clear,
     input  wire        negate,
     input  wire [1:0]  shift,       // product weight 2^(16*shift)
-    input  wire [16:0] op_a,
-    input  wire [16:0] op_b,
+    input  wire [16:0] factor_a,
+    input  wire [16:0] factor_b,
     output wire [63:0] acc,
     output wire        idle
 );
 
     // CLOCK GATE
-    reg        mul_valid;
+    reg        held_valid;
     reg        sum_valid;
     reg  [2:0] carry;
 
@@ -22,32 +22,32 @@ module intake_mac (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (issue | mul_valid | sum_valid | (|carry)),
+        .enable      (issue | held_valid | sum_valid | (|carry)),
         .test_enable (scan_en),
         .gated_clk   (mac_clk)
     );
 
     // OPERAND STAGE
-    reg               mul_clear;
-    reg               mul_negate;
-    reg        [1:0]  mul_shift;
-    reg signed [16:0] mul_a;
-    reg signed [16:0] mul_b;
+    reg               held_clear;
+    reg               held_negate;
+    reg        [1:0]  held_shift;
+    reg signed [16:0] held_a;
+    reg signed [16:0] held_b;
 
     always @(posedge mac_clk or negedge rst_n) begin
         if (!rst_n) begin
-            mul_valid <= 1'b0;
+            held_valid <= 1'b0;
         end else begin
-            mul_valid <= issue;
+            held_valid <= issue;
         end
     end
 
     always @(posedge mac_clk) begin
-        mul_clear  <= clear;
-        mul_negate <= negate;
-        mul_shift  <= shift;
-        mul_a      <= op_a;
-        mul_b      <= op_b;
+        held_clear  <= clear;
+        held_negate <= negate;
+        held_shift  <= shift;
+        held_a      <= factor_a;
+        held_b      <= factor_b;
     end
 
     // PRODUCT STAGE
@@ -60,15 +60,15 @@ module intake_mac (
         if (!rst_n) begin
             sum_valid <= 1'b0;
         end else begin
-            sum_valid <= mul_valid;
+            sum_valid <= held_valid;
         end
     end
 
     always @(posedge mac_clk) begin
-        sum_clear  <= mul_clear;
-        sum_negate <= mul_negate;
-        sum_shift  <= mul_shift;
-        product    <= mul_a * mul_b;
+        sum_clear  <= held_clear;
+        sum_negate <= held_negate;
+        sum_shift  <= held_shift;
+        product    <= held_a * held_b;
     end
 
     // ACCUMULATOR
@@ -123,6 +123,6 @@ module intake_mac (
     end
 
     assign acc  = {chunk[3], chunk[2], chunk[1], chunk[0]};
-    assign idle = ~mul_valid & ~sum_valid & ~(|carry);
+    assign idle = ~held_valid & ~sum_valid & ~(|carry);
 
 endmodule

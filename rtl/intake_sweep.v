@@ -20,8 +20,8 @@ module intake_sweep (
 
     output reg         math_start,
     output reg         math_divide,
-    output reg  [31:0] math_num,
-    output reg  [16:0] math_den,
+    output reg  [31:0] math_numerator,
+    output reg  [16:0] math_denominator,
     input  wire        math_busy,
     input  wire        math_done,
     input  wire [16:0] math_result,
@@ -105,11 +105,11 @@ module intake_sweep (
 
     // FIT STEP AND SIDE
     reg  [3:0] fit_step;
-    reg        ext_side;                // 0 left, 1 right
+    reg        extension_side;                // 0 left, 1 right
     reg        negative;                // sign of the sum ahead of its bias
 
     wire fit_left = fit_step >= 4'd4;
-    wire side_left = (phase == PH_FIT) ? fit_left : ~ext_side;
+    wire side_left = (phase == PH_FIT) ? fit_left : ~extension_side;
 
     wire [23:0] side_s0    = side_left ? left_s0 : right_s0;
     wire [31:0] side_s1    = side_left ? left_s1 : right_s1;
@@ -134,19 +134,19 @@ module intake_sweep (
     reg [15:0] edge_right;
     reg [16:0] slope_right;
     reg [41:0] slope_neg;               // -g of the left end, unclamped
-    reg [25:0] k_coef;                  // 4*mu^2 in Q8.24
+    reg [25:0] k_factor;                  // 4*mu^2 in Q8.24
     reg [32:0] edge_slope;              // E*G of the end being extended
 
-    wire [15:0] side_edge  = ext_side ? edge_right : edge_left;
-    wire [16:0] side_slope = ext_side ? slope_right : slope_left;
+    wire [15:0] side_edge  = extension_side ? edge_right : edge_left;
+    wire [16:0] side_slope = extension_side ? slope_right : slope_left;
 
     // EXTENSION COUNTERS
     reg        slope_ready;
-    reg [6:0]  ext_distance;                // next d to evaluate, 1 to 65
-    reg [12:0] ext_distance_sq;
-    reg [6:0]  ext_written;
+    reg [6:0]  extension_distance;                // next d to evaluate, 1 to 65
+    reg [12:0] extension_square;
+    reg [6:0]  extension_written;
 
-    wire ext_trunc = ext_side ? trunc_right : trunc_left;
+    wire extension_truncated = extension_side ? trunc_right : trunc_left;
 
     // SWEEP COUNTERS AND SLOTS
     reg [9:0]  root_next;               // next address whose Q is formed
@@ -185,13 +185,13 @@ module intake_sweep (
                 endcase
             end
             PH_EXT: begin
-                if (ext_trunc & ~slope_ready) begin
+                if (extension_truncated & ~slope_ready) begin
                     request     = 1'b1;
                     request_job = J_EG;
-                end else if (ext_trunc & (ext_distance != 7'd65) & ~radicand_valid) begin
+                end else if (extension_truncated & (extension_distance != 7'd65) & ~radicand_valid) begin
                     request     = 1'b1;
                     request_job = J_R;
-                    request_tag = ext_side ? 9'd447 + {2'd0, ext_distance} : 9'd64 - {2'd0, ext_distance};
+                    request_tag = extension_side ? 9'd447 + {2'd0, extension_distance} : 9'd64 - {2'd0, extension_distance};
                 end
             end
             PH_SWEEP: begin
@@ -213,14 +213,14 @@ module intake_sweep (
 
     // MAC OPERANDS
     reg  [3:0] job;
-    reg  [2:0] op_index;
+    reg  [2:0] term;
     reg  [8:0] job_tag;
 
-    reg        op_last;
-    reg        op_negate;
-    reg [1:0]  op_shift;
-    reg [16:0] op_a;
-    reg [16:0] op_b;
+    reg        term_last;
+    reg        term_negate;
+    reg [1:0]  term_shift;
+    reg [16:0] factor_a;
+    reg [16:0] factor_b;
 
     wire [27:0] coef_first  = (job == J_G) ? coef_c : coef_a;
     wire [27:0] coef_second = (job == J_G) ? coef_d : coef_b;
@@ -230,159 +230,159 @@ module intake_sweep (
     wire [3:0]  run_less = left_count[3:0] - 4'd1;    // m0 - 1, 16 wraps to 15
 
     always @(*) begin
-        op_last   = 1'b0;
-        op_negate = 1'b0;
-        op_shift  = 2'd0;
-        op_a      = 17'd0;
-        op_b      = 17'd0;
+        term_last   = 1'b0;
+        term_negate = 1'b0;
+        term_shift  = 2'd0;
+        factor_a      = 17'd0;
+        factor_b      = 17'd0;
         case (job)
             J_G, J_C: begin
-                op_negate = (job == J_G) & side_left;
-                case (op_index)
+                term_negate = (job == J_G) & side_left;
+                case (term)
                     3'd0: begin
-                        op_a = {1'b0, coef_first[15:0]};
-                        op_b = {1'b0, side_s0[15:0]};
+                        factor_a = {1'b0, coef_first[15:0]};
+                        factor_b = {1'b0, side_s0[15:0]};
                     end
                     3'd1: begin
-                        op_a     = {1'b0, coef_first[15:0]};
-                        op_b     = {9'd0, side_s0[23:16]};
-                        op_shift = 2'd1;
+                        factor_a     = {1'b0, coef_first[15:0]};
+                        factor_b     = {9'd0, side_s0[23:16]};
+                        term_shift = 2'd1;
                     end
                     3'd2: begin
-                        op_a     = {{5{coef_first[27]}}, coef_first[27:16]};
-                        op_b     = {1'b0, side_s0[15:0]};
-                        op_shift = 2'd1;
+                        factor_a     = {{5{coef_first[27]}}, coef_first[27:16]};
+                        factor_b     = {1'b0, side_s0[15:0]};
+                        term_shift = 2'd1;
                     end
                     3'd3: begin
-                        op_a     = {{5{coef_first[27]}}, coef_first[27:16]};
-                        op_b     = {9'd0, side_s0[23:16]};
-                        op_shift = 2'd2;
+                        factor_a     = {{5{coef_first[27]}}, coef_first[27:16]};
+                        factor_b     = {9'd0, side_s0[23:16]};
+                        term_shift = 2'd2;
                     end
                     3'd4: begin
-                        op_a = {1'b0, coef_second[15:0]};
-                        op_b = {1'b0, side_s1[15:0]};
+                        factor_a = {1'b0, coef_second[15:0]};
+                        factor_b = {1'b0, side_s1[15:0]};
                     end
                     3'd5: begin
-                        op_a     = {1'b0, coef_second[15:0]};
-                        op_b     = {1'b0, side_s1[31:16]};
-                        op_shift = 2'd1;
+                        factor_a     = {1'b0, coef_second[15:0]};
+                        factor_b     = {1'b0, side_s1[31:16]};
+                        term_shift = 2'd1;
                     end
                     3'd6: begin
-                        op_a     = {{5{coef_second[27]}}, coef_second[27:16]};
-                        op_b     = {1'b0, side_s1[15:0]};
-                        op_shift = 2'd1;
+                        factor_a     = {{5{coef_second[27]}}, coef_second[27:16]};
+                        factor_b     = {1'b0, side_s1[15:0]};
+                        term_shift = 2'd1;
                     end
                     default: begin
-                        op_a     = {{5{coef_second[27]}}, coef_second[27:16]};
-                        op_b     = {1'b0, side_s1[31:16]};
-                        op_shift = 2'd2;
-                        op_last  = 1'b1;
+                        factor_a     = {{5{coef_second[27]}}, coef_second[27:16]};
+                        factor_b     = {1'b0, side_s1[31:16]};
+                        term_shift = 2'd2;
+                        term_last  = 1'b1;
                     end
                 endcase
             end
             J_BIAS: begin
-                op_b = 17'd1;
-                if (op_index == 3'd0) begin
-                    op_a     = 17'd32;
-                    op_shift = 2'd1;
-                    op_last  = ~negative;
+                factor_b = 17'd1;
+                if (term == 3'd0) begin
+                    factor_a     = 17'd32;
+                    term_shift = 2'd1;
+                    term_last  = ~negative;
                 end else begin
-                    op_a    = 17'h1ffff;
-                    op_last = 1'b1;
+                    factor_a    = 17'h1ffff;
+                    term_last = 1'b1;
                 end
             end
             J_CORR: begin
-                op_b = {7'd0, run_less, 6'd0};
-                case (op_index)
+                factor_b = {7'd0, run_less, 6'd0};
+                case (term)
                     3'd0: begin
-                        op_a     = {1'b0, slope_neg[15:0]};
-                        op_shift = 2'd1;
+                        factor_a     = {1'b0, slope_neg[15:0]};
+                        term_shift = 2'd1;
                     end
                     3'd1: begin
-                        op_a     = {1'b0, slope_neg[31:16]};
-                        op_shift = 2'd2;
+                        factor_a     = {1'b0, slope_neg[31:16]};
+                        term_shift = 2'd2;
                     end
                     default: begin
-                        op_a     = {{7{slope_neg[41]}}, slope_neg[41:32]};
-                        op_shift = 2'd3;
-                        op_last  = 1'b1;
+                        factor_a     = {{7{slope_neg[41]}}, slope_neg[41:32]};
+                        term_shift = 2'd3;
+                        term_last  = 1'b1;
                     end
                 endcase
             end
             J_K: begin
-                if (op_index == 3'd0) begin
-                    op_a = {1'b0, mu};
-                    op_b = {1'b0, mu};
+                if (term == 3'd0) begin
+                    factor_a = {1'b0, mu};
+                    factor_b = {1'b0, mu};
                 end else begin
-                    op_a    = 17'd32;
-                    op_b    = 17'd1;
-                    op_last = 1'b1;
+                    factor_a    = 17'd32;
+                    factor_b    = 17'd1;
+                    term_last = 1'b1;
                 end
             end
             J_EG: begin
-                op_a    = {1'b0, side_edge};
-                op_b    = side_slope;
-                op_last = 1'b1;
+                factor_a    = {1'b0, side_edge};
+                factor_b    = side_slope;
+                term_last = 1'b1;
             end
             J_R: begin
-                case (op_index)
+                case (term)
                     3'd0: begin
-                        op_a = {1'b0, side_edge};
-                        op_b = {1'b0, side_edge};
+                        factor_a = {1'b0, side_edge};
+                        factor_b = {1'b0, side_edge};
                     end
                     3'd1: begin
-                        op_a = {1'b0, edge_slope[15:0]};
-                        op_b = {9'd0, ext_distance, 1'b0};
+                        factor_a = {1'b0, edge_slope[15:0]};
+                        factor_b = {9'd0, extension_distance, 1'b0};
                     end
                     3'd2: begin
-                        op_a     = {1'b0, edge_slope[31:16]};
-                        op_b     = {9'd0, ext_distance, 1'b0};
-                        op_shift = 2'd1;
+                        factor_a     = {1'b0, edge_slope[31:16]};
+                        factor_b     = {9'd0, extension_distance, 1'b0};
+                        term_shift = 2'd1;
                     end
                     3'd3: begin
-                        op_a     = {17{edge_slope[32]}};
-                        op_b     = {9'd0, ext_distance, 1'b0};
-                        op_shift = 2'd2;
+                        factor_a     = {17{edge_slope[32]}};
+                        factor_b     = {9'd0, extension_distance, 1'b0};
+                        term_shift = 2'd2;
                     end
                     3'd4: begin
-                        op_a      = {1'b0, k_coef[15:0]};
-                        op_b      = {4'd0, ext_distance_sq};
-                        op_negate = 1'b1;
+                        factor_a      = {1'b0, k_factor[15:0]};
+                        factor_b      = {4'd0, extension_square};
+                        term_negate = 1'b1;
                     end
                     default: begin
-                        op_a      = {7'd0, k_coef[25:16]};
-                        op_b      = {4'd0, ext_distance_sq};
-                        op_shift  = 2'd1;
-                        op_negate = 1'b1;
-                        op_last   = 1'b1;
+                        factor_a      = {7'd0, k_factor[25:16]};
+                        factor_b      = {4'd0, extension_square};
+                        term_shift  = 2'd1;
+                        term_negate = 1'b1;
+                        term_last   = 1'b1;
                     end
                 endcase
             end
             J_Q: begin
-                case (op_index)
+                case (term)
                     3'd0: begin
-                        op_a = {2'd0, source_distance};
-                        op_b = {2'd0, source_distance};
+                        factor_a = {2'd0, source_distance};
+                        factor_b = {2'd0, source_distance};
                     end
                     3'd1: begin
-                        op_a = {{4{delta_v[12]}}, delta_v};
-                        op_b = {{4{delta_v[12]}}, delta_v};
+                        factor_a = {{4{delta_v[12]}}, delta_v};
+                        factor_b = {{4{delta_v[12]}}, delta_v};
                     end
                     default: begin
-                        op_a    = {{3{delta_u[13]}}, delta_u};
-                        op_b    = {{3{delta_u[13]}}, delta_u};
-                        op_last = 1'b1;
+                        factor_a    = {{3{delta_u[13]}}, delta_u};
+                        factor_b    = {{3{delta_u[13]}}, delta_u};
+                        term_last = 1'b1;
                     end
                 endcase
             end
             default: begin
-                if (op_index == 3'd0) begin
-                    op_a = {1'b0, sample};
-                    op_b = {1'b0, weight};
+                if (term == 3'd0) begin
+                    factor_a = {1'b0, sample};
+                    factor_b = {1'b0, weight};
                 end else begin
-                    op_a    = 17'd16384;
-                    op_b    = 17'd1;
-                    op_last = 1'b1;
+                    factor_a    = 17'd16384;
+                    factor_b    = 17'd1;
+                    term_last = 1'b1;
                 end
             end
         endcase
@@ -395,17 +395,17 @@ module intake_sweep (
     wire        mac_idle;
 
     intake_mac u_mac (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .scan_en (scan_en),
-        .issue   (issue),
-        .clear   (issue & (op_index == 3'd0) & ~continues),
-        .negate  (op_negate),
-        .shift   (op_shift),
-        .op_a    (op_a),
-        .op_b    (op_b),
-        .acc     (acc),
-        .idle    (mac_idle)
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .issue    (issue),
+        .clear    (issue & (term == 3'd0) & ~continues),
+        .negate   (term_negate),
+        .shift    (term_shift),
+        .factor_a (factor_a),
+        .factor_b (factor_b),
+        .acc      (acc),
+        .idle     (mac_idle)
     );
 
     wire finish = (mac_state == M_WAIT) & mac_idle;
@@ -424,12 +424,12 @@ module intake_sweep (
         if (!rst_n) begin
             mac_state <= M_IDLE;
             job       <= J_G;
-            op_index  <= 3'd0;
+            term  <= 3'd0;
             job_tag   <= 9'd0;
         end else begin
             case (mac_state)
                 M_IDLE: begin
-                    op_index <= 3'd0;
+                    term <= 3'd0;
                     if (request) begin
                         mac_state <= M_ISSUE;
                         job       <= request_job;
@@ -437,8 +437,8 @@ module intake_sweep (
                     end
                 end
                 M_ISSUE: begin
-                    op_index <= op_index + 3'd1;
-                    if (op_last) begin
+                    term <= term + 3'd1;
+                    if (term_last) begin
                         mac_state <= M_WAIT;
                     end
                 end
@@ -452,19 +452,19 @@ module intake_sweep (
     end
 
     // PHASE SEQUENCE
-    wire side_complete = (phase == PH_EXT) & (ext_written == 7'd64) & (math_state == T_IDLE) & (mac_state == M_IDLE);
+    wire side_complete = (phase == PH_EXT) & (extension_written == 7'd64) & (math_state == T_IDLE) & (mac_state == M_IDLE);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase    <= PH_IDLE;
             fit_step <= 4'd0;
-            ext_side <= 1'b0;
+            extension_side <= 1'b0;
             done     <= 1'b0;
         end else begin
             done <= 1'b0;
             case (phase)
                 PH_IDLE: begin
-                    ext_side <= 1'b0;
+                    extension_side <= 1'b0;
                     if (start) begin
                         fit_step <= trunc_right ? 4'd0 : 4'd4;
                         phase    <= (trunc_right | trunc_left) ? PH_FIT : PH_EXT;
@@ -483,8 +483,8 @@ module intake_sweep (
                 end
                 PH_EXT: begin
                     if (side_complete) begin
-                        ext_side <= 1'b1;
-                        if (ext_side) begin
+                        extension_side <= 1'b1;
+                        if (extension_side) begin
                             phase <= PH_SWEEP;
                         end
                     end
@@ -511,7 +511,7 @@ module intake_sweep (
             edge_right  <= 16'd0;
             slope_right <= 17'd0;
             slope_neg   <= 42'd0;
-            k_coef      <= 26'd0;
+            k_factor      <= 26'd0;
             edge_slope  <= 33'd0;
         end else begin
             if (mac_state == M_IDLE) begin
@@ -535,7 +535,7 @@ module intake_sweep (
                         edge_left <= clamp_edge(acc[63:22]);
                     end
                     J_K: begin
-                        k_coef <= acc[31:6];
+                        k_factor <= acc[31:6];
                     end
                     J_EG: begin
                         edge_slope <= acc[32:0];
@@ -551,9 +551,9 @@ module intake_sweep (
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_ready    <= 1'b0;
-            ext_distance       <= 7'd1;
-            ext_distance_sq    <= 13'd1;
-            ext_written    <= 7'd0;
+            extension_distance       <= 7'd1;
+            extension_square    <= 13'd1;
+            extension_written    <= 7'd0;
             root_next      <= 10'd0;
             read_next      <= 10'd0;
             weight_next    <= 10'd0;
@@ -573,9 +573,9 @@ module intake_sweep (
             // end changes
             if (side_complete) begin
                 slope_ready <= 1'b0;
-                ext_distance    <= 7'd1;
-                ext_distance_sq <= 13'd1;
-                ext_written <= 7'd0;
+                extension_distance    <= 7'd1;
+                extension_square <= 13'd1;
+                extension_written <= 7'd0;
             end
 
             // radicand producer
@@ -586,8 +586,8 @@ module intake_sweep (
                 radicand       <= extension_radicand;
                 radicand_tag   <= job_tag;
                 radicand_valid <= 1'b1;
-                ext_distance       <= ext_distance + 7'd1;
-                ext_distance_sq    <= ext_distance_sq + {5'd0, ext_distance, 1'b1};
+                extension_distance       <= extension_distance + 7'd1;
+                extension_square    <= extension_square + {5'd0, extension_distance, 1'b1};
             end
             if (finish & (job == J_Q)) begin
                 radicand       <= acc[31:0];
@@ -597,8 +597,8 @@ module intake_sweep (
             end
 
             // zero extension
-            if ((phase == PH_EXT) & ~ext_trunc & (ext_written != 7'd64)) begin
-                ext_written <= ext_written + 7'd1;
+            if ((phase == PH_EXT) & ~extension_truncated & (extension_written != 7'd64)) begin
+                extension_written <= extension_written + 7'd1;
             end
 
             // math sequence
@@ -613,7 +613,7 @@ module intake_sweep (
                 T_ROOT: begin
                     if (math_done) begin
                         if (phase == PH_EXT) begin
-                            ext_written <= ext_written + 7'd1;
+                            extension_written <= extension_written + 7'd1;
                             math_state  <= T_IDLE;
                         end else if (math_result == 17'd0) begin
                             weight_zero <= 1'b1;
@@ -658,7 +658,7 @@ module intake_sweep (
             end
 
             // weighting
-            if (issue & (job == J_Y) & (op_index == 3'd0)) begin
+            if (issue & (job == J_Y) & (term == 3'd0)) begin
                 sample_valid <= 1'b0;
                 weight_valid <= 1'b0;
             end
@@ -679,15 +679,15 @@ module intake_sweep (
     always @(*) begin
         math_start  = 1'b0;
         math_divide = 1'b0;
-        math_num    = radicand;
-        math_den    = 17'd0;
+        math_numerator    = radicand;
+        math_denominator    = 17'd0;
         if (math_state == T_IDLE) begin
             math_start = radicand_valid & ((phase == PH_EXT) | (phase == PH_SWEEP)) & ~math_busy;
         end else if (math_state == T_ROOT) begin
             math_start  = math_done & (phase == PH_SWEEP) & (math_result != 17'd0);
             math_divide = 1'b1;
-            math_num    = {2'd0, source_distance, 15'd0};
-            math_den    = math_result;
+            math_numerator    = {2'd0, source_distance, 15'd0};
+            math_denominator    = math_result;
         end
     end
 
@@ -705,9 +705,9 @@ module intake_sweep (
             if (read_request) begin
                 read_addr <= read_next[8:0];
             end
-            if ((phase == PH_EXT) & ~ext_trunc & (ext_written != 7'd64)) begin
+            if ((phase == PH_EXT) & ~extension_truncated & (extension_written != 7'd64)) begin
                 write_en   <= 1'b1;
-                write_addr <= ext_side ? 9'd448 + {2'd0, ext_written} : {2'd0, ext_written};
+                write_addr <= extension_side ? 9'd448 + {2'd0, extension_written} : {2'd0, extension_written};
                 write_data <= 16'd0;
             end else if ((math_state == T_ROOT) & math_done & (phase == PH_EXT)) begin
                 write_en   <= 1'b1;

@@ -5,8 +5,8 @@ module math_unit (
     input  wire        scan_en,
     input  wire        start,
     input  wire        divide,
-    input  wire [31:0] num,
-    input  wire [16:0] den,
+    input  wire [31:0] numerator,
+    input  wire [16:0] denominator,
     output reg         busy,
     output reg         done,
     output reg  [16:0] result
@@ -42,27 +42,27 @@ module math_unit (
     );
 
     reg        mode_div;
-    reg [16:0] rem;
+    reg [16:0] remainder;
     reg [31:0] work;                // radicand or dividend bits still to bring down
     reg [16:0] root;                // root or quotient
     reg [16:0] divisor;
 
     // Digit steps bring down two radicand bits or one dividend bit and try
-    // 4*root+1 or the divisor. The rounding step tests rem > root for the
-    // root (rem - root - 1 >= 0) and 2*rem >= divisor for the quotient.
-    wire [18:0] trial_a = last_step ? (mode_div ? {1'b0, rem, 1'b0} : {2'b00, rem})
-                                    : (mode_div ? {1'b0, rem, work[31]} : {rem, work[31:30]});
+    // 4*root+1 or the divisor. The rounding step tests remainder > root for the
+    // root (remainder - root - 1 >= 0) and 2*remainder >= divisor for the quotient.
+    wire [18:0] trial_a = last_step ? (mode_div ? {1'b0, remainder, 1'b0} : {2'b00, remainder})
+                                    : (mode_div ? {1'b0, remainder, work[31]} : {remainder, work[31:30]});
     wire [18:0] trial_b = mode_div ? {2'b00, divisor} : (last_step ? {2'b00, root} : {root, 2'b01});
-    wire        trial_c = ~(last_step & ~mode_div);
+    wire        trial_carry = ~(last_step & ~mode_div);
 
-    wire [19:0] trial   = {1'b0, trial_a} + {1'b0, ~trial_b} + {19'd0, trial_c};
+    wire [19:0] trial   = {1'b0, trial_a} + {1'b0, ~trial_b} + {19'd0, trial_carry};
     wire        fits    = trial[19];
 
     always @(posedge math_clk or negedge rst_n) begin
         if (!rst_n) begin
             step     <= 5'd0;
             mode_div <= 1'b0;
-            rem      <= 17'd0;
+            remainder      <= 17'd0;
             work     <= 32'd0;
             root     <= 17'd0;
             divisor  <= 17'd0;
@@ -70,15 +70,15 @@ module math_unit (
         end else if (~busy) begin
             step     <= 5'd0;
             mode_div <= divide;
-            rem      <= divide ? {1'b0, num[31:16]} : 17'd0;
-            work     <= divide ? {num[15:0], 16'd0} : num;
+            remainder      <= divide ? {1'b0, numerator[31:16]} : 17'd0;
+            work     <= divide ? {numerator[15:0], 16'd0} : numerator;
             root     <= 17'd0;
-            divisor  <= den;
+            divisor  <= denominator;
         end else if (last_step) begin
             result <= root + {16'd0, fits};
         end else begin
             step <= step + 5'd1;
-            rem  <= fits ? trial[16:0] : trial_a[16:0];
+            remainder  <= fits ? trial[16:0] : trial_a[16:0];
             root <= {root[15:0], fits};
             if (mode_div) begin
                 work <= {work[30:0], 1'b0};
