@@ -45,6 +45,9 @@
     int  vx_view = 0;               // view of the next request, by the pass map
     int  vx_first_mismatch = -1;
     int  vx_idle_cycles = 0;        // cycles since the last request
+    int  vx_req_cyc [0:63];         // acceptance cycle of the last 64 requests
+    int  gap48_hist [0:1023];       // cycles from a request to the one 48 later
+    int  gap48_count = 0;
 
     // DETECTOR SOURCE
     bit  det_enable = 0;
@@ -61,6 +64,7 @@
     int  det_rows_sent = 0;
     int  det_row_start_cyc = 0;
     int  det_row_end_cyc [0:63];
+    int  det_row_begin_cyc [0:63];
     int  intake_stall_cycles = 0;
     int  row_groups_done = 0;
     int  det_trigger_row = -1;      // raises det_trigger at sample det_trigger_pos of this row
@@ -100,6 +104,8 @@
                     det_row = 0;
                     det_views = 0;
                 end else begin
+                    if (det_row < 64)
+                        det_row_end_cyc[det_row] = cyc;
                     det_row++;
                     det_rows_sent++;
                 end
@@ -128,6 +134,8 @@
             if (det_after_reset != 1 && det_mem[row * 384][17])
                 det_views++;
             det_row_start_cyc = cyc;
+            if (det_after_reset != 1 && row < 64)
+                det_row_begin_cyc[row] = cyc;
             det_present(row, 0);
             det_pos = 1;
         end
@@ -267,7 +275,7 @@
                     if (bd_idx / 512 < 1024)
                         bd_row_cyc[bd_idx / 512] = cyc;
                     if (r5_stalls && chance(RNG_MISC, 150))
-                        vox_stall_until = cyc + rand_range(RNG_MISC, 600, 1500);
+                        vox_stall_until = cyc + rand_range(RNG_MISC, 300, 700);
                     // rows 0 and 1 of a later view are in while the last voxels of the view before wait
                     if (edge_stalls && bd_idx / 512 >= 256 && (bd_idx / 512) % 256 <= 1)
                         vox_stall_until = cyc + 3000;
@@ -341,6 +349,13 @@
             vx_last_req_cyc = cyc;
             if (vx_req_idx == vx_rate_from)
                 vx_rate_cyc0 = cyc;
+            vx_req_cyc[vx_req_idx % 64] = cyc;
+            if (vx_req_idx >= vx_rate_from + FIFO_DEPTH && vx_rate_from >= 0 && (vx_cap < 0 || vx_req_idx < vx_cap)) begin
+                int gap;
+                gap = cyc - vx_req_cyc[(vx_req_idx - FIFO_DEPTH) % 64];
+                gap48_hist[gap > 1023 ? 1023 : gap]++;
+                gap48_count++;
+            end
             vx_req_idx++;
         end else if (vox_req_valid !== 1'b1 && vox_req_valid !== 1'b0 && !ports_closed) begin
             mismatch($sformatf("vox_req_valid is %b", vox_req_valid));

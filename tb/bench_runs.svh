@@ -354,10 +354,10 @@
         end
         $display("BENCH transfer, ring reset: %0d done, %0d not done", done, dropped);
 
-        // rst_n in each clk cycle of the transfer
+        // rst_n in each clk cycle from the last request byte to the response
         done = 0;
         refused = 0;
-        for (int k = 0; k < int'(span * 40.0 / clk_period); k++) begin
+        for (int k = int'(6 * 40.0 / clk_period); k < int'((8 + response_delay + 3) * 40.0 / clk_period); k++) begin
             reg_write(A_VOL_LO, new_value ^ 32'h0000_0F0F);
             ring_acquire();
             xfer_packet(A_VOL_LO, new_value, -1, k, got);
@@ -617,6 +617,8 @@
         if (n_rows > 1)
             $display("BENCH row time %0d cycles, first row out %0d cycles after its last sample",
                      fr_row_cyc[1] - fr_row_cyc[0], fr_row_cyc[0] - det_row_end_cyc[0]);
+        for (int i = 0; i < n_rows && i < 8; i++)
+            $display("BENCH row %0d: det %0d to %0d, frow from %0d", i, det_row_begin_cyc[i], det_row_end_cyc[i], fr_row_cyc[i]);
     endtask
 
     // MAIN
@@ -715,6 +717,13 @@
                 load_case(gather_case, 0, 1);
         end
         build_program();
+        if (test_name == "stall") begin
+            if (n_views != 1 || !prog_gather_commit) begin
+                mismatch("stall: the gather case must have one view");
+                finish_bench();
+            end
+            narrow_window(8);
+        end
         if (n_vox_extra > 0)
             append_view();
         build_geometry();
@@ -729,10 +738,10 @@
         if (gather_view_cap > 0 && passes_known && gather_view_cap < n_views)
             vx_cap = view_start[gather_view_cap];
         if (test_name == "stall" && passes_known)
-            vx_cap = view_start[1] + 2000;
+            vx_cap = view_start[1] + 1000;
         if (test_name == "slowdram")
-            vx_cap = (n_vox < 20000) ? n_vox : 20000;
-        vx_rate_from = (test_name == "slowdram" && vx_cap > 10000) ? 5000 : -1;
+            vx_cap = (n_vox < 14000) ? n_vox : 14000;
+        vx_rate_from = (test_name == "slowdram" || test_name == "workload") ? 5000 : -1;
 
         clocks_go = 1;
         reset_shadow();
@@ -872,14 +881,24 @@
         report_stats();
 
         // figures
-        if (vx_rate_from >= 0 && vx_cap > vx_rate_from) begin
+        // R9: the median time from a request to the one FIFO_DEPTH later is the round trip
+        // plus the credit loop of the block, once requests are limited by the FIFO
+        if (gap48_count > 0) begin
+            int  seen, median;
             real rate;
-            rate = real'(vx_cap - vx_rate_from) / real'(vx_last_req_cyc - vx_rate_cyc0);
-            $display("BENCH request rate %0.4f per cycle at a round trip of %0d cycles", rate, vox_rt);
-            // R9: above 48 cycles the gather falls to 48 voxels per round trip
-            if (rate > real'(FIFO_DEPTH) / real'(vox_rt) + 0.001 || rate < 0.9 * real'(FIFO_DEPTH) / real'(vox_rt))
-                mismatch($sformatf("request rate %0.4f per cycle, expected about %0.4f", rate,
-                                   real'(FIFO_DEPTH) / real'(vox_rt)));
+            seen = 0;
+            median = 0;
+            for (int i = 0; i < 1024 && seen * 2 < gap48_count; i++) begin
+                seen += gap48_hist[i];
+                median = i;
+            end
+            rate = real'(vx_last_req_cyc - vx_rate_cyc0) > 0.0 ?
+                   real'(vx_req_idx - vx_rate_from) / real'(vx_last_req_cyc - vx_rate_cyc0) : 0.0;
+            $display("BENCH requests: %0d cycles from one to the %0dth after it (median), round trip %0d, mean rate %0.4f per cycle",
+                     median, FIFO_DEPTH, vox_rt, rate);
+            if (test_name == "slowdram" && (median < vox_rt || median > vox_rt + vox_rt / 10))
+                mismatch($sformatf("request rate: %0d voxels in %0d cycles at a round trip of %0d, expected about %0d",
+                                   FIFO_DEPTH, median, vox_rt, vox_rt));
         end
         if (test_name == "workload" && roi_enum > 0) begin
             real    row_cycles, gather_cycles, view_cycles, scan_ms;

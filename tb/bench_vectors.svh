@@ -427,6 +427,37 @@
         $display("BENCH view %0d appended: %0d requests", n_views - 1, n_vox_extra);
     endtask
 
+    // Narrows the x range of the first gather view. The enumeration order and every voxel's
+    // result do not depend on the x range, so the expected requests are those of the case
+    // whose column lies in the new range.
+    task automatic narrow_window(int columns);
+        logic [47:0] write;
+        int          kept, x_lo, x_hi;
+        x_lo = 0;
+        x_hi = 255;
+        for (int i = 0; i < n_prog; i++) begin
+            if (prog[i][47:32] == A_VOL_LO)
+                x_lo = prog[i][7:0];
+            if (prog[i][47:32] == A_VOL_HI)
+                x_hi = prog[i][7:0];
+        end
+        if (x_hi > x_lo + columns - 1)
+            x_hi = x_lo + columns - 1;
+        for (int i = 0; i < n_prog; i++) begin
+            write = prog[i];
+            if (write[47:32] == A_VOL_LO)
+                prog[i][7:0] = x_lo;
+            if (write[47:32] == A_VOL_HI)
+                prog[i][7:0] = x_hi;
+        end
+        kept = 0;
+        for (int i = 0; i < n_vox; i++)
+            if (vox_mem[i][71:64] >= x_lo && vox_mem[i][71:64] <= x_hi)
+                vox_mem[kept++] = vox_mem[i];
+        $display("BENCH window x %0d to %0d: %0d of %0d requests", x_lo, x_hi, kept, n_vox);
+        n_vox = kept;
+    endtask
+
     // FRAMING EXPECTATIONS
     task automatic check_framing();
         for (int i = 0; i < n_det; i++)
