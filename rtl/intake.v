@@ -86,17 +86,11 @@ module intake (
     reg [1:0] rx_state;
     reg [8:0] rx_index;
     reg       dropping;
-    reg [7:0] row_next;
+    reg [7:0] row_next;                // row number expected next, 0 for a view start
     reg [7:0] row_index;
     reg       row_view;
     reg       row_active;
     reg       sweep_done;
-
-    reg [1:0] buffer_state [0:1];
-    reg       buffer_view [0:1];
-    reg       fill_ptr;
-    reg       take_ptr;
-    reg       done_ptr;
 
     wire accept  = (rx_state == RX_IDLE) & in_valid & in_credit & (~dropping | in_first);
     wire take    = accept & in_first & row_committed;
@@ -116,22 +110,15 @@ module intake (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
-            sample_index <= 9'd0;
-            sample_addr  <= 9'd0;
         end else begin
             sample_valid <= receive | (rx_state == RX_PAD);
-            if (receive) begin
-                sample_index <= receive_index;
-                sample_addr  <= receive_index + 9'd64;
-            end else begin
-                sample_index <= rx_index;
-                sample_addr  <= rx_index + 9'd64;
-            end
         end
     end
 
     always @(posedge clk) begin
-        sample_data <= receive ? in_data : 16'd0;
+        sample_index <= receive_index;
+        sample_addr  <= receive_index + 9'd64;
+        sample_data  <= receive ? in_data : 16'd0;
     end
 
     // RECEIVE CONTROL
@@ -195,21 +182,6 @@ module intake (
                 dropping <= 1'b1;
                 row_next <= 8'd0;
             end
-        end
-    end
-
-    // ROW CREDIT
-    wire credit_ready = run & ~row_active & ~(in_valid & in_credit) &
-                        (buffer_state[fill_ptr] == BUF_FREE) &
-                        ((row_next != 8'd0) | row_committed);
-
-    // The credit falls in the cycle after a row starts, so the det_valid pin
-    // reaches this flop through one gate.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            det_ready <= 1'b0;
-        end else begin
-            det_ready <= credit_ready & ~(det_valid & det_ready);
         end
     end
 
@@ -341,6 +313,12 @@ module intake (
     // BUFFER STATES
     // Buffers are filled and handed to the filter in turn, so one pointer
     // each for filling, taking and release keeps them in row order.
+    reg [1:0] buffer_state [0:1];
+    reg       buffer_view [0:1];
+    reg       fill_ptr;
+    reg       take_ptr;
+    reg       done_ptr;
+
     wire take_valid = filt_take & (buffer_state[take_ptr] == BUF_FULL);
     wire done_valid = filt_done & (buffer_state[done_ptr] == BUF_FILTERING);
 
@@ -376,6 +354,21 @@ module intake (
     assign row_full  = buffer_state[take_ptr] == BUF_FULL;
     assign row_sel   = take_ptr;
     assign row_first = buffer_view[take_ptr];
+
+    // ROW CREDIT
+    wire credit_ready = run & ~row_active & ~(in_valid & in_credit) &
+                        (buffer_state[fill_ptr] == BUF_FREE) &
+                        ((row_next != 8'd0) | row_committed);
+
+    // The credit falls in the cycle after a row starts, so the det_valid pin
+    // reaches this flop through one gate.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            det_ready <= 1'b0;
+        end else begin
+            det_ready <= credit_ready & ~(det_valid & det_ready);
+        end
+    end
 
     // PORT A
     // The filling buffer is read by the sweep. A full or filtering buffer
