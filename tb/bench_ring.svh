@@ -5,6 +5,7 @@
     int         rx_len = 0;
     int         rx_count = 0;
     int         rx_fill = 0;
+    int         rx_start_cyc = 0;
     bit         ring_lock = 0;
     bit         ring_junk = 0;          // random ring input while ring_rst_n is low
     int         ring_accesses = 0;
@@ -19,6 +20,8 @@
     // RESPONSE MONITOR
     always @(negedge ring_clk) begin
         if (ring_out_valid === 1'b1) begin
+            if (rx_fill == 0)
+                rx_start_cyc = ring_cyc;
             if (rx_fill < 32)
                 rx_cur[rx_fill] = ring_out_data;
             rx_fill++;

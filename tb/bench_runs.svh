@@ -269,10 +269,6 @@
     endtask
 
     // TRANSFER SWEEPS
-    int rx_start_cyc = 0;
-    always @(negedge ring_clk)
-        if (ring_out_valid === 1'b1 && rx_fill == 0)
-            rx_start_cyc = ring_cyc;
 
     task automatic xfer_packet(logic [15:0] address, logic [31:0] data, int ring_reset_at, int compute_reset_at,
                                output bit got);
@@ -528,6 +524,7 @@
     endfunction
 
     bit streams_finished = 0;
+    bit watchdog_hit = 0;
 
     always @(negedge clk) begin
         if (!streams_finished && det_enable && streams_done())
@@ -539,8 +536,6 @@
             watchdog_hit = 1;
         end
     end
-
-    bit watchdog_hit = 0;
 
     // status registers for the log, then the end
     initial begin
