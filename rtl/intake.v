@@ -86,7 +86,7 @@ module intake (
     reg [1:0] rx_state;
     reg [8:0] rx_index;
     reg       dropping;
-    reg [7:0] row_next;                // row number expected next, 0 for a view start
+    reg [7:0] row_next;                 // row number expected next, 0 for a view start
     reg [7:0] row_index;
     reg       row_view;
     reg       row_active;

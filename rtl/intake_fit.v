@@ -62,7 +62,7 @@ module intake_fit (
         .gated_clk   (window_clk)
     );
 
-    reg [15:0] window [0:15];    // position 15 holds the newest sample
+    reg [15:0] window [0:15];           // position 15 holds the newest sample
 
     // A restart clears positions 0 to 14, so the next 15 samples see a zero
     // leaving sample.

@@ -105,7 +105,7 @@ module intake_sweep (
 
     // FIT STEP AND SIDE
     reg  [3:0] fit_step;
-    reg        extension_side;                // 0 left, 1 right
+    reg        extension_side;          // 0 left, 1 right
     reg        negative;                // sign of the sum ahead of its bias
 
     wire fit_left = fit_step >= 4'd4;
@@ -134,7 +134,7 @@ module intake_sweep (
     reg [15:0] edge_right;
     reg [16:0] slope_right;
     reg [41:0] slope_neg;               // -g of the left end, unclamped
-    reg [25:0] k_factor;                  // 4*mu^2 in Q8.24
+    reg [25:0] k_factor;                // 4*mu^2 in Q8.24
     reg [32:0] edge_slope;              // E*G of the end being extended
 
     wire [15:0] side_edge  = extension_side ? edge_right : edge_left;
@@ -142,7 +142,7 @@ module intake_sweep (
 
     // EXTENSION COUNTERS
     reg        slope_ready;
-    reg [6:0]  extension_distance;                // next d to evaluate, 1 to 65
+    reg [6:0]  extension_distance;      // next d to evaluate, 1 to 65
     reg [12:0] extension_square;
     reg [6:0]  extension_written;
 
@@ -227,14 +227,14 @@ module intake_sweep (
 
     wire [13:0] delta_u = {1'b0, job_tag, 4'd0} - {1'b0, u0};
     wire [12:0] delta_v = {1'b0, row, 4'd0} - {1'b0, v0};
-    wire [3:0]  run_less = left_count[3:0] - 4'd1;    // m0 - 1, 16 wraps to 15
+    wire [3:0]  run_less = left_count[3:0] - 4'd1;            // m0 - 1, 16 wraps to 15
 
     always @(*) begin
         term_last   = 1'b0;
         term_negate = 1'b0;
         term_shift  = 2'd0;
-        factor_a      = 17'd0;
-        factor_b      = 17'd0;
+        factor_a    = 17'd0;
+        factor_b    = 17'd0;
         case (job)
             J_G, J_C: begin
                 term_negate = (job == J_G) & side_left;
@@ -244,18 +244,18 @@ module intake_sweep (
                         factor_b = {1'b0, side_s0[15:0]};
                     end
                     3'd1: begin
-                        factor_a     = {1'b0, coef_first[15:0]};
-                        factor_b     = {9'd0, side_s0[23:16]};
+                        factor_a   = {1'b0, coef_first[15:0]};
+                        factor_b   = {9'd0, side_s0[23:16]};
                         term_shift = 2'd1;
                     end
                     3'd2: begin
-                        factor_a     = {{5{coef_first[27]}}, coef_first[27:16]};
-                        factor_b     = {1'b0, side_s0[15:0]};
+                        factor_a   = {{5{coef_first[27]}}, coef_first[27:16]};
+                        factor_b   = {1'b0, side_s0[15:0]};
                         term_shift = 2'd1;
                     end
                     3'd3: begin
-                        factor_a     = {{5{coef_first[27]}}, coef_first[27:16]};
-                        factor_b     = {9'd0, side_s0[23:16]};
+                        factor_a   = {{5{coef_first[27]}}, coef_first[27:16]};
+                        factor_b   = {9'd0, side_s0[23:16]};
                         term_shift = 2'd2;
                     end
                     3'd4: begin
@@ -263,18 +263,18 @@ module intake_sweep (
                         factor_b = {1'b0, side_s1[15:0]};
                     end
                     3'd5: begin
-                        factor_a     = {1'b0, coef_second[15:0]};
-                        factor_b     = {1'b0, side_s1[31:16]};
+                        factor_a   = {1'b0, coef_second[15:0]};
+                        factor_b   = {1'b0, side_s1[31:16]};
                         term_shift = 2'd1;
                     end
                     3'd6: begin
-                        factor_a     = {{5{coef_second[27]}}, coef_second[27:16]};
-                        factor_b     = {1'b0, side_s1[15:0]};
+                        factor_a   = {{5{coef_second[27]}}, coef_second[27:16]};
+                        factor_b   = {1'b0, side_s1[15:0]};
                         term_shift = 2'd1;
                     end
                     default: begin
-                        factor_a     = {{5{coef_second[27]}}, coef_second[27:16]};
-                        factor_b     = {1'b0, side_s1[31:16]};
+                        factor_a   = {{5{coef_second[27]}}, coef_second[27:16]};
+                        factor_b   = {1'b0, side_s1[31:16]};
                         term_shift = 2'd2;
                         term_last  = 1'b1;
                     end
@@ -283,11 +283,11 @@ module intake_sweep (
             J_BIAS: begin
                 factor_b = 17'd1;
                 if (term == 3'd0) begin
-                    factor_a     = 17'd32;
+                    factor_a   = 17'd32;
                     term_shift = 2'd1;
                     term_last  = ~negative;
                 end else begin
-                    factor_a    = 17'h1ffff;
+                    factor_a  = 17'h1ffff;
                     term_last = 1'b1;
                 end
             end
@@ -295,15 +295,15 @@ module intake_sweep (
                 factor_b = {7'd0, run_less, 6'd0};
                 case (term)
                     3'd0: begin
-                        factor_a     = {1'b0, slope_neg[15:0]};
+                        factor_a   = {1'b0, slope_neg[15:0]};
                         term_shift = 2'd1;
                     end
                     3'd1: begin
-                        factor_a     = {1'b0, slope_neg[31:16]};
+                        factor_a   = {1'b0, slope_neg[31:16]};
                         term_shift = 2'd2;
                     end
                     default: begin
-                        factor_a     = {{7{slope_neg[41]}}, slope_neg[41:32]};
+                        factor_a   = {{7{slope_neg[41]}}, slope_neg[41:32]};
                         term_shift = 2'd3;
                         term_last  = 1'b1;
                     end
@@ -314,14 +314,14 @@ module intake_sweep (
                     factor_a = {1'b0, mu};
                     factor_b = {1'b0, mu};
                 end else begin
-                    factor_a    = 17'd32;
-                    factor_b    = 17'd1;
+                    factor_a  = 17'd32;
+                    factor_b  = 17'd1;
                     term_last = 1'b1;
                 end
             end
             J_EG: begin
-                factor_a    = {1'b0, side_edge};
-                factor_b    = side_slope;
+                factor_a  = {1'b0, side_edge};
+                factor_b  = side_slope;
                 term_last = 1'b1;
             end
             J_R: begin
@@ -335,23 +335,23 @@ module intake_sweep (
                         factor_b = {9'd0, extension_distance, 1'b0};
                     end
                     3'd2: begin
-                        factor_a     = {1'b0, edge_slope[31:16]};
-                        factor_b     = {9'd0, extension_distance, 1'b0};
+                        factor_a   = {1'b0, edge_slope[31:16]};
+                        factor_b   = {9'd0, extension_distance, 1'b0};
                         term_shift = 2'd1;
                     end
                     3'd3: begin
-                        factor_a     = {17{edge_slope[32]}};
-                        factor_b     = {9'd0, extension_distance, 1'b0};
+                        factor_a   = {17{edge_slope[32]}};
+                        factor_b   = {9'd0, extension_distance, 1'b0};
                         term_shift = 2'd2;
                     end
                     3'd4: begin
-                        factor_a      = {1'b0, k_factor[15:0]};
-                        factor_b      = {4'd0, extension_square};
+                        factor_a    = {1'b0, k_factor[15:0]};
+                        factor_b    = {4'd0, extension_square};
                         term_negate = 1'b1;
                     end
                     default: begin
-                        factor_a      = {7'd0, k_factor[25:16]};
-                        factor_b      = {4'd0, extension_square};
+                        factor_a    = {7'd0, k_factor[25:16]};
+                        factor_b    = {4'd0, extension_square};
                         term_shift  = 2'd1;
                         term_negate = 1'b1;
                         term_last   = 1'b1;
@@ -369,8 +369,8 @@ module intake_sweep (
                         factor_b = {{4{delta_v[12]}}, delta_v};
                     end
                     default: begin
-                        factor_a    = {{3{delta_u[13]}}, delta_u};
-                        factor_b    = {{3{delta_u[13]}}, delta_u};
+                        factor_a  = {{3{delta_u[13]}}, delta_u};
+                        factor_b  = {{3{delta_u[13]}}, delta_u};
                         term_last = 1'b1;
                     end
                 endcase
@@ -380,8 +380,8 @@ module intake_sweep (
                     factor_a = {1'b0, sample};
                     factor_b = {1'b0, weight};
                 end else begin
-                    factor_a    = 17'd16384;
-                    factor_b    = 17'd1;
+                    factor_a  = 17'd16384;
+                    factor_b  = 17'd1;
                     term_last = 1'b1;
                 end
             end
@@ -424,7 +424,7 @@ module intake_sweep (
         if (!rst_n) begin
             mac_state <= M_IDLE;
             job       <= J_G;
-            term  <= 3'd0;
+            term      <= 3'd0;
             job_tag   <= 9'd0;
         end else begin
             case (mac_state)
@@ -456,10 +456,10 @@ module intake_sweep (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase    <= PH_IDLE;
-            fit_step <= 4'd0;
+            phase          <= PH_IDLE;
+            fit_step       <= 4'd0;
             extension_side <= 1'b0;
-            done     <= 1'b0;
+            done           <= 1'b0;
         end else begin
             done <= 1'b0;
             case (phase)
@@ -511,7 +511,7 @@ module intake_sweep (
             edge_right  <= 16'd0;
             slope_right <= 17'd0;
             slope_neg   <= 42'd0;
-            k_factor      <= 26'd0;
+            k_factor    <= 26'd0;
             edge_slope  <= 33'd0;
         end else begin
             if (mac_state == M_IDLE) begin
@@ -550,32 +550,32 @@ module intake_sweep (
     // EXTENSION AND SWEEP STATE
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            slope_ready    <= 1'b0;
-            extension_distance       <= 7'd1;
-            extension_square    <= 13'd1;
-            extension_written    <= 7'd0;
-            root_next      <= 10'd0;
-            read_next      <= 10'd0;
-            weight_next    <= 10'd0;
-            radicand       <= 32'd0;
-            radicand_tag   <= 9'd0;
-            radicand_valid <= 1'b0;
-            math_state     <= T_IDLE;
-            math_tag       <= 9'd0;
-            sample         <= 16'd0;
-            sample_valid   <= 1'b0;
-            sample_pending <= 1'b0;
-            read_pipe      <= 3'd0;
-            weight         <= 16'd0;
-            weight_valid   <= 1'b0;
-            weight_zero    <= 1'b0;
+            slope_ready        <= 1'b0;
+            extension_distance <= 7'd1;
+            extension_square   <= 13'd1;
+            extension_written  <= 7'd0;
+            root_next          <= 10'd0;
+            read_next          <= 10'd0;
+            weight_next        <= 10'd0;
+            radicand           <= 32'd0;
+            radicand_tag       <= 9'd0;
+            radicand_valid     <= 1'b0;
+            math_state         <= T_IDLE;
+            math_tag           <= 9'd0;
+            sample             <= 16'd0;
+            sample_valid       <= 1'b0;
+            sample_pending     <= 1'b0;
+            read_pipe          <= 3'd0;
+            weight             <= 16'd0;
+            weight_valid       <= 1'b0;
+            weight_zero        <= 1'b0;
         end else begin
             // end changes
             if (side_complete) begin
-                slope_ready <= 1'b0;
-                extension_distance    <= 7'd1;
-                extension_square <= 13'd1;
-                extension_written <= 7'd0;
+                slope_ready        <= 1'b0;
+                extension_distance <= 7'd1;
+                extension_square   <= 13'd1;
+                extension_written  <= 7'd0;
             end
 
             // radicand producer
@@ -583,11 +583,11 @@ module intake_sweep (
                 slope_ready <= 1'b1;
             end
             if (finish & (job == J_R)) begin
-                radicand       <= extension_radicand;
-                radicand_tag   <= job_tag;
-                radicand_valid <= 1'b1;
-                extension_distance       <= extension_distance + 7'd1;
-                extension_square    <= extension_square + {5'd0, extension_distance, 1'b1};
+                radicand           <= extension_radicand;
+                radicand_tag       <= job_tag;
+                radicand_valid     <= 1'b1;
+                extension_distance <= extension_distance + 7'd1;
+                extension_square   <= extension_square + {5'd0, extension_distance, 1'b1};
             end
             if (finish & (job == J_Q)) begin
                 radicand       <= acc[31:0];
@@ -614,7 +614,7 @@ module intake_sweep (
                     if (math_done) begin
                         if (phase == PH_EXT) begin
                             extension_written <= extension_written + 7'd1;
-                            math_state  <= T_IDLE;
+                            math_state        <= T_IDLE;
                         end else if (math_result == 17'd0) begin
                             weight_zero <= 1'b1;
                             math_state  <= T_HOLD;
@@ -677,17 +677,17 @@ module intake_sweep (
 
     // MATH UNIT REQUESTS
     always @(*) begin
-        math_start  = 1'b0;
-        math_divide = 1'b0;
-        math_numerator    = radicand;
-        math_denominator    = 17'd0;
+        math_start       = 1'b0;
+        math_divide      = 1'b0;
+        math_numerator   = radicand;
+        math_denominator = 17'd0;
         if (math_state == T_IDLE) begin
             math_start = radicand_valid & ((phase == PH_EXT) | (phase == PH_SWEEP)) & ~math_busy;
         end else if (math_state == T_ROOT) begin
-            math_start  = math_done & (phase == PH_SWEEP) & (math_result != 17'd0);
-            math_divide = 1'b1;
-            math_numerator    = {2'd0, source_distance, 15'd0};
-            math_denominator    = math_result;
+            math_start       = math_done & (phase == PH_SWEEP) & (math_result != 17'd0);
+            math_divide      = 1'b1;
+            math_numerator   = {2'd0, source_distance, 15'd0};
+            math_denominator = math_result;
         end
     end
 
