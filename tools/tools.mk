@@ -29,3 +29,10 @@ equivalence_job = tools/eqcheck.yaml
 # $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
 # checks fire at every edge of a simulation without delays.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 2 $(3)
+
+# OWN CHECKS
+# $(1) file list, $(2) bench top. The SRAM models are taken in their functional form, and a netlist that sets no
+# timescale of its own runs in ns like the kit's cells.
+check_simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify -DFUNCTIONAL --timescale 1ns/10ps --threads 2
+# $(1) timing script, which takes the layout, SDC, corner and report paths from the environment
+check_timing = $(LAYPNR) -exit $(1)
