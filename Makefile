@@ -115,3 +115,51 @@ ci: | $(BUILD)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/eqcheck
+
+# OWN CHECKS
+# What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
+# SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
+.PHONY: check-scan check-xprop check-clocks check-own check-own-selftest
+OWN_CHECKS := check-scan check-xprop check-clocks
+CHECKS_BUILD := $(abspath $(BUILD))/checks
+CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_SPEF ?=
+CHECK_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_MODELS := $(filter-out $(CHECK_CELLS),$(KIT_MODELS))
+CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
+
+check-scan: | $(BUILD)
+	python3 scripts/sim_scan.py --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
+		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --out $(CHECKS_BUILD)/scan \
+		--simulate '$(call check_simulate,{files},{top})'
+
+check-xprop: | $(BUILD)
+	python3 scripts/sim_xprop.py --name rtl --out $(CHECKS_BUILD)/xprop_rtl --simulate '$(call check_simulate,{files},{top})' \
+		scripts/sim_xprop_tb.sv $(RTL) $(EXTRA_RTL) $(KIT_MODELS)
+	python3 scripts/sim_xprop.py --name netlist --out $(CHECKS_BUILD)/xprop_netlist --simulate '$(call check_simulate,{files},{top})' \
+		scripts/sim_xprop_tb.sv $(CHECK_NETLIST) $(KIT_MODELS)
+
+check-clocks: | $(BUILD)
+	python3 scripts/check_clocks.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(CHECK_MODES) \
+		--out $(CHECKS_BUILD)/clocks --run '$(call check_timing,{script})'
+
+check-own: $(OWN_CHECKS)
+
+# Each check must fail on its bad fixture, and for the reason that the fixture was made for.
+SELFTEST := $(CHECKS_BUILD)/selftest
+check-own-selftest: | $(BUILD)
+	mkdir -p $(SELFTEST)
+	python3 scripts/sim_scan.py --netlist scripts/fixtures/scan_inverted_chain.v --cells $(CHECK_CELLS) \
+		--models $(CHECK_MODELS) --out $(SELFTEST)/scan --simulate '$(call check_simulate,{files},{top})' \
+		> $(SELFTEST)/scan.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  chain 4: the pattern never comes out intact" $(SELFTEST)/scan.log
+	python3 scripts/sim_xprop.py --name fixture --out $(SELFTEST)/xprop --simulate '$(call check_simulate,{files},{top})' \
+		scripts/sim_xprop_tb.sv scripts/fixtures/xprop_unreset_ready.v $(KIT_MODELS) > $(SELFTEST)/xprop.log 2>&1; test $$? -eq 1
+	grep -q "unknown: det_ready x" $(SELFTEST)/xprop.log
+	python3 scripts/check_clocks.py --def scripts/fixtures/clocks_late_sram.def --sdc func=scripts/fixtures/clocks_late_sram.sdc \
+		--out $(SELFTEST)/clocks --run '$(call check_timing,{script})' > $(SELFTEST)/clocks.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  func slow: u_sram/A_CLK leads its registers by -" $(SELFTEST)/clocks.log
+	grep -q "^FAIL  func slow: clock pin slew at most 0.001 ns" $(SELFTEST)/clocks.log
+	@echo "every own check fails on its bad fixture, as it should"
