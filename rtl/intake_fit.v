@@ -121,20 +121,42 @@ module intake_fit (
     end
 
     // MOMENT LOOP
-    // The S1 sum is formed for each possible S0 outcome (in range, clamped
-    // low, clamped high) in parallel with the S0 adder, so the cycle holds
-    // one adder depth, the saturation and the selects.
-    wire signed [25:0] s0_sum   = $signed({2'b00, s0}) + $signed({{9{stage_diff[16]}}, stage_diff});
-    wire               s0_low   = s0_sum[25];
-    wire               s0_high  = ~s0_sum[25] & s0_sum[24];
+    // Each sum is split in two. The low part is added in full, every outcome
+    // of the high part is formed from the registers alone, and the carry out
+    // of the low part picks one. The S1 sum is also formed for each S0
+    // outcome (in range, clamped low, clamped high), so the cycle holds one
+    // 23-bit adder, the selects and the saturation.
 
-    wire signed [33:0] s1_mid   = $signed({2'b00, s1}) - $signed({10'd0, s0}) + $signed({13'd0, stage_step});
-    wire        [32:0] s1_low   = {1'b0, s1} + {13'd0, stage_x, 4'd0};
-    wire signed [33:0] s1_high  = $signed({2'b00, s1}) + $signed({10'h3ff, 4'd0, stage_x, 4'd1});
+    // S0 + x_new - x_old, split at bit 17
+    wire signed [18:0] s0_part     = $signed({2'b00, s0[16:0]}) + $signed({{2{stage_diff[16]}}, stage_diff});
+    wire               s0_up       = ~s0_part[18] & s0_part[17];
+    wire               s0_down     = s0_part[18];
+    wire        [6:0]  s0_top      = s0[23:17];
+    wire        [6:0]  s0_top_up   = s0_top + 7'd1;
+    wire        [6:0]  s0_top_down = s0_top - 7'd1;
+    wire               s0_low      = s0_down & (s0_top == 7'd0);
+    wire               s0_high     = s0_up & (s0_top == 7'h7f);
+    wire        [23:0] s0_sum      = {s0_up ? s0_top_up : (s0_down ? s0_top_down : s0_top), s0_part[16:0]};
 
-    wire [31:0] s1_mid_sat  = s1_mid[33]  ? 32'd0 : (s1_mid[32]  ? 32'hffffffff : s1_mid[31:0]);
-    wire [31:0] s1_low_sat  = s1_low[32]  ? 32'hffffffff : s1_low[31:0];
-    wire [31:0] s1_high_sat = s1_high[33] ? 32'd0 : (s1_high[32] ? 32'hffffffff : s1_high[31:0]);
+    // S1 - S0 + 15*x_new + x_old, split at bit 21
+    wire        [10:0] s1_top   = s1[31:21];
+    wire signed [22:0] mid_part = $signed({2'b00, s1[20:0]}) - $signed({2'b00, s0[20:0]}) + $signed({2'b00, stage_step});
+    wire signed [12:0] mid_down = $signed({2'b00, s1_top}) - $signed({10'd0, s0[23:21]}) - 13'sd1;
+    wire signed [12:0] mid_same = $signed({2'b00, s1_top}) - $signed({10'd0, s0[23:21]});
+    wire signed [12:0] mid_up   = $signed({2'b00, s1_top}) - $signed({10'd0, s0[23:21]}) + 13'sd1;
+    wire signed [12:0] mid_top  = mid_part[22] ? mid_down : (mid_part[21] ? mid_up : mid_same);
+
+    // S1 + 16*x_new, when S0 clamps to 0
+    wire        [21:0] low_part = {1'b0, s1[20:0]} + {2'd0, stage_x, 4'd0};
+    wire        [11:0] low_top  = low_part[21] ? {1'b0, s1_top} + 12'd1 : {1'b0, s1_top};
+
+    // S1 + 16*x_new + 1 - 2^24, when S0 clamps to 2^24 - 1
+    wire        [21:0] high_part = {1'b0, s1[20:0]} + {2'd0, stage_x, 4'd1};
+    wire signed [11:0] high_top  = high_part[21] ? $signed({1'b0, s1_top}) - 12'sd7 : $signed({1'b0, s1_top}) - 12'sd8;
+
+    wire [31:0] s1_mid_sat  = mid_top[12] ? 32'd0 : (mid_top[11] ? 32'hffffffff : {mid_top[10:0], mid_part[20:0]});
+    wire [31:0] s1_low_sat  = low_top[11] ? 32'hffffffff : {low_top[10:0], low_part[20:0]};
+    wire [31:0] s1_high_sat = high_top[11] ? 32'd0 : {high_top[10:0], high_part[20:0]};
 
     wire loop_clk;
 
@@ -162,7 +184,7 @@ module intake_fit (
                 s0 <= 24'hffffff;
                 s1 <= s1_high_sat;
             end else begin
-                s0 <= s0_sum[23:0];
+                s0 <= s0_sum;
                 s1 <= s1_mid_sat;
             end
             if (count < 5'd16) begin

@@ -58,6 +58,10 @@ module math_unit (
     wire [19:0] trial   = {1'b0, trial_a} + {1'b0, ~trial_b} + {19'd0, trial_carry};
     wire        fits    = trial[19];
 
+    // The rounded value is formed beside the test, so the last step holds no
+    // add behind the subtraction.
+    wire [16:0] root_up = root + 17'd1;
+
     always @(posedge math_clk or negedge rst_n) begin
         if (!rst_n) begin
             step      <= 5'd0;
@@ -75,7 +79,7 @@ module math_unit (
             root      <= 17'd0;
             divisor   <= denominator;
         end else if (last_step) begin
-            result <= root + {16'd0, fits};
+            result <= fits ? root_up : root;
         end else begin
             step      <= step + 5'd1;
             remainder <= fits ? trial[16:0] : trial_a[16:0];
