@@ -18,8 +18,6 @@ module intake_fit (
     output reg  [4:0]  count
 );
 
-    integer k;
-
     // DETECTOR
     reg high_prev;
     reg left_open;
@@ -61,6 +59,8 @@ module intake_fit (
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
+
+    integer k;
 
     reg [15:0] window [0:15];           // position 15 holds the newest sample
 

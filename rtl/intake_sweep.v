@@ -104,6 +104,10 @@ module intake_sweep (
     endfunction
 
     // FIT STEP AND SIDE
+    // Steps 0 to 3 fit the right end (g, its bias, c, its bias) and steps 4
+    // to 8 the left end, then step 9 forms K. The left end sums -C*S0 - D*S1,
+    // whose rounding is -g exactly since rnd is odd, and step 8 adds
+    // -g*(m0 - 1) at bit 22 of the biased c sum to move the edge to sample 0.
     reg  [3:0] fit_step;
     reg        extension_side;          // 0 left, 1 right
     reg        negative;                // sign of the sum ahead of its bias
@@ -149,6 +153,9 @@ module intake_sweep (
     wire extension_truncated = extension_side ? trunc_right : trunc_left;
 
     // SWEEP COUNTERS AND SLOTS
+    // Q of the next address is formed while the math unit works on the
+    // current one, and an address is weighted once its sample and its weight
+    // are both in their slots.
     reg [9:0]  root_next;               // next address whose Q is formed
     reg [9:0]  read_next;
     reg [9:0]  weight_next;             // next address to weight and write
@@ -676,6 +683,8 @@ module intake_sweep (
     end
 
     // MATH UNIT REQUESTS
+    // s >= DIST because Q >= DIST^2, so DIST*2^15/s stays below 2^16 as the
+    // divider needs.
     always @(*) begin
         math_start       = 1'b0;
         math_divide      = 1'b0;

@@ -47,9 +47,11 @@ module math_unit (
     reg [16:0] root;                    // root or quotient
     reg [16:0] divisor;
 
-    // Digit steps bring down two radicand bits or one dividend bit and try
-    // 4*root+1 or the divisor. The rounding step tests remainder > root for the
-    // root (remainder - root - 1 >= 0) and 2*remainder >= divisor for the quotient.
+    // A division takes 16 quotient bits, so numerator[31:16] must be below
+    // the denominator. Digit steps bring down two radicand bits or one
+    // dividend bit and try 4*root+1 or the divisor. The rounding step tests
+    // remainder > root for the root and 2*remainder >= divisor for the
+    // quotient.
     wire [18:0] trial_a = last_step ? (dividing ? {1'b0, remainder, 1'b0} : {2'b00, remainder})
                                     : (dividing ? {1'b0, remainder, work[31]} : {remainder, work[31:30]});
     wire [18:0] trial_b = dividing ? {2'b00, divisor} : (last_step ? {2'b00, root} : {root, 2'b01});
