@@ -2,7 +2,7 @@
     string       test_name = "workload";
     int unsigned seed = 1;
     string       cases_dir = "tests/cases";
-    int          watchdog_cycles = 0;
+    int          watchdog_cycles = 1_000_000;
 
     // RANDOM STREAMS
     localparam int RNG_DET = 0, RNG_FROW = 1, RNG_BAND = 2, RNG_VOX = 3;

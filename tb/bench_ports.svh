@@ -61,8 +61,6 @@
     int  det_views = 0;             // rows with det_first started since programming
     int  det_gate_row = -1;         // this row waits for det_gate_open
     bit  det_gate_open = 0;
-    int  det_rows_sent = 0;
-    int  det_row_start_cyc = 0;
     int  det_row_end_cyc [0:63];
     int  det_row_begin_cyc [0:63];
     int  intake_stall_cycles = 0;
@@ -107,7 +105,6 @@
                     if (det_row < 64)
                         det_row_end_cyc[det_row] = cyc;
                     det_row++;
-                    det_rows_sent++;
                 end
                 det_mask_first = 0;
             end
@@ -133,7 +130,6 @@
             det_cur = row;
             if (det_after_reset != 1 && det_mem[row * 384][17])
                 det_views++;
-            det_row_start_cyc = cyc;
             if (det_after_reset != 1 && row < 64)
                 det_row_begin_cyc[row] = cyc;
             det_present(row, 0);

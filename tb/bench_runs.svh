@@ -609,6 +609,12 @@
             $display("BENCH voxel latency %0d cycles, intake stall cycles %0d", vox_latency_max, intake_stall_cycles);
         if (passes_known)
             $display("BENCH band retire checks: %0d", r5_checked);
+        if (refused_writes > 0)
+            $display("BENCH refused writes checked: %0d", refused_writes);
+        if (fr_first_mismatch >= 0)
+            $display("BENCH first frow mismatch at sample %0d", fr_first_mismatch);
+        if (vx_first_mismatch >= 0)
+            $display("BENCH first voxel mismatch at request %0d", vx_first_mismatch);
         if (n_rows > 1)
             $display("BENCH row time %0d cycles, first row out %0d cycles after its last sample",
                      fr_row_cyc[1] - fr_row_cyc[0], fr_row_cyc[0] - det_row_end_cyc[0]);
@@ -623,7 +629,6 @@
 
     initial begin
         int rt;
-        int bench_end;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
@@ -636,13 +641,15 @@
         seed_streams();
 
         // run table
-        watchdog_cycles = 1_000_000;
         case (test_name)
             "workload": begin
                 row_case = "workload";
                 gather_case = "workload";
                 check_row_rate = 1;
+                watchdog_cycles = 500_000;
             end
+            // The intake case carries the fit restarts of R1 and the samples at and above
+            // 8.0 of R4; its rows are checked bit-exact here.
             "backpressure": begin
                 row_case = "intake";
                 gather_case = "gather_edges";
@@ -656,31 +663,31 @@
                 bp_burst[BP_BAND] = 8;
                 set_refusals = 1;
                 hold_gather = 1;
-                watchdog_cycles = 1_200_000;
+                watchdog_cycles = 750_000;
             end
             "stall": begin
                 gather_case = "workload";
                 append_case = "gather_edges";
                 r5_stalls = 1;
                 edge_stalls = 1;
-                watchdog_cycles = 800_000;
+                watchdog_cycles = 260_000;
             end
             "resets": begin
                 row_case = "workload";
                 gather_case = "gather_edges";
                 row_cap = 2;
                 gather_view_cap = 1;
-                watchdog_cycles = 1_000_000;
+                watchdog_cycles = 360_000;
             end
             "ringreset": begin
                 gather_case = "gather_edges";
                 gather_view_cap = 1;
-                watchdog_cycles = 800_000;
+                watchdog_cycles = 300_000;
             end
             "slowdram": begin
                 gather_case = "workload";
                 vox_rt = 96;
-                watchdog_cycles = 300_000;
+                watchdog_cycles = 80_000;
             end
             default: begin
                 mismatch($sformatf("unknown run %s", test_name));
@@ -871,7 +878,6 @@
         endcase
 
         wait (streams_finished);
-        bench_end = cyc;
         final_checks(vx_cap < 0);
         report_stats();
 

@@ -39,9 +39,9 @@ module gudgeon_tb;
     localparam logic [15:0] A_RING_STATUS   = 16'hFF00;
 
     localparam int ST_STOPPED = 0, ST_ROW_COMMITTED = 1, ST_GATHER_COMMITTED = 2;
-    localparam int ST_INTAKE_BUSY = 3, ST_FILTER_BUSY = 4, ST_GATHER_BUSY = 5;
+    localparam int ST_INTAKE_BUSY = 3, ST_FILTER_BUSY = 4;
     localparam int ER_REFUSED = 0, ER_SET_REFUSED = 1, ER_GEOMETRY = 2, ER_DET_FRAME = 3;
-    localparam int ER_BAND_FRAME = 4, ER_VOX_UNEXPECTED = 5, ER_VIEW = 6;
+    localparam int ER_BAND_FRAME = 4;
 
     localparam logic [7:0] OP_WRITE = 8'h01, OP_READ = 8'h02;
     localparam logic [7:0] OP_WRITE_DONE = 8'h81, OP_READ_DONE = 8'h82;
