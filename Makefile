@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth cell-counts floorplan place eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
+.PHONY: synth cell-counts floorplan place cts global-route route gds eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -58,6 +58,37 @@ PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
 place: $(FLOW_BUILD)/placed/placed.odb
 	@head -4 $(FLOW_BUILD)/placed/timing.rpt
+
+# CLOCK TREE AND ROUTING
+ROUTE_COMMON := flow/timing.tcl
+$(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON)))
+$(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
+$(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))
+
+# The final views come from the routed database, or from the ECO stage once it exists.
+FINAL_FROM ?= route
+export FINAL_FROM
+FINAL := $(FLOW_BUILD)/final
+$(eval $(call stage_rule,final,finish,$(FLOW_BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb $(ROUTE_COMMON)))
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+$(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/merge_gds.py
+	$(TIMED) gds klayout -zz -r flow/merge_gds.py -rd design=$(FINAL)/$(TOP).def -rd out=$@ \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(FINAL)/gds.log 2>&1 \
+		|| { tail -20 $(FINAL)/gds.log; exit 1; }
+
+cts: $(FLOW_BUILD)/cts/cts.odb
+	@head -3 $(FLOW_BUILD)/cts/timing.rpt
+global-route: $(FLOW_BUILD)/global_route/global_route.odb
+	@head -3 $(FLOW_BUILD)/global_route/timing.rpt
+route: $(FLOW_BUILD)/route/route.odb
+	@head -3 $(FLOW_BUILD)/route/timing.rpt
+gds: $(FINAL)/$(TOP).gds
+	@head -3 $(FINAL)/timing.rpt
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.

@@ -1,9 +1,10 @@
 include = "signoff/gudgeon.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/gudgeon.v"
-def = "build/flow/route/gudgeon.def"
+def = "build/flow/final/gudgeon.def"
 gds = "build/flow/final/gudgeon.gds"
 
 # MODES
@@ -42,6 +43,11 @@ name = "test_mode"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# DECKS
+# Over 10,000 cells the extra rules are left out, as at a release.
+[decks]
+extra_rules = false
 
 # MACROS
 [[macro]]

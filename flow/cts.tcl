@@ -1,0 +1,212 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+set_thread_count 8
+
+load_corner_stage placed
+read_constraints $::env(FLOW_SDC)
+read_wire_values
+set_routing_layers -signal $routing_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc count_gates {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+set gates_before [count_gates]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave clk while the tree is built, so that the tree does not balance them against the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] ni {A_CLK B_CLK}} continue
+        if {[[$term getNet] getName] ne "clk"} {
+            error "[$inst getName]/[[$term getMTerm] getName] is not on clk"
+        }
+        dict lappend sram_clocks [$inst getName] $term
+        $term disconnect
+    }
+}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+if {[count_gates] != $gates_before} {
+    error "the tree changed the clock gates: $gates_before before, [count_gates] after"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM clock is taken from a net of the tree about 0.5 ns ahead of the registers at its DOUT pins, through a
+# buffer of its own at the pins. The lead covers the SRAM input hold of up to 0.95 ns at the slow corner.
+set sram_lead 0.5
+
+proc dout_registers {inst} {
+    set registers {}
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            set reader [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[$reader getMaster] getName]]} {
+                lappend registers $reader
+            }
+        }
+    }
+    return $registers
+}
+
+# Nets of the ungated tree of clk that carry the clock's own polarity and have room for one more load
+proc tree_taps {} {
+    set block [ord::get_db_block]
+    set taps {}
+    set front [list [list [$block findNet clk] 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net inverted
+            if {!$inverted && [llength [$net getITerms]] <= 8 && [$net getName] ne "clk"} {
+                set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+                lappend taps [list $net $driver]
+            }
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend next [list [[$inst findITerm X] getNet] $inverted]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $taps
+}
+
+set taps {}
+foreach tap [tree_taps] {
+    lassign $tap net driver
+    set arrival [rising_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$arrival ne ""} { lappend taps [list $net $driver $arrival] }
+}
+puts "tree taps for the SRAM clocks: [llength $taps]"
+
+# The new buffer and its wire add about 0.17 ns, so the tap is sought that much earlier. Each tap serves one SRAM.
+set sram_buffers {}
+set used_taps {}
+dict for {name pins} $sram_clocks {
+    set inst [$block findInst $name]
+    set registers [dout_registers $inst]
+    set register_arrival [mean [lmap register $registers {rising_arrival [$register getName]/CLK}]]
+    set aim [expr {$register_arrival - $sram_lead - 0.17}]
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    foreach window {0.05 0.1 0.2 0.35} {
+        foreach tap $taps {
+            lassign $tap net driver arrival
+            if {$net in $used_taps} continue
+            if {abs($arrival - $aim) > $window} continue
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $net $arrival]
+            }
+        }
+        if {[llength $best]} break
+    }
+    if {![llength $best]} {
+        error "no tree net near [format %.3f $aim] ns for $name"
+    }
+    lassign $best distance net arrival
+    lappend used_taps $net
+
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_clock_buffer]
+    set clock_net [odb::dbNet_create $block ${name}_clock]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $clock_net
+    foreach pin $pins { $pin connect $clock_net }
+    # The buffer stands just outside the macro's halo, in front of the clock pin.
+    set macro_box [$inst getBBox]
+    set gap [expr {round(($halo + 1.0) * $dbu)}]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set y [expr {[$macro_box yMin] - $gap - round(3.78 * $dbu)}]
+    } else {
+        set y [expr {[$macro_box yMax] + $gap}]
+    }
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers $buffer
+    puts [format "SRAM clock %s: registers at %.3f ns, tap %s at %.3f ns, %.0f um away" \
+        $name $register_arrival [$net getName] $arrival [expr {double($distance) / $dbu}]]
+}
+global_connect
+detailed_placement
+foreach buffer $sram_buffers {
+    set_dont_touch [$buffer getName]
+}
+estimate_parasitics -placement
+
+proc report_sram_clocks {file} {
+    global sram_clocks sram_lead
+    set block [ord::get_db_block]
+    set report [open $file w]
+    puts $report [format "%-20s %8s %8s %8s" sram clock dout lead]
+    set worst 0.0
+    dict for {name pins} $sram_clocks {
+        set inst [$block findInst $name]
+        set clock [rising_arrival $name/[[[lindex $pins 0] getMTerm] getName]]
+        set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
+        set lead [expr {$registers - $clock}]
+        puts $report [format "%-20s %8.3f %8.3f %8.3f" $name $clock $registers $lead]
+        set worst [expr {max($worst, abs($lead - $sram_lead))}]
+    }
+    close $report
+    return $worst
+}
+file mkdir $build/cts
+set off [report_sram_clocks $build/cts/sram_clocks.rpt]
+puts [exec cat $build/cts/sram_clocks.rpt]
+if {$off > 0.25} {
+    error "an SRAM clock lies [format %.3f $off] ns off its lead"
+}
+
+# REPAIR
+# Hold into the SRAMs needs a margin of 0.1 ns, which the repair keeps at every end.
+read_built_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 0.1 -skip_pin_swap
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CLOCK TREE TIMING
+estimate_parasitics -placement
+report_sram_clocks $build/cts/sram_clocks.rpt
+report_stage_timing cts $build/cts/timing.rpt
+set dout_pins {}
+dict for {name pins} $sram_clocks {
+    foreach term [[$block findInst $name] getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend dout_pins $name/[[$term getMTerm] getName] }
+    }
+}
+report_checks -path_delay max -through [get_pins $dout_pins] -group_path_count 10 -scenes slow -digits 3 > $build/cts/sram_dout.rpt
+report_cts -out_file $build/cts/tree.rpt
+
+check_constraints
+check_macros
+check_supplies
+save_stage cts
