@@ -157,7 +157,7 @@
             mismatch($sformatf("frow: sample %0d changed while frow_ready was low (%05h to %05h, valid %b)",
                                fr_idx, fr_held, got, frow_valid));
         fr_stalled = 0;
-        if (frow_valid === 1'b1) begin
+        if (frow_valid === 1'b1 && rst_n === 1'b1) begin
             if (frow_ready) begin
                 if (fr_idx >= n_frow)
                     mismatch($sformatf("frow: extra sample %0d (%05h)", fr_idx, got));
@@ -246,7 +246,7 @@
             band_first = band_mem[src][17] && bd_tail_end < 0 && bd_extra_end < 0;
             bd_holding = 1;
         end
-        if (band_ready === 1'b1) begin
+        if (band_ready === 1'b1 && band_valid && rst_n === 1'b1) begin
             bd_holding = 0;
             if (bd_tail_end >= 0) begin
                 bd_src++;
@@ -311,7 +311,7 @@
 
         // request
         vx_idle_cycles++;
-        if (vox_req_valid === 1'b1 && vox_req_ready) begin
+        if (vox_req_valid === 1'b1 && vox_req_ready && rst_n === 1'b1) begin
             vx_idle_cycles = 0;
             if (ports_closed)
                 mismatch("vox: request while the ports are closed");
@@ -452,8 +452,7 @@
             vox_in_valid = rand_bit(RNG_JUNK);
             vox_in_data = rand32(RNG_JUNK);
         end else begin
-            // the cycle in which rst_n falls is skipped, the engine may run ahead of the reset
-            if (ports_closed && (rst_n === 1'b1 || cyc != rst_fall_cyc)) begin
+            if (ports_closed) begin
                 if (det_ready === 1'b1)
                     mismatch($sformatf("det_ready: high before RUN is set (rst_n %b, %0d cycles after rst_n fell)", rst_n, cyc - rst_fall_cyc));
                 if (band_ready === 1'b1)

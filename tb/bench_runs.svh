@@ -122,8 +122,11 @@
     endtask
 
     // RESETS
+    // rst_n falls just after a rising edge, so no transfer that the port models counted
+    // at their last falling edge is lost to the reset.
     task automatic compute_reset_assert();
-        @(negedge clk);
+        @(posedge clk);
+        #0.001;
         rst_n = 1'b0;
         rst_release_cyc = cyc + 256;
         prog_done = 0;
