@@ -829,6 +829,10 @@
                 wait_compute_ready();
                 ring_release();
                 reg_expect(A_THRESHOLD, 32'h0, "THRESHOLD after a write refused in reset");
+                // every programmed register is back at its reset value
+                for (logic [15:0] address = A_CTRL; address <= A_VOL_HI; address++)
+                    if (address <= A_CONFIG || (address >= A_ROW_COMMIT && address <= 16'h0015) || address >= A_GATHER_COMMIT)
+                        reg_expect(address, address == A_VOL_HI ? 32'h00FF_FFFF : 32'h0, "after rst_n");
                 program_phase0();
 
                 ring_acquire();
