@@ -86,7 +86,9 @@
         det_first = rand_bit(RNG_JUNK);
         det_last  = rand_bit(RNG_JUNK);
         if (det_pos >= 0) begin
-            // samples of a started row, never held for the intake
+            // The port has no stall of its own inside a row. A cycle of a started row in which
+            // det_ready is high again means the intake has stopped taking the row, and it
+            // counts as an intake stall.
             if (!det_tail && det_after_reset != 1 && det_ready === 1'b1)
                 intake_stall_cycles++;
             if (chance(RNG_DET, det_gap_permille))
