@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth cell-counts floorplan place cts global-route route gds eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design ci clean-flow
+.PHONY: synth cell-counts floorplan place cts global-route route eco gds picture eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -64,9 +64,10 @@ ROUTE_COMMON := flow/timing.tcl
 $(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))
+$(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON)))
 
-# The final views come from the routed database, or from the ECO stage once it exists.
-FINAL_FROM ?= route
+# The final views come from the ECO stage; FINAL_FROM=route skips it.
+FINAL_FROM ?= eco
 export FINAL_FROM
 FINAL := $(FLOW_BUILD)/final
 $(eval $(call stage_rule,final,finish,$(FLOW_BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb $(ROUTE_COMMON)))
@@ -81,12 +82,19 @@ $(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/merge_gds.py
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(FINAL)/gds.log 2>&1 \
 		|| { tail -20 $(FINAL)/gds.log; exit 1; }
 
+# LAYOUT PICTURE
+picture: $(FINAL)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=runs/layout.png \
+		openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+
 cts: $(FLOW_BUILD)/cts/cts.odb
 	@head -3 $(FLOW_BUILD)/cts/timing.rpt
 global-route: $(FLOW_BUILD)/global_route/global_route.odb
 	@head -3 $(FLOW_BUILD)/global_route/timing.rpt
 route: $(FLOW_BUILD)/route/route.odb
 	@head -3 $(FLOW_BUILD)/route/timing.rpt
+eco: $(FLOW_BUILD)/eco/eco.odb
+	@head -3 $(FLOW_BUILD)/eco/timing.rpt
 gds: $(FINAL)/$(TOP).gds
 	@head -3 $(FINAL)/timing.rpt
 
@@ -124,6 +132,16 @@ signoff-design: | $(BUILD)
 
 early: $(FLOW_BUILD)/placed/placed.odb
 	$(TIMED) early $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# The whole run rebuilds what changed, up to the GDS, then runs every check of the program and the project's own
+# checks, which are make targets named in SIGNOFF_CHECKS. The project's checks run even when the program fails.
+SIGNOFF_CHECKS ?=
+signoff: $(FINAL)/$(TOP).gds
+	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) exit $$status
+
+signoff-quick: $(FINAL)/$(TOP).gds
+	$(TIMED) signoff-quick $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff_quick
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_BUILD)/placed/placed.odb

@@ -19,6 +19,18 @@ proc count_gates {} {
 }
 set gates_before [count_gates]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. buffer_ports passes over the ports that func mode holds constant
+# (scan_en, test_mode and the gated scan outputs), though they switch in shift mode, so these get theirs one by one.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+for {set chain 0} {$chain < $clk_chains + 1} {incr chain} {
+    insert_buffer -net scan_out\[$chain\] -buffer_cell sg13g2_buf_1 -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
+}
+detailed_placement
+
 # SRAM CLOCK PINS
 # The SRAM clock pins leave clk while the tree is built, so that the tree does not balance them against the registers.
 set sram_clocks {}
@@ -206,6 +218,7 @@ dict for {name pins} $sram_clocks {
 report_checks -path_delay max -through [get_pins $dout_pins] -group_path_count 10 -scenes slow -digits 3 > $build/cts/sram_dout.rpt
 report_cts -out_file $build/cts/tree.rpt
 
+check_port_buffers
 check_constraints
 check_macros
 check_supplies

@@ -72,3 +72,20 @@ proc report_stage_timing {stage report} {
     report_clock_skew -digits 3 >> $report
     report_clock_latency -digits 3 >> $report
 }
+
+# PORTS
+# Every port that is not a clock meets exactly one buffer, delay cell or inverter, and nothing else.
+proc check_port_buffers {} {
+    set bare {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getName] in {clk ring_clk}} continue
+        set cells [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}]
+        if {[llength $cells] != 1 || ![string match -nocase {sg13g2_[bdi][unl][fyv]*} [lindex $cells 0]]} {
+            lappend bare [$term getName]
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength $bare] ports meet logic with no buffer between, such as [lrange $bare 0 4]"
+    }
+}
