@@ -111,41 +111,36 @@ foreach tap [tree_taps] {
 }
 puts "tree taps for the SRAM clocks: [llength $taps]"
 
-# The new buffer and its wire add about 0.17 ns, so the tap is sought that much earlier. Each tap serves one SRAM.
+# The new buffer and its wire add about 0.17 ns, but a weak tap adds more, so the taps nearest that aim are tried in
+# turn and each is timed. The first within 0.08 ns of the lead is kept, else the best one tried. Each tap serves one SRAM.
+proc sram_lead_now {inst pins} {
+    estimate_parasitics -placement
+    set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
+    expr {$registers - [rising_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]}
+}
+
 set sram_buffers {}
 set used_taps {}
 dict for {name pins} $sram_clocks {
     set inst [$block findInst $name]
-    set registers [dout_registers $inst]
-    set register_arrival [mean [lmap register $registers {rising_arrival [$register getName]/CLK}]]
+    set register_arrival [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
     set aim [expr {$register_arrival - $sram_lead - 0.17}]
     set pin_box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best {}
-    foreach window {0.05 0.1 0.2 0.35} {
-        foreach tap $taps {
-            lassign $tap net driver arrival
-            if {$net in $used_taps} continue
-            if {abs($arrival - $aim) > $window} continue
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {![llength $best] || $distance < [lindex $best 0]} {
-                set best [list $distance $net $arrival]
-            }
-        }
-        if {[llength $best]} break
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net driver arrival
+        if {$net in $used_taps} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        lappend ranked [list [expr {abs($arrival - $aim) + $distance / 5000.0}] $net $distance]
     }
-    if {![llength $best]} {
-        error "no tree net near [format %.3f $aim] ns for $name"
-    }
-    lassign $best distance net arrival
-    lappend used_taps $net
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
 
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_clock_buffer]
     set clock_net [odb::dbNet_create $block ${name}_clock]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $clock_net
     foreach pin $pins { $pin connect $clock_net }
     # The buffer stands just outside the macro's halo, in front of the clock pin.
@@ -158,9 +153,23 @@ dict for {name pins} $sram_clocks {
     }
     $buffer setLocation $pin_x $y
     $buffer setPlacementStatus PLACED
+
+    set best {}
+    foreach candidate $ranked {
+        lassign $candidate cost net distance
+        [$buffer findITerm A] connect $net
+        set lead [sram_lead_now $inst $pins]
+        if {![llength $best] || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
+            set best [list $lead $net $distance]
+        }
+        if {abs($lead - $sram_lead) <= 0.08} break
+        [$buffer findITerm A] disconnect
+    }
+    lassign $best lead net distance
+    [$buffer findITerm A] connect $net
+    lappend used_taps $net
     lappend sram_buffers $buffer
-    puts [format "SRAM clock %s: registers at %.3f ns, tap %s at %.3f ns, %.0f um away" \
-        $name $register_arrival [$net getName] $arrival [expr {double($distance) / $dbu}]]
+    puts [format "SRAM clock %s: tap %s, %.0f um away, lead %.3f ns" $name [$net getName] $distance $lead]
 }
 global_connect
 detailed_placement
@@ -189,7 +198,7 @@ proc report_sram_clocks {file} {
 file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
-if {$off > 0.25} {
+if {$off > 0.15} {
     error "an SRAM clock lies [format %.3f $off] ns off its lead"
 }
 
