@@ -134,11 +134,13 @@ early: $(FLOW_BUILD)/placed/placed.odb
 	$(TIMED) early $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # The whole run rebuilds what changed, up to the GDS, then runs every check of the program and the project's own
-# checks, which are make targets named in SIGNOFF_CHECKS. The project's checks run even when the program fails.
-SIGNOFF_CHECKS ?=
+# checks on the final netlist and layout. SIGNOFF_CHECKS names their make targets, and they run even when the program
+# fails.
+SIGNOFF_CHECKS ?= $(OWN_CHECKS)
 signoff: $(FINAL)/$(TOP).gds
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) exit $$status
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def \
+		|| status=1;) exit $$status
 
 signoff-quick: $(FINAL)/$(TOP).gds
 	$(TIMED) signoff-quick $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff_quick

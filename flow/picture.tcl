@@ -8,5 +8,5 @@ foreach sram {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM
 read_def $::env(PICTURE_DEF)
 
 # The fill cells and the supply straps would hide the rest at this size.
-save_image -width 480 -display_option {Instances/Physical/Fill\ cell false} -display_option {Nets/Power false} \
+save_image -width 400 -display_option {Instances/Physical/Fill\ cell false} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $::env(PICTURE_PNG)
