@@ -91,7 +91,7 @@ Stream rules
   hold while ``frow_valid`` is high and ``frow_ready`` low.
 - ``vox_``: reads return in request order with no back-pressure. The controller
   writes the value on ``vox_out`` back in its own fixed slot, so ``vox_out``
-  carries no address. At most 48 requests are outstanding. A ``vox_in_valid``
+  carries no address. At most 51 requests are outstanding. A ``vox_in_valid``
   with no request outstanding is ignored and sets error VOX_UNEXPECTED. The
   controller's longest read latency is 200 cycles; full rate needs a round trip
   within 48 cycles.

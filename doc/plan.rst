@@ -286,12 +286,12 @@ Per-voxel pipeline
 
 s(k, j) is sample j of row k of the band. A voxel that is not on the detector
 gets no read and keeps its value. Every other voxel issues a read at address
-z·65536 + y·256 + x and pushes cont into the 48-entry contribution FIFO when
+z·65536 + y·256 + x and pushes cont into the 51-entry contribution FIFO when
 the request is accepted. When its old value arrives on ``vox_in`` the block
 sends ``sat32(old + cont)`` on ``vox_out`` exactly two cycles later.
 
-The pipeline moves one voxel a cycle. With ``vox_req_ready`` low, or 48
-contributions outstanding, every stage holds, and voxels may wait at any
+The pipeline moves one voxel a cycle. With ``vox_req_ready`` low, or 51
+contributions held (in the skid buffer or waiting for their old voxel), every stage holds, and voxels may wait at any
 stage for any time. Each voxel carries its pass number, which steers the band
 rows and the retire rule above.
 
@@ -319,7 +319,9 @@ intake, per row                                           under 30,000
 
 Full gather rate needs the controller's round trip, from a request to its old
 voxel on ``vox_in``, to stay within 48 cycles; above that the rate falls to 48
-voxels per round trip.
+voxels per round trip. The FIFO has 51 entries because the two skid entries and
+the registered return hold a contribution for three cycles that the round trip
+does not count.
 
 Clocks, resets and modes
 ------------------------

@@ -16,7 +16,10 @@ module gather_fifo (
     output reg         stall
 );
 
-    localparam DEPTH = 48;
+    // 48 requests in flight at the controller, plus the two skid entries and
+    // the registered return, which hold a contribution while the round trip
+    // does not count them.
+    localparam DEPTH = 51;
 
     // SKID BUFFER
     reg        main_valid;

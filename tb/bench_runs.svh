@@ -541,6 +541,8 @@
     end
 
     // status registers for the log, then the end
+    bit status_read = 0;
+
     initial begin
         bit          got;
         logic [7:0]  response;
@@ -553,11 +555,11 @@
                 ring_request(OP_READ, A_ERROR, 32'h0, got, response, error);
                 $display("BENCH at the watchdog: STATUS %08h ERROR %08h, det_ready %b band_ready %b frow_valid %b vox_req_valid %b",
                          status, error, det_ready, band_ready, frow_valid, vox_req_valid);
+                status_read = 1;
             end
-            begin
-                repeat (2000) @(posedge clk);
-            end
-        join_any
+        join_none
+        for (int i = 0; i < 2000 && !status_read; i++)
+            @(posedge clk);
         finish_bench();
     end
 

@@ -20,7 +20,7 @@ module gudgeon_tb;
     localparam int VIEW_MAX = 4;
     localparam int GROUP_MAX = 16;
 
-    localparam int FIFO_DEPTH   = 48;       // contribution FIFO, the outstanding request limit
+    localparam int FIFO_DEPTH   = 51;       // contribution FIFO, the outstanding request limit
     localparam int LATENCY_MAX  = 4;        // vox_in to vox_out
     localparam int RETIRE_SLACK = 24;       // voxels that may sit between band read and request port
 
