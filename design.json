@@ -74,7 +74,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=stall",
+      "+test=resets",
+      "+test=ringreset",
+      "+test=slowdram"
     ]
   },
   "spec": "doc/plan.rst",
