@@ -57,8 +57,8 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # Each SRAM clock is taken from a net of the tree about 0.5 ns ahead of the registers at its DOUT pins, through a
-# buffer of its own at the pins. The lead covers the SRAM input hold of up to 0.95 ns at the slow corner.
-set sram_lead 0.5
+# buffer of its own at the pins. This advance covers the SRAM input hold of up to 0.95 ns at the slow corner.
+set sram_advance 0.5
 
 proc dout_registers {inst} {
     set registers {}
@@ -112,8 +112,8 @@ foreach tap [tree_taps] {
 puts "tree taps for the SRAM clocks: [llength $taps]"
 
 # The new buffer and its wire add about 0.17 ns, but a weak tap adds more, so the taps nearest that aim are tried in
-# turn and each is timed. The first within 0.08 ns of the lead is kept, else the best one tried. Each tap serves one SRAM.
-proc sram_lead_now {inst pins} {
+# turn and each is timed. The first within 0.08 ns of the advance is kept, else the best one tried. Each tap serves one SRAM.
+proc sram_advance_now {inst pins} {
     estimate_parasitics -placement
     set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
     expr {$registers - [rising_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]}
@@ -124,7 +124,7 @@ set used_taps {}
 dict for {name pins} $sram_clocks {
     set inst [$block findInst $name]
     set register_arrival [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
-    set aim [expr {$register_arrival - $sram_lead - 0.17}]
+    set aim [expr {$register_arrival - $sram_advance - 0.17}]
     set pin_box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -158,18 +158,18 @@ dict for {name pins} $sram_clocks {
     foreach candidate $ranked {
         lassign $candidate cost net distance
         [$buffer findITerm A] connect $net
-        set lead [sram_lead_now $inst $pins]
-        if {![llength $best] || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
-            set best [list $lead $net $distance]
+        set advance [sram_advance_now $inst $pins]
+        if {![llength $best] || abs($advance - $sram_advance) < abs([lindex $best 0] - $sram_advance)} {
+            set best [list $advance $net $distance]
         }
-        if {abs($lead - $sram_lead) <= 0.08} break
+        if {abs($advance - $sram_advance) <= 0.08} break
         [$buffer findITerm A] disconnect
     }
-    lassign $best lead net distance
+    lassign $best advance net distance
     [$buffer findITerm A] connect $net
     lappend used_taps $net
     lappend sram_buffers $buffer
-    puts [format "SRAM clock %s: tap %s, %.0f um away, lead %.3f ns" $name [$net getName] $distance $lead]
+    puts [format "SRAM clock %s: tap %s, %.0f um away, advance %.3f ns" $name [$net getName] $distance $advance]
 }
 global_connect
 detailed_placement
@@ -179,18 +179,18 @@ foreach buffer $sram_buffers {
 estimate_parasitics -placement
 
 proc report_sram_clocks {file} {
-    global sram_clocks sram_lead
+    global sram_clocks sram_advance
     set block [ord::get_db_block]
     set report [open $file w]
-    puts $report [format "%-20s %8s %8s %8s" sram clock dout lead]
+    puts $report [format "%-20s %8s %8s %8s" sram clock dout advance]
     set worst 0.0
     dict for {name pins} $sram_clocks {
         set inst [$block findInst $name]
         set clock [rising_arrival $name/[[[lindex $pins 0] getMTerm] getName]]
         set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
-        set lead [expr {$registers - $clock}]
-        puts $report [format "%-20s %8.3f %8.3f %8.3f" $name $clock $registers $lead]
-        set worst [expr {max($worst, abs($lead - $sram_lead))}]
+        set advance [expr {$registers - $clock}]
+        puts $report [format "%-20s %8.3f %8.3f %8.3f" $name $clock $registers $advance]
+        set worst [expr {max($worst, abs($advance - $sram_advance))}]
     }
     close $report
     return $worst
@@ -199,7 +199,7 @@ file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
 if {$off > 0.15} {
-    error "an SRAM clock lies [format %.3f $off] ns off its lead"
+    error "an SRAM clock lies [format %.3f $off] ns off its advance"
 }
 
 # REPAIR

@@ -1,4 +1,3 @@
-# Run as: klayout -zz -r flow/merge_gds.py -rd design=DEF -rd out=GDS -rd tech=LYT -rd lefs="..." -rd cells="..."
 import os
 import re
 import sys
@@ -6,7 +5,8 @@ import sys
 import pya
 
 # LAYER MAPPING
-# Every path is given whole, because the technology file's LEF and map paths would count from the DEF's folder.
+# design, out, tech, lefs and cells come from klayout's -rd options. Every path is given whole, because the
+# technology file's LEF and map paths would count from the DEF's folder.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options

@@ -1,0 +1,45 @@
+Whole sign-off on the routed layout
+===================================
+
+The layout of commit ef0f9c6, with port buffers and the timed SRAM clock taps,
+was given to the whole sign-off run with its figures recorded. The verdict is
+open: 22 checks pass, and the seven that stay open all follow from the bench,
+which does not build in the sign-off simulator::
+
+    SIGNOFF OPEN gudgeon (not signed off): 22 passed; open: bench, coverage,
+    mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The build stops in the simulator's generated C++ at
+"'__Vfork_1__sync' was not declared in this scope" (Vbench___024root__0.cpp),
+for the bench run, the coverage and mutant runs, both netlist simulations and
+the workload that power and ir need. The three goals are bench figures, so
+none is measured.
+
+Figures
+-------
+
+=================================== ============
+figure                              value
+=================================== ============
+setup slack, worst (ns)             0.638
+setup slack, func, slow (ns)        0.756
+hold slack, func, fast (ns)         0.092
+hold slack, func, slow (ns)         0.288
+clock skew (ns)                     0.159
+port skew against the mean (ns)     0.080
+clock slew, typical (ps)            70
+router violations                   0
+DRC markers                         0
+placed cells                        63,609
+utilization (%)                     62.9
+wire length (mm)                    2,895
+=================================== ============
+
+Not checked
+-----------
+
+The drc deck ran without the kit's extra rules and without density, as at a
+release of a design over 10,000 cells. The antenna check reads the technology
+LEF, which states no antenna values for the SRAMs, so the diodes at their pins
+are not judged by it. Power and ir have no figure.
