@@ -65,12 +65,18 @@ check_placement -verbose
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# A route that ends with overflow stops the stage, and the congestion report tells where.
 file mkdir $build/global_route
-global_route -congestion_report_file $build/global_route/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/global_route/congestion.rpt -verbose
 
 # GLOBAL ROUTE TIMING
+# Repair on global routes is slow and gains little, so a setup miss of over 0.3 ns stops the stage here.
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair $build/global_route/timing_before_repair.rpt
+set setup [corner_slack slow max]
+if {$setup < -0.3} {
+    error "setup slack on global routes is $setup ns; see $build/global_route/timing_before_repair.rpt"
+}
 
 # REPAIR
 repair_design
