@@ -46,8 +46,8 @@
     int  vx_first_mismatch = -1;
     int  vx_idle_cycles = 0;        // cycles since the last request
     int  vx_req_cyc [0:63];         // acceptance cycle of the last 64 requests
-    int  gap48_hist [0:1023];       // cycles from a request to the one 48 later
-    int  gap48_count = 0;
+    int  spacing_hist [0:1023];     // cycles from a request to the one FIFO_DEPTH later
+    int  spacing_count = 0;
 
     // DETECTOR SOURCE
     bit  det_enable = 0;
@@ -351,8 +351,8 @@
             if (vx_req_idx >= vx_rate_from + FIFO_DEPTH && vx_rate_from >= 0 && (vx_cap < 0 || vx_req_idx < vx_cap)) begin
                 int gap;
                 gap = cyc - vx_req_cyc[(vx_req_idx - FIFO_DEPTH) % 64];
-                gap48_hist[gap > 1023 ? 1023 : gap]++;
-                gap48_count++;
+                spacing_hist[gap > 1023 ? 1023 : gap]++;
+                spacing_count++;
             end
             vx_req_idx++;
         end else if (vox_req_valid !== 1'b1 && vox_req_valid !== 1'b0 && !ports_closed) begin

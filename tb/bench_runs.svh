@@ -893,18 +893,18 @@
         // figures
         // R9: the median time from a request to the one FIFO_DEPTH later is the round trip
         // plus the credit loop of the block, once requests are limited by the FIFO
-        if (gap48_count > 0) begin
+        if (spacing_count > 0) begin
             int  seen, median;
             real rate;
             seen = 0;
             median = 0;
-            for (int i = 0; i < 1024 && seen * 2 < gap48_count; i++) begin
-                seen += gap48_hist[i];
+            for (int i = 0; i < 1024 && seen * 2 < spacing_count; i++) begin
+                seen += spacing_hist[i];
                 median = i;
             end
             rate = real'(vx_last_req_cyc - vx_rate_cyc0) > 0.0 ?
                    real'(vx_req_idx - vx_rate_from) / real'(vx_last_req_cyc - vx_rate_cyc0) : 0.0;
-            $display("BENCH requests: %0d cycles from one to the %0dth after it (median), round trip %0d, mean rate %0.4f per cycle",
+            $display("BENCH requests: %0d cycles from a request to the one %0d later (median), round trip %0d, mean rate %0.4f per cycle",
                      median, FIFO_DEPTH, vox_rt, rate);
             if (test_name == "slowdram" && (median < vox_rt || median > vox_rt + vox_rt / 10))
                 mismatch($sformatf("request rate: %0d voxels in %0d cycles at a round trip of %0d, expected about %0d",
