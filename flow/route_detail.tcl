@@ -10,8 +10,18 @@ set_routing_layers -signal $routing_layers
 # DETAILED ROUTE
 file mkdir $build/route
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
+
+# ANTENNAS
+# The router cures most antenna violations itself, and a second round with diodes takes what it leaves.
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
 puts "antenna violations after routing: $antennas"
+if {$antennas} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $build/route/drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $build/route/antenna.rpt]
+    puts "antenna violations after the second round: $antennas"
+}
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
