@@ -237,6 +237,9 @@
 
     task automatic start_reset();
         bit got;
+        // Both resets start released and fall after the first step, so that
+        // every asynchronous reset sees its edge from any power-up state.
+        #1;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         input_junk = 1;

@@ -52,8 +52,8 @@ module gudgeon_tb;
     real  ring_half   = 20.0;
     logic clk         = 1'b0;
     logic ring_clk    = 1'b0;
-    logic rst_n       = 1'b0;
-    logic ring_rst_n  = 1'b0;
+    logic rst_n       = 1'b1;
+    logic ring_rst_n  = 1'b1;
     int   cyc         = 0;
     int   ring_cyc    = 0;
 
