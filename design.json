@@ -74,12 +74,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=stall",
-      "+test=resets",
-      "+test=ringreset",
-      "+test=slowdram"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stall +seed=3",
+      "+test=resets +seed=4",
+      "+test=ringreset +seed=5",
+      "+test=slowdram +seed=6"
     ]
   },
   "spec": "doc/plan.rst",
