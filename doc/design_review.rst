@@ -28,7 +28,8 @@ Findings of the first review
        S1 = 15·x_new and reads x_old as zero for 15 samples. The fit table is
        indexed by the count of valid samples.
      - model/check_fit.py against a direct least-squares sum at every sample;
-       run ``intake`` (truncated ramps and restarts, bit-exact)
+       run ``backpressure`` on the intake case (truncated ramps and restarts,
+       bit-exact)
    * - R2
      - Every pass spent a cycle on every column. With the volume inside the
        cone a view took 20.55 M cycles against 19.5 M, and the scan 63 s.
@@ -48,15 +49,17 @@ Findings of the first review
        9.0 read as −7.18.
      - serious
      - Zero-extend to 17 bits, 17 × 16 signed products, 41-bit accumulators.
-     - run ``intake`` (samples at and above 8.0 and up to 16.0, bit-exact)
+     - run ``backpressure`` on the intake case (samples at and above 8.0 and
+       up to 16.0, bit-exact)
    * - R5
      - The fill wrote row r+3 into the SRAM still holding row r−1 while the
        last voxels of pass r−1 waited with ``vox_req_ready`` low.
      - serious
      - Each voxel carries its pass. An SRAM goes to the fill only after the
        band-read stage has retired the last pass that reads its row.
-     - run ``stalls`` (``vox_req_ready`` held low across pass changes while
-       ``band_valid`` is high, bit-exact)
+     - run ``stall`` (``vox_req_ready`` held low across pass changes while
+       ``band_valid`` is high, bit-exact, with a port-level check of the
+       retire rule)
    * - R6
      - A compute reset alone in mid-row left the neighbours streaming, and the
        intake took the tail of the row as a new row 0.
@@ -71,7 +74,7 @@ Findings of the first review
      - minor
      - Kernel writes only while stopped. Any other is refused with 0xC1 and
        sets REFUSED.
-     - run ``busy_writes``
+     - run ``backpressure``
    * - R8
      - The two row buffers and the kernel SRAM in one north row need
        1,202 um with channels, more than the core is wide.
@@ -82,9 +85,11 @@ Findings of the first review
      - A 32-entry FIFO capped the gather at 32 voxels per round trip, 61.3 s
        at a 34-cycle round trip.
      - serious
-     - 48 entries. Full rate needs a round trip within 48 cycles, stated in
-       the interface and integration notes with the longest read latency.
-     - run ``workload`` at 48 cycles; run ``long_trip`` at 96 cycles (lower
+     - 51 entries: 48 for the round trip and three for the skid buffer and
+       the registered return. Full rate needs a round trip within 48 cycles,
+       stated in the interface and integration notes with the longest read
+       latency.
+     - run ``workload`` at 48 cycles; run ``slowdram`` at 96 cycles (lower
        rate, exact results)
    * - R10
      - 0.50 mm² for 30,000 cells is low since scan flops alone take 0.318 mm²
@@ -120,7 +125,7 @@ Findings of the second review
      - A gather view starts only when the previous view's requests have all
        returned, which implies every stage is empty. ``band_first`` starts the
        band's row count and does not switch the set.
-     - run ``view_switch``
+     - run ``stall`` (a second view with its own matrix appended)
    * - S2
      - Nothing marked a shadow set complete, so a view could start with 7 new
        and 5 old coefficients. A host one view ahead could also overwrite the
@@ -129,7 +134,7 @@ Findings of the second review
      - Separate row and gather sets, each with a commit bit. A view start waits
        for the commit and clears it. Writes to a committed set are refused and
        set SET_REFUSED.
-     - runs ``view_switch`` and ``busy_writes``
+     - run ``backpressure`` (next set partly written, commit held back)
    * - S3
      - The ring had no packet framing, so after a ring reset in mid-packet the
        tail bytes could be taken as a write header.
@@ -137,7 +142,7 @@ Findings of the second review
      - A packet is one unbroken run of valid followed by an idle cycle. After a
        ring reset the node ignores input until valid has been low. A hop-0 run
        of another length than 8 is discarded.
-     - run ``ring_faults``
+     - runs ``ringreset`` and ``resets``
    * - S4
      - Ring writes during a compute-only reset were consumed and lost without
        a trace, and a read had no defined reply.
@@ -145,4 +150,4 @@ Findings of the second review
      - While the compute side of the handshake is in reset, compute accesses
        are answered at once with 0xC1 or 0xC2. RING_STATUS.COMPUTE_READY
        tells the host when the compute side is back.
-     - run ``ring_faults``
+     - run ``resets`` (0xC1 and 0xC2 during ``rst_n``, COMPUTE_READY)
