@@ -164,13 +164,18 @@ opcode    meaning
 ========= =========================================================
 
 - A request (opcode bit 7 clear) with a hop count other than 0 is forwarded
-  after one register stage with the hop count less one. A response (bit 7 set)
+  with the hop count less one, three ring_clk cycles after it arrives (the
+  input register, the stage that decides the hop count from the opcode, and
+  the output register). A response (bit 7 set)
   is forwarded unchanged. Forwarding is cut-through, so a malformed packet for
   another node passes as it came.
 - A request with hop count 0 is this node's. It is not forwarded. Once its run
   has ended after exactly 8 bytes the node serves it and sends the response
   (hop count 0, the same address, data as above) as 8 bytes followed by an idle
-  cycle, as soon as no forwarded packet is passing. A run of another length
+  cycle, as soon as no forwarded packet is passing. A write response, and a
+  refused one, echoes the request's data. The first response byte leaves 8 or
+  9 ring_clk cycles after the request's last byte for a compute register, and
+  4 cycles after it for the node's own register or a refusal. A run of another length
   with hop count 0 is discarded and sets MALFORMED.
 - While a request is served or its response is pending or being sent, a new
   request for this node, or any packet that arrives while the response is
@@ -181,7 +186,8 @@ opcode    meaning
   at once with 0xC1 or 0xC2; a request caught in the handshake by a compute
   reset is answered with 0xC1 or 0xC2 too.
 - After ``ring_rst_n`` the node ignores input until ``ring_in_valid`` has been
-  low for a cycle.
+  low for a cycle. A run of one byte has no opcode and is taken as a request.
+  Addresses 0xFF01 to 0xFFFF read zero and ignore writes.
 
 The host keeps one request outstanding on the ring and waits for its response.
 A write takes about 25 ring_clk cycles through this node, so a 512-word kernel
@@ -235,8 +241,11 @@ address name            access content
                               bits; only while stopped; reads zero
 ======= =============== ===== =================================================
 
-Reading a set register returns its shadow value. Writing 0 to a commit
-register does nothing. The commit is cleared by the unit that takes the set.
+Reading a set register returns its shadow value. Writing 1 to a commit
+register sets the commit, and any write to a set or commit register while that
+set is committed is refused. The commit is cleared by the unit that takes the
+set. An error event in the same cycle as a write-1-to-clear leaves the bit
+set. A write to a read-only register is ignored and answered 0x81.
 RUN, the commits and GAIN are cleared by ``rst_n``; the shadow and active
 sets are cleared too, except VOL_HI, which resets to the whole cube.
 

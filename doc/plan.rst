@@ -120,6 +120,10 @@ A = 2^22 and B = C = D = 0. Then::
 
     c = rnd(A_n*S0 + B_n*S1, 22)        g = rnd(C_n*S0 + D_n*S1, 22)
 
+Because the constants are rounded at 2^−22 and S1 reaches 2^23, c and g lie
+within 1.4 LSB of the exact least-squares values (model/check_fit.py measures
+it on random rows with restarts).
+
 Right end: E_R = clamp(c, 0, 65535), G_R = clamp(g, −65536, 65535).
 Left end (m0 = n): E_L = clamp(c − g·(m0 − 1), 0, 65535),
 G_L = clamp(−g, −65536, 65535). E is the edge value and G the slope per sample
@@ -304,6 +308,27 @@ stage, and every request of the previous view has returned, so that no read of
 the new view can overtake a write-back of the old one. The enumerator then takes the shadow set as active, clears the commit,
 and computes planes 0 and 1 before pass 0. ``band_first`` starts the band's row
 count and does not switch the set.
+
+Cell budget
+-----------
+
+The first synthesis (recorded in runs/) gave these counts at LANES = 4. The
+gather holds the arithmetic of the sections above: nine coordinate products,
+the reciprocal, the u and v products, the interpolator and weight, and an
+enumerator with a 53-bit serial divider and exact 41-bit height stepping for
+two planes. The total is above the first estimate of 31,500 and inside the
+60,000 cells that the limits plan for. Every lane count from 4 to 8 lands
+above 30,000 cells, and four lanes comes nearest.
+
+=========================== ========== ============
+unit                        estimate   synthesized
+=========================== ========== ============
+intake with the math unit   6,000      7,846
+filter, four lanes          7,500      7,827
+gather with the FIFO        14,500     36,470
+ring node and registers     3,500      3,936
+total                       31,500     56,280
+=========================== ========== ============
 
 Throughput
 ----------
