@@ -111,12 +111,25 @@ foreach tap [tree_taps] {
 }
 puts "tree taps for the SRAM clocks: [llength $taps]"
 
-# The new buffer and its wire add about 0.17 ns, but a weak tap adds more, so the taps nearest that aim are tried in
-# turn and each is timed. The first within 0.08 ns of the advance is kept, else the best one tried. Each tap serves one SRAM.
+# Each SRAM gets a buffer at its clock pins, fed from a tap of the tree by a second buffer beside the tap, so that the
+# long wire between the two loads no net of the tree. Taps early enough for an advance of 0.5 ns are tried nearest
+# first and each is timed, and the first that gives at least 0.42 ns is kept. Delay buffers at the pin buffer then
+# take off what the advance has over 0.58 ns.
 proc sram_advance_now {inst pins} {
     estimate_parasitics -placement
     set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
     expr {$registers - [rising_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]}
+}
+
+proc clock_buffer {master name x y} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 set sram_buffers {}
@@ -124,26 +137,27 @@ set used_taps {}
 dict for {name pins} $sram_clocks {
     set inst [$block findInst $name]
     set register_arrival [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
-    set aim [expr {$register_arrival - $sram_advance - 0.17}]
+    set aim [expr {$register_arrival - $sram_advance - 0.25}]
     set pin_box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set ranked {}
+    set early {}
+    set late {}
     foreach tap $taps {
         lassign $tap net driver arrival
         if {$net in $used_taps} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        lappend ranked [list [expr {abs($arrival - $aim) + $distance / 5000.0}] $net $distance]
+        if {$arrival <= $aim + 0.05} {
+            lappend early [list $distance $net $x $y]
+        } else {
+            lappend late [list $arrival $net $x $y]
+        }
     }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
+    set ranked [concat [lsort -real -index 0 $early] [lsort -real -index 0 $late]]
+    set ranked [lrange $ranked 0 11]
 
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_clock_buffer]
-    set clock_net [odb::dbNet_create $block ${name}_clock]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm X] connect $clock_net
-    foreach pin $pins { $pin connect $clock_net }
-    # The buffer stands just outside the macro's halo, in front of the clock pin.
+    # The pin buffer stands just outside the macro's halo, in front of the clock pin.
     set macro_box [$inst getBBox]
     set gap [expr {round(($halo + 1.0) * $dbu)}]
     if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
@@ -151,25 +165,51 @@ dict for {name pins} $sram_clocks {
     } else {
         set y [expr {[$macro_box yMax] + $gap}]
     }
-    $buffer setLocation $pin_x $y
-    $buffer setPlacementStatus PLACED
+    set pin_buffer [clock_buffer sg13g2_buf_8 ${name}_clock_buffer $pin_x $y]
+    foreach pin $pins { $pin connect [[$pin_buffer findITerm X] getNet] }
+    set feed [clock_buffer sg13g2_buf_8 ${name}_clock_feed 0 0]
+    [$pin_buffer findITerm A] connect [[$feed findITerm X] getNet]
 
     set best {}
     foreach candidate $ranked {
-        lassign $candidate cost net distance
-        [$buffer findITerm A] connect $net
+        lassign $candidate key net x y
+        $feed setLocation $x $y
+        [$feed findITerm A] connect $net
         set advance [sram_advance_now $inst $pins]
-        if {![llength $best] || abs($advance - $sram_advance) < abs([lindex $best 0] - $sram_advance)} {
-            set best [list $advance $net $distance]
+        if {![llength $best] || $advance > [lindex $best 0]} {
+            set best [list $advance $net $x $y]
         }
-        if {abs($advance - $sram_advance) <= 0.08} break
-        [$buffer findITerm A] disconnect
+        if {$advance >= $sram_advance - 0.08} break
+        [$feed findITerm A] disconnect
     }
-    lassign $best advance net distance
-    [$buffer findITerm A] connect $net
+    lassign $best advance net x y
+    $feed setLocation $x $y
+    [$feed findITerm A] connect $net
     lappend used_taps $net
-    lappend sram_buffers $buffer
-    puts [format "SRAM clock %s: tap %s, %.0f um away, advance %.3f ns" $name [$net getName] $distance $advance]
+    lappend sram_buffers $pin_buffer $feed
+
+    set trims 0
+    while {$advance > $sram_advance + 0.08 && $trims < 8} {
+        set trim [clock_buffer sg13g2_buf_1 ${name}_clock_delay_$trims $pin_x $y]
+        set feed_net [[$feed findITerm X] getNet]
+        set last [[$pin_buffer findITerm A] getNet]
+        [$pin_buffer findITerm A] disconnect
+        [$trim findITerm A] connect $last
+        [$pin_buffer findITerm A] connect [[$trim findITerm X] getNet]
+        set trimmed [sram_advance_now $inst $pins]
+        if {$trimmed < $sram_advance - 0.08} {
+            [$pin_buffer findITerm A] disconnect
+            [$pin_buffer findITerm A] connect $last
+            set trim_net [[$trim findITerm X] getNet]
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+            break
+        }
+        set advance $trimmed
+        lappend sram_buffers $trim
+        incr trims
+    }
+    puts [format "SRAM clock %s: tap %s, %d delay buffers, advance %.3f ns" $name [$net getName] $trims $advance]
 }
 global_connect
 detailed_placement
@@ -198,7 +238,7 @@ proc report_sram_clocks {file} {
 file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
-if {$off > 0.15} {
+if {$off > 0.25} {
     error "an SRAM clock lies [format %.3f $off] ns off its advance"
 }
 

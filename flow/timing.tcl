@@ -74,13 +74,16 @@ proc report_stage_timing {stage report} {
 }
 
 # PORTS
-# Every port that is not a clock meets exactly one buffer, delay cell or inverter, and nothing else.
+# Every port that is not a clock meets exactly one buffer, delay cell or inverter, and nothing else but antenna diodes.
 proc check_port_buffers {} {
     set bare {}
     foreach term [[ord::get_db_block] getBTerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getName] in {clk ring_clk}} continue
-        set cells [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}]
+        set cells [lmap pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            expr {[$master getType] eq "CORE_ANTENNACELL" ? [continue] : [$master getName]}
+        }]
         if {[llength $cells] != 1 || ![string match -nocase {sg13g2_[bdi][unl][fyv]*} [lindex $cells 0]]} {
             lappend bare [$term getName]
         }
