@@ -193,9 +193,23 @@ module register_file (
         end
     end
 
+    // SET BANK RESET
+    // The set bank gates are held open while rst_n is low, so every bank takes
+    // its reset on a clock edge even if rst_n has been low since power-up and
+    // never fell. The edge that releases rst_n still passes the gates, and
+    // reset_done keeps the shadow registers from loading a stale request there.
+    reg reset_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_done <= 1'b0;
+        else
+            reset_done <= 1'b1;
+    end
+
     // ROW SET
     // The four set banks load only on edges that their clock gates let
-    // through, so the gate enable is the only write enable of a bank.
+    // through.
     reg [15:0] threshold_shadow;
     reg [15:0] mu_shadow;
     reg [14:0] dist_shadow;
@@ -212,14 +226,14 @@ module register_file (
 
     clock_gate u_row_shadow_gate (
         .clk         (clk),
-        .enable      (row_write),
+        .enable      (row_write | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (row_shadow_clk)
     );
 
     clock_gate u_row_active_gate (
         .clk         (clk),
-        .enable      (row_copy),
+        .enable      (row_copy | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (row_active_clk)
     );
@@ -232,15 +246,15 @@ module register_file (
             u0_shadow        <= 13'd0;
             v0_shadow        <= 12'd0;
         end else begin
-            if (reg_addr == ADDR_THRESHOLD)
+            if (reset_done & (reg_addr == ADDR_THRESHOLD))
                 threshold_shadow <= reg_wdata[15:0];
-            if (reg_addr == ADDR_MU)
+            if (reset_done & (reg_addr == ADDR_MU))
                 mu_shadow <= reg_wdata[15:0];
-            if (reg_addr == ADDR_DIST)
+            if (reset_done & (reg_addr == ADDR_DIST))
                 dist_shadow <= reg_wdata[14:0];
-            if (reg_addr == ADDR_U0)
+            if (reset_done & (reg_addr == ADDR_U0))
                 u0_shadow <= reg_wdata[12:0];
-            if (reg_addr == ADDR_V0)
+            if (reset_done & (reg_addr == ADDR_V0))
                 v0_shadow <= reg_wdata[11:0];
         end
     end
@@ -287,14 +301,14 @@ module register_file (
 
     clock_gate u_gather_shadow_gate (
         .clk         (clk),
-        .enable      (gather_write),
+        .enable      (gather_write | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gather_shadow_clk)
     );
 
     clock_gate u_gather_active_gate (
         .clk         (clk),
-        .enable      (gather_copy),
+        .enable      (gather_copy | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gather_active_clk)
     );
@@ -316,33 +330,33 @@ module register_file (
             vol_lo_shadow <= 24'd0;
             vol_hi_shadow <= VOL_WHOLE;
         end else begin
-            if (reg_addr == ADDR_P11)
+            if (reset_done & (reg_addr == ADDR_P11))
                 p11_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P12)
+            if (reset_done & (reg_addr == ADDR_P12))
                 p12_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P13)
+            if (reset_done & (reg_addr == ADDR_P13))
                 p13_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P14)
+            if (reset_done & (reg_addr == ADDR_P14))
                 p14_shadow <= reg_wdata[27:0];
-            if (reg_addr == ADDR_P21)
+            if (reset_done & (reg_addr == ADDR_P21))
                 p21_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P22)
+            if (reset_done & (reg_addr == ADDR_P22))
                 p22_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P23)
+            if (reset_done & (reg_addr == ADDR_P23))
                 p23_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P24)
+            if (reset_done & (reg_addr == ADDR_P24))
                 p24_shadow <= reg_wdata[27:0];
-            if (reg_addr == ADDR_P31)
+            if (reset_done & (reg_addr == ADDR_P31))
                 p31_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P32)
+            if (reset_done & (reg_addr == ADDR_P32))
                 p32_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P33)
+            if (reset_done & (reg_addr == ADDR_P33))
                 p33_shadow <= reg_wdata[19:0];
-            if (reg_addr == ADDR_P34)
+            if (reset_done & (reg_addr == ADDR_P34))
                 p34_shadow <= reg_wdata[27:0];
-            if (reg_addr == ADDR_VOL_LO)
+            if (reset_done & (reg_addr == ADDR_VOL_LO))
                 vol_lo_shadow <= reg_wdata[23:0];
-            if (reg_addr == ADDR_VOL_HI)
+            if (reset_done & (reg_addr == ADDR_VOL_HI))
                 vol_hi_shadow <= reg_wdata[23:0];
         end
     end
