@@ -67,11 +67,15 @@ module intake_sweep (
     reg [1:0] math_state;
 
     // DATAPATH CLOCK
+    // The gate also opens on start, so the sweep state below is set up at
+    // every row start. Its clock is off while reset is held, and a reset
+    // that never falls inside the domain would otherwise leave it at its
+    // power-up value.
     wire data_clk;
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (phase != PH_IDLE),
+        .enable      ((phase != PH_IDLE) | start),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
@@ -576,6 +580,21 @@ module intake_sweep (
             weight             <= 16'd0;
             weight_valid       <= 1'b0;
             weight_zero        <= 1'b0;
+        end else if (phase == PH_IDLE) begin
+            // row start
+            slope_ready        <= 1'b0;
+            extension_distance <= 7'd1;
+            extension_square   <= 13'd1;
+            extension_written  <= 7'd0;
+            root_next          <= 10'd0;
+            read_next          <= 10'd0;
+            weight_next        <= 10'd0;
+            radicand_valid     <= 1'b0;
+            math_state         <= T_IDLE;
+            sample_valid       <= 1'b0;
+            sample_pending     <= 1'b0;
+            read_pipe          <= 3'd0;
+            weight_valid       <= 1'b0;
         end else begin
             // end changes
             if (side_complete) begin
@@ -671,13 +690,6 @@ module intake_sweep (
             end
             if (finish & (job == J_Y)) begin
                 weight_next <= weight_next + 10'd1;
-            end
-
-            // row end
-            if (phase == PH_DONE) begin
-                root_next   <= 10'd0;
-                read_next   <= 10'd0;
-                weight_next <= 10'd0;
             end
         end
     end
