@@ -71,6 +71,39 @@ The tree of clk has 1,475 buffers, 9 to 12 levels and about 203 mm of wire.
 Its latency at the slow corner is 1.82 to 1.92 ns, with 113 ps of slew at the
 worst register.
 
+Feed buffers
+------------
+
+A later RTL gave a tree with only 86 taps that had room, most of them far from
+the SRAMs. The selection then hung the buf_8 of an SRAM on a tree net over up
+to 990 um of wire, and that wire slowed the tree below the tap too, so an SRAM
+timed at 0.44 ns came out at 0.32 ns once all seven were connected, and the
+stage stopped.
+
+Each SRAM clock now has two buffers: a feed buffer beside its tap, which drives
+the long wire, and the buffer at the pins. The taps early enough for the aim
+are tried nearest first, the first that gives at least 0.42 ns is kept, and
+delay buffers (buf_1) at the pin buffer take off what is over 0.58 ns. The
+stage stops only if an advance after repair lies more than 0.25 ns off. On the
+RTL of commit e80599c the tree had 121 taps with room, and the SRAMs came out
+as follows (slow corner, after repair):
+
+================== ============= ============= ===============
+SRAM               advance (ns)  delay buffers tap level
+================== ============= ============= ===============
+u_band_ram0        0.501         0             2
+u_band_ram1        0.560         5             0 (root)
+u_band_ram2        0.436         0             leaf
+u_band_ram3        0.672         0             1
+u_kernel_ram       0.479         1             2
+u_row_ram0         0.429         0             leaf
+u_row_ram1         0.468         0             3
+================== ============= ============= ===============
+
+On u_band_ram3 one delay buffer would have taken the advance below 0.42 ns,
+so it was taken out again. Sign-off on slack and electrical then gave a setup
+slack of 0.423 ns and a hold slack of 0.074 ns.
+
 Not checked
 -----------
 

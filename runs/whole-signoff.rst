@@ -36,10 +36,41 @@ utilization (%)                     62.9
 wire length (mm)                    2,895
 =================================== ============
 
+Second whole run
+----------------
+
+Once the bench built, the layout of commit e80599c (new RTL, feed buffers for
+the SRAM clocks) went through the whole run again with its figures recorded.
+Every layout, timing, deck and logic check passed, and so did bench, coverage,
+gatesim, power, ir and the three goals. The failures of that run were only the
+pending rows under which nothing failed any more. The one real miss is the
+mutant score::
+
+    OPEN  mutants      1 of 2 items passed, 546 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+=================================== ============ ============
+figure                              ef0f9c6      e80599c
+=================================== ============ ============
+setup slack, worst (ns)             0.638        0.423
+hold slack, func, fast (ns)         0.092        0.074
+clock skew (ns)                     0.159        0.207
+port skew against the mean (ns)     0.080        0.117
+clock slew, typical (ps)            70           59
+power (mW)                          none         43.3
+static drop (%)                     none         0.07
+scan time of the bench (ms)         none         51,858
+DRC markers                         0            0
+placed cells                        63,609       63,667
+=================================== ============ ============
+
+The drop is small because sign-off feeds each supply over all of its
+TopMetal1 straps. The chip's real feed points are not known to the block.
+
 Not checked
 -----------
 
 The drc deck ran without the kit's extra rules and without density, as at a
 release of a design over 10,000 cells. The antenna check reads the technology
 LEF, which states no antenna values for the SRAMs, so the diodes at their pins
-are not judged by it. Power and ir have no figure.
+are not judged by it. In the first run power and ir had no figure.
