@@ -71,6 +71,9 @@ Not checked
 -----------
 
 The drc deck ran without the kit's extra rules and without density, as at a
-release of a design over 10,000 cells. The antenna check reads the technology
-LEF, which states no antenna values for the SRAMs, so the diodes at their pins
-are not judged by it. In the first run power and ir had no figure.
+release of a design over 10,000 cells. Sign-off's antenna check reads the
+technology LEF, which states no antenna values for the SRAMs, so the diodes at
+their pins are not judged by it. The kit's antenna deck, in a stricter form
+that counts no diode that only a higher metal joins, ran apart on the GDS of
+the first of these runs and found no marker in 34 minutes. It was not run on
+the second. In the first run power and ir had no figure.
