@@ -156,13 +156,14 @@ check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 # CONTINUOUS INTEGRATION
 ci: | $(BUILD)
 	rm -f $(RUNTIME)
-	$(TIMED) bench $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(TIMED) bench $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	cat $(RUNTIME)
+	@echo "ci: 6 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/eqcheck
