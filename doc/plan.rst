@@ -393,8 +393,11 @@ Floorplan
 ---------
 
 The die is (standard-cell area + macro area) / 0.54, 1.5 times as tall as wide.
-The first synthesis fixes the cell area; the outline is derived in the flow
-from it and recorded in runs/. The SRAMs block Metal1 to Metal4 and only Metal5
+The RTL was frozen at commit 161aded, and the outline with it: 845,637 um² of
+cells and 541,152 um² of macros give a die of 1308.48 x 1961.82 um
+(2.567 mm²), with the core 10.08 um inside it on the sides and 11.34 um at top
+and bottom. Later RTL changes need a reason from a report, a review or a
+failing test, given in the commit. The SRAMs block Metal1 to Metal4 and only Metal5
 (horizontal) crosses them, so no logic region may be closed in by macros and
 every vertical path needs a channel.
 

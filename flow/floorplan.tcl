@@ -23,11 +23,8 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set die_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round((sqrt($die_area / $aspect) - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_height [expr {round((sqrt($die_area / $aspect) * $aspect - 2 * $core_margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site CoreSite \

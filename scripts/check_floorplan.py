@@ -111,6 +111,9 @@ check(abs(utilization - float(settings["utilization"])) < 0.01,
 check(abs(die_height / die_width - float(settings["aspect"])) < 0.01,
       f"die {die_width:.1f} x {die_height:.1f} um, aspect {die_height / die_width:.3f}")
 check(abs(die[2] - die_width) < 0.01 and abs(die[3] - die_height) < 0.01, "placed die equals the floorplan outline")
+frozen = (float(settings.get("die_width", "nan")), float(settings.get("die_height", "nan")))
+check(abs(die_width - frozen[0]) < 0.01 and abs(die_height - frozen[1]) < 0.01,
+      f"die {die_width:.2f} x {die_height:.2f} um, frozen at {frozen[0]} x {frozen[1]}")
 
 # MACROS
 halo = float(settings["halo"])
