@@ -90,3 +90,29 @@ cover the rest, each with a bad fixture that it must fail on
 - ``make check-floorplan``: the placed design and the flow settings against the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers).
+
+Mutants and coverage
+--------------------
+
+The runs together reach 94.9% of the RTL's lines and 95.8% of its branches.
+Of the sign-off command's mutants they catch 26 of 30 drawn over all modules
+and 17 of 20 in control logic, both above the bar. The survivors and what we
+read into them:
+
+- ``intake_fit``: an upper bit of S1 stuck at 0 inside the saturation guard.
+  S1 stays below 2^23 for any 16-bit sample stream, so no input reaches it.
+- ``reset_sync`` of the compute end of the ring handshake stuck released.
+  The request that a following reset makes the compute end repeat is the last
+  one, which changes nothing, so no port shows it. A test would need a
+  request that is not idempotent, which the register map does not have.
+- ``clock_gate`` of one FIFO entry clocked on the falling edge. The entry is
+  written with the same contribution on every cycle that its request waits,
+  so half a cycle earlier changes nothing at the ports.
+- ``ramp_filter`` issue_last_group and ``gather_fifo`` spare_valid without
+  reset. Both are loaded before they are used after any reset, and the bench
+  starts from the simulator's power-up state, which the mutant run does not
+  vary.
+- ``intake_sweep`` clock-gate enable stuck on, a power-only change.
+- ``gather_enum_plane`` one case of the end-of-line row threshold. Not
+  analysed further; a geometry whose lines cross the volume window's far
+  corner in that sign case would be the next test to write.
