@@ -137,9 +137,12 @@ early: $(FLOW_BUILD)/placed/placed.odb
 # checks on the final netlist and layout. SIGNOFF_CHECKS names their make targets, and they run even when the program
 # fails.
 SIGNOFF_CHECKS ?= $(OWN_CHECKS)
+# The own clock check reads the parasitics that the sign-off run extracted.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_SPEF := slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef,typ=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef,fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 signoff: $(FINAL)/$(TOP).gds
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF) \
 		|| status=1;) exit $$status
 
 signoff-quick: $(FINAL)/$(TOP).gds

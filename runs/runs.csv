@@ -5,3 +5,4 @@ sram-taps,2026-12-23,023ca3b,"sign-off slack, electrical",0.638,0.000,0.092,1,0,
 whole-signoff,2026-12-24,ef0f9c6,whole sign-off,0.638,0.000,0.092,1,0,2495440,63609,sign-off
 sram-feed,2026-12-24,e80599c,"sign-off slack, electrical",0.423,0.000,0.074,0,0,2498233,63667,sign-off
 whole-signoff-2,2026-12-24,e80599c,whole sign-off,0.423,0.000,0.074,0,0,2498233,63667,sign-off
+freeze-signoff,2026-12-24,79e7fb6,whole sign-off (PASS),0.423,0.000,0.074,0,0,2498233,63667,sign-off

@@ -110,6 +110,27 @@ def drivers(instances, outputs):
     return driven
 
 
+def from_port(net, port, aliases, instances, driven):
+    # The layout buffers the ports, so the AND gate's test_mode input may sit
+    # behind buffers and inverter pairs.
+    inversions = 0
+    for _ in range(50):
+        while net in aliases:
+            net = aliases[net]
+        if net == port:
+            return inversions % 2 == 0
+        if net not in driven:
+            return False
+        name, _pin = driven[net]
+        master, pins = instances[name]
+        if INVERTER.match(master):
+            inversions += 1
+        elif not BUFFER.match(master):
+            return False
+        net = pins.get("A", "")
+    return False
+
+
 def trace_chain(index, ports, aliases, instances, driven):
     net = f"scan_out[{index}]"
     flops = []
@@ -137,8 +158,10 @@ def trace_chain(index, ports, aliases, instances, driven):
         elif INVERTER.match(master):
             inversions += 1
             net = pins.get("A", "")
-        elif re.match(r"sg13g2_and2_", master) and "test_mode" in (pins.get("A"), pins.get("B")):
-            net = pins["A"] if pins.get("B") == "test_mode" else pins["B"]
+        elif re.match(r"sg13g2_and2_", master) and from_port(pins.get("B", ""), "test_mode", aliases, instances, driven):
+            net = pins.get("A", "")
+        elif re.match(r"sg13g2_and2_", master) and from_port(pins.get("A", ""), "test_mode", aliases, instances, driven):
+            net = pins.get("B", "")
         else:
             return flops, inversions, f"passes through {master} {name}"
 
