@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth cell-counts floorplan place cts global-route route eco gds picture eqcheck bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: synth cell-counts floorplan place cts global-route route eco gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -100,15 +100,15 @@ gds: $(FINAL)/$(TOP).gds
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-eqcheck: $(FLOW_BUILD)/placed/placed.odb
+EQ_DIR = $(realpath $(BUILD))/equivalence
+equivalence: $(FLOW_BUILD)/placed/placed.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	python3 scripts/drop_port.py $(FLOW_BUILD)/placed/placed.v scan_out $(EQ_DIR)/in/net.v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
 	$(call equivalence_reference,$(EQ_DIR)/in/ref.v,$(RTL) $(EXTRA_RTL)) > $(EQ_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_job) > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eqcheck $(equivalence_check) > run.log 2>&1 \
+	cd $(EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) equivalence $(equivalence_check) > run.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
 
@@ -161,7 +161,7 @@ ci: | $(BUILD)
 	rm -f $(RUNTIME)
 	$(TIMED) bench $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
@@ -169,7 +169,7 @@ ci: | $(BUILD)
 	@echo "ci: 6 passed, 0 failed"
 
 clean-flow:
-	rm -rf $(FLOW_BUILD) $(BUILD)/eqcheck
+	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
 
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the

@@ -2,7 +2,7 @@ Gudgeon-FBP interface specification
 ===================================
 
 This is what the neighbours of ``gudgeon`` see at its ports and registers. The
-arithmetic behind the data is in the plan and specification (doc/plan.rst).
+arithmetic behind the data is in the plan and specification.
 Every output changes only on the rising edge of its clock. "Cycle c" is the
 clock period that ends with rising edge c, in which inputs are sampled.
 

@@ -11,7 +11,7 @@ volume that the DRAM controller streams through the voxel port. Filtering of
 view k+1 and backprojection of view k run at the same time.
 
 This document is the specification. Ports, registers and the ring protocol are
-in the interface specification (doc/interface.rst). The reference model in
+in the interface specification. The reference model in
 ``model/`` implements every formula below bit for bit.
 
 Units

@@ -11,16 +11,16 @@ streams through the voxel port.
 
 <img src="runs/layout.png" alt="routed layout" width="300">
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and chip integration starts from
-[doc/integration.rst](doc/integration.rst). The review of the plan is
-[doc/design_review.rst](doc/design_review.rst) and the test plan
-[doc/verification.rst](doc/verification.rst).
+The specification is the [plan and specification](doc/plan.rst), the ports
+and registers are in the [interface specification](doc/interface.rst), and
+chip integration starts from the [integration notes](doc/integration.rst).
+The review of the plan is the [design review](doc/design_review.rst) and the
+tests are in the [verification plan](doc/verification.rst).
 
 ## Targets and results
 
 Measured at the RTL freeze: RTL 161aded, layout and sign-off of commit
-79e7fb6 (run record runs/freeze-signoff.rst), bench figures from the
+79e7fb6 (the run record "Whole sign-off at the RTL freeze" in runs/), bench figures from the
 workload run of the same sign-off run.
 
 | target | required | measured |
@@ -48,8 +48,8 @@ The whole sign-off run ends in SIGNOFF PASS at the RTL freeze. One project
 check stays open in signoff/pending: u_band_ram3's clock leads its DOUT
 registers by 0.725 ns at the slow corner, past the project's own window of
 0.3 to 0.7 ns (setup and hold into and out of it pass). The cell count is
-nearly twice the first estimate of 30,000; runs/first-synthesis.rst gives the
-split by unit. The drop figure rests on a grid fed over all of its straps, and
+nearly twice the first estimate of 30,000; the run record "First synthesis and the lane
+count" in runs/ gives the split by unit. The drop figure rests on a grid fed over all of its straps, and
 the kit's extra DRC rules and density were not run.
 
 The RTL is frozen at commit 161aded, and the outline with it. Later RTL
@@ -79,7 +79,7 @@ Needed on the machine: the installed `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3. The synthesis, layout,
 simulation and equivalence tools, their versions and which step each runs are
-listed in [tools/README.rst](tools/README.rst).
+listed in the [tools notes](tools/README.rst).
 
 ## Layout of the repository
 
