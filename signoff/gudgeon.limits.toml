@@ -89,3 +89,15 @@ max = 4
 [[goal]]
 figure = "bench_intake_stall_cycles"
 max = 0
+
+# OUTLINE
+# Frozen with the RTL: 1308.48 x 1961.82 um, 54% utilization of the freeze's synthesis, 1.5 : 1 taller than wide.
+[[goal]]
+figure = "die_area_um2"
+max = 2567003
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.49
+max = 1.51
