@@ -112,9 +112,10 @@ foreach tap [tree_taps] {
 puts "tree taps for the SRAM clocks: [llength $taps]"
 
 # Each SRAM gets a buffer at its clock pins, fed from a tap of the tree by a second buffer beside the tap, so that the
-# long wire between the two loads no net of the tree. Taps early enough for an advance of 0.5 ns are tried nearest
-# first and each is timed, and the first that gives at least 0.42 ns is kept. Delay buffers at the pin buffer then
-# take off what the advance has over 0.58 ns.
+# long wire between the two loads no net of the tree. Up to twelve taps early enough for the advance are tried nearest
+# first, each timed, and the one whose advance lies nearest 0.5 ns without falling under 0.42 ns is kept; a try within
+# 0.04 ns ends the search. Delay cells at the pin buffer then take off what the advance has over 0.54 ns, each the one
+# of buf_1 and dlygate4sd1_1 that lands nearest the advance.
 proc sram_advance_now {inst pins} {
     estimate_parasitics -placement
     set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
@@ -132,6 +133,28 @@ proc clock_buffer {master name x y} {
     return $buffer
 }
 
+# Puts a delay cell of the given master between the pin buffer and the net that feeds it, at the pin buffer.
+proc insert_trim {pin_buffer master name} {
+    lassign [$pin_buffer getLocation] buffer_x buffer_y
+    set trim [clock_buffer $master $name $buffer_x $buffer_y]
+    set last [[$pin_buffer findITerm A] getNet]
+    [$pin_buffer findITerm A] disconnect
+    [$trim findITerm A] connect $last
+    [$pin_buffer findITerm A] connect [[$trim findITerm X] getNet]
+    return $trim
+}
+
+proc remove_trim {pin_buffer trim} {
+    set last [[$trim findITerm A] getNet]
+    set trim_net [[$trim findITerm X] getNet]
+    [$pin_buffer findITerm A] disconnect
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $trim_net
+    [$pin_buffer findITerm A] connect $last
+}
+
+set advance_floor [expr {$sram_advance - 0.08}]
+set trim_above [expr {$sram_advance + 0.04}]
 set sram_buffers {}
 set used_taps {}
 dict for {name pins} $sram_clocks {
@@ -146,12 +169,12 @@ dict for {name pins} $sram_clocks {
     foreach tap $taps {
         lassign $tap net driver arrival
         if {$net in $used_taps} continue
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        lassign [[$driver getInst] getLocation] tap_x tap_y
+        set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
         if {$arrival <= $aim + 0.05} {
-            lappend early [list $distance $net $x $y]
+            lappend early [list $distance $net $tap_x $tap_y]
         } else {
-            lappend late [list $arrival $net $x $y]
+            lappend late [list $arrival $net $tap_x $tap_y]
         }
     }
     set ranked [concat [lsort -real -index 0 $early] [lsort -real -index 0 $late]]
@@ -161,55 +184,61 @@ dict for {name pins} $sram_clocks {
     set macro_box [$inst getBBox]
     set gap [expr {round(($halo + 1.0) * $dbu)}]
     if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
-        set y [expr {[$macro_box yMin] - $gap - round(3.78 * $dbu)}]
+        set buffer_y [expr {[$macro_box yMin] - $gap - round(3.78 * $dbu)}]
     } else {
-        set y [expr {[$macro_box yMax] + $gap}]
+        set buffer_y [expr {[$macro_box yMax] + $gap}]
     }
-    set pin_buffer [clock_buffer sg13g2_buf_8 ${name}_clock_buffer $pin_x $y]
+    set pin_buffer [clock_buffer sg13g2_buf_8 ${name}_clock_buffer $pin_x $buffer_y]
     foreach pin $pins { $pin connect [[$pin_buffer findITerm X] getNet] }
     set feed [clock_buffer sg13g2_buf_8 ${name}_clock_feed 0 0]
     [$pin_buffer findITerm A] connect [[$feed findITerm X] getNet]
 
+    # The best try is the one at or over the floor that lies nearest the advance, else the largest.
     set best {}
     foreach candidate $ranked {
-        lassign $candidate key net x y
-        $feed setLocation $x $y
+        lassign $candidate key net tap_x tap_y
+        $feed setLocation $tap_x $tap_y
         [$feed findITerm A] connect $net
         set advance [sram_advance_now $inst $pins]
-        if {![llength $best] || $advance > [lindex $best 0]} {
-            set best [list $advance $net $x $y]
+        puts [format "  %s: tap %s gives %.3f ns" $name [$net getName] $advance]
+        if {![llength $best]} {
+            set better 1
+        } elseif {$advance >= $advance_floor} {
+            set best_advance [lindex $best 0]
+            set better [expr {$best_advance < $advance_floor ||
+                              abs($advance - $sram_advance) < abs($best_advance - $sram_advance)}]
+        } else {
+            set better [expr {$advance > [lindex $best 0]}]
         }
-        if {$advance >= $sram_advance - 0.08} break
+        if {$better} { set best [list $advance $net $tap_x $tap_y] }
         [$feed findITerm A] disconnect
+        if {abs($advance - $sram_advance) <= 0.04} break
     }
-    lassign $best advance net x y
-    $feed setLocation $x $y
+    lassign $best advance net tap_x tap_y
+    $feed setLocation $tap_x $tap_y
     [$feed findITerm A] connect $net
     lappend used_taps $net
     lappend sram_buffers $pin_buffer $feed
 
     set trims 0
-    while {$advance > $sram_advance + 0.08 && $trims < 8} {
-        set trim [clock_buffer sg13g2_buf_1 ${name}_clock_delay_$trims $pin_x $y]
-        set feed_net [[$feed findITerm X] getNet]
-        set last [[$pin_buffer findITerm A] getNet]
-        [$pin_buffer findITerm A] disconnect
-        [$trim findITerm A] connect $last
-        [$pin_buffer findITerm A] connect [[$trim findITerm X] getNet]
-        set trimmed [sram_advance_now $inst $pins]
-        if {$trimmed < $sram_advance - 0.08} {
-            [$pin_buffer findITerm A] disconnect
-            [$pin_buffer findITerm A] connect $last
-            set trim_net [[$trim findITerm X] getNet]
-            odb::dbInst_destroy $trim
-            odb::dbNet_destroy $trim_net
-            break
+    while {$advance > $trim_above && $trims < 8} {
+        set choice {}
+        foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+            set trim [insert_trim $pin_buffer $master ${name}_clock_delay_$trims]
+            set trimmed [sram_advance_now $inst $pins]
+            remove_trim $pin_buffer $trim
+            if {$trimmed >= $advance_floor &&
+                (![llength $choice] || abs($trimmed - $sram_advance) < abs([lindex $choice 1] - $sram_advance))} {
+                set choice [list $master $trimmed]
+            }
         }
-        set advance $trimmed
-        lappend sram_buffers $trim
+        if {![llength $choice] || abs([lindex $choice 1] - $sram_advance) >= abs($advance - $sram_advance)} break
+        lassign $choice master advance
+        lappend sram_buffers [insert_trim $pin_buffer $master ${name}_clock_delay_$trims]
+        puts [format "  %s: delay cell %s gives %.3f ns" $name $master $advance]
         incr trims
     }
-    puts [format "SRAM clock %s: tap %s, %d delay buffers, advance %.3f ns" $name [$net getName] $trims $advance]
+    puts [format "SRAM clock %s: tap %s, %d delay cells, advance %.3f ns" $name [$net getName] $trims $advance]
 }
 global_connect
 detailed_placement
@@ -238,7 +267,9 @@ proc report_sram_clocks {file} {
 file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
-if {$off > 0.25} {
+# The routed lead has come out up to 0.08 ns off this estimate either way, and the own check's window is 0.3 to 0.7 ns
+# at the slow corner, so an SRAM more than 0.12 ns off the advance here stops the stage.
+if {$off > 0.12} {
     error "an SRAM clock lies [format %.3f $off] ns off its advance"
 }
 
@@ -256,7 +287,11 @@ global_connect
 
 # CLOCK TREE TIMING
 estimate_parasitics -placement
-report_sram_clocks $build/cts/sram_clocks.rpt
+set off [report_sram_clocks $build/cts/sram_clocks.rpt]
+puts [exec cat $build/cts/sram_clocks.rpt]
+if {$off > 0.12} {
+    error "after repair an SRAM clock lies [format %.3f $off] ns off its advance"
+}
 report_stage_timing cts $build/cts/timing.rpt
 set dout_pins {}
 dict for {name pins} $sram_clocks {
