@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: synth cell-counts floorplan place cts global-route route eco gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: power-sources synth cell-counts floorplan place cts global-route route eco gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -144,6 +144,13 @@ signoff: $(FINAL)/$(TOP).gds
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF) \
 		|| status=1;) exit $$status
+
+# The drop is judged with the supplies fed only where a chip's TopMetal2 straps would cross the block's TopMetal1
+# straps: the kit's reference grid of 2.2 um straps at a 75.6 um pitch (the integration notes derive it). The feed
+# points are committed, and made again only when the grid or the outline moves.
+POWER_SOURCES := signoff/$(TOP).sources.toml
+power-sources: $(FINAL)/$(TOP).def
+	python3 scripts/power_sources.py --def $< --pitch 75.6 --width 2.2 --offset 13.6 --out $(POWER_SOURCES)
 
 signoff-quick: $(FINAL)/$(TOP).gds
 	$(TIMED) signoff-quick $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff_quick

@@ -1,4 +1,4 @@
-include = "signoff/gudgeon.limits.toml"
+include = ["signoff/gudgeon.limits.toml", "signoff/gudgeon.sources.toml"]
 design = "design.json"
 patience = 3
 
