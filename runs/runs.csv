@@ -6,3 +6,4 @@ whole-signoff,2026-12-24,ef0f9c6,whole sign-off,0.638,0.000,0.092,1,0,2495440,63
 sram-feed,2026-12-24,e80599c,"sign-off slack, electrical",0.423,0.000,0.074,0,0,2498233,63667,sign-off
 whole-signoff-2,2026-12-24,e80599c,whole sign-off,0.423,0.000,0.074,0,0,2498233,63667,sign-off
 freeze-signoff,2026-12-24,79e7fb6,whole sign-off (PASS),0.423,0.000,0.074,0,0,2498233,63667,sign-off
+sram-clock-lead,2026-12-24,2b976a5,whole sign-off (FAIL on record only),0.552,0.000,0.096,2,0,2498233,63733,sign-off
