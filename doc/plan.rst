@@ -200,7 +200,7 @@ half kernel in the kernel SRAM, and GAIN 0 to 31.
 Schedule. With L = LANES, group g computes outputs n0 − j for lanes j = 0..L−1,
 n0 = g·L + L − 1, and a row has ceil(512/L) groups. Lanes whose n exceeds 511
 are idle. Each group takes exactly 512 cycles: cycle t broadcasts x[511 − t] to
-every lane. Lane 0 reads h[|n0 − 511 + t|] from the kernel SRAM (a tap index
+every lane. Lane 0 reads h[abs(n0 − 511 + t)] from the kernel SRAM (a tap index
 above 511 reads as zero), and lane j uses the tap that lane j−1 used one cycle
 earlier. In cycles t < j lane j needs h[511 − n0 + j − t]; these L−1 taps are
 the ones lane 0 read in cycles 1 to L−1 of the previous group (for group 0,
@@ -320,15 +320,45 @@ two planes. The total is above the first estimate of 31,500 and inside the
 60,000 cells that the limits plan for. Every lane count from 4 to 8 lands
 above 30,000 cells, and four lanes comes nearest.
 
-=========================== ========== ============
-unit                        estimate   synthesized
-=========================== ========== ============
-intake with the math unit   6,000      7,846
-filter, four lanes          7,500      7,827
-gather with the FIFO        14,500     36,470
-ring node and registers     3,500      3,936
-total                       31,500     56,280
-=========================== ========== ============
+=========================== ========== ============ ===============
+unit                        estimate   synthesized  placed, routed
+=========================== ========== ============ ===============
+intake with the math unit   6,000      7,846        7,425
+filter, four lanes          7,500      7,827        7,412
+gather with the FIFO        14,500     36,470       35,251
+ring node and registers     3,500      3,936        2,706
+logic between units                                 42
+top level with the SRAMs               201          185
+clock trees                                         1,545
+repair buffers                                      7,720
+port buffers                                        184
+scan output gates                                   8
+tie cells                                           796
+antenna diodes                                      466
+total                       31,500     56,280       63,740
+=========================== ========== ============ ===============
+
+The last column is the final layout of the flow at commit 2b976a5, counted by
+``scripts/count_units.py``. Registers and clock gates keep their RTL names and
+are counted by the first part of the name (u_intake, u_filter, u_gather, u_ring,
+u_regs). The 44,963 logic cells that synthesis leaves unnamed are given to the
+unit whose registers they feed, or, where that names no single unit, to the
+unit whose registers feed them. Forty-two cells are left between units. Applied
+to the synthesis that keeps the units whole, this rule lands within 0.6% of
+every unit's own count, except that it puts the register file's read-back
+logic (about 770 cells) into the ring node. For that reason the two share a row.
+
+Cells that the layout adds have rows of their own. These are the clock trees
+with the SRAM clock buffers, the repair buffers (setup, hold, slew and fanout),
+the buffer at every port, the scan output gates, the tie cells and the antenna
+diodes. The layout gives every tied SRAM pin a tie cell of its own, where
+synthesis has one of each kind. The total includes the seven SRAMs. The 89,826
+fill cells are left out of it, and the kit has no tap cells.
+
+The layout starts from a flat synthesis of 55,841 cells at this commit, 788
+fewer than a synthesis that keeps the units whole. It takes out the 1,888
+buffers of that netlist and buffers anew in its repairs, so each unit ends 4 to
+9% below its flat synthesized count, counted the same way.
 
 Throughput
 ----------
@@ -381,49 +411,270 @@ handshake when either reset struck is either done whole or not at all. Its
 minimum length is 2 ring_clk cycles (80 ns), which lets the synchronizer in each
 domain see it over a full clock period.
 
-Full scan with eight chains, seven on ``clk`` and one on ``ring_clk``, is
-inserted after the floorplan and stitched by location after global placement.
+Clock gates
+~~~~~~~~~~~
+
 Clock gates are the kit's latch gate with a test enable (sg13g2_slgcp_1) behind
-the ``clock_gate`` wrapper, with ``scan_en`` on the test enable. Every unit has
-them: the fit window and the sweep in the intake, idle lanes and the tap
-registers in the filter, stalled stages and the FIFO in the gather, and each
-configuration bank in the register file.
+the ``clock_gate`` wrapper, with ``scan_en`` on the test enable. The layout
+holds the 101 gates of synthesis, and the ring node has none.
+
+========= ====== =========================================================
+unit      gates  gated registers
+========= ====== =========================================================
+u_intake  6      fit window, fit loop, fit capture, math unit, sweep and
+                 its multiply-accumulate
+u_filter  20     each lane's multiplier, accumulator and hold (12), tap
+                 fill (3), tap chain, output FIFO entries (4)
+u_gather  71     FIFO entries (51), pipeline stages (14) and their hold,
+                 enumerator line, plane and record, band fill hold, voxel
+                 output
+u_regs    4      shadow and active banks of the row set and the gather set
+========= ====== =========================================================
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built after placement with clusters of at most eight sinks, the
+kit's fanout limit, which holds on clock nets too, and a skew bound of 0.15 ns.
+The stage stops if the tree changes the number of clock gates. The SRAM clock
+pins are taken off ``clk`` while the tree is built, so that it does not balance
+them against the registers.
+
+=================== ===================== ======= ======================================== ==========
+part                sinks                 cells   cells by kind                            levels
+=================== ===================== ======= ======================================== ==========
+clk, above gates    1,998 registers and   354     buf_4 197, buf_8 114, buf_16 31,         7 to 9,
+                    the 101 gates                 buf_2 7, buf_1 5                         3 to 5
+clk, below gates    5,764 registers       1,135   buf_4 588, buf_8 220, inv_4 188,         2 to 4
+                                                  buf_2 50, inv_8 41, buf_16 19,
+                                                  inv_2 14, buf_1 11, inv_16 4
+ring_clk            188 registers         38      inv_4 24, buf_16 8, buf_8 3, inv_8 3     5
+=================== ===================== ======= ======================================== ==========
+
+Levels count buffers and inverters. Above the gates they run from the port to
+an ungated register (7 to 9) or to a gate (3 to 5), below the gates from the
+gate to its registers, so a gated register lies 6 to 8 levels below the port.
+The SRAM clock buffers and delay cells come on top of these. On the routed
+layout the registers see 1.62 to 1.84 ns of ``clk`` and 0.67 to 0.69 ns of
+``ring_clk`` at the slow corner (late arrivals with the 5% derate).
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock is hung on the tree after it is built, about 0.5 ns ahead of
+the mean clock arrival at the SRAM's DOUT registers (see SRAM read path). A
+buf_8 stands just beyond the halo in front of the clock pins, and a second
+buf_8, the feed buffer, stands beside a tap of the tree and drives the long
+wire to it, so that this wire loads no net of the tree. A tap is a net of the
+ungated ``clk`` tree with the clock's own polarity and at most eight loads, and
+no two SRAMs share one. Up to twelve taps early enough for the aim are tried,
+nearest first, each timed on the placement. The one whose advance lies nearest
+0.5 ns without falling under 0.42 ns is kept. While the advance is over
+0.54 ns, delay cells (buf_1 or dlygate4sd1_1, whichever lands nearer) go in
+before the pin buffer one at a time. These cells are then fixed, and repair
+follows.
+
+================ ======================== ===================== =========== ========
+SRAM             tap                      delay cells           tree stage  routed
+================ ======================== ===================== =========== ========
+u_band_ram0      ``clknet_2_1__f_clk``    none                  0.501       0.551
+u_band_ram1      ``clknet_leaf_0_clk``    none                  0.438       0.500
+u_band_ram2      ``clknet_1_0__f_clk``    one buf_1             0.523       0.595
+u_band_ram3      ``clknet_0_clk`` (root)  three dlygate4sd1_1   0.504       0.437
+u_kernel_ram     ``clknet_leaf_7_clk``    none                  0.484       0.570
+u_row_ram0       ``clknet_2_0__f_clk``    none                  0.512       0.591
+u_row_ram1       ``clknet_3_2__f_clk``    none                  0.468       0.475
+================ ======================== ===================== =========== ========
+
+The advances are in ns at the slow corner, against the mean arrival at the DOUT
+registers that the SRAM drives directly. The tree stage figure is the
+placement estimate after repair, and the routed one is from the project's clock
+check on the final layout with extracted parasitics. Both ports of a row buffer
+share one clock.
+
+Scan
+~~~~
+
+Full scan with eight chains, seven on ``clk`` and one on ``ring_clk``, is
+inserted after the floorplan, where every register is replaced by its scan
+twin under the same name. The chains are stitched by location after global
+placement, in serpentine order over bands of twenty rows (75.6 um), and the
+``clk`` registers are cut into seven chains of nearly equal length. A synchronizer's
+first stage goes into its chain right before its second stage. Each
+``scan_out`` leaves through an and2 gate opened by ``test_mode``, which takes
+the place of the RTL's tie to 0.
+
+======= ========== ==========
+chain   clock      registers
+======= ========== ==========
+0 to 5  clk        1,109 each
+6       clk        1,108
+7       ring_clk   188
+======= ========== ==========
+
+``scan_en`` reaches the 7,950 scan registers and the 101 gates through 1,533
+buffers and inverters that global placement and the repairs build, up to 26
+deep.
 
 Floorplan
 ---------
 
 The die is (standard-cell area + macro area) / 0.54, 1.5 times as tall as wide.
-The RTL was frozen at commit 161aded, and the outline with it: 845,637 um² of
-cells and 541,152 um² of macros give a die of 1308.48 x 1961.82 um
-(2.567 mm²), with the core 10.08 um inside it on the sides and 11.34 um at top
-and bottom. Later RTL changes need a reason from a report, a review or a
-failing test, given in the commit. The SRAMs block Metal1 to Metal4 and only Metal5
-(horizontal) crosses them, so no logic region may be closed in by macros and
-every vertical path needs a channel.
+The RTL was frozen at commit 161aded, and the outline with it. At the freeze
+synthesis gave 845,637 um² of cells and the seven SRAMs take 541,152 um², which
+asks for 2,568,129 um², or 1308.47 x 1962.70 um. The width is rounded up to
+the 0.48 um site and the height down to whole 3.78 um rows, so the die is
+1308.48 x 1961.82 um (2.567 mm², 54.0% used at the freeze). The core lies
+10.08 um (21 sites) inside the die at the sides and 11.34 um (three rows) at top
+and bottom, 1288.32 x 1939.14 um in 513 rows of 2,684 sites. Later RTL changes
+need a reason from a report, a review or a failing test, given in the commit.
+In the final layout the standard cells without fill take 1,026,288 um², and
+with the SRAMs they fill 62.7% of the core.
 
-- North half, the row path. u_row_ram0 and u_row_ram1 stand side by side about
-  40 um below the north edge, pins facing south. u_kernel_ram stands in the row
-  path beside lane 0, pins toward the lanes. The intake sits below the row
-  buffers at the west, next to the ``det_`` pins, and the lanes in the middle
-  and east, next to the ``frow_`` pins. The ring pins are on the north edge over
-  the gap between the row buffers.
-- South half, the voxel path. The four band SRAMs form a 2 x 2 block at the
-  south-west. The lower pair is mirrored so its pins face north, the upper pair
-  faces south, and the 120 um channel between them holds the band read
-  registers and the interpolator. The enumerator, projection and reciprocal sit
-  north of the block. Band fill, the FIFO, the voxel adder and the ``band_`` and
-  ``vox_`` pins are at the east.
-- Channels of at least 40 um between macros and between a macro and the core
-  edge, with soft placement blockages in the narrow ones.
-- Power grid on Metal5 (horizontal) and TopMetal1 (vertical), with Metal5
-  straps across the SRAMs' Metal4 supply pins. TopMetal2 is left to the chip.
+The SRAMs block Metal1 to Metal4 and only Metal5 (horizontal) crosses them, so
+no logic region may be closed in by macros and every vertical path needs a
+channel.
+
+Macros
+~~~~~~
+
+Every SRAM has its signal pins along the lower long edge on Metal2, so R0 turns
+them south and MX north. Places are lower-left corners in um. A place measured
+from the west or south is rounded up to the 0.48 um site in x and the 0.42 um
+track in y, one measured from the east or north is rounded down, so that no
+channel comes out narrower than asked.
+
+==================== ================================ ================ ================ ====== =====
+instance             master                           size (um)        place (um)       orient pins
+==================== ================================ ================ ================ ====== =====
+u_row_ram0.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  50.40, 1690.50   R0     south
+u_row_ram1.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  855.36, 1690.50  R0     south
+u_kernel_ram.u_sram  RM_IHPSG13_1P_512x16_c2_bm_bist  236.80 x 191.34  535.68, 1378.86  R0     south
+u_band_ram0.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  50.40, 51.66     MX     north
+u_band_ram1.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  507.36, 51.66    MX     north
+u_band_ram2.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  50.40, 363.30    R0     south
+u_band_ram3.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  507.36, 363.30   R0     south
+==================== ================================ ================ ================ ====== =====
+
+- North half, the row path. The row buffers stand 40 um from the core's top
+  edge and 40 um from its west and east edges. The 402 um gap between them
+  holds the ring pins. The kernel SRAM is centred between the core's sides,
+  120 um below the row buffers.
+- South half, the voxel path. The band SRAMs form a 2 x 2 block 40 um from the
+  core's west and south edges, 40 um apart side by side. The lower pair is
+  mirrored, so both pairs face the 120 um channel between them, which holds
+  their DOUT registers.
+
+The placer is given no regions, and the units come to lie as follows.
+
+- The intake's fit unit sits at the west under u_row_ram0, beside the
+  ``det_`` pins. The math unit and the sweep fill the gap between the row
+  buffers.
+- The filter lanes and output FIFO sit at the east under u_row_ram1, beside
+  the ``frow_`` pins. The tap registers lie between the kernel SRAM and the
+  lanes.
+- The ring node and the register file sit mid-die below the kernel SRAM, about
+  500 um south of the ring pins.
+- The enumerator sits at the west above the band block. The projection and the
+  reciprocal are in the middle, and the interpolator east of the band block.
+  The band fill lies round the band channel. The FIFO and the voxel adder are
+  at the south-east, beside the ``band_`` and ``vox_`` pins.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM has a hard placement blockage of 5 um round it, and the rows are cut
+along it. A channel of up to 80 um, between two SRAMs or between an SRAM and the
+core edge, gets a soft placement blockage from halo to halo (or to the core
+edge), which keeps the placer out and leaves the channel to the router. The
+layout has ten of them.
+
+=============================================== =========== ===============
+channel                                         width (um)  blockage
+=============================================== =========== ===============
+west of u_row_ram0, u_band_ram0 and u_band_ram2 40.32       soft
+north of the row buffers                        40.21       soft
+east of u_row_ram1                              40.43       soft
+south of the lower band pair                    40.32       soft
+between the two SRAMs of each band pair         40.32       soft
+between the lower and upper band pairs          120.30      none
+between the row buffers and the kernel SRAM     120.30      none
+between the row buffers                         402.35      none
+=============================================== =========== ===============
+
+Pins
+~~~~
+
+Pins on the west and east edges are on Metal3, those on the north and south
+edges on Metal2, with 20 um kept clear at every corner. Within its region a pin
+stands where its logic is placed.
+
+================================== ===== ============================== ==================
+ports                              pins  region                         placed (um)
+================================== ===== ============================== ==================
+``det_``                           20    west edge                      y 1407 to 1586
+``frow_``                          20    east edge, north half          y 1201 to 1306
+``band_``                          20    east edge, south half          y 276 to 570
+``vox_``                           92    east edge, south half          y 87 to 981
+``ring_``, with ring_clk and       20    north edge, between the row    x 752 to 855
+ring_rst_n                               buffers (x 453.01 to 855.36)
+clk, rst_n, test_mode, ``scan_``   20    south edge                     x 21 to 1288
+================================== ===== ============================== ==================
+
+The supply pins are the TopMetal1 straps of the grid.
+
+Power grid
+~~~~~~~~~~
+
+=========================== ========== =========== =========== ==========================================
+shapes                      layer      width (um)  pitch (um)  position
+=========================== ========== =========== =========== ==========================================
+rails                       Metal1     0.44        3.78        on every row edge
+straps                      Metal5     2.2         75.6        VSS at y = 24.36 + 75.6 k, VDD 18.9 um above
+straps                      TopMetal1  2.2         75.6        VSS at x = 23.68 + 75.6 k, VDD 37.8 um east
+straps over the SRAMs       Metal5     1.8         20          VSS 10 um above the SRAM's lower edge, VDD 10 um above VSS
+=========================== ========== =========== =========== ==========================================
+
+The pitch of 75.6 um is twenty rows. The TopMetal1 straps, 17 of each net, run
+the full height of the core. The Metal5 straps, 26 of each net, run between the
+outermost TopMetal1 straps of their net and leave out the stretches over an SRAM
+and its halo. The rails reach TopMetal1 through via stacks, and the Metal5
+straps join TopMetal1 where they cross. A Metal5 strap near a rail of the other
+net would block that rail's via stack, so the Metal5 straps start 13.02 um above
+the core edge and keep a 16.7 um gap between VSS and VDD. The SRAMs bring their
+supply up on Metal4, and the grid over each SRAM ties it to Metal5 and on to
+TopMetal1. TopMetal2 is left to the chip.
+
+Routing
+~~~~~~~
+
+Signals use Metal1 to Metal5 (Metal1, Metal3 and Metal5 horizontal, Metal2 and
+Metal4 vertical) on tracks of 0.48 um in x and 0.42 um in y. The global router
+takes 65% of the capacity off Metal2, 50% off Metal3 and 15% off Metal4 and
+Metal5, because a crowded Metal2 slows the detailed route most. TopMetal1
+carries only the grid.
 
 SRAM read path
 ~~~~~~~~~~~~~~
 
 The access time is 6.45 ns at the slow corner, so DOUT goes straight into the
 wrapper's register with no logic between, leaving about 1 ns of setup slack.
-The SRAM inputs need 0.85 to 0.95 ns of hold at the slow corner, more than a
-register's clock-to-output, so the macro clocks are built to lead their
-registers by about 0.5 ns. That early clock adds to the DOUT path's slack, and
-the input setup paths have several nanoseconds to spare.
+Repair has since put a buf_1 on 11 DOUT bits (8 of the kernel SRAM, one of
+u_band_ram1 and two of u_band_ram3).
+
+The SRAM inputs need 0.80 to 0.90 ns of hold at the slow corner at the built
+slews (A_DIN of the 512x32 SRAM 0.898 ns, A_ADDR 0.863 ns), more than the
+0.31 to 0.35 ns clock-to-output of the scan register that drives them, so the
+macro clocks lead their registers. With a lead L, an input driven straight from
+a register misses hold by 0.898 + 0.05 − 0.322 − L = 0.63 − L ns (0.05 ns of
+hold uncertainty), and hold repair adds that much delay to its path. The lead
+costs nothing elsewhere up to about 3 ns. The SRAM input setup at the slow
+corner binds first (2.7 ns of slack at the built lead, from u_gather.u_fifo.stall
+to u_band_ram0's A_MEN), then the hold of DOUT into its register at the fast
+corner (1.9 ns of slack), and DOUT's setup only gains.
+
+We aim at 0.5 ns, which leaves about 0.13 ns of hold delay to repair on each
+input, and the project's clock check holds the routed lead to 0.3 to 0.7 ns at
+the slow corner. The floor keeps that repair under about 0.33 ns, two or three
+delay cells a pin. The ceiling is a build tolerance about the aim, not a timing
+limit, and sits far below the 3 ns at which setup into the SRAM would bind.
