@@ -225,3 +225,69 @@ check-own-selftest: | $(BUILD)
 	grep -q "^FAIL  func slow: u_sram/A_CLK leads its registers by -" $(SELFTEST)/clocks.log
 	grep -q "^FAIL  func slow: clock pin slew at most 0.001 ns" $(SELFTEST)/clocks.log
 	@echo "every own check fails on its bad fixture, as it should"
+
+# HAND-OFF VIEWS
+# The chip's views of the block, from the final layout: GDS, LEF abstract, netlists, parasitics, stand-alone
+# constraints and timing models. Each timing session holds one mode and one corner.
+.PHONY: handoff handoff-readback pin-table
+HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v $(HANDOFF)/work/$(TOP).spef
+HANDOFF_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+
+$(HANDOFF_LAYOUT) &: $(FINAL)/final.odb flow/handoff.tcl scripts/handoff_lef.py
+	mkdir -p $(HANDOFF)/work
+	HANDOFF_DIR=$(HANDOFF) $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/work/views.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/work/views.log; exit 1; }
+	python3 scripts/handoff_lef.py $(HANDOFF)/work/$(TOP).abstract.lef $(HANDOFF)/$(TOP).lef
+
+# PARASITICS BY CORNER
+# The kit's extraction rules give a nominal corner only. The slow and fast files take every capacitance of it 12%
+# above and below, with the resistance unchanged, the convention that sign-off states for these rules.
+HANDOFF_CAP_slow_1p08V_125C := 1.12
+HANDOFF_CAP_fast_1p32V_m40C := 0.88
+$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef: $(HANDOFF)/work/$(TOP).spef
+	cp $< $@
+$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef: $(HANDOFF)/$(TOP)_%.spef: \
+		$(HANDOFF)/work/$(TOP).spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py --factor $(HANDOFF_CAP_$*) $< $@
+
+# STAND-ALONE CONSTRAINTS AND MODELS
+# The mean clock arrivals are measured at each corner on its own parasitics and folded into that corner's SDC, from
+# which its model is built.
+# $(1) mode, $(2) corner, $(3) step, $(4) output, $(5) constraints
+handoff_session = HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_STEP=$(3) HANDOFF_OUT=$(4) \
+	HANDOFF_SDC=$(5) $(call layout_stage,flow/handoff_timing.tcl) > $(HANDOFF)/work/$(notdir $(basename $(4))).log 2>&1 \
+	|| { tail -20 $(HANDOFF)/work/$(notdir $(basename $(4))).log; exit 1; }
+define handoff_rule
+$(HANDOFF)/work/arrival_$(1)_$(2).txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef constraints/$(1).sdc \
+		flow/handoff_timing.tcl
+	$$(call handoff_session,$(1),$(2),arrival,$$@,constraints/$(1).sdc)
+$(HANDOFF)/$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF)/work/arrival_$(1)_$(2).txt scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc constraints/$(1).sdc --corner $(2) --arrival $(HANDOFF)/work/arrival_$(1)_$(2).txt \
+		--out $$@
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/$(1)_$(2).sdc \
+		flow/handoff_timing.tcl
+	$$(call handoff_session,$(1),$(2),model,$$@,$(HANDOFF)/$(1)_$(2).sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HANDOFF)/$(TOP).gds
+	@ls -l $^
+
+# Each view read back as the chip would read it, and the model's port arcs set against a sign-off run's
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+handoff-readback: handoff
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
+		--run '$(call layout_stage,{script})'
+
+# The integration notes' pin table, written from the hand-off LEF
+pin-table: $(HANDOFF)/$(TOP).lef
+	python3 scripts/pin_table.py --lef $< --doc doc/integration.rst
