@@ -79,7 +79,8 @@
       "+test=stall +seed=3",
       "+test=resets +seed=4",
       "+test=ringreset +seed=5",
-      "+test=slowdram +seed=6"
+      "+test=slowdram +seed=6",
+      "+test=corner +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,9 +44,17 @@ resets       ``rst_n`` alone at several points of a row and of a band fill, ring
 ringreset    ``ring_rst_n`` and ``rst_n`` struck in each cycle of a ring-to-compute
              write (the register then holds the old or the new value), a ring
              reset in mid-packet whose tail looks like a write header, and
-             malformed and overrun packets.
+             malformed and overrun packets. A GATHER_COMMIT write is followed by
+             ``ring_rst_n`` alone, and ERROR and STATUS show that the commit was
+             not performed a second time.
 slowdram     Round trip of 96 cycles: exact results and a rate of 51 requests a
              round trip.
+corner       The gather_corner case, whose planes fall along y (b < 0) and
+             along x. The line where z_hi is crossed at x_hi moves through the
+             window up to its far corner, and on the lines between that
+             crossing and the one at x_lo only the threshold of the line end
+             keeps the columns in the clip. The run ends with the last of the
+             view's 1,658 requests, after about 26,000 cycles.
 ============ ====================================================================
 
 Every run starts from the simulator's power-up state with both resets at
@@ -94,25 +102,99 @@ cover the rest, each with a bad fixture that it must fail on
 Mutants and coverage
 --------------------
 
-The runs together reach 94.9% of the RTL's lines and 95.8% of its branches.
-Of the sign-off command's mutants they catch 26 of 30 drawn over all modules
-and 17 of 20 in control logic, both above the bar. The survivors and what we
-read into them:
+The last sign-off run of the design, bench, coverage and mutants checks, on
+the seven runs above, gives these figures. The runs take 23.6 s of simulation
+together, of which corner takes under a second.
 
-- ``intake_fit``: an upper bit of S1 stuck at 0 inside the saturation guard.
-  S1 stays below 2^23 for any 16-bit sample stream, so no input reaches it.
-- ``reset_sync`` of the compute end of the ring handshake stuck released.
-  The request that a following reset makes the compute end repeat is the last
-  one, which changes nothing, so no port shows it. A test would need a
-  request that is not idempotent, which the register map does not have.
-- ``clock_gate`` of one FIFO entry clocked on the falling edge. The entry is
-  written with the same contribution on every cycle that its request waits,
-  so half a cycle earlier changes nothing at the ports.
-- ``ramp_filter`` issue_last_group and ``gather_fifo`` spare_valid without
-  reset. Both are loaded before they are used after any reset, and the bench
-  starts from the simulator's power-up state, which the mutant run does not
-  vary.
-- ``intake_sweep`` clock-gate enable stuck on, a power-only change.
-- ``gather_enum_plane`` one case of the end-of-line row threshold. Not
-  analysed further; a geometry whose lines cross the volume window's far
-  corner in that sign case would be the next test to write.
+================================ ======================
+figure                           value
+================================ ======================
+lines covered                    94.9% (2,043 of 2,153)
+branches covered                 95.8% (1,026 of 1,071)
+mutants caught, all modules      27 of 30 (bar 26)
+mutants caught, control logic    17 of 20 (bar 14)
+================================ ======================
+
+The draw depends only on the RTL text, so it is the one that left seven
+survivors before the corner run and the ring reset check were added. One of
+them is now caught. The other six change nothing at the ports for any input
+that the specification allows. The argument for each rests on a fact that
+one of the RTL checks below asserts in every cycle of each of the seven runs:
+
+- ``reset_sync`` of the compute end of the ring handshake stuck released
+  (mutant 27). The compute end then stays out of a ring reset while the ring
+  end starts again with its request toggle low, so the compute end performs the
+  last request a second time. GATHER_COMMIT is not idempotent, because a
+  second commit of a committed set is refused and sets SET_REFUSED. Caught by
+  ringreset.
+- ``gather_enum_plane``, the condition of the case item that loads plane_thl
+  stuck at 0 in the logic of plane_thr (mutant 105). plane_thr then takes each
+  of the four threshold writes of a plane, not only the last. The enumerator reads
+  it only when it loads the plane record, from an idle engine whose last
+  computation wrote tll, tlr, thl and thr in that order, so the record always
+  gets the value of the fourth write. The corner run covers the geometry in
+  which that threshold decides the clip. A local run in which the line
+  generator took the thl value for thr failed corner from its second request,
+  and workload and stall as well. Checks plane thresholds and plane record.
+- ``intake_fit``, bit 23 of S1 stuck at 0 in the carry-up sum (mutant 9).
+  S1 is the sum of j·x_j over the 16 samples of the fit window, with j from 0
+  to 15 and x_j at most 65535. It cannot exceed 120 · 65535 = 7,864,200, which
+  is below 2^23 = 8,388,608, so bits 31 to 23 of S1 are 0 after every reset.
+  Check S1.
+- ``clock_gate`` of FIFO entry 35 clocked on the falling edge (mutant 24).
+  The entry takes main_cont, which changes only on rising edges, under an
+  enable that changes only on rising edges, so at every rising edge it holds
+  what it holds without the mutant. Only the head register reads the entries,
+  at rising edges, and in a cycle in which an entry is written it takes
+  main_cont instead. Check FIFO.
+- ``ramp_filter`` issue_last_group without reset (mutant 7). The flag is used
+  only while issue_valid is high, or through the row flags of the later stages,
+  which follow issue_valid. issue_valid rises only at a group start, which loads
+  the flag, so a stale value after a reset is never used. Check last group.
+- ``gather_fifo`` spare_valid without reset (mutant 95). In reset main_valid is
+  clear, so the skid logic loads spare_valid with spare_valid & push, and push
+  is low because the pipeline's valid flags are reset. The reset synchronizer
+  keeps the gather in reset for at least two rising edges of ``clk``, so
+  spare_valid is clear when the reset ends. Check FIFO.
+- ``intake_sweep`` clock-gate enable stuck on (mutant 104). The data clock of
+  the sweep then also runs while the sweep is idle. There the second register
+  group loads the row-start values, which the start edge loads anyway, and the
+  first loads only ``negative`` from the MAC while the MAC is idle, which the
+  start edge also does. Every other load of the two groups needs a finished MAC
+  job or a phase other than idle, and so do all requests and buffer accesses of
+  the sweep. This holds because the MAC and the math sequence are idle whenever
+  the sweep is. Check sweep idle.
+
+RTL checks
+----------
+
+The bench stays at the ports, because sign-off also runs it on the netlists,
+where the RTL modules are flattened away, and does not let a bench reach
+inside the design. The facts above are therefore checked by ``tb/rtl_checks.sv``,
+which binds one checker into each RTL module concerned. ``make check-rtl`` runs
+all seven runs of the bench on the RTL with them in the simulator, and is one
+of the project's own checks that ``make signoff`` and CI run. Each checker
+prints one line when it is bound, a broken fact ends the run with ``$fatal``,
+and the target fails unless every run ends in BENCH PASS with all six bound.
+All seven runs pass with them. Each check was seen to fail in a local run that
+forced the fact false for a few cycles:
+
+================ ================= =========================================== ===========================================
+check            module            fact                                        forced in the failing run
+================ ================= =========================================== ===========================================
+last group       ramp_filter       issue_last_group holds the value of the     issue_last_group high in a group that is
+                                   last group start whenever a group issues    not the last (workload)
+S1               intake_fit        S1 and its left capture are below 2^23      S1 at 2^23 for three cycles (workload)
+sweep idle       intake_sweep      the MAC and the math sequence are idle      MAC state in M_WAIT while the sweep is
+                                   whenever the sweep is                       idle (workload)
+FIFO             gather_fifo       no push in reset, every reset spans a       push high in reset; the compute reset low
+                                   rising edge of ``clk``, the head takes      for 1 ns between edges; the head input
+                                   main_cont while its entry is written, and   wrong while its entry is written; retire
+                                   every retired contribution is the one sent  with nothing sent (workload, slowdram)
+                                   with its request
+plane thresholds gather_enum_plane a computation of a valid plane writes the   an extra threshold write; plane_valid held
+                                   four thresholds in order, thr last          high over invalid planes (corner,
+                                                                               backpressure)
+plane record     gather_enumerator the plane record loads only from an idle    the record load forced while the engine
+                                   engine after a finished computation         is busy (corner)
+================ ================= =========================================== ===========================================

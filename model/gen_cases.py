@@ -102,6 +102,16 @@ EDGE_MATRIX_2 = (affine((1.5, 0.75, 6.0), -150.0, (102, 60, 16))
                  + affine((0.1, 0.05, 1.0), 5.0, (102, 60, 16))
                  + [1966, 1311, 328, fixed(0.9) - 1966 * 102 - 1311 * 60 - 328 * 16])
 
+# The planes fall by 2 z a line and by 1.125 z a column. The line where z_hi is
+# crossed at x_hi moves through the window one line every two planes and reaches
+# the last line, the far corner, at plane 37. On the lines between the crossings
+# at x_hi and at x_lo only the right end is at or below z_hi, so the threshold of
+# the right end alone keeps those columns in the clip.
+CORNER_WINDOW = model.Window(40, 48, 100, 111, 40, 55)
+CORNER_MATRIX = (affine((1.875, 0.0, 0.0), 320.0, (40, 100, 40))
+                 + affine((1.40625, 2.5, 1.25), -10.0, (40, 100, 40))
+                 + [0, 0, 0, fixed(1.25)])
+
 ROW_SET = model.RowSet(threshold=2048, mu=393, dist=round(FOCAL * 16), u0=256 * 16, v0=128 * 16)
 
 
@@ -248,7 +258,10 @@ def build_cases():
                  [(EDGE_MATRIX_1, EDGE_WINDOW_1, extreme_band(rng)),
                   (EDGE_MATRIX_2, EDGE_WINDOW_2, extreme_band(rng))],
                  Volume(12, 0.4, 1 << 19))
-    return [workload, intake, edges]
+    corner = Case("gather_corner", WORKLOAD_GAIN, [],
+                  [(CORNER_MATRIX, CORNER_WINDOW, smooth_band(random.Random(20240502)))],
+                  Volume(13, 0.1, 1 << 17))
+    return [workload, intake, edges, corner]
 
 
 def register_writes(case):
@@ -363,6 +376,26 @@ def summarize_intake(case, intake, filtered, accumulators):
     return lines
 
 
+def high_crossing(p, window, x):
+    # first line of the window whose start at column x is at or below z_hi, for b < 0
+    lines = window.y_hi - window.y_lo + 1
+    for line in range(lines):
+        if model.plane_height(p, x, window.y_lo + line) <= window.z_hi << 16:
+            return line
+    return lines
+
+
+def summarize_crossings(planes, window):
+    falling = [p for p in planes if p.valid and p.b < 0]
+    lines = window.y_hi - window.y_lo + 1
+    ends = [(high_crossing(p, window, window.x_lo), high_crossing(p, window, window.x_hi))
+            for p in falling]
+    inside = [(left, right) for left, right in ends if 0 < right < lines]
+    return (f"  b < 0 in {len(falling)} planes; z_hi crossed at x_hi inside the lines {len(inside)}, "
+            f"at the last line {sum(right == lines - 1 for _, right in ends)}, "
+            f"at another line than at x_lo {sum(left != right for left, right in inside)}")
+
+
 def summarize_view(index, matrix, window, band_rows, visits, geometry):
     planes = model.view_planes(matrix)
     on = [v for v in visits if v.projection.on_detector]
@@ -372,7 +405,8 @@ def summarize_view(index, matrix, window, band_rows, visits, geometry):
              f"z {window.z_lo}..{window.z_hi}; GEOMETRY {int(geometry)}, invalid planes "
              f"{sum(not p.valid for p in planes)}, silent passes "
              f"{sum(not model.pass_valid(planes, r) for r in range(model.PASSES))}, "
-             f"saturated plane terms {sum(p.saturated for p in planes)}"]
+             f"saturated plane terms {sum(p.saturated for p in planes)}",
+             summarize_crossings(planes, window)]
     lines.append(f"  enumerated {len(visits)}, on detector {len(on)}, off: W < 1 "
                  f"{sum(v.projection.W < model.ONE for v in off_range)}, W >= 2 "
                  f"{sum(v.projection.W >= 2 * model.ONE for v in off_range)}, u < 0 "

@@ -218,6 +218,31 @@
         reg_expect(A_RING_STATUS, 32'h1, "RING_STATUS after ring_rst_n");
     endtask
 
+    // A ring reset must not make the compute side perform the last request again. The last
+    // request is GATHER_COMMIT, which a second time is refused and sets SET_REFUSED. It is
+    // the first request after a ring reset, so the request toggle of the handshake is high.
+    task automatic ring_reset_after_commit();
+        logic [31:0] error;
+        logic [31:0] status;
+        ring_acquire();
+        pulse_ring_reset(2);
+        ring_idle(4);
+        wait_compute_ready();
+        ring_release();
+        reg_write(A_GATHER_COMMIT, 32'h1);
+        ring_acquire();
+        pulse_ring_reset(2);
+        ring_idle(20);
+        wait_compute_ready();
+        ring_release();
+        reg_read(A_ERROR, error);
+        if (error[ER_SET_REFUSED])
+            mismatch($sformatf("ring: ERROR reads %08h after ring_rst_n, GATHER_COMMIT was performed again", error));
+        reg_read(A_STATUS, status);
+        if (!status[ST_GATHER_COMMITTED])
+            mismatch($sformatf("ring: STATUS reads %08h after ring_rst_n, the commit is lost", status));
+    endtask
+
     // START OF A RUN
     // Both resets start at time 0 with random inputs. On even seeds ring_rst_n lasts its
     // minimum and rst_n ends alone; on odd seeds rst_n lasts its minimum and ring_rst_n ends
@@ -697,6 +722,12 @@
                 vox_rt = 96;
                 watchdog_cycles = 80_000;
             end
+            // Plane thresholds where z_hi is crossed inside the lines of the window, at x_hi up
+            // to the far corner, with b < 0. The run ends with the last voxel of the view.
+            "corner": begin
+                gather_case = "gather_corner";
+                watchdog_cycles = 100_000;
+            end
             default: begin
                 mismatch($sformatf("unknown run %s", test_name));
                 finish_bench();
@@ -751,6 +782,8 @@
             vx_cap = view_start[1] + 1000;
         if (test_name == "slowdram")
             vx_cap = (n_vox < 14000) ? n_vox : 14000;
+        if (test_name == "corner")
+            vx_cap = n_vox;
         vx_rate_from = (test_name == "slowdram" || test_name == "workload") ? 5000 : -1;
 
         clocks_go = 1;
@@ -763,6 +796,7 @@
         // sequences ahead of the traffic
         if (test_name == "ringreset") begin
             transfer_sweeps();
+            ring_reset_after_commit();
             ring_acquire();
             compute_reset_cycle(256, 0);
             ring_protocol_checks();
