@@ -172,8 +172,9 @@ ci: | $(BUILD)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-rtl
 	cat $(RUNTIME)
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
@@ -181,8 +182,8 @@ clean-flow:
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
-.PHONY: check-scan check-xprop check-clocks check-own check-own-selftest
-OWN_CHECKS := check-scan check-xprop check-clocks
+.PHONY: check-scan check-xprop check-clocks check-rtl check-own check-own-selftest
+OWN_CHECKS := check-scan check-xprop check-clocks check-rtl
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
@@ -206,6 +207,27 @@ check-xprop: | $(BUILD)
 check-clocks: | $(BUILD)
 	python3 scripts/check_clocks.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(CHECK_MODES) \
 		--out $(CHECKS_BUILD)/clocks --run '$(call check_timing,{script})'
+
+# Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
+# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
+# every check reporting itself.
+RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
+RTL_CHECKS_BOUND := 6
+check-rtl: | $(BUILD)
+	mkdir -p $(RTL_CHECKS_BUILD)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
+	for file in tb/rtl_checks.sv $(KIT_MODELS); do echo $$file; done >> $(RTL_CHECKS_BUILD)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(RTL_CHECKS_BUILD)/runs.txt
+	test -s $(RTL_CHECKS_BUILD)/runs.txt
+	status=0; while read -r args; do \
+		log=$(RTL_CHECKS_BUILD)/$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
+		$(call simulate,$(RTL_CHECKS_BUILD)/files.f,$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$$args) > $$log 2>&1 < /dev/null; \
+		bound=$$(grep -c "BENCH RTL check" $$log); \
+		if [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] && [ $$bound -ge $(RTL_CHECKS_BOUND) ]; then \
+			echo "ok    $$args ($$bound checks bound)"; \
+		else echo "FAIL  $$args: see $$log"; status=1; fi; \
+	done < $(RTL_CHECKS_BUILD)/runs.txt; \
+	if [ $$status -eq 0 ]; then echo "RTL CHECKS PASS"; else echo "RTL CHECKS FAIL"; fi; exit $$status
 
 check-own: $(OWN_CHECKS)
 
