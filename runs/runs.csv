@@ -7,3 +7,5 @@ sram-feed,2026-12-24,e80599c,"sign-off slack, electrical",0.423,0.000,0.074,0,0,
 whole-signoff-2,2026-12-24,e80599c,whole sign-off,0.423,0.000,0.074,0,0,2498233,63667,sign-off
 freeze-signoff,2026-12-24,79e7fb6,whole sign-off (PASS),0.423,0.000,0.074,0,0,2498233,63667,sign-off
 sram-clock-lead,2026-12-24,2b976a5,whole sign-off (FAIL on record only),0.552,0.000,0.096,2,0,2498233,63733,sign-off
+closing-signoff,2026-12-24,acfe366,whole sign-off --record (PASS),0.552,0.000,0.096,2,0,2498233,63733,sign-off
+release-try,2026-12-24,b193b0d,--release on a fresh clone (FAIL on record only),0.552,0.000,0.096,2,0,2498233,63733,sign-off
