@@ -69,8 +69,9 @@ straps of the same net (the integration notes derive that grid). The report:
     Percentage drop  : 0.07 %
 
 The figure hardly moves because the drop lies in the Metal1 rails and their
-via stacks. Each TopMetal1 strap carries about 1 mA over 75.6 um segments of
-0.7 ohm, a few tenths of a millivolt at most. The limit of 3% is met by a
+via stacks. The block draws 36 mA, so each feed point serves about 80 uA, and
+a 75.6 um segment of TopMetal1 has 0.7 ohm, so the straps add well under
+0.1 mV. The limit of 3% is met by a
 factor of 40, so the block's grid was left as it is.
 
 Release bars, first try
