@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts floorplan place cts global-route route eco gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: power-sources synth cell-counts floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -65,9 +65,10 @@ $(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON)
 $(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON)))
+$(eval $(call stage_rule,fill,fill,$(FLOW_BUILD)/eco/eco.odb flow/fill_rules.json))
 
-# The final views come from the ECO stage; FINAL_FROM=route skips it.
-FINAL_FROM ?= eco
+# The final views come from the metal fill after the ECO stage.
+FINAL_FROM ?= fill
 export FINAL_FROM
 FINAL := $(FLOW_BUILD)/final
 $(eval $(call stage_rule,final,finish,$(FLOW_BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb $(ROUTE_COMMON)))
@@ -95,6 +96,8 @@ route: $(FLOW_BUILD)/route/route.odb
 	@head -3 $(FLOW_BUILD)/route/timing.rpt
 eco: $(FLOW_BUILD)/eco/eco.odb
 	@head -3 $(FLOW_BUILD)/eco/timing.rpt
+fill: $(FLOW_BUILD)/fill/fill.odb
+
 gds: $(FINAL)/$(TOP).gds
 	@head -3 $(FINAL)/timing.rpt
 

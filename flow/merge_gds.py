@@ -20,6 +20,12 @@ layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
 
+# FILL
+# The DEF reader puts the metal fill into a cell of its own, whose shapes go into the top cell.
+for instance in list(top.each_inst()):
+    if instance.cell.name.endswith("_DEF_FILL"):
+        instance.flatten()
+
 # CELL LAYOUTS
 # The cells that the DEF reader built from LEF abstracts are emptied, and the kit's GDS fills them again.
 for cell in layout.each_cell():
