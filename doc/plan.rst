@@ -654,6 +654,12 @@ takes 65% of the capacity off Metal2, 50% off Metal3 and 15% off Metal4 and
 Metal5, because a crowded Metal2 slows the detailed route most. TopMetal1
 carries only the grid.
 
+After the ECO stage, Metal1 to Metal5 are filled over the whole die, 1 um
+inside its edge, with floating filler shapes of 1 to 5 um kept 0.5 um from
+every other shape (Metal5 only the wider ones, 1.2 um apart), so that the block
+meets the kit's density rules by itself. TopMetal1 and TopMetal2 are left to
+the chip's fill.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
