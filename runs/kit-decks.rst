@@ -11,7 +11,7 @@ the same bytes as those of the release run. Both ran with the kit's
 run                              options                        wall time    peak memory
 ================================ ============================== ============ ==========
 antenna deck                     ``--antenna_only``             47 minutes   6.7 GB
-full rule set with extra rules   ``--mp=3`` (main, extra,       see below    5 GB
+full rule set with extra rules   ``--mp=3`` (main, extra,       3 h 4 min    5 GB
 and density                      density, offgrid, angle)
 ================================ ============================== ============ ==========
 
@@ -62,18 +62,22 @@ drawing datatype over the die.
 Extra rules
 -----------
 
-The extra rules (the kit's maximal table) run on one core. On this GDS they
-were still running when this record was written, after 2 hours and 40 minutes
-of CPU time, and gave no result in this session.
+The extra rules (the kit's maximal table) ran on one core with 15 threads
+offered and took 3 hours 3 minutes, which set the length of the whole run
+(3 hours 4 minutes). They found nothing::
 
-What was not done
------------------
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 11001.18 seconds
+    Violated rules are : {'M2.j', 'M5.j', 'M3Fil.h', 'AFil.g', 'M5Fil.h', 'M1.j', 'M4Fil.h',
+      'metal1_pin_Offgrid', 'TM1.c', 'M2Fil.h', 'TM2.c', 'M3.j', 'M4.j'}
 
-The density markers are in the block's own layout and were not mended. A first
-fill script, which filled the free area of each layer with filler squares of
-5, 2 and 1.2 um in the top cell, took 22 minutes and 17 GB for Metal5 alone
-and was set aside. Filling Metal1 to Metal5 in tiles, and Activ outside the
-cell rows, remains to be done as a GDS step after the merge. TopMetal1 and
-TopMetal2 are the chip's over the block, but for the supply straps, so their
-fill is left to the chip, and the abstract would have to close TopMetal1 if
-the block filled it.
+The violated rules of the whole run are the density and offgrid ones above.
+
+What followed
+-------------
+
+The density markers were in the block's own layout. A fill stage now fills
+Metal1 to Metal5, and the kit's density deck then leaves only Activ (34.0%
+against 35%) and TopMetal1 and TopMetal2, which are the chip's (record "Metal
+fill"). The antenna deck and the extra rules were not run again on the filled
+GDS.
