@@ -222,3 +222,31 @@ Not read, and caveats
   not run through DRC or LVS here, since sign-off ran both on the same file.
 - The layout tool leaves the exceptions with ``-to`` out of the model. They all
   end on the block's own cells, so no port arc depends on them.
+
+Release build, with metal fill
+------------------------------
+
+The views of the release (commit 4eff288) come from the layout with Metal1 to
+Metal5 filled. The router's extraction sees the floating fill, and sign-off's
+does not, so the hand-off parasitics now carry 463 pF at the typical corner
+against 432 pF without fill. ``make handoff-readback`` on the release build,
+against the release's own sign-off run:
+
+============================================== ============== ==============
+figure                                         without fill   with fill
+============================================== ============== ==============
+clk mean arrival folded in, slow / fast (ns)   1.605 / 0.644  1.682 / 0.671
+ring_clk mean arrival, slow / fast (ns)        0.620 / 0.257  0.644 / 0.264
+arcs over 5% from sign-off, slow               148 of 680     219 of 680
+arcs over 5% from sign-off, fast               521 of 690     232 of 690
+largest clock to output excess, slow / fast    --             0.24 / 0.05 ns
+largest hold shortfall, slow / fast            --             0.15 / 0.08 ns
+arcs over 5% from the block's flat timing      46             48
+============================================== ============== ==============
+
+Sign-off's arrivals are 1.650, 0.701, 0.633 and 0.270 ns. The fill brings the
+fast corner near sign-off and moves the slow corner past it: the models are
+now late on clock to output at the slow corner, which is safe for the chip's
+setup, and their hold figures lie up to 0.15 ns under sign-off's at the slow
+corner and 0.08 ns at the fast one, which is not. The router and KLayout reads
+were as before.

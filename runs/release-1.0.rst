@@ -1,19 +1,20 @@
 Release 1.0
 ===========
 
-The release run started from a fresh clone of commit 227a788 with build/
-empty. It rebuilt the flow to GDS, then ran three things side by side:
-``make signoff`` (the whole sign-off and the project's own checks), the
+The release run started from a fresh clone of commit 4eff288 (the layout with
+metal fill) with build/ empty, in /work beside the locked limits, so that the
+lock check ran. It rebuilt the flow to GDS, then ran three things side by
+side: ``make signoff`` (the whole sign-off and the project's own checks), the
 sign-off command with ``--release`` into a folder of its own, and
-``make handoff``. It took 38.6 minutes in all on 15 cores.
+``make handoff``. It took 32.1 minutes in all on 15 cores.
 
 =============================================== ========== ==========
 step                                            minutes    result
 =============================================== ========== ==========
-``make gds`` from an empty build/               3.2        built
-``make signoff``                                35         SIGNOFF PASS, own checks pass
-``signoff run signoff/gudgeon.toml --release``  34         SIGNOFF PASS
-``make handoff``                                2.7        every view built
+``make gds`` from an empty build/               2.6        built
+``make signoff``                                29.5       SIGNOFF PASS, own checks pass
+``signoff run signoff/gudgeon.toml --release``  27.9       SIGNOFF PASS
+``make handoff``                                2.1        every view built
 =============================================== ========== ==========
 
 ::
@@ -28,13 +29,15 @@ step                                            minutes    result
     RTL CHECKS PASS
 
     --release:
-    PASS  drc          3 of 3 items passed, 1962 s
+    PASS  routing      6 of 6 items passed, 1314 s
+    PASS  lvs          12 of 12 items passed, 1576 s
+    PASS  drc          3 of 3 items passed, 1654 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS gudgeon: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The final DEF and netlist of this build are the same bytes as those of the
-closing run. The figures equal that run's:
+The figures equal those of the closing run, since the fill does not enter
+sign-off's extraction:
 
 ===================================== ===================
 figure                                release run
@@ -56,14 +59,20 @@ FIGURE intake_stall_cycles            0
 ===================================== ===================
 
 ``make handoff-readback`` on the release build, against its own sign-off
-run, gave what the record "Hand-off views read back" describes: 669 of 1,370
-port arcs more than 5% off sign-off, 46 more than 5% off the flat timing of
-the block (all setup arcs under 0.25 ns), and the router and KLayout reads
-unchanged.
+run, gave the figures under "Release build, with metal fill" in the record
+"Hand-off views read back": 451 of 1,370 port arcs more than 5% off sign-off,
+48 more than 5% off the flat timing of the block, and the router and KLayout
+reads as before.
+
+An earlier release run, of commit 227a788 before the metal fill, passed the
+same way (make signoff and ``--release`` both SIGNOFF PASS with 30 checks,
+38.6 minutes). The kit's density deck then showed that the block needed fill,
+and the release moved to 4eff288.
 
 Not part of this run
 --------------------
 
-The kit's extra DRC rules, its antenna deck and its density rules ran apart
-on the closing GDS (record "Kit decks outside sign-off"). The block fails the
-density minimums there, since it carries no fill.
+The kit's extra DRC rules and its antenna deck ran apart on the GDS before the
+fill (record "Kit decks outside sign-off"), and its density and metal tables on
+the filled GDS (record "Metal fill"). The density deck still finds Activ at
+34.0% against 35%, and no fill on TopMetal1 and TopMetal2, which are the chip's.

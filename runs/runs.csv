@@ -9,5 +9,6 @@ freeze-signoff,2026-12-24,79e7fb6,whole sign-off (PASS),0.423,0.000,0.074,0,0,24
 sram-clock-lead,2026-12-24,2b976a5,whole sign-off (FAIL on record only),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 closing-signoff,2026-12-24,acfe366,whole sign-off --record (PASS),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 release-try,2026-12-24,b193b0d,--release on a fresh clone (FAIL on record only),0.552,0.000,0.096,2,0,2498233,63733,sign-off
-release-1.0,2026-12-24,227a788,fresh clone: make signoff and --release (PASS both),0.552,0.000,0.096,2,0,2498233,63733,sign-off
+release-1.0-first,2026-12-24,227a788,fresh clone before fill: make signoff and --release (PASS both),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 metal-fill,2026-12-24,ec4d20e,whole sign-off of the first fill (PASS),0.552,0.000,0.096,2,0,2498233,63733,sign-off
+release-1.0,2026-12-24,4eff288,fresh clone: make signoff and --release (PASS both),0.552,0.000,0.096,2,0,2498233,63733,sign-off

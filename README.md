@@ -19,15 +19,15 @@ tests are in the [verification plan](doc/verification.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit 227a788. From a fresh clone of it with build/ empty,
+Release 1.0 is commit 4eff288. From a fresh clone of it with build/ empty,
 `make signoff` ended in SIGNOFF PASS with every project check passing,
 `signoff run signoff/gudgeon.toml --release` passed, and `make handoff` built
 every view (the run record "Release 1.0" in runs/).
 
 ## Targets and results
 
-Figures of the release run of 227a788 (layout of the flow as changed at
-d3b1f24), bench figures from the workload run of the same sign-off run.
+Figures of the release run of 4eff288, bench figures from the workload run
+of the same sign-off run.
 
 | target | required | measured |
 |---|---|---|
@@ -70,19 +70,25 @@ Closed since the RTL freeze:
   RTL check that runs on every bench run (the verification plan).
 - The hand-off views are built by `make handoff` and were read back once
   (record "Hand-off views read back").
+- The kit's antenna deck and extra DRC rules, which sign-off leaves out at
+  this size, found nothing in the block's own layout; the offgrid markers that
+  they found lie inside the kit's SRAMs (record "Kit decks outside sign-off").
+- Metal1 to Metal5 are filled, and the kit's density rules pass on them
+  (record "Metal fill").
 
 Open, and left as they are:
 
 - The cell count is nearly twice the first estimate of 30,000, inside the
   60,000 of the limits. The gather is 35,000 cells of it; the plan's cell
   budget gives the split by unit.
-- The kit's extra DRC rules and its density rules are not part of the sign-off
-  run at this size. Run apart on the closing GDS (record "Kit decks outside
-  sign-off"), the block fails the density minimums, since it carries no metal
-  or Activ fill. Fill is left to the chip's fill step in this release.
-- The hand-off models run up to 0.1 ns early against sign-off at the fast
-  corner, because their parasitics come from the router's own extraction. The
-  integration notes advise a hold margin for that.
+- The kit's density deck, which sign-off does not run, still finds Activ at
+  34.0% against its global 35%, and no fill on TopMetal1 and TopMetal2. The
+  chip's fill step must bring these up over the block; the integration notes
+  say so.
+- The hand-off models stand apart from sign-off, because their parasitics come
+  from the router's own extraction, which counts the metal fill: their hold
+  figures lie up to 0.15 ns under sign-off's. The integration notes advise a
+  hold margin for that.
 - The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
 
 The RTL is frozen at commit 161aded, and the outline with it. Later RTL
