@@ -4,7 +4,8 @@ Closing sign-off at the frozen outline
 The closing run is ``make signoff`` on commit acfe366, with the sign-off
 command given ``--record`` so that runs/signoff.csv takes the new die_aspect
 goal and the moved figures. The layout is the flow's output at d3b1f24 (the SRAM
-clock fix) and is unchanged since. The bench has the corner run and the ring
+clock fix). The metal fill came after this run (record "Metal fill") and moved
+no sign-off figure. The bench has the corner run and the ring
 reset check added since the freeze. The run took 24 minutes.
 
 ::
