@@ -185,8 +185,8 @@ clean-flow:
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
-.PHONY: check-scan check-xprop check-clocks check-rtl check-own check-own-selftest
-OWN_CHECKS := check-scan check-xprop check-clocks check-rtl
+.PHONY: check-scan check-xprop check-clocks check-rtl check-fill-timing check-own check-own-selftest
+OWN_CHECKS := check-scan check-xprop check-clocks check-rtl check-fill-timing
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
@@ -232,6 +232,14 @@ check-rtl: | $(BUILD)
 	done < $(RTL_CHECKS_BUILD)/runs.txt; \
 	if [ $$status -eq 0 ]; then echo "RTL CHECKS PASS"; else echo "RTL CHECKS FAIL"; fi; exit $$status
 
+# The layout as handed over, with its metal fill: sign-off's extraction leaves the floating fill out, and this check
+# stands in for the fill's share. The router extracts the layout with and without the fill, both from the DEF so that
+# every via keeps the kit's resistance, and the filled one must meet setup and hold in both modes at both corners.
+FILL_DEF ?= $(FINAL)/$(TOP).def
+check-fill-timing: | $(BUILD)
+	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --out $(CHECKS_BUILD)/fill_timing \
+		--run '$(call check_timing,{script})'
+
 check-own: $(OWN_CHECKS)
 
 # Each check must fail on its bad fixture, and for the reason that the fixture was made for.
@@ -249,6 +257,10 @@ check-own-selftest: | $(BUILD)
 		--out $(SELFTEST)/clocks --run '$(call check_timing,{script})' > $(SELFTEST)/clocks.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  func slow: u_sram/A_CLK leads its registers by -" $(SELFTEST)/clocks.log
 	grep -q "^FAIL  func slow: clock pin slew at most 0.001 ns" $(SELFTEST)/clocks.log
+	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc func=constraints/func.sdc --corners slow --variants filled \
+		--cut 1.0 --out $(SELFTEST)/fill_timing --run '$(call check_timing,{script})' > $(SELFTEST)/fill_timing.log 2>&1; \
+		test $$? -eq 1
+	grep -q "^FAIL  func slow setup slack with fill -" $(SELFTEST)/fill_timing.log
 	@echo "every own check fails on its bad fixture, as it should"
 
 # HAND-OFF VIEWS
