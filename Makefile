@@ -185,8 +185,8 @@ clean-flow:
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
-.PHONY: check-scan check-xprop check-clocks check-rtl check-fill-timing check-own check-own-selftest
-OWN_CHECKS := check-scan check-xprop check-clocks check-rtl check-fill-timing
+.PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-own check-own-selftest
+OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
@@ -210,6 +210,12 @@ check-xprop: | $(BUILD)
 check-clocks: | $(BUILD)
 	python3 scripts/check_clocks.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(CHECK_MODES) \
 		--out $(CHECKS_BUILD)/clocks --run '$(call check_timing,{script})'
+
+# Logic between each port and its registers, held to the logic column of the interface specification's port table,
+# and each port's slack in func mode
+check-ports: | $(BUILD)
+	python3 scripts/check_ports.py --def $(CHECK_DEF) --sdc constraints/func.sdc $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+		--doc doc/interface.rst --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
 
 # Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
@@ -257,6 +263,10 @@ check-own-selftest: | $(BUILD)
 		--out $(SELFTEST)/clocks --run '$(call check_timing,{script})' > $(SELFTEST)/clocks.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  func slow: u_sram/A_CLK leads its registers by -" $(SELFTEST)/clocks.log
 	grep -q "^FAIL  func slow: clock pin slew at most 0.001 ns" $(SELFTEST)/clocks.log
+	python3 scripts/check_ports.py --netlist scripts/fixtures/ports_logic_input.v --top ports_fixture \
+		--doc scripts/fixtures/ports_logic_input.rst --out $(SELFTEST)/ports --run '$(call check_timing,{script})' \
+		> $(SELFTEST)/ports.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  det_data: 1 logic cells before the first registers, the document allows 0" $(SELFTEST)/ports.log
 	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc func=constraints/func.sdc --corners slow --variants filled \
 		--cut 1.0 --out $(SELFTEST)/fill_timing --run '$(call check_timing,{script})' > $(SELFTEST)/fill_timing.log 2>&1; \
 		test $$? -eq 1
