@@ -75,10 +75,95 @@ ring_out_valid out   1     a byte is present
 ring_out_data  out   8     byte to the downstream node
 ============== ===== ===== =====================================================
 
-Every output comes straight from a register, and every data input goes into a
-register at the block edge before any logic. ``frow_ready`` and
-``vox_req_ready`` drive only the enable of a two-entry skid buffer at their
-output register, so the stall that the units behind them see is registered.
+Paths at the ports
+------------------
+
+Every functional output comes straight from a register, through buffers only.
+``scan_out`` passes one AND gate with ``test_mode``, which holds it low in
+functional mode.
+
+The detector data and flags, ``vox_in_data``, ``ring_in_valid`` and
+``ring_in_data`` go straight into a register at the block edge. The other data
+and handshake inputs meet logic first:
+
+- ``vox_req_ready`` moves the request skid buffer, and also the FIFO's
+  ``fifo_count`` and ``write_ptr`` and the ``stall`` register behind it. Its
+  longest path is 9 cells into ``fifo_count``, the fourth-worst setup path of
+  the block at sign-off (0.634 ns).
+- ``band_valid`` is accepted against ``band_ready`` and moves the band fill's
+  slot pointer and count, its accept-side row position and the next
+  ``band_ready``, 12 cells into that register.
+- ``frow_ready`` reaches only the output register and the two-entry skid
+  buffer of the filter output, so the stall that the filter sees stays
+  registered. The enable takes up to 4 cells.
+- ``band_data``, ``band_first`` and ``band_last`` go into the band fill's two
+  slot registers through the slot's write select, 1 or 2 cells.
+- ``det_valid`` goes straight into the intake's input register, and through
+  one cell into ``det_ready``, which falls in the cycle after a row starts.
+- ``vox_in_valid`` meets one AND gate with the port's open flag.
+
+The kit has no flop with a load enable, so synthesis builds every enable from
+AND-OR cells, and these are counted as logic here. Were more margin needed on
+``vox_req_ready`` or ``band_valid``, we would register the handshake and count
+the accepted transfer a cycle late, an RTL change that would have to be checked
+against the FIFO depth and the band fill's row look-ahead.
+
+The clocks reach only clock pins, through the tree. ``rst_n`` and
+``ring_rst_n`` drive the reset synchronizers and, through the synchronizers'
+test-mode bypass, the asynchronous reset of every register in their domain.
+``rst_n`` also opens the register file's four clock gates during reset, and
+the two resets meet in one AND gate for the synchronizers at the ring's
+handshake. ``scan_en`` drives the scan enable of every register and the test
+enable of every clock gate with no logic, ``test_mode`` the bypasses and the
+``scan_out`` gates, and each ``scan_in`` the scan input of the first register
+of its chain.
+
+Budget is the port's input or output delay outside the block, and inside is
+what is left of the period. For the resets, inside is the path's
+set_max_delay. Logic counts the cells on the longest path between the port and
+its first registers (inputs) or its last registers (outputs). Buffers, delay
+cells, inverters, the clock tree and the scan mux inside each scan register are
+not counted. The port check holds the netlist to this column and fails on a
+port with more logic cells than the table gives. Slack is in func mode, setup
+at the slow corner and hold at the fast corner. A dash marks a port with no
+timed path in func mode. The figures come from the port check on the layout
+of 91a50c4 with the sign-off run's parasitics (run record "Port fan-out").
+That check applies the SDC as written, its 5% derates included. On the two
+port paths that the sign-off report also lists, it comes out lower: 0.537
+against 0.634 ns (``vox_req_ready``, setup) and 0.080 against 0.099 ns
+(``ring_in_data[5]``, hold).
+
+============================== ====== ====== ===== ======= =======
+port                           budget inside logic setup   hold
+                               ns     ns           ns      ns
+============================== ====== ====== ===== ======= =======
+clk                            -      -      0     -       -
+ring_clk                       -      -      0     -       -
+rst_n                          -      8.5    2     5.925   -
+ring_rst_n                     -      8.5    2     6.911   -
+scan_en                        -      -      0     -       -
+test_mode                      -      -      2     -       -
+scan_in[0:6]                   4.25   4.25   0     2.457   0.080
+scan_in[7]                     20.0   20.0   0     17.915  0.369
+scan_out[0:6]                  4.25   4.25   1     -       -
+scan_out[7]                    20.0   20.0   1     -       -
+det_valid                      3.8    4.7    1     3.401   0.091
+det_data det_first det_last    3.8    4.7    0     3.206   0.083
+det_ready                      3.8    4.7    0     3.473   0.169
+frow_ready                     4.25   4.25   4     1.315   0.198
+frow_valid frow_data           4.25   4.25   0     2.943   0.093
+frow_first frow_last           4.25   4.25   0     3.236   0.095
+band_valid                     4.25   4.25   12    0.608   0.258
+band_data band_first band_last 4.25   4.25   2     2.269   0.172
+band_ready                     4.25   4.25   0     2.817   0.212
+vox_req_ready                  5.5    3.0    9     0.537   0.180
+vox_in_valid                   5.5    3.0    1     1.394   0.168
+vox_in_data                    5.5    3.0    0     1.451   0.191
+vox_req_valid vox_req_addr     5.5    3.0    0     1.638   0.091
+vox_out_valid vox_out_data     5.5    3.0    0     1.911   0.092
+ring_in_valid ring_in_data     20.0   20.0   0     18.648  0.080
+ring_out_valid ring_out_data   20.0   20.0   0     18.495  0.236
+============================== ====== ====== ===== ======= =======
 
 Stream rules
 ------------
