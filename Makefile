@@ -335,6 +335,47 @@ handoff-readback: handoff
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
 		--run '$(call layout_stage,{script})'
 
+# The netlist with supplies linked against the kit's LEF, and the block timed at the typical corner on its own
+# parasitics with the working constraints
+.PHONY: handoff-readback-supply handoff-readback-typical handoff-readback-selftest
+READBACK_PG_NETLIST ?= $(HANDOFF)/$(TOP)_pg.v
+READBACK_NETLIST ?= $(HANDOFF)/$(TOP).v
+READBACK_TYPICAL_SPEF ?= $(HANDOFF)/$(TOP)_typ_1p20V_25C.spef
+READBACK_SDC ?= $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$(mode).sdc)
+READBACK_BAD := $(HANDOFF)/readback/bad
+handoff-readback-supply: $(READBACK_PG_NETLIST) $(READBACK_NETLIST) flow/handoff_supply.tcl
+	python3 scripts/handoff_supply.py --pg-netlist $(READBACK_PG_NETLIST) --netlist $(READBACK_NETLIST) \
+		--out $(HANDOFF)/readback/supply --run '$(call layout_stage,{script})'
+handoff-readback-typical: $(READBACK_NETLIST) $(READBACK_TYPICAL_SPEF) flow/handoff_typical.tcl
+	python3 scripts/handoff_typical.py --netlist $(READBACK_NETLIST) --spef $(READBACK_TYPICAL_SPEF) --sdc $(READBACK_SDC) \
+		--out $(HANDOFF)/readback/typical --run '$(call layout_stage,{script})'
+
+# Each of the two read-backs refuses views spoilt in one place
+handoff-readback-selftest: $(READBACK_PG_NETLIST) $(READBACK_NETLIST) $(READBACK_TYPICAL_SPEF)
+	python3 scripts/handoff_bad_views.py --pg-netlist $(READBACK_PG_NETLIST) --spef $(READBACK_TYPICAL_SPEF) \
+		--sdc constraints/func.sdc --out $(READBACK_BAD)
+	for bad in pg_open_vdd pg_array_on_vss pg_missing_cell; do \
+		python3 scripts/handoff_supply.py --pg-netlist $(READBACK_BAD)/$$bad.v --netlist $(READBACK_NETLIST) \
+			--out $(READBACK_BAD)/$$bad --run '$(call layout_stage,{script})' > $(READBACK_BAD)/$$bad.log 2>&1; \
+		test $$? -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL  supply pins unconnected: 1 (.*/VDD)" $(READBACK_BAD)/pg_open_vdd.log
+	grep -q "^FAIL  supply pins on the wrong net: 1 (.*/VDDARRAY! on VSS)" $(READBACK_BAD)/pg_array_on_vss.log
+	grep -q "^FAIL  instances: .*, missing " $(READBACK_BAD)/pg_missing_cell.log
+	python3 scripts/handoff_typical.py --netlist $(READBACK_NETLIST) --spef $(READBACK_BAD)/missing_net.spef \
+		--sdc func=constraints/func.sdc --out $(READBACK_BAD)/missing_net --run '$(call layout_stage,{script})' \
+		> $(READBACK_BAD)/missing_net.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  func: drivers with loads and without full parasitics: 1 " $(READBACK_BAD)/missing_net.log
+	for bad in no_match tight_clock; do \
+		python3 scripts/handoff_typical.py --netlist $(READBACK_NETLIST) --spef $(READBACK_TYPICAL_SPEF) \
+			--sdc func=$(READBACK_BAD)/$$bad.sdc --out $(READBACK_BAD)/$$bad --run '$(call layout_stage,{script})' \
+			> $(READBACK_BAD)/$$bad.log 2>&1; \
+		test $$? -eq 1 || exit 1; \
+	done
+	grep -q "SDC query get_cells u_no_such_unit.\* matches nothing" $(READBACK_BAD)/no_match.log
+	grep -q "^FAIL  func: worst setup slack -" $(READBACK_BAD)/tight_clock.log
+	@echo "both read-backs refuse each spoilt view, as they should"
+
 # The integration notes' pin table, written from the hand-off LEF
 pin-table: $(HANDOFF)/$(TOP).lef
 	python3 scripts/pin_table.py --lef $< --doc doc/integration.rst
