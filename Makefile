@@ -280,7 +280,7 @@ check-own-selftest: | $(BUILD)
 HANDOFF := $(abspath $(BUILD))/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v $(HANDOFF)/work/$(TOP).spef
+HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
 HANDOFF_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
@@ -291,16 +291,16 @@ $(HANDOFF_LAYOUT) &: $(FINAL)/final.odb flow/handoff.tcl scripts/handoff_lef.py
 		|| { tail -20 $(HANDOFF)/work/views.log; exit 1; }
 	python3 scripts/handoff_lef.py $(HANDOFF)/work/$(TOP).abstract.lef $(HANDOFF)/$(TOP).lef
 
-# PARASITICS BY CORNER
-# The kit's extraction rules give a nominal corner only. The slow and fast files take every capacitance of it 12%
-# above and below, with the resistance unchanged, the convention that sign-off states for these rules.
-HANDOFF_CAP_slow_1p08V_125C := 1.12
-HANDOFF_CAP_fast_1p32V_m40C := 0.88
-$(HANDOFF)/$(TOP)_typ_1p20V_25C.spef: $(HANDOFF)/work/$(TOP).spef
+# PARASITICS
+# The views carry sign-off's own parasitics of the final layout, so that they time the block as sign-off did, and
+# need a whole sign-off run of the same layout. The router's extraction differs in capacitance (the record "Hand-off
+# parasitics against sign-off's").
+SIGNOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_PARASITICS)/$(corner).spef)
+$(SIGNOFF_SPEF_FILES) &: $(FINAL)/$(TOP).gds
+	$(MAKE) signoff
+$(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
+	mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF)/$(TOP)_fast_1p32V_m40C.spef: $(HANDOFF)/$(TOP)_%.spef: \
-		$(HANDOFF)/work/$(TOP).spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py --factor $(HANDOFF_CAP_$*) $< $@
 
 # STAND-ALONE CONSTRAINTS AND MODELS
 # The mean clock arrivals are measured at each corner on its own parasitics and folded into that corner's SDC, from
@@ -331,7 +331,7 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HA
 
 # Each view read back as the chip would read it, and the model's port arcs set against a sign-off run's
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-handoff-readback: handoff
+handoff-readback: handoff handoff-readback-supply handoff-readback-typical
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
 		--run '$(call layout_stage,{script})'
 

@@ -14,8 +14,3 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff/${top}_pg.v
 # obstruction off the supply pins.
 write_abstract_lef -bloat_occupied_layers $handoff/work/$top.abstract.lef
 
-# PARASITICS
-# The rules hold one nominal corner. The corner files are scaled from this one by scripts/scale_spef.py, because
-# adjust_rc is not available in this tool.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $handoff/work/$top.spef

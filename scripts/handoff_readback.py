@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -13,6 +14,7 @@ MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 CAPACITANCE_SCALE = {"slow_1p08V_125C": 1.12, "fast_1p32V_m40C": 0.88}
 LIMIT_PCT = 5.0
+LIMIT_NS = 0.020
 TOP = "gudgeon"
 
 parser = argparse.ArgumentParser()
@@ -65,20 +67,43 @@ if failures:
 # PARASITICS
 # Each corner's file is set against the typical one, the nominal extraction. Its capacitance must be scaled by the
 # corner's factor and its resistance left as it was.
+# Sign-off writes a corner's scale into the header's capacitance unit.
 def spef_sums(path):
     capacitance, resistance, nets, section = 0.0, 0.0, 0, None
+    units = {"*C_UNIT": {"PF": 1.0, "FF": 1e-3}, "*R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
+    scale = {}
     with open(path) as file:
         for line in file:
-            if line.startswith("*D_NET"):
-                capacitance += float(line.split()[2])
+            if line.split()[:1] and line.split()[0] in units:
+                _key, value, unit = line.split()
+                scale[_key] = float(value) * units[_key][unit.upper()]
+            elif line.startswith("*D_NET"):
+                capacitance += float(line.split()[2]) * scale["*C_UNIT"]
                 nets += 1
             elif line.startswith("*RES"):
                 section = "resistances"
             elif line.startswith("*END"):
                 section = None
             elif section == "resistances" and line.strip():
-                resistance += float(line.split()[3])
+                resistance += float(line.split()[3]) * scale["*R_UNIT"]
     return capacitance, resistance, nets
+
+
+# The files must be sign-off's own, byte for byte.
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+for corner in CORNERS + ("typ_1p20V_25C",):
+    theirs = os.path.join(args.signoff, "parasitics", f"{corner}.spef")
+    check(os.path.isfile(theirs), f"sign-off: {theirs} exists")
+    if os.path.isfile(theirs):
+        ours = digest(os.path.join(args.handoff, f"{TOP}_{corner}.spef"))
+        check(ours == digest(theirs), f"parasitics {corner}: the same bytes as sign-off's ({ours[:12]})")
 
 
 nominal = spef_sums(os.path.join(args.handoff, f"{TOP}_typ_1p20V_25C.spef"))
@@ -206,7 +231,8 @@ if os.path.isfile(report_path):
         key = f"clock_arrival_{clock}_{mode}_{corner}_ns"
         check(key in figures, f"sign-off figure {key} exists")
         if key in figures:
-            note(f"mean arrival {mode} {corner} {clock}: {mean:.4f} ns folded in, {figures[key]:.4f} ns at sign-off")
+            check(abs(mean - figures[key]) <= 0.002, f"mean arrival {mode} {corner} {clock}: {mean:.4f} ns folded in, "
+                  f"{figures[key]:.4f} ns at sign-off")
 
 
 # SESSIONS
@@ -310,18 +336,19 @@ def signoff_figures(mode, corner):
 
 
 # REFERENCE ARRIVALS
-# The working constraints count each port delay from a reference register's clock arrival, which sign-off takes
-# derated like any clock path: late on the setup side and early on the hold side. Where the reports hold a port path,
-# the arrival that they show must be the mean times the derate.
+# The working constraints count each port delay from a reference register's clock arrival, as sign-off takes it: late
+# on the setup side and early on the hold side. Sign-off's helper picks a register near the clock's mean arrival, so
+# the arrival is read from the reports' port paths, where every path of one clock must show the same. Without a port
+# path it is taken as the mean times the derate.
 def derated_reference(mode, corner, reference):
     factor = {"max": derates[mode, corner]["late", "cell"], "min": derates[mode, corner]["early", "cell"]}
-    expected = {(clock, side): mean * factor[side] for clock, mean in reference.items() for side in factor}
+    effective = {(clock, side): mean * factor[side] for clock, mean in reference.items() for side in factor}
     for report, side in (("setup.rpt", "max"), ("hold.rpt", "min")):
         path = os.path.join(args.signoff, "timing", mode, corner, report)
         check(os.path.isfile(path), f"sign-off: {path} exists")
         if not os.path.isfile(path):
             continue
-        group, edge, pin_time, seen_times = None, 0.0, None, set()
+        group, edge, pin_time, seen_times = None, 0.0, None, {}
         with open(path) as file:
             for line in file:
                 fields = line.split()
@@ -331,13 +358,16 @@ def derated_reference(mode, corner, reference):
                     edge = float(fields[-5])
                 elif re.search(r"/CLK \(\S+\)$", line):
                     pin_time = float(fields[-4]) - edge
-                elif re.search(r"(input|output) external delay$", line) and (group, side) in expected and pin_time is not None:
-                    seen_times.add((group, round(pin_time, 4)))
+                elif re.search(r"(input|output) external delay$", line) and (group, side) in effective and pin_time is not None:
+                    seen_times.setdefault(group, set()).add(round(pin_time, 4))
                     pin_time = None
-        for group, pin_time in sorted(seen_times):
-            check(abs(pin_time - expected[group, side]) < 0.002, f"sign-off {mode} {corner}: {group} {side} reference "
-                  f"arrival {pin_time:.4f} ns in {report}, {expected[group, side]:.4f} expected")
-    return expected
+        for group, times in sorted(seen_times.items()):
+            check(max(times) - min(times) < 0.002, f"sign-off {mode} {corner}: {group} {side} reference arrival "
+                  f"{min(times):.4f} to {max(times):.4f} ns over its port paths in {report}")
+            note(f"sign-off {mode} {corner}: {group} {side} reference arrival {min(times):.4f} ns, the mean times "
+                 f"the derate is {effective[group, side]:.4f} ns")
+            effective[group, side] = min(times)
+    return effective
 
 
 # ARCS
@@ -381,18 +411,33 @@ def percent(value, against):
     return 100.0 * (value - against) / abs(against) if against else float("inf")
 
 
+# The larger of 5% and 20 ps
+def apart(value, against):
+    return abs(value - against) > max(LIMIT_PCT / 100.0 * abs(against), LIMIT_NS)
+
+
+# REFERENCE BY ARC
+# An output's arcs are its own paths in sign-off's reports. Sign-off lists each endpoint's worst path, so an input's
+# figure there is only a bound where another startpoint shares the endpoint. Inputs are therefore set against the
+# block's flat timing on sign-off's parasitics, and their sign-off figures are listed beside.
+for row in rows:
+    row["reference"] = row["signoff"] if row["arc"].startswith("clock to output") else row["block"]
+    row["against"] = "sign-off" if row["arc"].startswith("clock to output") else "flat"
+
 with open(os.path.join(args.out, "compare.csv"), "w", newline="") as file:
     writer = csv.writer(file)
-    writer.writerow(["mode", "corner", "port", "arc", "model_ns", "flat_ns", "signoff_ns", "model_vs_signoff_pct",
-                     "model_vs_flat_pct"])
+    writer.writerow(["mode", "corner", "port", "arc", "model_ns", "flat_ns", "signoff_ns", "against", "apart",
+                     "model_vs_signoff_pct", "model_vs_flat_pct"])
     for row in rows:
         writer.writerow([row["mode"], row["corner"], row["port"], row["arc"],
                          *(f"{row[view]:.4f}" if row[view] is not None else "" for view in ("chip", "block", "signoff")),
+                         row["against"],
+                         "" if row["chip"] is None or row["reference"] is None else int(apart(row["chip"], row["reference"])),
                          *(f"{value:.1f}" if value is not None else "" for value in
                            (percent(row["chip"], row["signoff"]), percent(row["chip"], row["block"])))])
 
 # PORT GROUPS
-# Per interface, arc and corner: the span of the model's arcs, and the port that lies furthest from sign-off.
+# Per interface, arc and corner: the span of the model's arcs, and the port that lies furthest from its reference.
 groups = {}
 for row in rows:
     group = row["port"].split("_")[0] + "_"
@@ -400,25 +445,36 @@ for row in rows:
 table = []
 for (mode, corner, group, name), members in sorted(groups.items()):
     model = [row["chip"] for row in members if row["chip"] is not None]
-    compared = [row for row in members if row["chip"] is not None and row["signoff"] is not None]
-    over = [row for row in compared if abs(percent(row["chip"], row["signoff"])) > LIMIT_PCT]
-    flat_over = [row for row in members if row["chip"] is not None and row["block"] is not None
-                 and abs(percent(row["chip"], row["block"])) > LIMIT_PCT]
-    furthest = max(compared, key=lambda row: abs(row["chip"] - row["signoff"]), default=None)
-    table.append([mode, corner, group, name, len(members), len(compared),
+    compared = [row for row in members if row["chip"] is not None and row["reference"] is not None]
+    over = [row for row in compared if apart(row["chip"], row["reference"])]
+    signoff_over = [row for row in members if row["chip"] is not None and row["signoff"] is not None
+                    and apart(row["chip"], row["signoff"])]
+    furthest = max(compared, key=lambda row: abs(row["chip"] - row["reference"]), default=None)
+    table.append([mode, corner, group, name, len(members), len(compared), members[0]["against"],
                   f"{min(model):.3f}..{max(model):.3f}" if model else "untimed",
-                  f"{furthest['port']} {furthest['chip']:.3f} {furthest['signoff']:.3f}" if furthest else "-",
-                  len(over), len(flat_over)])
+                  f"{furthest['port']} {furthest['chip']:.3f} {furthest['reference']:.3f}" if furthest else "-",
+                  len(over), len(signoff_over)])
 with open(os.path.join(args.out, "groups.txt"), "w") as file:
-    file.write("mode corner group arc ports compared model_span furthest(port model signoff) over_5pct_signoff over_5pct_flat\n")
+    file.write("mode corner group arc ports compared against model_span furthest(port model reference) apart "
+               "apart_from_signoff\n")
     for line in table:
         file.write(" | ".join(str(value) for value in line) + "\n")
-compared = [row for row in rows if row["chip"] is not None and row["signoff"] is not None]
-over = [row for row in compared if abs(percent(row["chip"], row["signoff"])) > LIMIT_PCT]
-flat_over = [row for row in rows if row["chip"] is not None and row["block"] is not None
-             and abs(percent(row["chip"], row["block"])) > LIMIT_PCT]
-note(f"compare: {len(compared)} arcs against sign-off, {len(over)} over {LIMIT_PCT:.0f}%; "
-     f"{len(flat_over)} arcs off the flat read-back by over {LIMIT_PCT:.0f}%")
+
+# VERDICT
+compared = [row for row in rows if row["chip"] is not None and row["reference"] is not None]
+over = [row for row in compared if apart(row["chip"], row["reference"])]
+unmatched = [row for row in rows if row["chip"] is not None and row["reference"] is None]
+signoff_over = [row for row in rows if row["chip"] is not None and row["signoff"] is not None
+                and apart(row["chip"], row["signoff"])]
+note(f"compare: {len(compared)} arcs, {sum(row['against'] == 'sign-off' for row in compared)} against sign-off and "
+     f"{sum(row['against'] == 'flat' for row in compared)} against the flat timing")
+for row in over:
+    note(f"apart: {row['mode']} {row['corner']} {row['port']} {row['arc']}: model {row['chip']:.4f}, "
+         f"{row['against']} {row['reference']:.4f} ns")
+check(not over, f"compare: every arc within {LIMIT_PCT:.0f}% or {LIMIT_NS * 1000:.0f} ps of its reference "
+      f"({len(over)} apart)")
+check(not unmatched, f"compare: every timed arc has a reference ({len(unmatched)} without)")
+note(f"compare: {len(signoff_over)} arcs apart from sign-off's listed figure, inputs included")
 missing = [row for row in rows if row["chip"] is None]
 note(f"compare: {len(missing)} arcs that the model leaves untimed")
 finish()
