@@ -153,6 +153,7 @@ if failures:
     finish()
 
 slack = {}
+arrival = {}
 for variant, mode, corner in keys:
     name = f"{variant}_{mode}_{corner}"
     for number, words in enumerate(timed[name], 1):
@@ -162,6 +163,8 @@ for variant, mode, corner in keys:
                                           f"{words[3]} of them loaded {' '.join(words[4:])})")
             elif words[0] in ("setup", "hold"):
                 slack[(variant, mode, corner, words[0])] = (float(words[1]), words[2])
+            elif words[0] == "arrival":
+                arrival[(variant, mode, corner, words[1])] = float(words[2])
             elif words != ["done"]:
                 raise ValueError
         except (IndexError, ValueError):
@@ -180,6 +183,13 @@ for mode in modes:
             share = f"  {values[1] - values[0]:+12.3f}" if len(values) == 2 else ""
             print(f"{mode:6} {corner:6} {kind:6} " + " ".join(f"{value:8.3f}" for value in values) + share
                   + f"  {slack[(args.variants[-1], mode, corner, kind)][1]}")
+print(f"\n{'mode':6} {'corner':6} {'clock':8} " + " ".join(f"{variant:>8}" for variant in args.variants)
+      + "  mean clock arrival at the registers, ns")
+for mode in modes:
+    for corner in args.corners:
+        for clock in ("clk", "ring_clk"):
+            print(f"{mode:6} {corner:6} {clock:8} "
+                  + " ".join(f"{arrival[(variant, mode, corner, clock)]:8.3f}" for variant in args.variants))
 print()
 for mode in modes:
     for corner in args.corners:

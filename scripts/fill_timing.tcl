@@ -61,6 +61,10 @@ if {$step eq "time"} {
         }
     }
     puts $report "unannotated $unannotated loaded [llength $loaded] [lrange $loaded 0 9]"
+    # The fill's share of the insertion delay moves every port's arc by as much.
+    foreach clock {clk ring_clk} {
+        puts $report [format "arrival %s %.4f" $clock [mean_clock_arrival $clock]]
+    }
     foreach {check delay} {setup max hold min} {
         with_output_to_variable text {report_checks -path_delay $delay -group_path_count 1 -format end -digits 3}
         set worst ""
