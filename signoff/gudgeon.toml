@@ -7,6 +7,27 @@ synth = "build/flow/synth/gudgeon.v"
 def = "build/flow/final/gudgeon.def"
 gds = "build/flow/final/gudgeon.gds"
 
+# CORNERS
+# The kit's own cell Liberty, which the flow, the own checks and the hand-off models read too. Without these entries
+# sign-off reads the open flow platform's copy, an older revision (0.1.3 against 0.1.4) whose cells are faster.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # MODES
 [[mode]]
 name = "func"
