@@ -78,10 +78,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
-$(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/merge_gds.py
-	$(TIMED) gds klayout -zz -r flow/merge_gds.py -rd design=$(FINAL)/$(TOP).def -rd out=$@ \
+# The merged GDS takes Activ filler in the space that no cell or macro covers, which brings the block to the kit's
+# global Activ density.
+GDS_MERGED := $(FINAL)/$(TOP)_merged.gds
+$(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
+	$(TIMED) gds klayout -zz -r flow/merge_gds.py -rd design=$(FINAL)/$(TOP).def -rd out=$(GDS_MERGED) \
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(FINAL)/gds.log 2>&1 \
 		|| { tail -20 $(FINAL)/gds.log; exit 1; }
+	$(TIMED) activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(GDS_MERGED) -rd out=$@ > $(FINAL)/activ_fill.log 2>&1 \
+		|| { tail -20 $(FINAL)/activ_fill.log; exit 1; }
 
 # LAYOUT PICTURE
 picture: $(FINAL)/final.odb flow/picture.tcl
