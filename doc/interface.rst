@@ -88,8 +88,8 @@ and handshake inputs meet logic first:
 
 - ``vox_req_ready`` moves the request skid buffer, and also the FIFO's
   ``fifo_count`` and ``write_ptr`` and the ``stall`` register behind it. Its
-  longest path is 9 cells into ``fifo_count``, the fourth-worst setup path of
-  the block at sign-off (0.634 ns).
+  longest path is 9 cells into ``fifo_count``, with 0.532 ns of setup slack
+  at sign-off's slow corner.
 - ``band_valid`` is accepted against ``band_ready`` and moves the band fill's
   slot pointer and count, its accept-side row position and the next
   ``band_ready``, 12 cells into that register.
@@ -128,10 +128,9 @@ port with more logic cells than the table gives. Slack is in func mode, setup
 at the slow corner and hold at the fast corner. A dash marks a port with no
 timed path in func mode. The figures come from the port check on the layout
 of 91a50c4 with the sign-off run's parasitics (run record "Port fan-out").
-That check applies the SDC as written, its 5% derates included. On the two
-port paths that the sign-off report also lists, it comes out lower: 0.537
-against 0.634 ns (``vox_req_ready``, setup) and 0.080 against 0.099 ns
-(``ring_in_data[5]``, hold).
+Sign-off, reading the same cell Liberty, gives 0.532 ns on the
+``vox_req_ready`` path (0.537 in the check) and 0.080 ns on ``ring_in_data[5]``
+(hold), the two port paths that both list.
 
 ============================== ====== ====== ===== ======= =======
 port                           budget inside logic setup   hold
