@@ -250,3 +250,54 @@ now late on clock to output at the slow corner, which is safe for the chip's
 setup, and their hold figures lie up to 0.15 ns under sign-off's at the slow
 corner and 0.08 ns at the fast one, which is not. The router and KLayout reads
 were as before.
+
+Release 1.0.1
+-------------
+
+The views of release 1.0.1 carry sign-off's own SPEF of the final layout, and
+the models are written with the kit's cell Liberty, which sign-off now reads
+too (record "Hand-off parasitics against sign-off's"). The read-back changed
+with them:
+
+- Each hand-off SPEF must be the same bytes as the sign-off run's file of that
+  corner. Sign-off writes a corner's scale into the header
+  (``*C_UNIT 1.12 PF``), and the sums now honour it: 466.3, 416.4 and
+  366.4 pF.
+- The folded mean arrivals must lie within 2 ps of sign-off's figures.
+- Sign-off counts a port's budget from one reference register, which its
+  helper picks near the clock's mean. Its arrival is read from the reports'
+  port paths, where it is 8 to 29 ps off the mean times the derate, and not
+  assumed.
+- Each arc must lie within 5% or 20 ps, whichever is larger, of its
+  reference: sign-off's own figure for outputs, and the block's flat timing on
+  sign-off's parasitics for inputs. Sign-off lists each endpoint's worst path,
+  so an input's figure there is only that endpoint's, and it counts the
+  budget from the reference register with the credit for the clock path that
+  it shares with the capture register, which a model at the clock pin cannot
+  carry.
+
+On the layout of release 1.0.1, against the sign-off run of the same build:
+
+============================ ======== ============ =====================================
+arc                          corner   against      model minus reference (ps)
+============================ ======== ============ =====================================
+input setup                  slow     flat         within 18.9 (sign-off: -40.7 to +19.4)
+input setup                  fast     flat         within 12.9 (sign-off: -8.6 to +13.6)
+input hold                   slow     flat         within 15.4 (sign-off: -44.7 to +2.6)
+input hold                   fast     flat         within 9.8 (sign-off: -20.0 to +2.0)
+clock to output, latest      slow     sign-off     -2.2 to +44.7
+clock to output, latest      fast     sign-off     +0.5 to +10.7
+clock to output, earliest    slow     sign-off     -18.4 to +2.1
+clock to output, earliest    fast     sign-off     -4.2 to +1.6
+============================ ======== ============ =====================================
+
+All 1,456 arcs lie within the bound (0 apart). The largest gap, 44.7 ps on
+``vox_req_addr`` at the slow corner, is 1.7% of a 2.7 ns arc. Against
+sign-off's listed figures 60 input arcs lie further apart, 58 of them input
+setup at the slow corner. The mean arrivals folded in are 1.649, 0.701, 0.633
+and 0.271 ns, within 1 ps of sign-off's. The netlist with supplies and the
+typical SPEF were read back as well (record "Supply netlist and typical corner
+read back").
+
+The models still leave the metal fill out, as sign-off does. Its share is in
+the record "Timing of the filled layout".

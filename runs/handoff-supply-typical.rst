@@ -174,3 +174,21 @@ Not checked
   helper. The stand-alone constraints exist for the slow and fast corners only.
 - The 30 ps between our hold slack into ``u_band_ram1`` and sign-off's at the
   typical corner was not traced beyond the difference of the two extractions.
+
+Release 1.0.1
+-------------
+
+On the views of release 1.0.1 (commit a59fc30), whose typical SPEF is sign-off's
+own, both read-backs passed again in the release run. The supply counts are
+those above. At the typical corner the block now times within 7 ps of
+sign-off's typical figures:
+
+====== ================= ================= ================ ================
+mode   setup, read back  setup, sign-off   hold, read back  hold, sign-off
+====== ================= ================= ================ ================
+func   1.363             1.356             0.163            0.163
+shift  3.935             3.936             0.163            0.163
+====== ================= ================= ================ ================
+
+The mean arrival of ``clk`` at the typical corner reads 1.048 ns against
+sign-off's 1.048.
