@@ -301,3 +301,10 @@ read back").
 
 The models still leave the metal fill out, as sign-off does. Its share is in
 the record "Timing of the filled layout".
+
+Given the release's views with the fast ``func`` model copied over the slow
+one, the read-back fails on the comparison alone::
+
+    apart: func slow_1p08V_125C band_data[0] hold: model 0.4556, flat 0.7665 ns
+    FAIL  compare: every arc within 5% or 20 ps of its reference (347 apart)
+    READBACK FAIL: 1 problems
