@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: power-sources synth cell-counts gather-parts floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -37,6 +37,17 @@ cell-counts: | $(BUILD)
 	$(call count_units,$(FLOW_BUILD)/counts/$(TOP).v,$(FLOW_BUILD)/counts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES)) \
 		> $(FLOW_BUILD)/counts/counts.log 2>&1 || { tail -20 $(FLOW_BUILD)/counts/counts.log; exit 1; }
 	grep -E "^=== |cells$$" $(FLOW_BUILD)/counts/$(TOP).cells.rpt
+
+# Cells of the gather by part, from a synthesis that keeps the gather's own modules whole as well
+GATHER_MODULES := gather gather_band_fill gather_enumerator gather_enum_plane gather_divider gather_enum_line \
+	gather_enum_column gather_enum_zbound gather_enum_add gather_pipe gather_recip gather_interp gather_fifo \
+	gather_voxel gather_pipe_delay
+gather-parts: | $(BUILD)
+	mkdir -p $(FLOW_BUILD)/parts
+	rm -rf $(FLOW_BUILD)/parts/stages
+	$(call count_units,$(FLOW_BUILD)/parts/$(TOP).v,$(FLOW_BUILD)/parts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES) $(GATHER_MODULES)) \
+		> $(FLOW_BUILD)/parts/parts.log 2>&1 || { tail -20 $(FLOW_BUILD)/parts/parts.log; exit 1; }
+	python3 scripts/gather_parts.py $(FLOW_BUILD)/parts/$(TOP).v --lib $(word 1,$(SLOW_LIBS)) | tee $(FLOW_BUILD)/parts/parts.txt
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.

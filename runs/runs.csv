@@ -13,3 +13,4 @@ release-1.0-first,2026-12-24,227a788,fresh clone before fill: make signoff and -
 metal-fill,2026-12-24,ec4d20e,whole sign-off of the first fill (PASS),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 release-1.0,2026-12-24,4eff288,fresh clone: make signoff and --release (PASS both),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 release-1.0.1,2026-12-24,a59fc30,fresh clone: make signoff and --release (PASS both),0.238,0.000,0.072,2,0,2498233,63733,sign-off
+gather-cells,2026-12-24,d98c74d,synthesis with the gather's modules kept (gather 37457 cells),,,,,,,37457,synthesis estimate
