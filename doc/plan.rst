@@ -299,6 +299,76 @@ contributions held (in the skid buffer or waiting for their old voxel), every st
 stage for any time. Each voxel carries its pass number, which steers the band
 rows and the retire rule above.
 
+Arithmetic forms from the reciprocal on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages from the reciprocal to the contribution are written so that each
+rounded result is one sum of products, which synthesis builds as one adder tree
+with one carry network, and each stage register holds only what a later stage
+reads. The stage count and every port's cycle behaviour are unchanged. The
+forms below are exact rewrites of the formulas above.
+
+Reciprocal. With q = ((W·r0 + 32767) >> 16) − 2^16 we have e = 2^16 − q, and
+because r0·2^16 is a multiple of 2^16::
+
+    rW = r0 + ((2^15 − r0*q) >> 16)
+
+A sweep of every W in [1, 2) through the reference model
+(``model/check_recip.py``) gives q from −255 to 254, so q is bits 24 to 16 of
+W·r0 + 32767 read as a signed 9-bit number, and the W·r0 product is needed
+only below bit 25. The second product shrinks from 16 × 17 to 16 × 9 bits. The
+same sweep gives r0 from 32,832 to 65,281 and rW from 32,768 to 65,535, so bit
+15 of both is always set and is not stored. rW never reaches 65,536, so the
+clamp is left out. The seed table is read after the stage 3 register, which
+then holds wf alone.
+
+Detector coordinates. u and v are each one product with its rounding
+constant, and the stage 6 register holds the results that stage 7 reads::
+
+    u_sum = U*rW + 2^23 − [U < 0]              u = u_sum >> 24
+    t_sum = V*rW + 2^23 − r*2^32               t = t_sum >> 24 = v − 256*r
+
+on_detector is on_range with bits 43 to 41 of u_sum clear, and fv is 0 when
+t_sum is negative, 255 when any of its bits 41 to 32 is set and bits 31 to 24
+otherwise. The pass r is read at stage 5, where the voxel carries it too. The
+row of v is no longer stored, because fv is its only reader.
+
+Weight and contribution. The pipeline carries rW − 2^15 (15 bits) to stage
+11, where w2 is formed beside the interpolated value. The value stage stores
+floor(val/256) and the rounding bit, and the last stage forms::
+
+    cont = (floor(val/256)*w2 + up*w2 + 2^19 − [val < 0]) >> 20
+    up   = val[7] and (val[6:0] != 0 or val >= 0)
+
+as one sum and registers the 20-bit result, which goes to the FIFO without
+further logic. When floor(val/256) is −1 and up is set the product is zero and
+the sign term has no effect.
+
+Contribution FIFO. The head register takes the entry that ``read_ptr_next``
+indexes, or the skid's contribution when that entry is being written in the
+same cycle. The read is written as an indexed select, which synthesis builds
+as a multiplexer tree, in place of a loop over the 51 entries.
+
+===================== ========================== ===========================
+stage register        before                     after
+===================== ========================== ===========================
+3                     seed, wf (32 bits)         wf (16 bits)
+4                     error, seed (33 bits)      q, r0 − 2^15 (24 bits)
+5                     rW (16 bits)               rW − 2^15 (15 bits)
+6                     four partial products,     column, fu, fv, on_detector,
+                      w2, on_range (110 bits)    rW − 2^15 (41 bits)
+7                     column, fu, row, fv,       column, fu, fv,
+                      w2 (51 bits)               rW − 2^15 (40 bits)
+12                    val, w2 (48 bits)          floor(val/256), up,
+                                                 w2 (41 bits)
+13                    two partial products       cont (20 bits)
+                      (45 bits)
+===================== ========================== ===========================
+
+The RTL checks compare each rewritten value against the formula above,
+computed at full width from the same voxel's inputs, on every run of the
+testbench.
+
 View start
 ~~~~~~~~~~
 
