@@ -344,11 +344,6 @@ as one sum and registers the 20-bit result, which goes to the FIFO without
 further logic. When floor(val/256) is −1 and up is set the product is zero and
 the sign term has no effect.
 
-Contribution FIFO. The head register takes the entry that ``read_ptr_next``
-indexes, or the skid's contribution when that entry is being written in the
-same cycle. The read is written as an indexed select, which synthesis builds
-as a multiplexer tree, in place of a loop over the 51 entries.
-
 ===================== ========================== ===========================
 stage register        before                     after
 ===================== ========================== ===========================
@@ -359,6 +354,7 @@ stage register        before                     after
                       w2, on_range (110 bits)    rW − 2^15 (41 bits)
 7                     column, fu, row, fv,       column, fu, fv,
                       w2 (51 bits)               rW − 2^15 (40 bits)
+8 to 11, each         w2 (16 bits)               rW − 2^15 (15 bits)
 12                    val, w2 (48 bits)          floor(val/256), up,
                                                  w2 (41 bits)
 13                    two partial products       cont (20 bits)
