@@ -5,7 +5,7 @@ module gather_interp (
     input  wire [31:0] next_row_word,   // {s(r+1, iu+1), s(r+1, iu)}
     input  wire [7:0]  frac_u,
     input  wire [7:0]  frac_v,
-    input  wire [15:0] weight,          // w2 = rnd(rW*rW, 16)
+    input  wire [14:0] recip,           // rW - 2^15
     output wire [19:0] contribution     // from the last stage registers
 );
 
@@ -26,7 +26,7 @@ module gather_interp (
     reg signed [17:0] diff_uv_10;
     reg        [7:0]  frac_u_10;
     reg        [7:0]  frac_v_10;
-    reg        [15:0] weight_10;
+    reg        [14:0] recip_10;
 
     always @(posedge stage_clk[0]) begin
         base_10    <= s00;
@@ -35,7 +35,7 @@ module gather_interp (
         diff_uv_10 <= diff_uv;
         frac_u_10  <= frac_u;
         frac_v_10  <= frac_v;
-        weight_10  <= weight;
+        recip_10   <= recip;
     end
 
     // TOP ROW AND ROW STEP
@@ -47,55 +47,54 @@ module gather_interp (
     reg signed [23:0] top_11;
     reg signed [24:0] step_11;
     reg        [7:0]  frac_v_11;
-    reg        [15:0] weight_11;
+    reg        [14:0] recip_11;
 
     always @(posedge stage_clk[1]) begin
         top_11    <= top;
         step_11   <= step;
         frac_v_11 <= frac_v_10;
-        weight_11 <= weight_10;
+        recip_11  <= recip_10;
     end
 
-    // INTERPOLATED VALUE
+    // INTERPOLATED VALUE AND WEIGHT
+    // The value is stored as floor(val/256) and the bit that rounds it to
+    // rnd(val, 8).
     wire signed [8:0]  frac_v_signed = {1'b0, frac_v_11};
     wire signed [31:0] value = top_11 * 32'sd256 + step_11 * frac_v_signed;
+    wire               round_up = value[7] & ((|value[6:0]) | ~value[31]);
 
-    reg signed [31:0] value_12;
+    wire [15:0] recip_full = {1'b1, recip_11};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] weight = recip_full * recip_full + 32'd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg signed [23:0] value_12;
+    reg               round_up_12;
     reg        [15:0] weight_12;
 
     always @(posedge stage_clk[2]) begin
-        value_12  <= value;
-        weight_12 <= weight_11;
-    end
-
-    // WEIGHT PRODUCT
-    // rnd(val, 8) is floor(val / 256) + up, and up*w2 joins the low half of
-    // the 24x16 product, which is split at bit 12 of the rounded value. The
-    // low half also carries 2^19 - [val < 0] of rnd(., 20). A floor of -1 that
-    // rounds up to 0 gives a zero product, where that sign has no effect.
-    wire        round_up = value_12[7] & ((|value_12[6:0]) | ~value_12[31]);
-    wire [15:0] round_term = round_up ? weight_12 : 16'd0;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        [28:0] low_product  = value_12[19:8] * weight_12 + {13'd0, round_term}
-                                      + 29'd524288 - {28'd0, value_12[31]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [16:0] weight_signed = {1'b0, weight_12};
-    wire signed [27:0] high_product = $signed(value_12[31:20]) * weight_signed;
-
-    reg        [16:0] low_13;
-    reg signed [27:0] high_13;
-
-    always @(posedge stage_clk[3]) begin
-        low_13  <= low_product[28:12];
-        high_13 <= high_product;
+        value_12    <= value[31:8];
+        round_up_12 <= round_up;
+        weight_12   <= weight[31:16];
     end
 
     // CONTRIBUTION
+    // cont = rnd(rnd(val, 8)*w2, 20) as one sum, with up*w2 for the rounding
+    // of val and 2^19 - [val < 0] for the final rounding. When floor(val/256)
+    // is -1 and up is set the product is zero and the sign term has no effect.
+    wire signed [41:0] round_term = $signed({26'd0, round_up_12 ? weight_12 : 16'd0});
+    wire signed [41:0] sign_term  = $signed({22'd0, ~value_12[23], {19{value_12[23]}}});
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [27:0] weighted = high_13 + {11'd0, low_13};
+    wire signed [41:0] weighted = value_12 * $signed({1'b0, weight_12}) + round_term + sign_term;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign contribution = weighted[27:8];
+    reg [19:0] contribution_13;
+
+    always @(posedge stage_clk[3]) begin
+        contribution_13 <= weighted[39:20];
+    end
+
+    assign contribution = contribution_13;
 
 endmodule

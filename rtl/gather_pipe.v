@@ -184,7 +184,7 @@ module gather_pipe (
     end
 
     // RECIPROCAL
-    wire [15:0] recip_5;
+    wire [14:0] recip_5;                 // rW - 2^15
 
     gather_recip u_recip (
         .seed_clk   (stage_clk[3]),
@@ -197,7 +197,6 @@ module gather_pipe (
     reg on_range_3;
     reg on_range_4;
     reg on_range_5;
-    reg on_range_6;
 
     always @(posedge stage_clk[3]) begin
         on_range_3 <= on_range_2;
@@ -209,10 +208,6 @@ module gather_pipe (
 
     always @(posedge stage_clk[5]) begin
         on_range_5 <= on_range_4;
-    end
-
-    always @(posedge stage_clk[6]) begin
-        on_range_6 <= on_range_5;
     end
 
     // DETECTOR PRODUCTS
@@ -256,54 +251,49 @@ module gather_pipe (
         row_5 <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
     end
 
-    // DETECTOR COORDINATE PRODUCTS
-    // U*rW is split at bit 13 of U and V*rW at bit 12 of V. The low halves
-    // carry the rounding constant 2^23 - [U < 0] of rnd(., 24).
-    wire signed [16:0] recip_signed = {1'b0, recip_5};
+    // DETECTOR COORDINATES
+    // u = rnd(U*rW, 24) and t = v - 256*r each come from one sum with the
+    // rounding constant, and fv is clamped from t at once because it is the
+    // only reader of v.
+    wire [7:0] pass_5 = pass[8*5 +: 8];
+
+    wire signed [16:0] recip_signed = {2'b01, recip_5};
+    wire signed [43:0] u_round      = $signed({20'd0, ~col_5[26], {23{col_5[26]}}});
+    wire signed [43:0] t_round      = $signed({20'd0, 24'h800000}) - $signed({4'd0, pass_5, 32'd0});
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire        [29:0] col_low  = col_5[12:0] * recip_5 + 30'h800000 - {29'd0, col_5[26]};
-    wire        [28:0] row_low  = row_5[11:0] * recip_5 + 29'h800000;
-    wire signed [29:0] col_high = $signed(col_5[26:13]) * recip_signed;
-    wire        [28:0] row_high = row_5[24:12] * recip_5;
-    wire        [31:0] weight   = recip_5 * recip_5 + 32'd32768;
+    wire signed [43:0] u_sum = $signed(col_5) * recip_signed + u_round;
+    wire signed [43:0] t_sum = $signed({1'b0, row_5}) * recip_signed + t_round;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg        [16:0] col_low_6;
-    reg        [16:0] row_low_6;
-    reg signed [29:0] col_high_6;
-    reg        [28:0] row_high_6;
-    reg        [15:0] weight_6;
+    wire [7:0] frac_v = t_sum[43] ? 8'd0 : (|t_sum[42:32]) ? 8'd255 : t_sum[31:24];
+
+    reg [8:0]  column_6;
+    reg [7:0]  frac_u_6;
+    reg [7:0]  frac_v_6;
+    reg        on_detector_6;
+    reg [14:0] recip_6;
 
     always @(posedge stage_clk[6]) begin
-        col_low_6  <= col_low[29:13];
-        row_low_6  <= row_low[28:12];
-        col_high_6 <= col_high;
-        row_high_6 <= row_high;
-        weight_6   <= weight[31:16];
+        column_6      <= u_sum[40:32];
+        frac_u_6      <= u_sum[31:24];
+        frac_v_6      <= frac_v;
+        on_detector_6 <= on_range_5 & (u_sum[43:41] == 3'd0);
+        recip_6       <= recip_5;
     end
 
-    // DETECTOR COORDINATES
-    // u is u_scaled >> 11 and v is v_scaled >> 12.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [30:0] u_scaled = {col_high_6[29], col_high_6} + {14'd0, col_low_6};
-    wire        [29:0] v_scaled = {1'b0, row_high_6} + {13'd0, row_low_6};
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign on_detector = on_range_6 & (u_scaled[30:28] == 3'd0);
+    assign on_detector = on_detector_6;
 
     reg [8:0]  column_7;
     reg [7:0]  frac_u_7;
-    reg [9:0]  row_7;
     reg [7:0]  frac_v_7;
-    reg [15:0] weight_7;
+    reg [14:0] recip_7;
 
     always @(posedge stage_clk[7]) begin
-        column_7 <= u_scaled[27:19];
-        frac_u_7 <= u_scaled[18:11];
-        row_7    <= v_scaled[29:20];
-        frac_v_7 <= v_scaled[19:12];
-        weight_7 <= weight_6;
+        column_7 <= column_6;
+        frac_u_7 <= frac_u_6;
+        frac_v_7 <= frac_v_6;
+        recip_7  <= recip_6;
     end
 
     // BAND READ
@@ -320,30 +310,25 @@ module gather_pipe (
 
     assign band_raddr = column_7;
 
-    // VERTICAL FRACTION
-    wire [7:0] pass_7 = pass[8*READ +: 8];
-    wire [9:0] pass_row = {2'd0, pass_7};
-    wire [7:0] frac_v = (row_7 < pass_row) ? 8'd0 :
-                        (row_7 > pass_row) ? 8'd255 : frac_v_7;
-
+    // CARRIED TO CAPTURE
     reg [7:0]  frac_u_8;
     reg [7:0]  frac_v_8;
-    reg [15:0] weight_8;
+    reg [14:0] recip_8;
 
     always @(posedge stage_clk[8]) begin
         frac_u_8 <= frac_u_7;
-        frac_v_8 <= frac_v;
-        weight_8 <= weight_7;
+        frac_v_8 <= frac_v_7;
+        recip_8  <= recip_7;
     end
 
     reg [7:0]  frac_u_9;
     reg [7:0]  frac_v_9;
-    reg [15:0] weight_9;
+    reg [14:0] recip_9;
 
     always @(posedge stage_clk[9]) begin
         frac_u_9 <= frac_u_8;
         frac_v_9 <= frac_v_8;
-        weight_9 <= weight_8;
+        recip_9  <= recip_8;
     end
 
     // BAND CAPTURE
@@ -385,7 +370,7 @@ module gather_pipe (
         .next_row_word (next_row_word),
         .frac_u        (frac_u_9),
         .frac_v        (frac_v_9),
-        .weight        (weight_9),
+        .recip         (recip_9),
         .contribution  (out_cont)
     );
 

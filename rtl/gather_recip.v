@@ -4,55 +4,54 @@ module gather_recip (
     input  wire        step_clk,
     input  wire        result_clk,
     input  wire [15:0] fraction,        // W - 2^16
-    output reg  [15:0] recip            // 1/W, Q1.16
+    output reg  [14:0] recip            // 1/W - 2^15, Q1.16
 );
 
     // SEED TABLE
-    wire [2047:0] seed_table;
+    // Every seed lies in [2^15, 2^16), so bit 15 is left out of the table.
+    wire [1919:0] seed_table;
 
     genvar i;
     generate
         for (i = 0; i < 128; i = i + 1) begin : g_seed
             localparam [31:0] SEED = (32'd33554432 + 32'd257 + 2 * i) / (32'd514 + 4 * i);
 
-            assign seed_table[16 * i +: 16] = SEED[15:0];
+            assign seed_table[15 * i +: 15] = SEED[14:0];
         end
     endgenerate
 
-    // SEED
-    reg [15:0] seed;
+    // NEWTON ERROR
+    // q = ((W*r0 + 32767) >> 16) - 2^16 lies in [-255, 254] for every W, so
+    // it is bits 24:16 of the sum read as a signed 9-bit number.
     reg [15:0] seed_fraction;
 
     always @(posedge seed_clk) begin
-        seed          <= seed_table[16 * fraction[15:9] +: 16];
         seed_fraction <= fraction;
     end
 
-    // NEWTON ERROR
-    // e = rnd(2^33 - W*r0, 16) = 2^17 - ((W*r0 + 32767) >> 16), kept as the
-    // 17-bit complement of that quotient so that the +1 folds into the next product.
+    wire [15:0] seed = {1'b1, seed_table[15 * seed_fraction[15:9] +: 15]};
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] depth_product = {1'b1, seed_fraction} * seed + 33'd32767;
+    wire [24:0] depth_product = {9'd1, seed_fraction} * seed + 25'd32767;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg  [16:0] error_high;
-    reg  [15:0] step_seed;
+    reg signed [8:0]  error;
+    reg        [14:0] step_seed;
 
     always @(posedge step_clk) begin
-        error_high <= depth_product[32:16];
-        step_seed  <= seed;
+        error     <= depth_product[24:16];
+        step_seed <= seed[14:0];
     end
 
     // REFINED RECIPROCAL
-    // r0*e + 2^15 stays below 2^32 for every W in [1, 2), so rW never reaches
-    // 65536 and the clamp of the formula is left out.
-    wire [16:0] error_term = ~error_high;
+    // rW = r0 + ((2^15 - r0*q) >> 16), which never reaches 2^16.
+    wire signed [16:0] seed_signed = {2'b01, step_seed};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] refined    = step_seed * error_term + {16'd0, step_seed} + 32'd32768;
+    wire signed [32:0] refined = $signed({2'b01, step_seed, 16'h8000}) - seed_signed * error;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge result_clk) begin
-        recip <= refined[31:16];
+        recip <= refined[30:16];
     end
 
 endmodule

@@ -186,6 +186,120 @@ module check_plane_record (
     end
 endmodule
 
+// Rounding shift of the specification, to nearest with ties away from zero.
+function automatic longint check_rnd(longint value, int shift);
+    longint magnitude;
+    magnitude = ((value < 0 ? -value : value) + (longint'(1) << (shift - 1))) >>> shift;
+    return value < 0 ? -magnitude : magnitude;
+endfunction
+
+// gather_recip: the stepped reciprocal equals min(rnd(r0*e, 16), 65536) with
+// e = rnd(2^33 - W*r0, 16), taken from the fraction that stage 3 holds.
+module check_recip (
+    input wire        clk,
+    input wire        step_clk,
+    input wire        result_clk,
+    input wire [15:0] seed_fraction,
+    input wire [14:0] recip
+);
+    longint expected_4 = -1;
+    longint expected_5 = -1;
+
+    function automatic longint direct_recip(logic [15:0] fraction);
+        longint w, index, r0, e, r;
+        w = 65536 + longint'(fraction);
+        index = longint'(fraction) >> 9;
+        r0 = ((longint'(1) << 25) + 257 + 2 * index) / (514 + 4 * index);
+        e = check_rnd((longint'(1) << 33) - w * r0, 16);
+        r = check_rnd(r0 * e, 16);
+        return r > 65536 ? 65536 : r;
+    endfunction
+
+    initial $display("BENCH RTL check in %m: stepped reciprocal against the direct formula");
+    always @(posedge step_clk) expected_4 <= $isunknown(seed_fraction) ? -1 : direct_recip(seed_fraction);
+    always @(posedge result_clk) expected_5 <= expected_4;
+    always @(posedge clk)
+        if (expected_5 >= 0 && longint'({1'b1, recip}) != expected_5)
+            $fatal(1, "reciprocal %0d, direct formula %0d", {1'b1, recip}, expected_5);
+endmodule
+
+// gather_pipe: column, fu, fv and on_detector at stage 6 equal rnd(U*rW, 24),
+// clamp(rnd(V*rW, 24) - 256*r, 0, 255) and the range test, at full width.
+module check_coordinates (
+    input wire        clk,
+    input wire        stage_clk,
+    input wire        valid,
+    input wire [26:0] col,
+    input wire [24:0] row,
+    input wire [14:0] recip,
+    input wire [7:0]  pass,
+    input wire        on_range,
+    input wire [8:0]  column_6,
+    input wire [7:0]  frac_u_6,
+    input wire [7:0]  frac_v_6,
+    input wire        on_detector_6
+);
+    longint u, v, t;
+    logic   known = 0;
+    logic   on_detector;
+    logic [16:0] u_low;
+    logic [7:0]  frac_v;
+
+    initial $display("BENCH RTL check in %m: u, fv and on_detector against the direct formulas");
+    always @(posedge stage_clk) begin
+        known <= !$isunknown({col, row, recip, pass, on_range});
+        u = check_rnd(longint'($signed(col)) * longint'({1'b1, recip}), 24);
+        v = check_rnd(longint'(row) * longint'({1'b1, recip}), 24);
+        t = v - 256 * longint'(pass);
+        on_detector <= on_range && u >= 0 && u < (longint'(1) << 17);
+        u_low <= u[16:0];
+        frac_v <= t < 0 ? 8'd0 : t > 255 ? 8'd255 : t[7:0];
+    end
+    always @(posedge clk)
+        if (valid && known) begin
+            if (on_detector_6 !== on_detector || frac_v_6 !== frac_v)
+                $fatal(1, "on_detector %b fv %0d, direct %b %0d", on_detector_6, frac_v_6, on_detector, frac_v);
+            if (on_detector && {column_6, frac_u_6} !== u_low)
+                $fatal(1, "u %0d, direct %0d", {column_6, frac_u_6}, u_low);
+        end
+endmodule
+
+// gather_interp: the contribution equals rnd(rnd(val, 8)*rnd(rW*rW, 16), 20)
+// with val taken from the top and step values of stage 11.
+module check_contribution (
+    input wire               clk,
+    input wire               value_clk,
+    input wire               contribution_clk,
+    input wire signed [23:0] top,
+    input wire signed [24:0] step,
+    input wire [7:0]         frac_v,
+    input wire [14:0]        recip,
+    input wire [19:0]        contribution
+);
+    longint expected_12 = 0;
+    longint expected_13 = 0;
+    logic   known_12 = 0;
+    logic   known_13 = 0;
+    longint value, rw, w2, cont;
+
+    initial $display("BENCH RTL check in %m: contribution against the direct formula");
+    always @(posedge value_clk) begin
+        value = longint'(top) * 256 + longint'(step) * longint'(frac_v);
+        rw = longint'({1'b1, recip});
+        w2 = check_rnd(rw * rw, 16);
+        cont = check_rnd(check_rnd(value, 8) * w2, 20);
+        known_12 <= !$isunknown({top, step, frac_v, recip});
+        expected_12 <= cont;
+    end
+    always @(posedge contribution_clk) begin
+        known_13 <= known_12;
+        expected_13 <= expected_12;
+    end
+    always @(posedge clk)
+        if (known_13 && longint'($signed(contribution)) != expected_13)
+            $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_13);
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -238,4 +352,38 @@ bind gather_enumerator check_plane_record u_check_record (
     .rst_n       (rst_n),
     .record_load (record_load),
     .engine_busy (engine_busy)
+);
+
+bind gather_recip check_recip u_check_recip (
+    .clk           (result_clk),
+    .step_clk      (step_clk),
+    .result_clk    (result_clk),
+    .seed_fraction (seed_fraction),
+    .recip         (recip)
+);
+
+bind gather_pipe check_coordinates u_check_coordinates (
+    .clk           (clk),
+    .stage_clk     (stage_clk[6]),
+    .valid         (valid[6]),
+    .col           (col_5),
+    .row           (row_5),
+    .recip         (recip_5),
+    .pass          (pass_5),
+    .on_range      (on_range_5),
+    .column_6      (column_6),
+    .frac_u_6      (frac_u_6),
+    .frac_v_6      (frac_v_6),
+    .on_detector_6 (on_detector_6)
+);
+
+bind gather_interp check_contribution u_check_contribution (
+    .clk              (stage_clk[3]),
+    .value_clk        (stage_clk[2]),
+    .contribution_clk (stage_clk[3]),
+    .top              (top_11),
+    .step             (step_11),
+    .frac_v           (frac_v_11),
+    .recip            (recip_11),
+    .contribution     (contribution)
 );
