@@ -269,6 +269,35 @@ stepped per line from per-pass values, so no cycle is spent on a column
 outside the volume. A column inside the clip with an empty z range costs one
 cycle. Per-line overhead is at most three cycles.
 
+Enumerator widths
+~~~~~~~~~~~~~~~~~
+
+Every height in the enumerator is exact, and every register is as wide as the
+largest value that it can hold. The bounds follow from the ranges above.
+
+- With k <= 255, q_1..q_3 lie in [−2^27 + 255, 2^27 − 1] and q_4 in
+  [−2^35 + 255, 2^35 − 1], so the plane engine holds them in signed 28 and 36
+  bits. After plane 255 the engine still steps them to k = 256. That value is
+  never read, because no later plane of the view is computed and the next view
+  loads them again.
+- a, b and c are signed 32-bit and x, y <= 255, so |c + a·x + b·y| <= 511·2^31
+  < 2^40. Every height, height minus one, line start and partial sum of the
+  shift-and-add products (c + a·x' + b·y' with x', y' <= 255) fits signed 41
+  bits.
+- The numerator of a line threshold or a crossing is N = z·2^16 − Z(x, y_lo)
+  for z = z_lo or z_hi, and |N| <= 511·2^31 + 2^24 < 2^40.
+- Every division starts from a remainder below 2^32 (|q_j| / 2^16 < 2^20 for
+  the coefficients, |N| / 2^8 < 2^32 for the thresholds) and takes at most 40
+  further dividend bits (|N| for the crossings, |b| for the slope), followed by
+  zeros. The divider holds 40 dividend bits and shifts zeros in behind them, and
+  keeps its cycle counts.
+
+The line start of plane r, Z_r(x_lo, y) + a_r·(xs − x_lo), is formed as one
+product and sum in the first cycle of a line and held for the second, in which
+the same 32 × 8 product serves plane r + 1. The enumerator's sums and products
+are written as plain arithmetic, so that synthesis builds each of them as one
+tree with its carry network at the end.
+
 Per-voxel pipeline
 ~~~~~~~~~~~~~~~~~~
 
