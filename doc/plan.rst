@@ -289,8 +289,9 @@ largest value that it can hold. The bounds follow from the ranges above.
 - Every division starts from a remainder below 2^32 (|q_j| / 2^16 < 2^20 for
   the coefficients, |N| / 2^8 < 2^32 for the thresholds) and takes at most 40
   further dividend bits (|N| for the crossings, |b| for the slope), followed by
-  zeros. The divider holds 40 dividend bits and shifts zeros in behind them, and
-  keeps its cycle counts.
+  zeros. The divider holds 41 dividend bits, of which a crossing's first is
+  always zero, shifts zeros in behind them and keeps its cycle counts. Its
+  remainder is below the 32-bit divisor after the overflow check.
 
 The line start of plane r, Z_r(x_lo, y) + a_r·(xs − x_lo), is formed as one
 product and sum in the first cycle of a line and held for the second, in which
