@@ -3,8 +3,8 @@ module gather_divider (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
-    input  wire [32:0] num_hi,     // initial remainder
-    input  wire [54:0] num_lo,     // further dividend bits, first at bit 54
+    input  wire [31:0] num_hi,     // initial remainder
+    input  wire [40:0] num_lo,     // further dividend bits, first at bit 40, zeros after them
     input  wire [5:0]  count,      // quotient bits
     input  wire [31:0] den,        // held until busy falls
     output reg         busy,
@@ -14,26 +14,17 @@ module gather_divider (
 
     reg        check;
     reg [5:0]  left;
-    reg [32:0] rem;
-    reg [54:0] bits;
+    reg [31:0] rem;
+    reg [40:0] bits;
 
     // TRIAL SUBTRACTION
     wire [32:0] trial;
-    wire [32:0] diff;
+    wire [33:0] diff;
     wire        fits;
 
-    assign trial = check ? rem : {rem[31:0], bits[54]};
-
-    gather_enum_add #(
-        .WIDTH (33),
-        .CHUNK (11)
-    ) u_sub (
-        .a    (trial),
-        .b    (~{1'b0, den}),
-        .cin  (1'b1),
-        .sum  (diff),
-        .cout (fits)
-    );
+    assign trial = check ? {1'b0, rem} : {rem, bits[40]};
+    assign diff = {1'b0, trial} - {2'b0, den};
+    assign fits = ~diff[33];
 
     // CONTROL
     always @(posedge clk or negedge rst_n) begin
@@ -60,14 +51,15 @@ module gather_divider (
     end
 
     // REMAINDER AND QUOTIENT
+    // After the check the remainder stays below den, so 32 bits hold it.
     always @(posedge clk) begin
         if (start) begin
             rem <= num_hi;
             bits <= num_lo;
             quotient <= 33'd0;
         end else if (busy && !check) begin
-            rem <= fits ? diff : trial;
-            bits <= {bits[53:0], 1'b0};
+            rem <= fits ? diff[31:0] : trial[31:0];
+            bits <= {bits[39:0], 1'b0};
             quotient <= {quotient[31:0], fits};
         end
     end

@@ -69,30 +69,9 @@ module gather_enum_column (
     // HEIGHT STEP
     wire [40:0] step0;
     wire [40:0] step1;
-    wire        unused_carry0;
-    wire        unused_carry1;
 
-    gather_enum_add #(
-        .WIDTH (41),
-        .CHUNK (11)
-    ) u_step0 (
-        .a    (a_z0),
-        .b    ({{9{a_a0[31]}}, a_a0}),
-        .cin  (1'b0),
-        .sum  (step0),
-        .cout (unused_carry0)
-    );
-
-    gather_enum_add #(
-        .WIDTH (41),
-        .CHUNK (11)
-    ) u_step1 (
-        .a    (a_z1),
-        .b    ({{9{a_a1[31]}}, a_a1}),
-        .cin  (1'b0),
-        .sum  (step1),
-        .cout (unused_carry1)
-    );
+    assign step0 = a_z0 + {{9{a_a0[31]}}, a_a0};
+    assign step1 = a_z1 + {{9{a_a1[31]}}, a_a1};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -197,27 +197,24 @@ module gather_enum_line (
         end
     end
 
-    // STAGE 3: PRODUCTS
-    // One multiplier serves both planes, plane r in the first cycle of a line and plane r + 1 in the second.
+    // STAGE 3: LINE START HEIGHTS
+    // One product serves both planes, plane r in the first cycle of a line and plane r + 1 in the second.
     reg        v3;
     reg        e3;
     reg [7:0]  y3;
-    reg [7:0]  xs3;
+    reg [7:0]  lo3;
     reg [7:0]  xe3;
-    reg [23:0] first_lo;
-    reg [24:0] first_hi;
-    reg [23:0] prod0_lo;
-    reg [24:0] prod0_hi;
-    reg [23:0] prod1_lo;
-    reg [24:0] prod1_hi;
+    reg [40:0] zl0;
+    reg [40:0] zl1;
+    reg [40:0] first;
 
     wire [31:0] factor;
-    wire [23:0] mult_lo;
-    wire [24:0] mult_hi;
+    wire [40:0] base;
+    wire [40:0] start;
 
     assign factor = phase ? a1 : pa0;
-    assign mult_lo = factor[15:0] * lo2;
-    assign mult_hi = $signed(factor[31:16]) * $signed({1'b0, lo2});
+    assign base = phase ? zl1 : zl0;
+    assign start = $signed(base) + $signed(factor) * $signed({1'b0, lo3});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -243,106 +240,24 @@ module gather_enum_line (
 
     always @(posedge clk) begin
         if (!phase) begin
-            first_lo <= mult_lo;
-            first_hi <= mult_hi;
+            first <= start;
         end
         if (move) begin
             e3 <= e2;
             y3 <= y2;
-            xs3 <= x_lo + lo2;
+            lo3 <= lo2;
             xe3 <= x_lo + hi2;
-            prod0_lo <= first_lo;
-            prod0_hi <= first_hi;
-            prod1_lo <= mult_lo;
-            prod1_hi <= mult_hi;
         end
     end
 
-    // STAGE 4: LINE START HEIGHTS
-    reg [41:0] zl0;
-    reg [41:0] zl1;
-
-    wire [40:0] part0_hi;
-    wire [40:0] part1_hi;
-    wire [40:0] part0_lo;
-    wire [40:0] part1_lo;
-
-    assign part0_hi = {prod0_hi, 16'd0};
-    assign part1_hi = {prod1_hi, 16'd0};
-    assign part0_lo = {17'd0, prod0_lo};
-    assign part1_lo = {17'd0, prod1_lo};
-
-    // three-input sums as carry-save then carry-select
-    wire [40:0] save0_sum;
-    wire [40:0] save0_carry;
-    wire [40:0] save1_sum;
-    wire [40:0] save1_carry;
-
-    assign save0_sum = zl0[40:0] ^ part0_hi ^ part0_lo;
-    assign save0_carry = {(zl0[39:0] & part0_hi[39:0]) | (zl0[39:0] & part0_lo[39:0]) | (part0_hi[39:0] & part0_lo[39:0]), 1'b0};
-    assign save1_sum = zl1[40:0] ^ part1_hi ^ part1_lo;
-    assign save1_carry = {(zl1[39:0] & part1_hi[39:0]) | (zl1[39:0] & part1_lo[39:0]) | (part1_hi[39:0] & part1_lo[39:0]), 1'b0};
-
-    wire [40:0] start0;
-    wire [40:0] start1;
-    wire [41:0] next0;
-    wire [41:0] next1;
-    wire        unused_carry0;
-    wire        unused_carry1;
-    wire        unused_carry2;
-    wire        unused_carry3;
-
-    gather_enum_add #(
-        .WIDTH (41),
-        .CHUNK (11)
-    ) u_start0 (
-        .a    (save0_sum),
-        .b    (save0_carry),
-        .cin  (1'b0),
-        .sum  (start0),
-        .cout (unused_carry0)
-    );
-
-    gather_enum_add #(
-        .WIDTH (41),
-        .CHUNK (11)
-    ) u_start1 (
-        .a    (save1_sum),
-        .b    (save1_carry),
-        .cin  (1'b0),
-        .sum  (start1),
-        .cout (unused_carry1)
-    );
-
-    gather_enum_add #(
-        .WIDTH (42),
-        .CHUNK (11)
-    ) u_step0 (
-        .a    (zl0),
-        .b    ({{10{pb0[31]}}, pb0}),
-        .cin  (1'b0),
-        .sum  (next0),
-        .cout (unused_carry2)
-    );
-
-    gather_enum_add #(
-        .WIDTH (42),
-        .CHUNK (11)
-    ) u_step1 (
-        .a    (zl1),
-        .b    ({{10{b1[31]}}, b1}),
-        .cin  (1'b0),
-        .sum  (next1),
-        .cout (unused_carry3)
-    );
-
+    // heights at x_lo of the line in stage 3
     always @(posedge clk) begin
         if (load) begin
-            zl0 <= load_zl0;
-            zl1 <= load_zl1;
+            zl0 <= load_zl0[40:0];
+            zl1 <= load_zl1[40:0];
         end else if (move && v3) begin
-            zl0 <= next0;
-            zl1 <= next1;
+            zl0 <= zl0 + {{9{pb0[31]}}, pb0};
+            zl1 <= zl1 + {{9{b1[31]}}, b1};
         end
     end
 
@@ -361,11 +276,11 @@ module gather_enum_line (
 
     always @(posedge clk) begin
         if (move) begin
-            desc_xs <= xs3;
+            desc_xs <= x_lo + lo3;
             desc_xe <= xe3;
             desc_y <= y3;
-            desc_z0 <= start0;
-            desc_z1 <= start1;
+            desc_z0 <= first;
+            desc_z1 <= start;
         end
     end
 

@@ -23,7 +23,7 @@ module gather_enum_plane (
     output reg  [31:0] plane_a,
     output reg  [31:0] plane_b,
     output reg  [23:0] plane_s,      // -b/a, Q10.14 modulo 2^24
-    output reg  [41:0] plane_zl,     // c + a*x_lo + b*y_lo - 1
+    output reg  [40:0] plane_zl,     // c + a*x_lo + b*y_lo - 1
     output reg  [23:0] plane_ul,     // crossing of z_lo at y_lo, Q10.14
     output reg  [23:0] plane_uh,     // crossing of z_hi at y_lo, Q10.14
     output reg  [8:0]  plane_tll,
@@ -57,19 +57,19 @@ module gather_enum_plane (
     localparam S_STEP  = 5'd22;
 
     // The crossing terms are widened by 2^-5 column toward the side that keeps the clip conservative.
-    localparam [41:0] MARGIN = 42'd512;
+    localparam [40:0] MARGIN = 41'd512;
 
     reg [4:0]  state;
     reg [1:0]  sel;
     reg [1:0]  mphase;
     reg [2:0]  cnt;
     reg        neg;
-    reg [28:0] q1;
-    reg [28:0] q2;
-    reg [28:0] q3;
-    reg [36:0] q4;
-    reg [41:0] acc;
-    reg [41:0] right_zl;             // c + a*x_hi + b*y_lo - 1
+    reg [27:0] q1;
+    reg [27:0] q2;
+    reg [27:0] q3;
+    reg [35:0] q4;
+    reg [40:0] acc;
+    reg [40:0] right_zl;             // c + a*x_hi + b*y_lo - 1
     reg [31:0] den;
     reg [39:0] mcand;
     reg [7:0]  mplier;
@@ -86,8 +86,8 @@ module gather_enum_plane (
 
     // DIVIDER
     reg         div_start;
-    reg  [32:0] div_hi;
-    reg  [54:0] div_lo;
+    reg  [31:0] div_hi;
+    reg  [40:0] div_lo;
     reg  [5:0]  div_count;
     wire        div_busy;
     wire [32:0] quotient;
@@ -107,85 +107,75 @@ module gather_enum_plane (
     );
 
     // CONSTANTS
-    wire [41:0] lo_m1;
-    wire [41:0] hi_m1;
+    wire [40:0] lo_m1;
+    wire [40:0] hi_m1;
     wire [7:0]  z_lo_m1;
     wire [7:0]  z_hi_m1;
 
     assign z_lo_m1 = z_lo - 8'd1;
     assign z_hi_m1 = z_hi - 8'd1;
-    assign lo_m1 = {{18{z_lo == 8'd0}}, z_lo_m1, 16'hffff};
-    assign hi_m1 = {{18{z_hi == 8'd0}}, z_hi_m1, 16'hffff};
+    assign lo_m1 = {{17{z_lo == 8'd0}}, z_lo_m1, 16'hffff};
+    assign hi_m1 = {{17{z_hi == 8'd0}}, z_hi_m1, 16'hffff};
 
     // OPERANDS
-    wire [41:0] a_ext;
-    wire [41:0] b_ext;
-    wire [41:0] q_abc;
-    wire [41:0] q_step;
-    wire [41:0] p_step;
-    wire [41:0] margin;
+    wire [40:0] a_ext;
+    wire [40:0] b_ext;
+    wire [40:0] q_abc;
+    wire [40:0] q_step;
+    wire [40:0] p_step;
+    wire [40:0] margin;
     wire        b_zero;
     wire        a_zero;
 
-    assign a_ext = {{10{plane_a[31]}}, plane_a};
-    assign b_ext = {{10{plane_b[31]}}, plane_b};
+    assign a_ext = {{9{plane_a[31]}}, plane_a};
+    assign b_ext = {{9{plane_b[31]}}, plane_b};
     assign b_zero = (plane_b == 32'd0);
     assign a_zero = (plane_a == 32'd0);
 
-    assign q_abc = (sel == 2'd0) ? {{13{q1[28]}}, q1} :
-                   (sel == 2'd1) ? {{13{q2[28]}}, q2} :
-                                   {{5{q4[36]}}, q4};
+    assign q_abc = (sel == 2'd0) ? {{13{q1[27]}}, q1} :
+                   (sel == 2'd1) ? {{13{q2[27]}}, q2} :
+                                   {{5{q4[35]}}, q4};
 
-    assign q_step = (sel == 2'd0) ? {{13{q1[28]}}, q1} :
-                    (sel == 2'd1) ? {{13{q2[28]}}, q2} :
-                    (sel == 2'd2) ? {{13{q3[28]}}, q3} :
-                                    {{5{q4[36]}}, q4};
+    assign q_step = (sel == 2'd0) ? {{13{q1[27]}}, q1} :
+                    (sel == 2'd1) ? {{13{q2[27]}}, q2} :
+                    (sel == 2'd2) ? {{13{q3[27]}}, q3} :
+                                    {{5{q4[35]}}, q4};
 
-    assign p_step = (sel == 2'd0) ? {{22{p31[19]}}, p31} :
-                    (sel == 2'd1) ? {{22{p32[19]}}, p32} :
-                    (sel == 2'd2) ? {{22{p33[19]}}, p33} :
-                                    {{14{p34[27]}}, p34};
+    assign p_step = (sel == 2'd0) ? {{21{p31[19]}}, p31} :
+                    (sel == 2'd1) ? {{21{p32[19]}}, p32} :
+                    (sel == 2'd2) ? {{21{p33[19]}}, p33} :
+                                    {{13{p34[27]}}, p34};
 
-    assign margin = (sel[0] ? plane_a[31] : ~plane_a[31]) ? (~MARGIN + 42'd1) : MARGIN;
+    assign margin = (sel[0] ? plane_a[31] : ~plane_a[31]) ? (~MARGIN + 41'd1) : MARGIN;
 
     // ALU
-    reg  [41:0] alu_x;
-    reg  [41:0] alu_y;
+    reg  [40:0] alu_x;
+    reg  [40:0] alu_y;
     reg         alu_sub;
-    wire [41:0] alu_sum;
-    wire        unused_alu_carry;
+    wire [40:0] alu_sum;
 
-    gather_enum_add #(
-        .WIDTH (42),
-        .CHUNK (11)
-    ) u_alu (
-        .a    (alu_x),
-        .b    (alu_sub ? ~alu_y : alu_y),
-        .cin  (alu_sub),
-        .sum  (alu_sum),
-        .cout (unused_alu_carry)
-    );
+    assign alu_sum = alu_x + (alu_y ^ {41{alu_sub}}) + {40'd0, alu_sub};
 
     always @(*) begin
-        alu_x = 42'd0;
+        alu_x = 41'd0;
         alu_y = acc;
         alu_sub = 1'b0;
         case (state)
             S_ABSQ: begin
                 alu_y = q_abc;
-                alu_sub = q_abc[41];
+                alu_sub = q_abc[40];
             end
             S_INCQ: begin
-                alu_x = {10'd0, quotient[32:1]};
-                alu_y = {41'd0, quotient[0]};
+                alu_x = {9'd0, quotient[32:1]};
+                alu_y = {40'd0, quotient[0]};
             end
             S_SATQ: begin
-                alu_x = (sel == 2'd2) ? {42{1'b1}} : 42'd0;
+                alu_x = (sel == 2'd2) ? {41{1'b1}} : 41'd0;
                 alu_sub = neg;
             end
             S_MACC: begin
                 alu_x = acc;
-                alu_y = mplier[0] ? {{2{mcand[39]}}, mcand} : 42'd0;
+                alu_y = mplier[0] ? {mcand[39], mcand} : 41'd0;
             end
             S_ABSB, S_SB: begin
                 alu_y = b_ext;
@@ -206,15 +196,15 @@ module gather_enum_plane (
                 alu_sub = 1'b1;
             end
             S_ABSN: begin
-                alu_sub = acc[41];
+                alu_sub = acc[40];
             end
             S_FINU: begin
                 alu_x = margin;
-                alu_y = {18'd0, quotient[23:0]};
+                alu_y = {17'd0, quotient[23:0]};
                 alu_sub = neg;
             end
             S_FINS: begin
-                alu_y = {18'd0, quotient[23:0]};
+                alu_y = {17'd0, quotient[23:0]};
                 alu_sub = neg;
             end
             S_STEP: begin
@@ -228,38 +218,38 @@ module gather_enum_plane (
 
     // DIVISION REQUESTS
     wire        thr_trivial;
-    wire [40:0] thr_mag;
+    wire [39:0] thr_mag;
     wire [8:0]  thr_direct;
 
-    assign thr_trivial = plane_b[31] ? ~acc[41] : acc[41];
-    assign thr_mag = plane_b[31] ? ~acc[40:0] : acc[40:0];
+    assign thr_trivial = plane_b[31] ? ~acc[40] : acc[40];
+    assign thr_mag = plane_b[31] ? ~acc[39:0] : acc[39:0];
     assign thr_direct = thr_trivial ? 9'd0 : 9'd256;
 
     always @(*) begin
         div_start = 1'b0;
-        div_hi = 33'd0;
-        div_lo = 55'd0;
+        div_hi = 32'd0;
+        div_lo = 41'd0;
         div_count = 6'd33;
         case (state)
             S_DIVQ: begin
                 div_start = 1'b1;
-                div_hi = {7'd0, acc[41:16]};
-                div_lo = {acc[15:0], 39'd0};
+                div_hi = {7'd0, acc[40:16]};
+                div_lo = {acc[15:0], 25'd0};
             end
             S_THR: begin
                 div_start = ~thr_trivial & ~b_zero;
-                div_hi = thr_mag[40:8];
-                div_lo = {thr_mag[7:0], 47'd0};
+                div_hi = thr_mag[39:8];
+                div_lo = {thr_mag[7:0], 33'd0};
                 div_count = 6'd8;
             end
             S_DIVU: begin
                 div_start = 1'b1;
-                div_lo = {acc[40:0], 14'd0};
+                div_lo = acc;
                 div_count = 6'd55;
             end
             S_DIVS: begin
                 div_start = 1'b1;
-                div_lo = {acc[31:0], 23'd0};
+                div_lo = {acc[31:0], 9'd0};
                 div_count = 6'd46;
             end
             default: ;
@@ -269,11 +259,11 @@ module gather_enum_plane (
     // SATURATION
     wire        mag_over;
     wire [31:0] sat_ab;
-    wire [41:0] sat_c;
+    wire [40:0] sat_c;
 
     assign mag_over = overflow | acc[32] | (acc[31] & (~neg | (acc[30:0] != 31'd0)));
     assign sat_ab = neg ? 32'h80000000 : 32'h7fffffff;
-    assign sat_c = neg ? {{10{1'b1}}, 32'h7fffffff} : {10'd0, 32'h7ffffffe};
+    assign sat_c = neg ? {{9{1'b1}}, 32'h7fffffff} : {9'd0, 32'h7ffffffe};
 
     // THRESHOLD RESULT
     reg        thr_write;
@@ -305,7 +295,7 @@ module gather_enum_plane (
                     end
                 end
                 S_CHECK: begin
-                    state <= (q3[28] || q3 == 29'd0) ? S_STEP : S_ABSQ;
+                    state <= (q3[27] || q3 == 28'd0) ? S_STEP : S_ABSQ;
                 end
                 S_ABSQ: begin
                     state <= S_DIVQ;
@@ -398,21 +388,21 @@ module gather_enum_plane (
     // DATAPATH
     always @(posedge gclk) begin
         if (init) begin
-            q1 <= {{9{p21[19]}}, p21};
-            q2 <= {{9{p22[19]}}, p22};
-            q3 <= {{9{p23[19]}}, p23};
-            q4 <= {{9{p24[27]}}, p24};
+            q1 <= {{8{p21[19]}}, p21};
+            q2 <= {{8{p22[19]}}, p22};
+            q3 <= {{8{p23[19]}}, p23};
+            q4 <= {{8{p24[27]}}, p24};
         end
 
         case (state)
             S_CHECK: begin
-                plane_valid <= ~q3[28] & (q3 != 29'd0);
-                den <= {3'd0, q3};
+                plane_valid <= ~q3[27] & (q3 != 28'd0);
+                den <= {4'd0, q3};
                 sel <= 2'd0;
             end
             S_ABSQ: begin
                 acc <= alu_sum;
-                neg <= ~q_abc[41];
+                neg <= ~q_abc[40];
             end
             S_INCQ: begin
                 acc <= alu_sum;
@@ -475,7 +465,7 @@ module gather_enum_plane (
             end
             S_ABSN: begin
                 acc <= alu_sum;
-                neg <= acc[41] ^ plane_a[31];
+                neg <= acc[40] ^ plane_a[31];
             end
             S_FINU: begin
                 if (sel[0]) begin
@@ -495,10 +485,10 @@ module gather_enum_plane (
             end
             S_STEP: begin
                 case (sel)
-                    2'd0: q1 <= alu_sum[28:0];
-                    2'd1: q2 <= alu_sum[28:0];
-                    2'd2: q3 <= alu_sum[28:0];
-                    default: q4 <= alu_sum[36:0];
+                    2'd0: q1 <= alu_sum[27:0];
+                    2'd1: q2 <= alu_sum[27:0];
+                    2'd2: q3 <= alu_sum[27:0];
+                    default: q4 <= alu_sum[35:0];
                 endcase
                 sel <= sel + 2'd1;
             end
@@ -509,7 +499,7 @@ module gather_enum_plane (
             sel <= 2'd0;
         end
 
-        if (state == S_CHECK && (q3[28] || q3 == 29'd0)) begin
+        if (state == S_CHECK && (q3[27] || q3 == 28'd0)) begin
             sel <= 2'd0;
         end
 

@@ -90,7 +90,7 @@ module gather_enumerator (
     wire [31:0] plane_a;
     wire [31:0] plane_b;
     wire [23:0] plane_s;
-    wire [41:0] plane_zl;
+    wire [40:0] plane_zl;
     wire [23:0] plane_ul;
     wire [23:0] plane_uh;
     wire [8:0]  plane_tll;
@@ -142,7 +142,7 @@ module gather_enumerator (
     reg [31:0] next_a;
     reg [31:0] next_b;
     reg [23:0] next_s;
-    reg [41:0] next_zl;
+    reg [40:0] next_zl;
     reg [23:0] next_uh;
     reg [8:0]  next_tll;
     reg [8:0]  next_tlr;
@@ -196,9 +196,9 @@ module gather_enumerator (
         .load_s0    (next_s),
         .load_thl0  (next_thl),
         .load_thr0  (next_thr),
-        .load_zl0   (next_zl),
+        .load_zl0   ({next_zl[40], next_zl}),
         .load_u0    (next_uh),
-        .load_zl1   (plane_zl),
+        .load_zl1   ({plane_zl[40], plane_zl}),
         .load_u1    (plane_ul),
         .a1         (next_a),
         .b1         (next_b),

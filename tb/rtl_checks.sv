@@ -186,6 +186,253 @@ module check_plane_record (
     end
 endmodule
 
+// gather_enum_plane: every valid plane's coefficients, heights at the window's lower
+// corners, line thresholds, crossings and slope equal the direct formulas at full width,
+// and the q held at each start are exact.
+module check_plane_values (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        init,
+    input wire        start,
+    input wire        busy,
+    input wire [19:0] p21,
+    input wire [19:0] p22,
+    input wire [19:0] p23,
+    input wire [27:0] p24,
+    input wire [19:0] p31,
+    input wire [19:0] p32,
+    input wire [19:0] p33,
+    input wire [27:0] p34,
+    input wire [7:0]  x_lo,
+    input wire [7:0]  x_hi,
+    input wire [7:0]  y_lo,
+    input wire [7:0]  z_lo,
+    input wire [7:0]  z_hi,
+    input wire [27:0] q1,
+    input wire [27:0] q2,
+    input wire [27:0] q3,
+    input wire [35:0] q4,
+    input wire        plane_valid,
+    input wire [31:0] plane_a,
+    input wire [31:0] plane_b,
+    input wire [23:0] plane_s,
+    input wire [40:0] plane_zl,
+    input wire [40:0] right_zl,
+    input wire [23:0] plane_ul,
+    input wire [23:0] plane_uh,
+    input wire [8:0]  plane_tll,
+    input wire [8:0]  plane_tlr,
+    input wire [8:0]  plane_thl,
+    input wire [8:0]  plane_thr
+);
+    int     k = 0;
+    int     current = 0;
+    int     planes = 0;
+    bit     was_busy = 0;
+    longint q [4];
+
+    initial $display("BENCH RTL check in %m: plane values equal the direct formulas");
+
+    function automatic longint rdiv(longint n, longint d);
+        longint m = n < 0 ? -n : n;
+        longint r = (2 * m + d) / (2 * d);
+        return n < 0 ? -r : r;
+    endfunction
+
+    function automatic longint sat32(longint n);
+        return n > 64'sd2147483647 ? 64'sd2147483647 : n < -64'sd2147483648 ? -64'sd2147483648 : n;
+    endfunction
+
+    function automatic longint threshold(longint n, longint b);
+        longint m;
+        longint d;
+        if (b < 0 ? n >= 0 : n < 0) return 0;
+        if (b == 0) return 256;
+        m = b < 0 ? -n - 1 : n;
+        d = b < 0 ? -b : b;
+        if ((m >>> 8) >= d) return 256;
+        return m / d + 1;
+    endfunction
+
+    function automatic longint crossing(longint n, longint a, bit high);
+        longint m = n < 0 ? -n : n;
+        longint d = a < 0 ? -a : a;
+        longint u = ((m <<< 14) / d) & 64'hffffff;
+        longint margin = (high ? a < 0 : a >= 0) ? -512 : 512;
+        return ((n < 0) != (a < 0) ? margin - u : margin + u) & 64'hffffff;
+    endfunction
+
+    function automatic longint slope(longint a, longint b);
+        longint m = b < 0 ? -b : b;
+        longint d = a < 0 ? -a : a;
+        longint u = ((m <<< 14) / d) & 64'hffffff;
+        return ((b < 0) == (a < 0) ? -u : u) & 64'hffffff;
+    endfunction
+
+    task automatic compare(string name, longint got, longint want);
+        if (got != want)
+            $fatal(1, "plane %0d %s is %0d, the direct formula gives %0d", current, name, got, want);
+    endtask
+
+    always @(posedge clk) begin
+        longint a;
+        longint b;
+        longint c;
+        longint zl;
+        longint rzl;
+        longint lo;
+        longint hi;
+        if (!rst_n) begin
+            k = 0;
+            was_busy = 0;
+        end else begin
+            if (init)
+                k = 0;
+            if (was_busy && !busy) begin
+                compare("validity", longint'(plane_valid), longint'(q[2] > 0));
+                if (q[2] > 0) begin
+                    planes++;
+                    a = sat32(rdiv(-q[0] * 65536, q[2]));
+                    b = sat32(rdiv(-q[1] * 65536, q[2]));
+                    c = sat32(rdiv(-q[3] * 65536, q[2]));
+                    zl = c + a * longint'(x_lo) + b * longint'(y_lo) - 1;
+                    rzl = c + a * longint'(x_hi) + b * longint'(y_lo) - 1;
+                    lo = longint'(z_lo) * 65536 - 1;
+                    hi = longint'(z_hi) * 65536 - 1;
+                    compare("a", longint'($signed(plane_a)), a);
+                    compare("b", longint'($signed(plane_b)), b);
+                    compare("height at x_lo", longint'($signed(plane_zl)), zl);
+                    compare("height at x_hi", longint'($signed(right_zl)), rzl);
+                    compare("tll", longint'(plane_tll), threshold(lo - zl, b));
+                    compare("tlr", longint'(plane_tlr), threshold(lo - rzl, b));
+                    compare("thl", longint'(plane_thl), threshold(hi - zl, b));
+                    compare("thr", longint'(plane_thr), threshold(hi - rzl, b));
+                    compare("ul", longint'(plane_ul), a == 0 ? 0 : crossing(lo - zl, a, 0));
+                    compare("uh", longint'(plane_uh), a == 0 ? 0 : crossing(hi - zl, a, 1));
+                    compare("s", longint'(plane_s), a == 0 ? 0 : slope(a, b));
+                end
+            end
+            if (start && !busy) begin
+                current = k;
+                q[0] = longint'($signed(p21)) - k * longint'($signed(p31));
+                q[1] = longint'($signed(p22)) - k * longint'($signed(p32));
+                q[2] = longint'($signed(p23)) - k * longint'($signed(p33));
+                q[3] = longint'($signed(p24)) - k * longint'($signed(p34));
+                compare("q1", longint'($signed(q1)), q[0]);
+                compare("q2", longint'($signed(q2)), q[1]);
+                compare("q3", longint'($signed(q3)), q[2]);
+                compare("q4", longint'($signed(q4)), q[3]);
+                k++;
+            end
+            was_busy = busy;
+        end
+    end
+endmodule
+
+// gather_enum_line: the two line start heights of every descriptor equal the line's
+// heights at x_lo, loaded with the pass, stepped by b per line and by a per column.
+module check_line_starts (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        load,
+    input wire [41:0] load_zl0,
+    input wire [41:0] load_zl1,
+    input wire [31:0] a0,
+    input wire [31:0] b0,
+    input wire [31:0] a1,
+    input wire [31:0] b1,
+    input wire [7:0]  x_lo,
+    input wire [7:0]  y_lo,
+    input wire        desc_valid,
+    input wire [7:0]  desc_xs,
+    input wire [7:0]  desc_y,
+    input wire [40:0] desc_z0,
+    input wire [40:0] desc_z1
+);
+    bit     loaded = 0;
+    longint zl0;
+    longint zl1;
+
+    initial $display("BENCH RTL check in %m: line start heights equal the direct formula");
+
+    always @(posedge clk) begin
+        longint lines;
+        longint columns;
+        longint want0;
+        longint want1;
+        if (!rst_n) begin
+            loaded = 0;
+        end else begin
+            if (desc_valid) begin
+                lines = longint'(desc_y) - longint'(y_lo);
+                columns = longint'(desc_xs) - longint'(x_lo);
+                want0 = zl0 + longint'($signed(b0)) * lines + longint'($signed(a0)) * columns;
+                want1 = zl1 + longint'($signed(b1)) * lines + longint'($signed(a1)) * columns;
+                if (!loaded || longint'($signed(desc_z0)) != want0 || longint'($signed(desc_z1)) != want1)
+                    $fatal(1, "line y %0d from x %0d starts at %0d and %0d, the direct formula gives %0d and %0d",
+                           desc_y, desc_xs, $signed(desc_z0), $signed(desc_z1), want0, want1);
+            end
+            if (load) begin
+                loaded = 1;
+                zl0 = longint'($signed(load_zl0));
+                zl1 = longint'($signed(load_zl1));
+            end
+        end
+    end
+endmodule
+
+// gather_enum_column: every stepped height equals the descriptor's start plus a times
+// the columns stepped, and each z bound is the clamped ceiling of that height.
+module check_column_heights (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        desc_take,
+    input wire [7:0]  desc_xs,
+    input wire [40:0] desc_z0,
+    input wire [40:0] desc_z1,
+    input wire        a_v,
+    input wire [7:0]  a_x,
+    input wire [31:0] a_a0,
+    input wire [31:0] a_a1,
+    input wire [40:0] a_z0,
+    input wire [40:0] a_z1,
+    input wire [7:0]  z_lo,
+    input wire [7:0]  z_hi,
+    input wire [8:0]  zs,
+    input wire [8:0]  ze
+);
+    longint start0;
+    longint start1;
+    longint first;
+
+    initial $display("BENCH RTL check in %m: stepped heights and z bounds");
+
+    function automatic longint bound(longint height_m1, longint lo, longint hi);
+        longint up = -((-(height_m1 + 1)) >>> 16);
+        return up < lo ? lo : up > hi + 1 ? hi + 1 : up;
+    endfunction
+
+    always @(posedge clk) begin
+        longint want0;
+        longint want1;
+        if (rst_n && a_v) begin
+            want0 = start0 + longint'($signed(a_a0)) * (longint'(a_x) - first);
+            want1 = start1 + longint'($signed(a_a1)) * (longint'(a_x) - first);
+            if (longint'($signed(a_z0)) != want0 || longint'($signed(a_z1)) != want1)
+                $fatal(1, "column x %0d holds heights %0d and %0d, the direct formula gives %0d and %0d",
+                       a_x, $signed(a_z0), $signed(a_z1), want0, want1);
+            if (longint'(zs) != bound(want0, z_lo, z_hi) || longint'(ze) != bound(want1, z_lo, z_hi))
+                $fatal(1, "column x %0d has z bounds %0d and %0d, the direct formula gives %0d and %0d",
+                       a_x, zs, ze, bound(want0, z_lo, z_hi), bound(want1, z_lo, z_hi));
+        end
+        if (desc_take) begin
+            start0 = longint'($signed(desc_z0));
+            start1 = longint'($signed(desc_z1));
+            first = longint'(desc_xs);
+        end
+    end
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -238,4 +485,79 @@ bind gather_enumerator check_plane_record u_check_record (
     .rst_n       (rst_n),
     .record_load (record_load),
     .engine_busy (engine_busy)
+);
+
+bind gather_enum_plane check_plane_values u_check_values (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .init        (init),
+    .start       (start),
+    .busy        (busy),
+    .p21         (p21),
+    .p22         (p22),
+    .p23         (p23),
+    .p24         (p24),
+    .p31         (p31),
+    .p32         (p32),
+    .p33         (p33),
+    .p34         (p34),
+    .x_lo        (x_lo),
+    .x_hi        (x_hi),
+    .y_lo        (y_lo),
+    .z_lo        (z_lo),
+    .z_hi        (z_hi),
+    .q1          (q1),
+    .q2          (q2),
+    .q3          (q3),
+    .q4          (q4),
+    .plane_valid (plane_valid),
+    .plane_a     (plane_a),
+    .plane_b     (plane_b),
+    .plane_s     (plane_s),
+    .plane_zl    (plane_zl),
+    .right_zl    (right_zl),
+    .plane_ul    (plane_ul),
+    .plane_uh    (plane_uh),
+    .plane_tll   (plane_tll),
+    .plane_tlr   (plane_tlr),
+    .plane_thl   (plane_thl),
+    .plane_thr   (plane_thr)
+);
+
+bind gather_enum_line check_line_starts u_check_starts (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (load),
+    .load_zl0   (load_zl0),
+    .load_zl1   (load_zl1),
+    .a0         (pa0),
+    .b0         (pb0),
+    .a1         (a1),
+    .b1         (b1),
+    .x_lo       (x_lo),
+    .y_lo       (y_lo),
+    .desc_valid (desc_valid),
+    .desc_xs    (desc_xs),
+    .desc_y     (desc_y),
+    .desc_z0    (desc_z0),
+    .desc_z1    (desc_z1)
+);
+
+bind gather_enum_column check_column_heights u_check_heights (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .desc_take (desc_take),
+    .desc_xs   (desc_xs),
+    .desc_z0   (desc_z0),
+    .desc_z1   (desc_z1),
+    .a_v       (a_v),
+    .a_x       (a_x),
+    .a_a0      (a_a0),
+    .a_a1      (a_a1),
+    .a_z0      (a_z0),
+    .a_z1      (a_z1),
+    .z_lo      (z_lo),
+    .z_hi      (z_hi),
+    .zs        (zs),
+    .ze        (ze)
 );
