@@ -299,6 +299,49 @@ contributions held (in the skid buffer or waiting for their old voxel), every st
 stage for any time. Each voxel carries its pass number, which steers the band
 rows and the retire rule above.
 
+Coordinates by stepping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+U, V and W are formed from a base per voxel column and one product in z. For
+coordinate j (1 for U, 2 for V, 3 for W)::
+
+    Y_j(y)    = p_j2*y + p_j4                  per line, stepped by p_j2
+    B_j(x, y) = Y_j(y) + p_j1*x                per column, stepped by p_j1
+    U, V, W   = B_j(x, y) + p_j3*z             in the pipeline
+
+The line generator forms B_j at the first column xs of each line, beside its
+slope products. Two multiply-add units serve the three coordinates: the first
+gives U's base in the first cycle of a line and V's in the second, the second
+gives W's base. Y_j is held for the line in the product stage and steps by p_j2
+each time a line leaves that stage, empty lines included. Before the first
+line of a pass reaches the product stage the same units load Y_j(y_lo) =
+p_j4 + p_j2*y_lo. The column loop loads B_j with the line and adds p_j1 for
+each further column, empty columns included, and the voxels of a column carry
+its B_j through the column loop and into the pipeline. W is summed as one
+tree between stages 1 and 2, and U and V between stages 4 and 5.
+
+Every sum is exact. The following hold at each register that carries a base:
+
+- Y_j equals p_j2*y + p_j4 for the line in the product stage, or for the
+  next line to enter it. It is loaded with y = y_lo after every pass start
+  while no line has yet left the stage, and lines pass the stage in order of
+  y, one step each.
+- A line's B_j is Y_j + p_j1*xs, taken with its descriptor, whose first
+  column is xs.
+- The column loop's B_j equals p_j1*x + p_j2*y + p_j4 of the column it holds,
+  since x goes up by exactly one per step and B_j by exactly p_j1. Stages b
+  and c and the pipeline copy B_j with x, y and z under the same enables, so a
+  stall holds both and a column with no voxel still steps.
+- Reset clears only the valid bits. A view starts with a pass start, which
+  reloads Y_j before any line uses it, and the matrix is constant while any
+  voxel of the view is in flight.
+
+p_j1*x, p_j2*y and p_j4 each lie within +-2^27, so Y_j fits 29 bits and B_j 30
+bits signed, and U, V and W keep their 31 bits. The saturation of U and the
+clamp of V are applied to the exact sum as before. A check bound into the RTL
+on every bench run compares each base that enters the pipeline, each base in
+the column loop, and on_range, fraction, U and V with the direct formula.
+
 View start
 ~~~~~~~~~~
 
