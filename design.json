@@ -13,6 +13,7 @@
     "rtl/gather_band_fill.v",
     "rtl/gather_divider.v",
     "rtl/gather_enum_add.v",
+    "rtl/gather_enum_base.v",
     "rtl/gather_enum_column.v",
     "rtl/gather_enum_line.v",
     "rtl/gather_enum_plane.v",

@@ -78,6 +78,9 @@ module gather (
     wire [7:0]  enum_y;
     wire [7:0]  enum_z;
     wire [7:0]  enum_pass;
+    wire [29:0] enum_base_u;
+    wire [29:0] enum_base_v;
+    wire [29:0] enum_base_w;
     wire        enum_busy;
 
     wire        fill_active;
@@ -147,6 +150,9 @@ module gather (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .run              (run),
+        .p11              (p11),
+        .p12              (p12),
+        .p14              (p14),
         .p21              (p21),
         .p22              (p22),
         .p23              (p23),
@@ -168,6 +174,9 @@ module gather (
         .vox_y            (enum_y),
         .vox_z            (enum_z),
         .vox_pass         (enum_pass),
+        .vox_base_u       (enum_base_u),
+        .vox_base_v       (enum_base_v),
+        .vox_base_w       (enum_base_w),
         .vox_stall        (stall),
         .err_geometry     (err_geometry),
         .busy             (enum_busy)
@@ -179,24 +188,18 @@ module gather (
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .stall         (stall),
-        .p11           (p11),
-        .p12           (p12),
         .p13           (p13),
-        .p14           (p14),
-        .p21           (p21),
-        .p22           (p22),
         .p23           (p23),
-        .p24           (p24),
-        .p31           (p31),
-        .p32           (p32),
         .p33           (p33),
-        .p34           (p34),
         .view_base_low (view_base[1:0]),
         .vox_valid     (enum_valid),
         .vox_x         (enum_x),
         .vox_y         (enum_y),
         .vox_z         (enum_z),
         .vox_pass      (enum_pass),
+        .vox_base_u    (enum_base_u),
+        .vox_base_v    (enum_base_v),
+        .vox_base_w    (enum_base_w),
         .band_ren      (read_en),
         .band_raddr    (read_addr),
         .band0_dout    (band0_dout),

@@ -9,18 +9,27 @@ module gather_enum_column (
     input  wire [40:0] desc_z0,
     input  wire [40:0] desc_z1,
     input  wire [7:0]  desc_pass,
+    input  wire [29:0] desc_base_u,
+    input  wire [29:0] desc_base_v,
+    input  wire [29:0] desc_base_w,
     output wire        desc_take,
     input  wire [31:0] a0,           // slopes of the descriptor's pass
     input  wire [31:0] a1,
     input  wire [7:0]  z_lo,
     input  wire [7:0]  z_hi,
     input  wire [8:0]  z_cap,
+    input  wire [19:0] p11,          // coordinate steps per column
+    input  wire [19:0] p21,
+    input  wire [19:0] p31,
     input  wire        vox_stall,
     output wire        vox_valid,
     output wire [7:0]  vox_x,
     output wire [7:0]  vox_y,
     output wire [7:0]  vox_z,
     output wire [7:0]  vox_pass,
+    output wire [29:0] vox_base_u,
+    output wire [29:0] vox_base_v,
+    output wire [29:0] vox_base_w,
     output wire [7:0]  oldest_pass,  // pass of the oldest column held, when not idle
     output wire        idle
 );
@@ -191,6 +200,47 @@ module gather_enum_column (
             c_z <= c_z + 8'd1;
         end
     end
+
+    // COORDINATE BASES
+    // The bases step with a_x and move with the column, so each holds
+    // p_j1*x + p_j2*y + p_j4 of its stage's column.
+    reg [29:0] a_base_u;
+    reg [29:0] a_base_v;
+    reg [29:0] a_base_w;
+    reg [29:0] b_base_u;
+    reg [29:0] b_base_v;
+    reg [29:0] b_base_w;
+    reg [29:0] c_base_u;
+    reg [29:0] c_base_v;
+    reg [29:0] c_base_w;
+
+    always @(posedge clk) begin
+        if (a_adv) begin
+            if (a_more) begin
+                a_base_u <= a_base_u + {{10{p11[19]}}, p11};
+                a_base_v <= a_base_v + {{10{p21[19]}}, p21};
+                a_base_w <= a_base_w + {{10{p31[19]}}, p31};
+            end else begin
+                a_base_u <= desc_base_u;
+                a_base_v <= desc_base_v;
+                a_base_w <= desc_base_w;
+            end
+        end
+        if (b_adv) begin
+            b_base_u <= a_base_u;
+            b_base_v <= a_base_v;
+            b_base_w <= a_base_w;
+        end
+        if (c_done) begin
+            c_base_u <= b_base_u;
+            c_base_v <= b_base_v;
+            c_base_w <= b_base_w;
+        end
+    end
+
+    assign vox_base_u = c_base_u;
+    assign vox_base_v = c_base_v;
+    assign vox_base_w = c_base_w;
 
     assign vox_valid = c_vv;
     assign vox_x = c_x;

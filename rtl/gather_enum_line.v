@@ -22,6 +22,15 @@ module gather_enum_line (
     input  wire [7:0]  width,
     input  wire [7:0]  y_lo,
     input  wire [8:0]  lines,
+    input  wire [19:0] p11,
+    input  wire [19:0] p12,
+    input  wire [27:0] p14,
+    input  wire [19:0] p21,
+    input  wire [19:0] p22,
+    input  wire [27:0] p24,
+    input  wire [19:0] p31,
+    input  wire [19:0] p32,
+    input  wire [27:0] p34,
     output wire [31:0] a0,
     input  wire        desc_take,
     output reg         desc_valid,
@@ -30,6 +39,9 @@ module gather_enum_line (
     output reg  [7:0]  desc_y,
     output reg  [40:0] desc_z0,
     output reg  [40:0] desc_z1,
+    output wire [29:0] desc_base_u,
+    output wire [29:0] desc_base_v,
+    output wire [29:0] desc_base_w,
     output wire        idle
 );
 
@@ -368,6 +380,30 @@ module gather_enum_line (
             desc_z1 <= start1;
         end
     end
+
+    // COORDINATE BASES
+    gather_enum_base u_base (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (load),
+        .phase      (phase),
+        .move       (move),
+        .line_valid (v3),
+        .xs         (xs3),
+        .y_lo       (y_lo),
+        .p11        (p11),
+        .p12        (p12),
+        .p14        (p14),
+        .p21        (p21),
+        .p22        (p22),
+        .p24        (p24),
+        .p31        (p31),
+        .p32        (p32),
+        .p34        (p34),
+        .base_u     (desc_base_u),
+        .base_v     (desc_base_v),
+        .base_w     (desc_base_w)
+    );
 
     assign idle = ~active & ~v1 & ~v2 & ~v3 & ~desc_valid;
 

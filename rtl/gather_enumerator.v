@@ -4,6 +4,9 @@ module gather_enumerator (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        run,
+    input  wire [19:0] p11,
+    input  wire [19:0] p12,
+    input  wire [27:0] p14,
     input  wire [19:0] p21,
     input  wire [19:0] p22,
     input  wire [19:0] p23,
@@ -25,6 +28,9 @@ module gather_enumerator (
     output wire [7:0]  vox_y,
     output wire [7:0]  vox_z,
     output wire [7:0]  vox_pass,
+    output wire [29:0] vox_base_u,
+    output wire [29:0] vox_base_v,
+    output wire [29:0] vox_base_w,
     input  wire        vox_stall,
     output wire        err_geometry,
     output wire        busy
@@ -185,6 +191,9 @@ module gather_enumerator (
     wire [7:0]  desc_y;
     wire [40:0] desc_z0;
     wire [40:0] desc_z1;
+    wire [29:0] desc_base_u;
+    wire [29:0] desc_base_v;
+    wire [29:0] desc_base_w;
 
     gather_enum_line u_line (
         .clk        (clk),
@@ -209,6 +218,15 @@ module gather_enumerator (
         .width      (width),
         .y_lo       (y_lo),
         .lines      (lines),
+        .p11        (p11),
+        .p12        (p12),
+        .p14        (p14),
+        .p21        (p21),
+        .p22        (p22),
+        .p24        (p24),
+        .p31        (p31),
+        .p32        (p32),
+        .p34        (p34),
         .a0         (a0),
         .desc_take  (desc_take),
         .desc_valid (desc_valid),
@@ -217,6 +235,9 @@ module gather_enumerator (
         .desc_y     (desc_y),
         .desc_z0    (desc_z0),
         .desc_z1    (desc_z1),
+        .desc_base_u (desc_base_u),
+        .desc_base_v (desc_base_v),
+        .desc_base_w (desc_base_w),
         .idle       (line_idle)
     );
 
@@ -234,18 +255,27 @@ module gather_enumerator (
         .desc_z0    (desc_z0),
         .desc_z1    (desc_z1),
         .desc_pass  (pass),
+        .desc_base_u (desc_base_u),
+        .desc_base_v (desc_base_v),
+        .desc_base_w (desc_base_w),
         .desc_take  (desc_take),
         .a0         (a0),
         .a1         (next_a),
         .z_lo       (z_lo),
         .z_hi       (z_hi),
         .z_cap      (z_cap),
+        .p11        (p11),
+        .p21        (p21),
+        .p31        (p31),
         .vox_stall  (vox_stall),
         .vox_valid  (vox_valid),
         .vox_x      (vox_x),
         .vox_y      (vox_y),
         .vox_z      (vox_z),
         .vox_pass   (vox_pass),
+        .vox_base_u (vox_base_u),
+        .vox_base_v (vox_base_v),
+        .vox_base_w (vox_base_w),
         .oldest_pass (oldest_pass),
         .idle       (column_idle)
     );

@@ -4,24 +4,18 @@ module gather_pipe (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        stall,            // registered, holds every stage
-    input  wire [19:0] p11,
-    input  wire [19:0] p12,
     input  wire [19:0] p13,
-    input  wire [27:0] p14,
-    input  wire [19:0] p21,
-    input  wire [19:0] p22,
     input  wire [19:0] p23,
-    input  wire [27:0] p24,
-    input  wire [19:0] p31,
-    input  wire [19:0] p32,
     input  wire [19:0] p33,
-    input  wire [27:0] p34,
     input  wire [1:0]  view_base_low,    // view base mod 4
     input  wire        vox_valid,
     input  wire [7:0]  vox_x,
     input  wire [7:0]  vox_y,
     input  wire [7:0]  vox_z,
     input  wire [7:0]  vox_pass,
+    input  wire [29:0] vox_base_u,       // p_j1*x + p_j2*y + p_j4 of the voxel
+    input  wire [29:0] vox_base_v,
+    input  wire [29:0] vox_base_w,
     output wire [3:0]  band_ren,
     output wire [8:0]  band_raddr,
     input  wire [31:0] band0_dout,
@@ -82,7 +76,12 @@ module gather_pipe (
 
     // CARRIED FIELDS
     wire [23:0] coord_0;
+    wire [23:0] coord_1;
     wire [23:0] coord_3;
+    wire [23:0] coord_4;
+    wire [89:0] base_0;
+    wire [29:0] base_w_1;
+    wire [59:0] base_uv_4;
     wire [1:0]  sram_7;
     wire [1:0]  sram_9;
     wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
@@ -98,20 +97,65 @@ module gather_pipe (
 
     gather_pipe_delay #(
         .WIDTH (24),
-        .DEPTH (3)
-    ) u_coord_3 (
-        .stage_clk (stage_clk[3:1]),
+        .DEPTH (1)
+    ) u_coord_1 (
+        .stage_clk (stage_clk[1]),
         .data_in   (coord_0),
+        .data_out  (coord_1)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (24),
+        .DEPTH (2)
+    ) u_coord_3 (
+        .stage_clk (stage_clk[3:2]),
+        .data_in   (coord_1),
         .data_out  (coord_3)
     );
 
     gather_pipe_delay #(
         .WIDTH (24),
-        .DEPTH (STAGES - 4)
-    ) u_coord_out (
-        .stage_clk (stage_clk[STAGES-1:4]),
+        .DEPTH (1)
+    ) u_coord_4 (
+        .stage_clk (stage_clk[4]),
         .data_in   (coord_3),
+        .data_out  (coord_4)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (24),
+        .DEPTH (STAGES - 5)
+    ) u_coord_out (
+        .stage_clk (stage_clk[STAGES-1:5]),
+        .data_in   (coord_4),
         .data_out  (out_addr)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (90),
+        .DEPTH (1)
+    ) u_base_0 (
+        .stage_clk (stage_clk[0]),
+        .data_in   ({vox_base_w, vox_base_v, vox_base_u}),
+        .data_out  (base_0)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (30),
+        .DEPTH (1)
+    ) u_base_w_1 (
+        .stage_clk (stage_clk[1]),
+        .data_in   (base_0[89:60]),
+        .data_out  (base_w_1)
+    );
+
+    gather_pipe_delay #(
+        .WIDTH (60),
+        .DEPTH (4)
+    ) u_base_uv_4 (
+        .stage_clk (stage_clk[4:1]),
+        .data_in   (base_0[59:0]),
+        .data_out  (base_uv_4)
     );
 
     gather_pipe_delay #(
@@ -156,24 +200,10 @@ module gather_pipe (
         end
     endgenerate
 
-    // DEPTH PRODUCTS
-    wire [7:0] x0 = coord_0[7:0];
-    wire [7:0] y0 = coord_0[15:8];
-    wire [7:0] z0 = coord_0[23:16];
+    // DEPTH
+    wire [7:0] z1 = coord_1[23:16];
 
-    reg signed [27:0] depth_x;
-    reg signed [27:0] depth_y;
-    reg signed [27:0] depth_z;
-
-    always @(posedge stage_clk[1]) begin
-        depth_x <= $signed(p31) * $signed({1'b0, x0});
-        depth_y <= $signed(p32) * $signed({1'b0, y0});
-        depth_z <= $signed(p33) * $signed({1'b0, z0});
-    end
-
-    // DEPTH SUM
-    wire signed [30:0] depth = {{3{depth_x[27]}}, depth_x} + {{3{depth_y[27]}}, depth_y}
-                             + {{3{depth_z[27]}}, depth_z} + {{3{p34[27]}}, p34};
+    wire signed [30:0] depth = $signed(base_w_1) + $signed(p33) * $signed({1'b0, z1});
 
     reg        on_range_2;
     reg [15:0] fraction_2;
@@ -215,35 +245,14 @@ module gather_pipe (
         on_range_6 <= on_range_5;
     end
 
-    // DETECTOR PRODUCTS
-    wire [7:0] x3 = coord_3[7:0];
-    wire [7:0] y3 = coord_3[15:8];
-    wire [7:0] z3 = coord_3[23:16];
-
-    reg signed [27:0] col_x;
-    reg signed [27:0] col_y;
-    reg signed [27:0] col_z;
-    reg signed [27:0] row_x;
-    reg signed [27:0] row_y;
-    reg signed [27:0] row_z;
-
-    always @(posedge stage_clk[4]) begin
-        col_x <= $signed(p11) * $signed({1'b0, x3});
-        col_y <= $signed(p12) * $signed({1'b0, y3});
-        col_z <= $signed(p13) * $signed({1'b0, z3});
-        row_x <= $signed(p21) * $signed({1'b0, x3});
-        row_y <= $signed(p22) * $signed({1'b0, y3});
-        row_z <= $signed(p23) * $signed({1'b0, z3});
-    end
-
-    // DETECTOR SUMS
+    // DETECTOR COORDINATES U AND V
     // U saturates to 27 bits and V is clamped to [0, 2^25). Beyond those
     // limits u is off the detector and fv is clamped to 0 or 255 for every W
     // in [1, 2), so the result is unchanged.
-    wire signed [30:0] col_sum = {{3{col_x[27]}}, col_x} + {{3{col_y[27]}}, col_y}
-                               + {{3{col_z[27]}}, col_z} + {{3{p14[27]}}, p14};
-    wire signed [30:0] row_sum = {{3{row_x[27]}}, row_x} + {{3{row_y[27]}}, row_y}
-                               + {{3{row_z[27]}}, row_z} + {{3{p24[27]}}, p24};
+    wire [7:0] z4 = coord_4[23:16];
+
+    wire signed [30:0] col_sum = $signed(base_uv_4[29:0]) + $signed(p13) * $signed({1'b0, z4});
+    wire signed [30:0] row_sum = $signed(base_uv_4[59:30]) + $signed(p23) * $signed({1'b0, z4});
 
     wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
     wire row_fits = (row_sum[30:25] == 6'h00);

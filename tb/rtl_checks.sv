@@ -186,6 +186,90 @@ module check_plane_record (
     end
 endmodule
 
+// gather: U, V and W come from bases stepped per line and per column. Every base held
+// by the column loop and every base entering the pipeline equals p_j1*x + p_j2*y + p_j4
+// of its column, and on_range, fraction, U and V at stages 2 and 5 equal the direct
+// formula of the voxel there.
+module check_coordinates (
+    input wire        clk,
+    input wire        rst_n,
+    input wire [19:0] p11,
+    input wire [19:0] p12,
+    input wire [19:0] p13,
+    input wire [27:0] p14,
+    input wire [19:0] p21,
+    input wire [19:0] p22,
+    input wire [19:0] p23,
+    input wire [27:0] p24,
+    input wire [19:0] p31,
+    input wire [19:0] p32,
+    input wire [19:0] p33,
+    input wire [27:0] p34,
+    input wire        a_valid,
+    input wire [7:0]  a_x,
+    input wire [7:0]  a_y,
+    input wire [89:0] a_base,
+    input wire        c_valid,
+    input wire [7:0]  c_x,
+    input wire [7:0]  c_y,
+    input wire [89:0] c_base,
+    input wire [13:0] load,
+    input wire [13:0] valid,
+    input wire [23:0] vox_coord,
+    input wire [89:0] base_0,
+    input wire        on_range_2,
+    input wire [15:0] fraction_2,
+    input wire [26:0] col_5,
+    input wire [24:0] row_5
+);
+    logic [23:0] coord [0:5];
+    longint      u, v, w;
+
+    function automatic longint direct(logic [19:0] f1, logic [19:0] f2, logic [19:0] f3, logic [27:0] f4,
+                                      logic [7:0] x, logic [7:0] y, logic [7:0] z);
+        return longint'($signed(f1)) * longint'(x) + longint'($signed(f2)) * longint'(y)
+             + longint'($signed(f3)) * longint'(z) + longint'($signed(f4));
+    endfunction
+
+    function automatic bit bases_differ(logic [89:0] base, logic [7:0] x, logic [7:0] y);
+        return longint'($signed(base[29:0])) != direct(p11, p12, 20'd0, p14, x, y, 8'd0)
+            || longint'($signed(base[59:30])) != direct(p21, p22, 20'd0, p24, x, y, 8'd0)
+            || longint'($signed(base[89:60])) != direct(p31, p32, 20'd0, p34, x, y, 8'd0);
+    endfunction
+
+    initial $display("BENCH RTL check in %m: stepped coordinate bases and U, V, W equal the direct products");
+
+    always @(posedge clk) begin
+        for (int k = 5; k > 0; k--)
+            if (load[k]) coord[k] <= coord[k-1];
+        if (load[0]) coord[0] <= vox_coord;
+    end
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if (a_valid && bases_differ(a_base, a_x, a_y))
+                $fatal(1, "column loop stage a: bases %h of column x %0d y %0d", a_base, a_x, a_y);
+            if (c_valid && bases_differ(c_base, c_x, c_y))
+                $fatal(1, "column loop stage c: bases %h of column x %0d y %0d", c_base, c_x, c_y);
+            if (valid[0] && bases_differ(base_0, coord[0][7:0], coord[0][15:8]))
+                $fatal(1, "pipeline stage 0: bases %h of voxel %h", base_0, coord[0]);
+            if (valid[2]) begin
+                w = direct(p31, p32, p33, p34, coord[2][7:0], coord[2][15:8], coord[2][23:16]);
+                if (on_range_2 !== (w >= 65536 && w < 131072) || fraction_2 !== w[15:0])
+                    $fatal(1, "stage 2: on_range %b fraction %04h, W of voxel %h is %0d", on_range_2, fraction_2, coord[2], w);
+            end
+            if (valid[5]) begin
+                u = direct(p11, p12, p13, p14, coord[5][7:0], coord[5][15:8], coord[5][23:16]);
+                v = direct(p21, p22, p23, p24, coord[5][7:0], coord[5][15:8], coord[5][23:16]);
+                u = (u > 67108863) ? 67108863 : (u < -67108864) ? -67108864 : u;
+                v = (v > 33554431) ? 33554431 : (v < 0) ? 0 : v;
+                if (col_5 !== u[26:0] || row_5 !== v[24:0])
+                    $fatal(1, "stage 5: col %h row %h, voxel %h gives %h and %h", col_5, row_5, coord[5], u[26:0], v[24:0]);
+            end
+        end
+    end
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -238,4 +322,37 @@ bind gather_enumerator check_plane_record u_check_record (
     .rst_n       (rst_n),
     .record_load (record_load),
     .engine_busy (engine_busy)
+);
+
+bind gather check_coordinates u_check_coordinates (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .p11        (p11),
+    .p12        (p12),
+    .p13        (p13),
+    .p14        (p14),
+    .p21        (p21),
+    .p22        (p22),
+    .p23        (p23),
+    .p24        (p24),
+    .p31        (p31),
+    .p32        (p32),
+    .p33        (p33),
+    .p34        (p34),
+    .a_valid    (u_enum.u_column.a_v),
+    .a_x        (u_enum.u_column.a_x),
+    .a_y        (u_enum.u_column.a_y),
+    .a_base     ({u_enum.u_column.a_base_w, u_enum.u_column.a_base_v, u_enum.u_column.a_base_u}),
+    .c_valid    (u_enum.u_column.c_v),
+    .c_x        (u_enum.u_column.c_x),
+    .c_y        (u_enum.u_column.c_y),
+    .c_base     ({u_enum.u_column.c_base_w, u_enum.u_column.c_base_v, u_enum.u_column.c_base_u}),
+    .load       (u_pipe.load),
+    .valid      (u_pipe.valid),
+    .vox_coord  ({enum_z, enum_y, enum_x}),
+    .base_0     (u_pipe.base_0),
+    .on_range_2 (u_pipe.on_range_2),
+    .fraction_2 (u_pipe.fraction_2),
+    .col_5      (u_pipe.col_5),
+    .row_5      (u_pipe.row_5)
 );

@@ -1,0 +1,93 @@
+// Line bases p_j1*xs + p_j2*y + p_j4 of U, V and W for the column loop.
+module gather_enum_base (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        load,
+    input  wire        phase,
+    input  wire        move,
+    input  wire        line_valid,   // a line in the product stage
+    input  wire [7:0]  xs,
+    input  wire [7:0]  y_lo,
+    input  wire [19:0] p11,
+    input  wire [19:0] p12,
+    input  wire [27:0] p14,
+    input  wire [19:0] p21,
+    input  wire [19:0] p22,
+    input  wire [27:0] p24,
+    input  wire [19:0] p31,
+    input  wire [19:0] p32,
+    input  wire [27:0] p34,
+    output reg  [29:0] base_u,
+    output reg  [29:0] base_v,
+    output reg  [29:0] base_w
+);
+
+    // PASS START
+    // Until the first line of a pass leaves the product stage the units load
+    // the y part of line y_lo instead of forming bases.
+    reg  started;
+    wire init;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+        end else if (load) begin
+            started <= 1'b0;
+        end else if (move & line_valid) begin
+            started <= 1'b1;
+        end
+    end
+
+    assign init = ~line_valid & ~started;
+
+    // MULTIPLY-ADD UNITS
+    reg signed [28:0] line_u;
+    reg signed [28:0] line_v;
+    reg signed [28:0] line_w;
+
+    wire signed [8:0]  count    = $signed({1'b0, init ? y_lo : xs});
+    wire signed [19:0] factor_a = init ? (phase ? p22 : p12) : (phase ? p21 : p11);
+    wire signed [28:0] addend_a = init ? $signed({phase ? p24[27] : p14[27], phase ? p24 : p14})
+                                       : (phase ? line_v : line_u);
+    wire signed [19:0] factor_b = init ? p32 : p31;
+    wire signed [28:0] addend_b = init ? $signed({p34[27], p34}) : line_w;
+
+    wire signed [29:0] sum_a = addend_a + factor_a * count;
+    wire signed [29:0] sum_b = addend_b + factor_b * count;
+
+    // Y PARTS
+    always @(posedge clk) begin
+        if (init & ~phase) begin
+            line_u <= sum_a[28:0];
+        end else if (move & line_valid) begin
+            line_u <= line_u + $signed({{9{p12[19]}}, p12});
+        end
+
+        if (init & phase) begin
+            line_v <= sum_a[28:0];
+        end else if (move & line_valid) begin
+            line_v <= line_v + $signed({{9{p22[19]}}, p22});
+        end
+
+        if (init) begin
+            line_w <= sum_b[28:0];
+        end else if (move & line_valid) begin
+            line_w <= line_w + $signed({{9{p32[19]}}, p32});
+        end
+    end
+
+    // LINE BASES
+    reg [29:0] first_u;
+
+    always @(posedge clk) begin
+        if (!phase) begin
+            first_u <= sum_a;
+        end
+        if (move) begin
+            base_u <= first_u;
+            base_v <= sum_a;
+            base_w <= sum_b;
+        end
+    end
+
+endmodule
