@@ -2,6 +2,7 @@
 module gather_enum_base (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        load,
     input  wire        phase,
     input  wire        move,
@@ -56,38 +57,71 @@ module gather_enum_base (
     wire signed [29:0] sum_b = addend_b + factor_b * count;
 
     // Y PARTS
-    always @(posedge clk) begin
-        if (init & ~phase) begin
-            line_u <= sum_a[28:0];
-        end else if (move & line_valid) begin
-            line_u <= line_u + $signed({{9{p12[19]}}, p12});
-        end
+    wire step = move & line_valid;
+    wire line_u_clk;
+    wire line_v_clk;
+    wire line_w_clk;
 
-        if (init & phase) begin
-            line_v <= sum_a[28:0];
-        end else if (move & line_valid) begin
-            line_v <= line_v + $signed({{9{p22[19]}}, p22});
-        end
+    clock_gate u_line_u_gate (
+        .clk         (clk),
+        .enable      ((init & ~phase) | step),
+        .test_enable (scan_en),
+        .gated_clk   (line_u_clk)
+    );
 
-        if (init) begin
-            line_w <= sum_b[28:0];
-        end else if (move & line_valid) begin
-            line_w <= line_w + $signed({{9{p32[19]}}, p32});
-        end
+    clock_gate u_line_v_gate (
+        .clk         (clk),
+        .enable      ((init & phase) | step),
+        .test_enable (scan_en),
+        .gated_clk   (line_v_clk)
+    );
+
+    clock_gate u_line_w_gate (
+        .clk         (clk),
+        .enable      (init | step),
+        .test_enable (scan_en),
+        .gated_clk   (line_w_clk)
+    );
+
+    always @(posedge line_u_clk) begin
+        line_u <= init ? sum_a[28:0] : line_u + $signed({{9{p12[19]}}, p12});
+    end
+
+    always @(posedge line_v_clk) begin
+        line_v <= init ? sum_a[28:0] : line_v + $signed({{9{p22[19]}}, p22});
+    end
+
+    always @(posedge line_w_clk) begin
+        line_w <= init ? sum_b[28:0] : line_w + $signed({{9{p32[19]}}, p32});
     end
 
     // LINE BASES
-    reg [29:0] first_u;
+    reg  [29:0] first_u;
+    wire        first_clk;
+    wire        base_clk;
 
-    always @(posedge clk) begin
-        if (!phase) begin
-            first_u <= sum_a;
-        end
-        if (move) begin
-            base_u <= first_u;
-            base_v <= sum_a;
-            base_w <= sum_b;
-        end
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (~phase),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk)
+    );
+
+    always @(posedge first_clk) begin
+        first_u <= sum_a;
+    end
+
+    always @(posedge base_clk) begin
+        base_u <= first_u;
+        base_v <= sum_a;
+        base_w <= sum_b;
     end
 
 endmodule

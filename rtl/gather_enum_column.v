@@ -2,6 +2,7 @@
 module gather_enum_column (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        desc_valid,
     input  wire [7:0]  desc_xs,
     input  wire [7:0]  desc_xe,
@@ -214,28 +215,53 @@ module gather_enum_column (
     reg [29:0] c_base_v;
     reg [29:0] c_base_w;
 
-    always @(posedge clk) begin
-        if (a_adv) begin
-            if (a_more) begin
-                a_base_u <= a_base_u + {{10{p11[19]}}, p11};
-                a_base_v <= a_base_v + {{10{p21[19]}}, p21};
-                a_base_w <= a_base_w + {{10{p31[19]}}, p31};
-            end else begin
-                a_base_u <= desc_base_u;
-                a_base_v <= desc_base_v;
-                a_base_w <= desc_base_w;
-            end
+    wire a_base_clk;
+    wire b_base_clk;
+    wire c_base_clk;
+
+    clock_gate u_a_base_gate (
+        .clk         (clk),
+        .enable      (a_adv),
+        .test_enable (scan_en),
+        .gated_clk   (a_base_clk)
+    );
+
+    clock_gate u_b_base_gate (
+        .clk         (clk),
+        .enable      (b_adv),
+        .test_enable (scan_en),
+        .gated_clk   (b_base_clk)
+    );
+
+    clock_gate u_c_base_gate (
+        .clk         (clk),
+        .enable      (c_done),
+        .test_enable (scan_en),
+        .gated_clk   (c_base_clk)
+    );
+
+    always @(posedge a_base_clk) begin
+        if (a_more) begin
+            a_base_u <= a_base_u + {{10{p11[19]}}, p11};
+            a_base_v <= a_base_v + {{10{p21[19]}}, p21};
+            a_base_w <= a_base_w + {{10{p31[19]}}, p31};
+        end else begin
+            a_base_u <= desc_base_u;
+            a_base_v <= desc_base_v;
+            a_base_w <= desc_base_w;
         end
-        if (b_adv) begin
-            b_base_u <= a_base_u;
-            b_base_v <= a_base_v;
-            b_base_w <= a_base_w;
-        end
-        if (c_done) begin
-            c_base_u <= b_base_u;
-            c_base_v <= b_base_v;
-            c_base_w <= b_base_w;
-        end
+    end
+
+    always @(posedge b_base_clk) begin
+        b_base_u <= a_base_u;
+        b_base_v <= a_base_v;
+        b_base_w <= a_base_w;
+    end
+
+    always @(posedge c_base_clk) begin
+        c_base_u <= b_base_u;
+        c_base_v <= b_base_v;
+        c_base_w <= b_base_w;
     end
 
     assign vox_base_u = c_base_u;

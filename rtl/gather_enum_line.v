@@ -385,6 +385,7 @@ module gather_enum_line (
     gather_enum_base u_base (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .load       (load),
         .phase      (phase),
         .move       (move),

@@ -248,6 +248,7 @@ module gather_enumerator (
     gather_enum_column u_column (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .desc_valid (desc_valid),
         .desc_xs    (desc_xs),
         .desc_xe    (desc_xe),
