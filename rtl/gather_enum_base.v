@@ -42,19 +42,25 @@ module gather_enum_base (
     assign init = ~line_valid & ~started;
 
     // MULTIPLY-ADD UNITS
+    // Unit a forms U in the first cycle of a line and V in the second. Unit b
+    // forms W from the low half of the count in the first cycle and the high
+    // half in the second.
     reg signed [28:0] line_u;
     reg signed [28:0] line_v;
     reg signed [28:0] line_w;
+    reg signed [29:0] part_w;
 
-    wire signed [8:0]  count    = $signed({1'b0, init ? y_lo : xs});
+    wire        [7:0]  count    = init ? y_lo : xs;
     wire signed [19:0] factor_a = init ? (phase ? p22 : p12) : (phase ? p21 : p11);
     wire signed [28:0] addend_a = init ? $signed({phase ? p24[27] : p14[27], phase ? p24 : p14})
                                        : (phase ? line_v : line_u);
     wire signed [19:0] factor_b = init ? p32 : p31;
-    wire signed [28:0] addend_b = init ? $signed({p34[27], p34}) : line_w;
+    wire signed [23:0] shift_b  = phase ? {factor_b, 4'd0} : {{4{factor_b[19]}}, factor_b};
+    wire signed [4:0]  digit_b  = $signed({1'b0, phase ? count[7:4] : count[3:0]});
+    wire signed [29:0] addend_b = phase ? part_w : init ? $signed({{2{p34[27]}}, p34}) : $signed({line_w[28], line_w});
 
-    wire signed [29:0] sum_a = addend_a + factor_a * count;
-    wire signed [29:0] sum_b = addend_b + factor_b * count;
+    wire signed [29:0] sum_a = addend_a + factor_a * $signed({1'b0, count});
+    wire signed [29:0] sum_b = addend_b + shift_b * digit_b;
 
     // Y PARTS
     wire step = move & line_valid;
@@ -78,7 +84,7 @@ module gather_enum_base (
 
     clock_gate u_line_w_gate (
         .clk         (clk),
-        .enable      (init | step),
+        .enable      ((init & phase) | step),
         .test_enable (scan_en),
         .gated_clk   (line_w_clk)
     );
@@ -116,6 +122,7 @@ module gather_enum_base (
 
     always @(posedge first_clk) begin
         first_u <= sum_a;
+        part_w  <= sum_b;
     end
 
     always @(posedge base_clk) begin
