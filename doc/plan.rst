@@ -310,24 +310,32 @@ coordinate j (1 for U, 2 for V, 3 for W)::
     U, V, W   = B_j(x, y) + p_j3*z             in the pipeline
 
 The line generator forms B_j at the first column xs of each line, beside its
-slope products. Two multiply-add units serve the three coordinates: the first
-gives U's base in the first cycle of a line and V's in the second, the second
-gives W's base. Y_j is held for the line in the product stage and steps by p_j2
-each time a line leaves that stage, empty lines included. Before the first
-line of a pass reaches the product stage the same units load Y_j(y_lo) =
-p_j4 + p_j2*y_lo. The column loop loads B_j with the line and adds p_j1 for
+slope products. Two multiply-add units serve the three coordinates. A 20 x 8
+unit gives U's base in the first cycle of a line and V's in the second. A
+20 x 4 unit gives W's base, from the low four bits of xs in the first cycle
+and the high four bits, weighted by 16, in the second. Y_j is held for the
+line in the product stage and steps by p_j2 each time a line leaves that
+stage, empty lines included. Before the first line of a pass reaches the
+product stage the same units load Y_j(y_lo) = p_j4 + p_j2*y_lo. The column loop loads B_j with the line and adds p_j1 for
 each further column, empty columns included, and the voxels of a column carry
 its B_j through the column loop and into the pipeline. W is summed as one
-tree between stages 1 and 2, and U and V between stages 4 and 5.
+tree between stages 1 and 2, and U and V between stages 4 and 5. The base
+registers load through eight clock gates of their own, which brings the
+gather to 79 gates.
 
 Every sum is exact. The following hold at each register that carries a base:
 
 - Y_j equals p_j2*y + p_j4 for the line in the product stage, or for the
-  next line to enter it. It is loaded with y = y_lo after every pass start
-  while no line has yet left the stage, and lines pass the stage in order of
-  y, one step each.
+  next line to enter it. It is loaded with y = y_lo in every cycle from a
+  pass start until the first line of the pass enters the stage, and lines
+  pass the stage in order of y, one step each. The first line enters no
+  earlier than six cycles after the pass start, when both cycles of each
+  load have passed.
 - A line's B_j is Y_j + p_j1*xs, taken with its descriptor, whose first
-  column is xs.
+  column is xs. W's two halves add up to p31*xs because
+  xs = xs[3:0] + 16*xs[7:4]. The first cycle of a line lasts exactly one
+  clock, and the second, which repeats while the descriptor waits, sees the
+  same inputs each time.
 - The column loop's B_j equals p_j1*x + p_j2*y + p_j4 of the column it holds,
   since x goes up by exactly one per step and B_j by exactly p_j1. Stages b
   and c and the pipeline copy B_j with x, y and z under the same enables, so a
