@@ -349,6 +349,9 @@ bits signed, and U, V and W keep their 31 bits. The saturation of U and the
 clamp of V are applied to the exact sum as before. A check bound into the RTL
 on every bench run compares each base that enters the pipeline, each base in
 the column loop, and on_range, fraction, U and V with the direct formula.
+The units select on a copy of the line generator's phase register, kept off
+the select of the slope multiplier for timing, and a second check compares the
+copy with the original in every cycle.
 
 View start
 ~~~~~~~~~~
