@@ -4,7 +4,6 @@ module gather_enum_base (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        load,
-    input  wire        phase,
     input  wire        move,
     input  wire        line_valid,   // a line in the product stage
     input  wire [7:0]  xs,
@@ -40,6 +39,23 @@ module gather_enum_base (
     end
 
     assign init = ~line_valid & ~started;
+
+    // SECOND CYCLE OF A LINE
+    // A copy of the line generator's phase, kept here so that the selects of
+    // the units do not load the select of its slope multiplier.
+    reg phase;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 1'b0;
+        end else if (load) begin
+            phase <= 1'b0;
+        end else if (!phase) begin
+            phase <= 1'b1;
+        end else if (move) begin
+            phase <= 1'b0;
+        end
+    end
 
     // MULTIPLY-ADD UNITS
     // Unit a forms U in the first cycle of a line and V in the second. Unit b

@@ -387,7 +387,6 @@ module gather_enum_line (
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .load       (load),
-        .phase      (phase),
         .move       (move),
         .line_valid (v3),
         .xs         (xs3),

@@ -270,6 +270,20 @@ module check_coordinates (
     end
 endmodule
 
+// gather_enum_base: its copy of the line generator's phase equals the original in every
+// cycle.
+module check_base_phase (
+    input wire clk,
+    input wire rst_n,
+    input wire phase,
+    input wire copy
+);
+    initial $display("BENCH RTL check in %m: phase copy of the line base units");
+    always @(negedge clk)
+        if (rst_n && copy !== phase)
+            $fatal(1, "phase copy %b, line generator phase %b", copy, phase);
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -355,4 +369,11 @@ bind gather check_coordinates u_check_coordinates (
     .fraction_2 (u_pipe.fraction_2),
     .col_5      (u_pipe.col_5),
     .row_5      (u_pipe.row_5)
+);
+
+bind gather_enum_line check_base_phase u_check_phase (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .phase (phase),
+    .copy  (u_base.phase)
 );
