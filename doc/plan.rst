@@ -320,7 +320,7 @@ product stage the same units load Y_j(y_lo) = p_j4 + p_j2*y_lo. The column loop 
 each further column, empty columns included, and the voxels of a column carry
 its B_j through the column loop and into the pipeline. W is summed as one
 tree between stages 1 and 2, and U and V between stages 4 and 5. The base
-registers load through eight clock gates of their own, which the gather adds
+registers load through seven clock gates of their own, which the gather adds
 to those of the clock gate table.
 
 Every sum is exact. The following hold at each register that carries a base:
