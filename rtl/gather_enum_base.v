@@ -23,7 +23,7 @@ module gather_enum_base (
 );
 
     // PASS START
-    // Until the first line of a pass leaves the product stage the units load
+    // Until the first line of a pass enters the product stage the units load
     // the y part of line y_lo instead of forming bases.
     reg  started;
     wire init;
@@ -81,8 +81,7 @@ module gather_enum_base (
     // Y PARTS
     wire step = move & line_valid;
     wire line_u_clk;
-    wire line_v_clk;
-    wire line_w_clk;
+    wire line_vw_clk;
 
     clock_gate u_line_u_gate (
         .clk         (clk),
@@ -91,29 +90,19 @@ module gather_enum_base (
         .gated_clk   (line_u_clk)
     );
 
-    clock_gate u_line_v_gate (
+    clock_gate u_line_vw_gate (
         .clk         (clk),
         .enable      ((init & phase) | step),
         .test_enable (scan_en),
-        .gated_clk   (line_v_clk)
-    );
-
-    clock_gate u_line_w_gate (
-        .clk         (clk),
-        .enable      ((init & phase) | step),
-        .test_enable (scan_en),
-        .gated_clk   (line_w_clk)
+        .gated_clk   (line_vw_clk)
     );
 
     always @(posedge line_u_clk) begin
         line_u <= init ? sum_a[28:0] : line_u + $signed({{9{p12[19]}}, p12});
     end
 
-    always @(posedge line_v_clk) begin
+    always @(posedge line_vw_clk) begin
         line_v <= init ? sum_a[28:0] : line_v + $signed({{9{p22[19]}}, p22});
-    end
-
-    always @(posedge line_w_clk) begin
         line_w <= init ? sum_b[28:0] : line_w + $signed({{9{p32[19]}}, p32});
     end
 
