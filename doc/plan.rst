@@ -311,17 +311,18 @@ coordinate j (1 for U, 2 for V, 3 for W)::
 
 The line generator forms B_j at the first column xs of each line, beside its
 slope products. Two multiply-add units serve the three coordinates. A 20 x 8
-unit gives U's base in the first cycle of a line and V's in the second. A
-20 x 4 unit gives W's base, from the low four bits of xs in the first cycle
-and the high four bits, weighted by 16, in the second. Y_j is held for the
-line in the product stage and steps by p_j2 each time a line leaves that
-stage, empty lines included. Before the first line of a pass reaches the
-product stage the same units load Y_j(y_lo) = p_j4 + p_j2*y_lo. The column loop loads B_j with the line and adds p_j1 for
-each further column, empty columns included, and the voxels of a column carry
-its B_j through the column loop and into the pipeline. W is summed as one
-tree between stages 1 and 2, and U and V between stages 4 and 5. The base
-registers load through seven clock gates of their own, which the gather adds
-to those of the clock gate table.
+unit gives U's base in the first cycle of a line and V's in the second. A 20 x
+4 unit gives W's base, from the low four bits of xs in the first cycle and the
+high four bits, weighted by 16, in the second. Y_j is held for the line in the
+product stage and steps by p_j2 each time a line leaves that stage, empty lines
+included. Before the first line of a pass reaches the product stage the same
+units load Y_j(y_lo) = p_j4 + p_j2*y_lo. The column loop loads B_j with the
+line and adds p_j1 for each further column, empty columns included, and the
+voxels of a column carry its B_j to the pipeline. U, V and W are summed there,
+one tree each, as the voxel enters, and only the saturated U, the clamped V,
+on_range and fraction travel on to stages 5 and 2, where the later stages read
+them. The base registers load through seven clock gates of their own, which the
+gather adds to those of the clock gate table.
 
 Every sum is exact. The following hold at each register that carries a base:
 
@@ -338,8 +339,9 @@ Every sum is exact. The following hold at each register that carries a base:
   same inputs each time.
 - The column loop's B_j equals p_j1*x + p_j2*y + p_j4 of the column it holds,
   since x goes up by exactly one per step and B_j by exactly p_j1. Stages b
-  and c and the pipeline copy B_j with x, y and z under the same enables, so a
-  stall holds both and a column with no voxel still steps.
+  and c copy B_j with x and y under the same enables, so a stall holds both
+  and a column with no voxel still steps. Each voxel leaves stage c with the
+  B_j of its column and its own z.
 - Reset clears only the valid bits. A view starts with a pass start, which
   reloads Y_j before any line uses it, and the matrix is constant while any
   voxel of the view is in flight.
@@ -347,11 +349,11 @@ Every sum is exact. The following hold at each register that carries a base:
 p_j1*x, p_j2*y and p_j4 each lie within +-2^27, so Y_j fits 29 bits and B_j 30
 bits signed, and U, V and W keep their 31 bits. The saturation of U and the
 clamp of V are applied to the exact sum as before. A check bound into the RTL
-on every bench run compares each base that enters the pipeline, each base in
-the column loop, and on_range, fraction, U and V with the direct formula.
-The units select on a copy of the line generator's phase register, kept off
-the select of the slope multiplier for timing, and a second check compares the
-copy with the original in every cycle.
+on every bench run compares each base in the column loop with p_j1*x + p_j2*y +
+p_j4, and on_range, fraction, U and V at stages 0, 2 and 5 with the direct
+formula. The units select on a copy of the line generator's phase register,
+kept off the select of the slope multiplier for timing, and a second check
+compares the copy with the original in every cycle.
 
 View start
 ~~~~~~~~~~
