@@ -76,12 +76,7 @@ module gather_pipe (
 
     // CARRIED FIELDS
     wire [23:0] coord_0;
-    wire [23:0] coord_1;
     wire [23:0] coord_3;
-    wire [23:0] coord_4;
-    wire [89:0] base_0;
-    wire [29:0] base_w_1;
-    wire [59:0] base_uv_4;
     wire [1:0]  sram_7;
     wire [1:0]  sram_9;
     wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
@@ -97,65 +92,20 @@ module gather_pipe (
 
     gather_pipe_delay #(
         .WIDTH (24),
-        .DEPTH (1)
-    ) u_coord_1 (
-        .stage_clk (stage_clk[1]),
-        .data_in   (coord_0),
-        .data_out  (coord_1)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (24),
-        .DEPTH (2)
+        .DEPTH (3)
     ) u_coord_3 (
-        .stage_clk (stage_clk[3:2]),
-        .data_in   (coord_1),
+        .stage_clk (stage_clk[3:1]),
+        .data_in   (coord_0),
         .data_out  (coord_3)
     );
 
     gather_pipe_delay #(
         .WIDTH (24),
-        .DEPTH (1)
-    ) u_coord_4 (
-        .stage_clk (stage_clk[4]),
-        .data_in   (coord_3),
-        .data_out  (coord_4)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (24),
-        .DEPTH (STAGES - 5)
+        .DEPTH (STAGES - 4)
     ) u_coord_out (
-        .stage_clk (stage_clk[STAGES-1:5]),
-        .data_in   (coord_4),
+        .stage_clk (stage_clk[STAGES-1:4]),
+        .data_in   (coord_3),
         .data_out  (out_addr)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (90),
-        .DEPTH (1)
-    ) u_base_0 (
-        .stage_clk (stage_clk[0]),
-        .data_in   ({vox_base_w, vox_base_v, vox_base_u}),
-        .data_out  (base_0)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (30),
-        .DEPTH (1)
-    ) u_base_w_1 (
-        .stage_clk (stage_clk[1]),
-        .data_in   (base_0[89:60]),
-        .data_out  (base_w_1)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (60),
-        .DEPTH (4)
-    ) u_base_uv_4 (
-        .stage_clk (stage_clk[4:1]),
-        .data_in   (base_0[59:0]),
-        .data_out  (base_uv_4)
     );
 
     gather_pipe_delay #(
@@ -200,17 +150,44 @@ module gather_pipe (
         end
     endgenerate
 
+    // COORDINATES
+    // U, V and W are summed as the voxel enters, so that only the fields
+    // that later stages read travel on. U saturates to 27 bits and V is
+    // clamped to [0, 2^25). Beyond those limits u is off the detector and fv
+    // is clamped to 0 or 255 for every W in [1, 2), so the result is unchanged.
+    wire signed [30:0] col_sum = $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
+    wire signed [30:0] row_sum = $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
+    wire signed [30:0] depth   = $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
+
+    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
+    wire row_fits = (row_sum[30:25] == 6'h00);
+
+    reg [26:0] col_0;
+    reg [24:0] row_0;
+    reg        on_range_0;
+    reg [15:0] fraction_0;
+
+    always @(posedge stage_clk[0]) begin
+        col_0      <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
+        row_0      <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
+        on_range_0 <= (depth[30:16] == 15'd1);
+        fraction_0 <= depth[15:0];
+    end
+
     // DEPTH
-    wire [7:0] z1 = coord_1[23:16];
-
-    wire signed [30:0] depth = $signed(base_w_1) + $signed(p33) * $signed({1'b0, z1});
-
+    reg        on_range_1;
+    reg [15:0] fraction_1;
     reg        on_range_2;
     reg [15:0] fraction_2;
 
+    always @(posedge stage_clk[1]) begin
+        on_range_1 <= on_range_0;
+        fraction_1 <= fraction_0;
+    end
+
     always @(posedge stage_clk[2]) begin
-        on_range_2 <= (depth[30:16] == 15'd1);
-        fraction_2 <= depth[15:0];
+        on_range_2 <= on_range_1;
+        fraction_2 <= fraction_1;
     end
 
     // RECIPROCAL
@@ -246,23 +223,23 @@ module gather_pipe (
     end
 
     // DETECTOR COORDINATES U AND V
-    // U saturates to 27 bits and V is clamped to [0, 2^25). Beyond those
-    // limits u is off the detector and fv is clamped to 0 or 255 for every W
-    // in [1, 2), so the result is unchanged.
-    wire [7:0] z4 = coord_4[23:16];
+    wire [51:0] detector_4;
 
-    wire signed [30:0] col_sum = $signed(base_uv_4[29:0]) + $signed(p13) * $signed({1'b0, z4});
-    wire signed [30:0] row_sum = $signed(base_uv_4[59:30]) + $signed(p23) * $signed({1'b0, z4});
-
-    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
-    wire row_fits = (row_sum[30:25] == 6'h00);
+    gather_pipe_delay #(
+        .WIDTH (52),
+        .DEPTH (4)
+    ) u_detector_4 (
+        .stage_clk (stage_clk[4:1]),
+        .data_in   ({row_0, col_0}),
+        .data_out  (detector_4)
+    );
 
     reg [26:0] col_5;
     reg [24:0] row_5;
 
     always @(posedge stage_clk[5]) begin
-        col_5 <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
-        row_5 <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
+        col_5 <= detector_4[26:0];
+        row_5 <= detector_4[51:27];
     end
 
     // DETECTOR COORDINATE PRODUCTS

@@ -187,9 +187,8 @@ module check_plane_record (
 endmodule
 
 // gather: U, V and W come from bases stepped per line and per column. Every base held
-// by the column loop and every base entering the pipeline equals p_j1*x + p_j2*y + p_j4
-// of its column, and on_range, fraction, U and V at stages 2 and 5 equal the direct
-// formula of the voxel there.
+// by the column loop equals p_j1*x + p_j2*y + p_j4 of its column, and on_range,
+// fraction, U and V at stages 0, 2 and 5 equal the direct formula of the voxel there.
 module check_coordinates (
     input wire        clk,
     input wire        rst_n,
@@ -216,7 +215,10 @@ module check_coordinates (
     input wire [13:0] load,
     input wire [13:0] valid,
     input wire [23:0] vox_coord,
-    input wire [89:0] base_0,
+    input wire        on_range_0,
+    input wire [15:0] fraction_0,
+    input wire [26:0] col_0,
+    input wire [24:0] row_0,
     input wire        on_range_2,
     input wire [15:0] fraction_2,
     input wire [26:0] col_5,
@@ -224,6 +226,14 @@ module check_coordinates (
 );
     logic [23:0] coord [0:5];
     longint      u, v, w;
+
+    function automatic logic [26:0] saturated(longint value);
+        return (value > 67108863) ? 27'h3ffffff : (value < -67108864) ? 27'h4000000 : value[26:0];
+    endfunction
+
+    function automatic logic [24:0] clamped(longint value);
+        return (value > 33554431) ? 25'h1ffffff : (value < 0) ? 25'd0 : value[24:0];
+    endfunction
 
     function automatic longint direct(logic [19:0] f1, logic [19:0] f2, logic [19:0] f3, logic [27:0] f4,
                                       logic [7:0] x, logic [7:0] y, logic [7:0] z);
@@ -251,8 +261,15 @@ module check_coordinates (
                 $fatal(1, "column loop stage a: bases %h of column x %0d y %0d", a_base, a_x, a_y);
             if (c_valid && bases_differ(c_base, c_x, c_y))
                 $fatal(1, "column loop stage c: bases %h of column x %0d y %0d", c_base, c_x, c_y);
-            if (valid[0] && bases_differ(base_0, coord[0][7:0], coord[0][15:8]))
-                $fatal(1, "pipeline stage 0: bases %h of voxel %h", base_0, coord[0]);
+            if (valid[0]) begin
+                u = direct(p11, p12, p13, p14, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
+                v = direct(p21, p22, p23, p24, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
+                w = direct(p31, p32, p33, p34, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
+                if (col_0 !== saturated(u) || row_0 !== clamped(v)
+                    || on_range_0 !== (w >= 65536 && w < 131072) || fraction_0 !== w[15:0])
+                    $fatal(1, "stage 0: col %h row %h on_range %b fraction %04h, voxel %h gives U %0d V %0d W %0d",
+                           col_0, row_0, on_range_0, fraction_0, coord[0], u, v, w);
+            end
             if (valid[2]) begin
                 w = direct(p31, p32, p33, p34, coord[2][7:0], coord[2][15:8], coord[2][23:16]);
                 if (on_range_2 !== (w >= 65536 && w < 131072) || fraction_2 !== w[15:0])
@@ -261,10 +278,8 @@ module check_coordinates (
             if (valid[5]) begin
                 u = direct(p11, p12, p13, p14, coord[5][7:0], coord[5][15:8], coord[5][23:16]);
                 v = direct(p21, p22, p23, p24, coord[5][7:0], coord[5][15:8], coord[5][23:16]);
-                u = (u > 67108863) ? 67108863 : (u < -67108864) ? -67108864 : u;
-                v = (v > 33554431) ? 33554431 : (v < 0) ? 0 : v;
-                if (col_5 !== u[26:0] || row_5 !== v[24:0])
-                    $fatal(1, "stage 5: col %h row %h, voxel %h gives %h and %h", col_5, row_5, coord[5], u[26:0], v[24:0]);
+                if (col_5 !== saturated(u) || row_5 !== clamped(v))
+                    $fatal(1, "stage 5: col %h row %h, voxel %h gives %h and %h", col_5, row_5, coord[5], saturated(u), clamped(v));
             end
         end
     end
@@ -364,7 +379,10 @@ bind gather check_coordinates u_check_coordinates (
     .load       (u_pipe.load),
     .valid      (u_pipe.valid),
     .vox_coord  ({enum_z, enum_y, enum_x}),
-    .base_0     (u_pipe.base_0),
+    .on_range_0 (u_pipe.on_range_0),
+    .fraction_0 (u_pipe.fraction_0),
+    .col_0      (u_pipe.col_0),
+    .row_0      (u_pipe.row_0),
     .on_range_2 (u_pipe.on_range_2),
     .fraction_2 (u_pipe.fraction_2),
     .col_5      (u_pipe.col_5),
