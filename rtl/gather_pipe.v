@@ -4,24 +4,18 @@ module gather_pipe (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        stall,            // registered, holds every stage
-    input  wire [19:0] p11,
-    input  wire [19:0] p12,
     input  wire [19:0] p13,
-    input  wire [27:0] p14,
-    input  wire [19:0] p21,
-    input  wire [19:0] p22,
     input  wire [19:0] p23,
-    input  wire [27:0] p24,
-    input  wire [19:0] p31,
-    input  wire [19:0] p32,
     input  wire [19:0] p33,
-    input  wire [27:0] p34,
     input  wire [1:0]  view_base_low,    // view base mod 4
     input  wire        vox_valid,
     input  wire [7:0]  vox_x,
     input  wire [7:0]  vox_y,
     input  wire [7:0]  vox_z,
     input  wire [7:0]  vox_pass,
+    input  wire [29:0] vox_base_u,       // p_j1*x + p_j2*y + p_j4 of the voxel
+    input  wire [29:0] vox_base_v,
+    input  wire [29:0] vox_base_w,
     output wire [3:0]  band_ren,
     output wire [8:0]  band_raddr,
     input  wire [31:0] band0_dout,
@@ -156,31 +150,44 @@ module gather_pipe (
         end
     endgenerate
 
-    // DEPTH PRODUCTS
-    wire [7:0] x0 = coord_0[7:0];
-    wire [7:0] y0 = coord_0[15:8];
-    wire [7:0] z0 = coord_0[23:16];
+    // COORDINATES
+    // U, V and W are summed as the voxel enters, so that only the fields
+    // that later stages read travel on. U saturates to 27 bits and V is
+    // clamped to [0, 2^25). Beyond those limits u is off the detector and fv
+    // is clamped to 0 or 255 for every W in [1, 2), so the result is unchanged.
+    wire signed [30:0] col_sum = $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
+    wire signed [30:0] row_sum = $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
+    wire signed [30:0] depth   = $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
 
-    reg signed [27:0] depth_x;
-    reg signed [27:0] depth_y;
-    reg signed [27:0] depth_z;
+    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
+    wire row_fits = (row_sum[30:25] == 6'h00);
 
-    always @(posedge stage_clk[1]) begin
-        depth_x <= $signed(p31) * $signed({1'b0, x0});
-        depth_y <= $signed(p32) * $signed({1'b0, y0});
-        depth_z <= $signed(p33) * $signed({1'b0, z0});
+    reg [26:0] col_0;
+    reg [24:0] row_0;
+    reg        on_range_0;
+    reg [15:0] fraction_0;
+
+    always @(posedge stage_clk[0]) begin
+        col_0      <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
+        row_0      <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
+        on_range_0 <= (depth[30:16] == 15'd1);
+        fraction_0 <= depth[15:0];
     end
 
-    // DEPTH SUM
-    wire signed [30:0] depth = {{3{depth_x[27]}}, depth_x} + {{3{depth_y[27]}}, depth_y}
-                             + {{3{depth_z[27]}}, depth_z} + {{3{p34[27]}}, p34};
-
+    // DEPTH
+    reg        on_range_1;
+    reg [15:0] fraction_1;
     reg        on_range_2;
     reg [15:0] fraction_2;
 
+    always @(posedge stage_clk[1]) begin
+        on_range_1 <= on_range_0;
+        fraction_1 <= fraction_0;
+    end
+
     always @(posedge stage_clk[2]) begin
-        on_range_2 <= (depth[30:16] == 15'd1);
-        fraction_2 <= depth[15:0];
+        on_range_2 <= on_range_1;
+        fraction_2 <= fraction_1;
     end
 
     // RECIPROCAL
@@ -210,45 +217,24 @@ module gather_pipe (
         on_range_5 <= on_range_4;
     end
 
-    // DETECTOR PRODUCTS
-    wire [7:0] x3 = coord_3[7:0];
-    wire [7:0] y3 = coord_3[15:8];
-    wire [7:0] z3 = coord_3[23:16];
+    // DETECTOR COORDINATES U AND V
+    wire [51:0] detector_4;
 
-    reg signed [27:0] col_x;
-    reg signed [27:0] col_y;
-    reg signed [27:0] col_z;
-    reg signed [27:0] row_x;
-    reg signed [27:0] row_y;
-    reg signed [27:0] row_z;
-
-    always @(posedge stage_clk[4]) begin
-        col_x <= $signed(p11) * $signed({1'b0, x3});
-        col_y <= $signed(p12) * $signed({1'b0, y3});
-        col_z <= $signed(p13) * $signed({1'b0, z3});
-        row_x <= $signed(p21) * $signed({1'b0, x3});
-        row_y <= $signed(p22) * $signed({1'b0, y3});
-        row_z <= $signed(p23) * $signed({1'b0, z3});
-    end
-
-    // DETECTOR SUMS
-    // U saturates to 27 bits and V is clamped to [0, 2^25). Beyond those
-    // limits u is off the detector and fv is clamped to 0 or 255 for every W
-    // in [1, 2), so the result is unchanged.
-    wire signed [30:0] col_sum = {{3{col_x[27]}}, col_x} + {{3{col_y[27]}}, col_y}
-                               + {{3{col_z[27]}}, col_z} + {{3{p14[27]}}, p14};
-    wire signed [30:0] row_sum = {{3{row_x[27]}}, row_x} + {{3{row_y[27]}}, row_y}
-                               + {{3{row_z[27]}}, row_z} + {{3{p24[27]}}, p24};
-
-    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
-    wire row_fits = (row_sum[30:25] == 6'h00);
+    gather_pipe_delay #(
+        .WIDTH (52),
+        .DEPTH (4)
+    ) u_detector_4 (
+        .stage_clk (stage_clk[4:1]),
+        .data_in   ({row_0, col_0}),
+        .data_out  (detector_4)
+    );
 
     reg [26:0] col_5;
     reg [24:0] row_5;
 
     always @(posedge stage_clk[5]) begin
-        col_5 <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
-        row_5 <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
+        col_5 <= detector_4[26:0];
+        row_5 <= detector_4[51:27];
     end
 
     // DETECTOR COORDINATES
