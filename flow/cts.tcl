@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
-set_thread_count 8
+set_thread_count 4
 
 load_corner_stage placed
 read_constraints $::env(FLOW_SDC)
