@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: power-sources synth cell-counts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -40,7 +40,7 @@ cell-counts: | $(BUILD)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/wire_capacitance.tcl $(FLOW_SDC)
 define stage_rule
 $(FLOW_BUILD)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
 	mkdir -p $(FLOW_BUILD)/$(1)
@@ -55,12 +55,18 @@ $(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place/glob
 $(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb))
 
 PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
+
+# The estimates' wire capacitance is fitted to sign-off's typical extraction of a final layout. It is made again by
+# hand, from the DEF that a sign-off run read, when the layout or the kit's rules change much.
+WIRE_SPEF ?= $(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef
+wire-capacitance:
+	python3 scripts/fit_wire_capacitance.py --def $(FINAL)/$(TOP).def --spef $(WIRE_SPEF) --out flow/wire_capacitance.tcl
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
 place: $(FLOW_BUILD)/placed/placed.odb
 	@head -4 $(FLOW_BUILD)/placed/timing.rpt
 
 # CLOCK TREE AND ROUTING
-ROUTE_COMMON := flow/timing.tcl
+ROUTE_COMMON := flow/timing.tcl scripts/scale_spef.py
 $(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))

@@ -20,7 +20,7 @@ write_def $build/final/$top.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final/$top.v
 
 # FINAL TIMING
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+read_extracted_parasitics $build/final
 report_stage_timing final $build/final/timing.rpt
 check_antennas -report_file $build/final/antenna.rpt
 

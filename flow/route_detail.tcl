@@ -36,5 +36,5 @@ save_stage route
 
 # ROUTED TIMING
 # The database is saved first, because extraction drops the router's patches.
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+read_extracted_parasitics $build/route
 report_stage_timing route $build/route/timing.rpt

@@ -40,3 +40,11 @@ set placement_seed 1
 set clk_chains 7                     ;# scan_in[0..6] and scan_out[0..6]
 set ring_chain 7                     ;# scan_in[7] and scan_out[7] on ring_clk
 set scan_fanout 8
+
+# PARASITICS
+# Resistance as sign-off extracts it: wires at the kit's target sheet resistance (the extraction rules' values at
+# the minimum width), vias at the technology LEF's figure, which is the process maximum.
+set wire_resistance {Metal1 0.6875 Metal2 0.44 Metal3 0.44 Metal4 0.44 Metal5 0.44}   ;# ohm/um
+set via_resistance {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}            ;# ohm a cut
+# Sign-off scales the typical capacitance by corner and leaves resistance as it is.
+set corner_capacitance {slow 1.12 fast 0.88}

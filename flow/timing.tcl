@@ -3,6 +3,7 @@
 proc read_corner_views {} {
     global kit srams
     define_corners slow fast
+    set ::timing_corners {slow fast}
     read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     foreach sram $srams {
@@ -22,6 +23,30 @@ proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_constraints $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
+}
+
+# EXTRACTION
+# The router's extraction of the routed layout, scaled to each corner as sign-off scales its own and read one file a
+# corner. The typical file stays in the folder.
+proc read_extracted_parasitics {folder} {
+    global corner_capacitance flow_dir
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $folder/extracted.spef
+    set scale [file normalize $flow_dir/../scripts/scale_spef.py]
+    # The corners are scaled side by side, and a scaling that fails stops the stage when its pipe is closed.
+    set pipes {}
+    dict for {corner factor} $corner_capacitance {
+        lappend pipes [open [list | python3 $scale --factor $factor $folder/extracted.spef $folder/extracted_$corner.spef] r]
+    }
+    foreach pipe $pipes {
+        read $pipe
+        close $pipe
+    }
+    dict for {corner factor} $corner_capacitance {
+        read_spef -corner $corner $folder/extracted_$corner.spef
+        file delete $folder/extracted_$corner.spef
+    }
 }
 
 # ARRIVALS
