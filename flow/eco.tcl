@@ -7,17 +7,20 @@ read_built_constraints
 read_wire_values
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
-# Sign-off reads the slow corner with 12% more wire capacitance and the fast one with 12% less than this
-# extraction, so the ECO keeps margins that cover both.
-set setup_margin 0.05
-set hold_margin 0.05
+# The layout is timed here with the metal fill that the next stage adds, which costs setup at the slow corner and
+# delays the clocks. Repair aims at the own check's targets of the filled layout (0.1 ns of setup, 0.05 ns of hold),
+# and a further 0.02 ns covers the nets that it changes, which it times on estimates and which the final fill
+# surrounds a little differently.
+set setup_margin 0.12
+set hold_margin 0.07
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 
-# ROUTED TIMING
-file mkdir $build/eco
-extract_parasitics -for_timing -ext_model_file $rules
+# FILLED TIMING
+# The fill shapes are deleted again once extracted, so that the ECO routes as the router left the layout.
+metal_fill
+read_extracted_parasitics $build/eco/filled
+foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 report_stage_timing eco_before $build/eco/timing_before.rpt
 set worst_setup [expr {min([corner_slack slow max], [corner_slack fast max])}]
 set worst_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
@@ -67,5 +70,6 @@ check_macros
 check_supplies
 save_stage eco
 
-extract_parasitics -for_timing -ext_model_file $rules
+# Timing of the repaired layout without fill, as sign-off extracts it
+read_extracted_parasitics $build/eco
 report_stage_timing eco $build/eco/timing.rpt
