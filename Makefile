@@ -196,7 +196,8 @@ clean-flow:
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
-.PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-own check-own-selftest
+.PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing fill-timing-max-resistance check-own \
+	check-own-selftest
 OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
@@ -256,6 +257,12 @@ FILL_DEF ?= $(FINAL)/$(TOP).def
 check-fill-timing: | $(BUILD)
 	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --out $(CHECKS_BUILD)/fill_timing \
 		--run '$(call check_timing,{script})'
+
+# The same timing at the slow corner with every wire at the technology LEF's sheet resistance, the kit's maximum (17%
+# over the target on Metal2 to Metal5). Its slack is recorded and gates nothing.
+fill-timing-max-resistance: | $(BUILD)
+	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --corners slow --variants filled \
+		--max-resistance --out $(CHECKS_BUILD)/fill_timing_max_resistance --run '$(call check_timing,{script})'
 
 check-own: $(OWN_CHECKS)
 

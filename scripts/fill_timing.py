@@ -20,6 +20,8 @@ parser.add_argument("--def", dest="layout", required=True, help="final DEF with 
 parser.add_argument("--sdc", nargs="+", required=True, help="MODE=PATH")
 parser.add_argument("--corners", nargs="+", default=list(CORNERS))
 parser.add_argument("--variants", nargs="+", default=list(VARIANTS))
+parser.add_argument("--max-resistance", action="store_true",
+                    help="wires at the technology LEF's sheet resistance, the kit's maximum, in place of the rules' target")
 parser.add_argument("--cut", type=float, default=0.0, help="ns taken off every clock period, for the self-test")
 parser.add_argument("--out", required=True)
 parser.add_argument("--run", required=True, help="command line with {script}")
@@ -119,6 +121,7 @@ def run_all(jobs):
 # The router's extraction, from a database read fresh from the DEF so that every via has the kit's resistance. The
 # bare variant drops the fill shapes first.
 extracted = run_all([(f"extract_{variant}", {"FILL_STEP": "extract", "FILL_KEEP": VARIANTS[variant],
+                                              "FILL_MAX_RESISTANCE": "1" if args.max_resistance else "0",
                                               "FILL_SPEF": os.path.abspath(os.path.join(args.out, f"{variant}.spef"))})
                      for variant in args.variants])
 if failures:

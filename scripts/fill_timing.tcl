@@ -35,7 +35,9 @@ if {$step eq "extract"} {
         puts $report "via $layer [[[ord::get_db_tech] findLayer $layer] getResistance]"
     }
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # The technology LEF gives each wire layer the kit's maximum sheet resistance.
+    set resistance [expr {$::env(FILL_MAX_RESISTANCE) ? {-lef_res} : {}}]
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules {*}$resistance
     write_spef $::env(FILL_SPEF)
 }
 
