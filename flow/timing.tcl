@@ -43,8 +43,16 @@ proc read_extracted_parasitics {folder} {
         read $pipe
         close $pipe
     }
+    # As in sign-off, the constraints are read again on these parasitics, so that the port budgets count from the
+    # registers' mean arrival as extracted, and the files once more after them, since the timer reaches a load that
+    # the constraints set only when the parasitics are read.
+    foreach pass {parasitics constraints} {
+        dict for {corner factor} $corner_capacitance {
+            read_spef -corner $corner $folder/extracted_$corner.spef
+        }
+        if {$pass eq "parasitics"} { read_built_constraints }
+    }
     dict for {corner factor} $corner_capacitance {
-        read_spef -corner $corner $folder/extracted_$corner.spef
         file delete $folder/extracted_$corner.spef
     }
 }

@@ -44,6 +44,10 @@ if {$step eq "extract"} {
 # TIMING
 # One corner a session, with the constraints that sign-off reads.
 if {$step eq "time"} {
+    # The parasitics come before the constraints, so that the port budgets count from the registers' mean arrival
+    # as extracted, and again after them, so that the timer reaches the loads that the constraints set. Sign-off
+    # reads them in this order.
+    read_spef $::env(FILL_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(FILL_SDC)
     set_propagated_clock [all_clocks]
