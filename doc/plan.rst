@@ -660,6 +660,15 @@ every other shape (Metal5 only the wider ones, 1.2 um apart), so that the block
 meets the kit's density rules by itself. TopMetal1 and TopMetal2 are left to
 the chip's fill.
 
+The layout stages estimate and extract with the kit's resistance as sign-off
+takes it (wires at the target sheet resistance, vias at 20 ohm) and with a
+capacitance per layer fitted to sign-off's typical extraction, each scaled to
+the corner as sign-off scales it. The ECO stage times the layout with the
+metal fill that follows it, and repairs that view to 0.12 ns of setup and
+0.07 ns of hold. These are the targets of the filled layout (0.1 and 0.05 ns)
+with 0.02 ns for the nets that repair changes, which it times on estimates
+(record "The layout on sign-off's parasitics").
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

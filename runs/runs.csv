@@ -13,3 +13,6 @@ release-1.0-first,2026-12-24,227a788,fresh clone before fill: make signoff and -
 metal-fill,2026-12-24,ec4d20e,whole sign-off of the first fill (PASS),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 release-1.0,2026-12-24,4eff288,fresh clone: make signoff and --release (PASS both),0.552,0.000,0.096,2,0,2498233,63733,sign-off
 release-1.0.1,2026-12-24,a59fc30,fresh clone: make signoff and --release (PASS both),0.238,0.000,0.072,2,0,2498233,63733,sign-off
+layout-parasitics-before,2026-12-24,1e70ee1,"sign-off slack; own fill check 0.051 setup slow, 0.065 hold fast",0.238,0.000,0.072,2,0,2498233,63733,sign-off
+layout-parasitics-eco-trial,2026-12-24,80620ab,"ECO stage alone on the release route; own fill check",0.140,0.000,0.100,,0,2498233,64363,fill check
+layout-parasitics,2026-12-24,880c529,"sign-off slack; own fill check 0.610 setup slow, 0.090 hold fast",0.639,0.000,0.079,1,0,2498233,64300,sign-off

@@ -125,10 +125,11 @@ Open, and left as they are:
 - The extraction, in sign-off and in the fill check, takes the wires'
   typical sheet resistance at every corner; the kit's maximum is 17% higher on
   Metal2 to Metal5.
-- The layout stages below the final one extract with the platform's per-via
+- The layout stages of release 1.0.1 extract with the platform's per-via
   estimate of 2 ohm in the database, so their own timing reports (not
-  sign-off's) read vias low. Changing it would change the ECO, and the release
-  keeps the placement of 1.0.
+  sign-off's) read vias low. Since then the stages take the kit's resistance
+  and time the ECO with the fill (record "The layout on sign-off's
+  parasitics"), which changes the layout; no release carries it yet.
 - The kit's extra DRC rules ran on the GDS before the fill only. Its antenna
   deck found nothing on the 1.0.1 layout (record "Release 1.0.1"). Sign-off's
   LVS does not read the Activ filler's layer.
