@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts gather-parts floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -51,7 +51,7 @@ gather-parts: | $(BUILD)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/wire_capacitance.tcl $(FLOW_SDC)
 define stage_rule
 $(FLOW_BUILD)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
 	mkdir -p $(FLOW_BUILD)/$(1)
@@ -66,16 +66,22 @@ $(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place/glob
 $(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb))
 
 PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
+
+# The estimates' wire capacitance is fitted to sign-off's typical extraction of a final layout. It is made again by
+# hand, from the DEF that a sign-off run read, when the layout or the kit's rules change much.
+WIRE_SPEF ?= $(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef
+wire-capacitance:
+	python3 scripts/fit_wire_capacitance.py --def $(FINAL)/$(TOP).def --spef $(WIRE_SPEF) --out flow/wire_capacitance.tcl
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
 place: $(FLOW_BUILD)/placed/placed.odb
 	@head -4 $(FLOW_BUILD)/placed/timing.rpt
 
 # CLOCK TREE AND ROUTING
-ROUTE_COMMON := flow/timing.tcl
+ROUTE_COMMON := flow/timing.tcl scripts/scale_spef.py
 $(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))
-$(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON)))
+$(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON) flow/fill_rules.json))
 $(eval $(call stage_rule,fill,fill,$(FLOW_BUILD)/eco/eco.odb flow/fill_rules.json))
 
 # The final views come from the metal fill after the ECO stage.
@@ -201,7 +207,8 @@ clean-flow:
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
-.PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-own check-own-selftest
+.PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing fill-timing-max-resistance check-own \
+	check-own-selftest
 OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
@@ -261,6 +268,12 @@ FILL_DEF ?= $(FINAL)/$(TOP).def
 check-fill-timing: | $(BUILD)
 	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --out $(CHECKS_BUILD)/fill_timing \
 		--run '$(call check_timing,{script})'
+
+# The same timing at the slow corner with every wire at the technology LEF's sheet resistance, the kit's maximum (17%
+# over the target on Metal2 to Metal5). Its slack is recorded and gates nothing.
+fill-timing-max-resistance: | $(BUILD)
+	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --corners slow --variants filled \
+		--max-resistance --out $(CHECKS_BUILD)/fill_timing_max_resistance --run '$(call check_timing,{script})'
 
 check-own: $(OWN_CHECKS)
 

@@ -35,13 +35,19 @@ if {$step eq "extract"} {
         puts $report "via $layer [[[ord::get_db_tech] findLayer $layer] getResistance]"
     }
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # The technology LEF gives each wire layer the kit's maximum sheet resistance.
+    set resistance [expr {$::env(FILL_MAX_RESISTANCE) ? {-lef_res} : {}}]
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules {*}$resistance
     write_spef $::env(FILL_SPEF)
 }
 
 # TIMING
 # One corner a session, with the constraints that sign-off reads.
 if {$step eq "time"} {
+    # The parasitics come before the constraints, so that the port budgets count from the registers' mean arrival
+    # as extracted, and again after them, so that the timer reaches the loads that the constraints set. Sign-off
+    # reads them in this order.
+    read_spef $::env(FILL_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(FILL_SDC)
     set_propagated_clock [all_clocks]
