@@ -109,3 +109,14 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives every register's reset from the pins"
+
+# REVIEW CASES
+# Gather cases of the review of the area recovery (design review, third review): window edges, depth and detector
+# edges, negative rounding ties, late and saturated planes.
+[[extra_bench]]
+top = "gudgeon_tb"
+files = ["tb/gudgeon_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchdog=3000000 +seed=11",
+            "+test=corner +cases=tests/cases/review +gathercase=rv_signs +watchdog=3000000 +seed=12",
+            "+test=corner +cases=tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
