@@ -151,3 +151,57 @@ Findings of the second review
        are answered at once with 0xC1 or 0xC2. RING_STATUS.COMPUTE_READY
        tells the host when the compute side is back.
      - run ``resets`` (0xC1 and 0xC2 during ``rst_n``, COMPUTE_READY)
+
+Review of the area recovery
+---------------------------
+
+The area recovery of release 1.1 changes the gather's arithmetic in three
+places: coordinates by stepping, the enumerator's plain sums and narrowed
+widths, and the pipeline's whole rounded sums from the reciprocal on. The
+review read the specification's new subsections and each change's RTL, built
+cases against the reference model and ran them on the RTL of each change and
+of the merge. No failing case was found. The items below were worked through,
+each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - id
+     - case worked through
+     - covered by
+   * - A1
+     - Window edges: one column at (255, 255) with a voxel in every pass, a
+       4 x 2 x 4 window at the origin, x = 255 on every line with most lines
+       empty, a corner window with planes falling in x and y.
+     - ``rv_edges`` and ``rv_signs`` (extra bench), run ``corner``
+   * - A2
+     - A plane's first and last column, and an empty column or line: the
+       column base steps once per column and the line base once per line,
+       empty ones included.
+     - RTL check of the stepped coordinates on every run; ``rv_edges``
+   * - A3
+     - A stall or a reset in mid-column: the bases move with x, y and z under
+       the same stage enables, and reset clears only valid bits.
+     - runs ``backpressure``, ``stall`` and ``resets`` with the RTL checks
+   * - A4
+     - A view start with the previous view in flight and a new matrix, and
+       planes 0 to 20 invalid so that the first pass to emit is 21.
+     - ``rv_signs``; runs ``stall`` and ``backpressure``
+   * - A5
+     - The retire rule for band rows, with a voxel in every pass.
+     - ``rv_edges`` (1,020 retire checks)
+   * - A6
+     - W at 2^16 − 2 to 2^16 + 3 and 2^17 − 3 to 2^17 + 2, q = −255, rW at
+       32,768 and 65,535, U across 2^26 with iu = 511, negative rounding ties
+       of u, fv clamped at both ends and on a pass boundary.
+     - ``rv_edges``, ``rv_signs``; ``model/review_pipe_forms.py`` over 7.86 M
+       (U, V, rW, r) and 1.80 M (val, rW) combinations; ``model/check_recip.py``
+       over every W
+   * - A7
+     - Widths narrowed by a bound: q in 28 and 36 bits, heights within 41
+       bits with a, b and c saturated (about ±509·2^31), line base 29 bits,
+       column base 30 bits. Only values stepped past the last line or plane
+       exceed a bound, and none of them is read.
+     - ``rv_saturate``; RTL checks of the plane values, line starts and
+       column heights
