@@ -417,8 +417,9 @@ line and adds p_j1 for each further column, empty columns included, and the
 voxels of a column carry its B_j to the pipeline. U, V and W are summed there,
 one tree each, as the voxel enters, and only the saturated U, the clamped V,
 on_range and fraction travel on to stages 5 and 2, where the later stages read
-them. The base registers load through seven clock gates of their own, which the
-gather adds to those of the clock gate table.
+them. The base registers load through seven clock gates, of which the three
+in the column loop also clock the other registers of their stage (see Clock
+gates).
 
 Every sum is exact. The following hold at each register that carries a base:
 
@@ -568,7 +569,7 @@ Clock gates
 
 Clock gates are the kit's latch gate with a test enable (sg13g2_slgcp_1) behind
 the ``clock_gate`` wrapper, with ``scan_en`` on the test enable. The layout
-holds the 101 gates of synthesis, and the ring node has none.
+holds the 138 gates of synthesis, and the ring node has none.
 
 ========= ====== =========================================================
 unit      gates  gated registers
@@ -577,11 +578,57 @@ u_intake  6      fit window, fit loop, fit capture, math unit, sweep and
                  its multiply-accumulate
 u_filter  20     each lane's multiplier, accumulator and hold (12), tap
                  fill (3), tap chain, output FIFO entries (4)
-u_gather  71     FIFO entries (51), pipeline stages (14) and their hold,
-                 enumerator line, plane and record, band fill hold, voxel
+u_gather  108    FIFO entries (51) and skid registers (2), pipeline stages
+                 (14) and their hold, plane engine (20), line generator
+                 (5) with its bases (4), column loop (5), plane record,
+                 band fill hold, input slots and output word (4), voxel
                  output
 u_regs    4      shadow and active banks of the row set and the gather set
 ========= ====== =========================================================
+
+A register that loads under an enable is built by synthesis as a flop with a
+hold multiplexer in front, about two cells a bit (an and-or-invert cell and an
+inverter) on top of the flop. In the gather such registers are put on a gate
+of their own wherever at least six bits share one enable, and their always
+block keeps only the select between sources. The synthesis of the gather at
+d4a2189 holds 1,550 such bits. The gates added, and the three column loop gates
+that take more registers, are these:
+
+=================== ================================================ ==============
+module              registers                                        enable
+=================== ================================================ ==============
+plane engine        q1, q2, q3, q4 (one gate each)                   init or its step
+plane engine        acc                                              any state that writes it
+plane engine        mcand, mplier, cnt                               multiply-accumulate
+plane engine        plane_zl, right_zl (one gate each)               end of its product
+plane engine        den, plane_a, plane_b, plane_s, plane_ul,        its own write
+                    plane_uh, four thresholds (one gate each)
+divider             rem, bits, quotient                              start or a step
+line generator      stage 1 to 3 registers and the descriptor        ``move``
+line generator      first                                            first phase
+line generator      u0, u1 and zl0, zl1 (one gate each pair)         load or a step
+column loop         a_x, a_z0, a_z1 with the a bases                 ``a_adv``
+column loop         a_xe, a_y, a_pass, a_a0, a_a1                    a new descriptor
+column loop         b and c stage registers with their bases         ``b_adv``, ``c_done``
+column loop         c_z                                              ``c_done`` or a step
+band fill           out_data, each input slot (one gate each)        its write
+FIFO                main and spare skid registers (one gate each)    its load
+=================== ================================================ ==============
+
+The plane engine's registers already sit behind the engine's own gate (enable
+busy, start or init). We do not hang a second gate below that one, because the
+clock trees count levels below a single gate. Each new gate of the engine and
+of its divider is fed from ``clk`` with the engine's enable and the register's
+own enable together, so that it opens in exactly the cycles in which the
+register loaded before. Control state with an asynchronous reset (the valid
+bits, state machines, counters, the band fill's row state and the view base)
+stays on ``clk`` with its enable, so every reset run starts as before.
+
+A gate's enable is the register's old load condition, sampled by the gate's
+latch while ``clk`` is low, so the gated clock has no glitch and pulses in
+exactly the cycles in which the register loaded before. Function and cycle
+timing are unchanged, and the testbench with the bound RTL checks covers them
+on every run.
 
 Clock trees
 ~~~~~~~~~~~
