@@ -80,6 +80,26 @@ module gather_enum_line (
     assign adv = ~desc_valid | desc_take;
     assign move = adv & phase;
 
+    // STAGE CLOCKS
+    wire move_clk;
+    wire first_clk;
+    wire cross_clk;
+    wire height_clk;
+
+    clock_gate u_move_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (move_clk)
+    );
+
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (~phase),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
     // LINE ISSUE
     reg        active;
     reg [8:0]  line;
@@ -103,11 +123,18 @@ module gather_enum_line (
         end
     end
 
-    always @(posedge clk) begin
+    clock_gate u_cross_gate (
+        .clk         (clk),
+        .enable      (load | issue),
+        .test_enable (scan_en),
+        .gated_clk   (cross_clk)
+    );
+
+    always @(posedge cross_clk) begin
         if (load) begin
             u0 <= load_u0;
             u1 <= load_u1;
-        end else if (issue) begin
+        end else begin
             u0 <= u0 + ps0;
             u1 <= u1 + s1;
         end
@@ -166,15 +193,13 @@ module gather_enum_line (
         end
     end
 
-    always @(posedge clk) begin
-        if (move) begin
-            e1 <= ~(tl1 | tr1) | ~(tl0 | tr0);
-            y1 <= y_lo + line[7:0];
-            l1a <= lo1;
-            h1a <= hi1;
-            l1b <= lo0;
-            h1b <= hi0;
-        end
+    always @(posedge move_clk) begin
+        e1 <= ~(tl1 | tr1) | ~(tl0 | tr0);
+        y1 <= y_lo + line[7:0];
+        l1a <= lo1;
+        h1a <= hi1;
+        l1b <= lo0;
+        h1b <= hi0;
     end
 
     // STAGE 2
@@ -200,13 +225,11 @@ module gather_enum_line (
         end
     end
 
-    always @(posedge clk) begin
-        if (move) begin
-            e2 <= e1 | (lo_max > hi_min);
-            y2 <= y1;
-            lo2 <= lo_max;
-            hi2 <= hi_min;
-        end
+    always @(posedge move_clk) begin
+        e2 <= e1 | (lo_max > hi_min);
+        y2 <= y1;
+        lo2 <= lo_max;
+        hi2 <= hi_min;
     end
 
     // STAGE 3: LINE START HEIGHTS
@@ -250,24 +273,30 @@ module gather_enum_line (
         end
     end
 
-    always @(posedge clk) begin
-        if (!phase) begin
-            first <= start;
-        end
-        if (move) begin
-            e3 <= e2;
-            y3 <= y2;
-            lo3 <= lo2;
-            xe3 <= x_lo + hi2;
-        end
+    always @(posedge first_clk) begin
+        first <= start;
+    end
+
+    always @(posedge move_clk) begin
+        e3 <= e2;
+        y3 <= y2;
+        lo3 <= lo2;
+        xe3 <= x_lo + hi2;
     end
 
     // heights at x_lo of the line in stage 3
-    always @(posedge clk) begin
+    clock_gate u_height_gate (
+        .clk         (clk),
+        .enable      (load | (move & v3)),
+        .test_enable (scan_en),
+        .gated_clk   (height_clk)
+    );
+
+    always @(posedge height_clk) begin
         if (load) begin
             zl0 <= load_zl0[40:0];
             zl1 <= load_zl1[40:0];
-        end else if (move && v3) begin
+        end else begin
             zl0 <= zl0 + {{9{pb0[31]}}, pb0};
             zl1 <= zl1 + {{9{b1[31]}}, b1};
         end
@@ -286,14 +315,12 @@ module gather_enum_line (
         end
     end
 
-    always @(posedge clk) begin
-        if (move) begin
-            desc_xs <= x_lo + lo3;
-            desc_xe <= xe3;
-            desc_y <= y3;
-            desc_z0 <= first;
-            desc_z1 <= start;
-        end
+    always @(posedge move_clk) begin
+        desc_xs <= x_lo + lo3;
+        desc_xe <= xe3;
+        desc_y <= y3;
+        desc_z0 <= first;
+        desc_z1 <= start;
     end
 
     // COORDINATE BASES
