@@ -1,6 +1,7 @@
 // Restoring divider giving one quotient bit a cycle after an overflow check.
 module gather_divider (
     input  wire        clk,
+    input  wire        data_clk,   // gated with data_load
     input  wire        rst_n,
     input  wire        start,
     input  wire [31:0] num_hi,     // initial remainder
@@ -8,6 +9,7 @@ module gather_divider (
     input  wire [5:0]  count,      // quotient bits
     input  wire [31:0] den,        // held until busy falls
     output reg         busy,
+    output wire        data_load,
     output reg  [32:0] quotient,
     output reg         overflow
 );
@@ -52,12 +54,14 @@ module gather_divider (
 
     // REMAINDER AND QUOTIENT
     // After the check the remainder stays below den, so 32 bits hold it.
-    always @(posedge clk) begin
+    assign data_load = start | (busy & ~check);
+
+    always @(posedge data_clk) begin
         if (start) begin
             rem <= num_hi;
             bits <= num_lo;
             quotient <= 33'd0;
-        end else if (busy && !check) begin
+        end else begin
             rem <= fits ? diff[31:0] : trial[31:0];
             bits <= {bits[39:0], 1'b0};
             quotient <= {quotient[31:0], fits};

@@ -75,11 +75,14 @@ module gather_enum_plane (
     reg [7:0]  mplier;
 
     // CLOCK GATE
+    wire engine_on;
     wire gclk;
+
+    assign engine_on = busy | start | init;
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (busy | start | init),
+        .enable      (engine_on),
         .test_enable (scan_en),
         .gated_clk   (gclk)
     );
@@ -90,11 +93,23 @@ module gather_enum_plane (
     reg  [40:0] div_lo;
     reg  [5:0]  div_count;
     wire        div_busy;
+    wire        div_load;
+    wire        div_clk;
     wire [32:0] quotient;
     wire        overflow;
 
+    // The divider's data registers take a gate of their own from clk, not a
+    // second one below gclk, so its enable includes the engine's.
+    clock_gate u_div_gate (
+        .clk         (clk),
+        .enable      (engine_on & div_load),
+        .test_enable (scan_en),
+        .gated_clk   (div_clk)
+    );
+
     gather_divider u_div (
         .clk      (gclk),
+        .data_clk (div_clk),
         .rst_n    (rst_n),
         .start    (div_start),
         .num_hi   (div_hi),
@@ -102,6 +117,7 @@ module gather_enum_plane (
         .count    (div_count),
         .den      (den),
         .busy     (div_busy),
+        .data_load (div_load),
         .quotient (quotient),
         .overflow (overflow)
     );
@@ -385,111 +401,204 @@ module gather_enum_plane (
         end
     end
 
-    // DATAPATH
-    always @(posedge gclk) begin
-        if (init) begin
-            q1 <= {{8{p21[19]}}, p21};
-            q2 <= {{8{p22[19]}}, p22};
-            q3 <= {{8{p23[19]}}, p23};
-            q4 <= {{8{p24[27]}}, p24};
-        end
+    // REGISTER CLOCKS
+    // Every group below loads on a gate of its own, fed from clk with the
+    // engine's enable and the group's load condition.
+    wire       multiply;
+    wire       product_end;
+    wire       clear_u;
+    wire [3:0] q_load;
+    wire [3:0] thr_load;
+    wire       acc_load;
+    wire       mul_load;
+    wire       zl_load;
+    wire       right_load;
+    wire       den_load;
+    wire       a_load;
+    wire       b_load;
+    wire       ul_load;
+    wire       uh_load;
+    wire       s_load;
 
+    assign multiply = (state == S_SATQ) & (sel == 2'd2);
+    assign product_end = (state == S_MACC) & (cnt == 3'd0);
+    assign clear_u = (state == S_ABSA) & a_zero;
+
+    assign q_load[0] = init | ((state == S_STEP) & (sel == 2'd0));
+    assign q_load[1] = init | ((state == S_STEP) & (sel == 2'd1));
+    assign q_load[2] = init | ((state == S_STEP) & (sel == 2'd2));
+    assign q_load[3] = init | ((state == S_STEP) & (sel == 2'd3));
+    assign thr_load[0] = thr_write & (sel == 2'd0);
+    assign thr_load[1] = thr_write & (sel == 2'd1);
+    assign thr_load[2] = thr_write & (sel == 2'd2);
+    assign thr_load[3] = thr_write & (sel == 2'd3);
+    assign acc_load = (state == S_ABSQ) | (state == S_INCQ) | multiply | (state == S_MACC) |
+                      (state == S_NTHR) | (state == S_NU) | (state == S_ABSN) | (state == S_SB);
+    assign mul_load = multiply | (state == S_MACC);
+    assign zl_load = product_end & (mphase == 2'd1);
+    assign right_load = product_end & (mphase == 2'd2);
+    assign den_load = (state == S_CHECK) | (state == S_ABSB) | (state == S_ABSA);
+    assign a_load = (state == S_SATQ) & (sel == 2'd0);
+    assign b_load = (state == S_SATQ) & (sel == 2'd1);
+    assign ul_load = clear_u | ((state == S_FINU) & ~sel[0]);
+    assign uh_load = clear_u | ((state == S_FINU) & sel[0]);
+    assign s_load = clear_u | (state == S_FINS);
+
+    wire [17:0] group_load;
+    wire [17:0] group_clk;
+
+    assign group_load = {thr_load, q_load, s_load, uh_load, ul_load, b_load, a_load,
+                         den_load, right_load, zl_load, mul_load, acc_load};
+
+    genvar g;
+    generate
+        for (g = 0; g < 18; g = g + 1) begin : g_group
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (engine_on & group_load[g]),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk[g])
+            );
+        end
+    endgenerate
+
+    wire       acc_clk   = group_clk[0];
+    wire       mul_clk   = group_clk[1];
+    wire       zl_clk    = group_clk[2];
+    wire       right_clk = group_clk[3];
+    wire       den_clk   = group_clk[4];
+    wire       a_clk     = group_clk[5];
+    wire       b_clk     = group_clk[6];
+    wire       ul_clk    = group_clk[7];
+    wire       uh_clk    = group_clk[8];
+    wire       s_clk     = group_clk[9];
+    wire [3:0] q_clk     = group_clk[13:10];
+    wire [3:0] thr_clk   = group_clk[17:14];
+
+    // DATAPATH
+    always @(posedge q_clk[0]) begin
+        q1 <= (state == S_STEP) & (sel == 2'd0) ? alu_sum[27:0] : {{8{p21[19]}}, p21};
+    end
+
+    always @(posedge q_clk[1]) begin
+        q2 <= (state == S_STEP) & (sel == 2'd1) ? alu_sum[27:0] : {{8{p22[19]}}, p22};
+    end
+
+    always @(posedge q_clk[2]) begin
+        q3 <= (state == S_STEP) & (sel == 2'd2) ? alu_sum[27:0] : {{8{p23[19]}}, p23};
+    end
+
+    always @(posedge q_clk[3]) begin
+        q4 <= (state == S_STEP) & (sel == 2'd3) ? alu_sum[35:0] : {{8{p24[27]}}, p24};
+    end
+
+    always @(posedge acc_clk) begin
+        acc <= ((state == S_SATQ) & mag_over) ? sat_c : alu_sum;
+    end
+
+    // The count wraps from 0 to 7 by itself.
+    always @(posedge mul_clk) begin
+        cnt <= (state == S_SATQ) ? 3'd7 : cnt - 3'd1;
+        if (state == S_SATQ) begin
+            mcand <= {{8{plane_b[31]}}, plane_b};
+            mplier <= y_lo;
+        end else if (cnt == 3'd0) begin
+            mcand <= {{8{plane_a[31]}}, plane_a};
+            mplier <= (mphase == 2'd0) ? x_lo : (mphase == 2'd1) ? (x_hi - x_lo) : {1'b0, mplier[7:1]};
+        end else begin
+            mcand <= {mcand[38:0], 1'b0};
+            mplier <= {1'b0, mplier[7:1]};
+        end
+    end
+
+    always @(posedge zl_clk) begin
+        plane_zl <= alu_sum;
+    end
+
+    always @(posedge right_clk) begin
+        right_zl <= alu_sum;
+    end
+
+    always @(posedge den_clk) begin
+        den <= (state == S_CHECK) ? {4'd0, q3} : alu_sum[31:0];
+    end
+
+    always @(posedge a_clk) begin
+        plane_a <= mag_over ? sat_ab : alu_sum[31:0];
+    end
+
+    always @(posedge b_clk) begin
+        plane_b <= mag_over ? sat_ab : alu_sum[31:0];
+    end
+
+    always @(posedge ul_clk) begin
+        plane_ul <= (state == S_ABSA) ? 24'd0 : alu_sum[23:0];
+    end
+
+    always @(posedge uh_clk) begin
+        plane_uh <= (state == S_ABSA) ? 24'd0 : alu_sum[23:0];
+    end
+
+    always @(posedge s_clk) begin
+        plane_s <= (state == S_ABSA) ? 24'd0 : alu_sum[23:0];
+    end
+
+    always @(posedge thr_clk[0]) begin
+        plane_tll <= thr_value;
+    end
+
+    always @(posedge thr_clk[1]) begin
+        plane_tlr <= thr_value;
+    end
+
+    always @(posedge thr_clk[2]) begin
+        plane_thl <= thr_value;
+    end
+
+    always @(posedge thr_clk[3]) begin
+        plane_thr <= thr_value;
+    end
+
+    // CONTROL
+    always @(posedge gclk) begin
         case (state)
             S_CHECK: begin
                 plane_valid <= ~q3[27] & (q3 != 28'd0);
-                den <= {4'd0, q3};
                 sel <= 2'd0;
             end
             S_ABSQ: begin
-                acc <= alu_sum;
                 neg <= ~q_abc[40];
             end
-            S_INCQ: begin
-                acc <= alu_sum;
-            end
             S_SATQ: begin
-                if (sel == 2'd0) begin
-                    plane_a <= mag_over ? sat_ab : alu_sum[31:0];
-                end
-                if (sel == 2'd1) begin
-                    plane_b <= mag_over ? sat_ab : alu_sum[31:0];
-                end
                 if (sel == 2'd2) begin
-                    acc <= mag_over ? sat_c : alu_sum;
-                    mcand <= {{8{plane_b[31]}}, plane_b};
-                    mplier <= y_lo;
-                    cnt <= 3'd7;
                     mphase <= 2'd0;
                 end
                 sel <= sel + 2'd1;
             end
             S_MACC: begin
-                acc <= alu_sum;
-                mcand <= {mcand[38:0], 1'b0};
-                mplier <= {1'b0, mplier[7:1]};
-                cnt <= cnt - 3'd1;
                 if (cnt == 3'd0) begin
-                    cnt <= 3'd7;
-                    mcand <= {{8{plane_a[31]}}, plane_a};
                     mphase <= mphase + 2'd1;
-                    if (mphase == 2'd0) begin
-                        mplier <= x_lo;
-                    end
-                    if (mphase == 2'd1) begin
-                        plane_zl <= alu_sum;
-                        mplier <= x_hi - x_lo;
-                    end
-                    if (mphase == 2'd2) begin
-                        right_zl <= alu_sum;
-                    end
                 end
             end
             S_ABSB: begin
-                den <= alu_sum[31:0];
                 sel <= 2'd0;
-            end
-            S_NTHR: begin
-                acc <= alu_sum;
             end
             S_ABSA: begin
-                den <= alu_sum[31:0];
                 sel <= 2'd0;
-                if (a_zero) begin
-                    plane_ul <= 24'd0;
-                    plane_uh <= 24'd0;
-                    plane_s <= 24'd0;
-                end
-            end
-            S_NU: begin
-                acc <= alu_sum;
             end
             S_ABSN: begin
-                acc <= alu_sum;
                 neg <= acc[40] ^ plane_a[31];
             end
             S_FINU: begin
-                if (sel[0]) begin
-                    plane_uh <= alu_sum[23:0];
-                end else begin
-                    plane_ul <= alu_sum[23:0];
-                end
                 sel <= sel + 2'd1;
             end
             S_SB: begin
-                acc <= alu_sum;
                 neg <= ~(plane_b[31] ^ plane_a[31]);
             end
             S_FINS: begin
-                plane_s <= alu_sum[23:0];
                 sel <= 2'd0;
             end
             S_STEP: begin
-                case (sel)
-                    2'd0: q1 <= alu_sum[27:0];
-                    2'd1: q2 <= alu_sum[27:0];
-                    2'd2: q3 <= alu_sum[27:0];
-                    default: q4 <= alu_sum[35:0];
-                endcase
                 sel <= sel + 2'd1;
             end
             default: ;
@@ -504,12 +613,6 @@ module gather_enum_plane (
         end
 
         if (thr_write) begin
-            case (sel)
-                2'd0: plane_tll <= thr_value;
-                2'd1: plane_tlr <= thr_value;
-                2'd2: plane_thl <= thr_value;
-                default: plane_thr <= thr_value;
-            endcase
             sel <= sel + 2'd1;
         end
     end

@@ -660,6 +660,155 @@ module check_base_phase (
             $fatal(1, "phase copy %b, line generator phase %b", copy, phase);
 endmodule
 
+// gather_enum_plane: each register on a gate of its own loads in exactly the cycles, and
+// with exactly the value, of the engine's former datapath block on the engine clock.
+// The expected value is formed at each clock edge from the engine's signals before the
+// edge and compared at the next one.
+module check_plane_loads (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        engine_on,
+    input wire        init,
+    input wire [4:0]  state,
+    input wire [1:0]  sel,
+    input wire [1:0]  mphase,
+    input wire [40:0] alu_sum,
+    input wire        mag_over,
+    input wire [31:0] sat_ab,
+    input wire [40:0] sat_c,
+    input wire        a_zero,
+    input wire        thr_write,
+    input wire [8:0]  thr_value,
+    input wire [19:0] p21,
+    input wire [19:0] p22,
+    input wire [19:0] p23,
+    input wire [27:0] p24,
+    input wire [7:0]  x_lo,
+    input wire [7:0]  x_hi,
+    input wire [7:0]  y_lo,
+    input wire [27:0] q1,
+    input wire [27:0] q2,
+    input wire [27:0] q3,
+    input wire [35:0] q4,
+    input wire [40:0] acc,
+    input wire [39:0] mcand,
+    input wire [7:0]  mplier,
+    input wire [2:0]  cnt,
+    input wire [40:0] plane_zl,
+    input wire [40:0] right_zl,
+    input wire [31:0] den,
+    input wire [31:0] plane_a,
+    input wire [31:0] plane_b,
+    input wire [23:0] plane_ul,
+    input wire [23:0] plane_uh,
+    input wire [23:0] plane_s,
+    input wire [8:0]  plane_tll,
+    input wire [8:0]  plane_tlr,
+    input wire [8:0]  plane_thl,
+    input wire [8:0]  plane_thr
+);
+    localparam S_CHECK = 5'd1, S_ABSQ = 5'd2, S_INCQ = 5'd5, S_SATQ = 5'd6, S_MACC = 5'd7, S_ABSB = 5'd8,
+               S_NTHR = 5'd9, S_ABSA = 5'd12, S_NU = 5'd13, S_ABSN = 5'd14, S_FINU = 5'd17, S_SB = 5'd18,
+               S_FINS = 5'd21, S_STEP = 5'd22;
+    localparam WIDTH = 28 * 3 + 36 + 41 + 40 + 8 + 3 + 41 * 2 + 32 * 3 + 24 * 3 + 9 * 4;
+
+    wire seen;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+
+    logic [27:0] e_q1, e_q2, e_q3;
+    logic [35:0] e_q4;
+    logic [40:0] e_acc, e_zl, e_right;
+    logic [39:0] e_mcand;
+    logic [7:0]  e_mplier;
+    logic [2:0]  e_cnt;
+    logic [31:0] e_den, e_a, e_b;
+    logic [23:0] e_ul, e_uh, e_s;
+    logic [8:0]  e_tll, e_tlr, e_thl, e_thr;
+    logic [WIDTH-1:0] expected;
+    bit armed = 0;
+
+    wire [WIDTH-1:0] actual = {q1, q2, q3, q4, acc, mcand, mplier, cnt, plane_zl, right_zl, den, plane_a, plane_b,
+                               plane_ul, plane_uh, plane_s, plane_tll, plane_tlr, plane_thl, plane_thr};
+
+    initial $display("BENCH RTL check in %m: gated plane registers load as the engine's datapath did");
+
+    always @(posedge clk) begin
+        if (armed && rst_n)
+            for (int i = 0; i < WIDTH; i++)
+                if (expected[i] !== 1'bx && actual[i] !== expected[i])
+                    $fatal(1, "plane register bit %0d (of %0d, from the top of q1) is %b, the former datapath gives %b, state %0d sel %0d",
+                           WIDTH - 1 - i, WIDTH, actual[i], expected[i], state, sel);
+
+        {e_q1, e_q2, e_q3, e_q4, e_acc, e_mcand, e_mplier, e_cnt, e_zl, e_right, e_den, e_a, e_b,
+         e_ul, e_uh, e_s, e_tll, e_tlr, e_thl, e_thr} = actual;
+        if (engine_on) begin
+            if (init) begin
+                e_q1 = {{8{p21[19]}}, p21};
+                e_q2 = {{8{p22[19]}}, p22};
+                e_q3 = {{8{p23[19]}}, p23};
+                e_q4 = {{8{p24[27]}}, p24};
+            end
+            case (state)
+                S_CHECK: e_den = {4'd0, q3};
+                S_ABSQ, S_INCQ, S_NTHR, S_NU, S_ABSN, S_SB: e_acc = alu_sum;
+                S_SATQ: begin
+                    if (sel == 2'd0) e_a = mag_over ? sat_ab : alu_sum[31:0];
+                    if (sel == 2'd1) e_b = mag_over ? sat_ab : alu_sum[31:0];
+                    if (sel == 2'd2) begin
+                        e_acc = mag_over ? sat_c : alu_sum;
+                        e_mcand = {{8{plane_b[31]}}, plane_b};
+                        e_mplier = y_lo;
+                        e_cnt = 3'd7;
+                    end
+                end
+                S_MACC: begin
+                    e_acc = alu_sum;
+                    e_mcand = {mcand[38:0], 1'b0};
+                    e_mplier = {1'b0, mplier[7:1]};
+                    e_cnt = cnt - 3'd1;
+                    if (cnt == 3'd0) begin
+                        e_cnt = 3'd7;
+                        e_mcand = {{8{plane_a[31]}}, plane_a};
+                        if (mphase == 2'd0) e_mplier = x_lo;
+                        if (mphase == 2'd1) begin
+                            e_zl = alu_sum;
+                            e_mplier = x_hi - x_lo;
+                        end
+                        if (mphase == 2'd2) e_right = alu_sum;
+                    end
+                end
+                S_ABSB: e_den = alu_sum[31:0];
+                S_ABSA: begin
+                    e_den = alu_sum[31:0];
+                    if (a_zero) begin
+                        e_ul = 24'd0;
+                        e_uh = 24'd0;
+                        e_s = 24'd0;
+                    end
+                end
+                S_FINU: if (sel[0]) e_uh = alu_sum[23:0]; else e_ul = alu_sum[23:0];
+                S_FINS: e_s = alu_sum[23:0];
+                S_STEP: case (sel)
+                    2'd0: e_q1 = alu_sum[27:0];
+                    2'd1: e_q2 = alu_sum[27:0];
+                    2'd2: e_q3 = alu_sum[27:0];
+                    default: e_q4 = alu_sum[35:0];
+                endcase
+                default: ;
+            endcase
+            if (thr_write) case (sel)
+                2'd0: e_tll = thr_value;
+                2'd1: e_tlr = thr_value;
+                2'd2: e_thl = thr_value;
+                default: e_thr = thr_value;
+            endcase
+        end
+        expected = {e_q1, e_q2, e_q3, e_q4, e_acc, e_mcand, e_mplier, e_cnt, e_zl, e_right, e_den, e_a, e_b,
+                    e_ul, e_uh, e_s, e_tll, e_tlr, e_thl, e_thr};
+        armed = rst_n && seen;
+    end
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -864,4 +1013,48 @@ bind gather_enum_line check_base_phase u_check_phase (
     .rst_n (rst_n),
     .phase (phase),
     .copy  (u_base.phase)
+);
+
+bind gather_enum_plane check_plane_loads u_check_loads (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .engine_on  (busy | start | init),
+    .init       (init),
+    .state      (state),
+    .sel        (sel),
+    .mphase     (mphase),
+    .alu_sum    (alu_sum),
+    .mag_over   (mag_over),
+    .sat_ab     (sat_ab),
+    .sat_c      (sat_c),
+    .a_zero     (a_zero),
+    .thr_write  (thr_write),
+    .thr_value  (thr_value),
+    .p21        (p21),
+    .p22        (p22),
+    .p23        (p23),
+    .p24        (p24),
+    .x_lo       (x_lo),
+    .x_hi       (x_hi),
+    .y_lo       (y_lo),
+    .q1         (q1),
+    .q2         (q2),
+    .q3         (q3),
+    .q4         (q4),
+    .acc        (acc),
+    .mcand      (mcand),
+    .mplier     (mplier),
+    .cnt        (cnt),
+    .plane_zl   (plane_zl),
+    .right_zl   (right_zl),
+    .den        (den),
+    .plane_a    (plane_a),
+    .plane_b    (plane_b),
+    .plane_ul   (plane_ul),
+    .plane_uh   (plane_uh),
+    .plane_s    (plane_s),
+    .plane_tll  (plane_tll),
+    .plane_tlr  (plane_tlr),
+    .plane_thl  (plane_thl),
+    .plane_thr  (plane_thr)
 );
