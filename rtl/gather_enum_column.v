@@ -76,6 +76,48 @@ module gather_enum_column (
     assign a_more = a_v & (a_x != a_xe);
     assign desc_take = a_adv & ~a_more & desc_valid;
 
+    // STAGE CLOCKS
+    wire a_clk;
+    wire a_desc_clk;
+    wire b_clk;
+    wire c_clk;
+    wire c_z_clk;
+
+    clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (a_adv),
+        .test_enable (scan_en),
+        .gated_clk   (a_clk)
+    );
+
+    clock_gate u_a_desc_gate (
+        .clk         (clk),
+        .enable      (a_adv & ~a_more),
+        .test_enable (scan_en),
+        .gated_clk   (a_desc_clk)
+    );
+
+    clock_gate u_b_gate (
+        .clk         (clk),
+        .enable      (b_adv),
+        .test_enable (scan_en),
+        .gated_clk   (b_clk)
+    );
+
+    clock_gate u_c_gate (
+        .clk         (clk),
+        .enable      (c_done),
+        .test_enable (scan_en),
+        .gated_clk   (c_clk)
+    );
+
+    clock_gate u_c_z_gate (
+        .clk         (clk),
+        .enable      (c_done | ~vox_stall),
+        .test_enable (scan_en),
+        .gated_clk   (c_z_clk)
+    );
+
     // HEIGHT STEP
     wire [40:0] step0;
     wire [40:0] step1;
@@ -91,23 +133,24 @@ module gather_enum_column (
         end
     end
 
-    always @(posedge clk) begin
-        if (a_adv) begin
-            if (a_more) begin
-                a_x <= a_x + 8'd1;
-                a_z0 <= step0;
-                a_z1 <= step1;
-            end else begin
-                a_x <= desc_xs;
-                a_xe <= desc_xe;
-                a_y <= desc_y;
-                a_pass <= desc_pass;
-                a_a0 <= a0;
-                a_a1 <= a1;
-                a_z0 <= desc_z0;
-                a_z1 <= desc_z1;
-            end
+    always @(posedge a_clk) begin
+        if (a_more) begin
+            a_x <= a_x + 8'd1;
+            a_z0 <= step0;
+            a_z1 <= step1;
+        end else begin
+            a_x <= desc_xs;
+            a_z0 <= desc_z0;
+            a_z1 <= desc_z1;
         end
+    end
+
+    always @(posedge a_desc_clk) begin
+        a_xe <= desc_xe;
+        a_y <= desc_y;
+        a_pass <= desc_pass;
+        a_a0 <= a0;
+        a_a1 <= a1;
     end
 
     // BOUNDS
@@ -138,14 +181,12 @@ module gather_enum_column (
         end
     end
 
-    always @(posedge clk) begin
-        if (b_adv) begin
-            b_x <= a_x;
-            b_y <= a_y;
-            b_pass <= a_pass;
-            b_zs <= zs;
-            b_ze <= ze;
-        end
+    always @(posedge b_clk) begin
+        b_x <= a_x;
+        b_y <= a_y;
+        b_pass <= a_pass;
+        b_zs <= zs;
+        b_ze <= ze;
     end
 
     // EMISSION
@@ -169,16 +210,15 @@ module gather_enum_column (
         end
     end
 
-    always @(posedge clk) begin
-        if (c_done) begin
-            c_x <= b_x;
-            c_y <= b_y;
-            c_pass <= b_pass;
-            c_z <= b_zs[7:0];
-            c_ze <= b_ze;
-        end else if (!vox_stall) begin
-            c_z <= c_z + 8'd1;
-        end
+    always @(posedge c_clk) begin
+        c_x <= b_x;
+        c_y <= b_y;
+        c_pass <= b_pass;
+        c_ze <= b_ze;
+    end
+
+    always @(posedge c_z_clk) begin
+        c_z <= c_done ? b_zs[7:0] : c_z + 8'd1;
     end
 
     // COORDINATE BASES
@@ -194,32 +234,7 @@ module gather_enum_column (
     reg [29:0] c_base_v;
     reg [29:0] c_base_w;
 
-    wire a_base_clk;
-    wire b_base_clk;
-    wire c_base_clk;
-
-    clock_gate u_a_base_gate (
-        .clk         (clk),
-        .enable      (a_adv),
-        .test_enable (scan_en),
-        .gated_clk   (a_base_clk)
-    );
-
-    clock_gate u_b_base_gate (
-        .clk         (clk),
-        .enable      (b_adv),
-        .test_enable (scan_en),
-        .gated_clk   (b_base_clk)
-    );
-
-    clock_gate u_c_base_gate (
-        .clk         (clk),
-        .enable      (c_done),
-        .test_enable (scan_en),
-        .gated_clk   (c_base_clk)
-    );
-
-    always @(posedge a_base_clk) begin
+    always @(posedge a_clk) begin
         if (a_more) begin
             a_base_u <= a_base_u + {{10{p11[19]}}, p11};
             a_base_v <= a_base_v + {{10{p21[19]}}, p21};
@@ -231,13 +246,13 @@ module gather_enum_column (
         end
     end
 
-    always @(posedge b_base_clk) begin
+    always @(posedge b_clk) begin
         b_base_u <= a_base_u;
         b_base_v <= a_base_v;
         b_base_w <= a_base_w;
     end
 
-    always @(posedge c_base_clk) begin
+    always @(posedge c_clk) begin
         c_base_u <= b_base_u;
         c_base_v <= b_base_v;
         c_base_w <= b_base_w;
