@@ -33,13 +33,25 @@ module gather_band_fill (
 
     assign push = band_valid & ready;
 
-    always @(posedge clk) begin
-        if (push) begin
-            slot_data[wr_ptr] <= band_data;
-            slot_first[wr_ptr] <= band_first;
-            slot_last[wr_ptr] <= band_last;
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_slot
+            wire slot_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (wr_ptr == k)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_data[k] <= band_data;
+                slot_first[k] <= band_first;
+                slot_last[k] <= band_last;
+            end
         end
-    end
+    endgenerate
 
     wire [15:0] head_data;
     wire        head_first;
@@ -243,12 +255,17 @@ module gather_band_fill (
         end
     end
 
-    always @(posedge clk) begin
-        if (last_word) begin
-            out_data <= {16'd0, hold};
-        end else if (write_word) begin
-            out_data <= {head_data, hold};
-        end
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (last_word | write_word),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        out_data <= {last_word ? 16'd0 : head_data, hold};
     end
 
     assign band_ready = ready;
