@@ -44,15 +44,31 @@ module gather_fifo (
         end
     end
 
-    always @(posedge clk) begin
-        if (main_free & (spare_valid | push)) begin
-            main_addr <= spare_valid ? spare_addr : push_addr;
-            main_cont <= spare_valid ? spare_cont : push_cont;
-        end
-        if (push & (spare_valid | ~main_free)) begin
-            spare_addr <= push_addr;
-            spare_cont <= push_cont;
-        end
+    wire main_clk;
+    wire spare_clk;
+
+    clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (main_free & (spare_valid | push)),
+        .test_enable (scan_en),
+        .gated_clk   (main_clk)
+    );
+
+    clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (push & (spare_valid | ~main_free)),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge main_clk) begin
+        main_addr <= spare_valid ? spare_addr : push_addr;
+        main_cont <= spare_valid ? spare_cont : push_cont;
+    end
+
+    always @(posedge spare_clk) begin
+        spare_addr <= push_addr;
+        spare_cont <= push_cont;
     end
 
     assign vox_req_valid = main_valid;
