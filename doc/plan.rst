@@ -628,7 +628,13 @@ A gate's enable is the register's old load condition, sampled by the gate's
 latch while ``clk`` is low, so the gated clock has no glitch and pulses in
 exactly the cycles in which the register loaded before. Function and cycle
 timing are unchanged, and the testbench with the bound RTL checks covers them
-on every run.
+on every run. One of these checks compares every gated register of the plane
+engine in every cycle with the value that the engine's former datapath block
+gives from the same signals.
+
+The cell count of the gather at 7b48de5 is 30,530 (33,456 at d4a2189), and the
+flat synthesis meets the clock by 0.16 ns of its estimate (0.24 ns at d4a2189),
+on the adder of the line generator's zl1.
 
 Clock trees
 ~~~~~~~~~~~
