@@ -40,7 +40,7 @@ cell-counts: | $(BUILD)
 
 # Cells of the gather by part, from a synthesis that keeps the gather's own modules whole as well
 GATHER_MODULES := gather gather_band_fill gather_enumerator gather_enum_plane gather_divider gather_enum_line \
-	gather_enum_column gather_enum_zbound gather_enum_add gather_pipe gather_recip gather_interp gather_fifo \
+	gather_enum_base gather_enum_column gather_enum_zbound gather_pipe gather_recip gather_interp gather_fifo \
 	gather_voxel gather_pipe_delay
 gather-parts: | $(BUILD)
 	mkdir -p $(FLOW_BUILD)/parts
