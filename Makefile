@@ -40,7 +40,7 @@ cell-counts: | $(BUILD)
 
 # Cells of the gather by part, from a synthesis that keeps the gather's own modules whole as well
 GATHER_MODULES := gather gather_band_fill gather_enumerator gather_enum_plane gather_divider gather_enum_line \
-	gather_enum_column gather_enum_zbound gather_enum_add gather_pipe gather_recip gather_interp gather_fifo \
+	gather_enum_base gather_enum_column gather_enum_zbound gather_pipe gather_recip gather_interp gather_fifo \
 	gather_voxel gather_pipe_delay
 gather-parts: | $(BUILD)
 	mkdir -p $(FLOW_BUILD)/parts
@@ -244,7 +244,7 @@ check-ports: | $(BUILD)
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
 # every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 14
+RTL_CHECKS_BOUND := 15
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
