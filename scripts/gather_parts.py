@@ -14,6 +14,7 @@ MODULE_PARTS = [
     ("gather_enum_line", "enumerator: per-line clip and line start heights"),
     ("gather_enum_column", "enumerator: column loop and height stepping"),
     ("gather_enumerator", "enumerator: view and pass sequence"),
+    ("gather_enum_base", "coordinates: line bases"),
     ("gather_fifo", "contribution FIFO"),
     ("gather_voxel", "voxel update"),
     ("gather", "gather top"),
@@ -21,17 +22,19 @@ MODULE_PARTS = [
 GROUP_PARTS = [
     ("gather_pipe", r"depth_[xyz]|col_[xyz]|row_[xyz]", "coordinates: nine products"),
     ("gather_pipe", r"on_range_2|fraction_2|col_5|row_5", "coordinates: sums and limits"),
+    ("gather_pipe", r"on_range_0|fraction_0|col_0|row_0", "coordinates: base plus z products"),
     ("gather_recip", r"seed", "reciprocal: seed table"),
-    ("gather_recip", r"error_high", "reciprocal: W*r0"),
+    ("gather_recip", r"error_high|error", "reciprocal: W*r0"),
     ("gather_recip", r"recip", "reciprocal: r0*e"),
-    ("gather_pipe", r"(col|row)_(low|high)_6", "u and v products"),
+    ("gather_pipe", r"(col|row)_(low|high)_6|column_6|frac_[uv]_6|on_detector_6", "u and v products"),
     ("gather_pipe", r"column_7|row_7|frac_[uv]_7", "u and v rounding sums"),
     ("gather_pipe", r"weight_6", "weight product rW*rW"),
+    ("gather_interp", r"weight_12", "weight product rW*rW"),
     ("gather_pipe", r"frac_v_8", "vertical fraction"),
     ("gather_pipe", r"(row|next)_hold|in:u_interp", "band capture"),
     ("gather_interp", r"(base|diff_\w+)_10", "interpolator: corner differences"),
     ("gather_interp", r"top_11|step_11|value_12", "interpolator: top, step and value"),
-    ("gather_interp", r"(low|high)_13", "contribution product"),
+    ("gather_interp", r"(low|high)_13|contribution_13|round_up_12", "contribution product"),
     ("gather_pipe", r"valid|advance_q|clock gates|out:.*|in:.*|\(unreached\)", "pipeline control"),
     ("gather_interp", r"out:.*|in:.*|\(unreached\)", "pipeline control"),
     ("gather_recip", r"out:.*|in:.*|\(unreached\)", "pipeline control"),
@@ -39,7 +42,8 @@ GROUP_PARTS = [
 CARRIED = "pipeline registers carried"
 STAGE = re.compile(r"_(\d+)$")
 STAGE_OF = {"depth_x": 1, "depth_y": 1, "depth_z": 1, "col_x": 4, "col_y": 4, "col_z": 4, "row_x": 4, "row_y": 4,
-            "row_z": 4, "seed": 3, "seed_fraction": 3, "error_high": 4, "step_seed": 4, "recip": 5, "row_hold": 9,
+            "row_z": 4, "seed": 3, "seed_fraction": 3, "error_high": 4, "error": 4, "step_seed": 4, "recip": 5,
+            "row_hold": 9,
             "next_hold": 9}
 
 
