@@ -1,10 +1,10 @@
 # FLOORPLAN
 set utilization 0.54                 ;# (cell area + macro area) / die area
 set aspect 1.5                       ;# die height / die width
-# Outline frozen with the RTL: 54% of the die at the freeze's synthesis
-# (845,637 um2 of cells and 541,152 um2 of macros), 1.5 times as tall as wide.
-set die_width 1308.48
-set die_height 1961.82
+# Outline frozen with the RTL of release 1.1: 54% of the die at the freeze's synthesis
+# (796,073 um2 of cells and 541,152 um2 of macros), 1.5 times as tall as wide.
+set die_width 1284.96
+set die_height 1924.02
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel 40.0                     ;# least gap between macros, and between a macro and the core edge
