@@ -280,15 +280,16 @@ largest value that it can hold. The bounds follow from the ranges above.
   bits. After plane 255 the engine still steps them to k = 256. That value is
   never read, because no later plane of the view is computed and the next view
   loads them again.
-- a, b and c are signed 32-bit and x, y <= 255, so |c + a·x + b·y| <= 511·2^31
+- a, b and c are signed 32-bit and x, y <= 255, so the magnitude of c + a·x + b·y is at most 511·2^31
   < 2^40. Every height, height minus one, line start and partial sum of the
   shift-and-add products (c + a·x' + b·y' with x', y' <= 255) fits signed 41
   bits.
 - The numerator of a line threshold or a crossing is N = z·2^16 − Z(x, y_lo)
-  for z = z_lo or z_hi, and |N| <= 511·2^31 + 2^24 < 2^40.
-- Every division starts from a remainder below 2^32 (|q_j| / 2^16 < 2^20 for
-  the coefficients, |N| / 2^8 < 2^32 for the thresholds) and takes at most 40
-  further dividend bits (|N| for the crossings, |b| for the slope), followed by
+  for z = z_lo or z_hi, and the magnitude of N is at most 511·2^31 + 2^24 < 2^40.
+- Every division starts from a remainder below 2^32 (abs(q_j) / 2^16 < 2^20
+  for the coefficients, abs(N) / 2^8 < 2^32 for the thresholds) and takes at
+  most 40 further dividend bits (abs(N) for the crossings, abs(b) for the
+  slope), followed by
   zeros. The divider holds 41 dividend bits, of which a crossing's first is
   always zero, shifts zeros in behind them and keeps its cycle counts. Its
   remainder is below the 32-bit divisor after the overflow check.
@@ -465,38 +466,51 @@ count and does not switch the set.
 Cell budget
 -----------
 
-The first synthesis (recorded in runs/) gave these counts at LANES = 4. The
-gather holds the arithmetic of the sections above: nine coordinate products,
-the reciprocal, the u and v products, the interpolator and weight, and an
-enumerator with a 53-bit serial divider and exact 41-bit height stepping for
-two planes. The total is above the first estimate of 31,500 and inside the
-60,000 cells that the limits plan for. Every lane count from 4 to 8 lands
-above 30,000 cells, and four lanes comes nearest.
+The first synthesis (recorded in runs/) gave the counts of release 1.0 at
+LANES = 4. Every lane count from 4 to 8 lands above 30,000 cells, and four lanes
+comes nearest. Release 1.1 recovered area in the gather without changing its
+function (record "Area recovery in the gather"): the x and y parts of the
+coordinates are stepped, the enumerator's sums are written as sums at bounded
+widths, the products after the reciprocal are whole rounded sums, and 30 clock
+gates replace the hold multiplexers of 1,550 enabled registers.
 
-=========================== ========== ============ ===============
-unit                        estimate   synthesized  placed, routed
-=========================== ========== ============ ===============
-intake with the math unit   6,000      7,846        7,425
-filter, four lanes          7,500      7,827        7,412
-gather with the FIFO        14,500     36,470       35,251
-ring node and registers     3,500      3,936        2,706
-logic between units                                 42
-top level with the SRAMs               201          185
-clock trees                                         1,545
-repair buffers                                      7,720
-port buffers                                        184
-scan output gates                                   8
-tie cells                                           796
-antenna diodes                                      466
-total                       31,500     56,280       63,740
-=========================== ========== ============ ===============
+The gather stays at about twice its estimate of 14,500. What remains is the
+arithmetic that the sections above prescribe at one voxel a cycle (three
+products in z, the u and v products, the reciprocal, the interpolator, the
+contribution and w2, about 20,000 cells with the 51-entry FIFO), built in a kit
+without adder cells, where a full adder costs about four cells, and an
+enumerator that steps two planes' 41-bit heights at one column a cycle. A
+quarter off the release's gather (27,000 cells) was not reached, and four
+attempts are recorded with their figures. The total is above the first
+estimate of 31,500 and inside the 60,000 cells that the limits plan for.
 
-The last column is the final layout of the flow at commit 2b976a5, counted by
-``scripts/count_units.py``. Registers and clock gates keep their RTL names and
-are counted by the first part of the name (u_intake, u_filter, u_gather, u_ring,
-u_regs). The 44,963 logic cells that synthesis leaves unnamed are given to the
-unit whose registers they feed, or, where that names no single unit, to the
-unit whose registers feed them. Forty-two cells are left between units. Applied
+=========================== ========== ============ ============ ===============
+unit                        estimate   synthesized  synthesized  placed, routed
+                                       1.0          1.1          1.1
+=========================== ========== ============ ============ ===============
+intake with the math unit   6,000      7,846        7,873        7,430
+filter, four lanes          7,500      7,827        7,799        7,518
+gather with the FIFO        14,500     36,470       30,530       29,189
+ring node and registers     3,500      3,936        4,053        2,766
+logic between units                                              43
+top level with the SRAMs               201          201          185
+clock trees                                                      1,602
+repair buffers                                                   8,936
+port buffers                                                     188
+scan output gates                                                8
+tie cells                                                        796
+antenna diodes                                                   465
+total                       31,500     56,280       50,456       59,126
+=========================== ========== ============ ============ ===============
+
+The synthesized columns keep the units whole (``make cell-counts``; 1.0 at
+commit 3b3491c, 1.1 at the freeze). The last column is the final layout of
+the freeze, counted by ``scripts/count_units.py``. Registers and clock gates
+keep their RTL names and are counted by the first part of the name (u_intake,
+u_filter, u_gather, u_ring, u_regs). The 38,755 logic cells that synthesis
+leaves unnamed are given to the unit whose registers they feed, or, where that
+names no single unit, to the unit whose registers feed them. Forty-three cells
+are left between units. Applied
 to the synthesis that keeps the units whole, this rule lands within 0.6% of
 every unit's own count, except that it puts the register file's read-back
 logic (about 770 cells) into the ring node. For that reason the two share a row.
@@ -505,13 +519,13 @@ Cells that the layout adds have rows of their own. These are the clock trees
 with the SRAM clock buffers, the repair buffers (setup, hold, slew and fanout),
 the buffer at every port, the scan output gates, the tie cells and the antenna
 diodes. The layout gives every tied SRAM pin a tie cell of its own, where
-synthesis has one of each kind. The total includes the seven SRAMs. The 89,826
+synthesis has one of each kind. The total includes the seven SRAMs. The 82,412
 fill cells are left out of it, and the kit has no tap cells.
 
-The layout starts from a flat synthesis of 55,841 cells at this commit, 788
-fewer than a synthesis that keeps the units whole. It takes out the 1,888
-buffers of that netlist and buffers anew in its repairs, so each unit ends 4 to
-9% below its flat synthesized count, counted the same way.
+The layout starts from a flat synthesis of 49,324 cells at the freeze, 1,132
+fewer than a synthesis that keeps the units whole. It takes out the 1,454
+buffers of that netlist and buffers anew in its repairs, so each unit ends
+below its synthesized count.
 
 Throughput
 ----------
@@ -724,17 +738,27 @@ deep.
 Floorplan
 ---------
 
-The die is (standard-cell area + macro area) / 0.54, 1.5 times as tall as wide.
-The RTL was frozen at commit 161aded, and the outline with it. At the freeze
-synthesis gave 845,637 um² of cells and the seven SRAMs take 541,152 um², which
-asks for 2,568,129 um², or 1308.47 x 1962.70 um. The width is rounded up to
-the 0.48 um site and the height down to whole 3.78 um rows, so the die is
-1308.48 x 1961.82 um (2.567 mm², 54.0% used at the freeze). The core lies
-10.08 um (21 sites) inside the die at the sides and 11.34 um (three rows) at top
-and bottom, 1288.32 x 1939.14 um in 513 rows of 2,684 sites. Later RTL changes
-need a reason from a report, a review or a failing test, given in the commit.
-In the final layout the standard cells without fill take 1,026,288 um², and
-with the SRAMs they fill 62.7% of the core.
+The die is (standard-cell area + macro area) / 0.54, 1.5 times as tall as wide,
+counted on the flat synthesis of the frozen RTL. Release 1.1 froze its RTL at
+commit fb440a7, after the area recovery, and the outline with it. At that
+freeze synthesis gave 796,073 um² of cells and the seven SRAMs take
+541,152 um², which asks for 2,476,343 um², or 1284.87 x 1927.31 um. The width
+is rounded up to the 0.48 um site and the height down to whole 3.78 um rows,
+so the die is 1284.96 x 1924.02 um (2.472 mm², 54.1% used at the freeze). The
+core lies 10.08 um (21 sites) inside the die at the sides and 11.34 um (three
+rows) at top and bottom, 1264.80 x 1901.34 um in 503 rows of 2,635 sites.
+Release 1.0 froze at commit 161aded with 845,637 um² of cells and a die of
+1308.48 x 1961.82 um. Later RTL changes need a reason from a report, a review
+or a failing test, given in the commit. In the final layout of the freeze the
+standard cells without fill take 1,000,233 um², and with the SRAMs they fill
+64.1% of the core.
+
+The floorplan of 1.0.1 was drawn from the data flow, and the data flow has not
+changed: the same units, SRAMs and ports. The smaller outline therefore keeps
+every macro at its distance from the core edge and every channel at its width,
+and only the gaps in the middle shrink: the one between the row buffers by
+23.5 um, and the logic area between the kernel SRAM and the band block by
+37.8 um.
 
 The SRAMs block Metal1 to Metal4 and only Metal5 (horizontal) crosses them, so
 no logic region may be closed in by macros and every vertical path needs a
@@ -752,9 +776,9 @@ channel comes out narrower than asked.
 ==================== ================================ ================ ================ ====== =====
 instance             master                           size (um)        place (um)       orient pins
 ==================== ================================ ================ ================ ====== =====
-u_row_ram0.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  50.40, 1690.50   R0     south
-u_row_ram1.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  855.36, 1690.50  R0     south
-u_kernel_ram.u_sram  RM_IHPSG13_1P_512x16_c2_bm_bist  236.80 x 191.34  535.68, 1378.86  R0     south
+u_row_ram0.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  50.40, 1652.70   R0     south
+u_row_ram1.u_sram    RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  831.84, 1652.70  R0     south
+u_kernel_ram.u_sram  RM_IHPSG13_1P_512x16_c2_bm_bist  236.80 x 191.34  523.68, 1341.06  R0     south
 u_band_ram0.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  50.40, 51.66     MX     north
 u_band_ram1.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  507.36, 51.66    MX     north
 u_band_ram2.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  50.40, 363.30    R0     south
@@ -762,7 +786,7 @@ u_band_ram3.u_sram   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  507.36, 3
 ==================== ================================ ================ ================ ====== =====
 
 - North half, the row path. The row buffers stand 40 um from the core's top
-  edge and 40 um from its west and east edges. The 402 um gap between them
+  edge and 40 um from its west and east edges. The 379 um gap between them
   holds the ring pins. The kernel SRAM is centred between the core's sides,
   120 um below the row buffers.
 - South half, the voxel path. The band SRAMs form a 2 x 2 block 40 um from the
@@ -804,7 +828,7 @@ south of the lower band pair                    40.32       soft
 between the two SRAMs of each band pair         40.32       soft
 between the lower and upper band pairs          120.30      none
 between the row buffers and the kernel SRAM     120.30      none
-between the row buffers                         402.35      none
+between the row buffers                         378.83      none
 =============================================== =========== ===============
 
 Pins
@@ -817,13 +841,13 @@ stands where its logic is placed.
 ================================== ===== ============================== ==================
 ports                              pins  region                         placed (um)
 ================================== ===== ============================== ==================
-``det_``                           20    west edge                      y 1407 to 1586
-``frow_``                          20    east edge, north half          y 1201 to 1306
-``band_``                          20    east edge, south half          y 276 to 570
-``vox_``                           92    east edge, south half          y 87 to 981
-``ring_``, with ring_clk and       20    north edge, between the row    x 752 to 855
-ring_rst_n                               buffers (x 453.01 to 855.36)
-clk, rst_n, test_mode, ``scan_``   20    south edge                     x 21 to 1288
+``det_``                           20    west edge                      y 1328 to 1376
+``frow_``                          20    east edge, north half          y 1436 to 1544
+``band_``                          20    east edge, south half          y 231 to 662
+``vox_``                           92    east edge, south half          y 136 to 961
+``ring_``, with ring_clk and       20    north edge, between the row    x 527 to 772
+ring_rst_n                               buffers (x 453.01 to 831.84)
+clk, rst_n, test_mode, ``scan_``   20    south edge                     x 21 to 928
 ================================== ===== ============================== ==================
 
 The supply pins are the TopMetal1 straps of the grid.
@@ -841,7 +865,7 @@ straps over the SRAMs       Metal5     1.8         20          VSS 10 um above t
 =========================== ========== =========== =========== ==========================================
 
 The pitch of 75.6 um is twenty rows. The TopMetal1 straps, 17 of each net, run
-the full height of the core. The Metal5 straps, 26 of each net, run between the
+the full height of the core. The Metal5 straps, 25 of each net, run between the
 outermost TopMetal1 straps of their net and leave out the stretches over an SRAM
 and its halo. The rails reach TopMetal1 through via stacks, and the Metal5
 straps join TopMetal1 where they cross. A Metal5 strap near a rail of the other

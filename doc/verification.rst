@@ -102,24 +102,33 @@ cover the rest, each with a bad fixture that it must fail on
 Mutants and coverage
 --------------------
 
-The last sign-off run of the design, bench, coverage and mutants checks, on
-the seven runs above, gives these figures. The runs take 23.6 s of simulation
-together, of which corner takes under a second.
+The sign-off run of the design, bench, coverage and mutants checks on the RTL
+of release 1.1 (commit fb440a7), with the seven runs above and the three review
+cases of the extra bench, gives these figures.
 
 ================================ ======================
 figure                           value
 ================================ ======================
-lines covered                    94.9% (2,043 of 2,153)
-branches covered                 95.8% (1,026 of 1,071)
-mutants caught, all modules      27 of 30 (bar 26)
+lines covered                    95.2% (2,063 of 2,167)
+branches covered                 96.3% (1,035 of 1,075)
+mutants caught, all modules      28 of 30 (bar 26)
 mutants caught, control logic    17 of 20 (bar 14)
 ================================ ======================
 
-The draw depends only on the RTL text, so it is the one that left seven
-survivors before the corner run and the ring reset check were added. One of
-them is now caught. The other six change nothing at the ports for any input
-that the specification allows. The argument for each rests on a fact that
-one of the RTL checks below asserts in every cycle of each of the seven runs:
+The area recovery changed the gather's RTL text, and with it the draw. Five
+mutants survive, none in the gather's new logic. Four are those of release
+1.0.1 below under new numbers (7, 9, 97 and 105 for 7, 9, 95 and 104). The
+fifth is new to the draw:
+
+- ``intake_sweep`` mac_state bit 1 stuck at 0 in the hold value of the idle
+  state's ``if (request)`` (mutant 95). In that branch mac_state is M_IDLE,
+  whose bit 1 is 0, and the state 3 that would set it is never reached (the
+  default branch leaves it). The mutant is equivalent, so no test can catch
+  it; the prover could not settle it because the design holds a loop.
+
+The argument for each earlier survivor, and for those that the 1.0.1 draw
+caught, stays below. Each rests on a fact that one of the RTL checks asserts
+in every cycle of each run:
 
 - ``reset_sync`` of the compute end of the ring handshake stuck released
   (mutant 27). The compute end then stays out of a ring reset while the ring
@@ -175,26 +184,49 @@ which binds one checker into each RTL module concerned. ``make check-rtl`` runs
 all seven runs of the bench on the RTL with them in the simulator, and is one
 of the project's own checks that ``make signoff`` and CI run. Each checker
 prints one line when it is bound, a broken fact ends the run with ``$fatal``,
-and the target fails unless every run ends in BENCH PASS with all six bound.
+and the target fails unless every run ends in BENCH PASS with all fifteen bound.
 All seven runs pass with them. Each check was seen to fail in a local run that
 forced the fact false for a few cycles:
 
-================ ================= =========================================== ===========================================
-check            module            fact                                        forced in the failing run
-================ ================= =========================================== ===========================================
-last group       ramp_filter       issue_last_group holds the value of the     issue_last_group high in a group that is
-                                   last group start whenever a group issues    not the last (workload)
-S1               intake_fit        S1 and its left capture are below 2^23      S1 at 2^23 for three cycles (workload)
-sweep idle       intake_sweep      the MAC and the math sequence are idle      MAC state in M_WAIT while the sweep is
-                                   whenever the sweep is                       idle (workload)
-FIFO             gather_fifo       no push in reset, every reset spans a       push high in reset; the compute reset low
-                                   rising edge of ``clk``, the head takes      for 1 ns between edges; the head input
-                                   main_cont while its entry is written, and   wrong while its entry is written; retire
-                                   every retired contribution is the one sent  with nothing sent (workload, slowdram)
-                                   with its request
-plane thresholds gather_enum_plane a computation of a valid plane writes the   an extra threshold write; plane_valid held
-                                   four thresholds in order, thr last          high over invalid planes (corner,
-                                                                               backpressure)
-plane record     gather_enumerator the plane record loads only from an idle    the record load forced while the engine
-                                   engine after a finished computation         is busy (corner)
-================ ================= =========================================== ===========================================
+================ ================== =========================================== ===========================================
+check            module             fact                                        forced in the failing run
+================ ================== =========================================== ===========================================
+last group       ramp_filter        issue_last_group holds the value of the     issue_last_group high in a group that is
+                                    last group start whenever a group issues    not the last (workload)
+S1               intake_fit         S1 and its left capture are below 2^23      S1 at 2^23 for three cycles (workload)
+sweep idle       intake_sweep       the MAC and the math sequence are idle      MAC state in M_WAIT while the sweep is
+                                    whenever the sweep is                       idle (workload)
+FIFO             gather_fifo        no push in reset, every reset spans a       push high in reset; the compute reset low
+                                    rising edge of ``clk``, the head takes      for 1 ns between edges; the head input
+                                    main_cont while its entry is written, and   wrong while its entry is written; retire
+                                    every retired contribution is the one sent  with nothing sent (workload, slowdram)
+                                    with its request
+plane thresholds gather_enum_plane  a computation of a valid plane writes the   an extra threshold write; plane_valid held
+                                    four thresholds in order, thr last          high over invalid planes (corner,
+                                                                                backpressure)
+plane record     gather_enumerator  the plane record loads only from an idle    the record load forced while the engine
+                                    engine after a finished computation         is busy (corner)
+reciprocal       gather_recip       the stored rW equals min(rnd(r0·e, 16),     q read as unsigned
+                                    65536) of the direct formula
+detector         gather_pipe        column, fu, fv and on_detector equal the    the pass left out of the fv sum
+coordinates                         full-width formulas of U, V, rW and r
+contribution     gather_interp      the contribution equals                     the rounding term left out
+                                    rnd(rnd(val, 8)·rnd(rW², 16), 20)
+plane values     gather_enum_plane  q, a, b, corner heights, thresholds,        the crossing dividend shifted by one bit
+                                    crossings and slope equal the formulas at   (corner)
+                                    64 bits
+line starts      gather_enum_line   each descriptor's two start heights equal   plane r + 1 started from plane r's
+                                    the loaded height + b·lines + a·columns     height (corner)
+column heights   gather_enum_column each stepped height equals start +          the slope zero-extended in a step
+                                    a·columns, and zs, ze the clamp of its      (corner)
+                                    ceiling
+stepped          gather             every base in the column loop equals        V stepped by p11; V's y part by p12;
+coordinates                         p_j1·x + p_j2·y + p_j4, and on_range,       U's base fed into V; a stage skipped;
+                                    fraction, U and V at stages 0, 2 and 5 the  col_5 shifted one bit
+                                    direct formula
+base phase       gather_enum_line   the line base units' copy of the phase      a broken copy
+                                    equals the line generator's
+plane loads      gather_enum_plane  all 498 gated register bits of the plane    acc's load condition without S_SB
+                                    engine equal what the former datapath       (workload)
+                                    block gives from the same signals
+================ ================== =========================================== ===========================================

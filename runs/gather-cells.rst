@@ -1,5 +1,5 @@
 Where the gather's cells are
-===========================
+============================
 
 The gather of release 1.0.1 (commit a59fc30, RTL unchanged at d98c74d)
 synthesizes to 36,643 cells with the five units kept whole (``make

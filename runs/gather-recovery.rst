@@ -65,7 +65,7 @@ part                                        d98c74d  fb440a7
 enumerator (five parts)                     12,366   9,355
 coordinates (products, sums, line bases)    7,779    5,414
 reciprocal                                  2,714    1,766
-u and v products, sums and fv              3,813    3,605
+u and v products, sums and fv               3,813    3,605
 weight product rW·rW                        522      499
 interpolator                                2,692    2,218
 contribution product                        1,785    2,244
