@@ -88,16 +88,17 @@ and handshake inputs meet logic first:
 
 - ``vox_req_ready`` moves the request skid buffer, and also the FIFO's
   ``fifo_count`` and ``write_ptr`` and the ``stall`` register behind it. Its
-  longest path is 9 cells into ``fifo_count``, with 0.532 ns of setup slack
-  at sign-off's slow corner.
+  longest path is 8 cells into ``fifo_count``, with 0.621 ns of setup slack
+  at the slow corner in the port check.
 - ``band_valid`` is accepted against ``band_ready`` and moves the band fill's
   slot pointer and count, its accept-side row position and the next
-  ``band_ready``, 12 cells into that register.
+  ``band_ready``, 11 cells into that register.
 - ``frow_ready`` reaches only the output register and the two-entry skid
   buffer of the filter output, so the stall that the filter sees stays
-  registered. The enable takes up to 4 cells.
+  registered. The enable takes up to 5 cells.
 - ``band_data``, ``band_first`` and ``band_last`` go into the band fill's two
-  slot registers through the slot's write select, 1 or 2 cells.
+  slot registers through the slot's write select, with no logic cell in the
+  netlist of release 1.1.
 - ``det_valid`` goes straight into the intake's input register, and through
   one cell into ``det_ready``, which falls in the cycle after a row starts.
 - ``vox_in_valid`` meets one AND gate with the port's open flag.
@@ -127,10 +128,10 @@ not counted. The port check holds the netlist to this column and fails on a
 port with more logic cells than the table gives. Slack is in func mode, setup
 at the slow corner and hold at the fast corner. A dash marks a port with no
 timed path in func mode. The figures come from the port check on the layout
-of 91a50c4 with the sign-off run's parasitics (run record "Port fan-out").
-Sign-off, reading the same cell Liberty, gives 0.532 ns on the
-``vox_req_ready`` path (0.537 in the check) and 0.080 ns on ``ring_in_data[5]``
-(hold), the two port paths that both list.
+of release 1.1 (freeze fb440a7) with the sign-off run's parasitics. The layout
+of 1.0.1 had 9 cells on ``vox_req_ready``, 12 on ``band_valid``, 4 on
+``frow_ready`` and 2 on the band data (run record "Port fan-out"); synthesis
+of the recovered RTL builds these enables differently.
 
 ============================== ====== ====== ===== ======= =======
 port                           budget inside logic setup   hold
@@ -138,30 +139,30 @@ port                           budget inside logic setup   hold
 ============================== ====== ====== ===== ======= =======
 clk                            -      -      0     -       -
 ring_clk                       -      -      0     -       -
-rst_n                          -      8.5    2     5.925   -
-ring_rst_n                     -      8.5    2     6.911   -
+rst_n                          -      8.5    2     7.186   -
+ring_rst_n                     -      8.5    2     7.740   -
 scan_en                        -      -      0     -       -
 test_mode                      -      -      2     -       -
-scan_in[0:6]                   4.25   4.25   0     2.457   0.080
-scan_in[7]                     20.0   20.0   0     17.915  0.369
+scan_in[0:6]                   4.25   4.25   0     2.489   0.128
+scan_in[7]                     20.0   20.0   0     18.451  0.250
 scan_out[0:6]                  4.25   4.25   1     -       -
 scan_out[7]                    20.0   20.0   1     -       -
-det_valid                      3.8    4.7    1     3.401   0.091
-det_data det_first det_last    3.8    4.7    0     3.206   0.083
-det_ready                      3.8    4.7    0     3.473   0.169
-frow_ready                     4.25   4.25   4     1.315   0.198
-frow_valid frow_data           4.25   4.25   0     2.943   0.093
-frow_first frow_last           4.25   4.25   0     3.236   0.095
-band_valid                     4.25   4.25   12    0.608   0.258
-band_data band_first band_last 4.25   4.25   2     2.269   0.172
-band_ready                     4.25   4.25   0     2.817   0.212
-vox_req_ready                  5.5    3.0    9     0.537   0.180
-vox_in_valid                   5.5    3.0    1     1.394   0.168
-vox_in_data                    5.5    3.0    0     1.451   0.191
-vox_req_valid vox_req_addr     5.5    3.0    0     1.638   0.091
-vox_out_valid vox_out_data     5.5    3.0    0     1.911   0.092
-ring_in_valid ring_in_data     20.0   20.0   0     18.648  0.080
-ring_out_valid ring_out_data   20.0   20.0   0     18.495  0.236
+det_valid                      3.8    4.7    1     3.118   0.139
+det_data det_first det_last    3.8    4.7    0     3.138   0.176
+det_ready                      3.8    4.7    0     3.387   0.171
+frow_ready                     4.25   4.25   5     1.831   0.124
+frow_valid frow_data           4.25   4.25   0     3.025   0.092
+frow_first frow_last           4.25   4.25   0     3.194   0.096
+band_valid                     4.25   4.25   11    0.858   0.167
+band_data band_first band_last 4.25   4.25   0     2.724   0.143
+band_ready                     4.25   4.25   0     3.072   0.174
+vox_req_ready                  5.5    3.0    8     0.621   0.155
+vox_in_valid                   5.5    3.0    1     1.440   0.183
+vox_in_data                    5.5    3.0    0     1.424   0.199
+vox_req_valid vox_req_addr     5.5    3.0    0     1.454   0.169
+vox_out_valid vox_out_data     5.5    3.0    0     1.763   0.174
+ring_in_valid ring_in_data     20.0   20.0   0     18.570  0.119
+ring_out_valid ring_out_data   20.0   20.0   0     18.534  0.235
 ============================== ====== ====== ===== ======= =======
 
 Stream rules
@@ -286,44 +287,44 @@ address reads zero and ignores writes.
 
 Ring node (answered in the ring domain)
 
-======= =============== ===== =================================================
+======= =============== ====== =================================================
 address name            access content
-======= =============== ===== =================================================
-0xFF00  RING_STATUS     R/W1C bit 0 COMPUTE_READY (read only): the compute side
-                              of the handshake is out of reset; bit 1 OVERRUN;
-                              bit 2 MALFORMED (sticky, write 1 to clear)
-======= =============== ===== =================================================
+======= =============== ====== =================================================
+0xFF00  RING_STATUS     R/W1C  bit 0 COMPUTE_READY (read only): the compute side
+                               of the handshake is out of reset; bit 1 OVERRUN;
+                               bit 2 MALFORMED (sticky, write 1 to clear)
+======= =============== ====== =================================================
 
 Register file (compute domain)
 
-======= =============== ===== =================================================
+======= =============== ====== =================================================
 address name            access content
-======= =============== ===== =================================================
-0x0000  CTRL            R/W   bit 0 RUN
-0x0001  CONFIG          R/W   bits 4:0 GAIN; writable only while stopped
-0x0002  STATUS          R     bit 0 STOPPED, bit 1 ROW_COMMITTED, bit 2
-                              GATHER_COMMITTED, bit 3 INTAKE_BUSY, bit 4
-                              FILTER_BUSY, bit 5 GATHER_BUSY
-0x0003  ERROR           R/W1C bit 0 REFUSED, bit 1 SET_REFUSED, bit 2
-                              GEOMETRY, bit 3 DET_FRAME, bit 4 BAND_FRAME,
-                              bit 5 VOX_UNEXPECTED, bit 6 VIEW
-0x0010  ROW_COMMIT      R/W   write 1: commit the row set; reads the commit
-0x0011  THRESHOLD       R/W   16 bits, Q4.12
-0x0012  MU              R/W   16 bits, Q0.16 attenuation per sample
-0x0013  DIST            R/W   15 bits, Q11.4 source-detector distance, pixels
-0x0014  U0              R/W   13 bits, Q9.4 detector centre column, pixels
-0x0015  V0              R/W   12 bits, Q8.4 detector centre row, pixels
-0x0020  GATHER_COMMIT   R/W   write 1: commit the gather set; reads the commit
-0x0021  P11 .. 0x002C P34 R/W projection matrix, row-major (P11, P12, P13, P14,
-                              P21, ..., P34); P_i1..P_i3 signed 20 bits Q3.16,
-                              P_i4 signed 28 bits Q11.16
-0x002D  VOL_LO          R/W   volume window low corner: bits 7:0 x_lo, 15:8
-                              y_lo, 23:16 z_lo; gather set
-0x002E  VOL_HI          R/W   high corner, inclusive, same fields; reset value
-                              0x00FFFFFF; gather set
-0x1000  KERNEL          W     0x1000 + k writes h[k], k = 0..511, signed 16
-                              bits; only while stopped; reads zero
-======= =============== ===== =================================================
+======= =============== ====== =================================================
+0x0000  CTRL            R/W    bit 0 RUN
+0x0001  CONFIG          R/W    bits 4:0 GAIN; writable only while stopped
+0x0002  STATUS          R      bit 0 STOPPED, bit 1 ROW_COMMITTED, bit 2
+                               GATHER_COMMITTED, bit 3 INTAKE_BUSY, bit 4
+                               FILTER_BUSY, bit 5 GATHER_BUSY
+0x0003  ERROR           R/W1C  bit 0 REFUSED, bit 1 SET_REFUSED, bit 2
+                               GEOMETRY, bit 3 DET_FRAME, bit 4 BAND_FRAME,
+                               bit 5 VOX_UNEXPECTED, bit 6 VIEW
+0x0010  ROW_COMMIT      R/W    write 1: commit the row set; reads the commit
+0x0011  THRESHOLD       R/W    16 bits, Q4.12
+0x0012  MU              R/W    16 bits, Q0.16 attenuation per sample
+0x0013  DIST            R/W    15 bits, Q11.4 source-detector distance, pixels
+0x0014  U0              R/W    13 bits, Q9.4 detector centre column, pixels
+0x0015  V0              R/W    12 bits, Q8.4 detector centre row, pixels
+0x0020  GATHER_COMMIT   R/W    write 1: commit the gather set; reads the commit
+0x0021  P11 .. P34      R/W    projection matrix at 0x0021 to 0x002C, row-major
+                               (P11, P12, P13, P14, P21, ..., P34); P_i1..P_i3
+                               signed 20 bits Q3.16, P_i4 signed 28 bits Q11.16
+0x002D  VOL_LO          R/W    volume window low corner: bits 7:0 x_lo, 15:8
+                               y_lo, 23:16 z_lo; gather set
+0x002E  VOL_HI          R/W    high corner, inclusive, same fields; reset value
+                               0x00FFFFFF; gather set
+0x1000  KERNEL          W      0x1000 + k writes h[k], k = 0..511, signed 16
+                               bits; only while stopped; reads zero
+======= =============== ====== =================================================
 
 Reading a set register returns its shadow value. Writing 1 to a commit
 register sets the commit, and any write to a set or commit register while that
