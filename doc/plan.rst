@@ -670,7 +670,10 @@ clk, below gates    5,764 registers       1,135   buf_4 588, buf_8 220, inv_4 18
 ring_clk            188 registers         38      inv_4 24, buf_16 8, buf_8 3, inv_8 3     5
 =================== ===================== ======= ======================================== ==========
 
-Levels count buffers and inverters. Above the gates they run from the port to
+The table gives the tree of the release 1.0.1 layout, with its 101 gates;
+release 1.1 has 138 gates and a tree of 1,602 cells with its SRAM clock
+buffers, built by the same settings. Levels count buffers and inverters.
+Above the gates they run from the port to
 an ungated register (7 to 9) or to a gate (3 to 5), below the gates from the
 gate to its registers, so a gated register lies 6 to 8 levels below the port.
 The SRAM clock buffers and delay cells come on top of these. On the routed
@@ -696,13 +699,13 @@ follows.
 ================ ======================== ===================== =========== ========
 SRAM             tap                      delay cells           tree stage  routed
 ================ ======================== ===================== =========== ========
-u_band_ram0      ``clknet_2_1__f_clk``    none                  0.501       0.551
-u_band_ram1      ``clknet_leaf_0_clk``    none                  0.438       0.500
-u_band_ram2      ``clknet_1_0__f_clk``    one buf_1             0.523       0.595
-u_band_ram3      ``clknet_0_clk`` (root)  three dlygate4sd1_1   0.504       0.437
-u_kernel_ram     ``clknet_leaf_7_clk``    none                  0.484       0.570
-u_row_ram0       ``clknet_2_0__f_clk``    none                  0.512       0.591
-u_row_ram1       ``clknet_3_2__f_clk``    none                  0.468       0.475
+u_band_ram0      ``clknet_leaf_5_clk``    none                  0.451       0.472
+u_band_ram1      ``clknet_3_4__f_clk``    none                  0.513       0.533
+u_band_ram2      ``clknet_leaf_4_clk``    none                  0.469       0.492
+u_band_ram3      ``clknet_2_1__f_clk``    none                  0.497       0.518
+u_kernel_ram     ``clknet_3_2__f_clk``    none                  0.519       0.526
+u_row_ram0       ``clknet_leaf_0_clk``    none                  0.424       0.408
+u_row_ram1       ``clknet_3_3_0_clk``     none                  0.514       0.524
 ================ ======================== ===================== =========== ========
 
 The advances are in ns at the slow corner, against the mean arrival at the DOUT
@@ -726,14 +729,13 @@ the place of the RTL's tie to 0.
 ======= ========== ==========
 chain   clock      registers
 ======= ========== ==========
-0 to 5  clk        1,109 each
-6       clk        1,108
+0 to 6  clk        1,149 each
 7       ring_clk   188
 ======= ========== ==========
 
-``scan_en`` reaches the 7,950 scan registers and the 101 gates through 1,533
-buffers and inverters that global placement and the repairs build, up to 26
-deep.
+``scan_en`` reaches the 8,231 scan registers and the 138 gates of release 1.1
+through the buffers and inverters that global placement and the repairs
+build.
 
 Floorplan
 ---------

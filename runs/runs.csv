@@ -17,3 +17,4 @@ gather-cells,2026-12-24,d98c74d,synthesis with the gather's modules kept (gather
 layout-parasitics-before,2026-12-24,1e70ee1,"sign-off slack; own fill check 0.051 setup slow, 0.065 hold fast",0.238,0.000,0.072,2,0,2498233,63733,sign-off
 layout-parasitics-eco-trial,2026-12-24,80620ab,"ECO stage alone on the release route; own fill check",0.140,0.000,0.100,,0,2498233,64363,fill check
 layout-parasitics,2026-12-24,880c529,"sign-off slack; own fill check 0.610 setup slow, 0.090 hold fast",0.639,0.000,0.079,1,0,2498233,64300,sign-off
+floorplan-1.1,2026-12-24,febfd70,first place and route of the 1.1 outline (final stage timing),0.591,0.000,0.109,1,0,2404815,59126,flow
