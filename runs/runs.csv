@@ -18,3 +18,5 @@ layout-parasitics-before,2026-12-24,1e70ee1,"sign-off slack; own fill check 0.05
 layout-parasitics-eco-trial,2026-12-24,80620ab,"ECO stage alone on the release route; own fill check",0.140,0.000,0.100,,0,2498233,64363,fill check
 layout-parasitics,2026-12-24,880c529,"sign-off slack; own fill check 0.610 setup slow, 0.090 hold fast",0.639,0.000,0.079,1,0,2498233,64300,sign-off
 floorplan-1.1,2026-12-24,febfd70,first place and route of the 1.1 outline (final stage timing),0.591,0.000,0.109,1,0,2404815,59126,flow
+gather-recovery,2026-12-24,fb440a7,synthesis with the units kept (gather 36643 to 30530 cells; four attempts),,,,,,,30530,synthesis estimate
+release-1.1,2026-12-24,b42378a,fresh clone: make signoff and --release (PASS both),0.625,0.000,0.095,1,0,2404815,59119,sign-off
