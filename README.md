@@ -17,65 +17,83 @@ chip integration starts from the [integration notes](doc/integration.rst).
 The review of the plan is the [design review](doc/design_review.rst) and the
 tests are in the [verification plan](doc/verification.rst).
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit a59fc30. From a fresh clone of it with build/ empty,
+Release 1.1 is commit b42378a. From a fresh clone of it with build/ empty,
 `make signoff` ended in SIGNOFF PASS with every project check passing, the
 timing of the filled layout among them, `signoff run signoff/gudgeon.toml
 --release` passed, and `make handoff` and `make handoff-readback` built and
-read back every view (the run record "Release 1.0.1" in runs/).
+read back every view (run record "Release 1.1" in runs/).
 
-It changes no logic, outline, floorplan or placement of 1.0:
+It recovers area in the gather without changing the function, gives the block
+an outline of its own derived from the smaller design, and closes the layout
+on sign-off's parasitics:
 
-- The hand-off SPEF is sign-off's own, and the timing models are written from
-  it with the cell Liberty that sign-off reads. Every port arc of the models
-  lies within 5% or 20 ps of sign-off (outputs) or of the flat timing on
-  sign-off's parasitics (inputs), and the integration notes ask for no extra
-  margin. The router's extraction had read vias at a tenth of the kit's
-  resistance (record "Hand-off parasitics against sign-off's").
-- Sign-off now reads the kit's cell Liberty (revision 0.1.4), as the flow and
-  the views do, in place of the open flow platform's older and faster copy.
-  Setup slack at the slow corner reads 0.238 ns where 1.0 read 0.552 ns on the
-  same layout.
-- The filled layout is timed by an own check, which stands in for the fill's
-  share of the parasitics that sign-off's extraction leaves out (record
-  "Timing of the filled layout").
-- Activ filler in the free space brings Activ to 38.1% against the kit's 35%
-  (record "Activ filler").
-- The interface specification describes the inputs as the netlist has them,
-  and an own check holds it to the netlist (record "Port fan-out").
-- The netlist with supplies and the typical SPEF are read back.
+- The gather synthesizes to 30,530 cells, 16.7% under the 36,643 of 1.0.1, by
+  four recorded attempts (record "Area recovery in the gather"): stepped x and
+  y parts of the coordinates, plain sums at bounded widths in the enumerator,
+  whole rounded sums after the reciprocal, and 30 clock gates in place of the
+  hold multiplexers of 1,550 enabled registers. The aim of 27,000 cells was
+  not reached; the record and the plan's cell budget say what limits it. Every
+  BENCH and FIGURE line of the locked bench is the same as on 1.0.1, cycle
+  counts included, and the change had the plan's review (design review,
+  "Review of the area recovery"), whose cases run as an extra bench.
+- The RTL is frozen at commit fb440a7, and the outline with it: 54% of the
+  freeze's synthesis, 1.5 : 1, a die of 1284.96 x 1924.02 um. The floorplan of
+  1.0.1 keeps its macros, channels, pin sides and grid, and only the middle
+  shrinks (record "The floorplan of release 1.1").
+- The layout stages take the kit's resistance (vias at 20 ohm, not the
+  platform's 2) and a wire capacitance fitted to sign-off's extraction, and
+  the ECO times the layout with the metal fill that follows it (record "The
+  layout on sign-off's parasitics").
 
-Release 1.0 was commit 4eff288 (record "Release 1.0"): the same layout
-without Activ filler, timed with the platform's cell Liberty, with hand-off
-views from the router's extraction.
+| figure | 1.0.1 (a59fc30) | 1.1 (b42378a) |
+|---|---|---|
+| cells synthesized, units kept: intake, filter, gather, registers and ring, top | 7,910, 7,828, 36,643, 4,046, 202 | 7,873, 7,799, 30,530, 4,053, 201 |
+| cells synthesized flat, placed and routed | 55,834, 63,733 | 49,317, 59,119 |
+| die area, aspect | 2,567,002 um², 1.499 | 2,472,289 um², 1.497 |
+| utilization of the core (cells and SRAMs, final layout) | 62.7% | 64.1% |
+| setup, slow corner: sign-off / with the fill (own check) | +0.238 / +0.051 ns | +0.625 / +0.592 ns |
+| hold, fast corner: sign-off / with the fill | +0.072 / +0.065 ns | +0.095 / +0.107 ns |
+| hold, slow corner (sign-off) | +0.255 ns | +0.294 ns |
+| shift setup, slow corner: sign-off / with the fill | +0.994 / +0.633 ns | +2.038 / +1.795 ns |
+| clock skew, port skew, clock slew | 0.207 ns, 0.124 ns, 61 ps | 0.158 ns, 0.059 ns, 74 ps |
+| power (workload run) | 43.9 mW | 42.0 mW |
+| static IR drop at the chip's feed points | 0.07% (0.83 mV) | 0.16% (1.86 mV) |
+| 360-view scan (FIGURE scan_ms) | 51.9 s | 51.9 s |
+
+Release 1.0.1 is rebuilt from its own commit: `git checkout a59fc30`, then
+`make signoff`, `make handoff` and `make handoff-readback` in a clean build/
+(record "Release 1.0.1"). Release 1.0 was commit 4eff288.
 
 ## Targets and results
 
-Figures of the release run of a59fc30, bench figures from the workload run
+Figures of the release run of b42378a, bench figures from the workload run
 of the same sign-off run.
 
 | target | required | measured |
 |---|---|---|
-| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns | setup slack +0.238 ns (+0.051 ns with the fill, own check) |
-| hold at slow and fast corners | ≥ 0 | +0.255 ns slow, +0.072 ns fast (+0.065 ns with the fill) |
-| ring clock, asynchronous | 40 ns | met (setup slack in shift mode +0.994 ns) |
+| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns | setup slack +0.625 ns (+0.592 ns with the fill, own check) |
+| setup with the fill, slow corner, func and shift | ≥ 0.1 ns | +0.592 ns func, +1.795 ns shift |
+| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.294 ns slow, +0.095 ns fast (+0.107 ns with the fill) |
+| ring clock, asynchronous | 40 ns | met (setup slack in shift mode +2.038 ns) |
 | modes | func and shift | both timed and passing |
-| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival | passing; port skew 0.124 ns |
-| hand-off models against sign-off | within 5% or 20 ps | all 1,456 port arcs within; largest 45 ps (1.7%) |
+| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival | passing; port skew 0.059 ns |
+| hand-off models against sign-off | within 5% or 20 ps | all 1,456 port arcs within; largest 14 ps (0.8%) |
 | voxel port, old voxel in to new voxel out | ≤ 4 cycles | 2 cycles (FIGURE voxel_latency_cycles) |
 | intake fit | one sample a cycle, no stall | 0 stall cycles (FIGURE intake_stall_cycles) |
 | 360-view, 256-cube scan | < 60 s | 51.9 s (FIGURE scan_ms 51,858) |
 | filter row time at LANES = 4 | 262,144 / LANES | 65,536 cycles, asserted |
-| outline | 1.5 : 1, frozen at the RTL freeze | 1308.48 x 1961.82 um, 2,567,002 um², aspect 1.499 |
+| outline | 1.5 : 1, frozen at the RTL freeze | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 |
 | signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1 | as required; TopMetal2 unused |
-| static IR drop | ≤ 3% per rail | 0.07% (0.83 mV), fed only where a chip's TopMetal2 straps cross |
-| SRAM clock lead over the DOUT registers (own check) | 0.3 to 0.7 ns, slow | 0.437 to 0.595 ns |
-| cells | about 30,000, limit 60,000 | 55,834 synthesized, 63,733 placed |
+| static IR drop | ≤ 3% per rail | 0.16% (1.86 mV), fed only where a chip's TopMetal2 straps cross |
+| SRAM clock lead over the DOUT registers (own check) | 0.3 to 0.7 ns, slow | 0.408 to 0.533 ns |
+| cells | about 30,000, limit 60,000 | 49,317 synthesized, 59,119 placed |
+| gather cells (release 1.1 aim) | at most 27,000 | 30,530 (missed; four attempts recorded) |
 | DRC, LVS | clean | 0 markers, LVS match |
-| Activ density (kit's density deck, outside sign-off) | ≥ 35% | 38.1% |
-| coverage | 90% lines and branches | 94.9% lines, 95.8% branches |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 |
+| Activ density (kit's density deck, outside sign-off) | ≥ 35% | 38.3% |
+| coverage | 90% lines and branches | 95.2% lines, 96.3% branches |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 |
 
 ## Status
 
@@ -83,59 +101,52 @@ The block is signed off: the release run ends in SIGNOFF PASS with the outline
 goals in the limits, `--release` passes, signoff/pending is empty, and the
 project's own checks (scan shift through every chain, no unknown control
 output after reset, SRAM clock lead and port register clocks, the logic at the
-ports against the interface specification, the RTL checks behind the
-equivalent mutants, and the timing of the filled layout) pass on the final
-layout.
+ports against the interface specification, the RTL checks, and the timing of
+the filled layout) pass on the final layout.
 
-Closed in 1.0.1:
+Closed in 1.1:
 
-- The hand-off models agree with sign-off within 5% or 20 ps on every port
-  arc, and the integration notes no longer ask for a hold margin. The views
-  carry sign-off's parasitics, and the cause of the old gap (vias at 2 ohm in
-  the router's extraction, the kit's 20 ohm in sign-off's) is on record.
-- Sign-off, the flow, the own checks and the views read one cell Liberty, the
-  kit's.
-- The filled layout is timed, with and without the fill: 51 ps of setup is
-  left at the slow corner, of 167 ps in the same extraction without fill.
-  The own check `make check-fill-timing` stands in for the fill's share, which
-  sign-off's extraction leaves out.
-- Activ is at 38.1% against the kit's 35%.
-- The interface specification says which inputs pass logic before their first
-  register (`vox_req_ready`, `band_valid`, `frow_ready` and the band data among
-  them), with budget and slack, and `make check-ports` holds it to the netlist.
-- The netlist with supplies was linked and every supply pin found on its net;
-  the typical SPEF was timed at the typical corner, within 8 ps of sign-off.
-
-Closed in 1.0: the SRAM clock lead (all seven lead by 0.437 to 0.595 ns), the
-drop with a chip's feed points, the worst paths of each mode on record, every
-mutant survivor answered, the hand-off views built, the kit's antenna deck and
-extra rules run, and Metal1 to Metal5 filled.
+- The gather is 16.7% smaller at synthesis and the block 11.7% (flat), with
+  the same function and cycle behaviour; the die is 3.7% smaller.
+- The layout stages judge the kit's parasitics, so the router's extraction
+  lies within 1% of sign-off's resistance and about 3% of its capacitance on
+  the nets of the record, and closure sees the fill: 0.592 ns of setup is left
+  with it at the slow corner, where 1.0.1 had 51 ps.
+- The filled layout of 1.1 was timed once with the kit's maximum wire sheet
+  resistance at the slow corner (`make fill-timing-max-resistance`, a record
+  and not a gate): 0.591 ns of setup in func and 1.788 ns in shift, against
+  0.592 and 1.795 ns at the typical sheet resistance.
+- The review cases of the area recovery run in sign-off as an extra bench.
 
 Open, and left as they are:
 
-- The cell count is nearly twice the first estimate of 30,000, inside the
-  60,000 of the limits. The gather is 35,000 cells of it; the plan's cell
-  budget gives the split by unit.
+- The gather stays above the aim of 27,000 cells (30,530) and near twice its
+  first estimate; the block is 49,317 cells flat against the requirements'
+  "about 30,000", inside the 60,000 of the limits. The untried candidates
+  (about 400 cells together) are in the record.
 - TopMetal1 and TopMetal2 carry no fill, and the chip's fill step must bring
   them up over the block; the integration notes say so.
 - The models, like sign-off, leave the metal fill out. With the fill the clock
-  reaches the registers up to 81 ps later at the slow corner and 30 ps at the
-  fast one, and the port arcs move with it; the integration notes give these
-  figures.
-- The extraction, in sign-off and in the fill check, takes the wires'
-  typical sheet resistance at every corner; the kit's maximum is 17% higher on
-  Metal2 to Metal5.
-- The layout stages of release 1.0.1 extract with the platform's per-via
-  estimate of 2 ohm in the database, so their own timing reports (not
-  sign-off's) read vias low. Since then the stages take the kit's resistance
-  and time the ECO with the fill (record "The layout on sign-off's
-  parasitics"), which changes the layout; no release carries it yet.
-- The kit's extra DRC rules ran on the GDS before the fill only. Its antenna
-  deck found nothing on the 1.0.1 layout (record "Release 1.0.1"). Sign-off's
-  LVS does not read the Activ filler's layer.
+  reaches the registers up to 88 ps later at the slow corner and 35 ps at the
+  fast one; the integration notes give these figures.
+- Sign-off's extraction takes the wires' typical sheet resistance at every
+  corner; the maximum was timed once as a record (above).
+- The estimates at global route read 18% more capacitance and 33% more
+  resistance than sign-off, because global routes are longer than the drawn
+  wire; the own clock and port checks on the placed design still estimate
+  with the platform's figures.
+- The kit's extra DRC rules and antenna deck were not run on the 1.1 GDS
+  (sign-off's own DRC and antenna checks pass). Sign-off's LVS does not read
+  the Activ filler's layer. The kit's density deck, run on the 1.1 GDS outside
+  sign-off, gives Activ 38.3% and Metal1 to Metal5 36.3 to 51.5%, inside
+  their limits, and TopMetal1 5.8% and TopMetal2 0%, which are the chip's.
 - The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
+- The bench's `resets` run fails on the review case rv_saturate, whose two
+  views share a window, on 1.0.1 as on 1.1; the review took it for a pairing
+  of run and case that the bench does not serve, and it is not among the
+  sign-off runs.
 
-The RTL is frozen at commit 161aded, and the outline with it. Later RTL
+The RTL is frozen at commit fb440a7, and the outline with it. Later RTL
 changes need a reason from a report, a review or a failing test, written in
 the commit.
 
