@@ -79,4 +79,7 @@ Outside the release run, on the same layout built in the working tree:
   43.16, 36.30, 38.66, 51.45 and 48.71%, TopMetal1 5.78% and TopMetal2 0%
   (the chip's).
 
-Not run: the kit's extra DRC rules and its antenna deck on this GDS.
+- The kit's antenna deck (``run_drc.py --antenna_only``) on the release run's
+  GDS: no violation, in 35.8 minutes.
+
+Not run: the kit's extra DRC rules on this GDS.

@@ -135,8 +135,8 @@ Open, and left as they are:
   resistance than sign-off, because global routes are longer than the drawn
   wire; the own clock and port checks on the placed design still estimate
   with the platform's figures.
-- The kit's extra DRC rules and antenna deck were not run on the 1.1 GDS
-  (sign-off's own DRC and antenna checks pass). Sign-off's LVS does not read
+- The kit's extra DRC rules were not run on the 1.1 GDS (sign-off's own DRC
+  and antenna checks pass, and the kit's antenna deck found nothing on it). Sign-off's LVS does not read
   the Activ filler's layer. The kit's density deck, run on the 1.1 GDS outside
   sign-off, gives Activ 38.3% and Metal1 to Metal5 36.3 to 51.5%, inside
   their limits, and TopMetal1 5.8% and TopMetal2 0%, which are the chip's.
