@@ -91,10 +91,10 @@ figure = "bench_intake_stall_cycles"
 max = 0
 
 # OUTLINE
-# Frozen with the RTL: 1308.48 x 1961.82 um, 54% utilization of the freeze's synthesis, 1.5 : 1 taller than wide.
+# Frozen with the RTL of release 1.1: 1284.96 x 1924.02 um, 54% utilization of the freeze's synthesis, 1.5 : 1 taller than wide.
 [[goal]]
 figure = "die_area_um2"
-max = 2567003
+max = 2472290
 
 [[goal]]
 figure = "die_aspect"
