@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -122,6 +122,37 @@ fill: $(FLOW_BUILD)/fill/fill.odb
 
 gds: $(FINAL)/$(TOP).gds
 	@head -3 $(FINAL)/timing.rpt
+
+# ECO 1
+# The change after release 1.1 is made on a copy: the patches in eco/eco1 are applied, in name order, to a copy of the
+# sources, and the ECO's layout stage brings the patched logic into the 1.1 routed database before metal fill. The
+# copy is replaced only when its content changes, so that a new checkout rebuilds nothing downstream.
+ECO1 := $(abspath $(BUILD))/eco1
+ECO1_TREE := $(ECO1)/tree
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SOURCES := rtl model tb tests doc design.json
+ECO1_DESIGN := $(ECO1_TREE)/design.json
+ECO1_RTL = $(addprefix $(ECO1_TREE)/,$(RTL))
+.PHONY: eco1-tree FORCE
+eco1-tree: $(ECO1_DESIGN)
+$(ECO1_DESIGN): FORCE | $(BUILD)
+	rm -rf $(ECO1)/tree.new && mkdir -p $(ECO1)/tree.new
+	cp -r $(ECO1_SOURCES) $(ECO1)/tree.new/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1)/tree.new < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(ECO1)/tree.new/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO1_TREE))
+	if [ -f $(ECO1)/tree.new/model/gen_eco1_cases.py ]; then \
+		cd $(ECO1)/tree.new && python3 model/gen_eco1_cases.py --out tests/cases/eco1 > /dev/null || exit 1; fi
+	if [ -d $(ECO1_TREE) ] && diff -r -q $(ECO1)/tree.new $(ECO1_TREE) > /dev/null; then rm -rf $(ECO1)/tree.new; \
+		else rm -rf $(ECO1_TREE) && mv $(ECO1)/tree.new $(ECO1_TREE) && echo "ECO 1 sources applied"; fi
+
+ECO1_FLOW := $(ECO1)/flow
+ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
+eco1-synth: $(ECO1_NETLIST)
+$(ECO1_NETLIST): $(ECO1_DESIGN) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(dir $@)
+	rm -rf $(ECO1_FLOW)/synth/stages
+	$(TIMED) eco1_synth $(call synthesize,$@,$(ECO1_FLOW)/synth/stages,$(FLOW_SDC),$(ECO1_RTL)) > $(ECO1_FLOW)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO1_FLOW)/synth/synth.log; exit 1; }
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
