@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -153,6 +153,20 @@ $(ECO1_NETLIST): $(ECO1_DESIGN) $(FLOW_SDC) tools/synth.tcl
 	rm -rf $(ECO1_FLOW)/synth/stages
 	$(TIMED) eco1_synth $(call synthesize,$@,$(ECO1_FLOW)/synth/stages,$(FLOW_SDC),$(ECO1_RTL)) > $(ECO1_FLOW)/synth/synth.log 2>&1 \
 		|| { tail -20 $(ECO1_FLOW)/synth/synth.log; exit 1; }
+
+# The ECO stage writes its result as the routed database of the ECO's own build, and the released timing ECO, fill
+# and final stages then run on it unchanged.
+ECO1_START := $(FLOW_BUILD)/eco/eco.odb
+ECO1_CHAINS := $(FLOW_BUILD)/scan_stitch/chains.txt
+ECO1_ENV := FLOW_BUILD=$(ECO1_FLOW)
+$(ECO1_FLOW)/route/route.odb: flow/eco1_patch.tcl scripts/eco_patch.py eco/eco1/changed_registers.txt $(ECO1_NETLIST) \
+		$(ECO1_START) $(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO1_FLOW)/route
+	$(ECO1_ENV) ECO_START=$(ECO1_START) ECO_NETLIST=$(ECO1_NETLIST) ECO_CHANGED=eco/eco1/changed_registers.txt \
+		ECO_CHAINS=$(ECO1_CHAINS) $(TIMED) eco1_patch $(call layout_stage,flow/eco1_patch.tcl) > $(ECO1_FLOW)/route/route.log 2>&1 \
+		|| { tail -20 $(ECO1_FLOW)/route/route.log; exit 1; }
+eco1-patch: $(ECO1_FLOW)/route/route.odb
+	@head -3 $(ECO1_FLOW)/route/timing.rpt
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
