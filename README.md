@@ -141,10 +141,14 @@ Open, and left as they are:
   sign-off, gives Activ 38.3% and Metal1 to Metal5 36.3 to 51.5%, inside
   their limits, and TopMetal1 5.8% and TopMetal2 0%, which are the chip's.
 - The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
-- The bench's `resets` run fails on the review case rv_saturate, whose two
-  views share a window, on 1.0.1 as on 1.1; the review took it for a pairing
-  of run and case that the bench does not serve, and it is not among the
-  sign-off runs.
+- The bench's `resets` run with the review case rv_saturate is not among the
+  sign-off runs. It passes on 1.1 when the case is named inside the default
+  case folder (`+gathercase=review/rv_saturate`) and the watchdog is raised to
+  500,000 cycles. With `+cases=tests/cases/review` it looked for its row case
+  in the review folder, and with no row case it waited for ever for a
+  detector row (run record "The resets run with a review case"). No design
+  fault is implied. The two views of rv_saturate share a window, so the bench
+  turns its pass checks off for that case in every run.
 
 The RTL is frozen at commit fb440a7, and the outline with it. Later RTL
 changes need a reason from a report, a review or a failing test, written in
