@@ -83,3 +83,36 @@ Outside the release run, on the same layout built in the working tree:
   GDS: no violation, in 35.8 minutes.
 
 Not run: the kit's extra DRC rules on this GDS.
+
+Recorded die aspect
+-------------------
+
+After the release, runs/signoff.csv still gave the die aspect as 1.49931,
+which is the aspect of the 1.0.1 die (1308.48 x 1961.82 um). The 1.1 figures
+were recorded at b42378a with ``--record`` and ``--only size, placement,
+parasitics, slack, constrained, exceptions, power, sdc, routing``. Those were
+the checks whose figures had failed the record check in the whole run before
+it. The aspect is not a placement figure. It is the formula of the outline
+goal (die height over die width), which the goals check computes and records,
+and goals was not in the list. The record check allows 2%, and the measured
+1.4973 lies 0.13% from 1.4993, so the old line passed in that whole run and in
+the release run, and nothing flagged it.
+
+The line was renewed on the final DEF and GDS of the release build, with
+this command::
+
+    signoff run signoff/gudgeon.toml --only placement,bench,goals --record --out build/signoff_record
+
+::
+
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  bench        11 of 11 items passed, 49 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       7 figures were written to runs/signoff.csv, not compared
+    figures: bench_scan_ms=51858 bench_voxel_latency_cycles=2 bench_intake_stall_cycles=0 die_area_um2=2.4723e+06 core_area_um2=2.4048e+06 cell_area_um2=1.0002e+06 die_aspect=1.4973
+
+The bench is in the list because the goals check also judges the three bench
+goals. Without it (``--only placement,goals``) goals ended in ERROR on those
+goals, though it wrote the same aspect. Of the seven lines written, only the
+die aspect changed, from 1.49931 to 1.49734. The die, core and cell areas and
+the three bench figures came out as recorded before.

@@ -5,7 +5,7 @@ gudgeon,bench_voxel_latency_cycles,2
 gudgeon,cell_area_um2,1.00023e+06
 gudgeon,core_area_um2,2.40481e+06
 gudgeon,die_area_um2,2.47229e+06
-gudgeon,die_aspect,1.49931
+gudgeon,die_aspect,1.49734
 gudgeon,excepted_endpoints,6484
 gudgeon,exceptions,24
 gudgeon,hold_slack_ns,0.094773
