@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -187,6 +187,17 @@ check-floorplan: $(FLOW_BUILD)/placed/placed.odb
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 	! python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl
 	@echo "the check refuses the bad settings, as it should"
+
+# CLOCK TREE TABLES
+# Clock trees of a layout (DEF, or a database that the router reads), timed on parasitics at the slow and fast corners,
+# sign-off's by default. With CLOCK_TREE_NAME the tables replace those between that name's markers in doc/plan.rst.
+CLOCK_TREE_LAYOUT ?= $(FINAL)/$(TOP).def
+CLOCK_TREE_SPEF ?= slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef,fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+CLOCK_TREE_NAME ?=
+clock-tree-table: | $(BUILD)
+	python3 scripts/clock_tree_table.py --layout $(CLOCK_TREE_LAYOUT) --spef $(CLOCK_TREE_SPEF) --sdc constraints/func.sdc \
+		--out $(abspath $(BUILD))/clock_tree --run '$(call layout_stage,{script})' \
+		$(if $(CLOCK_TREE_NAME),--doc doc/plan.rst --name $(CLOCK_TREE_NAME))
 
 # CONTINUOUS INTEGRATION
 ci: | $(BUILD)

@@ -183,7 +183,8 @@ and fast corners, stand-alone SDC and Liberty timing models of `func` and
 handoff` runs `make signoff` first when its parasitics are missing or older
 than the GDS. `make handoff-readback` reads the views back as a chip would,
 `make pin-table` writes the integration notes' pin table from the LEF, and
-`make power-sources` writes the drop's feed points.
+`make power-sources` writes the drop's feed points, and `make clock-tree-table`
+measures the clock trees of a layout for the plan's tables.
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), the IHP SG13G2 kit in
