@@ -659,26 +659,64 @@ The stage stops if the tree changes the number of clock gates. The SRAM clock
 pins are taken off ``clk`` while the tree is built, so that it does not balance
 them against the registers.
 
-=================== ===================== ======= ======================================== ==========
-part                sinks                 cells   cells by kind                            levels
-=================== ===================== ======= ======================================== ==========
-clk, above gates    1,998 registers and   354     buf_4 197, buf_8 114, buf_16 31,         7 to 9,
-                    the 101 gates                 buf_2 7, buf_1 5                         3 to 5
-clk, below gates    5,764 registers       1,135   buf_4 588, buf_8 220, inv_4 188,         2 to 4
-                                                  buf_2 50, inv_8 41, buf_16 19,
-                                                  inv_2 14, buf_1 11, inv_16 4
-ring_clk            188 registers         38      inv_4 24, buf_16 8, buf_8 3, inv_8 3     5
-=================== ===================== ======= ======================================== ==========
+We measure the trees on the final layout with ``make clock-tree-table``
+(``scripts/clock_tree_table.py``), which walks both clock nets from their
+ports in the router and times every clock pin at the slow and fast corners
+with the func constraints. Given ``CLOCK_TREE_NAME``, it writes its two tables
+between the marker comments of that name below. The tables here are those of
+the release 1.1 layout, on the final DEF built at commit b42378a, which is the
+release run's byte for byte (run record "Release 1.1"). The parasitics are
+sign-off's own extraction (slow_1p08V_125C and fast_1p32V_m40C) from the whole
+sign-off run of that DEF that preceded the recording of its figures.
 
-The table gives the tree of the release 1.0.1 layout, with its 101 gates;
-release 1.1 has 138 gates and a tree of 1,602 cells with its SRAM clock
-buffers, built by the same settings. Levels count buffers and inverters.
-Above the gates they run from the port to
-an ungated register (7 to 9) or to a gate (3 to 5), below the gates from the
-gate to its registers, so a gated register lies 6 to 8 levels below the port.
-The SRAM clock buffers and delay cells come on top of these. On the routed
-layout the registers see 1.62 to 1.84 ns of ``clk`` and 0.67 to 0.69 ns of
-``ring_clk`` at the slow corner (late arrivals with the 5% derate).
+.. clock tree tables release-1.1 begin
+
+================ =================== ===== ======================================== ==============
+part             sinks               cells cells by kind                            levels
+================ =================== ===== ======================================== ==============
+clk, above gates 1,109 registers and 226   buf_4 123, buf_8 69, buf_16 26, buf_1 6, 8 to 9, 4 to 6
+                 the 138 gates             buf_2 2
+clk, below gates 6,934 registers     1,331 buf_4 624, buf_8 374, buf_2 283, buf_16  1 to 3
+                                           30, buf_1 20
+SRAM clocks      9 clock pins of 7   14    buf_8 14                                 5 to 6
+                 SRAMs
+ring_clk         188 registers       31    buf_8 24, buf_16 6, buf_2 1              3
+================ =================== ===== ======================================== ==============
+
+=================== ===== ============== ===== ====== ============== ===== ======
+sinks               pins  slow (ns)      mean  spread fast (ns)      mean  spread
+=================== ===== ============== ===== ====== ============== ===== ======
+clk, every register 8,043 1.720 to 1.888 1.806 0.167  0.732 to 0.819 0.776 0.087
+clk, ungated        1,109 1.720 to 1.841 1.772 0.121  0.740 to 0.786 0.765 0.046
+clk, gated          6,934 1.730 to 1.888 1.811 0.158  0.732 to 0.819 0.778 0.087
+ring_clk            188   0.719 to 0.740 0.730 0.021  0.286 to 0.305 0.296 0.020
+SRAM clock pins     9     1.242 to 1.349 1.285 0.107  0.529 to 0.587 0.556 0.058
+=================== ===== ============== ===== ====== ============== ===== ======
+
+.. clock tree tables release-1.1 end
+
+Levels count buffers and inverters, and the 1.1 trees have no inverters.
+Above the gates they run from the port to an ungated register or to a gate,
+below the gates from the gate to its registers, so a gated register lies 7 to
+8 levels below the port. The SRAM clocks are the feed and pin buffers of each
+SRAM (see SRAM clocks), which reach the SRAM clock pins about 0.5 ns ahead of
+the registers by design. Nine antenna diodes on clock nets are not counted as
+sinks.
+
+Insertion delays are late arrivals in ns, with the 5% derate of the func
+constraints, and the spread is the latest minus the earliest arrival of the
+row. Sign-off's own clock skew figure for the same layout is 0.158 ns. The
+release 1.0.1 layout had 101 gates and 1,527 tree cells, 274 of them
+inverters.
+
+Trees of a later ECO layout go between the markers below, written by ``make
+clock-tree-table CLOCK_TREE_LAYOUT=... CLOCK_TREE_SPEF=... CLOCK_TREE_NAME=eco``
+on that layout and its own sign-off parasitics. No ECO layout has been
+measured yet.
+
+.. clock tree tables eco begin
+
+.. clock tree tables eco end
 
 SRAM clocks
 ~~~~~~~~~~~
