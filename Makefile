@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -167,6 +167,28 @@ $(ECO1_FLOW)/route/route.odb: flow/eco1_patch.tcl scripts/eco_patch.py eco/eco1/
 		|| { tail -20 $(ECO1_FLOW)/route/route.log; exit 1; }
 eco1-patch: $(ECO1_FLOW)/route/route.odb
 	@head -3 $(ECO1_FLOW)/route/timing.rpt
+
+# $(1) stage, $(2) script, $(3) inputs
+define eco1_stage_rule
+$(ECO1_FLOW)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO1_FLOW)/$(1)
+	$(ECO1_ENV) $(TIMED) eco1_$(1) $(call layout_stage,flow/$(2).tcl) > $(ECO1_FLOW)/$(1)/$(1).log 2>&1 \
+		|| { tail -20 $(ECO1_FLOW)/$(1)/$(1).log; exit 1; }
+endef
+$(eval $(call eco1_stage_rule,eco,eco1_repair,$(ECO1_FLOW)/route/route.odb))
+$(eval $(call eco1_stage_rule,fill,fill,$(ECO1_FLOW)/eco/eco.odb flow/fill_rules.json))
+$(eval $(call eco1_stage_rule,final,finish,$(ECO1_FLOW)/fill/fill.odb))
+
+ECO1_FINAL := $(ECO1_FLOW)/final
+ECO1_GDS := $(ECO1_FINAL)/$(TOP).gds
+$(ECO1_GDS): $(ECO1_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
+	$(TIMED) eco1_gds klayout -zz -r flow/merge_gds.py -rd design=$(ECO1_FINAL)/$(TOP).def -rd out=$(ECO1_FINAL)/$(TOP)_merged.gds \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(ECO1_FINAL)/gds.log 2>&1 \
+		|| { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
+	$(TIMED) eco1_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO1_FINAL)/$(TOP)_merged.gds -rd out=$@ \
+		> $(ECO1_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO1_FINAL)/activ_fill.log; exit 1; }
+eco1-gds: $(ECO1_GDS)
+	@head -3 $(ECO1_FINAL)/timing.rpt
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.

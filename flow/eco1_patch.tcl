@@ -283,7 +283,7 @@ foreach inst $unlocked {
 }
 set moved 0
 foreach inst $new_insts {
-    incr moved [distance [dict get $place [$inst getName]] [location $inst]]
+    set moved [expr {$moved + [distance [dict get $place [$inst getName]] [location $inst]]}]
 }
 puts "ECO: new cells legalized [format %.1f [expr {$moved / double([llength $new_insts]) / [$block getDbUnitsPerMicron]}]] um from their targets on average"
 
@@ -326,6 +326,8 @@ proc signal_nets {signal} {
 
 set signal_cache {}
 set over_limit 0
+set clock_waiting {}
+set clock_reach [expr {80 * [$block getDbUnitsPerMicron]}]
 foreach entry $old_pins {
     lassign $entry term index
     if {![dict exists $signal_cache $index]} {
@@ -357,6 +359,11 @@ foreach entry $old_pins {
             set best_distance $gap
         }
     }
+    # A clock pin with no leaf of room nearby waits for a leaf buffer of its own.
+    if {$nearest ne "" && [$nearest getSigType] eq "CLOCK" && ($best eq "" || $best_distance > $clock_reach)} {
+        dict lappend clock_waiting $index $term
+        continue
+    }
     if {$best eq ""} {
         set best $nearest
         incr over_limit
@@ -369,6 +376,79 @@ foreach entry $old_pins {
     }
 }
 puts "ECO: pins on signals of the start connected, $over_limit of them to a net at the fanout limit"
+
+# NEW CLOCK LEAVES
+# Registers whose clock has no leaf with room nearby get leaf buffers of their own, eight sinks at most, each a copy
+# of the nearest leaf buffer of that clock and driven from the same net as that buffer, so that their sinks arrive
+# with the leaf's. The parent net must have room for one more load.
+set clock_buffers {}
+dict for {index terms} $clock_waiting {
+    set terms [lsort -command {apply {{a b} {
+        lassign [location [$a getInst]] ax ay
+        lassign [location [$b getInst]] bx by
+        expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx))}
+    }}} $terms]
+    for {set first 0} {$first < [llength $terms]} {incr first $fanout_limit} {
+        set group [lrange $terms $first [expr {$first + $fanout_limit - 1}]]
+        set points [lmap term $group {location [$term getInst]}]
+        set centre [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+        set best ""
+        foreach net [dict get $signal_cache $index] {
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set leaf [$driver getInst]
+                if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+                set inputs [lmap other [$leaf getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+                set parent [[lindex $inputs 0] getNet]
+                if {[loads $parent] >= $fanout_limit} continue
+                set gap [distance $centre [location $leaf]]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $leaf
+                    set best_gap $gap
+                    set best_parent $parent
+                }
+            }
+        }
+        if {$best eq ""} { error "no leaf buffer of clock signal $index has a parent net with room" }
+        set name eco1_clock_buffer_[llength $clock_buffers]
+        set buffer [odb::dbInst_create $block [$best getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} { $term connect $best_parent }
+            if {[$term isOutputSignal]} { $term connect $net }
+        }
+        touch $best_parent
+        foreach term $group {
+            touch [$term getNet]
+            $term disconnect
+            $term connect $net
+        }
+        lassign $centre x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend clock_buffers $buffer
+        lappend new_insts $buffer
+        dict set is_new $name 1
+        puts "ECO: clock leaf $name beside [$best getName] for [llength $group] registers"
+    }
+}
+if {[llength $clock_buffers]} {
+    set unlocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    }
+    foreach inst $new_insts {
+        if {[lsearch -exact $clock_buffers $inst] < 0} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [concat $unlocked $new_insts] {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # SCAN
 # Each new register is spliced into the chain right after the nearest register of the start on the compute clock,
@@ -460,6 +540,9 @@ close $handle
 puts "ECO: new registers spliced into chains $added"
 
 global_connect
+set handle [open $build/route/new_cells.txt w]
+puts $handle [join [lsort [dict keys $is_new]] \n]
+close $handle
 
 # ROUTING
 # Only nets whose pins changed lose their wires; the router keeps the rest.
