@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table eco1-checks eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -133,22 +133,27 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := rtl model tb tests doc design.json
 ECO1_DESIGN := $(ECO1_TREE)/design.json
 ECO1_RTL = $(addprefix $(ECO1_TREE)/,$(RTL))
+ECO1_RTL_SHA := $(ECO1)/rtl.sha256
 .PHONY: eco1-tree FORCE
 eco1-tree: $(ECO1_DESIGN)
-$(ECO1_DESIGN): FORCE | $(BUILD)
-	rm -rf $(ECO1)/tree.new && mkdir -p $(ECO1)/tree.new
+# Only files whose content changed are written, and the RTL's checksum only when the RTL changed, so that a new
+# checkout or a change of the documents alone rebuilds nothing downstream.
+$(ECO1_DESIGN) $(ECO1_RTL_SHA) &: FORCE | $(BUILD)
+	rm -rf $(ECO1)/tree.new && mkdir -p $(ECO1)/tree.new $(ECO1_TREE)
 	cp -r $(ECO1_SOURCES) $(ECO1)/tree.new/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1)/tree.new < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design $(ECO1)/tree.new/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO1_TREE))
 	if [ -f $(ECO1)/tree.new/model/gen_eco1_cases.py ]; then \
 		cd $(ECO1)/tree.new && python3 model/gen_eco1_cases.py --out tests/cases/eco1 > /dev/null || exit 1; fi
-	if [ -d $(ECO1_TREE) ] && diff -r -q $(ECO1)/tree.new $(ECO1_TREE) > /dev/null; then rm -rf $(ECO1)/tree.new; \
-		else rm -rf $(ECO1_TREE) && mv $(ECO1)/tree.new $(ECO1_TREE) && echo "ECO 1 sources applied"; fi
+	rsync -r --checksum --delete $(ECO1)/tree.new/ $(ECO1_TREE)/
+	rm -rf $(ECO1)/tree.new
+	sha=$$(cat $(ECO1_RTL) | sha256sum); if [ "$$(cat $(ECO1_RTL_SHA) 2>/dev/null)" != "$$sha" ]; then \
+		echo "$$sha" > $(ECO1_RTL_SHA) && echo "ECO 1 RTL changed"; fi
 
 ECO1_FLOW := $(ECO1)/flow
 ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
 eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_DESIGN) $(FLOW_SDC) tools/synth.tcl
+$(ECO1_NETLIST): $(ECO1_RTL_SHA) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(dir $@)
 	rm -rf $(ECO1_FLOW)/synth/stages
 	$(TIMED) eco1_synth $(call synthesize,$@,$(ECO1_FLOW)/synth/stages,$(FLOW_SDC),$(ECO1_RTL)) > $(ECO1_FLOW)/synth/synth.log 2>&1 \
@@ -232,10 +237,24 @@ SIGNOFF_CHECKS ?= $(OWN_CHECKS)
 # The own clock check reads the parasitics that the sign-off run extracted.
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
 SIGNOFF_SPEF := slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef,typ=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef,fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
-signoff: $(FINAL)/$(TOP).gds
+# Release 1.1 first, then ECO 1 on its own layout, each with the own checks.
+ECO1_SIGNOFF := signoff run signoff/$(TOP)_eco1.toml
+ECO1_PARASITICS := $(BUILD)/signoff/$(TOP)_eco1/parasitics
+ECO1_SPEF := slow=$(ECO1_PARASITICS)/slow_1p08V_125C.spef,typ=$(ECO1_PARASITICS)/typ_1p20V_25C.spef,fast=$(ECO1_PARASITICS)/fast_1p32V_m40C.spef
+ECO1_CHECKS := CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CHECK_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_SPEF=$(ECO1_SPEF) \
+	CHECK_CHAINS=$(ECO1_FLOW)/route/chains.txt FILL_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_RTL="$(ECO1_RTL)" \
+	CHECK_DESIGN=$(ECO1_DESIGN) CHECK_INTERFACE=$(ECO1_TREE)/doc/interface.rst CHECK_RTL_CHECKS=$(ECO1_TREE)/tb/rtl_checks.sv \
+	CHECKS_BUILD=$(abspath $(BUILD))/checks_eco1
+signoff: $(FINAL)/$(TOP).gds $(ECO1_GDS)
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF) \
-		|| status=1;) exit $$status
+		|| status=1;) \
+	$(TIMED) signoff_eco1 $(ECO1_SIGNOFF) || status=$$?; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(ECO1_CHECKS) || status=1;) exit $$status
+
+# The own checks alone on the ECO's layout, after a sign-off run of it
+eco1-checks: $(ECO1_GDS)
+	$(MAKE) $(OWN_CHECKS) $(ECO1_CHECKS)
 
 # The drop is judged with the supplies fed only where a chip's TopMetal2 straps would cross the block's TopMetal1
 # straps: the kit's reference grid of 2.2 um straps at a 75.6 um pitch (the integration notes derive it). The feed
@@ -293,6 +312,10 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
 CHECK_DEF ?= $(PLACED_DEF)
 CHECK_SPEF ?=
+CHECK_RTL ?= $(RTL) $(EXTRA_RTL)
+CHECK_DESIGN ?= design.json
+CHECK_INTERFACE ?= doc/interface.rst
+CHECK_RTL_CHECKS ?= tb/rtl_checks.sv
 CHECK_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_MODELS := $(filter-out $(CHECK_CELLS),$(KIT_MODELS))
 CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
@@ -304,7 +327,7 @@ check-scan: | $(BUILD)
 
 check-xprop: | $(BUILD)
 	python3 scripts/sim_xprop.py --name rtl --out $(CHECKS_BUILD)/xprop_rtl --simulate '$(call check_simulate,{files},{top})' \
-		scripts/sim_xprop_tb.sv $(RTL) $(EXTRA_RTL) $(KIT_MODELS)
+		scripts/sim_xprop_tb.sv $(CHECK_RTL) $(KIT_MODELS)
 	python3 scripts/sim_xprop.py --name netlist --out $(CHECKS_BUILD)/xprop_netlist --simulate '$(call check_simulate,{files},{top})' \
 		scripts/sim_xprop_tb.sv $(CHECK_NETLIST) $(KIT_MODELS)
 
@@ -316,7 +339,7 @@ check-clocks: | $(BUILD)
 # and each port's slack in func mode
 check-ports: | $(BUILD)
 	python3 scripts/check_ports.py --def $(CHECK_DEF) --sdc constraints/func.sdc $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-		--doc doc/interface.rst --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
+		--doc $(CHECK_INTERFACE) --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
 
 # Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
@@ -325,13 +348,13 @@ RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
 RTL_CHECKS_BOUND := 15
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
-	for file in tb/rtl_checks.sv $(KIT_MODELS); do echo $$file; done >> $(RTL_CHECKS_BUILD)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(RTL_CHECKS_BUILD)/runs.txt
+	python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
+	for file in $(CHECK_RTL_CHECKS) $(KIT_MODELS); do echo $$file; done >> $(RTL_CHECKS_BUILD)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' > $(RTL_CHECKS_BUILD)/runs.txt
 	test -s $(RTL_CHECKS_BUILD)/runs.txt
 	status=0; while read -r args; do \
 		log=$(RTL_CHECKS_BUILD)/$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
-		$(call simulate,$(RTL_CHECKS_BUILD)/files.f,$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$$args) > $$log 2>&1 < /dev/null; \
+		$(call simulate,$(RTL_CHECKS_BUILD)/files.f,$(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["bench"]["top"])'),$$args) > $$log 2>&1 < /dev/null; \
 		bound=$$(grep -c "BENCH RTL check" $$log); \
 		if [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] && [ $$bound -ge $(RTL_CHECKS_BOUND) ]; then \
 			echo "ok    $$args ($$bound checks bound)"; \
@@ -385,6 +408,8 @@ check-own-selftest: | $(BUILD)
 # constraints and timing models. Each timing session holds one mode and one corner.
 .PHONY: handoff handoff-readback pin-table
 HANDOFF := $(abspath $(BUILD))/handoff
+# The final layout handed over, release 1.1's unless given (make eco1-handoff gives the ECO's)
+HANDOFF_FROM := $(FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
@@ -392,9 +417,9 @@ HANDOFF_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 
-$(HANDOFF_LAYOUT) &: $(FINAL)/final.odb flow/handoff.tcl scripts/handoff_lef.py
+$(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_lef.py
 	mkdir -p $(HANDOFF)/work
-	HANDOFF_DIR=$(HANDOFF) $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/work/views.log 2>&1 \
+	FLOW_BUILD=$(dir $(HANDOFF_FROM)) HANDOFF_DIR=$(HANDOFF) $(call layout_stage,flow/handoff.tcl) > $(HANDOFF)/work/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/work/views.log; exit 1; }
 	python3 scripts/handoff_lef.py $(HANDOFF)/work/$(TOP).abstract.lef $(HANDOFF)/$(TOP).lef
 
@@ -403,7 +428,7 @@ $(HANDOFF_LAYOUT) &: $(FINAL)/final.odb flow/handoff.tcl scripts/handoff_lef.py
 # need a whole sign-off run of the same layout. The router's extraction differs in capacitance (the record "Hand-off
 # parasitics against sign-off's").
 SIGNOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_PARASITICS)/$(corner).spef)
-$(SIGNOFF_SPEF_FILES) &: $(FINAL)/$(TOP).gds
+$(SIGNOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
 	$(MAKE) signoff
 $(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
 	mkdir -p $(HANDOFF)
@@ -429,7 +454,7 @@ $(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rule,$(mode),$(corner)))))
 
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FROM)/$(TOP).gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -482,6 +507,15 @@ handoff-readback-selftest: $(READBACK_PG_NETLIST) $(READBACK_NETLIST) $(READBACK
 	grep -q "SDC query get_cells u_no_such_unit.\* matches nothing" $(READBACK_BAD)/no_match.log
 	grep -q "^FAIL  func: worst setup slack -" $(READBACK_BAD)/tight_clock.log
 	@echo "both read-backs refuse each spoilt view, as they should"
+
+# The same views and read-backs of the ECO's layout, against the ECO's sign-off run
+ECO1_HANDOFF := HANDOFF_FROM=$(ECO1_FINAL) HANDOFF=$(abspath $(BUILD))/handoff_eco1 \
+	SIGNOFF_PARASITICS=$(ECO1_PARASITICS) HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco1
+.PHONY: eco1-handoff eco1-handoff-readback
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_HANDOFF)
+eco1-handoff-readback:
+	$(MAKE) handoff-readback $(ECO1_HANDOFF)
 
 # The integration notes' pin table, written from the hand-off LEF
 pin-table: $(HANDOFF)/$(TOP).lef

@@ -205,3 +205,114 @@ each with the run that covers it.
        exceed a bound, and none of them is read.
      - ``rv_saturate``; RTL checks of the plane values, line starts and
        column heights
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (the saturation counters) was reviewed against the
+requirements and the plan, with cases worked through cycle by cycle. The
+faults found and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - "The nearest leaf net of the clk tree" could be a gated leaf (the skid
+       flag would load only with FIFO entry 2), the kernel SRAM's early clock
+       net, or a leaf already at eight sinks (32 counter bits on one leaf).
+     - high
+     - A new register's clock is taken only at the clock pin of a register
+       that shares its clock in the patched netlist, so gating and polarity
+       match and SRAM clock nets are never used. Leaves with eight loads are
+       passed over, and registers with no leaf of room within 80 um get new
+       leaf buffers of eight sinks, fed from the nearest leaf's parent.
+     - ECO stage log (five new leaves); sign-off fanout, skew and port checks;
+       own clock check on the ECO's layout
+   * - E2
+     - A voxel event loaded only on a retire would hold at 1 while
+       ``vox_out`` holds, and count one saturated value many times.
+     - high
+     - Both event registers load on every edge and are cleared by the compute
+       reset; the plan now says so and defines a retire.
+     - ECO bench, voxel saturation cases; RTL check of the event width
+   * - E3
+     - A buffer after one inverter of a pair would give the inverted signal
+       (SE high in func); the scan enable and scan input of the new registers
+       were not said.
+     - high
+     - Signals are taken only through non-inverting buffers or at a pin of a
+       register that shares them. SE and the scan input come from the chain's
+       next register.
+     - equivalence of the ECO's netlist with the patched RTL; scan shift check
+       of the ECO's chains
+   * - E4
+     - The cone copy builds the saturation test and the adder's carry again,
+       and the path table counted the RTL, not the layout.
+     - medium
+     - Accepted: the copy stops at registers, gates, SRAM pins and ports, and
+       duplicates that logic (987 cells). The figures of the layout are in the
+       ECO's record and the port check holds ``frow_ready`` to the interface
+       specification.
+     - port check on the ECO's layout; sign-off port budgets
+   * - E5
+     - Placing each new cell at the mean of its pins pulls the event registers
+       most of the way to the register file.
+     - medium
+     - New registers stand at the mean place of their own unit's registers;
+       gates are averaged around them.
+     - ECO stage log; ECO record (distances)
+   * - E6
+     - "rst_n low gives 0" read as a synchronous clear from the pin.
+     - medium
+     - The counters and events are cleared asynchronously by the compute
+       reset through its synchronizer, with the test-mode bypass.
+     - crossings in sign-off; ECO bench reset runs
+   * - E7
+     - A splice after a synchronizer's first stage, no order among registers
+       that share an anchor, one chain grown by 32.
+     - medium
+     - Synchronizer stages and the ring node are never anchors, and
+       registers are taken in order of distance. The chains grow by 0 to 19
+       (chain 3 to 1,168).
+     - scan shift check of the ECO's chains
+   * - E8
+     - "Timing is repaired" names no view, margin, mode or corner, and
+       antennas are only checked.
+     - medium
+     - The repair stage times the layout with its fill at slow and fast and
+       repairs to 0.12 and 0.07 ns, with every start cell held; antennas are
+       repaired with diodes.
+     - fill timing check on the ECO's layout; sign-off
+   * - E9
+     - A read followed by a clear loses the events between them.
+     - medium
+     - No change: the registers are specified as read, write clears. The
+       interface specification says how software reads one view exactly
+       (while the units are idle).
+     - none (specification)
+   * - E10
+     - The plan named no tests, proof or sign-off configuration; stopping the
+       filter count needs 8.4 M cycles.
+     - medium
+     - The ECO has its own configuration with a [frozen] table, equivalence
+       against the patched RTL and its own benches. The stop at 0xFFFF is
+       tested on the voxel count, which reaches it in a short run.
+     - ECO's sign-off configuration and benches
+   * - E11
+     - "Saturated" was not given in numbers: a result of exactly 32,767 at
+       GAIN 25 is at the rail without saturation.
+     - low
+     - The rows give rnd(acc, GAIN) > 32,767 or < −32,768 and old + cont
+       > 2^31 − 1 or < −2^31.
+     - reference model; ECO bench
+   * - E12
+     - Counts of registers and sinks were wrong or missing.
+     - low
+     - 40 registers, 36 ungated and 4 gated, are stated.
+     - none (wording)

@@ -32,49 +32,52 @@ Events
 
 The events come from saturation decisions that the datapath already makes.
 Each is registered where it is decided, and the counter counts the registered
-event, so no path gains more than one gate and every port path keeps its
-logic.
+event. Both event registers are loaded on every clock edge and cleared
+asynchronously by the compute reset, so each is high for exactly one cycle per
+counted item.
 
-Filter. The shift-and-saturate stage of the filter output already selects the
-saturated value where the rounded sum is out of range (``in_range`` low). That
+Filter. The shift-and-saturate stage of the filter output selects the
+saturated value where rnd(acc, GAIN) is above 32,767 or below −32,768. That
 select is stored as a flag beside the sample in the four-entry result FIFO,
 the skid buffer and the output register, and travels with it. A sample is
 sent in the cycle in which ``frow_valid`` and ``frow_ready`` are both high. The
-event register rises in the cycle after a flagged sample is sent.
+event register is loaded with ``frow_valid``, ``frow_ready`` and the flag, so it
+is high in the cycle after a flagged sample is sent. A result of exactly
+32,767 or −32,768 that needed no saturation is not counted.
 
-Voxel. The voxel update already selects a saturated sum where the 33-bit sum
-leaves the 32-bit range. The event register is loaded with that select on a
-retire, on the same edge as ``vox_out_valid``, so it is high exactly in the
-cycle in which the saturated value is on ``vox_out``.
+Voxel. The voxel update selects a saturated value where old + cont is above
+2^31 − 1 or below −2^31. A retire is the edge that loads ``vox_out_valid``
+with 1, one per old value taken. The event register is loaded with the retire
+and the select on every edge, together with ``vox_out_valid``, so it is high
+exactly in the cycle in which the new value is on ``vox_out``.
 
 =================== ===================================== =========================
 event register      set in                                what it adds to paths
 =================== ===================================== =========================
-filter event        the cycle after a flagged sample      one gate on
-                    is sent on ``frow_``                  ``frow_ready`` (the input
-                                                          port's path gains a load,
-                                                          not a level)
-voxel event         the cycle in which the saturated      one load on each voxel
-                    value is on ``vox_out``               input and head register;
-                                                          the port paths
-                                                          (``vox_in`` into its
-                                                          register, the output
-                                                          registers to
-                                                          ``vox_out``) are
-                                                          unchanged, and so is the
-                                                          two-cycle latency
+filter event        the cycle after a flagged sample      one gate after the input
+                    is sent on ``frow_``                  buffer of ``frow_ready``,
+                                                          into a new register
+voxel event         the cycle in which the saturated      loads on the voxel input
+                    value is on ``vox_out``               and head registers; the
+                                                          port paths (``vox_in``
+                                                          into its register, the
+                                                          output registers to
+                                                          ``vox_out``) and the
+                                                          two-cycle latency are
+                                                          unchanged
 =================== ===================================== =========================
 
 Counters
 --------
 
-Each counter is updated on every clock edge, with the first matching row of
-this table:
+Each counter is cleared asynchronously by the compute reset (``rst_n`` through
+the reset synchronizer of the compute domain, bypassed in test mode like every
+other register's), and otherwise updated on every clock edge with the first
+matching row of this table:
 
 =========================================== =====================================
 condition in the cycle                      next value
 =========================================== =====================================
-``rst_n`` low                               0
 a write to its address is performed         1 if its event is high, else 0
 its event is high and the count is below    count + 1
 0xFFFF
@@ -101,8 +104,13 @@ The outcomes where requests and events meet:
   the handshake by that reset is done whole or not at all, as for every
   register.
 
-The counters have no clock gate. They are 32 registers with an enable mux,
-and leaving them ungated adds no branch to the clock tree of the released
+A read and a clearing write are two ring requests, so events that fall
+between them are counted and then cleared. Software that needs the count of
+one view reads and clears while the units are idle (RUN clear and STATUS
+showing the filter and gather idle).
+
+The counters have no clock gate. They are 32 registers with clear, increment
+and stop logic, and leaving them ungated adds no clock gate to the released
 layout.
 
 Logic that changes
@@ -122,7 +130,9 @@ bits 15:0                         and 0x0005 (these registers are in the compute
                                   domain and take the register file's read data)
 ================================= ===============================================
 
-Every other register, and every port, keeps its logic.
+The ECO adds 40 registers: 36 on the ungated ``clk`` (the counters, the skid
+and output flags and the two events) and 4 behind the FIFO entries' clock
+gates. Every other register, and every port, keeps its logic.
 
 Layout stage
 ------------
@@ -132,25 +142,41 @@ and ends where the 1.1 flow ends, with fill, final views and the merged GDS.
 
 - The patched RTL is synthesized by the same script and constraints as 1.1.
 - Registers keep their names through synthesis and layout, so a register of
-  the patched netlist is matched by name. The fan-in cone of each new or
-  changed register is copied from the patched netlist into the database, back
-  to the registers, ports and SRAM pins that bound it. Each bounding signal is
-  taken from the database's own net, or from the nearest buffer of its tree.
-  Cells of the old cones that no longer drive anything are removed.
+  the patched netlist is matched by name. The fan-in cone of each new register,
+  and of each register named as changed (the 16 read-data registers), is
+  copied from the patched netlist into the database, back to the registers,
+  clock gates, SRAM pins and ports that bound it. A signal from a port is taken
+  after the port's buffer. A clock or reset is taken at the pin of a register
+  of the start that shares it in the patched netlist, so that its polarity and
+  gating are the same. Cells of the old cones that no longer drive anything are
+  removed. The changed registers are named by hand, from the RTL's
+  difference; the equivalence proof of the final netlist against the patched
+  RTL finds any that the list misses.
 - The new registers take the scan twins that every register has, under the
   same names.
-- Every start cell is locked. The new cells are put at the mean place of the
-  pins that they connect, then legalized by detailed placement around the
-  locked cells. Filler cells are taken out before and put back after.
-- New registers are clocked from the clock tree of release 1.1. A register
-  behind an existing clock gate (the FIFO flags) takes that gate's tree, and
-  one on the ungated clock takes the nearest leaf net of the ``clk`` tree.
-- Scan. Each new register is spliced into the chain of the nearest start
-  register of the same clock, right after it, so that no chain crosses the
-  block to reach it and the chains stay within one clock. The chains file of
-  the ECO lists the new order, and the scan shift check follows it. No
-  register is left out of scan.
+- Every start cell is locked. A new register is put at the mean place of the
+  registers of its own unit (the FIFO flags among their entries, the counters
+  in the register file, the events beside the filter output and the voxel
+  update), and a new gate at the mean place of what it connects, found by
+  averaging over a few rounds. Detailed placement then legalizes the new cells
+  around the locked ones. Filler cells are taken out before and put back after.
+- Each clock, reset or other signal of the start is taken from the nearest net
+  of that signal with fewer than eight loads. A register whose clock has no
+  leaf with room within 80 um gets a new leaf buffer, a copy of the nearest
+  leaf buffer of that clock fed from the same parent net, with eight sinks at
+  most. SRAM clock nets are never used, because no register shares them.
+- Scan. Each new register is spliced into the chain right after the nearest
+  register of the start on the compute clock, in order of distance, and takes
+  the scan enable of the register that follows it. Synchronizer stages and the
+  ring node are never anchors, so a first stage keeps its second stage right
+  behind it. The chains file of the ECO gives the new lengths, and the scan
+  shift check follows it. No register is left out of scan.
 - Nets whose pins changed lose their wires and are routed again; the router
-  keeps the rest. Timing is repaired with the start cells untouched, the
-  antennas are checked, the fill is put back, and the GDS is streamed as in
-  release 1.1.
+  keeps the rest. Antennas are checked and repaired with diodes.
+- A repair stage then times the layout with the metal fill that follows,
+  in mode ``func`` at the slow and fast corners, and repairs to 0.12 ns of setup
+  and 0.07 ns of hold, as the release's ECO stage does. Every start cell is held
+  (no resize, move or removal), so only new cells change. Shift mode is judged
+  by sign-off and the fill timing check.
+- The released fill and final stages and the GDS merge then run unchanged on
+  the ECO's build.
