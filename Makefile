@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco1-checks eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table eco1-checks eco1-frozen-except eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -192,6 +192,11 @@ $(ECO1_GDS): $(ECO1_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
 		|| { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
 	$(TIMED) eco1_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO1_FINAL)/$(TOP)_merged.gds -rd out=$@ \
 		> $(ECO1_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO1_FINAL)/activ_fill.log; exit 1; }
+# The [frozen] table's exceptions are the cells that the ECO stage removed. They are written again by hand when the
+# stage or the patch changes what it removes.
+eco1-frozen-except: $(ECO1_FLOW)/route/route.odb
+	python3 scripts/eco_frozen_except.py --removed $(ECO1_FLOW)/route/removed.txt --config signoff/$(TOP)_eco1.toml
+
 eco1-gds: $(ECO1_GDS)
 	@head -3 $(ECO1_FINAL)/timing.rpt
 
@@ -245,11 +250,15 @@ ECO1_CHECKS := CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CHECK_DEF=$(ECO1_FINAL)/$(TO
 	CHECK_CHAINS=$(ECO1_FLOW)/route/chains.txt FILL_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_RTL="$(ECO1_RTL)" \
 	CHECK_DESIGN=$(ECO1_DESIGN) CHECK_INTERFACE=$(ECO1_TREE)/doc/interface.rst CHECK_RTL_CHECKS=$(ECO1_TREE)/tb/rtl_checks.sv \
 	CHECKS_BUILD=$(abspath $(BUILD))/checks_eco1
-signoff: $(FINAL)/$(TOP).gds $(ECO1_GDS)
+# The two levels are independent once the ECO's layout stands, so 'make -k -j2 signoff' runs them side by side.
+.PHONY: signoff-base signoff-eco1
+signoff: signoff-base signoff-eco1
+signoff-base: $(FINAL)/$(TOP).gds
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF) \
-		|| status=1;) \
-	$(TIMED) signoff_eco1 $(ECO1_SIGNOFF) || status=$$?; \
+		|| status=1;) exit $$status
+signoff-eco1: $(ECO1_GDS)
+	status=0; $(TIMED) signoff_eco1 $(ECO1_SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(ECO1_CHECKS) || status=1;) exit $$status
 
 # The own checks alone on the ECO's layout, after a sign-off run of it
@@ -429,7 +438,7 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_
 # parasitics against sign-off's").
 SIGNOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_PARASITICS)/$(corner).spef)
 $(SIGNOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
-	$(MAKE) signoff
+	$(MAKE) $(if $(filter $(ECO1_FINAL),$(HANDOFF_FROM)),signoff-eco1,signoff-base)
 $(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@

@@ -182,6 +182,9 @@ while {$progress} {
     }
     set candidates $remaining
 }
+set handle [open $build/route/removed.txt w]
+puts $handle [join $removed \n]
+close $handle
 puts "ECO: [llength [dict get $patch cells]] cells and [llength $new_registers] registers added,\
     [llength [dict get $patch changed]] registers changed, [llength $removed] cells removed"
 
@@ -313,6 +316,7 @@ proc signal_nets {signal} {
         foreach term [$net getITerms] {
             set inst [$term getInst]
             if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[dict exists $::is_new [$inst getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $nets [[$out getNet] getName]]} {
                     dict set nets [[$out getNet] getName] [$out getNet]
