@@ -249,7 +249,7 @@ ECO1_SPEF := slow=$(ECO1_PARASITICS)/slow_1p08V_125C.spef,typ=$(ECO1_PARASITICS)
 ECO1_CHECKS := CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CHECK_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_SPEF=$(ECO1_SPEF) \
 	CHECK_CHAINS=$(ECO1_FLOW)/route/chains.txt FILL_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_RTL="$(ECO1_RTL)" \
 	CHECK_DESIGN=$(ECO1_DESIGN) CHECK_INTERFACE=$(ECO1_TREE)/doc/interface.rst CHECK_RTL_CHECKS=$(ECO1_TREE)/tb/rtl_checks.sv \
-	CHECKS_BUILD=$(abspath $(BUILD))/checks_eco1
+	CHECKS_BUILD=$(abspath $(BUILD))/checks_eco1 RTL_CHECKS_BOUND=18
 # The two levels are independent once the ECO's layout stands, so 'make -k -j2 signoff' runs them side by side.
 .PHONY: signoff-base signoff-eco1
 signoff: signoff-base signoff-eco1
@@ -304,8 +304,10 @@ ci: | $(BUILD)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl
+	$(MAKE) eco1-tree
+	$(TIMED) bench_eco1 $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco1
 	cat $(RUNTIME)
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
