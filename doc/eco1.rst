@@ -162,8 +162,8 @@ and ends where the 1.1 flow ends, with fill, final views and the merged GDS.
   around the locked ones. Filler cells are taken out before and put back after.
 - Each clock, reset or other signal of the start is taken from the nearest net
   of that signal with fewer than eight loads. A register whose clock has no
-  leaf with room within 80 um gets a new leaf buffer, a copy of the nearest
-  leaf buffer of that clock fed from the same parent net, with eight sinks at
+  leaf with room within 80 um gets a new leaf buffer (buf_8) fed from the
+  same parent net as the nearest leaf buffer of that clock, with eight sinks at
   most. SRAM clock nets are never used, because no register shares them.
 - Scan. Each new register is spliced into the chain right after the nearest
   register of the start on the compute clock, in order of distance, and takes

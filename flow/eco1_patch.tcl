@@ -382,10 +382,12 @@ foreach entry $old_pins {
 puts "ECO: pins on signals of the start connected, $over_limit of them to a net at the fanout limit"
 
 # NEW CLOCK LEAVES
-# Registers whose clock has no leaf with room nearby get leaf buffers of their own, eight sinks at most, each a copy
-# of the nearest leaf buffer of that clock and driven from the same net as that buffer, so that their sinks arrive
-# with the leaf's. The parent net must have room for one more load.
+# Registers whose clock has no leaf with room nearby get leaf buffers of their own, eight sinks at most, each driven
+# from the same net as the nearest leaf buffer of that clock, so that their sinks arrive with the leaf's. The parent
+# net must have room for one more load. A copy of a buf_4 leaf left 144 ps of clock slew at the typical corner on
+# registers spread over the register file, so every new leaf is a buf_8.
 set clock_buffers {}
+set clock_leaf_master sg13g2_buf_8
 dict for {index terms} $clock_waiting {
     set terms [lsort -command {apply {{a b} {
         lassign [location [$a getInst]] ax ay
@@ -415,7 +417,7 @@ dict for {index terms} $clock_waiting {
         }
         if {$best eq ""} { error "no leaf buffer of clock signal $index has a parent net with room" }
         set name eco1_clock_buffer_[llength $clock_buffers]
-        set buffer [odb::dbInst_create $block [$best getMaster] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_master] $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         foreach term [$buffer getITerms] {
