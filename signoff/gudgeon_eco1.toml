@@ -122,6 +122,17 @@ plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchd
             "+test=corner +cases=tests/cases/review +gathercase=rv_signs +watchdog=3000000 +seed=12",
             "+test=corner +cases=tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
 
+# SATURATION COUNTERS
+# The ECO's own bench: the counts at the ports against the model's flags, with reads and clears at known cycles,
+# resets in mid-count, back-pressure, and the stop at 0xFFFF. Its cases are generated into the ECO's copy.
+[[extra_bench]]
+top = "eco1_tb"
+files = ["build/eco1/tree/tb/eco1_tb.sv"]
+inc = ["build/eco1/tree/tb"]
+plusargs = ["+test=corner +cases=build/eco1/tree/tests/cases/eco1 +satcases=build/eco1/tree/tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
+            "+test=corner +cases=build/eco1/tree/tests/cases/eco1 +satcases=build/eco1/tree/tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
+            "+test=corner +cases=build/eco1/tree/tests/cases/review +satcases=build/eco1/tree/tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23"]
+
 # FROZEN LAYOUT
 # The start is the routed database of release 1.1 before metal fill, as the ECO stage reads it.
 [frozen]
