@@ -711,10 +711,36 @@ inverters.
 
 Trees of a later ECO layout go between the markers below, written by ``make
 clock-tree-table CLOCK_TREE_LAYOUT=... CLOCK_TREE_SPEF=... CLOCK_TREE_NAME=eco``
-on that layout and its own sign-off parasitics. No ECO layout has been
-measured yet.
+on that layout and its own sign-off parasitics. The tables below are those of
+the ECO 1 layout (release 1.2), measured on its final DEF with the parasitics
+of a sign-off run of the same DEF. The ECO adds five buf_8 leaves on the
+ungated ``clk`` for 36 of its registers and hangs its other four on the leaves
+of the FIFO entries' gates, so only the ungated rows change: 36 more sinks and
+5 more cells, with the latest ungated register 77 ps later than in 1.1.
 
 .. clock tree tables eco begin
+
+================ =================== ===== ======================================== ==============
+part             sinks               cells cells by kind                            levels
+================ =================== ===== ======================================== ==============
+clk, above gates 1,145 registers and 231   buf_4 123, buf_8 74, buf_16 26, buf_1 6, 8 to 9, 4 to 6
+                 the 138 gates             buf_2 2
+clk, below gates 6,938 registers     1,331 buf_4 624, buf_8 374, buf_2 283, buf_16  1 to 3
+                                           30, buf_1 20
+SRAM clocks      9 clock pins of 7   14    buf_8 14                                 5 to 6
+                 SRAMs
+ring_clk         188 registers       31    buf_8 24, buf_16 6, buf_2 1              3
+================ =================== ===== ======================================== ==============
+
+=================== ===== ============== ===== ====== ============== ===== ======
+sinks               pins  slow (ns)      mean  spread fast (ns)      mean  spread
+=================== ===== ============== ===== ====== ============== ===== ======
+clk, every register 8,083 1.738 to 1.918 1.821 0.180  0.742 to 0.829 0.786 0.087
+clk, ungated        1,145 1.738 to 1.918 1.797 0.180  0.750 to 0.819 0.778 0.069
+clk, gated          6,938 1.743 to 1.915 1.825 0.172  0.742 to 0.829 0.787 0.087
+ring_clk            188   0.722 to 0.744 0.733 0.022  0.287 to 0.306 0.297 0.020
+SRAM clock pins     9     1.256 to 1.364 1.298 0.108  0.539 to 0.595 0.565 0.056
+=================== ===== ============== ===== ====== ============== ===== ======
 
 .. clock tree tables eco end
 
