@@ -7,6 +7,31 @@ TopMetal2 is left wholly to the chip. The block runs ``clk`` at 8.5 ns and
 ``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
 its seven SRAMs inside, so the chip sees one cell with no macros of its own.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made on the 1.1 layout: the same
+outline, pins, pin order and supply, and every cell of 1.1 in its place. It
+adds two read-only counters to the register file (compute domain), which the
+patched interface specification gives in full:
+
+======= ================= ====== ===============================================
+address name              access content
+======= ================= ====== ===============================================
+0x0004  FILTER_SATURATED  R, W   bits 15:0: filtered samples sent on ``frow_``
+                                 whose rounded result was saturated to 16 bits;
+                                 stops at 0xFFFF; any write clears it
+0x0005  VOXEL_SATURATED   R, W   bits 15:0: new values sent on ``vox_out`` whose
+                                 32-bit sum was saturated; stops at 0xFFFF; any
+                                 write clears it
+======= ================= ====== ===============================================
+
+Both read zero in release 1.1, and nothing else that software or the ports see
+changes. ``make eco1-handoff`` builds the views of release 1.2 into
+build/handoff_eco1/ from the ECO's layout, and ``make eco1-handoff-readback``
+reads them back against the ECO's own sign-off run. The figures below are
+those of release 1.1 unless a sentence says otherwise.
+
 Hand-off views
 --------------
 
