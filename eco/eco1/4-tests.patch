@@ -1,8 +1,8 @@
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 136aa47..bea7a72 100644
+index 136aa47..473e3e1 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -230,3 +230,130 @@ plane loads      gather_enum_plane  all 498 gated register bits of the plane
+@@ -230,3 +230,203 @@ plane loads      gather_enum_plane  all 498 gated register bits of the plane
                                      engine equal what the former datapath       (workload)
                                      block gives from the same signals
  ================ ================== =========================================== ===========================================
@@ -133,14 +133,88 @@ index 136aa47..bea7a72 100644
 +``+rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +seed=21``,
 +``+gathercase=eco1_voxel +eco1=voxel +seed=22`` and, with the review cases,
 +``+gathercase=rv_saturate +eco1=sparse +seed=23``, each with a watchdog.
++
++Results
++~~~~~~~
++
++All three runs pass. The cycles and counts are from the runs themselves, and
++the runtimes from a Verilator build of the patched copy with sign-off's
++options, one run at a time on a shared machine.
++
++======= ========= ============== ================== =================== =======
++run     cycles    known cycle    of them in an      registers at the    runtime
++                  accesses       event cycle        end (model)
++======= ========= ============== ================== =================== =======
++rows    238,286   17             3                  257 and 3,076       6.0 s
++                                                    (257 and 3,076)
++voxel   80,079    10             4                  0 and 2,003         2.6 s
++                                                    (0 and 70,640)
++sparse  209,981   6              0                  0 and 230           4.5 s
++                                                    (0 and 250)
++======= ========= ============== ================== =================== =======
++
++The registers are FILTER_SATURATED and VOXEL_SATURATED. The model's totals
++count every event since the last reset, which the ports saw in full in each
++run. The voxel and sparse runs end below the total because they clear in
++mid-view, the voxel run last at 0xFFFF.
++
++The sign-off coverage and mutant run of the ECO's configuration, with the
++release bench, the review cases and these three runs, passes: lines 95.5%
++(2,092 of 2,191), branches 96.4% (1,048 of 1,087), mutants 28 of 30 and 17 of
++20. No line or branch of the six modules that the ECO changes is left
++uncovered. Its draw has no mutant in the ECO's logic, and its five survivors
++are those of release 1.1 above.
++
++Further draws were made to reach the ECO's logic: seeds 2 and 3 of the same
++configuration, and seeds 1 to 3 of a local copy in which every module other
++than the six changed ones is kept as written. Seeds 2 and 3 miss the bar over
++all modules (24 and 25 of 30), with every survivor outside the ECO's logic.
++These draws ran the testbench before its event monitor was changed to read
++the port models' counters, a change after which all three runs give the same
++cycles and counts. The five draws hold 14 mutants in the new logic:
++
++- caught by eco1_tb, whose runs were the first to fail: 11 (the increment of
++  VOXEL_SATURATED and its enable 5, its stop at 0xFFFF 1, its clear value 2 and
++  address decode 2, and the address decode of FILTER_SATURATED 1);
++- caught by the release bench: 1 (the output register's load from the skid
++  buffer);
++- proved to change no output: 2 (the output register's flag without reset, and
++  the same flag inverted where it loads from the FIFO head);
++- survived: 1, the stop of FILTER_SATURATED at 0xFFFF stuck open, so that
++  the count wraps to zero.
++
++The survivor cannot be reached at the ports in a run. FILTER_SATURATED gains at
++most 512 in a row, a row takes 65,536 cycles at four lanes, so the stop needs
++128 rows, 8.4 million cycles. For the same reason its bits 9 to 15 never rise in
++these runs (the largest value read is 257). The stop of VOXEL_SATURATED is
++caught.
++
++What is not covered
++~~~~~~~~~~~~~~~~~~~
++
++- FILTER_SATURATED at 0xFFFF and above 511, as above.
++- The read at the end of ``rst_n`` was refused with 0xC2 in both resets of the
++  rows run, because the node had not yet seen the compute side ready. The first
++  read that the register file performs comes later and reads zero. RUN is clear
++  until then, so no event can fall in between, but a read in the very first
++  cycle after the reset is not made at the ports.
++- A read or clear of a counter caught by a reset of either domain is not
++  driven. The ringreset run covers that mechanism for a set register.
++- Under random back-pressure the counts are checked at the end of the rows run
++  only. The accesses at a known cycle are all made without it, and the sparse
++  run makes none in an event cycle.
++- The timing of a request rests on the ring handshake of release 1.1. A change
++  there shows as failing reads, not as a silent pass.
++- The runs were not made on the ECO's netlists here.
 diff --git a/model/gen_eco1_cases.py b/model/gen_eco1_cases.py
 new file mode 100644
-index 0000000..b7aba67
+index 0000000..540fb13
 --- /dev/null
 +++ b/model/gen_eco1_cases.py
-@@ -0,0 +1,181 @@
+@@ -0,0 +1,183 @@
 +#!/usr/bin/env python3
 +import argparse
++import math
 +import random
 +import sys
 +from pathlib import Path
@@ -188,7 +262,7 @@ index 0000000..b7aba67
 +
 +
 +def smooth_run(length):
-+    return [20000 + round(3000 * model.math.sin(i / 9)) for i in range(length)]
++    return [20000 + round(3000 * math.sin(i / 9)) for i in range(length)]
 +
 +
 +def filter_row(rng):
@@ -261,15 +335,16 @@ index 0000000..b7aba67
 +    return volume
 +
 +
-+def voxel_case(name, matrix, window, band, rng, shares):
-+    probe, _ = model.gather_view(matrix, window, band, ZeroVolume())
-+    volume = limit_volume(probe, rng, shares)
-+    return Case(name, gen_cases.WORKLOAD_GAIN, [], [(matrix, window, band)], volume)
-+
-+
 +class ZeroVolume(dict):
 +    def __missing__(self, address):
 +        return 0
++
++
++def voxel_case(name, matrix, window, band, rng, shares):
++    # a first pass over a volume of zeros gives each voxel's contribution
++    probe, _ = model.gather_view(matrix, window, band, ZeroVolume())
++    volume = limit_volume(probe, rng, shares)
++    return Case(name, gen_cases.WORKLOAD_GAIN, [], [(matrix, window, band)], volume)
 +
 +
 +# FILES
