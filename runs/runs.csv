@@ -20,3 +20,7 @@ layout-parasitics,2026-12-24,880c529,"sign-off slack; own fill check 0.610 setup
 floorplan-1.1,2026-12-24,febfd70,first place and route of the 1.1 outline (final stage timing),0.591,0.000,0.109,1,0,2404815,59126,flow
 gather-recovery,2026-12-24,fb440a7,synthesis with the units kept (gather 36643 to 30530 cells; four attempts),,,,,,,30530,synthesis estimate
 release-1.1,2026-12-24,b42378a,fresh clone: make signoff and --release (PASS both),0.625,0.000,0.095,1,0,2404815,59119,sign-off
+eco1-layout-1,2026-12-24,c92d058,ECO stage first routed run (stage timing; hold on frow_ready and a clock leaf of 25 sinks),0.537,0.000,0.001,0,0,2404815,,flow
+eco1-layout-2,2026-12-24,b573fbe,"ECO stage, repair, fill, GDS; whole sign-off FAIL (loop through a copied buffer)",0.616,0.000,0.100,0,0,2404815,59999,sign-off
+eco1-layout-3,2026-12-24,78c103e,"loop mended; whole sign-off PASS (30 checks), own checks PASS",0.616,0.000,0.100,0,0,2404815,59994,sign-off
+eco1-layout-4,2026-12-24,a3bbe69,"buf_8 clock leaves; sign-off slack, electrical, clocks, frozen PASS (clock slew 127 ps)",0.472,0.000,0.100,0,0,2404815,,sign-off
