@@ -14,7 +14,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco1-checks eco1-frozen-except eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table eco1-picture eco1-checks eco1-frozen-except eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -196,6 +196,11 @@ $(ECO1_GDS): $(ECO1_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
 # stage or the patch changes what it removes.
 eco1-frozen-except: $(ECO1_FLOW)/route/route.odb
 	python3 scripts/eco_frozen_except.py --removed $(ECO1_FLOW)/route/removed.txt --config signoff/$(TOP)_eco1.toml
+
+# The README shows the layout of the latest release, ECO 1's.
+eco1-picture: $(ECO1_FINAL)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL)/$(TOP).def PICTURE_PNG=runs/layout.png \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO1_FINAL)/picture.log 2>&1 || { tail -20 $(ECO1_FINAL)/picture.log; exit 1; }
 
 eco1-gds: $(ECO1_GDS)
 	@head -3 $(ECO1_FINAL)/timing.rpt

@@ -24,3 +24,4 @@ eco1-layout-1,2026-12-24,c92d058,ECO stage first routed run (stage timing; hold 
 eco1-layout-2,2026-12-24,b573fbe,"ECO stage, repair, fill, GDS; whole sign-off FAIL (loop through a copied buffer)",0.616,0.000,0.100,0,0,2404815,59999,sign-off
 eco1-layout-3,2026-12-24,78c103e,"loop mended; whole sign-off PASS (30 checks), own checks PASS",0.616,0.000,0.100,0,0,2404815,59994,sign-off
 eco1-layout-4,2026-12-24,a3bbe69,"buf_8 clock leaves; sign-off slack, electrical, clocks, frozen PASS (clock slew 127 ps)",0.472,0.000,0.100,0,0,2404815,,sign-off
+release-1.2,2026-12-24,1df3137,"fresh clone: make -k -j2 signoff (PASS 1.1 and ECO), --release on the ECO (PASS), eco1-handoff and read-back",0.472,0.000,0.100,0,0,2404815,59959,sign-off

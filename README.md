@@ -17,6 +17,56 @@ chip integration starts from the [integration notes](doc/integration.rst).
 The review of the plan is the [design review](doc/design_review.rst) and the
 tests are in the [verification plan](doc/verification.rst).
 
+## Release 1.2
+
+Release 1.2 is commit 1df3137: release 1.1 with ECO 1, which adds two
+saturation counters that reconstruction software reads to see whether a view
+clipped (FILTER_SATURATED at 0x0004 and VOXEL_SATURATED at 0x0005; plan
+"ECO 1: saturation counters"). The change was made as an ECO on the routed
+database of 1.1: the RTL and scripts of 1.1 stay as released, the RTL, model,
+test and specification changes are patches in eco/eco1/ that make applies to
+a copy under build/, and a scripted layout stage brings the patched logic into
+the 1.1 database with every 1.1 cell in its place. The ECO has its own
+sign-off configuration (signoff/gudgeon_eco1.toml) with the same locked
+limits, a [frozen] table whose start is the 1.1 routed database, and its own
+targets.
+
+From a fresh clone of 1df3137 with build/ empty, `make -k -j2 signoff` ended
+in SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, the frozen
+check and the ECO's goals among them), with every own check passing on both
+layouts. `signoff run signoff/gudgeon_eco1.toml --release` and `make
+eco1-handoff` and `make eco1-handoff-readback` ran on the ECO's layout (run
+record "Release 1.2"). The plan's review and the layout runs are in the
+records "Review of the ECO 1 plan" and "ECO 1 on the layout of release 1.1".
+
+| figure | 1.1 (b42378a) | 1.2 (1df3137) |
+|---|---|---|
+| cells synthesized flat | 49,317 | 49,801 (40 new registers) |
+| cells placed and routed | 59,119 | 59,959 |
+| cells added, removed, resized, moved (frozen check) | | 1,161, 321, 0, 0 |
+| nets rerouted (frozen check) | | 2,681 |
+| ports, pins, pin order, outline, placement of start cells (frozen check) | | unchanged, except the 321 removed cells of the old read multiplexer |
+| setup, slow corner: sign-off / with the fill (own check) | +0.625 / +0.592 ns | +0.472 / +0.331 ns |
+| hold, fast corner: sign-off / with the fill | +0.095 / +0.107 ns | +0.100 / +0.091 ns |
+| hold, slow corner (sign-off) | +0.294 ns | +0.294 ns |
+| shift setup, slow corner: sign-off / with the fill | +2.038 / +1.795 ns | +1.854 / +1.616 ns |
+| clock skew, port skew, clock slew | 0.158 ns, 0.059 ns, 74 ps | 0.169 ns, 0.086 ns, 127 ps |
+| power (workload run) | 42.0 mW | 42.4 mW |
+| static IR drop at the chip's feed points | 0.16% (1.86 mV) | 0.16% (1.86 mV) |
+| scan chains (registers) | 7 x 1,149 on clk, 188 on ring_clk | 1,149 to 1,168 on clk (8,083), 188 on ring_clk |
+| coverage, mutants | 95.2/96.3%, 28/30, 17/20 | 95.5/96.4%, 28/30, 17/20 |
+
+The worst setup path of the ECO is its own: the ripple increment of
+VOXEL_SATURATED, sixteen gates from the count's low bit to its high bits, whose
+cells the cone copy placed among the register file's registers. The clock slew
+of 127 ps (limit 150 ps) is at the voxel event register, on a leaf of 1.1 that
+it shares with the voxel update's registers.
+
+Release 1.1 is rebuilt from its own commit: `git checkout b42378a`, then
+`make signoff`, `make handoff` and `make handoff-readback` in a clean build/.
+At 1.2 the same 1.1 database is built by `make signoff-base`, unchanged,
+since the ECO touches none of its sources.
+
 ## Release 1.1
 
 Release 1.1 is commit b42378a. From a fresh clone of it with build/ empty,
@@ -68,18 +118,17 @@ Release 1.0.1 is rebuilt from its own commit: `git checkout a59fc30`, then
 
 ## Targets and results
 
-Figures of the release run of b42378a, bench figures from the workload run
-of the same sign-off run.
+Figures of the release run of 1df3137 on the ECO's layout (release 1.2),
+bench figures from the workload run of the same sign-off run.
 
 | target | required | measured |
 |---|---|---|
-| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns | setup slack +0.625 ns (+0.592 ns with the fill, own check) |
-| setup with the fill, slow corner, func and shift | ≥ 0.1 ns | +0.592 ns func, +1.795 ns shift |
-| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.294 ns slow, +0.095 ns fast (+0.107 ns with the fill) |
-| ring clock, asynchronous | 40 ns | met (setup slack in shift mode +2.038 ns) |
+| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns | setup slack +0.472 ns (+0.331 ns with the fill, own check) |
+| setup with the fill, slow corner, func and shift | ≥ 0.1 ns | +0.331 ns func, +1.616 ns shift |
+| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.294 ns slow, +0.100 ns fast (+0.091 ns with the fill) |
+| ring clock, asynchronous | 40 ns | met (setup slack in shift mode +1.854 ns) |
 | modes | func and shift | both timed and passing |
-| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival | passing; port skew 0.059 ns |
-| hand-off models against sign-off | within 5% or 20 ps | all 1,456 port arcs within; largest 14 ps (0.8%) |
+| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival | passing; port skew 0.086 ns |
 | voxel port, old voxel in to new voxel out | ≤ 4 cycles | 2 cycles (FIGURE voxel_latency_cycles) |
 | intake fit | one sample a cycle, no stall | 0 stall cycles (FIGURE intake_stall_cycles) |
 | 360-view, 256-cube scan | < 60 s | 51.9 s (FIGURE scan_ms 51,858) |
@@ -87,72 +136,62 @@ of the same sign-off run.
 | outline | 1.5 : 1, frozen at the RTL freeze | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 |
 | signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1 | as required; TopMetal2 unused |
 | static IR drop | ≤ 3% per rail | 0.16% (1.86 mV), fed only where a chip's TopMetal2 straps cross |
-| SRAM clock lead over the DOUT registers (own check) | 0.3 to 0.7 ns, slow | 0.408 to 0.533 ns |
-| cells | about 30,000, limit 60,000 | 49,317 synthesized, 59,119 placed |
-| gather cells (release 1.1 aim) | at most 27,000 | 30,530 (missed; four attempts recorded) |
+| ECO 1: start cells moved or resized, cells added, removed, nets rerouted | 0, 0, ≤ 1,300, ≤ 471, ≤ 3,000 | 0, 0, 1,161, 321, 2,681 |
+| cells | about 30,000, limit 60,000 | 49,801 synthesized, 59,959 placed |
 | DRC, LVS | clean | 0 markers, LVS match |
-| Activ density (kit's density deck, outside sign-off) | ≥ 35% | 38.3% |
-| coverage | 90% lines and branches | 95.2% lines, 96.3% branches |
+| coverage | 90% lines and branches | 95.5% lines, 96.4% branches |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 |
 
 ## Status
 
-The block is signed off: the release run ends in SIGNOFF PASS with the outline
-goals in the limits, `--release` passes, signoff/pending is empty, and the
-project's own checks (scan shift through every chain, no unknown control
-output after reset, SRAM clock lead and port register clocks, the logic at the
-ports against the interface specification, the RTL checks, and the timing of
-the filled layout) pass on the final layout.
+The block is signed off at release 1.2: the release run ends in SIGNOFF PASS
+for 1.1 and for the ECO, with the outline goals in the limits and the ECO's
+frozen check and goals passing, signoff/pending is empty, and the project's
+own checks (scan shift through every chain, no unknown control output after
+reset, SRAM clock lead and port register clocks, the logic at the ports
+against the interface specification, the RTL checks, and the timing of the
+filled layout) pass on both layouts.
 
-Closed in 1.1:
+Closed in 1.2:
 
-- The gather is 16.7% smaller at synthesis and the block 11.7% (flat), with
-  the same function and cycle behaviour; the die is 3.7% smaller.
-- The layout stages judge the kit's parasitics, so the router's extraction
-  lies within 1% of sign-off's resistance and about 3% of its capacitance on
-  the nets of the record, and closure sees the fill: 0.592 ns of setup is left
-  with it at the slow corner, where 1.0.1 had 51 ps.
-- The filled layout of 1.1 was timed once with the kit's maximum wire sheet
-  resistance at the slow corner (`make fill-timing-max-resistance`, a record
-  and not a gate): 0.591 ns of setup in func and 1.788 ns in shift, against
-  0.592 and 1.795 ns at the typical sheet resistance.
-- The review cases of the area recovery run in sign-off as an extra bench.
+- ECO 1 adds FILTER_SATURATED and VOXEL_SATURATED with every 1.1 cell kept in
+  place: 1,161 cells added, the 321 cells of the old read multiplexer removed,
+  none resized or moved. Equivalence proves the ECO's netlist against the
+  patched RTL, and the 40 new registers are spliced into the scan chains.
+- The ECO's plan was reviewed before the RTL patch (design review, "Review of
+  ECO 1", rows E1 to E12), and its tests run as an extra bench of the ECO's
+  configuration: counts compared with the reference model at known cycles, a
+  clear in the cycle of an event, the stop at 0xFFFF (VOXEL_SATURATED), and
+  reads and clears around both resets. Three RTL checks of the new logic are
+  bound into every bench run of the ECO.
+- The cause of the `resets` run's failure with the review case rv_saturate is
+  found: the case folder, not the design (record "The resets run with a
+  review case").
+- runs/signoff.csv holds the 1.1 die's aspect (1.497), and the plan's clock
+  tree tables are those of 1.1 and of the ECO.
 
 Open, and left as they are:
 
-- The gather stays above the aim of 27,000 cells (30,530) and near twice its
-  first estimate; the block is 49,317 cells flat against the requirements'
-  "about 30,000", inside the 60,000 of the limits. The untried candidates
-  (about 400 cells together) are in the record.
-- TopMetal1 and TopMetal2 carry no fill, and the chip's fill step must bring
-  them up over the block; the integration notes say so.
-- The models, like sign-off, leave the metal fill out. With the fill the clock
-  reaches the registers up to 88 ps later at the slow corner and 35 ps at the
-  fast one; the integration notes give these figures.
-- Sign-off's extraction takes the wires' typical sheet resistance at every
-  corner; the maximum was timed once as a record (above).
-- The estimates at global route read 18% more capacitance and 33% more
-  resistance than sign-off, because global routes are longer than the drawn
-  wire; the own clock and port checks on the placed design still estimate
-  with the platform's figures.
-- The kit's extra DRC rules were not run on the 1.1 GDS (sign-off's own DRC
-  and antenna checks pass, and the kit's antenna deck found nothing on it). Sign-off's LVS does not read
-  the Activ filler's layer. The kit's density deck, run on the 1.1 GDS outside
-  sign-off, gives Activ 38.3% and Metal1 to Metal5 36.3 to 51.5%, inside
-  their limits, and TopMetal1 5.8% and TopMetal2 0%, which are the chip's.
-- The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
-- The bench's `resets` run with the review case rv_saturate is not among the
-  sign-off runs. It passes on 1.1 when the case is named inside the default
-  case folder (`+gathercase=review/rv_saturate`) and the watchdog is raised to
-  500,000 cycles. With `+cases=tests/cases/review` it looked for its row case
-  in the review folder, and with no row case it waited for ever for a
-  detector row (run record "The resets run with a review case"). No design
-  fault is implied. The two views of rv_saturate share a window, so the bench
-  turns its pass checks off for that case in every run.
+- FILTER_SATURATED's stop at 0xFFFF is not reached by any test: at most 512
+  events come a row, so it takes 128 rows (8.4 M cycles). Its mutant survives
+  in a draw of the new logic and is argued in the ECO's verification plan; the
+  RTL check of the counters' table holds it in every bench run, but no run
+  reaches 0xFFFF on that counter.
+- A read in the very first cycle after `rst_n` ends is refused by the ring
+  handshake (the compute side is still leaving reset), so the bench reads both
+  counts at the first request that the block takes.
+- The ECO's setup margin is its own counter (0.331 ns with the fill at the
+  slow corner, against 0.592 ns for 1.1).
+- The kit's extra DRC rules on the 1.2 GDS: see the record "Release 1.2".
+- Carried from 1.1: the gather above its 27,000-cell aim (30,530) and the block
+  near 50,000 cells against the requirements' "about 30,000"; no TopMetal1 or
+  TopMetal2 fill (the chip's); the models and sign-off leave the metal fill
+  out; typical sheet resistance at every corner in sign-off's extraction; the
+  SRAMs' fast Liberty at -55 C; the global-route estimates read high.
 
-The RTL is frozen at commit fb440a7, and the outline with it. Later RTL
-changes need a reason from a report, a review or a failing test, written in
-the commit.
+The RTL of 1.1 is frozen at commit fb440a7, and the outline with it. Changes
+to the delivered block are made as ECOs: patches in eco/, a layout stage on
+the released database, and a sign-off configuration of their own.
 
 ## Building and testing
 
@@ -165,10 +204,16 @@ checks, the flow through detailed placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence check of the placed netlist against the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
-its self-test, and the bench runs with the RTL checks bound.
+its self-test, the bench runs with the RTL checks bound, and the lock,
+design, bench, coverage and mutant checks of the ECO's configuration on its
+patched copy.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
-sign-off and then the project's own checks (`make check-own`: scan shift
+`make -k -j2 signoff` rebuilds both levels from a clean checkout to GDS:
+release 1.1 (`make signoff-base`) and ECO 1 on its routed database (`make
+signoff-eco1`, which applies the patches in eco/eco1/ to a copy under
+build/eco1/tree, synthesizes it, and runs the ECO stages `eco1_patch`,
+`eco1_repair` and the released fill and final stages). Each runs the whole
+sign-off of its configuration and then the project's own checks (`make check-own`: scan shift
 through every chain, unknown controls after reset, SRAM clock lead and port
 register clocks, the logic at the ports against the interface specification,
 the RTL checks, and the timing of the filled layout, which stands in for the
@@ -176,7 +221,11 @@ metal fill's share of the parasitics that sign-off's extraction leaves out).
 `make check-own-selftest` shows each own check failing on its bad input.
 `make signoff-quick` reruns slack and electrical checks on the current layout.
 
-`make handoff` builds the chip's views into build/handoff/: the GDS, the LEF
+`make eco1-handoff` and `make eco1-handoff-readback` build and read back the
+views of release 1.2 into build/handoff_eco1/, and `make eco1-frozen-except`
+writes the cells that the ECO stage removed into the [frozen] table of its
+configuration. `make handoff` builds the views of release 1.1 into
+build/handoff/: the GDS, the LEF
 abstract, the netlist with and without supply pins, SPEF at the slow, typical
 and fast corners, stand-alone SDC and Liberty timing models of `func` and
 `shift` at the slow and fast corners. The SPEF is sign-off's own, so `make
@@ -205,5 +254,6 @@ listed in the [tools notes](tools/README.rst).
 | flow/ | layout scripts, one per stage, and their settings |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
 | scripts/ | own checks and their bad fixtures, hand-off and record scripts |
-| signoff/ | sign-off configuration, locked limits and the generated feed points of the drop |
+| signoff/ | sign-off configurations of 1.1 and of ECO 1, locked limits and the generated feed points of the drop |
+| eco/eco1/ | ECO 1: the patches to RTL, specification, model, tests and RTL checks, and the registers whose logic it changes |
 | runs/ | table of runs, run records and the layout picture |
