@@ -180,3 +180,54 @@ and ends where the 1.1 flow ends, with fill, final views and the merged GDS.
   by sign-off and the fill timing check.
 - The released fill and final stages and the GDS merge then run unchanged on
   the ECO's build.
+
+Targets
+-------
+
+The ECO's own targets stand as goals in its sign-off configuration, beside the
+locked limits that it shares with 1.1. They are derived from the synthesis of
+the patched RTL, which adds 40 registers and keeps every register name of 1.1,
+and from the patch that the stage works out from it:
+
+================= ======= ======================================================
+figure            bound   derivation
+================= ======= ======================================================
+cells_added       1,300   40 registers and 987 cells of copied cones, with about
+                          25% for clock leaves, repair buffers and diodes
+cells_removed     471     the cells of the old cones of the 16 changed registers;
+                          only those that drive nothing after the change go
+cells_resized     0       every start cell is held during repair
+cells_moved       0       every start cell is locked during placement
+nets_rerouted     3,000   the new nets (about 1,100) and the start nets whose
+                          pins change (about 700 at the ECO stage), with room
+                          for the repair's
+================= ======= ======================================================
+
+The [frozen] table keeps the ports, pins, pin order, outline and the
+placement of every start cell, with the removed cells of the old read
+multiplexer listed as its exceptions. The release run measured 1,161 cells
+added, 321 removed, none resized or moved, and 2,681 nets rerouted.
+
+What the count adds to each path, as built (own port check and sign-off of
+the release run):
+
+================== ======================== ==================== ================
+path               1.1                      1.2                  change
+================== ======================== ==================== ================
+``frow_ready`` in  5 cells deep, 38         5 cells deep, 41     three more
+                   registers, setup +1.831, registers, setup     registers (the
+                   hold +0.124 ns           +1.716, hold +0.124  event, skid and
+                                            ns                   output flags)
+``vox_req_ready``  8 cells, +0.621 ns       8 cells, +0.619 ns   none
+in
+``vox_in`` and     registered at the port   unchanged            the event loads
+``vox_out``        both ways, 2 cycles                           the input and
+                                                                 head registers
+read data into     read multiplexer of 25   of 27 addresses      rebuilt for bits
+the ring           addresses                                     15:0
+handshake
+================== ======================== ==================== ================
+
+The worst setup path of the ECO's layout is its own: the ripple increment of
+VOXEL_SATURATED, +0.472 ns at the slow corner in sign-off (+0.331 ns with the
+fill), against the block's former worst, ``vox_req_ready`` into the FIFO count.
