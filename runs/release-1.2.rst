@@ -75,4 +75,30 @@ What was not run
 
 - ``--release`` on the 1.1 configuration, which release 1.1 passed and whose
   sources are unchanged.
-- The kit's extra DRC rules on the release GDS: DRC_EXTRA
+- The kit's extra DRC rules on the release GDS itself (see below).
+
+Kit decks outside sign-off
+--------------------------
+
+The kit's ``run_drc.py`` with its full rule set, the extra (maximal) rules and
+density included, ran on three GDS files beside the other work (``--mp=3``,
+about 2 h 35 min each, the maximal table alone on one core for 2 h 35 min):
+
+=============================== ==================== =============================
+GDS                             maximal rule set     other markers
+=============================== ==================== =============================
+release 1.1 (b42378a)           0                    metal1_pin_Offgrid 2,304 (the
+                                                     kit's SRAMs), TM1.c, TM2.c
+ECO 1 at 78c103e                0                    the same three
+release 1.2 (1df3137)           not finished at the  (run started 22:41, about
+                                time of this record  2 h 35 min)
+=============================== ==================== =============================
+
+The ECO layout of 78c103e differs from that of the release in the five new
+clock leaves (buf_4 and one buf_8 there, buf_8 in the release) and in the
+cells and wires that their legalization and routing moved; everything else of
+the ECO is the same. Its density table gives Activ 38.33% and Metal1 to Metal5
+43.10, 36.17, 38.57, 50.92 and 48.20%, inside the kit's limits; TopMetal1
+(5.78%) and TopMetal2 (0%) are the chip's to fill, as in 1.1. The offgrid
+markers are the SRAMs' Metal1 pins, drawn on a 1 nm grid (record "Kit decks
+outside sign-off").

@@ -182,7 +182,10 @@ Open, and left as they are:
   counts at the first request that the block takes.
 - The ECO's setup margin is its own counter (0.331 ns with the fill at the
   slow corner, against 0.592 ns for 1.1).
-- The kit's extra DRC rules on the 1.2 GDS: see the record "Release 1.2".
+- The kit's extra DRC rules found nothing on the 1.1 GDS and on the ECO's
+  layout one step before the release (five clock leaves apart); their run on
+  the release GDS itself had not finished when this was written (record
+  "Release 1.2").
 - Carried from 1.1: the gather above its 27,000-cell aim (30,530) and the block
   near 50,000 cells against the requirements' "about 30,000"; no TopMetal1 or
   TopMetal2 fill (the chip's); the models and sign-off leave the metal fill
