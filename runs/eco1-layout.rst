@@ -70,7 +70,27 @@ bench failing on the netlist. The search now skips new cells. The 321
 placement changes are the removed cells of the old read multiplexer, which the
 [frozen] table now lists as exceptions (``make eco1-frozen-except``).
 
-Third run: see the table below and the release record.
+Third run, with the loop mended: whole sign-off PASS (30 checks, the frozen
+check and the goals included), and every own check passing on the ECO's
+layout. Its worst clock slew was 144 ps at the typical corner (limit 150 ps),
+on a new leaf: a copy of a buf_4 leaf driving eight counter registers spread
+over the register file.
+
+Fourth run: every new leaf is a buf_8. The clock slew fell to 127 ps, now at
+the voxel event register on a leaf of 1.1, and the worst setup moved to the
+counter's own increment (+0.472 ns at the slow corner in sign-off, +0.331 ns
+with the fill), since the faster leaves clock the counters' low bits later
+than their high bits. This is the layout of the release.
+
+============================== ========== ========== ========== ========== =========
+run                            setup slow hold fast  clock slew cells      sign-off
+                               (ns)       (ns)       (ps)       added
+============================== ========== ========== ========== ========== =========
+1 (c92d058, stage timing)      +0.537     +0.001                           not run
+2 (b573fbe)                    +0.616     +0.100                1,201      FAIL
+3 (78c103e)                    +0.616     +0.100     144        1,196      PASS
+4 (a3bbe69, release layout)    +0.472     +0.100     127        1,161      PASS
+============================== ========== ========== ========== ========== =========
 
 The new RTL checks
 ------------------
