@@ -79,8 +79,9 @@ over the register file.
 Fourth run: every new leaf is a buf_8. The clock slew fell to 127 ps, now at
 the voxel event register on a leaf of 1.1, and the worst setup moved to the
 counter's own increment (+0.472 ns at the slow corner in sign-off, +0.331 ns
-with the fill), since the faster leaves clock the counters' low bits later
-than their high bits. This is the layout of the release.
+with the fill): in the final stage's timing the low bit that launches it is
+clocked 0.24 ns after the high bit that captures it, the two standing on
+different new leaves. This is the layout of the release.
 
 ============================== ========== ========== ========== ========== =========
 run                            setup slow hold fast  clock slew cells      sign-off
