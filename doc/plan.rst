@@ -215,6 +215,11 @@ A group's L results leave in ascending n through a small output FIFO onto
 ``frow_last`` on n = 511. Only a ``frow_ready`` held low long enough to fill
 that FIFO stalls the lanes.
 
+Each sample sent on ``frow_`` whose rnd(acc[n], GAIN) lies above 32,767 or
+below −32,768 is counted in register FILTER_SATURATED. The saturation select
+travels with the sample through the output FIFO, so only samples taken by the
+receiver are counted.
+
 Kernel writes and CONFIG writes are accepted only while the filter is stopped:
 run enable clear, the intake idle, no full buffer and the output FIFO empty.
 Any other such write is refused and sets error REFUSED.
@@ -323,7 +328,9 @@ s(k, j) is sample j of row k of the band. A voxel that is not on the detector
 gets no read and keeps its value. Every other voxel issues a read at address
 z·65536 + y·256 + x and pushes cont into the 51-entry contribution FIFO when
 the request is accepted. When its old value arrives on ``vox_in`` the block
-sends ``sat32(old + cont)`` on ``vox_out`` exactly two cycles later.
+sends ``sat32(old + cont)`` on ``vox_out`` exactly two cycles later. Each value
+whose old + cont lies above 2^31 − 1 or below −2^31 is counted in register
+VOXEL_SATURATED in the cycle in which it is on ``vox_out``.
 
 The pipeline moves one voxel a cycle. With ``vox_req_ready`` low, or 51
 contributions held (in the skid buffer or waiting for their old voxel), every stage holds, and voxels may wait at any

@@ -230,3 +230,203 @@ plane loads      gather_enum_plane  all 498 gated register bits of the plane    
                                     engine equal what the former datapath       (workload)
                                     block gives from the same signals
 ================ ================== =========================================== ===========================================
+
+ECO 1 saturation counters
+-------------------------
+
+ECO 1 adds the registers FILTER_SATURATED and VOXEL_SATURATED ("ECO 1:
+saturation counters"). The release bench and its cases are unchanged and run on
+the patched design. The counters have a testbench of their own, ``eco1_tb``,
+which is the release bench with a counter checker added
+(``tb/eco1_counters.svh``). Each of its runs therefore also checks every
+filtered sample, request and new voxel value against the vectors.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model flags a filtered sample when rnd(acc, GAIN) lies outside 16 bits and
+a new voxel value when old + cont lies outside 32 bits (plan and specification,
+sections "Ramp filter" and "Per-voxel pipeline"). Both case generators print
+the two counts of every case. ``model/gen_eco1_cases.py`` writes the ECO's
+cases into ``tests/cases/eco1`` of the patched copy when ``make eco1-tree``
+builds it, and adds three files to each case that the testbench reads. For the
+review case rv_saturate it rebuilds the case as the review script does, and
+stops if the requests differ from the committed ones.
+
+============== ====== =========================================================
+file           digits content
+============== ====== =========================================================
+saturated.hex  8      saturated filtered samples, then saturated new voxel
+                      values, over the whole case
+frow_sat.hex   1      1 where the filtered sample on the same line of frow.hex
+                      is saturated
+vox_sat.hex    1      1 where the new value on the same line of vox.hex is
+                      saturated
+============== ====== =========================================================
+
+The counts below are the model's.
+
+============= ======================================================= ========= =========
+case          content                                                 values    saturated
+============= ======================================================= ========= =========
+eco1_filter   One row, kernel h[0] = 16384, h[1] = -8192, h[2] = 1 at 512       257
+              GAIN 13, so that a result is 2x[n] - x[n-1] - x[n+1]
+              + (x[n-2] + x[n+2]) / 8192. Eight probes put results
+              on 32767, 32768, -32768 and -32769, and on the ties
+              +32767.5 and -32768.5 and next to them. Full-scale
+              samples saturate both ends in runs of up to 90.
+eco1_voxel    W = 1.5 everywhere, 18 x 16 columns over z 0 to 255 in  73,728    70,640
+              passes 0 to 3, u across the band's change of sign. Old
+              values are placed against each contribution: 94%
+              saturate by a random margin, 2% by exactly one, 2% sum
+              exactly to the limit and 2% lie in mid-range.
+eco1_mixed    5 x 4 columns over 171 passes (1.5 z a pass), 10% of    5,120     3,076
+              the band at full scale, 60% of the old values placed
+              to saturate and 10% to sum exactly to the limit
+rv_saturate   the review case of saturated planes                     18,432    250
+============= ======================================================= ========= =========
+
+The locked cases, which ``eco1_tb`` does not run, give 0 of 2,048 filtered
+samples and 9,056 of 262,144 new values (workload), 22 of 3,072 samples
+(intake), 243 of 9,037 values (gather_edges) and 69 of 1,658 (gather_corner).
+
+Checker
+~~~~~~~
+
+The checker turns the transfers at the ports into event cycles, as the ECO's
+section "Events" gives them. A flagged sample sent on ``frow_`` in cycle c is a
+filter event in cycle c + 1, and a saturated value on ``vox_out`` is a voxel
+event in its own cycle. With the table of section "Counters" this gives the
+count at the start of every cycle. A compute reset empties both lists, and a
+clear counts only the events from its own cycle on.
+
+Each read and clear is sent so that the cycle in which the register file
+performs it is known, and every read must return exactly the count at the start
+of that cycle. The interface specification gives the response time in ring
+cycles only, so this timing was taken from the ring handshake of release 1.1,
+which the ECO leaves as it is. A request is performed in the ``clk`` cycle that
+begins with the fourth rising edge of ``clk`` after the ``ring_clk`` edge that
+launches it, the third rising edge after its last byte. The testbench sends a
+request only when that edge is planned at least 1 ns from a ``clk`` edge, and
+fails the run when it lands within 0.2 ns of one.
+
+To put an event into the cycle of a request, the testbench holds ``frow_ready``
+low until the filter's output FIFO holds a run of saturated samples and lets
+them go three cycles before that cycle, or it holds back the returns of 51
+outstanding voxel reads and returns them back to back, so that a saturated
+value is on ``vox_out`` in that cycle. Each such access checks that the event
+did fall in its cycle. At the end of a run both registers are read, and the
+events seen since the last reset must equal the model's totals.
+
+The checker was seen to fail. With the clearing write taken to win over an
+event in its cycle, and with a read taken to return the count at the end of its
+cycle, the rows and voxel runs failed with counts one off at every access that
+met an event.
+
+Runs
+~~~~
+
+======= ============================== =================================================
+run     case                           content
+======= ============================== =================================================
+rows    eco1_filter with eco1_mixed    A read, a read and a clear each in the cycle of a
+                                       filter event, reads of six neighbouring addresses
+                                       (0x0006, 0x0007, 0x000C, 0x0104, 0x1004, 0x8005),
+                                       a clear of VOXEL_SATURATED and writes to 0x0006,
+                                       0x0104 and ERROR, a clear in mid-view and a second
+                                       clear in an event cycle. Then ``ring_rst_n`` alone
+                                       for 2 ring cycles, and ``rst_n`` alone for 256
+                                       cycles while both count, released under a read
+                                       of FILTER_SATURATED, then both registers read
+                                       zero. After 20 voxel events both resets together
+                                       at their minimum lengths, released under a read of
+                                       VOXEL_SATURATED. The case then runs whole under
+                                       random back-pressure on every port and one stall
+                                       of 3,000 cycles on ``frow_ready``.
+voxel   eco1_voxel                     A read and a clear each in the cycle of a voxel
+                                       event, the neighbouring addresses, a clear of
+                                       FILTER_SATURATED, then the count held at 0xFFFF:
+                                       a read in an event cycle there, and a clear in an
+                                       event cycle at 0xFFFF.
+sparse  rv_saturate                    Sparse events of saturated planes: a read and a
+                                       clear in mid-view, then reads of both.
+======= ============================== =================================================
+
+Every run ends with exact reads of both registers and the comparison with the
+model. The plusargs are ``+test=corner +cases=DIR +satcases=DIR`` with
+``+rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +seed=21``,
+``+gathercase=eco1_voxel +eco1=voxel +seed=22`` and, with the review cases,
+``+gathercase=rv_saturate +eco1=sparse +seed=23``, each with a watchdog.
+
+Results
+~~~~~~~
+
+All three runs pass. The cycles and counts are from the runs themselves, and
+the runtimes from a Verilator build of the patched copy with sign-off's
+options, one run at a time on a shared machine.
+
+======= ========= ============== ================== =================== =======
+run     cycles    known cycle    of them in an      registers at the    runtime
+                  accesses       event cycle        end (model)
+======= ========= ============== ================== =================== =======
+rows    238,286   17             3                  257 and 3,076       6.0 s
+                                                    (257 and 3,076)
+voxel   80,079    10             4                  0 and 2,003         2.6 s
+                                                    (0 and 70,640)
+sparse  209,981   6              0                  0 and 230           4.5 s
+                                                    (0 and 250)
+======= ========= ============== ================== =================== =======
+
+The registers are FILTER_SATURATED and VOXEL_SATURATED. The model's totals
+count every event since the last reset, which the ports saw in full in each
+run. The voxel and sparse runs end below the total because they clear in
+mid-view, the voxel run last at 0xFFFF.
+
+The sign-off coverage and mutant run of the ECO's configuration, with the
+release bench, the review cases and these three runs, passes: lines 95.5%
+(2,092 of 2,191), branches 96.4% (1,048 of 1,087), mutants 28 of 30 and 17 of
+20. No line or branch of the six modules that the ECO changes is left
+uncovered. Its draw has no mutant in the ECO's logic, and its five survivors
+are those of release 1.1 above.
+
+Further draws were made to reach the ECO's logic: seeds 2 and 3 of the same
+configuration, and seeds 1 to 3 of a local copy in which every module other
+than the six changed ones is kept as written. Seeds 2 and 3 miss the bar over
+all modules (24 and 25 of 30), with every survivor outside the ECO's logic.
+These draws ran the testbench before its event monitor was changed to read
+the port models' counters, a change after which all three runs give the same
+cycles and counts. The five draws hold 14 mutants in the new logic:
+
+- caught by eco1_tb, whose runs were the first to fail: 11 (the increment of
+  VOXEL_SATURATED and its enable 5, its stop at 0xFFFF 1, its clear value 2 and
+  address decode 2, and the address decode of FILTER_SATURATED 1);
+- caught by the release bench: 1 (the output register's load from the skid
+  buffer);
+- proved to change no output: 2 (the output register's flag without reset, and
+  the same flag inverted where it loads from the FIFO head);
+- survived: 1, the stop of FILTER_SATURATED at 0xFFFF stuck open, so that
+  the count wraps to zero.
+
+The survivor cannot be reached at the ports in a run. FILTER_SATURATED gains at
+most 512 in a row, a row takes 65,536 cycles at four lanes, so the stop needs
+128 rows, 8.4 million cycles. For the same reason its bits 9 to 15 never rise in
+these runs (the largest value read is 257). The stop of VOXEL_SATURATED is
+caught.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- FILTER_SATURATED at 0xFFFF and above 511, as above.
+- The read at the end of ``rst_n`` was refused with 0xC2 in both resets of the
+  rows run, because the node had not yet seen the compute side ready. The first
+  read that the register file performs comes later and reads zero. RUN is clear
+  until then, so no event can fall in between, but a read in the very first
+  cycle after the reset is not made at the ports.
+- A read or clear of a counter caught by a reset of either domain is not
+  driven. The ringreset run covers that mechanism for a set register.
+- Under random back-pressure the counts are checked at the end of the rows run
+  only. The accesses at a known cycle are all made without it, and the sparse
+  run makes none in an event cycle.
+- The timing of a request rests on the ring handshake of release 1.1. A change
+  there shows as failing reads, not as a silent pass.
+- The runs were not made on the ECO's netlists here.

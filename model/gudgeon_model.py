@@ -46,6 +46,14 @@ def sat32(n):
     return clamp(n, -(1 << 31), (1 << 31) - 1)
 
 
+def saturates16(n):
+    return n != sat16(n)
+
+
+def saturates32(n):
+    return n != sat32(n)
+
+
 def sat24u(n):
     return clamp(n, 0, (1 << 24) - 1)
 
@@ -240,6 +248,11 @@ def ramp_filter(row, kernel, gain):
     return [sat16(rnd(acc, gain)) for acc in filter_accumulators(row, kernel)]
 
 
+# A filtered sample counts in FILTER_SATURATED when its rounded sum was out of range.
+def filter_saturations(accumulators, gain):
+    return [saturates16(rnd(acc, gain)) for acc in accumulators]
+
+
 # STREAMS
 
 def stream_words(rows, view_start):
@@ -417,6 +430,7 @@ class Visit:
     cont: int
     old: int
     new: int
+    saturated: bool = False  # counts in VOXEL_SATURATED
 
 
 def gather_view(matrix, window, band_rows, volume):
@@ -436,7 +450,7 @@ def gather_view(matrix, window, band_rows, volume):
         old = volume[address]
         new = sat32(old + cont)
         volume[address] = new
-        visits.append(Visit(r, x, y, z, p, value, cont, old, new))
+        visits.append(Visit(r, x, y, z, p, value, cont, old, new, saturates32(old + cont)))
     return visits, geometry_error(planes)
 
 

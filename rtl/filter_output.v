@@ -16,7 +16,8 @@ module filter_output #(
     input  wire        frow_ready,
     output reg  [15:0] frow_data,
     output reg         frow_first,
-    output reg         frow_last
+    output reg         frow_last,
+    output reg         saturated_sent
 );
 
     localparam POINTER_BITS = (DEPTH > 4) ? 3 : 2;
@@ -100,7 +101,7 @@ module filter_output #(
     wire        [41:0] shifted = biased_signed >>> gain_shift;
     wire               in_range = (&shifted[41:15]) | ~(|shifted[41:15]);
     wire        [15:0] saturated = biased_value[41] ? 16'h8000 : 16'h7fff;
-    wire        [17:0] result = {biased_first, biased_last, in_range ? shifted[15:0] : saturated};
+    wire        [18:0] result = {~in_range, biased_first, biased_last, in_range ? shifted[15:0] : saturated};
 
     // RESULT FIFO
     reg  [POINTER_BITS-1:0] write_pointer;
@@ -108,15 +109,15 @@ module filter_output #(
     reg  [3:0]              fifo_count;
     reg  [3:0]              queue_count;    // stages 1 and 2 plus the FIFO
     reg                     skid_valid;
-    wire [18*SLOTS-1:0]     entries;
-    wire [17:0]             head = entries[18*read_pointer +: 18];
+    wire [19*SLOTS-1:0]     entries;
+    wire [18:0]             head = entries[19*read_pointer +: 19];
     wire                    pop = (fifo_count != 4'd0) & ~skid_valid;
 
     genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
             wire       entry_clk;
-            reg [17:0] entry;
+            reg [18:0] entry;
 
             clock_gate u_entry_gate (
                 .clk         (clk),
@@ -129,11 +130,11 @@ module filter_output #(
                 entry <= result;
             end
 
-            assign entries[18*i +: 18] = entry;
+            assign entries[19*i +: 19] = entry;
         end
 
         for (i = DEPTH; i < SLOTS; i = i + 1) begin : g_spare
-            assign entries[18*i +: 18] = 18'd0;
+            assign entries[19*i +: 19] = 19'd0;
         end
     endgenerate
 
@@ -158,23 +159,27 @@ module filter_output #(
     assign in_room = (queue_count < DEPTH[3:0]);
 
     // SKID BUFFER AND OUTPUT REGISTER
-    reg  [17:0] skid;
+    // The saturation flag travels with its sample, so that a sample is counted
+    // only once it is taken on frow_.
+    reg  [18:0] skid;
+    reg         frow_saturated;
     wire        out_enable = ~frow_valid | frow_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_valid <= 1'b0;
-            frow_valid <= 1'b0;
-            frow_first <= 1'b0;
-            frow_last  <= 1'b0;
-            frow_data  <= 16'd0;
+            skid_valid     <= 1'b0;
+            frow_valid     <= 1'b0;
+            frow_saturated <= 1'b0;
+            frow_first     <= 1'b0;
+            frow_last      <= 1'b0;
+            frow_data      <= 16'd0;
         end else if (out_enable) begin
             skid_valid <= 1'b0;
             frow_valid <= skid_valid | pop;
             if (skid_valid) begin
-                {frow_first, frow_last, frow_data} <= skid;
+                {frow_saturated, frow_first, frow_last, frow_data} <= skid;
             end else if (pop) begin
-                {frow_first, frow_last, frow_data} <= head;
+                {frow_saturated, frow_first, frow_last, frow_data} <= head;
             end
         end else if (pop) begin
             skid_valid <= 1'b1;
@@ -184,6 +189,15 @@ module filter_output #(
     always @(posedge clk) begin
         if (!out_enable && pop) begin
             skid <= head;
+        end
+    end
+
+    // SATURATION EVENT
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated_sent <= 1'b0;
+        end else begin
+            saturated_sent <= frow_valid & frow_ready & frow_saturated;
         end
     end
 

@@ -64,6 +64,7 @@ module gather (
     output wire        err_band_frame,
     output wire        err_geometry,
     output wire        err_vox_unexpected,
+    output wire        voxel_saturated,
     output wire        gather_busy
 );
 
@@ -280,6 +281,7 @@ module gather (
         .vox_out_valid      (vox_out_valid),
         .vox_out_data       (vox_out_data),
         .err_vox_unexpected (err_vox_unexpected),
+        .saturated_sent     (voxel_saturated),
         .active             (voxel_active)
     );
 

@@ -12,6 +12,7 @@ module gather_voxel (
     output reg         vox_out_valid,
     output reg  [31:0] vox_out_data,
     output wire        err_vox_unexpected,
+    output reg         saturated_sent,
     output wire        active
 );
 
@@ -49,7 +50,8 @@ module gather_voxel (
     // SATURATING ADD
     wire [32:0] sum = {in_data[31], in_data} + {{13{head_cont[19]}}, head_cont};
 
-    wire [31:0] saturated = (sum[32] == sum[31]) ? sum[31:0] :
+    wire        overflow = sum[32] != sum[31];
+    wire [31:0] saturated = !overflow ? sum[31:0] :
                             sum[32] ? 32'h80000000 : 32'h7fffffff;
 
     // OUTPUT REGISTER
@@ -62,11 +64,15 @@ module gather_voxel (
         .gated_clk   (out_clk)
     );
 
+    // The event rises with vox_out_valid, in the cycle that the saturated
+    // value is on vox_out.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            vox_out_valid <= 1'b0;
+            vox_out_valid  <= 1'b0;
+            saturated_sent <= 1'b0;
         end else begin
-            vox_out_valid <= retire;
+            vox_out_valid  <= retire;
+            saturated_sent <= retire & overflow;
         end
     end
 

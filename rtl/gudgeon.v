@@ -104,6 +104,8 @@ module gudgeon #(
     wire err_band_frame;
     wire err_geometry;
     wire err_vox_unexpected;
+    wire filter_saturated;
+    wire voxel_saturated;
 
     // ROW BUFFERS
     wire        ram0_a_men;
@@ -234,7 +236,9 @@ module gudgeon #(
         .err_view           (err_view),
         .err_band_frame     (err_band_frame),
         .err_geometry       (err_geometry),
-        .err_vox_unexpected (err_vox_unexpected)
+        .err_vox_unexpected (err_vox_unexpected),
+        .filter_saturated   (filter_saturated),
+        .voxel_saturated    (voxel_saturated)
     );
 
     // INTAKE
@@ -315,7 +319,8 @@ module gudgeon #(
         .frow_ready  (frow_ready),
         .frow_data   (frow_data),
         .frow_first  (frow_first),
-        .frow_last   (frow_last)
+        .frow_last   (frow_last),
+        .saturated_sent (filter_saturated)
     );
 
     // GATHER
@@ -379,6 +384,7 @@ module gudgeon #(
         .err_band_frame     (err_band_frame),
         .err_geometry       (err_geometry),
         .err_vox_unexpected (err_vox_unexpected),
+        .voxel_saturated    (voxel_saturated),
         .gather_busy        (gather_busy)
     );
 

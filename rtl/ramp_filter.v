@@ -30,7 +30,8 @@ module ramp_filter #(
     input  wire        frow_ready,
     output wire [15:0] frow_data,
     output wire        frow_first,
-    output wire        frow_last
+    output wire        frow_last,
+    output wire        saturated_sent
 );
 
     localparam GROUPS = (512 + LANES - 1) / LANES;
@@ -446,7 +447,8 @@ module ramp_filter #(
         .frow_ready (frow_ready),
         .frow_data  (frow_data),
         .frow_first (frow_first),
-        .frow_last  (frow_last)
+        .frow_last  (frow_last),
+        .saturated_sent (saturated_sent)
     );
 
     assign filter_busy = row_open | lanes_busy | acc_full | ~hold_empty | out_busy;

@@ -54,13 +54,18 @@ module register_file (
     input  wire        err_view,
     input  wire        err_band_frame,
     input  wire        err_geometry,
-    input  wire        err_vox_unexpected
+    input  wire        err_vox_unexpected,
+
+    input  wire        filter_saturated,
+    input  wire        voxel_saturated
 );
 
     localparam ADDR_CTRL          = 16'h0000;
     localparam ADDR_CONFIG        = 16'h0001;
     localparam ADDR_STATUS        = 16'h0002;
     localparam ADDR_ERROR         = 16'h0003;
+    localparam ADDR_FILTER_SAT    = 16'h0004;
+    localparam ADDR_VOXEL_SAT     = 16'h0005;
     localparam ADDR_ROW_COMMIT    = 16'h0010;
     localparam ADDR_THRESHOLD     = 16'h0011;
     localparam ADDR_MU            = 16'h0012;
@@ -175,6 +180,38 @@ module register_file (
                 gather_committed <= 1'b1;
             else if (gather_take)
                 gather_committed <= 1'b0;
+        end
+    end
+
+    // SATURATION COUNTS
+    // A clearing write keeps an event of its own cycle, so that none is lost.
+    // The counts have no clock gate, which leaves the clock tree as it was.
+    reg [15:0] filter_saturated_count;
+    reg [15:0] voxel_saturated_count;
+
+    wire clear_filter_saturated;
+    wire clear_voxel_saturated;
+
+    assign clear_filter_saturated = write_cycle & (reg_addr == ADDR_FILTER_SAT);
+    assign clear_voxel_saturated  = write_cycle & (reg_addr == ADDR_VOXEL_SAT);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_saturated_count <= 16'd0;
+        end else if (clear_filter_saturated) begin
+            filter_saturated_count <= {15'd0, filter_saturated};
+        end else if (filter_saturated & ~(&filter_saturated_count)) begin
+            filter_saturated_count <= filter_saturated_count + 16'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            voxel_saturated_count <= 16'd0;
+        end else if (clear_voxel_saturated) begin
+            voxel_saturated_count <= {15'd0, voxel_saturated};
+        end else if (voxel_saturated & ~(&voxel_saturated_count)) begin
+            voxel_saturated_count <= voxel_saturated_count + 16'd1;
         end
     end
 
@@ -411,6 +448,8 @@ module register_file (
             ADDR_CONFIG:        reg_rdata = {27'd0, gain};
             ADDR_STATUS:        reg_rdata = {26'd0, status};
             ADDR_ERROR:         reg_rdata = {25'd0, error};
+            ADDR_FILTER_SAT:    reg_rdata = {16'd0, filter_saturated_count};
+            ADDR_VOXEL_SAT:     reg_rdata = {16'd0, voxel_saturated_count};
             ADDR_ROW_COMMIT:    reg_rdata = {31'd0, row_committed};
             ADDR_THRESHOLD:     reg_rdata = {16'd0, threshold_shadow};
             ADDR_MU:            reg_rdata = {16'd0, mu_shadow};

@@ -12,7 +12,7 @@ names = sorted(line.strip() for line in open(args.removed) if line.strip())
 if not names:
     raise SystemExit("eco_frozen_except: no removed cells listed")
 text = open(args.config).read()
-begin = "# REMOVED CELLS, written by scripts/eco_frozen_except.py (make eco1-frozen-except)\n"
+begin = "# REMOVED CELLS, written by scripts/eco_frozen_except.py (make eco-frozen-except)\n"
 end = "# END OF REMOVED CELLS\n"
 if text.count(begin) != 1 or text.count(end) != 1:
     raise SystemExit(f"eco_frozen_except: {args.config} lacks the markers of the list")

@@ -12,6 +12,7 @@ parser.add_argument("--changed", required=True, help="patterns of the registers 
 parser.add_argument("--database", required=True, help="netlist written from the routed database")
 parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions")
 parser.add_argument("--scan-twin", action="append", default=[], help="FLOP=SCANFLOP")
+parser.add_argument("--prefix", default="eco", help="name prefix of the cells and nets that the patch adds")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -183,11 +184,11 @@ def reference(net):
     if net in new_driven:
         name, pin = new_driven[net]
         if name in new_registers:
-            nets[net] = f"eco1_{plain(name)}_{pin}"
+            nets[net] = f"{args.prefix}_{plain(name)}_{pin}"
             return
         master, connections = new[name]
-        nets[net] = f"eco1_net{len(nets)}"
-        cells[name] = f"eco1_cell{len(cells)}"
+        nets[net] = f"{args.prefix}_net{len(nets)}"
+        cells[name] = f"{args.prefix}_cell{len(cells)}"
         for input_pin, input_net in connections.items():
             if input_pin not in outputs[master]:
                 reference(input_net)
@@ -203,7 +204,7 @@ for name in new_registers:
             reference(net)
     for pin, net in connections.items():
         if pin in outputs[master]:
-            nets.setdefault(net, f"eco1_{plain(name)}_{pin}")
+            nets.setdefault(net, f"{args.prefix}_{plain(name)}_{pin}")
 for name in changed:
     reference(new[name][1]["D"])
 

@@ -120,3 +120,14 @@ inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchdog=3000000 +seed=11",
             "+test=corner +cases=tests/cases/review +gathercase=rv_signs +watchdog=3000000 +seed=12",
             "+test=corner +cases=tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
+
+# SATURATION COUNTERS
+# The counters' own bench (ECO 1, carried into the sources): the counts at the ports against the model's flags, with
+# reads and clears at known cycles, resets in mid-count, back-pressure, and the stop at 0xFFFF of both counters.
+[[extra_bench]]
+top = "eco1_tb"
+files = ["tb/eco1_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
+            "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
+            "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23"]

@@ -3,7 +3,7 @@ source [file dirname [info script]]/timing.tcl
 set_thread_count 4
 
 # START
-# The routed database of release 1.1 before metal fill
+# The routed database before metal fill that ECO_START names, and the ECO's name (ECO_NAME) for what it adds
 read_corner_views
 read_db $::env(ECO_START)
 read_built_constraints
@@ -26,7 +26,7 @@ foreach {flop twin} $scan_twins {
     lappend twins --scan-twin $flop=$twin
 }
 exec python3 $flow_dir/../scripts/eco_patch.py --new $::env(ECO_NETLIST) --changed $::env(ECO_CHANGED) \
-    --database $build/route/start.v {*}$lefs {*}$twins --out $build/route/patch.tcl >@ stdout
+    --database $build/route/start.v {*}$lefs {*}$twins --prefix $::env(ECO_NAME) --out $build/route/patch.tcl >@ stdout
 set handle [open $build/route/patch.tcl]
 set patch [lindex [read $handle] 0]
 close $handle
@@ -416,7 +416,7 @@ dict for {index terms} $clock_waiting {
             }
         }
         if {$best eq ""} { error "no leaf buffer of clock signal $index has a parent net with room" }
-        set name eco1_clock_buffer_[llength $clock_buffers]
+        set name $::env(ECO_NAME)_clock_buffer_[llength $clock_buffers]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_master] $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
