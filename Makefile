@@ -10,11 +10,18 @@ FLOW_SDC := constraints/func.sdc
 RUNTIME := $(FLOW_BUILD)/runtime.txt
 TIMED := scripts/timed.sh $(RUNTIME)
 
+# The layout is built for the faster grade's 7.5 ns and signed off at both periods. The constraints take the period
+# from CLK_PERIOD_NS and default to the specification's 8.5 ns; only the flow's recipes and the grade's checks set it,
+# so that a sign-off run of the base configuration never inherits it.
+FLOW_PERIOD_NS := 7.5
+FLOW_ENV := CLK_PERIOD_NS=$(FLOW_PERIOD_NS)
+SYNTH_PERIOD_NS ?= $(FLOW_PERIOD_NS)
+unexport CLK_PERIOD_NS
 export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco1-picture eco1-checks eco1-frozen-except eco1-gds eco1-patch eco1-synth power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: clock-tree-table eco-frozen-except power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -26,7 +33,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL) $(EXTRA_RTL) $(FLOW_SDC) tools/synth.tcl | $(BUILD)
 	mkdir -p $(dir $@)
 	rm -rf $(FLOW_BUILD)/synth/stages
-	$(TIMED) synth $(call synthesize,$@,$(FLOW_BUILD)/synth/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL)) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) synth $(call synthesize,$@,$(FLOW_BUILD)/synth/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL)) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 
 # Cells by unit, from a separate synthesis that keeps the five units whole
@@ -55,7 +62,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/wire_capacitance.tcl $(FLO
 define stage_rule
 $(FLOW_BUILD)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
 	mkdir -p $(FLOW_BUILD)/$(1)
-	$(TIMED) $(1) $(call layout_stage,flow/$(2).tcl) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+	$(FLOW_ENV) $(TIMED) $(1) $(call layout_stage,flow/$(2).tcl) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 $(eval $(call stage_rule,floorplan,floorplan,$(SYNTH_NETLIST)))
@@ -123,87 +130,60 @@ fill: $(FLOW_BUILD)/fill/fill.odb
 gds: $(FINAL)/$(TOP).gds
 	@head -3 $(FINAL)/timing.rpt
 
-# ECO 1
-# The change after release 1.1 is made on a copy: the patches in eco/eco1 are applied, in name order, to a copy of the
-# sources, and the ECO's layout stage brings the patched logic into the 1.1 routed database before metal fill. The
-# copy is replaced only when its content changes, so that a new checkout rebuilds nothing downstream.
-ECO1 := $(abspath $(BUILD))/eco1
-ECO1_TREE := $(ECO1)/tree
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := rtl model tb tests doc design.json
-ECO1_DESIGN := $(ECO1_TREE)/design.json
-ECO1_RTL = $(addprefix $(ECO1_TREE)/,$(RTL))
-ECO1_RTL_SHA := $(ECO1)/rtl.sha256
-.PHONY: eco1-tree FORCE
-eco1-tree: $(ECO1_DESIGN)
-# Only files whose content changed are written, and the RTL's checksum only when the RTL changed, so that a new
-# checkout or a change of the documents alone rebuilds nothing downstream.
-$(ECO1_DESIGN) $(ECO1_RTL_SHA) &: FORCE | $(BUILD)
-	rm -rf $(ECO1)/tree.new && mkdir -p $(ECO1)/tree.new $(ECO1_TREE)
-	cp -r $(ECO1_SOURCES) $(ECO1)/tree.new/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1)/tree.new < $$patch || exit 1; done
-	python3 scripts/eco_design.py --design $(ECO1)/tree.new/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO1_TREE))
-	if [ -f $(ECO1)/tree.new/model/gen_eco1_cases.py ]; then \
-		cd $(ECO1)/tree.new && python3 model/gen_eco1_cases.py --out tests/cases/eco1 > /dev/null || exit 1; fi
-	rsync -r --checksum --delete $(ECO1)/tree.new/ $(ECO1_TREE)/
-	rm -rf $(ECO1)/tree.new
-	sha=$$(cat $(ECO1_RTL) | sha256sum); if [ "$$(cat $(ECO1_RTL_SHA) 2>/dev/null)" != "$$sha" ]; then \
-		echo "$$sha" > $(ECO1_RTL_SHA) && echo "ECO 1 RTL changed"; fi
-
-ECO1_FLOW := $(ECO1)/flow
-ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
-eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_RTL_SHA) $(FLOW_SDC) tools/synth.tcl
+# ECO ON THE BASE
+# A later functional change is made as an ECO on this base's routed database before metal fill, as ECO 1 was on
+# release 1.1's (the record "ECO 1 layout"). ECO_NAME names the ECO and its build folder; ECO_RTL lists its patched
+# RTL files, ECO_CHANGED the registers whose logic changed (new registers are found alone), and ECO_START the start
+# database. The ECO stage writes the routed database of the ECO's own build, and the released repair, fill and final
+# stages run on it; its sign-off configuration names that build's files.
+ECO_NAME ?= eco
+ECO_FLOW := $(abspath $(BUILD))/$(ECO_NAME)/flow
+ECO_RTL ?=
+ECO_CHANGED ?=
+ECO_START ?= $(FLOW_BUILD)/eco/eco.odb
+ECO_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
+ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
+ECO_ENV := $(FLOW_ENV) FLOW_BUILD=$(ECO_FLOW)
+.PHONY: eco-synth eco-patch eco-gds
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_RTL) $(FLOW_SDC) tools/synth.tcl
+	test -n "$(ECO_RTL)" && test -n "$(ECO_CHANGED)"
 	mkdir -p $(dir $@)
-	rm -rf $(ECO1_FLOW)/synth/stages
-	$(TIMED) eco1_synth $(call synthesize,$@,$(ECO1_FLOW)/synth/stages,$(FLOW_SDC),$(ECO1_RTL)) > $(ECO1_FLOW)/synth/synth.log 2>&1 \
-		|| { tail -20 $(ECO1_FLOW)/synth/synth.log; exit 1; }
-
-# The ECO stage writes its result as the routed database of the ECO's own build, and the released timing ECO, fill
-# and final stages then run on it unchanged.
-ECO1_START := $(FLOW_BUILD)/eco/eco.odb
-ECO1_CHAINS := $(FLOW_BUILD)/scan_stitch/chains.txt
-ECO1_ENV := FLOW_BUILD=$(ECO1_FLOW)
-$(ECO1_FLOW)/route/route.odb: flow/eco1_patch.tcl scripts/eco_patch.py eco/eco1/changed_registers.txt $(ECO1_NETLIST) \
-		$(ECO1_START) $(FLOW_COMMON) $(ROUTE_COMMON)
-	mkdir -p $(ECO1_FLOW)/route
-	$(ECO1_ENV) ECO_START=$(ECO1_START) ECO_NETLIST=$(ECO1_NETLIST) ECO_CHANGED=eco/eco1/changed_registers.txt \
-		ECO_CHAINS=$(ECO1_CHAINS) $(TIMED) eco1_patch $(call layout_stage,flow/eco1_patch.tcl) > $(ECO1_FLOW)/route/route.log 2>&1 \
-		|| { tail -20 $(ECO1_FLOW)/route/route.log; exit 1; }
-eco1-patch: $(ECO1_FLOW)/route/route.odb
-	@head -3 $(ECO1_FLOW)/route/timing.rpt
+	rm -rf $(ECO_FLOW)/synth/stages
+	$(FLOW_ENV) $(TIMED) $(ECO_NAME)_synth $(call synthesize,$@,$(ECO_FLOW)/synth/stages,$(FLOW_SDC),$(ECO_RTL)) \
+		> $(ECO_FLOW)/synth/synth.log 2>&1 || { tail -20 $(ECO_FLOW)/synth/synth.log; exit 1; }
+$(ECO_FLOW)/route/route.odb: flow/eco_patch.tcl scripts/eco_patch.py $(ECO_CHANGED) $(ECO_NETLIST) $(ECO_START) \
+		$(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO_FLOW)/route
+	$(ECO_ENV) ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) ECO_CHANGED=$(ECO_CHANGED) ECO_CHAINS=$(ECO_CHAINS) \
+		$(TIMED) $(ECO_NAME)_patch $(call layout_stage,flow/eco_patch.tcl) > $(ECO_FLOW)/route/route.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/route/route.log; exit 1; }
+eco-patch: $(ECO_FLOW)/route/route.odb
+	@head -3 $(ECO_FLOW)/route/timing.rpt
 
 # $(1) stage, $(2) script, $(3) inputs
-define eco1_stage_rule
-$(ECO1_FLOW)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(ROUTE_COMMON)
-	mkdir -p $(ECO1_FLOW)/$(1)
-	$(ECO1_ENV) $(TIMED) eco1_$(1) $(call layout_stage,flow/$(2).tcl) > $(ECO1_FLOW)/$(1)/$(1).log 2>&1 \
-		|| { tail -20 $(ECO1_FLOW)/$(1)/$(1).log; exit 1; }
+define eco_stage_rule
+$(ECO_FLOW)/$(1)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO_FLOW)/$(1)
+	$(ECO_ENV) $(TIMED) $(ECO_NAME)_$(1) $(call layout_stage,flow/$(2).tcl) > $(ECO_FLOW)/$(1)/$(1).log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/$(1)/$(1).log; exit 1; }
 endef
-$(eval $(call eco1_stage_rule,eco,eco1_repair,$(ECO1_FLOW)/route/route.odb))
-$(eval $(call eco1_stage_rule,fill,fill,$(ECO1_FLOW)/eco/eco.odb flow/fill_rules.json))
-$(eval $(call eco1_stage_rule,final,finish,$(ECO1_FLOW)/fill/fill.odb))
+$(eval $(call eco_stage_rule,eco,eco_repair,$(ECO_FLOW)/route/route.odb))
+$(eval $(call eco_stage_rule,fill,fill,$(ECO_FLOW)/eco/eco.odb flow/fill_rules.json))
+$(eval $(call eco_stage_rule,final,finish,$(ECO_FLOW)/fill/fill.odb))
 
-ECO1_FINAL := $(ECO1_FLOW)/final
-ECO1_GDS := $(ECO1_FINAL)/$(TOP).gds
-$(ECO1_GDS): $(ECO1_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
-	$(TIMED) eco1_gds klayout -zz -r flow/merge_gds.py -rd design=$(ECO1_FINAL)/$(TOP).def -rd out=$(ECO1_FINAL)/$(TOP)_merged.gds \
-		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(ECO1_FINAL)/gds.log 2>&1 \
-		|| { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
-	$(TIMED) eco1_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO1_FINAL)/$(TOP)_merged.gds -rd out=$@ \
-		> $(ECO1_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO1_FINAL)/activ_fill.log; exit 1; }
-# The [frozen] table's exceptions are the cells that the ECO stage removed. They are written again by hand when the
-# stage or the patch changes what it removes.
-eco1-frozen-except: $(ECO1_FLOW)/route/route.odb
-	python3 scripts/eco_frozen_except.py --removed $(ECO1_FLOW)/route/removed.txt --config signoff/$(TOP)_eco1.toml
-
-# The README shows the layout of the latest release, ECO 1's.
-eco1-picture: $(ECO1_FINAL)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL)/$(TOP).def PICTURE_PNG=runs/layout.png \
-		openroad -no_splash -exit flow/picture.tcl > $(ECO1_FINAL)/picture.log 2>&1 || { tail -20 $(ECO1_FINAL)/picture.log; exit 1; }
-
-eco1-gds: $(ECO1_GDS)
-	@head -3 $(ECO1_FINAL)/timing.rpt
+ECO_FINAL := $(ECO_FLOW)/final
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
+	$(TIMED) $(ECO_NAME)_gds klayout -zz -r flow/merge_gds.py -rd design=$(ECO_FINAL)/$(TOP).def -rd out=$(ECO_FINAL)/$(TOP)_merged.gds \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(ECO_FINAL)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
+	$(TIMED) $(ECO_NAME)_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO_FINAL)/$(TOP)_merged.gds -rd out=$@ \
+		> $(ECO_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO_FINAL)/activ_fill.log; exit 1; }
+eco-gds: $(ECO_FINAL)/$(TOP).gds
+	@head -3 $(ECO_FINAL)/timing.rpt
+# The [frozen] table's exceptions of the ECO's configuration are the cells that the ECO stage removed.
+eco-frozen-except: $(ECO_FLOW)/route/route.odb
+	python3 scripts/eco_frozen_except.py --removed $(ECO_FLOW)/route/removed.txt --config signoff/$(TOP)_$(ECO_NAME).toml
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
@@ -234,41 +214,44 @@ bench-own: | $(BUILD)
 	tail -2 $(BUILD)/bench/workload.log
 
 # SIGN-OFF
-signoff-design: | $(BUILD)
-	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff_design
+# One layout, built at the faster grade's 7.5 ns, is signed off twice: as gudgeon against the specification's limits
+# at 8.5 ns, and as gudgeon_133 against the grade's at 7.5 ns. The grade's configuration reads a copy of design.json
+# with the grade's period (scripts/grade_design.py), and its modes set CLK_PERIOD_NS for the constraints.
+GRADE := 133
+GRADE_DESIGN := $(BUILD)/grade_$(GRADE)/design.json
+GRADE_SIGNOFF := signoff run signoff/$(TOP)_$(GRADE).toml
+.PHONY: grade-design
+grade-design: | $(BUILD)
+	python3 scripts/grade_design.py --period $(FLOW_PERIOD_NS) --out $(GRADE_DESIGN)
 
-early: $(FLOW_BUILD)/placed/placed.odb
-	$(TIMED) early $(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+signoff-design: grade-design
+	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff_design
+	$(GRADE_SIGNOFF) --only lock,design --out $(BUILD)/signoff_design_$(GRADE)
+
+early: $(FLOW_BUILD)/placed/placed.odb grade-design
+	$(TIMED) early $(GRADE_SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # The whole run rebuilds what changed, up to the GDS, then runs every check of the program and the project's own
-# checks on the final netlist and layout. SIGNOFF_CHECKS names their make targets, and they run even when the program
-# fails.
+# checks on the final netlist and layout, gudgeon first and then gudgeon_133 ('make -k -j2 signoff' runs the two side by
+# side). SIGNOFF_CHECKS names the own checks'
+# make targets, which run at 7.5 ns; PERIOD_CHECKS are those whose verdict depends on the period, which run at 8.5 ns
+# as well. Each runs even when the program fails.
 SIGNOFF_CHECKS ?= $(OWN_CHECKS)
+PERIOD_CHECKS ?= check-clocks check-ports check-fill-timing
 # The own clock check reads the parasitics that the sign-off run extracted.
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
 SIGNOFF_SPEF := slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef,typ=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef,fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
-# Release 1.1 first, then ECO 1 on its own layout, each with the own checks.
-ECO1_SIGNOFF := signoff run signoff/$(TOP)_eco1.toml
-ECO1_PARASITICS := $(BUILD)/signoff/$(TOP)_eco1/parasitics
-ECO1_SPEF := slow=$(ECO1_PARASITICS)/slow_1p08V_125C.spef,typ=$(ECO1_PARASITICS)/typ_1p20V_25C.spef,fast=$(ECO1_PARASITICS)/fast_1p32V_m40C.spef
-ECO1_CHECKS := CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CHECK_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_SPEF=$(ECO1_SPEF) \
-	CHECK_CHAINS=$(ECO1_FLOW)/route/chains.txt FILL_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_RTL="$(ECO1_RTL)" \
-	CHECK_DESIGN=$(ECO1_DESIGN) CHECK_INTERFACE=$(ECO1_TREE)/doc/interface.rst CHECK_RTL_CHECKS=$(ECO1_TREE)/tb/rtl_checks.sv \
-	CHECKS_BUILD=$(abspath $(BUILD))/checks_eco1 RTL_CHECKS_BOUND=18
-# The two levels are independent once the ECO's layout stands, so 'make -k -j2 signoff' runs them side by side.
-.PHONY: signoff-base signoff-eco1
-signoff: signoff-base signoff-eco1
+FINAL_CHECKS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF)
+.PHONY: signoff-base signoff-grade
+signoff: signoff-base signoff-grade
 signoff-base: $(FINAL)/$(TOP).gds
 	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SPEF=$(SIGNOFF_SPEF) \
+	$(if $(strip $(PERIOD_CHECKS)),$(MAKE) $(PERIOD_CHECKS) $(FINAL_CHECKS) CHECKS_BUILD=$(abspath $(BUILD))/checks_8p5 \
 		|| status=1;) exit $$status
-signoff-eco1: $(ECO1_GDS)
-	status=0; $(TIMED) signoff_eco1 $(ECO1_SIGNOFF) || status=$$?; \
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(ECO1_CHECKS) || status=1;) exit $$status
-
-# The own checks alone on the ECO's layout, after a sign-off run of it
-eco1-checks: $(ECO1_GDS)
-	$(MAKE) $(OWN_CHECKS) $(ECO1_CHECKS)
+signoff-grade: $(FINAL)/$(TOP).gds grade-design
+	status=0; $(TIMED) signoff_$(GRADE) $(GRADE_SIGNOFF) || status=$$?; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) || status=1;) \
+	exit $$status
 
 # The drop is judged with the supplies fed only where a chip's TopMetal2 straps would cross the block's TopMetal1
 # straps: the kit's reference grid of 2.2 um straps at a 75.6 um pitch (the integration notes derive it). The feed
@@ -300,17 +283,18 @@ clock-tree-table: | $(BUILD)
 		$(if $(CLOCK_TREE_NAME),--doc doc/plan.rst --name $(CLOCK_TREE_NAME))
 
 # CONTINUOUS INTEGRATION
-ci: | $(BUILD)
+# The lock of both configurations; the grade's design, bench, coverage and mutants; the flow through placement at
+# 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare cells; the RTL checks.
+ci: grade-design | $(BUILD)
 	rm -f $(RUNTIME)
-	$(TIMED) bench $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) --only lock --out $(BUILD)/signoff_ci_lock
+	$(TIMED) bench $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl
-	$(MAKE) eco1-tree
-	$(TIMED) bench_eco1 $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco1
 	cat $(RUNTIME)
 	@echo "ci: 8 passed, 0 failed"
 
@@ -361,7 +345,7 @@ check-ports: | $(BUILD)
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
 # every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 15
+RTL_CHECKS_BOUND := 18
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
@@ -424,7 +408,7 @@ check-own-selftest: | $(BUILD)
 # constraints and timing models. Each timing session holds one mode and one corner.
 .PHONY: handoff handoff-readback pin-table
 HANDOFF := $(abspath $(BUILD))/handoff
-# The final layout handed over, release 1.1's unless given (make eco1-handoff gives the ECO's)
+# The final layout handed over
 HANDOFF_FROM := $(FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -445,7 +429,7 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_
 # parasitics against sign-off's").
 SIGNOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_PARASITICS)/$(corner).spef)
 $(SIGNOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
-	$(MAKE) $(if $(filter $(ECO1_FINAL),$(HANDOFF_FROM)),signoff-eco1,signoff-base)
+	$(MAKE) signoff-base
 $(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
@@ -523,15 +507,6 @@ handoff-readback-selftest: $(READBACK_PG_NETLIST) $(READBACK_NETLIST) $(READBACK
 	grep -q "SDC query get_cells u_no_such_unit.\* matches nothing" $(READBACK_BAD)/no_match.log
 	grep -q "^FAIL  func: worst setup slack -" $(READBACK_BAD)/tight_clock.log
 	@echo "both read-backs refuse each spoilt view, as they should"
-
-# The same views and read-backs of the ECO's layout, against the ECO's sign-off run
-ECO1_HANDOFF := HANDOFF_FROM=$(ECO1_FINAL) HANDOFF=$(abspath $(BUILD))/handoff_eco1 \
-	SIGNOFF_PARASITICS=$(ECO1_PARASITICS) HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco1
-.PHONY: eco1-handoff eco1-handoff-readback
-eco1-handoff:
-	$(MAKE) handoff $(ECO1_HANDOFF)
-eco1-handoff-readback:
-	$(MAKE) handoff-readback $(ECO1_HANDOFF)
 
 # The integration notes' pin table, written from the hand-off LEF
 pin-table: $(HANDOFF)/$(TOP).lef

@@ -1,3 +1,12 @@
+# PERIOD
+# The compute clock's period: the specification's 8.5 ns, or the faster grade's 7.5 ns where the sign-off
+# configuration or the flow sets CLK_PERIOD_NS. The bounds below that are one compute period follow it.
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+} else {
+    set clk_period 8.5
+}
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -76,21 +85,21 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # With the synchronizers bypassed the reset pins reach every register, and the tester changes them only while the clocks stand still, so the path is bounded by one functional compute period and has no hold check.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING TO COMPUTE CROSSING
 # The request toggle enters a two-stage synchronizer on clk. One compute period bounds its skew against the request data.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_req_sync.stage1*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_req_sync.stage1*]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_req_sync.stage1*]
 # The held request fields change only with a new request, which waits for the acknowledge, and the compute side reads them only after the synchronized toggle.
-set_max_delay 8.5 -ignore_clock_latency -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_handshake.held_addr* u_ring.u_handshake.held_wdata*}] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_handshake.held_addr* u_ring.u_handshake.held_wdata*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_handshake.held_addr* u_ring.u_handshake.held_wdata*}] -to [get_clocks clk]
 
 # COMPUTE TO RING CROSSING
 # The acknowledge toggle enters a two-stage synchronizer on ring_clk.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ack_sync.stage1*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ack_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ack_sync.stage1*]
 # The held answer changes only with the next request, and the ring side loads it only after the synchronized acknowledge.
-set_max_delay 8.5 -ignore_clock_latency -from [get_cells {u_ring.u_handshake.hold_rdata* u_ring.u_handshake.hold_refused*}] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_ring.u_handshake.hold_rdata* u_ring.u_handshake.hold_refused*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_ring.u_handshake.hold_rdata* u_ring.u_handshake.hold_refused*}] -to [get_clocks ring_clk]
