@@ -25,3 +25,4 @@ eco1-layout-2,2026-12-24,b573fbe,"ECO stage, repair, fill, GDS; whole sign-off F
 eco1-layout-3,2026-12-24,78c103e,"loop mended; whole sign-off PASS (30 checks), own checks PASS",0.616,0.000,0.100,0,0,2404815,59994,sign-off
 eco1-layout-4,2026-12-24,a3bbe69,"buf_8 clock leaves; sign-off slack, electrical, clocks, frozen PASS (clock slew 127 ps)",0.472,0.000,0.100,0,0,2404815,,sign-off
 release-1.2,2026-12-24,1df3137,"fresh clone: make -k -j2 signoff (PASS 1.1 and ECO), --release on the ECO (PASS), eco1-handoff and read-back",0.472,0.000,0.100,0,0,2404815,59959,sign-off
+grade-placed-1,2026-12-25,19842d6,placement at 7.5 ns (folded RTL; ideal clocks),0.198,0.000,,,,,55306,flow
