@@ -40,6 +40,78 @@ synthesize -stages $stages
 
 # RESULTS
 write_netlist $netlist
+
+# REGISTER NAMES
+# Each register cell takes its RTL signal's name with _reg before the bit index (u_fifo.write_ptr_reg[2]), in place of
+# the tool's own ending ($_DFF_P_ and the like), so that the netlist, the hand-off views and the records name registers
+# as the RTL does. A name that already stands in the netlist stops the run.
+proc register_name {name} {
+    set depth 0
+    set split -1
+    for {set i 0} {$i < [string length $name]} {incr i} {
+        set char [string index $name $i]
+        if {$char eq "\["} { incr depth } elseif {$char eq "\]"} { incr depth -1 } elseif {$char eq "." && $depth == 0} { set split $i }
+    }
+    set path [string range $name 0 $split]
+    set leaf [string range $name [expr {$split + 1}] end]
+    set bracket [string first "\[" $leaf]
+    if {$bracket < 0} {
+        return "${path}${leaf}_reg"
+    }
+    return "${path}[string range $leaf 0 [expr {$bracket - 1}]]_reg[string range $leaf $bracket end]"
+}
+set handle [open $netlist]
+set lines [split [read $handle] "\n"]
+close $handle
+set taken [dict create]
+foreach line $lines {
+    if {[regexp {^\s*(?:wire|input|output|inout)\s.*?(\\\S+) ;} $line -> net]} {
+        dict set taken $net 1
+    }
+}
+set renamed 0
+set out {}
+foreach line $lines {
+    if {[regexp {^  (sg13g2_\w+) \\(\S+)\$_[A-Z0-9_]+_ +\($} $line -> cell name]} {
+        set new "\\[register_name $name]"
+        if {[dict exists $taken $new]} {
+            error "register name $new is taken"
+        }
+        dict set taken $new 1
+        set line "  $cell $new  ("
+        incr renamed
+    } elseif {[regexp {\$_[A-Z0-9_]+_ } $line]} {
+        error "a register keeps the tool's ending: $line"
+    }
+    lappend out $line
+}
+set handle [open $netlist w]
+puts -nonewline $handle [join $out "\n"]
+close $handle
+puts "register names: $renamed registers renamed"
+
+# The stages' register ladder names the same registers for the equivalence check, which pairs them by name.
+set ladder $stages/ladder.txt
+set handle [open $ladder]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set out {}
+set renamed_rungs 0
+foreach line $lines {
+    set fields [split $line "\t"]
+    if {[llength $fields] == 6 && [regexp {^(.*)\$_[A-Z0-9_]+_$} [lindex $fields 2] -> name]} {
+        lset fields 2 [register_name $name]
+        set line [join $fields "\t"]
+        incr renamed_rungs
+    }
+    lappend out $line
+}
+if {$renamed_rungs != $renamed} {
+    error "the ladder names $renamed_rungs registers with the tool's ending, the netlist $renamed"
+}
+set handle [open $ladder w]
+puts $handle [join $out "\n"]
+close $handle
 report_cell_usage > [file rootname $netlist].cells.rpt
 report_design_area > [file rootname $netlist].area.rpt
 report_checks -path_count 5 > [file rootname $netlist].timing.rpt
