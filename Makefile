@@ -414,7 +414,9 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
 HANDOFF_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
+# The stand-alone constraints come for both grades: func_CORNER.sdc at 8.5 ns and func_133_CORNER.sdc at 7.5 ns.
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc \
+	$(HANDOFF)/$(mode)_$(GRADE)_$(corner).sdc))
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 
 $(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_lef.py
@@ -447,7 +449,10 @@ $(HANDOFF)/work/arrival_$(1)_$(2).txt: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2
 	$$(call handoff_session,$(1),$(2),arrival,$$@,constraints/$(1).sdc)
 $(HANDOFF)/$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF)/work/arrival_$(1)_$(2).txt scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py --sdc constraints/$(1).sdc --corner $(2) --arrival $(HANDOFF)/work/arrival_$(1)_$(2).txt \
-		--out $$@
+		--period 8.5 --out $$@
+$(HANDOFF)/$(1)_$(GRADE)_$(2).sdc: constraints/$(1).sdc $(HANDOFF)/work/arrival_$(1)_$(2).txt scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc constraints/$(1).sdc --corner $(2) --arrival $(HANDOFF)/work/arrival_$(1)_$(2).txt \
+		--period $(FLOW_PERIOD_NS) --out $$@
 $(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/$(1)_$(2).sdc \
 		flow/handoff_timing.tcl
 	$$(call handoff_session,$(1),$(2),model,$$@,$(HANDOFF)/$(1)_$(2).sdc)
@@ -466,6 +471,8 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 handoff-readback: handoff handoff-readback-supply handoff-readback-typical
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
 		--run '$(call layout_stage,{script})'
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/$(TOP)_$(GRADE) --grade $(GRADE) \
+		--out $(HANDOFF)/readback_$(GRADE) --run '$(call layout_stage,{script})'
 
 # The netlist with supplies linked against the kit's LEF, and the block timed at the typical corner on its own
 # parasitics with the working constraints

@@ -23,7 +23,12 @@ parser.add_argument("--signoff", required=True, help="folder of the sign-off run
 parser.add_argument("--out", required=True)
 parser.add_argument("--run", required=True, help="command line of the layout tool with {script}")
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--grade", default="", help="the grade whose stand-alone constraints are read, as in func_GRADE_CORNER.sdc")
 args = parser.parse_args()
+
+
+def sdc_name(mode, corner):
+    return f"{mode}_{args.grade}_{corner}.sdc" if args.grade else f"{mode}_{corner}.sdc"
 
 failures = []
 summary = []
@@ -55,7 +60,7 @@ def finish():
 os.makedirs(args.out, exist_ok=True)
 views = {
     "netlist": f"{TOP}.v", "lef": f"{TOP}.lef", "gds": f"{TOP}.gds",
-    **{f"sdc {mode} {corner}": f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS},
+    **{f"sdc {mode} {corner}": sdc_name(mode, corner) for mode in MODES for corner in CORNERS},
     **{f"model {mode} {corner}": f"{TOP}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS},
     **{f"parasitics {corner}": f"{TOP}_{corner}.spef" for corner in CORNERS + ("typ_1p20V_25C",)},
 }
@@ -167,7 +172,7 @@ for mode in MODES:
         key = mode, corner
         kept, dropped = [], []
         budgets[key], periods[key], uncertainty[key], derates[key] = {}, {}, {}, {}
-        with open(os.path.join(args.handoff, f"{mode}_{corner}.sdc")) as file:
+        with open(os.path.join(args.handoff, sdc_name(mode, corner))) as file:
             for line in file.read().splitlines():
                 if not line or line.startswith("#"):
                     continue

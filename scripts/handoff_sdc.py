@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--sdc", required=True, help="working constraints of one mode")
 parser.add_argument("--corner", required=True, help="the corner that the arrivals were measured at")
 parser.add_argument("--arrival", required=True, help="mean clock arrivals at that corner")
+parser.add_argument("--period", type=float, required=True, help="the compute clock's period of the grade, in ns")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -32,6 +33,27 @@ out = [
     "# Edit those, not this file.",
     "",
 ]
+# PERIOD
+# The working constraints take the compute clock's period from the environment. The stand-alone file states the
+# grade's period instead, with every bound that follows it worked out.
+resolved = []
+skip = False
+for number, line in enumerate(lines, 1):
+    if line == "# PERIOD":
+        skip = True
+        continue
+    if skip:
+        if line == "}":
+            skip = False
+        continue
+    line = line.replace("[expr {$clk_period / 2.0}]", f"{args.period / 2.0:g}").replace("$clk_period", f"{args.period:g}")
+    resolved.append(line)
+if skip or len(resolved) == len(lines):
+    sys.exit(f"{args.sdc}: no PERIOD section ending in the CLK_PERIOD_NS block")
+lines = resolved
+out.append(f"# Compute clock period of this grade: {args.period:g} ns")
+out.append("")
+
 delay = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (.+)$")
 for number, line in enumerate(lines, 1):
     if line.startswith("source ") and "signoff" in line:
