@@ -47,8 +47,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger. The clock pins' slew is held to the
+# clock slew limit of 150 ps at the slow corner, the first one loaded, which leaves room at typical where sign-off
+# judges it.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15
 if {[count_gates] != $gates_before} {
     error "the tree changed the clock gates: $gates_before before, [count_gates] after"
 }
