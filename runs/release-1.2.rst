@@ -75,7 +75,8 @@ What was not run
 
 - ``--release`` on the 1.1 configuration, which release 1.1 passed and whose
   sources are unchanged.
-- The kit's extra DRC rules on the release GDS itself (see below).
+- The kit's extra DRC rules on the release GDS itself. The run started on it
+  did not finish (see below), and the release 1.2 GDS has no result of them.
 
 Kit decks outside sign-off
 --------------------------
@@ -90,8 +91,9 @@ GDS                             maximal rule set     other markers
 release 1.1 (b42378a)           0                    metal1_pin_Offgrid 2,304 (the
                                                      kit's SRAMs), TM1.c, TM2.c
 ECO 1 at 78c103e                0                    the same three
-release 1.2 (1df3137)           not finished at the  (run started 22:41, about
-                                time of this record  2 h 35 min)
+release 1.2 (1df3137)           did not finish       the run, started at 22:41,
+                                                     was ended with the session
+                                                     and was not run again
 =============================== ==================== =============================
 
 The ECO layout of 78c103e differs from that of the release in the five new
