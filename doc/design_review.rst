@@ -316,3 +316,376 @@ faults found and what became of them:
      - low
      - 40 registers, 36 ungated and 4 gated, are stated.
      - none (wording)
+
+Review of the 133 MHz grade
+---------------------------
+
+The grade's change plan was reviewed against the requirements, the plan and
+the interface specification, after the first placed timing at 7.5 ns had named
+the paths and before the pipeline changes were written. The reviewer worked
+cases cycle by cycle through the voxel FIFO and its credit, the voxel port's
+latency, the intake fit's restarts, resets in mid-traffic and the spare cells,
+and read no RTL. The change plan took each row as stated in the fourth column;
+the last column gives what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The plan pushes cont into the 51-entry FIFO when the request is
+       accepted, and the main and spare skid registers load through clock
+       gates of their own. The enables of the 51 entry gates (accept and
+       write_ptr = i) and of both skid gates therefore depend on
+       ``vox_req_ready``. The change plan lists only the count, the write
+       pointer, the stall and the skid's next state. A gate enable cannot take
+       a select in the last gate. It must also settle before the gate's clock,
+       which arrives one to three tree levels ahead of the registers behind it
+       (gates 4 to 6 levels below the port, gated registers 7 to 8). At 7.5 ns
+       the port leaves 2.0 ns inside.
+     - high
+     - Take accept off every gate enable. Open the gate of entry write_ptr
+       whenever the main skid entry is valid, write its cont there in each
+       such cycle, and advance write_ptr only on accept. That entry is free,
+       because a valid main entry means at most 50 accepted contributions
+       (count plus skid at most 51), so it is never the head. Put the two skid
+       registers on ``clk`` with accept selecting their D (about 90 bits,
+       about 180 cells). Assert count plus skid at most 51 in the RTL.
+     - RTL check of the FIFO invariant; bench runs with random
+       ``vox_req_ready`` at 51 held; clock-gating setup of each gate in the
+       port's fan-out in the port check and sign-off of ``gudgeon_133``
+   * - G2
+     - The routed port check of release 1.2 gives ``vox_req_ready`` 0.619 ns
+       with 3.0 ns inside, so 7.5 ns leaves −0.381 ns on that netlist.
+       Placement at 7.5 ns gives 0.341 ns, a loss of about 0.72 ns, as for the
+       register paths. The change plan sets no target for port paths and does
+       not estimate what is left after the change. The select still drives
+       about 100 D pins (count 6, pointer 6, stall, two skid entries of 24
+       address and 20 contribution bits with their valid), which takes three
+       buffer levels at a fanout of 8, and the pin may stand anywhere in
+       y 136 to 961 um.
+     - medium
+     - Give port paths the register rule (0.77 ns at placement, G18). Budget
+       the changed path in 2.0 ns: pin buffer and wire, fan-out tree, one
+       multiplexer, setup and 0.25 ns of uncertainty. Place the pin at the
+       skid's y. Hold the port check to the new cell count (one or two in place
+       of 8) for both grades.
+     - port check and sign-off port budgets of ``gudgeon_133``; flow check at
+       placement
+   * - G3
+     - The depth rule (51 = 48 + 3, for the two skid entries and the
+       registered return) names no edges. The change plan raises the count on
+       accept, while the plan's stall counts contributions in the skid too.
+       At full rate the spare entry stays empty, so the reviewer cannot tell
+       from the documents whether the third cycle exists and whether the limit
+       is 48 or 49 cycles. A registered ready would not remove the port
+       select. The valid and address registers must advance in the cycle
+       after a transfer, or the accepted request is shown again and taken
+       twice. Registering the ready only for the count, pointer and stall lags
+       them one cycle, which needs a 52nd entry or cuts full rate to 47
+       cycles. At 8.5 ns a 408 ns controller needs exactly 48 cycles, so the
+       shared RTL would drop the 8.5 ns grade to 51/52 of full rate.
+     - medium
+     - Keep the ready unregistered with precomputed selects, as planned.
+       State the invariant edge by edge: the count rises on accept, falls on
+       the edge after ``vox_in`` is registered, and the registered stall rises
+       when count plus skid reaches 51. The pointer's wrap at 51 belongs in the
+       precomputed branch. Derive the 48 cycles from these edges.
+     - bench runs at round trips of 47, 48 and 49 cycles measuring voxels per
+       cycle; ready toggling every cycle (rate 0.5, spare used every other
+       cycle); accept and retire in one cycle at 51 held; back-to-back accepts
+       across the pointer wrap
+   * - G4
+     - The grade keeps 51 entries and the 48-cycle rule. A controller with the
+       408 ns round trip that suffices at 8.5 ns needs 55 cycles at 7.5 ns and
+       gets 51 requests per 58 cycles. With the whole cube on the detector the
+       gather then takes 16.78 M × 58/51 = 19.08 M cycles a view (143 ms),
+       about 51.7 s for 361 views, against the grade's 46,200 ms and the
+       51.9 s of the 8.5 ns grade. The 45,757 ms figure assumes full rate.
+     - high
+     - A round trip of at most 48 cycles (360 ns at 7.5 ns) is a stated
+       condition of the grade's scan time in the change plan and the
+       integration notes. The FIFO keeps 51 entries, because the locked
+       testbench and the interface specification hold 51 outstanding
+       requests; a 58-entry FIFO would change the interface.
+     - sustained bench run at 7.5 ns with round trips of 48 and 55 cycles;
+       scan time limit in sign-off with the round trip stated
+   * - G5
+     - The plan says that above 48 cycles the rate falls to 48 voxels per
+       round trip (48/55 = 0.873 at 55 cycles). The change plan gives 51 per
+       58 cycles (0.879). The two agree only at 48.
+     - low
+     - Use 51/(R + 3) for R above 48 in the plan, the change plan and the
+       integration notes, once G3 has fixed the 3.
+     - bench throughput at round trips of 49 and 55 cycles
+   * - G6
+     - No planned change touches the cycle from the ``vox_in`` register to
+       the ``vox_out`` register (head select, 32-bit add, sat32 and the
+       saturation event), but its slack at 7.5 ns is not given and it is
+       absent from the placement table. If it misses, a stage is not
+       available. The requirements allow four cycles, but the interface
+       specification fixes two and the controller writes back in its own
+       fixed slot. A registered head must serve a round trip of one cycle,
+       since the interface gives no minimum latency. A stage between the
+       ``vox_in`` register and the retire adds a held cycle and moves full
+       rate to 47 cycles. Moving the contribution's last rounding behind the
+       FIFO to relieve ``contribution_13`` (0.608 ns) would lengthen this
+       cycle.
+     - medium
+     - Quote this cycle's slack and hold it to the rule. If it binds, prefetch
+       the head into a register with a bypass for an entry written in the same
+       cycle, and add no stage. Keep all contribution arithmetic ahead of the
+       FIFO.
+     - RTL check that ``vox_out`` follows ``vox_in`` by exactly two cycles;
+       bench runs at round trips of 1, 2 and 48 cycles; flow check at
+       placement
+   * - G7
+     - The fit keeps 0.813 ns, 0.04 ns above the 0.77 ns of G18, and waits
+       for routing to show it binding, when a rework costs a whole layout
+       iteration. The likely restructures fail concrete cases. (a) With the
+       restart select taken off the end and applied at the next feedback, the
+       captures read the unselected sum. With x[0] = 5000 high and x[1] = 100
+       low (m0 = 1), the left fit captured after sample 0 gets
+       sat24u(S0 of the previous row's window + 5000 − x_old) in place of
+       5000. A low x[382] and high x[383] do the same to the right fit with
+       n = 1. (b) S1 formed in parallel as S1 − S0 + (15·x_new + x_old) is
+       exact only while S0 does not saturate. From a loaded S0 = 5 with
+       x_old = 100 and x_new = 0, S0' = 0 and S1' = S1, but the parallel form
+       gives S1 + 95.
+     - medium
+     - The fallback is settled in the change plan: operands of S0, S1 and n
+       zeroed by the early restart (S0 = x, S1 = 15x, n = 1, also for restarts
+       in samples 0 and 1), never the restart select off the end or a parallel
+       S1 that ignores S0's saturation. It is built only if the fit falls
+       under the placement rule after the other changes.
+     - bench rows with restarts in samples 0 and 1, in every other sample and
+       with runs of one at either end; formal check of the loop from any
+       loaded state; flow check of the fit at placement
+   * - G8
+     - The change plan does not say what the new state resets. If a moved
+       lane enable or result hold sits on a gated register without reset,
+       ``rst_n`` in cycle 511 of a group leaves it set, and the first edge
+       after release pushes a garbage group into the output FIFO, so
+       ``frow_valid`` rises before any row. A precomputed value kept in a
+       register of its own (count + 1 beside the count) resets to 0 in place
+       of 1. The bound checks of the new stages compare garbage unless
+       qualified by valid. At 7.5 ns the 256-cycle minimum of ``rst_n`` is
+       1.92 us, and the controller's 200 cycles of 8.5 ns are 227 cycles, so
+       reads issued before the reset still return inside it, with 29 cycles to
+       spare in place of 56.
+     - medium
+     - State that the valid bit of each new stage and each moved enable are
+       reset asynchronously, and that partial products, skid and FIFO data
+       are not. Form precomputed values from the reset registers, never in
+       registers of their own. Qualify the new checks by valid. Give the reset
+       length for both periods.
+     - bench resets in each cycle around a group end and with voxels in every
+       new stage; four-state run after reset; reset-length run with a
+       227-cycle controller at 7.5 ns
+   * - G9
+     - About 8,700 ``clk`` registers after the changes need five levels at a
+       fanout of 8, about 1,240 buffers. In ``shift`` they must be reached
+       within 7.5 ns, against 7.18 ns on release 1.0. The plan does not say
+       that repair keeps off the tree, that its root is the test-mode bypass
+       output (one net for both modes), that it includes the register file's
+       four clock gates and the handshake's AND gate, or that a leaf keeps a
+       free pin. A leaf at eight loads leaves a metal fix no reset connection
+       within the fanout limit.
+     - low
+     - Build one tree a domain from the bypass output, keep repair off it, aim
+       it at a stated delay well inside the recovery check and the shift
+       limit, and leave one pin free on the leaves near spare flops.
+     - flow check of the reset nets (fanout, depth, delay at slow in ``func``
+       and ``shift``); recovery and removal in sign-off
+   * - G10
+     - The change plan gives no count or mix of spare cells and refers to a
+       table in the plan that does not exist. "Every unit's region" is
+       undefined, because the placer is given no regions. Cells inserted
+       after global placement land in the soft-blocked channels or displace
+       placed cells unless their places are given.
+     - medium
+     - Add a table to the plan with the number and kinds of spare cells for
+       each area, the areas as coordinates inside the placed units and
+       outside the channels, and a total.
+     - floorplan check that counts spares by kind and area and finds none in
+       a channel
+   * - G11
+     - Spare flops on the clock net with tied inputs are registers outside
+       full scan unless stitched, and lengthen a chain if stitched. A tied
+       reset pin leaves a metal fix no reset (G9). With no spare clock gate a
+       fix adds a gated register only with a hold multiplexer a bit. Antennas
+       are repaired with diodes, which a metal-only fix cannot add, and the
+       fill over Metal1 to Metal5 must be redone round new wires. The
+       equivalence check meets registers with no RTL counterpart. The
+       requirements ask that every cell serve the function.
+     - medium
+     - Make the spare flops scan flops stitched into the nearest chain, with
+       reset on a reset leaf and D on a tie of its own. Add spare diodes or
+       plan jumpers to Metal5. Declare the spares to the equivalence check as
+       unmatched and fail on any other unmatched register. Give the plan's
+       reason for spares against the requirement, and say which fixes they
+       serve (a gate, a polarity, a few bits of ungated state) and which need
+       base layers.
+     - scan shift check through every chain; equivalence log; floorplan
+       check; DRC and antenna checks of a trial metal fix
+   * - G12
+     - The retire rule names "the band-read stage". If the read and capture
+       stages move one later while the retire still looks up to the old
+       index, the fill can overwrite a row in use. Case: the last voxel of
+       pass 37 waits at the new read stage with 51 held, the enumerator is in
+       pass 38, and row 41 (band SRAM 1, like row 37) is offered. Row 37
+       retires, row 41 overwrites it and the voxel interpolates row 41. A
+       voxel between read and capture is not covered either. The plan says
+       DOUT holds while no read is issued but not that it holds over a write,
+       and a stalled voxel's data is reloaded from DOUT each cycle.
+     - high
+     - Derive the retire's stage set from the read stage's index in one
+       place, and carry the pass number and the detector test into the new
+       stage. State that DOUT holds over a write, or extend the protection to
+       the capture stage.
+     - bench case with 51 held and the last voxel of a pass at each stage
+       while the next row is offered; RTL check that no fill write reaches an
+       SRAM that a voxel up to the capture stage reads
+   * - G13
+     - A gather view starts when the last voxel of the previous view has left
+       the U/V/W stage. If the P × z sum is split over stages 0 and 1 and
+       stage 1 still reads p_j3, that voxel can be in stage 1 when the next
+       view takes its set, and its U, V and W mix two matrices. The bound
+       checks of on_range, fraction, U and V at stages 0, 2 and 5 name stages
+       that move.
+     - medium
+     - Name in the view-start rule the last stage that reads P, or register
+       every P product before stage 1. Move each check with its value.
+     - bench with consecutive views of different P and a stall at the view
+       boundary; the bound checks
+   * - G14
+     - Two registered partial products are a stage in both variants, not
+       only in the fallback. With the enables unchanged, the product of cycle
+       511 of group g, h·x[0], is accumulated in cycle 0 of group g+1. Each
+       output then carries the previous group's x[0] term in place of its own,
+       an error of x[0] times a difference of two taps. x[0] is the left
+       extension at d = 64, zero unless the left end is truncated and its
+       cylinder reaches that far, so benches on plain rows pass.
+     - high
+     - Move the accumulate, clear and result-hold enables one cycle later in
+       both variants, and hold the product registers with the lanes on a
+       stall.
+     - bench rows with x[0] and x[511] not zero, compared with the reference
+       model; ``frow_ready`` held low long enough to stop the lanes inside a
+       group
+   * - G15
+     - Kernel and CONFIG writes are accepted with RUN clear, the intake idle,
+       no full buffer and the output FIFO empty. A buffer in the filtering
+       state is not named, and the FIFO is empty for most of a group. After
+       RUN is cleared mid-row, a GAIN write can be taken while the row
+       finishes. With a product stage, the last group's sums also stay in the
+       lanes for a cycle after the last read.
+     - medium
+     - Add "no buffer filtering" and "lanes idle" (no product, sum or held
+       result) to the stop condition.
+     - bench CONFIG and kernel writes in each cycle from RUN clear to the last
+       sample of the row, REFUSED expected throughout
+   * - G16
+     - Band and row SRAM DOUT registers have 0.198 ns at placement. By the
+       change plan's own rule the lead must lift them to 0.75 ns, but the
+       routed leads of 0.408 ns (u_row_ram0) and 0.472 to 0.533 ns (band
+       SRAMs) give 0.606 to 0.731 ns, and the clock check's floor of 0.3 ns
+       gives 0.498 ns. The plan's SRAM read path leaves about 1 ns at 8.5 ns,
+       so about none at 7.5 ns, under the 0.1 ns of the filled layout. Eleven
+       DOUT bits carry a repair buf_1, and the access is 6.45 ns in the plan
+       and 6.72 ns in the change plan.
+     - high
+     - Raise the lead aim to about 0.9 ns (window 0.7 to 1.1 ns). At 7.5 ns
+       SRAM input setup (1.7 ns at the built lead) binds near 2.2 ns of lead
+       and DOUT hold at fast (1.9 ns) near 2.4 ns. The SRAM input hold repair
+       (0.63 − L) falls to zero. Keep repair off the DOUT nets.
+     - own clock check with the new window; sign-off setup at slow and hold at
+       fast of the DOUT registers, both grades; flow check for cells on DOUT
+       nets
+   * - G17
+     - The table lists the filter output partial sum (0.538 ns), the column
+       base ``a_base_v`` (0.583 ns) and ``contribution_13`` (0.608 ns) below
+       0.75 ns with no change. Only the worst endpoint of a group is shown,
+       the report stopped at 1,581 endpoints, and the number below 0.75 ns is
+       not given. The counters' increment is "not expected to bind" with no
+       figure.
+     - medium
+     - List every endpoint under the rule from an unbounded report with a
+       change or a reason, and make the rule a check on the grade's
+       placement.
+     - flow check at placement that fails on an endpoint below the rule
+   * - G18
+     - 1.003 − 0.331 = 0.672 ns, and with the 0.1 ns fill target 0.772 ns, not
+       0.75 ns. The worst slacks at placement and with fill belong to
+       different endpoints, so their difference is not the loss of any one
+       path, and a single endpoint can lose more. Port and SRAM paths are
+       outside the rule.
+     - medium
+     - Match the endpoints of release 1.2 at placement and in the filled
+       sign-off, take the largest loss for each class (register, port, SRAM),
+       and state the rule per class.
+     - run record comparing the endpoint slacks of release 1.2 at placement
+       and with fill
+   * - G19
+     - At 7.5 ns the routed 0.853 ns of ``band_valid`` becomes −0.147 ns. The
+       change plan moves only the next ``ready``. ``band_valid`` also drives
+       the slot pointer and count, the accept-side row position and the
+       enables of the input slots' clock gates, with no figure for any.
+     - medium
+     - Give each of these endpoints the precomputed select or its routed
+       slack, and take ``band_valid`` off the slot gate enables where a slot
+       can be written ahead of its sample.
+     - port check and sign-off port budgets of ``gudgeon_133``; bench with
+       random ``band_valid``
+   * - G20
+     - "A few cycles a pass" misses stages paid per line. The gather takes
+       255 × 256 × (256 + 3) = 16.91 M cycles a view, so one more cycle at
+       each line switch adds 65,280 cycles a view, 176.7 ms a scan at 7.5 ns,
+       40% of the 443 ms between 45,757 and 46,200 ms. The line base is such
+       a stage, since its two-phase load sets the per-line overhead of three
+       cycles. A filter bubble of one cycle a group adds 32,768 cycles a view,
+       hidden while the filter (16.81 M) stays under the gather, and visible
+       from four cycles a group.
+     - medium
+     - State for each change where its latency is paid (voxel, line, group,
+       pass or view) and add the costs against 443 ms.
+     - sustained bench run measuring cycles a view; scan time in sign-off
+   * - G21
+     - The change plan says nothing of power. Static IR drop follows the
+       average current, which rises by 133.3/117.6 = 1.134 with the clock
+       before the added registers and buffers. A drop above 2.65% at 8.5 ns
+       misses the 3% per rail at 7.5 ns.
+     - medium
+     - Run static IR on the grade's layout with the sustained workload's
+       activity at 7.5 ns and report both grades.
+     - static IR drop in sign-off of ``gudgeon_133``
+   * - G22
+     - The SRAMs' minimum cycle time and clock pulse widths at the slow corner
+       are not compared with 7.5 ns and its 3.75 ns halves, which the feed and
+       pin buffers distort. An access of 6.45 to 6.72 ns leaves little room.
+     - medium
+     - Quote the macros' minimum period and pulse widths at slow and the duty
+       cycle at their clock pins.
+     - minimum period and pulse width checks at the SRAM clock pins in
+       sign-off
+   * - G23
+     - Several figures do not carry over. The requirements give the voxel
+       budget as 5.5 ns and as 65% of the period, 4.875 ns at 7.5 ns. The
+       ring's first response byte after 8 or 9 ring_clk cycles depends on the
+       compute clock. The 138 clock gates, 14 stage gates, chains of 1,149
+       and the port check's cell column change with the new stages. Release
+       1.3 changes the frozen RTL (ECO 1 folded in, new stages) but keeps the
+       1.1 outline. The change plan cites a plan section "SRAM clock leads",
+       which is titled "SRAM clocks".
+     - low
+     - Say the grade keeps 5.5 ns because the controller's delays are fixed
+       in ns. Measure the ring response at 7.5 ns. Give the grade's figures
+       beside those of 8.5 ns, record release 1.3 as a new freeze with its
+       reason, and say what becomes of the ECO 1 flow.
+     - bench ring timing at 7.5 ns; floorplan and scan checks; none (wording)
+
