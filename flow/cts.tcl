@@ -58,9 +58,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# Each SRAM clock is taken from a net of the tree about 0.5 ns ahead of the registers at its DOUT pins, through a
-# buffer of its own at the pins. This advance covers the SRAM input hold of up to 0.95 ns at the slow corner.
-set sram_advance 0.5
+# Each SRAM clock is taken from a net of the tree about 0.9 ns ahead of the registers at its DOUT pins, through a
+# buffer of its own at the pins. This advance covers the SRAM input hold of up to 0.95 ns at the slow corner and
+# gives the SRAM read path its margin at 7.5 ns.
+set sram_advance 0.9
 
 proc dout_registers {inst} {
     set registers {}
@@ -269,7 +270,7 @@ proc report_sram_clocks {file} {
 file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
-# The routed lead has come out up to 0.08 ns off this estimate either way, and the own check's window is 0.3 to 0.7 ns
+# The routed lead has come out up to 0.08 ns off this estimate either way, and the own check's window is 0.7 to 1.1 ns
 # at the slow corner, so an SRAM more than 0.12 ns off the advance here stops the stage.
 if {$off > 0.12} {
     error "an SRAM clock lies [format %.3f $off] ns off its advance"
