@@ -3,10 +3,17 @@ ECO 1: saturation counters
 
 Reconstruction software needs to know whether a view clipped, so that it can
 lower GAIN or the attenuation and run the view again. ECO 1 adds two counters
-to the register file of release 1.1. The change is made on the released
-layout: the RTL, model, tests and specification of 1.1 stay as they are, the
-change is a patch that the build applies to a copy, and a layout stage brings
-the patched logic into the 1.1 routed database (before metal fill).
+to the register file of release 1.1. Release 1.2 made the change on the
+released layout: the RTL, model, tests and specification of 1.1 stayed as they
+were, the change was a set of patches that the build applied to a copy, and a
+layout stage brought the patched logic into the 1.1 routed database (before
+metal fill). From release 1.3 on the patches are part of the sources (RTL,
+specification, model, counters' bench and RTL checks), and the layout is built
+whole. This note keeps the ECO as it was made; release 1.2 is rebuilt from its
+commit 1df3137 (README). The ECO stage's scripts (``flow/eco_patch.tcl``,
+``flow/eco_repair.tcl``, ``scripts/eco_patch.py``) stay for a later ECO, which
+names its start database, RTL and changed registers (Makefile, "ECO on the
+base").
 
 Registers
 ---------
