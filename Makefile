@@ -2,7 +2,7 @@ TOP := gudgeon
 SRAMS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EXTRA_RTL ?=
-SIGNOFF := signoff run signoff/$(TOP).toml
+SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP).toml
 
 BUILD := build
 FLOW_BUILD := $(abspath $(BUILD))/flow
@@ -11,12 +11,11 @@ RUNTIME := $(FLOW_BUILD)/runtime.txt
 TIMED := scripts/timed.sh $(RUNTIME)
 
 # The layout is built for the faster grade's 7.5 ns and signed off at both periods. The constraints take the period
-# from CLK_PERIOD_NS and default to the specification's 8.5 ns; only the flow's recipes and the grade's checks set it,
-# so that a sign-off run of the base configuration never inherits it.
+# from CLK_PERIOD_NS and default to the specification's 8.5 ns; the flow's recipes set it, the own checks take it
+# from make's command line (CLK_PERIOD_NS=7.5), and the sign-off runs never inherit it.
 FLOW_PERIOD_NS := 7.5
 FLOW_ENV := CLK_PERIOD_NS=$(FLOW_PERIOD_NS)
 SYNTH_PERIOD_NS ?= $(FLOW_PERIOD_NS)
-unexport CLK_PERIOD_NS
 export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
@@ -219,7 +218,7 @@ bench-own: | $(BUILD)
 # with the grade's period (scripts/grade_design.py), and its modes set CLK_PERIOD_NS for the constraints.
 GRADE := 133
 GRADE_DESIGN := $(BUILD)/grade_$(GRADE)/design.json
-GRADE_SIGNOFF := signoff run signoff/$(TOP)_$(GRADE).toml
+GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE).toml
 .PHONY: grade-design
 grade-design: | $(BUILD)
 	python3 scripts/grade_design.py --period $(FLOW_PERIOD_NS) --out $(GRADE_DESIGN)
