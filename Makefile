@@ -70,7 +70,7 @@ $(eval $(call stage_rule,scan_swap,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.o
 $(eval $(call stage_rule,pdn,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage_rule,global_place,global_place,$(FLOW_BUILD)/pdn/pdn.odb))
 $(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place/global_place.odb))
-$(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb))
+$(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb flow/reset_tree.tcl))
 
 PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
 

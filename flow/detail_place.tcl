@@ -5,6 +5,11 @@ read_constraints $::env(FLOW_SDC)
 read_wire_values
 set_routing_layers -signal $routing_layers
 
+# RESET TREES
+# The trees go in ahead of repair, so that repair times the rest with their loads and their cells are legalized
+# with the others.
+source $flow_dir/reset_tree.tcl
+
 # REPAIR
 # A setup repair here closes the few input paths that placement leaves short, ahead of the clock tree.
 estimate_parasitics -placement
@@ -30,6 +35,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_reset_trees $build/placed/reset_tree.rpt
 
 check_constraints
 check_macros
