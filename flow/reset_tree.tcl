@@ -2,6 +2,7 @@ set reset_fanout 8                   ;# the kit's fanout limit
 set reset_leaf sg13g2_buf_4
 set reset_branch sg13g2_buf_8
 set reset_top sg13g2_buf_16
+set reset_leaf_span 250.0            ;# um of half-perimeter over which a leaf takes the branch buffer
 
 # Output net of each reset synchronizer's bypass multiplexer, found from its second stage
 proc reset_roots {} {
@@ -88,7 +89,8 @@ proc reset_buffer {master name x y} {
 # Builds the tree from the sinks up, so that every sink lies the same number of buffers below the root. The top
 # buffer stands at the multiplexer and drives the last level of at most eight.
 proc build_reset_tree {name driver} {
-    global reset_fanout reset_leaf reset_branch reset_top
+    global reset_fanout reset_leaf reset_branch reset_top reset_leaf_span
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set root [$driver getNet]
     lassign [reset_loads $root] loads old
     set sinks [lmap load $loads {lindex $load 0}]
@@ -117,7 +119,9 @@ proc build_reset_tree {name driver} {
         foreach group [reset_clusters $nodes $reset_fanout] {
             set xs [lmap node $group {lindex $node 1}]
             set ys [lmap node $group {lindex $node 2}]
-            set master [expr {$level == 1 ? $reset_leaf : $reset_branch}]
+            set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+            set master [expr {$level == 1 && $span <= $reset_leaf_span ? $reset_leaf : $reset_branch}]
             set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $group]))}]
             set buffer [reset_buffer $master ${name}_tree_${level}_[llength $next] $x $y]
