@@ -87,7 +87,8 @@ proc reset_buffer {master name x y} {
 }
 
 # Builds the tree from the sinks up, so that every sink lies the same number of buffers below the root. The top
-# buffer stands at the multiplexer and drives the last level of at most eight.
+# buffer stands at the multiplexer and drives the last level of at most eight, and is a buf_8 where that level is
+# the leaves.
 proc build_reset_tree {name driver} {
     global reset_fanout reset_leaf reset_branch reset_top reset_leaf_span
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -138,7 +139,7 @@ proc build_reset_tree {name driver} {
         incr level
     }
     lassign [centre [$driver getInst]] x y
-    set top [reset_buffer $reset_top ${name}_tree_top $x $y]
+    set top [reset_buffer [expr {$level > 2 ? $reset_top : $reset_branch}] ${name}_tree_top $x $y]
     foreach node $nodes {
         set pin [lindex $node 0]
         $pin disconnect
