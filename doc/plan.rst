@@ -785,6 +785,71 @@ placement estimate after repair, and the routed one is from the project's clock
 check on the final layout with extracted parasitics. Both ports of a row buffer
 share one clock.
 
+Reset trees
+~~~~~~~~~~~
+
+Each reset synchronizer reaches its registers through the bypass multiplexer,
+and the net after that multiplexer is built as a planned buffer tree at the
+placement stage, ahead of repair. In shift mode ``rst_n`` drives the same net
+through the multiplexer, and its bound is one compute period (7.5 ns in the
+133 MHz grade). Left to synthesis and repair, the net of ``u_rst_sync`` became
+chains of buf_1 up to 16 deep, 5.2 ns from ``rst_n`` to the latest register
+at placement.
+
+The tree is built from the sinks up. The sinks are cut into groups of at most
+eight, the kit's fanout limit, by halving the wider side of their spread in
+proportion to the groups that each half needs, and a buffer is placed at the
+centre of each group. The buffers are grouped in the same way, level by level,
+until eight or fewer are left, and a top buffer at the multiplexer drives
+them, so every sink lies the same number of levels down. The synthesis buffers
+on the net are taken out first.
+
+- Leaves are buf_4, or buf_8 where the group spreads over more than 250 um of
+  half-perimeter (ten leaves of ``u_rst_sync``).
+- The levels above are buf_8.
+- The top is buf_16, or buf_8 where it drives the leaves.
+
+The tree's cells and nets are dont_touch, so that the repairs of the
+placement, clock tree and global route stages leave it as built. A tree built
+after the placement stage's repair would need the same protection from the
+later repairs, and one built before lets that repair time the rest of the
+design with the tree in place. The two resets of the handshake have five and
+six sinks and are left to repair.
+
+====================== ======== ====== ====== ============================== ==============
+reset                  clock    sinks  levels buffers                        insertion (ns)
+====================== ======== ====== ====== ============================== ==============
+u_rst_sync             clk      2,228  4      buf_16 1, buf_8 50, buf_4 269  0.955 to 1.126
+u_ring.u_node_rst_sync ring_clk 28     2      buf_8 1, buf_4 4               0.338 to 0.342
+====================== ======== ====== ====== ============================== ==============
+
+The sinks of ``u_rst_sync`` are 2,224 RESET_B pins and four logic inputs.
+Insertion delays are late arrivals of the rising edge from the multiplexer's
+output to the sinks, at the slow corner with the 5% derate of the func
+constraints, on the placement's estimates. The placement stage writes them to
+``reset_tree.rpt``.
+
+The tree of ``u_rst_sync`` takes the place of the 397 buffers that its net had
+at placement, with 320. The worst slacks of the reset paths change as follows,
+in ns at 7.5 ns on the estimates after the placement and clock tree stages.
+The shift row counts every path from ``rst_n`` and ``ring_rst_n``.
+
+=================================== ============== ============== ============== ==============
+check                               placed, before placed, tree   clock tree,    clock tree,
+                                                                  before         tree
+=================================== ============== ============== ============== ==============
+func recovery, slow                 1.905          5.284          1.740          5.110
+func recovery, fast                 5.156          6.455          5.118          6.372
+func removal, fast, ``u_rst_sync``  0.380          0.554          0.345          0.468
+shift max delay, slow               1.988          5.239          2.132          5.147
+=================================== ============== ============== ============== ==============
+
+The worst func removal of all four nets lies on the two resets of the
+handshake, which have no tree. At placement it is 0.287 ns at the fast corner
+before and after. After the clock tree stage it is 0.287 ns before and
+0.222 ns with the tree, on ``u_ring.u_compute_end_rst_sync`` (0.296 ns
+before), because the clock tree of ``clk`` came out differently.
+
 Scan
 ~~~~
 
