@@ -8,7 +8,7 @@ set reset_leaf_span 250.0            ;# um of half-perimeter over which a leaf t
 proc reset_roots {} {
     set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(.*rst_sync)\.stage2(\$.*)?$} [$inst getName] -> synchronizer]} continue
+        if {![regexp {^(.*rst_sync)\.stage2(_reg|\$.*)?$} [$inst getName] -> synchronizer]} continue
         set mux NULL
         foreach load [lindex [reset_loads [[$inst findITerm Q] getNet]] 0] {
             set cell [[lindex $load 0] getInst]

@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 # A first stage goes into its chain right before its second stage, so that its Q feeds only that flop and no chain ends on it.
 set follower {}
 dict for {name inst} $flops {
-    if {![regexp {^(.*)\.stage1(\$.*)?$} $name -> prefix]} continue
+    if {![regexp {^(.*)\.stage1(_reg|\$.*)?$} $name -> prefix]} continue
     set q [[$inst findITerm Q] getNet]
     foreach term [$q getITerms] {
         set reader [[$term getInst] getName]
@@ -85,6 +85,9 @@ dict for {name inst} $flops {
     if {![dict exists $follower $name]} {
         error "synchronizer stage $name has no second stage on its Q"
     }
+}
+if {![dict size $follower]} {
+    error "no synchronizer's first stage found among the scan flops"
 }
 set seconds [dict values $follower]
 
