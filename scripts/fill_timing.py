@@ -23,6 +23,8 @@ parser.add_argument("--variants", nargs="+", default=list(VARIANTS))
 parser.add_argument("--max-resistance", action="store_true",
                     help="wires at the technology LEF's sheet resistance, the kit's maximum, in place of the rules' target")
 parser.add_argument("--cut", type=float, default=0.0, help="ns taken off every clock period, for the self-test")
+parser.add_argument("--setup-margin", type=float, default=0.1, help="least setup slack with fill at the slow corner, ns")
+parser.add_argument("--hold-margin", type=float, default=0.05, help="least hold slack with fill at the fast corner, ns")
 parser.add_argument("--out", required=True)
 parser.add_argument("--run", required=True, help="command line with {script}")
 parser.add_argument("--jobs", type=int, default=4)
@@ -199,5 +201,12 @@ for mode in modes:
         for kind in ("setup", "hold"):
             if "filled" in args.variants:
                 value, endpoint = slack[("filled", mode, corner, kind)]
-                check(value >= 0, f"{mode} {corner} {kind} slack with fill {value:.3f} ns is not negative ({endpoint})")
+                if (corner, kind) == ("slow", "setup"):
+                    least = args.setup_margin
+                elif (corner, kind) == ("fast", "hold"):
+                    least = args.hold_margin
+                else:
+                    least = 0.0
+                check(value >= least, f"{mode} {corner} {kind} slack with fill {value:.3f} ns, at least {least:.2f} ns "
+                      f"({endpoint})")
 finish()
