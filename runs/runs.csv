@@ -26,3 +26,5 @@ eco1-layout-3,2026-12-24,78c103e,"loop mended; whole sign-off PASS (30 checks), 
 eco1-layout-4,2026-12-24,a3bbe69,"buf_8 clock leaves; sign-off slack, electrical, clocks, frozen PASS (clock slew 127 ps)",0.472,0.000,0.100,0,0,2404815,,sign-off
 release-1.2,2026-12-24,1df3137,"fresh clone: make -k -j2 signoff (PASS 1.1 and ECO), --release on the ECO (PASS), eco1-handoff and read-back",0.472,0.000,0.100,0,0,2404815,59959,sign-off
 grade-placed-1,2026-12-25,19842d6,placement at 7.5 ns (folded RTL; ideal clocks),0.198,0.000,,,,,55306,flow
+grade-synth-7.0,2026-12-25,19842d6,placement at 7.5 ns of a synthesis at 7.0 ns (no gain),0.196,0.000,,,,,,flow
+grade-base-route,2026-12-25,29a0fde,"whole flow at 7.5 ns, folded RTL (global-route guard set aside); sign-off slack, electrical, clocks PASS; own fill check 0.073 ns",0.087,0.000,0.095,1,,,60197,sign-off
