@@ -267,8 +267,14 @@ signoff-quick: $(FINAL)/$(TOP).gds
 check-floorplan: $(FLOW_BUILD)/placed/placed.odb
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl
 
+# The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks.
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
-	! python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl \
+		> $(CHECKS_BUILD)/floorplan_selftest.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  utilization setting 0.70 is 0.54" $(CHECKS_BUILD)/floorplan_selftest.log
+	grep -q "^FAIL  spare group regs: 22 of 23 cells and 7 tie cells, 3 mux2 of 4" $(CHECKS_BUILD)/floorplan_selftest.log
+	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells and 0 tie cells" $(CHECKS_BUILD)/floorplan_selftest.log
 	@echo "the check refuses the bad settings, as it should"
 
 # CLOCK TREE TABLES

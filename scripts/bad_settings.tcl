@@ -36,3 +36,38 @@ set placement_seed 1
 set clk_chains 7                     ;# scan_in[0..6] and scan_out[0..6]
 set ring_chain 7                     ;# scan_in[7] and scan_out[7] on ring_clk
 set scan_fanout 8
+
+# SPARE CELLS
+set spare_mix {
+    nand2  sg13g2_nand2_2    2
+    nor2   sg13g2_nor2_2     2
+    and2   sg13g2_and2_2     1
+    or2    sg13g2_or2_2      1
+    a21oi  sg13g2_a21oi_2    2
+    o21ai  sg13g2_o21ai_1    2
+    xor2   sg13g2_xor2_1     2
+    mux2   sg13g2_mux2_2     4
+    inv    sg13g2_inv_4      3
+    buf    sg13g2_buf_4      2
+    flop   sg13g2_sdfrbpq_1  2
+}
+set spare_groups {
+    intake_fit     u_intake.u_fit     1 1
+    intake_sweep   u_intake.u_sweep   1 1
+    filter_1       u_filter           1 2
+    filter_2       u_filter           2 2
+    gather_enum_1  u_gather.u_enum    1 2
+    gather_enum_2  u_gather.u_enum    2 2
+    gather_pipe_1  u_gather.u_pipe    1 3
+    gather_pipe_2  u_gather.u_pipe    2 3
+    gather_pipe_3  u_gather.u_pipe    3 3
+    gather_fill    u_gather.u_fill    1 1
+    gather_fifo    u_gather.u_fifo    1 1
+    gather_voxel   u_gather.u_voxel   1 1
+    gather_recip   u_gather.u_pipe.u_recip 1 1
+    regs           u_regs             1 1
+    ring           u_ring             1 1
+}
+set spare_tie_fanout 8               ;# the kit's default fanout limit
+set spare_clearance 20.0             ;# least distance from a spare cell to an SRAM
+set spare_neighbours 20              ;# most of the registers nearest a spare cell are its unit's

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -36,10 +37,9 @@ def check(ok, text):
 
 def read_settings(path):
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+        value = match.group(2)
+        values[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
     return values
 
 
@@ -57,6 +57,16 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pins(path):
+    pins = {}
+    for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1\b", open(path).read(), re.M | re.S):
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", macro.group(2), re.M | re.S):
+            direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+            if direction and "USE SIGNAL" in pin.group(2):
+                pins.setdefault(macro.group(1), {})[pin.group(1)] = direction.group(1)
+    return pins
+
+
 # INPUTS
 settings = read_settings(args.settings)
 limits = tomllib.load(open(args.limits, "rb"))
@@ -68,7 +78,8 @@ for line in open(os.path.join(args.build, "floorplan", "outline.txt")):
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 sram_lefs = [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in
              ("RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")]
-sizes = lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + sram_lefs)
+cell_lef = os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+sizes = lef_sizes([cell_lef] + sram_lefs)
 
 definition = open(os.path.join(args.build, "placed", "placed.def")).read()
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
@@ -199,6 +210,108 @@ for net in re.findall(r"^\s*- \S+ (.*?);", nets, re.M | re.S):
         readers = {name.replace("\\", "") for name, pin in pins if pin != "Q"}
         second = stage.split(".stage1")[0] + ".stage2"
         check(all(reader.startswith(second) for reader in readers), f"{stage} feeds only its second stage")
+
+# SPARE CELLS
+spare_mix = [(kind, master, int(count)) for kind, master, count in zip(*[iter(settings["spare_mix"])] * 3)]
+spare_groups = [(group, part) for group, part, slice_, slices in zip(*[iter(settings["spare_groups"])] * 4)]
+tie_fanout = int(settings["spare_tie_fanout"])
+clearance = float(settings["spare_clearance"])
+neighbours = int(settings["spare_neighbours"])
+directions = lef_pins(cell_lef)
+kinds = "|".join([re.escape(kind) for kind, _, _ in spare_mix] + ["tielo", "tiehi"])
+spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
+registers = [(match.group(1), x, y) for name, (master, x, y, orient) in components.items()
+             for match in [re.match(r"(u_intake|u_filter|u_gather|u_regs|u_ring)\.", name)] if match]
+
+net_of = {}
+loads_of = {}
+driver_of = {}
+ports_of = {}
+for net, body in re.findall(r"^\s*- (\S+) (.*?);", nets, re.M | re.S):
+    net = net.replace("\\", "")
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body):
+        inst = inst.replace("\\", "")
+        if inst == "PIN":
+            ports_of.setdefault(net, []).append(pin)
+            continue
+        net_of[(inst, pin)] = net
+        master = components.get(inst, ("",))[0]
+        if directions.get(master, {}).get(pin) == "OUTPUT":
+            driver_of[net] = inst
+        else:
+            loads_of.setdefault(net, []).append(inst)
+
+known = {group for group, _ in spare_groups}
+stray = [name for name in spares
+         if not any(re.fullmatch(rf"spare_{re.escape(group)}_({kinds})_\d+", name) for group in known)]
+check(not stray, "every spare cell belongs to a group of the settings" + (f" (not so: {', '.join(stray[:3])})" if stray else ""))
+group_size = sum(count for _, _, count in spare_mix)
+for group, part in spare_groups:
+    unit = part.split(".")[0]
+    prefix = f"spare_{group}_"
+    members = {name: entry for name, entry in spares.items() if name.startswith(prefix)
+               and re.fullmatch(rf"({kinds})_\d+", name[len(prefix):])}
+    wrong = []
+    for kind, master, count in spare_mix:
+        found = sorted(name for name in members if re.fullmatch(rf"{prefix}{kind}_\d+", name))
+        if found != [f"{prefix}{kind}_{index}" for index in range(count)] or \
+                any(members[name][0] != master for name in found):
+            wrong.append(f"{len(found)} {kind} of {count}")
+    ties = {name: master for name, (master, *_) in members.items() if re.fullmatch(rf"{prefix}tie(lo|hi)_\d+", name)}
+    cells = len(members) - len(ties)
+    check(not wrong and cells == group_size and ties and all(re.fullmatch(r"sg13g2_tie(lo|hi)", m) for m in ties.values()),
+          f"spare group {group}: {cells} of {group_size} cells and {len(ties)} tie cells"
+          + (f", {', '.join(wrong)}" if wrong else ""))
+    if not members:
+        continue
+
+    # Inputs
+    open_pins = []
+    for name, (master, *_) in members.items():
+        if name in ties:
+            continue
+        for pin, direction in directions.get(master, {}).items():
+            net = net_of.get((name, pin))
+            driver = driver_of.get(net)
+            if "CLK" in directions.get(master, {}):
+                good = {"D": driver in ties and ties[driver] == "sg13g2_tielo",
+                        "RESET_B": driver in ties and ties[driver] == "sg13g2_tiehi",
+                        "CLK": "clk" in ports_of.get(net, []),
+                        "Q": net is not None}.get(pin, net is not None)
+            elif direction == "OUTPUT":
+                good = not loads_of.get(net) and not ports_of.get(net)
+            else:
+                good = driver in ties
+            if not good:
+                open_pins.append(f"{name}/{pin}")
+    check(not open_pins, f"spare group {group}: inputs tied by its own tie cells, flops on clk, gate outputs open"
+          + (f" (not so: {', '.join(open_pins[:4])})" if open_pins else ""))
+    heavy = [name for name in ties if len(loads_of.get(net_of.get((name, "L_LO"), net_of.get((name, "L_HI"))), [])) > tie_fanout]
+    check(not heavy, f"spare group {group}: every tie cell drives at most {tie_fanout} pins"
+          + (f" (not so: {', '.join(heavy[:3])})" if heavy else ""))
+
+    # Region
+    outside = []
+    near_sram = []
+    for name, (master, x, y, orient) in members.items():
+        nearest = sorted(registers, key=lambda register: (register[1] - x) ** 2 + (register[2] - y) ** 2)[:neighbours]
+        if sum(owner == unit for owner, *_ in nearest) * 2 <= neighbours:
+            outside.append(name)
+        width, height = sizes[master]
+        for x0, y0, x1, y1 in macros.values():
+            gap = math.hypot(max(x0 - (x + width), 0, x - x1), max(y0 - (y + height), 0, y - y1))
+            if gap < clearance:
+                near_sram.append(name)
+                break
+    xs = [entry[1] for entry in members.values()]
+    ys = [entry[2] for entry in members.values()]
+    check(not outside, f"spare group {group} at ({sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f}) lies in the region of {unit}, "
+          f"which has most of the {neighbours} registers nearest each cell" + (f" (not so: {', '.join(outside[:3])})" if outside else ""))
+    check(not near_sram, f"spare group {group} stands at least {clearance} um from every SRAM"
+          + (f" (not so: {', '.join(near_sram[:3])})" if near_sram else ""))
+
+logic = [name for name, (master, *_) in components.items() if not master.startswith("RM_IHPSG13") and not name.startswith("spare_")]
+print(f"spare cells: {len(spares)} in {len(known)} groups, {100 * len(spares) / len(logic):.2f}% of the {len(logic)} other cells")
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)
