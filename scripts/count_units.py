@@ -24,7 +24,7 @@ LAYOUT_ROWS = {
 }
 ANONYMOUS = re.compile(r"_\d+_$")
 ORDER = [*dict.fromkeys(UNITS.values()), "between units", "top level", "clock tree", "repair buffers", "port buffers",
-         "scan outputs", "tie cells", "antenna diodes"]
+         "scan outputs", "spare cells", "tie cells", "antenna diodes"]
 LEFT_OUT = ["fill", "tap"]
 
 parser = argparse.ArgumentParser()
@@ -75,6 +75,8 @@ for name, master in master_of.items():
         row_of[name] = "tap"
     elif master.startswith("sg13g2_antenna"):
         row_of[name] = "antenna diodes"
+    elif plain.startswith("spare_"):
+        row_of[name] = "spare cells"
     elif master.startswith("sg13g2_tie"):
         row_of[name] = "tie cells"
     elif prefix in UNITS and "." in plain:
