@@ -904,6 +904,117 @@ between the row buffers and the kernel SRAM     120.30      none
 between the row buffers                         378.83      none
 =============================================== =========== ===============
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 every unit's region holds groups of spare cells, so that a
+later fix can be made in the metal layers alone. We derived the mix from the
+placed netlist of commit 19842d6, which has 54,503 cells without the tie cells
+and SRAMs.
+
+===================== ======= =====
+function              cells   share
+===================== ======= =====
+NAND, NOR, AND, OR    15,340  28.1%
+AOI, OAI              15,329  28.1%
+flops                 8,271   15.2%
+INV                   7,009   12.9%
+XOR, XNOR             4,530   8.3%
+BUF                   3,608   6.6%
+MUX2                  278     0.5%
+clock gates           138     0.3%
+===================== ======= =====
+
+A small fix (a missed term in a condition, an enable, a held value, one more
+state bit) takes a few two-input gates, a multiplexer, an inverter, a buffer for
+a longer wire and one or two flops. A group therefore has 22 cells, with the
+gates in about the netlist's shares. The plain two-input gates get more than
+the AOI and OAI cells, because any function can be built from them. MUX2 is
+rare in the netlist, but a fix that selects or holds a value needs one, and a
+multiplexer does that in a single cell, so every group has three. Flops
+are 2 of 22 rather than the netlist's 15%, because a flop is the largest cell
+and a fix seldom adds more than a bit or two of state. The gates use the
+kit's _2 and _4 sizes where there are such sizes, so that a spare can drive
+a wire across its region.
+
+========== ================= ========== ========
+kind       cell              per group  in all
+========== ================= ========== ========
+nand2      sg13g2_nand2_2    2          28
+nor2       sg13g2_nor2_2     2          28
+and2       sg13g2_and2_2     1          14
+or2        sg13g2_or2_2      1          14
+a21oi      sg13g2_a21oi_2    2          28
+o21ai      sg13g2_o21ai_1    2          28
+xor2       sg13g2_xor2_1     2          28
+mux2       sg13g2_mux2_2     3          42
+inv        sg13g2_inv_4      3          42
+buf        sg13g2_buf_4      2          28
+flop       sg13g2_sdfrbpq_1  2          28
+tielo      sg13g2_tielo      6          84
+tiehi      sg13g2_tiehi      1          14
+========== ================= ========== ========
+
+The flops are the scan flop sg13g2_sdfrbpq_1, and the stitcher puts them on
+the ``clk`` chains by location like every other flop (four more flops on each
+chain). The project's scan check requires every register to be a scan flop
+and every scan flop to be on a chain, so a plain flop or a scan flop off the
+chains would fail it. On a chain the spare flop is tested by the flush, and a
+fix that uses it keeps full scan without a new stitch.
+
+Every gate input and every flop's D is tied low through a tie cell of the
+same group, and the flops' RESET_B is tied high. SCD and SCE are on the chain
+and on ``scan_en`` as for any scan flop. A tie cell drives at most eight pins,
+the Liberty's default fanout limit, so the 44 low pins of a group take six
+tielo cells. CLK is on ``clk`` before clock tree synthesis, so the tree
+builder gives each spare flop a leaf. Gate outputs are left open. The
+gates, the tie cells and their nets are set dont_touch, so that repair can
+neither remove nor buffer them. The flops are not, because the tree builder
+must be free to connect them.
+
+There are 14 groups, 406 cells with the tie cells (0.73% of the 55,310 other
+cells of the placed layout, 0.56% without the tie cells). That is one group
+for about every 3,750 cells of the intake, the filter and the gather. The
+register file and the ring node, 3,051 cells together, get one group each, so
+that every unit has its own.
+
+The groups are made in the scan stitch stage, after global placement and
+before the chains are stitched. Registers keep their RTL names, so they show
+where each unit came to lie. A part with several groups is cut into slices of
+equal register count along its longer side. A group is placed at the
+register of its slice nearest the slice's centroid that stands clear of
+every SRAM by 20 um, plus the group's half size and 10 um for legalization,
+and whose unit owns most of the 20 registers nearest to it. The cells are laid
+in rows about 30 um long there, and detailed placement legalizes them. The
+places below are the centroids of the placed groups.
+
+============== ========= ================== ================= ==================
+group          unit      registers of       place (um)        cells
+============== ========= ================== ================= ==================
+intake_fit     u_intake  u_intake.u_fit     144.2, 1124.2     22 and 7 tie cells
+intake_sweep   u_intake  u_intake.u_sweep   245.7, 1475.6     22 and 7 tie cells
+filter_1       u_filter  u_filter, west     589.8, 1703.2     22 and 7 tie cells
+filter_2       u_filter  u_filter, east     1013.0, 1570.3    22 and 7 tie cells
+gather_enum_1  u_gather  u_enum, west       725.3, 955.2      22 and 7 tie cells
+gather_enum_2  u_gather  u_enum, east       1098.9, 1123.6    22 and 7 tie cells
+gather_pipe_1  u_gather  u_pipe, west       215.3, 630.1      22 and 7 tie cells
+gather_pipe_2  u_gather  u_pipe, middle     500.6, 602.3      22 and 7 tie cells
+gather_pipe_3  u_gather  u_pipe, east       1019.6, 659.2     22 and 7 tie cells
+gather_fill    u_gather  u_fill             884.5, 609.1      22 and 7 tie cells
+gather_fifo    u_gather  u_fifo             1118.1, 278.0     22 and 7 tie cells
+gather_voxel   u_gather  u_voxel            1234.7, 443.2     22 and 7 tie cells
+regs           u_regs    u_regs             594.8, 1094.6     22 and 7 tie cells
+ring           u_ring    u_ring             823.8, 1343.7     22 and 7 tie cells
+============== ========= ================== ================= ==================
+
+Every group has the mix of the table above, and a cell is named after its
+group, kind and index (spare_gather_pipe_2_mux2_1). The floorplan check
+(``make check-floorplan``) finds each group with its full mix and its tie
+cells, every input tied by the group's own tie cells, the flops on ``clk``,
+the gate outputs open, no tie cell over eight pins, every cell 20 um or more
+from the SRAMs, and every cell in its unit's region, where the unit owns most
+of the 20 registers nearest to it.
+
 Pins
 ~~~~
 
