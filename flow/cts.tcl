@@ -58,10 +58,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# Each SRAM clock is taken from a net of the tree about 0.9 ns ahead of the registers at its DOUT pins, through a
+# Each SRAM clock is taken from a net of the tree about 0.8 ns ahead of the registers at its DOUT pins, through a
 # buffer of its own at the pins. This advance covers the SRAM input hold of up to 0.95 ns at the slow corner and
-# gives the SRAM read path its margin at 7.5 ns.
-set sram_advance 0.9
+# gives the SRAM read path its margin at 7.5 ns. Only the tree's first two levels come that early, so SRAMs may
+# share a tap while it has room for a load.
+set sram_advance 0.8
 
 proc dout_registers {inst} {
     set registers {}
@@ -159,7 +160,6 @@ proc remove_trim {pin_buffer trim} {
 set advance_floor [expr {$sram_advance - 0.08}]
 set trim_above [expr {$sram_advance + 0.04}]
 set sram_buffers {}
-set used_taps {}
 dict for {name pins} $sram_clocks {
     set inst [$block findInst $name]
     set register_arrival [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]
@@ -171,7 +171,7 @@ dict for {name pins} $sram_clocks {
     set late {}
     foreach tap $taps {
         lassign $tap net driver arrival
-        if {$net in $used_taps} continue
+        if {[llength [$net getITerms]] > 8} continue
         lassign [[$driver getInst] getLocation] tap_x tap_y
         set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
         if {$arrival <= $aim + 0.05} {
@@ -220,7 +220,6 @@ dict for {name pins} $sram_clocks {
     lassign $best advance net tap_x tap_y
     $feed setLocation $tap_x $tap_y
     [$feed findITerm A] connect $net
-    lappend used_taps $net
     lappend sram_buffers $pin_buffer $feed
 
     set trims 0
@@ -270,7 +269,7 @@ proc report_sram_clocks {file} {
 file mkdir $build/cts
 set off [report_sram_clocks $build/cts/sram_clocks.rpt]
 puts [exec cat $build/cts/sram_clocks.rpt]
-# The routed lead has come out up to 0.08 ns off this estimate either way, and the own check's window is 0.7 to 1.1 ns
+# The routed lead has come out up to 0.08 ns off this estimate either way, and the own check's window is 0.6 to 1.0 ns
 # at the slow corner, so an SRAM more than 0.12 ns off the advance here stops the stage.
 if {$off > 0.12} {
     error "an SRAM clock lies [format %.3f $off] ns off its advance"

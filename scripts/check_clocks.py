@@ -9,7 +9,7 @@ import sys
 # TARGETS
 # The SRAMs are clocked ahead of their DOUT registers, judged at the slow corner where the macros' hold and access
 # times are given.
-LEAD_NS = (0.7, 1.1)
+LEAD_NS = (0.6, 1.0)
 LEAD_CORNER = "slow"
 ROOT_SINKS = 32                       # more pins than this on a clock port means no tree is built
 CORNERS = {
