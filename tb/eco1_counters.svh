@@ -22,6 +22,8 @@
     int exact_accesses = 0;
     real closest_edge = 100.0;          // ns between a launch edge and the nearest clk edge
     int event_accesses = 0;
+    int largest_read [0:1] = '{0, 0};
+    int reads_at_stop [0:1] = '{0, 0};
 
     function automatic string sat_name(int which);
         return which == SAT_FILTER ? "FILTER_SATURATED" : "VOXEL_SATURATED";
@@ -67,6 +69,29 @@
     endtask
 
     // LOADING
+    // A row case whose folder of flags holds repeat.hex is sent that many times in one
+    // view, so every copy after the first goes without det_first and frow_first.
+    task automatic repeat_rows(string path);
+        logic [31:0] repeats [0:0];
+        $readmemh({path, "repeat.hex"}, repeats);
+        if (repeats[0] < 1 || n_det * repeats[0] > DET_MAX || n_frow * repeats[0] > FROW_MAX) begin
+            mismatch($sformatf("eco1: %s cannot be sent %0d times", row_case, repeats[0]));
+            finish_bench();
+        end
+        for (int copy = 1; copy < repeats[0]; copy++) begin
+            for (int i = 0; i < n_det; i++)
+                det_mem[copy * n_det + i] = {1'b0, det_mem[i][16:0]};
+            for (int i = 0; i < n_frow; i++) begin
+                frow_mem[copy * n_frow + i] = {1'b0, frow_mem[i][16:0]};
+                frow_sat[copy * n_frow + i] = frow_sat[i];
+            end
+        end
+        n_rows = n_rows * repeats[0];
+        n_det = n_det * repeats[0];
+        n_frow = n_frow * repeats[0];
+        $display("BENCH eco1: the rows of %s sent %0d times, %0d rows", row_case, repeats[0], n_rows);
+    endtask
+
     task automatic load_saturations();
         string path;
         row_sat_totals = '{0, 0};
@@ -80,6 +105,8 @@
             $readmemh({path, "saturated.hex"}, row_sat_totals);
             if (n_frow > 0)
                 $readmemh({path, "frow_sat.hex"}, frow_sat, 0, n_frow - 1);
+            if (file_exists({path, "repeat.hex"}))
+                repeat_rows(path);
         end
         if (gather_case != "") begin
             path = {sat_cases, "/", gather_case, "/"};
@@ -222,6 +249,10 @@
     task automatic check_count(int which, int cycle, logic [31:0] value, string what);
         logic [31:0] expected;
         expected = count_at(which, cycle);
+        if (value === expected && int'(value) > largest_read[which])
+            largest_read[which] = value;
+        if (value === expected && value == 32'hFFFF)
+            reads_at_stop[which]++;
         if (value !== expected)
             mismatch($sformatf("eco1 %s: %s reads %08h in cycle %0d, expected %08h (%0d events since cycle %0d)",
                                what, sat_name(which), value, cycle, expected, ev_n[which], ev_from[which]));
@@ -463,6 +494,30 @@
         sat_access(SAT_VOXEL, 0, "after the clear at 0xFFFF");
     endtask
 
+    // FILTER_SATURATED up to its stop in steps of 16 rows, then held there while
+    // further events come, and cleared at 0xFFFF in an event cycle.
+    task automatic scenario_stop();
+        wait_events(1024, 0);
+        sat_access(SAT_FILTER, 0, "after two rows");
+        filter_event_access(SAT_FILTER, 0, "read in an event cycle");
+        read_neighbours();
+        for (int events = 8192; events < 32'hFFFF; events += 8192) begin
+            wait_events(events, 0);
+            sat_access(SAT_FILTER, 0, "on the way up");
+        end
+        wait_events(32'hFFFF - 20, 0);
+        sat_access(SAT_FILTER, 0, "just below 0xFFFF");
+        wait_events(32'hFFFF + 1, 0);
+        sat_access(SAT_FILTER, 0, "one event past 0xFFFF");
+        wait_events(32'hFFFF + 100, 0);
+        sat_access(SAT_FILTER, 0, "100 events past 0xFFFF");
+        filter_event_access(SAT_FILTER, 0, "read at 0xFFFF in an event cycle");
+        read_neighbours();
+        filter_event_access(SAT_FILTER, 1, "clear at 0xFFFF in an event cycle");
+        wait_events(ev_n[SAT_FILTER] + 50, 0);
+        read_both("after the clear at 0xFFFF");
+    endtask
+
     task automatic scenario_sparse();
         wait_events(0, 20);
         sat_access(SAT_VOXEL, 0, "mid-view");
@@ -488,6 +543,8 @@
             expected = which == SAT_FILTER ? row_sat_totals[SAT_FILTER] : gat_sat_totals[SAT_VOXEL];
             $display("BENCH eco1 %s: %0d events since the last reset, %0d in the model, reads %0d at the end",
                      sat_name(which), ev_n[which], expected, count_at(which, cyc));
+            $display("BENCH eco1 %s: largest value read %0d, %0d reads at 0xFFFF", sat_name(which),
+                     largest_read[which], reads_at_stop[which]);
             if (ev_n[which] != expected)
                 mismatch($sformatf("eco1: %0d %s events seen at the ports, the model gives %0d", ev_n[which],
                                    sat_name(which), expected));
@@ -509,6 +566,7 @@
                     "rows":   scenario_rows();
                     "voxel":  scenario_voxel();
                     "sparse": scenario_sparse();
+                    "stop":   scenario_stop();
                     "count":  scenario_count();
                     default: begin
                         mismatch($sformatf("eco1: unknown scenario %s", eco1_scenario));

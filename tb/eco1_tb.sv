@@ -12,8 +12,8 @@ module eco1_tb;
     localparam int LANES      = 4;
     localparam int ROW_CYCLES = 262144 / LANES;
 
-    localparam int DET_MAX  = 64 * 384;
-    localparam int FROW_MAX = 64 * 512;
+    localparam int DET_MAX  = 256 * 384;      // one view, for a repeated row case
+    localparam int FROW_MAX = 256 * 512;
     localparam int BAND_MAX = 4 * 256 * 512;
     localparam int VOX_MAX  = 1 << 19;
     localparam int REGS_MAX = 4096;
