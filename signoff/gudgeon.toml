@@ -124,10 +124,13 @@ plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchd
 # SATURATION COUNTERS
 # The counters' own bench (ECO 1, carried into the sources): the counts at the ports against the model's flags, with
 # reads and clears at known cycles, resets in mid-count, back-pressure, and the stop at 0xFFFF of both counters.
+# The stop run sends 129 rows, about 8.5 million cycles, because FILTER_SATURATED gains at most 512 a row and a row
+# takes 65,536 cycles at four lanes.
 [[extra_bench]]
 top = "eco1_tb"
 files = ["tb/eco1_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
-            "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23"]
+            "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
+            "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24"]
