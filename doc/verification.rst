@@ -253,6 +253,11 @@ builds it, and adds three files to each case that the testbench reads. For the
 review case rv_saturate it rebuilds the case as the review script does, and
 stops if the requests differ from the committed ones.
 
+The case eco1_stop holds one row, which the testbench sends 129 times in one
+view. The cosine weight changes with the row, so the generator filters the row
+at each of the 129 row indices and stops unless every one gives the filtered
+samples and flags of row 0. Its saturated.hex counts the whole stream.
+
 ============== ====== =========================================================
 file           digits content
 ============== ====== =========================================================
@@ -262,6 +267,7 @@ frow_sat.hex   1      1 where the filtered sample on the same line of frow.hex
                       is saturated
 vox_sat.hex    1      1 where the new value on the same line of vox.hex is
                       saturated
+repeat.hex     8      eco1_stop only: how many times its row is sent
 ============== ====== =========================================================
 
 The counts below are the model's.
@@ -284,6 +290,10 @@ eco1_mixed    5 x 4 columns over 171 passes (1.5 z a pass), 10% of    5,120     
               the band at full scale, 60% of the old values placed
               to saturate and 10% to sum exactly to the limit
 rv_saturate   the review case of saturated planes                     18,432    250
+eco1_stop     One row sent 129 times, taps of +16384 and -16384 in    66,048    66,048
+              turn at GAIN 13, even buffer samples at 2000 and odd
+              ones at zero. Every result saturates, at +32767 for
+              even n and at -32768 for odd n, at each row index.
 ============= ======================================================= ========= =========
 
 The locked cases, which ``eco1_tb`` does not run, give 0 of 2,048 filtered
@@ -350,20 +360,36 @@ voxel   eco1_voxel                     A read and a clear each in the cycle of a
                                        event cycle at 0xFFFF.
 sparse  rv_saturate                    Sparse events of saturated planes: a read and a
                                        clear in mid-view, then reads of both.
+stop    eco1_stop, 129 rows            A read after two rows and one in an event cycle,
+                                       the neighbouring addresses, reads every 8,192
+                                       events and 20 events below 0xFFFF, then reads 1
+                                       and 100 events past the stop and one in an event
+                                       cycle there, which must all return 0xFFFF. Then a
+                                       clear at 0xFFFF in an event cycle, and reads of
+                                       both after 50 more events.
 ======= ============================== =================================================
 
 Every run ends with exact reads of both registers and the comparison with the
 model. The plusargs are ``+test=corner +cases=DIR +satcases=DIR`` with
 ``+rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +seed=21``,
-``+gathercase=eco1_voxel +eco1=voxel +seed=22`` and, with the review cases,
-``+gathercase=rv_saturate +eco1=sparse +seed=23``, each with a watchdog.
+``+gathercase=eco1_voxel +eco1=voxel +seed=22``, with the review cases
+``+gathercase=rv_saturate +eco1=sparse +seed=23``, and
+``+rowcase=eco1_stop +gathercase=none +eco1=stop +seed=24``, each with a
+watchdog.
+
+The stop run is long. FILTER_SATURATED gains at most 512 a row and a row takes
+65,536 cycles at four lanes, so the stop needs 128 rows. The 129th row gives
+the events past the stop and after the clear. The run takes about 8.5 million
+cycles, 36 times the rows run.
 
 Results
 ~~~~~~~
 
-All three runs pass. The cycles and counts are from the runs themselves, and
-the runtimes from a Verilator build of the patched copy with sign-off's
-options, one run at a time on a shared machine.
+All four runs pass. The cycles and counts are from the runs themselves. The
+runtimes of the first three are from a Verilator build of the patched copy with
+sign-off's options, one run at a time on a shared machine, and that of stop is
+from sign-off's coverage check of the base configuration, which ran it with
+every other run of both benches, all passing.
 
 ======= ========= ============== ================== =================== =======
 run     cycles    known cycle    of them in an      registers at the    runtime
@@ -375,12 +401,32 @@ voxel   80,079    10             4                  0 and 2,003         2.6 s
                                                     (0 and 70,640)
 sparse  209,981   6              0                  0 and 230           4.5 s
                                                     (0 and 250)
+stop    8,540,030 18             3                  394 and 0           207 s
+                                                    (66,048 and 0)
 ======= ========= ============== ================== =================== =======
 
 The registers are FILTER_SATURATED and VOXEL_SATURATED. The model's totals
 count every event since the last reset, which the ports saw in full in each
-run. The voxel and sparse runs end below the total because they clear in
-mid-view, the voxel run last at 0xFFFF.
+run. The voxel, sparse and stop runs end below the total because they clear in
+mid-view, the voxel and stop runs last at 0xFFFF. The stop run reads
+FILTER_SATURATED up to 65,516 on the way up and three times at 0xFFFF past the
+stop.
+
+In the 133 MHz grade's configuration (7.5 ns) the stop run takes 8,547,475
+cycles and 235 s and passes, with the same counts. Every mutant that the
+shorter runs do not catch runs it as well, so the stop run is what the checks
+that repeat the runs now spend most of their time on.
+
+======================= ============================ ==========================
+sign-off check          ECO configuration, 3 runs    with the stop run
+======================= ============================ ==========================
+coverage                103 s                        268 s (base), 302 s (133)
+mutants                 281 s                        1,029 s (133)
+======================= ============================ ==========================
+
+The earlier figures are from a CI run of the ECO's configuration, and all of
+them were taken on a shared machine. The coverage figures are the same with the
+stop run, in both configurations.
 
 The sign-off coverage and mutant run of the ECO's configuration, with the
 release bench, the review cases and these three runs, passes: lines 95.5%
@@ -404,19 +450,36 @@ cycles and counts. The five draws hold 14 mutants in the new logic:
   buffer);
 - proved to change no output: 2 (the output register's flag without reset, and
   the same flag inverted where it loads from the FIFO head);
-- survived: 1, the stop of FILTER_SATURATED at 0xFFFF stuck open, so that
-  the count wraps to zero.
+- caught by the stop run, which came after these draws: 1, the stop of
+  FILTER_SATURATED at 0xFFFF stuck open, so that the count wraps to zero. It
+  survived the draws, whose runs never took the count above 257.
 
-The survivor cannot be reached at the ports in a run. FILTER_SATURATED gains at
-most 512 in a row, a row takes 65,536 cycles at four lanes, so the stop needs
-128 rows, 8.4 million cycles. For the same reason its bits 9 to 15 never rise in
-these runs (the largest value read is 257). The stop of VOXEL_SATURATED is
-caught.
+The stop run was seen to catch this mutant and a second one of the same stop,
+each made by hand in a copy of the RTL outside the sources and run through
+sign-off's bench check with the stop run alone. In the first the count steps on
+every event, with no stop. In the second the stop compare ignores bit 0, so
+that the count stops at 0xFFFE. The unchanged RTL passes the same run.
+
+=========================== ============ ============ =====================
+mutant                      1 event      100 events   in an event cycle
+                            past 0xFFFF  past 0xFFFF  at 0xFFFF
+=========================== ============ ============ =====================
+stop stuck open (wraps)     0x0000       0x0064       0x0066
+stop compare without bit 0  0xFFFE       0xFFFE       0xFFFE
+=========================== ============ ============ =====================
+
+The reads on the way up and the final comparison with the model pass in both,
+so each fails on exactly the three reads past the stop. Sign-off's mutant check
+of the 133 MHz configuration with the stop run draws no mutant in the counters.
+It catches 28 of 30 over all modules and 17 of 20 in control logic, and its
+five survivors are those of release 1.1 above.
+The stop of VOXEL_SATURATED is caught by the voxel run.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- FILTER_SATURATED at 0xFFFF and above 511, as above.
+- FILTER_SATURATED at 0xFFFF is reached in the stop run alone, with no
+  back-pressure and no reset while it is there.
 - The read at the end of ``rst_n`` was refused with 0xC2 in both resets of the
   rows run, because the node had not yet seen the compute side ready. The first
   read that the register file performs comes later and reads zero. RUN is clear
