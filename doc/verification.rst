@@ -248,8 +248,8 @@ The model flags a filtered sample when rnd(acc, GAIN) lies outside 16 bits and
 a new voxel value when old + cont lies outside 32 bits (plan and specification,
 sections "Ramp filter" and "Per-voxel pipeline"). Both case generators print
 the two counts of every case. ``model/gen_eco1_cases.py`` writes the ECO's
-cases into ``tests/cases/eco1`` of the patched copy when ``make eco1-tree``
-builds it, and adds three files to each case that the testbench reads. For the
+cases into ``tests/cases/eco1`` (committed with the generator, as the other
+cases are), and adds three files to each case that the testbench reads. For the
 review case rv_saturate it rebuilds the case as the review script does, and
 stops if the requests differ from the committed ones.
 
@@ -441,7 +441,7 @@ than the six changed ones is kept as written. Seeds 2 and 3 miss the bar over
 all modules (24 and 25 of 30), with every survivor outside the ECO's logic.
 These draws ran the testbench before its event monitor was changed to read
 the port models' counters, a change after which all three runs give the same
-cycles and counts. The five draws hold 14 mutants in the new logic:
+cycles and counts. The five draws and the stop run account for 15 mutants in the new logic:
 
 - caught by eco1_tb, whose runs were the first to fail: 11 (the increment of
   VOXEL_SATURATED and its enable 5, its stop at 0xFFFF 1, its clear value 2 and
