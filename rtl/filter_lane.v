@@ -4,7 +4,8 @@ module filter_lane (
     input  wire        scan_en,
     input  wire [15:0] sample,
     input  wire [15:0] tap,
-    input  wire        mul_enable,
+    input  wire        partial_enable,
+    input  wire        product_enable,
     input  wire        acc_enable,
     input  wire        acc_first,
     input  wire        hold_enable,
@@ -14,15 +15,23 @@ module filter_lane (
 );
 
     // CLOCK GATES
-    wire mul_clk;
+    wire partial_clk;
+    wire product_clk;
     wire acc_clk;
     wire hold_clk;
 
-    clock_gate u_mul_gate (
+    clock_gate u_partial_gate (
         .clk         (clk),
-        .enable      (mul_enable),
+        .enable      (partial_enable),
         .test_enable (scan_en),
-        .gated_clk   (mul_clk)
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_enable),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
     );
 
     clock_gate u_acc_gate (
@@ -39,14 +48,25 @@ module filter_lane (
         .gated_clk   (hold_clk)
     );
 
-    // PRODUCT
-    wire signed [16:0] sample_signed = {1'b0, sample};
-    wire signed [15:0] tap_signed = tap;
-    wire signed [31:0] product_full = sample_signed * tap_signed;
-    reg         [31:0] product;
+    // PARTIAL PRODUCTS
+    // The tap is split at bit 8: the low byte multiplies as unsigned and the
+    // high byte as signed, and each product fits 24 bits.
+    wire        [23:0] low_full = sample * tap[7:0];
+    wire signed [23:0] high_full = $signed({1'b0, sample}) * $signed(tap[15:8]);
+    reg         [23:0] partial_low;
+    reg         [23:0] partial_high;
 
-    always @(posedge mul_clk) begin
-        product <= product_full;
+    always @(posedge partial_clk) begin
+        partial_low  <= low_full;
+        partial_high <= high_full;
+    end
+
+    // PRODUCT
+    wire [23:0] product_top = partial_high + {8'd0, partial_low[23:8]};
+    reg  [31:0] product;
+
+    always @(posedge product_clk) begin
+        product <= {product_top, partial_low[7:0]};
     end
 
     // SPLIT ACCUMULATOR

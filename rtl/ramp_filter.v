@@ -84,6 +84,12 @@ module ramp_filter #(
     reg        operand_view_first;
     reg  [8:0] operand_position;
 
+    reg        partial_row;
+    reg        partial_first;
+    reg        partial_end;
+    reg        partial_last_group;
+    reg        partial_view_first;
+
     reg        product_row;
     reg        product_first;
     reg        product_end;
@@ -104,7 +110,7 @@ module ramp_filter #(
     wire issue_first = issue_valid & (issue_addr == 9'd511);
     wire issue_end = issue_valid & (issue_addr == 9'd0);
     wire issue_free = ~issue_valid | (issue_addr == 9'd0);
-    wire lanes_busy = issue_valid | read_row | return_row | operand_row | product_row;
+    wire lanes_busy = issue_valid | read_row | return_row | operand_row | partial_row | product_row;
     wire hold_empty = (hold_count == 4'd0);
 
     // A group that starts behind a running one needs an empty hold register
@@ -256,6 +262,11 @@ module ramp_filter #(
             operand_last_group <= 1'b0;
             operand_view_first <= 1'b0;
             operand_position   <= 9'd0;
+            partial_row        <= 1'b0;
+            partial_first      <= 1'b0;
+            partial_end        <= 1'b0;
+            partial_last_group <= 1'b0;
+            partial_view_first <= 1'b0;
             product_row        <= 1'b0;
             product_first      <= 1'b0;
             product_end        <= 1'b0;
@@ -285,11 +296,17 @@ module ramp_filter #(
                 end
             end
 
-            product_row        <= operand_row;
-            product_first      <= operand_first;
-            product_end        <= operand_end;
-            product_last_group <= operand_last_group;
-            product_view_first <= operand_view_first;
+            partial_row        <= operand_row;
+            partial_first      <= operand_first;
+            partial_end        <= operand_end;
+            partial_last_group <= operand_last_group;
+            partial_view_first <= operand_view_first;
+
+            product_row        <= partial_row;
+            product_first      <= partial_first;
+            product_end        <= partial_end;
+            product_last_group <= partial_last_group;
+            product_view_first <= partial_view_first;
 
             filt_done <= return_row & return_end & return_last_group;
         end
@@ -324,7 +341,7 @@ module ramp_filter #(
 
     // SAMPLE AND TAP CHAIN
     wire                chain_clk;
-    reg  [15:0]         sample;
+    wire [15:0]         sample_next = return_buffer ? ram1_a_dout : ram0_a_dout;
     wire [16*LANES-1:0] taps;
 
     clock_gate u_chain_gate (
@@ -333,10 +350,6 @@ module ramp_filter #(
         .test_enable (scan_en),
         .gated_clk   (chain_clk)
     );
-
-    always @(posedge chain_clk) begin
-        sample <= return_buffer ? ram1_a_dout : ram0_a_dout;
-    end
 
     assign taps[15:0] = kern_dout;
 
@@ -375,6 +388,10 @@ module ramp_filter #(
     endgenerate
 
     // LANES
+    // The product is formed over two stages (partial products, then their
+    // sum), and the accumulate enables follow it. The partial and product
+    // registers load only with a valid operand, so a lane that waits between
+    // groups keeps its last product out of the next group's sum.
     wire [42*LANES-1:0] holds;
     wire                hold_shift = ~hold_empty & out_room;
     wire                transfer = acc_full & hold_empty;
@@ -382,20 +399,30 @@ module ramp_filter #(
     generate
         for (j = 0; j < LANES; j = j + 1) begin : g_lane
             wire operand_active = ~(operand_last_group & (j < IDLE_LANES));
+            wire partial_active = ~(partial_last_group & (j < IDLE_LANES));
             wire product_active = ~(product_last_group & (j < IDLE_LANES));
 
+            // Each lane takes its own copy of the sample, which keeps the
+            // broadcast's fan-out out of the multiplier's cycle.
+            reg [15:0] sample;
+
+            always @(posedge chain_clk) begin
+                sample <= sample_next;
+            end
+
             filter_lane u_lane (
-                .clk         (clk),
-                .scan_en     (scan_en),
-                .sample      (sample),
-                .tap         (taps[16*j +: 16]),
-                .mul_enable  (operand_row & operand_active),
-                .acc_enable  (product_row & product_active),
-                .acc_first   (product_first),
-                .hold_enable (transfer | hold_shift),
-                .hold_load   (transfer),
-                .hold_in     ((j == 0) ? 42'd0 : holds[42*(j-1) +: 42]),
-                .hold_out    (holds[42*j +: 42])
+                .clk               (clk),
+                .scan_en           (scan_en),
+                .sample            (sample),
+                .tap               (taps[16*j +: 16]),
+                .partial_enable    (operand_row & operand_active),
+                .product_enable    (partial_row & partial_active),
+                .acc_enable        (product_row & product_active),
+                .acc_first         (product_first),
+                .hold_enable       (transfer | hold_shift),
+                .hold_load         (transfer),
+                .hold_in           ((j == 0) ? 42'd0 : holds[42*(j-1) +: 42]),
+                .hold_out          (holds[42*j +: 42])
             );
         end
     endgenerate
@@ -433,24 +460,32 @@ module ramp_filter #(
     filter_output #(
         .DEPTH (LANES)
     ) u_output (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .gain       (gain),
-        .in_valid   (hold_shift),
-        .in_sum     (holds[42*(LANES-1) +: 42]),
-        .in_first   (hold_view_first),
-        .in_last    (hold_last_group & (hold_count == 4'd1)),
-        .in_room    (out_room),
-        .busy       (out_busy),
-        .frow_valid (frow_valid),
-        .frow_ready (frow_ready),
-        .frow_data  (frow_data),
-        .frow_first (frow_first),
-        .frow_last  (frow_last),
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .gain           (gain),
+        .in_valid       (hold_shift),
+        .in_sum         (holds[42*(LANES-1) +: 42]),
+        .in_first       (hold_view_first),
+        .in_last        (hold_last_group & (hold_count == 4'd1)),
+        .in_room        (out_room),
+        .busy           (out_busy),
+        .frow_valid     (frow_valid),
+        .frow_ready     (frow_ready),
+        .frow_data      (frow_data),
+        .frow_first     (frow_first),
+        .frow_last      (frow_last),
         .saturated_sent (saturated_sent)
     );
 
-    assign filter_busy = row_open | lanes_busy | acc_full | ~hold_empty | out_busy;
+    // STOP CONDITION
+    // Kernel and CONFIG writes need the filter stopped: no row open or read in
+    // flight, idle lanes (no operand, partial product, product, sum or held
+    // result) and an empty output queue. The intake frees a filtered buffer at
+    // the end of the cycle in which its last sample is the lanes' operand, so
+    // no buffer is filtering while the filter is stopped.
+    wire lanes_idle = ~lanes_busy & ~acc_full & hold_empty;
+
+    assign filter_busy = row_open | ~lanes_idle | out_busy;
 
 endmodule

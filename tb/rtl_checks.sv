@@ -40,6 +40,54 @@ module check_filter_last_group (
     end
 endmodule
 
+// filter_lane: the product that a lane accumulates is the sample times the tap that it
+// took two cycles earlier, with the partial product and product loaded in the cycles
+// between, so the accumulate enable runs with the split product.
+module check_lane_product (
+    input wire        clk,
+    input wire [15:0] sample,
+    input wire [15:0] tap,
+    input wire        partial_enable,
+    input wire        product_enable,
+    input wire        acc_enable,
+    input wire [31:0] product
+);
+    bit        partial_loaded = 0;
+    bit        product_loaded = 0;
+    bit [31:0] partial_expected;
+    bit [31:0] product_expected;
+    initial $display("BENCH RTL check in %m: accumulated product from the operands two cycles earlier");
+    always @(posedge clk) begin
+        if (acc_enable && (!product_loaded || product !== product_expected))
+            $fatal(1, "product %08h accumulated, expected %08h (loaded in the cycle before %b)", product,
+                   product_expected, product_loaded);
+        product_loaded = product_enable && partial_loaded;
+        if (product_enable)
+            product_expected = partial_expected;
+        partial_loaded = partial_enable;
+        if (partial_enable)
+            partial_expected = 32'($signed({1'b0, sample}) * $signed(tap));
+    end
+endmodule
+
+// gudgeon: while the register file takes the filter as stopped for kernel and CONFIG
+// writes, no row buffer is filtering and the lanes hold no operand, partial product,
+// product, sum or held result.
+module check_filter_stop (
+    input wire clk,
+    input wire rst_n,
+    input wire stopped,
+    input wire filtering,
+    input wire lanes_active
+);
+    wire seen;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: no buffer filtering and idle lanes while stopped");
+    always @(posedge clk)
+        if (rst_n && seen && stopped && (filtering || lanes_active))
+            $fatal(1, "filter stopped with a buffer filtering %b and the lanes active %b", filtering, lanes_active);
+endmodule
+
 // intake_fit: S1 of 16 samples of at most 65535 with weights 0 to 15 stays below 2^23,
 // in the running sum and in the left capture.
 module check_fit_s1 (
@@ -816,6 +864,25 @@ bind ramp_filter check_filter_last_group u_check_last_group (
     .last_start       (last_start),
     .issue_valid      (issue_valid),
     .issue_last_group (issue_last_group)
+);
+
+bind filter_lane check_lane_product u_check_product (
+    .clk            (clk),
+    .sample         (sample),
+    .tap            (tap),
+    .partial_enable (partial_enable),
+    .product_enable (product_enable),
+    .acc_enable     (acc_enable),
+    .product        (product)
+);
+
+bind gudgeon check_filter_stop u_check_filter_stop (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .stopped      (u_regs.stopped),
+    .filtering    (u_intake.buffer_state[0] == 2'd3 || u_intake.buffer_state[1] == 2'd3),
+    .lanes_active (u_filter.operand_row || u_filter.partial_row || u_filter.product_row || u_filter.acc_full
+                   || u_filter.hold_count != 4'd0)
 );
 
 bind intake_fit check_fit_s1 u_check_s1 (
