@@ -11,7 +11,9 @@ module filter_lane (
     input  wire        hold_enable,
     input  wire        hold_load,
     input  wire [41:0] hold_in,
-    output wire [41:0] hold_out
+    input  wire        hold_negative_in,
+    output wire [41:0] hold_out,
+    output wire        hold_negative_out
 );
 
     // CLOCK GATES
@@ -91,12 +93,19 @@ module filter_lane (
     end
 
     // RESULT HOLD
+    // The sign of the sum is formed at the load, which keeps it off the
+    // output's rounding path. The pending carry can lift an all-ones high
+    // half to zero.
+    wire       acc_negative = acc_high[19] & ~(acc_carry & (&acc_high));
     reg [41:0] hold;
+    reg        hold_negative;
 
     always @(posedge hold_clk) begin
-        hold <= hold_load ? {acc_high, acc_low, acc_carry} : hold_in;
+        hold          <= hold_load ? {acc_high, acc_low, acc_carry} : hold_in;
+        hold_negative <= hold_load ? acc_negative : hold_negative_in;
     end
 
     assign hold_out = hold;
+    assign hold_negative_out = hold_negative;
 
 endmodule

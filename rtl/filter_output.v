@@ -8,6 +8,7 @@ module filter_output #(
     input  wire [4:0]  gain,
     input  wire        in_valid,
     input  wire [41:0] in_sum,
+    input  wire        in_negative,    // sign of in_sum
     input  wire        in_first,
     input  wire        in_last,
     output wire        in_room,
@@ -37,13 +38,12 @@ module filter_output #(
         end
     end
 
-    // SIGN AND LOW HALF
+    // LOW HALF
     // A negative sum takes a bias one below the half step, so that the
     // arithmetic shift afterwards rounds ties away from zero.
     wire [19:0] in_high = in_sum[41:22];
     wire [20:0] in_low = in_sum[21:1];
     wire        in_carry = in_sum[0];
-    wire        in_negative = in_high[19] & ~(in_carry & (&in_high));
     wire [20:0] in_bias = in_negative ? bias_below[20:0] : bias_half[20:0];
     wire [21:0] in_low_sum = {1'b0, in_low} + {1'b0, in_bias};
     wire [20:0] in_high_sum = {in_high[19], in_high} + {20'd0, in_carry};

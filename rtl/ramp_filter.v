@@ -393,6 +393,7 @@ module ramp_filter #(
     // registers load only with a valid operand, so a lane that waits between
     // groups keeps its last product out of the next group's sum.
     wire [42*LANES-1:0] holds;
+    wire [LANES-1:0]    negatives;
     wire                hold_shift = ~hold_empty & out_room;
     wire                transfer = acc_full & hold_empty;
 
@@ -422,7 +423,9 @@ module ramp_filter #(
                 .hold_enable       (transfer | hold_shift),
                 .hold_load         (transfer),
                 .hold_in           ((j == 0) ? 42'd0 : holds[42*(j-1) +: 42]),
-                .hold_out          (holds[42*j +: 42])
+                .hold_negative_in  ((j == 0) ? 1'b0 : negatives[j-1]),
+                .hold_out          (holds[42*j +: 42]),
+                .hold_negative_out (negatives[j])
             );
         end
     endgenerate
@@ -466,6 +469,7 @@ module ramp_filter #(
         .gain           (gain),
         .in_valid       (hold_shift),
         .in_sum         (holds[42*(LANES-1) +: 42]),
+        .in_negative    (negatives[LANES-1]),
         .in_first       (hold_view_first),
         .in_last        (hold_last_group & (hold_count == 4'd1)),
         .in_room        (out_room),

@@ -88,6 +88,24 @@ module check_filter_stop (
             $fatal(1, "filter stopped with a buffer filtering %b and the lanes active %b", filtering, lanes_active);
 endmodule
 
+// filter_output: the sign that comes from the lanes with a held sum is the sign of that
+// sum, whose high half takes the pending carry.
+module check_output_sign (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        in_valid,
+    input wire [41:0] in_sum,
+    input wire        in_negative
+);
+    wire        seen;
+    wire [20:0] high = {in_sum[41], in_sum[41:22]} + {20'd0, in_sum[0]};
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: sign of each held sum");
+    always @(posedge clk)
+        if (rst_n && seen && in_valid && in_negative !== high[20])
+            $fatal(1, "held sum %011h comes with the sign %b", in_sum, in_negative);
+endmodule
+
 // intake_fit: S1 of 16 samples of at most 65535 with weights 0 to 15 stays below 2^23,
 // in the running sum and in the left capture.
 module check_fit_s1 (
@@ -883,6 +901,14 @@ bind gudgeon check_filter_stop u_check_filter_stop (
     .filtering    (u_intake.buffer_state[0] == 2'd3 || u_intake.buffer_state[1] == 2'd3),
     .lanes_active (u_filter.operand_row || u_filter.partial_row || u_filter.product_row || u_filter.acc_full
                    || u_filter.hold_count != 4'd0)
+);
+
+bind filter_output check_output_sign u_check_sign (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_sum      (in_sum),
+    .in_negative (in_negative)
 );
 
 bind intake_fit check_fit_s1 u_check_s1 (
