@@ -5,6 +5,7 @@ module filter_lane (
     input  wire [15:0] sample,
     input  wire [15:0] tap,
     input  wire        partial_enable,
+    input  wire        pair_enable,
     input  wire        product_enable,
     input  wire        acc_enable,
     input  wire        acc_first,
@@ -18,6 +19,7 @@ module filter_lane (
 
     // CLOCK GATES
     wire partial_clk;
+    wire pair_clk;
     wire product_clk;
     wire acc_clk;
     wire hold_clk;
@@ -27,6 +29,13 @@ module filter_lane (
         .enable      (partial_enable),
         .test_enable (scan_en),
         .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
     );
 
     clock_gate u_product_gate (
@@ -50,46 +59,61 @@ module filter_lane (
         .gated_clk   (hold_clk)
     );
 
-    // PARTIAL PRODUCTS
-    // The tap is split at bit 8: the low byte multiplies as unsigned and the
-    // high byte as signed, and each product fits 24 bits.
-    wire        [23:0] low_full = sample * tap[7:0];
-    wire signed [23:0] high_full = $signed({1'b0, sample}) * $signed(tap[15:8]);
-    reg         [23:0] partial_low;
-    reg         [23:0] partial_high;
+    // BYTE PRODUCTS
+    // The sample and the tap are split into bytes and multiplied unsigned.
+    // The tap's sign is put back in the next stage, which takes the sample at
+    // the high byte's weight off for a negative tap.
+    reg [15:0] low_by_low;      // sample[7:0] x tap[7:0]
+    reg [15:0] low_by_high;     // sample[7:0] x tap[15:8]
+    reg [15:0] high_by_low;     // sample[15:8] x tap[7:0]
+    reg [15:0] high_by_high;    // sample[15:8] x tap[15:8]
+    reg [15:0] negative_sample;
 
     always @(posedge partial_clk) begin
-        partial_low  <= low_full;
-        partial_high <= high_full;
+        low_by_low      <= sample[7:0] * tap[7:0];
+        low_by_high     <= sample[7:0] * tap[15:8];
+        high_by_low     <= sample[15:8] * tap[7:0];
+        high_by_high    <= sample[15:8] * tap[15:8];
+        negative_sample <= tap[15] ? sample : 16'd0;
+    end
+
+    // PRODUCTS OF THE TAP BYTES
+    wire [15:0] low_top = high_by_low + {8'd0, low_by_low[15:8]};
+    wire [15:0] high_top = high_by_high + {8'd0, low_by_high[15:8]} - negative_sample;
+    reg  [23:0] pair_low;       // sample x tap[7:0]
+    reg  [23:0] pair_high;      // sample x tap[15:8], signed
+
+    always @(posedge pair_clk) begin
+        pair_low  <= {low_top, low_by_low[7:0]};
+        pair_high <= {high_top, low_by_high[7:0]};
     end
 
     // PRODUCT
-    wire [23:0] product_top = partial_high + {8'd0, partial_low[23:8]};
+    wire [23:0] product_top = pair_high + {8'd0, pair_low[23:8]};
     reg  [31:0] product;
 
     always @(posedge product_clk) begin
-        product <= {product_top, partial_low[7:0]};
+        product <= {product_top, pair_low[7:0]};
     end
 
     // SPLIT ACCUMULATOR
     // The low 21 bits and the high 20 bits add in the same cycle. The carry out
     // of the low half is registered and enters the high half one product later,
     // so the carry of the final product stays in acc_carry and travels with the sum.
+    // The first product of a group replaces the sum at the end of the cycle,
+    // which keeps the wide fan-out of acc_first off the start of the adders.
     reg  [20:0] acc_low;
     reg         acc_carry;
     reg  [19:0] acc_high;
 
-    wire [20:0] low_base = acc_first ? 21'd0 : acc_low;
-    wire [19:0] high_base = acc_first ? 20'd0 : acc_high;
-    wire [19:0] high_carry = {19'd0, acc_carry & ~acc_first};
     wire [19:0] product_high = {{9{product[31]}}, product[31:21]};
-    wire [21:0] low_sum = {1'b0, low_base} + {1'b0, product[20:0]};
-    wire [19:0] high_sum = high_base + product_high + high_carry;
+    wire [21:0] low_sum = {1'b0, acc_low} + {1'b0, product[20:0]};
+    wire [19:0] high_sum = acc_high + product_high + {19'd0, acc_carry};
 
     always @(posedge acc_clk) begin
-        acc_low   <= low_sum[20:0];
-        acc_carry <= low_sum[21];
-        acc_high  <= high_sum;
+        acc_low   <= acc_first ? product[20:0] : low_sum[20:0];
+        acc_carry <= ~acc_first & low_sum[21];
+        acc_high  <= acc_first ? product_high : high_sum;
     end
 
     // RESULT HOLD

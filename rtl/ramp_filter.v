@@ -84,11 +84,23 @@ module ramp_filter #(
     reg        operand_view_first;
     reg  [8:0] operand_position;
 
+    reg        factor_row;
+    reg        factor_first;
+    reg        factor_end;
+    reg        factor_last_group;
+    reg        factor_view_first;
+
     reg        partial_row;
     reg        partial_first;
     reg        partial_end;
     reg        partial_last_group;
     reg        partial_view_first;
+
+    reg        pair_row;
+    reg        pair_first;
+    reg        pair_end;
+    reg        pair_last_group;
+    reg        pair_view_first;
 
     reg        product_row;
     reg        product_first;
@@ -110,7 +122,8 @@ module ramp_filter #(
     wire issue_first = issue_valid & (issue_addr == 9'd511);
     wire issue_end = issue_valid & (issue_addr == 9'd0);
     wire issue_free = ~issue_valid | (issue_addr == 9'd0);
-    wire lanes_busy = issue_valid | read_row | return_row | operand_row | partial_row | product_row;
+    wire lanes_busy = issue_valid | read_row | return_row | operand_row | factor_row | partial_row | pair_row |
+                      product_row;
     wire hold_empty = (hold_count == 4'd0);
 
     // A group that starts behind a running one needs an empty hold register
@@ -262,11 +275,21 @@ module ramp_filter #(
             operand_last_group <= 1'b0;
             operand_view_first <= 1'b0;
             operand_position   <= 9'd0;
+            factor_row         <= 1'b0;
+            factor_first       <= 1'b0;
+            factor_end         <= 1'b0;
+            factor_last_group  <= 1'b0;
+            factor_view_first  <= 1'b0;
             partial_row        <= 1'b0;
             partial_first      <= 1'b0;
             partial_end        <= 1'b0;
             partial_last_group <= 1'b0;
             partial_view_first <= 1'b0;
+            pair_row           <= 1'b0;
+            pair_first         <= 1'b0;
+            pair_end           <= 1'b0;
+            pair_last_group    <= 1'b0;
+            pair_view_first    <= 1'b0;
             product_row        <= 1'b0;
             product_first      <= 1'b0;
             product_end        <= 1'b0;
@@ -296,17 +319,29 @@ module ramp_filter #(
                 end
             end
 
-            partial_row        <= operand_row;
-            partial_first      <= operand_first;
-            partial_end        <= operand_end;
-            partial_last_group <= operand_last_group;
-            partial_view_first <= operand_view_first;
+            factor_row         <= operand_row;
+            factor_first       <= operand_first;
+            factor_end         <= operand_end;
+            factor_last_group  <= operand_last_group;
+            factor_view_first  <= operand_view_first;
 
-            product_row        <= partial_row;
-            product_first      <= partial_first;
-            product_end        <= partial_end;
-            product_last_group <= partial_last_group;
-            product_view_first <= partial_view_first;
+            partial_row        <= factor_row;
+            partial_first      <= factor_first;
+            partial_end        <= factor_end;
+            partial_last_group <= factor_last_group;
+            partial_view_first <= factor_view_first;
+
+            pair_row           <= partial_row;
+            pair_first         <= partial_first;
+            pair_end           <= partial_end;
+            pair_last_group    <= partial_last_group;
+            pair_view_first    <= partial_view_first;
+
+            product_row        <= pair_row;
+            product_first      <= pair_first;
+            product_end        <= pair_end;
+            product_last_group <= pair_last_group;
+            product_view_first <= pair_view_first;
 
             filt_done <= return_row & return_end & return_last_group;
         end
@@ -339,26 +374,48 @@ module ramp_filter #(
         end
     endgenerate
 
-    // SAMPLE AND TAP CHAIN
+    // SAMPLE
+    wire       sample_clk;
+    reg [15:0] sample;
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (return_row),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always @(posedge sample_clk) begin
+        sample <= return_buffer ? ram1_a_dout : ram0_a_dout;
+    end
+
+    // TAP CHAIN
+    // The taps are registered one stage behind the operands, as the lanes'
+    // factors. Lane 0's tap then comes from a register by the lanes rather
+    // than from the kernel SRAM's output register, and the last fill tap of
+    // a row is in place one cycle before the next row loads it.
     wire                chain_clk;
-    wire [15:0]         sample_next = return_buffer ? ram1_a_dout : ram0_a_dout;
+    reg  [15:0]         kernel_tap;
     wire [16*LANES-1:0] taps;
 
     clock_gate u_chain_gate (
         .clk         (clk),
-        .enable      (return_row),
+        .enable      (operand_row),
         .test_enable (scan_en),
         .gated_clk   (chain_clk)
     );
 
-    assign taps[15:0] = kern_dout;
+    always @(posedge chain_clk) begin
+        kernel_tap <= kern_dout;
+    end
+
+    assign taps[15:0] = kernel_tap;
 
     generate
         for (j = 1; j < LANES; j = j + 1) begin : g_tap
             wire        fill_clk;
             reg  [15:0] fill;
             reg  [15:0] tap;
-            wire [15:0] start_tap;
 
             clock_gate u_fill_gate (
                 .clk         (clk),
@@ -371,16 +428,8 @@ module ramp_filter #(
                 fill <= kern_dout;
             end
 
-            // With no idle lane the last fill tap is read in the last cycle of
-            // the row, at the edge that starts the next row, so it is bypassed.
-            if (IDLE_LANES == 0 && j == LANES - 1) begin : g_bypass
-                assign start_tap = capture[j] ? kern_dout : fill;
-            end else begin : g_direct
-                assign start_tap = fill;
-            end
-
             always @(posedge chain_clk) begin
-                tap <= return_first ? start_tap : taps[16*(j-1) +: 16];
+                tap <= operand_first ? fill : taps[16*(j-1) +: 16];
             end
 
             assign taps[16*j +: 16] = tap;
@@ -388,10 +437,11 @@ module ramp_filter #(
     endgenerate
 
     // LANES
-    // The product is formed over two stages (partial products, then their
-    // sum), and the accumulate enables follow it. The partial and product
-    // registers load only with a valid operand, so a lane that waits between
-    // groups keeps its last product out of the next group's sum.
+    // The product is formed over three stages from the factor registers (byte
+    // products, the products of the two tap bytes, their sum), and the
+    // accumulate enables follow it. Each stage loads only with a valid input,
+    // so a lane that waits between groups keeps its last product out of the
+    // next group's sum.
     wire [42*LANES-1:0] holds;
     wire [LANES-1:0]    negatives;
     wire                hold_shift = ~hold_empty & out_room;
@@ -399,25 +449,27 @@ module ramp_filter #(
 
     generate
         for (j = 0; j < LANES; j = j + 1) begin : g_lane
-            wire operand_active = ~(operand_last_group & (j < IDLE_LANES));
+            wire factor_active = ~(factor_last_group & (j < IDLE_LANES));
             wire partial_active = ~(partial_last_group & (j < IDLE_LANES));
+            wire pair_active = ~(pair_last_group & (j < IDLE_LANES));
             wire product_active = ~(product_last_group & (j < IDLE_LANES));
 
             // Each lane takes its own copy of the sample, which keeps the
             // broadcast's fan-out out of the multiplier's cycle.
-            reg [15:0] sample;
+            reg [15:0] lane_sample;
 
             always @(posedge chain_clk) begin
-                sample <= sample_next;
+                lane_sample <= sample;
             end
 
             filter_lane u_lane (
                 .clk               (clk),
                 .scan_en           (scan_en),
-                .sample            (sample),
+                .sample            (lane_sample),
                 .tap               (taps[16*j +: 16]),
-                .partial_enable    (operand_row & operand_active),
-                .product_enable    (partial_row & partial_active),
+                .partial_enable    (factor_row & factor_active),
+                .pair_enable       (partial_row & partial_active),
+                .product_enable    (pair_row & pair_active),
                 .acc_enable        (product_row & product_active),
                 .acc_first         (product_first),
                 .hold_enable       (transfer | hold_shift),
@@ -483,11 +535,11 @@ module ramp_filter #(
     );
 
     // STOP CONDITION
-    // Kernel and CONFIG writes need the filter stopped: no row open or read in
-    // flight, idle lanes (no operand, partial product, product, sum or held
-    // result) and an empty output queue. The intake frees a filtered buffer at
-    // the end of the cycle in which its last sample is the lanes' operand, so
-    // no buffer is filtering while the filter is stopped.
+    // Kernel and CONFIG writes need the filter stopped: no row open or read
+    // in flight, idle lanes (no operand, factor, partial product, product,
+    // sum or held result) and an empty output queue. The intake frees a
+    // filtered buffer at the end of the cycle in which its last sample is the
+    // lanes' operand, so no buffer is filtering while the filter is stopped.
     wire lanes_idle = ~lanes_busy & ~acc_full & hold_empty;
 
     assign filter_busy = row_open | ~lanes_idle | out_busy;

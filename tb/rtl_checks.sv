@@ -41,29 +41,35 @@ module check_filter_last_group (
 endmodule
 
 // filter_lane: the product that a lane accumulates is the sample times the tap that it
-// took two cycles earlier, with the partial product and product loaded in the cycles
+// took three cycles earlier, with each stage of the product loaded in the cycles
 // between, so the accumulate enable runs with the split product.
 module check_lane_product (
     input wire        clk,
     input wire [15:0] sample,
     input wire [15:0] tap,
     input wire        partial_enable,
+    input wire        pair_enable,
     input wire        product_enable,
     input wire        acc_enable,
     input wire [31:0] product
 );
     bit        partial_loaded = 0;
+    bit        pair_loaded = 0;
     bit        product_loaded = 0;
     bit [31:0] partial_expected;
+    bit [31:0] pair_expected;
     bit [31:0] product_expected;
-    initial $display("BENCH RTL check in %m: accumulated product from the operands two cycles earlier");
+    initial $display("BENCH RTL check in %m: accumulated product from the operands three cycles earlier");
     always @(posedge clk) begin
         if (acc_enable && (!product_loaded || product !== product_expected))
             $fatal(1, "product %08h accumulated, expected %08h (loaded in the cycle before %b)", product,
                    product_expected, product_loaded);
-        product_loaded = product_enable && partial_loaded;
+        product_loaded = product_enable && pair_loaded;
         if (product_enable)
-            product_expected = partial_expected;
+            product_expected = pair_expected;
+        pair_loaded = pair_enable && partial_loaded;
+        if (pair_enable)
+            pair_expected = partial_expected;
         partial_loaded = partial_enable;
         if (partial_enable)
             partial_expected = 32'($signed({1'b0, sample}) * $signed(tap));
@@ -71,8 +77,8 @@ module check_lane_product (
 endmodule
 
 // gudgeon: while the register file takes the filter as stopped for kernel and CONFIG
-// writes, no row buffer is filtering and the lanes hold no operand, partial product,
-// product, sum or held result.
+// writes, no row buffer is filtering and the lanes hold no operand, factor, partial
+// product, product, sum or held result.
 module check_filter_stop (
     input wire clk,
     input wire rst_n,
@@ -889,6 +895,7 @@ bind filter_lane check_lane_product u_check_product (
     .sample         (sample),
     .tap            (tap),
     .partial_enable (partial_enable),
+    .pair_enable    (pair_enable),
     .product_enable (product_enable),
     .acc_enable     (acc_enable),
     .product        (product)
@@ -899,8 +906,8 @@ bind gudgeon check_filter_stop u_check_filter_stop (
     .rst_n        (core_rst_n),
     .stopped      (u_regs.stopped),
     .filtering    (u_intake.buffer_state[0] == 2'd3 || u_intake.buffer_state[1] == 2'd3),
-    .lanes_active (u_filter.operand_row || u_filter.partial_row || u_filter.product_row || u_filter.acc_full
-                   || u_filter.hold_count != 4'd0)
+    .lanes_active (u_filter.operand_row || u_filter.factor_row || u_filter.partial_row || u_filter.pair_row
+                   || u_filter.product_row || u_filter.acc_full || u_filter.hold_count != 4'd0)
 );
 
 bind filter_output check_output_sign u_check_sign (
