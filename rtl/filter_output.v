@@ -38,44 +38,74 @@ module filter_output #(
         end
     end
 
-    // LOW HALF
+    // BIASED SUM
     // A negative sum takes a bias one below the half step, so that the
-    // arithmetic shift afterwards rounds ties away from zero.
+    // arithmetic shift afterwards rounds ties away from zero. The biased sum
+    // is formed in three slices of 14 bits, one a stage, each with the carry
+    // of the slice below. The pending carry of the lanes' split sum enters the
+    // sum's top half in the first stage.
     wire [19:0] in_high = in_sum[41:22];
     wire [20:0] in_low = in_sum[21:1];
     wire        in_carry = in_sum[0];
-    wire [20:0] in_bias = in_negative ? bias_below[20:0] : bias_half[20:0];
-    wire [21:0] in_low_sum = {1'b0, in_low} + {1'b0, in_bias};
-    wire [20:0] in_high_sum = {in_high[19], in_high} + {20'd0, in_carry};
+    wire [20:0] in_top = {in_high[19], in_high} + {20'd0, in_carry};
+    wire [30:0] in_bias = in_negative ? bias_below : bias_half;
+    wire [14:0] in_slice = {1'b0, in_low[13:0]} + {1'b0, in_bias[13:0]};
 
-    reg         partial_valid;
-    reg         partial_first;
-    reg         partial_last;
-    reg         partial_negative;
-    reg  [20:0] partial_low;
-    reg         partial_carry;
-    reg  [20:0] partial_high;
+    reg         low_valid;
+    reg         low_first;
+    reg         low_last;
+    reg         low_negative;
+    reg  [13:0] low_slice;
+    reg         low_carry;
+    reg  [27:0] low_rest;       // bits 41:14 of the sum
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            partial_valid <= 1'b0;
+            low_valid <= 1'b0;
         end else begin
-            partial_valid <= in_valid;
+            low_valid <= in_valid;
         end
     end
 
     always @(posedge clk) begin
-        partial_first    <= in_first;
-        partial_last     <= in_last;
-        partial_negative <= in_negative;
-        partial_low      <= in_low_sum[20:0];
-        partial_carry    <= in_low_sum[21];
-        partial_high     <= in_high_sum;
+        low_first    <= in_first;
+        low_last     <= in_last;
+        low_negative <= in_negative;
+        low_slice    <= in_slice[13:0];
+        low_carry    <= in_slice[14];
+        low_rest     <= {in_top, in_low[20:14]};
     end
 
-    // HIGH HALF
-    wire [9:0]  partial_bias = partial_negative ? bias_below[30:21] : bias_half[30:21];
-    wire [20:0] partial_high_sum = partial_high + {11'd0, partial_bias} + {20'd0, partial_carry};
+    wire [30:0] low_bias = low_negative ? bias_below : bias_half;
+    wire [14:0] low_next = {1'b0, low_rest[13:0]} + {1'b0, low_bias[27:14]} + {14'd0, low_carry};
+
+    reg         middle_valid;
+    reg         middle_first;
+    reg         middle_last;
+    reg         middle_negative;
+    reg  [27:0] middle_slices;
+    reg         middle_carry;
+    reg  [13:0] middle_rest;    // bits 41:28 of the sum
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            middle_valid <= 1'b0;
+        end else begin
+            middle_valid <= low_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        middle_first    <= low_first;
+        middle_last     <= low_last;
+        middle_negative <= low_negative;
+        middle_slices   <= {low_next[13:0], low_slice};
+        middle_carry    <= low_next[14];
+        middle_rest     <= low_rest[27:14];
+    end
+
+    wire [30:0] middle_bias = middle_negative ? bias_below : bias_half;
+    wire [13:0] middle_next = middle_rest + {11'd0, middle_bias[30:28]} + {13'd0, middle_carry};
 
     reg         biased_valid;
     reg         biased_first;
@@ -86,14 +116,14 @@ module filter_output #(
         if (!rst_n) begin
             biased_valid <= 1'b0;
         end else begin
-            biased_valid <= partial_valid;
+            biased_valid <= middle_valid;
         end
     end
 
     always @(posedge clk) begin
-        biased_first <= partial_first;
-        biased_last  <= partial_last;
-        biased_value <= {partial_high_sum, partial_low};
+        biased_first <= middle_first;
+        biased_last  <= middle_last;
+        biased_value <= {middle_next, middle_slices};
     end
 
     // SHIFT AND SATURATE
@@ -107,7 +137,7 @@ module filter_output #(
     reg  [POINTER_BITS-1:0] write_pointer;
     reg  [POINTER_BITS-1:0] read_pointer;
     reg  [3:0]              fifo_count;
-    reg  [3:0]              queue_count;    // stages 1 and 2 plus the FIFO
+    reg  [3:0]              queue_count;    // rounding stages plus the FIFO
     reg                     skid_valid;
     wire [19*SLOTS-1:0]     entries;
     wire [18:0]             head = entries[19*read_pointer +: 19];

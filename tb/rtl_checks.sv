@@ -112,6 +112,52 @@ module check_output_sign (
             $fatal(1, "held sum %011h comes with the sign %b", in_sum, in_negative);
 endmodule
 
+// filter_output: each result written into the output FIFO is sat16(rnd(acc, GAIN)) of
+// the held sum that entered the rounding stages, with its saturation flag.
+module check_output_rounding (
+    input wire        clk,
+    input wire        rst_n,
+    input wire [4:0]  gain_shift,
+    input wire        in_valid,
+    input wire [41:0] in_sum,
+    input wire        written,
+    input wire [18:0] result
+);
+    logic [16:0] expected [$];
+    wire         seen;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: each result is the rounded and saturated held sum");
+
+    function automatic logic [16:0] rounded(logic [41:0] sum, int gain);
+        longint value;
+        value = (longint'($signed(sum[41:22])) + longint'(sum[0])) * 64'sd2097152 + longint'(sum[21:1]);
+        if (gain > 0)
+            value = (value + (64'sd1 <<< (gain - 1)) - (value < 0 ? 64'sd1 : 64'sd0)) >>> gain;
+        if (value > 32767)
+            return {1'b1, 16'h7FFF};
+        if (value < -32768)
+            return {1'b1, 16'h8000};
+        return {1'b0, value[15:0]};
+    endfunction
+
+    always @(posedge clk) begin
+        if (!rst_n || !seen) begin
+            expected.delete();
+        end else begin
+            if (written) begin
+                if (expected.size() == 0)
+                    $fatal(1, "result %05h written with no held sum in the rounding stages", result);
+                else if ({result[18], result[15:0]} !== expected[0])
+                    $fatal(1, "result %05h written, expected %05h", {result[18], result[15:0]}, expected[0]);
+                else
+                    void'(expected.pop_front());
+            end
+            if (in_valid)
+                expected.push_back(rounded(in_sum, gain_shift));
+        end
+    end
+endmodule
+
 // intake_fit: S1 of 16 samples of at most 65535 with weights 0 to 15 stays below 2^23,
 // in the running sum and in the left capture.
 module check_fit_s1 (
@@ -916,6 +962,16 @@ bind filter_output check_output_sign u_check_sign (
     .in_valid    (in_valid),
     .in_sum      (in_sum),
     .in_negative (in_negative)
+);
+
+bind filter_output check_output_rounding u_check_rounding (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .gain_shift (gain_shift),
+    .in_valid   (in_valid),
+    .in_sum     (in_sum),
+    .written    (biased_valid),
+    .result     (result)
 );
 
 bind intake_fit check_fit_s1 u_check_s1 (
