@@ -15,6 +15,8 @@ module intake_mac (
 
     // CLOCK GATE
     reg        held_valid;
+    reg        partial_valid;
+    reg        pair_valid;
     reg        sum_valid;
     reg  [2:0] carry;
 
@@ -22,7 +24,7 @@ module intake_mac (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (issue | held_valid | sum_valid | (|carry)),
+        .enable      (issue | held_valid | partial_valid | pair_valid | sum_valid | (|carry)),
         .test_enable (scan_en),
         .gated_clk   (mac_clk)
     );
@@ -50,7 +52,68 @@ module intake_mac (
         held_b      <= factor_b;
     end
 
+    // BYTE PRODUCTS
+    // The factors' bytes multiply unsigned, with a = a_u - 2^17 a[16] for the
+    // unsigned a_u of the same bits. Modulo 2^34 the product is then a_u b_u
+    // less 2^17 times the correction, b_u for a negative a plus a_u for a
+    // negative b.
+    reg        partial_clear;
+    reg        partial_negate;
+    reg [1:0]  partial_shift;
+    reg [15:0] low_by_low;      // a[7:0] x b[7:0]
+    reg [16:0] low_by_high;     // a[7:0] x b[16:8]
+    reg [16:0] high_by_low;     // a[16:8] x b[7:0]
+    reg [17:0] high_by_high;    // a[16:8] x b[16:8]
+    reg [16:0] correction;      // modulo 2^17
+
+    always @(posedge mac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+        end else begin
+            partial_valid <= held_valid;
+        end
+    end
+
+    always @(posedge mac_clk) begin
+        partial_clear  <= held_clear;
+        partial_negate <= held_negate;
+        partial_shift  <= held_shift;
+        low_by_low     <= held_a[7:0] * held_b[7:0];
+        low_by_high    <= held_a[7:0] * held_b[16:8];
+        high_by_low    <= held_a[16:8] * held_b[7:0];
+        high_by_high   <= held_a[16:8] * held_b[16:8];
+        correction     <= (held_a[16] ? held_b[16:0] : 17'd0) + (held_b[16] ? held_a[16:0] : 17'd0);
+    end
+
+    // PRODUCTS OF THE BYTES OF B
+    wire [16:0] low_top = high_by_low + {9'd0, low_by_low[15:8]};
+    wire [17:0] high_top = high_by_high + {9'd0, low_by_high[16:8]} - {correction, 1'b0};
+
+    reg        pair_clear;
+    reg        pair_negate;
+    reg [1:0]  pair_shift;
+    reg [24:0] pair_low;        // a_u x b[7:0]
+    reg [25:0] pair_high;       // a_u x b[16:8] less 2^9 x correction, modulo 2^26
+
+    always @(posedge mac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= partial_valid;
+        end
+    end
+
+    always @(posedge mac_clk) begin
+        pair_clear  <= partial_clear;
+        pair_negate <= partial_negate;
+        pair_shift  <= partial_shift;
+        pair_low    <= {low_top, low_by_low[7:0]};
+        pair_high   <= {high_top, low_by_high[7:0]};
+    end
+
     // PRODUCT STAGE
+    wire [25:0] product_top = pair_high + {9'd0, pair_low[24:8]};
+
     reg               sum_clear;
     reg               sum_negate;
     reg        [1:0]  sum_shift;
@@ -60,15 +123,15 @@ module intake_mac (
         if (!rst_n) begin
             sum_valid <= 1'b0;
         end else begin
-            sum_valid <= held_valid;
+            sum_valid <= pair_valid;
         end
     end
 
     always @(posedge mac_clk) begin
-        sum_clear  <= held_clear;
-        sum_negate <= held_negate;
-        sum_shift  <= held_shift;
-        product    <= held_a * held_b;
+        sum_clear  <= pair_clear;
+        sum_negate <= pair_negate;
+        sum_shift  <= pair_shift;
+        product    <= {product_top, pair_low[7:0]};
     end
 
     // ACCUMULATOR
@@ -123,6 +186,6 @@ module intake_mac (
     end
 
     assign acc  = {chunk[3], chunk[2], chunk[1], chunk[0]};
-    assign idle = ~held_valid & ~sum_valid & ~(|carry);
+    assign idle = ~held_valid & ~partial_valid & ~pair_valid & ~sum_valid & ~(|carry);
 
 endmodule
