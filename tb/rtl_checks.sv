@@ -40,6 +40,124 @@ module check_filter_last_group (
     end
 endmodule
 
+// filter_lane: the product that a lane accumulates is the sample times the tap that it
+// took three cycles earlier, with each stage of the product loaded in the cycles
+// between, so the accumulate enable runs with the split product.
+module check_lane_product (
+    input wire        clk,
+    input wire [15:0] sample,
+    input wire [15:0] tap,
+    input wire        partial_enable,
+    input wire        pair_enable,
+    input wire        product_enable,
+    input wire        acc_enable,
+    input wire [31:0] product
+);
+    bit        partial_loaded = 0;
+    bit        pair_loaded = 0;
+    bit        product_loaded = 0;
+    bit [31:0] partial_expected;
+    bit [31:0] pair_expected;
+    bit [31:0] product_expected;
+    initial $display("BENCH RTL check in %m: accumulated product from the operands three cycles earlier");
+    always @(posedge clk) begin
+        if (acc_enable && (!product_loaded || product !== product_expected))
+            $fatal(1, "product %08h accumulated, expected %08h (loaded in the cycle before %b)", product,
+                   product_expected, product_loaded);
+        product_loaded = product_enable && pair_loaded;
+        if (product_enable)
+            product_expected = pair_expected;
+        pair_loaded = pair_enable && partial_loaded;
+        if (pair_enable)
+            pair_expected = partial_expected;
+        partial_loaded = partial_enable;
+        if (partial_enable)
+            partial_expected = 32'($signed({1'b0, sample}) * $signed(tap));
+    end
+endmodule
+
+// gudgeon: while the register file takes the filter as stopped for kernel and CONFIG
+// writes, no row buffer is filtering and the lanes hold no operand, factor, partial
+// product, product, sum or held result.
+module check_filter_stop (
+    input wire clk,
+    input wire rst_n,
+    input wire stopped,
+    input wire filtering,
+    input wire lanes_active
+);
+    wire seen;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: no buffer filtering and idle lanes while stopped");
+    always @(posedge clk)
+        if (rst_n && seen && stopped && (filtering || lanes_active))
+            $fatal(1, "filter stopped with a buffer filtering %b and the lanes active %b", filtering, lanes_active);
+endmodule
+
+// filter_output: the sign that comes from the lanes with a held sum is the sign of that
+// sum, whose high half takes the pending carry.
+module check_output_sign (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        in_valid,
+    input wire [41:0] in_sum,
+    input wire        in_negative
+);
+    wire        seen;
+    wire [20:0] high = {in_sum[41], in_sum[41:22]} + {20'd0, in_sum[0]};
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: sign of each held sum");
+    always @(posedge clk)
+        if (rst_n && seen && in_valid && in_negative !== high[20])
+            $fatal(1, "held sum %011h comes with the sign %b", in_sum, in_negative);
+endmodule
+
+// filter_output: each result written into the output FIFO is sat16(rnd(acc, GAIN)) of
+// the held sum that entered the rounding stages, with its saturation flag.
+module check_output_rounding (
+    input wire        clk,
+    input wire        rst_n,
+    input wire [4:0]  gain_shift,
+    input wire        in_valid,
+    input wire [41:0] in_sum,
+    input wire        written,
+    input wire [18:0] result
+);
+    logic [16:0] expected [$];
+    wire         seen;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: each result is the rounded and saturated held sum");
+
+    function automatic logic [16:0] rounded(logic [41:0] sum, int gain);
+        longint value;
+        value = (longint'($signed(sum[41:22])) + longint'(sum[0])) * 64'sd2097152 + longint'(sum[21:1]);
+        if (gain > 0)
+            value = (value + (64'sd1 <<< (gain - 1)) - (value < 0 ? 64'sd1 : 64'sd0)) >>> gain;
+        if (value > 32767)
+            return {1'b1, 16'h7FFF};
+        if (value < -32768)
+            return {1'b1, 16'h8000};
+        return {1'b0, value[15:0]};
+    endfunction
+
+    always @(posedge clk) begin
+        if (!rst_n || !seen) begin
+            expected.delete();
+        end else begin
+            if (written) begin
+                if (expected.size() == 0)
+                    $fatal(1, "result %05h written with no held sum in the rounding stages", result);
+                else if ({result[18], result[15:0]} !== expected[0])
+                    $fatal(1, "result %05h written, expected %05h", {result[18], result[15:0]}, expected[0]);
+                else
+                    void'(expected.pop_front());
+            end
+            if (in_valid)
+                expected.push_back(rounded(in_sum, gain_shift));
+        end
+    end
+endmodule
+
 // intake_fit: S1 of 16 samples of at most 65535 with weights 0 to 15 stays below 2^23,
 // in the running sum and in the left capture.
 module check_fit_s1 (
@@ -816,6 +934,44 @@ bind ramp_filter check_filter_last_group u_check_last_group (
     .last_start       (last_start),
     .issue_valid      (issue_valid),
     .issue_last_group (issue_last_group)
+);
+
+bind filter_lane check_lane_product u_check_product (
+    .clk            (clk),
+    .sample         (sample),
+    .tap            (tap),
+    .partial_enable (partial_enable),
+    .pair_enable    (pair_enable),
+    .product_enable (product_enable),
+    .acc_enable     (acc_enable),
+    .product        (product)
+);
+
+bind gudgeon check_filter_stop u_check_filter_stop (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .stopped      (u_regs.stopped),
+    .filtering    (u_intake.buffer_state[0] == 2'd3 || u_intake.buffer_state[1] == 2'd3),
+    .lanes_active (u_filter.operand_row || u_filter.factor_row || u_filter.partial_row || u_filter.pair_row
+                   || u_filter.product_row || u_filter.acc_full || u_filter.hold_count != 4'd0)
+);
+
+bind filter_output check_output_sign u_check_sign (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_sum      (in_sum),
+    .in_negative (in_negative)
+);
+
+bind filter_output check_output_rounding u_check_rounding (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .gain_shift (gain_shift),
+    .in_valid   (in_valid),
+    .in_sum     (in_sum),
+    .written    (biased_valid),
+    .result     (result)
 );
 
 bind intake_fit check_fit_s1 u_check_s1 (
