@@ -30,9 +30,9 @@ module gather_pipe (
     output wire [19:0] out_cont
 );
 
-    localparam STAGES = 14;
-    localparam READ   = 7;               // band read issued from this stage
-    localparam CATCH  = 9;               // band data taken from the wrappers here
+    localparam STAGES = 15;
+    localparam READ   = 8;               // band read issued from this stage
+    localparam CATCH  = 10;              // band data taken from the wrappers here
 
     // STAGE CONTROL
     wire advance = ~stall;
@@ -77,8 +77,8 @@ module gather_pipe (
     // CARRIED FIELDS
     wire [23:0] coord_0;
     wire [23:0] coord_3;
-    wire [1:0]  sram_7;
-    wire [1:0]  sram_9;
+    wire [1:0]  sram_read;
+    wire [1:0]  sram_catch;
     wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
 
     gather_pipe_delay #(
@@ -111,19 +111,19 @@ module gather_pipe (
     gather_pipe_delay #(
         .WIDTH (2),
         .DEPTH (READ + 1)
-    ) u_sram_7 (
+    ) u_sram_read (
         .stage_clk (stage_clk[READ:0]),
         .data_in   (view_base_low + vox_pass[1:0]),
-        .data_out  (sram_7)
+        .data_out  (sram_read)
     );
 
     gather_pipe_delay #(
         .WIDTH (2),
         .DEPTH (CATCH - READ)
-    ) u_sram_9 (
+    ) u_sram_catch (
         .stage_clk (stage_clk[CATCH:READ+1]),
-        .data_in   (sram_7),
-        .data_out  (sram_9)
+        .data_in   (sram_read),
+        .data_out  (sram_catch)
     );
 
     generate
@@ -237,53 +237,76 @@ module gather_pipe (
         row_5 <= detector_4[51:27];
     end
 
+    // RECIPROCAL PRODUCTS
+    // U*rW and V*rW are registered as products with the low and high bytes
+    // of rW and summed in the next stage.
+    wire [7:0] recip_high = {1'b1, recip_5[14:8]};
+    wire [7:0] recip_low  = recip_5[7:0];
+
+    reg signed [34:0] col_high_6;
+    reg signed [34:0] col_low_6;
+    reg        [32:0] row_high_6;
+    reg        [32:0] row_low_6;
+    reg               on_range_6;
+    reg        [14:0] recip_6;
+
+    always @(posedge stage_clk[6]) begin
+        col_high_6 <= $signed(col_5) * $signed({1'b0, recip_high});
+        col_low_6  <= $signed(col_5) * $signed({1'b0, recip_low});
+        row_high_6 <= row_5 * recip_high;
+        row_low_6  <= row_5 * recip_low;
+        on_range_6 <= on_range_5;
+        recip_6    <= recip_5;
+    end
+
     // DETECTOR COORDINATES
     // u = rnd(U*rW, 24) and t = v - 256*r each come from one sum with the
     // rounding constant, and fv is clamped from t at once because it is the
-    // only reader of v.
-    wire [7:0] pass_5 = pass[8*5 +: 8];
+    // only reader of v. The high product is negative exactly when U is,
+    // because the high byte of rW is at least 128.
+    wire [7:0] pass_6       = pass[8*6 +: 8];
+    wire       col_negative = col_high_6[34];
 
-    wire signed [16:0] recip_signed = {2'b01, recip_5};
-    wire signed [43:0] u_round      = $signed({20'd0, ~col_5[26], {23{col_5[26]}}});
-    wire signed [43:0] t_round      = $signed({20'd0, 24'h800000}) - $signed({4'd0, pass_5, 32'd0});
+    wire [43:0] u_round = {20'd0, ~col_negative, {23{col_negative}}};
+    wire [43:0] t_round = {20'd0, 24'h800000} - {4'd0, pass_6, 32'd0};
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [43:0] u_sum = $signed(col_5) * recip_signed + u_round;
-    wire signed [43:0] t_sum = $signed({1'b0, row_5}) * recip_signed + t_round;
+    wire [43:0] u_sum = {col_high_6[34], col_high_6, 8'd0} + {{9{col_high_6[34]}}, col_low_6} + u_round;
+    wire [43:0] t_sum = {3'd0, row_high_6, 8'd0} + {11'd0, row_low_6} + t_round;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [7:0] frac_v = t_sum[43] ? 8'd0 : (|t_sum[42:32]) ? 8'd255 : t_sum[31:24];
 
-    reg [8:0]  column_6;
-    reg [7:0]  frac_u_6;
-    reg [7:0]  frac_v_6;
-    reg        on_detector_6;
-    reg [14:0] recip_6;
-
-    always @(posedge stage_clk[6]) begin
-        column_6      <= u_sum[40:32];
-        frac_u_6      <= u_sum[31:24];
-        frac_v_6      <= frac_v;
-        on_detector_6 <= on_range_5 & (u_sum[43:41] == 3'd0);
-        recip_6       <= recip_5;
-    end
-
-    assign on_detector = on_detector_6;
-
     reg [8:0]  column_7;
     reg [7:0]  frac_u_7;
     reg [7:0]  frac_v_7;
+    reg        on_detector_7;
     reg [14:0] recip_7;
 
     always @(posedge stage_clk[7]) begin
-        column_7 <= column_6;
-        frac_u_7 <= frac_u_6;
-        frac_v_7 <= frac_v_6;
-        recip_7  <= recip_6;
+        column_7      <= u_sum[40:32];
+        frac_u_7      <= u_sum[31:24];
+        frac_v_7      <= frac_v;
+        on_detector_7 <= on_range_6 & (u_sum[43:41] == 3'd0);
+        recip_7       <= recip_6;
+    end
+
+    assign on_detector = on_detector_7;
+
+    reg [8:0]  column_8;
+    reg [7:0]  frac_u_8;
+    reg [7:0]  frac_v_8;
+    reg [14:0] recip_8;
+
+    always @(posedge stage_clk[8]) begin
+        column_8 <= column_7;
+        frac_u_8 <= frac_u_7;
+        frac_v_8 <= frac_v_7;
+        recip_8  <= recip_7;
     end
 
     // BAND READ
-    wire [1:0] read_sram = sram_7;
+    wire [1:0] read_sram = sram_read;
     wire [1:0] read_next = read_sram + 2'd1;
     wire       read_go   = valid[READ] & advance;
 
@@ -294,19 +317,9 @@ module gather_pipe (
         end
     endgenerate
 
-    assign band_raddr = column_7;
+    assign band_raddr = column_8;
 
     // CARRIED TO CAPTURE
-    reg [7:0]  frac_u_8;
-    reg [7:0]  frac_v_8;
-    reg [14:0] recip_8;
-
-    always @(posedge stage_clk[8]) begin
-        frac_u_8 <= frac_u_7;
-        frac_v_8 <= frac_v_7;
-        recip_8  <= recip_7;
-    end
-
     reg [7:0]  frac_u_9;
     reg [7:0]  frac_v_9;
     reg [14:0] recip_9;
@@ -317,12 +330,22 @@ module gather_pipe (
         recip_9  <= recip_8;
     end
 
+    reg [7:0]  frac_u_10;
+    reg [7:0]  frac_v_10;
+    reg [14:0] recip_10;
+
+    always @(posedge stage_clk[10]) begin
+        frac_u_10 <= frac_u_9;
+        frac_v_10 <= frac_v_9;
+        recip_10  <= recip_9;
+    end
+
     // BAND CAPTURE
     // The wrapper registers reload from the macros every cycle and a later read
     // can replace the data while the voxel waits here. The data is therefore
     // taken straight from the wrappers in the first cycle after an advance and
     // from a hold register in later cycles.
-    wire [1:0] catch_sram = sram_9;
+    wire [1:0] catch_sram = sram_catch;
     wire [1:0] catch_next = catch_sram + 2'd1;
 
     wire [127:0] band_dout = {band3_dout, band2_dout, band1_dout, band0_dout};
@@ -351,12 +374,12 @@ module gather_pipe (
 
     // INTERPOLATION AND WEIGHT
     gather_interp u_interp (
-        .stage_clk     (stage_clk[13:10]),
+        .stage_clk     (stage_clk[STAGES-1:CATCH+1]),
         .row_word      (row_word),
         .next_row_word (next_row_word),
-        .frac_u        (frac_u_9),
-        .frac_v        (frac_v_9),
-        .recip         (recip_9),
+        .frac_u        (frac_u_10),
+        .frac_v        (frac_v_10),
+        .recip         (recip_10),
         .contribution  (out_cont)
     );
 

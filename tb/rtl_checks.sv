@@ -223,49 +223,61 @@ module check_recip (
             $fatal(1, "reciprocal %0d, direct formula %0d", {1'b1, recip}, expected_5);
 endmodule
 
-// gather_pipe: column, fu, fv and on_detector at stage 6 equal rnd(U*rW, 24),
-// clamp(rnd(V*rW, 24) - 256*r, 0, 255) and the range test, at full width.
+// gather_pipe: column, fu, fv and on_detector at stage 7 equal rnd(U*rW, 24),
+// clamp(rnd(V*rW, 24) - 256*r, 0, 255) and the range test, at full width, from
+// the U, V, rW, pass and range that entered stage 6.
 module check_coordinates (
     input wire        clk,
-    input wire        stage_clk,
+    input wire        product_clk,
+    input wire        sum_clk,
     input wire        valid,
     input wire [26:0] col,
     input wire [24:0] row,
     input wire [14:0] recip,
     input wire [7:0]  pass,
     input wire        on_range,
-    input wire [8:0]  column_6,
-    input wire [7:0]  frac_u_6,
-    input wire [7:0]  frac_v_6,
-    input wire        on_detector_6
+    input wire [8:0]  column_7,
+    input wire [7:0]  frac_u_7,
+    input wire [7:0]  frac_v_7,
+    input wire        on_detector_7
 );
     longint u, v, t;
-    logic   known = 0;
+    logic   known_6 = 0;
+    logic   known_7 = 0;
+    logic   on_detector_6;
     logic   on_detector;
+    logic [16:0] u_low_6;
     logic [16:0] u_low;
+    logic [7:0]  frac_v_6;
     logic [7:0]  frac_v;
 
     initial $display("BENCH RTL check in %m: u, fv and on_detector against the direct formulas");
-    always @(posedge stage_clk) begin
-        known <= !$isunknown({col, row, recip, pass, on_range});
+    always @(posedge product_clk) begin
+        known_6 <= !$isunknown({col, row, recip, pass, on_range});
         u = check_rnd(longint'($signed(col)) * longint'({1'b1, recip}), 24);
         v = check_rnd(longint'(row) * longint'({1'b1, recip}), 24);
         t = v - 256 * longint'(pass);
-        on_detector <= on_range && u >= 0 && u < (longint'(1) << 17);
-        u_low <= u[16:0];
-        frac_v <= t < 0 ? 8'd0 : t > 255 ? 8'd255 : t[7:0];
+        on_detector_6 <= on_range && u >= 0 && u < (longint'(1) << 17);
+        u_low_6 <= u[16:0];
+        frac_v_6 <= t < 0 ? 8'd0 : t > 255 ? 8'd255 : t[7:0];
+    end
+    always @(posedge sum_clk) begin
+        known_7 <= known_6;
+        on_detector <= on_detector_6;
+        u_low <= u_low_6;
+        frac_v <= frac_v_6;
     end
     always @(posedge clk)
-        if (valid && known) begin
-            if (on_detector_6 !== on_detector || frac_v_6 !== frac_v)
-                $fatal(1, "on_detector %b fv %0d, direct %b %0d", on_detector_6, frac_v_6, on_detector, frac_v);
-            if (on_detector && {column_6, frac_u_6} !== u_low)
-                $fatal(1, "u %0d, direct %0d", {column_6, frac_u_6}, u_low);
+        if (valid && known_7) begin
+            if (on_detector_7 !== on_detector || frac_v_7 !== frac_v)
+                $fatal(1, "on_detector %b fv %0d, direct %b %0d", on_detector_7, frac_v_7, on_detector, frac_v);
+            if (on_detector && {column_7, frac_u_7} !== u_low)
+                $fatal(1, "u %0d, direct %0d", {column_7, frac_u_7}, u_low);
         end
 endmodule
 
 // gather_interp: the contribution equals rnd(rnd(val, 8)*rnd(rW*rW, 16), 20)
-// with val taken from the top and step values of stage 11.
+// with val taken from the top and step values of stage 12.
 module check_contribution (
     input wire               clk,
     input wire               value_clk,
@@ -276,10 +288,10 @@ module check_contribution (
     input wire [14:0]        recip,
     input wire [19:0]        contribution
 );
-    longint expected_12 = 0;
     longint expected_13 = 0;
-    logic   known_12 = 0;
+    longint expected_14 = 0;
     logic   known_13 = 0;
+    logic   known_14 = 0;
     longint value, rw, w2, cont;
 
     initial $display("BENCH RTL check in %m: contribution against the direct formula");
@@ -288,16 +300,16 @@ module check_contribution (
         rw = longint'({1'b1, recip});
         w2 = check_rnd(rw * rw, 16);
         cont = check_rnd(check_rnd(value, 8) * w2, 20);
-        known_12 <= !$isunknown({top, step, frac_v, recip});
-        expected_12 <= cont;
+        known_13 <= !$isunknown({top, step, frac_v, recip});
+        expected_13 <= cont;
     end
     always @(posedge contribution_clk) begin
-        known_13 <= known_12;
-        expected_13 <= expected_12;
+        known_14 <= known_13;
+        expected_14 <= expected_13;
     end
     always @(posedge clk)
-        if (known_13 && longint'($signed(contribution)) != expected_13)
-            $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_13);
+        if (known_14 && longint'($signed(contribution)) != expected_14)
+            $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_14);
 endmodule
 
 // gather_enum_plane: every valid plane's coefficients, heights at the window's lower
@@ -573,8 +585,8 @@ module check_stepped_coordinates (
     input wire [7:0]  c_x,
     input wire [7:0]  c_y,
     input wire [89:0] c_base,
-    input wire [13:0] load,
-    input wire [13:0] valid,
+    input wire [14:0] load,
+    input wire [14:0] valid,
     input wire [23:0] vox_coord,
     input wire        on_range_0,
     input wire [15:0] fraction_0,
@@ -873,27 +885,28 @@ bind gather_recip check_recip u_check_recip (
 
 bind gather_pipe check_coordinates u_check_coordinates (
     .clk           (clk),
-    .stage_clk     (stage_clk[6]),
-    .valid         (valid[6]),
+    .product_clk   (stage_clk[6]),
+    .sum_clk       (stage_clk[7]),
+    .valid         (valid[7]),
     .col           (col_5),
     .row           (row_5),
     .recip         (recip_5),
-    .pass          (pass_5),
+    .pass          (pass[8*5 +: 8]),
     .on_range      (on_range_5),
-    .column_6      (column_6),
-    .frac_u_6      (frac_u_6),
-    .frac_v_6      (frac_v_6),
-    .on_detector_6 (on_detector_6)
+    .column_7      (column_7),
+    .frac_u_7      (frac_u_7),
+    .frac_v_7      (frac_v_7),
+    .on_detector_7 (on_detector_7)
 );
 
 bind gather_interp check_contribution u_check_contribution (
     .clk              (stage_clk[3]),
     .value_clk        (stage_clk[2]),
     .contribution_clk (stage_clk[3]),
-    .top              (top_11),
-    .step             (step_11),
-    .frac_v           (frac_v_11),
-    .recip            (recip_11),
+    .top              (top_12),
+    .step             (step_12),
+    .frac_v           (frac_v_12),
+    .recip            (recip_12),
     .contribution     (contribution)
 );
 
