@@ -152,38 +152,38 @@ module gather_pipe (
 
     // COORDINATES
     // U, V and W are summed as the voxel enters, so that only the fields
-    // that later stages read travel on. U saturates to 27 bits and V is
-    // clamped to [0, 2^25). Beyond those limits u is off the detector and fv
-    // is clamped to 0 or 255 for every W in [1, 2), so the result is unchanged.
-    wire signed [30:0] col_sum = $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
-    wire signed [30:0] row_sum = $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
-    wire signed [30:0] depth   = $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
-
-    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
-    wire row_fits = (row_sum[30:25] == 6'h00);
-
-    reg [26:0] col_0;
-    reg [24:0] row_0;
-    reg        on_range_0;
-    reg [15:0] fraction_0;
+    // that later stages read travel on. The sums are limited in stage 1,
+    // where U saturates to 27 bits and V is clamped to [0, 2^25). Beyond
+    // those limits u is off the detector and fv is clamped to 0 or 255 for
+    // every W in [1, 2), so the result is unchanged.
+    reg signed [30:0] col_sum_0;
+    reg signed [30:0] row_sum_0;
+    reg signed [30:0] depth_0;
 
     always @(posedge stage_clk[0]) begin
-        col_0      <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
-        row_0      <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
-        on_range_0 <= (depth[30:16] == 15'd1);
-        fraction_0 <= depth[15:0];
+        col_sum_0 <= $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
+        row_sum_0 <= $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
+        depth_0   <= $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
+    end
+
+    wire col_fits = (col_sum_0[30:26] == 5'h00) | (col_sum_0[30:26] == 5'h1f);
+    wire row_fits = (row_sum_0[30:25] == 6'h00);
+
+    reg [26:0] col_1;
+    reg [24:0] row_1;
+    reg        on_range_1;
+    reg [15:0] fraction_1;
+
+    always @(posedge stage_clk[1]) begin
+        col_1      <= col_fits ? col_sum_0[26:0] : {col_sum_0[30], {26{~col_sum_0[30]}}};
+        row_1      <= row_fits ? row_sum_0[24:0] : {25{~row_sum_0[30]}};
+        on_range_1 <= (depth_0[30:16] == 15'd1);
+        fraction_1 <= depth_0[15:0];
     end
 
     // DEPTH
-    reg        on_range_1;
-    reg [15:0] fraction_1;
     reg        on_range_2;
     reg [15:0] fraction_2;
-
-    always @(posedge stage_clk[1]) begin
-        on_range_1 <= on_range_0;
-        fraction_1 <= fraction_0;
-    end
 
     always @(posedge stage_clk[2]) begin
         on_range_2 <= on_range_1;
@@ -222,10 +222,10 @@ module gather_pipe (
 
     gather_pipe_delay #(
         .WIDTH (52),
-        .DEPTH (4)
+        .DEPTH (3)
     ) u_detector_4 (
-        .stage_clk (stage_clk[4:1]),
-        .data_in   ({row_0, col_0}),
+        .stage_clk (stage_clk[4:2]),
+        .data_in   ({row_1, col_1}),
         .data_out  (detector_4)
     );
 

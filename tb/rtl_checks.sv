@@ -560,8 +560,9 @@ module check_column_heights (
 endmodule
 
 // gather: U, V and W come from bases stepped per line and per column. Every base held
-// by the column loop equals p_j1*x + p_j2*y + p_j4 of its column, and on_range,
-// fraction, U and V at stages 0, 2 and 5 equal the direct formula of the voxel there.
+// by the column loop equals p_j1*x + p_j2*y + p_j4 of its column, the sums U, V and W
+// at stage 0 are exact, and on_range, fraction, U and V at stages 1, 2 and 5 equal the
+// direct formula of the voxel there.
 module check_stepped_coordinates (
     input wire        clk,
     input wire        rst_n,
@@ -588,10 +589,11 @@ module check_stepped_coordinates (
     input wire [14:0] load,
     input wire [14:0] valid,
     input wire [23:0] vox_coord,
-    input wire        on_range_0,
-    input wire [15:0] fraction_0,
-    input wire [26:0] col_0,
-    input wire [24:0] row_0,
+    input wire [92:0] sum_0,
+    input wire        on_range_1,
+    input wire [15:0] fraction_1,
+    input wire [26:0] col_1,
+    input wire [24:0] row_1,
     input wire        on_range_2,
     input wire [15:0] fraction_2,
     input wire [26:0] col_5,
@@ -638,10 +640,18 @@ module check_stepped_coordinates (
                 u = direct(p11, p12, p13, p14, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
                 v = direct(p21, p22, p23, p24, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
                 w = direct(p31, p32, p33, p34, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
-                if (col_0 !== saturated(u) || row_0 !== clamped(v)
-                    || on_range_0 !== (w >= 65536 && w < 131072) || fraction_0 !== w[15:0])
-                    $fatal(1, "stage 0: col %h row %h on_range %b fraction %04h, voxel %h gives U %0d V %0d W %0d",
-                           col_0, row_0, on_range_0, fraction_0, coord[0], u, v, w);
+                if (longint'($signed(sum_0[30:0])) != u || longint'($signed(sum_0[61:31])) != v
+                    || longint'($signed(sum_0[92:62])) != w)
+                    $fatal(1, "stage 0: sums %h, voxel %h gives U %0d V %0d W %0d", sum_0, coord[0], u, v, w);
+            end
+            if (valid[1]) begin
+                u = direct(p11, p12, p13, p14, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                v = direct(p21, p22, p23, p24, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                w = direct(p31, p32, p33, p34, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                if (col_1 !== saturated(u) || row_1 !== clamped(v)
+                    || on_range_1 !== (w >= 65536 && w < 131072) || fraction_1 !== w[15:0])
+                    $fatal(1, "stage 1: col %h row %h on_range %b fraction %04h, voxel %h gives U %0d V %0d W %0d",
+                           col_1, row_1, on_range_1, fraction_1, coord[1], u, v, w);
             end
             if (valid[2]) begin
                 w = direct(p31, p32, p33, p34, coord[2][7:0], coord[2][15:8], coord[2][23:16]);
@@ -1011,10 +1021,11 @@ bind gather check_stepped_coordinates u_check_stepped_coordinates (
     .load       (u_pipe.load),
     .valid      (u_pipe.valid),
     .vox_coord  ({enum_z, enum_y, enum_x}),
-    .on_range_0 (u_pipe.on_range_0),
-    .fraction_0 (u_pipe.fraction_0),
-    .col_0      (u_pipe.col_0),
-    .row_0      (u_pipe.row_0),
+    .sum_0      ({u_pipe.depth_0, u_pipe.row_sum_0, u_pipe.col_sum_0}),
+    .on_range_1 (u_pipe.on_range_1),
+    .fraction_1 (u_pipe.fraction_1),
+    .col_1      (u_pipe.col_1),
+    .row_1      (u_pipe.row_1),
     .on_range_2 (u_pipe.on_range_2),
     .fraction_2 (u_pipe.fraction_2),
     .col_5      (u_pipe.col_5),
