@@ -192,13 +192,15 @@ module gather_pipe (
 
     // RECIPROCAL
     wire [14:0] recip_5;                 // rW - 2^15
+    wire [14:0] recip_copy_5;
 
     gather_recip u_recip (
         .seed_clk   (stage_clk[3]),
         .step_clk   (stage_clk[4]),
         .result_clk (stage_clk[5]),
         .fraction   (fraction_2),
-        .recip      (recip_5)
+        .recip      (recip_5),
+        .recip_copy (recip_copy_5)
     );
 
     reg on_range_3;
@@ -239,9 +241,11 @@ module gather_pipe (
 
     // RECIPROCAL PRODUCTS
     // U*rW and V*rW are registered as products with the low and high bytes
-    // of rW and summed in the next stage.
+    // of rW and summed in the next stage. V takes the copy of rW.
     wire [7:0] recip_high = {1'b1, recip_5[14:8]};
     wire [7:0] recip_low  = recip_5[7:0];
+    wire [7:0] copy_high  = {1'b1, recip_copy_5[14:8]};
+    wire [7:0] copy_low   = recip_copy_5[7:0];
 
     reg signed [34:0] col_high_6;
     reg signed [34:0] col_low_6;
@@ -253,8 +257,8 @@ module gather_pipe (
     always @(posedge stage_clk[6]) begin
         col_high_6 <= $signed(col_5) * $signed({1'b0, recip_high});
         col_low_6  <= $signed(col_5) * $signed({1'b0, recip_low});
-        row_high_6 <= row_5 * recip_high;
-        row_low_6  <= row_5 * recip_low;
+        row_high_6 <= row_5 * copy_high;
+        row_low_6  <= row_5 * copy_low;
         on_range_6 <= on_range_5;
         recip_6    <= recip_5;
     end

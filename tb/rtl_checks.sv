@@ -194,13 +194,15 @@ function automatic longint check_rnd(longint value, int shift);
 endfunction
 
 // gather_recip: the stepped reciprocal equals min(rnd(r0*e, 16), 65536) with
-// e = rnd(2^33 - W*r0, 16), taken from the fraction that stage 3 holds.
+// e = rnd(2^33 - W*r0, 16), taken from the fraction that stage 3 holds, and its
+// copy equals it.
 module check_recip (
     input wire        clk,
     input wire        step_clk,
     input wire        result_clk,
     input wire [15:0] seed_fraction,
-    input wire [14:0] recip
+    input wire [14:0] recip,
+    input wire [14:0] recip_copy
 );
     longint expected_4 = -1;
     longint expected_5 = -1;
@@ -219,8 +221,9 @@ module check_recip (
     always @(posedge step_clk) expected_4 <= $isunknown(seed_fraction) ? -1 : direct_recip(seed_fraction);
     always @(posedge result_clk) expected_5 <= expected_4;
     always @(posedge clk)
-        if (expected_5 >= 0 && longint'({1'b1, recip}) != expected_5)
-            $fatal(1, "reciprocal %0d, direct formula %0d", {1'b1, recip}, expected_5);
+        if (expected_5 >= 0 && (longint'({1'b1, recip}) != expected_5 || recip_copy !== recip))
+            $fatal(1, "reciprocal %0d and its copy %0d, direct formula %0d", {1'b1, recip}, {1'b1, recip_copy},
+                   expected_5);
 endmodule
 
 // gather_pipe: column, fu, fv and on_detector at stage 7 equal rnd(U*rW, 24),
@@ -890,7 +893,8 @@ bind gather_recip check_recip u_check_recip (
     .step_clk      (step_clk),
     .result_clk    (result_clk),
     .seed_fraction (seed_fraction),
-    .recip         (recip)
+    .recip         (recip),
+    .recip_copy    (recip_copy)
 );
 
 bind gather_pipe check_coordinates u_check_coordinates (
