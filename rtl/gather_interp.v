@@ -5,20 +5,21 @@ module gather_interp (
     input  wire [31:0] next_row_word,   // {s(r+1, iu+1), s(r+1, iu)}
     input  wire [7:0]  frac_u,
     input  wire [7:0]  frac_v,
-    input  wire [14:0] recip,           // rW - 2^15
+    input  wire [15:0] weight,          // rnd(rW*rW, 16)
     output wire [19:0] contribution     // from the last stage registers
 );
 
     // CORNER DIFFERENCES
+    // The double difference is one sum of the four corners, so that it does
+    // not wait for the single differences.
     wire signed [15:0] s00 = row_word[15:0];
     wire signed [15:0] s01 = row_word[31:16];
     wire signed [15:0] s10 = next_row_word[15:0];
     wire signed [15:0] s11 = next_row_word[31:16];
 
-    wire signed [16:0] diff_u    = s01 - s00;
-    wire signed [16:0] diff_v    = s10 - s00;
-    wire signed [16:0] diff_next = s11 - s10;
-    wire signed [17:0] diff_uv   = diff_next - diff_u;
+    wire signed [16:0] diff_u  = s01 - s00;
+    wire signed [16:0] diff_v  = s10 - s00;
+    wire signed [17:0] diff_uv = {{2{s11[15]}}, s11} - {{2{s10[15]}}, s10} - {{2{s01[15]}}, s01} + {{2{s00[15]}}, s00};
 
     reg signed [15:0] base_11;
     reg signed [16:0] diff_u_11;
@@ -26,7 +27,7 @@ module gather_interp (
     reg signed [17:0] diff_uv_11;
     reg        [7:0]  frac_u_11;
     reg        [7:0]  frac_v_11;
-    reg        [14:0] recip_11;
+    reg        [15:0] weight_11;
 
     always @(posedge stage_clk[0]) begin
         base_11    <= s00;
@@ -35,7 +36,7 @@ module gather_interp (
         diff_uv_11 <= diff_uv;
         frac_u_11  <= frac_u;
         frac_v_11  <= frac_v;
-        recip_11   <= recip;
+        weight_11  <= weight;
     end
 
     // TOP ROW AND ROW STEP
@@ -47,26 +48,21 @@ module gather_interp (
     reg signed [23:0] top_12;
     reg signed [24:0] step_12;
     reg        [7:0]  frac_v_12;
-    reg        [14:0] recip_12;
+    reg        [15:0] weight_12;
 
     always @(posedge stage_clk[1]) begin
         top_12    <= top;
         step_12   <= step;
         frac_v_12 <= frac_v_11;
-        recip_12  <= recip_11;
+        weight_12 <= weight_11;
     end
 
-    // INTERPOLATED VALUE AND WEIGHT
+    // INTERPOLATED VALUE
     // The value is stored as floor(val/256) and the bit that rounds it to
     // rnd(val, 8).
     wire signed [8:0]  frac_v_signed = {1'b0, frac_v_12};
     wire signed [31:0] value = top_12 * 32'sd256 + step_12 * frac_v_signed;
     wire               round_up = value[7] & ((|value[6:0]) | ~value[31]);
-
-    wire [15:0] recip_full = {1'b1, recip_12};
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] weight = recip_full * recip_full + 32'd32768;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     reg signed [23:0] value_13;
     reg               round_up_13;
@@ -75,7 +71,7 @@ module gather_interp (
     always @(posedge stage_clk[2]) begin
         value_13    <= value[31:8];
         round_up_13 <= round_up;
-        weight_13   <= weight[31:16];
+        weight_13   <= weight_12;
     end
 
     // CONTRIBUTION

@@ -323,25 +323,32 @@ module gather_pipe (
 
     assign band_raddr = column_8;
 
-    // CARRIED TO CAPTURE
+    // WEIGHT
+    // w2 = rnd(rW*rW, 16) is formed here, where the voxel waits for its band
+    // data, and travels on in place of rW.
+    wire [15:0] recip_full = {1'b1, recip_8};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] square     = recip_full * recip_full + 32'd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg [7:0]  frac_u_9;
     reg [7:0]  frac_v_9;
-    reg [14:0] recip_9;
+    reg [15:0] weight_9;
 
     always @(posedge stage_clk[9]) begin
         frac_u_9 <= frac_u_8;
         frac_v_9 <= frac_v_8;
-        recip_9  <= recip_8;
+        weight_9 <= square[31:16];
     end
 
     reg [7:0]  frac_u_10;
     reg [7:0]  frac_v_10;
-    reg [14:0] recip_10;
+    reg [15:0] weight_10;
 
     always @(posedge stage_clk[10]) begin
         frac_u_10 <= frac_u_9;
         frac_v_10 <= frac_v_9;
-        recip_10  <= recip_9;
+        weight_10 <= weight_9;
     end
 
     // BAND CAPTURE
@@ -383,7 +390,7 @@ module gather_pipe (
         .next_row_word (next_row_word),
         .frac_u        (frac_u_10),
         .frac_v        (frac_v_10),
-        .recip         (recip_10),
+        .weight        (weight_10),
         .contribution  (out_cont)
     );
 

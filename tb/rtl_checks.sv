@@ -279,8 +279,31 @@ module check_coordinates (
         end
 endmodule
 
-// gather_interp: the contribution equals rnd(rnd(val, 8)*rnd(rW*rW, 16), 20)
-// with val taken from the top and step values of stage 12.
+// gather_pipe: the weight at stage 9 equals rnd(rW*rW, 16) of the rW that entered it.
+module check_weight (
+    input wire        clk,
+    input wire        weight_clk,
+    input wire        valid,
+    input wire [14:0] recip,
+    input wire [15:0] weight
+);
+    longint expected = 0;
+    logic   known = 0;
+    longint rw;
+
+    initial $display("BENCH RTL check in %m: weight against the direct formula");
+    always @(posedge weight_clk) begin
+        rw = longint'({1'b1, recip});
+        known <= !$isunknown(recip);
+        expected <= check_rnd(rw * rw, 16);
+    end
+    always @(posedge clk)
+        if (valid && known && longint'(weight) != expected)
+            $fatal(1, "weight %0d, direct formula %0d", weight, expected);
+endmodule
+
+// gather_interp: the contribution equals rnd(rnd(val, 8)*w2, 20) with val taken
+// from the top and step values and w2 from the weight of stage 12.
 module check_contribution (
     input wire               clk,
     input wire               value_clk,
@@ -288,22 +311,20 @@ module check_contribution (
     input wire signed [23:0] top,
     input wire signed [24:0] step,
     input wire [7:0]         frac_v,
-    input wire [14:0]        recip,
+    input wire [15:0]        weight,
     input wire [19:0]        contribution
 );
     longint expected_13 = 0;
     longint expected_14 = 0;
     logic   known_13 = 0;
     logic   known_14 = 0;
-    longint value, rw, w2, cont;
+    longint value, cont;
 
     initial $display("BENCH RTL check in %m: contribution against the direct formula");
     always @(posedge value_clk) begin
         value = longint'(top) * 256 + longint'(step) * longint'(frac_v);
-        rw = longint'({1'b1, recip});
-        w2 = check_rnd(rw * rw, 16);
-        cont = check_rnd(check_rnd(value, 8) * w2, 20);
-        known_13 <= !$isunknown({top, step, frac_v, recip});
+        cont = check_rnd(check_rnd(value, 8) * longint'(weight), 20);
+        known_13 <= !$isunknown({top, step, frac_v, weight});
         expected_13 <= cont;
     end
     always @(posedge contribution_clk) begin
@@ -913,6 +934,14 @@ bind gather_pipe check_coordinates u_check_coordinates (
     .on_detector_7 (on_detector_7)
 );
 
+bind gather_pipe check_weight u_check_weight (
+    .clk        (clk),
+    .weight_clk (stage_clk[9]),
+    .valid      (valid[9]),
+    .recip      (recip_8),
+    .weight     (weight_9)
+);
+
 bind gather_interp check_contribution u_check_contribution (
     .clk              (stage_clk[3]),
     .value_clk        (stage_clk[2]),
@@ -920,7 +949,7 @@ bind gather_interp check_contribution u_check_contribution (
     .top              (top_12),
     .step             (step_12),
     .frac_v           (frac_v_12),
-    .recip            (recip_12),
+    .weight           (weight_12),
     .contribution     (contribution)
 );
 
