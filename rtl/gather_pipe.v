@@ -78,7 +78,6 @@ module gather_pipe (
     wire [23:0] coord_0;
     wire [23:0] coord_3;
     wire [1:0]  sram_read;
-    wire [1:0]  sram_catch;
     wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
 
     gather_pipe_delay #(
@@ -115,15 +114,6 @@ module gather_pipe (
         .stage_clk (stage_clk[READ:0]),
         .data_in   (view_base_low + vox_pass[1:0]),
         .data_out  (sram_read)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (2),
-        .DEPTH (CATCH - READ)
-    ) u_sram_catch (
-        .stage_clk (stage_clk[CATCH:READ+1]),
-        .data_in   (sram_read),
-        .data_out  (sram_catch)
     );
 
     generate
@@ -334,13 +324,23 @@ module gather_pipe (
     reg [7:0]  frac_u_9;
     reg [7:0]  frac_v_9;
     reg [15:0] weight_9;
+    reg [1:0]  sram_9;
 
     always @(posedge stage_clk[9]) begin
         frac_u_9 <= frac_u_8;
         frac_v_9 <= frac_v_8;
         weight_9 <= square[31:16];
+        sram_9   <= sram_read;
     end
 
+    // BAND CAPTURE
+    // The wrapper registers reload from the macros every cycle and a later read
+    // can replace the data while the voxel waits here. The data is therefore
+    // taken straight from the wrappers in the first cycle after an advance and
+    // from a hold register in later cycles. The choice between the four
+    // wrappers and the hold register is made by one-hot selects that are
+    // registered every cycle from the advance, each select kept once for each
+    // half of each word to limit its load.
     reg [7:0]  frac_u_10;
     reg [7:0]  frac_v_10;
     reg [15:0] weight_10;
@@ -351,17 +351,15 @@ module gather_pipe (
         weight_10 <= weight_9;
     end
 
-    // BAND CAPTURE
-    // The wrapper registers reload from the macros every cycle and a later read
-    // can replace the data while the voxel waits here. The data is therefore
-    // taken straight from the wrappers in the first cycle after an advance and
-    // from a hold register in later cycles.
-    wire [1:0] catch_sram = sram_catch;
-    wire [1:0] catch_next = catch_sram + 2'd1;
+    reg [7:0] row_select;                // two copies of {band3 .. band0}
+    reg [7:0] next_select;
+    reg [3:0] hold_select;               // row low, row high, next low, next high
 
-    wire [127:0] band_dout = {band3_dout, band2_dout, band1_dout, band0_dout};
-    wire [31:0]  row_live  = band_dout[32*catch_sram +: 32];
-    wire [31:0]  next_live = band_dout[32*catch_next +: 32];
+    always @(posedge clk) begin
+        row_select  <= advance ? {2{4'b0001 << sram_9}} : 8'd0;
+        next_select <= advance ? {2{4'b0001 << (sram_9 + 2'd1)}} : 8'd0;
+        hold_select <= {4{~advance}};
+    end
 
     wire hold_clk;
 
@@ -374,14 +372,30 @@ module gather_pipe (
 
     reg [31:0] row_hold;
     reg [31:0] next_hold;
+    reg [31:0] row_word;
+    reg [31:0] next_row_word;
 
     always @(posedge hold_clk) begin
-        row_hold  <= row_live;
-        next_hold <= next_live;
+        row_hold  <= row_word;
+        next_hold <= next_row_word;
     end
 
-    wire [31:0] row_word      = advance_q ? row_live : row_hold;
-    wire [31:0] next_row_word = advance_q ? next_live : next_hold;
+    integer half;
+
+    always @(*) begin
+        for (half = 0; half < 2; half = half + 1) begin
+            row_word[16*half +: 16]      = ({16{row_select[4*half]}} & band0_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+1]}} & band1_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+2]}} & band2_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+3]}} & band3_dout[16*half +: 16])
+                                         | ({16{hold_select[half]}} & row_hold[16*half +: 16]);
+            next_row_word[16*half +: 16] = ({16{next_select[4*half]}} & band0_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+1]}} & band1_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+2]}} & band2_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+3]}} & band3_dout[16*half +: 16])
+                                         | ({16{hold_select[2+half]}} & next_hold[16*half +: 16]);
+        end
+    end
 
     // INTERPOLATION AND WEIGHT
     gather_interp u_interp (
