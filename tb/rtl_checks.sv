@@ -336,6 +336,32 @@ module check_contribution (
             $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_14);
 endmodule
 
+// gather: the band fill writes no SRAM that holds a row of a voxel from stage 0 up to
+// the band capture stage, so that the retire covers the read and the capture.
+module check_band_retire #(
+    parameter CAUGHT = 11                // stages 0 to the capture stage
+) (
+    input wire                  clk,
+    input wire                  rst_n,
+    input wire [CAUGHT-1:0]     valid,
+    input wire [8*CAUGHT-1:0]   pass,
+    input wire [17:0]           pipe_base,
+    input wire                  fill_active,
+    input wire                  fill_we,
+    input wire [1:0]            fill_sram
+);
+    logic [17:0] row;
+
+    initial $display("BENCH RTL check in %m: no fill write to the rows of a voxel up to the capture stage");
+    always @(posedge clk)
+        if (rst_n && fill_active && fill_we)
+            for (int k = 0; k < CAUGHT; k++) begin
+                row = pipe_base + 18'(pass[8*k +: 8]);
+                if (valid[k] && (fill_sram == row[1:0] || fill_sram == row[1:0] + 2'd1))
+                    $fatal(1, "fill writes band SRAM %0d while the voxel of row %0d is at stage %0d", fill_sram, row, k);
+            end
+endmodule
+
 // gather_enum_plane: every valid plane's coefficients, heights at the window's lower
 // corners, line thresholds, crossings and slope equal the direct formulas at full width,
 // and the q held at each start are exact.
@@ -1026,6 +1052,19 @@ bind gather_enum_column check_column_heights u_check_heights (
     .z_hi      (z_hi),
     .zs        (zs),
     .ze        (ze)
+);
+
+bind gather check_band_retire #(
+    .CAUGHT (11)
+) u_check_band_retire (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid       (u_pipe.valid[10:0]),
+    .pass        (u_pipe.pass),
+    .pipe_base   (pipe_base),
+    .fill_active (fill_active),
+    .fill_we     (fill_we),
+    .fill_sram   (fill_sram)
 );
 
 bind gather check_stepped_coordinates u_check_stepped_coordinates (
