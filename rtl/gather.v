@@ -121,6 +121,8 @@ module gather (
         end
     end
 
+    // A view starts, and takes its matrix, only while pipe_empty holds. Stage 0
+    // of the pipeline is the last stage that reads P.
     assign pipe_empty  = ~pipe_active & fifo_idle & ~voxel_active;
     assign gather_busy = enum_busy | ~pipe_empty;
 
