@@ -30,9 +30,9 @@ module gather_pipe (
     output wire [19:0] out_cont
 );
 
-    localparam STAGES = 14;
-    localparam READ   = 7;               // band read issued from this stage
-    localparam CATCH  = 9;               // band data taken from the wrappers here
+    localparam STAGES = 15;
+    localparam READ   = 8;               // band read issued from this stage
+    localparam CATCH  = 10;              // band data taken from the wrappers here
 
     // STAGE CONTROL
     wire advance = ~stall;
@@ -77,8 +77,7 @@ module gather_pipe (
     // CARRIED FIELDS
     wire [23:0] coord_0;
     wire [23:0] coord_3;
-    wire [1:0]  sram_7;
-    wire [1:0]  sram_9;
+    wire [1:0]  sram_read;
     wire [8*(CATCH+1)-1:0] pass;        // pass of stage k at bits 8*k
 
     gather_pipe_delay #(
@@ -111,19 +110,10 @@ module gather_pipe (
     gather_pipe_delay #(
         .WIDTH (2),
         .DEPTH (READ + 1)
-    ) u_sram_7 (
+    ) u_sram_read (
         .stage_clk (stage_clk[READ:0]),
         .data_in   (view_base_low + vox_pass[1:0]),
-        .data_out  (sram_7)
-    );
-
-    gather_pipe_delay #(
-        .WIDTH (2),
-        .DEPTH (CATCH - READ)
-    ) u_sram_9 (
-        .stage_clk (stage_clk[CATCH:READ+1]),
-        .data_in   (sram_7),
-        .data_out  (sram_9)
+        .data_out  (sram_read)
     );
 
     generate
@@ -152,38 +142,38 @@ module gather_pipe (
 
     // COORDINATES
     // U, V and W are summed as the voxel enters, so that only the fields
-    // that later stages read travel on. U saturates to 27 bits and V is
-    // clamped to [0, 2^25). Beyond those limits u is off the detector and fv
-    // is clamped to 0 or 255 for every W in [1, 2), so the result is unchanged.
-    wire signed [30:0] col_sum = $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
-    wire signed [30:0] row_sum = $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
-    wire signed [30:0] depth   = $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
-
-    wire col_fits = (col_sum[30:26] == 5'h00) | (col_sum[30:26] == 5'h1f);
-    wire row_fits = (row_sum[30:25] == 6'h00);
-
-    reg [26:0] col_0;
-    reg [24:0] row_0;
-    reg        on_range_0;
-    reg [15:0] fraction_0;
+    // that later stages read travel on. The sums are limited in stage 1,
+    // where U saturates to 27 bits and V is clamped to [0, 2^25). Beyond
+    // those limits u is off the detector and fv is clamped to 0 or 255 for
+    // every W in [1, 2), so the result is unchanged.
+    reg signed [30:0] col_sum_0;
+    reg signed [30:0] row_sum_0;
+    reg signed [30:0] depth_0;
 
     always @(posedge stage_clk[0]) begin
-        col_0      <= col_fits ? col_sum[26:0] : {col_sum[30], {26{~col_sum[30]}}};
-        row_0      <= row_fits ? row_sum[24:0] : {25{~row_sum[30]}};
-        on_range_0 <= (depth[30:16] == 15'd1);
-        fraction_0 <= depth[15:0];
+        col_sum_0 <= $signed(vox_base_u) + $signed(p13) * $signed({1'b0, vox_z});
+        row_sum_0 <= $signed(vox_base_v) + $signed(p23) * $signed({1'b0, vox_z});
+        depth_0   <= $signed(vox_base_w) + $signed(p33) * $signed({1'b0, vox_z});
+    end
+
+    wire col_fits = (col_sum_0[30:26] == 5'h00) | (col_sum_0[30:26] == 5'h1f);
+    wire row_fits = (row_sum_0[30:25] == 6'h00);
+
+    reg [26:0] col_1;
+    reg [24:0] row_1;
+    reg        on_range_1;
+    reg [15:0] fraction_1;
+
+    always @(posedge stage_clk[1]) begin
+        col_1      <= col_fits ? col_sum_0[26:0] : {col_sum_0[30], {26{~col_sum_0[30]}}};
+        row_1      <= row_fits ? row_sum_0[24:0] : {25{~row_sum_0[30]}};
+        on_range_1 <= (depth_0[30:16] == 15'd1);
+        fraction_1 <= depth_0[15:0];
     end
 
     // DEPTH
-    reg        on_range_1;
-    reg [15:0] fraction_1;
     reg        on_range_2;
     reg [15:0] fraction_2;
-
-    always @(posedge stage_clk[1]) begin
-        on_range_1 <= on_range_0;
-        fraction_1 <= fraction_0;
-    end
 
     always @(posedge stage_clk[2]) begin
         on_range_2 <= on_range_1;
@@ -192,13 +182,15 @@ module gather_pipe (
 
     // RECIPROCAL
     wire [14:0] recip_5;                 // rW - 2^15
+    wire [14:0] recip_copy_5;
 
     gather_recip u_recip (
         .seed_clk   (stage_clk[3]),
         .step_clk   (stage_clk[4]),
         .result_clk (stage_clk[5]),
         .fraction   (fraction_2),
-        .recip      (recip_5)
+        .recip      (recip_5),
+        .recip_copy (recip_copy_5)
     );
 
     reg on_range_3;
@@ -222,10 +214,10 @@ module gather_pipe (
 
     gather_pipe_delay #(
         .WIDTH (52),
-        .DEPTH (4)
+        .DEPTH (3)
     ) u_detector_4 (
-        .stage_clk (stage_clk[4:1]),
-        .data_in   ({row_0, col_0}),
+        .stage_clk (stage_clk[4:2]),
+        .data_in   ({row_1, col_1}),
         .data_out  (detector_4)
     );
 
@@ -237,53 +229,78 @@ module gather_pipe (
         row_5 <= detector_4[51:27];
     end
 
+    // RECIPROCAL PRODUCTS
+    // U*rW and V*rW are registered as products with the low and high bytes
+    // of rW and summed in the next stage. V takes the copy of rW.
+    wire [7:0] recip_high = {1'b1, recip_5[14:8]};
+    wire [7:0] recip_low  = recip_5[7:0];
+    wire [7:0] copy_high  = {1'b1, recip_copy_5[14:8]};
+    wire [7:0] copy_low   = recip_copy_5[7:0];
+
+    reg signed [34:0] col_high_6;
+    reg signed [34:0] col_low_6;
+    reg        [32:0] row_high_6;
+    reg        [32:0] row_low_6;
+    reg               on_range_6;
+    reg        [14:0] recip_6;
+
+    always @(posedge stage_clk[6]) begin
+        col_high_6 <= $signed(col_5) * $signed({1'b0, recip_high});
+        col_low_6  <= $signed(col_5) * $signed({1'b0, recip_low});
+        row_high_6 <= row_5 * copy_high;
+        row_low_6  <= row_5 * copy_low;
+        on_range_6 <= on_range_5;
+        recip_6    <= recip_5;
+    end
+
     // DETECTOR COORDINATES
     // u = rnd(U*rW, 24) and t = v - 256*r each come from one sum with the
     // rounding constant, and fv is clamped from t at once because it is the
-    // only reader of v.
-    wire [7:0] pass_5 = pass[8*5 +: 8];
+    // only reader of v. The high product is negative exactly when U is,
+    // because the high byte of rW is at least 128.
+    wire [7:0] pass_6       = pass[8*6 +: 8];
+    wire       col_negative = col_high_6[34];
 
-    wire signed [16:0] recip_signed = {2'b01, recip_5};
-    wire signed [43:0] u_round      = $signed({20'd0, ~col_5[26], {23{col_5[26]}}});
-    wire signed [43:0] t_round      = $signed({20'd0, 24'h800000}) - $signed({4'd0, pass_5, 32'd0});
+    wire [43:0] u_round = {20'd0, ~col_negative, {23{col_negative}}};
+    wire [43:0] t_round = {20'd0, 24'h800000} - {4'd0, pass_6, 32'd0};
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [43:0] u_sum = $signed(col_5) * recip_signed + u_round;
-    wire signed [43:0] t_sum = $signed({1'b0, row_5}) * recip_signed + t_round;
+    wire [43:0] u_sum = {col_high_6[34], col_high_6, 8'd0} + {{9{col_high_6[34]}}, col_low_6} + u_round;
+    wire [43:0] t_sum = {3'd0, row_high_6, 8'd0} + {11'd0, row_low_6} + t_round;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [7:0] frac_v = t_sum[43] ? 8'd0 : (|t_sum[42:32]) ? 8'd255 : t_sum[31:24];
 
-    reg [8:0]  column_6;
-    reg [7:0]  frac_u_6;
-    reg [7:0]  frac_v_6;
-    reg        on_detector_6;
-    reg [14:0] recip_6;
-
-    always @(posedge stage_clk[6]) begin
-        column_6      <= u_sum[40:32];
-        frac_u_6      <= u_sum[31:24];
-        frac_v_6      <= frac_v;
-        on_detector_6 <= on_range_5 & (u_sum[43:41] == 3'd0);
-        recip_6       <= recip_5;
-    end
-
-    assign on_detector = on_detector_6;
-
     reg [8:0]  column_7;
     reg [7:0]  frac_u_7;
     reg [7:0]  frac_v_7;
+    reg        on_detector_7;
     reg [14:0] recip_7;
 
     always @(posedge stage_clk[7]) begin
-        column_7 <= column_6;
-        frac_u_7 <= frac_u_6;
-        frac_v_7 <= frac_v_6;
-        recip_7  <= recip_6;
+        column_7      <= u_sum[40:32];
+        frac_u_7      <= u_sum[31:24];
+        frac_v_7      <= frac_v;
+        on_detector_7 <= on_range_6 & (u_sum[43:41] == 3'd0);
+        recip_7       <= recip_6;
+    end
+
+    assign on_detector = on_detector_7;
+
+    reg [8:0]  column_8;
+    reg [7:0]  frac_u_8;
+    reg [7:0]  frac_v_8;
+    reg [14:0] recip_8;
+
+    always @(posedge stage_clk[8]) begin
+        column_8 <= column_7;
+        frac_u_8 <= frac_u_7;
+        frac_v_8 <= frac_v_7;
+        recip_8  <= recip_7;
     end
 
     // BAND READ
-    wire [1:0] read_sram = sram_7;
+    wire [1:0] read_sram = sram_read;
     wire [1:0] read_next = read_sram + 2'd1;
     wire       read_go   = valid[READ] & advance;
 
@@ -294,40 +311,55 @@ module gather_pipe (
         end
     endgenerate
 
-    assign band_raddr = column_7;
+    assign band_raddr = column_8;
 
-    // CARRIED TO CAPTURE
-    reg [7:0]  frac_u_8;
-    reg [7:0]  frac_v_8;
-    reg [14:0] recip_8;
-
-    always @(posedge stage_clk[8]) begin
-        frac_u_8 <= frac_u_7;
-        frac_v_8 <= frac_v_7;
-        recip_8  <= recip_7;
-    end
+    // WEIGHT
+    // w2 = rnd(rW*rW, 16) is formed here, where the voxel waits for its band
+    // data, and travels on in place of rW.
+    wire [15:0] recip_full = {1'b1, recip_8};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] square     = recip_full * recip_full + 32'd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg [7:0]  frac_u_9;
     reg [7:0]  frac_v_9;
-    reg [14:0] recip_9;
+    reg [15:0] weight_9;
+    reg [1:0]  sram_9;
 
     always @(posedge stage_clk[9]) begin
         frac_u_9 <= frac_u_8;
         frac_v_9 <= frac_v_8;
-        recip_9  <= recip_8;
+        weight_9 <= square[31:16];
+        sram_9   <= sram_read;
     end
 
     // BAND CAPTURE
     // The wrapper registers reload from the macros every cycle and a later read
     // can replace the data while the voxel waits here. The data is therefore
     // taken straight from the wrappers in the first cycle after an advance and
-    // from a hold register in later cycles.
-    wire [1:0] catch_sram = sram_9;
-    wire [1:0] catch_next = catch_sram + 2'd1;
+    // from a hold register in later cycles. The choice between the four
+    // wrappers and the hold register is made by one-hot selects that are
+    // registered every cycle from the advance, each select kept once for each
+    // half of each word to limit its load.
+    reg [7:0]  frac_u_10;
+    reg [7:0]  frac_v_10;
+    reg [15:0] weight_10;
 
-    wire [127:0] band_dout = {band3_dout, band2_dout, band1_dout, band0_dout};
-    wire [31:0]  row_live  = band_dout[32*catch_sram +: 32];
-    wire [31:0]  next_live = band_dout[32*catch_next +: 32];
+    always @(posedge stage_clk[10]) begin
+        frac_u_10 <= frac_u_9;
+        frac_v_10 <= frac_v_9;
+        weight_10 <= weight_9;
+    end
+
+    reg [7:0] row_select;                // two copies of {band3 .. band0}
+    reg [7:0] next_select;
+    reg [3:0] hold_select;               // row low, row high, next low, next high
+
+    always @(posedge clk) begin
+        row_select  <= advance ? {2{4'b0001 << sram_9}} : 8'd0;
+        next_select <= advance ? {2{4'b0001 << (sram_9 + 2'd1)}} : 8'd0;
+        hold_select <= {4{~advance}};
+    end
 
     wire hold_clk;
 
@@ -340,23 +372,39 @@ module gather_pipe (
 
     reg [31:0] row_hold;
     reg [31:0] next_hold;
+    reg [31:0] row_word;
+    reg [31:0] next_row_word;
 
     always @(posedge hold_clk) begin
-        row_hold  <= row_live;
-        next_hold <= next_live;
+        row_hold  <= row_word;
+        next_hold <= next_row_word;
     end
 
-    wire [31:0] row_word      = advance_q ? row_live : row_hold;
-    wire [31:0] next_row_word = advance_q ? next_live : next_hold;
+    integer half;
+
+    always @(*) begin
+        for (half = 0; half < 2; half = half + 1) begin
+            row_word[16*half +: 16]      = ({16{row_select[4*half]}} & band0_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+1]}} & band1_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+2]}} & band2_dout[16*half +: 16])
+                                         | ({16{row_select[4*half+3]}} & band3_dout[16*half +: 16])
+                                         | ({16{hold_select[half]}} & row_hold[16*half +: 16]);
+            next_row_word[16*half +: 16] = ({16{next_select[4*half]}} & band0_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+1]}} & band1_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+2]}} & band2_dout[16*half +: 16])
+                                         | ({16{next_select[4*half+3]}} & band3_dout[16*half +: 16])
+                                         | ({16{hold_select[2+half]}} & next_hold[16*half +: 16]);
+        end
+    end
 
     // INTERPOLATION AND WEIGHT
     gather_interp u_interp (
-        .stage_clk     (stage_clk[13:10]),
+        .stage_clk     (stage_clk[STAGES-1:CATCH+1]),
         .row_word      (row_word),
         .next_row_word (next_row_word),
-        .frac_u        (frac_u_9),
-        .frac_v        (frac_v_9),
-        .recip         (recip_9),
+        .frac_u        (frac_u_10),
+        .frac_v        (frac_v_10),
+        .weight        (weight_10),
         .contribution  (out_cont)
     );
 

@@ -312,13 +312,15 @@ function automatic longint check_rnd(longint value, int shift);
 endfunction
 
 // gather_recip: the stepped reciprocal equals min(rnd(r0*e, 16), 65536) with
-// e = rnd(2^33 - W*r0, 16), taken from the fraction that stage 3 holds.
+// e = rnd(2^33 - W*r0, 16), taken from the fraction that stage 3 holds, and its
+// copy equals it.
 module check_recip (
     input wire        clk,
     input wire        step_clk,
     input wire        result_clk,
     input wire [15:0] seed_fraction,
-    input wire [14:0] recip
+    input wire [14:0] recip,
+    input wire [14:0] recip_copy
 );
     longint expected_4 = -1;
     longint expected_5 = -1;
@@ -337,53 +339,89 @@ module check_recip (
     always @(posedge step_clk) expected_4 <= $isunknown(seed_fraction) ? -1 : direct_recip(seed_fraction);
     always @(posedge result_clk) expected_5 <= expected_4;
     always @(posedge clk)
-        if (expected_5 >= 0 && longint'({1'b1, recip}) != expected_5)
-            $fatal(1, "reciprocal %0d, direct formula %0d", {1'b1, recip}, expected_5);
+        if (expected_5 >= 0 && (longint'({1'b1, recip}) != expected_5 || recip_copy !== recip))
+            $fatal(1, "reciprocal %0d and its copy %0d, direct formula %0d", {1'b1, recip}, {1'b1, recip_copy},
+                   expected_5);
 endmodule
 
-// gather_pipe: column, fu, fv and on_detector at stage 6 equal rnd(U*rW, 24),
-// clamp(rnd(V*rW, 24) - 256*r, 0, 255) and the range test, at full width.
+// gather_pipe: column, fu, fv and on_detector at stage 7 equal rnd(U*rW, 24),
+// clamp(rnd(V*rW, 24) - 256*r, 0, 255) and the range test, at full width, from
+// the U, V, rW, pass and range that entered stage 6.
 module check_coordinates (
     input wire        clk,
-    input wire        stage_clk,
+    input wire        product_clk,
+    input wire        sum_clk,
     input wire        valid,
     input wire [26:0] col,
     input wire [24:0] row,
     input wire [14:0] recip,
     input wire [7:0]  pass,
     input wire        on_range,
-    input wire [8:0]  column_6,
-    input wire [7:0]  frac_u_6,
-    input wire [7:0]  frac_v_6,
-    input wire        on_detector_6
+    input wire [8:0]  column_7,
+    input wire [7:0]  frac_u_7,
+    input wire [7:0]  frac_v_7,
+    input wire        on_detector_7
 );
     longint u, v, t;
-    logic   known = 0;
+    logic   known_6 = 0;
+    logic   known_7 = 0;
+    logic   on_detector_6;
     logic   on_detector;
+    logic [16:0] u_low_6;
     logic [16:0] u_low;
+    logic [7:0]  frac_v_6;
     logic [7:0]  frac_v;
 
     initial $display("BENCH RTL check in %m: u, fv and on_detector against the direct formulas");
-    always @(posedge stage_clk) begin
-        known <= !$isunknown({col, row, recip, pass, on_range});
+    always @(posedge product_clk) begin
+        known_6 <= !$isunknown({col, row, recip, pass, on_range});
         u = check_rnd(longint'($signed(col)) * longint'({1'b1, recip}), 24);
         v = check_rnd(longint'(row) * longint'({1'b1, recip}), 24);
         t = v - 256 * longint'(pass);
-        on_detector <= on_range && u >= 0 && u < (longint'(1) << 17);
-        u_low <= u[16:0];
-        frac_v <= t < 0 ? 8'd0 : t > 255 ? 8'd255 : t[7:0];
+        on_detector_6 <= on_range && u >= 0 && u < (longint'(1) << 17);
+        u_low_6 <= u[16:0];
+        frac_v_6 <= t < 0 ? 8'd0 : t > 255 ? 8'd255 : t[7:0];
+    end
+    always @(posedge sum_clk) begin
+        known_7 <= known_6;
+        on_detector <= on_detector_6;
+        u_low <= u_low_6;
+        frac_v <= frac_v_6;
     end
     always @(posedge clk)
-        if (valid && known) begin
-            if (on_detector_6 !== on_detector || frac_v_6 !== frac_v)
-                $fatal(1, "on_detector %b fv %0d, direct %b %0d", on_detector_6, frac_v_6, on_detector, frac_v);
-            if (on_detector && {column_6, frac_u_6} !== u_low)
-                $fatal(1, "u %0d, direct %0d", {column_6, frac_u_6}, u_low);
+        if (valid && known_7) begin
+            if (on_detector_7 !== on_detector || frac_v_7 !== frac_v)
+                $fatal(1, "on_detector %b fv %0d, direct %b %0d", on_detector_7, frac_v_7, on_detector, frac_v);
+            if (on_detector && {column_7, frac_u_7} !== u_low)
+                $fatal(1, "u %0d, direct %0d", {column_7, frac_u_7}, u_low);
         end
 endmodule
 
-// gather_interp: the contribution equals rnd(rnd(val, 8)*rnd(rW*rW, 16), 20)
-// with val taken from the top and step values of stage 11.
+// gather_pipe: the weight at stage 9 equals rnd(rW*rW, 16) of the rW that entered it.
+module check_weight (
+    input wire        clk,
+    input wire        weight_clk,
+    input wire        valid,
+    input wire [14:0] recip,
+    input wire [15:0] weight
+);
+    longint expected = 0;
+    logic   known = 0;
+    longint rw;
+
+    initial $display("BENCH RTL check in %m: weight against the direct formula");
+    always @(posedge weight_clk) begin
+        rw = longint'({1'b1, recip});
+        known <= !$isunknown(recip);
+        expected <= check_rnd(rw * rw, 16);
+    end
+    always @(posedge clk)
+        if (valid && known && longint'(weight) != expected)
+            $fatal(1, "weight %0d, direct formula %0d", weight, expected);
+endmodule
+
+// gather_interp: the contribution equals rnd(rnd(val, 8)*w2, 20) with val taken
+// from the top and step values and w2 from the weight of stage 12.
 module check_contribution (
     input wire               clk,
     input wire               value_clk,
@@ -391,31 +429,55 @@ module check_contribution (
     input wire signed [23:0] top,
     input wire signed [24:0] step,
     input wire [7:0]         frac_v,
-    input wire [14:0]        recip,
+    input wire [15:0]        weight,
     input wire [19:0]        contribution
 );
-    longint expected_12 = 0;
     longint expected_13 = 0;
-    logic   known_12 = 0;
+    longint expected_14 = 0;
     logic   known_13 = 0;
-    longint value, rw, w2, cont;
+    logic   known_14 = 0;
+    longint value, cont;
 
     initial $display("BENCH RTL check in %m: contribution against the direct formula");
     always @(posedge value_clk) begin
         value = longint'(top) * 256 + longint'(step) * longint'(frac_v);
-        rw = longint'({1'b1, recip});
-        w2 = check_rnd(rw * rw, 16);
-        cont = check_rnd(check_rnd(value, 8) * w2, 20);
-        known_12 <= !$isunknown({top, step, frac_v, recip});
-        expected_12 <= cont;
+        cont = check_rnd(check_rnd(value, 8) * longint'(weight), 20);
+        known_13 <= !$isunknown({top, step, frac_v, weight});
+        expected_13 <= cont;
     end
     always @(posedge contribution_clk) begin
-        known_13 <= known_12;
-        expected_13 <= expected_12;
+        known_14 <= known_13;
+        expected_14 <= expected_13;
     end
     always @(posedge clk)
-        if (known_13 && longint'($signed(contribution)) != expected_13)
-            $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_13);
+        if (known_14 && longint'($signed(contribution)) != expected_14)
+            $fatal(1, "contribution %0d, direct formula %0d", $signed(contribution), expected_14);
+endmodule
+
+// gather: the band fill writes no SRAM that holds a row of a voxel from stage 0 up to
+// the band capture stage, so that the retire covers the read and the capture.
+module check_band_retire #(
+    parameter CAUGHT = 11                // stages 0 to the capture stage
+) (
+    input wire                  clk,
+    input wire                  rst_n,
+    input wire [CAUGHT-1:0]     valid,
+    input wire [8*CAUGHT-1:0]   pass,
+    input wire [17:0]           pipe_base,
+    input wire                  fill_active,
+    input wire                  fill_we,
+    input wire [1:0]            fill_sram
+);
+    logic [17:0] row;
+
+    initial $display("BENCH RTL check in %m: no fill write to the rows of a voxel up to the capture stage");
+    always @(posedge clk)
+        if (rst_n && fill_active && fill_we)
+            for (int k = 0; k < CAUGHT; k++) begin
+                row = pipe_base + 18'(pass[8*k +: 8]);
+                if (valid[k] && (fill_sram == row[1:0] || fill_sram == row[1:0] + 2'd1))
+                    $fatal(1, "fill writes band SRAM %0d while the voxel of row %0d is at stage %0d", fill_sram, row, k);
+            end
 endmodule
 
 // gather_enum_plane: every valid plane's coefficients, heights at the window's lower
@@ -666,8 +728,9 @@ module check_column_heights (
 endmodule
 
 // gather: U, V and W come from bases stepped per line and per column. Every base held
-// by the column loop equals p_j1*x + p_j2*y + p_j4 of its column, and on_range,
-// fraction, U and V at stages 0, 2 and 5 equal the direct formula of the voxel there.
+// by the column loop equals p_j1*x + p_j2*y + p_j4 of its column, the sums U, V and W
+// at stage 0 are exact, and on_range, fraction, U and V at stages 1, 2 and 5 equal the
+// direct formula of the voxel there.
 module check_stepped_coordinates (
     input wire        clk,
     input wire        rst_n,
@@ -691,13 +754,14 @@ module check_stepped_coordinates (
     input wire [7:0]  c_x,
     input wire [7:0]  c_y,
     input wire [89:0] c_base,
-    input wire [13:0] load,
-    input wire [13:0] valid,
+    input wire [14:0] load,
+    input wire [14:0] valid,
     input wire [23:0] vox_coord,
-    input wire        on_range_0,
-    input wire [15:0] fraction_0,
-    input wire [26:0] col_0,
-    input wire [24:0] row_0,
+    input wire [92:0] sum_0,
+    input wire        on_range_1,
+    input wire [15:0] fraction_1,
+    input wire [26:0] col_1,
+    input wire [24:0] row_1,
     input wire        on_range_2,
     input wire [15:0] fraction_2,
     input wire [26:0] col_5,
@@ -744,10 +808,18 @@ module check_stepped_coordinates (
                 u = direct(p11, p12, p13, p14, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
                 v = direct(p21, p22, p23, p24, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
                 w = direct(p31, p32, p33, p34, coord[0][7:0], coord[0][15:8], coord[0][23:16]);
-                if (col_0 !== saturated(u) || row_0 !== clamped(v)
-                    || on_range_0 !== (w >= 65536 && w < 131072) || fraction_0 !== w[15:0])
-                    $fatal(1, "stage 0: col %h row %h on_range %b fraction %04h, voxel %h gives U %0d V %0d W %0d",
-                           col_0, row_0, on_range_0, fraction_0, coord[0], u, v, w);
+                if (longint'($signed(sum_0[30:0])) != u || longint'($signed(sum_0[61:31])) != v
+                    || longint'($signed(sum_0[92:62])) != w)
+                    $fatal(1, "stage 0: sums %h, voxel %h gives U %0d V %0d W %0d", sum_0, coord[0], u, v, w);
+            end
+            if (valid[1]) begin
+                u = direct(p11, p12, p13, p14, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                v = direct(p21, p22, p23, p24, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                w = direct(p31, p32, p33, p34, coord[1][7:0], coord[1][15:8], coord[1][23:16]);
+                if (col_1 !== saturated(u) || row_1 !== clamped(v)
+                    || on_range_1 !== (w >= 65536 && w < 131072) || fraction_1 !== w[15:0])
+                    $fatal(1, "stage 1: col %h row %h on_range %b fraction %04h, voxel %h gives U %0d V %0d W %0d",
+                           col_1, row_1, on_range_1, fraction_1, coord[1], u, v, w);
             end
             if (valid[2]) begin
                 w = direct(p31, p32, p33, p34, coord[2][7:0], coord[2][15:8], coord[2][23:16]);
@@ -1024,32 +1096,42 @@ bind gather_recip check_recip u_check_recip (
     .step_clk      (step_clk),
     .result_clk    (result_clk),
     .seed_fraction (seed_fraction),
-    .recip         (recip)
+    .recip         (recip),
+    .recip_copy    (recip_copy)
 );
 
 bind gather_pipe check_coordinates u_check_coordinates (
     .clk           (clk),
-    .stage_clk     (stage_clk[6]),
-    .valid         (valid[6]),
+    .product_clk   (stage_clk[6]),
+    .sum_clk       (stage_clk[7]),
+    .valid         (valid[7]),
     .col           (col_5),
     .row           (row_5),
     .recip         (recip_5),
-    .pass          (pass_5),
+    .pass          (pass[8*5 +: 8]),
     .on_range      (on_range_5),
-    .column_6      (column_6),
-    .frac_u_6      (frac_u_6),
-    .frac_v_6      (frac_v_6),
-    .on_detector_6 (on_detector_6)
+    .column_7      (column_7),
+    .frac_u_7      (frac_u_7),
+    .frac_v_7      (frac_v_7),
+    .on_detector_7 (on_detector_7)
+);
+
+bind gather_pipe check_weight u_check_weight (
+    .clk        (clk),
+    .weight_clk (stage_clk[9]),
+    .valid      (valid[9]),
+    .recip      (recip_8),
+    .weight     (weight_9)
 );
 
 bind gather_interp check_contribution u_check_contribution (
     .clk              (stage_clk[3]),
     .value_clk        (stage_clk[2]),
     .contribution_clk (stage_clk[3]),
-    .top              (top_11),
-    .step             (step_11),
-    .frac_v           (frac_v_11),
-    .recip            (recip_11),
+    .top              (top_12),
+    .step             (step_12),
+    .frac_v           (frac_v_12),
+    .weight           (weight_12),
     .contribution     (contribution)
 );
 
@@ -1128,6 +1210,19 @@ bind gather_enum_column check_column_heights u_check_heights (
     .ze        (ze)
 );
 
+bind gather check_band_retire #(
+    .CAUGHT (11)
+) u_check_band_retire (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid       (u_pipe.valid[10:0]),
+    .pass        (u_pipe.pass),
+    .pipe_base   (pipe_base),
+    .fill_active (fill_active),
+    .fill_we     (fill_we),
+    .fill_sram   (fill_sram)
+);
+
 bind gather check_stepped_coordinates u_check_stepped_coordinates (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -1154,10 +1249,11 @@ bind gather check_stepped_coordinates u_check_stepped_coordinates (
     .load       (u_pipe.load),
     .valid      (u_pipe.valid),
     .vox_coord  ({enum_z, enum_y, enum_x}),
-    .on_range_0 (u_pipe.on_range_0),
-    .fraction_0 (u_pipe.fraction_0),
-    .col_0      (u_pipe.col_0),
-    .row_0      (u_pipe.row_0),
+    .sum_0      ({u_pipe.depth_0, u_pipe.row_sum_0, u_pipe.col_sum_0}),
+    .on_range_1 (u_pipe.on_range_1),
+    .fraction_1 (u_pipe.fraction_1),
+    .col_1      (u_pipe.col_1),
+    .row_1      (u_pipe.row_1),
     .on_range_2 (u_pipe.on_range_2),
     .fraction_2 (u_pipe.fraction_2),
     .col_5      (u_pipe.col_5),
