@@ -292,7 +292,7 @@ clock-tree-table: | $(BUILD)
 # 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare cells; the RTL checks.
 ci: grade-design | $(BUILD)
 	rm -f $(RUNTIME)
-	$(SIGNOFF) --only lock --out $(BUILD)/signoff_ci_lock
+	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff_ci_lock
 	$(TIMED) bench $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
@@ -350,7 +350,7 @@ check-ports: | $(BUILD)
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
 # every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 18
+RTL_CHECKS_BOUND := 20
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
