@@ -15,7 +15,10 @@ TIMED := scripts/timed.sh $(RUNTIME)
 # from make's command line (CLK_PERIOD_NS=7.5), and the sign-off runs never inherit it.
 FLOW_PERIOD_NS := 7.5
 FLOW_ENV := CLK_PERIOD_NS=$(FLOW_PERIOD_NS)
-SYNTH_PERIOD_NS ?= $(FLOW_PERIOD_NS)
+# Synthesis aims 1 ns under the period. Given the period itself it spends every stage's spare time on area, and the
+# grade's datapath stages then came out of placement under the 0.77 ns rule and missed at the clock tree stage
+# (record "133 MHz grade: layout runs").
+SYNTH_PERIOD_NS ?= 6.5
 export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
@@ -28,8 +31,15 @@ $(BUILD):
 
 # SYNTHESIS
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+# The synthesis and flow periods, written only when they change, so that a change of either rebuilds the netlist.
+SYNTH_TARGET := $(FLOW_BUILD)/synth/target.txt
+.PHONY: FORCE
+FORCE:
+$(SYNTH_TARGET): FORCE
+	mkdir -p $(dir $@)
+	echo "synthesis $(SYNTH_PERIOD_NS) ns, flow $(FLOW_PERIOD_NS) ns" | cmp -s - $@ || echo "synthesis $(SYNTH_PERIOD_NS) ns, flow $(FLOW_PERIOD_NS) ns" > $@
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL) $(EXTRA_RTL) $(FLOW_SDC) tools/synth.tcl | $(BUILD)
+$(SYNTH_NETLIST): $(RTL) $(EXTRA_RTL) $(FLOW_SDC) tools/synth.tcl $(SYNTH_TARGET) | $(BUILD)
 	mkdir -p $(dir $@)
 	rm -rf $(FLOW_BUILD)/synth/stages
 	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) synth $(call synthesize,$@,$(FLOW_BUILD)/synth/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL)) > $(FLOW_BUILD)/synth/synth.log 2>&1 \
