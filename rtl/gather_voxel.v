@@ -50,7 +50,15 @@ module gather_voxel (
     // SATURATING ADD
     wire [32:0] sum = {in_data[31], in_data} + {{13{head_cont[19]}}, head_cont};
 
-    wire        overflow = sum[32] != sum[31];
+    // The contribution is a sign-extended 20-bit word, so the sum leaves the
+    // 32-bit range only from an old value whose upper 12 bits are 0x7ff, with
+    // a carry out of the low 20 bits, or 0x800, with a negative contribution
+    // and no carry. The overflow then waits for the 20-bit carry in place of
+    // the whole sum.
+    wire [20:0] low_sum   = {1'b0, in_data[19:0]} + {1'b0, head_cont};
+    wire        below_max = (in_data[31:20] == 12'h7ff);
+    wire        at_min    = (in_data[31:20] == 12'h800);
+    wire        overflow  = head_cont[19] ? (at_min & ~low_sum[20]) : (below_max & low_sum[20]);
     wire [31:0] saturated = !overflow ? sum[31:0] :
                             sum[32] ? 32'h80000000 : 32'h7fffffff;
 
