@@ -29,42 +29,58 @@ module gather_fifo (
     reg [23:0] spare_addr;
     reg [19:0] spare_cont;
 
-    wire accept    = main_valid & vox_req_ready;
-    wire main_free = ~main_valid | accept;
+    // NEXT STATE
+    // vox_req_ready arrives late in the cycle, so each register that it
+    // reaches takes one of two next values formed from registers alone, and
+    // the port selects between them in the last gate. The two values are
+    // kept, and inverted, so that synthesis builds the select as one
+    // AND-OR-invert cell and does not fold the port back into their logic.
+    // The main entry stays on clk for the same reason: a clock gate's enable
+    // cannot take the select.
+    wire        refill      = spare_valid | push;
+    wire        load_empty  = ~main_valid & refill;
+    wire        spare_stays = spare_valid & push;
+    wire [23:0] refill_addr = spare_valid ? spare_addr : push_addr;
+    wire [19:0] refill_cont = spare_valid ? spare_cont : push_cont;
+
+    // ready high: the main entry is taken, or empty, and refills
+    (* keep *) wire        main_valid_ready_n  = ~refill;
+    (* keep *) wire        spare_valid_ready_n = ~spare_stays;
+    (* keep *) wire [23:0] main_addr_ready_n   = ~(refill ? refill_addr : main_addr);
+    (* keep *) wire [19:0] main_cont_ready_n   = ~(refill ? refill_cont : main_cont);
+
+    // ready low: a valid main entry holds
+    (* keep *) wire        main_valid_wait_n   = ~(main_valid | refill);
+    (* keep *) wire        spare_valid_wait_n  = ~(main_valid ? refill : spare_stays);
+    (* keep *) wire [23:0] main_addr_wait_n    = ~(load_empty ? refill_addr : main_addr);
+    (* keep *) wire [19:0] main_cont_wait_n    = ~(load_empty ? refill_cont : main_cont);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             main_valid  <= 1'b0;
             spare_valid <= 1'b0;
-        end else if (main_free) begin
-            main_valid  <= spare_valid | push;
-            spare_valid <= spare_valid & push;
-        end else if (push) begin
-            spare_valid <= 1'b1;
+        end else begin
+            main_valid  <= ~(vox_req_ready ? main_valid_ready_n : main_valid_wait_n);
+            spare_valid <= ~(vox_req_ready ? spare_valid_ready_n : spare_valid_wait_n);
         end
     end
 
-    wire main_clk;
-    wire spare_clk;
+    always @(posedge clk) begin
+        main_addr <= ~(vox_req_ready ? main_addr_ready_n : main_addr_wait_n);
+        main_cont <= ~(vox_req_ready ? main_cont_ready_n : main_cont_wait_n);
+    end
 
-    clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (main_free & (spare_valid | push)),
-        .test_enable (scan_en),
-        .gated_clk   (main_clk)
-    );
+    // The spare entry loads a push that meets a valid main entry. If the main
+    // entry is taken in the same cycle, the spare stays empty and what it
+    // loaded is never read, so its gate needs no accept.
+    wire spare_clk;
 
     clock_gate u_spare_gate (
         .clk         (clk),
-        .enable      (push & (spare_valid | ~main_free)),
+        .enable      (push & (spare_valid | main_valid)),
         .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );
-
-    always @(posedge main_clk) begin
-        main_addr <= spare_valid ? spare_addr : push_addr;
-        main_cont <= spare_valid ? spare_cont : push_cont;
-    end
 
     always @(posedge spare_clk) begin
         spare_addr <= push_addr;
@@ -83,9 +99,20 @@ module gather_fifo (
     reg [5:0] read_ptr;
 
     wire [5:0] outstanding_next = outstanding + {5'd0, push} - {5'd0, retire};
-    wire       skid_full_next   = main_free ? (spare_valid & push) : (spare_valid | push);
-    wire [5:0] read_ptr_next    = !retire ? read_ptr :
-                                  (read_ptr == DEPTH - 1) ? 6'd0 : read_ptr + 6'd1;
+    wire       full_next        = (outstanding_next == DEPTH);
+    wire [5:0] read_ptr_step    = (read_ptr == DEPTH - 1) ? 6'd0 : read_ptr + 6'd1;
+    wire [5:0] read_ptr_next    = retire ? read_ptr_step : read_ptr;
+
+    // count, write pointer and stall, as the skid entries above
+    wire [5:0] count_kept = fifo_count - {5'd0, retire};
+    wire [5:0] write_step = (write_ptr == DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
+
+    (* keep *) wire [5:0] count_ready_n = ~(main_valid ? count_kept + 6'd1 : count_kept);
+    (* keep *) wire [5:0] count_wait_n  = ~count_kept;
+    (* keep *) wire [5:0] write_ready_n = ~(main_valid ? write_step : write_ptr);
+    (* keep *) wire [5:0] write_wait_n  = ~write_ptr;
+    (* keep *) wire       stall_ready_n = ~(spare_stays | full_next);
+    (* keep *) wire       stall_wait_n  = ~((main_valid ? refill : spare_stays) | full_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,12 +123,10 @@ module gather_fifo (
             stall       <= 1'b0;
         end else begin
             outstanding <= outstanding_next;
-            fifo_count  <= fifo_count + {5'd0, accept} - {5'd0, retire};
-            if (accept) begin
-                write_ptr <= (write_ptr == DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
-            end
-            read_ptr <= read_ptr_next;
-            stall    <= skid_full_next | (outstanding_next == DEPTH);
+            fifo_count  <= ~(vox_req_ready ? count_ready_n : count_wait_n);
+            write_ptr   <= ~(vox_req_ready ? write_ready_n : write_wait_n);
+            read_ptr    <= read_ptr_next;
+            stall       <= ~(vox_req_ready ? stall_ready_n : stall_wait_n);
         end
     end
 
@@ -136,18 +161,39 @@ module gather_fifo (
     endgenerate
 
     // HEAD REGISTER
-    reg [19:0] head_next;
+    // The head register holds the entry at read_ptr. retire comes late,
+    // through the count, so the entry after it is read from read_ptr alone
+    // and retire only picks that read or the register's own value. An entry
+    // written in the same cycle is taken from main_cont. The read is a
+    // one-hot select, so that it reads zero for pointer values past the last
+    // entry, as the equivalence check's reference does, and not an unknown.
+    wire [DEPTH-1:0] at_step;
+    wire [19:0]      step_read;
 
-    integer h;
-
-    always @(*) begin
-        head_next = main_cont;
-        for (h = 0; h < DEPTH; h = h + 1) begin
-            if ((read_ptr_next == h[5:0]) & ~(main_valid & (write_ptr == h[5:0]))) begin
-                head_next = entries[20 * h +: 20];
-            end
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_select
+            assign at_step[e] = (read_ptr_step == e);
         end
-    end
+    endgenerate
+
+    genvar b;
+    generate
+        for (b = 0; b < 20; b = b + 1) begin : g_head_bit
+            wire [DEPTH-1:0] column;
+
+            for (e = 0; e < DEPTH; e = e + 1) begin : g_column
+                assign column[e] = entries[20 * e + b];
+            end
+
+            assign step_read[b] = |(at_step & column);
+        end
+    endgenerate
+
+    wire        bypass_held = main_valid & (write_ptr == read_ptr);
+    wire        bypass_step = main_valid & (write_ptr == read_ptr_step);
+    wire [19:0] head_held   = bypass_held ? main_cont : head_cont;
+    wire [19:0] head_step   = bypass_step ? main_cont : step_read;
+    wire [19:0] head_next   = retire ? head_step : head_held;
 
     always @(posedge clk) begin
         head_cont <= head_next;

@@ -660,6 +660,36 @@ module check_base_phase (
             $fatal(1, "phase copy %b, line generator phase %b", copy, phase);
 endmodule
 
+// gather_fifo: the FIFO and the skid buffer hold at most 51 contributions together, so
+// the entry at write_ptr is never the head while the main skid entry is valid.
+module check_fifo_occupancy (
+    input wire       clk,
+    input wire       rst_n,
+    input wire [5:0] fifo_count,
+    input wire       main_valid,
+    input wire       spare_valid
+);
+    initial $display("BENCH RTL check in %m: FIFO count plus skid entries at most 51");
+    always @(negedge clk)
+        if (rst_n && fifo_count + main_valid + spare_valid > 51)
+            $fatal(1, "FIFO count %0d with skid entries %b%b", fifo_count, main_valid, spare_valid);
+endmodule
+
+// gather_fifo: while a contribution is outstanding, the head register holds the entry at
+// read_ptr, which the head keeps when no contribution is retired.
+module check_fifo_head (
+    input wire        clk,
+    input wire        rst_n,
+    input wire [5:0]  fifo_count,
+    input wire [19:0] head_cont,
+    input wire [19:0] head_entry
+);
+    initial $display("BENCH RTL check in %m: head register holds the entry at the read pointer");
+    always @(negedge clk)
+        if (rst_n && fifo_count != 6'd0 && head_cont !== head_entry)
+            $fatal(1, "head register %05h, entry at the read pointer %05h", head_cont, head_entry);
+endmodule
+
 // gather_enum_plane: each register on a gate of its own loads in exactly the cycles, and
 // with exactly the value, of the engine's former datapath block on the engine clock.
 // The expected value is formed at each clock edge from the engine's signals before the
@@ -845,6 +875,22 @@ bind gather_fifo check_fifo u_check_fifo (
     .head_next     (head_next),
     .retire        (retire),
     .head_cont     (head_cont)
+);
+
+bind gather_fifo check_fifo_occupancy u_check_occupancy (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .fifo_count  (fifo_count),
+    .main_valid  (main_valid),
+    .spare_valid (spare_valid)
+);
+
+bind gather_fifo check_fifo_head u_check_head (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .fifo_count (fifo_count),
+    .head_cont  (head_cont),
+    .head_entry (entries[20 * read_ptr +: 20])
 );
 
 bind gather_enum_plane check_plane_thresholds u_check_thresholds (
