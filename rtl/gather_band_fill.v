@@ -28,11 +28,11 @@ module gather_band_fill (
     reg [1:0]  count;
     reg        ready;
 
-    wire push;
     wire pop;
 
-    assign push = band_valid & ready;
-
+    // ready is high only while a slot is free, so the slot at wr_ptr takes the
+    // band inputs in every such cycle and band_valid reaches no gate enable.
+    // The sample counts only when wr_ptr moves on.
     genvar k;
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_slot
@@ -40,7 +40,7 @@ module gather_band_fill (
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & (wr_ptr == k)),
+                .enable      (ready & (wr_ptr == k)),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
@@ -60,22 +60,6 @@ module gather_band_fill (
     assign head_data = slot_data[rd_ptr];
     assign head_first = slot_first[rd_ptr];
     assign head_last = slot_last[rd_ptr];
-
-    wire [1:0] count_next;
-
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            wr_ptr <= 1'b0;
-            rd_ptr <= 1'b0;
-            count <= 2'd0;
-        end else begin
-            wr_ptr <= wr_ptr ^ push;
-            rd_ptr <= rd_ptr ^ pop;
-            count <= count_next;
-        end
-    end
 
     // ROW STATE
     reg        dropping;        // waiting for band_first
@@ -97,13 +81,32 @@ module gather_band_fill (
         end
     end
 
-    wire signed [17:0] seq_ahead;
+    // The signed 18-bit difference to front is split at bit 9, with both upper
+    // halves formed beside the lower half's borrow, so that the ready path
+    // waits for a 9-bit borrow in place of an 18-bit one.
+    function writable_row;
+        input [17:0] row;
+        input [17:0] oldest;
+        reg   [9:0]  low;
+        reg   [8:0]  high;
+        reg   [8:0]  high_borrowed;
+        begin
+            low = {1'b0, row[8:0]} - {1'b0, oldest[8:0]};
+            high = row[17:9] - oldest[17:9];
+            high_borrowed = row[17:9] - oldest[17:9] - 9'd1;
+            if (low[9]) begin
+                writable_row = high_borrowed[8] | ((high_borrowed[7:0] == 8'd0) & (low[8:2] == 7'd0));
+            end else begin
+                writable_row = high[8] | ((high[7:0] == 8'd0) & (low[8:2] == 7'd0));
+            end
+        end
+    endfunction
+
     wire        writable;
     wire [17:0] next_view;
 
     // row seq may be written while seq < front_seq + 4
-    assign seq_ahead = seq - front;
-    assign writable = (seq_ahead < 18'sd4);
+    assign writable = writable_row(seq, front);
     assign next_view = {seq[17:8] + 10'd1, 8'd0};
 
     wire starts_row;
@@ -165,53 +168,85 @@ module gather_band_fill (
     reg [17:0] acc_seq;
     reg [8:0]  acc_sample;
 
-    reg        acc_dropping_next;
-    reg [17:0] acc_seq_next;
-    reg [8:0]  acc_sample_next;
-
-    always @(*) begin
-        acc_dropping_next = acc_dropping;
-        acc_seq_next = acc_seq;
-        acc_sample_next = acc_sample;
-        if (frame_error) begin
-            acc_dropping_next = 1'b1;
-            acc_seq_next = next_view;
-            acc_sample_next = 9'd0;
-        end else if (take_sample && dropping) begin
-            acc_dropping_next = 1'b0;
-            acc_seq_next = seq;
-            acc_sample_next = {7'd0, count_next} + 9'd1;
-        end else if (push && !acc_dropping) begin
-            acc_sample_next = acc_sample + 9'd1;
-            if (acc_sample == 9'd511) begin
-                acc_seq_next = acc_seq + 18'd1;
-            end
-        end
-    end
-
-    wire signed [17:0] acc_ahead;
     wire        acc_writable;
-    wire        acc_moves;
-    wire        ready_next;
 
     // A row start waits one cycle after acc_seq moves, so the retire test never sees a stale row.
-    assign acc_ahead = acc_seq - front;
-    assign acc_writable = (acc_ahead < 18'sd4);
-    assign acc_moves = (acc_seq_next != acc_seq);
-    assign ready_next = (count_next != 2'd2) &
-                        ((~acc_dropping_next & (acc_sample_next != 9'd0)) | (run & acc_writable & ~acc_moves));
+    assign acc_writable = writable_row(acc_seq, front);
+
+    // NEXT STATE
+    // band_valid comes late, so the count, the accept-side row position and
+    // ready are formed from registers both for no sample (case 0) and for a
+    // sample offered (case 1, taken if ready is high), and band_valid selects
+    // between the two in the last gate. The cases are kept, so that synthesis
+    // leaves the select last.
+    wire                   acc_dropping_next;
+    (* keep *) wire [3:0]  count_case;
+    (* keep *) wire [35:0] acc_seq_case;
+    (* keep *) wire [17:0] acc_sample_case;
+    (* keep *) wire [1:0]  ready_case;
+
+    assign acc_dropping_next = frame_error ? 1'b1 : (take_sample && dropping) ? 1'b0 : acc_dropping;
+
+    // ready for each branch of the update below: a row reopened after a frame
+    // error, a row started, a sample taken inside a row, or no move
+    wire reopen_row = run & acc_writable & (next_view == acc_seq);
+    wire inside_row = acc_sample != 9'd511;
+    wire held_open  = (~acc_dropping & (acc_sample != 9'd0)) | (run & acc_writable);
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_case
+            wire       push = (c == 1) & ready;
+            wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+
+            reg [17:0] acc_seq_next;
+            reg [8:0]  acc_sample_next;
+
+            always @(*) begin
+                acc_seq_next = acc_seq;
+                acc_sample_next = acc_sample;
+                if (frame_error) begin
+                    acc_seq_next = next_view;
+                    acc_sample_next = 9'd0;
+                end else if (take_sample && dropping) begin
+                    acc_seq_next = seq;
+                    acc_sample_next = {7'd0, count_next} + 9'd1;
+                end else if (push && !acc_dropping) begin
+                    acc_sample_next = acc_sample + 9'd1;
+                    if (acc_sample == 9'd511) begin
+                        acc_seq_next = acc_seq + 18'd1;
+                    end
+                end
+            end
+
+            wire opens = frame_error ? reopen_row :
+                         (take_sample & dropping) ? 1'b1 :
+                         (push & ~acc_dropping) ? inside_row : held_open;
+
+            assign count_case[2 * c +: 2] = count_next;
+            assign acc_seq_case[18 * c +: 18] = acc_seq_next;
+            assign acc_sample_case[9 * c +: 9] = acc_sample_next;
+            assign ready_case[c] = (count_next != 2'd2) & opens;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            wr_ptr <= 1'b0;
+            rd_ptr <= 1'b0;
+            count <= 2'd0;
             acc_dropping <= 1'b1;
             acc_seq <= 18'd0;
             acc_sample <= 9'd0;
             ready <= 1'b0;
         end else begin
+            wr_ptr <= band_valid ? wr_ptr ^ ready : wr_ptr;
+            rd_ptr <= rd_ptr ^ pop;
+            count <= band_valid ? count_case[3:2] : count_case[1:0];
             acc_dropping <= acc_dropping_next;
-            acc_seq <= acc_seq_next;
-            acc_sample <= acc_sample_next;
-            ready <= ready_next;
+            acc_seq <= band_valid ? acc_seq_case[35:18] : acc_seq_case[17:0];
+            acc_sample <= band_valid ? acc_sample_case[17:9] : acc_sample_case[8:0];
+            ready <= band_valid ? ready_case[1] : ready_case[0];
         end
     end
 

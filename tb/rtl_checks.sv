@@ -690,6 +690,20 @@ module check_fifo_head (
             $fatal(1, "head register %05h, entry at the read pointer %05h", head_cont, head_entry);
 endmodule
 
+// gather_band_fill: band_ready is high only while a slot is free, so the slot that takes
+// the band inputs while ready is high never holds a sample.
+module check_band_slots (
+    input wire       clk,
+    input wire       rst_n,
+    input wire       ready,
+    input wire [1:0] count
+);
+    initial $display("BENCH RTL check in %m: band slot free while ready");
+    always @(negedge clk)
+        if (rst_n && ready && count == 2'd2)
+            $fatal(1, "band_ready high with both slots full");
+endmodule
+
 // gather_enum_plane: each register on a gate of its own loads in exactly the cycles, and
 // with exactly the value, of the engine's former datapath block on the engine clock.
 // The expected value is formed at each clock edge from the engine's signals before the
@@ -891,6 +905,13 @@ bind gather_fifo check_fifo_head u_check_head (
     .fifo_count (fifo_count),
     .head_cont  (head_cont),
     .head_entry (entries[20 * read_ptr +: 20])
+);
+
+bind gather_band_fill check_band_slots u_check_slots (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .ready (ready),
+    .count (count)
 );
 
 bind gather_enum_plane check_plane_thresholds u_check_thresholds (
