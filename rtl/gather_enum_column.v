@@ -119,11 +119,40 @@ module gather_enum_column (
     );
 
     // HEIGHT STEP
-    wire [40:0] step0;
-    wire [40:0] step1;
+    // The slope is a sign-extended 32-bit word, so the upper 9 bits of the sum
+    // are the height's own, one more or one less. The sum is built of parts,
+    // each formed for every carry into it, so that the column cycle waits for
+    // a 10-bit carry and three selects in place of a 41-bit carry. The parts
+    // are kept, or synthesis joins them into one slow adder.
+    wire [81:0] heights = {a_z1, a_z0};
+    wire [63:0] slopes  = {a_a1, a_a0};
+    wire [81:0] stepped_heights;
 
-    assign step0 = a_z0 + {{9{a_a0[31]}}, a_a0};
-    assign step1 = a_z1 + {{9{a_a1[31]}}, a_a1};
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_height
+            wire [40:0] height = heights[41 * h +: 41];
+            wire [31:0] slope  = slopes[32 * h +: 32];
+
+            wire            [10:0] low       = {1'b0, height[9:0]} + {1'b0, slope[9:0]};
+            (* keep *) wire [11:0] middle    = {1'b0, height[20:10]} + {1'b0, slope[20:10]};
+            (* keep *) wire [11:0] middle_up = {1'b0, height[20:10]} + {1'b0, slope[20:10]} + 12'd1;
+            (* keep *) wire [11:0] upper     = {1'b0, height[31:21]} + {1'b0, slope[31:21]};
+            (* keep *) wire [11:0] upper_up  = {1'b0, height[31:21]} + {1'b0, slope[31:21]} + 12'd1;
+            (* keep *) wire [8:0]  top_up    = height[40:32] + 9'd1;
+            (* keep *) wire [8:0]  top_down  = height[40:32] - 9'd1;
+
+            wire [11:0] middle_sum = low[10] ? middle_up : middle;
+            wire [11:0] upper_sum  = middle_sum[11] ? upper_up : upper;
+            wire [8:0]  top = (slope[31] == upper_sum[11]) ? height[40:32] :
+                              slope[31] ? top_down : top_up;
+
+            assign stepped_heights[41 * h +: 41] = {top, upper_sum[10:0], middle_sum[10:0], low[9:0]};
+        end
+    endgenerate
+
+    wire [40:0] step0 = stepped_heights[40:0];
+    wire [40:0] step1 = stepped_heights[81:41];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -234,11 +263,39 @@ module gather_enum_column (
     reg [29:0] c_base_v;
     reg [29:0] c_base_w;
 
+    // COLUMN STEP
+    // The bases step in parts as the heights do. The step is a sign-extended
+    // 20-bit word, so the upper 10 bits of the sum are the base's own, one
+    // more or one less.
+    wire [89:0] a_bases = {a_base_w, a_base_v, a_base_u};
+    wire [59:0] x_steps = {p31, p21, p11};
+    wire [89:0] stepped_bases;
+
+    genvar j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : g_step
+            wire [29:0] base = a_bases[30 * j +: 30];
+            wire [19:0] step = x_steps[20 * j +: 20];
+
+            wire            [10:0] low       = {1'b0, base[9:0]} + {1'b0, step[9:0]};
+            (* keep *) wire [10:0] middle    = {1'b0, base[19:10]} + {1'b0, step[19:10]};
+            (* keep *) wire [10:0] middle_up = {1'b0, base[19:10]} + {1'b0, step[19:10]} + 11'd1;
+            (* keep *) wire [9:0]  top_up    = base[29:20] + 10'd1;
+            (* keep *) wire [9:0]  top_down  = base[29:20] - 10'd1;
+
+            wire [10:0] middle_sum = low[10] ? middle_up : middle;
+            wire [9:0]  top = (step[19] == middle_sum[10]) ? base[29:20] :
+                              step[19] ? top_down : top_up;
+
+            assign stepped_bases[30 * j +: 30] = {top, middle_sum[9:0], low[9:0]};
+        end
+    endgenerate
+
     always @(posedge a_clk) begin
         if (a_more) begin
-            a_base_u <= a_base_u + {{10{p11[19]}}, p11};
-            a_base_v <= a_base_v + {{10{p21[19]}}, p21};
-            a_base_w <= a_base_w + {{10{p31[19]}}, p31};
+            a_base_u <= stepped_bases[29:0];
+            a_base_v <= stepped_bases[59:30];
+            a_base_w <= stepped_bases[89:60];
         end else begin
             a_base_u <= desc_base_u;
             a_base_v <= desc_base_v;
