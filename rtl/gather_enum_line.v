@@ -238,6 +238,7 @@ module gather_enum_line (
     reg        e3;
     reg [7:0]  y3;
     reg [7:0]  lo3;
+    reg [7:0]  xs3;
     reg [7:0]  xe3;
     reg [40:0] zl0;
     reg [40:0] zl1;
@@ -281,6 +282,7 @@ module gather_enum_line (
         e3 <= e2;
         y3 <= y2;
         lo3 <= lo2;
+        xs3 <= x_lo + lo2;
         xe3 <= x_lo + hi2;
     end
 
@@ -316,7 +318,7 @@ module gather_enum_line (
     end
 
     always @(posedge move_clk) begin
-        desc_xs <= x_lo + lo3;
+        desc_xs <= xs3;
         desc_xe <= xe3;
         desc_y <= y3;
         desc_z0 <= first;
@@ -331,7 +333,7 @@ module gather_enum_line (
         .load       (load),
         .move       (move),
         .line_valid (v3),
-        .xs         (x_lo + lo3),
+        .xs         (xs3),
         .y_lo       (y_lo),
         .p11        (p11),
         .p12        (p12),
