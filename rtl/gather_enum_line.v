@@ -333,6 +333,7 @@ module gather_enum_line (
         .load       (load),
         .move       (move),
         .line_valid (v3),
+        .line_coming (v2),
         .xs         (xs3),
         .y_lo       (y_lo),
         .p11        (p11),
