@@ -51,3 +51,30 @@ So the folded RTL closes at 7.5 ns in sign-off on its own, with 0.09 ns to
 spare and none for the fill. The RTL changes of the change plan and the raised
 SRAM clock lead are there to give the layout the margin that the fill and the
 own checks need.
+
+Filter and gather pipeline RTL, synthesis target
+------------------------------------------------
+
+With the filter, intake and gather pipeline changes merged (2dcf721, record
+"133 MHz grade: RTL changes by path"), synthesis at 7.5 ns gave 53,752 cells
+and a clock tree stage at −0.144 ns, and the global-route stage stopped at
+−0.449 ns before repair ("grade-m75"). The same RTL synthesized at 6.5 ns
+(54,150 cells) read +0.154 ns at the clock tree and +0.041 ns at global route
+before repair ("grade-m65"), and went on:
+
+======================= ========= ========= =========
+stage                   setup ns  hold ns   fast hold
+======================= ========= ========= =========
+clock tree              0.154     0.252     0.100
+global route, repaired  0.105     0.325     0.100
+detailed route          0.207     0.283     0.070
+routed ECO              0.209     0.284     0.103
+final                   0.190     0.343     0.103
+======================= ========= ========= =========
+
+Sign-off's slack, electrical and clock checks of ``gudgeon_133`` passed with
+setup +0.228 ns and hold +0.102 ns, and the own fill check passed with
++0.185 ns of func setup with the fill, now on ``u_gather.u_fifo.write_ptr``
+(the ``vox_req_ready`` path, whose change was not yet merged). The SRAM clock
+leads of this run's clock stage were 0.727 to 0.851 ns after the aim went to
+0.8 ns with shared taps. The flow synthesizes at 6.5 ns from here on.
