@@ -360,7 +360,7 @@ check-ports: | $(BUILD)
 # ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
 # every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 27
+RTL_CHECKS_BOUND := 30
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
