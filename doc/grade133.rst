@@ -181,3 +181,14 @@ stages add a few cycles a pass, far below the 1% that the grade's limit
 (46,200 ms) leaves. Each stage adds registers: about 150 for the reciprocal
 products, under 100 for each of the others. The layout keeps the outline of
 release 1.1.
+
+RTL freeze
+----------
+
+The grade's RTL is frozen at commit d9ce765, with every change above merged.
+Its placement at 7.5 ns (synthesis at 6.5 ns, 55,300 cells) has 0.198 ns on
+the SRAM wrapper registers with ideal clocks, which their clock lead of 0.77
+to 0.83 ns lifts after the tree, and 0.328 ns on the worst logic endpoint (the
+enumerator's plane registers), within 5% of the period. The clock tree stage
+then reads +0.504 ns and global route +0.423 ns at the slow corner. The
+outline stays that of release 1.1.
