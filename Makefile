@@ -50,7 +50,7 @@ UNIT_MODULES := intake ramp_filter gather ring_node register_file
 cell-counts: | $(BUILD)
 	mkdir -p $(FLOW_BUILD)/counts
 	rm -rf $(FLOW_BUILD)/counts/stages
-	$(call count_units,$(FLOW_BUILD)/counts/$(TOP).v,$(FLOW_BUILD)/counts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES)) \
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(call count_units,$(FLOW_BUILD)/counts/$(TOP).v,$(FLOW_BUILD)/counts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES)) \
 		> $(FLOW_BUILD)/counts/counts.log 2>&1 || { tail -20 $(FLOW_BUILD)/counts/counts.log; exit 1; }
 	grep -E "^=== |cells$$" $(FLOW_BUILD)/counts/$(TOP).cells.rpt
 
@@ -61,7 +61,7 @@ GATHER_MODULES := gather gather_band_fill gather_enumerator gather_enum_plane ga
 gather-parts: | $(BUILD)
 	mkdir -p $(FLOW_BUILD)/parts
 	rm -rf $(FLOW_BUILD)/parts/stages
-	$(call count_units,$(FLOW_BUILD)/parts/$(TOP).v,$(FLOW_BUILD)/parts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES) $(GATHER_MODULES)) \
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(call count_units,$(FLOW_BUILD)/parts/$(TOP).v,$(FLOW_BUILD)/parts/stages,$(FLOW_SDC),$(RTL) $(EXTRA_RTL),$(UNIT_MODULES) $(GATHER_MODULES)) \
 		> $(FLOW_BUILD)/parts/parts.log 2>&1 || { tail -20 $(FLOW_BUILD)/parts/parts.log; exit 1; }
 	python3 scripts/gather_parts.py $(FLOW_BUILD)/parts/$(TOP).v --lib $(word 1,$(SLOW_LIBS)) | tee $(FLOW_BUILD)/parts/parts.txt
 
