@@ -63,22 +63,34 @@ proc register_name {name} {
 set handle [open $netlist]
 set lines [split [read $handle] "\n"]
 close $handle
+# Names are escaped (\u_fifo.count_reg[2] ) in the flat netlist and may be plain in the modules that a counting run
+# keeps.
 set taken [dict create]
+set module 0
 foreach line $lines {
-    if {[regexp {^\s*(?:wire|input|output|inout)\s.*?(\\\S+) ;} $line -> net]} {
-        dict set taken $net 1
+    if {[string match "module *" $line]} {
+        incr module
+    } elseif {[regexp {^\s*(?:wire|input|output|inout)\s.*?(\\\S+|\w+) ?;} $line -> net]} {
+        dict set taken $module,[string trimleft $net "\\"] 1
     }
 }
 set renamed 0
+set module 0
 set out {}
 foreach line $lines {
-    if {[regexp {^  (sg13g2_\w+) \\(\S+)\$_[A-Z0-9_]+_ +\($} $line -> cell name]} {
-        set new "\\[register_name $name]"
-        if {[dict exists $taken $new]} {
+    if {[string match "module *" $line]} {
+        incr module
+    } elseif {[regexp {^  (sg13g2_\w+) (\\?)([^\s$]\S*)\$_[A-Z0-9_]+_ +\($} $line -> cell escape name]} {
+        set new [register_name $name]
+        if {[dict exists $taken $module,$new]} {
             error "register name $new is taken"
         }
-        dict set taken $new 1
-        set line "  $cell $new  ("
+        dict set taken $module,$new 1
+        if {$escape ne "" || [regexp {[^\w]} $new]} {
+            set line "  $cell \\$new  ("
+        } else {
+            set line "  $cell $new ("
+        }
         incr renamed
     } elseif {[regexp {\$_[A-Z0-9_]+_ } $line]} {
         error "a register keeps the tool's ending: $line"
