@@ -491,28 +491,38 @@ quarter off the release's gather (27,000 cells) was not reached, and four
 attempts are recorded with their figures. The total is above the first
 estimate of 31,500 and inside the 60,000 cells that the limits plan for.
 
-=========================== ========== ============ ============ ===============
-unit                        estimate   synthesized  synthesized  placed, routed
-                                       1.0          1.1          1.1
-=========================== ========== ============ ============ ===============
-intake with the math unit   6,000      7,846        7,873        7,430
-filter, four lanes          7,500      7,827        7,799        7,518
-gather with the FIFO        14,500     36,470       30,530       29,189
-ring node and registers     3,500      3,936        4,053        2,766
-logic between units                                              43
-top level with the SRAMs               201          201          185
-clock trees                                                      1,602
-repair buffers                                                   8,936
-port buffers                                                     188
-scan output gates                                                8
-tie cells                                                        796
-antenna diodes                                                   465
-total                       31,500     56,280       50,456       59,126
-=========================== ========== ============ ============ ===============
+=========================== ========== =========== =========== =========== ===========
+unit                        estimate   synthesized placed,     synthesized placed,
+                                       1.1         routed 1.1  1.3         routed 1.3
+=========================== ========== =========== =========== =========== ===========
+intake with the math unit   6,000      7,873       7,430       8,625       8,148
+filter, four lanes          7,500      7,799       7,518       10,037      9,617
+gather with the FIFO        14,500     30,530      29,189      33,394      32,161
+ring node and registers     3,500      4,053       2,766       3,957       2,935
+logic between units                                43                      41
+top level with the SRAMs               201         185         202         185
+clock trees                                        1,602                   1,791
+reset trees                                                                328
+repair buffers                                     8,936                   7,032
+port buffers                                       188                     189
+scan output gates                                  8                       8
+spare cells                                                                406
+tie cells                                          796                     796
+antenna diodes                                     465                     465
+total                       31,500     50,456      59,126      56,215      64,102
+=========================== ========== =========== =========== =========== ===========
 
-The synthesized columns keep the units whole (``make cell-counts``; 1.0 at
-commit 3b3491c, 1.1 at the freeze). The last column is the final layout of
-the freeze, counted by ``scripts/count_units.py``. Registers and clock gates
+The 133 MHz grade's RTL changes (record "133 MHz grade: RTL changes by path")
+added registers in the filter lanes, the intake multiplier and the gather
+pipeline, and release 1.3 synthesizes at 6.5 ns for its 7.5 ns layout, so the
+units grow by 7 to 29% over 1.1 (1.0 had 56,280 cells synthesized at 8.5 ns).
+The layout adds the reset trees and the spare cells, and its repairs take
+fewer buffers than 1.1's because synthesis already sizes for the shorter
+period.
+
+The synthesized columns keep the units whole (``make cell-counts``; 1.1 at
+its freeze, 1.3 at its freeze d9ce765). The placed columns are the final
+layouts of the freezes, counted by ``scripts/count_units.py``. Registers and clock gates
 keep their RTL names and are counted by the first part of the name (u_intake,
 u_filter, u_gather, u_ring, u_regs). The 38,755 logic cells that synthesis
 leaves unnamed are given to the unit whose registers they feed, or, where that
@@ -523,14 +533,14 @@ every unit's own count, except that it puts the register file's read-back
 logic (about 770 cells) into the ring node. For that reason the two share a row.
 
 Cells that the layout adds have rows of their own. These are the clock trees
-with the SRAM clock buffers, the repair buffers (setup, hold, slew and fanout),
-the buffer at every port, the scan output gates, the tie cells and the antenna
-diodes. The layout gives every tied SRAM pin a tie cell of its own, where
-synthesis has one of each kind. The total includes the seven SRAMs. The 82,412
-fill cells are left out of it, and the kit has no tap cells.
+with the SRAM clock buffers, the reset trees, the repair buffers (setup, hold,
+slew and fanout), the buffer at every port and the scan enable's buffers, the
+scan output gates, the spare cells, the tie cells and the antenna diodes. The layout gives every tied SRAM pin a tie cell of its own, where
+synthesis has one of each kind. The total includes the seven SRAMs. The fill cells
+(82,412 in 1.1, 75,496 in 1.3) are left out of it, and the kit has no tap cells.
 
-The layout starts from a flat synthesis of 49,324 cells at the freeze, 1,132
-fewer than a synthesis that keeps the units whole. It takes out the 1,454
+The layout of 1.3 starts from a flat synthesis of 55,300 cells at the freeze
+(49,324 for 1.1), 915 fewer than a synthesis that keeps the units whole. It takes out the 1,454
 buffers of that netlist and buffers anew in its repairs, so each unit ends
 below its synthesized count.
 
@@ -862,16 +872,18 @@ first stage goes into its chain right before its second stage. Each
 ``scan_out`` leaves through an and2 gate opened by ``test_mode``, which takes
 the place of the RTL's tie to 0.
 
-======= ========== ==========
-chain   clock      registers
-======= ========== ==========
-0 to 6  clk        1,149 each
-7       ring_clk   188
-======= ========== ==========
+================ ========== ========================
+chain            clock      registers (release 1.3)
+================ ========== ========================
+0, 2, 4          clk        1,316 each
+1, 3, 5, 6       clk        1,315 each
+7                ring_clk   188
+================ ========== ========================
 
-``scan_en`` reaches the 8,231 scan registers and the 138 gates of release 1.1
-through the buffers and inverters that global placement and the repairs
-build.
+The ``clk`` chains hold the 9,180 registers of release 1.3 with the 28 spare
+flops (1,149 a chain in 1.1). ``scan_en`` reaches the 9,396 scan registers and
+the 146 gates through the buffers and inverters that global placement and the
+repairs build.
 
 Floorplan
 ---------
