@@ -257,7 +257,9 @@ module gather_pipe (
     // u = rnd(U*rW, 24) and t = v - 256*r each come from one sum with the
     // rounding constant, and fv is clamped from t at once because it is the
     // only reader of v. The high product is negative exactly when U is,
-    // because the high byte of rW is at least 128.
+    // because the high byte of rW is at least 128. The low product takes
+    // its own sign bit, because it is zero, not negative, for a negative U
+    // when the low byte of rW is zero.
     wire [7:0] pass_6       = pass[8*6 +: 8];
     wire       col_negative = col_high_6[34];
 
@@ -265,7 +267,7 @@ module gather_pipe (
     wire [43:0] t_round = {20'd0, 24'h800000} - {4'd0, pass_6, 32'd0};
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [43:0] u_sum = {col_high_6[34], col_high_6, 8'd0} + {{9{col_high_6[34]}}, col_low_6} + u_round;
+    wire [43:0] u_sum = {col_high_6[34], col_high_6, 8'd0} + {{9{col_low_6[34]}}, col_low_6} + u_round;
     wire [43:0] t_sum = {3'd0, row_high_6, 8'd0} + {11'd0, row_low_6} + t_round;
     /* verilator lint_on UNUSEDSIGNAL */
 
