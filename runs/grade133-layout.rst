@@ -78,3 +78,31 @@ setup +0.228 ns and hold +0.102 ns, and the own fill check passed with
 (the ``vox_req_ready`` path, whose change was not yet merged). The SRAM clock
 leads of this run's clock stage were 0.727 to 0.851 ns after the aim went to
 0.8 ns with shared taps. The flow synthesizes at 6.5 ns from here on.
+
+First whole sign-off of the freeze, and a fault it found
+--------------------------------------------------------
+
+The freeze d9ce765 went through the whole flow (synthesis at 6.5 ns, 55,300
+cells; clock tree +0.504 ns, final stage +0.446 ns) and through whole sign-off
+runs of both configurations side by side ("grade-freeze-1"). Every check
+passed in both (setup +1.512 ns at 8.5 ns and +0.512 ns at 7.5 ns, hold
++0.075 ns, DRC, LVS, drop, power 48.9 and 54.4 mW) except coverage and
+mutants, which stopped on one bench run of the review cases:
+
+    run test=corner,cases=review,gathercase=rv_signs,watchdog=3000000,seed=12
+    of gudgeon_tb does not pass: BENCH FAIL, after: MISMATCH [139275] band:
+    row 264 written while 30 requests of view 1 passes up to 4 are still to come
+
+The gather issued none of view 1's 1,530 requests. Bisecting the merged
+branches on that run alone put the fault in the first gather pipeline change
+(e37ff85, reciprocal products in a stage of their own). The stage-7 sum
+sign-extended the low product of U with the low byte of rW by the high
+product's sign bit. That holds while the low byte is not zero. In view 1 of
+rv_signs W is 131,071 everywhere, so rW is 2^15 with a low byte of 0, and
+every voxel with a negative U lost 2^35 and failed the detector test. The fix
+(8964e04) extends the low product by its own sign. A check of the sum against
+U·rW with its rounding over edge values and about 900,000 random pairs found
+5,940 misses before the fix and none after. The seven runs of the locked bench
+and the RTL checks never meet a negative U with a zero low byte, which is why
+only the review case, an extra bench run in sign-off, caught it; the RTL
+checks were run on every branch, the extra benches were not.

@@ -30,3 +30,4 @@ grade-synth-7.0,2026-12-25,19842d6,placement at 7.5 ns of a synthesis at 7.0 ns 
 grade-base-route,2026-12-25,29a0fde,"whole flow at 7.5 ns, folded RTL (global-route guard set aside); sign-off slack, electrical, clocks PASS; own fill check 0.073 ns",0.087,0.000,0.095,1,,,60197,sign-off
 grade-m65,2026-12-25,2dcf721,"filter and gather pipeline RTL, synthesis at 6.5 ns: final stage +0.190 ns; sign-off slack, electrical, clocks PASS; own fill check 0.185 ns",0.228,0.000,0.102,,,,,sign-off
 grade-m75,2026-12-25,2dcf721,"same RTL synthesized at 7.5 ns: clock tree -0.144 ns, global route -0.449 ns before repair (stage stopped)",-0.449,-0.258,,,,,53752,flow
+grade-freeze-1,2026-12-25,d9ce765,"whole sign-off of both configurations: all pass but coverage and mutants (review run rv_signs fails: sign extension in the new reciprocal product stage)",0.512,0.000,0.075,,0,2404815,64102,sign-off
