@@ -185,7 +185,12 @@ release 1.1.
 RTL freeze
 ----------
 
-The grade's RTL is frozen at commit d9ce765, with every change above merged.
+The grade's RTL is frozen at commit d9ce765, with every change above merged,
+and the freeze takes one fix after it: the first whole sign-off found that the
+new reciprocal product stage sign-extended its low product by the high
+product's sign, which drops voxels with a negative U where the low byte of rW
+is zero (record "133 MHz grade: layout runs"). The frozen RTL is that of
+4cb5e39.
 Its placement at 7.5 ns (synthesis at 6.5 ns, 55,300 cells) has 0.198 ns on
 the SRAM wrapper registers with ideal clocks, which their clock lead of 0.77
 to 0.83 ns lifts after the tree, and 0.328 ns on the worst logic endpoint (the
