@@ -3,17 +3,17 @@ Gudgeon-FBP integration notes
 
 ``gudgeon`` is one flat hard block of 1284.96 x 1924.02 um in IHP SG13G2. Its
 signals use Metal1 to Metal5, its supply pins are its TopMetal1 straps, and
-TopMetal2 is left wholly to the chip. The block runs ``clk`` at 8.5 ns and
-``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
+TopMetal2 is left wholly to the chip. The block runs ``clk`` at 8.5 ns (7.5 ns
+in the 133 MHz grade) and ``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
 its seven SRAMs inside, so the chip sees one cell with no macros of its own.
 
-Release 1.2
------------
+Release 1.3 and the 133 MHz grade
+---------------------------------
 
-Release 1.2 is release 1.1 with ECO 1, made on the 1.1 layout: the same
-outline, pins, pin order and supply, and every cell of 1.1 in its place. It
-adds two read-only counters to the register file (compute domain), which the
-patched interface specification gives in full:
+Release 1.3 is one layout that is signed off at two clock periods: as
+``gudgeon`` at 8.5 ns (117.6 MHz) and as ``gudgeon_133`` at 7.5 ns
+(133.3 MHz). It keeps the outline, pin sides and supply of release 1.1 and the
+function of release 1.2, whose saturation counters are now part of the RTL:
 
 ======= ================= ====== ===============================================
 address name              access content
@@ -26,11 +26,38 @@ address name              access content
                                  write clears it
 ======= ================= ====== ===============================================
 
-Both read zero in release 1.1, and nothing else that software or the ports see
-changes. ``make eco1-handoff`` builds the views of release 1.2 into
-build/handoff_eco1/ from the ECO's layout, and ``make eco1-handoff-readback``
-reads them back against the ECO's own sign-off run. The figures below are
-those of release 1.1 unless a sentence says otherwise.
+The chip picks the grade by the clock it gives ``clk``. The port budgets stay
+in ns at both grades, because the neighbours' delays do not shrink with our
+clock, so at 7.5 ns the block keeps 1.0 ns less inside:
+
+============= ===================== ====================== ======================
+interface     outside the block     left inside at 8.5 ns  left inside at 7.5 ns
+============= ===================== ====================== ======================
+``det_``      3.8 ns                4.7 ns                 3.7 ns
+``frow_``     4.25 ns               4.25 ns                3.25 ns
+``band_``     4.25 ns               4.25 ns                3.25 ns
+``vox_``      5.5 ns                3.0 ns                 2.0 ns
+``ring_``     20 ns on ring_clk     20 ns                  20 ns
+============= ===================== ====================== ======================
+
+What the faster grade asks of the neighbours:
+
+- Full gather rate needs the DRAM controller's round trip, from an accepted
+  request to its ``vox_in``, to stay within 48 cycles, which is 360 ns at
+  7.5 ns (408 ns at 8.5 ns). Above that the block keeps 51 requests
+  outstanding and the rate falls to 51 per round trip plus three cycles. A
+  controller that needs 408 ns (55 cycles at 7.5 ns) gives a 360-view scan of
+  about 51.7 s, no faster than the 8.5 ns grade, so the grade's 45.8 s holds
+  only with the shorter round trip.
+- ``rst_n`` must be held low for at least 256 clk cycles: 2.18 us at 8.5 ns,
+  1.92 us at 7.5 ns. The controller's longest read latency must stay under
+  1.7 us (200 cycles at 8.5 ns, 227 at 7.5 ns), so that every read issued
+  before the reset has returned inside it.
+- The stand-alone constraints come for both grades (``func_CORNER.sdc`` and
+  ``func_133_CORNER.sdc``, and the same for ``shift``). The timing models are
+  the same for both, since the block's arcs do not depend on the period.
+
+The figures below are those of release 1.1 unless a sentence says otherwise.
 
 Hand-off views
 --------------
@@ -252,9 +279,9 @@ What the budgets assume of the neighbours:
 - On the voxel port the controller returns the old voxel for each accepted
   request in request order, with no back-pressure. Full gather rate needs its
   round trip, from an accepted request to its ``vox_in``, to stay within
-  48 cycles (408 ns); above that the rate falls to 48 voxels per round trip.
-  Its longest read latency must stay under 200 cycles, on which the compute
-  reset's minimum length rests.
+  48 cycles (408 ns at 8.5 ns, 360 ns at 7.5 ns); above that the rate falls
+  to 51 voxels per round trip plus three cycles. Its longest read latency must
+  stay under 1.7 us, on which the compute reset's minimum length rests.
 - The controller writes back the value on ``vox_out`` in its own fixed slot
   after its read, which is why ``vox_out`` carries no address and why the block
   must give the new value within four cycles of the old one. It gives it in
