@@ -557,8 +557,9 @@ intake, per row                                           under 30,000
 ========================================================= ==============
 
 Full gather rate needs the controller's round trip, from a request to its old
-voxel on ``vox_in``, to stay within 48 cycles; above that the rate falls to 48
-voxels per round trip. The FIFO has 51 entries because the two skid entries and
+voxel on ``vox_in``, to stay within 48 cycles (408 ns at 8.5 ns, 360 ns at
+7.5 ns); above that the rate falls to 51 voxels per round trip plus three
+cycles. The FIFO has 51 entries because the two skid entries and
 the registered return hold a contribution for three cycles that the round trip
 does not count.
 
@@ -568,7 +569,7 @@ Clocks, resets and modes
 =========== ============ ===================== ================================
 clock       port         period                domain
 =========== ============ ===================== ================================
-clk         clk          8.5 ns                intake, filter, gather, registers
+clk         clk          8.5 ns or 7.5 ns      intake, filter, gather, registers
 ring_clk    ring_clk     40 ns, asynchronous   ring node
 =========== ============ ===================== ================================
 
