@@ -24,6 +24,10 @@ foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 report_stage_timing eco_before $build/eco/timing_before.rpt
 set worst_setup [expr {min([corner_slack slow max], [corner_slack fast max])}]
 set worst_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
+# Slew and capacitance are judged on the extracted wires too: the estimates of the earlier stages can pass a long net
+# that the extraction finds over the limit (an SRAM enable pin at 0.66 ns against 0.60 ns).
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: setup $worst_setup ns, hold $worst_hold ns, $electrical slew and capacitance violations"
 
 proc net_pins {} {
     set pins {}
@@ -38,10 +42,11 @@ proc net_pins {} {
 
 # REPAIR
 # Only nets whose pins changed or moved lose their wires; the router keeps the rest.
-if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
+if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $electrical > 0} {
     set before [net_pins]
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
     set after [net_pins]
