@@ -29,6 +29,20 @@ set worst_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: setup $worst_setup ns, hold $worst_hold ns, $electrical slew and capacitance violations"
 
+# Repair times the changed nets on estimates, which pass such a pin again, so each input pin over its slew limit on
+# the extracted wires gets a buffer of its own in front of it.
+report_check_types -max_slew -violators > $build/eco/slew_before.rpt
+set slew_pins {}
+set handle [open $build/eco/slew_before.rpt]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        set term [[ord::get_db_block] findITerm $pin]
+        if {$term ne "NULL" && [$term isInputSignal]} { lappend slew_pins $pin }
+    }
+}
+close $handle
+puts "ECO: [llength $slew_pins] input pins over their slew limit: $slew_pins"
+
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -46,6 +60,11 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $electrical > 
     set before [net_pins]
     remove_fillers
     global_route -start_incremental
+    set count 0
+    foreach pin $slew_pins {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name slew_buffer_$count -net_name slew_net_$count
+        incr count
+    }
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
