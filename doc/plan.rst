@@ -762,6 +762,14 @@ SRAM clock pins     9     1.256 to 1.364 1.298 0.108  0.539 to 0.595 0.565 0.056
 
 .. clock tree tables eco end
 
+The tables below are those of release 1.3, the layout built at 7.5 ns, on its
+final DEF with the parasitics of the whole sign-off run of ``gudgeon`` that
+recorded its figures. The tree is built anew for the new base, with the
+leaves held to the clock slew limit, and the ECO's extra leaves are gone.
+
+.. clock tree tables release-1.3 begin
+.. clock tree tables release-1.3 end
+
 SRAM clocks
 ~~~~~~~~~~~
 

@@ -106,3 +106,25 @@ U·rW with its rounding over edge values and about 900,000 random pairs found
 and the RTL checks never meet a negative U with a zero low byte, which is why
 only the review case, an extra bench run in sign-off, caught it; the RTL
 checks were run on every branch, the extra benches were not.
+
+The freeze with the fix, and a slew miss
+----------------------------------------
+
+The freeze with the fix (4cb5e39) went through the flow again (synthesis
+55,406 cells; clock tree +0.323 ns, final stage +0.340 ns, fast hold +0.071 ns;
+SRAM clock leads 0.714 to 0.801 ns at the clock stage) and through whole
+sign-off runs of both configurations. Both failed one item of the electrical
+check:
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_band_ram1.u_sram/A_MEN
+    0.6616 ns (at most 0.5952)
+
+The flow's own extraction of the final layout shows the same pin at 0.66 ns
+against its 0.60 ns limit: an o21ai_1 behind a long inverter chain from the
+FIFO's stall drives the SRAM's enable 95 um away. The routed ECO stage repaired
+only timing, so slew and capacitance violations on the extracted wires now
+enter its repair as well. A first try ran repair_design there with 10% margins,
+which judged the changed nets on estimates and left the pin at 0.66 ns. The
+stage now puts a buf_4 in front of each input pin over its limit before the
+repair, and the pin reads 0.09 ns (final stage +0.345 ns setup, +0.111 ns fast
+hold). Those sign-off runs were stopped once the layout changed.
