@@ -325,8 +325,9 @@ the interface specification, after the first placed timing at 7.5 ns had named
 the paths and before the pipeline changes were written. The reviewer worked
 cases cycle by cycle through the voxel FIFO and its credit, the voxel port's
 latency, the intake fit's restarts, resets in mid-traffic and the spare cells,
-and read no RTL. The change plan took each row as stated in the fourth column;
-the last column gives what covers it.
+and read no RTL. The change plan took each row as stated in the fourth column
+unless the last column, which gives what covers it in release 1.3, says
+otherwise (G11, G15, G16, G17).
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +357,10 @@ the last column gives what covers it.
        (count plus skid at most 51), so it is never the head. Put the two skid
        registers on ``clk`` with accept selecting their D (about 90 bits,
        about 180 cells). Assert count plus skid at most 51 in the RTL.
-     - RTL check of the FIFO invariant; bench runs with random
-       ``vox_req_ready`` at 51 held; clock-gating setup of each gate in the
-       port's fan-out in the port check and sign-off of ``gudgeon_133``
+     - RTL check of count plus skid entries at most 51 and of the head
+       register, bound in every bench run (make check-rtl); the port
+       check counts one cell after ``vox_req_ready``; sign-off of
+       ``gudgeon_133`` (gating and slack)
    * - G2
      - The routed port check of release 1.2 gives ``vox_req_ready`` 0.619 ns
        with 3.0 ns inside, so 7.5 ns leaves −0.381 ns on that netlist.
@@ -375,8 +377,9 @@ the last column gives what covers it.
        multiplexer, setup and 0.25 ns of uncertainty. Place the pin at the
        skid's y. Hold the port check to the new cell count (one or two in place
        of 8) for both grades.
-     - port check and sign-off port budgets of ``gudgeon_133``; flow check at
-       placement
+     - port check at both periods and sign-off's port budgets of
+       ``gudgeon_133``; the paths kept 0.67 to 0.70 ns at placement
+       (record "133 MHz grade: RTL changes by path")
    * - G3
      - The depth rule (51 = 48 + 3, for the two skid entries and the
        registered return) names no edges. The change plan raises the count on
@@ -396,10 +399,8 @@ the last column gives what covers it.
        the edge after ``vox_in`` is registered, and the registered stall rises
        when count plus skid reaches 51. The pointer's wrap at 51 belongs in the
        precomputed branch. Derive the 48 cycles from these edges.
-     - bench runs at round trips of 47, 48 and 49 cycles measuring voxels per
-       cycle; ready toggling every cycle (rate 0.5, spare used every other
-       cycle); accept and retire in one cycle at 51 held; back-to-back accepts
-       across the pointer wrap
+     - locked bench, run slowdram (a 96-cycle round trip, rate checked) and
+       workload at both periods; RTL check of the FIFO invariant
    * - G4
      - The grade keeps 51 entries and the 48-cycle rule. A controller with the
        408 ns round trip that suffices at 8.5 ns needs 55 cycles at 7.5 ns and
@@ -413,8 +414,8 @@ the last column gives what covers it.
        integration notes. The FIFO keeps 51 entries, because the locked
        testbench and the interface specification hold 51 outstanding
        requests; a 58-entry FIFO would change the interface.
-     - sustained bench run at 7.5 ns with round trips of 48 and 55 cycles;
-       scan time limit in sign-off with the round trip stated
+     - none in the bench (the locked controller model keeps 48 cycles); stated
+       in the change plan and the integration notes
    * - G5
      - The plan says that above 48 cycles the rate falls to 48 voxels per
        round trip (48/55 = 0.873 at 55 cycles). The change plan gives 51 per
@@ -422,7 +423,8 @@ the last column gives what covers it.
      - low
      - Use 51/(R + 3) for R above 48 in the plan, the change plan and the
        integration notes, once G3 has fixed the 3.
-     - bench throughput at round trips of 49 and 55 cycles
+     - none (wording); the plan, the change plan and the integration notes give
+       51 per round trip plus three cycles
    * - G6
      - No planned change touches the cycle from the ``vox_in`` register to
        the ``vox_out`` register (head select, 32-bit add, sat32 and the
@@ -441,9 +443,8 @@ the last column gives what covers it.
        the head into a register with a bypass for an entry written in the same
        cycle, and add no stage. Keep all contribution arithmetic ahead of the
        FIFO.
-     - RTL check that ``vox_out`` follows ``vox_in`` by exactly two cycles;
-       bench runs at round trips of 1, 2 and 48 cycles; flow check at
-       placement
+     - FIGURE voxel_latency_cycles 2 in every bench run at both periods; sign-
+       off slack of ``gudgeon_133``
    * - G7
      - The fit keeps 0.813 ns, 0.04 ns above the 0.77 ns of G18, and waits
        for routing to show it binding, when a rework costs a whole layout
@@ -463,9 +464,9 @@ the last column gives what covers it.
        in samples 0 and 1), never the restart select off the end or a parallel
        S1 that ignores S0's saturation. It is built only if the fit falls
        under the placement rule after the other changes.
-     - bench rows with restarts in samples 0 and 1, in every other sample and
-       with runs of one at either end; formal check of the loop from any
-       loaded state; flow check of the fit at placement
+     - the fit stays as written (0.773 ns at placement, met after the tree);
+       the fallback was built, proved equal to it and placed worse
+       (record "133 MHz grade: RTL changes by path")
    * - G8
      - The change plan does not say what the new state resets. If a moved
        lane enable or result hold sits on a gated register without reset,
@@ -484,9 +485,8 @@ the last column gives what covers it.
        are not. Form precomputed values from the reset registers, never in
        registers of their own. Qualify the new checks by valid. Give the reset
        length for both periods.
-     - bench resets in each cycle around a group end and with voxels in every
-       new stage; four-state run after reset; reset-length run with a
-       227-cycle controller at 7.5 ns
+     - bench runs resets and ringreset at both periods; four-state reset check
+       (make check-xprop) on RTL and netlist
    * - G9
      - About 8,700 ``clk`` registers after the changes need five levels at a
        fanout of 8, about 1,240 buffers. In ``shift`` they must be reached
@@ -500,8 +500,8 @@ the last column gives what covers it.
      - Build one tree a domain from the bypass output, keep repair off it, aim
        it at a stated delay well inside the recovery check and the shift
        limit, and leave one pin free on the leaves near spare flops.
-     - flow check of the reset nets (fanout, depth, delay at slow in ``func``
-       and ``shift``); recovery and removal in sign-off
+     - reset trees in the placement stage, kept dont_touch (plan "Reset
+       trees"); sign-off recovery, removal and the shift max delay
    * - G10
      - The change plan gives no count or mix of spare cells and refers to a
        table in the plan that does not exist. "Every unit's region" is
@@ -512,8 +512,8 @@ the last column gives what covers it.
      - Add a table to the plan with the number and kinds of spare cells for
        each area, the areas as coordinates inside the placed units and
        outside the channels, and a total.
-     - floorplan check that counts spares by kind and area and finds none in
-       a channel
+     - plan "Spare cells" with its table; floorplan check counting the groups
+       (make check-floorplan) and its self-test
    * - G11
      - Spare flops on the clock net with tied inputs are registers outside
        full scan unless stitched, and lengthen a chain if stitched. A tied
@@ -531,8 +531,9 @@ the last column gives what covers it.
        reason for spares against the requirement, and say which fixes they
        serve (a gate, a polarity, a few bits of ungated state) and which need
        base layers.
-     - scan shift check through every chain; equivalence log; floorplan
-       check; DRC and antenna checks of a trial metal fix
+     - spare flops are scan flops stitched into the chains (own scan check);
+       equivalence of the placed netlist; their resets are tied, which a
+       metal fix cannot change (README, open items)
    * - G12
      - The retire rule names "the band-read stage". If the read and capture
        stages move one later while the retire still looks up to the old
@@ -548,9 +549,10 @@ the last column gives what covers it.
        place, and carry the pass number and the detector test into the new
        stage. State that DOUT holds over a write, or extend the protection to
        the capture stage.
-     - bench case with 51 held and the last voxel of a pass at each stage
-       while the next row is offered; RTL check that no fill write reaches an
-       SRAM that a voxel up to the capture stage reads
+     - RTL check that no fill write reaches an SRAM holding a row of a voxel
+       from stage 0 to the capture stage, in every bench run; review
+       case rv_signs, which caught the sign fault of the new stage
+       (record "133 MHz grade: layout runs")
    * - G13
      - A gather view starts when the last voxel of the previous view has left
        the U/V/W stage. If the P × z sum is split over stages 0 and 1 and
@@ -561,8 +563,9 @@ the last column gives what covers it.
      - medium
      - Name in the view-start rule the last stage that reads P, or register
        every P product before stage 1. Move each check with its value.
-     - bench with consecutive views of different P and a stall at the view
-       boundary; the bound checks
+     - the view start waits for the whole pipeline to empty (gather, comment at
+       ``pipe_empty``); bench runs with consecutive views (workload,
+       review cases)
    * - G14
      - Two registered partial products are a stage in both variants, not
        only in the fallback. With the enables unchanged, the product of cycle
@@ -575,9 +578,9 @@ the last column gives what covers it.
      - Move the accumulate, clear and result-hold enables one cycle later in
        both variants, and hold the product registers with the lanes on a
        stall.
-     - bench rows with x[0] and x[511] not zero, compared with the reference
-       model; ``frow_ready`` held low long enough to stop the lanes inside a
-       group
+     - bench runs workload (row 3, x[0] = 4140) and backpressure (x[0] = 6814
+       and 59063), which fail with the enables left unmoved; RTL check
+       of the lane stages
    * - G15
      - Kernel and CONFIG writes are accepted with RUN clear, the intake idle,
        no full buffer and the output FIFO empty. A buffer in the filtering
@@ -588,8 +591,9 @@ the last column gives what covers it.
      - medium
      - Add "no buffer filtering" and "lanes idle" (no product, sum or held
        result) to the stop condition.
-     - bench CONFIG and kernel writes in each cycle from RUN clear to the last
-       sample of the row, REFUSED expected throughout
+     - RTL check of the filter's stop condition with the new stages; the locked
+       bench clears RUN only after traffic ends, so no run meets a stop
+       with work in flight
    * - G16
      - Band and row SRAM DOUT registers have 0.198 ns at placement. By the
        change plan's own rule the lead must lift them to 0.75 ns, but the
@@ -604,9 +608,9 @@ the last column gives what covers it.
        SRAM input setup (1.7 ns at the built lead) binds near 2.2 ns of lead
        and DOUT hold at fast (1.9 ns) near 2.4 ns. The SRAM input hold repair
        (0.63 − L) falls to zero. Keep repair off the DOUT nets.
-     - own clock check with the new window; sign-off setup at slow and hold at
-       fast of the DOUT registers, both grades; flow check for cells on DOUT
-       nets
+     - own clock check with the window 0.6 to 1.0 ns (the aim became 0.8 ns,
+       since only the tree's first levels come that early); sign-off
+       setup and hold of the DOUT registers at both grades
    * - G17
      - The table lists the filter output partial sum (0.538 ns), the column
        base ``a_base_v`` (0.583 ns) and ``contribution_13`` (0.608 ns) below
@@ -618,7 +622,8 @@ the last column gives what covers it.
      - List every endpoint under the rule from an unbounded report with a
        change or a reason, and make the rule a check on the grade's
        placement.
-     - flow check at placement that fails on an endpoint below the rule
+     - the placement stage's report and the records list the endpoints under
+       the rule; no flow check fails on them
    * - G18
      - 1.003 − 0.331 = 0.672 ns, and with the 0.1 ns fill target 0.772 ns, not
        0.75 ns. The worst slacks at placement and with fill belong to
@@ -629,8 +634,7 @@ the last column gives what covers it.
      - Match the endpoints of release 1.2 at placement and in the filled
        sign-off, take the largest loss for each class (register, port, SRAM),
        and state the rule per class.
-     - run record comparing the endpoint slacks of release 1.2 at placement
-       and with fill
+     - record "133 MHz grade: layout runs" (stage by stage figures of each run)
    * - G19
      - At 7.5 ns the routed 0.853 ns of ``band_valid`` becomes −0.147 ns. The
        change plan moves only the next ``ready``. ``band_valid`` also drives
@@ -640,8 +644,8 @@ the last column gives what covers it.
      - Give each of these endpoints the precomputed select or its routed
        slack, and take ``band_valid`` off the slot gate enables where a slot
        can be written ahead of its sample.
-     - port check and sign-off port budgets of ``gudgeon_133``; bench with
-       random ``band_valid``
+     - port check (two cells after ``band_valid``) and sign-off port budgets of
+       ``gudgeon_133``; RTL check of ``band_ready``
    * - G20
      - "A few cycles a pass" misses stages paid per line. The gather takes
        255 × 256 × (256 + 3) = 16.91 M cycles a view, so one more cycle at
@@ -654,7 +658,8 @@ the last column gives what covers it.
      - medium
      - State for each change where its latency is paid (voxel, line, group,
        pass or view) and add the costs against 443 ms.
-     - sustained bench run measuring cycles a view; scan time in sign-off
+     - FIGURE scan_ms 45,757 at 7.5 ns, unchanged; the added stage is paid per
+       pass and view
    * - G21
      - The change plan says nothing of power. Static IR drop follows the
        average current, which rises by 133.3/117.6 = 1.134 with the clock
@@ -663,7 +668,7 @@ the last column gives what covers it.
      - medium
      - Run static IR on the grade's layout with the sustained workload's
        activity at 7.5 ns and report both grades.
-     - static IR drop in sign-off of ``gudgeon_133``
+     - power and drop in sign-off of ``gudgeon_133`` at 7.5 ns
    * - G22
      - The SRAMs' minimum cycle time and clock pulse widths at the slow corner
        are not compared with 7.5 ns and its 3.75 ns halves, which the feed and
@@ -671,8 +676,8 @@ the last column gives what covers it.
      - medium
      - Quote the macros' minimum period and pulse widths at slow and the duty
        cycle at their clock pins.
-     - minimum period and pulse width checks at the SRAM clock pins in
-       sign-off
+     - pulse width and minimum period checks in sign-off's slack of
+       ``gudgeon_133``
    * - G23
      - Several figures do not carry over. The requirements give the voxel
        budget as 5.5 ns and as 65% of the period, 4.875 ns at 7.5 ns. The
@@ -687,5 +692,6 @@ the last column gives what covers it.
        in ns. Measure the ring response at 7.5 ns. Give the grade's figures
        beside those of 8.5 ns, record release 1.3 as a new freeze with its
        reason, and say what becomes of the ECO 1 flow.
-     - bench ring timing at 7.5 ns; floorplan and scan checks; none (wording)
+     - integration notes and plan at both periods; ring timing runs (ringreset)
+       at 7.5 ns
 
