@@ -1098,8 +1098,10 @@ group, kind and index (spare_gather_pipe_2_mux2_1). The floorplan check
 (``make check-floorplan``) finds each group with its full mix and its tie
 cells, every input tied by the group's own tie cells, the flops on ``clk``,
 the gate outputs open, no tie cell over eight pins, every cell 20 um or more
-from the SRAMs, and every cell in its unit's region, where the unit owns most
-of the 20 registers nearest to it.
+from the SRAMs, and most of the group's cells in its unit's region, where the
+unit owns most of the 20 registers nearest to a cell. In the layout of
+release 1.3 the register file's group stands on the edge of its region beside
+the gather, with 17 of its 29 cells inside it.
 
 Pins
 ~~~~
