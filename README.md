@@ -202,41 +202,47 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through detailed placement (which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the equivalence check of the placed netlist against the
-RTL, the early sign-off on the placed DEF, the floorplan and scan check with
-its self-test, the bench runs with the RTL checks bound, and the lock,
-design, bench, coverage and mutant checks of the ECO's configuration on its
-patched copy.
+It runs the lock and design checks of both configurations, the lock, design,
+bench, coverage and mutant checks of `gudgeon_133` (its bench at 7.5 ns, the
+counters' bench and the review cases included), the flow through detailed
+placement at 7.5 ns (which stops on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), the
+equivalence check of the placed netlist against the RTL, the early sign-off of
+`gudgeon_133` on the placed DEF, the floorplan check with the spare cells and
+its self-test, and the bench runs with the RTL checks bound. The counters' run
+that takes FILTER_SATURATED to 0xFFFF (8.5 M cycles) makes the mutant check
+the longest part, and CI takes about half an hour.
 
-`make -k -j2 signoff` rebuilds both levels from a clean checkout to GDS:
-release 1.1 (`make signoff-base`) and ECO 1 on its routed database (`make
-signoff-eco1`, which applies the patches in eco/eco1/ to a copy under
-build/eco1/tree, synthesizes it, and runs the ECO stages `eco1_patch`,
-`eco1_repair` and the released fill and final stages). Each runs the whole
-sign-off of its configuration and then the project's own checks (`make check-own`: scan shift
-through every chain, unknown controls after reset, SRAM clock lead and port
-register clocks, the logic at the ports against the interface specification,
-the RTL checks, and the timing of the filled layout, which stands in for the
-metal fill's share of the parasitics that sign-off's extraction leaves out).
+`make -k -j2 signoff` builds the one layout from a clean checkout to GDS, at
+7.5 ns from synthesis (which aims at 6.5 ns) on, and runs the whole sign-off
+of both configurations, `gudgeon` at 8.5 ns (`make signoff-base`) and
+`gudgeon_133` at 7.5 ns (`make signoff-grade`), side by side; without `-j2`
+they run one after the other. The project's own checks follow: at 7.5 ns all
+of them (`make check-own`: scan shift through every chain, unknown controls
+after reset, SRAM clock lead and port register clocks, the logic at the ports
+against the interface specification, the RTL checks, and the timing of the
+filled layout, which stands in for the metal fill's share of the parasitics
+that sign-off's extraction leaves out and must keep 0.1 ns of setup at the slow
+corner and 0.05 ns of hold at the fast one), and at 8.5 ns those whose verdict
+depends on the period (clocks, ports, fill timing). An own check takes the
+period from `CLK_PERIOD_NS=7.5` on make's command line, and 8.5 ns without it.
 `make check-own-selftest` shows each own check failing on its bad input.
 `make signoff-quick` reruns slack and electrical checks on the current layout.
 
-`make eco1-handoff` and `make eco1-handoff-readback` build and read back the
-views of release 1.2 into build/handoff_eco1/, and `make eco1-frozen-except`
-writes the cells that the ECO stage removed into the [frozen] table of its
-configuration. `make handoff` builds the views of release 1.1 into
-build/handoff/: the GDS, the LEF
+`make handoff` builds the views into build/handoff/: the GDS, the LEF
 abstract, the netlist with and without supply pins, SPEF at the slow, typical
-and fast corners, stand-alone SDC and Liberty timing models of `func` and
-`shift` at the slow and fast corners. The SPEF is sign-off's own, so `make
-handoff` runs `make signoff` first when its parasitics are missing or older
-than the GDS. `make handoff-readback` reads the views back as a chip would,
-`make pin-table` writes the integration notes' pin table from the LEF, and
-`make power-sources` writes the drop's feed points, and `make clock-tree-table`
-measures the clock trees of a layout for the plan's tables.
+and fast corners, stand-alone SDC of `func` and `shift` at the slow and fast
+corners for both grades (`func_CORNER.sdc` at 8.5 ns, `func_133_CORNER.sdc` at
+7.5 ns), and Liberty timing models of both modes at both corners. The SPEF is
+sign-off's own, so `make handoff` runs `make signoff-base` first when its
+parasitics are missing or older than the GDS. `make handoff-readback` reads the
+views back as a chip would, once for each grade against its own sign-off run.
+`make pin-table` writes the integration notes' pin table from the LEF, `make
+power-sources` writes the drop's feed points, `make clock-tree-table` measures
+the clock trees of a layout for the plan's tables, and `make cell-counts`
+counts the cells by unit. A later functional ECO on this base uses the targets
+of the Makefile's section "ECO on the base" with its own RTL, changed
+registers and start database.
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), the IHP SG13G2 kit in
@@ -251,12 +257,12 @@ listed in the [tools notes](tools/README.rst).
 | folder | content |
 |---|---|
 | rtl/ | Verilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| model/ | bit-exact reference model and the generator of tests/cases/ |
-| tb/ | self-checking top-level testbench, and the RTL checks bound into it by make check-rtl |
-| constraints/ | SDC of the `func` and `shift` modes |
+| model/ | bit-exact reference model and the generators of tests/cases/ |
+| tb/ | self-checking top-level testbench, the saturation counters' bench, and the RTL checks bound into the bench by make check-rtl |
+| tests/cases/ | generated test vectors, with their generator's marker |
+| constraints/ | SDC of the `func` and `shift` modes, with the period from `CLK_PERIOD_NS` |
 | flow/ | layout scripts, one per stage, and their settings |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
 | scripts/ | own checks and their bad fixtures, hand-off and record scripts |
-| signoff/ | sign-off configurations of 1.1 and of ECO 1, locked limits and the generated feed points of the drop |
-| eco/eco1/ | ECO 1: the patches to RTL, specification, model, tests and RTL checks, and the registers whose logic it changes |
+| signoff/ | sign-off configurations of both grades, locked limits and the generated feed points of the drop |
 | runs/ | table of runs, run records and the layout picture |
