@@ -115,6 +115,30 @@ mutants caught, all modules      28 of 30 (bar 26)
 mutants caught, control logic    17 of 20 (bar 14)
 ================================ ======================
 
+Release 1.3 (the 133 MHz grade's RTL, frozen at 4cb5e39) was run through the
+same checks in the whole sign-off runs of both configurations that recorded
+its figures: lines 95.7% and branches 96.4% over all benches (95.1% and 95.3%
+by the design's own bench alone), mutants 27 of 30 and 17 of 20 (26 of 30 and
+17 of 20 by the design's own bench alone, which binds at a release). The
+grade's changes moved the draw, and six mutants survive:
+
+- ``ramp_filter`` issue_last_group never reset (6), new logic of the lane
+  split;
+- ``intake_fit`` bit 2 of s1_top stuck at 0 in the subtraction that forms
+  mid_up (7), the same place as an earlier survivor of the fit;
+- ``gather_enum_base`` phase stuck at 0 in the line gate's enable (17), new
+  logic of the line base;
+- ``gather_fifo`` spare_valid never reset (95), in the skid buffer;
+- ``intake_sweep`` mac_state bit 1 stuck at 0 in the idle state's hold value
+  (96, mutant 95 below under a new number), equivalent as argued below;
+- ``intake_sweep`` start stuck at 1 in the sweep's gate enable (106), a
+  power-saving enable.
+
+The prover did not try them, because the design holds a loop or a cell it
+cannot model, so none is proved equivalent. The first four were not answered
+with better tests in this release and are listed in the README as open; the
+bars hold without them.
+
 The area recovery changed the gather's RTL text, and with it the draw. Five
 mutants survive, none in the gather's new logic. Four are those of release
 1.0.1 below under new numbers (7, 9, 97 and 105 for 7, 9, 95 and 104). The
