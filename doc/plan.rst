@@ -789,16 +789,16 @@ follows.
 ================ ======================== ===================== =========== ========
 SRAM             tap                      delay cells           tree stage  routed
 ================ ======================== ===================== =========== ========
-u_band_ram0      ``clknet_leaf_5_clk``    none                  0.451       0.472
-u_band_ram1      ``clknet_3_4__f_clk``    none                  0.513       0.533
-u_band_ram2      ``clknet_leaf_4_clk``    none                  0.469       0.492
-u_band_ram3      ``clknet_2_1__f_clk``    none                  0.497       0.518
-u_kernel_ram     ``clknet_3_2__f_clk``    none                  0.519       0.526
-u_row_ram0       ``clknet_leaf_0_clk``    none                  0.424       0.408
-u_row_ram1       ``clknet_3_3_0_clk``     none                  0.514       0.524
+u_band_ram0      ``clknet_1_1_0_clk``     none                  0.714       0.771
+u_band_ram1      ``clknet_1_1_0_clk``     none                  0.751       0.781
+u_band_ram2      ``clknet_1_1_0_clk``     none                  0.733       0.795
+u_band_ram3      ``clknet_1_1_0_clk``     none                  0.769       0.797
+u_kernel_ram     ``clknet_3_5_0_clk``     none                  0.783       0.790
+u_row_ram0       ``clknet_0_clk``         none                  0.719       0.823
+u_row_ram1       ``clknet_0_clk``         none                  0.801       0.886
 ================ ======================== ===================== =========== ========
 
-The advances are in ns at the slow corner, against the mean arrival at the DOUT
+The advances of release 1.3 are in ns at the slow corner, against the mean arrival at the DOUT
 registers that the SRAM drives directly. The tree stage figure is the
 placement estimate after repair, and the routed one is from the project's clock
 check on the final layout with extracted parasitics. Both ports of a row buffer
