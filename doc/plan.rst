@@ -768,6 +768,29 @@ recorded its figures. The tree is built anew for the new base, with the
 leaves held to the clock slew limit, and the ECO's extra leaves are gone.
 
 .. clock tree tables release-1.3 begin
+
+================ =================== ===== ======================================= =============
+part             sinks               cells cells by kind                           levels
+================ =================== ===== ======================================= =============
+clk, above gates 1,300 registers and 288   buf_4 120, buf_8 102, buf_16 39, buf_1  8 to 10, 4 to
+                 the 146 gates             20, buf_2 7                             7
+clk, below gates 7,908 registers     1,490 buf_4 907, buf_8 439, buf_2 130, buf_16 1 to 4
+                                           11, buf_1 3
+SRAM clocks      9 clock pins of 7   14    buf_8 14                                3 to 5
+                 SRAMs
+ring_clk         188 registers       30    buf_4 22, buf_8 5, buf_16 3             3
+================ =================== ===== ======================================= =============
+
+=================== ===== ============== ===== ====== ============== ===== ======
+sinks               pins  slow (ns)      mean  spread fast (ns)      mean  spread
+=================== ===== ============== ===== ====== ============== ===== ======
+clk, every register 9,208 1.577 to 1.742 1.665 0.166  0.722 to 0.798 0.763 0.075
+clk, ungated        1,300 1.577 to 1.709 1.653 0.132  0.724 to 0.788 0.757 0.064
+clk, gated          7,908 1.591 to 1.742 1.667 0.152  0.722 to 0.798 0.763 0.075
+ring_clk            188   0.742 to 0.758 0.750 0.017  0.293 to 0.310 0.304 0.016
+SRAM clock pins     9     0.743 to 0.885 0.828 0.142  0.331 to 0.432 0.391 0.101
+=================== ===== ============== ===== ====== ============== ===== ======
+
 .. clock tree tables release-1.3 end
 
 SRAM clocks
