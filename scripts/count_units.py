@@ -19,7 +19,7 @@ TOP = re.compile(r"u_(row_ram\d|kernel_ram|band_ram\d|rst_sync)\.")
 LAYOUT_ROWS = {
     "clock tree": re.compile(r"clkbuf_|u_\w+\.u_sram_clock_(buffer|feed|delay_\d+)$"),
     "reset trees": re.compile(r"(\w+_)?rst_sync_tree_(\d+_\d+|top)$"),
-    "repair buffers": re.compile(r"(rebuffer|fanout|load_slew|hold)\d+$"),
+    "repair buffers": re.compile(r"(rebuffer|fanout|load_slew|hold|slew_buffer_)\d+$"),
     "port buffers": re.compile(r"(input|output)\d+$|(scan_en|test_mode)_buffer(\d*|_\d+_\d+)$|scan_out_buffer_\d+$"),
     "scan outputs": re.compile(r"scan_out_gate_\d+$"),
 }
