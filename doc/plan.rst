@@ -495,33 +495,31 @@ estimate of 31,500 and inside the 60,000 cells that the limits plan for.
 unit                        estimate   synthesized placed,     synthesized placed,
                                        1.1         routed 1.1  1.3         routed 1.3
 =========================== ========== =========== =========== =========== ===========
-intake with the math unit   6,000      7,873       7,430       8,625       8,148
-filter, four lanes          7,500      7,799       7,518       10,037      9,617
-gather with the FIFO        14,500     30,530      29,189      33,394      32,161
-ring node and registers     3,500      4,053       2,766       3,957       2,935
+intake with the math unit   6,000      7,873       7,430       8,625       8,232
+filter, four lanes          7,500      7,799       7,518       10,005      9,698
+gather with the FIFO        14,500     30,530      29,189      33,408      32,270
+ring node and registers     3,500      4,053       2,766       3,997       2,938
 logic between units                                43                      41
 top level with the SRAMs               201         185         202         185
-clock trees                                        1,602                   1,791
+clock trees                                        1,602                   1,822
 reset trees                                                                328
-repair buffers                                     8,936                   7,032
-port buffers                                       188                     189
+repair buffers                                     8,936                   8,017
+port buffers                                       188                     190
 scan output gates                                  8                       8
 spare cells                                                                406
 tie cells                                          796                     796
-antenna diodes                                     465                     465
-total                       31,500     50,456      59,126      56,215      64,102
+antenna diodes                                     465                     466
+total                       31,500     50,456      59,126      56,237      65,397
 =========================== ========== =========== =========== =========== ===========
 
 The 133 MHz grade's RTL changes (record "133 MHz grade: RTL changes by path")
 added registers in the filter lanes, the intake multiplier and the gather
 pipeline, and release 1.3 synthesizes at 6.5 ns for its 7.5 ns layout, so the
 units grow by 7 to 29% over 1.1 (1.0 had 56,280 cells synthesized at 8.5 ns).
-The layout adds the reset trees and the spare cells, and its repairs take
-fewer buffers than 1.1's because synthesis already sizes for the shorter
-period.
+The layout adds the reset trees and the spare cells.
 
 The synthesized columns keep the units whole (``make cell-counts``; 1.1 at
-its freeze, 1.3 at its freeze d9ce765). The placed columns are the final
+its freeze, 1.3 at 4cb5e39). The placed columns are the final
 layouts of the freezes, counted by ``scripts/count_units.py``. Registers and clock gates
 keep their RTL names and are counted by the first part of the name (u_intake,
 u_filter, u_gather, u_ring, u_regs). The 38,755 logic cells that synthesis
@@ -537,10 +535,10 @@ with the SRAM clock buffers, the reset trees, the repair buffers (setup, hold,
 slew and fanout), the buffer at every port and the scan enable's buffers, the
 scan output gates, the spare cells, the tie cells and the antenna diodes. The layout gives every tied SRAM pin a tie cell of its own, where
 synthesis has one of each kind. The total includes the seven SRAMs. The fill cells
-(82,412 in 1.1, 75,496 in 1.3) are left out of it, and the kit has no tap cells.
+(82,412 in 1.1, 75,877 in 1.3) are left out of it, and the kit has no tap cells.
 
-The layout of 1.3 starts from a flat synthesis of 55,300 cells at the freeze
-(49,324 for 1.1), 915 fewer than a synthesis that keeps the units whole. It takes out the 1,454
+The layout of 1.3 starts from a flat synthesis of 55,399 cells at the freeze
+(49,324 for 1.1), 838 fewer than a synthesis that keeps the units whole. It takes out the 1,454
 buffers of that netlist and buffers anew in its repairs, so each unit ends
 below its synthesized count.
 
