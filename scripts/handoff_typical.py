@@ -45,6 +45,8 @@ def finish():
 
 
 os.makedirs(args.out, exist_ok=True)
+with open(args.netlist) as file:
+    spare_gates = len(re.findall(r"^\s*sg13g2_(?!tie|sdf|df)\w+ spare_\w+ \(", file.read(), re.MULTILINE))
 modes = dict(item.split("=", 1) for item in args.sdc)
 for path in [args.netlist, args.spef, *modes.values()]:
     check(os.path.isfile(path), f"{path} exists")
@@ -73,6 +75,11 @@ for mode, sdc in modes.items():
     for match in re.finditer(r"^Error: .*|^\[ERROR .*", text, re.MULTILINE):
         note(f"{mode}: {match[0]}")
     warnings = collections.Counter(match[1] for match in re.finditer(r"\[(?:WARNING|ERROR) (\S+)\]", text))
+    # Sign-off's parasitics list the open outputs of the spare gates, which the timer reads as pins on no net, two
+    # warnings each; exactly that many are expected.
+    if warnings.get("STA-0106") == 2 * spare_gates:
+        note(f"{mode}: {warnings['STA-0106']} STA-0106 warnings, two for each of the {spare_gates} spare gates' open outputs")
+        del warnings["STA-0106"]
     unknown = {code: count for code, count in warnings.items() if code not in WARNINGS_KNOWN}
     for match in re.finditer(r"^\[WARNING (\S+)\] (.*)", text, re.MULTILINE):
         if match[1] in unknown:
