@@ -95,11 +95,13 @@ def spef_sums(path):
 
 
 # The files must be sign-off's own, byte for byte.
+# The header's date is the extraction's time, which differs between two sign-off runs of one layout (the grades').
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            hasher.update(block)
+        for line in file:
+            if not line.startswith(b"*DATE "):
+                hasher.update(line)
     return hasher.hexdigest()
 
 
@@ -108,7 +110,7 @@ for corner in CORNERS + ("typ_1p20V_25C",):
     check(os.path.isfile(theirs), f"sign-off: {theirs} exists")
     if os.path.isfile(theirs):
         ours = digest(os.path.join(args.handoff, f"{TOP}_{corner}.spef"))
-        check(ours == digest(theirs), f"parasitics {corner}: the same bytes as sign-off's ({ours[:12]})")
+        check(ours == digest(theirs), f"parasitics {corner}: the same as sign-off's but for the header's date ({ours[:12]})")
 
 
 nominal = spef_sums(os.path.join(args.handoff, f"{TOP}_typ_1p20V_25C.spef"))
