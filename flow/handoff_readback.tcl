@@ -25,7 +25,9 @@ if {$step eq "chip"} {
     read_verilog $handoff/$top.v
     link_design $top
     read_spef $handoff/${top}_$corner.spef
-    read_constraints $handoff/${mode}_$corner.sdc
+    # A grade's read-back reads that grade's stand-alone constraints (func_133_CORNER.sdc).
+    set grade [expr {[info exists ::env(READBACK_GRADE)] && $::env(READBACK_GRADE) ne "" ? "_$::env(READBACK_GRADE)" : ""}]
+    read_constraints $handoff/${mode}${grade}_$corner.sdc
     if {[llength [info commands at_mean_arrival]] || [llength [info commands mean_clock_arrival]]} {
         error "the constraints reached the sign-off installation's helpers"
     }

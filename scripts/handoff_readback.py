@@ -249,7 +249,7 @@ def session(name, script, env):
     if os.path.exists(out):
         os.remove(out)
     command = args.run.format(script=script)
-    environment = dict(os.environ, HANDOFF_DIR=args.handoff, READBACK_DIR=os.path.abspath(args.out),
+    environment = dict(os.environ, HANDOFF_DIR=args.handoff, READBACK_DIR=os.path.abspath(args.out), READBACK_GRADE=args.grade,
                        READBACK_OUT=os.path.abspath(out), **env)
     try:
         with open(log, "w") as file:
