@@ -33,3 +33,4 @@ grade-m75,2026-12-25,2dcf721,"same RTL synthesized at 7.5 ns: clock tree -0.144 
 grade-freeze-1,2026-12-25,d9ce765,"whole sign-off of both configurations: all pass but coverage and mutants (review run rv_signs fails: sign extension in the new reciprocal product stage)",0.512,0.000,0.075,,0,2404815,64102,sign-off
 grade-freeze-2,2026-12-25,4cb5e39,"whole sign-off of both configurations: electrical fails on u_band_ram1 A_MEN slew (0.66 ns, limit 0.595); stopped for the ECO stage's slew repair",0.340,0.000,0.071,,,2404815,,flow
 grade-release-candidate,2026-12-25,74dc03e,"whole sign-off of both configurations on the layout of the fixed freeze with the ECO stage's slew buffer: SIGNOFF PASS gudgeon (29) and gudgeon_133 (29), figures recorded",0.351,0.000,0.105,,0,2404815,,sign-off
+release-1.3,2026-12-25,0c78891,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133, 30 checks each, own checks at both periods), --release on gudgeon_133 (PASS), handoff and read-back of both grades (DONE at c512cc6)",0.351,0.000,0.105,0,0,2404815,65397,sign-off

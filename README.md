@@ -2,7 +2,8 @@
 
 Gudgeon-FBP is the cone-beam filtered backprojection engine of a dental CBCT
 reconstruction processor: one flat IHP SG13G2 block, `gudgeon`, closed at
-117.6 MHz (8.5 ns) at the slow corner, with seven SRAM macros. Projection rows
+117.6 MHz (8.5 ns) and, as the grade `gudgeon_133`, at 133.3 MHz (7.5 ns) at
+the slow corner, with seven SRAM macros. Projection rows
 come in at one sample per cycle, are fitted and extended at truncated ends,
 cosine-weighted and ramp-filtered on four MAC lanes, and go out to DRAM. The
 gather unit reads the filtered rows back four at a time and adds every voxel's
@@ -17,7 +18,76 @@ chip integration starts from the [integration notes](doc/integration.rst).
 The review of the plan is the [design review](doc/design_review.rst) and the
 tests are in the [verification plan](doc/verification.rst).
 
+## Release 1.3
+
+Release 1.3 is commit 0c78891: one RTL, one layout and one GDS, signed off
+twice. As `gudgeon` it meets the specification's limits at 8.5 ns (117.6 MHz),
+and as `gudgeon_133` it meets the 133 MHz grade's limits at 7.5 ns
+(signoff/gudgeon_133.limits.toml, copied from the lock unchanged): the same
+port budgets in ns, the voxel port within four cycles, no intake stall, the
+scan within 46,200 ms, the outline of 1.1. The function is that of release
+1.2, whose saturation counters are now part of the RTL (ECO 1 folded into the
+sources), and the grade's scan time holds for a DRAM round trip within 48
+cycles, 360 ns at 7.5 ns (integration notes).
+
+From a fresh clone of 0c78891 with build/ empty, `make -k -j2 signoff` ended
+in SIGNOFF PASS for `gudgeon` and for `gudgeon_133` (30 checks each, the
+record of runs/signoff.csv included), with every own check passing at 7.5 ns
+and those that depend on the period at 8.5 ns too. `make handoff` built the
+views of both grades, and `make handoff-readback` read them back with 0 of
+1,488 arcs apart in each grade once three faults of the read-back scripts were
+fixed (d9971dc, 462abd2, c512cc6; the views and the layout unchanged).
+`signoff run signoff/gudgeon_133.toml --release` passed (30 checks) on the same
+build (run record "Release 1.3").
+
+What changed, in short (the grade's change plan, the design review's rows G1 to
+G23, and the records "133 MHz grade: RTL changes by path" and "133 MHz grade:
+layout runs"):
+
+- The RTL was changed at the paths that the first placement at 7.5 ns named:
+  the filter lanes' and intake's products as byte products over registered
+  stages, the filter output's rounding in slices, the gather's reciprocal
+  products in a stage of their own (15 stages), its stage 0 sums, reciprocal
+  and weight rebalanced, `vox_req_ready` and `band_valid` each down to one or
+  two gates before their registers, and the enumerator's column and line steps
+  in short parts. Every FIGURE line of the locked bench is that of 1.2 at both
+  periods. The RTL is frozen at 4cb5e39.
+- Synthesis aims at 6.5 ns for the 7.5 ns layout, and registers carry their RTL
+  names (`u_fifo.write_ptr_reg[2]`).
+- The layout keeps the 1.1 floorplan and adds 406 spare cells in 14 groups
+  (gates, multiplexers, inverters, buffers and two scan flops a group), planned
+  buffer trees for the resets, SRAM clocks 0.8 ns ahead of their registers, and
+  a routed ECO stage that also repairs slew on the extracted wires.
+- FILTER_SATURATED now reaches its stop at 0xFFFF in a bench run (129 rows of
+  saturating samples), which kills the mutant that survived in 1.2.
+
+| figure | 1.2 (1df3137) | 1.3 (0c78891) |
+|---|---|---|
+| compute clock | 8.5 ns | 8.5 ns and 7.5 ns, one layout |
+| setup, slow corner: sign-off / with the fill (own check), at 8.5 ns | +0.472 / +0.331 ns | +1.351 / +1.340 ns |
+| setup, slow corner: sign-off / with the fill, at 7.5 ns | | +0.351 / +0.340 ns |
+| hold, fast corner: sign-off / with the fill | +0.100 / +0.091 ns | +0.105 / +0.111 ns |
+| hold, slow corner (sign-off) | +0.294 ns | +0.305 ns |
+| shift setup, slow corner: sign-off / with the fill | +1.854 / +1.616 ns | +1.048 / +0.854 ns at 7.5 ns, +2.048 / +1.854 ns at 8.5 ns |
+| cells synthesized flat | 49,801 (at 8.5 ns) | 55,399 (at 6.5 ns) |
+| cells placed and routed | 59,959 | 65,397 |
+| spare cells | none | 406 in 14 groups |
+| utilization of the core (cells and SRAMs) | 64.5% | 69.3% |
+| power (workload run) at 8.5 ns / 7.5 ns | 42.4 mW / | 48.4 / 53.9 mW |
+| static IR drop at the chip's feed points, 8.5 ns / 7.5 ns | 0.16% | 0.16% (1.96 mV) / 0.18% (2.22 mV) |
+| 360-view scan (FIGURE scan_ms) at 8.5 ns / 7.5 ns | 51,858 ms / | 51,858 / 45,757 ms |
+| clock skew, port skew, clock slew | 0.169 ns, 0.086 ns, 127 ps | 0.155 ns, 0.082 ns, 64 ps |
+| coverage (lines, branches), mutants | 95.5/96.4%, 28/30, 17/20 | 95.7/96.4%, 27/30, 17/20 |
+
+Release 1.2 is rebuilt from its own commit: `git checkout 1df3137`, then `make
+-k -j2 signoff`, `make eco1-handoff` and `make eco1-handoff-readback` in a
+clean build/ (README of that commit). Release 1.1 is rebuilt from b42378a.
+
 ## Release 1.2
+
+This section describes commit 1df3137 as released; eco/eco1, its configuration
+and its make targets no longer stand in the head, where ECO 1 is part of the
+sources.
 
 Release 1.2 is commit 1df3137: release 1.1 with ECO 1, which adds two
 saturation counters that reconstruction software reads to see whether a view
@@ -118,83 +188,87 @@ Release 1.0.1 is rebuilt from its own commit: `git checkout a59fc30`, then
 
 ## Targets and results
 
-Figures of the release run of 1df3137 on the ECO's layout (release 1.2),
-bench figures from the workload run of the same sign-off run.
+Figures of the sign-off runs that recorded release 1.3's figures, on the layout
+that the release run built again from 0c78891; bench figures from the workload
+run of the same sign-off runs.
 
 | target | required | measured |
 |---|---|---|
-| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns | setup slack +0.472 ns (+0.331 ns with the fill, own check) |
-| setup with the fill, slow corner, func and shift | ≥ 0.1 ns | +0.331 ns func, +1.616 ns shift |
-| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.294 ns slow, +0.100 ns fast (+0.091 ns with the fill) |
-| ring clock, asynchronous | 40 ns | met (setup slack in shift mode +1.854 ns) |
-| modes | func and shift | both timed and passing |
-| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival | passing; port skew 0.086 ns |
+| compute clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns (`gudgeon`), 7.5 ns (`gudgeon_133`) | setup slack +1.351 ns and +0.351 ns (+1.340 and +0.340 ns with the fill, own check) |
+| setup with the fill, slow corner, func and shift, at 7.5 ns | ≥ 0.1 ns | +0.340 ns func, +0.854 ns shift |
+| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.305 ns slow, +0.105 ns fast (+0.111 ns with the fill) |
+| ring clock, asynchronous | 40 ns | met |
+| modes | func and shift | both timed and passing at both periods |
+| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival, at both periods | passing; port skew 0.082 ns |
 | voxel port, old voxel in to new voxel out | ≤ 4 cycles | 2 cycles (FIGURE voxel_latency_cycles) |
 | intake fit | one sample a cycle, no stall | 0 stall cycles (FIGURE intake_stall_cycles) |
-| 360-view, 256-cube scan | < 60 s | 51.9 s (FIGURE scan_ms 51,858) |
+| 360-view, 256-cube scan | < 60 s; ≤ 46,200 ms at 7.5 ns | 51.9 s at 8.5 ns, 45.8 s at 7.5 ns (FIGURE scan_ms 51,858 and 45,757) |
 | filter row time at LANES = 4 | 262,144 / LANES | 65,536 cycles, asserted |
-| outline | 1.5 : 1, frozen at the RTL freeze | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 |
+| outline | the 1.1 outline, 1.49 to 1.51 | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 |
 | signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1 | as required; TopMetal2 unused |
-| static IR drop | ≤ 3% per rail | 0.16% (1.86 mV), fed only where a chip's TopMetal2 straps cross |
-| ECO 1: start cells moved or resized, cells added, removed, nets rerouted | 0, 0, ≤ 1,300, ≤ 471, ≤ 3,000 | 0, 0, 1,161, 321, 2,681 |
-| cells | about 30,000, limit 60,000 | 49,801 synthesized, 59,959 placed |
+| static IR drop | ≤ 3% per rail | 0.16% at 8.5 ns, 0.18% at 7.5 ns, fed only where a chip's TopMetal2 straps cross |
+| cells | about 30,000, limit 60,000 planned | 55,399 synthesized, 65,397 placed (406 of them spare) |
 | DRC, LVS | clean | 0 markers, LVS match |
-| coverage | 90% lines and branches | 95.5% lines, 96.4% branches |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 |
+| coverage | 90% lines and branches | 95.7% lines, 96.4% branches |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 |
 
 ## Status
 
-The block is signed off at release 1.2: the release run ends in SIGNOFF PASS
-for 1.1 and for the ECO, with the outline goals in the limits and the ECO's
-frozen check and goals passing, signoff/pending is empty, and the project's
-own checks (scan shift through every chain, no unknown control output after
-reset, SRAM clock lead and port register clocks, the logic at the ports
-against the interface specification, the RTL checks, and the timing of the
-filled layout) pass on both layouts.
+The block is signed off at release 1.3 in both grades: the release run ends in
+SIGNOFF PASS for `gudgeon` at 8.5 ns and for `gudgeon_133` at 7.5 ns on the
+same layout, with `--release` passing on `gudgeon_133`, signoff/pending empty,
+and the project's own checks passing at 7.5 ns (and at 8.5 ns where the
+period enters them).
 
-Closed in 1.2:
+Closed in 1.3:
 
-- ECO 1 adds FILTER_SATURATED and VOXEL_SATURATED with every 1.1 cell kept in
-  place: 1,161 cells added, the 321 cells of the old read multiplexer removed,
-  none resized or moved. Equivalence proves the ECO's netlist against the
-  patched RTL, and the 40 new registers are spliced into the scan chains.
-- The ECO's plan was reviewed before the RTL patch (design review, "Review of
-  ECO 1", rows E1 to E12), and its tests run as an extra bench of the ECO's
-  configuration: counts compared with the reference model at known cycles, a
-  clear in the cycle of an event, the stop at 0xFFFF (VOXEL_SATURATED), and
-  reads and clears around both resets. Three RTL checks of the new logic are
-  bound into every bench run of the ECO.
-- The cause of the `resets` run's failure with the review case rv_saturate is
-  found: the case folder, not the design (record "The resets run with a
-  review case").
-- runs/signoff.csv holds the 1.1 die's aspect (1.497), and the plan's clock
-  tree tables are those of 1.1 and of the ECO.
+- The 133 MHz grade: the grade's limits locked and met, its configuration
+  signed off on the same layout as the specification's, its stand-alone
+  constraints handed over beside those of 8.5 ns.
+- ECO 1 in the sources, with its bench as an extra bench of both
+  configurations and eco/eco1 gone from the head.
+- FILTER_SATURATED's stop at 0xFFFF reached by a bench run, and both hand-made
+  mutants of the stop caught by it.
+- The paths that 7.5 ns named fixed in the RTL at their cause, each change in
+  the record "133 MHz grade: RTL changes by path", after a review of the
+  change plan (design review G1 to G23).
+- 406 spare cells in every unit's region, counted by the floorplan check.
+- Planned reset trees: the shift-mode path from the reset pins takes about
+  2 ns at the slow corner, against 5 to 7 ns of repair buffers before.
+- Registers named from their RTL signals in every netlist and view.
+- The clock tree held to the slew limit; the ECO's 127 ps leaf is gone.
+- The SRAM clocks lead their registers by 0.7 to 0.8 ns.
 
 Open, and left as they are:
 
-- FILTER_SATURATED's stop at 0xFFFF is not reached by any test: at most 512
-  events come a row, so it takes 128 rows (8.4 M cycles). Its mutant survives
-  in a draw of the new logic and is argued in the ECO's verification plan; the
-  RTL check of the counters' table holds it in every bench run, but no run
-  reaches 0xFFFF on that counter.
+- The kit's extra DRC rules ran on the release GDS (the working build's, the
+  same record for record) beside the release run and had not ended when this
+  was written; the record "Release 1.3" gives their state.
+- CI takes about 34 minutes, over the 20 that it aims at: the mutant check
+  repeats the counters' stop run (8.5 M cycles) for every mutant.
+- Some placed paths stay near the 0.77 ns placement rule and scatter between
+  runs (the `vox_req_ready` fan-out 0.67 to 0.70 ns, the line generator's
+  first and desc_z1, the intake fit 0.773 ns); all are met after the tree and
+  in sign-off with margin.
+- The carry into the top slice of the filter output's rounding is never
+  reached by the bench, so a mutant there would survive.
+- The spare flops' resets are tied inactive, so a metal-only fix cannot give a
+  new register a reset, and the ECO repair stage clears dont_touch on every
+  cell it held, spares included, at its end.
+- The faster grade's scan time holds only for a DRAM round trip within 360 ns;
+  the FIFO keeps 51 entries because the interface and the locked bench hold 51
+  outstanding requests.
 - A read in the very first cycle after `rst_n` ends is refused by the ring
-  handshake (the compute side is still leaving reset), so the bench reads both
-  counts at the first request that the block takes.
-- The ECO's setup margin is its own counter (0.331 ns with the fill at the
-  slow corner, against 0.592 ns for 1.1).
-- The kit's extra DRC rules found nothing on the 1.1 GDS and on the ECO's
-  layout one step before the release (five clock leaves apart); their run on
-  the release GDS itself had not finished when this was written (record
-  "Release 1.2").
-- Carried from 1.1: the gather above its 27,000-cell aim (30,530) and the block
-  near 50,000 cells against the requirements' "about 30,000"; no TopMetal1 or
-  TopMetal2 fill (the chip's); the models and sign-off leave the metal fill
-  out; typical sheet resistance at every corner in sign-off's extraction; the
-  SRAMs' fast Liberty at -55 C; the global-route estimates read high.
+  handshake, so the counters' bench reads at the first request taken.
+- Carried from 1.1: the block near 56,000 cells against the requirements'
+  "about 30,000" (the grade added about 11%); no TopMetal1 or TopMetal2 fill
+  (the chip's); the models and sign-off leave the metal fill out; typical
+  sheet resistance at every corner in sign-off's extraction; the SRAMs' fast
+  Liberty at -55 C; the global-route estimates read high.
 
-The RTL of 1.1 is frozen at commit fb440a7, and the outline with it. Changes
-to the delivered block are made as ECOs: patches in eco/, a layout stage on
-the released database, and a sign-off configuration of their own.
+The RTL of release 1.3 is frozen at 4cb5e39 with the outline of 1.1. Later
+functional changes can be made as ECOs on its routed database (Makefile, "ECO
+on the base"), with the spare cells for fixes in the metal layers.
 
 ## Building and testing
 
