@@ -70,7 +70,26 @@ Kit decks outside sign-off
 --------------------------
 
 The kit's ``run_drc.py`` with its full rule set, the extra (maximal) rules and
-density included (``--mp=3``), was started on a copy of the working build's GDS
-at the same time as the first sign-off runs of this layout; that GDS is the
-release GDS but for its date stamps. It had not ended when this record was
-written, after about two hours.
+density included (``--mp=3``), was started at 04:13 on a copy of the working
+build's GDS, which is the release GDS but for its date stamps. Every table but
+the maximal one had ended when this record was written (37 of 38 rule
+tables); the maximal table, which runs on one core, was still running after
+about two hours and has no result here.
+
+=============================== ===========================================
+table                           markers
+=============================== ===========================================
+offgrid                         metal1_pin_Offgrid 2,304 (the kit's SRAMs'
+                                Metal1 pins on a 1 nm grid, as in 1.1 and 1.2)
+density                         TM1.c and TM2.c (TopMetal1 5.78%, TopMetal2
+                                0%, the chip's to fill, as before) and M2.j
+                                (Metal2 33.90%, under the kit's 35%)
+the other 35 tables             none
+=============================== ===========================================
+
+M2.j is a miss of this release. Metal2 global density is 33.90% against the
+kit's minimum of 35% (1.2 had 36.17%); Activ 38.95% and Metal1, Metal3 to
+Metal5 at 42.02, 36.39, 49.88 and 48.04% are inside their limits. Sign-off's
+DRC check, which passed, runs without the density rules at this size. The
+flow's metal fill must place more Metal2 fill; that changes the GDS and needs
+a new release run, so it is left open for the next release.

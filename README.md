@@ -241,9 +241,13 @@ Closed in 1.3:
 
 Open, and left as they are:
 
-- The kit's extra DRC rules ran on the release GDS (the working build's, the
-  same record for record) beside the release run and had not ended when this
-  was written; the record "Release 1.3" gives their state.
+- The kit's full DRC deck with its density rules finds Metal2 at 33.90% of the
+  die on the release GDS, under the kit's minimum of 35% (M2.j; 1.2 had
+  36.17%). Sign-off's DRC, which passed, leaves the density rules out at this
+  size. More Metal2 fill is needed, which changes the GDS, so this is open for
+  the next release. Its other tables found only the SRAMs' offgrid pins and
+  the chip's TopMetal density, and the maximal table had not ended when this
+  was written (record "Release 1.3").
 - CI takes about 34 minutes, over the 20 that it aims at: the mutant check
   repeats the counters' stop run (8.5 M cycles) for every mutant.
 - Some placed paths stay near the 0.77 ns placement rule and scatter between
