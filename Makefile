@@ -78,7 +78,8 @@ $(eval $(call stage_rule,floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,scan_swap,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage_rule,pdn,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage_rule,global_place,global_place,$(FLOW_BUILD)/pdn/pdn.odb))
-$(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place/global_place.odb))
+$(eval $(call stage_rule,spares,spares,$(FLOW_BUILD)/global_place/global_place.odb))
+$(eval $(call stage_rule,scan_stitch,scan_stitch,$(FLOW_BUILD)/spares/spares.odb))
 $(eval $(call stage_rule,placed,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb flow/reset_tree.tcl))
 
 PLACED_DEF := $(FLOW_BUILD)/placed/placed.def
@@ -276,6 +277,18 @@ signoff-quick: $(FINAL)/$(TOP).gds
 check-floorplan: $(FLOW_BUILD)/placed/placed.odb
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl
 
+# The spare cells on the layout that the checks read, the final one at sign-off: every group with its masters, its
+# tie cells and their loads, the flops on the clock tree, and in its unit's region. The bad settings must fail it.
+check-spares: | $(BUILD)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECK_DEF) --spares-only \
+		> $(CHECKS_BUILD)/spares.log 2>&1 || { cat $(CHECKS_BUILD)/spares.log; exit 1; }
+	tail -2 $(CHECKS_BUILD)/spares.log
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl --def $(CHECK_DEF) \
+		--spares-only > $(CHECKS_BUILD)/spares_selftest.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  spare group regs at .* nearest each of its cells" $(CHECKS_BUILD)/spares_selftest.log
+	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells" $(CHECKS_BUILD)/spares_selftest.log
+
 # The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks.
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 	mkdir -p $(CHECKS_BUILD)
@@ -284,6 +297,7 @@ check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 	grep -q "^FAIL  utilization setting 0.70 is 0.54" $(CHECKS_BUILD)/floorplan_selftest.log
 	grep -q "^FAIL  spare group regs: 22 of 23 cells and 7 tie cells, 3 mux2 of 4" $(CHECKS_BUILD)/floorplan_selftest.log
 	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells and 0 tie cells" $(CHECKS_BUILD)/floorplan_selftest.log
+	grep -q "^FAIL  spare group regs at .* nearest each of its cells (12 of 29 cells not so" $(CHECKS_BUILD)/floorplan_selftest.log
 	@echo "the check refuses the bad settings, as it should"
 
 # CLOCK TREE TABLES
@@ -321,7 +335,7 @@ clean-flow:
 # SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
 .PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing fill-timing-max-resistance check-own \
 	check-own-selftest
-OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing
+OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-spares
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt

@@ -66,8 +66,22 @@ proc load_stage {stage} {
     read_db $build/$stage/$stage.odb
 }
 
+# Every spare cell stays held from the stage that makes it, the flops from the clock tree on.
+proc check_spares_held {stage} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {$stage in {spares scan_stitch placed} && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+        lappend loose [$inst getName]
+    }
+    if {[llength $loose]} {
+        error "spare cells not held after $stage: [llength $loose] ([lrange $loose 0 2])"
+    }
+}
+
 proc save_stage {stage} {
     global build
+    check_spares_held $stage
     file mkdir $build/$stage
     write_db $build/$stage/$stage.odb
     write_def $build/$stage/$stage.def

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 
 # The repair aims at the same targets as the release's ECO stage, on the layout timed with the metal fill that
 # follows: 0.12 ns of setup and 0.07 ns of hold. Only the ECO's own cells may change: every cell of the start is
-# held, so that no start cell moves, changes size or goes.
+# held, so that no start cell moves, changes size or goes. Cells that were held already (the spares) stay held
+# when the others are released.
 set setup_margin 0.12
 set hold_margin 0.07
 set handle [open $build/route/new_cells.txt]
@@ -22,6 +23,7 @@ close $handle
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $new_cells [$inst getName]] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held $inst
 }

@@ -25,6 +25,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--limits", default="signoff/gudgeon.limits.toml")
+parser.add_argument("--def", dest="layout", help="the layout to read, the placed DEF of the build by default")
+parser.add_argument("--spares-only", action="store_true", help="check only the spare cells, as on the final layout")
 args = parser.parse_args()
 
 failures = []
@@ -82,7 +84,7 @@ sram_lefs = [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in
 cell_lef = os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 sizes = lef_sizes([cell_lef] + sram_lefs)
 
-definition = open(os.path.join(args.build, "placed", "placed.def")).read()
+definition = open(args.layout or os.path.join(args.build, "placed", "placed.def")).read()
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
 components = {}
@@ -102,33 +104,7 @@ blockage_section = definition[definition.index("\nBLOCKAGES"):definition.index("
 for soft, x0, y0, x1, y1 in re.findall(r"- PLACEMENT (\+ SOFT )?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockage_section):
     blockages.append((bool(soft), *[float(v) / scale for v in (x0, y0, x1, y1)]))
 
-# SETTINGS AGAINST THE TARGETS
-check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-6, f"utilization setting {settings['utilization']} is {UTILIZATION}")
-check(abs(float(settings["aspect"]) - ASPECT) < 1e-6, f"aspect setting {settings['aspect']} is {ASPECT}")
-check(float(settings["channel"]) >= CHANNEL_UM, f"channel setting {settings['channel']} um is at least {CHANNEL_UM}")
-check(float(settings["band_channel"]) >= BAND_CHANNEL_UM, f"band channel setting {settings['band_channel']} um is at least {BAND_CHANNEL_UM}")
-low, high = settings["routing_layers"].split("-")
-check(high == TOP_ROUTING_LAYER == limits["routing"]["top_layer"],
-      f"routing layers {settings['routing_layers']} end on {TOP_ROUTING_LAYER}, the limits' top layer")
-check(int(settings["clk_chains"]) == CLK_CHAINS, f"{settings['clk_chains']} chains on clk, {CLK_CHAINS} planned")
-
-# OUTLINE
-cell_area = float(outline["cell_area_um2"][0][0])
-macro_area = float(outline["macro_area_um2"][0][0])
-die_width, die_height = (float(v) for v in outline["die_um"][0])
-core = [float(v) for v in outline["core_um"][0]]
-utilization = (cell_area + macro_area) / (die_width * die_height)
-# The setting sized the outline at the freeze of release 1.1, and later releases keep that outline, so a later
-# synthesis may fill it further, up to a share that leaves the layout routable (release 1.0.1 routed at 62.7%).
-check(float(settings["utilization"]) - 0.01 < utilization <= UTILIZATION_CEILING,
-      f"floorplan utilization {utilization:.3f}, from the setting {settings['utilization']} of the frozen outline to "
-      f"{UTILIZATION_CEILING}")
-check(abs(die_height / die_width - float(settings["aspect"])) < 0.01,
-      f"die {die_width:.1f} x {die_height:.1f} um, aspect {die_height / die_width:.3f}")
-check(abs(die[2] - die_width) < 0.01 and abs(die[3] - die_height) < 0.01, "placed die equals the floorplan outline")
-frozen = (float(settings.get("die_width", "nan")), float(settings.get("die_height", "nan")))
-check(abs(die_width - frozen[0]) < 0.01 and abs(die_height - frozen[1]) < 0.01,
-      f"die {die_width:.2f} x {die_height:.2f} um, frozen at {frozen[0]} x {frozen[1]}")
+nets = definition[definition.index("\nNETS"):]
 
 # MACROS
 halo = float(settings["halo"])
@@ -138,82 +114,112 @@ for name, (master, x, y, orient) in components.items():
     if master.startswith("RM_IHPSG13"):
         width, height = sizes[master]
         macros[name] = (x, y, x + width, y + height)
-        check(orient == ORIENTATIONS.get(name), f"{name} orientation {orient}, planned {ORIENTATIONS.get(name)}")
-check(len(macros) == 7, f"{len(macros)} macros placed")
-for name, (x0, y0, x1, y1) in macros.items():
-    margins = (x0 - core[0], y0 - core[1], core[2] - x1, core[3] - y1)
-    check(min(margins) >= channel - 0.01, f"{name} stands {min(margins):.1f} um from the core edge")
-    covered = any(not soft and b[1] <= x0 - halo + 0.01 and b[2] <= y0 - halo + 0.01 and
-                  b[3] >= x1 + halo - 0.01 and b[4] >= y1 + halo - 0.01 for soft, *b in [(s, 0, *r) for s, *r in blockages])
-    check(covered, f"{name} has a hard keep-out of {halo} um")
-names = sorted(macros)
-for first in range(len(names)):
-    for second in range(first + 1, len(names)):
-        a, b = macros[names[first]], macros[names[second]]
-        gap_x = max(b[0] - a[2], a[0] - b[2])
-        gap_y = max(b[1] - a[3], a[1] - b[3])
-        check(max(gap_x, gap_y) >= channel - 0.01, f"channel between {names[first]} and {names[second]}: {max(gap_x, gap_y):.1f} um")
-band_gap = macros["u_band_ram2.u_sram"][1] - macros["u_band_ram0.u_sram"][3]
-check(band_gap >= BAND_CHANNEL_UM - 0.01, f"band channel {band_gap:.1f} um")
-check(macros["u_band_ram0.u_sram"][0] < die_width / 2 and macros["u_band_ram3.u_sram"][3] < die_height / 2,
-      "band SRAMs form the south-west block")
-check(min(macros["u_row_ram0.u_sram"][1], macros["u_row_ram1.u_sram"][1]) > die_height / 2, "row buffers stand in the north half")
-intruders = []
-for name, (master, x, y, orient) in components.items():
-    if master.startswith("RM_IHPSG13") or master not in sizes:
-        continue
-    width, height = sizes[master]
-    for box in macros.values():
-        if x < box[2] + halo - 0.01 and box[0] - halo + 0.01 < x + width and y < box[3] + halo - 0.01 and box[1] - halo + 0.01 < y + height:
-            intruders.append(name)
-check(not intruders, f"no cell inside a macro's keep-out {intruders[:3]}")
+        if not args.spares_only:
+            check(orient == ORIENTATIONS.get(name), f"{name} orientation {orient}, planned {ORIENTATIONS.get(name)}")
 
-# PINS
-ring_gap = (macros["u_row_ram0.u_sram"][2], macros["u_row_ram1.u_sram"][0])
-west = lambda x, y: abs(x - die[0]) < 2
-east = lambda x, y: abs(x - die[2]) < 2
-south = lambda x, y: abs(y - die[1]) < 2
-north = lambda x, y: abs(y - die[3]) < 2
-rules = [
-    ("det_", west),
-    ("frow_", lambda x, y: east(x, y) and y >= die_height / 2),
-    ("band_", lambda x, y: east(x, y) and y <= die_height / 2),
-    ("vox_", lambda x, y: east(x, y) and y <= die_height / 2),
-    ("ring_", lambda x, y: north(x, y) and ring_gap[0] <= x <= ring_gap[1]),
-    ("clk", south),
-    ("rst_n", south),
-    ("scan_", south),
-    ("test_mode", south),
-]
-top_index = LAYERS.index(TOP_ROUTING_LAYER)
-for name, (layer, x, y) in sorted(pins.items()):
-    rule = next((test for prefix, test in rules if name == prefix or name.startswith(prefix) and prefix.endswith("_")), None)
-    check(rule is not None and rule(x, y), f"pin {name} at ({x:.1f}, {y:.1f}) on its planned side")
-    check(LAYERS.index(layer) <= top_index, f"pin {name} on {layer}")
-check(len(pins) == 192, f"{len(pins)} signal pins placed")
+if not args.spares_only:
+    # SETTINGS AGAINST THE TARGETS
+    check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-6, f"utilization setting {settings['utilization']} is {UTILIZATION}")
+    check(abs(float(settings["aspect"]) - ASPECT) < 1e-6, f"aspect setting {settings['aspect']} is {ASPECT}")
+    check(float(settings["channel"]) >= CHANNEL_UM, f"channel setting {settings['channel']} um is at least {CHANNEL_UM}")
+    check(float(settings["band_channel"]) >= BAND_CHANNEL_UM, f"band channel setting {settings['band_channel']} um is at least {BAND_CHANNEL_UM}")
+    low, high = settings["routing_layers"].split("-")
+    check(high == TOP_ROUTING_LAYER == limits["routing"]["top_layer"],
+          f"routing layers {settings['routing_layers']} end on {TOP_ROUTING_LAYER}, the limits' top layer")
+    check(int(settings["clk_chains"]) == CLK_CHAINS, f"{settings['clk_chains']} chains on clk, {CLK_CHAINS} planned")
 
-# SCAN CHAINS
-chains = [line.split() for line in open(os.path.join(args.build, "scan_stitch", "chains.txt"))]
-check(len(chains) == CLK_CHAINS + RING_CHAINS, f"{len(chains)} scan chains")
-lengths = [int(chain[3]) for chain in chains if chain[2] == "clk"]
-check(len(lengths) == CLK_CHAINS and max(lengths) - min(lengths) <= 2, f"clk chains balanced: {lengths}")
-check([chain[2] for chain in chains if chain[2] == "ring_clk"] == ["ring_clk"] and chains[-1][2] == "ring_clk",
-      "chain 7 alone on ring_clk")
-for chain in chains:
-    check(".stage1" not in chain[5], f"chain {chain[1]} ends on {chain[5]}, not on a synchronizer's first stage")
-nets = definition[definition.index("\nNETS"):]
-for index in range(len(chains)):
-    net = re.search(r"^\s*- scan_out\\?\[%d\\?\] (.*?);" % index, nets, re.M | re.S)
-    check(net is not None and f"scan_out_gate_{index}" in net.group(1), f"scan_out[{index}] comes from its test-mode gate")
+    # OUTLINE
+    cell_area = float(outline["cell_area_um2"][0][0])
+    macro_area = float(outline["macro_area_um2"][0][0])
+    die_width, die_height = (float(v) for v in outline["die_um"][0])
+    core = [float(v) for v in outline["core_um"][0]]
+    utilization = (cell_area + macro_area) / (die_width * die_height)
+    # The setting sized the outline at the freeze of release 1.1, and later releases keep that outline, so a later
+    # synthesis may fill it further, up to a share that leaves the layout routable (release 1.0.1 routed at 62.7%).
+    check(float(settings["utilization"]) - 0.01 < utilization <= UTILIZATION_CEILING,
+          f"floorplan utilization {utilization:.3f}, from the setting {settings['utilization']} of the frozen outline to "
+          f"{UTILIZATION_CEILING}")
+    check(abs(die_height / die_width - float(settings["aspect"])) < 0.01,
+          f"die {die_width:.1f} x {die_height:.1f} um, aspect {die_height / die_width:.3f}")
+    check(abs(die[2] - die_width) < 0.01 and abs(die[3] - die_height) < 0.01, "placed die equals the floorplan outline")
+    frozen = (float(settings.get("die_width", "nan")), float(settings.get("die_height", "nan")))
+    check(abs(die_width - frozen[0]) < 0.01 and abs(die_height - frozen[1]) < 0.01,
+          f"die {die_width:.2f} x {die_height:.2f} um, frozen at {frozen[0]} x {frozen[1]}")
 
-for net in re.findall(r"^\s*- \S+ (.*?);", nets, re.M | re.S):
-    pins = re.findall(r"\( (\S+) (\w+) \)", net)
-    first = [name for name, pin in pins if pin == "Q" and ".stage1" in name]
-    if first:
-        stage = first[0].replace("\\", "")
-        readers = {name.replace("\\", "") for name, pin in pins if pin != "Q"}
-        second = stage.split(".stage1")[0] + ".stage2"
-        check(all(reader.startswith(second) for reader in readers), f"{stage} feeds only its second stage")
+    check(len(macros) == 7, f"{len(macros)} macros placed")
+    for name, (x0, y0, x1, y1) in macros.items():
+        margins = (x0 - core[0], y0 - core[1], core[2] - x1, core[3] - y1)
+        check(min(margins) >= channel - 0.01, f"{name} stands {min(margins):.1f} um from the core edge")
+        covered = any(not soft and b[1] <= x0 - halo + 0.01 and b[2] <= y0 - halo + 0.01 and
+                      b[3] >= x1 + halo - 0.01 and b[4] >= y1 + halo - 0.01 for soft, *b in [(s, 0, *r) for s, *r in blockages])
+        check(covered, f"{name} has a hard keep-out of {halo} um")
+    names = sorted(macros)
+    for first in range(len(names)):
+        for second in range(first + 1, len(names)):
+            a, b = macros[names[first]], macros[names[second]]
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            check(max(gap_x, gap_y) >= channel - 0.01, f"channel between {names[first]} and {names[second]}: {max(gap_x, gap_y):.1f} um")
+    band_gap = macros["u_band_ram2.u_sram"][1] - macros["u_band_ram0.u_sram"][3]
+    check(band_gap >= BAND_CHANNEL_UM - 0.01, f"band channel {band_gap:.1f} um")
+    check(macros["u_band_ram0.u_sram"][0] < die_width / 2 and macros["u_band_ram3.u_sram"][3] < die_height / 2,
+          "band SRAMs form the south-west block")
+    check(min(macros["u_row_ram0.u_sram"][1], macros["u_row_ram1.u_sram"][1]) > die_height / 2, "row buffers stand in the north half")
+    intruders = []
+    for name, (master, x, y, orient) in components.items():
+        if master.startswith("RM_IHPSG13") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for box in macros.values():
+            if x < box[2] + halo - 0.01 and box[0] - halo + 0.01 < x + width and y < box[3] + halo - 0.01 and box[1] - halo + 0.01 < y + height:
+                intruders.append(name)
+    check(not intruders, f"no cell inside a macro's keep-out {intruders[:3]}")
+
+    # PINS
+    ring_gap = (macros["u_row_ram0.u_sram"][2], macros["u_row_ram1.u_sram"][0])
+    west = lambda x, y: abs(x - die[0]) < 2
+    east = lambda x, y: abs(x - die[2]) < 2
+    south = lambda x, y: abs(y - die[1]) < 2
+    north = lambda x, y: abs(y - die[3]) < 2
+    rules = [
+        ("det_", west),
+        ("frow_", lambda x, y: east(x, y) and y >= die_height / 2),
+        ("band_", lambda x, y: east(x, y) and y <= die_height / 2),
+        ("vox_", lambda x, y: east(x, y) and y <= die_height / 2),
+        ("ring_", lambda x, y: north(x, y) and ring_gap[0] <= x <= ring_gap[1]),
+        ("clk", south),
+        ("rst_n", south),
+        ("scan_", south),
+        ("test_mode", south),
+    ]
+    top_index = LAYERS.index(TOP_ROUTING_LAYER)
+    for name, (layer, x, y) in sorted(pins.items()):
+        rule = next((test for prefix, test in rules if name == prefix or name.startswith(prefix) and prefix.endswith("_")), None)
+        check(rule is not None and rule(x, y), f"pin {name} at ({x:.1f}, {y:.1f}) on its planned side")
+        check(LAYERS.index(layer) <= top_index, f"pin {name} on {layer}")
+    check(len(pins) == 192, f"{len(pins)} signal pins placed")
+
+    # SCAN CHAINS
+    chains = [line.split() for line in open(os.path.join(args.build, "scan_stitch", "chains.txt"))]
+    check(len(chains) == CLK_CHAINS + RING_CHAINS, f"{len(chains)} scan chains")
+    lengths = [int(chain[3]) for chain in chains if chain[2] == "clk"]
+    check(len(lengths) == CLK_CHAINS and max(lengths) - min(lengths) <= 2, f"clk chains balanced: {lengths}")
+    check([chain[2] for chain in chains if chain[2] == "ring_clk"] == ["ring_clk"] and chains[-1][2] == "ring_clk",
+          "chain 7 alone on ring_clk")
+    for chain in chains:
+        check(".stage1" not in chain[5], f"chain {chain[1]} ends on {chain[5]}, not on a synchronizer's first stage")
+    for index in range(len(chains)):
+        net = re.search(r"^\s*- scan_out\\?\[%d\\?\] (.*?);" % index, nets, re.M | re.S)
+        check(net is not None and f"scan_out_gate_{index}" in net.group(1), f"scan_out[{index}] comes from its test-mode gate")
+
+    for net in re.findall(r"^\s*- \S+ (.*?);", nets, re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\w+) \)", net)
+        first = [name for name, pin in pins if pin == "Q" and ".stage1" in name]
+        if first:
+            stage = first[0].replace("\\", "")
+            readers = {name.replace("\\", "") for name, pin in pins if pin != "Q"}
+            second = stage.split(".stage1")[0] + ".stage2"
+            check(all(reader.startswith(second) for reader in readers), f"{stage} feeds only its second stage")
 
 # SPARE CELLS
 spare_mix = [(kind, master, int(count)) for kind, master, count in zip(*[iter(settings["spare_mix"])] * 3)]
@@ -221,6 +227,7 @@ spare_groups = [(group, part) for group, part, slice_, slices in zip(*[iter(sett
 tie_fanout = int(settings["spare_tie_fanout"])
 clearance = float(settings["spare_clearance"])
 neighbours = int(settings["spare_neighbours"])
+region_exceptions = dict(zip(*[iter(settings.get("spare_region_exceptions", []))] * 2))
 directions = lef_pins(cell_lef)
 kinds = "|".join([re.escape(kind) for kind, _, _ in spare_mix] + ["tielo", "tiehi"])
 spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
@@ -233,7 +240,8 @@ driver_of = {}
 ports_of = {}
 for net, body in re.findall(r"^\s*- (\S+) (.*?);", nets, re.M | re.S):
     net = net.replace("\\", "")
-    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body):
+    # the connections come before the first property; a routed net's points follow
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", body, maxsplit=1)[0]):
         inst = inst.replace("\\", "")
         if inst == "PIN":
             ports_of.setdefault(net, []).append(pin)
@@ -250,6 +258,26 @@ stray = [name for name in spares
          if not any(re.fullmatch(rf"spare_{re.escape(group)}_({kinds})_\d+", name) for group in known)]
 check(not stray, "every spare cell belongs to a group of the settings" + (f" (not so: {', '.join(stray[:3])})" if stray else ""))
 group_size = sum(count for _, _, count in spare_mix)
+inputs_of = {}
+for (inst, pin), net in net_of.items():
+    inputs_of.setdefault(inst, {})[pin] = net
+
+
+# Before the tree a flop's CLK is on the clk port's net, after it on a leaf that buffers and clock gates lead
+# back to that port.
+def on_clk(net):
+    for _ in range(64):
+        if "clk" in ports_of.get(net, []):
+            return True
+        driver = driver_of.get(net)
+        if driver is None:
+            return False
+        master = components.get(driver, ("",))[0]
+        pin = "CLK" if master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp") else "A"
+        net = inputs_of.get(driver, {}).get(pin)
+    return False
+
+
 for group, part in spare_groups:
     unit = part.split(".")[0]
     prefix = f"spare_{group}_"
@@ -280,7 +308,7 @@ for group, part in spare_groups:
             if "CLK" in directions.get(master, {}):
                 good = {"D": driver in ties and ties[driver] == "sg13g2_tielo",
                         "RESET_B": driver in ties and ties[driver] == "sg13g2_tiehi",
-                        "CLK": "clk" in ports_of.get(net, []),
+                        "CLK": on_clk(net),
                         "Q": net is not None}.get(pin, net is not None)
             elif direction == "OUTPUT":
                 good = not loads_of.get(net) and not ports_of.get(net)
@@ -309,16 +337,19 @@ for group, part in spare_groups:
                 break
     xs = [entry[1] for entry in members.values()]
     ys = [entry[2] for entry in members.values()]
-    # A group may straddle the edge of its unit's region, as the register file's does beside the gather, but most of
-    # its cells must lie inside it.
-    check(len(outside) * 2 < len(members),
+    # Every cell of a group lies in its unit's region, but for the groups that the settings list with the count of
+    # their cells that must lie there.
+    least = int(region_exceptions.get(group, len(members)))
+    inside = len(members) - len(outside)
+    check(inside >= least,
           f"spare group {group} at ({sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f}) lies in the region of {unit}, "
-          f"which has most of the {neighbours} registers nearest most of its cells"
+          f"which has most of the {neighbours} registers nearest {'each' if least == len(members) else least} of its cells"
           + (f" ({len(outside)} of {len(members)} cells not so: {', '.join(outside[:3])})" if outside else ""))
     check(not near_sram, f"spare group {group} stands at least {clearance} um from every SRAM"
           + (f" (not so: {', '.join(near_sram[:3])})" if near_sram else ""))
 
-logic = [name for name, (master, *_) in components.items() if not master.startswith("RM_IHPSG13") and not name.startswith("spare_")]
+logic = [name for name, (master, *_) in components.items() if not name.startswith("spare_")
+         and not re.match(r"RM_IHPSG13|sg13g2_(fill|decap)_", master)]
 print(f"spare cells: {len(spares)} in {len(known)} groups, {100 * len(spares) / len(logic):.2f}% of the {len(logic)} other cells")
 
 print(f"{len(failures)} failures")
