@@ -10,10 +10,10 @@ layout stage brought the patched logic into the 1.1 routed database (before
 metal fill). From release 1.3 on the patches are part of the sources (RTL,
 specification, model, counters' bench and RTL checks), and the layout is built
 whole. This note keeps the ECO as it was made; release 1.2 is rebuilt from its
-commit 1df3137 (README). The ECO stage's scripts (``flow/eco_patch.tcl``,
-``flow/eco_repair.tcl``, ``scripts/eco_patch.py``) stay for a later ECO, which
-names its start database, RTL and changed registers (Makefile, "ECO on the
-base").
+commit 1df3137 (release notes, "Release 1.2"). The ECO stage's scripts
+(``flow/eco_patch.tcl``, ``flow/eco_repair.tcl``, ``scripts/eco_patch.py``)
+stay for a later ECO, which names its start database, RTL and changed
+registers (Makefile, "ECO on the base").
 
 Registers
 ---------

@@ -1,0 +1,759 @@
+Gudgeon-FBP release notes
+=========================
+
+Every release of the block ``gudgeon`` is one commit, signed off from a fresh
+clone of it with build/ empty. The newest release comes first. Each section is
+kept as it was written while its release was current, so a later finding
+about an older release appears under the release that found it.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is in progress; its figures follow the release run.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 0c78891: one RTL, one layout and one GDS, signed off
+twice. As ``gudgeon`` it meets the specification's limits at 8.5 ns
+(117.6 MHz), and as ``gudgeon_133`` it meets the 133 MHz grade's limits at
+7.5 ns (signoff/gudgeon_133.limits.toml, copied from the lock unchanged): the
+same port budgets in ns, the voxel port within four cycles, no intake stall,
+the scan within 46,200 ms, the outline of 1.1. The function is that of release
+1.2, whose saturation counters are now part of the RTL (ECO 1 folded into the
+sources), and the grade's scan time holds for a DRAM round trip within 48
+cycles, 360 ns at 7.5 ns (integration notes).
+
+From a fresh clone of 0c78891 with build/ empty, ``make -k -j2 signoff`` ended
+in SIGNOFF PASS for ``gudgeon`` and for ``gudgeon_133`` (30 checks each, the
+record of runs/signoff.csv included), with every own check passing at 7.5 ns
+and those that depend on the period at 8.5 ns too. ``make handoff`` built the
+views of both grades, and ``make handoff-readback`` read them back with 0 of
+1,488 arcs apart in each grade once three faults of the read-back scripts were
+fixed (d9971dc, 462abd2, c512cc6, the views and the layout unchanged).
+``signoff run signoff/gudgeon_133.toml --release`` passed (30 checks) on the
+same build (run record "Release 1.3").
+
+What changed
+~~~~~~~~~~~~
+
+The sources are the grade's change plan, the design review's rows G1 to G23,
+and the records "133 MHz grade: RTL changes by path" and "133 MHz grade:
+layout runs".
+
+- The RTL was changed at the paths that the first placement at 7.5 ns named:
+  the filter lanes' and intake's products as byte products over registered
+  stages, the filter output's rounding in slices, the gather's reciprocal
+  products in a stage of their own (15 stages), its stage 0 sums, reciprocal
+  and weight rebalanced, ``vox_req_ready`` and ``band_valid`` each down to one
+  or two gates before their registers, and the enumerator's column and line
+  steps in short parts. Every FIGURE line of the locked bench is that of 1.2
+  at both periods. The RTL is frozen at 4cb5e39.
+- Synthesis aims at 6.5 ns for the 7.5 ns layout, and registers carry their
+  RTL names (``u_fifo.write_ptr_reg[2]``).
+- The layout keeps the 1.1 floorplan and adds 406 spare cells in 14 groups
+  (gates, multiplexers, inverters, buffers and two scan flops a group),
+  planned buffer trees for the resets, SRAM clocks 0.8 ns ahead of their
+  registers, and a routed ECO stage that also repairs slew on the extracted
+  wires.
+- FILTER_SATURATED now reaches its stop at 0xFFFF in a bench run (129 rows of
+  saturating samples), which kills the mutant that survived in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.2 (1df3137)
+     - 1.3 (0c78891)
+   * - compute clock
+     - 8.5 ns
+     - 8.5 ns and 7.5 ns, one layout
+   * - setup, slow corner: sign-off / with the fill (own check), at 8.5 ns
+     - +0.472 / +0.331 ns
+     - +1.351 / +1.340 ns
+   * - setup, slow corner: sign-off / with the fill, at 7.5 ns
+     -
+     - +0.351 / +0.340 ns
+   * - hold, fast corner: sign-off / with the fill
+     - +0.100 / +0.091 ns
+     - +0.105 / +0.111 ns
+   * - hold, slow corner (sign-off)
+     - +0.294 ns
+     - +0.305 ns
+   * - shift setup, slow corner: sign-off / with the fill
+     - +1.854 / +1.616 ns
+     - +1.048 / +0.854 ns at 7.5 ns, +2.048 / +1.854 ns at 8.5 ns
+   * - cells synthesized flat
+     - 49,801 (at 8.5 ns)
+     - 55,399 (at 6.5 ns)
+   * - cells placed and routed
+     - 59,959
+     - 65,397
+   * - spare cells
+     - none
+     - 406 in 14 groups
+   * - utilization of the core (cells and SRAMs)
+     - 64.5%
+     - 69.3%
+   * - power (workload run) at 8.5 ns / 7.5 ns
+     - 42.4 mW /
+     - 48.4 / 53.9 mW
+   * - static IR drop at the chip's feed points, 8.5 ns / 7.5 ns
+     - 0.16%
+     - 0.16% (1.96 mV) / 0.18% (2.22 mV)
+   * - 360-view scan (FIGURE scan_ms) at 8.5 ns / 7.5 ns
+     - 51,858 ms /
+     - 51,858 / 45,757 ms
+   * - clock skew, port skew, clock slew
+     - 0.169 ns, 0.086 ns, 127 ps
+     - 0.155 ns, 0.082 ns, 64 ps
+   * - coverage (lines, branches), mutants
+     - 95.5/96.4%, 28/30, 17/20
+     - 95.7/96.4%, 27/30, 17/20
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+The block is signed off at release 1.3 in both grades. The release run ends
+in SIGNOFF PASS for ``gudgeon`` at 8.5 ns and for ``gudgeon_133`` at 7.5 ns on
+the same layout, with ``--release`` passing on ``gudgeon_133``,
+signoff/pending empty, and the project's own checks passing at 7.5 ns (and at
+8.5 ns where the period enters them).
+
+Closed in 1.3:
+
+- The 133 MHz grade: the grade's limits locked and met, its configuration
+  signed off on the same layout as the specification's, its stand-alone
+  constraints handed over beside those of 8.5 ns.
+- ECO 1 in the sources, with its bench as an extra bench of both
+  configurations and eco/eco1 gone from the head.
+- FILTER_SATURATED's stop at 0xFFFF reached by a bench run, and both hand-made
+  mutants of the stop caught by it.
+- The paths that 7.5 ns named fixed in the RTL at their cause, each change in
+  the record "133 MHz grade: RTL changes by path", after a review of the
+  change plan (design review G1 to G23).
+- 406 spare cells in every unit's region, counted by the floorplan check.
+- Planned reset trees. The shift-mode path from the reset pins takes about
+  2 ns at the slow corner, against 5 to 7 ns of repair buffers before.
+- Registers named from their RTL signals in every netlist and view.
+- The clock tree held to the slew limit, and the ECO's 127 ps leaf is gone.
+- The SRAM clocks lead their registers by 0.7 to 0.8 ns.
+
+Open, and left as they are:
+
+- The kit's full DRC deck with its density rules finds Metal2 at 33.90% of the
+  die on the release GDS, under the kit's minimum of 35% (M2.j, where 1.2 had
+  36.17%). Sign-off's DRC, which passed, leaves the density rules out at this
+  size. More Metal2 fill is needed, which changes the GDS, so this is open for
+  the next release. Its other tables found only the SRAMs' offgrid pins and
+  the chip's TopMetal density, and the maximal table had not ended when this
+  was written (record "Release 1.3").
+- CI takes about 34 minutes, over the 20 that it aims at, because the mutant
+  check repeats the counters' stop run (8.5 M cycles) for every mutant.
+- Some placed paths stay near the 0.77 ns placement rule and scatter between
+  runs (the ``vox_req_ready`` fan-out 0.67 to 0.70 ns, the line generator's
+  first and desc_z1, the intake fit 0.773 ns). All are met after the tree and
+  in sign-off with margin.
+- The carry into the top slice of the filter output's rounding is never
+  reached by the bench, so a mutant there would survive.
+- The spare flops' resets are tied inactive, so a metal-only fix cannot give a
+  new register a reset, and the ECO repair stage clears dont_touch on every
+  cell it held, spares included, at its end.
+- The faster grade's scan time holds only for a DRAM round trip within 360 ns.
+  The FIFO keeps 51 entries because the interface and the locked bench hold 51
+  outstanding requests.
+- A read in the very first cycle after ``rst_n`` ends is refused by the ring
+  handshake, so the counters' bench reads at the first request taken.
+- Carried from 1.1: the block near 56,000 cells against the requirements'
+  "about 30,000" (the grade added about 11%), no TopMetal1 or TopMetal2 fill
+  (the chip's), the models and sign-off leave the metal fill out, typical
+  sheet resistance at every corner in sign-off's extraction, the SRAMs' fast
+  Liberty at -55 C, and the global-route estimates read high.
+
+The RTL of release 1.3 is frozen at 4cb5e39 with the outline of 1.1. Later
+functional changes can be made as ECOs on its routed database (Makefile, "ECO
+on the base"), with the spare cells for fixes in the metal layers.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.3 is rebuilt from its own commit: ``git checkout 0c78891``, then
+``make -k -j2 signoff``, ``make handoff`` and ``make handoff-readback`` in a
+clean build/. The read-back scripts of 0c78891 stop on the three faults named
+above, so the release run read the views back with the scripts of c512cc6
+(record "Release 1.3").
+
+Release 1.2
+-----------
+
+This section describes commit 1df3137 as released. eco/eco1, its
+configuration and its make targets no longer stand in the head, where ECO 1 is
+part of the sources.
+
+Release 1.2 is commit 1df3137: release 1.1 with ECO 1, which adds two
+saturation counters that reconstruction software reads to see whether a view
+clipped (FILTER_SATURATED at 0x0004 and VOXEL_SATURATED at 0x0005, plan
+"ECO 1: saturation counters"). The change was made as an ECO on the routed
+database of 1.1. The RTL and scripts of 1.1 stay as released, the RTL, model,
+test and specification changes are patches in eco/eco1/ that make applies to
+a copy under build/, and a scripted layout stage brings the patched logic into
+the 1.1 database with every 1.1 cell in its place. The ECO has its own
+sign-off configuration (signoff/gudgeon_eco1.toml) with the same locked
+limits, a [frozen] table whose start is the 1.1 routed database, and its own
+targets.
+
+From a fresh clone of 1df3137 with build/ empty, ``make -k -j2 signoff`` ended
+in SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks, the frozen
+check and the ECO's goals among them), with every own check passing on both
+layouts. ``signoff run signoff/gudgeon_eco1.toml --release`` and ``make
+eco1-handoff`` and ``make eco1-handoff-readback`` ran on the ECO's layout (run
+record "Release 1.2"). The plan's review and the layout runs are in the
+records "Review of the ECO 1 plan" and "ECO 1 on the layout of release 1.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.1 (b42378a)
+     - 1.2 (1df3137)
+   * - cells synthesized flat
+     - 49,317
+     - 49,801 (40 new registers)
+   * - cells placed and routed
+     - 59,119
+     - 59,959
+   * - cells added, removed, resized, moved (frozen check)
+     -
+     - 1,161, 321, 0, 0
+   * - nets rerouted (frozen check)
+     -
+     - 2,681
+   * - ports, pins, pin order, outline, placement of start cells (frozen check)
+     -
+     - unchanged, except the 321 removed cells of the old read multiplexer
+   * - setup, slow corner: sign-off / with the fill (own check)
+     - +0.625 / +0.592 ns
+     - +0.472 / +0.331 ns
+   * - hold, fast corner: sign-off / with the fill
+     - +0.095 / +0.107 ns
+     - +0.100 / +0.091 ns
+   * - hold, slow corner (sign-off)
+     - +0.294 ns
+     - +0.294 ns
+   * - shift setup, slow corner: sign-off / with the fill
+     - +2.038 / +1.795 ns
+     - +1.854 / +1.616 ns
+   * - clock skew, port skew, clock slew
+     - 0.158 ns, 0.059 ns, 74 ps
+     - 0.169 ns, 0.086 ns, 127 ps
+   * - power (workload run)
+     - 42.0 mW
+     - 42.4 mW
+   * - static IR drop at the chip's feed points
+     - 0.16% (1.86 mV)
+     - 0.16% (1.86 mV)
+   * - scan chains (registers)
+     - 7 x 1,149 on clk, 188 on ring_clk
+     - 1,149 to 1,168 on clk (8,083), 188 on ring_clk
+   * - coverage, mutants
+     - 95.2/96.3%, 28/30, 17/20
+     - 95.5/96.4%, 28/30, 17/20
+
+The worst setup path of the ECO is its own: the ripple increment of
+VOXEL_SATURATED, sixteen gates from the count's low bit to its high bits, whose
+cells the cone copy placed among the register file's registers. The clock slew
+of 127 ps (limit 150 ps) is at the voxel event register, on a leaf of 1.1 that
+it shares with the voxel update's registers.
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+The block is signed off at release 1.2. The release run ends in SIGNOFF PASS
+for 1.1 and for the ECO, with the outline goals in the limits and the ECO's
+frozen check and goals passing, signoff/pending is empty, and the project's
+own checks (scan shift through every chain, no unknown control output after
+reset, SRAM clock lead and port register clocks, the logic at the ports
+against the interface specification, the RTL checks, and the timing of the
+filled layout) pass on both layouts.
+
+Closed in 1.2:
+
+- ECO 1 adds FILTER_SATURATED and VOXEL_SATURATED with every 1.1 cell kept in
+  place: 1,161 cells added, the 321 cells of the old read multiplexer removed,
+  none resized or moved. Equivalence proves the ECO's netlist against the
+  patched RTL, and the 40 new registers are spliced into the scan chains.
+- The ECO's plan was reviewed before the RTL patch (design review, "Review of
+  ECO 1", rows E1 to E12), and its tests run as an extra bench of the ECO's
+  configuration: counts compared with the reference model at known cycles, a
+  clear in the cycle of an event, the stop at 0xFFFF (VOXEL_SATURATED), and
+  reads and clears around both resets. Three RTL checks of the new logic are
+  bound into every bench run of the ECO.
+- The cause of the ``resets`` run's failure with the review case rv_saturate
+  is found. It is the case folder, not the design (record "The resets run
+  with a review case").
+- runs/signoff.csv holds the 1.1 die's aspect (1.497), and the plan's clock
+  tree tables are those of 1.1 and of the ECO.
+
+Open, and left as they are:
+
+- FILTER_SATURATED's stop at 0xFFFF is not reached by any test. At most 512
+  events come a row, so it takes 128 rows (8.4 M cycles). Its mutant survives
+  in a draw of the new logic and is argued in the ECO's verification plan. The
+  RTL check of the counters' table holds it in every bench run, but no run
+  reaches 0xFFFF on that counter.
+- A read in the very first cycle after ``rst_n`` ends is refused by the ring
+  handshake (the compute side is still leaving reset), so the bench reads both
+  counts at the first request that the block takes.
+- The ECO's setup margin is its own counter (0.331 ns with the fill at the
+  slow corner, against 0.592 ns for 1.1).
+- The kit's extra DRC rules found nothing on the 1.1 GDS and on the ECO's
+  layout one step before the release (five clock leaves apart). Their run on
+  the release GDS itself had not finished when this was written (record
+  "Release 1.2").
+- Carried from 1.1: the gather above its 27,000-cell aim (30,530) and the block
+  near 50,000 cells against the requirements' "about 30,000", no TopMetal1 or
+  TopMetal2 fill (the chip's), the models and sign-off leave the metal fill
+  out, typical sheet resistance at every corner in sign-off's extraction, the
+  SRAMs' fast Liberty at -55 C, and the global-route estimates read high.
+
+The RTL of 1.1 is frozen at commit fb440a7, and the outline with it. Changes
+to the delivered block are made as ECOs: patches in eco/, a layout stage on
+the released database, and a sign-off configuration of their own.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.2 is rebuilt from its own commit: ``git checkout 1df3137``, then
+``make -k -j2 signoff``, ``make eco1-handoff`` and ``make
+eco1-handoff-readback`` in a clean build/ (README of that commit).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit b42378a. From a fresh clone of it with build/ empty,
+``make signoff`` ended in SIGNOFF PASS with every project check passing, the
+timing of the filled layout among them, ``signoff run signoff/gudgeon.toml
+--release`` passed, and ``make handoff`` and ``make handoff-readback`` built
+and read back every view (run record "Release 1.1").
+
+It recovers area in the gather without changing the function, gives the block
+an outline of its own derived from the smaller design, and closes the layout
+on sign-off's parasitics.
+
+- The gather synthesizes to 30,530 cells, 16.7% under the 36,643 of 1.0.1, by
+  four recorded attempts (record "Area recovery in the gather"): stepped x and
+  y parts of the coordinates, plain sums at bounded widths in the enumerator,
+  whole rounded sums after the reciprocal, and 30 clock gates in place of the
+  hold multiplexers of 1,550 enabled registers. The aim of 27,000 cells was
+  not reached, and the record and the plan's cell budget say what limits it.
+  Every BENCH and FIGURE line of the locked bench is the same as on 1.0.1,
+  cycle counts included, and the change had the plan's review (design review,
+  "Review of the area recovery"), whose cases run as an extra bench.
+- The RTL is frozen at commit fb440a7, and the outline with it: 54% of the
+  freeze's synthesis, 1.5 : 1, a die of 1284.96 x 1924.02 um. The floorplan of
+  1.0.1 keeps its macros, channels, pin sides and grid, and only the middle
+  shrinks (record "The floorplan of release 1.1").
+- The layout stages take the kit's resistance (vias at 20 ohm, not the
+  platform's 2) and a wire capacitance fitted to sign-off's extraction, and
+  the ECO times the layout with the metal fill that follows it (record "The
+  layout on sign-off's parasitics").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.0.1 (a59fc30)
+     - 1.1 (b42378a)
+   * - cells synthesized, units kept: intake, filter, gather, registers and
+       ring, top
+     - 7,910, 7,828, 36,643, 4,046, 202
+     - 7,873, 7,799, 30,530, 4,053, 201
+   * - cells synthesized flat, placed and routed
+     - 55,834, 63,733
+     - 49,317, 59,119
+   * - die area, aspect
+     - 2,567,002 um², 1.499
+     - 2,472,289 um², 1.497
+   * - utilization of the core (cells and SRAMs, final layout)
+     - 62.7%
+     - 64.1%
+   * - setup, slow corner: sign-off / with the fill (own check)
+     - +0.238 / +0.051 ns
+     - +0.625 / +0.592 ns
+   * - hold, fast corner: sign-off / with the fill
+     - +0.072 / +0.065 ns
+     - +0.095 / +0.107 ns
+   * - hold, slow corner (sign-off)
+     - +0.255 ns
+     - +0.294 ns
+   * - shift setup, slow corner: sign-off / with the fill
+     - +0.994 / +0.633 ns
+     - +2.038 / +1.795 ns
+   * - clock skew, port skew, clock slew
+     - 0.207 ns, 0.124 ns, 61 ps
+     - 0.158 ns, 0.059 ns, 74 ps
+   * - power (workload run)
+     - 43.9 mW
+     - 42.0 mW
+   * - static IR drop at the chip's feed points
+     - 0.07% (0.83 mV)
+     - 0.16% (1.86 mV)
+   * - 360-view scan (FIGURE scan_ms)
+     - 51.9 s
+     - 51.9 s
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+The block is signed off. The release run ends in SIGNOFF PASS with the outline
+goals in the limits, ``--release`` passes, signoff/pending is empty, and the
+project's own checks (scan shift through every chain, no unknown control
+output after reset, SRAM clock lead and port register clocks, the logic at the
+ports against the interface specification, the RTL checks, and the timing of
+the filled layout) pass on the final layout.
+
+Closed in 1.1:
+
+- The gather is 16.7% smaller at synthesis and the block 11.7% (flat), with
+  the same function and cycle behaviour, and the die is 3.7% smaller.
+- The layout stages judge the kit's parasitics, so the router's extraction
+  lies within 1% of sign-off's resistance and about 3% of its capacitance on
+  the nets of the record, and closure sees the fill: 0.592 ns of setup is left
+  with it at the slow corner, where 1.0.1 had 51 ps.
+- The filled layout of 1.1 was timed once with the kit's maximum wire sheet
+  resistance at the slow corner (``make fill-timing-max-resistance``, a record
+  and not a gate): 0.591 ns of setup in func and 1.788 ns in shift, against
+  0.592 and 1.795 ns at the typical sheet resistance.
+- The review cases of the area recovery run in sign-off as an extra bench.
+
+Open, and left as they are:
+
+- The gather stays above the aim of 27,000 cells (30,530) and near twice its
+  first estimate. The block is 49,317 cells flat against the requirements'
+  "about 30,000", inside the 60,000 of the limits. The untried candidates
+  (about 400 cells together) are in the record.
+- TopMetal1 and TopMetal2 carry no fill, and the chip's fill step must bring
+  them up over the block. The integration notes say so.
+- The models, like sign-off, leave the metal fill out. With the fill the clock
+  reaches the registers up to 88 ps later at the slow corner and 35 ps at the
+  fast one, and the integration notes give these figures.
+- Sign-off's extraction takes the wires' typical sheet resistance at every
+  corner. The maximum was timed once as a record (above).
+- The estimates at global route read 18% more capacitance and 33% more
+  resistance than sign-off, because global routes are longer than the drawn
+  wire. The own clock and port checks on the placed design still estimate
+  with the platform's figures.
+- The kit's extra DRC rules were not run on the 1.1 GDS (sign-off's own DRC
+  and antenna checks pass, and the kit's antenna deck found nothing on it).
+  Sign-off's LVS does not read the Activ filler's layer. The kit's density
+  deck, run on the 1.1 GDS outside sign-off, gives Activ 38.3% and Metal1 to
+  Metal5 36.3 to 51.5%, inside their limits, and TopMetal1 5.8% and TopMetal2
+  0%, which are the chip's.
+- The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
+- The bench's ``resets`` run with the review case rv_saturate is not among the
+  sign-off runs. It passes on 1.1 when the case is named inside the default
+  case folder (``+gathercase=review/rv_saturate``) and the watchdog is raised
+  to 500,000 cycles. With ``+cases=tests/cases/review`` it looked for its row
+  case in the review folder, and with no row case it waited for ever for a
+  detector row (run record "The resets run with a review case"). No design
+  fault is implied. The two views of rv_saturate share a window, so the bench
+  turns its pass checks off for that case in every run.
+
+The RTL is frozen at commit fb440a7, and the outline with it. Later RTL
+changes need a reason from a report, a review or a failing test, written in
+the commit.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.1 is rebuilt from its own commit: ``git checkout b42378a``, then
+``make signoff``, ``make handoff`` and ``make handoff-readback`` in a clean
+build/. At 1.2 the same 1.1 database is built by ``make signoff-base``,
+unchanged, since the ECO touches none of its sources.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit a59fc30. From a fresh clone of it with build/ empty,
+``make signoff`` ended in SIGNOFF PASS with every project check passing, the
+timing of the filled layout among them, ``signoff run signoff/gudgeon.toml
+--release`` passed, and ``make handoff`` and ``make handoff-readback`` built
+and read back every view (run record "Release 1.0.1").
+
+It changes no logic, outline, floorplan or placement of 1.0.
+
+- The hand-off SPEF is sign-off's own, and the timing models are written from
+  it with the cell Liberty that sign-off reads. Every port arc of the models
+  lies within 5% or 20 ps of sign-off (outputs) or of the flat timing on
+  sign-off's parasitics (inputs), and the integration notes ask for no extra
+  margin. The router's extraction had read vias at a tenth of the kit's
+  resistance (record "Hand-off parasitics against sign-off's").
+- Sign-off now reads the kit's cell Liberty (revision 0.1.4), as the flow and
+  the views do, in place of the open flow platform's older and faster copy.
+  Setup slack at the slow corner reads 0.238 ns where 1.0 read 0.552 ns on the
+  same layout.
+- The filled layout is timed by an own check, which stands in for the fill's
+  share of the parasitics that sign-off's extraction leaves out (record
+  "Timing of the filled layout").
+- Activ filler in the free space brings Activ to 38.1% against the kit's 35%
+  (record "Activ filler").
+- The interface specification describes the inputs as the netlist has them,
+  and an own check holds it to the netlist (record "Port fan-out").
+- The netlist with supplies and the typical SPEF are read back.
+
+The table is that of the run record "Release 1.0.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.0 (4eff288)
+     - 1.0.1 (a59fc30)
+   * - setup slack, func, slow
+     - 0.552 ns
+     - 0.238 ns
+   * - hold slack, fast / slow
+     - 0.096 / 0.298 ns
+     - 0.072 / 0.255 ns
+   * - setup slack, shift, slow
+     - 1.047 ns
+     - 0.994 ns
+   * - setup / hold with the fill (own check)
+     - not measured
+     - 0.051 / 0.065 ns
+   * - clock skew / port skew
+     - 0.208 / 0.124 ns
+     - 0.207 / 0.124 ns
+   * - clock slew
+     - 59 ps
+     - 61 ps
+   * - power
+     - 43.3 mW
+     - 43.9 mW
+   * - static drop
+     - 0.07% (0.81 mV)
+     - 0.07% (0.83 mV)
+   * - model arcs off sign-off or flat timing
+     - 451 of 1,370 past 5%
+     - 0 of 1,456 past 5% or 20 ps, largest 45 ps
+   * - Activ density (kit's density deck)
+     - 34.0%
+     - 38.1%
+   * - die
+     - the same
+     - 2,567,002 um², 1.499
+   * - cells
+     - the same
+     - 55,834 synthesized, 63,733 placed
+   * - coverage, lines / branches
+     - the same
+     - 94.9% / 95.8%
+   * - mutants, all / control
+     - the same
+     - 27 of 30 / 17 of 20
+   * - FIGURE scan_ms, voxel_latency_cycles, intake_stall_cycles
+     - the same
+     - 51,858, 2, 0
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+The block is signed off. The release run ends in SIGNOFF PASS with the outline
+goals in the limits, ``--release`` passes, signoff/pending is empty, and the
+project's own checks (scan shift through every chain, no unknown control
+output after reset, SRAM clock lead and port register clocks, the logic at the
+ports against the interface specification, the RTL checks behind the
+equivalent mutants, and the timing of the filled layout) pass on the final
+layout.
+
+Closed in 1.0.1:
+
+- The hand-off models agree with sign-off within 5% or 20 ps on every port
+  arc, and the integration notes no longer ask for a hold margin. The views
+  carry sign-off's parasitics, and the cause of the old gap (vias at 2 ohm in
+  the router's extraction, the kit's 20 ohm in sign-off's) is on record.
+- Sign-off, the flow, the own checks and the views read one cell Liberty, the
+  kit's.
+- The filled layout is timed, with and without the fill. 51 ps of setup is
+  left at the slow corner, of 167 ps in the same extraction without fill.
+  The own check ``make check-fill-timing`` stands in for the fill's share,
+  which sign-off's extraction leaves out.
+- Activ is at 38.1% against the kit's 35%.
+- The interface specification says which inputs pass logic before their first
+  register (``vox_req_ready``, ``band_valid``, ``frow_ready`` and the band data
+  among them), with budget and slack, and ``make check-ports`` holds it to the
+  netlist.
+- The netlist with supplies was linked and every supply pin found on its net,
+  and the typical SPEF was timed at the typical corner, within 8 ps of
+  sign-off.
+
+Closed in 1.0: the SRAM clock lead (all seven lead by 0.437 to 0.595 ns), the
+drop with a chip's feed points, the worst paths of each mode on record, every
+mutant survivor answered, the hand-off views built, the kit's antenna deck and
+extra rules run, and Metal1 to Metal5 filled.
+
+Open, and left as they are:
+
+- The cell count is nearly twice the first estimate of 30,000, inside the
+  60,000 of the limits. The gather is 35,000 cells of it, and the plan's cell
+  budget gives the split by unit.
+- TopMetal1 and TopMetal2 carry no fill, and the chip's fill step must bring
+  them up over the block. The integration notes say so.
+- The models, like sign-off, leave the metal fill out. With the fill the clock
+  reaches the registers up to 81 ps later at the slow corner and 30 ps at the
+  fast one, and the port arcs move with it. The integration notes give these
+  figures.
+- The extraction, in sign-off and in the fill check, takes the wires'
+  typical sheet resistance at every corner. The kit's maximum is 17% higher
+  on Metal2 to Metal5.
+- The layout stages of release 1.0.1 extract with the platform's per-via
+  estimate of 2 ohm in the database, so their own timing reports (not
+  sign-off's) read vias low. Since then the stages take the kit's resistance
+  and time the ECO with the fill (record "The layout on sign-off's
+  parasitics"), which changes the layout, and no release carries it yet.
+- The kit's extra DRC rules ran on the GDS before the fill only. Its antenna
+  deck found nothing on the 1.0.1 layout (record "Release 1.0.1"). Sign-off's
+  LVS does not read the Activ filler's layer.
+- The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
+
+The RTL is frozen at commit 161aded, and the outline with it. Later RTL
+changes need a reason from a report, a review or a failing test, written in
+the commit.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.0.1 is rebuilt from its own commit: ``git checkout a59fc30``, then
+``make signoff``, ``make handoff`` and ``make handoff-readback`` in a clean
+build/ (record "Release 1.0.1").
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4eff288. From a fresh clone of it with build/ empty,
+``make signoff`` ended in SIGNOFF PASS with every project check passing,
+``signoff run signoff/gudgeon.toml --release`` passed, and ``make handoff``
+built every view (run record "Release 1.0"). It is the layout of 1.0.1 without
+Activ filler, timed with the platform's cell Liberty, with hand-off views from
+the router's extraction.
+
+As the first release it has no release before it. Its figures against the
+targets were those of the release run of 4eff288, bench figures from the
+workload run of the same sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - target
+     - required
+     - measured
+   * - compute clock, slow corner, 5% OCV, 0.25 ns uncertainty
+     - 8.5 ns
+     - setup slack +0.552 ns
+   * - hold at slow and fast corners
+     - ≥ 0
+     - +0.298 ns slow, +0.096 ns fast
+   * - ring clock, asynchronous
+     - 40 ns
+     - met (setup slack in shift mode +1.047 ns)
+   * - modes
+     - func and shift
+     - both timed and passing
+   * - port budgets (det\_ 3.8, frow\_/band\_ 4.25, vox\_ 5.5, ring\_ 20 ns)
+     - from the mean clock arrival
+     - passing, port skew 0.124 ns
+   * - voxel port, old voxel in to new voxel out
+     - ≤ 4 cycles
+     - 2 cycles (FIGURE voxel_latency_cycles)
+   * - intake fit
+     - one sample a cycle, no stall
+     - 0 stall cycles (FIGURE intake_stall_cycles)
+   * - 360-view, 256-cube scan
+     - < 60 s
+     - 51.9 s (FIGURE scan_ms 51,858)
+   * - filter row time at LANES = 4
+     - 262,144 / LANES
+     - 65,536 cycles, asserted
+   * - outline
+     - 1.5 : 1, frozen at the RTL freeze
+     - 1308.48 x 1961.82 um, 2,567,002 um², aspect 1.499
+   * - signal layers, grid
+     - Metal1 to Metal5; Metal5 and TopMetal1
+     - as required; TopMetal2 unused
+   * - static IR drop
+     - ≤ 3% per rail
+     - 0.07% (0.81 mV), fed only where a chip's TopMetal2 straps cross
+   * - SRAM clock lead over the DOUT registers (own check)
+     - 0.3 to 0.7 ns, slow
+     - 0.437 to 0.595 ns
+   * - cells
+     - about 30,000, limit 60,000
+     - 55,834 synthesized, 63,733 placed
+   * - DRC, LVS
+     - clean
+     - 0 markers, LVS match
+   * - coverage
+     - 90% lines and branches
+     - 94.9% lines, 95.8% branches
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 27 of 30, 17 of 20
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+The block is signed off. The release run ends in SIGNOFF PASS with the outline
+goals in the limits, ``--release`` passes, signoff/pending is empty, and the
+project's own checks (scan shift through every chain, no unknown control
+output after reset, SRAM clock lead and port register clocks, and the RTL
+checks behind the equivalent mutants) pass on the final layout.
+
+Closed since the RTL freeze:
+
+- The SRAM clock lead of u_band_ram3 (0.725 ns) came from delay cells that the
+  clock tree stage placed at the wrong end of the feed wire. All seven SRAMs
+  now lead by 0.437 to 0.595 ns (record "SRAM clock lead of u_band_ram3").
+- The drop is judged with the supplies fed only at a chip's TopMetal2
+  crossings, not along whole straps.
+- The worst setup and hold paths of each mode are on record, with what limits
+  each class (record "Worst paths of the closing layout").
+- Every mutant survivor has a test that catches it or an argument with an
+  RTL check that runs on every bench run (the verification plan).
+- The hand-off views are built by ``make handoff`` and were read back once
+  (record "Hand-off views read back").
+- The kit's antenna deck and extra DRC rules, which sign-off leaves out at
+  this size, found nothing in the block's own layout. The offgrid markers that
+  they found lie inside the kit's SRAMs (record "Kit decks outside sign-off").
+- Metal1 to Metal5 are filled, and the kit's density rules pass on them
+  (record "Metal fill").
+
+Open, and left as they are:
+
+- The cell count is nearly twice the first estimate of 30,000, inside the
+  60,000 of the limits. The gather is 35,000 cells of it, and the plan's cell
+  budget gives the split by unit.
+- The kit's density deck, which sign-off does not run, still finds Activ at
+  34.0% against its global 35%, and no fill on TopMetal1 and TopMetal2. The
+  chip's fill step must bring these up over the block, and the integration
+  notes say so.
+- The hand-off models stand apart from sign-off, because their parasitics come
+  from the router's own extraction, which counts the metal fill. Their hold
+  figures lie up to 0.15 ns under sign-off's, and the integration notes advise
+  a hold margin for that.
+- The SRAMs' fast Liberty is at -55 C, against -40 C for the cells.
+
+The RTL is frozen at commit 161aded, and the outline with it. Later RTL
+changes need a reason from a report, a review or a failing test, written in
+the commit.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.0 is rebuilt from its own commit: ``git checkout 4eff288``, then
+``make signoff`` and ``make handoff`` in a clean build/, as its release run did
+(record "Release 1.0").
