@@ -90,13 +90,14 @@ proc save_stage {stage} {
 # METAL FILL
 # Metal1 to Metal5 get filler shapes of 1 to 5 um, 0.5 um from every other shape, over the whole die and 1 um
 # inside its edge, so that the block meets the kit's density rules by itself. The shapes run along each layer's
-# direction where they must be narrow. Metal5 takes only the wider shapes, 1.2 um apart, since its straps and the
+# direction where they must be narrow. Metal2 and Metal3 take every size from 1 to 5 um, largest first, because in
+# the logic their wires leave gaps of 2 to 5 um that only the 1 um shapes fitted (Metal2 at 33.9% in release 1.3). Metal5 takes only the wider shapes, 1.2 um apart, since its straps and the
 # fill would pass the 60% ceiling otherwise. TopMetal1 and TopMetal2 are the chip's over the block, but for the
 # supply straps, and get none.
-proc metal_fill {} {
+proc metal_fill {{rules fill_rules.json}} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    density_fill -rules $::flow_dir/fill_rules.json \
+    density_fill -rules $::flow_dir/$rules \
         -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 }
 
