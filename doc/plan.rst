@@ -1085,44 +1085,80 @@ for about every 3,750 cells of the intake, the filter and the gather. The
 register file and the ring node, 3,051 cells together, get one group each, so
 that every unit has its own.
 
-The groups are made in the scan stitch stage, after global placement and
-before the chains are stitched. Registers keep their RTL names, so they show
-where each unit came to lie. A part with several groups is cut into slices of
-equal register count along its longer side. A group is placed at the
-register of its slice nearest the slice's centroid that stands clear of
-every SRAM by 20 um, plus the group's half size and 10 um for legalization,
-and whose unit owns most of the 20 registers nearest to it. The cells are laid
-in rows about 30 um long there, and detailed placement legalizes them. The
-places below are the centroids of the placed groups.
+The groups are made in a stage of their own (``flow/spares.tcl``), after
+global placement and before the scan stitch, which puts the flops on the
+chains. Registers keep their RTL names, so they show where each unit came to
+lie. A part with several groups is cut into slices of equal register count
+along its longer side. A group is placed at the register of its slice nearest
+the slice's centroid that stands clear of every SRAM by 20 um, plus the
+group's half size and 10 um for legalization, and whose unit owns most of the
+20 registers nearest to it. The cells are laid in rows about 30 um long
+there, and detailed placement legalizes them. The places below are the
+centroids of the placed groups of release 1.3, which release 1.3.1 keeps.
 
 ============== ========= ================== ================= ==================
 group          unit      registers of       place (um)        cells
 ============== ========= ================== ================= ==================
-intake_fit     u_intake  u_intake.u_fit     144.2, 1124.2     22 and 7 tie cells
-intake_sweep   u_intake  u_intake.u_sweep   245.7, 1475.6     22 and 7 tie cells
-filter_1       u_filter  u_filter, west     589.8, 1703.2     22 and 7 tie cells
-filter_2       u_filter  u_filter, east     1013.0, 1570.3    22 and 7 tie cells
-gather_enum_1  u_gather  u_enum, west       725.3, 955.2      22 and 7 tie cells
-gather_enum_2  u_gather  u_enum, east       1098.9, 1123.6    22 and 7 tie cells
-gather_pipe_1  u_gather  u_pipe, west       215.3, 630.1      22 and 7 tie cells
-gather_pipe_2  u_gather  u_pipe, middle     500.6, 602.3      22 and 7 tie cells
-gather_pipe_3  u_gather  u_pipe, east       1019.6, 659.2     22 and 7 tie cells
-gather_fill    u_gather  u_fill             884.5, 609.1      22 and 7 tie cells
-gather_fifo    u_gather  u_fifo             1118.1, 278.0     22 and 7 tie cells
-gather_voxel   u_gather  u_voxel            1234.7, 443.2     22 and 7 tie cells
-regs           u_regs    u_regs             594.8, 1094.6     22 and 7 tie cells
-ring           u_ring    u_ring             823.8, 1343.7     22 and 7 tie cells
+intake_fit     u_intake  u_intake.u_fit     125.9, 1490.9     22 and 7 tie cells
+intake_sweep   u_intake  u_intake.u_sweep   584.4, 1675.7     22 and 7 tie cells
+filter_1       u_filter  u_filter, west     1058.6, 1191.6    22 and 7 tie cells
+filter_2       u_filter  u_filter, east     1017.4, 1460.6    22 and 7 tie cells
+gather_enum_1  u_gather  u_enum, west       109.9, 976.5      22 and 7 tie cells
+gather_enum_2  u_gather  u_enum, east       503.9, 844.2      22 and 7 tie cells
+gather_pipe_1  u_gather  u_pipe, west       687.2, 610.3      22 and 7 tie cells
+gather_pipe_2  u_gather  u_pipe, middle     862.9, 775.6      22 and 7 tie cells
+gather_pipe_3  u_gather  u_pipe, east       1098.2, 715.1     22 and 7 tie cells
+gather_fill    u_gather  u_fill             665.9, 605.6      22 and 7 tie cells
+gather_fifo    u_gather  u_fifo             1102.7, 229.5     22 and 7 tie cells
+gather_voxel   u_gather  u_voxel            1234.2, 453.3     22 and 7 tie cells
+regs           u_regs    u_regs             459.3, 1173.2     22 and 7 tie cells
+ring           u_ring    u_ring             680.3, 1233.2     22 and 7 tie cells
 ============== ========= ================== ================= ==================
 
 Every group has the mix of the table above, and a cell is named after its
-group, kind and index (spare_gather_pipe_2_mux2_1). The floorplan check
-(``make check-floorplan``) finds each group with its full mix and its tie
-cells, every input tied by the group's own tie cells, the flops on ``clk``,
-the gate outputs open, no tie cell over eight pins, every cell 20 um or more
-from the SRAMs, and most of the group's cells in its unit's region, where the
-unit owns most of the 20 registers nearest to a cell. In the layout of
-release 1.3 the register file's group stands on the edge of its region beside
-the gather, with 17 of its 29 cells inside it.
+group, kind and index (spare_gather_pipe_2_mux2_1).
+
+The region of a unit is where the unit owns most of the 20 registers nearest
+to a point. Every cell of a group must lie in its unit's region, but for the
+register file's group. The stage tests only the register at the group's
+place, so that group came to stand over its region's edge beside the gather,
+with 17 of its 29 cells inside. The region of ``u_regs`` is large enough to
+hold it (about 140,000 um2 round its registers), but moving the group changes
+the placement and routing of release 1.3, which release 1.3.1 keeps, so the
+settings list the group with the 17 cells that must lie inside
+(``spare_region_exceptions``). A later layout should test the whole row block
+of a group at its place and drop the exception.
+
+Two checks read the groups. The floorplan check (``make check-floorplan``)
+reads the placed layout and ``make check-spares``, one of the own checks of
+sign-off, reads the final one. Both find each group with its full mix and its
+tie cells, every input tied by the group's own tie cells, the flops on the
+``clk`` tree (on the port's net before the tree, on a leaf after it), the gate
+outputs open, no tie cell over eight pins, every cell 20 um or more from the
+SRAMs, and every cell in its unit's region but for the exception above. Both
+must fail on the bad settings of ``scripts/bad_settings.tcl``.
+
+Every spare cell is held (dont_touch) from the stage that makes it. The flops
+are held from the end of the ECO stage, because the tree builder must reach
+them, and holding them from the tree on changed the repairs' choices of 20
+other cells. No repair of release 1.3 changed a spare flop, and the final
+layout has every group with its masters. A stage stops if it finds a spare cell
+that is not held, and the ECO repair stage releases at its end only the cells
+that it held itself.
+
+A metal-only fix that needs a register with a reset takes one of the group's
+flops and moves its RESET_B from the group's tiehi net to the reset tree of
+its unit. The tie is a tie cell and a metal net, so cutting the net at the pin
+and joining the pin to another net changes only the metal layers. Every leaf
+of the tree of ``u_rst_sync`` drives eight sinks, the kit's fanout limit (280
+of its 281 leaves in release 1.3, the last one seven), so the fix cannot
+join a leaf's net directly. It puts one of the group's buf_4 cells in place of
+one sink of the nearest leaf, 9 to 220 um away from the groups of release 1.3,
+and hangs that sink and the spare flop on the buffer. The moved sink's reset
+then comes one buffer later, so the fix must meet the recovery and removal
+checks and the shift mode's one-period bound from ``rst_n``, and the
+buffer's input comes from a metal net. A flop whose reset is not needed keeps
+its tie.
 
 Pins
 ~~~~

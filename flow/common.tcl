@@ -66,12 +66,13 @@ proc load_stage {stage} {
     read_db $build/$stage/$stage.odb
 }
 
-# Every spare cell stays held from the stage that makes it, the flops from the clock tree on.
+# Every spare cell stays held from the stage that makes it, the flops from the end of the ECO stage on.
 proc check_spares_held {stage} {
     set loose {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
-        if {$stage in {spares scan_stitch placed} && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+        if {$stage in {spares scan_stitch placed cts global_route route} &&
+            [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
         lappend loose [$inst getName]
     }
     if {[llength $loose]} {

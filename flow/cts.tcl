@@ -57,14 +57,6 @@ if {[count_gates] != $gates_before} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The spare flops were left open to the tree builder. Once the tree reaches them they are held like the other
-# spare cells, so that no later repair resizes or removes them.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-
 # SRAM CLOCKS
 # Each SRAM clock is taken from a net of the tree about 0.8 ns ahead of the registers at its DOUT pins, through a
 # buffer of its own at the pins. This advance covers the SRAM input hold of up to 0.95 ns at the slow corner and

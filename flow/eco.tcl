@@ -91,6 +91,15 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $electrical > 
     puts "ECO: nothing to repair"
 }
 
+# The spare flops stay open to the tree builder and the repairs up to here, and are held from now on. Held from
+# the clock tree on, they changed the repairs' choices of 20 other cells, and no repair of release 1.3 changed a
+# spare flop.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 check_port_buffers
 check_constraints
 check_macros
