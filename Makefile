@@ -23,7 +23,7 @@ export FLOW_BUILD FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: clock-tree-table eco-frozen-except power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
+.PHONY: drc-full clock-tree-table eco-frozen-except power-sources synth cell-counts gather-parts wire-capacitance floorplan place cts global-route route eco fill gds picture equivalence bench-own early check-floorplan check-floorplan-selftest signoff-design signoff signoff-quick ci clean-flow
 .DELETE_ON_ERROR:
 
 $(BUILD):
@@ -272,6 +272,21 @@ power-sources: $(FINAL)/$(TOP).def
 
 signoff-quick: $(FINAL)/$(TOP).gds
 	$(TIMED) signoff-quick $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff_quick
+
+# THE KIT'S FULL DRC DECK
+# Sign-off's DRC leaves out the kit's extra rules over 10,000 cells. This run of the kit's whole deck (main tables,
+# maximal rules, density, antenna) stands beside it at a release: every table must end, and no marker may stand
+# but the offgrid pins inside the kit's SRAM layouts and the TopMetal density, which the chip's fill brings. Its
+# maximal table runs on one core for hours, so it starts first among the six parts.
+DRC_FULL := $(abspath $(BUILD))/drc_full
+DRC_PARTS ?= 6
+drc-full: $(FINAL)/$(TOP).gds
+	rm -rf $(DRC_FULL) && mkdir -p $(DRC_FULL)
+	sha256sum $(FINAL)/$(TOP).gds > $(DRC_FULL)/gds.sha256
+	$(TIMED) drc_full $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FINAL)/$(TOP).gds \
+		--topcell=$(TOP) --mp=$(DRC_PARTS) --density_thr=2 --antenna --run_dir=$(DRC_FULL)/run > $(DRC_FULL)/drc.log 2>&1 || true
+	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --def $(FINAL)/$(TOP).def --tables scripts/drc_tables.txt \
+		--out $(DRC_FULL)/tables.txt
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_BUILD)/placed/placed.odb
