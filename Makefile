@@ -357,23 +357,24 @@ check-ports: | $(BUILD)
 		--doc $(CHECK_INTERFACE) --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
 
 # Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
-# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL. Each run must end in BENCH PASS with
-# every check reporting itself.
+# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL, and into the runs of the reset bench,
+# whose resets reach states that the design's bench does not. Each run must end in BENCH PASS with every check
+# reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 30
+RTL_CHECKS_BOUND := 32
+RTL_CHECKS_BENCHES := reset_tb
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
-	python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(RTL_CHECKS_BUILD)/files.f
-	for file in $(CHECK_RTL_CHECKS) $(KIT_MODELS); do echo $$file; done >> $(RTL_CHECKS_BUILD)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' > $(RTL_CHECKS_BUILD)/runs.txt
+	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config signoff/$(TOP).toml \
+		--benches $(RTL_CHECKS_BENCHES) --out $(RTL_CHECKS_BUILD) $(CHECK_RTL_CHECKS) $(KIT_MODELS)
 	test -s $(RTL_CHECKS_BUILD)/runs.txt
-	status=0; while read -r args; do \
-		log=$(RTL_CHECKS_BUILD)/$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
-		$(call simulate,$(RTL_CHECKS_BUILD)/files.f,$(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["bench"]["top"])'),$$args) > $$log 2>&1 < /dev/null; \
+	status=0; while read -r top args; do \
+		log=$(RTL_CHECKS_BUILD)/$$(echo $$top $$args | tr -c 'a-z0-9=\n' '_').log; \
+		$(call simulate,$(RTL_CHECKS_BUILD)/files_$$top.f,$$top,$$args) > $$log 2>&1 < /dev/null; \
 		bound=$$(grep -c "BENCH RTL check" $$log); \
 		if [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] && [ $$bound -ge $(RTL_CHECKS_BOUND) ]; then \
-			echo "ok    $$args ($$bound checks bound)"; \
-		else echo "FAIL  $$args: see $$log"; status=1; fi; \
+			echo "ok    $$top $$args ($$bound checks bound)"; \
+		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
 	done < $(RTL_CHECKS_BUILD)/runs.txt; \
 	if [ $$status -eq 0 ]; then echo "RTL CHECKS PASS"; else echo "RTL CHECKS FAIL"; fi; exit $$status
 

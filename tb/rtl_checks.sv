@@ -14,7 +14,8 @@ module check_reset_seen (
 endmodule
 
 // ramp_filter: issue_last_group is used only while issue_valid is high, and the group
-// start that raises issue_valid loads it.
+// start that raises issue_valid loads it. From a reset to the next group start it reads
+// its reset value.
 module check_filter_last_group (
     input wire clk,
     input wire rst_n,
@@ -25,13 +26,17 @@ module check_filter_last_group (
 );
     bit loaded = 0;
     bit expected = 0;
-    initial $display("BENCH RTL check in %m: issue_last_group loaded before use");
+    initial $display("BENCH RTL check in %m: issue_last_group loaded before use, clear after reset");
+    always @(negedge rst_n) loaded = 0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             loaded = 0;
         end else begin
             if (issue_valid && (!loaded || issue_last_group !== expected))
                 $fatal(1, "issue_last_group is %b while a group issues, loaded %0d with %b", issue_last_group, loaded, expected);
+            if (!loaded && issue_last_group !== 1'b0)
+                $fatal(1, "issue_last_group is %b after a reset, before the first group start", issue_last_group);
             if (group_start) begin
                 loaded = 1;
                 expected = last_start;
@@ -140,6 +145,8 @@ module check_output_rounding (
         return {1'b0, value[15:0]};
     endfunction
 
+    always @(negedge rst_n) expected.delete();
+
     always @(posedge clk) begin
         if (!rst_n || !seen) begin
             expected.delete();
@@ -191,13 +198,16 @@ module check_sweep_idle (
             $fatal(1, "sweep idle with the MAC idle %b and the math sequence idle %b", mac_idle, math_idle);
 endmodule
 
-// gather_fifo: no push while the reset is low, and every reset spans a clock edge, so
-// spare_valid is clear when it ends. The head register never takes an entry in a cycle
-// in which that entry is written, and every retired contribution is the one that went
-// out with its request.
+// gather_fifo: no push while the reset is low, and in func mode every reset spans a clock
+// edge, so spare_valid is clear when it ends. In test mode the pin drives the reset and
+// a pulse between two edges must clear it. The head register never takes an entry in a
+// cycle in which that entry is written, and every retired contribution is the one that
+// went out with its request.
 module check_fifo (
     input wire        clk,
     input wire        rst_n,
+    input wire        test_mode,
+    input wire        spare_valid,
     input wire        push,
     input wire        main_valid,
     input wire [19:0] main_cont,
@@ -217,10 +227,14 @@ module check_fifo (
     initial $display("BENCH RTL check in %m: no push in reset, head bypass, retired contributions");
 
     always @(posedge rst_n) begin
-        if (seen && edges_in_reset == 0)
+        if (seen && edges_in_reset == 0 && !test_mode)
             $fatal(1, "gather reset ended without a clock edge");
+        if (seen && spare_valid !== 1'b0)
+            $fatal(1, "spare_valid is %b at the end of a gather reset", spare_valid);
         edges_in_reset = 0;
     end
+
+    always @(negedge rst_n) sent.delete();
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -259,6 +273,11 @@ module check_plane_thresholds (
     bit active = 0;
     int writes = 0;
     initial $display("BENCH RTL check in %m: thresholds written in order, thr last");
+    always @(negedge rst_n) begin
+        active = 0;
+        writes = 0;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             active = 0;
@@ -290,6 +309,11 @@ module check_plane_record (
     bit was_busy = 0;
     bit finished = 0;
     initial $display("BENCH RTL check in %m: plane record loaded from a finished computation");
+    always @(negedge rst_n) begin
+        was_busy = 0;
+        finished = 0;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             was_busy = 0;
@@ -568,6 +592,11 @@ module check_plane_values (
             $fatal(1, "plane %0d %s is %0d, the direct formula gives %0d", current, name, got, want);
     endtask
 
+    always @(negedge rst_n) begin
+        k = 0;
+        was_busy = 0;
+    end
+
     always @(posedge clk) begin
         longint a;
         longint b;
@@ -648,6 +677,8 @@ module check_line_starts (
     longint zl1;
 
     initial $display("BENCH RTL check in %m: line start heights equal the direct formula");
+
+    always @(negedge rst_n) loaded = 0;
 
     always @(posedge clk) begin
         longint lines;
@@ -1043,6 +1074,55 @@ module check_plane_loads (
     end
 endmodule
 
+// intake_sweep: the registers on the sweep's data clock hold while the sweep is idle
+// and no row starts, since a row start loads every value that the sweep reads.
+module check_sweep_hold #(
+    parameter WIDTH = 1
+) (
+    input wire             clk,
+    input wire             rst_n,
+    input wire             idle,
+    input wire             start,
+    input wire [WIDTH-1:0] state
+);
+    wire             seen;
+    bit              armed = 0;
+    logic [WIDTH-1:0] held;
+    check_reset_seen u_seen (.clk(clk), .rst_n(rst_n), .seen(seen));
+    initial $display("BENCH RTL check in %m: sweep registers hold while idle");
+    always @(negedge rst_n) armed = 0;
+    always @(posedge clk) begin
+        if (armed && state !== held)
+            $fatal(1, "sweep registers changed while the sweep was idle with no start");
+        armed = rst_n && seen && idle && !start;
+        held = state;
+    end
+endmodule
+
+// gather_enum_base: while the units form the y part of a pass start, the line registers
+// take a clock in the first cycle of a line only. In the second cycle they hold the base
+// that the first loaded, because the bases move only with the line generator, in that
+// second cycle.
+module check_base_line (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        init,
+    input wire        phase,
+    input wire        line_enable,
+    input wire [86:0] lines,
+    input wire [86:0] bases
+);
+    initial $display("BENCH RTL check in %m: line registers clocked in the first cycle of a pass start only");
+    always @(posedge clk) begin
+        if (rst_n && init && phase) begin
+            if (line_enable !== 1'b0)
+                $fatal(1, "line registers clocked in the second cycle of a pass start");
+            if (lines !== bases)
+                $fatal(1, "line registers %022h differ from the bases %022h in the second cycle of a pass start", lines, bases);
+        end
+    end
+endmodule
+
 bind ramp_filter check_filter_last_group u_check_last_group (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -1105,18 +1185,44 @@ bind intake_sweep check_sweep_idle u_check_idle (
     .math_idle  (math_state == T_IDLE)
 );
 
-bind gather_fifo check_fifo u_check_fifo (
+bind gudgeon check_fifo u_check_fifo (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .push          (push),
-    .main_valid    (main_valid),
-    .main_cont     (main_cont),
-    .vox_req_ready (vox_req_ready),
-    .write_ptr     (write_ptr),
-    .read_ptr_next (read_ptr_next),
-    .head_next     (head_next),
-    .retire        (retire),
-    .head_cont     (head_cont)
+    .rst_n         (u_gather.u_fifo.rst_n),
+    .test_mode     (test_mode),
+    .spare_valid   (u_gather.u_fifo.spare_valid),
+    .push          (u_gather.u_fifo.push),
+    .main_valid    (u_gather.u_fifo.main_valid),
+    .main_cont     (u_gather.u_fifo.main_cont),
+    .vox_req_ready (u_gather.u_fifo.vox_req_ready),
+    .write_ptr     (u_gather.u_fifo.write_ptr),
+    .read_ptr_next (u_gather.u_fifo.read_ptr_next),
+    .head_next     (u_gather.u_fifo.head_next),
+    .retire        (u_gather.u_fifo.retire),
+    .head_cont     (u_gather.u_fifo.head_cont)
+);
+
+bind intake_sweep check_sweep_hold #(
+    .WIDTH (1 + 16 + 17 + 16 + 17 + 42 + 26 + 33 + 1 + 7 + 13 + 7 + 10 + 10 + 10 + 32 + 9 + 1 + 2 + 9 + 16 + 1 + 1
+            + 3 + 16 + 1 + 1)
+) u_check_hold (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .idle  (phase == PH_IDLE),
+    .start (start),
+    .state ({negative, edge_left, slope_left, edge_right, slope_right, slope_neg, k_factor, edge_slope, slope_ready,
+             extension_distance, extension_square, extension_written, root_next, read_next, weight_next, radicand,
+             radicand_tag, radicand_valid, math_state, math_tag, sample, sample_valid, sample_pending, read_pipe,
+             weight, weight_valid, weight_zero})
+);
+
+bind gather_enum_base check_base_line u_check_line (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .init        (init),
+    .phase       (phase),
+    .line_enable (u_line_gate.enable),
+    .lines       ({g_unit[2].line, g_unit[1].line, g_unit[0].line}),
+    .bases       ({g_unit[2].base[28:0], g_unit[1].base[28:0], g_unit[0].base[28:0]})
 );
 
 bind gather_fifo check_fifo_occupancy u_check_occupancy (
@@ -1431,6 +1537,8 @@ module check_filter_event (
 );
     bit sent = 0;
     initial $display("BENCH RTL check in %m: filter saturation event once per flagged sample sent");
+    always @(negedge rst_n) sent <= 0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sent <= 0;
@@ -1456,6 +1564,8 @@ module check_voxel_event (
 );
     bit expected = 0;
     initial $display("BENCH RTL check in %m: voxel saturation event with each saturated value sent");
+    always @(negedge rst_n) expected <= 0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             expected <= 0;
