@@ -134,3 +134,14 @@ plusargs = ["+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +ro
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
             "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24"]
+
+# RESETS IN STATES THAT THE DESIGN'S BENCH DOES NOT REACH
+# rst_n while the filter issues the last group of a row, with the rounding case whose sums carry into the top slice
+# of the output's rounding, and a pulse of rst_n between two clock edges in test mode while requests wait in the
+# gather's skid buffer. make check-rtl runs these with the RTL checks bound.
+[[extra_bench]]
+top = "reset_tb"
+files = ["tb/reset_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/rounding +rowcase=rounding_carry +gathercase=none +reset=last_group +watchdog=300000 +seed=31",
+            "+test=corner +reset=test_mode +watchdog=60000 +seed=32"]
