@@ -55,12 +55,43 @@ corner       The gather_corner case, whose planes fall along y (b < 0) and
              crossing and the one at x_lo only the threshold of the line end
              keeps the columns in the clip. The run ends with the last of the
              view's 1,658 requests, after about 26,000 cycles.
+last_group   Reset bench. The rounding case rounding_carry, then ``rst_n`` alone
+             at its minimum length while the filter issues the last group of the
+             row, so that issue_last_group is high, and the row again,
+             bit-exact. About 245,000 cycles, most of them the kernel's 512
+             writes over the ring.
+test_mode    Reset bench. The gather_corner case with ``vox_req_ready`` held low
+             for 200 cycles after request 300, so that both skid entries hold a
+             request. Then ``test_mode`` at 1 and ``rst_n`` low for a quarter
+             period between two rising edges of ``clk``. The ports must stay
+             closed for the 300 cycles in test mode, every register reads its
+             reset value, and the view runs again bit-exact. About 37,000
+             cycles.
 ============ ====================================================================
 
 Every run starts from the simulator's power-up state with both resets at
 their minimum length and random inputs while they are low. Sign-off runs the
-set on the RTL, on the synthesized and on the final netlist from three random
-start states and from all ones, with coverage and with mutants.
+first seven, the design's own bench, on the RTL, on the synthesized and on the
+final netlist from three random start states and from all ones, with coverage
+and with mutants.
+
+The last two are runs of the reset bench ``reset_tb``, which is the release
+bench with ``tb/reset_scenarios.svh`` added (``+reset=last_group`` and
+``+reset=test_mode``). They reach states that the locked bench does not, and
+both sign-off configurations list them as extra bench runs for coverage and
+mutants. In test mode the reset pin drives the compute registers without the
+synchronizer (plan and specification, "Clocks, resets and modes"), so a pulse
+that holds no clock edge must clear them as a whole reset does.
+
+The row of rounding_carry (``model/gen_rounding_cases.py``, in
+``tests/cases/rounding``) uses the kernel h[0] = 16384, h[1] = -8192, h[2] = 1
+of the counters' filter case at GAIN 13, so that five weighted samples set
+each probed sum. The output adds the rounding bias to the sum in slices of
+bits 13:0, 27:14 and 41:28, and the carry into the top slice needs bits 27:0
+of the sum plus the bias to reach 2^28. 49 of the 512 sums carry there: 25 in
+range, which round to 0 from small negative sums and to -32768 from just below
+-2^28, and 24 that saturate. The probes put the ties -0.5, 32767.5 and
+-32768.5 and the sums next to each carry beside them.
 
 Review cases
 ------------
@@ -120,24 +151,78 @@ same checks in the whole sign-off runs of both configurations that recorded
 its figures: lines 95.7% and branches 96.4% over all benches (95.1% and 95.3%
 by the design's own bench alone), mutants 27 of 30 and 17 of 20 (26 of 30 and
 17 of 20 by the design's own bench alone, which binds at a release). The
-grade's changes moved the draw, and six mutants survive:
+grade's changes moved the draw, and six mutants survived it. The prover did not
+try them, because the design holds a loop or a cell that it cannot model.
 
-- ``ramp_filter`` issue_last_group never reset (6), new logic of the lane
-  split;
-- ``intake_fit`` bit 2 of s1_top stuck at 0 in the subtraction that forms
-  mid_up (7), the same place as an earlier survivor of the fit;
-- ``gather_enum_base`` phase stuck at 0 in the line gate's enable (17), new
-  logic of the line base;
-- ``gather_fifo`` spare_valid never reset (95), in the skid buffer;
+We answered them after the release. One is caught by a new run. Four change no
+output: three of them make a new or extended RTL check fail, and the fourth
+changes no signal of the design at all. The sixth was argued equivalent
+before:
+
+- ``gather_fifo`` spare_valid never reset (95). Caught by test_mode. In
+  ``func`` the gather's reset comes through the synchronizer and spans at least
+  two rising edges of ``clk`` with push and main_valid low, so the skid logic
+  clears spare_valid on the first of them. In test mode a pulse of ``rst_n``
+  between two edges leaves the spare entry valid, the main entry takes it
+  after the pulse, and ``vox_req_valid`` rises while the ports must be closed.
+- ``ramp_filter`` issue_last_group never reset (6). Equivalent, by the
+  argument for mutant 7 of release 1.1 below, which still holds with the lane
+  split's stages: every last-group flag down the pipeline is used with the row
+  flag of its own stage, or while the kernel fill runs, where address_mode and
+  operand_position take the fill's values whatever the flag. last_group resets
+  the filter while the flag is high and passes on the mutant, the row after the
+  reset bit-exact. The last group check now also asserts that the flag reads 0
+  from a reset to the next group start.
+- ``intake_fit`` bit 2 of s1_top stuck at 0 where mid_up is formed (7).
+  Equivalent. Bit 2 of s1_top is bit 23 of S1, and S1 stays below 2^23 in
+  every cycle (mutant 9 of release 1.1 below, check S1), so the mutant changes
+  no signal of the design at all and no check can fail on it. No fit case can
+  need that bit.
+- ``gather_enum_base`` phase stuck at 0 in the line gate's enable (17).
+  Equivalent, a power-saving enable. The line registers then also take a clock
+  in the second cycle of each line while the units form a pass's y part. The
+  bases load only with a move, which comes only in that second cycle (check
+  base phase), and the first cycle loaded the line registers from them, so the
+  extra clock loads the value that they hold. The new check base line asserts
+  that the line registers take no clock there and equal the bases.
+- ``intake_sweep`` start stuck at 1 in the sweep's gate enable (106).
+  Equivalent, a power-saving enable, by the argument for mutant 104 of release
+  1.1 below (check sweep idle). The new check sweep hold asserts that every
+  register on the sweep's data clock holds while the sweep is idle with no
+  start.
 - ``intake_sweep`` mac_state bit 1 stuck at 0 in the idle state's hold value
-  (96, mutant 95 below under a new number), equivalent as argued below;
-- ``intake_sweep`` start stuck at 1 in the sweep's gate enable (106), a
-  power-saving enable.
+  (96). Equivalent, as mutant 95 of release 1.1 below.
 
-The prover did not try them, because the design holds a loop or a cell it
-cannot model, so none is proved equivalent. The first four were not answered
-with better tests in this release and are listed in the README as open; the
-bars hold without them.
+Each of the five was made by hand in a copy of the RTL in the build folder and
+run through the simulator, with the RTL checks bound where a check answers it.
+make check-rtl passes all nine runs on the RTL.
+
+=================== ================ ================================================================
+mutant              run              on the mutant copy
+=================== ================ ================================================================
+95, spare_valid     test_mode        bench fails: ``vox_req_valid: high before RUN is set (rst_n 1,
+                                     1 cycles after rst_n fell)``; check FIFO: ``spare_valid is 1 at
+                                     the end of a gather reset``
+6, issue_last_group last_group       bench passes; check last group at the reset, with the flag
+                                     started at 0: ``issue_last_group is 1 after a reset, before the
+                                     first group start``. Started unknown, as the simulator starts
+                                     it, the flag fails the check at the start of every run
+7, s1_top[2]        all nine         bench and every check pass (make check-rtl on the copy)
+17, line gate       corner           bench passes; check base line: ``line registers clocked in the
+                                     second cycle of a pass start``
+106, sweep gate     workload         bench passes; check sweep hold: ``sweep registers changed while
+                                     the sweep was idle with no start``, after the first row's sweep
+=================== ================ ================================================================
+
+The carry into the top slice of the filter output's rounding was the weakness
+that the release listed. A local run with a monitor that counts it found it in
+no run of the design's bench and of the review cases, and four times in the
+counters' rows run, whose filter case holds the tie 32767.5 and the sum 4,095
+below -2^28. last_group reaches it 98 times (the row's 49, twice). A
+copy with that carry stuck at 0 passes all seven runs of the design's bench
+and fails last_group from the first carry, ``frow: row 0 sample 72 (index 72)
+first/last/data 08000, expected 00000``. The design's bench is locked and binds
+at a release, so a mutant there still survives it.
 
 The area recovery changed the gather's RTL text, and with it the draw. Five
 mutants survive, none in the gather's new logic. Four are those of release
@@ -188,7 +273,9 @@ in every cycle of each run:
   clear, so the skid logic loads spare_valid with spare_valid & push, and push
   is low because the pipeline's valid flags are reset. The reset synchronizer
   keeps the gather in reset for at least two rising edges of ``clk``, so
-  spare_valid is clear when the reset ends. Check FIFO.
+  spare_valid is clear when the reset ends. This holds in ``func`` only. In
+  test mode the pin drives the reset, and test_mode catches the mutant (release
+  1.3 above). Check FIFO.
 - ``intake_sweep`` clock-gate enable stuck on (mutant 104). The data clock of
   the sweep then also runs while the sweep is idle. There the second register
   group loads the row-start values, which the start edge loads anyway, and the
@@ -205,25 +292,32 @@ The bench stays at the ports, because sign-off also runs it on the netlists,
 where the RTL modules are flattened away, and does not let a bench reach
 inside the design. The facts above are therefore checked by ``tb/rtl_checks.sv``,
 which binds one checker into each RTL module concerned. ``make check-rtl`` runs
-all seven runs of the bench on the RTL with them in the simulator, and is one
-of the project's own checks that ``make signoff`` and CI run. Each checker
-prints one line when it is bound, a broken fact ends the run with ``$fatal``,
-and the target fails unless every run ends in BENCH PASS with all fifteen bound.
-All seven runs pass with them. Each check was seen to fail in a local run that
-forced the fact false for a few cycles:
+all seven runs of the bench and the two runs of the reset bench on the RTL with
+them in the simulator, and is one of the project's own checks that ``make
+signoff`` and CI run. Each checker prints one line when it is bound, a broken
+fact ends the run with ``$fatal``, and the target fails unless every run ends in
+BENCH PASS with all 32 checkers bound. All nine runs pass with them. A checker
+clears what it tracks on the falling edge of its reset too, since a pulse in
+test mode can fall between two clock edges. Each check was seen to fail in a
+local run that forced the fact false for a few cycles, or on a mutant made by
+hand in a copy of the RTL:
 
 ================ ================== =========================================== ===========================================
 check            module             fact                                        forced in the failing run
 ================ ================== =========================================== ===========================================
 last group       ramp_filter        issue_last_group holds the value of the     issue_last_group high in a group that is
-                                    last group start whenever a group issues    not the last (workload)
+                                    last group start whenever a group issues,   not the last (workload); mutant 6 of
+                                    and 0 from a reset to the next group start  release 1.3 (last_group)
 S1               intake_fit         S1 and its left capture are below 2^23      S1 at 2^23 for three cycles (workload)
 sweep idle       intake_sweep       the MAC and the math sequence are idle      MAC state in M_WAIT while the sweep is
                                     whenever the sweep is                       idle (workload)
-FIFO             gather_fifo        no push in reset, every reset spans a       push high in reset; the compute reset low
-                                    rising edge of ``clk``, the head takes      for 1 ns between edges; the head input
-                                    main_cont while its entry is written, and   wrong while its entry is written; retire
-                                    every retired contribution is the one sent  with nothing sent (workload, slowdram)
+sweep hold       intake_sweep       every register on the sweep's data clock    mutant 106 of release 1.3 (workload)
+                                    holds while the sweep is idle with no start
+FIFO             gather_fifo        no push in reset, every reset in ``func``   push high in reset; the compute reset low
+                                    spans a rising edge of ``clk``, spare_valid for 1 ns between edges; the head input
+                                    is clear when a reset ends, the head takes  wrong while its entry is written; retire
+                                    main_cont while its entry is written, and   with nothing sent (workload, slowdram);
+                                    every retired contribution is the one sent  mutant 95 of release 1.3 (test_mode)
                                     with its request
 plane thresholds gather_enum_plane  a computation of a valid plane writes the   an extra threshold write; plane_valid held
                                     four thresholds in order, thr last          high over invalid planes (corner,
@@ -250,6 +344,9 @@ coordinates                         p_j1·x + p_j2·y + p_j4, and on_range,     
                                     direct formula
 base phase       gather_enum_line   the line base units' copy of the phase      a broken copy
                                     equals the line generator's
+base line        gather_enum_base   in the second cycle of a line while the     mutant 17 of release 1.3 (corner)
+                                    units form a pass's y part, the line
+                                    registers take no clock and equal the bases
 plane loads      gather_enum_plane  all 498 gated register bits of the plane    acc's load condition without S_SB
                                     engine equal what the former datapath       (workload)
                                     block gives from the same signals
