@@ -214,6 +214,25 @@ mutant              run              on the mutant copy
                                      the sweep was idle with no start``, after the first row's sweep
 =================== ================ ================================================================
 
+Sign-off's lock, design, bench, coverage and mutants checks of ``gudgeon_133``
+on the sources of commit c8ded20, with both reset bench runs, draw the same
+mutants, since the draw depends on the RTL alone:
+
+================================ ============================================
+figure                           value
+================================ ============================================
+lines covered                    95.7% (2,201 of 2,300), as at the release
+branches covered                 96.4% (1,085 of 1,125), as at the release
+mutants caught, all modules      27 of 30 (26 by the design's own bench)
+mutants caught, control logic    18 of 20 (17 by the design's own bench)
+survivors                        6, 7, 17, 96 and 106, equivalent as above
+================================ ============================================
+
+Mutant 95 is caught by test_mode in that run. In sign-off's coverage build
+last_group takes 6.0 s and test_mode 1.4 s, against 8.2 s for the counters'
+rows run and 206 s for their stop run. The mutants check took 905 s on a
+shared machine.
+
 The carry into the top slice of the filter output's rounding was the weakness
 that the release listed. A local run with a monitor that counts it found it in
 no run of the design's bench and of the review cases, and four times in the
