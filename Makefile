@@ -300,10 +300,12 @@ clock-tree-table: | $(BUILD)
 # CONTINUOUS INTEGRATION
 # The lock of both configurations; the grade's design, bench, coverage and mutants; the flow through placement at
 # 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare cells; the RTL checks.
+# Sign-off's runs in CI take at most CI_JOBS jobs at once, because CI shares its machine.
+CI_JOBS ?= 4
 ci: grade-design | $(BUILD)
 	rm -f $(RUNTIME)
-	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff_ci_lock
-	$(TIMED) bench $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
+	$(TIMED) bench $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
