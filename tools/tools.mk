@@ -29,6 +29,9 @@ equivalence_job = tools/eqcheck.yaml
 # $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
 # checks fire at every edge of a simulation without delays.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 2 $(3)
+# Lines of a simulation log from $error, $fatal or a failed assertion, as an extended grep pattern. An $error does not
+# stop the run, so its log can still end in the bench's pass line.
+simulate_errors := ^(ERROR|FATAL):
 
 # OWN CHECKS
 # $(1) file list, $(2) bench top. The SRAM models are taken in their functional form, and a netlist that sets no
