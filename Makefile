@@ -302,10 +302,39 @@ clock-tree-table: | $(BUILD)
 # 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare cells; the RTL checks.
 # Sign-off's runs in CI take at most CI_JOBS jobs at once, because CI shares its machine.
 CI_JOBS ?= 4
-ci: grade-design | $(BUILD)
+
+# The mutant check repeats every run for each mutant that the runs before it miss. CI's copy of the grade's
+# configuration therefore leaves out the [[extra_bench]] runs whose plusargs hold a word of CI_LONG_RUNS, and
+# bench-long runs each of them once in the simulator. The sign-off runs keep them.
+CI_LONG_RUNS := +eco1=stop
+CI_BUILD := $(BUILD)/ci
+CI_CONFIG := $(CI_BUILD)/$(TOP)_$(GRADE).toml
+.PHONY: ci-config bench-long
+ci-config: grade-design
+	python3 scripts/ci_config.py --config signoff/$(TOP)_$(GRADE).toml --leave-out $(CI_LONG_RUNS) \
+		--models $(KIT_MODELS) --out $(CI_BUILD)
+	signoff validate $(CI_CONFIG)
+
+LONG_RUNS ?= $(CI_BUILD)/long_runs.txt
+bench-long: ci-config
+	mkdir -p $(CI_BUILD)/long
+	test -s $(LONG_RUNS)
+	status=0; while read -r top files args; do \
+		log=$(CI_BUILD)/long/$$(echo $$top $$args | tr -c 'a-z0-9=\n' '_').log; \
+		$(call simulate,$$files,$$top,$$args) > $$log 2>&1 < /dev/null; run=$$?; \
+		if [ $$run -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q "BENCH FAIL" $$log && ! grep -Eq '$(simulate_errors)' $$log; then \
+			echo "ok    $$top $$args"; \
+		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
+	done < $(LONG_RUNS); exit $$status
+
+ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
-	$(TIMED) bench $(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff_ci
+	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
+	$(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(BUILD)/signoff_ci
+	$(TIMED) bench-long $(MAKE) bench-long
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -313,7 +342,7 @@ ci: grade-design | $(BUILD)
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl
 	cat $(RUNTIME)
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
