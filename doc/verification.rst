@@ -517,3 +517,64 @@ What is not covered
 - The timing of a request rests on the ring handshake of release 1.1. A change
   there shows as failing reads, not as a silent pass.
 - The runs were not made on the ECO's netlists here.
+
+Runs left out of CI
+-------------------
+
+CI runs sign-off's lock, design, bench, coverage and mutant checks of
+``gudgeon_133`` on a copy of the grade's configuration, which ``make ci-config``
+writes into ``build/ci/`` with ``scripts/ci_config.py``. The copy leaves out
+each ``[[extra_bench]]`` run whose plusargs hold a word of the Makefile's
+``CI_LONG_RUNS`` and keeps every other run, so a run added to the committed
+configuration enters CI unchanged. The target fails when a word matches no run
+or when the copy does not read back as the committed configuration less the
+runs it leaves out. The lock and design checks run on the committed
+configurations of both grades as well.
+
+One run is left out, the counters' stop run (``+eco1=stop``, 8,547,485 cycles).
+The mutant check runs every run twice with no mutant before its first mutant,
+and then runs each mutant until a run fails, so the stop run also runs in full
+for every survivor. In the CI run of 0f4e988 no mutant was caught by the stop
+run or by any other run of the counters' bench, and the stop run took about
+170 s twice before the first mutant and then ran for each of the six
+survivors. The mutant check took 1,357 s of that CI run's 1,567 s. Coverage
+runs on the same copy, and its figures do not depend on the stop run (the
+results of ECO 1 above).
+
+``make bench-long`` runs each left-out run once in the simulator on the RTL,
+with the grade's 7.5 ns added as sign-off adds it, and fails unless the log
+ends in BENCH PASS with no BENCH FAIL and no error reported. It was seen to
+fail on the stop run with a watchdog of 20,000 cycles and on a run that
+reports an ``$error`` and still ends in BENCH PASS. ``make signoff`` runs the
+committed configurations, so the whole sign-off of both grades still runs the
+stop run in its coverage and mutant checks.
+
+Note that a mutant caught only by the stop run counts as a survivor in CI and
+as caught in sign-off. The present draw has none, but a later draw in the
+counters' stop logic can make CI's mutant figures lower than sign-off's.
+
+Both runs below are of ``.ci/run`` on a fresh clone with an empty home folder
+and ``CI_JOBS`` at 4, on the shared 15-core machine. The load averages are
+from ``uptime`` at the start and the end of each run.
+
+============================== ================== ==================
+step (runtime table)           0f4e988            cb73f5f
+                               with stop run      without
+============================== ================== ==================
+sign-off checks (``bench``)    1,358.1 s          654.6 s
+stop run (``bench-long``)      in the above       304.8 s
+synthesis                      17.2 s             19.7 s
+floorplan to detailed place    19.5 s             24.3 s
+equivalence                    19.9 s             22.3 s
+early sign-off                 63.4 s             68.0 s
+whole run, wall time           1,567 s            1,202 s
+load average, start and end    8.57 and 13.54     43.43 and 32.18
+============================== ================== ==================
+
+The mutant check went from 1,357 s to 653 s and coverage from 327 s to 276 s,
+although the machine carried about three times the load in the second run.
+Both runs give the same figures: lines 95.7% (2,201 of 2,300), branches 96.4%
+(1,084 of 1,125), mutants 27 of 30 and 17 of 20 with the same six survivors.
+The other steps are as before, apart from the lock and design checks of the
+committed grade configuration (a few seconds). The stop run in the simulator
+now takes about a quarter of CI.
