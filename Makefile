@@ -298,8 +298,9 @@ clock-tree-table: | $(BUILD)
 		$(if $(CLOCK_TREE_NAME),--doc doc/plan.rst --name $(CLOCK_TREE_NAME))
 
 # CONTINUOUS INTEGRATION
-# The lock of both configurations; the grade's design, bench, coverage and mutants; the flow through placement at
-# 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare cells; the RTL checks.
+# The lock of both configurations; the grade's design, bench, coverage and mutants, and its long runs once; the flow
+# through placement at 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare
+# cells; the RTL checks.
 # Sign-off's runs in CI take at most CI_JOBS jobs at once, because CI shares its machine.
 CI_JOBS ?= 4
 
