@@ -285,8 +285,8 @@ drc-full: $(FINAL)/$(TOP).gds
 	sha256sum $(FINAL)/$(TOP).gds > $(DRC_FULL)/gds.sha256
 	$(TIMED) drc_full $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FINAL)/$(TOP).gds \
 		--topcell=$(TOP) --mp=$(DRC_PARTS) --density_thr=2 --antenna --run_dir=$(DRC_FULL)/run > $(DRC_FULL)/drc.log 2>&1 || true
-	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --def $(FINAL)/$(TOP).def --tables scripts/drc_tables.txt \
-		--out $(DRC_FULL)/tables.txt
+	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --runner $(DRC_FULL)/drc.log --def $(FINAL)/$(TOP).def \
+		--tables scripts/drc_tables.txt --out $(DRC_FULL)/tables.txt
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_BUILD)/placed/placed.odb

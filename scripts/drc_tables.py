@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import datetime
 import glob
 import os
 import re
@@ -11,6 +12,7 @@ parser.add_argument("--run", required=True, help="run folder of the kit's run_dr
 parser.add_argument("--def", dest="layout", required=True, help="DEF of the layout, for the SRAMs' places")
 parser.add_argument("--tables", required=True, help="file with the names of the tables that the run must hold")
 parser.add_argument("--out", required=True, help="summary to write")
+parser.add_argument("--runner", help="log of run_drc.py itself")
 args = parser.parse_args()
 
 failures = []
@@ -60,6 +62,10 @@ def allowed(category, value):
 
 # TABLES
 expected = [name for name in open(args.tables).read().split() if name]
+quiet = {"antenna"}
+runner = open(args.runner).read() if args.runner else ""
+if args.runner is None:
+    check(False, "the runner's log is given")
 rows = []
 total_markers = 0
 for table in expected:
@@ -67,8 +73,16 @@ for table in expected:
     report = os.path.join(args.run, f"gudgeon_gudgeon_{table}.lyrdb")
     seconds = None
     if os.path.exists(log):
-        match = re.search(r"completed in ([\d.]+) seconds", open(log, errors="replace").read())
+        text = open(log, errors="replace").read()
+        match = re.search(r"completed in ([\d.]+) seconds", text)
         seconds = float(match.group(1)) if match else None
+        # The antenna deck logs no end: it has ended when its report was written after its last log line and the
+        # runner reported no exception for it. Its time runs from its first log line to its last.
+        stamps = re.findall(r"^(\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)", text, re.M)
+        if seconds is None and table in quiet and stamps and os.path.exists(report) and \
+                os.path.getmtime(report) >= os.path.getmtime(log) and f"{table} generated an exception" not in runner:
+            first, last = (datetime.datetime.strptime(stamp, "%Y-%m-%d %H:%M:%S") for stamp in (stamps[0], stamps[-1]))
+            seconds = (last - first).total_seconds()
     if seconds is None or not os.path.exists(report):
         check(False, f"table {table} ended with its report" + ("" if os.path.exists(log) else " (no log)"))
         rows.append((table, "-", "-", "did not end"))
