@@ -64,6 +64,33 @@ def allowed(category, value):
 expected = [name for name in open(args.tables).read().split() if name]
 quiet = {"antenna"}
 runner = open(args.runner).read() if args.runner else ""
+# At its end the runner merges the tables' reports into one and deletes them.
+merged = os.path.join(args.run, "gudgeon_gudgeon_full.lyrdb")
+merged_done = os.path.exists(merged) and "Total DRC Run time" in runner
+from_merged = []
+
+
+def read_items(path):
+    items = []
+    for item in ElementTree.parse(path).getroot().iter("item"):
+        category = (item.findtext("category") or "").strip().strip("'")
+        value = " ".join(v.text or "" for v in item.iter("value"))
+        items.append((category, (item.findtext("cell") or "").strip(), value))
+    return items
+
+
+def judge(items):
+    counts = {}
+    bad = {}
+    for category, cell, value in items:
+        counts[category] = counts.get(category, 0) + 1
+        # a marker of a cell below the top stands in that cell's own coordinates
+        if cell.startswith("RM_IHPSG13") and category.endswith("_Offgrid"):
+            continue
+        if not allowed(category, value):
+            bad[category] = bad.get(category, 0) + 1
+    return counts, bad
+
 if args.runner is None:
     check(False, "the runner's log is given")
 rows = []
@@ -79,32 +106,51 @@ for table in expected:
         # The antenna deck logs no end: it has ended when its report was written after its last log line and the
         # runner reported no exception for it. Its time runs from its first log line to its last.
         stamps = re.findall(r"^(\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)", text, re.M)
-        if seconds is None and table in quiet and stamps and os.path.exists(report) and \
-                os.path.getmtime(report) >= os.path.getmtime(log) and f"{table} generated an exception" not in runner:
+        written = os.path.getmtime(report) >= os.path.getmtime(log) if os.path.exists(report) else merged_done
+        if seconds is None and table in quiet and stamps and written and f"{table} generated an exception" not in runner:
             first, last = (datetime.datetime.strptime(stamp, "%Y-%m-%d %H:%M:%S") for stamp in (stamps[0], stamps[-1]))
             seconds = (last - first).total_seconds()
+    # The maximal deck writes no report when it finds nothing. It prints each rule's count and, after its last
+    # rule, its total, which must agree.
+    if table == "sg13g2_maximal" and seconds is not None and not os.path.exists(report):
+        total = re.search(r"^Number of DRC errors for maximum rule set: (\d+)$", runner, re.M)
+        rules = re.findall(r"^Rule (\S+): (\d+) error\(s\)$", runner, re.M)
+        counts = {}
+        for name, count in rules:
+            counts[name] = counts.get(name, 0) + int(count)
+        markers = sum(counts.values())
+        ok = total is not None and rules and markers == int(total.group(1))
+        bad = {name: count for name, count in counts.items() if count and name not in ("TM1.c", "TM2.c")}
+        check(ok and not bad, f"table {table}: {len(rules)} rule results in the runner's log, {markers} markers"
+              + (f", total line {total.group(1)}" if total else ", no total line") + (f", not allowed: {bad}" if bad else ""))
+        listed = ", ".join(f"{name} {count}" for name, count in sorted(counts.items()) if count) or "none"
+        rows.append((table, f"{seconds:.0f}", str(markers), listed + " (from the log)"))
+        total_markers += markers
+        continue
+    if seconds is not None and not os.path.exists(report) and merged_done:
+        check(True, f"table {table} ended, its markers in the merged report")
+        rows.append((table, f"{seconds:.0f}", "merged", "see the merged report"))
+        from_merged.append(table)
+        continue
     if seconds is None or not os.path.exists(report):
         check(False, f"table {table} ended with its report" + ("" if os.path.exists(log) else " (no log)"))
         rows.append((table, "-", "-", "did not end"))
         continue
-    root = ElementTree.parse(report).getroot()
-    counts = {}
-    bad = {}
-    for item in root.iter("item"):
-        category = (item.findtext("category") or "").strip().strip("'")
-        value = " ".join(v.text or "" for v in item.iter("value"))
-        counts[category] = counts.get(category, 0) + 1
-        # a marker of a cell below the top stands in that cell's own coordinates
-        cell = (item.findtext("cell") or "").strip()
-        if cell.startswith("RM_IHPSG13") and category.endswith("_Offgrid"):
-            continue
-        if not allowed(category, value):
-            bad[category] = bad.get(category, 0) + 1
+    counts, bad = judge(read_items(report))
     markers = sum(counts.values())
     total_markers += markers
     listed = ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"
     rows.append((table, f"{seconds:.0f}", str(markers), listed))
     check(not bad, f"table {table}: {markers} markers" + (f", not allowed: {bad}" if bad else ""))
+
+# MERGED REPORT
+if from_merged:
+    counts, bad = judge(read_items(merged))
+    markers = sum(counts.values())
+    total_markers += markers
+    listed = ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"
+    rows.append(("merged report", "", str(markers), listed))
+    check(not bad, f"merged report of {len(from_merged)} tables: {markers} markers" + (f", not allowed: {bad}" if bad else ""))
 
 # DENSITY
 density_log = os.path.join(args.run, "gudgeon_gudgeon_density.log")
