@@ -358,13 +358,16 @@ bench-long: ci-config
 		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
 	done < $(LONG_RUNS); exit $$status
 
+# CI runs the long runs side by side with sign-off's checks of the copy, which leave them out.
 ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
 	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
-	$(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
-		--out $(BUILD)/signoff_ci
-	$(TIMED) bench-long $(MAKE) bench-long
+	mkdir -p $(CI_BUILD)
+	{ $(TIMED) bench-long $(MAKE) bench-long > $(CI_BUILD)/bench_long.log 2>&1; } & long=$$!; \
+	status=0; $(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants \
+		-j $(CI_JOBS) --out $(BUILD)/signoff_ci || status=1; \
+	wait $$long || status=1; cat $(CI_BUILD)/bench_long.log; exit $$status
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
