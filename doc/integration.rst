@@ -348,9 +348,14 @@ Not checked
   view.
 - The kit's antenna deck, its density rules and its extra DRC rules are not
   part of the sign-off run. The records "Kit decks outside sign-off", "Metal
-  fill" and "Activ filler" in runs/ give what they found. The block fills
-  Metal1 to Metal5 and Activ itself, and its Activ density is 38.1% against
-  the kit's global 35% (record "Activ filler"). The chip's Activ fill must
+  fill" and "Activ filler" in runs/ give what they found, and from release
+  1.3.1 ``make drc-full`` runs the kit's whole deck, which ends on the
+  release GDS with no marker but the SRAMs' offgrid pins and the TopMetal
+  density (record "Release 1.3.1"). The block fills Metal1 to Metal5 and
+  Activ itself. On the GDS of release 1.3.1 the global densities are Activ
+  38.95%, GatPoly 20.17%, Metal1 42.02%, Metal2 37.35%, Metal3 39.23%, Metal4
+  49.88% and Metal5 48.04%, against the kit's 35 to 60% (record "Metal2
+  density of release 1.3"). The chip's Activ fill must
   leave out the block's outline, because the kit's filler macro keeps no
   distance to the filler already there. TopMetal1 and TopMetal2 carry no fill,
   so the chip's fill step must bring these up over the block (TopMetal1

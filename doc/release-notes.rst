@@ -9,7 +9,133 @@ about an older release appears under the release that found it.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is in progress; its figures follow the release run.
+Release 1.3.1 is commit 986f6c9: the layout of release 1.3 with Metal2 and
+Metal3 filled to the kit's density rules, the kit's whole DRC deck run to its
+end, the mutant survivors of 1.3 answered, CI within about 20 minutes and the
+spare cells kept ready for a metal-only fix. The RTL is that of 1.3 (frozen at
+4cb5e39), and the netlist, placement and routing are those of 1.3: the DEFs of
+the placement, clock tree, routing and ECO stages equal 1.3's but for their
+header comments, so only the fill and the GDS differ.
+
+From a fresh clone of 986f6c9 with build/ empty, ``make -k -j2 signoff``
+ended in SIGNOFF PASS for ``gudgeon`` and for ``gudgeon_133`` (30 checks
+each) in 49 minutes, with every own check passing at 7.5 ns and those that
+depend on the period at 8.5 ns too. ``make handoff`` built the views of both
+grades, and ``make handoff-readback`` read them back with 0 of 1,456 arcs
+apart in each grade. ``signoff run signoff/gudgeon_133.toml --release``
+passed (30 checks) on the same build. The release run's final DEF is the
+working build's, byte for byte, and its GDS equals the working build's but
+for the date stamps. The kit's whole deck ran to its end on that GDS in 7,858
+s, with no marker but the SRAMs' 2,304 offgrid pins and the TopMetal density
+(run record "Release 1.3.1").
+
+What changed
+~~~~~~~~~~~~
+
+- Metal fill (run record "Metal2 density of release 1.3"). The logic of 1.3
+  fills core areas that took 5 um squares in 1.2, and the gaps between its
+  Metal2 wires took only 1 um shapes, so Metal2 fell to 33.90%. Metal2 and
+  Metal3 now take every size from 1 to 5 um, largest first. The ECO stage keeps
+  timing with the fill of 1.3, against which its routing was repaired, so the
+  layout before the fill stays that of 1.3, and the own fill timing check
+  judges the new fill.
+- The kit's full deck (``make drc-full``): main tables, maximal rules, density
+  and antenna, in six parts, with every table's markers and run time
+  (``scripts/drc_tables.py``, which fails on a table that did not end or on a
+  marker other than the SRAMs' offgrid pins and the TopMetal density).
+- Tests (verification plan, release 1.3's survivors). The reset bench
+  (``tb/reset_tb.sv``) adds two runs to both configurations: last_group resets
+  the filter while it issues a row's last group and sends the row again, with
+  the rounding case rounding_carry that carries into the top slice of the
+  filter output's rounding 49 times; test_mode pulses ``rst_n`` between two
+  clock edges in test mode with both skid entries full, which catches mutant 95.
+  Mutants 6, 17 and 106 are argued equivalent with new RTL checks that fail on
+  each hand-made copy, and 7 changes no signal.
+- CI's coverage and mutant checks run on a copy of the grade's configuration
+  without the counters' stop run (``make ci-config``), which ``make
+  bench-long`` runs once beside them (from fffbe42, after the release
+  commit), and sign-off's runs in CI take at most four jobs.
+- Spare cells: a stage of their own (``flow/spares.tcl``, the placed DEF
+  unchanged), held through every stage (the flops from the end of the ECO
+  stage), and counted on the final layout by ``make check-spares``, one of the
+  own checks of sign-off. The register file's group keeps its place over its
+  region's edge with the 1.3 placement, as the settings and the plan say. The
+  plan describes how a metal-only fix gives a spare flop a reset.
+- The README is short, and the release history is in this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.3 (0c78891)
+     - 1.3.1 (986f6c9)
+   * - Metal2 / Metal3 density, global
+     - 33.90% / 36.39%
+     - 37.35% / 39.23%
+   * - Metal2 / Metal3 density, 800 um windows
+     - 28.87 to 38.01% / 31.02 to 39.77%
+     - 33.15 to 40.39% / 34.22 to 41.40%
+   * - Activ, GatPoly, Metal1, Metal4, Metal5 density, global
+     - 38.95, 20.17, 42.02, 49.88, 48.04%
+     - the same
+   * - setup with the fill, slow: func / shift at 7.5 ns
+     - +0.340 / +0.854 ns
+     - +0.338 / +0.838 ns
+   * - setup with the fill, slow: func / shift at 8.5 ns
+     - +1.340 ns /
+     - +1.338 / +1.838 ns
+   * - hold with the fill, fast
+     - +0.111 ns
+     - +0.111 ns
+   * - sign-off setup at 8.5 / 7.5 ns, hold fast / slow
+     - +1.351 / +0.351, +0.105 / +0.305 ns
+     - the same
+   * - the kit's full deck
+     - 37 of 40 tables ended: M2.j, SRAM offgrid pins 2,304, TM1.c, TM2.c;
+       antenna and maximal rules had not ended
+     - all 40 tables ended (maximal 7,850 s): SRAM offgrid pins 2,304,
+       TM1.c, TM2.c only
+   * - CI on a fresh clone
+     - 1,567 s at 0f4e988 (load 8.6 to 13.5)
+     - 1,010 s at fffbe42 (load 1.2 to 1.7)
+   * - coverage (lines, branches)
+     - 95.7 / 96.4%
+     - 95.7 / 96.4%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 18 of 20
+   * - mutant survivors
+     - 6, 7, 17, 95, 96, 106
+     - 6, 7, 17, 96, 106, each argued, three with a failing RTL check
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+Closed: Metal2 density (M2.j), the kit's deck to its end, mutant 95, the top
+slice carry, CI time, the spares' hold and count on the final layout, the
+spare stage, the statement on a spare flop's reset (a metal-only fix can move
+its RESET_B from the tie net to the reset tree through a spare buffer).
+
+Open: the register file's spare group over its region's edge (kept with the
+1.3 placement); CI's mutant check without the stop run could miss a mutant
+only that run catches (none in the present draw); survivors 6, 7, 17, 96 and
+106 stay in the count as argued; and the items carried from 1.3 (the scan
+time's DRAM round trip condition, the refused first read after ``rst_n``,
+about 54,000 logic cells against about 30,000, TopMetal fill the chip's,
+models without the fill, typical sheet resistance in extraction, the SRAMs'
+fast Liberty at -55 C).
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.3 is rebuilt from a fresh clone of 0c78891 with build/ empty by
+``make -k -j2 signoff``; its hand-off read-back needs the read-back scripts
+of c512cc6. Release 1.3.1 is rebuilt the same way from 986f6c9. ``make drc-full`` runs
+the kit's deck on its GDS, and its summary needs the script of 1806d82,
+since the script of the release commit cannot read the runner's merged
+report.
+
 
 Release 1.3
 -----------

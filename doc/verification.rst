@@ -673,24 +673,28 @@ Both runs below are of ``.ci/run`` on a fresh clone with an empty home folder
 and ``CI_JOBS`` at 4, on the shared 15-core machine. The load averages are
 from ``uptime`` at the start and the end of each run.
 
-============================== ================== ==================
-step (runtime table)           0f4e988            cb73f5f
-                               with stop run      without
-============================== ================== ==================
-sign-off checks (``bench``)    1,358.1 s          654.6 s
-stop run (``bench-long``)      in the above       304.8 s
-synthesis                      17.2 s             19.7 s
-floorplan to detailed place    19.5 s             24.3 s
-equivalence                    19.9 s             22.3 s
-early sign-off                 63.4 s             68.0 s
-whole run, wall time           1,567 s            1,202 s
-load average, start and end    8.57 and 13.54     43.43 and 32.18
-============================== ================== ==================
+============================== ============ ============ ============ ============
+step (runtime table)           0f4e988      cb73f5f      6556f7c      fffbe42
+                               with stop    without      reset bench  side by side
+============================== ============ ============ ============ ============
+sign-off checks (``bench``)    1,358.1 s    654.6 s      844.2 s      741.3 s
+stop run (``bench-long``)      in the above 304.8 s      306.3 s      308.9 s,
+                                                                      alongside
+synthesis                      17.2 s       19.7 s       18.4 s       19.5 s
+floorplan to detailed place    19.5 s       24.3 s       19.9 s       24.2 s
+equivalence                    19.9 s       22.3 s       20.6 s       26.0 s
+early sign-off                 63.4 s       68.0 s       66.7 s       76.6 s
+whole run, wall time           1,567 s      1,202 s      1,394 s      1,010 s
+load average, start and end    8.57, 13.54  43.43, 32.18 18.02, 2.51  1.18, 1.74
+============================== ============ ============ ============ ============
 
 The mutant check went from 1,357 s to 653 s and coverage from 327 s to 276 s,
 although the machine carried about three times the load in the second run.
 Both runs give the same figures: lines 95.7% (2,201 of 2,300), branches 96.4%
 (1,084 of 1,125), mutants 27 of 30 and 17 of 20 with the same six survivors.
 The other steps are as before, apart from the lock and design checks of the
-committed grade configuration (a few seconds). The stop run in the simulator
-now takes about a quarter of CI.
+committed grade configuration (a few seconds). The reset bench's two runs
+(6556f7c, shared with the release run of 1.3.1) added about 190 s to the
+sign-off checks, and mutant 95 is then caught (18 of 20). From fffbe42 CI runs
+the stop run side by side with the sign-off checks, so CI took 1,010 s (17
+minutes) on an otherwise idle machine.

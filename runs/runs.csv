@@ -34,3 +34,6 @@ grade-freeze-1,2026-12-25,d9ce765,"whole sign-off of both configurations: all pa
 grade-freeze-2,2026-12-25,4cb5e39,"whole sign-off of both configurations: electrical fails on u_band_ram1 A_MEN slew (0.66 ns, limit 0.595); stopped for the ECO stage's slew repair",0.340,0.000,0.071,,,2404815,,flow
 grade-release-candidate,2026-12-25,74dc03e,"whole sign-off of both configurations on the layout of the fixed freeze with the ECO stage's slew buffer: SIGNOFF PASS gudgeon (29) and gudgeon_133 (29), figures recorded",0.351,0.000,0.105,,0,2404815,,sign-off
 release-1.3,2026-12-25,0c78891,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133, 30 checks each, own checks at both periods), --release on gudgeon_133 (PASS), handoff and read-back of both grades (DONE at c512cc6)",0.351,0.000,0.105,0,0,2404815,65397,sign-off
+fill-1.3.1,2026-12-25,5d96324,"working build from synthesis: Metal2 and Metal3 fill of every size from 1 to 5 um, ECO view the 1.3 fill; stage DEFs to the ECO equal 1.3's; Metal2 37.35%, Metal3 39.23%; fill timing +0.338 func, +0.838 shift at 7.5 ns",0.338,0.000,0.111,,,2404815,65390,own check
+drc-full-1.3.1,2026-12-25,5d96324,"the kit's whole deck (main, maximal, density, antenna) on the working GDS: 40 tables ended in 7,858 s; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
+release-1.3.1,2026-12-25,986f6c9,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133, 30 checks each, own checks at both periods), --release on gudgeon_133, handoff and read-back of both grades (DONE, 0 of 1,456 arcs apart)",0.351,0.000,0.105,0,0,2404815,65390,sign-off

@@ -43,7 +43,7 @@ kit's full DRC deck and the tests are new.
 | static IR drop | ≤ 3% per rail | 0.16% at 8.5 ns, 0.18% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
 | cells | about 30,000; at most 1.5 times the 60,000 planned | 54,047 logic cells (buffers and ties aside), 55,399 synthesized, 65,390 placed (406 of them spare) | sign-off |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck | only the SRAMs' offgrid pins and the chip's TopMetal density | see Status | `make drc-full` |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended; 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
 | density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 37.35% (windows 33.2 to 40.4%), Metal3 39.23%, every layer within | the kit's density deck, own script |
 | coverage | 90% lines and branches | 95.7% lines, 96.4% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off |
@@ -62,7 +62,7 @@ Closed in 1.3.1:
 - The kit's full DRC deck, maximal rules and antenna included, run to its end on the release GDS (`make drc-full`).
 - Mutant survivors of 1.3 answered: 95 caught by the reset bench, 6, 17 and 106 argued with RTL checks that fail on them, 7 changes no signal.
 - The carry into the top slice of the filter output's rounding is reached (reset bench, case rounding_carry).
-- CI leaves the counters' 8.5 M-cycle stop run out of its mutant check and runs it once (1,567 s to 1,202 s).
+- CI leaves the counters' 8.5 M-cycle stop run out of its mutant check and runs it once beside it (1,567 s to 1,010 s on a fresh clone).
 - Spare cells in a stage of their own, held through every stage (flops from the ECO stage on), counted on the final layout; a metal-only fix can give a spare flop a reset (plan, "Spare cells").
 
 Open:
