@@ -195,6 +195,71 @@ eco-gds: $(ECO_FINAL)/$(TOP).gds
 eco-frozen-except: $(ECO_FLOW)/route/route.odb
 	python3 scripts/eco_frozen_except.py --removed $(ECO_FLOW)/route/removed.txt --config signoff/$(TOP)_$(ECO_NAME).toml
 
+# ECO 2
+# Release 1.4 is ECO 2 on the layout of release 1.3.1: a read of a saturation count clears it. The patches in
+# eco/eco2 are applied, in name order, to a copy of the sources, which is written by content so that an unchanged copy
+# rebuilds nothing. The metal-only stage takes 1.3.1's routed database before fill, and the released fill, final and
+# GDS steps run on its output unchanged.
+ECO2 := $(abspath $(BUILD))/eco2
+ECO2_TREE := $(ECO2)/tree
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO_SOURCES := rtl model tb tests doc design.json
+ECO2_DESIGN := $(ECO2_TREE)/design.json
+ECO2_RTL = $(addprefix $(ECO2_TREE)/,$(RTL))
+ECO2_RTL_SHA := $(ECO2)/rtl.sha256
+.PHONY: eco2-tree eco2-grade-design eco2-synth eco2-stage eco2-gds eco2-equivalence
+eco2-tree: $(ECO2_DESIGN)
+$(ECO2_DESIGN) $(ECO2_RTL_SHA) &: FORCE | $(BUILD)
+	rm -rf $(ECO2)/tree.new && mkdir -p $(ECO2)/tree.new $(ECO2_TREE)
+	cp -r $(ECO_SOURCES) $(ECO2)/tree.new/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2)/tree.new < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(ECO2)/tree.new/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO2_TREE))
+	rsync -r --checksum --delete $(ECO2)/tree.new/ $(ECO2_TREE)/
+	rm -rf $(ECO2)/tree.new
+	sha=$$(cat $(ECO2_RTL) | sha256sum); if [ "$$(cat $(ECO2_RTL_SHA) 2>/dev/null)" != "$$sha" ]; then \
+		echo "$$sha" > $(ECO2_RTL_SHA) && echo "ECO 2 RTL changed"; fi
+
+ECO2_GRADE_DESIGN = $(ECO2)/grade_$(GRADE)/design.json
+eco2-grade-design: eco2-tree
+	python3 scripts/grade_design.py --design $(ECO2_DESIGN) --period $(FLOW_PERIOD_NS) --out $(ECO2_GRADE_DESIGN)
+
+# The patched RTL synthesized as the release's is, for sign-off's equivalence of the ECO's netlist
+ECO2_FLOW := $(ECO2)/flow
+ECO2_NETLIST := $(ECO2_FLOW)/synth/$(TOP).v
+eco2-synth: $(ECO2_NETLIST)
+$(ECO2_NETLIST): $(ECO2_RTL_SHA) $(FLOW_SDC) tools/synth.tcl $(SYNTH_TARGET)
+	mkdir -p $(dir $@)
+	rm -rf $(ECO2_FLOW)/synth/stages
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) eco2_synth $(call synthesize,$@,$(ECO2_FLOW)/synth/stages,$(FLOW_SDC),$(ECO2_RTL)) \
+		> $(ECO2_FLOW)/synth/synth.log 2>&1 || { tail -20 $(ECO2_FLOW)/synth/synth.log; exit 1; }
+
+ECO2_ENV := $(FLOW_ENV) FLOW_BUILD=$(ECO2_FLOW)
+$(ECO2_FLOW)/eco/eco.odb: flow/eco_metal.tcl $(FLOW_BUILD)/eco/eco.odb $(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO2_FLOW)/eco
+	$(ECO2_ENV) ECO_START=$(FLOW_BUILD)/eco/eco.odb $(TIMED) eco2_metal $(call layout_stage,flow/eco_metal.tcl) \
+		> $(ECO2_FLOW)/eco/eco.log 2>&1 || { tail -20 $(ECO2_FLOW)/eco/eco.log; exit 1; }
+$(ECO2_FLOW)/fill/fill.odb: flow/fill.tcl $(ECO2_FLOW)/eco/eco.odb flow/fill_rules.json $(FLOW_COMMON)
+	mkdir -p $(ECO2_FLOW)/fill
+	$(ECO2_ENV) $(TIMED) eco2_fill $(call layout_stage,flow/fill.tcl) > $(ECO2_FLOW)/fill/fill.log 2>&1 \
+		|| { tail -20 $(ECO2_FLOW)/fill/fill.log; exit 1; }
+$(ECO2_FLOW)/final/final.odb: flow/finish.tcl $(ECO2_FLOW)/fill/fill.odb $(FLOW_COMMON) $(ROUTE_COMMON)
+	mkdir -p $(ECO2_FLOW)/final
+	$(ECO2_ENV) FINAL_FROM=fill $(TIMED) eco2_final $(call layout_stage,flow/finish.tcl) > $(ECO2_FLOW)/final/final.log 2>&1 \
+		|| { tail -20 $(ECO2_FLOW)/final/final.log; exit 1; }
+eco2-stage: $(ECO2_FLOW)/eco/eco.odb
+	@head -3 $(ECO2_FLOW)/eco/timing.rpt
+
+ECO2_FINAL := $(ECO2_FLOW)/final
+ECO2_GDS := $(ECO2_FINAL)/$(TOP).gds
+$(ECO2_GDS): $(ECO2_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
+	$(TIMED) eco2_gds klayout -zz -r flow/merge_gds.py -rd design=$(ECO2_FINAL)/$(TOP).def -rd out=$(ECO2_FINAL)/$(TOP)_merged.gds \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(ECO2_FINAL)/gds.log 2>&1 \
+		|| { tail -20 $(ECO2_FINAL)/gds.log; exit 1; }
+	$(TIMED) eco2_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO2_FINAL)/$(TOP)_merged.gds -rd out=$@ \
+		> $(ECO2_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO2_FINAL)/activ_fill.log; exit 1; }
+eco2-gds: $(ECO2_GDS)
+	@head -3 $(ECO2_FINAL)/timing.rpt
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
 EQ_DIR = $(realpath $(BUILD))/equivalence
@@ -395,6 +460,7 @@ CHECK_RTL ?= $(RTL) $(EXTRA_RTL)
 CHECK_DESIGN ?= design.json
 CHECK_INTERFACE ?= doc/interface.rst
 CHECK_RTL_CHECKS ?= tb/rtl_checks.sv
+CHECK_CONFIG ?= signoff/$(TOP).toml
 CHECK_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_MODELS := $(filter-out $(CHECK_CELLS),$(KIT_MODELS))
 CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
@@ -429,7 +495,7 @@ RTL_CHECKS_BOUND := 32
 RTL_CHECKS_BENCHES := reset_tb
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
-	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config signoff/$(TOP).toml \
+	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
 		--benches $(RTL_CHECKS_BENCHES) --out $(RTL_CHECKS_BUILD) $(CHECK_RTL_CHECKS) $(KIT_MODELS)
 	test -s $(RTL_CHECKS_BUILD)/runs.txt
 	status=0; while read -r top args; do \
