@@ -24,6 +24,8 @@ equivalence_reference = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),-
 # run in the working folder, which holds job.yaml and has its inputs one folder below
 equivalence_check = $(EQCHECK) --config job.yaml
 equivalence_job = tools/eqcheck.yaml
+# two netlists, register by register, both as gate netlists of the kit's cells
+equivalence_netlists_job = tools/eqcheck_netlists.yaml
 
 # SIMULATION
 # $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
