@@ -207,7 +207,7 @@ ECO_SOURCES := rtl model tb tests doc design.json
 ECO2_DESIGN := $(ECO2_TREE)/design.json
 ECO2_RTL = $(addprefix $(ECO2_TREE)/,$(RTL))
 ECO2_RTL_SHA := $(ECO2)/rtl.sha256
-.PHONY: eco2-tree eco2-grade-design eco2-synth eco2-stage eco2-gds eco2-equivalence
+.PHONY: eco2-tree eco2-grade-design eco2-synth eco2-stage eco2-gds eco2-equivalence eco2-registers
 eco2-tree: $(ECO2_DESIGN)
 $(ECO2_DESIGN) $(ECO2_RTL_SHA) &: FORCE | $(BUILD)
 	rm -rf $(ECO2)/tree.new && mkdir -p $(ECO2)/tree.new $(ECO2_TREE)
@@ -274,6 +274,39 @@ equivalence: $(FLOW_BUILD)/placed/placed.odb
 		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
 
+# The ECO's final netlist against the patched RTL. The hints are the release synthesis's, whose register names the
+# ECO's netlist keeps.
+ECO2_EQ_DIR = $(realpath $(BUILD))/eco2_equivalence
+eco2-equivalence: $(ECO2_FINAL)/final.odb eco2-tree
+	rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/in
+	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_EQ_DIR)/in/net.v
+	cp -r $(FLOW_BUILD)/synth/stages $(ECO2_EQ_DIR)/in/stages
+	$(call equivalence_reference,$(ECO2_EQ_DIR)/in/ref.v,$(ECO2_RTL)) > $(ECO2_EQ_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(ECO2_EQ_DIR)/reference.log; exit 1; }
+	sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_job) > $(ECO2_EQ_DIR)/job.yaml
+	cd $(ECO2_EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence $(equivalence_check) > run.log 2>&1 \
+		|| { tail -20 $(ECO2_EQ_DIR)/run.log; exit 1; }
+	tail -3 $(ECO2_EQ_DIR)/run.log
+
+# Every register of the ECO's netlist but the counts against 1.3.1's. The two netlists must differ at exactly the 32
+# counts' data inputs, and be equal once those inputs are cut from their logic in both.
+ECO2_REG_DIR = $(realpath $(BUILD))/eco2_registers
+ECO2_COUNTS := u_regs\.(filter|voxel)_saturated_count_reg\[\d+\]
+ECO2_JOB = sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_netlists_job)
+eco2-registers: $(ECO2_FINAL)/final.odb $(FINAL)/final.odb
+	rm -rf $(ECO2_REG_DIR) && mkdir -p $(ECO2_REG_DIR)/whole/in $(ECO2_REG_DIR)/cut/in
+	python3 scripts/drop_port.py $(FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/base.v
+	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/net.v
+	for design in base net; do python3 scripts/cut_registers.py $(ECO2_REG_DIR)/whole/in/$$design.v --registers '$(ECO2_COUNTS)' \
+		--count 32 --out $(ECO2_REG_DIR)/cut/in/$$design.v || exit 1; done
+	$(ECO2_JOB) > $(ECO2_REG_DIR)/whole/job.yaml
+	$(ECO2_JOB) > $(ECO2_REG_DIR)/cut/job.yaml
+	cd $(ECO2_REG_DIR)/whole && { $(equivalence_check) > run.log 2>&1; test $$? -eq 1; } || { tail -20 run.log; exit 1; }
+	python3 scripts/eco_differences.py $(ECO2_REG_DIR)/whole/report.json --registers '$(ECO2_COUNTS)' --count 32
+	cd $(ECO2_REG_DIR)/cut && $(abspath scripts/timed.sh) $(RUNTIME) eco2_registers $(equivalence_check) > run.log 2>&1 \
+		|| { tail -20 run.log; exit 1; }
+	tail -1 $(ECO2_REG_DIR)/cut/run.log
+
 # OWN BENCH RUN
 # The workload run of the bench on the RTL with the kit's SRAM and cell models
 KIT_MODELS := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
@@ -326,6 +359,32 @@ signoff-base: $(FINAL)/$(TOP).gds
 signoff-grade: $(FINAL)/$(TOP).gds grade-design
 	status=0; $(TIMED) signoff_$(GRADE) $(GRADE_SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) || status=1;) \
+	exit $$status
+
+# ECO 2 is signed off twice as well, as gudgeon_eco2 at 8.5 ns and gudgeon_133_eco2 at 7.5 ns, each with the own checks
+# on its netlist, layout and parasitics; the grade's run adds the spare check with the spares that the ECO uses, the
+# GDS against 1.3.1's layer by layer, and the equivalence of the ECO's netlist with the patched RTL and, but for the
+# counts, with 1.3.1's netlist.
+ECO2_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_eco2.toml
+ECO2_GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE)_eco2.toml
+ECO2_PARASITICS := $(BUILD)/signoff/$(TOP)_eco2/parasitics
+ECO2_GRADE_PARASITICS := $(BUILD)/signoff/$(TOP)_$(GRADE)_eco2/parasitics
+corner_spef = slow=$(1)/slow_1p08V_125C.spef,typ=$(1)/typ_1p20V_25C.spef,fast=$(1)/fast_1p32V_m40C.spef
+ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/$(TOP).v CHECK_DEF=$(ECO2_FINAL)/$(TOP).def FILL_DEF=$(ECO2_FINAL)/$(TOP).def \
+	CHECK_RTL="$(ECO2_RTL)" CHECK_DESIGN=$(ECO2_DESIGN) CHECK_INTERFACE=$(ECO2_TREE)/doc/interface.rst \
+	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml SPARES_USED=eco/eco2/spares_used.txt \
+	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS)
+ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-gds-layers eco2-equivalence eco2-registers
+.PHONY: signoff-eco2 signoff-eco2-grade
+signoff: signoff-eco2 signoff-eco2-grade
+signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-tree
+	status=0; $(TIMED) signoff_eco2 $(ECO2_SIGNOFF) || status=$$?; \
+	$(if $(strip $(PERIOD_CHECKS)),$(MAKE) $(PERIOD_CHECKS) $(ECO2_CHECKS) CHECK_SPEF=$(call corner_spef,$(ECO2_PARASITICS)) \
+		CHECKS_BUILD=$(abspath $(BUILD))/checks_eco2_8p5 || status=1;) exit $$status
+signoff-eco2-grade: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-grade-design
+	status=0; $(TIMED) signoff_eco2_$(GRADE) $(ECO2_GRADE_SIGNOFF) || status=$$?; \
+	$(if $(strip $(ECO2_OWN_CHECKS)),$(MAKE) $(ECO2_OWN_CHECKS) $(ECO2_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) \
+		CHECK_SPEF=$(call corner_spef,$(ECO2_GRADE_PARASITICS)) CHECKS_BUILD=$(abspath $(BUILD))/checks_eco2 || status=1;) \
 	exit $$status
 
 # The drop is judged with the supplies fed only where a chip's TopMetal2 straps would cross the block's TopMetal1
@@ -554,8 +613,8 @@ check-own-selftest: | $(BUILD)
 # constraints and timing models. Each timing session holds one mode and one corner.
 .PHONY: handoff handoff-readback pin-table
 HANDOFF := $(abspath $(BUILD))/handoff
-# The final layout handed over
-HANDOFF_FROM := $(FINAL)
+# The final layout handed over: ECO 2's, the hand-off of release 1.4
+HANDOFF_FROM := $(ECO2_FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
@@ -575,10 +634,11 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_
 # The views carry sign-off's own parasitics of the final layout, so that they time the block as sign-off did, and
 # need a whole sign-off run of the same layout. The router's extraction differs in capacitance (the record "Hand-off
 # parasitics against sign-off's").
-SIGNOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_PARASITICS)/$(corner).spef)
-$(SIGNOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
-	$(MAKE) signoff-base
-$(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
+HANDOFF_PARASITICS := $(ECO2_PARASITICS)
+HANDOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF_PARASITICS)/$(corner).spef)
+$(HANDOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
+	$(MAKE) signoff-eco2
+$(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_PARASITICS)/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -613,11 +673,12 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HA
 	@ls -l $^
 
 # Each view read back as the chip would read it, and the model's port arcs set against a sign-off run's
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco2
+HANDOFF_GRADE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_$(GRADE)_eco2
 handoff-readback: handoff handoff-readback-supply handoff-readback-typical
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
 		--run '$(call layout_stage,{script})'
-	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff/$(TOP)_$(GRADE) --grade $(GRADE) \
+	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_GRADE_SIGNOFF) --grade $(GRADE) \
 		--out $(HANDOFF)/readback_$(GRADE) --run '$(call layout_stage,{script})'
 
 # The netlist with supplies linked against the kit's LEF, and the block timed at the typical corner on its own
