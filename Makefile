@@ -123,9 +123,10 @@ $(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
 		|| { tail -20 $(FINAL)/activ_fill.log; exit 1; }
 
 # LAYOUT PICTURE
-picture: $(FINAL)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=runs/layout.png \
-		openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+PICTURE_LAYOUT ?= $(FINAL)
+picture: $(PICTURE_LAYOUT)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/$(TOP).def PICTURE_PNG=runs/layout.png \
+		openroad -no_splash -exit flow/picture.tcl > $(PICTURE_LAYOUT)/picture.log 2>&1 || { tail -20 $(PICTURE_LAYOUT)/picture.log; exit 1; }
 
 cts: $(FLOW_BUILD)/cts/cts.odb
 	@head -3 $(FLOW_BUILD)/cts/timing.rpt
@@ -404,12 +405,14 @@ signoff-quick: $(FINAL)/$(TOP).gds
 # maximal table runs on one core for hours, so it starts first among the six parts.
 DRC_FULL := $(abspath $(BUILD))/drc_full
 DRC_PARTS ?= 6
-drc-full: $(FINAL)/$(TOP).gds
+# the layout of the release, ECO 2's
+DRC_LAYOUT ?= $(ECO2_FINAL)
+drc-full: $(DRC_LAYOUT)/$(TOP).gds
 	rm -rf $(DRC_FULL) && mkdir -p $(DRC_FULL)
-	sha256sum $(FINAL)/$(TOP).gds > $(DRC_FULL)/gds.sha256
-	$(TIMED) drc_full $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FINAL)/$(TOP).gds \
+	sha256sum $(DRC_LAYOUT)/$(TOP).gds > $(DRC_FULL)/gds.sha256
+	$(TIMED) drc_full $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DRC_LAYOUT)/$(TOP).gds \
 		--topcell=$(TOP) --mp=$(DRC_PARTS) --density_thr=2 --antenna --run_dir=$(DRC_FULL)/run > $(DRC_FULL)/drc.log 2>&1 || true
-	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --runner $(DRC_FULL)/drc.log --def $(FINAL)/$(TOP).def \
+	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --runner $(DRC_FULL)/drc.log --def $(DRC_LAYOUT)/$(TOP).def \
 		--tables scripts/drc_tables.txt --out $(DRC_FULL)/tables.txt
 
 # FLOORPLAN AND SCAN TARGETS

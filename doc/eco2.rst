@@ -47,8 +47,10 @@ the routed database before fill. The figures below are those of that database.
   0x0004 and of 0x0005. The stage checks that each reaches no register but the
   counts (``_077831_`` reaches the 16 FILTER_SATURATED registers,
   ``_077870_`` the 16 VOXEL_SATURATED ones) and stops on any other count of
-  gates or pins. The four other loads of ``net3871`` (the error register and
-  the refusal logic) keep ``write_cycle``.
+  gates or pins. The four other loads of ``net3871`` keep ``write_cycle``:
+  ``_077869_`` and ``_086385_``, into bits 0 and 1 of the error register, and
+  ``_082173_`` and ``_046497_``, the enables of the row and gather shadow
+  sets' clock gates.
 
 Both pins move to a net of the request register, so that each NAND becomes
 NOT(decode AND ``req_taken``), the new clear.
@@ -56,8 +58,10 @@ NOT(decode AND ``req_taken``), the new clear.
 Spare cells
 -----------
 
-The request register's nets run through ``buf_1`` drivers (``rebuffer3707``
-to ``rebuffer3716``) and feed the register file's accept and decode logic. The
+The request register's signal runs through ``rebuffer3707`` to
+``rebuffer3709`` (``buf_1``), the inverter pair ``rebuffer3711`` and
+``rebuffer6772``, ``fanout9790`` and ``rebuffer3716`` (``buf_1``), and feeds the
+register file's accept and decode logic on the way. The
 two NAND gates stand about 130 and 180 um from the nearest of their pins. A
 spare ``sg13g2_buf_4`` takes the two new loads, so that the request's net gains
 one input pin, and the long wire to the gates is driven by the stronger cell.

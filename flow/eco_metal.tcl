@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
     lappend candidates [list $rank [expr {abs($x - $target_x) + abs($y - $target_y)}] [$inst getName] $group]
 }
 if {![llength $candidates]} { error "ECO: no free spare buffer" }
-lassign [lindex [lsort -real -index 1 [lsort -integer -index 0 $candidates]] 0] rank far spare_name spare_group
+lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0] rank far spare_name spare_group
 set spare [$block findInst $spare_name]
 puts "ECO: spare $spare_name of group $spare_group, [format %.1f $far] um from the moved pins"
 

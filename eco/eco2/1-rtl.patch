@@ -7,8 +7,8 @@
 -    // A clearing write keeps an event of its own cycle, so that none is lost.
 -    // The counts have no clock gate, which leaves the clock tree as it was.
 +    // A read clears a count as a write does, and either keeps an event of its
-+    // own cycle, so that each event is read once (ECO 2). The counts have no
-+    // clock gate, which leaves the clock tree as it was.
++    // own cycle (ECO 2). The counts have no clock gate, which leaves the clock
++    // tree as it was.
      reg [15:0] filter_saturated_count;
      reg [15:0] voxel_saturated_count;
  

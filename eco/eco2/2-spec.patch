@@ -1,3 +1,55 @@
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -7,6 +7,49 @@
+ in the 133 MHz grade) and ``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
+ its seven SRAMs inside, so the chip sees one cell with no macros of its own.
+ 
++Release 1.4 and ECO 2
++---------------------
++
++Release 1.4 is ECO 2 on the layout of release 1.3.1, made in the metal layers
++alone, and is signed off at the same two periods. From it a read of a
++saturation count clears the count that it returns, as a write does:
++
++======= ================= ========= ============================================
++address name              access    content
++======= ================= ========= ============================================
++0x0004  FILTER_SATURATED  RC, W     bits 15:0: filtered samples sent on
++                                    ``frow_`` whose rounded result was
++                                    saturated to 16 bits; stops at 0xFFFF; any
++                                    read or write clears it
++0x0005  VOXEL_SATURATED   RC, W     bits 15:0: new values sent on ``vox_out``
++                                    whose 32-bit sum was saturated; stops at
++                                    0xFFFF; any read or write clears it
++======= ================= ========= ============================================
++
++While the count is below 0xFFFF and no write clears it, each event is then in
++exactly one read's value or in the count that remains, so software can sample
++the counts while RUN is set and add up what it reads. The count of one view is
++taken by one read of each count once the view has ended (RUN clear and STATUS
++showing the filter and the gather idle); no clearing write is needed. The
++interface specification (section "Saturation counts") gives the outcome of a
++read that does not reach the host. The reconstruction software must:
++
++- read each count once per sample and keep the sum itself, and never clear a
++  count with a write, which discards the events since the last read,
++- read each count within 65,534 clk cycles of the last read (557 us at 8.5 ns,
++  491 us at 7.5 ns) if it needs every event, since a count gains at most one a
++  cycle and stops at 0xFFFF. A value of 0xFFFF means that events may have been
++  missed,
++- leave 0x0004 and 0x0005 out of register dumps, debugger views and polling
++  tools unless the loss is accepted, because such a read clears the count and
++  its events never reach the software,
++- treat a read that gets no response, or a short one, across a ring reset as
++  a lost sample of unknown size, since the register file may have cleared the
++  count,
++- treat a compute reset as the end of a sample, since it clears both counts.
++  A read that meets one is answered 0xC2, or 0x82 with a valid value if the
++  answer had reached the ring side before the reset.
++
+ Release 1.3 and the 133 MHz grade
+ ---------------------------------
+ 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -219,8 +219,9 @@
@@ -12,7 +64,7 @@
  ============================== ================================================
  
  Ring protocol
-@@ -300,40 +301,41 @@
+@@ -300,41 +301,43 @@
  
  Register file (compute domain)
  
@@ -61,11 +113,11 @@
 +0x0003  ERROR            R/W1C  bit 0 REFUSED, bit 1 SET_REFUSED, bit 2
 +                                GEOMETRY, bit 3 DET_FRAME, bit 4 BAND_FRAME,
 +                                bit 5 VOX_UNEXPECTED, bit 6 VIEW
-+0x0004  FILTER_SATURATED R, W   bits 15:0: filtered samples sent on ``frow_``
++0x0004  FILTER_SATURATED RC, W  bits 15:0: filtered samples sent on ``frow_``
 +                                whose rnd(acc, GAIN) was above 32,767 or below
 +                                −32,768; stops at 0xFFFF; cleared by any read
 +                                or write
-+0x0005  VOXEL_SATURATED  R, W   bits 15:0: new values sent on ``vox_out`` whose
++0x0005  VOXEL_SATURATED  RC, W  bits 15:0: new values sent on ``vox_out`` whose
 +                                old + cont was above 2^31 − 1 or below −2^31;
 +                                stops at 0xFFFF; cleared by any read or write
 +0x0010  ROW_COMMIT       R/W    write 1: commit the row set; reads the commit
@@ -86,9 +138,11 @@
 +                                bits; only while stopped; reads zero
 +======= ================ ====== =================================================
  
++A read of a register marked RC clears it (see "Saturation counts").
  Reading a set register returns its shadow value. Writing 1 to a commit
  register sets the commit, and any write to a set or commit register while that
-@@ -356,19 +358,57 @@
+ set is committed is refused. The commit is cleared by the unit that takes the
+@@ -356,19 +359,60 @@
  0x81. Each count is updated on every ``clk`` edge by the first of these that
  holds:
  
@@ -120,12 +174,13 @@
 +but a read that it cuts off may already have cleared its count (see below).
 +
 +A read clears the count that it returns, while the event of its own cycle
-+stays in the count. Every event is therefore counted in exactly one read's
-+value or in the count that remains, and a running block can be sampled
-+without loss. Between two resets, and with no write to the address, the values
-+of all reads plus the final count equal the number of events, as long as the
-+count never stood at 0xFFFF when an event came. A write discards the count
-+without returning it.
++stays in the count. Between two resets, with no write to the address and as
++long as the count never stood at 0xFFFF when an event came, every event is
++therefore counted in exactly one read's value or in the count that remains:
++the values of all reads plus the final count equal the number of events, and a
++running block can be sampled without loss. A write discards the count without
++returning it, and an event that comes while the count stands at 0xFFFF is not
++counted.
 +
 +The events of a count reach the software that samples it only in the 0x82
 +response to its own read. The outcomes of a read that does not give one are:
@@ -138,6 +193,8 @@
 +                                                   file. While ``rst_n`` is low
 +                                                   both counts are held at 0.
 +discarded by the node (OVERRUN)      none          Not cleared.
++discarded as MALFORMED (a run of     none          Not cleared.
++other than 8 bytes)
 +caught by ``rst_n`` in the handshake 0xC2, or 0x82 0 after the reset, whether or
 +                                     if the answer not the register file took
 +                                     had already   the read, because ``rst_n``
@@ -159,42 +216,3 @@
 +                                                   dump of the whole map clears
 +                                                   both counts.
 +==================================== ============= =============================
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -20,12 +20,34 @@
- ======= ================= ====== ===============================================
- 0x0004  FILTER_SATURATED  R, W   bits 15:0: filtered samples sent on ``frow_``
-                                  whose rounded result was saturated to 16 bits;
--                                 stops at 0xFFFF; any write clears it
-+                                 stops at 0xFFFF; any read or write clears it
- 0x0005  VOXEL_SATURATED   R, W   bits 15:0: new values sent on ``vox_out`` whose
-                                  32-bit sum was saturated; stops at 0xFFFF; any
--                                 write clears it
-+                                 read or write clears it
- ======= ================= ====== ===============================================
- 
-+From release 1.4 (ECO 2) a read clears the count that it returns, as a write
-+does. Each event is then in exactly one read's value or in the count that
-+remains, so software can sample the counts while RUN is set and add up what
-+it reads. The interface specification (section "Saturation counts") gives the
-+outcome of a read that does not reach the host. The reconstruction software
-+must:
-+
-+- read each count once per sample and keep the sum itself, and never clear a
-+  count with a write, which discards the events since the last read,
-+- read each count within 65,534 clk cycles of the last read (557 us at 8.5 ns,
-+  491 us at 7.5 ns) if it needs every event, since a count gains at most one a
-+  cycle and stops at 0xFFFF. A value of 0xFFFF means that events may have been
-+  missed,
-+- leave 0x0004 and 0x0005 out of register dumps, debugger views and polling
-+  tools unless the loss is accepted, because such a read clears the count and
-+  its events never reach the software,
-+- treat a read that gets no response, or a short one, across a ring reset as
-+  a lost sample of unknown size, since the register file may have cleared the
-+  count,
-+- treat a compute reset as the end of a sample, since it clears both counts.
-+  A read that meets one is answered 0xC2.
-+
- The chip picks the grade by the clock it gives ``clk``. The port budgets stay
- in ns at both grades, because the neighbours' delays do not shrink with our
- clock, so at 7.5 ns the block keeps 1.0 ns less inside:
