@@ -466,7 +466,7 @@ CI_JOBS ?= 4
 CI_LONG_RUNS := +eco1=stop
 CI_BUILD := $(BUILD)/ci
 CI_CONFIG := $(CI_BUILD)/$(TOP)_$(GRADE).toml
-.PHONY: ci-config bench-long
+.PHONY: ci-config bench-long bench-runs
 ci-config: grade-design
 	python3 scripts/ci_config.py --config signoff/$(TOP)_$(GRADE).toml --leave-out $(CI_LONG_RUNS) \
 		--models $(KIT_MODELS) --out $(CI_BUILD)
@@ -474,6 +474,8 @@ ci-config: grade-design
 
 LONG_RUNS ?= $(CI_BUILD)/long_runs.txt
 bench-long: ci-config
+	$(MAKE) bench-runs
+bench-runs:
 	mkdir -p $(CI_BUILD)/long
 	test -s $(LONG_RUNS)
 	status=0; while read -r top files args; do \
@@ -485,16 +487,31 @@ bench-long: ci-config
 		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
 	done < $(LONG_RUNS); exit $$status
 
-# CI runs the long runs side by side with sign-off's checks of the copy, which leave them out.
-ci: grade-design ci-config | $(BUILD)
+# ECO 2's counters' bench on the patched copy, every run of it, in the simulator
+ECO2_COUNTER_RUNS := +eco1=rows +eco1=voxel +eco1=sparse +eco1=stop +eco1=sample
+ECO2_CI_BUILD := $(CI_BUILD)/eco2
+.PHONY: eco2-counters
+eco2-counters: eco2-grade-design
+	python3 scripts/ci_config.py --config signoff/$(TOP)_$(GRADE)_eco2.toml --leave-out $(ECO2_COUNTER_RUNS) \
+		--models $(KIT_MODELS) --out $(ECO2_CI_BUILD)
+	python3 $(ECO2_TREE)/model/check_counts.py
+	$(MAKE) bench-runs LONG_RUNS=$(ECO2_CI_BUILD)/long_runs.txt
+
+# CI runs the long runs and ECO 2's counters' bench side by side with sign-off's checks of the copy, which leave them
+# out.
+ci: grade-design ci-config eco2-grade-design | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
 	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
+	$(ECO2_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_eco2
+	$(ECO2_GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_eco2_$(GRADE)
 	mkdir -p $(CI_BUILD)
 	{ $(TIMED) bench-long $(MAKE) bench-long > $(CI_BUILD)/bench_long.log 2>&1; } & long=$$!; \
+	{ $(TIMED) eco2-counters $(MAKE) eco2-counters > $(CI_BUILD)/eco2_counters.log 2>&1; } & counters=$$!; \
 	status=0; $(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(CI_JOBS) --out $(BUILD)/signoff_ci || status=1; \
-	wait $$long || status=1; cat $(CI_BUILD)/bench_long.log; exit $$status
+	wait $$long || status=1; wait $$counters || status=1; \
+	cat $(CI_BUILD)/bench_long.log $(CI_BUILD)/eco2_counters.log; exit $$status
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -502,7 +519,7 @@ ci: grade-design ci-config | $(BUILD)
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl
 	cat $(RUNTIME)
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
