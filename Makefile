@@ -195,6 +195,47 @@ eco-gds: $(ECO_FINAL)/$(TOP).gds
 eco-frozen-except: $(ECO_FLOW)/route/route.odb
 	python3 scripts/eco_frozen_except.py --removed $(ECO_FLOW)/route/removed.txt --config signoff/$(TOP)_$(ECO_NAME).toml
 
+# GDS LAYERS OF A METAL-ONLY ECO
+# The ECO's GDS against its base's: every layer below Metal1 and from TopVia1 up identical, every cell of the top in
+# its place with its master. The table of layers, with the shapes of the changed ones, is written beside the log.
+GDS_BASE ?=
+GDS_ECO ?=
+GDS_CHECKS := $(abspath $(BUILD))/gds_layers
+.PHONY: check-gds-layers check-gds-layers-selftest
+check-gds-layers:
+	test -n "$(GDS_BASE)" && test -n "$(GDS_ECO)" || { echo "GDS_BASE and GDS_ECO must name the base's and the ECO's GDS"; exit 1; }
+	mkdir -p $(GDS_CHECKS)
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_ECO) --out $(GDS_CHECKS)/layers.txt > $(GDS_CHECKS)/layers.log 2>&1 \
+		|| { cat $(GDS_CHECKS)/layers.log; exit 1; }
+	cat $(GDS_CHECKS)/layers.txt
+
+# Copies of the base, each with one fault: a truncated file, a cell moved by one site, a shape on TopMetal1 must
+# fail; one more Metal2 shape must pass as a change of Metal2 alone. Each copy is deleted once it is checked.
+GDS_SELFTEST := $(GDS_CHECKS)/selftest
+check-gds-layers-selftest:
+	test -n "$(GDS_BASE)" || { echo "GDS_BASE must name the base's GDS"; exit 1; }
+	mkdir -p $(GDS_SELFTEST)
+	head -c 1000000 $(GDS_BASE) > $(GDS_SELFTEST)/truncated.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/truncated.gds > $(GDS_SELFTEST)/truncated.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/truncated.gds
+	grep -q "^FAIL  ECO GDS .*truncated.gds read: " $(GDS_SELFTEST)/truncated.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/moved.gds --move spare_regs_buf_0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/moved.gds > $(GDS_SELFTEST)/moved.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/moved.gds
+	grep -q "^FAIL  instance spare_regs_buf_0 (sg13g2_buf_4) moved by (0.480, 0.000) um .*; base layers that differ: Activ.drawing, Cont.drawing, GatPoly.drawing, NWell.drawing, pSD.drawing" \
+		$(GDS_SELFTEST)/moved.log
+	grep -q "^FAIL  base layer Activ.drawing (1/0) differs" $(GDS_SELFTEST)/moved.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/top_metal.gds --add 126/0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/top_metal.gds > $(GDS_SELFTEST)/top_metal.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/top_metal.gds
+	grep -q "^FAIL  base layer TopMetal1.drawing (126/0) differs: changed (-0 +1)" $(GDS_SELFTEST)/top_metal.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/metal2.gds --add 10/0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/metal2.gds > $(GDS_SELFTEST)/metal2.log 2>&1; status=$$?; \
+		rm -f $(GDS_SELFTEST)/metal2.gds; test $$status -eq 0 || { cat $(GDS_SELFTEST)/metal2.log; exit 1; }
+	grep -q "^Metal2.drawing .* metal .* changed (-0 +1) " $(GDS_SELFTEST)/metal2.log
+	grep -q "^[0-9]* layers, 1 changed (Metal2.drawing), 0 failures" $(GDS_SELFTEST)/metal2.log
+	@echo "the comparison refuses the truncated file, the moved cell and the TopMetal1 shape, and passes the Metal2 shape"
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
 EQ_DIR = $(realpath $(BUILD))/equivalence
