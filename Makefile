@@ -334,16 +334,43 @@ check-floorplan: $(FLOW_BUILD)/placed/placed.odb
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl
 
 # The spare cells on the layout that the checks read, the final one at sign-off: every group with its masters, its
-# tie cells and their loads, the flops on the clock tree, and in its unit's region. The bad settings must fail it.
-check-spares: | $(BUILD)
+# tie cells and their loads, the flops on the clock tree, and in its unit's region. SPARES_USED lists the spares that
+# an ECO uses, which are checked as connected instead of tied. The bad settings must fail it.
+SPARES_USED ?=
+check-spares: check-spares-used-selftest | $(BUILD)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECK_DEF) --spares-only \
-		> $(CHECKS_BUILD)/spares.log 2>&1 || { cat $(CHECKS_BUILD)/spares.log; exit 1; }
+		$(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECKS_BUILD)/spares.log 2>&1 || { cat $(CHECKS_BUILD)/spares.log; exit 1; }
 	tail -2 $(CHECKS_BUILD)/spares.log
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl --def $(CHECK_DEF) \
 		--spares-only > $(CHECKS_BUILD)/spares_selftest.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  spare group regs at .* nearest each of its cells" $(CHECKS_BUILD)/spares_selftest.log
 	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells" $(CHECKS_BUILD)/spares_selftest.log
+
+# On the base's final layout, where every spare is tied, a list that uses the register file's first spare buffer
+# must fail. A copy of that layout with the buffer put into a function net must fail without the list and pass
+# with it.
+SPARES_BASE_DEF ?= $(FINAL)/$(TOP).def
+SPARES_USED_CASE := tests/cases/spares/used_regs_buf.txt
+.PHONY: check-spares-used-selftest
+check-spares-used-selftest: | $(BUILD)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(SPARES_BASE_DEF) --spares-only \
+		--used $(SPARES_USED_CASE) > $(CHECKS_BUILD)/spares_used_tied.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  spare spare_regs_buf_0 (sg13g2_buf_4) of group regs in use: .*A still on tie net" $(CHECKS_BUILD)/spares_used_tied.log
+	python3 scripts/spare_connect.py --def $(SPARES_BASE_DEF) --spare spare_regs_buf_0 --out $(CHECKS_BUILD)/spares_connected.def
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECKS_BUILD)/spares_connected.def \
+		--spares-only > $(CHECKS_BUILD)/spares_unlisted.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  spare group regs: inputs tied by its own tie cells, .* (not so: .*spare_regs_buf_0/A" \
+		$(CHECKS_BUILD)/spares_unlisted.log
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECKS_BUILD)/spares_connected.def \
+		--spares-only --used $(SPARES_USED_CASE) > $(CHECKS_BUILD)/spares_listed.log 2>&1 \
+		|| { cat $(CHECKS_BUILD)/spares_listed.log; exit 1; }
+	grep -q "^ok    spare spare_regs_buf_0 (sg13g2_buf_4) of group regs in use" $(CHECKS_BUILD)/spares_listed.log
+	grep -q "^ok    spare group regs: inputs tied by its own tie cells, flops on clk, gate outputs open, but for the 1 in use$$" \
+		$(CHECKS_BUILD)/spares_listed.log
+	rm -f $(CHECKS_BUILD)/spares_connected.def
+	@echo "the spare check refuses a used spare still tied and an unlisted spare in use, and passes the listed one"
 
 # The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks.
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb

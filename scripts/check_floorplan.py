@@ -27,6 +27,7 @@ parser.add_argument("--settings", required=True)
 parser.add_argument("--limits", default="signoff/gudgeon.limits.toml")
 parser.add_argument("--def", dest="layout", help="the layout to read, the placed DEF of the build by default")
 parser.add_argument("--spares-only", action="store_true", help="check only the spare cells, as on the final layout")
+parser.add_argument("--used", help="list of the spare cells that an ECO uses, with the net of each pin")
 args = parser.parse_args()
 
 failures = []
@@ -258,6 +259,26 @@ stray = [name for name in spares
          if not any(re.fullmatch(rf"spare_{re.escape(group)}_({kinds})_\d+", name) for group in known)]
 check(not stray, "every spare cell belongs to a group of the settings" + (f" (not so: {', '.join(stray[:3])})" if stray else ""))
 group_size = sum(count for _, _, count in spare_mix)
+
+# USED SPARES
+# One line a spare: its name, then PIN=NET for every pin, where NET is the net that the pin must be on or 'function'
+# for any net that a function cell drives or loads.
+used = {}
+if args.used:
+    for number, line in enumerate(open(args.used), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        pins = dict(word.split("=", 1) for word in words[1:] if "=" in word)
+        master = spares.get(words[0], ("",))[0]
+        wanted = set(directions.get(master, {}))
+        good = words[0] in spares and len(pins) == len(words) - 1 and set(pins) == wanted and all(pins.values())
+        check(good, f"used spares line {number}: {words[0]} ({master or 'no such spare cell'}) with a net for each of "
+              f"its pins {', '.join(sorted(wanted))}" + ("" if good else f", given: {' '.join(words[1:])}"))
+        if words[0] in used:
+            check(False, f"used spares line {number}: {words[0]} listed before")
+        used[words[0]] = pins
+checked = set()
 inputs_of = {}
 for (inst, pin), net in net_of.items():
     inputs_of.setdefault(inst, {})[pin] = net
@@ -300,7 +321,7 @@ for group, part in spare_groups:
     # Inputs
     open_pins = []
     for name, (master, *_) in members.items():
-        if name in ties:
+        if name in ties or name in used:
             continue
         for pin, direction in directions.get(master, {}).items():
             net = net_of.get((name, pin))
@@ -316,8 +337,32 @@ for group, part in spare_groups:
                 good = driver in ties
             if not good:
                 open_pins.append(f"{name}/{pin}")
+    in_use = sorted(name for name in members if name in used)
     check(not open_pins, f"spare group {group}: inputs tied by its own tie cells, flops on clk, gate outputs open"
+          + (f", but for the {len(in_use)} in use" if in_use else "")
           + (f" (not so: {', '.join(open_pins[:4])})" if open_pins else ""))
+
+    # A used spare's inputs are off the tie nets, each on a net with a driver, and its output drives a load. A pin
+    # may stay on a tie net that the list names, as the held input of a gate that an ECO uses as a buffer.
+    for name in in_use:
+        checked.add(name)
+        master = members[name][0]
+        faults = []
+        for pin, direction in sorted(directions.get(master, {}).items()):
+            net = net_of.get((name, pin))
+            wanted = used[name].get(pin)
+            if wanted != "function" and net != wanted:
+                faults.append(f"{pin} on {net or 'no net'}, not {wanted}")
+            elif direction == "OUTPUT":
+                if not loads_of.get(net) and not ports_of.get(net):
+                    faults.append(f"{pin} drives nothing")
+            elif net is None or (driver_of.get(net) is None and not ports_of.get(net)):
+                faults.append(f"{pin} on {net or 'no net'}, which has no driver")
+            elif wanted == "function" and re.fullmatch(r"sg13g2_tie(lo|hi)", components.get(driver_of.get(net), ("",))[0]):
+                faults.append(f"{pin} still on tie net {net}")
+        connections = ", ".join(f"{pin} {net_of.get((name, pin)) or '-'}" for pin in sorted(directions.get(master, {})))
+        check(not faults, f"spare {name} ({master}) of group {group} in use: {connections}"
+              + (f" (not so: {'; '.join(faults)})" if faults else ""))
     heavy = [name for name in ties if len(loads_of.get(net_of.get((name, "L_LO"), net_of.get((name, "L_HI"))), [])) > tie_fanout]
     check(not heavy, f"spare group {group}: every tie cell drives at most {tie_fanout} pins"
           + (f" (not so: {', '.join(heavy[:3])})" if heavy else ""))
@@ -348,9 +393,15 @@ for group, part in spare_groups:
     check(not near_sram, f"spare group {group} stands at least {clearance} um from every SRAM"
           + (f" (not so: {', '.join(near_sram[:3])})" if near_sram else ""))
 
+if args.used:
+    unchecked = sorted(set(used) - checked)
+    check(not unchecked, f"every spare of the used list is in a spare group"
+          + (f" (not so: {', '.join(unchecked[:4])})" if unchecked else ""))
+
 logic = [name for name, (master, *_) in components.items() if not name.startswith("spare_")
          and not re.match(r"RM_IHPSG13|sg13g2_(fill|decap)_", master)]
-print(f"spare cells: {len(spares)} in {len(known)} groups, {100 * len(spares) / len(logic):.2f}% of the {len(logic)} other cells")
+print(f"spare cells: {len(spares)} in {len(known)} groups, {100 * len(spares) / len(logic):.2f}% of the {len(logic)} other cells"
+      + (f", {len(used)} in use" if args.used else ""))
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)
