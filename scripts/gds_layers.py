@@ -251,12 +251,15 @@ for side, layout in layouts.items():
 cell_instances = {side: sum(count for index, count in hierarchy[side]["direct"].items()
                              if not is_wiring(layouts[side].cell(index).name)) for side in layouts}
 
-# Cell instances apart are paired by their instance names.
-found = {side: {} for side in layouts}
-for side in layouts:
-    for instance in loose[side]:
-        if not is_wiring(instance.cell.name):
-            found[side].setdefault(instance.property(1) or f"<unnamed {instance.cell.name}>", []).append(instance)
+# Cell instances are paired by their instance names as well, so that two cells of one master that trade places
+# count as moved although the masks stay alike.
+found = {side: collections.defaultdict(list) for side in layouts}
+for side, layout in layouts.items():
+    wiring = {index for index in hierarchy[side]["direct"] if is_wiring(layout.cell(index).name)}
+    for instance in hierarchy[side]["top"].each_inst():
+        if instance.cell_index not in wiring:
+            name = instance.property(1) or f"<unnamed {instance.cell.name}>"
+            found[side][name].append((instance_key(layout, instance.cell_inst), side, instance))
 
 
 def describe(transformation):
@@ -267,8 +270,11 @@ def describe(transformation):
 changes = []
 for name in sorted(set(found["base"]) | set(found["ECO"])):
     before, after = found["base"].get(name, []), found["ECO"].get(name, [])
+    common = collections.Counter(key for key, *_ in before) & collections.Counter(key for key, *_ in after)
+    if sum(common.values()) == len(before) == len(after):
+        continue
     if len(before) == 1 and len(after) == 1:
-        old, new = before[0], after[0]
+        old, new = before[0][2], after[0][2]
         was, now = old.dcplx_trans, new.dcplx_trans
         if old.cell.name != new.cell.name:
             what = f"changed master to {new.cell.name} at {describe(now)}"
@@ -277,12 +283,15 @@ for name in sorted(set(found["base"]) | set(found["ECO"])):
         else:
             what = (f"moved by ({now.disp.x - was.disp.x:.3f}, {now.disp.y - was.disp.y:.3f}) um from {describe(was)} "
                     f"to {describe(now)}")
-        changes.append((name, old.cell.name, what, [old, new]))
-    else:
-        for instance in before:
-            changes.append((name, instance.cell.name, f"removed from {describe(instance.dcplx_trans)}", [instance]))
-        for instance in after:
-            changes.append((name, instance.cell.name, f"added at {describe(instance.dcplx_trans)}", [instance]))
+        changes.append((name, old.cell.name, what, [before[0][1:], after[0][1:]]))
+        continue
+    for entries, verb in ((before, "removed from"), (after, "added at")):
+        left = collections.Counter(common)
+        for key, side, instance in entries:
+            if left[key]:
+                left[key] -= 1
+            else:
+                changes.append((name, instance.cell.name, f"{verb} {describe(instance.dcplx_trans)}", [(side, instance)]))
 
 # LAYERS
 # Per layer, the shapes that the comparison found in the top cell of one layout alone, and the flattened shapes of
@@ -312,13 +321,11 @@ def content(layout, cell):
 
 
 spread = {side: collections.defaultdict(collections.Counter) for side in layouts}
-loose_layers = {}
 for side, layout in layouts.items():
     for number, counter in top_shapes[side].items():
         spread[side][number].update(counter)
     for instance in loose[side]:
         layers = content(layout, instance.cell)
-        loose_layers[id(instance)] = set(layers)
         for transformation in instance.cell_inst.each_cplx_trans():
             for number, (polygons, texts) in layers.items():
                 counter = spread[side][number]
@@ -376,8 +383,8 @@ check(not changed_frozen, f"{frozen_count} base layers (below Metal1, TopVia1 an
       + (f", {len(changed_frozen)} not" if changed_frozen else ""))
 
 for name, master, what, instances in changes[:LISTED]:
-    layers = sorted({layer_name(number) for instance in instances for number in loose_layers.get(id(instance), ())
-                     if number in changed_frozen})
+    layers = sorted({layer_name(number) for side, instance in instances
+                     for number in content(layouts[side], instance.cell) if number in changed_frozen})
     check(False, f"instance {name} ({master}) {what}; base layers that differ: {', '.join(layers) or 'none'}")
 check(not changes, f"cell instances of the top: {cell_instances['base']} in the base, {cell_instances['ECO']} in the ECO, "
       + ("every one with the same cell, place and orientation" if not changes else f"{len(changes)} not alike"))
