@@ -261,6 +261,47 @@ $(ECO2_GDS): $(ECO2_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
 eco2-gds: $(ECO2_GDS)
 	@head -3 $(ECO2_FINAL)/timing.rpt
 
+# GDS LAYERS OF A METAL-ONLY ECO
+# The ECO's GDS against its base's: every layer below Metal1 and from TopVia1 up identical, every cell of the top in
+# its place with its master. The table of layers, with the shapes of the changed ones, is written beside the log.
+GDS_BASE ?=
+GDS_ECO ?=
+GDS_CHECKS := $(abspath $(BUILD))/gds_layers
+.PHONY: check-gds-layers check-gds-layers-selftest
+check-gds-layers:
+	test -n "$(GDS_BASE)" && test -n "$(GDS_ECO)" || { echo "GDS_BASE and GDS_ECO must name the base's and the ECO's GDS"; exit 1; }
+	mkdir -p $(GDS_CHECKS)
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_ECO) --out $(GDS_CHECKS)/layers.txt > $(GDS_CHECKS)/layers.log 2>&1 \
+		|| { cat $(GDS_CHECKS)/layers.log; exit 1; }
+	cat $(GDS_CHECKS)/layers.txt
+
+# Copies of the base, each with one fault: a truncated file, a cell moved by one site, a shape on TopMetal1 must
+# fail; one more Metal2 shape must pass as a change of Metal2 alone. Each copy is deleted once it is checked.
+GDS_SELFTEST := $(GDS_CHECKS)/selftest
+check-gds-layers-selftest:
+	test -n "$(GDS_BASE)" || { echo "GDS_BASE must name the base's GDS"; exit 1; }
+	mkdir -p $(GDS_SELFTEST)
+	head -c 1000000 $(GDS_BASE) > $(GDS_SELFTEST)/truncated.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/truncated.gds > $(GDS_SELFTEST)/truncated.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/truncated.gds
+	grep -q "^FAIL  ECO GDS .*truncated.gds read: " $(GDS_SELFTEST)/truncated.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/moved.gds --move spare_regs_buf_0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/moved.gds > $(GDS_SELFTEST)/moved.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/moved.gds
+	grep -q "^FAIL  instance spare_regs_buf_0 (sg13g2_buf_4) moved by (0.480, 0.000) um .*; base layers that differ: Activ.drawing, Cont.drawing, GatPoly.drawing, NWell.drawing, pSD.drawing" \
+		$(GDS_SELFTEST)/moved.log
+	grep -q "^FAIL  base layer Activ.drawing (1/0) differs" $(GDS_SELFTEST)/moved.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/top_metal.gds --add 126/0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/top_metal.gds > $(GDS_SELFTEST)/top_metal.log 2>&1; test $$? -eq 1
+	rm -f $(GDS_SELFTEST)/top_metal.gds
+	grep -q "^FAIL  base layer TopMetal1.drawing (126/0) differs: changed (-0 +1)" $(GDS_SELFTEST)/top_metal.log
+	$(PYTHON_EXE) scripts/gds_bad_copy.py $(GDS_BASE) $(GDS_SELFTEST)/metal2.gds --add 10/0
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_BASE) $(GDS_SELFTEST)/metal2.gds > $(GDS_SELFTEST)/metal2.log 2>&1; status=$$?; \
+		rm -f $(GDS_SELFTEST)/metal2.gds; test $$status -eq 0 || { cat $(GDS_SELFTEST)/metal2.log; exit 1; }
+	grep -q "^Metal2.drawing .* metal .* changed (-0 +1) " $(GDS_SELFTEST)/metal2.log
+	grep -q "^[0-9]* layers, 1 changed (Metal2.drawing), 0 failures" $(GDS_SELFTEST)/metal2.log
+	@echo "the comparison refuses the truncated file, the moved cell and the TopMetal1 shape, and passes the Metal2 shape"
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the build folder's real path with its inputs one folder below.
 EQ_DIR = $(realpath $(BUILD))/equivalence
@@ -375,7 +416,7 @@ ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/$(TOP).v CHECK_DEF=$(ECO2_FINAL)/$(TO
 	CHECK_RTL="$(ECO2_RTL)" CHECK_DESIGN=$(ECO2_DESIGN) CHECK_INTERFACE=$(ECO2_TREE)/doc/interface.rst \
 	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml SPARES_USED=eco/eco2/spares_used.txt \
 	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS)
-ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-gds-layers eco2-equivalence eco2-registers
+ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-gds-layers check-gds-layers-selftest eco2-equivalence eco2-registers
 .PHONY: signoff-eco2 signoff-eco2-grade
 signoff: signoff-eco2 signoff-eco2-grade
 signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-tree
@@ -420,16 +461,43 @@ check-floorplan: $(FLOW_BUILD)/placed/placed.odb
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl
 
 # The spare cells on the layout that the checks read, the final one at sign-off: every group with its masters, its
-# tie cells and their loads, the flops on the clock tree, and in its unit's region. The bad settings must fail it.
-check-spares: | $(BUILD)
+# tie cells and their loads, the flops on the clock tree, and in its unit's region. SPARES_USED lists the spares that
+# an ECO uses, which are checked as connected instead of tied. The bad settings must fail it.
+SPARES_USED ?=
+check-spares: check-spares-used-selftest | $(BUILD)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECK_DEF) --spares-only \
-		> $(CHECKS_BUILD)/spares.log 2>&1 || { cat $(CHECKS_BUILD)/spares.log; exit 1; }
+		$(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECKS_BUILD)/spares.log 2>&1 || { cat $(CHECKS_BUILD)/spares.log; exit 1; }
 	tail -2 $(CHECKS_BUILD)/spares.log
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl --def $(CHECK_DEF) \
 		--spares-only > $(CHECKS_BUILD)/spares_selftest.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  spare group regs at .* nearest each of its cells" $(CHECKS_BUILD)/spares_selftest.log
 	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells" $(CHECKS_BUILD)/spares_selftest.log
+
+# On the base's final layout, where every spare is tied, a list that uses the register file's first spare buffer
+# must fail. A copy of that layout with the buffer put into a function net must fail without the list and pass
+# with it.
+SPARES_BASE_DEF ?= $(FINAL)/$(TOP).def
+SPARES_USED_CASE := tests/cases/spares/used_regs_buf.txt
+.PHONY: check-spares-used-selftest
+check-spares-used-selftest: | $(BUILD)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(SPARES_BASE_DEF) --spares-only \
+		--used $(SPARES_USED_CASE) > $(CHECKS_BUILD)/spares_used_tied.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  spare spare_regs_buf_0 (sg13g2_buf_4) of group regs in use: .*A still on tie net" $(CHECKS_BUILD)/spares_used_tied.log
+	python3 scripts/spare_connect.py --def $(SPARES_BASE_DEF) --spare spare_regs_buf_0 --out $(CHECKS_BUILD)/spares_connected.def
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECKS_BUILD)/spares_connected.def \
+		--spares-only > $(CHECKS_BUILD)/spares_unlisted.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  spare group regs: inputs tied by its own tie cells, .* (not so: .*spare_regs_buf_0/A" \
+		$(CHECKS_BUILD)/spares_unlisted.log
+	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings flow/settings.tcl --def $(CHECKS_BUILD)/spares_connected.def \
+		--spares-only --used $(SPARES_USED_CASE) > $(CHECKS_BUILD)/spares_listed.log 2>&1 \
+		|| { cat $(CHECKS_BUILD)/spares_listed.log; exit 1; }
+	grep -q "^ok    spare spare_regs_buf_0 (sg13g2_buf_4) of group regs in use" $(CHECKS_BUILD)/spares_listed.log
+	grep -q "^ok    spare group regs: inputs tied by its own tie cells, flops on clk, gate outputs open, but for the 1 in use$$" \
+		$(CHECKS_BUILD)/spares_listed.log
+	rm -f $(CHECKS_BUILD)/spares_connected.def
+	@echo "the spare check refuses a used spare still tied and an unlisted spare in use, and passes the listed one"
 
 # The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks.
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
