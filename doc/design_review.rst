@@ -695,3 +695,81 @@ otherwise (G11, G15, G16, G17).
      - integration notes and plan at both periods; ring timing runs (ringreset)
        at 7.5 ns
 
+
+Review of ECO 2
+---------------
+
+ECO 2 (a read clears the saturation counts) was reviewed against the
+requirements, the specification change and the ECO's plan, with the cases of
+reads that do not reach the host, the handshake's timing at both periods and
+the rewired gates worked through. The reviewer checked the rewired netlist
+against the patched rule with random vectors and the decode gates over every
+address, simulated the patched register file, ring node and handshake at 8.5
+and 7.5 ns, and found the change and its rewiring sound. The faults it showed
+were in the checks, the stage script and the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The spare check did not know the used spare: on the ECO's final DEF it
+       failed with ``spare_regs_buf_0/X, spare_regs_buf_0/A`` not tied, and
+       the list that the plan named did not exist.
+     - medium
+     - The check takes a committed list of used spares
+       (``eco/eco2/spares_used.txt``: the buffer's input on ``net3716`` and
+       output on ``eco2_clear_request``), checks those as connected and every
+       other spare as tied, and must fail on a listed spare left tied and on an
+       unlisted spare in use.
+     - ``make check-spares`` in the own checks of ``gudgeon_133_eco2``, with
+       its self-tests
+   * - F2
+     - The stage sorted the candidate spare buffers by group and then by
+       distance, so distance decided: a ring buffer 150 um away would have won
+       over the register file's own at 235 um.
+     - low
+     - The sorts are swapped, so the group decides and distance breaks ties.
+       On 1.3.1 the register file's group is also the nearest, so the choice
+       is unchanged.
+     - the stage's log (``spare_regs_buf_0 of group regs``)
+   * - F3
+     - The plan named ``write_cycle``'s other loads as the error register and
+       the refusal logic, and the request's drivers as ``buf_1`` cells from
+       ``rebuffer3707`` to ``rebuffer3716``.
+     - low
+     - The plan names the loads (two into the error register, two enables of
+       the shadow sets' clock gates) and the request's chain, with its
+       inverter pair.
+     - none (wording)
+   * - F4
+     - The integration notes put the new clear rule into release 1.3's
+       register table, and said a read caught by ``rst_n`` gets 0xC2 where the
+       specification also allows 0x82.
+     - low
+     - Release 1.4 has a section of its own with the registers and the
+       software's rules; 1.3's table is as it was.
+     - none (wording)
+   * - F5
+     - "Every event is counted in exactly one read's value or in the count
+       that remains" is false after a write or at the stop at 0xFFFF.
+     - low
+     - The sentence carries its conditions: between resets, with no write,
+       and while the count never stood at 0xFFFF when an event came.
+     - counters' bench, view sampling run (values summed over the run equal
+       the model's events)
+   * - F6
+     - A read discarded as MALFORMED was missing from the table of reads that
+       do not reach the host; the procedure for one view's count was dropped;
+       the access column still read "R, W", so a dump tool would take the
+       registers as safe to read.
+     - low
+     - A MALFORMED row (count not cleared), the procedure (one read of each
+       count once the view has ended, no write), and access RC, defined below
+       the register table.
+     - none (specification)
