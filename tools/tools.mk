@@ -26,6 +26,8 @@ equivalence_check = $(EQCHECK) --config job.yaml
 equivalence_job = tools/eqcheck.yaml
 # two netlists, register by register, both as gate netlists of the kit's cells
 equivalence_netlists_job = tools/eqcheck_netlists.yaml
+# a synthesized netlist against a layout's netlist of it, whose registers may be copied, merged or spare
+equivalence_replace_job = tools/eqcheck_replace.yaml
 
 # SIMULATION
 # $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
