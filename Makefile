@@ -316,33 +316,40 @@ equivalence: $(FLOW_BUILD)/placed/placed.odb
 		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
 
-# The ECO's final netlist against the patched RTL. The hints are the release synthesis's, whose register names the
-# ECO's netlist keeps.
+# The ECO's final netlist against the patched RTL, in two proofs: the patched RTL against its own synthesis, with that
+# synthesis's hints, and the synthesis against the final netlist. Straight from the RTL with the release synthesis's
+# hints the checker ran out of its 1,200 s, since the hints name the registers of the unpatched RTL.
 ECO2_EQ_DIR = $(realpath $(BUILD))/eco2_equivalence
-eco2-equivalence: $(ECO2_FINAL)/final.odb eco2-tree
-	rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/in
-	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_EQ_DIR)/in/net.v
-	cp -r $(FLOW_BUILD)/synth/stages $(ECO2_EQ_DIR)/in/stages
-	$(call equivalence_reference,$(ECO2_EQ_DIR)/in/ref.v,$(ECO2_RTL)) > $(ECO2_EQ_DIR)/reference.log 2>&1 \
+eco2-equivalence: $(ECO2_FINAL)/final.odb $(ECO2_NETLIST) eco2-tree
+	rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/rtl/in $(ECO2_EQ_DIR)/netlist/in
+	python3 scripts/drop_port.py $(ECO2_NETLIST) scan_out $(ECO2_EQ_DIR)/rtl/in/net.v
+	cp -r $(ECO2_FLOW)/synth/stages $(ECO2_EQ_DIR)/rtl/in/stages
+	$(call equivalence_reference,$(ECO2_EQ_DIR)/rtl/in/ref.v,$(ECO2_RTL)) > $(ECO2_EQ_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(ECO2_EQ_DIR)/reference.log; exit 1; }
-	sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_job) > $(ECO2_EQ_DIR)/job.yaml
-	cd $(ECO2_EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence $(equivalence_check) > run.log 2>&1 \
-		|| { tail -20 $(ECO2_EQ_DIR)/run.log; exit 1; }
-	tail -3 $(ECO2_EQ_DIR)/run.log
+	$(ECO2_JOB_OF) $(equivalence_job) > $(ECO2_EQ_DIR)/rtl/job.yaml
+	cd $(ECO2_EQ_DIR)/rtl && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence_rtl $(equivalence_check) > run.log 2>&1 \
+		|| { tail -20 run.log; exit 1; }
+	tail -1 $(ECO2_EQ_DIR)/rtl/run.log
+	python3 scripts/drop_port.py $(ECO2_NETLIST) scan_out $(ECO2_EQ_DIR)/netlist/in/base.v
+	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_EQ_DIR)/netlist/in/net.v
+	$(ECO2_JOB_OF) $(equivalence_replace_job) > $(ECO2_EQ_DIR)/netlist/job.yaml
+	cd $(ECO2_EQ_DIR)/netlist && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence_netlist $(equivalence_check) > run.log \
+		2>&1 || { tail -20 run.log; exit 1; }
+	tail -1 $(ECO2_EQ_DIR)/netlist/run.log
 
 # Every register of the ECO's netlist but the counts against 1.3.1's. The two netlists must differ at exactly the 32
 # counts' data inputs, and be equal once those inputs are cut from their logic in both.
 ECO2_REG_DIR = $(realpath $(BUILD))/eco2_registers
 ECO2_COUNTS := u_regs\.(filter|voxel)_saturated_count_reg\[\d+\]
-ECO2_JOB = sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(equivalence_netlists_job)
+ECO2_JOB_OF = sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|"
 eco2-registers: $(ECO2_FINAL)/final.odb $(FINAL)/final.odb
 	rm -rf $(ECO2_REG_DIR) && mkdir -p $(ECO2_REG_DIR)/whole/in $(ECO2_REG_DIR)/cut/in
 	python3 scripts/drop_port.py $(FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/base.v
 	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/net.v
 	for design in base net; do python3 scripts/cut_registers.py $(ECO2_REG_DIR)/whole/in/$$design.v --registers '$(ECO2_COUNTS)' \
 		--count 32 --out $(ECO2_REG_DIR)/cut/in/$$design.v || exit 1; done
-	$(ECO2_JOB) > $(ECO2_REG_DIR)/whole/job.yaml
-	$(ECO2_JOB) > $(ECO2_REG_DIR)/cut/job.yaml
+	$(ECO2_JOB_OF) $(equivalence_netlists_job) > $(ECO2_REG_DIR)/whole/job.yaml
+	$(ECO2_JOB_OF) $(equivalence_netlists_job) > $(ECO2_REG_DIR)/cut/job.yaml
 	cd $(ECO2_REG_DIR)/whole && { $(equivalence_check) > run.log 2>&1; test $$? -eq 1; } || { tail -20 run.log; exit 1; }
 	python3 scripts/eco_differences.py $(ECO2_REG_DIR)/whole/report.json --registers '$(ECO2_COUNTS)' --count 32
 	cd $(ECO2_REG_DIR)/cut && $(abspath scripts/timed.sh) $(RUNTIME) eco2_registers $(equivalence_check) > run.log 2>&1 \
@@ -414,7 +421,8 @@ ECO2_GRADE_PARASITICS := $(BUILD)/signoff/$(TOP)_$(GRADE)_eco2/parasitics
 corner_spef = slow=$(1)/slow_1p08V_125C.spef,typ=$(1)/typ_1p20V_25C.spef,fast=$(1)/fast_1p32V_m40C.spef
 ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/$(TOP).v CHECK_DEF=$(ECO2_FINAL)/$(TOP).def FILL_DEF=$(ECO2_FINAL)/$(TOP).def \
 	CHECK_RTL="$(ECO2_RTL)" CHECK_DESIGN=$(ECO2_DESIGN) CHECK_INTERFACE=$(ECO2_TREE)/doc/interface.rst \
-	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml SPARES_USED=eco/eco2/spares_used.txt \
+	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml RTL_CHECKS_BENCHES="reset_tb eco1_tb" \
+	SPARES_USED=eco/eco2/spares_used.txt \
 	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS)
 ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-gds-layers check-gds-layers-selftest eco2-equivalence eco2-registers
 .PHONY: signoff-eco2 signoff-eco2-grade
