@@ -261,6 +261,23 @@ $(ECO2_GDS): $(ECO2_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
 eco2-gds: $(ECO2_GDS)
 	@head -3 $(ECO2_FINAL)/timing.rpt
 
+# NETS OF A METAL-ONLY ECO
+# The ECO's final DEF against its base's: the same components, pins and supply nets, and only the nets that the ECO's
+# plan lists (ECO_NETS) with other pins or wiring. A list short of one of them must fail.
+ECO_NETS ?=
+ECO_BASE_DEF ?= $(FINAL)/$(TOP).def
+.PHONY: check-eco-nets
+check-eco-nets: | $(BUILD)
+	test -n "$(ECO_NETS)" || { echo "ECO_NETS must name the ECO's list of nets"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/eco_nets.py $(ECO_BASE_DEF) $(CHECK_DEF) --touched $(ECO_NETS) > $(CHECKS_BUILD)/eco_nets.log 2>&1 \
+		|| { cat $(CHECKS_BUILD)/eco_nets.log; exit 1; }
+	cat $(CHECKS_BUILD)/eco_nets.log
+	head -n -1 $(ECO_NETS) > $(CHECKS_BUILD)/eco_nets_short.txt
+	python3 scripts/eco_nets.py $(ECO_BASE_DEF) $(CHECK_DEF) --touched $(CHECKS_BUILD)/eco_nets_short.txt \
+		> $(CHECKS_BUILD)/eco_nets_selftest.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  nets: .* not touched by the ECO: $$(tail -1 $(ECO_NETS))" $(CHECKS_BUILD)/eco_nets_selftest.log
+
 # GDS LAYERS OF A METAL-ONLY ECO
 # The ECO's GDS against its base's: every layer below Metal1 and from TopVia1 up identical, every cell of the top in
 # its place with its master. The table of layers, with the shapes of the changed ones, is written beside the log.
@@ -423,8 +440,8 @@ ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/$(TOP).v CHECK_DEF=$(ECO2_FINAL)/$(TO
 	CHECK_RTL="$(ECO2_RTL)" CHECK_DESIGN=$(ECO2_DESIGN) CHECK_INTERFACE=$(ECO2_TREE)/doc/interface.rst \
 	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml RTL_CHECKS_BENCHES="reset_tb eco1_tb" \
 	SPARES_USED=eco/eco2/spares_used.txt \
-	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS)
-ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-gds-layers check-gds-layers-selftest eco2-equivalence eco2-registers
+	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS) ECO_NETS=eco/eco2/nets.txt
+ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-eco-nets check-gds-layers check-gds-layers-selftest eco2-equivalence eco2-registers
 .PHONY: signoff-eco2 signoff-eco2-grade
 signoff: signoff-eco2 signoff-eco2-grade
 signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-tree

@@ -117,7 +117,10 @@ Proof that only metal changed
   ``gudgeon_133_eco2`` at 7.5 ns) keep ports, pins, pin order, outline,
   placement, base layers and clock tree frozen against 1.3.1's final layout,
   with no exception, and their goals hold cells added, removed, resized and
-  moved at 0 and nets rerouted at 4.
+  moved at 0 and nets rerouted at the 5 that the check counts.
+- The final DEF is compared with 1.3.1's (``make check-eco-nets``): equal
+  components, pins and supply nets, and only the four nets of this plan
+  (``eco/eco2/nets.txt``) with other pins or wiring.
 - The GDS of the ECO is compared with 1.3.1's layer by layer: every layer
   below Metal1, and TopVia1 and above, must be identical.
 - Equivalence: the ECO's netlist against the patched RTL and its synthesis.
