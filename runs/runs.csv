@@ -37,3 +37,6 @@ release-1.3,2026-12-25,0c78891,"fresh clone: make -k -j2 signoff (PASS gudgeon a
 fill-1.3.1,2026-12-25,5d96324,"working build from synthesis: Metal2 and Metal3 fill of every size from 1 to 5 um, ECO view the 1.3 fill; stage DEFs to the ECO equal 1.3's; Metal2 37.35%, Metal3 39.23%; fill timing +0.338 func, +0.838 shift at 7.5 ns",0.338,0.000,0.111,,,2404815,65390,own check
 drc-full-1.3.1,2026-12-25,5d96324,"the kit's whole deck (main, maximal, density, antenna) on the working GDS: 40 tables ended in 7,858 s; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
 release-1.3.1,2026-12-25,986f6c9,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133, 30 checks each, own checks at both periods), --release on gudgeon_133, handoff and read-back of both grades (DONE, 0 of 1,456 arcs apart)",0.351,0.000,0.105,0,0,2404815,65390,sign-off
+eco2-router-free,2026-12-25,79b8f7a,"ECO 2 metal-only stage as first written (committed in 6ea0315 with the fix), every net free in the router: 0 DRC, but 6 nets differ from the start (2 untouched nets lost a Via1)",0.345,0.000,0.106,,0,2404815,65390,stage extraction
+eco2-stage,2026-12-25,6ea0315,"ECO 2 metal-only stage with every other net held: 4 pins rewired (spare_regs_buf_0 used), 4 nets routed again, 0 DRC, 0 antenna; final DEF differs from 1.3.1's in those 4 nets",0.344,0.000,0.111,,0,2404815,65390,final stage extraction
+eco2-signoff-working,2026-12-25,d0acce7,"working build: sign-off of gudgeon_eco2 and gudgeon_133_eco2, 29 checks passed each, failed goals (nets_rerouted 5 against a bound of 4) and record (no rows); every own check passed",0.351,0.000,0.105,0,0,2404815,65390,sign-off
