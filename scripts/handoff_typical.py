@@ -45,8 +45,10 @@ def finish():
 
 
 os.makedirs(args.out, exist_ok=True)
+# Spare gates whose output is on no net; a spare that an ECO uses drives its net.
 with open(args.netlist) as file:
-    spare_gates = len(re.findall(r"^\s*sg13g2_(?!tie|sdf|df)\w+ spare_\w+ \(", file.read(), re.MULTILINE))
+    spare_gates = sum(1 for pins in re.findall(r"^\s*sg13g2_(?!tie|sdf|df)\w+ spare_\w+ \((.*?)\);", file.read(),
+                                                re.MULTILINE | re.DOTALL) if not re.search(r"\.[XY]\(", pins))
 modes = dict(item.split("=", 1) for item in args.sdc)
 for path in [args.netlist, args.spef, *modes.values()]:
     check(os.path.isfile(path), f"{path} exists")
