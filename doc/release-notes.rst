@@ -6,6 +6,172 @@ clone of it with build/ empty. The newest release comes first. Each section is
 kept as it was written while its release was current, so a later finding
 about an older release appears under the release that found it.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 17f993b: ECO 2 on the layout of release 1.3.1, made in
+the metal layers alone. A read of FILTER_SATURATED or VOXEL_SATURATED that
+the register file takes now clears the count by the same rule as a write, so
+a running block can be sampled without loss (interface specification,
+"Saturation counts", as ECO 2 patches it). Every cell keeps its master, place
+and orientation, no cell is added or removed, and only Metal1 to Metal5 and
+Via1 to Via4 change. The sources of 1.3.1 are unchanged: the ECO stands in
+``eco/eco2`` as patches to a copy of the sources, its plan in the ECO's plan
+("ECO 2: reads clear the saturation counts"), and ``make`` still builds
+1.3.1, which ``gudgeon`` and ``gudgeon_133`` keep signing off.
+
+From a fresh clone of 17f993b with build/ empty, the two layouts were built
+first (404 s), and then ``make -k -j2 signoff`` ran the four sign-offs with
+their own checks, while ``make drc-full`` ran the kit's deck on the same
+build's GDS of ECO 2 and ``--release`` on ``gudgeon_133_eco2`` started once the
+first sign-off had ended. With three sign-off runs and the deck at once the
+machine's 47 GB ran out, and the kernel killed the ``--release`` run and the
+``gudgeon_133_eco2`` run of ``make signoff`` (after 1,919 s). The rest ended as
+it should: SIGNOFF PASS for ``gudgeon`` and ``gudgeon_133`` (30 checks each)
+and for ``gudgeon_eco2`` (31, the frozen check and the goals included), and
+every own check of all four passed, those of ``gudgeon_133_eco2`` on the
+parasitics that its killed run had written. ``signoff run
+signoff/gudgeon_133_eco2.toml --release`` then ran alone in the same build,
+into the configuration's own folder: SIGNOFF PASS at the release bars (31
+checks, 1,989 s). ``make handoff`` built ECO 2's views. ``make
+handoff-readback`` failed on the typical read-back, whose script expected two
+warnings from each of 280 spare gates where 279 now have open outputs. With
+that script mended (63f95ba) it read both grades back with 0 of 1,456 arcs
+apart. The release's DEF of ECO 2 is the working build's byte for byte and its
+GDS the same but for date stamps, and the DEF of 1.3.1 from the same build is
+release 1.3.1's byte for byte. The kit's whole deck ran to its end on the
+release run's own GDS of ECO 2 (its SHA-256 recorded beside the run) in
+10,955 s: all 40 tables ended, the maximal one in 10,940 s, and the merged
+report holds 2,306 markers, the SRAMs' 2,304 offgrid pins and TM1.c and TM2.c
+alone (run record "Release 1.4").
+
+What changed
+~~~~~~~~~~~~
+
+- The change (``eco/eco2/1-rtl.patch``): the clear term of each count is the
+  request register of its address, ``req_taken``, in place of the write cycle.
+  The specification gives the outcome of each read that does not reach the
+  host (refused in compute reset, discarded, caught by ``rst_n``, cut off by
+  ``ring_rst_n``, made by a debugger), marks the counts RC, and the
+  integration notes give the software's rules (``2-spec.patch``). The model
+  predicts each read's value and the remainder (``3-model.patch``).
+- Review: one reviewer with the requirements, the specification change and
+  the plan found the change and its rewiring sound and six faults in the
+  checks, the stage and the documents, one of them medium (design review,
+  "Review of ECO 2").
+- Tests (``4-tests.patch``, ``5-checks.patch``): the counters' bench under the
+  new rule, with a read in an event cycle, reads at 0xFFFF with and without an
+  event, reads and writes back to back, reads refused and caught by ``rst_n``
+  and cut off by ``ring_rst_n``, 71 other addresses, and a new run that
+  samples both counts through three views while RUN is set and sums them to
+  the model's events. The RTL check of the counts follows the new rule. Six
+  hand-made mutants of the clear logic are each caught by the bench and the
+  RTL check.
+- The metal-only stage (``flow/eco_metal.tcl``) finds the count registers by
+  name, their fan-in and ``write_cycle`` by query, moves the two pins of the
+  clear logic on ``write_cycle`` to a spare ``buf_4`` of the register file's
+  group fed from the request register, and routes only the four touched nets,
+  with every other net held (record "ECO 2 layout").
+- Proof that only metal changed: the frozen check against 1.3.1's final
+  layout (ports, pins, pin order, outline, placement, base layers, clock tree,
+  no exception) with goals of 0 cells added, removed, resized and moved; the
+  GDS compared layer by layer (``make check-gds-layers``, which fails on a
+  moved cell); the final DEFs compared net by net (``make check-eco-nets``);
+  the spare check with the used spare listed; and equivalence of the final
+  netlist with the patched RTL (``make eco2-equivalence``) and, but for the
+  32 count registers, with 1.3.1's netlist (``make eco2-registers``).
+- ``make signoff`` signs off all four configurations, ``make handoff`` gives
+  the ECO's views and ``make drc-full`` runs the kit's deck on the ECO's GDS.
+  CI adds the lock and design of the ECO's configurations and the counters'
+  bench on the patched copy.
+
+The masks of the ECO, from the GDS comparison (shapes in 1.3.1 and 1.4):
+
+=========== ============ ============ =========== ============ ============
+layer       1.3.1        1.4          layer       1.3.1        1.4
+=========== ============ ============ =========== ============ ============
+Metal1      6,035,382    6,035,386    Via1        2,098,614    2,098,616
+Metal2      3,170,273    3,170,271    Via2        1,088,160    1,088,159
+Metal3      1,362,893    1,362,899    Via3        515,790      515,794
+Metal4      158,144      158,162      Via4        146,619      146,624
+Metal5      42,546       42,555
+Metal1 fill 52,371       52,370       Metal4 fill 117,598      117,573
+Metal2 fill 73,852       73,853       Metal5 fill 59,070       59,069
+Metal3 fill 54,607       54,606
+=========== ============ ============ =========== ============ ============
+
+Every other layer, Activ, GatPoly, Cont, NWell, the implants and TopVia1 and
+above among them, is identical, and so is every one of the 141,274 cell
+instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.3.1 (986f6c9)
+     - 1.4 (17f993b)
+   * - FILTER_SATURATED and VOXEL_SATURATED
+     - cleared by a write
+     - cleared by a read or a write
+   * - cells added, removed, resized, moved against 1.3.1
+     - 
+     - 0, 0, 0, 0 (spare cells in use: 1)
+   * - nets with other pins or wiring
+     - 
+     - 4 (the frozen check counts 5)
+   * - layers changed in the GDS
+     - 
+     - Metal1 to Metal5 with their fill, Via1 to Via4
+   * - sign-off setup at 8.5 / 7.5 ns, hold fast / slow
+     - +1.351 / +0.351, +0.105 / +0.305 ns
+     - the same
+   * - setup with the fill, slow: func / shift at 7.5 ns
+     - +0.338 / +0.838 ns
+     - +0.338 / +0.838 ns
+   * - power at 8.5 / 7.5 ns, IR drop
+     - 48.4 / 53.9 mW, 0.16 / 0.18%
+     - the same
+   * - wire length, vias
+     - 3,088,757 um, 485,141
+     - 3,089,000 um, 485,151
+   * - Metal1 to Metal5 density, global
+     - 42.02, 37.35, 39.23, 49.88, 48.04%
+     - 42.02, 37.35, 39.23, 49.88, 48.03%
+   * - coverage (lines, branches)
+     - 95.7 / 96.4%
+     - 95.7 / 96.5%
+   * - mutants, all / control
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+   * - CI on a fresh clone
+     - 1,010 s at fffbe42
+     - 969 s at 63f95ba (the deck's maximal table beside it)
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+Closed: reads clear the saturation counts; the change made in the metal
+layers alone with one spare buffer and shown so by the frozen check, the GDS
+and DEF comparisons and equivalence; the kit's deck on the release run's own
+GDS at the release commit.
+
+Open: sign-off's frozen check counts 5 nets rerouted where the DEFs differ in
+4, and the goal holds 5; the register file's spare group over its region's
+edge, which cost the ECO about 160 um of wire; a read refused while ``rst_n``
+is low is tested only with both counts at 0; the RTL check of the counts keys
+on the same request register as the RTL's clear; the two runs lost to the
+machine's memory in the release run were run again alone; and the items
+carried from 1.3.1.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.4 is rebuilt from a fresh clone of 17f993b with build/ empty by
+``make -k -j2 signoff``, which also rebuilds release 1.3.1's layout byte for
+byte, with ``--release`` and ``make drc-full`` run after it rather than beside
+it on a machine of 47 GB; its hand-off read-back needs the script of 63f95ba.
+
 Release 1.3.1
 -------------
 

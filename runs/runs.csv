@@ -40,3 +40,5 @@ release-1.3.1,2026-12-25,986f6c9,"fresh clone: make -k -j2 signoff (PASS gudgeon
 eco2-router-free,2026-12-25,79b8f7a,"ECO 2 metal-only stage as first written (committed in 6ea0315 with the fix), every net free in the router: 0 DRC, but 6 nets differ from the start (2 untouched nets lost a Via1)",0.345,0.000,0.106,,0,2404815,65390,stage extraction
 eco2-stage,2026-12-25,6ea0315,"ECO 2 metal-only stage with every other net held: 4 pins rewired (spare_regs_buf_0 used), 4 nets routed again, 0 DRC, 0 antenna; final DEF differs from 1.3.1's in those 4 nets",0.344,0.000,0.111,,0,2404815,65390,final stage extraction
 eco2-signoff-working,2026-12-25,d0acce7,"working build: sign-off of gudgeon_eco2 and gudgeon_133_eco2, 29 checks passed each, failed goals (nets_rerouted 5 against a bound of 4) and record (no rows); every own check passed",0.351,0.000,0.105,0,0,2404815,65390,sign-off
+release-1.4,2026-12-25,17f993b,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133 30 checks, gudgeon_eco2 31; gudgeon_133_eco2 killed by the OOM killer beside --release and the kit's deck, then --release alone PASS 31 checks); every own check of the four; handoff and read-back (DONE with the script of 63f95ba, 0 of 1,456 arcs apart)",0.351,0.000,0.105,0,0,2404815,65390,sign-off
+drc-full-1.4,2026-12-25,17f993b,"the kit's whole deck (main, maximal, density, antenna) on the release run's own GDS of ECO 2: 40 tables ended in 10,955 s; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck

@@ -10,25 +10,31 @@ volume that the DRAM controller streams through the voxel port.
 
 One RTL and one layout are signed off in two grades at the slow corner:
 `gudgeon` at 117.6 MHz (8.5 ns) and `gudgeon_133` at 133.3 MHz (7.5 ns).
+Release 1.4 is ECO 2 on that layout, made in the metal layers alone: a read of
+a saturation count clears it. It is signed off in the same two grades as
+`gudgeon_eco2` and `gudgeon_133_eco2`, and is the hand-off.
 
 <img src="runs/layout.png" alt="routed layout" width="300">
 
 The block is specified in the [plan and specification](doc/plan.rst) and the
 [interface specification](doc/interface.rst), chip integration starts from the
 [integration notes](doc/integration.rst), and the tests are in the
-[verification plan](doc/verification.rst). The
-[release notes](doc/release-notes.rst) describe releases 1.0 to 1.3.1.
+[verification plan](doc/verification.rst). ECO 2 changes the RTL, the
+specification, the integration notes, the model and the tests of that copy as
+patches in eco/eco2 (`make eco2-tree` writes the patched copy), and its
+[plan](doc/eco2.rst) gives the gates, pins and spare that it uses. The
+[release notes](doc/release-notes.rst) describe releases 1.0 to 1.4.
 
 ## Targets and results
 
-Figures of release 1.3.1 (commit 986f6c9), from its release run on a fresh
-clone (release-1.3.1 in runs/runs.csv). The layout before the metal fill is
-that of release 1.3, so sign-off's figures equal those of 1.3; the fill, the
-kit's full DRC deck and the tests are new.
+Figures of release 1.4 (commit 17f993b), ECO 2 on the layout of release
+1.3.1, from its release run on a fresh clone (release-1.4 in runs/runs.csv).
+The ECO changes four nets in the metal layers, so sign-off's timing, power
+and drop equal those of 1.3.1 to the last digit shown.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock `clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns (`gudgeon`), 7.5 ns (`gudgeon_133`) | setup slack +1.351 ns and +0.351 ns (+1.338 and +0.338 ns with the fill) | sign-off, own check |
+| compute clock `clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns (`gudgeon_eco2`), 7.5 ns (`gudgeon_133_eco2`) | setup slack +1.351 ns and +0.351 ns (+1.338 and +0.338 ns with the fill) | sign-off, own check |
 | setup with the fill, slow corner, `func` and `shift`, at 7.5 ns | ≥ 0.1 ns | +0.338 ns `func`, +0.838 ns `shift` | own check |
 | hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.305 ns slow, +0.105 ns fast (+0.111 ns with the fill) | sign-off, own check |
 | ring clock `ring_clk`, asynchronous | 40 ns | met | sign-off |
@@ -41,33 +47,34 @@ kit's full DRC deck and the tests are new.
 | outline | the 1.1 outline, 1.49 to 1.51 | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 | sign-off |
 | signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1 | as required; TopMetal2 unused | sign-off |
 | static IR drop | ≤ 3% per rail | 0.16% at 8.5 ns, 0.18% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
-| cells | about 30,000; at most 1.5 times the 60,000 planned | 54,047 logic cells (buffers and ties aside), 55,399 synthesized, 65,390 placed (406 of them spare) | sign-off |
+| cells | about 30,000; at most 1.5 times the 60,000 planned | 53,741 logic cells of the patched RTL's synthesis (55,266 synthesized), 65,390 placed as in 1.3.1 (406 spare, one of them in use) | sign-off |
+| metal-only change | no cell added, removed, resized or moved; base layers as 1.3.1 | 0, 0, 0, 0; only Metal1 to Metal5 and Via1 to Via4 differ in the GDS, 4 nets in the DEF | sign-off's frozen check, own checks |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended; 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
-| density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 37.35% (windows 33.2 to 40.4%), Metal3 39.23%, every layer within | the kit's density deck, own script |
-| coverage | 90% lines and branches | 95.7% lines, 96.4% branches | sign-off |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the release run's own GDS (maximal 10,940 s); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
+| density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 37.35% (windows 33.2 to 40.4%), Metal3 39.23%, every layer within | own script |
+| coverage | 90% lines and branches | 95.7% lines, 96.5% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off |
 
 ## Status
 
-Release 1.3.1 is signed off in both grades, with `--release` passing on
-`gudgeon_133`. It is the layout of release 1.3 with Metal2 and Metal3 filled
-to the kit's density rules. The RTL is frozen at 4cb5e39, and later functional
-changes can be made as ECOs on its routed database (Makefile, "ECO on the
-base"), with the spare cells held for a metal-only fix.
+Release 1.4 is ECO 2 on release 1.3.1, signed off in both grades
+(`gudgeon_eco2`, `gudgeon_133_eco2`) with `--release` passing on
+`gudgeon_133_eco2`, and is the hand-off. Release 1.3.1 is rebuilt by the same
+`make` and still signs off as `gudgeon` and `gudgeon_133`. A read of
+FILTER_SATURATED or VOXEL_SATURATED now clears the count, made with one spare
+buffer and four nets in the metal layers alone (record "ECO 2 layout").
 
-Closed in 1.3.1:
+Closed in 1.4:
 
-- Metal2 density 37.35% (33.90% in 1.3, kit's minimum 35%), Metal3 39.23%; fill timing unchanged within 16 ps.
-- The kit's full DRC deck, maximal rules and antenna included, run to its end on the release GDS (`make drc-full`).
-- Mutant survivors of 1.3 answered: 95 caught by the reset bench, 6, 17 and 106 argued with RTL checks that fail on them, 7 changes no signal.
-- The carry into the top slice of the filter output's rounding is reached (reset bench, case rounding_carry).
-- CI leaves the counters' 8.5 M-cycle stop run out of its mutant check and runs it once beside it (1,567 s to 1,010 s on a fresh clone).
-- Spare cells in a stage of their own, held through every stage (flops from the ECO stage on), counted on the final layout; a metal-only fix can give a spare flop a reset (plan, "Spare cells").
+- Reads clear the saturation counts, so a running block can be sampled without loss; the specification gives the outcome of every read that does not reach the host.
+- The change is metal-only: frozen check with no exception, GDS compared layer by layer, DEFs compared net by net, equivalence with the patched RTL and, but for the counts, with 1.3.1.
+- The kit's full deck runs on the release run's own GDS at the release commit.
 
 Open:
 
-- The register file's spare group stands over its region's edge (17 of 29 cells inside), kept with the 1.3 placement.
+- The register file's spare group stands over its region's edge (17 of 29 cells inside), which cost the ECO about 160 um of wire.
+- Sign-off's frozen check counts 5 nets rerouted where the DEFs differ in 4; the goal holds 5.
+- A read refused while `rst_n` is low is tested only with both counts at 0, since they are held at 0 then.
 - CI's mutant check without the stop run could count a mutant that only the stop run catches as a survivor; the present draw has none.
 - Placed paths near the 0.77 ns placement rule scatter between runs (met in sign-off).
 - At 7.5 ns the scan time holds only for a DRAM round trip within 360 ns.
@@ -93,11 +100,11 @@ The test command, which CI runs through `.ci/run`, is
 
 | target | runs |
 |---|---|
-| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run, which `make bench-long` runs once; placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks |
-| `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells) |
-| `make drc-full` | the kit's whole DRC deck on the final GDS, every table's markers and run time (several hours) |
-| `make handoff` | GDS, LEF, netlists, SPEF, SDC of both grades, Liberty models (build/handoff/) |
-| `make handoff-readback` | the views read back as a chip would, each grade against its sign-off run |
+| `make ci` | lock and design of all four configurations; bench, coverage and mutants of `gudgeon_133` without the counters' stop run, which `make bench-long` runs once; ECO 2's counters' bench on the patched copy (`make eco2-counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks |
+| `make -k -j2 signoff` | the layouts to GDS, 1.3.1's and ECO 2's, then sign-off of `gudgeon`, `gudgeon_133`, `gudgeon_eco2` and `gudgeon_133_eco2`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells; for the ECO also nets, GDS layers and equivalence) |
+| `make drc-full` | the kit's whole DRC deck on ECO 2's GDS, every table's markers and run time (several hours) |
+| `make handoff` | ECO 2's GDS, LEF, netlists, SPEF, SDC of both grades, Liberty models (build/handoff/) |
+| `make handoff-readback` | the views read back as a chip would, each grade against ECO 2's sign-off run |
 
 CI's coverage and mutant checks run on a copy of the grade's configuration
 without the stop run (8.5 M cycles, `make ci-config`), and `make signoff`
@@ -119,5 +126,6 @@ the tables for the documents are targets in the Makefile's sections.
 | scripts/ | own checks with their bad fixtures, hand-off and record scripts |
 | signoff/ | sign-off configurations and locked limits of both grades, feed points of the drop |
 | tb/ | self-checking testbench, saturation counters' bench, reset bench, bound RTL checks |
+| eco/ | ECO 2's patches to a copy of the sources, its used spares and nets |
 | tests/ | generated test vectors (tests/cases/), the review bench's make include |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
