@@ -7,6 +7,49 @@ TopMetal2 is left wholly to the chip. The block runs ``clk`` at 8.5 ns (7.5 ns
 in the 133 MHz grade) and ``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
 its seven SRAMs inside, so the chip sees one cell with no macros of its own.
 
+Release 1.4 and ECO 2
+---------------------
+
+Release 1.4 is ECO 2 on the layout of release 1.3.1, made in the metal layers
+alone, and is signed off at the same two periods. From it a read of a
+saturation count clears the count that it returns, as a write does:
+
+======= ================= ========= ============================================
+address name              access    content
+======= ================= ========= ============================================
+0x0004  FILTER_SATURATED  RC, W     bits 15:0: filtered samples sent on
+                                    ``frow_`` whose rounded result was
+                                    saturated to 16 bits; stops at 0xFFFF; any
+                                    read or write clears it
+0x0005  VOXEL_SATURATED   RC, W     bits 15:0: new values sent on ``vox_out``
+                                    whose 32-bit sum was saturated; stops at
+                                    0xFFFF; any read or write clears it
+======= ================= ========= ============================================
+
+While the count is below 0xFFFF and no write clears it, each event is then in
+exactly one read's value or in the count that remains, so software can sample
+the counts while RUN is set and add up what it reads. The count of one view is
+taken by one read of each count once the view has ended (RUN clear and STATUS
+showing the filter and the gather idle); no clearing write is needed. The
+interface specification (section "Saturation counts") gives the outcome of a
+read that does not reach the host. The reconstruction software must:
+
+- read each count once per sample and keep the sum itself, and never clear a
+  count with a write, which discards the events since the last read,
+- read each count within 65,534 clk cycles of the last read (557 us at 8.5 ns,
+  491 us at 7.5 ns) if it needs every event, since a count gains at most one a
+  cycle and stops at 0xFFFF. A value of 0xFFFF means that events may have been
+  missed,
+- leave 0x0004 and 0x0005 out of register dumps, debugger views and polling
+  tools unless the loss is accepted, because such a read clears the count and
+  its events never reach the software,
+- treat a read that gets no response, or a short one, across a ring reset as
+  a lost sample of unknown size, since the register file may have cleared the
+  count,
+- treat a compute reset as the end of a sample, since it clears both counts.
+  A read that meets one is answered 0xC2, or 0x82 with a valid value if the
+  answer had reached the ring side before the reset.
+
 Release 1.3 and the 133 MHz grade
 ---------------------------------
 

@@ -447,8 +447,10 @@ The checker turns the transfers at the ports into event cycles, as the ECO's
 section "Events" gives them. A flagged sample sent on ``frow_`` in cycle c is a
 filter event in cycle c + 1, and a saturated value on ``vox_out`` is a voxel
 event in its own cycle. With the table of section "Counters" this gives the
-count at the start of every cycle. A compute reset empties both lists, and a
-clear counts only the events from its own cycle on.
+count at the start of every cycle. A compute reset empties both lists. Every
+read or write of a counter that the register file performs clears it (since
+ECO 2, see below), and the count then holds only the events from the clear's
+own cycle on.
 
 Each read and clear is sent so that the cycle in which the register file
 performs it is known, and every read must return exactly the count at the start
@@ -476,46 +478,10 @@ met an event.
 Runs
 ~~~~
 
-======= ============================== =================================================
-run     case                           content
-======= ============================== =================================================
-rows    eco1_filter with eco1_mixed    A read, a read and a clear each in the cycle of a
-                                       filter event, reads of six neighbouring addresses
-                                       (0x0006, 0x0007, 0x000C, 0x0104, 0x1004, 0x8005),
-                                       a clear of VOXEL_SATURATED and writes to 0x0006,
-                                       0x0104 and ERROR, a clear in mid-view and a second
-                                       clear in an event cycle. Then ``ring_rst_n`` alone
-                                       for 2 ring cycles, and ``rst_n`` alone for 256
-                                       cycles while both count, released under a read
-                                       of FILTER_SATURATED, then both registers read
-                                       zero. After 20 voxel events both resets together
-                                       at their minimum lengths, released under a read of
-                                       VOXEL_SATURATED. The case then runs whole under
-                                       random back-pressure on every port and one stall
-                                       of 3,000 cycles on ``frow_ready``.
-voxel   eco1_voxel                     A read and a clear each in the cycle of a voxel
-                                       event, the neighbouring addresses, a clear of
-                                       FILTER_SATURATED, then the count held at 0xFFFF:
-                                       a read in an event cycle there, and a clear in an
-                                       event cycle at 0xFFFF.
-sparse  rv_saturate                    Sparse events of saturated planes: a read and a
-                                       clear in mid-view, then reads of both.
-stop    eco1_stop, 129 rows            A read after two rows and one in an event cycle,
-                                       the neighbouring addresses, reads every 8,192
-                                       events and 20 events below 0xFFFF, then reads 1
-                                       and 100 events past the stop and one in an event
-                                       cycle there, which must all return 0xFFFF. Then a
-                                       clear at 0xFFFF in an event cycle, and reads of
-                                       both after 50 more events.
-======= ============================== =================================================
-
-Every run ends with exact reads of both registers and the comparison with the
-model. The plusargs are ``+test=corner +cases=DIR +satcases=DIR`` with
-``+rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +seed=21``,
-``+gathercase=eco1_voxel +eco1=voxel +seed=22``, with the review cases
-``+gathercase=rv_saturate +eco1=sparse +seed=23``, and
-``+rowcase=eco1_stop +gathercase=none +eco1=stop +seed=24``, each with a
-watchdog.
+Until ECO 2 a read did not clear, and the runs of release 1.2 read each count
+many times on its way up. ECO 2 changed every run for its rule, and they are
+described in section "ECO 2 read-clear counts" below. The results that follow
+are those of release 1.2.
 
 The stop run is long. FILTER_SATURATED gains at most 512 a row and a row takes
 65,536 cycles at four lanes, so the stop needs 128 rows. The 129th row gives
@@ -525,7 +491,7 @@ cycles, 36 times the rows run.
 Results
 ~~~~~~~
 
-All four runs pass. The cycles and counts are from the runs themselves. The
+All four runs of release 1.2 passed. The cycles and counts are from the runs themselves. The
 runtimes of the first three are from a Verilator build of the patched copy with
 sign-off's options, one run at a time on a shared machine, and that of stop is
 from sign-off's coverage check of the base configuration, which ran it with
@@ -625,14 +591,236 @@ What is not covered
   read that the register file performs comes later and reads zero. RUN is clear
   until then, so no event can fall in between, but a read in the very first
   cycle after the reset is not made at the ports.
-- A read or clear of a counter caught by a reset of either domain is not
-  driven. The ringreset run covers that mechanism for a set register.
+- A read or clear of a counter caught by a reset of either domain was not
+  driven at release 1.2. ECO 2 adds reads caught by ``rst_n`` and cut off by
+  ``ring_rst_n``.
 - Under random back-pressure the counts are checked at the end of the rows run
   only. The accesses at a known cycle are all made without it, and the sparse
   run makes none in an event cycle.
 - The timing of a request rests on the ring handshake of release 1.1. A change
   there shows as failing reads, not as a silent pass.
 - The runs were not made on the ECO's netlists here.
+
+ECO 2 read-clear counts
+-----------------------
+
+ECO 2 makes every read of FILTER_SATURATED or VOXEL_SATURATED that the register
+file performs clear the count, as a write does, with the event of the read's
+own cycle kept in the count (interface specification, "Saturation counts"). The
+release bench and its cases run unchanged on the patched copy. The counters'
+testbench ``eco1_tb`` and the RTL check of the counts follow the new rule, and
+a fifth run samples both counts through three views.
+
+Testbench
+~~~~~~~~~
+
+The checker of ECO 1 is kept. What changed:
+
+- A read at a known cycle now moves the start of its count's window to its own
+  cycle, as a clear did before. Each read must still return exactly the events
+  from the last clear up to the start of its cycle, capped at 0xFFFF.
+- The values read since the last compute reset are summed. At the end of a run
+  in which a count was never written and never read at 0xFFFF, the sum plus the
+  count left must equal the model's total of events.
+- A read refused while ``rst_n`` is low, or cut by ``ring_rst_n`` before the node
+  launches it, leaves the window as it was. A read whose response is cut by
+  ``ring_rst_n`` moves the window to its planned cycle, because the register
+  file has taken it once the response has started. The next reads of both
+  counts show which happened.
+- A read caught by ``rst_n`` must be answered 0xC2, or 0x82 with the count of
+  its cycle, and both counts must read 0 after the reset.
+
+The case eco2_views (``model/gen_eco2_cases.py``, written to
+``tests/cases/eco2`` and committed with it) holds three filter rows built as
+eco1_filter's row and three gather views built as eco1_mixed's, over the
+windows x 0 to 4, 5 to 9 and 10 to 14, which do not overlap, so that each view
+reads only old values that the case placed. The generator runs the model's
+saturation_reads over each count's flags with one read after every row or view
+and stops unless reads_hold_every_event holds, so the case cannot reach the
+stop when it is sampled once a view. The model gives 810 of 1,536 filtered
+samples saturated (274, 267 and 269 a row) and 9,188 of 15,360 new values
+(3,083, 3,072 and 3,033 a view).
+
+Cases of the change
+~~~~~~~~~~~~~~~~~~~
+
+Every access below is made at a known cycle and compared with the count that
+the event lists give for that cycle, unless the table says otherwise.
+
+============================== ======= ===============================================
+case                           run     what is compared
+============================== ======= ===============================================
+read in a cycle with an event  rows,   the read's value, then a read straight after
+                               voxel,  it, which must count the event of the first
+                               stop    read's cycle (each access checks that its
+                                       event fell in its cycle)
+read at 0xFFFF with an event   voxel   0xFFFF after 65,735 events, then the next
+                                       read from the event of that cycle on
+read at 0xFFFF without one     stop    0xFFFF after 65,635 events with
+                                       ``frow_ready`` held low from before the read,
+                                       no event in its cycle, then the next read
+                                       from 0
+read and clearing write back   rows,   a read then a write, and a write then a read,
+to back                        voxel   each pair as consecutive requests
+reads of both counts in every  sample  88 reads of each count every 1,500 to 6,000
+view while RUN is set                  cycles, at least 2 in each of the three
+                                       views. The values plus the count left must
+                                       equal the model's 810 and 9,188.
+read refused during ``rst_n``  rows    0xC2 within 5 ring cycles of the last byte,
+                                       with ``rst_n`` still low, in four resets.
+                                       The counts then read 0 after the reset.
+read caught by ``rst_n``       rows    ``rst_n`` 3 cycles before, 3 cycles after and
+                                       40 cycles after the read's cycle, with a
+                                       non-zero count. 0xC2 or 0x82 with the count
+                                       of that cycle, then 0 in both counts.
+response cut off by            rows    VOXEL_SATURATED read with ``ring_rst_n``
+``ring_rst_n``                         after the request's last byte (no response,
+                                       not cleared) and after 3 bytes of the
+                                       response (cleared in its cycle), then reads
+                                       of both counts
+reads of every other address   rows,   71 other addresses (0x0000 to 0x003F but the
+unchanged                      voxel,  counts, kernel, unmapped and node ones)
+                               stop    between reads of both counts, with every
+                                       register that only the host writes read back
+                                       as written. The voxel and stop runs read the
+                                       six neighbours of ECO 1.
+============================== ======= ===============================================
+
+Runs
+~~~~
+
+The plusargs are ``+test=corner`` with ``+cases`` and ``+satcases`` set to the
+case folder, a watchdog and the following.
+
+======= ========================================================== ===============================================
+run     plusargs                                                   content
+======= ========================================================== ===============================================
+rows    ``+rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows   Reads and clears at known cycles, the map, the
+        +seed=21``                                                 two cut reads, three caught reads, ``rst_n``
+                                                                   alone and with ``ring_rst_n``, then the case
+                                                                   whole under back-pressure.
+voxel   ``+gathercase=eco1_voxel +eco1=voxel +seed=22``            Reads and clears at known cycles, then
+                                                                   VOXEL_SATURATED up to its stop and read there
+                                                                   in an event cycle, then a slower stream.
+sparse  ``+gathercase=rv_saturate +eco1=sparse +seed=23``          A read and a clear in mid-view with sparse
+                                                                   events.
+stop    ``+rowcase=eco1_stop +gathercase=none +eco1=stop           FILTER_SATURATED up to its stop with no read of
+        +seed=24``                                                 it on the way (VOXEL_SATURATED is read every
+                                                                   8,192 events), read at 0xFFFF in a quiet cycle,
+                                                                   then in an event cycle.
+sample  ``+rowcase=eco2_views +gathercase=eco2_views +eco1=sample  Both counts sampled through the three views.
+        +seed=25``
+======= ========================================================== ===============================================
+
+RTL check
+~~~~~~~~~
+
+The check of the counts in the RTL checks now clears a count on every request
+that the register file acknowledges at its address, read or write, and also
+requires a read of a count to return the count at the start of its cycle. It
+was seen to fail on a copy with the rule of ECO 1: the rows run with the checks
+bound stopped at its first read of a count with "saturation counts 0003 and
+0489, expected 0000 and 0489".
+
+Mutants
+~~~~~~~
+
+Six mutants of the clear logic were made by hand, each on a copy of the patched
+register file outside the sources, and run through the counters' testbench
+without and with the RTL checks.
+
+The runs are those above without the stop run, and the rows run again with
+the checks bound. Every mutant fails at least three of the four runs and the
+RTL check.
+
+===================================== =========================== ============================================
+mutant                                runs that fail (mismatches) first failure
+===================================== =========================== ============================================
+rule of ECO 1 (write_cycle)           rows 13, voxel 6, sample    rows: read in an event cycle reads 0x0A, 7
+                                      17, sparse 1; check         expected. Check: 0x0003 for 0x0000.
+no address compare (any request       rows 11, voxel 2, sample    rows: VOXEL_SATURATED reads 0 before the map,
+clears both)                          16, sparse 2; check         0x561 expected
+a read clears the other count too     rows 9, voxel 1, sample     as the one above in rows, sample and sparse,
+                                      16, sparse 2; check         and at the end of the voxel run
+a read clear drops its cycle's event  rows 1, voxel 5, sample 3;  rows: the read after a read in an event
+                                      check                       cycle is one short (8 for 9)
+clear a cycle early (on the request)  rows 20, voxel 11, sample   rows: the first read gives 0 for 3
+                                      16, sparse 3; check
+clear a cycle late (registered)       rows 3, voxel 8, sample 3;  rows: the read after a read in an event
+                                      check                       cycle is one short (8 for 9)
+===================================== =========================== ============================================
+
+The sparse run, which makes no access in an event cycle, passes the two
+mutants that only lose the event of the read's cycle, and the other runs catch
+both. No mutant survives, so none needs an argument.
+
+Results
+~~~~~~~
+
+All five runs pass. The first table is from the simulator on the patched
+copy at 8.5 ns, one run at a time with two threads on a shared machine, the
+stop run beside the mutant runs. The sum is that of the values read since the
+last reset plus the count left, against the model's events.
+
+======= ========= ============== ============ ========================== =======
+run     cycles    known cycle    of them in   sum (model)                runtime
+                  accesses       an event
+                                 cycle
+======= ========= ============== ============ ========================== =======
+rows    260,644   39             3            257 and 3,076 (the same)   17 s
+voxel   98,039    16             4            not taken, both written    5 s
+sparse  209,981   6              0            0 and not taken (written)  11 s
+stop    8,539,494 15             1            not taken (0xFFFF) and 0   390 s
+sample  418,241   176            0            810 and 9,188 (the same)   28 s
+======= ========= ============== ============ ========================== =======
+
+In the rows run the read caught 3 cycles before its cycle and the one caught
+3 cycles after were answered 0xC2, and the one caught 40 cycles after was
+answered 0x82 with its count (21). Four reads during ``rst_n`` were refused
+with 0xC2, and both cut reads behaved as the table of the specification gives.
+
+The same runs pass with the RTL checks bound, together with the release
+bench's seven runs and the reset bench's two (``make check-rtl`` pointed at the
+patched copy and ``signoff/gudgeon_eco2.toml``, with ``eco1_tb`` and
+``reset_tb`` named): RTL CHECKS PASS, with 32 checks bound in every run.
+
+Sign-off's bench check of ``gudgeon_133_eco2`` (7.5 ns) passes the release
+bench unchanged, 11 of 11 items in 60 s. Its coverage check runs the five
+counters' runs with the rest and passes, 3 of 3 items in 820 s at two jobs on
+a shared machine. The counters' runs there take these CPU times in the
+coverage build, one thread each:
+
+======= ========= ========
+run     cycles    CPU time
+======= ========= ========
+rows    271,652   7.2 s
+voxel   97,698    2.6 s
+sparse  210,350   6.0 s
+stop    8,546,834 253.9 s
+sample  425,813   15.0 s
+======= ========= ========
+
+The coverage check gives lines 95.7% (2,201 of 2,300) and branches 96.5%
+(1,086 of 1,125). Sign-off's mutant check of the same configuration, run with
+the coverage check, passes in 2,845 s at two jobs: 27 of 30 caught over all
+modules and 18 of 20 in control logic. Its draw has no mutant in the counts'
+logic, which is why the hand mutants above were made. Its five survivors (6,
+7, 17, 96 and 106) are those of release 1.1 above.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- A read refused while only the compute side of the handshake is in reset
+  after ``ring_rst_n`` is not driven. A request cannot reach the node in the few
+  ring cycles before the compute side is ready again.
+- A read by a debugger is an ordinary read at the ports and is not a case of
+  its own.
+- FILTER_SATURATED is read at 0xFFFF only in a quiet cycle, and VOXEL_SATURATED
+  only in an event cycle, because each case reaches the stop once.
+- The sum over the run is checked in the sample run (both counts) and the rows
+  run. The voxel, sparse and stop runs write a count or read it at 0xFFFF.
+- The runs were not made on the ECO's netlists here, and only the 133 MHz
+  grade's configuration ran coverage and mutants.
 
 Runs left out of CI
 -------------------

@@ -518,3 +518,34 @@ def view_counts(matrix, window):
                 counts.passes += int(hits > 0)
         lower = upper
     return counts
+
+
+# SATURATION COUNTS
+
+COUNT_STOP = 0xFFFF
+
+
+def saturation_reads(events, reads, writes=()):
+    # events[c] is set where a sample or value is counted in cycle c, and reads
+    # and writes hold the cycles in which the register file performs one at the address
+    reads = set(reads)
+    clears = reads | set(writes)
+    assert all(0 <= cycle < len(events) for cycle in clears)
+    count = 0
+    values = []
+    for cycle, event in enumerate(events):
+        if cycle in reads:
+            values.append(count)
+        if cycle in clears:
+            count = 1 if event else 0
+        elif event and count < COUNT_STOP:
+            count += 1
+    return values, count
+
+
+# With reads alone, every event lies in one read's value or in the count left,
+# which holds only while the count stays below its stop.
+def reads_hold_every_event(event_total, values, remaining):
+    if COUNT_STOP in values or remaining == COUNT_STOP:
+        raise ValueError("a count stood at 0xFFFF, so events may have gone uncounted")
+    return sum(values) + remaining == event_total

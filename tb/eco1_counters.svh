@@ -14,11 +14,21 @@
     bit          eco1_checked = 0;
     bit          scenario_done = 0;
 
-    // Event cycles since the last compute reset, and the cycle of the last clearing
-    // write for each counter. Only events at or after that cycle are counted.
+    // Event cycles since the last compute reset, and the cycle of the last read or write
+    // that cleared each counter. Only events at or after that cycle are counted.
     int ev_cyc   [0:1][0:EVENTS_MAX-1];
     int ev_n     [0:1] = '{0, 0};
     int ev_from  [0:1] = '{0, 0};
+
+    // values read since the last compute reset, for the sum over the run
+    longint read_sum [0:1] = '{0, 0};
+    int     reads_n [0:1] = '{0, 0};
+    bit     written [0:1] = '{0, 0};
+    bit     read_stop [0:1] = '{0, 0};
+    int     view_reads [0:1][0:VIEW_MAX-1];
+    int     refused_reads = 0;
+    int     caught_reads = 0;
+    int     cut_reads = 0;
     int exact_accesses = 0;
     real closest_edge = 100.0;          // ns between a launch edge and the nearest clk edge
     int event_accesses = 0;
@@ -152,6 +162,10 @@
     always @(negedge rst_n) begin
         ev_n = '{0, 0};
         ev_from = '{0, 0};
+        read_sum = '{0, 0};
+        reads_n = '{0, 0};
+        written = '{0, 0};
+        read_stop = '{0, 0};
     end
 
     // RING TIMING
@@ -258,6 +272,24 @@
                                what, sat_name(which), value, cycle, expected, ev_n[which], ev_from[which]));
     endtask
 
+    // the gather view whose values are on vox_out now
+    function automatic int current_view();
+        int view;
+        view = 0;
+        while (view + 1 < n_views && view + 1 < VIEW_MAX && vx_out_idx >= view_start[view + 1])
+            view++;
+        return view;
+    endfunction
+
+    task automatic note_read(int which, logic [31:0] value);
+        read_sum[which] += value;
+        reads_n[which]++;
+        if (value == 32'hFFFF)
+            read_stop[which] = 1;
+        if (n_views > 0)
+            view_reads[which][current_view()]++;
+    endtask
+
     task automatic sat_access(int which, bit clear, string what, input int planned = -2);
         bit          got;
         logic [7:0]  response;
@@ -287,10 +319,13 @@
             mismatch($sformatf("eco1 %s: the request launched next to a clk edge", what));
             return;
         end
-        if (clear)
-            ev_from[which] = cycle;
-        else
+        if (clear) begin
+            written[which] = 1;
+        end else begin
             check_count(which, cycle, value, what);
+            note_read(which, value);
+        end
+        ev_from[which] = cycle;
     endtask
 
     task automatic read_both(string what);
@@ -405,6 +440,24 @@
             @(negedge clk);
     endtask
 
+    // A read while rst_n is low, with the ring lock held. The compute side of the
+    // handshake is in reset, so the node refuses it at once and the register file never
+    // sees it.
+    task automatic refused_read(int which);
+        bit got;
+        fill_request(8'h00, OP_READ, sat_address(which), 32'h0);
+        ring_txn(8, 200, got);
+        if (!got || rx_len != 8 || rx_buf[1] !== OP_READ_REFUSED)
+            mismatch($sformatf("eco1: read of %s during rst_n answered %02h after %0d bytes", sat_name(which),
+                               got ? rx_buf[1] : 8'h00, got ? rx_len : 0));
+        else if (rx_start_cyc - pkt_end_cyc > 5)
+            mismatch($sformatf("eco1: read of %s during rst_n refused %0d ring cycles after its last byte",
+                               sat_name(which), rx_start_cyc - pkt_end_cyc));
+        if (rst_n !== 1'b0)
+            mismatch("eco1: rst_n ended before the refused read was answered");
+        refused_reads++;
+    endtask
+
     // rst_n alone for its minimum length, or with ring_rst_n for its minimum
     task automatic count_reset(bit with_ring, int first_read);
         ring_acquire();
@@ -416,6 +469,8 @@
         else
             compute_reset_assert();
         ring_idle(2);
+        if (!with_ring)
+            refused_read(1 - first_read);
         release_with_count_read(first_read);
         wait_compute_ready();
         ring_release();
@@ -424,6 +479,154 @@
         if (ev_n[SAT_FILTER] != 0 || ev_n[SAT_VOXEL] != 0)
             mismatch("eco1: events before RUN was set again");
         program_phase0();
+    endtask
+
+    // rst_n falls offset cycles after the cycle in which a read of a count is planned.
+    // The read is refused, or answered with the count of that cycle if the answer had
+    // reached the ring side, and both counts read 0 after the reset in either case.
+    task automatic caught_read(int which, int offset);
+        bit          got;
+        logic [7:0]  response;
+        logic [31:0] value;
+        int          planned, cycle;
+        logic [31:0] expected;
+        ring_acquire();
+        wait_clear_launch(planned);
+        if (planned < 0) begin
+            mismatch("eco1: no ring edge clear of clk for the read caught by rst_n");
+            ring_release();
+            return;
+        end
+        fork
+            timed_request(OP_READ, sat_address(which), 32'h0, got, response, value, cycle);
+            begin
+                while (cyc < planned + offset)
+                    @(negedge clk);
+                expected = count_at(which, planned);
+                compute_reset_assert();
+            end
+        join
+        if (!got)
+            mismatch($sformatf("eco1: no response to the read of %s caught by rst_n", sat_name(which)));
+        else if (!(response === OP_READ_REFUSED || (response === OP_READ_DONE && value === expected)))
+            mismatch($sformatf("eco1: read of %s caught by rst_n %0d cycles after cycle %0d answered %02h %08h, count %08h",
+                               sat_name(which), offset, planned, response, value, expected));
+        else
+            $display("BENCH eco1: read of %s caught by rst_n %0d cycles after its cycle answered %02h %08h, count %0d",
+                     sat_name(which), offset, response, value, expected);
+        if (expected == 0)
+            mismatch($sformatf("eco1: %s was 0 when its read was caught by rst_n", sat_name(which)));
+        caught_reads++;
+        ring_idle(2);
+        refused_read(which);
+        release_with_count_read(1 - which);
+        wait_compute_ready();
+        ring_release();
+        sat_access(which, 0, "after a read caught by rst_n");
+        sat_access(1 - which, 0, "after a read caught by rst_n");
+        if (ev_n[SAT_FILTER] != 0 || ev_n[SAT_VOXEL] != 0)
+            mismatch("eco1: events before RUN was set again");
+        program_phase0();
+    endtask
+
+    // A read whose run is cut by ring_rst_n: before the node launches it (just after its
+    // last byte), or while the response is being sent. Only the second clears the count,
+    // in the cycle planned for the read, which the next reads of both counts show.
+    task automatic ring_cut_read(int which, bit after_take);
+        int planned, start_count, launch_edge;
+        ring_acquire();
+        wait_clear_launch(planned);
+        if (planned < 0) begin
+            mismatch("eco1: no ring edge clear of clk for the read cut by ring_rst_n");
+            ring_release();
+            return;
+        end
+        start_count = rx_count;
+        fill_request(8'h00, OP_READ, sat_address(which), 32'h0);
+        for (int i = 0; i < 8; i++) begin
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data = tx_buf[i];
+        end
+        pkt_end_cyc = ring_cyc;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        if (!after_take) begin
+            pulse_ring_reset(2);
+        end else begin
+            for (int t = 0; t < 40 && rx_fill < 3; t++)
+                @(negedge ring_clk);
+            if (rx_fill < 3)
+                mismatch($sformatf("eco1: no response to the read of %s to cut", sat_name(which)));
+            pulse_ring_reset(2);
+            launch_edge = (pkt_end_cyc + 2) % 256;
+            if (!clear_of_clk(ring_rise_time[launch_edge], EDGE_MARGIN) || ring_rise_cyc[launch_edge] + 4 != planned)
+                mismatch($sformatf("eco1: the read of %s to cut was not performed in cycle %0d", sat_name(which),
+                                   planned));
+            if (count_at(which, planned) == 0)
+                mismatch($sformatf("eco1: %s was 0 when its read was cut", sat_name(which)));
+            ev_from[which] = planned;
+        end
+        ring_idle(4);
+        if (rx_count != start_count && rx_len >= 8)
+            mismatch($sformatf("eco1: the read of %s cut by ring_rst_n got a whole response", sat_name(which)));
+        $display("BENCH eco1: read of %s cut by ring_rst_n %s, %0d bytes of its response seen", sat_name(which),
+                 after_take ? "in its response" : "before its launch", rx_count != start_count ? rx_len : 0);
+        cut_reads++;
+        wait_compute_ready();
+        ring_release();
+        read_both(after_take ? "after a response cut by ring_rst_n" : "after a request cut by ring_rst_n");
+    endtask
+
+    // Holds frow_ready low from the next cycle on, so that no filter event can fall in
+    // the cycle of the request.
+    task automatic quiet_filter_access(int which, string what);
+        int planned;
+        frow_stall_from = cyc + 1;
+        frow_stall_until = cyc + 1_000_000;
+        ring_acquire();
+        wait_clear_launch(planned);
+        frow_stall_until = planned + 2;
+        sat_access(which, 0, what, planned);
+        if (event_in(SAT_FILTER, planned))
+            mismatch($sformatf("eco1 %s: filter event in cycle %0d of the request", what, planned));
+    endtask
+
+    // Every other address of the register file's map, the unmapped and node addresses
+    // around it, between reads of both counts at known cycles, which must show that no
+    // read of them cleared a count. Registers that only the host changes read back as
+    // written.
+    function automatic bit host_register(logic [15:0] address);
+        return address != A_STATUS && address != A_ERROR && address != A_ROW_COMMIT
+            && address != A_GATHER_COMMIT;
+    endfunction
+
+    task automatic read_map(string what);
+        logic [15:0] others [$];
+        logic [31:0] value;
+        read_both({what, ", before the map"});
+        for (int address = 0; address < 'h40; address++)
+            if (address != A_FILTER_SATURATED && address != A_VOXEL_SATURATED)
+                others.push_back(address);
+        others.push_back(16'h0104);
+        others.push_back(16'h1000);
+        others.push_back(16'h11FF);
+        others.push_back(16'h8004);
+        others.push_back(16'h8005);
+        others.push_back(16'hFEFF);
+        others.push_back(A_RING_STATUS);
+        others.push_back(16'hFF04);
+        others.push_back(16'hFF05);
+        foreach (others[i]) begin
+            reg_read(others[i], value);
+            if (others[i] < 'h40 && host_register(others[i]) && value !== shadow_now[others[i]])
+                mismatch($sformatf("eco1 %s: register %04h reads %08h, written %08h", what, others[i], value,
+                                   shadow_now[others[i]]));
+            if (others[i] >= 'h40 && others[i] != A_RING_STATUS && value !== 32'h0)
+                mismatch($sformatf("eco1 %s: register %04h reads %08h, expected 0", what, others[i], value));
+        end
+        read_both({what, ", after the map"});
+        $display("BENCH eco1: %0d other addresses read between reads of the counts (%s)", others.size(), what);
     endtask
 
     // SCENARIOS
@@ -444,22 +647,29 @@
     task automatic filter_accesses();
         sat_access(SAT_FILTER, 0, "mid-view");
         filter_event_access(SAT_FILTER, 0, "read in an event cycle");
-        read_neighbours();
+        sat_access(SAT_FILTER, 0, "after a read in an event cycle");
+        read_map("mid-view");
         filter_event_access(SAT_FILTER, 1, "clear in an event cycle");
+        sat_access(SAT_FILTER, 0, "after a clear in an event cycle");
         sat_access(SAT_VOXEL, 1, "clear of the other counter");
         reg_write(16'h0006, 32'hFFFF_FFFF);
         reg_write(16'h0104, 32'hFFFF_FFFF);
         reg_write(A_ERROR, 32'h0);
         sat_access(SAT_FILTER, 0, "after writes elsewhere");
         wait_events(ev_n[SAT_FILTER] + 10, 0);
-        sat_access(SAT_FILTER, 1, "clear in mid-view");
+        sat_access(SAT_FILTER, 0, "read before a clear");
+        sat_access(SAT_FILTER, 1, "clear after a read");
+        wait_events(ev_n[SAT_FILTER] + 3, 0);
+        sat_access(SAT_FILTER, 1, "clear before a read");
+        sat_access(SAT_FILTER, 0, "read after a clear");
         filter_event_access(SAT_FILTER, 1, "second clear in an event cycle");
         wait_events(ev_n[SAT_FILTER] + 5, 0);
         read_both("mid-view");
     endtask
 
-    // Accesses at known cycles, then resets while both count, then the whole case again
-    // under stalls, which the final reads count from the last reset.
+    // Accesses at known cycles, reads cut by ring_rst_n and caught by rst_n while both
+    // count, then the whole case again under stalls, which the final reads count from the
+    // last reset.
     task automatic scenario_rows();
         wait_events(3, 0);
         filter_accesses();
@@ -469,53 +679,66 @@
         wait_compute_ready();
         ring_release();
         read_both("after ring_rst_n alone");
+        wait_events(0, ev_n[SAT_VOXEL] + 5);
+        ring_cut_read(SAT_VOXEL, 0);
+        wait_events(0, ev_n[SAT_VOXEL] + 5);
+        ring_cut_read(SAT_VOXEL, 1);
         wait_events(ev_n[SAT_FILTER] + 2, ev_n[SAT_VOXEL] + 2);
+        caught_read(SAT_FILTER, -3);
+        wait_events(0, 20);
+        caught_read(SAT_VOXEL, 3);
+        wait_events(0, 20);
+        caught_read(SAT_VOXEL, 40);
+        wait_events(0, 20);
         count_reset(0, SAT_FILTER);
         wait_events(0, 20);
         count_reset(1, SAT_VOXEL);
         start_stalls();
     endtask
 
+    // VOXEL_SATURATED read and cleared at known cycles, then taken up to its stop, read
+    // there in an event cycle, and read again with fewer values in flight.
     task automatic scenario_voxel();
         wait_events(0, 1000);
         sat_access(SAT_VOXEL, 0, "mid-view");
         voxel_event_access(SAT_VOXEL, 0, "read in an event cycle");
-        read_neighbours();
+        sat_access(SAT_VOXEL, 0, "after a read in an event cycle");
+        sat_access(SAT_VOXEL, 0, "read before a clear");
+        sat_access(SAT_VOXEL, 1, "clear after a read");
+        sat_access(SAT_VOXEL, 0, "read after a clear");
         voxel_event_access(SAT_VOXEL, 1, "clear in an event cycle");
+        sat_access(SAT_VOXEL, 0, "after a clear in an event cycle");
         sat_access(SAT_FILTER, 1, "clear of the other counter");
         sat_access(SAT_VOXEL, 0, "after a clear of the other counter");
         while (count_at(SAT_VOXEL, cyc) < 32'hFFFF)
             @(negedge clk);
         wait_events(0, ev_n[SAT_VOXEL] + 200);
         voxel_event_access(SAT_VOXEL, 0, "read at 0xFFFF in an event cycle");
+        vox_rt = 400;
+        sat_access(SAT_VOXEL, 0, "after the read at 0xFFFF");
         read_neighbours();
-        voxel_event_access(SAT_VOXEL, 1, "clear at 0xFFFF in an event cycle");
         wait_events(0, ev_n[SAT_VOXEL] + 100);
-        sat_access(SAT_VOXEL, 0, "after the clear at 0xFFFF");
+        voxel_event_access(SAT_VOXEL, 1, "clear in an event cycle after the stop");
+        wait_events(0, ev_n[SAT_VOXEL] + 20);
+        sat_access(SAT_VOXEL, 0, "after the clear");
     endtask
 
-    // FILTER_SATURATED up to its stop in steps of 16 rows, then held there while
-    // further events come, and cleared at 0xFFFF in an event cycle.
+    // FILTER_SATURATED up to its stop in steps of 16 rows with no read of it on the way,
+    // because a read would clear it, then read at 0xFFFF in a cycle with no event and
+    // again in an event cycle.
     task automatic scenario_stop();
-        wait_events(1024, 0);
-        sat_access(SAT_FILTER, 0, "after two rows");
-        filter_event_access(SAT_FILTER, 0, "read in an event cycle");
-        read_neighbours();
         for (int events = 8192; events < 32'hFFFF; events += 8192) begin
             wait_events(events, 0);
-            sat_access(SAT_FILTER, 0, "on the way up");
+            sat_access(SAT_VOXEL, 0, "while FILTER_SATURATED climbs");
         end
-        wait_events(32'hFFFF - 20, 0);
-        sat_access(SAT_FILTER, 0, "just below 0xFFFF");
-        wait_events(32'hFFFF + 1, 0);
-        sat_access(SAT_FILTER, 0, "one event past 0xFFFF");
-        wait_events(32'hFFFF + 100, 0);
-        sat_access(SAT_FILTER, 0, "100 events past 0xFFFF");
-        filter_event_access(SAT_FILTER, 0, "read at 0xFFFF in an event cycle");
         read_neighbours();
-        filter_event_access(SAT_FILTER, 1, "clear at 0xFFFF in an event cycle");
+        wait_events(32'hFFFF + 100, 0);
+        quiet_filter_access(SAT_FILTER, "read at 0xFFFF in a quiet cycle");
+        sat_access(SAT_FILTER, 0, "after the read at 0xFFFF");
+        filter_event_access(SAT_FILTER, 0, "read in an event cycle after the stop");
+        sat_access(SAT_FILTER, 0, "after a read in an event cycle");
         wait_events(ev_n[SAT_FILTER] + 50, 0);
-        read_both("after the clear at 0xFFFF");
+        read_both("after the reads at 0xFFFF");
     endtask
 
     task automatic scenario_sparse();
@@ -534,8 +757,43 @@
         end
     endtask
 
+    // Both counts read in turn at known cycles every 1,500 to 6,000 cycles while RUN is
+    // set, through every view, as software that samples a running block would.
+    task automatic scenario_sample();
+        for (int n = 0; ; n++) begin
+            wait_cycles(1500 + (n * 2741) % 4500);
+            read_both("sampling");
+        end
+    endtask
+
+    // With reads alone and below the stop, the values read plus the count left hold every
+    // event of the model's flags.
+    task automatic sum_check(int which, int expected);
+        int remaining;
+        remaining = count_at(which, cyc + 2);
+        if (written[which] || read_stop[which] || remaining == 32'hFFFF) begin
+            $display("BENCH eco1 %s: no sum over the run, %s", sat_name(which),
+                     written[which] ? "the count was written" : "the count reached 0xFFFF");
+            if (eco1_scenario == "sample")
+                mismatch($sformatf("eco1: the sum of %s cannot be taken", sat_name(which)));
+            return;
+        end
+        $display("BENCH eco1 %s: %0d reads sum to %0d, %0d left, %0d events in the model", sat_name(which),
+                 reads_n[which], read_sum[which], remaining, expected);
+        if (read_sum[which] + remaining != expected)
+            mismatch($sformatf("eco1: %0d reads of %s sum to %0d with %0d left, the model gives %0d events",
+                               reads_n[which], sat_name(which), read_sum[which], remaining, expected));
+        if (eco1_scenario == "sample")
+            for (int view = 0; view < n_views && view < VIEW_MAX; view++) begin
+                $display("BENCH eco1 %s: %0d reads in view %0d", sat_name(which), view_reads[which][view], view);
+                if (view_reads[which][view] < 2)
+                    mismatch($sformatf("eco1: %0d reads of %s in view %0d", view_reads[which][view],
+                                       sat_name(which), view));
+            end
+    endtask
+
     task automatic final_count_check();
-        if (!scenario_done && eco1_scenario != "count")
+        if (!scenario_done && eco1_scenario != "count" && eco1_scenario != "sample")
             mismatch($sformatf("eco1: the streams ended before scenario %s was done", eco1_scenario));
         read_both("at the end");
         for (int which = 0; which < 2; which++) begin
@@ -548,9 +806,12 @@
             if (ev_n[which] != expected)
                 mismatch($sformatf("eco1: %0d %s events seen at the ports, the model gives %0d", ev_n[which],
                                    sat_name(which), expected));
+            sum_check(which, expected);
         end
         $display("BENCH eco1: %0d accesses at a known cycle, %0d of them in an event cycle, launch edges %0.3f ns or more from clk",
                  exact_accesses, event_accesses, closest_edge);
+        $display("BENCH eco1: %0d reads refused in rst_n, %0d caught by rst_n, %0d cut by ring_rst_n", refused_reads,
+                 caught_reads, cut_reads);
         eco1_checked = 1;
     endtask
 
@@ -568,6 +829,7 @@
                     "sparse": scenario_sparse();
                     "stop":   scenario_stop();
                     "count":  scenario_count();
+                    "sample": scenario_sample();
                     default: begin
                         mismatch($sformatf("eco1: unknown scenario %s", eco1_scenario));
                         finish_bench();
