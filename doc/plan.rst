@@ -224,6 +224,32 @@ Kernel writes and CONFIG writes are accepted only while the filter is stopped:
 run enable clear, the intake idle, no full buffer and the output FIFO empty.
 Any other such write is refused and sets error REFUSED.
 
+Zero taps (release 1.5, changes P1 and P8 of the record "Power of release
+1.4"). A kernel is zero over much of its length (h[128] to h[511] in the
+workload), and a zero tap adds nothing, so the filter neither reads nor
+multiplies it:
+
+- A map of 512 bits, one a kernel word, is set where the word was last written
+  as zero since ``rst_n``, and cleared by ``rst_n``. A row's kernel read of a
+  word marked zero is not made (the SRAM's enables stay low), and the tap
+  registers take zero in its place: a flag follows each read, made or left
+  out, to the kernel port's output register and masks it. The kernel that the
+  SRAM keeps through ``rst_n`` is read in full until it is written again. The
+  fill after a kernel load reads every word, zero or not.
+- A lane whose tap is zero does not load its byte products, tap-byte products
+  and product. While its stage holds a zero tap, a stage's registers keep their
+  last values, which are don't-care: a flag for each stage marks them, the next
+  stage's gate stays closed, and the accumulator reads the flagged product as
+  zero through a mask. The accumulator loads a zero product only where the sum
+  would change: at a group's first product and while a carry is pending into
+  its high half. Its value, and so the hold registers and the output, are the
+  same in every cycle as with every product loaded.
+
+The RTL checks compare the accumulator of every lane in every cycle with a
+copy that loads every product, the kernel word taken by the tap registers with
+a copy of the SRAM from which every read is made, and the product that each
+lane accumulates with the sample times the tap.
+
 Gather
 ------
 

@@ -17,6 +17,24 @@ module filter_lane (
     output wire        hold_negative_out
 );
 
+    // ZERO TAPS (power change P1)
+    // A zero tap makes a zero product. Its stages are not loaded: the stage
+    // registers keep their last values, a flag per stage marks them, and the
+    // accumulator takes a flagged product as zero. The accumulator itself
+    // loads a zero product only where that changes it: at the first product
+    // of a group, and with a carry pending into the high half.
+    wire tap_zero = ~|tap;
+    reg  partial_zero;
+    reg  pair_zero;
+    reg  product_zero;
+    reg  acc_carry;
+
+    always @(posedge clk) begin
+        if (partial_enable) partial_zero <= tap_zero;
+        if (pair_enable)    pair_zero <= partial_zero;
+        if (product_enable) product_zero <= pair_zero;
+    end
+
     // CLOCK GATES
     wire partial_clk;
     wire pair_clk;
@@ -26,28 +44,28 @@ module filter_lane (
 
     clock_gate u_partial_gate (
         .clk         (clk),
-        .enable      (partial_enable),
+        .enable      (partial_enable & ~tap_zero),
         .test_enable (scan_en),
         .gated_clk   (partial_clk)
     );
 
     clock_gate u_pair_gate (
         .clk         (clk),
-        .enable      (pair_enable),
+        .enable      (pair_enable & ~partial_zero),
         .test_enable (scan_en),
         .gated_clk   (pair_clk)
     );
 
     clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (product_enable),
+        .enable      (product_enable & ~pair_zero),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
 
     clock_gate u_acc_gate (
         .clk         (clk),
-        .enable      (acc_enable),
+        .enable      (acc_enable & (~product_zero | acc_first | acc_carry)),
         .test_enable (scan_en),
         .gated_clk   (acc_clk)
     );
@@ -103,15 +121,15 @@ module filter_lane (
     // The first product of a group replaces the sum at the end of the cycle,
     // which keeps the wide fan-out of acc_first off the start of the adders.
     reg  [20:0] acc_low;
-    reg         acc_carry;
     reg  [19:0] acc_high;
 
-    wire [19:0] product_high = {{9{product[31]}}, product[31:21]};
-    wire [21:0] low_sum = {1'b0, acc_low} + {1'b0, product[20:0]};
+    wire [31:0] product_used = product & {32{~product_zero}};
+    wire [19:0] product_high = {{9{product_used[31]}}, product_used[31:21]};
+    wire [21:0] low_sum = {1'b0, acc_low} + {1'b0, product_used[20:0]};
     wire [19:0] high_sum = acc_high + product_high + {19'd0, acc_carry};
 
     always @(posedge acc_clk) begin
-        acc_low   <= acc_first ? product[20:0] : low_sum[20:0];
+        acc_low   <= acc_first ? product_used[20:0] : low_sum[20:0];
         acc_carry <= ~acc_first & low_sum[21];
         acc_high  <= acc_first ? product_high : high_sum;
     end

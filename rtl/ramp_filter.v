@@ -203,11 +203,42 @@ module ramp_filter #(
         end
     end
 
+    // KNOWN ZERO TAPS (power change P8)
+    // One bit a kernel word: set where the word was last written as zero since
+    // rst_n. A row's kernel read of such a word is not made; its tap is zero.
+    // rst_n clears the map, so the kernel that the SRAM keeps through a reset
+    // is read in full until it is written again. Each group of 16 bits loads
+    // through a gate of its own, open only for a kernel write into the group.
+    reg [511:0] kernel_zero;
+
+    genvar m;
+    generate
+        for (m = 0; m < 32; m = m + 1) begin : g_zero_map
+            wire map_clk;
+
+            clock_gate u_map_gate (
+                .clk         (clk),
+                .enable      (kwr_valid & (kwr_addr[8:4] == m)),
+                .test_enable (scan_en),
+                .gated_clk   (map_clk)
+            );
+
+            always @(posedge map_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    kernel_zero[16*m +: 16] <= 16'd0;
+                end else begin
+                    kernel_zero[16*m + kwr_addr[3:0]] <= (kwr_data == 16'd0);
+                end
+            end
+        end
+    endgenerate
+
     // KERNEL PORT
     wire [9:0] read_step = (read_up | (read_addr == 10'd0)) ? read_addr + 10'd1 : read_addr - 10'd1;
     wire [9:0] read_start = issue_last_group ? IDLE_LANES[9:0] : group_kernel;
     wire [9:0] read_next = issue_first ? read_start : read_step;
     wire [9:0] fill_addr = FILL_BASE[9:0] + {7'd0, fill_count};
+    wire       read_known_zero = ~read_next[9] & kernel_zero[read_next[8:0]];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,8 +268,8 @@ module ramp_filter #(
                 kern_ren  <= 1'b0;
                 read_addr <= {1'b0, kwr_addr};
             end else if (issue_valid) begin
-                kern_men  <= ~read_next[9];
-                kern_ren  <= ~read_next[9];
+                kern_men  <= ~read_next[9] & ~kernel_zero[read_next[8:0]];
+                kern_ren  <= ~read_next[9] & ~kernel_zero[read_next[8:0]];
                 read_addr <= read_next;
                 read_up   <= issue_first ? issue_last_group : (read_up | (read_addr == 10'd0));
             end else if (fill_busy) begin
@@ -255,6 +286,32 @@ module ramp_filter #(
     always @(posedge clk) begin
         kern_din <= kwr_data;
     end
+
+    // A read left out leaves the SRAM's output on an older word. read_skip
+    // marks the cycle of such a read, and dout_zero the cycles in which the
+    // kernel port's output register holds that read's place: from two cycles
+    // after it until the next read, made or left out. A write leaves the
+    // output as it is, and so does rst_n, which therefore clears neither flag.
+    reg read_skip;
+    reg skip_latest;
+    reg dout_zero;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_skip <= 1'b0;
+        end else begin
+            read_skip <= ~kwr_valid & issue_valid & read_known_zero;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_skip | (kern_men & kern_ren)) begin
+            skip_latest <= read_skip;
+        end
+        dout_zero <= skip_latest;
+    end
+
+    wire [15:0] kernel_word = kern_dout & {16{~dout_zero}};
 
     assign kern_addr = read_addr[8:0];
 
@@ -406,7 +463,7 @@ module ramp_filter #(
     );
 
     always @(posedge chain_clk) begin
-        kernel_tap <= kern_dout;
+        kernel_tap <= kernel_word;
     end
 
     assign taps[15:0] = kernel_tap;
@@ -425,7 +482,7 @@ module ramp_filter #(
             );
 
             always @(posedge fill_clk) begin
-                fill <= kern_dout;
+                fill <= kernel_word;
             end
 
             always @(posedge chain_clk) begin

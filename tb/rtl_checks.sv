@@ -46,8 +46,9 @@ module check_filter_last_group (
 endmodule
 
 // filter_lane: the product that a lane accumulates is the sample times the tap that it
-// took three cycles earlier, with each stage of the product loaded in the cycles
-// between, so the accumulate enable runs with the split product.
+// took three cycles earlier, with each stage of the product valid in the cycles
+// between, so the accumulate enable runs with the split product. A zero tap's
+// stages are not loaded (P1): the lane accumulates its flagged product as zero.
 module check_lane_product (
     input wire        clk,
     input wire [15:0] sample,
@@ -78,6 +79,75 @@ module check_lane_product (
         partial_loaded = partial_enable;
         if (partial_enable)
             partial_expected = 32'($signed({1'b0, sample}) * $signed(tap));
+    end
+endmodule
+
+// filter_lane: the split accumulator holds in every cycle the value that it held
+// before zero taps were skipped (P1): a shadow copy loads the accumulated product
+// in every cycle of acc_enable, as the lane did, and the lane's low half, carry
+// and high half must equal it whenever the shadow has loaded since the start.
+module check_lane_accumulator (
+    input wire        clk,
+    input wire        acc_enable,
+    input wire        acc_first,
+    input wire [31:0] product_used,
+    input wire [20:0] acc_low,
+    input wire        acc_carry,
+    input wire [19:0] acc_high
+);
+    bit        started = 0;
+    bit [20:0] low;
+    bit        carry;
+    bit [19:0] high;
+    bit [21:0] low_sum;
+    bit [19:0] product_high;
+    initial $display("BENCH RTL check in %m: accumulator as with every product loaded");
+    always @(posedge clk) begin
+        if (started && {acc_low, acc_carry, acc_high} !== {low, carry, high})
+            $fatal(1, "accumulator %06h/%b/%05h, expected %06h/%b/%05h", acc_low, acc_carry, acc_high, low, carry, high);
+        if (acc_enable) begin
+            product_high = {{9{product_used[31]}}, product_used[31:21]};
+            low_sum = {1'b0, low} + {1'b0, product_used[20:0]};
+            started = started | acc_first;
+            if (acc_first) begin
+                low = product_used[20:0];
+                carry = 0;
+                high = product_high;
+            end else begin
+                high = high + product_high + {19'd0, carry};
+                low = low_sum[20:0];
+                carry = low_sum[21];
+            end
+        end
+    end
+endmodule
+
+// ramp_filter: the kernel word that the tap registers take equals, in every cycle,
+// the output register of a kernel SRAM from which every row read is made (P8):
+// a shadow kernel takes the SRAM's writes, and the shadow output register follows
+// each read made or left out. Words that were never written are not compared.
+module check_kernel_word (
+    input wire        clk,
+    input wire        kern_men,
+    input wire        kern_wen,
+    input wire        kern_ren,
+    input wire [8:0]  kern_addr,
+    input wire [15:0] kern_din,
+    input wire        read_skip,
+    input wire [15:0] kernel_word
+);
+    logic [15:0] kernel [512];
+    logic [15:0] word_out = 'x;
+    logic [15:0] output_reg = 'x;
+    initial $display("BENCH RTL check in %m: kernel word as with every row read made");
+    always @(posedge clk) begin
+        if (!$isunknown(output_reg) && kernel_word !== output_reg)
+            $fatal(1, "kernel word %04h, expected %04h", kernel_word, output_reg);
+        output_reg = word_out;
+        if ((kern_men && kern_ren) || read_skip)
+            word_out = kernel[kern_addr];
+        if (kern_men && kern_wen)
+            kernel[kern_addr] = kern_din;
     end
 endmodule
 
@@ -1140,7 +1210,28 @@ bind filter_lane check_lane_product u_check_product (
     .pair_enable    (pair_enable),
     .product_enable (product_enable),
     .acc_enable     (acc_enable),
-    .product        (product)
+    .product        (product_used)
+);
+
+bind ramp_filter check_kernel_word u_check_kernel_word (
+    .clk         (clk),
+    .kern_men    (kern_men),
+    .kern_wen    (kern_wen),
+    .kern_ren    (kern_ren),
+    .kern_addr   (kern_addr),
+    .kern_din    (kern_din),
+    .read_skip   (read_skip),
+    .kernel_word (kernel_word)
+);
+
+bind filter_lane check_lane_accumulator u_check_accumulator (
+    .clk          (clk),
+    .acc_enable   (acc_enable),
+    .acc_first    (acc_first),
+    .product_used (product_used),
+    .acc_low      (acc_low),
+    .acc_carry    (acc_carry),
+    .acc_high     (acc_high)
 );
 
 bind gudgeon check_filter_stop u_check_filter_stop (
