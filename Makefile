@@ -546,6 +546,47 @@ clock-tree-table: | $(BUILD)
 		--out $(abspath $(BUILD))/clock_tree --run '$(call layout_stage,{script})' \
 		$(if $(CLOCK_TREE_NAME),--doc doc/plan.rst --name $(CLOCK_TREE_NAME))
 
+# POWER TABLES
+# Where sign-off's power goes: by group, unit, clock gate, register, net and clock tree level, from sign-off folders of
+# one layout (several give a column each) and that layout's DEF. POWER_PROBE adds the SRAM access and lane tables.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_DEF ?= $(FINAL)/$(TOP).def
+POWER_PROBE ?=
+POWER_BUILD := $(abspath $(BUILD))/power
+.PHONY: power-table power-table-selftest
+power-table: | $(BUILD)
+	mkdir -p $(POWER_BUILD)
+	python3 scripts/power_breakdown.py $(foreach run,$(POWER_RUN),--run $(run)) --def $(POWER_DEF) --cts flow/cts.tcl \
+		$(if $(POWER_PROBE),--probe $(POWER_PROBE)) --registers $(POWER_BUILD)/registers.tsv --out $(POWER_BUILD)/power.rst
+
+# Copies of the first run's folder, each with one fault, must be refused for it: instances.tsv cut short, report.json
+# without power_mw, a DEF that the report does not list, and a probe log without a port's line.
+POWER_SELFTEST := $(POWER_BUILD)/selftest
+POWER_FIRST := $(firstword $(POWER_RUN))
+power-table-selftest: | $(BUILD)
+	rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)/short/power $(POWER_SELFTEST)/figure/power
+	head -n 100000 $(POWER_FIRST)/power/instances.tsv > $(POWER_SELFTEST)/short/power/instances.tsv
+	cp $(POWER_FIRST)/report.json $(POWER_SELFTEST)/short/
+	cp $(POWER_FIRST)/power/instances.tsv $(POWER_SELFTEST)/figure/power/
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["figures"]["power_mw"]; json.dump(r, open(sys.argv[2], "w"))' \
+		$(POWER_FIRST)/report.json $(POWER_SELFTEST)/figure/report.json
+	head -c 1000000 $(POWER_DEF) > $(POWER_SELFTEST)/cut.def
+	grep -v "^POWER PROBE port u_kernel_ram" $(or $(POWER_PROBE),$(POWER_BUILD)/probe.log) > $(POWER_SELFTEST)/probe.log
+	python3 scripts/power_breakdown.py --run $(POWER_SELFTEST)/short --def $(POWER_DEF) --cts flow/cts.tcl \
+		--out $(POWER_SELFTEST)/short.rst > $(POWER_SELFTEST)/short.log 2>&1; test $$? -eq 1
+	grep -q "short/power/instances.tsv adds up to .* mW against power_mw" $(POWER_SELFTEST)/short.log
+	python3 scripts/power_breakdown.py --run $(POWER_SELFTEST)/figure --def $(POWER_DEF) --cts flow/cts.tcl \
+		--out $(POWER_SELFTEST)/figure.rst > $(POWER_SELFTEST)/figure.log 2>&1; test $$? -eq 1
+	grep -q "figure/report.json has no figure power_mw" $(POWER_SELFTEST)/figure.log
+	python3 scripts/power_breakdown.py --run $(POWER_FIRST) --def $(POWER_SELFTEST)/cut.def --cts flow/cts.tcl \
+		--out $(POWER_SELFTEST)/cut.rst > $(POWER_SELFTEST)/cut.log 2>&1; test $$? -eq 1
+	grep -q "cut.def is not among the layouts that .* lists" $(POWER_SELFTEST)/cut.log
+	python3 scripts/power_breakdown.py --run $(POWER_FIRST) --def $(POWER_DEF) --cts flow/cts.tcl \
+		--probe $(POWER_SELFTEST)/probe.log --out $(POWER_SELFTEST)/probe.rst > $(POWER_SELFTEST)/probe.log.out 2>&1; test $$? -eq 1
+	grep -q "probe.log lacks the probe's counts of port u_kernel_ram.A" $(POWER_SELFTEST)/probe.log.out
+	rm -rf $(POWER_SELFTEST)/short $(POWER_SELFTEST)/figure $(POWER_SELFTEST)/cut.def
+	@echo "the power tables refuse the short instance list, the report without power_mw, the cut DEF and the probe log without a port"
+
 # CONTINUOUS INTEGRATION
 # The lock of both configurations; the grade's design, bench, coverage and mutants, and its long runs once; the flow
 # through placement at 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare
