@@ -387,6 +387,19 @@ bench-own: | $(BUILD)
 		> $(BUILD)/bench/workload.log 2>&1 || { tail -20 $(BUILD)/bench/workload.log; exit 1; }
 	tail -2 $(BUILD)/bench/workload.log
 
+# POWER PROBE
+# The workload run of the bench on the RTL with tb/power_probe.sv bound in, which counts the SRAM accesses that the
+# function needs against those made, and the filter lanes' zero operands (make power-table POWER_PROBE=...).
+.PHONY: power-probe
+power-probe: | $(BUILD)
+	mkdir -p $(POWER_BUILD)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["bench"]["inc"]] + d["bench"]["files"]))' > $(POWER_BUILD)/files.f
+	for file in tb/power_probe.sv $(KIT_MODELS); do echo $$file; done >> $(POWER_BUILD)/files.f
+	$(call simulate,$(POWER_BUILD)/files.f,$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$(shell python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=workload ")))')) \
+		> $(POWER_BUILD)/probe.log 2>&1 || { tail -20 $(POWER_BUILD)/probe.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_BUILD)/probe.log && ! grep -Eq '$(simulate_errors)' $(POWER_BUILD)/probe.log
+	grep "^POWER PROBE" $(POWER_BUILD)/probe.log
+
 # SIGN-OFF
 # One layout, built at the faster grade's 7.5 ns, is signed off twice: as gudgeon against the specification's limits
 # at 8.5 ns, and as gudgeon_133 against the grade's at 7.5 ns. The grade's configuration reads a copy of design.json
