@@ -125,7 +125,7 @@ the tables for the documents are targets in the Makefile's sections.
 | runs/ | table of runs, run records and the layout picture |
 | scripts/ | own checks with their bad fixtures, hand-off and record scripts |
 | signoff/ | sign-off configurations and locked limits of both grades, feed points of the drop |
-| tb/ | self-checking testbench, saturation counters' bench, reset bench, bound RTL checks |
+| tb/ | self-checking testbench, saturation counters' bench, reset bench, bound RTL checks, power probe |
 | eco/ | ECO 2's patches to a copy of the sources, its used spares and nets |
 | tests/ | generated test vectors (tests/cases/), the review bench's make include |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
