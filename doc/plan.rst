@@ -183,7 +183,9 @@ Ping-pong buffers
 
 Each row buffer is free, filling (intake), full, or filtering. The intake owns
 port B of both buffers and port A of the buffer it fills; the filter owns port A
-of the buffer it filters. Each full buffer carries the row's view-start flag,
+of the buffer it filters. A full buffer that waits while the other is filtered
+is not read (release 1.5, change P11 of the record "Power of release 1.4"):
+the filter's read names its buffer. Each full buffer carries the row's view-start flag,
 which the filter passes to ``frow_first``. Buffers are handed over in order.
 
 Ramp filter
@@ -235,7 +237,15 @@ multiplies it:
   registers take zero in its place: a flag follows each read, made or left
   out, to the kernel port's output register and masks it. The kernel that the
   SRAM keeps through ``rst_n`` is read in full until it is written again. The
-  fill after a kernel load reads every word, zero or not.
+  fill after a kernel load reads every word, zero or not. The map is read one
+  slot ahead, at the address of the group's next read, and a group's first
+  read is always made.
+- A row buffer read is left out where the taps of its slot and of the three
+  slots before it are all known zero, since the four lanes that use the sample
+  then all have a zero tap; the first three slots of a group always read,
+  because lanes 1 to 3 start a group on the fill taps. The sample register and
+  the lanes' copies of it are not loaded for such a read, and hold don't-care
+  values until the next sample that is read.
 - A lane whose tap is zero does not load its byte products, tap-byte products
   and product. While its stage holds a zero tap, a stage's registers keep their
   last values, which are don't-care: a flag for each stage marks them, the next
@@ -248,7 +258,8 @@ multiplies it:
 The RTL checks compare the accumulator of every lane in every cycle with a
 copy that loads every product, the kernel word taken by the tap registers with
 a copy of the SRAM from which every read is made, and the product that each
-lane accumulates with the sample times the tap.
+lane accumulates with the sample times the tap, and they check that every lane
+has a zero tap where it meets the sample of a row read left out.
 
 Gather
 ------

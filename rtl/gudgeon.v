@@ -132,6 +132,7 @@ module gudgeon #(
     wire        filt_done;
     wire        filt_a_ren;
     wire [8:0]  filt_a_addr;
+    wire        filt_a_buffer;
 
     // KERNEL SRAM
     wire        kern_men;
@@ -284,7 +285,8 @@ module gudgeon #(
         .filt_take     (filt_take),
         .filt_done     (filt_done),
         .filt_a_ren    (filt_a_ren),
-        .filt_a_addr   (filt_a_addr)
+        .filt_a_addr   (filt_a_addr),
+        .filt_a_buffer (filt_a_buffer)
     );
 
     // RAMP FILTER
@@ -303,6 +305,7 @@ module gudgeon #(
         .filt_done   (filt_done),
         .filt_a_ren  (filt_a_ren),
         .filt_a_addr (filt_a_addr),
+        .filt_a_buffer (filt_a_buffer),
         .ram0_a_dout (ram0_a_dout),
         .ram1_a_dout (ram1_a_dout),
         .kern_men    (kern_men),

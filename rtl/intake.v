@@ -45,7 +45,8 @@ module intake (
     input  wire        filt_take,
     input  wire        filt_done,
     input  wire        filt_a_ren,
-    input  wire [8:0]  filt_a_addr
+    input  wire [8:0]  filt_a_addr,
+    input  wire        filt_a_buffer
 );
 
     localparam RX_IDLE = 2'd0;
@@ -372,16 +373,17 @@ module intake (
 
     // PORT A
     // The filling buffer is read by the sweep. A full or filtering buffer
-    // follows the filter, so a read issued with filt_take is not lost.
+    // follows the filter, so a read issued with filt_take is not lost; of the
+    // two, only the buffer that the filter's read names is read (P11).
     wire fill0   = buffer_state[0] == BUF_FILLING;
     wire fill1   = buffer_state[1] == BUF_FILLING;
     wire filter0 = buffer_state[0][1];
     wire filter1 = buffer_state[1][1];
 
-    assign ram0_a_ren  = fill0 ? sweep_read_en : (filter0 & filt_a_ren);
+    assign ram0_a_ren  = fill0 ? sweep_read_en : (filter0 & filt_a_ren & ~filt_a_buffer);
     assign ram0_a_men  = ram0_a_ren;
     assign ram0_a_addr = fill0 ? sweep_read_addr : filt_a_addr;
-    assign ram1_a_ren  = fill1 ? sweep_read_en : (filter1 & filt_a_ren);
+    assign ram1_a_ren  = fill1 ? sweep_read_en : (filter1 & filt_a_ren & filt_a_buffer);
     assign ram1_a_men  = ram1_a_ren;
     assign ram1_a_addr = fill1 ? sweep_read_addr : filt_a_addr;
 

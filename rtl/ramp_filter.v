@@ -14,6 +14,7 @@ module ramp_filter #(
     output reg         filt_done,
     output wire        filt_a_ren,
     output wire [8:0]  filt_a_addr,
+    output wire        filt_a_buffer,
     input  wire [15:0] ram0_a_dout,
     input  wire [15:0] ram1_a_dout,
     output reg         kern_men,
@@ -178,8 +179,9 @@ module ramp_filter #(
         end
     end
 
-    assign filt_a_ren = issue_valid;
+    assign filt_a_ren = issue_valid & ~row_skip;
     assign filt_a_addr = issue_addr;
+    assign filt_a_buffer = issue_buffer;
 
     // KERNEL FILL AFTER A LOAD
     wire fill_start = kernel_dirty & ~fill_busy & ~kwr_valid & ~row_open & ~issue_valid;
@@ -238,7 +240,40 @@ module ramp_filter #(
     wire [9:0] read_start = issue_last_group ? IDLE_LANES[9:0] : group_kernel;
     wire [9:0] read_next = issue_first ? read_start : read_step;
     wire [9:0] fill_addr = FILL_BASE[9:0] + {7'd0, fill_count};
-    wire       read_known_zero = ~read_next[9] & kernel_zero[read_next[8:0]];
+
+    // The map is read one slot ahead, at the address that the next slot of
+    // the group reads, so that the row buffer's read can be left out in the
+    // slot's own cycle. A group's first slot reads in any case.
+    wire       ahead_up = issue_first ? issue_last_group : (read_up | (read_addr == 10'd0));
+    wire [9:0] ahead_addr = (ahead_up | (read_next == 10'd0)) ? read_next + 10'd1 : read_next - 10'd1;
+    reg        ahead_zero;
+    wire       slot_zero = ~issue_first & ahead_zero;
+
+    // A row read is left out where the taps of this slot and of the three
+    // before it are all known zero: the four lanes that meet the sample then
+    // all have a zero tap. The first three slots of a group read, since lanes
+    // 1 to 3 start it on the fill taps.
+    reg  [3:1] zero_history;
+    wire       row_skip = issue_valid & slot_zero & (&zero_history) & (issue_addr <= 9'd508);
+    reg        skip_read;
+    reg        skip_return;
+    reg        skip_operand;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead_zero   <= 1'b0;
+            zero_history <= 3'd0;
+            skip_read    <= 1'b0;
+            skip_return  <= 1'b0;
+            skip_operand <= 1'b0;
+        end else begin
+            ahead_zero   <= ~ahead_addr[9] & kernel_zero[ahead_addr[8:0]];
+            zero_history <= {zero_history[2:1], issue_valid & slot_zero};
+            skip_read    <= row_skip;
+            skip_return  <= skip_read;
+            skip_operand <= skip_return;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,8 +303,8 @@ module ramp_filter #(
                 kern_ren  <= 1'b0;
                 read_addr <= {1'b0, kwr_addr};
             end else if (issue_valid) begin
-                kern_men  <= ~read_next[9] & ~kernel_zero[read_next[8:0]];
-                kern_ren  <= ~read_next[9] & ~kernel_zero[read_next[8:0]];
+                kern_men  <= ~read_next[9] & ~slot_zero;
+                kern_ren  <= ~read_next[9] & ~slot_zero;
                 read_addr <= read_next;
                 read_up   <= issue_first ? issue_last_group : (read_up | (read_addr == 10'd0));
             end else if (fill_busy) begin
@@ -300,7 +335,7 @@ module ramp_filter #(
         if (!rst_n) begin
             read_skip <= 1'b0;
         end else begin
-            read_skip <= ~kwr_valid & issue_valid & read_known_zero;
+            read_skip <= ~kwr_valid & issue_valid & ~read_next[9] & slot_zero;
         end
     end
 
@@ -437,7 +472,7 @@ module ramp_filter #(
 
     clock_gate u_sample_gate (
         .clk         (clk),
-        .enable      (return_row),
+        .enable      (return_row & ~skip_return),
         .test_enable (scan_en),
         .gated_clk   (sample_clk)
     );
@@ -504,6 +539,17 @@ module ramp_filter #(
     wire                hold_shift = ~hold_empty & out_room;
     wire                transfer = acc_full & hold_empty;
 
+    // The lanes' copies of a sample whose row read was left out are not
+    // loaded: every lane meets it with a zero tap (P8).
+    wire copy_clk;
+
+    clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (operand_row & ~skip_operand),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
     generate
         for (j = 0; j < LANES; j = j + 1) begin : g_lane
             wire factor_active = ~(factor_last_group & (j < IDLE_LANES));
@@ -515,7 +561,7 @@ module ramp_filter #(
             // broadcast's fan-out out of the multiplier's cycle.
             reg [15:0] lane_sample;
 
-            always @(posedge chain_clk) begin
+            always @(posedge copy_clk) begin
                 lane_sample <= sample;
             end
 

@@ -151,6 +151,26 @@ module check_kernel_word (
     end
 endmodule
 
+// ramp_filter: a row read that is left out (P8) meets only zero taps: four cycles
+// after it, when its sample would be the lanes' factor, every lane's tap is zero.
+module check_row_skip #(
+    parameter LANES = 4
+) (
+    input wire                clk,
+    input wire                issue_valid,
+    input wire                filt_a_ren,
+    input wire                factor_row,
+    input wire [16*LANES-1:0] taps
+);
+    bit [4:1] skipped = 0;
+    initial $display("BENCH RTL check in %m: row reads left out meet only zero taps");
+    always @(posedge clk) begin
+        if (skipped[4] && factor_row && taps != 0)
+            $fatal(1, "sample of a row read left out meets taps %h", taps);
+        skipped = {skipped[3:1], issue_valid && !filt_a_ren};
+    end
+endmodule
+
 // gudgeon: while the register file takes the filter as stopped for kernel and CONFIG
 // writes, no row buffer is filtering and the lanes hold no operand, factor, partial
 // product, product, sum or held result.
@@ -1222,6 +1242,14 @@ bind ramp_filter check_kernel_word u_check_kernel_word (
     .kern_din    (kern_din),
     .read_skip   (read_skip),
     .kernel_word (kernel_word)
+);
+
+bind ramp_filter check_row_skip #(.LANES(LANES)) u_check_row_skip (
+    .clk         (clk),
+    .issue_valid (issue_valid),
+    .filt_a_ren  (filt_a_ren),
+    .factor_row  (factor_row),
+    .taps        (taps)
 );
 
 bind filter_lane check_lane_accumulator u_check_accumulator (
