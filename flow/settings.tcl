@@ -76,9 +76,10 @@ set spare_groups {
 set spare_tie_fanout 8               ;# the kit's default fanout limit
 set spare_clearance 20.0             ;# least distance from a spare cell to an SRAM
 set spare_neighbours 20              ;# most of the registers nearest a spare cell are its unit's
-# The stage places a group by the register at its place alone, so the register file's group of the release 1.3
-# layout stands over its region's edge beside the gather, with 17 of its 29 cells inside. That layout is kept.
-set spare_region_exceptions {regs 17}
+# Groups whose cells may lie partly outside their unit's region, with the count that must lie inside. None since
+# release 1.5: the stage tests the whole block of a group, where release 1.3's layout tested its centre alone and left
+# the register file's group over its region's edge (17 of its 29 cells inside).
+set spare_region_exceptions {}
 
 # PARASITICS
 # Resistance as sign-off extracts it: wires at the kit's target sheet resistance (the extraction rules' values at

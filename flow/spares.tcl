@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SPARE CELLS
 # A group is placed at the register of its slice nearest the slice's centre that keeps the group clear of the SRAMs
-# and has mostly its own unit's registers round it. A part is cut into slices of equal count along its longer side.
+# and has mostly its own unit's registers round every part of its block. A part is cut into slices of equal count along its longer side.
 set macros {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -43,7 +43,7 @@ proc unit_share {x y unit} {
     return [expr {double($own) / $spare_neighbours}]
 }
 
-proc spare_place {part slice slices reach} {
+proc spare_place {part slice slices reach half_width half_height} {
     global registers
     set members [lmap register $registers {expr {[string match $part.* [lindex $register 0]] ? $register : [continue]}}]
     if {![llength $members]} {
@@ -67,9 +67,22 @@ proc spare_place {part slice slices reach} {
     set candidates [lmap member $members {
         list [expr {hypot([lindex $member 2] - $x, [lindex $member 3] - $y)}] [lindex $member 2] [lindex $member 3]
     }]
+    # The whole block of the group must lie in the unit's region: its centre, corners and edge midpoints each have
+    # mostly the unit's registers round them.
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance cx cy
-        if {[macro_distance $cx $cy] >= $reach && [unit_share $cx $cy $unit] > 0.5} {
+        if {[macro_distance $cx $cy] < $reach} continue
+        set inside 1
+        foreach dx {0 -1 1} {
+            foreach dy {0 -1 1} {
+                if {[unit_share [expr {$cx + $dx * $half_width}] [expr {$cy + $dy * $half_height}] $unit] <= 0.5} {
+                    set inside 0
+                    break
+                }
+            }
+            if {!$inside} break
+        }
+        if {$inside} {
             return [list $cx $cy]
         }
     }
@@ -147,7 +160,7 @@ foreach {group part slice slices} $spare_groups {
     set rows [expr {int(ceil($width / (30.0 * $dbu)))}]
     set row_width [expr {$width / $rows + $widest}]
     set reach [expr {$spare_clearance * $dbu + hypot($row_width / 2, $rows * $dbu_row / 2) + 10 * $dbu}]
-    lassign [spare_place $part $slice $slices $reach] x y
+    lassign [spare_place $part $slice $slices $reach [expr {$row_width / 2}] [expr {$rows * $dbu_row / 2}]] x y
     set row [expr {max(0, int(($y - [$core yMin]) / $dbu_row) - $rows / 2)}]
     set left [expr {[$core xMin] + ((int($x - $row_width / 2) - [$core xMin]) / $dbu_site) * $dbu_site}]
     set cursor $left
