@@ -65,6 +65,23 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# POWER
+# Release 1.5 takes at least 10% off the power of release 1.4 on the same workload run (the design bench's workload,
+# typical corner, func, no window). Release 1.4's figures in this grade, from its release run: 48.38 mW, 143,618.8 nJ and 2,968,380 ns. The energy
+# may be at most 90% of 1.4's, and the workload must take the same time within 0.1%.
+[[goal]]
+figure = "power_mw"
+max = 43.5
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 129256
+
+[[goal]]
+figure = "workload_ns"
+min = 2965411
+max = 2971349
+
 # DECKS
 # Over 10,000 cells the extra rules are left out, as at a release.
 [decks]
