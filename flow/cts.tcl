@@ -47,10 +47,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger. The clock pins' slew is held to the
-# clock slew limit of 150 ps at the slow corner, the first one loaded, which leaves room at typical where sign-off
-# judges it.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger. The tree is planned for power as well
+# as timing (change P10 of the record "Power of release 1.4"): its leaves aim at a slew of 160 ps at the slow corner,
+# the first one loaded, with 200 ps as the limit at the registers. Sign-off judges clock slew at typical against
+# 150 ps, about two thirds of the slow corner's. Left to the libraries' pace, the leaves aimed at 92.5 ps and took
+# buf_8 and buf_16 where buf_2 and inv_2 serve now; the clock tree's power at 8.5 ns fell from 11.19 to 8.85 mW on
+# the same placement (record "Power recovery layout").
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.2 -max_slew 0.16
 if {[count_gates] != $gates_before} {
     error "the tree changed the clock gates: $gates_before before, [count_gates] after"
 }
