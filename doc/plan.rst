@@ -240,10 +240,10 @@ multiplies it:
   fill after a kernel load reads every word, zero or not. The map is read one
   slot ahead, at the address of the group's next read, and a group's first
   read is always made.
-- A row buffer read is left out where the taps of its slot and of the three
-  slots before it are all known zero, since the four lanes that use the sample
-  then all have a zero tap; the first three slots of a group always read,
-  because lanes 1 to 3 start a group on the fill taps. The sample register and
+- A row buffer read is left out where the taps of its slot and of the L−1
+  slots before it are all known zero, since the L lanes that use the sample
+  then all have a zero tap; the first L−1 slots of a group always read,
+  because lanes 1 to L−1 start a group on the fill taps. The sample register and
   the lanes' copies of it are not loaded for such a read, and hold don't-care
   values until the next sample that is read.
 - A lane whose tap is zero does not load its byte products, tap-byte products
@@ -254,6 +254,16 @@ multiplies it:
   would change: at a group's first product and while a carry is pending into
   its high half. Its value, and so the hold registers and the output, are the
   same in every cycle as with every product loaded.
+
+The map's 512 flops take ``rst_n`` asynchronously and load through 32 gates
+of their own, open only for a kernel write into their 16 words. They are the
+one exception to the rule of the gather's gated registers that control state
+with an asynchronous reset stays on ``clk``: on ``clk`` they would cost some
+2.6 mW, and their reset needs no clock edge. The map's cells and area are
+counted in the record "Power recovery layout". Its read one slot ahead,
+behind the next slot's address, is the filter's latest path in synthesis; in
+the routed layout of that record's third run it meets 7.5 ns at the slow
+corner with 0.58 ns to spare.
 
 The RTL checks compare the accumulator of every lane in every cycle with a
 copy that loads every product, the kernel word taken by the tap registers with

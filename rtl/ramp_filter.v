@@ -118,6 +118,7 @@ module ramp_filter #(
 
     wire       out_room;
     wire       out_busy;
+    wire       row_skip;        // the row read of the issued slot is left out
 
     // ROW AND GROUP SEQUENCER
     wire issue_first = issue_valid & (issue_addr == 9'd511);
@@ -211,12 +212,13 @@ module ramp_filter #(
     // rst_n clears the map, so the kernel that the SRAM keeps through a reset
     // is read in full until it is written again. Each group of 16 bits loads
     // through a gate of its own, open only for a kernel write into the group.
-    reg [511:0] kernel_zero;
+    wire [511:0] kernel_zero;
 
     genvar m;
     generate
         for (m = 0; m < 32; m = m + 1) begin : g_zero_map
-            wire map_clk;
+            wire       map_clk;
+            reg [15:0] zero_word;
 
             clock_gate u_map_gate (
                 .clk         (clk),
@@ -227,11 +229,13 @@ module ramp_filter #(
 
             always @(posedge map_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    kernel_zero[16*m +: 16] <= 16'd0;
+                    zero_word <= 16'd0;
                 end else begin
-                    kernel_zero[16*m + kwr_addr[3:0]] <= (kwr_data == 16'd0);
+                    zero_word[kwr_addr[3:0]] <= (kwr_data == 16'd0);
                 end
             end
+
+            assign kernel_zero[16*m +: 16] = zero_word;
         end
     endgenerate
 
@@ -249,12 +253,13 @@ module ramp_filter #(
     reg        ahead_zero;
     wire       slot_zero = ~issue_first & ahead_zero;
 
-    // A row read is left out where the taps of this slot and of the three
-    // before it are all known zero: the four lanes that meet the sample then
-    // all have a zero tap. The first three slots of a group read, since lanes
-    // 1 to 3 start it on the fill taps.
-    reg  [3:1] zero_history;
-    wire       row_skip = issue_valid & slot_zero & (&zero_history) & (issue_addr <= 9'd508);
+    // A row read is left out where the taps of this slot and of the L-1
+    // before it are all known zero: the L lanes that meet the sample then all
+    // have a zero tap. The first L-1 slots of a group read, since lanes 1 to
+    // L-1 start it on the fill taps.
+    reg  [LANES-1:1] zero_history;
+    wire [LANES-1:0] history_next = {zero_history, issue_valid & slot_zero};
+    assign row_skip = issue_valid & slot_zero & (&zero_history) & (issue_addr <= 9'd511 - FILL_LAST[8:0]);
     reg        skip_read;
     reg        skip_return;
     reg        skip_operand;
@@ -262,13 +267,13 @@ module ramp_filter #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead_zero   <= 1'b0;
-            zero_history <= 3'd0;
+            zero_history <= {(LANES-1){1'b0}};
             skip_read    <= 1'b0;
             skip_return  <= 1'b0;
             skip_operand <= 1'b0;
         end else begin
             ahead_zero   <= ~ahead_addr[9] & kernel_zero[ahead_addr[8:0]];
-            zero_history <= {zero_history[2:1], issue_valid & slot_zero};
+            zero_history <= history_next[LANES-2:0];
             skip_read    <= row_skip;
             skip_return  <= skip_read;
             skip_operand <= skip_return;
