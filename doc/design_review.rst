@@ -773,3 +773,107 @@ were in the checks, the stage script and the documents:
        count once the view has ended, no write), and access RC, defined below
        the register table.
      - none (specification)
+
+Review of the power plan (release 1.5)
+--------------------------------------
+
+The power plan of release 1.5 (the record "Power of release 1.4" with its
+ranked changes, the plan's zero taps and row buffer reads, and the gating of
+registers that another branch had begun) was reviewed against the requirements
+and the plan, with scan, the resets, both modes, the gating next to the SRAMs
+and the ring handshake worked through. The reviewer also ran short
+simulations: the rows-only workload, the four-state run, a lane count of eight
+on a copy of the RTL and of 1.4's, three generated kernel cases and a mutant of
+the zero map, and a synthesis of the filter alone. Changes P1, P8 and P11 gave
+the right results with four lanes in every case tried. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P-R1
+     - The gating branch put the port input registers (P9) on gates enabled by
+       ``vox_in_valid`` and ``det_valid``, and the filter's output word and
+       skid buffer (P2) on a gate enabled through ``frow_ready``. At 7.5 ns
+       those ports keep about 0.46 and 0.72 ns of setup, from which the gate's
+       lead over its registers and the latch's setup would come; the ruling
+       of the third review (G1) keeps port paths to one gate.
+     - high
+     - None of the gating branch's changes (P2 to P7, P9) is in release 1.5.
+       The goals are met by P1, P8, P10 and P11, and each of the others would
+       need its don't-care statement, its RTL check and, where it keeps every
+       register, its equivalence proof first. G1 stands.
+     - ``make check-ports`` and the fill timing check at 7.5 ns on the release
+       layout
+   * - P-R2
+     - With LANES = 8 the row read was left out on a history of three slots
+       and after the third slot of a group, where a sample meets eight lanes'
+       taps: 10 filtered samples wrong in the rows-only workload.
+     - medium
+     - The history is L−1 slots deep and the first L−1 slots of a group read
+       (a77c62b). The bench assumes four lanes, so no run at eight was made
+       with the fix.
+     - RTL check that a row read left out meets only zero taps, written for
+       any lane count; design bench and RTL checks at four lanes
+   * - P-R3
+     - The record's P8 line proposed a kernel extent; the RTL builds a map of
+       512 flops with 32 gates, about 4% more cell area inside the frozen
+       outline, and its select toggles in every filter cycle.
+     - medium
+     - An extent cannot shrink safely without knowing every word above it,
+       and the SRAM keeps the kernel through ``rst_n``, so the map stays. Its
+       cells and power are counted in the record "Power recovery layout".
+     - sign-off's power of the release layout; cell counts
+   * - P-R4
+     - Reading the map one slot ahead was the filter's latest path in
+       synthesis (0.005 ns to spare on synthesis's estimate).
+     - low
+     - Measured on the routed layout: +0.58 ns at 7.5 ns, slow corner, against
+       +0.20 ns for the worst path of the block; no change.
+     - sign-off's slack check in both grades
+   * - P-R5
+     - No test clears a map bit by rewriting a zero word as nonzero: a mutant
+       whose bits never clear passed every run but a case with a longer kernel
+       written after a shorter one.
+     - medium
+     - Generated kernel cases with rewrites, holes and resets, run as an extra
+       bench of both configurations (verification plan, release 1.5).
+     - kernel bench runs, RTL checks bound
+   * - P-R6
+     - The gating branch's P2, P5, P7 and P9 change registers' values in
+       cycles where nothing reads them, and P3 relies on the SRAM models'
+       DOUT holding without a read, which the equivalence check, comparing
+       macros at their pins, cannot see; no other proof was planned.
+     - medium
+     - Not in release 1.5 (see P-R1). P1, P8 and P11 change register values
+       too; each has RTL checks against a copy that loads every product and
+       makes every read, seen to fail on mutants.
+     - RTL checks in every bench run of ``make check-rtl``
+   * - P-R7
+     - The estimates reached the goal only with P6, P5, P2 and P3 built too.
+     - low
+     - Measured before the rest was built: P1, P8 and P11 with the clock tree
+       for power (P10) take sign-off's power to 41.84 mW at 8.5 ns and
+       46.67 mW at 7.5 ns on the same workload (record "Power recovery
+       layout", third run).
+     - sign-off's power goals in both configurations
+   * - P-R8
+     - ``row_skip`` was used before its declaration, which a strict front end
+       refuses.
+     - low
+     - Declared with the pipeline's control signals (a77c62b).
+     - none; the filter was elaborated once with Yosys's SystemVerilog front
+       end (read_slang), which passed
+   * - P-R9
+     - Control state with an asynchronous reset on gated clocks, against the
+       plan's rule: the zero map, and the gating branch's output flags and
+       sweep registers.
+     - low
+     - The map is recorded as the one exception, with its reason; the
+       branch's registers are not in 1.5.
+     - reset bench and four-state runs on the RTL and the netlist
