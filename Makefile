@@ -196,71 +196,6 @@ eco-gds: $(ECO_FINAL)/$(TOP).gds
 eco-frozen-except: $(ECO_FLOW)/route/route.odb
 	python3 scripts/eco_frozen_except.py --removed $(ECO_FLOW)/route/removed.txt --config signoff/$(TOP)_$(ECO_NAME).toml
 
-# ECO 2
-# Release 1.4 is ECO 2 on the layout of release 1.3.1: a read of a saturation count clears it. The patches in
-# eco/eco2 are applied, in name order, to a copy of the sources, which is written by content so that an unchanged copy
-# rebuilds nothing. The metal-only stage takes 1.3.1's routed database before fill, and the released fill, final and
-# GDS steps run on its output unchanged.
-ECO2 := $(abspath $(BUILD))/eco2
-ECO2_TREE := $(ECO2)/tree
-ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
-ECO_SOURCES := rtl model tb tests doc design.json
-ECO2_DESIGN := $(ECO2_TREE)/design.json
-ECO2_RTL = $(addprefix $(ECO2_TREE)/,$(RTL))
-ECO2_RTL_SHA := $(ECO2)/rtl.sha256
-.PHONY: eco2-tree eco2-grade-design eco2-synth eco2-stage eco2-gds eco2-equivalence eco2-registers
-eco2-tree: $(ECO2_DESIGN)
-$(ECO2_DESIGN) $(ECO2_RTL_SHA) &: FORCE | $(BUILD)
-	rm -rf $(ECO2)/tree.new && mkdir -p $(ECO2)/tree.new $(ECO2_TREE)
-	cp -r $(ECO_SOURCES) $(ECO2)/tree.new/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2)/tree.new < $$patch || exit 1; done
-	python3 scripts/eco_design.py --design $(ECO2)/tree.new/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO2_TREE))
-	rsync -r --checksum --delete $(ECO2)/tree.new/ $(ECO2_TREE)/
-	rm -rf $(ECO2)/tree.new
-	sha=$$(cat $(ECO2_RTL) | sha256sum); if [ "$$(cat $(ECO2_RTL_SHA) 2>/dev/null)" != "$$sha" ]; then \
-		echo "$$sha" > $(ECO2_RTL_SHA) && echo "ECO 2 RTL changed"; fi
-
-ECO2_GRADE_DESIGN = $(ECO2)/grade_$(GRADE)/design.json
-eco2-grade-design: eco2-tree
-	python3 scripts/grade_design.py --design $(ECO2_DESIGN) --period $(FLOW_PERIOD_NS) --out $(ECO2_GRADE_DESIGN)
-
-# The patched RTL synthesized as the release's is, for sign-off's equivalence of the ECO's netlist
-ECO2_FLOW := $(ECO2)/flow
-ECO2_NETLIST := $(ECO2_FLOW)/synth/$(TOP).v
-eco2-synth: $(ECO2_NETLIST)
-$(ECO2_NETLIST): $(ECO2_RTL_SHA) $(FLOW_SDC) tools/synth.tcl $(SYNTH_TARGET)
-	mkdir -p $(dir $@)
-	rm -rf $(ECO2_FLOW)/synth/stages
-	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) eco2_synth $(call synthesize,$@,$(ECO2_FLOW)/synth/stages,$(FLOW_SDC),$(ECO2_RTL)) \
-		> $(ECO2_FLOW)/synth/synth.log 2>&1 || { tail -20 $(ECO2_FLOW)/synth/synth.log; exit 1; }
-
-ECO2_ENV := $(FLOW_ENV) FLOW_BUILD=$(ECO2_FLOW)
-$(ECO2_FLOW)/eco/eco.odb: flow/eco_metal.tcl $(FLOW_BUILD)/eco/eco.odb $(FLOW_COMMON) $(ROUTE_COMMON)
-	mkdir -p $(ECO2_FLOW)/eco
-	$(ECO2_ENV) ECO_START=$(FLOW_BUILD)/eco/eco.odb $(TIMED) eco2_metal $(call layout_stage,flow/eco_metal.tcl) \
-		> $(ECO2_FLOW)/eco/eco.log 2>&1 || { tail -20 $(ECO2_FLOW)/eco/eco.log; exit 1; }
-$(ECO2_FLOW)/fill/fill.odb: flow/fill.tcl $(ECO2_FLOW)/eco/eco.odb flow/fill_rules.json $(FLOW_COMMON)
-	mkdir -p $(ECO2_FLOW)/fill
-	$(ECO2_ENV) $(TIMED) eco2_fill $(call layout_stage,flow/fill.tcl) > $(ECO2_FLOW)/fill/fill.log 2>&1 \
-		|| { tail -20 $(ECO2_FLOW)/fill/fill.log; exit 1; }
-$(ECO2_FLOW)/final/final.odb: flow/finish.tcl $(ECO2_FLOW)/fill/fill.odb $(FLOW_COMMON) $(ROUTE_COMMON)
-	mkdir -p $(ECO2_FLOW)/final
-	$(ECO2_ENV) FINAL_FROM=fill $(TIMED) eco2_final $(call layout_stage,flow/finish.tcl) > $(ECO2_FLOW)/final/final.log 2>&1 \
-		|| { tail -20 $(ECO2_FLOW)/final/final.log; exit 1; }
-eco2-stage: $(ECO2_FLOW)/eco/eco.odb
-	@head -3 $(ECO2_FLOW)/eco/timing.rpt
-
-ECO2_FINAL := $(ECO2_FLOW)/final
-ECO2_GDS := $(ECO2_FINAL)/$(TOP).gds
-$(ECO2_GDS): $(ECO2_FINAL)/final.odb flow/merge_gds.py flow/activ_fill.py
-	$(TIMED) eco2_gds klayout -zz -r flow/merge_gds.py -rd design=$(ECO2_FINAL)/$(TOP).def -rd out=$(ECO2_FINAL)/$(TOP)_merged.gds \
-		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(ECO2_FINAL)/gds.log 2>&1 \
-		|| { tail -20 $(ECO2_FINAL)/gds.log; exit 1; }
-	$(TIMED) eco2_activ_fill klayout -zz -r flow/activ_fill.py -rd source=$(ECO2_FINAL)/$(TOP)_merged.gds -rd out=$@ \
-		> $(ECO2_FINAL)/activ_fill.log 2>&1 || { tail -20 $(ECO2_FINAL)/activ_fill.log; exit 1; }
-eco2-gds: $(ECO2_GDS)
-	@head -3 $(ECO2_FINAL)/timing.rpt
-
 # NETS OF A METAL-ONLY ECO
 # The ECO's final DEF against its base's: the same components, pins and supply nets, and only the nets that the ECO's
 # plan lists (ECO_NETS) with other pins or wiring. A list short of one of them must fail.
@@ -333,45 +268,46 @@ equivalence: $(FLOW_BUILD)/placed/placed.odb
 		|| { tail -20 $(EQ_DIR)/run.log; exit 1; }
 	tail -3 $(EQ_DIR)/run.log
 
-# The ECO's final netlist against the patched RTL, in two proofs: the patched RTL against its own synthesis, with that
-# synthesis's hints, and the synthesis against the final netlist. Straight from the RTL with the release synthesis's
-# hints the checker ran out of its 1,200 s, since the hints name the registers of the unpatched RTL.
-ECO2_EQ_DIR = $(realpath $(BUILD))/eco2_equivalence
-eco2-equivalence: $(ECO2_FINAL)/final.odb $(ECO2_NETLIST) eco2-tree
-	rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/rtl/in $(ECO2_EQ_DIR)/netlist/in
-	python3 scripts/drop_port.py $(ECO2_NETLIST) scan_out $(ECO2_EQ_DIR)/rtl/in/net.v
-	cp -r $(ECO2_FLOW)/synth/stages $(ECO2_EQ_DIR)/rtl/in/stages
-	$(call equivalence_reference,$(ECO2_EQ_DIR)/rtl/in/ref.v,$(ECO2_RTL)) > $(ECO2_EQ_DIR)/reference.log 2>&1 \
-		|| { tail -20 $(ECO2_EQ_DIR)/reference.log; exit 1; }
-	$(ECO2_JOB_OF) $(equivalence_job) > $(ECO2_EQ_DIR)/rtl/job.yaml
-	cd $(ECO2_EQ_DIR)/rtl && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence_rtl $(equivalence_check) > run.log 2>&1 \
+# REGISTERS OF AN ECO
+# An ECO's final netlist against its base's, register by register. ECO_REGISTERS names the registers whose logic the
+# ECO changes (a regular expression) and ECO_REGISTER_COUNT how many there are. The two netlists must differ at
+# exactly those registers' data inputs, and be equal once those inputs are cut from their logic in both.
+ECO_REGISTERS ?=
+ECO_REGISTER_COUNT ?=
+ECO_BASE_NETLIST ?= $(FINAL)/$(TOP).v
+ECO_FINAL_NETLIST ?= $(ECO_FINAL)/$(TOP).v
+ECO_REG_DIR = $(realpath $(BUILD))/eco_registers
+equivalence_job_of = sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|" $(1)
+.PHONY: eco-registers
+eco-registers: | $(BUILD)
+	test -n '$(ECO_REGISTERS)' && test -n "$(ECO_REGISTER_COUNT)" \
+		|| { echo "ECO_REGISTERS and ECO_REGISTER_COUNT must name the ECO's changed registers"; exit 1; }
+	rm -rf $(ECO_REG_DIR) && mkdir -p $(ECO_REG_DIR)/whole/in $(ECO_REG_DIR)/cut/in
+	python3 scripts/drop_port.py $(ECO_BASE_NETLIST) scan_out $(ECO_REG_DIR)/whole/in/base.v
+	python3 scripts/drop_port.py $(ECO_FINAL_NETLIST) scan_out $(ECO_REG_DIR)/whole/in/net.v
+	for design in base net; do python3 scripts/cut_registers.py $(ECO_REG_DIR)/whole/in/$$design.v --registers '$(ECO_REGISTERS)' \
+		--count $(ECO_REGISTER_COUNT) --out $(ECO_REG_DIR)/cut/in/$$design.v || exit 1; done
+	$(call equivalence_job_of,$(equivalence_netlists_job)) > $(ECO_REG_DIR)/whole/job.yaml
+	$(call equivalence_job_of,$(equivalence_netlists_job)) > $(ECO_REG_DIR)/cut/job.yaml
+	cd $(ECO_REG_DIR)/whole && { $(equivalence_check) > run.log 2>&1; test $$? -eq 1; } || { tail -20 run.log; exit 1; }
+	python3 scripts/eco_differences.py $(ECO_REG_DIR)/whole/report.json --registers '$(ECO_REGISTERS)' --count $(ECO_REGISTER_COUNT)
+	cd $(ECO_REG_DIR)/cut && $(abspath scripts/timed.sh) $(RUNTIME) eco_registers $(equivalence_check) > run.log 2>&1 \
 		|| { tail -20 run.log; exit 1; }
-	tail -1 $(ECO2_EQ_DIR)/rtl/run.log
-	python3 scripts/drop_port.py $(ECO2_NETLIST) scan_out $(ECO2_EQ_DIR)/netlist/in/base.v
-	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_EQ_DIR)/netlist/in/net.v
-	$(ECO2_JOB_OF) $(equivalence_replace_job) > $(ECO2_EQ_DIR)/netlist/job.yaml
-	cd $(ECO2_EQ_DIR)/netlist && $(abspath scripts/timed.sh) $(RUNTIME) eco2_equivalence_netlist $(equivalence_check) > run.log \
-		2>&1 || { tail -20 run.log; exit 1; }
-	tail -1 $(ECO2_EQ_DIR)/netlist/run.log
+	tail -1 $(ECO_REG_DIR)/cut/run.log
 
-# Every register of the ECO's netlist but the counts against 1.3.1's. The two netlists must differ at exactly the 32
-# counts' data inputs, and be equal once those inputs are cut from their logic in both.
-ECO2_REG_DIR = $(realpath $(BUILD))/eco2_registers
-ECO2_COUNTS := u_regs\.(filter|voxel)_saturated_count_reg\[\d+\]
-ECO2_JOB_OF = sed "s|LIBS|[$(shell echo $(SLOW_LIBS) | sed "s/ /', '/g; s/^/'/; s/$$/'/")]|"
-eco2-registers: $(ECO2_FINAL)/final.odb $(FINAL)/final.odb
-	rm -rf $(ECO2_REG_DIR) && mkdir -p $(ECO2_REG_DIR)/whole/in $(ECO2_REG_DIR)/cut/in
-	python3 scripts/drop_port.py $(FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/base.v
-	python3 scripts/drop_port.py $(ECO2_FINAL)/$(TOP).v scan_out $(ECO2_REG_DIR)/whole/in/net.v
-	for design in base net; do python3 scripts/cut_registers.py $(ECO2_REG_DIR)/whole/in/$$design.v --registers '$(ECO2_COUNTS)' \
-		--count 32 --out $(ECO2_REG_DIR)/cut/in/$$design.v || exit 1; done
-	$(ECO2_JOB_OF) $(equivalence_netlists_job) > $(ECO2_REG_DIR)/whole/job.yaml
-	$(ECO2_JOB_OF) $(equivalence_netlists_job) > $(ECO2_REG_DIR)/cut/job.yaml
-	cd $(ECO2_REG_DIR)/whole && { $(equivalence_check) > run.log 2>&1; test $$? -eq 1; } || { tail -20 run.log; exit 1; }
-	python3 scripts/eco_differences.py $(ECO2_REG_DIR)/whole/report.json --registers '$(ECO2_COUNTS)' --count 32
-	cd $(ECO2_REG_DIR)/cut && $(abspath scripts/timed.sh) $(RUNTIME) eco2_registers $(equivalence_check) > run.log 2>&1 \
+# An ECO's final netlist against the synthesis of its RTL, whose registers the layout's netlist may copy, merge or
+# leave spare
+ECO_SYNTH_NETLIST ?= $(ECO_NETLIST)
+ECO_EQ_DIR = $(realpath $(BUILD))/eco_equivalence
+.PHONY: eco-equivalence
+eco-equivalence: | $(BUILD)
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	python3 scripts/drop_port.py $(ECO_SYNTH_NETLIST) scan_out $(ECO_EQ_DIR)/in/base.v
+	python3 scripts/drop_port.py $(ECO_FINAL_NETLIST) scan_out $(ECO_EQ_DIR)/in/net.v
+	$(call equivalence_job_of,$(equivalence_replace_job)) > $(ECO_EQ_DIR)/job.yaml
+	cd $(ECO_EQ_DIR) && $(abspath scripts/timed.sh) $(RUNTIME) eco_equivalence $(equivalence_check) > run.log 2>&1 \
 		|| { tail -20 run.log; exit 1; }
-	tail -1 $(ECO2_REG_DIR)/cut/run.log
+	tail -1 $(ECO_EQ_DIR)/run.log
 
 # OWN BENCH RUN
 # The workload run of the bench on the RTL with the kit's SRAM and cell models
@@ -427,33 +363,6 @@ signoff-grade: $(FINAL)/$(TOP).gds grade-design
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) || status=1;) \
 	exit $$status
 
-# ECO 2 is signed off twice as well, as gudgeon_eco2 at 8.5 ns and gudgeon_133_eco2 at 7.5 ns, each with the own checks
-# on its netlist, layout and parasitics; the grade's run adds the spare check with the spares that the ECO uses, the
-# GDS against 1.3.1's layer by layer, and the equivalence of the ECO's netlist with the patched RTL and, but for the
-# counts, with 1.3.1's netlist.
-ECO2_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_eco2.toml
-ECO2_GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE)_eco2.toml
-ECO2_PARASITICS := $(BUILD)/signoff/$(TOP)_eco2/parasitics
-ECO2_GRADE_PARASITICS := $(BUILD)/signoff/$(TOP)_$(GRADE)_eco2/parasitics
-corner_spef = slow=$(1)/slow_1p08V_125C.spef,typ=$(1)/typ_1p20V_25C.spef,fast=$(1)/fast_1p32V_m40C.spef
-ECO2_CHECKS := CHECK_NETLIST=$(ECO2_FINAL)/$(TOP).v CHECK_DEF=$(ECO2_FINAL)/$(TOP).def FILL_DEF=$(ECO2_FINAL)/$(TOP).def \
-	CHECK_RTL="$(ECO2_RTL)" CHECK_DESIGN=$(ECO2_DESIGN) CHECK_INTERFACE=$(ECO2_TREE)/doc/interface.rst \
-	CHECK_RTL_CHECKS=$(ECO2_TREE)/tb/rtl_checks.sv CHECK_CONFIG=signoff/$(TOP)_eco2.toml RTL_CHECKS_BENCHES="reset_tb eco1_tb" \
-	SPARES_USED=eco/eco2/spares_used.txt \
-	GDS_BASE=$(FINAL)/$(TOP).gds GDS_ECO=$(ECO2_GDS) ECO_NETS=eco/eco2/nets.txt
-ECO2_OWN_CHECKS ?= $(SIGNOFF_CHECKS) check-eco-nets check-gds-layers check-gds-layers-selftest eco2-equivalence eco2-registers
-.PHONY: signoff-eco2 signoff-eco2-grade
-signoff: signoff-eco2 signoff-eco2-grade
-signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-tree
-	status=0; $(TIMED) signoff_eco2 $(ECO2_SIGNOFF) || status=$$?; \
-	$(if $(strip $(PERIOD_CHECKS)),$(MAKE) $(PERIOD_CHECKS) $(ECO2_CHECKS) CHECK_SPEF=$(call corner_spef,$(ECO2_PARASITICS)) \
-		CHECKS_BUILD=$(abspath $(BUILD))/checks_eco2_8p5 || status=1;) exit $$status
-signoff-eco2-grade: $(ECO2_GDS) $(ECO2_NETLIST) $(FINAL)/$(TOP).gds eco2-grade-design
-	status=0; $(TIMED) signoff_eco2_$(GRADE) $(ECO2_GRADE_SIGNOFF) || status=$$?; \
-	$(if $(strip $(ECO2_OWN_CHECKS)),$(MAKE) $(ECO2_OWN_CHECKS) $(ECO2_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) \
-		CHECK_SPEF=$(call corner_spef,$(ECO2_GRADE_PARASITICS)) CHECKS_BUILD=$(abspath $(BUILD))/checks_eco2 || status=1;) \
-	exit $$status
-
 # The drop is judged with the supplies fed only where a chip's TopMetal2 straps would cross the block's TopMetal1
 # straps: the kit's reference grid of 2.2 um straps at a 75.6 um pitch (the integration notes derive it). The feed
 # points are committed, and made again only when the grid or the outline moves.
@@ -471,8 +380,7 @@ signoff-quick: $(FINAL)/$(TOP).gds
 # maximal table runs on one core for hours, so it starts first among the six parts.
 DRC_FULL := $(abspath $(BUILD))/drc_full
 DRC_PARTS ?= 6
-# the layout of the release, ECO 2's
-DRC_LAYOUT ?= $(ECO2_FINAL)
+DRC_LAYOUT ?= $(FINAL)
 drc-full: $(DRC_LAYOUT)/$(TOP).gds
 	rm -rf $(DRC_FULL) && mkdir -p $(DRC_FULL)
 	sha256sum $(DRC_LAYOUT)/$(TOP).gds > $(DRC_FULL)/gds.sha256
@@ -580,31 +488,17 @@ bench-runs:
 		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
 	done < $(LONG_RUNS); exit $$status
 
-# ECO 2's counters' bench on the patched copy, every run of it, in the simulator
-ECO2_COUNTER_RUNS := +eco1=rows +eco1=voxel +eco1=sparse +eco1=stop +eco1=sample
-ECO2_CI_BUILD := $(CI_BUILD)/eco2
-.PHONY: eco2-counters
-eco2-counters: eco2-grade-design
-	python3 scripts/ci_config.py --config signoff/$(TOP)_$(GRADE)_eco2.toml --leave-out $(ECO2_COUNTER_RUNS) \
-		--models $(KIT_MODELS) --out $(ECO2_CI_BUILD)
-	python3 $(ECO2_TREE)/model/check_counts.py
-	$(MAKE) bench-runs LONG_RUNS=$(ECO2_CI_BUILD)/long_runs.txt
-
-# CI runs the long runs and ECO 2's counters' bench side by side with sign-off's checks of the copy, which leave them
-# out.
-ci: grade-design ci-config eco2-grade-design | $(BUILD)
+# CI runs the long runs side by side with sign-off's checks of the copy, which leave them out.
+ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
 	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
-	$(ECO2_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_eco2
-	$(ECO2_GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_eco2_$(GRADE)
 	mkdir -p $(CI_BUILD)
 	{ $(TIMED) bench-long $(MAKE) bench-long > $(CI_BUILD)/bench_long.log 2>&1; } & long=$$!; \
-	{ $(TIMED) eco2-counters $(MAKE) eco2-counters > $(CI_BUILD)/eco2_counters.log 2>&1; } & counters=$$!; \
 	status=0; $(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(CI_JOBS) --out $(BUILD)/signoff_ci || status=1; \
-	wait $$long || status=1; wait $$counters || status=1; \
-	cat $(CI_BUILD)/bench_long.log $(CI_BUILD)/eco2_counters.log; exit $$status
+	wait $$long || status=1; \
+	cat $(CI_BUILD)/bench_long.log; exit $$status
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -612,7 +506,7 @@ ci: grade-design ci-config eco2-grade-design | $(BUILD)
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl
 	cat $(RUNTIME)
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
@@ -659,12 +553,12 @@ check-ports: | $(BUILD)
 		--doc $(CHECK_INTERFACE) --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
 
 # Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
-# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL, and into the runs of the reset bench,
-# whose resets reach states that the design's bench does not. Each run must end in BENCH PASS with every check
-# reporting itself.
+# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL, into the runs of the reset bench, whose
+# resets reach states that the design's bench does not, and into the runs of the counters' bench, which read and
+# clear the saturation counts at known cycles. Each run must end in BENCH PASS with every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
 RTL_CHECKS_BOUND := 32
-RTL_CHECKS_BENCHES := reset_tb
+RTL_CHECKS_BENCHES := reset_tb eco1_tb
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
@@ -726,8 +620,8 @@ check-own-selftest: | $(BUILD)
 # constraints and timing models. Each timing session holds one mode and one corner.
 .PHONY: handoff handoff-readback pin-table
 HANDOFF := $(abspath $(BUILD))/handoff
-# The final layout handed over: ECO 2's, the hand-off of release 1.4
-HANDOFF_FROM := $(ECO2_FINAL)
+# The final layout handed over
+HANDOFF_FROM := $(FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LAYOUT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
@@ -747,10 +641,10 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.odb flow/handoff.tcl scripts/handoff_
 # The views carry sign-off's own parasitics of the final layout, so that they time the block as sign-off did, and
 # need a whole sign-off run of the same layout. The router's extraction differs in capacitance (the record "Hand-off
 # parasitics against sign-off's").
-HANDOFF_PARASITICS := $(ECO2_PARASITICS)
+HANDOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 HANDOFF_SPEF_FILES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(HANDOFF_PARASITICS)/$(corner).spef)
 $(HANDOFF_SPEF_FILES) &: $(HANDOFF_FROM)/$(TOP).gds
-	$(MAKE) signoff-eco2
+	$(MAKE) signoff-base
 $(HANDOFF_SPEF): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_PARASITICS)/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
@@ -786,8 +680,8 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HA
 	@ls -l $^
 
 # Each view read back as the chip would read it, and the model's port arcs set against a sign-off run's
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco2
-HANDOFF_GRADE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_$(GRADE)_eco2
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_GRADE_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_$(GRADE)
 handoff-readback: handoff handoff-readback-supply handoff-readback-typical
 	python3 scripts/handoff_readback.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/readback \
 		--run '$(call layout_stage,{script})'

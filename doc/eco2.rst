@@ -3,12 +3,19 @@ ECO 2: reads clear the saturation counts
 
 ECO 2 makes a read of FILTER_SATURATED (0x0004) or VOXEL_SATURATED (0x0005)
 clear the count that it returns, by the rule that a write follows (interface
-specification, "Saturation counts", as patched by ECO 2). It is made on the
-layout of release 1.3.1 in the metal layers alone: every cell keeps its master,
-place and orientation, no cell is added or removed, and only Metal1 to Metal5
-and Via1 to Via4 change. The sources of 1.3.1 stay as they are, so ``make``
-still builds 1.3.1, and the ECO stands in ``eco/eco2`` as patches that make
-applies to a copy (``make eco2-tree``).
+specification, "Saturation counts"). Release 1.4 made it on the layout of
+release 1.3.1 in the metal layers alone: every cell kept its master, place and
+orientation, no cell was added or removed, and only Metal1 to Metal5 and Via1
+to Via4 changed. The sources of 1.3.1 stayed as they were, and the ECO stood
+in ``eco/eco2`` as patches that the build applied to a copy.
+
+From release 1.5 on, ECO 2 is part of the sources: the RTL, the
+specification, the integration notes, the model and its count check, the
+counters' bench with its sample run, the RTL checks, and the case
+``eco2_views`` in ``tests/cases/eco2``. The layout is built whole from them,
+and ``gudgeon`` and ``gudgeon_133`` sign it off. This note keeps the ECO as it
+was made. Release 1.4 is rebuilt from its commit 17f993b (release notes), and
+the section "ECO tools after the fold" below gives what stayed in the head.
 
 The change
 ----------
@@ -124,3 +131,50 @@ Proof that only metal changed
 - The GDS of the ECO is compared with 1.3.1's layer by layer: every layer
   below Metal1, and TopVia1 and above, must be identical.
 - Equivalence: the ECO's netlist against the patched RTL and its synthesis.
+
+ECO tools after the fold
+------------------------
+
+The metal-only stage finds ECO 2's gates by the counts' names and the request
+register's polarity, so it serves no other change and left the head with the
+fold. These stand in commit 17f993b, the release commit of 1.4:
+
+- the metal-only stage ``flow/eco_metal.tcl`` and the targets ``eco2-tree``,
+  ``eco2-synth``, ``eco2-stage`` and ``eco2-gds`` that build the ECO's layout,
+- ``eco2-equivalence`` (the patched RTL against its synthesis, and that
+  synthesis against the final netlist) and ``eco2-registers``,
+- the sign-off configurations ``gudgeon_eco2`` and ``gudgeon_133_eco2`` with
+  their frozen table and goals, and ``signoff-eco2`` and
+  ``signoff-eco2-grade`` with the ECO's own checks,
+- ``eco/eco2``: the five patches, the list of touched nets (``nets.txt``) and
+  the list of used spares (``spares_used.txt``).
+
+The checks of a metal-only change stay as make targets for a later ECO, each
+told its files on the command line:
+
+============================= =============================== ==========================================
+target                        script                          variables
+============================= =============================== ==========================================
+``check-eco-nets``            ``scripts/eco_nets.py``         ``ECO_BASE_DEF``, ``CHECK_DEF``,
+                                                              ``ECO_NETS``
+``check-gds-layers``          ``scripts/gds_layers.py``       ``GDS_BASE``, ``GDS_ECO``
+``check-gds-layers-selftest`` ``scripts/gds_bad_copy.py``     ``GDS_BASE``
+``eco-registers``             ``scripts/cut_registers.py``,   ``ECO_BASE_NETLIST``, ``ECO_FINAL_NETLIST``,
+                              ``scripts/eco_differences.py``  ``ECO_REGISTERS``, ``ECO_REGISTER_COUNT``
+``eco-equivalence``           the equivalence check           ``ECO_SYNTH_NETLIST``, ``ECO_FINAL_NETLIST``
+``check-spares``              ``scripts/check_floorplan.py``  ``SPARES_USED``
+============================= =============================== ==========================================
+
+At the fold we ran ``check-eco-nets``, ``check-gds-layers``, ``eco-registers``
+and ``eco-equivalence`` once on 1.4's files in the working build of its
+release run (1.3.1's and ECO 2's final DEF, GDS and netlists, and ECO 2's
+synthesis), with the list of nets of 17f993b. Each gave what the release gave:
+
+- 4 of 64,950 nets differ, exactly the four listed.
+- The 16 base layers are identical, and 14 layers of Metal1 to Metal5 and
+  Via1 to Via4, drawn and fill, changed.
+- 32 points differ between the two final netlists, and with the counts' data
+  inputs cut the two are equivalent.
+- ECO 2's final netlist is equivalent to the synthesis of its RTL.
+
+The GDS self-test was not run at the fold.

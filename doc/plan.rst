@@ -1160,13 +1160,14 @@ checks and the shift mode's one-period bound from ``rst_n``, and the
 buffer's input comes from a metal net. A flop whose reset is not needed keeps
 its tie.
 
-ECO 2 (release 1.4) is the first such fix. It uses one cell,
-``spare_regs_buf_0``, whose input moves from its tie net to the request
-register's net and whose output drives the two gates of the counts' new clear
-(the ECO's plan). The spare check then takes the list of used spares
-(``eco/eco2/spares_used.txt``), checks those as connected and every other
-spare as tied, and fails on a listed spare left tied or an unlisted one in
-use.
+ECO 2 (release 1.4) was the first such fix. It used one cell,
+``spare_regs_buf_0``, whose input moved from its tie net to the request
+register's net and whose output drove the two gates of the counts' new clear
+(the ECO's plan). The spare check takes the list of used spares
+(``SPARES_USED``, ECO 2's list in release 1.4), checks those as connected and
+every other spare as tied, and fails on a listed spare left tied or an
+unlisted one in use. From release 1.5 on ECO 2 is in the sources and the
+layout is built whole, so no spare is in use and the list is empty.
 
 Pins
 ~~~~

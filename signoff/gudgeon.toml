@@ -122,8 +122,9 @@ plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchd
             "+test=corner +cases=tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
 
 # SATURATION COUNTERS
-# The counters' own bench (ECO 1, carried into the sources): the counts at the ports against the model's flags, with
-# reads and clears at known cycles, resets in mid-count, back-pressure, and the stop at 0xFFFF of both counters.
+# The counters' own bench, under the rule of ECO 2 that a read clears as a write does: the counts at the ports against
+# the model's flags, with reads and clears at known cycles, reads refused and caught by rst_n and cut by ring_rst_n,
+# back-pressure, the stop at 0xFFFF of both counters, and both counts sampled through three views.
 # The stop run sends 129 rows, about 8.5 million cycles, because FILTER_SATURATED gains at most 512 a row and a row
 # takes 65,536 cycles at four lanes.
 [[extra_bench]]
@@ -133,7 +134,8 @@ inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
             "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
-            "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24"]
+            "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24",
+            "+test=corner +cases=tests/cases/eco2 +satcases=tests/cases/eco2 +rowcase=eco2_views +gathercase=eco2_views +eco1=sample +watchdog=600000 +seed=25"]
 
 # RESETS IN STATES THAT THE DESIGN'S BENCH DOES NOT REACH
 # rst_n while the filter issues the last group of a row, with the rounding case whose sums carry into the top slice

@@ -1,185 +1,0 @@
-# ECO 2 on release 1.3.1 in the 133 MHz grade: the grade's limits, and a copy of the patched design.json with the
-# grade's period (make eco2-grade-design).
-include = ["signoff/gudgeon_133.limits.toml", "signoff/gudgeon.sources.toml"]
-design = "build/eco2/grade_133/design.json"
-name = "gudgeon_133_eco2"
-patience = 3
-
-[files]
-synth = "build/eco2/flow/synth/gudgeon.v"
-def = "build/eco2/flow/final/gudgeon.def"
-gds = "build/eco2/flow/final/gudgeon.gds"
-
-# CORNERS
-# The kit's own cell Liberty, which the flow, the own checks and the hand-off models read too. Without these entries
-# sign-off reads the open flow platform's copy, an older revision (0.1.3 against 0.1.4) whose cells are faster.
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rc = "max"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rc = "nom"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rc = "min"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD_NS = "7.5" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CLK_PERIOD_NS = "7.5" }
-
-# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
-# The scan chains carry no function in func and get half of each clock's period there.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "clk"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "test_mode"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# DECKS
-# Over 10,000 cells the extra rules are left out, as at a release.
-[decks]
-extra_rules = false
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops and chains are put in by the layout flow after the floorplan, and the RTL ties scan_out low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_handshake.req_toggle", "u_ring.u_handshake.ack_toggle"]
-reason = "request and acknowledge toggles of the ring handshake, each into a two-stage synchronizer of the other clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_handshake.held_write", "u_ring.u_handshake.held_addr", "u_ring.u_handshake.held_wdata", "u_ring.u_handshake.hold_rdata", "u_ring.u_handshake.hold_refused"]
-reason = "request and response words held still while the toggle that announces them passes its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each released through a two-stage reset synchronizer of every domain it clears"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives every register's reset from the pins"
-
-# REVIEW CASES
-# Gather cases of the review of the area recovery (design review, third review): window edges, depth and detector
-# edges, negative rounding ties, late and saturated planes.
-[[extra_bench]]
-top = "gudgeon_tb"
-files = ["build/eco2/tree/tb/gudgeon_tb.sv"]
-inc = ["build/eco2/tree/tb"]
-plusargs = ["+test=corner +cases=build/eco2/tree/tests/cases/review +gathercase=rv_edges +watchdog=3000000 +seed=11",
-            "+test=corner +cases=build/eco2/tree/tests/cases/review +gathercase=rv_signs +watchdog=3000000 +seed=12",
-            "+test=corner +cases=build/eco2/tree/tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
-
-# SATURATION COUNTERS
-# The counters' own bench under ECO 2's rule, in which a read clears as a write does: the counts at the ports against
-# the model's flags, with reads and clears at known cycles, reads refused and caught by rst_n and cut by ring_rst_n,
-# back-pressure, the stop at 0xFFFF of both counters, and both counts sampled through three views.
-# The stop run sends 129 rows, about 8.5 million cycles, because FILTER_SATURATED gains at most 512 a row and a row
-# takes 65,536 cycles at four lanes.
-[[extra_bench]]
-top = "eco1_tb"
-files = ["build/eco2/tree/tb/eco1_tb.sv"]
-inc = ["build/eco2/tree/tb"]
-plusargs = ["+test=corner +cases=build/eco2/tree/tests/cases/eco1 +satcases=build/eco2/tree/tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
-            "+test=corner +cases=build/eco2/tree/tests/cases/eco1 +satcases=build/eco2/tree/tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
-            "+test=corner +cases=build/eco2/tree/tests/cases/review +satcases=build/eco2/tree/tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
-            "+test=corner +cases=build/eco2/tree/tests/cases/eco1 +satcases=build/eco2/tree/tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24",
-            "+test=corner +cases=build/eco2/tree/tests/cases/eco2 +satcases=build/eco2/tree/tests/cases/eco2 +rowcase=eco2_views +gathercase=eco2_views +eco1=sample +watchdog=600000 +seed=25"]
-
-# RESETS IN STATES THAT THE DESIGN'S BENCH DOES NOT REACH
-# rst_n while the filter issues the last group of a row, with the rounding case whose sums carry into the top slice
-# of the output's rounding, and a pulse of rst_n between two clock edges in test mode while requests wait in the
-# gather's skid buffer. make check-rtl runs these with the RTL checks bound.
-[[extra_bench]]
-top = "reset_tb"
-files = ["build/eco2/tree/tb/reset_tb.sv"]
-inc = ["build/eco2/tree/tb"]
-plusargs = ["+test=corner +cases=build/eco2/tree/tests/cases/rounding +rowcase=rounding_carry +gathercase=none +reset=last_group +watchdog=300000 +seed=31",
-            "+test=corner +reset=test_mode +watchdog=60000 +seed=32"]
-
-# FROZEN LAYOUT
-# ECO 2 changes the metal layers alone: the final layout against release 1.3.1's, with no exception. The goals hold
-# the figures of the frozen check: no cell added, removed, resized or moved, and the nets rerouted at the 5 that the
-# check counts, where the two DEFs differ in the wiring of exactly the four nets of the plan (write_cycle, which loses
-# two loads, the request net that feeds the spare buffer, the spare's tie net and the new net of the clear), as the
-# own check make check-eco-nets shows.
-[frozen]
-start = "build/flow/final/gudgeon.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "ECO 2 moves two pins of the counters' clear logic and one spare buffer's input onto other nets, in the metal layers alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5
