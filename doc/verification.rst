@@ -715,12 +715,43 @@ sample  ``+rowcase=eco2_views +gathercase=eco2_views +eco1=sample  Both counts s
 RTL check
 ~~~~~~~~~
 
-The check of the counts in the RTL checks now clears a count on every request
-that the register file acknowledges at its address, read or write, and also
-requires a read of a count to return the count at the start of its cycle. It
-was seen to fail on a copy with the rule of ECO 1: the rows run with the checks
-bound stopped at its first read of a count with "saturation counts 0003 and
-0489, expected 0000 and 0489".
+The check of the counts in the RTL checks clears a count on every request that
+the register file performs at its address, read or write, and requires a read
+of a count to return the count at the start of its cycle. It was seen to fail
+on a copy with the rule of ECO 1: the rows run with the checks bound stopped at
+its first read of a count with "saturation counts 0003 and 0489, expected 0000
+and 0489".
+
+At release 1.4 the check took the performed request from ``reg_ack``, which is
+the register file's request flop ``req_taken``, the flop that the RTL's clear
+uses too. A fault in that flop then moved the RTL's clear and the check's
+together, and only the bench could see it. The check now finds the performed
+cycle from the ring handshake alone. Each new toggle at the output of the
+request's synchronizer in the ``clk`` domain (``u_ring.u_handshake.req_sync``)
+is performed two ``clk`` edges later, unless the handshake's compute side
+(``compute_end_rst_n``) or the register file is reset in between. The check
+reads neither ``reg_req`` nor ``reg_ack``. It also requires the handshake to
+hold the value of a read of a count (``hold_rdata``) from the next cycle on.
+
+Two mutants of ``req_taken`` were made on a copy of the RTL under build/, and
+the rows, voxel and sample runs of the counters' bench ran on each with the
+check of release 1.4 and with this one bound (``make check-rtl`` with a copy
+of the design file and a configuration of those three runs). The unchanged
+RTL passes the same three runs with this check, and ``make check-rtl`` passes
+with it in all 14 of its runs (the bench's seven, the counters' bench's five
+and the reset bench's two), with 32 checks bound in each.
+
+================================= ================================ ====================================
+mutant                            check of release 1.4             this check
+================================= ================================ ====================================
+``req_taken`` loaded through a    silent in all three runs, which  fails all three, the rows run with
+second flop, so that              the bench fails with 4, 5 and    "saturation counts 0003 and 0489,
+``reg_ack`` and the clear come    6 mismatches                     expected 0000 and 0489"
+a cycle late
+``req_taken`` a wire from         silent in all three runs, which  fails all three, the rows run with
+``reg_req``, so that ``reg_ack``  the bench fails with 4, 3 and    "saturation counts 0000 and 0489,
+and the clear come a cycle early  2 mismatches                     expected 0003 and 0489"
+================================= ================================ ====================================
 
 Mutants
 ~~~~~~~

@@ -1489,23 +1489,34 @@ bind gather_enum_plane check_plane_loads u_check_loads (
 // register_file: each saturation count follows its table: every read or write of its
 // address that the register file performs clears it and keeps the event of that cycle,
 // and the count stops at 0xFFFF. A read of a count returns the count at the start of its
-// cycle, and the handshake takes that value in the same cycle.
+// cycle, and the handshake holds that value from the next cycle on.
+// The performed request is found from the ring handshake, not from reg_ack, the flop that
+// the RTL's clear uses too: a new toggle at the request synchronizer's output is performed
+// two clk edges later, unless the handshake's compute side or the register file is reset
+// in between.
 module check_saturation_counts (
     input wire        clk,
     input wire        rst_n,
-    input wire        reg_ack,
+    input wire        handshake_rst_n,
+    input wire        req_sync,
     input wire        reg_write,
     input wire [15:0] reg_addr,
     input wire [31:0] reg_rdata,
+    input wire [31:0] hold_rdata,
     input wire        filter_event,
     input wire        voxel_event,
     input wire [15:0] filter_count,
     input wire [15:0] voxel_count
 );
+    bit        toggle_seen = 0;
+    bit        arrived = 0;
+    bit        taken = 0;
     bit [15:0] filter_expected = 0;
     bit [15:0] voxel_expected = 0;
+    bit        count_read = 0;
+    bit [15:0] read_value = 0;
     bit        known = 0;
-    initial $display("BENCH RTL check in %m: saturation counts follow their table, cleared by a read or write");
+    initial $display("BENCH RTL check in %m: saturation counts follow their table, cleared by each request that the handshake delivers");
 
     function automatic bit [15:0] next_count(bit [15:0] count, bit clear, bit event_high);
         if (clear) return {15'd0, event_high};
@@ -1513,21 +1524,45 @@ module check_saturation_counts (
         return count;
     endfunction
 
+    // REQUEST FROM THE HANDSHAKE
+    always @(posedge clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            toggle_seen <= 0;
+            arrived <= 0;
+        end else begin
+            toggle_seen <= req_sync;
+            arrived <= req_sync != toggle_seen;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            taken <= 0;
+        else
+            taken <= arrived;
+    end
+
+    // COUNTS
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filter_expected <= 0;
             voxel_expected <= 0;
+            count_read <= 0;
             known <= 1;
         end else if (known) begin
             if (filter_count !== filter_expected || voxel_count !== voxel_expected)
                 $fatal(1, "saturation counts %04h and %04h, expected %04h and %04h", filter_count, voxel_count,
                        filter_expected, voxel_expected);
-            if (reg_ack && !reg_write && reg_addr == 16'h0004 && reg_rdata !== {16'd0, filter_expected})
+            if (count_read && hold_rdata !== {16'd0, read_value})
+                $fatal(1, "handshake holds %08h after a read of a count, count %04h", hold_rdata, read_value);
+            if (taken && !reg_write && reg_addr == 16'h0004 && reg_rdata !== {16'd0, filter_expected})
                 $fatal(1, "read of FILTER_SATURATED returns %08h, count %04h", reg_rdata, filter_expected);
-            if (reg_ack && !reg_write && reg_addr == 16'h0005 && reg_rdata !== {16'd0, voxel_expected})
+            if (taken && !reg_write && reg_addr == 16'h0005 && reg_rdata !== {16'd0, voxel_expected})
                 $fatal(1, "read of VOXEL_SATURATED returns %08h, count %04h", reg_rdata, voxel_expected);
-            filter_expected <= next_count(filter_expected, reg_ack && reg_addr == 16'h0004, filter_event);
-            voxel_expected <= next_count(voxel_expected, reg_ack && reg_addr == 16'h0005, voxel_event);
+            count_read <= taken && !reg_write && (reg_addr == 16'h0004 || reg_addr == 16'h0005);
+            read_value <= reg_addr == 16'h0004 ? filter_expected : voxel_expected;
+            filter_expected <= next_count(filter_expected, taken && reg_addr == 16'h0004, filter_event);
+            voxel_expected <= next_count(voxel_expected, taken && reg_addr == 16'h0005, voxel_event);
         end
     end
 endmodule
@@ -1587,17 +1622,19 @@ module check_voxel_event (
     end
 endmodule
 
-bind register_file check_saturation_counts u_check_saturation_counts (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .reg_ack      (reg_ack),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_rdata    (reg_rdata),
-    .filter_event (filter_saturated),
-    .voxel_event  (voxel_saturated),
-    .filter_count (filter_saturated_count),
-    .voxel_count  (voxel_saturated_count)
+bind gudgeon check_saturation_counts u_check_saturation_counts (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .handshake_rst_n (u_ring.compute_end_rst_n),
+    .req_sync        (u_ring.u_handshake.req_sync),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_rdata       (reg_rdata),
+    .hold_rdata      (u_ring.u_handshake.hold_rdata),
+    .filter_event    (u_regs.filter_saturated),
+    .voxel_event     (u_regs.voxel_saturated),
+    .filter_count    (u_regs.filter_saturated_count),
+    .voxel_count     (u_regs.voxel_saturated_count)
 );
 
 bind filter_output check_filter_event u_check_filter_event (
