@@ -404,7 +404,7 @@ check-spares: check-spares-used-selftest | $(BUILD)
 	tail -2 $(CHECKS_BUILD)/spares.log
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl --def $(CHECK_DEF) \
 		--spares-only > $(CHECKS_BUILD)/spares_selftest.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL  spare group regs at .* nearest each of its cells" $(CHECKS_BUILD)/spares_selftest.log
+	grep -q "^FAIL  spare group regs at .* lies in the region of u_intake, .* nearest each of its cells" $(CHECKS_BUILD)/spares_selftest.log
 	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells" $(CHECKS_BUILD)/spares_selftest.log
 
 # On the base's final layout, where every spare is tied, a list that uses the register file's first spare buffer
@@ -432,7 +432,8 @@ check-spares-used-selftest: | $(BUILD)
 	rm -f $(CHECKS_BUILD)/spares_connected.def
 	@echo "the spare check refuses a used spare still tied and an unlisted spare in use, and passes the listed one"
 
-# The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks.
+# The bad settings ask for a fourth multiplexer in every spare group and for a group that the layout lacks, and put the
+# register file's group under the intake.
 check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_floorplan.py --build $(FLOW_BUILD) --settings scripts/bad_settings.tcl \
@@ -440,7 +441,8 @@ check-floorplan-selftest: $(FLOW_BUILD)/placed/placed.odb
 	grep -q "^FAIL  utilization setting 0.70 is 0.54" $(CHECKS_BUILD)/floorplan_selftest.log
 	grep -q "^FAIL  spare group regs: 22 of 23 cells and 7 tie cells, 3 mux2 of 4" $(CHECKS_BUILD)/floorplan_selftest.log
 	grep -q "^FAIL  spare group gather_recip: 0 of 23 cells and 0 tie cells" $(CHECKS_BUILD)/floorplan_selftest.log
-	grep -q "^FAIL  spare group regs at .* nearest each of its cells (12 of 29 cells not so" $(CHECKS_BUILD)/floorplan_selftest.log
+	grep -q "^FAIL  spare group regs at .* lies in the region of u_intake, .* nearest each of its cells ([0-9]* of 29 cells not so" \
+		$(CHECKS_BUILD)/floorplan_selftest.log
 	@echo "the check refuses the bad settings, as it should"
 
 # CLOCK TREE TABLES

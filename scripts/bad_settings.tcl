@@ -65,7 +65,7 @@ set spare_groups {
     gather_fifo    u_gather.u_fifo    1 1
     gather_voxel   u_gather.u_voxel   1 1
     gather_recip   u_gather.u_pipe.u_recip 1 1
-    regs           u_regs             1 1
+    regs           u_intake           1 1
     ring           u_ring             1 1
 }
 set spare_tie_fanout 8               ;# the kit's default fanout limit
