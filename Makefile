@@ -457,15 +457,16 @@ clock-tree-table: | $(BUILD)
 		$(if $(CLOCK_TREE_NAME),--doc doc/plan.rst --name $(CLOCK_TREE_NAME))
 
 # CONTINUOUS INTEGRATION
-# The lock of both configurations; the grade's design, bench, coverage and mutants, and its long runs once; the flow
-# through placement at 7.5 ns with equivalence of the placed netlist and the early sign-off; the floorplan and spare
-# cells; the RTL checks.
+# The lock of both configurations; the grade's design, bench, coverage and mutants; the counters' bench whole with
+# the model's count check; the flow through placement at 7.5 ns with equivalence of the placed netlist and the early
+# sign-off; the floorplan and spare cells; the RTL checks in the design's and the reset bench.
 # Sign-off's runs in CI take at most CI_JOBS jobs at once, because CI shares its machine.
 CI_JOBS ?= 4
 
 # The mutant check repeats every run for each mutant that the runs before it miss. CI's copy of the grade's
 # configuration therefore leaves out the [[extra_bench]] runs whose plusargs hold a word of CI_LONG_RUNS, and
-# bench-long runs each of them once in the simulator. The sign-off runs keep them.
+# bench-long runs each of them once in the simulator. The sign-off runs keep them. The one long run is the counters'
+# stop run, which CI runs in the counters' bench.
 CI_LONG_RUNS := +eco1=stop
 CI_BUILD := $(BUILD)/ci
 CI_CONFIG := $(CI_BUILD)/$(TOP)_$(GRADE).toml
@@ -490,23 +491,31 @@ bench-runs:
 		else echo "FAIL  $$top $$args: see $$log"; status=1; fi; \
 	done < $(LONG_RUNS); exit $$status
 
-# CI runs the long runs side by side with sign-off's checks of the copy, which leave them out.
+# COUNTERS' BENCH
+# The model's check of the count rule, then every run of the counters' bench with the RTL checks bound
+.PHONY: counters
+counters: | $(BUILD)
+	python3 model/check_counts.py
+	$(MAKE) check-rtl RTL_CHECKS_BENCHES=eco1_tb RTL_CHECKS_DESIGN_BENCH= RTL_CHECKS_BUILD=$(CHECKS_BUILD)/counters
+
+# CI runs the counters' bench side by side with sign-off's checks of the copy, and the RTL checks after placement in
+# the design's and the reset bench alone.
 ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
 	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
 	mkdir -p $(CI_BUILD)
-	{ $(TIMED) bench-long $(MAKE) bench-long > $(CI_BUILD)/bench_long.log 2>&1; } & long=$$!; \
+	{ $(TIMED) counters $(MAKE) counters > $(CI_BUILD)/counters.log 2>&1; } & counters=$$!; \
 	status=0; $(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(CI_JOBS) --out $(BUILD)/signoff_ci || status=1; \
-	wait $$long || status=1; \
-	cat $(CI_BUILD)/bench_long.log; exit $$status
+	wait $$counters || status=1; \
+	cat $(CI_BUILD)/counters.log; exit $$status
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) check-rtl
+	$(MAKE) check-rtl RTL_CHECKS_BENCHES=reset_tb
 	cat $(RUNTIME)
 	@echo "ci: 10 passed, 0 failed"
 
@@ -561,10 +570,13 @@ check-ports: | $(BUILD)
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
 RTL_CHECKS_BOUND := 32
 RTL_CHECKS_BENCHES := reset_tb eco1_tb
+# empty to run the extra benches alone
+RTL_CHECKS_DESIGN_BENCH := yes
 check-rtl: | $(BUILD)
 	mkdir -p $(RTL_CHECKS_BUILD)
 	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
-		--benches $(RTL_CHECKS_BENCHES) --out $(RTL_CHECKS_BUILD) $(CHECK_RTL_CHECKS) $(KIT_MODELS)
+		--benches $(RTL_CHECKS_BENCHES) $(if $(RTL_CHECKS_DESIGN_BENCH),,--no-design-bench) --out $(RTL_CHECKS_BUILD) \
+		$(CHECK_RTL_CHECKS) $(KIT_MODELS)
 	test -s $(RTL_CHECKS_BUILD)/runs.txt
 	status=0; while read -r top args; do \
 		log=$(RTL_CHECKS_BUILD)/$$(echo $$top $$args | tr -c 'a-z0-9=\n' '_').log; \

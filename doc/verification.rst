@@ -917,3 +917,38 @@ committed grade configuration (a few seconds). The reset bench's two runs
 sign-off checks, and mutant 95 is then caught (18 of 20). From fffbe42 CI runs
 the stop run side by side with the sign-off checks, so CI took 1,010 s (17
 minutes) on an otherwise idle machine.
+
+With ECO 2 in the sources, CI's step ``counters`` (``make counters``) takes
+the place of ``bench-long``. It runs the model's count check
+(``model/check_counts.py``) and then every run of the counters' bench, the
+stop run among them, with the RTL checks bound (``make check-rtl`` on that
+bench alone, at 8.5 ns), side by side with the sign-off checks. The stop run is
+still the one run left out of CI's copy, so CI runs it once, in that step. The
+RTL checks after the placement take the design's bench and the reset bench.
+The sample run is in the committed configurations, so CI's coverage and
+mutant checks run it as well.
+
+======================================== ============
+step (runtime table)                     this change
+======================================== ============
+sign-off checks (``bench``)              846.6 s
+counters' bench (``counters``)           464.5 s,
+                                         alongside
+synthesis                                19.7 s
+floorplan to detailed place              21.8 s
+equivalence                              25.2 s
+early sign-off                           74.2 s
+whole run, wall time                     1,122 s
+load average, start and end              8.00, 9.99
+======================================== ============
+
+The run is of ``.ci/run`` on the worktree with build/ an empty folder and an
+empty home folder, ``CI_JOBS`` at 4, on the shared machine. It ended in "ci: 10
+passed, 0 failed" with lines 95.7% (2,201 of 2,300), branches 96.5% (1,086 of
+1,125), mutants 27 of 30 and 18 of 20, and the survivors 6, 7, 17, 96 and 106
+of release 1.4. The model's count check passed its 9 hand cases and 400 random
+runs, and the five counters' runs passed with 32 checks bound in each. An
+earlier run of the same change stopped after 1,120 s at the floorplan
+self-test, which expected the register file's spare group over its region's
+edge, where the layout of the folded RTL places all 29 of its cells inside.
+The bad settings now put that group under the intake's unit.

@@ -10,13 +10,14 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--benches", nargs="*", default=[])
+parser.add_argument("--no-design-bench", action="store_true", help="the named extra benches alone")
 parser.add_argument("--out", required=True)
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
 
 design = json.loads(Path(args.design).read_text())
 bench = design["bench"]
-benches = [(bench["top"], bench.get("inc", []), bench["files"], bench["plusargs"])]
+benches = [] if args.no_design_bench else [(bench["top"], bench.get("inc", []), bench["files"], bench["plusargs"])]
 config = tomllib.loads(Path(args.config).read_text())
 for extra in config.get("extra_bench", []):
     if extra["top"] in args.benches:
