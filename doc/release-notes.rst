@@ -6,6 +6,30 @@ clone of it with build/ empty. The newest release comes first. Each section is
 kept as it was written while its release was current, so a later finding
 about an older release appears under the release that found it.
 
+Release 1.5
+-----------
+
+Rebuilding releases 1.4 and 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on ECO 2 is in the sources, and the head no longer holds its
+patches, its configurations or its metal-only stage. Release 1.4 is rebuilt
+from its own commit, 17f993b, in a fresh clone with build/ empty. ``make gds``
+builds release 1.3.1's layout to its final GDS, ``make eco2-gds`` then runs
+ECO 2's metal-only stage, fill, final views and GDS on it, and ``make -k -j2
+signoff`` signs off all four configurations, with the limits given under
+release 1.4 ("Rebuilding"). Release 1.3.1 is rebuilt the same way from its
+commit 986f6c9 with ``make -k -j2 signoff``, and its own section gives what
+its read-back and the kit's deck need.
+
+We tried the layouts of 1.4 once, from a clone of the repository checked out
+at 17f993b with build/ a link to an empty folder. ``make gds`` took 364 s and
+``make eco2-gds`` 143 s more, 507 s in all. Both final DEFs, 1.3.1's and ECO
+2's, equal those of the working build of the 1.4 release run byte for byte.
+The two GDS files differ from that build's only in the date stamps of the
+library header and of each cell's header. Sign-off, the hand-off and the kit's deck were
+not run from that clone.
+
 Release 1.4
 -----------
 
