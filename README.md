@@ -11,18 +11,20 @@ volume that the DRAM controller streams through the voxel port.
 One RTL and one layout are signed off in two grades at the slow corner:
 `gudgeon` at 117.6 MHz (8.5 ns) and `gudgeon_133` at 133.3 MHz (7.5 ns).
 Release 1.4 is ECO 2 on that layout, made in the metal layers alone: a read of
-a saturation count clears it. It is signed off in the same two grades as
-`gudgeon_eco2` and `gudgeon_133_eco2`, and is the hand-off.
+a saturation count clears it. It was signed off in the same two grades as
+`gudgeon_eco2` and `gudgeon_133_eco2`, and is the hand-off. Since the fold for
+release 1.5, ECO 2 is part of the sources, and the head builds one layout from
+them that `gudgeon` and `gudgeon_133` sign off.
 
 <img src="runs/layout.png" alt="routed layout" width="300">
 
 The block is specified in the [plan and specification](doc/plan.rst) and the
 [interface specification](doc/interface.rst), chip integration starts from the
 [integration notes](doc/integration.rst), and the tests are in the
-[verification plan](doc/verification.rst). ECO 2 changes the RTL, the
-specification, the integration notes, the model and the tests of that copy as
-patches in eco/eco2 (`make eco2-tree` writes the patched copy), and its
-[plan](doc/eco2.rst) gives the gates, pins and spare that it uses. The
+[verification plan](doc/verification.rst). ECO 2 is in the RTL, the
+specification, the integration notes, the model and the tests since release
+1.5's fold, and its [plan](doc/eco2.rst) gives the gates, pins and spare that
+release 1.4 used and what of its machinery stands in 17f993b. The
 [release notes](doc/release-notes.rst) describe releases 1.0 to 1.4.
 
 ## Targets and results
@@ -59,8 +61,8 @@ and drop equal those of 1.3.1 to the last digit shown.
 
 Release 1.4 is ECO 2 on release 1.3.1, signed off in both grades
 (`gudgeon_eco2`, `gudgeon_133_eco2`) with `--release` passing on
-`gudgeon_133_eco2`, and is the hand-off. Release 1.3.1 is rebuilt by the same
-`make` and still signs off as `gudgeon` and `gudgeon_133`. A read of
+`gudgeon_133_eco2`, and is the hand-off. Releases 1.4 and 1.3.1 are rebuilt
+from their release commits (release notes, "Release 1.5"). A read of
 FILTER_SATURATED or VOXEL_SATURATED now clears the count, made with one spare
 buffer and four nets in the metal layers alone (record "ECO 2 layout").
 
@@ -73,7 +75,7 @@ Closed in 1.4:
 Open:
 
 - The register file's spare group stands over its region's edge (17 of 29 cells inside), which cost the ECO about 160 um of wire.
-- Sign-off's frozen check counts 5 nets rerouted where the DEFs differ in 4; the goal holds 5.
+- Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
 - A read refused while `rst_n` is low is tested only with both counts at 0, since they are held at 0 then.
 - CI's mutant check without the stop run could count a mutant that only the stop run catches as a survivor; the present draw has none.
 - Placed paths near the 0.77 ns placement rule scatter between runs (met in sign-off).
@@ -100,18 +102,19 @@ The test command, which CI runs through `.ci/run`, is
 
 | target | runs |
 |---|---|
-| `make ci` | lock and design of all four configurations; bench, coverage and mutants of `gudgeon_133` without the counters' stop run, which `make bench-long` runs once; ECO 2's counters' bench on the patched copy (`make eco2-counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks |
-| `make -k -j2 signoff` | the layouts to GDS, 1.3.1's and ECO 2's, then sign-off of `gudgeon`, `gudgeon_133`, `gudgeon_eco2` and `gudgeon_133_eco2`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells; for the ECO also nets, GDS layers and equivalence) |
-| `make drc-full` | the kit's whole DRC deck on ECO 2's GDS, every table's markers and run time (several hours) |
-| `make handoff` | ECO 2's GDS, LEF, netlists, SPEF, SDC of both grades, Liberty models (build/handoff/) |
-| `make handoff-readback` | the views read back as a chip would, each grade against ECO 2's sign-off run |
+| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks |
+| `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells) |
+| `make drc-full` | the kit's whole DRC deck on the final GDS, every table's markers and run time (several hours) |
+| `make handoff` | GDS, LEF, netlists, SPEF, SDC of both grades, Liberty models (build/handoff/) |
+| `make handoff-readback` | the views read back as a chip would, each grade against its sign-off run |
 
 CI's coverage and mutant checks run on a copy of the grade's configuration
 without the stop run (8.5 M cycles, `make ci-config`), and `make signoff`
 keeps it in both configurations (verification plan, "Runs left out of CI").
-`make check-rtl` binds the RTL checks into the seven runs of the bench and the
-two runs of the reset bench. The own checks' self-tests, `signoff-quick` and
-the tables for the documents are targets in the Makefile's sections.
+`make check-rtl` binds the RTL checks into the seven runs of the bench, the
+five runs of the counters' bench and the two runs of the reset bench. The own
+checks' self-tests, `signoff-quick` and the tables for the documents are
+targets in the Makefile's sections.
 
 ## Layout of the repository
 
@@ -126,6 +129,5 @@ the tables for the documents are targets in the Makefile's sections.
 | scripts/ | own checks with their bad fixtures, hand-off and record scripts |
 | signoff/ | sign-off configurations and locked limits of both grades, feed points of the drop |
 | tb/ | self-checking testbench, saturation counters' bench, reset bench, bound RTL checks |
-| eco/ | ECO 2's patches to a copy of the sources, its used spares and nets |
 | tests/ | generated test vectors (tests/cases/), the review bench's make include |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
