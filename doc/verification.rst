@@ -715,12 +715,43 @@ sample  ``+rowcase=eco2_views +gathercase=eco2_views +eco1=sample  Both counts s
 RTL check
 ~~~~~~~~~
 
-The check of the counts in the RTL checks now clears a count on every request
-that the register file acknowledges at its address, read or write, and also
-requires a read of a count to return the count at the start of its cycle. It
-was seen to fail on a copy with the rule of ECO 1: the rows run with the checks
-bound stopped at its first read of a count with "saturation counts 0003 and
-0489, expected 0000 and 0489".
+The check of the counts in the RTL checks clears a count on every request that
+the register file performs at its address, read or write, and requires a read
+of a count to return the count at the start of its cycle. It was seen to fail
+on a copy with the rule of ECO 1: the rows run with the checks bound stopped at
+its first read of a count with "saturation counts 0003 and 0489, expected 0000
+and 0489".
+
+At release 1.4 the check took the performed request from ``reg_ack``, which is
+the register file's request flop ``req_taken``, the flop that the RTL's clear
+uses too. A fault in that flop then moved the RTL's clear and the check's
+together, and only the bench could see it. The check now finds the performed
+cycle from the ring handshake alone. Each new toggle at the output of the
+request's synchronizer in the ``clk`` domain (``u_ring.u_handshake.req_sync``)
+is performed two ``clk`` edges later, unless the handshake's compute side
+(``compute_end_rst_n``) or the register file is reset in between. The check
+reads neither ``reg_req`` nor ``reg_ack``. It also requires the handshake to
+hold the value of a read of a count (``hold_rdata``) from the next cycle on.
+
+Two mutants of ``req_taken`` were made on a copy of the RTL under build/, and
+the rows, voxel and sample runs of the counters' bench ran on each with the
+check of release 1.4 and with this one bound (``make check-rtl`` with a copy
+of the design file and a configuration of those three runs). The unchanged
+RTL passes the same three runs with this check, and ``make check-rtl`` passes
+with it in all 14 of its runs (the bench's seven, the counters' bench's five
+and the reset bench's two), with 32 checks bound in each.
+
+================================= ================================ ====================================
+mutant                            check of release 1.4             this check
+================================= ================================ ====================================
+``req_taken`` loaded through a    silent in all three runs, which  fails all three, the rows run with
+second flop, so that              the bench fails with 4, 5 and    "saturation counts 0003 and 0489,
+``reg_ack`` and the clear come    6 mismatches                     expected 0000 and 0489"
+a cycle late
+``req_taken`` a wire from         silent in all three runs, which  fails all three, the rows run with
+``reg_req``, so that ``reg_ack``  the bench fails with 4, 3 and    "saturation counts 0000 and 0489,
+and the clear come a cycle early  2 mismatches                     expected 0003 and 0489"
+================================= ================================ ====================================
 
 Mutants
 ~~~~~~~
@@ -886,3 +917,38 @@ committed grade configuration (a few seconds). The reset bench's two runs
 sign-off checks, and mutant 95 is then caught (18 of 20). From fffbe42 CI runs
 the stop run side by side with the sign-off checks, so CI took 1,010 s (17
 minutes) on an otherwise idle machine.
+
+With ECO 2 in the sources, CI's step ``counters`` (``make counters``) takes
+the place of ``bench-long``. It runs the model's count check
+(``model/check_counts.py``) and then every run of the counters' bench, the
+stop run among them, with the RTL checks bound (``make check-rtl`` on that
+bench alone, at 8.5 ns), side by side with the sign-off checks. The stop run is
+still the one run left out of CI's copy, so CI runs it once, in that step. The
+RTL checks after the placement take the design's bench and the reset bench.
+The sample run is in the committed configurations, so CI's coverage and
+mutant checks run it as well.
+
+======================================== ============
+step (runtime table)                     this change
+======================================== ============
+sign-off checks (``bench``)              846.6 s
+counters' bench (``counters``)           464.5 s,
+                                         alongside
+synthesis                                19.7 s
+floorplan to detailed place              21.8 s
+equivalence                              25.2 s
+early sign-off                           74.2 s
+whole run, wall time                     1,122 s
+load average, start and end              8.00, 9.99
+======================================== ============
+
+The run is of ``.ci/run`` on the worktree with build/ an empty folder and an
+empty home folder, ``CI_JOBS`` at 4, on the shared machine. It ended in "ci: 10
+passed, 0 failed" with lines 95.7% (2,201 of 2,300), branches 96.5% (1,086 of
+1,125), mutants 27 of 30 and 18 of 20, and the survivors 6, 7, 17, 96 and 106
+of release 1.4. The model's count check passed its 9 hand cases and 400 random
+runs, and the five counters' runs passed with 32 checks bound in each. An
+earlier run of the same change stopped after 1,120 s at the floorplan
+self-test, which expected the register file's spare group over its region's
+edge, where the layout of the folded RTL places all 29 of its cells inside.
+The bad settings now put that group under the intake's unit.
