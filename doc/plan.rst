@@ -1166,15 +1166,13 @@ Every group has the mix of the table above, and a cell is named after its
 group, kind and index (spare_gather_pipe_2_mux2_1).
 
 The region of a unit is where the unit owns most of the 20 registers nearest
-to a point. Every cell of a group must lie in its unit's region, but for the
-register file's group. The stage tests only the register at the group's
-place, so that group came to stand over its region's edge beside the gather,
-with 17 of its 29 cells inside. The region of ``u_regs`` is large enough to
-hold it (about 140,000 um2 round its registers), but moving the group changes
-the placement and routing of release 1.3, which release 1.3.1 keeps, so the
-settings list the group with the 17 cells that must lie inside
-(``spare_region_exceptions``). A later layout should test the whole row block
-of a group at its place and drop the exception.
+to a point. Every cell of a group must lie in its unit's region. Up to release
+1.4 the stage tested only the register at the group's place, so the register
+file's group stood over its region's edge beside the gather, with 17 of its 29
+cells inside, and the settings listed it as an exception. From release 1.5 the
+stage tests the whole block of a group (its centre, corners and edge
+midpoints) and the exception is gone; the register file's group lies inside
+its region with all 29 cells.
 
 Two checks read the groups. The floorplan check (``make check-floorplan``)
 reads the placed layout and ``make check-spares``, one of the own checks of

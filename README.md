@@ -74,7 +74,6 @@ Closed in 1.4:
 
 Open:
 
-- The register file's spare group stands over its region's edge (17 of 29 cells inside), which cost the ECO about 160 um of wire.
 - Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
 - A read refused while `rst_n` is low is tested only with both counts at 0, since they are held at 0 then.
 - CI's mutant check without the stop run could count a mutant that only the stop run catches as a survivor; the present draw has none.
