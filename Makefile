@@ -2,13 +2,19 @@ TOP := gudgeon
 SRAMS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EXTRA_RTL ?=
-SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP).toml
+# SIGNOFF_ARGS goes to both sign-off runs, as --record after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 BUILD := build
 FLOW_BUILD := $(abspath $(BUILD))/flow
 FLOW_SDC := constraints/func.sdc
 RUNTIME := $(FLOW_BUILD)/runtime.txt
 TIMED := scripts/timed.sh $(RUNTIME)
+# The sign-off runs and the kit's deck also record the peak memory of their whole process tree, from which the release
+# run's concurrency is planned (record "Release 1.5").
+MEMORY_RECORD := $(BUILD)/memory.txt
+MEMORY = python3 scripts/peak_memory.py $(abspath $(MEMORY_RECORD)) $(1) --
 
 # The layout is built for the faster grade's 7.5 ns and signed off at both periods. The constraints take the period
 # from CLK_PERIOD_NS and default to the specification's 8.5 ns; the flow's recipes set it, the own checks take it
@@ -342,7 +348,7 @@ power-probe: | $(BUILD)
 # with the grade's period (scripts/grade_design.py), and its modes set CLK_PERIOD_NS for the constraints.
 GRADE := 133
 GRADE_DESIGN := $(BUILD)/grade_$(GRADE)/design.json
-GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE).toml
+GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE).toml $(SIGNOFF_ARGS)
 .PHONY: grade-design
 grade-design: | $(BUILD)
 	python3 scripts/grade_design.py --period $(FLOW_PERIOD_NS) --out $(GRADE_DESIGN)
@@ -368,11 +374,11 @@ FINAL_CHECKS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CH
 .PHONY: signoff-base signoff-grade
 signoff: signoff-base signoff-grade
 signoff-base: $(FINAL)/$(TOP).gds
-	status=0; $(TIMED) signoff $(SIGNOFF) || status=$$?; \
+	status=0; $(TIMED) signoff $(call MEMORY,signoff) $(SIGNOFF) || status=$$?; \
 	$(if $(strip $(PERIOD_CHECKS)),$(MAKE) $(PERIOD_CHECKS) $(FINAL_CHECKS) CHECKS_BUILD=$(abspath $(BUILD))/checks_8p5 \
 		|| status=1;) exit $$status
 signoff-grade: $(FINAL)/$(TOP).gds grade-design
-	status=0; $(TIMED) signoff_$(GRADE) $(GRADE_SIGNOFF) || status=$$?; \
+	status=0; $(TIMED) signoff_$(GRADE) $(call MEMORY,signoff_$(GRADE)) $(GRADE_SIGNOFF) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_CHECKS) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) || status=1;) \
 	exit $$status
 
@@ -397,7 +403,7 @@ DRC_LAYOUT ?= $(FINAL)
 drc-full: $(DRC_LAYOUT)/$(TOP).gds
 	rm -rf $(DRC_FULL) && mkdir -p $(DRC_FULL)
 	sha256sum $(DRC_LAYOUT)/$(TOP).gds > $(DRC_FULL)/gds.sha256
-	$(TIMED) drc_full $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DRC_LAYOUT)/$(TOP).gds \
+	$(TIMED) drc_full $(call MEMORY,drc_full) $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DRC_LAYOUT)/$(TOP).gds \
 		--topcell=$(TOP) --mp=$(DRC_PARTS) --density_thr=2 --antenna --run_dir=$(DRC_FULL)/run > $(DRC_FULL)/drc.log 2>&1 || true
 	python3 scripts/drc_tables.py --run $(DRC_FULL)/run --runner $(DRC_FULL)/drc.log --def $(DRC_LAYOUT)/$(TOP).def \
 		--tables scripts/drc_tables.txt --out $(DRC_FULL)/tables.txt
