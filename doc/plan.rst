@@ -1141,25 +1141,25 @@ the slice's centroid that stands clear of every SRAM by 20 um, plus the
 group's half size and 10 um for legalization, and whose unit owns most of the
 20 registers nearest to it. The cells are laid in rows about 30 um long
 there, and detailed placement legalizes them. The places below are the
-centroids of the placed groups of release 1.3, which release 1.3.1 keeps.
+centroids of the placed groups of release 1.5's layout.
 
 ============== ========= ================== ================= ==================
 group          unit      registers of       place (um)        cells
 ============== ========= ================== ================= ==================
-intake_fit     u_intake  u_intake.u_fit     125.9, 1490.9     22 and 7 tie cells
-intake_sweep   u_intake  u_intake.u_sweep   584.4, 1675.7     22 and 7 tie cells
-filter_1       u_filter  u_filter, west     1058.6, 1191.6    22 and 7 tie cells
-filter_2       u_filter  u_filter, east     1017.4, 1460.6    22 and 7 tie cells
-gather_enum_1  u_gather  u_enum, west       109.9, 976.5      22 and 7 tie cells
-gather_enum_2  u_gather  u_enum, east       503.9, 844.2      22 and 7 tie cells
-gather_pipe_1  u_gather  u_pipe, west       687.2, 610.3      22 and 7 tie cells
-gather_pipe_2  u_gather  u_pipe, middle     862.9, 775.6      22 and 7 tie cells
-gather_pipe_3  u_gather  u_pipe, east       1098.2, 715.1     22 and 7 tie cells
-gather_fill    u_gather  u_fill             665.9, 605.6      22 and 7 tie cells
-gather_fifo    u_gather  u_fifo             1102.7, 229.5     22 and 7 tie cells
-gather_voxel   u_gather  u_voxel            1234.2, 453.3     22 and 7 tie cells
-regs           u_regs    u_regs             459.3, 1173.2     22 and 7 tie cells
-ring           u_ring    u_ring             680.3, 1233.2     22 and 7 tie cells
+intake_fit     u_intake  u_intake.u_fit     142.1, 1222.4     22 and 7 tie cells
+intake_sweep   u_intake  u_intake.u_sweep   273.7, 1509.3     22 and 7 tie cells
+filter_1       u_filter  u_filter, west     741.8, 1589.0     22 and 7 tie cells
+filter_2       u_filter  u_filter, east     1112.1, 1369.5    22 and 7 tie cells
+gather_enum_1  u_gather  u_enum, west       164.0, 805.3      22 and 7 tie cells
+gather_enum_2  u_gather  u_enum, east       615.1, 840.5      22 and 7 tie cells
+gather_pipe_1  u_gather  u_pipe, west       818.4, 635.8      22 and 7 tie cells
+gather_pipe_2  u_gather  u_pipe, middle     1005.0, 803.1     22 and 7 tie cells
+gather_pipe_3  u_gather  u_pipe, east       1138.9, 700.0     22 and 7 tie cells
+gather_fill    u_gather  u_fill             748.3, 300.4      22 and 7 tie cells
+gather_fifo    u_gather  u_fifo             1089.3, 208.9     22 and 7 tie cells
+gather_voxel   u_gather  u_voxel            1236.0, 376.0     22 and 7 tie cells
+regs           u_regs    u_regs             507.8, 1071.3     22 and 7 tie cells
+ring           u_ring    u_ring             637.1, 1258.9     22 and 7 tie cells
 ============== ========= ================== ================= ==================
 
 Every group has the mix of the table above, and a cell is named after its
