@@ -348,7 +348,9 @@ power-probe: | $(BUILD)
 # with the grade's period (scripts/grade_design.py), and its modes set CLK_PERIOD_NS for the constraints.
 GRADE := 133
 GRADE_DESIGN := $(BUILD)/grade_$(GRADE)/design.json
-GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE).toml $(SIGNOFF_ARGS)
+# GRADE_SIGNOFF_ARGS goes to the grade's run alone: the release run gives it --release there.
+GRADE_SIGNOFF_ARGS ?=
+GRADE_SIGNOFF := env -u CLK_PERIOD_NS signoff run signoff/$(TOP)_$(GRADE).toml $(SIGNOFF_ARGS) $(GRADE_SIGNOFF_ARGS)
 .PHONY: grade-design
 grade-design: | $(BUILD)
 	python3 scripts/grade_design.py --period $(FLOW_PERIOD_NS) --out $(GRADE_DESIGN)
