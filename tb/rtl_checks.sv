@@ -171,6 +171,35 @@ module check_row_skip #(
     end
 endmodule
 
+// ramp_filter: a row's kernel read is left out (P8) only for a word that the SRAM took
+// as zero since the last rst_n, so the kernel that the SRAM keeps through a reset is
+// read in full until it is written again. The words are followed at the SRAM's write
+// port, so a write that a reset cuts off after the map has taken it counts as not made.
+module check_zero_map (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        kern_men,
+    input wire        kern_wen,
+    input wire [8:0]  kern_addr,
+    input wire [15:0] kern_din,
+    input wire        read_skip
+);
+    bit [511:0] written_zero = 0;
+    initial $display("BENCH RTL check in %m: reads left out only of words written as zero since rst_n");
+    always @(negedge rst_n) written_zero = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            written_zero = 0;
+        end else begin
+            if (read_skip && !written_zero[kern_addr])
+                $fatal(1, "kernel read of word %0d left out, which was not written as zero since rst_n", kern_addr);
+            if (kern_men && kern_wen)
+                written_zero[kern_addr] = (kern_din == 16'd0);
+        end
+    end
+endmodule
+
 // gudgeon: while the register file takes the filter as stopped for kernel and CONFIG
 // writes, no row buffer is filtering and the lanes hold no operand, factor, partial
 // product, product, sum or held result.
@@ -1250,6 +1279,16 @@ bind ramp_filter check_row_skip #(.LANES(LANES)) u_check_row_skip (
     .filt_a_ren  (filt_a_ren),
     .factor_row  (factor_row),
     .taps        (taps)
+);
+
+bind ramp_filter check_zero_map u_check_zero_map (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .kern_men  (kern_men),
+    .kern_wen  (kern_wen),
+    .kern_addr (kern_addr),
+    .kern_din  (kern_din),
+    .read_skip (read_skip)
 );
 
 bind filter_lane check_lane_accumulator u_check_accumulator (
