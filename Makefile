@@ -519,7 +519,7 @@ power-table-selftest: | $(BUILD)
 # CONTINUOUS INTEGRATION
 # The lock of both configurations; the grade's design, bench, coverage and mutants; the counters' bench whole with
 # the model's count check; the flow through placement at 7.5 ns with equivalence of the placed netlist and the early
-# sign-off; the floorplan and spare cells; the RTL checks in the design's and the reset bench.
+# sign-off; the floorplan and spare cells; the RTL checks in the design's, the reset and the kernel bench.
 # Sign-off's runs in CI take at most CI_JOBS jobs at once, because CI shares its machine.
 CI_JOBS ?= 4
 
@@ -559,7 +559,7 @@ counters: | $(BUILD)
 	$(MAKE) check-rtl RTL_CHECKS_BENCHES=eco1_tb RTL_CHECKS_DESIGN_BENCH= RTL_CHECKS_BUILD=$(CHECKS_BUILD)/counters
 
 # CI runs the counters' bench side by side with sign-off's checks of the copy, and the RTL checks after placement in
-# the design's and the reset bench alone.
+# the design's, the reset and the kernel bench alone.
 ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
@@ -575,7 +575,7 @@ ci: grade-design ci-config | $(BUILD)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) check-rtl RTL_CHECKS_BENCHES=reset_tb
+	$(MAKE) check-rtl RTL_CHECKS_BENCHES="reset_tb kernel_tb"
 	cat $(RUNTIME)
 	@echo "ci: 10 passed, 0 failed"
 
@@ -624,12 +624,13 @@ check-ports: | $(BUILD)
 		--doc $(CHECK_INTERFACE) --out $(CHECKS_BUILD)/ports --run '$(call check_timing,{script})'
 
 # Facts that the verification plan rests on inside the RTL, which the bench cannot reach because it stays at the
-# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL, into the runs of the reset bench, whose
-# resets reach states that the design's bench does not, and into the runs of the counters' bench, which read and
-# clear the saturation counts at known cycles. Each run must end in BENCH PASS with every check reporting itself.
+# ports: tb/rtl_checks.sv binds them into every run of the bench on the RTL and its extra runs in the configuration,
+# into the runs of the reset bench, whose resets reach states that the design's bench does not, into the runs of the
+# kernel bench, which rewrites the kernel between rows, and into the runs of the counters' bench, which read and clear
+# the saturation counts at known cycles. Each run must end in BENCH PASS with every check reporting itself.
 RTL_CHECKS_BUILD := $(CHECKS_BUILD)/rtl
-RTL_CHECKS_BOUND := 32
-RTL_CHECKS_BENCHES := reset_tb eco1_tb
+RTL_CHECKS_BOUND := 39
+RTL_CHECKS_BENCHES := gudgeon_tb reset_tb kernel_tb eco1_tb
 # empty to run the extra benches alone
 RTL_CHECKS_DESIGN_BENCH := yes
 check-rtl: | $(BUILD)

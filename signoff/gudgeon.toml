@@ -164,3 +164,28 @@ files = ["tb/reset_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/rounding +rowcase=rounding_carry +gathercase=none +reset=last_group +watchdog=300000 +seed=31",
             "+test=corner +reset=test_mode +watchdog=60000 +seed=32"]
+
+# POWER CHANGES OF RELEASE 1.5
+# Kernels with zero words in the middle, with none and with every word zero, each over a row truncated at both ends
+# and a row with runs of zero samples (tests/cases/power15). The kernel bench rewrites the kernel between rows, with a
+# shorter one and then with zeros. The reset bench strikes rst_n in the last group of the second row, and the rows run
+# again on the kernel that the SRAM kept, with the zero map cleared.
+[[extra_bench]]
+top = "gudgeon_tb"
+files = ["tb/gudgeon_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/power15 +rowcase=pw_middle +gathercase=none +watchdog=400000 +seed=41",
+            "+test=corner +cases=tests/cases/power15 +rowcase=pw_dense +gathercase=none +watchdog=400000 +seed=42",
+            "+test=corner +cases=tests/cases/power15 +rowcase=pw_zero +gathercase=none +watchdog=400000 +seed=43"]
+
+[[extra_bench]]
+top = "kernel_tb"
+files = ["tb/kernel_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/power15 +rowcase=pw_rewrite +gathercase=none +watchdog=900000 +seed=44"]
+
+[[extra_bench]]
+top = "reset_tb"
+files = ["tb/reset_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=corner +cases=tests/cases/power15 +rowcase=pw_middle +gathercase=none +reset=last_group +watchdog=700000 +seed=45"]
