@@ -311,11 +311,13 @@ The bench stays at the ports, because sign-off also runs it on the netlists,
 where the RTL modules are flattened away, and does not let a bench reach
 inside the design. The facts above are therefore checked by ``tb/rtl_checks.sv``,
 which binds one checker into each RTL module concerned. ``make check-rtl`` runs
-all seven runs of the bench and the two runs of the reset bench on the RTL with
-them in the simulator, and is one of the project's own checks that ``make
-signoff`` and CI run. Each checker prints one line when it is bound, a broken
-fact ends the run with ``$fatal``, and the target fails unless every run ends in
-BENCH PASS with all 32 checkers bound. All nine runs pass with them. A checker
+the seven runs of the bench, its extra runs in the sign-off configuration and
+the runs of the reset and kernel benches on the RTL with them in the simulator,
+and is one of the project's own checks that ``make signoff`` and CI run. Each
+checker prints one line when it is bound, a broken fact ends the run with
+``$fatal``, and the target fails unless every run ends in BENCH PASS with all 39
+checkers bound. All 17 runs pass with them. The checks of the power changes are
+described in section "Release 1.5 power changes". A checker
 clears what it tracks on the falling edge of its reset too, since a pulse in
 test mode can fall between two clock edges. Each check was seen to fail in a
 local run that forced the fact false for a few cycles, or on a mutant made by
@@ -852,6 +854,251 @@ What is not covered
   run. The voxel, sparse and stop runs write a count or read it at 0xFFFF.
 - The runs were not made on the ECO's netlists here, and only the 133 MHz
   grade's configuration ran coverage and mutants.
+
+Release 1.5 power changes
+-------------------------
+
+Changes P1, P8 and P11 of the record "Power of release 1.4" leave work out of
+the filter and the row buffers without changing any value at the ports (plan,
+"Ramp filter", part "Zero taps", and "Ping-pong buffers"):
+
+- P1. A filter lane does not load its byte products, tap-byte products and
+  product for a zero tap. A flag follows each stage, the accumulator reads a
+  flagged product as zero, and it loads a zero product only at a group's first
+  product or while a carry is pending into its high half.
+- P8. A map of 512 bits marks the kernel words last written as zero since
+  ``rst_n``. A row's kernel read of a marked word is left out and the tap
+  registers take zero in its place. A row buffer read is left out where its
+  slot and the three before it all meet known zero taps, and the sample
+  register and the lanes' copies of it are then not loaded.
+- P11. Of the two row buffers, only the one that the filter's read names is
+  read.
+
+Three kinds of value become don't-care: a lane's stage registers while they
+hold a zero tap's product, the sample register and the lanes' copies after a
+row read left out, and the kernel SRAM's output after a kernel read left out.
+The bench sees only the ports, so RTL checks show that nothing reads these
+values, and each of those checks was seen to fail on a copy of the RTL that
+reads such a value (mutants b, e2 and c below).
+
+RTL checks
+~~~~~~~~~~
+
+================ =========== =============================================== ========================
+check            module      fact                                            fails on
+================ =========== =============================================== ========================
+lane product     filter_lane the product that a lane accumulates is the      b, b2
+                             sample times the tap of three cycles earlier,
+                             with a flagged product read as zero
+lane accumulator filter_lane low half, carry and high half equal in every    a
+                             cycle a copy that loads every product
+kernel word      ramp_filter the word that the tap registers take equals     c, and d2, d3, d4 and
+                             the output register of a copy of the kernel     g1 without the zero map
+                             SRAM from which every row read is made          check
+row skip         ramp_filter every lane's tap is zero where the sample of a  e2
+                             row read left out meets the lanes
+zero map         ramp_filter a kernel read is left out only for a word that  d1, d2, d3, d4, g1
+                             the SRAM took as zero since ``rst_n``
+================ =========== =============================================== ========================
+
+The zero map check is new in this part. Mutant d1, a map that ``rst_n`` does
+not clear, passed every run with the other checks. Its map still describes
+the kernel that the SRAM kept through the reset, so every value at the ports
+and every kernel word stays right. The mutant departs from the plan at power-up
+and where a reset cuts off a kernel write after the map has taken it and before
+the SRAM has, and no run reaches either. The check follows the words
+at the SRAM's write port and clears its copy on ``rst_n``, so it fails in every
+run that sends rows after a reset without loading the kernel again.
+
+Cases
+~~~~~
+
+The workload's kernel is zero only in a tail from h[128] on, and the case set
+in ``tests/cases/power15`` (``model/gen_power15_cases.py``, committed with its
+cases and described in their folder's README) reaches what it does not. Each
+case has a row truncated at both ends and a row with single zero samples, runs
+of 2 to 6 and of 40 zeros, and a zero at every other position over 20 samples,
+at the workload's GAIN 11. pw_rewrite has a third row, truncated like the
+first. The expected rows are the model's. The generator stops
+unless each kernel has the property that it is written for, and unless at
+most a tenth of the filtered samples saturate, so that a wrong tap shows at the
+port. The counts left out are those of the plan's rule.
+
+========== ================================================= ================= =================
+case       kernel                                            kernel reads left row reads left
+                                                             out, of 65,536 a  out, of 65,536 a
+                                                             row               row
+========== ================================================= ================= =================
+pw_middle  Shepp-Logan taps with zero runs of 1 to 6 and 40  49,729            43,788
+           words from h[5] to h[99], islands of 256, -256,
+           1, -1 and 2 among zeros from h[128], h[509] to
+           h[511] nonzero
+pw_dense   no zero word: the Shepp-Logan taps, then +1 and   0                 0
+           -1 in turn, with 256, -256, 512 and -32768
+pw_zero    every word zero                                   65,408            65,024
+pw_rewrite pw_middle's kernel for row 0, the Shepp-Logan     49,729, 50,176    43,788, 49,507
+           taps up to h[63] for row 1, every word zero for   and 65,408        and 65,024
+           row 2
+========== ================================================= ================= =================
+
+The rewrite needs a bench that writes the kernel between rows. The kernel
+bench ``kernel_tb`` is the release bench with ``tb/kernel_rewrites.svh`` added,
+as the reset bench is. It reads ``rewrites.hex`` of the row case, holds the
+detector stream ahead of each rewritten row until the rows before it have
+left on ``frow_``, clears RUN, waits for STOPPED, writes the 512 words and sets
+RUN again. The second kernel is shorter than the first and nonzero on its
+first six zero runs and on h[60] to h[63], so the map must clear bits as well
+as set them.
+
+Both sign-off configurations list five runs as extra bench runs, and ``make
+check-rtl`` runs them with the checks bound. The plusargs hold
+``+test=corner +cases=tests/cases/power15 +gathercase=none``, a watchdog and
+the following.
+
+========= ====================================== ================ ======= =======
+bench     plusargs                               content          cycles  runtime
+========= ====================================== ================ ======= =======
+gudgeon   ``+rowcase=pw_middle +seed=41``        zero runs        218,683 10 s
+gudgeon   ``+rowcase=pw_dense +seed=42``         no zero word     218,328 12 s
+gudgeon   ``+rowcase=pw_zero +seed=43``          all zero         218,858 11 s
+kernel    ``+rowcase=pw_rewrite +seed=44``       two rewrites     448,981 20 s
+reset     ``+rowcase=pw_middle +reset=last_group ``rst_n`` in the 373,422 21 s
+          +seed=45``                             last group of
+                                                 row 1, then both
+                                                 rows again
+========= ====================================== ================ ======= =======
+
+The cycles and runtimes are those of ``make check-rtl`` at 8.5 ns, one run at a
+time with two threads. Sign-off's coverage check of CI's copy of
+``gudgeon_133`` ran the five at 7.5 ns, all passing, in 8 to 13 s each and 49 s
+for the rewrite run.
+
+The power probe (``tb/power_probe.sv``) was bound into the first three runs by
+hand, to see that the RTL leaves out what the rule says. Every row read of
+pw_dense is made, and pw_middle and pw_zero make 21,748 and 512 of each
+buffer's 65,536, the plan's count exactly. The kernel reads differ from
+pw_dense's by 99,458 and 130,816, twice the rule's count a row in each.
+
+Mutants
+~~~~~~~
+
+Thirteen mutants of the power changes were made by hand, each in a copy of the
+RTL in the build folder, and run through ``make check-rtl`` with a design file
+that names the copy, over all 17 runs. Each ran once with the RTL checks bound
+and once with the bench alone (an empty check file and no bound count), and a,
+d1 to d4 and g1 once more with the checks as they were before the zero map
+check. The simulator starts registers unknown, so some failures show
+as unknown samples.
+
+======================================== ============================ ============================
+mutant                                   bench alone                  with the checks
+======================================== ============================ ============================
+a  accumulator gate without the pending  no run fails                 lane accumulator, 7 runs
+   carry term
+b  accumulator reads the product without 8 runs                       lane product, the same 8
+   the zero flag's mask
+b2 product flag taken from the partial   7 runs                       lane product, the same 7
+   stage's flag
+c  kernel word without the ``dout_zero`` 6 runs                       kernel word, the same 6
+   mask
+d1 zero map not cleared by ``rst_n``     no run fails                 zero map: resets, both
+                                                                      last_group runs
+d2 map marks a word whose bits 15:1 are  rounding last_group and four zero map, the same 5
+   zero (so 1 reads as zero)             power15 runs
+d3 map marks a word whose low byte is    the same 5                   zero map, the same 5
+   zero
+d4 map bit set by a zero word, never     pw_rewrite                   zero map, pw_rewrite
+   cleared
+e1 row skip without the first three      no run fails                 no run fails
+   slots' term
+e2 row skip on two slots of history      6 runs                       row skip, the same 6
+f  row buffer named by the filter's read 8 runs                       the bench, 8 runs
+   inverted (P11)
+g1 map read at the slot's own address,   6 runs                       zero map, the same 6
+   not one ahead
+g2 sample register gated by the read     6 runs                       the bench, 6 runs
+   stage's skip flag, one stage early
+======================================== ============================ ============================
+
+The runs that fail are these:
+
+- a: workload, backpressure, resets, both last_group runs, pw_middle and
+  pw_rewrite.
+- b: workload, backpressure, resets, both last_group runs, pw_middle, pw_zero
+  and pw_rewrite. b2 the same but pw_zero, whose products are never loaded.
+- c, e2, g1 and g2: workload, backpressure, both last_group runs, pw_middle and
+  pw_rewrite.
+- d2 and d3: the last_group run of rounding_carry, whose kernel holds 1,
+  16384 and -8192, pw_middle, pw_dense, pw_rewrite and the last_group run of
+  pw_middle.
+- f: workload, backpressure, resets, both last_group runs, pw_middle, pw_dense
+  and pw_rewrite.
+
+Without the zero map check, d2, d3, d4 and g1 fail the kernel word check in
+the same runs and a fails the lane accumulator check, and d1 passes all 17
+runs. Mutant a changes no value at the ports, because a pending carry that
+waits for the next loaded product enters the high half with it, and the held
+sum's sign and the output's rounding take the carry into account. The plan,
+however, keeps the accumulator equal in every cycle to one that loads every
+product, and the accumulator check holds it to that. d4 is caught only by the
+rewrite run and d2 and d3 by the new cases and the rounding case's reset run.
+No run of the workload reaches them.
+
+One mutant survives every run. e1 leaves out the term that keeps the first
+three slots of a group reading their row. The term never decides. A group's
+first slot always reads its kernel word, so its bit in the zero history is
+clear, and the slots of a group follow each other in consecutive cycles with no
+stall, so that bit is still in the history in slots 1 to 3. We proved this by
+k-induction with SymbiYosys (depth 8, Yices) on a copy of ``ramp_filter`` in
+the build folder, in which the map read is replaced by a free value and the
+lanes and the output stage by stubs with free outputs. The clock gates pass
+the clock, which touches none of the registers that the property reads. The
+property is that no row read is left out at a row address above 508, the
+slots that the term covers. It also holds above 507, since slot 3 still has
+slot 0 in its history, and fails above 506, where bounded model checking from
+reset reaches a row read left out in slot 4. The term stays as the plan's
+guard for a change of LANES or of the history.
+
+What was run
+~~~~~~~~~~~~
+
+- ``python3 model/gen_power15_cases.py --out tests/cases/power15``, which
+  writes the cases again identically.
+- ``make check-rtl`` on the unmutated RTL, 17 runs with 39 checks bound each,
+  RTL CHECKS PASS in 284 s.
+- The 13 mutants in the simulator as above, 32 ``make check-rtl`` runs in all
+  (13 with the checks, 13 with the bench alone and 6 with the checks before the
+  zero map check).
+- The e1 proof and its failing variants.
+- The power probe on pw_middle, pw_dense and pw_zero.
+- Sign-off's lock, design, bench, coverage and mutant checks of CI's copy of
+  ``gudgeon_133`` (``make ci-config``) at four jobs. Lock, design, bench (11 of
+  11 items, 351 s) and coverage (451 s) pass, with lines at 95.8% (2,235 of
+  2,334) and branches at 96.6% (1,104 of 1,143), and no line or branch of
+  ramp_filter or filter_lane left uncovered. The mutant check ended in an error
+  before its first mutant, because Verilator refuses the mutated design with
+  BLKANDNBLK on the registers of the zero map, whose 512 bits load in 32 groups
+  on gated clocks with an asynchronous clear. The RTL is that of main, which
+  this part leaves unchanged.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- No run strikes ``rst_n`` between a kernel write's load of the map and the
+  SRAM's write, or starts filtering before every kernel word has been written.
+  The zero map check covers both by its rule, not by a run.
+- The reads of the waiting row buffer that P11 leaves out are power alone. A
+  mutant that reads both buffers again, as release 1.4 did, changes no value
+  and is not a fault. No check counts the reads, but the probe above does.
+- A mutant that leaves out fewer reads than the rule allows (a longer history,
+  say) is equally invisible to every check, and only the probe's counts show it.
+- Kernel rewrites are run with the filter stopped between rows. A kernel write
+  while the filter runs is refused (the backpressure run), so the map never
+  changes in the middle of a row.
+- Sign-off's mutant check did not run (above), so its draw over the new logic
+  and its figures are open.
+- The runs were not made on netlists here. The simulator ran them at 8.5 ns and
+  sign-off's coverage build at 7.5 ns.
 
 Runs left out of CI
 -------------------

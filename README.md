@@ -101,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is
 
 | target | runs |
 |---|---|
-| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks |
+| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks (design, reset and kernel bench) |
 | `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells) |
 | `make drc-full` | the kit's whole DRC deck on the final GDS, every table's markers and run time (several hours) |
 | `make handoff` | GDS, LEF, netlists, SPEF, SDC of both grades, Liberty models (build/handoff/) |
@@ -110,8 +110,9 @@ The test command, which CI runs through `.ci/run`, is
 CI's coverage and mutant checks run on a copy of the grade's configuration
 without the stop run (8.5 M cycles, `make ci-config`), and `make signoff`
 keeps it in both configurations (verification plan, "Runs left out of CI").
-`make check-rtl` binds the RTL checks into the seven runs of the bench, the
-five runs of the counters' bench and the two runs of the reset bench. The own
+`make check-rtl` binds the RTL checks into the seven runs of the bench and its
+six extra runs (review and zero-tap cases), the five runs of the counters'
+bench, the three runs of the reset bench and the run of the kernel bench. The own
 checks' self-tests, `signoff-quick` and the tables for the documents are
 targets in the Makefile's sections.
 
@@ -127,6 +128,6 @@ targets in the Makefile's sections.
 | runs/ | table of runs, run records and the layout picture |
 | scripts/ | own checks with their bad fixtures, hand-off and record scripts |
 | signoff/ | sign-off configurations and locked limits of both grades, feed points of the drop |
-| tb/ | self-checking testbench, saturation counters' bench, reset bench, bound RTL checks, power probe |
+| tb/ | self-checking testbench, saturation counters' bench, reset bench, kernel bench, bound RTL checks, power probe |
 | tests/ | generated test vectors (tests/cases/), the review bench's make include |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
