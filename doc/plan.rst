@@ -838,6 +838,45 @@ SRAM clock pins     9     0.743 to 0.885 0.828 0.142  0.331 to 0.432 0.391 0.101
 
 .. clock tree tables release-1.3 end
 
+Release 1.5 builds the tree for power as well as timing (change P10 of the
+record "Power of release 1.4"): its leaves aim at a slew of 160 ps at the slow
+corner with a limit of 200 ps at the registers, where the libraries' pace had
+the leaves aim at 92.5 ps and take buf_8 and buf_16 for most clusters of
+eight. The leaves are now mostly buf_2 and inv_2, the fanout limit of eight
+still sets the clusters, the skew bound stays 0.15 ns, and the gates stand where
+the tree builder puts them, early in the tree (the builder's report gives them
+0.84 ns before the last register). Sign-off judges the clock slew at typical
+against 150 ps: 106.9 ps. The tables below are those of release 1.5's layout,
+on the final DEF of the working build of beffa56 with the parasitics of the
+whole sign-off run of ``gudgeon`` that recorded its figures.
+
+.. clock tree tables release-1.5 begin
+
+================ =================== ===== ====================================== =========
+part             sinks               cells cells by kind                          levels
+================ =================== ===== ====================================== =========
+clk, above gates 1,322 registers and 273   buf_2 152, buf_8 51, buf_4 32, buf_16  8, 4 to 6
+                 the 179 gates             27, buf_1 11
+clk, below gates 8,420 registers     1,661 buf_2 495, inv_2 470, buf_8 235, buf_4 1 to 4
+                                           210, buf_1 105, inv_4 80, inv_8 27,
+                                           inv_1 24, buf_16 14, inv_16 1
+SRAM clocks      9 clock pins of 7   24    buf_8 14, dlygate4sd1_1 8, buf_1 2     4 to 5
+                 SRAMs
+ring_clk         188 registers       29    buf_8 23, buf_16 6                     3
+================ =================== ===== ====================================== =========
+
+=================== ===== ============== ===== ====== ============== ===== ======
+sinks               pins  slow (ns)      mean  spread fast (ns)      mean  spread
+=================== ===== ============== ===== ====== ============== ===== ======
+clk, every register 9,742 1.851 to 2.061 1.954 0.210  0.785 to 0.895 0.835 0.110
+clk, ungated        1,322 1.866 to 2.000 1.928 0.135  0.793 to 0.868 0.827 0.074
+clk, gated          8,420 1.851 to 2.061 1.958 0.210  0.785 to 0.895 0.836 0.110
+ring_clk            188   0.679 to 0.705 0.687 0.026  0.282 to 0.303 0.296 0.021
+SRAM clock pins     9     1.037 to 1.130 1.072 0.093  0.403 to 0.458 0.432 0.054
+=================== ===== ============== ===== ====== ============== ===== ======
+
+.. clock tree tables release-1.5 end
+
 SRAM clocks
 ~~~~~~~~~~~
 
