@@ -42,3 +42,8 @@ eco2-stage,2026-12-25,6ea0315,"ECO 2 metal-only stage with every other net held:
 eco2-signoff-working,2026-12-25,d0acce7,"working build: sign-off of gudgeon_eco2 and gudgeon_133_eco2, 29 checks passed each, failed goals (nets_rerouted 5 against a bound of 4) and record (no rows); every own check passed",0.351,0.000,0.105,0,0,2404815,65390,sign-off
 release-1.4,2026-12-25,17f993b,"fresh clone: make -k -j2 signoff (PASS gudgeon and gudgeon_133 30 checks, gudgeon_eco2 31; gudgeon_133_eco2 killed by the OOM killer beside --release and the kit's deck, then --release alone PASS 31 checks); every own check of the four; handoff and read-back (DONE with the script of 63f95ba, 0 of 1,456 arcs apart)",0.351,0.000,0.105,0,0,2404815,65390,sign-off
 drc-full-1.4,2026-12-25,17f993b,"the kit's whole deck (main, maximal, density, antenna) on the release run's own GDS of ECO 2: 40 tables ended in 10,955 s; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
+power-run-1,2026-12-25,d4f06bd,"final layout at 7.5 ns; sign-off power 45.90 mW at 8.5 ns (P1, kernel reads of P8; RTL with a reset on two flags that the commit dropped)",0.282,0.000,0.116,,,2404815,,flow
+power-tree-c,2026-12-25,d4f06bd,"final layout with leaves aimed at 160 ps (P10); sign-off power 43.48 mW at 8.5 ns; slack, electrical and clocks of gudgeon_133 passed",0.371,0.000,0.111,,,2404815,,sign-off
+power-run-2,2026-12-25,e1d20ba,"final layout at 7.5 ns; sign-off power 44.18 mW at 8.5 ns (row reads of P8, P11)",0.229,0.000,0.116,,,2404815,,flow
+power-run-3,2026-12-25,d468637,"final layout at 7.5 ns; sign-off power 41.84 mW at 8.5 ns, 46.67 mW at 7.5 ns (P10, whole-block spare placement)",0.201,0.000,0.114,,,2404815,,flow
+power-signoff-working,2026-12-25,beffa56,"working build: make -k -j2 signoff SIGNOFF_ARGS=--record, SIGNOFF PASS gudgeon and gudgeon_133 (29 checks each, power goals evaluated: 41.64 and 46.45 mW); every own check passed; peak memory 18.8 and 18.2 GB",0.296,0.000,0.110,0,0,2404815,67431,sign-off
