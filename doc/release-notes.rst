@@ -9,6 +9,69 @@ about an older release appears under the release that found it.
 Release 1.5
 -----------
 
+Release 1.5 is commit 8a213f5: the function of release 1.4 with ECO 2 folded
+into the sources, on a new layout in the same outline, with at least 10% less
+power in both grades on release 1.4's workload (the design bench's
+``workload`` run, typical corner, ``func``, no window). ``gudgeon`` (8.5 ns)
+and ``gudgeon_133`` (7.5 ns) sign off the same RTL, layout and GDS, with the
+power goals in their configurations.
+
+What changed
+~~~~~~~~~~~~
+
+- ECO 2 is in the sources: a read of FILTER_SATURATED or VOXEL_SATURATED that
+  the register file takes clears the count (interface specification,
+  "Saturation counts"). Its patches, configurations and metal-only stage have
+  left the head; its generated case stands in tests/cases/eco2 with a README.
+- Zero taps (plan, "Zero taps"; changes P1 and P8 of the record "Power of
+  release 1.4"): a lane holds its product stages for a zero tap; a map of
+  kernel words written as zero since ``rst_n`` leaves out their kernel reads,
+  and row reads whose lanes all meet known-zero taps.
+- Only the row buffer that the filter reads is read (P11).
+- The clock tree is built for power (P10): its leaves aim at 160 ps of slew at
+  the slow corner, and are mostly buf_2 and inv_2 in place of buf_4 and buf_8.
+- The spare stage tests a group's whole block, so every group lies in its
+  unit's region; the register file's exception is gone.
+- The RTL check of the saturation counts derives the taken request from the
+  ring handshake, not from ``reg_ack``.
+- New RTL checks (lane accumulators against a copy that loads every product,
+  the kernel word against a copy of the SRAM that makes every read, the zero
+  map, row reads left out), a kernel bench with rewrites, and zero-tap cases in
+  tests/cases/power15, as extra bench runs of both configurations.
+- The sign-off runs and the kit's deck record their peak memory
+  (``build/memory.txt``), and ``make signoff`` takes ``GRADE_SIGNOFF_ARGS``
+  for the release bars on ``gudgeon_133``.
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the whole sign-off of the working build (runs/signoff.csv, written by
+``--record``) and from release 1.4's release run; the record "Power recovery
+layout" has the tables by group and unit.
+
+=============================== =================== ===================
+figure                          release 1.4         release 1.5
+=============================== =================== ===================
+power at 8.5 ns                 48.38 mW            41.64 mW (−13.9%)
+power at 7.5 ns                 53.89 mW            46.45 mW (−13.8%)
+workload energy, 8.5 / 7.5 ns   143,619 / 144,317   123,601 / 124,372 nJ
+clock tree buffers at 8.5 ns    10.83 mW, 1,822     8.23 mW, 1,987
+registers at 8.5 ns             23.51 mW, 9,368     21.66 mW, 9,902
+SRAMs at 8.5 ns                 6.71 mW             4.28 mW
+filter (unit) at 8.5 ns         8.28 mW             5.87 mW
+repair buffers                  8,195, 1.07 mW      8,138, 1.14 mW
+clock gates                     146                 179
+setup at 8.5 / 7.5 ns           +1.351 / +0.351 ns  +1.296 / +0.296 ns
+hold, fast                      +0.105 ns           +0.110 ns
+setup with the fill, 7.5 ns     +0.338 ns           +0.266 ns
+clock slew at typical           64.3 ps             106.9 ps
+port skew                       0.082 ns            0.100 ns
+synthesized / placed cells      55,266 / 65,390     57,603 / 67,431
+wire                            3,089,000 um        3,199,509 um
+static drop, 8.5 / 7.5 ns       0.163 / 0.185%      0.108 / 0.122%
+scan_ms at 8.5 / 7.5 ns         51,858 / 45,757     51,858 / 45,757
+=============================== =================== ===================
+
 Rebuilding releases 1.4 and 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

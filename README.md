@@ -10,11 +10,11 @@ volume that the DRAM controller streams through the voxel port.
 
 One RTL and one layout are signed off in two grades at the slow corner:
 `gudgeon` at 117.6 MHz (8.5 ns) and `gudgeon_133` at 133.3 MHz (7.5 ns).
-Release 1.4 is ECO 2 on that layout, made in the metal layers alone: a read of
-a saturation count clears it. It was signed off in the same two grades as
-`gudgeon_eco2` and `gudgeon_133_eco2`, and is the hand-off. Since the fold for
-release 1.5, ECO 2 is part of the sources, and the head builds one layout from
-them that `gudgeon` and `gudgeon_133` sign off.
+Release 1.5 carries release 1.4's function (ECO 2, a read of a saturation
+count clears it, folded into the sources) on a new layout in the same outline
+that takes 13.9% and 13.8% off release 1.4's power on the same workload: a
+filter that neither reads nor multiplies zero taps, one row buffer read at a
+time, and a clock tree built for power.
 
 <img src="runs/layout.png" alt="routed layout" width="300">
 
@@ -25,62 +25,65 @@ The block is specified in the [plan and specification](doc/plan.rst) and the
 specification, the integration notes, the model and the tests since release
 1.5's fold, and its [plan](doc/eco2.rst) gives the gates, pins and spare that
 release 1.4 used and what of its machinery stands in 17f993b. The
-[release notes](doc/release-notes.rst) describe releases 1.0 to 1.4.
+[release notes](doc/release-notes.rst) describe releases 1.0 to 1.5, and the
+records "Power of release 1.4" and "Power recovery layout" in runs/ say
+where the power went and how it was recovered.
 
 ## Targets and results
 
-Figures of release 1.4 (commit 17f993b), ECO 2 on the layout of release
-1.3.1, from its release run on a fresh clone (release-1.4 in runs/runs.csv).
-The ECO changes four nets in the metal layers, so sign-off's timing, power
-and drop equal those of 1.3.1 to the last digit shown.
+Figures of release 1.5 (commit 8a213f5) from the whole sign-off of its layout
+on the working build, which recorded runs/signoff.csv (power-signoff-working
+in runs/runs.csv); the release run from a fresh clone is in the record
+"Release 1.5".
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock `clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns (`gudgeon_eco2`), 7.5 ns (`gudgeon_133_eco2`) | setup slack +1.351 ns and +0.351 ns (+1.338 and +0.338 ns with the fill) | sign-off, own check |
-| setup with the fill, slow corner, `func` and `shift`, at 7.5 ns | ≥ 0.1 ns | +0.338 ns `func`, +0.838 ns `shift` | own check |
-| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.305 ns slow, +0.105 ns fast (+0.111 ns with the fill) | sign-off, own check |
+| power on release 1.4's workload (design bench `workload`, typical, `func`) | ≤ 43.5 mW at 8.5 ns, ≤ 48.5 mW at 7.5 ns; energy ≤ 90% of 1.4's; time within 0.1% | 41.64 mW and 46.45 mW (−13.9%, −13.8%); 123,601 and 124,372 nJ (86.1%, 86.2%); 2,968,380 and 2,677,746 ns, as 1.4 | sign-off goals |
+| compute clock `clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.5 ns (`gudgeon`), 7.5 ns (`gudgeon_133`) | setup slack +1.296 ns and +0.296 ns | sign-off |
+| setup with the fill, slow corner, `func` and `shift`, at 7.5 ns | ≥ 0.1 ns | +0.266 ns `func`, +1.379 ns `shift` | own check |
+| hold at slow and fast corners | ≥ 0; ≥ 0.05 ns fast with the fill | +0.110 ns fast (+0.113 ns with the fill) | sign-off, own check |
 | ring clock `ring_clk`, asynchronous | 40 ns | met | sign-off |
 | modes | `func` and `shift` | both timed and passing at both periods | sign-off |
-| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival, at both periods | passing; port skew 0.082 ns | sign-off |
+| port budgets (det_ 3.8, frow_/band_ 4.25, vox_ 5.5, ring_ 20 ns) | from the mean clock arrival, at both periods | passing; port skew 0.100 ns (at most 0.5) | sign-off, own check |
+| clock slew | 150 ps at typical | 106.9 ps; the SDC sets no clock-path limit, so the own clock check reports that item skipped | sign-off |
 | voxel port, old voxel in to new voxel out | ≤ 4 cycles | 2 cycles (FIGURE voxel_latency_cycles) | workload run |
 | intake fit | one sample a cycle, no stall | 0 stall cycles (FIGURE intake_stall_cycles) | workload run |
-| 360-view, 256-cube scan | < 60 s; ≤ 46,200 ms at 7.5 ns | 51.9 s at 8.5 ns, 45.8 s at 7.5 ns (FIGURE scan_ms 51,858 and 45,757) | workload run |
+| 360-view, 256-cube scan | < 60 s; ≤ 46,200 ms at 7.5 ns | 51.9 s at 8.5 ns, 45.8 s at 7.5 ns (FIGURE scan_ms 51,858 and 45,757, as 1.4) | workload run |
 | filter row time at LANES = 4 | 262,144 / LANES | 65,536 cycles, asserted | workload run |
 | outline | the 1.1 outline, 1.49 to 1.51 | 1284.96 x 1924.02 um, 2,472,289 um², aspect 1.497 | sign-off |
 | signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1 | as required; TopMetal2 unused | sign-off |
-| static IR drop | ≤ 3% per rail | 0.16% at 8.5 ns, 0.18% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
-| cells | about 30,000; at most 1.5 times the 60,000 planned | 53,741 logic cells of the patched RTL's synthesis (55,266 synthesized), 65,390 placed as in 1.3.1 (406 spare, one of them in use) | sign-off |
-| metal-only change | no cell added, removed, resized or moved; base layers as 1.3.1 | 0, 0, 0, 0; only Metal1 to Metal5 and Via1 to Via4 differ in the GDS, 4 nets in the DEF | sign-off's frozen check, own checks |
+| static IR drop | ≤ 3% per rail | 0.108% at 8.5 ns, 0.122% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
+| cells | about 30,000; at most 1.5 times the 60,000 planned | 55,909 logic cells (57,603 synthesized), 67,431 placed (406 spare, every group in its unit's region) | sign-off, own check |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the release run's own GDS (maximal 10,940 s); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
-| density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 37.35% (windows 33.2 to 40.4%), Metal3 39.23%, every layer within | own script |
-| coverage | 90% lines and branches | 95.7% lines, 96.5% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | see Status | `make drc-full` |
+| density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 36.71% (windows 32.1 to 40.2%), Metal3 38.62%, Activ 39.15%, GatPoly 19.82%, every layer within (`scripts/density_windows.py` on the working build's final GDS) | own script |
+| coverage | 90% lines and branches | see the record "Release 1.5" | sign-off |
+| mutants | 26 of 30, 14 of 20 control | see the record "Release 1.5" | sign-off |
 
 ## Status
 
-Release 1.4 is ECO 2 on release 1.3.1, signed off in both grades
-(`gudgeon_eco2`, `gudgeon_133_eco2`) with `--release` passing on
-`gudgeon_133_eco2`, and is the hand-off. Releases 1.4 and 1.3.1 are rebuilt
-from their release commits (release notes, "Release 1.5"). A read of
-FILTER_SATURATED or VOXEL_SATURATED now clears the count, made with one spare
-buffer and four nets in the metal layers alone (record "ECO 2 layout").
+Release 1.5 is the new base and hand-off candidate: release 1.4's function
+with ECO 2 in the sources, 13.9% and 13.8% less power, every other target of
+1.4 held, signed off as `gudgeon` and `gudgeon_133`. The release run from a
+fresh clone and the kit's full deck are in the record "Release 1.5".
 
-Closed in 1.4:
+Closed in 1.5:
 
-- Reads clear the saturation counts, so a running block can be sampled without loss; the specification gives the outcome of every read that does not reach the host.
-- The change is metal-only: frozen check with no exception, GDS compared layer by layer, DEFs compared net by net, equivalence with the patched RTL and, but for the counts, with 1.3.1.
-- The kit's full deck runs on the release run's own GDS at the release commit.
+- Power at most 43.5 and 48.5 mW in the two grades, as goals of sign-off, with the energy and workload time beside them (records "Power of release 1.4" and "Power recovery layout").
+- ECO 2 folded into the sources; its configurations and patches retired.
+- The register file's spare group lies inside its region.
+- The counts' RTL check no longer keys on `reg_ack`; runs/signoff.csv is written by `--record`; the release run's concurrency follows measured peak memory.
 
 Open:
 
+- The gating of registers that load without need (P2 to P7, P9 of the power record) was built and checked on a branch and is not in 1.5 (design review, P-R1 and P-R6).
+- Repair buffers were not reduced (1.14 mW against 1.07), and high-activity nets got no rule of their own.
 - Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
 - A read refused while `rst_n` is low is tested only with both counts at 0, since they are held at 0 then.
 - CI's mutant check without the stop run could count a mutant that only the stop run catches as a survivor; the present draw has none.
-- Placed paths near the 0.77 ns placement rule scatter between runs (met in sign-off).
 - At 7.5 ns the scan time holds only for a DRAM round trip within 360 ns.
 - A read in the first cycle after `rst_n` ends is refused by the ring handshake.
-- Near 54,000 logic cells against the requirements' "about 30,000".
+- Near 56,000 logic cells against the requirements' "about 30,000".
 - No TopMetal1 or TopMetal2 fill (the chip's).
 - Models and sign-off leave the metal fill out, and sign-off extracts at typical sheet resistance at every corner.
 - The SRAMs' fast Liberty is at -55 C, and the global-route estimates read high.
