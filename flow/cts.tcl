@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 # the first one loaded, with 200 ps as the limit at the registers. Sign-off judges clock slew at typical against
 # 150 ps, about two thirds of the slow corner's. Left to the libraries' pace, the leaves aimed at 92.5 ps and took
 # buf_8 and buf_16 where buf_2 and inv_2 serve now; the clock tree's power at 8.5 ns fell from 11.19 to 8.85 mW on
-# the same placement (record "Power recovery layout").
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.2 -max_slew 0.16
+# the same placement (record "Power recovery layout"). Arguments: sinks per leaf, skew bound, slew aim at the leaves and
+# slew limit at the registers, in ns.
+source [file dirname [info script]]/../tools/clock_tree.tcl
+build_clock_trees 8 0.15 0.16 0.2
 if {[count_gates] != $gates_before} {
     error "the tree changed the clock gates: $gates_before before, [count_gates] after"
 }
