@@ -1199,3 +1199,35 @@ earlier run of the same change stopped after 1,120 s at the floorplan
 self-test, which expected the register file's spare group over its region's
 edge, where the layout of the folded RTL places all 29 of its cells inside.
 The bad settings now put that group under the intake's unit.
+
+Mutants of release 1.5
+----------------------
+
+The changes of release 1.5 moved sign-off's draw. On the release run of
+8a213f5, ``gudgeon_133`` at the release bars caught 26 of 30 mutants and 16 of
+20 in control logic (the design's own bench alone, lines 95.2% and branches
+95.4%); the working build's whole sign-off of ``gudgeon_133``, with every
+extra bench, caught 27 of 30 and 17 of 20. The survivors:
+
+- 7, ``ramp_filter`` issue_last_group never reset: mutant 6 of release 1.3
+  above, equivalent by the same argument; the last group check answers it.
+- 8, ``intake_fit`` bit 2 of s1_top stuck at 0 in mid_up: mutant 7 of release
+  1.3, equivalent (check S1).
+- 17, ``gather_enum_base`` phase stuck at 0 in the line gate's enable: as
+  release 1.3's mutant 17 (check base line).
+- 97, ``intake_sweep`` mac_state bit 1 stuck at 0 in the idle state's hold
+  value: mutant 96 of release 1.3, equivalent.
+- 108, ``intake_sweep`` start stuck at 1 in the sweep's gate enable: mutant
+  106 of release 1.3 (check sweep hold).
+- 107, new logic: ``kwr_valid`` stuck at 0 in the enable of the zero map's gate
+  for words 384 to 399. Those words are then never marked zero and are always
+  read, so every output is unchanged and only the power rises; no bench at the
+  ports can see it. The zero map check now also asserts that a row's read of a
+  word written as zero since ``rst_n`` is left out but at a group's first slot.
+  On a copy of the RTL with this mutant the workload run with the checks bound
+  stops at "kernel read of word 399 made, which was written as zero since
+  rst_n"; the unchanged RTL passes it with 39 checks bound.
+- 26 and 96 survive only at the release bars, where the extra benches do not
+  count: the review case rv_edges catches 26 (a constant bit of the
+  interpolation's rounding term) and the reset bench's test_mode run catches
+  96 (``gather_fifo`` spare_valid never reset), as in release 1.3.

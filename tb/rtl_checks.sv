@@ -175,11 +175,16 @@ endmodule
 // as zero since the last rst_n, so the kernel that the SRAM keeps through a reset is
 // read in full until it is written again. The words are followed at the SRAM's write
 // port, so a write that a reset cuts off after the map has taken it counts as not made.
+// The other way round, a row's read of such a word is always left out but at a group's
+// first slot, so that no part of the map goes unused.
 module check_zero_map (
     input wire        clk,
     input wire        rst_n,
     input wire        kern_men,
     input wire        kern_wen,
+    input wire        kern_ren,
+    input wire        read_row,
+    input wire        read_first,
     input wire [8:0]  kern_addr,
     input wire [15:0] kern_din,
     input wire        read_skip
@@ -194,6 +199,8 @@ module check_zero_map (
         end else begin
             if (read_skip && !written_zero[kern_addr])
                 $fatal(1, "kernel read of word %0d left out, which was not written as zero since rst_n", kern_addr);
+            if (kern_men && kern_ren && read_row && !read_first && written_zero[kern_addr])
+                $fatal(1, "kernel read of word %0d made, which was written as zero since rst_n", kern_addr);
             if (kern_men && kern_wen)
                 written_zero[kern_addr] = (kern_din == 16'd0);
         end
@@ -1282,13 +1289,16 @@ bind ramp_filter check_row_skip #(.LANES(LANES)) u_check_row_skip (
 );
 
 bind ramp_filter check_zero_map u_check_zero_map (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .kern_men  (kern_men),
-    .kern_wen  (kern_wen),
-    .kern_addr (kern_addr),
-    .kern_din  (kern_din),
-    .read_skip (read_skip)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .kern_men   (kern_men),
+    .kern_wen   (kern_wen),
+    .kern_ren   (kern_ren),
+    .read_row   (read_row),
+    .read_first (read_first),
+    .kern_addr  (kern_addr),
+    .kern_din   (kern_din),
+    .read_skip  (read_skip)
 );
 
 bind filter_lane check_lane_accumulator u_check_accumulator (
