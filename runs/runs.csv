@@ -47,3 +47,5 @@ power-tree-c,2026-12-25,d4f06bd,"final layout with leaves aimed at 160 ps (P10);
 power-run-2,2026-12-25,e1d20ba,"final layout at 7.5 ns; sign-off power 44.18 mW at 8.5 ns (row reads of P8, P11)",0.229,0.000,0.116,,,2404815,,flow
 power-run-3,2026-12-25,d468637,"final layout at 7.5 ns; sign-off power 41.84 mW at 8.5 ns, 46.67 mW at 7.5 ns (P10, whole-block spare placement)",0.201,0.000,0.114,,,2404815,,flow
 power-signoff-working,2026-12-25,beffa56,"working build: make -k -j2 signoff SIGNOFF_ARGS=--record, SIGNOFF PASS gudgeon and gudgeon_133 (29 checks each, power goals evaluated: 41.64 and 46.45 mW); every own check passed; peak memory 18.8 and 18.2 GB",0.296,0.000,0.110,0,0,2404815,67431,sign-off
+release-1.5,2026-12-25,8a213f5,"fresh clone: make gds grade-design, make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release (PASS gudgeon 30 checks, PASS gudgeon_133 at the release bars 30 checks; power 41.64 and 46.45 mW); every own check; handoff and read-back DONE (0 of 1,456 arcs apart); peak memory 19.1 and 17.1 GB; DEF equal to the working build's",0.296,0.000,0.110,0,0,2404815,67431,sign-off
+drc-full-1.5,2026-12-25,beffa56,"the kit's whole deck on the working build's final GDS (identical in layout to the release run's): 40 tables ended in 8,533 s, peak 12.6 GB; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
