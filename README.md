@@ -31,10 +31,9 @@ where the power went and how it was recovered.
 
 ## Targets and results
 
-Figures of release 1.5 (commit 8a213f5) from the whole sign-off of its layout
-on the working build, which recorded runs/signoff.csv (power-signoff-working
-in runs/runs.csv); the release run from a fresh clone is in the record
-"Release 1.5".
+Figures of release 1.5 (commit 8a213f5) from its release run on a fresh
+clone (release-1.5 in runs/runs.csv, record "Release 1.5"), whose figures
+equal those that the working build recorded in runs/signoff.csv.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,17 +54,17 @@ in runs/runs.csv); the release run from a fresh clone is in the record
 | static IR drop | ≤ 3% per rail | 0.108% at 8.5 ns, 0.122% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
 | cells | about 30,000; at most 1.5 times the 60,000 planned | 55,909 logic cells (57,603 synthesized), 67,431 placed (406 spare, every group in its unit's region) | sign-off, own check |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | see Status | `make drc-full` |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the working build's GDS, identical in layout to the release run's (maximal 8,522 s); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else; the run on the release's own file is open | `make drc-full` |
 | density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 36.71% (windows 32.1 to 40.2%), Metal3 38.62%, Activ 39.15%, GatPoly 19.82%, every layer within (`scripts/density_windows.py` on the working build's final GDS) | own script |
-| coverage | 90% lines and branches | see the record "Release 1.5" | sign-off |
-| mutants | 26 of 30, 14 of 20 control | see the record "Release 1.5" | sign-off |
+| coverage | 90% lines and branches | 95.8% lines, 96.6% branches (95.2% and 95.4% by the design's bench alone, at the release bars) | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (26 and 16 at the release bars); every survivor answered in the verification plan | sign-off |
 
 ## Status
 
-Release 1.5 is the new base and hand-off candidate: release 1.4's function
-with ECO 2 in the sources, 13.9% and 13.8% less power, every other target of
-1.4 held, signed off as `gudgeon` and `gudgeon_133`. The release run from a
-fresh clone and the kit's full deck are in the record "Release 1.5".
+Release 1.5 is the new base and the hand-off: release 1.4's function with ECO
+2 in the sources, 13.9% and 13.8% less power, every other target of 1.4 held,
+signed off from a fresh clone as `gudgeon` and as `gudgeon_133` at the release
+bars, with its hand-off read back in both grades (record "Release 1.5").
 
 Closed in 1.5:
 
@@ -76,6 +75,7 @@ Closed in 1.5:
 
 Open:
 
+- The kit's full deck ran on the working build's GDS, identical in layout to the release run's, not on the release run's own file (about 2.4 hours, not fitted into the release session).
 - The gating of registers that load without need (P2 to P7, P9 of the power record) was built and checked on a branch and is not in 1.5 (design review, P-R1 and P-R6).
 - Repair buffers were not reduced (1.14 mW against 1.07), and high-activity nets got no rule of their own.
 - Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
