@@ -72,6 +72,27 @@ static drop, 8.5 / 7.5 ns       0.163 / 0.185%      0.108 / 0.122%
 scan_ms at 8.5 / 7.5 ns         51,858 / 45,757     51,858 / 45,757
 =============================== =================== ===================
 
+Release run
+~~~~~~~~~~~
+
+From a fresh clone of 8a213f5 with build/ empty: ``make gds grade-design``
+(357 s), ``make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release`` (2,848 s), ``make
+handoff`` and ``make handoff-readback``. SIGNOFF PASS for ``gudgeon`` (30
+checks, record included) and for ``gudgeon_133`` at the release bars (30
+checks, nothing open); every own check passed in both grades; the hand-off
+read back in both grades with 0 of 1,456 arcs apart, and its supply and
+typical read-backs passed. The final DEF equals the working build's byte for
+byte. The two sign-offs ran side by side and alone, from their measured peaks
+of about 19 GB each (record "Release 1.5"). The kit's full deck ran on the
+working build's GDS, which is identical in layout to the release run's: all 40
+tables ended, with only the SRAMs' offgrid pins and the TopMetal densities.
+Its run on the release run's own file is open.
+
+Commits after the release commit change documents and records, the zero map's
+RTL check (now both ways, 28019d1), and move the tree builder's own options
+into tools/clock_tree.tcl (1f77bf2); from that commit the flow builds the
+release's final DEF byte for byte.
+
 Rebuilding releases 1.4 and 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
