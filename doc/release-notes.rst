@@ -88,6 +88,12 @@ working build's GDS, which is identical in layout to the release run's: all 40
 tables ended, with only the SRAMs' offgrid pins and the TopMetal densities.
 Its run on the release run's own file is open.
 
+CI (``.ci/run``) on a fresh clone of 1f77bf2 with build/ empty and an empty
+home folder: "ci: 10 passed, 0 failed" in 1,532 s, on a machine shared with
+other runs (bench 344 s, coverage 520 s, mutants 1,204 s, the counters' five
+runs with the RTL checks bound beside them), over the aim of about 20 minutes
+that an unloaded run met at 1,122 s before the power changes.
+
 Commits after the release commit change documents and records, the zero map's
 RTL check (now both ways, 28019d1), and move the tree builder's own options
 into tools/clock_tree.tcl (1f77bf2); from that commit the flow builds the
