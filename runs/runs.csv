@@ -49,3 +49,4 @@ power-run-3,2026-12-25,d468637,"final layout at 7.5 ns; sign-off power 41.84 mW 
 power-signoff-working,2026-12-25,beffa56,"working build: make -k -j2 signoff SIGNOFF_ARGS=--record, SIGNOFF PASS gudgeon and gudgeon_133 (29 checks each, power goals evaluated: 41.64 and 46.45 mW); every own check passed; peak memory 18.8 and 18.2 GB",0.296,0.000,0.110,0,0,2404815,67431,sign-off
 release-1.5,2026-12-25,8a213f5,"fresh clone: make gds grade-design, make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release (PASS gudgeon 30 checks, PASS gudgeon_133 at the release bars 30 checks; power 41.64 and 46.45 mW); every own check; handoff and read-back DONE (0 of 1,456 arcs apart); peak memory 19.1 and 17.1 GB; DEF equal to the working build's",0.296,0.000,0.110,0,0,2404815,67431,sign-off
 drc-full-1.5,2026-12-25,beffa56,"the kit's whole deck on the working build's final GDS (identical in layout to the release run's): 40 tables ended in 8,533 s, peak 12.6 GB; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
+ci-1.5,2026-12-25,1f77bf2,"fresh clone, empty HOME: .ci/run, ci: 10 passed, 0 failed in 1,532 s on a shared machine (bench 344 s, coverage 520 s, mutants 1,204 s)",,,,,,,,CI
