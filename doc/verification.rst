@@ -312,11 +312,11 @@ where the RTL modules are flattened away, and does not let a bench reach
 inside the design. The facts above are therefore checked by ``tb/rtl_checks.sv``,
 which binds one checker into each RTL module concerned. ``make check-rtl`` runs
 the seven runs of the bench, its extra runs in the sign-off configuration and
-the runs of the reset and kernel benches on the RTL with them in the simulator,
-and is one of the project's own checks that ``make signoff`` and CI run. Each
-checker prints one line when it is bound, a broken fact ends the run with
-``$fatal``, and the target fails unless every run ends in BENCH PASS with all 39
-checkers bound. All 17 runs pass with them. The checks of the power changes are
+the runs of the reset, kernel and counters' benches on the RTL with them in the
+simulator, and is one of the project's own checks that ``make signoff`` and CI
+run. Each checker prints one line when it is bound, a broken fact ends the run
+with ``$fatal``, and the target fails unless every run ends in BENCH PASS with
+all 39 checkers bound. All 22 runs pass with them. The checks of the power changes are
 described in section "Release 1.5 power changes". A checker
 clears what it tracks on the falling edge of its reset too, since a pulse in
 test mode can fall between two clock edges. Each check was seen to fail in a
@@ -897,8 +897,10 @@ kernel word      ramp_filter the word that the tap registers take equals     c, 
                              SRAM from which every row read is made          check
 row skip         ramp_filter every lane's tap is zero where the sample of a  e2
                              row read left out meets the lanes
-zero map         ramp_filter a kernel read is left out only for a word that  d1, d2, d3, d4, g1
-                             the SRAM took as zero since ``rst_n``
+zero map         ramp_filter a row's kernel read is left out exactly where   d1, d2, d3, d4, g1, h1,
+                             its word is one that the SRAM took as zero      h2
+                             since ``rst_n``, a group's first read aside,
+                             and with the SRAM's enable low
 ================ =========== =============================================== ========================
 
 The zero map check is new in this part. Mutant d1, a map that ``rst_n`` does
@@ -906,9 +908,14 @@ not clear, passed every run with the other checks. Its map still describes
 the kernel that the SRAM kept through the reset, so every value at the ports
 and every kernel word stays right. The mutant departs from the plan at power-up
 and where a reset cuts off a kernel write after the map has taken it and before
-the SRAM has, and no run reaches either. The check follows the words
-at the SRAM's write port and clears its copy on ``rst_n``, so it fails in every
-run that sends rows after a reset without loading the kernel again.
+the SRAM has, and no run reaches either. The check follows the words at the
+SRAM's write port and clears its copy on ``rst_n``, so it fails in each run
+here that sends rows after a reset without loading the kernel again. It also
+holds the map to its purpose: a read of a word written as zero must be left
+out, with the SRAM's enable low. Sign-off's mutant 107 (below) keeps one group
+of the map clear, so that its words are always read, and mutant h2 enables the
+SRAM for a read left out. Both keep every value right and change only the
+power, and the check fails on both.
 
 Cases
 ~~~~~
@@ -959,10 +966,10 @@ the following.
 bench     plusargs                               content          cycles  runtime
 ========= ====================================== ================ ======= =======
 gudgeon   ``+rowcase=pw_middle +seed=41``        zero runs        218,683 10 s
-gudgeon   ``+rowcase=pw_dense +seed=42``         no zero word     218,328 12 s
-gudgeon   ``+rowcase=pw_zero +seed=43``          all zero         218,858 11 s
-kernel    ``+rowcase=pw_rewrite +seed=44``       two rewrites     448,981 20 s
-reset     ``+rowcase=pw_middle +reset=last_group ``rst_n`` in the 373,422 21 s
+gudgeon   ``+rowcase=pw_dense +seed=42``         no zero word     218,328 9 s
+gudgeon   ``+rowcase=pw_zero +seed=43``          all zero         218,858 9 s
+kernel    ``+rowcase=pw_rewrite +seed=44``       two rewrites     448,981 15 s
+reset     ``+rowcase=pw_middle +reset=last_group ``rst_n`` in the 373,422 14 s
           +seed=45``                             last group of
                                                  row 1, then both
                                                  rows again
@@ -970,8 +977,8 @@ reset     ``+rowcase=pw_middle +reset=last_group ``rst_n`` in the 373,422 21 s
 
 The cycles and runtimes are those of ``make check-rtl`` at 8.5 ns, one run at a
 time with two threads. Sign-off's coverage check of CI's copy of
-``gudgeon_133`` ran the five at 7.5 ns, all passing, in 8 to 13 s each and 49 s
-for the rewrite run.
+``gudgeon_133`` ran the five at 7.5 ns, all passing, in 226,160, 225,723,
+226,184, 470,065 and 380,630 cycles.
 
 The power probe (``tb/power_probe.sv``) was bound into the first three runs by
 hand, to see that the RTL leaves out what the rule says. Every row read of
@@ -982,13 +989,18 @@ pw_dense's by 99,458 and 130,816, twice the rule's count a row in each.
 Mutants
 ~~~~~~~
 
-Thirteen mutants of the power changes were made by hand, each in a copy of the
+Fifteen mutants of the power changes were made by hand, each in a copy of the
 RTL in the build folder, and run through ``make check-rtl`` with a design file
-that names the copy, over all 17 runs. Each ran once with the RTL checks bound
-and once with the bench alone (an empty check file and no bound count), and a,
-d1 to d4 and g1 once more with the checks as they were before the zero map
-check. The simulator starts registers unknown, so some failures show
-as unknown samples.
+that names the copy, over the 17 runs of the design, reset and kernel benches
+(the counters' bench, which reads the filter only through its counts, was left
+out). Each ran once with the RTL checks bound and once with the bench alone (an
+empty check file and no bound count), and a, d1 to d4 and g1 once more with
+the checks as they were before the zero map check. The simulator starts
+registers unknown, so some failures show as unknown samples. The runs of a to
+g2 with the bench alone and with the earlier checks were made on the RTL before
+the review of the power plan (f2233b9) and again after it (a77c62b), with the
+same results. The runs with the checks as committed, and every run of h1 and
+h2, are on a77c62b.
 
 ======================================== ============================ ============================
 mutant                                   bench alone                  with the checks
@@ -1018,6 +1030,10 @@ g1 map read at the slot's own address,   6 runs                       zero map, 
    not one ahead
 g2 sample register gated by the read     6 runs                       the bench, 6 runs
    stage's skip flag, one stage early
+h1 the map's group 24 never loads        no run fails                 zero map, 7 runs
+   (sign-off's mutant 107)
+h2 SRAM enabled for a kernel read left   no run fails                 zero map, the same 7
+   out
 ======================================== ============================ ============================
 
 The runs that fail are these:
@@ -1033,6 +1049,8 @@ The runs that fail are these:
   pw_middle.
 - f: workload, backpressure, resets, both last_group runs, pw_middle, pw_dense
   and pw_rewrite.
+- h1 and h2: workload, backpressure, both last_group runs, pw_middle, pw_zero
+  and pw_rewrite.
 
 Without the zero map check, d2, d3, d4 and g1 fail the kernel word check in
 the same runs and a fails the lane accumulator check, and d1 passes all 17
@@ -1045,10 +1063,11 @@ rewrite run and d2 and d3 by the new cases and the rounding case's reset run.
 No run of the workload reaches them.
 
 One mutant survives every run. e1 leaves out the term that keeps the first
-three slots of a group reading their row. The term never decides. A group's
-first slot always reads its kernel word, so its bit in the zero history is
-clear, and the slots of a group follow each other in consecutive cycles with no
-stall, so that bit is still in the history in slots 1 to 3. We proved this by
+L-1 slots of a group (three with the design's four lanes) reading their row.
+The term never decides. A group's first slot always reads its kernel word, so
+its bit in the zero history is clear, and the slots of a group follow each
+other in consecutive cycles with no stall, so that bit is still in the L-1
+slots of history up to slot L-1. We proved this for four lanes by
 k-induction with SymbiYosys (depth 8, Yices) on a copy of ``ramp_filter`` in
 the build folder, in which the map read is replaced by a free value and the
 lanes and the output stage by stubs with free outputs. The clock gates pass
@@ -1056,30 +1075,51 @@ the clock, which touches none of the registers that the property reads. The
 property is that no row read is left out at a row address above 508, the
 slots that the term covers. It also holds above 507, since slot 3 still has
 slot 0 in its history, and fails above 506, where bounded model checking from
-reset reaches a row read left out in slot 4. The term stays as the plan's
-guard for a change of LANES or of the history.
+reset reaches a row read left out in slot 4. The term stays, as the plan
+states it.
+
+Sign-off's checks
+~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage check of CI's copy of ``gudgeon_133`` with the five runs
+gives lines at 95.8% (2,234 of 2,333) and branches at 96.6% (1,104 of 1,143),
+and leaves no line or branch of ramp_filter or filter_lane uncovered. Its
+mutant check catches 27 of 30 over all modules and 17 of 20 in control logic.
+Three of its mutants lie in the logic of the power changes. The design's bench
+catches two in its resets run: a lane's product_zero flag inverted (6) and
+skip_read inverted (94). The third, 107, survives: kwr_valid stuck at 0 in the
+gate enable of the map's group 24. The group's 16 bits then stay at their
+reset value, so words 384 to 399 are never taken as known zero and every read
+of them is made. Every value at the ports stays as it was and only the power
+rises, so no bench can catch it, and sign-off's prover did not try it (the
+design has a loop or a cell that it cannot model). Hand mutant h1 is the same
+change, and the zero map check fails on it in seven runs. The other five
+survivors are those of release 1.4 (7, 8, 17, 97 and 108 in this draw's
+numbering).
 
 What was run
 ~~~~~~~~~~~~
 
 - ``python3 model/gen_power15_cases.py --out tests/cases/power15``, which
   writes the cases again identically.
-- ``make check-rtl`` on the unmutated RTL, 17 runs with 39 checks bound each,
-  RTL CHECKS PASS in 284 s.
-- The 13 mutants in the simulator as above, 32 ``make check-rtl`` runs in all
-  (13 with the checks, 13 with the bench alone and 6 with the checks before the
-  zero map check).
+- ``make check-rtl`` on the unmutated RTL, 22 runs with 39 checks bound each,
+  RTL CHECKS PASS in 663 s, of which the counters' stop run took 381 s.
+- The 15 mutants in the simulator as above, each a ``make check-rtl`` of 17
+  runs: on a77c62b 15 with the checks, 15 with the bench alone and 6 with the
+  earlier checks, and on f2233b9 13, 13 and 6, when the zero map check held
+  the first of its rules alone.
 - The e1 proof and its failing variants.
 - The power probe on pw_middle, pw_dense and pw_zero.
 - Sign-off's lock, design, bench, coverage and mutant checks of CI's copy of
-  ``gudgeon_133`` (``make ci-config``) at four jobs. Lock, design, bench (11 of
-  11 items, 351 s) and coverage (451 s) pass, with lines at 95.8% (2,235 of
-  2,334) and branches at 96.6% (1,104 of 1,143), and no line or branch of
-  ramp_filter or filter_lane left uncovered. The mutant check ended in an error
-  before its first mutant, because Verilator refuses the mutated design with
-  BLKANDNBLK on the registers of the zero map, whose 512 bits load in 32 groups
-  on gated clocks with an asynchronous clear. The RTL is that of main, which
-  this part leaves unchanged.
+  ``gudgeon_133`` (``make ci-config``) at four jobs, alone on the machine, on
+  a77c62b's RTL: all pass in 1,147 s (bench 377 s, coverage 575 s, mutants
+  1,145 s), with the figures of the next section. The same checks on f2233b9's
+  RTL passed lock, design, bench and coverage, and the mutant check stopped
+  before its first mutant, because Verilator refused the mutated design with
+  BLKANDNBLK on the zero map, which a77c62b rebuilt as a register a group.
+  CI's run of 71b1f5f took 846.6 s for these checks without the five runs, on a
+  machine under a load of 8 to 10. ``.ci/run`` itself was not repeated, so the
+  five runs' cost in CI's wall time is estimated from this alone.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -1090,13 +1130,13 @@ What is not covered
 - The reads of the waiting row buffer that P11 leaves out are power alone. A
   mutant that reads both buffers again, as release 1.4 did, changes no value
   and is not a fault. No check counts the reads, but the probe above does.
-- A mutant that leaves out fewer reads than the rule allows (a longer history,
-  say) is equally invisible to every check, and only the probe's counts show it.
+- A row read that the rule leaves out but that is made (with a longer
+  history, say) changes no value and no check sees it. The zero map check
+  holds the kernel reads to the rule, and for the row reads only the probe's
+  counts show it.
 - Kernel rewrites are run with the filter stopped between rows. A kernel write
   while the filter runs is refused (the backpressure run), so the map never
   changes in the middle of a row.
-- Sign-off's mutant check did not run (above), so its draw over the new logic
-  and its figures are open.
 - The runs were not made on netlists here. The simulator ran them at 8.5 ns and
   sign-off's coverage build at 7.5 ns.
 

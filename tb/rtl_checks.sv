@@ -176,7 +176,8 @@ endmodule
 // read in full until it is written again. The words are followed at the SRAM's write
 // port, so a write that a reset cuts off after the map has taken it counts as not made.
 // The other way round, a row's read of such a word is always left out but at a group's
-// first slot, so that no part of the map goes unused.
+// first slot, so that no part of the map goes unused, and a read left out keeps the
+// SRAM's enable low.
 module check_zero_map (
     input wire        clk,
     input wire        rst_n,
@@ -201,6 +202,8 @@ module check_zero_map (
                 $fatal(1, "kernel read of word %0d left out, which was not written as zero since rst_n", kern_addr);
             if (kern_men && kern_ren && read_row && !read_first && written_zero[kern_addr])
                 $fatal(1, "kernel read of word %0d made, which was written as zero since rst_n", kern_addr);
+            if (read_skip && kern_men)
+                $fatal(1, "kernel read of word %0d left out with the SRAM enabled", kern_addr);
             if (kern_men && kern_wen)
                 written_zero[kern_addr] = (kern_din == 16'd0);
         end
