@@ -911,8 +911,9 @@ and where a reset cuts off a kernel write after the map has taken it and before
 the SRAM has, and no run reaches either. The check follows the words at the
 SRAM's write port and clears its copy on ``rst_n``, so it fails in each run
 here that sends rows after a reset without loading the kernel again. It also
-holds the map to its purpose: a read of a word written as zero must be left
-out, with the SRAM's enable low. Sign-off's mutant 107 (below) keeps one group
+holds the map to its purpose: a row's read of a word written as zero must be
+left out but at a group's first slot, and a read left out must keep the SRAM's
+enable low. Sign-off's mutant 107 (below) keeps one group
 of the map clear, so that its words are always read, and mutant h2 enables the
 SRAM for a read left out. Both keep every value right and change only the
 power, and the check fails on both.
@@ -965,9 +966,9 @@ the following.
 ========= ====================================== ================ ======= =======
 bench     plusargs                               content          cycles  runtime
 ========= ====================================== ================ ======= =======
-gudgeon   ``+rowcase=pw_middle +seed=41``        zero runs        218,683 10 s
+gudgeon   ``+rowcase=pw_middle +seed=41``        zero runs        218,683 8 s
 gudgeon   ``+rowcase=pw_dense +seed=42``         no zero word     218,328 9 s
-gudgeon   ``+rowcase=pw_zero +seed=43``          all zero         218,858 9 s
+gudgeon   ``+rowcase=pw_zero +seed=43``          all zero         218,858 8 s
 kernel    ``+rowcase=pw_rewrite +seed=44``       two rewrites     448,981 15 s
 reset     ``+rowcase=pw_middle +reset=last_group ``rst_n`` in the 373,422 14 s
           +seed=45``                             last group of
@@ -1084,18 +1085,16 @@ Sign-off's checks
 Sign-off's coverage check of CI's copy of ``gudgeon_133`` with the five runs
 gives lines at 95.8% (2,234 of 2,333) and branches at 96.6% (1,104 of 1,143),
 and leaves no line or branch of ramp_filter or filter_lane uncovered. Its
-mutant check catches 27 of 30 over all modules and 17 of 20 in control logic.
-Three of its mutants lie in the logic of the power changes. The design's bench
-catches two in its resets run: a lane's product_zero flag inverted (6) and
-skip_read inverted (94). The third, 107, survives: kwr_valid stuck at 0 in the
-gate enable of the map's group 24. The group's 16 bits then stay at their
-reset value, so words 384 to 399 are never taken as known zero and every read
-of them is made. Every value at the ports stays as it was and only the power
-rises, so no bench can catch it, and sign-off's prover did not try it (the
-design has a loop or a cell that it cannot model). Hand mutant h1 is the same
-change, and the zero map check fails on it in seven runs. The other five
-survivors are those of release 1.4 (7, 8, 17, 97 and 108 in this draw's
-numbering).
+mutant check catches 27 of 30 over all modules and 17 of 20 in control logic,
+with the survivors that section "Mutants of release 1.5" answers. Three of its
+mutants lie in the logic of the power changes. The design's bench catches two
+in its resets run, a lane's product_zero flag inverted (6) and skip_read
+inverted (94). The third, 107, survives every bench, since it changes only the
+power, and sign-off's prover did not try it (the design has a loop or a cell
+that it cannot model). Hand mutant h1 is the same change, and the zero map
+check fails on it in seven runs. None of the five runs is the first to fail
+on any mutant of this draw, which the design's bench catches first wherever a
+bench catches it.
 
 What was run
 ~~~~~~~~~~~~
@@ -1103,7 +1102,7 @@ What was run
 - ``python3 model/gen_power15_cases.py --out tests/cases/power15``, which
   writes the cases again identically.
 - ``make check-rtl`` on the unmutated RTL, 22 runs with 39 checks bound each,
-  RTL CHECKS PASS in 663 s, of which the counters' stop run took 381 s.
+  RTL CHECKS PASS in 624 s, of which the counters' stop run took 371 s.
 - The 15 mutants in the simulator as above, each a ``make check-rtl`` of 17
   runs: on a77c62b 15 with the checks, 15 with the bench alone and 6 with the
   earlier checks, and on f2233b9 13, 13 and 6, when the zero map check held
@@ -1113,13 +1112,12 @@ What was run
 - Sign-off's lock, design, bench, coverage and mutant checks of CI's copy of
   ``gudgeon_133`` (``make ci-config``) at four jobs, alone on the machine, on
   a77c62b's RTL: all pass in 1,147 s (bench 377 s, coverage 575 s, mutants
-  1,145 s), with the figures of the next section. The same checks on f2233b9's
-  RTL passed lock, design, bench and coverage, and the mutant check stopped
-  before its first mutant, because Verilator refused the mutated design with
-  BLKANDNBLK on the zero map, which a77c62b rebuilt as a register a group.
-  CI's run of 71b1f5f took 846.6 s for these checks without the five runs, on a
-  machine under a load of 8 to 10. ``.ci/run`` itself was not repeated, so the
-  five runs' cost in CI's wall time is estimated from this alone.
+  1,145 s), with the figures above. The same checks on f2233b9's RTL passed
+  lock, design, bench and coverage, and the mutant check stopped before its
+  first mutant, because Verilator refused the mutated design with BLKANDNBLK on
+  the zero map, which a77c62b rebuilt as a register a group. CI's run of
+  71b1f5f took 846.6 s for these checks without the five runs, and CI of
+  release 1.5 with them takes 1,532 s in all (release notes, "Release 1.5").
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
