@@ -560,26 +560,34 @@ counters: | $(BUILD)
 	python3 model/check_counts.py
 	$(MAKE) check-rtl RTL_CHECKS_BENCHES=eco1_tb RTL_CHECKS_DESIGN_BENCH= RTL_CHECKS_BUILD=$(CHECKS_BUILD)/counters
 
-# CI runs the counters' bench side by side with sign-off's checks of the copy, and the RTL checks after placement in
-# the design's, the reset and the kernel bench alone.
+# CI runs three parts side by side, since none reads what another writes: sign-off's checks of the copy; the
+# counters' bench; and the layout part (ci-layout), which is the flow through placement with equivalence, the early
+# sign-off, the floorplan and spare cells, and the RTL checks in the design's, the reset and the kernel bench alone.
+# Each part writes its own log, and CI fails if any part fails. The two other parts together take less time than the
+# sign-off checks, so they add no wall time of their own.
 ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
 	$(SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock
 	$(GRADE_SIGNOFF) --only lock,design -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lock_$(GRADE)
 	mkdir -p $(CI_BUILD)
 	{ $(TIMED) counters $(MAKE) counters > $(CI_BUILD)/counters.log 2>&1; } & counters=$$!; \
+	{ $(MAKE) ci-layout > $(CI_BUILD)/layout.log 2>&1; } & layout=$$!; \
 	status=0; $(TIMED) bench env -u CLK_PERIOD_NS signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(CI_JOBS) --out $(BUILD)/signoff_ci || status=1; \
-	wait $$counters || status=1; \
-	cat $(CI_BUILD)/counters.log; exit $$status
+	wait $$counters || { echo "ci: the counters' bench failed"; status=1; }; \
+	wait $$layout || { echo "ci: the layout part failed"; status=1; }; \
+	cat $(CI_BUILD)/counters.log $(CI_BUILD)/layout.log; exit $$status
+	cat $(RUNTIME)
+	@echo "ci: 10 passed, 0 failed"
+
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl RTL_CHECKS_BENCHES="reset_tb kernel_tb"
-	cat $(RUNTIME)
-	@echo "ci: 10 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
