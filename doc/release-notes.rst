@@ -83,21 +83,28 @@ checks, nothing open); every own check passed in both grades; the hand-off
 read back in both grades with 0 of 1,456 arcs apart, and its supply and
 typical read-backs passed. The final DEF equals the working build's byte for
 byte. The two sign-offs ran side by side and alone, from their measured peaks
-of about 19 GB each (record "Release 1.5"). The kit's full deck ran on the
-working build's GDS, which is identical in layout to the release run's: all 40
-tables ended, with only the SRAMs' offgrid pins and the TopMetal densities.
-Its run on the release run's own file is open.
+of about 19 GB each (record "Release 1.5"). The kit's full deck (``make
+drc-full DRC_PARTS=5``) then ran at the release commit on the GDS that the
+release run wrote: all 40 tables ended in 7,686 s (peak 12.3 GB), with 2,306
+markers, only the SRAMs' 2,304 offgrid pins and the TopMetal densities TM1.c
+and TM2.c, as on the working build's identical GDS before it.
 
 CI (``.ci/run``) on a fresh clone of 1f77bf2 with build/ empty and an empty
 home folder: "ci: 10 passed, 0 failed" in 1,532 s, on a machine shared with
 other runs (bench 344 s, coverage 520 s, mutants 1,204 s, the counters' five
 runs with the RTL checks bound beside them), over the aim of about 20 minutes
-that an unloaded run met at 1,122 s before the power changes.
+that an unloaded run met at 1,122 s before the power changes. From 928f727 the
+steps after the sign-off checks (placement, equivalence, early sign-off,
+floorplan and RTL checks) run beside them as ``make ci-layout``; CI on a fresh
+clone of 928f727 with an empty home then took 1,144 s with only the deck's
+last table on the machine, and 1,364 s beside the whole deck (verification
+plan, "Runs left out of CI").
 
 Commits after the release commit change documents and records, the zero map's
-RTL check (now both ways, 28019d1), and move the tree builder's own options
-into tools/clock_tree.tcl (1f77bf2); from that commit the flow builds the
-release's final DEF byte for byte.
+RTL check (now both ways, 28019d1, and with the SRAM's enable low for a read
+left out, 6c41ccf), and CI's order of steps (928f727), and move the tree
+builder's own options into tools/clock_tree.tcl (1f77bf2); from that commit
+the flow builds the release's final DEF byte for byte.
 
 Rebuilding releases 1.4 and 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1238,6 +1238,52 @@ self-test, which expected the register file's spare group over its region's
 edge, where the layout of the folded RTL places all 29 of its cells inside.
 The bad settings now put that group under the intake's unit.
 
+With the power changes of release 1.5, CI took 1,532 s on a fresh clone of
+1f77bf2 (release notes, "Release 1.5"), of which the sign-off checks took
+1,206 s and the steps after them about 316 s. From 928f727 the steps after the
+sign-off checks form their own part, ``make ci-layout`` (the flow through
+placement with equivalence, the early sign-off, the floorplan and spare-cell
+checks with their self-test, and the RTL checks in the design's, the reset
+and the kernel bench). It runs side by side with the sign-off checks and the counters'
+bench, since none of the three reads what another writes: the sign-off checks
+write build/signoff_ci, the counters' bench build/checks/counters, and the
+layout part build/flow, build/equivalence, build/signoff_early and
+build/checks/rtl. Each part writes its own log in build/ci, and CI fails if
+any part fails. The counters' bench and the layout part together take less
+than the sign-off checks, so the wall time is that of the sign-off checks,
+whose mutant check binds. The copy keeps the five zero-tap runs: a trial
+without them (``CI_LONG_RUNS`` with ``+cases=tests/cases/power15``, the
+sign-off checks alone at four jobs beside the kit's deck) took 1,127 s against
+the 1,147 s of a trial with them on an idle machine, so leaving them out saves
+little.
+
+Both runs below are of ``.ci/run`` on a fresh clone of 928f727 with an empty
+home folder and ``CI_JOBS`` at 4. The first ran beside the kit's deck on five
+cores; in the second only the deck's last table ran, on one core.
+
+======================================== ============ ============
+step (runtime table)                     beside the   deck's last
+                                         deck         table only
+======================================== ============ ============
+sign-off checks (``bench``)              1,354.3 s    1,136.2 s
+of which mutants                         1,353 s      1,135 s
+counters' bench (``counters``)           575.3 s,     428.8 s,
+                                         alongside    alongside
+synthesis                                31.4 s       22.3 s
+floorplan to detailed place              32.7 s       20.5 s
+equivalence                              29.5 s       22.4 s
+early sign-off                           93.9 s       70.2 s
+whole run, wall time                     1,364 s      1,144 s
+load average, start and end              5.02, 4.06   1.19, 2.11
+======================================== ============ ============
+
+Both ended in "ci: 10 passed, 0 failed", with lines 95.8% and branches
+96.6% over every bench (95.2% and 95.4% by the design's bench alone),
+mutants 27 of 30 and 17 of 20, the survivors of "Mutants of release 1.5",
+and the RTL checks with 39 checks bound in each run. No run has yet been made
+in which one part fails while the others pass, so CI's handling of a failed
+part is read from the recipe, not seen.
+
 Mutants of release 1.5
 ----------------------
 

@@ -39,8 +39,8 @@ machine's 47 GB, though in the working build their peaks did not meet. Release
 The release run therefore ran the two sign-offs side by side and nothing else:
 36.9 GB at most. Its own peaks were 19.1 GB (``gudgeon``, 2,556 s) and
 17.1 GB (``gudgeon_133`` at the release bars, 2,191 s), and every run ended in
-one go. The deck, about 2.4 hours, was not started in the release run (see
-below).
+one go. The deck, about 2.1 to 2.4 hours, ran after the release run on the
+release run's own GDS (below).
 
 Results
 -------
@@ -82,19 +82,25 @@ files differ only in date stamps.
 The kit's full deck
 -------------------
 
-``make drc-full DRC_PARTS=5`` ran on the working build's final GDS of the same
-layout (started beside its sign-off, ended at 21:11): all 40 tables ended,
-the longest (maximal rules) in 8,522 s; 2,306 markers, of which 2,304 are the
-SRAMs' offgrid pins (metal1_pin_Offgrid) and one each TM1.c and TM2.c, the
-TopMetal densities that the chip's fill brings. The densities of the filled
+``make drc-full DRC_PARTS=5`` ran at the release commit on the GDS that the
+release run itself wrote (the clone of 8a213f5, its build/flow/final, sha256
+88fc789b5c15...), from 23:03 to 01:11 on 25 and 26 December, beside one ``make
+check-rtl``, a trial of CI's sign-off checks and two CI runs: all 40 tables
+ended in 7,686 s, the longest (maximal rules) in 7,673 s, at a peak of 12.3
+GB. It found 2,306 markers, of which 2,304 are the SRAMs' offgrid pins
+(metal1_pin_Offgrid) and one each TM1.c and TM2.c, the TopMetal densities that
+the chip's fill brings; the maximal rules gave 292 rule results and 0 markers,
+and ``scripts/drc_tables.py`` reported 0 failures. The densities of the filled
 layers: Activ 39.15%, GatPoly 19.82%, Metal1 41.98%, Metal2 36.71%, Metal3
-38.62%, Metal4 48.87%, Metal5 47.05%; ``scripts/density_windows.py`` gives
-the 800 um windows within 32.1% and 51.0%.
+38.62%, Metal4 48.87%, Metal5 47.05%. The runner ends with a failure status
+where it finds any marker, as it did on the working build, so the memory
+record lists the run as failed; the summary script is what judges it.
 
-The issue asks for the deck on the GDS that the release run itself wrote. That
-run was not made: it takes about 2.4 hours and did not fit after the release
-run in this session. It stays open; the layout it would read is identical to
-the one checked.
+Before that, the deck had run on the working build's final GDS of the same
+layout (started beside its sign-off): all 40 tables ended in 8,533 s, the
+maximal rules in 8,522 s, with the same 2,306 markers and the same densities;
+``scripts/density_windows.py`` gives the 800 um windows there within 32.1% and
+51.0%.
 
 CI
 --

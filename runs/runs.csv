@@ -50,3 +50,5 @@ power-signoff-working,2026-12-25,beffa56,"working build: make -k -j2 signoff SIG
 release-1.5,2026-12-25,8a213f5,"fresh clone: make gds grade-design, make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release (PASS gudgeon 30 checks, PASS gudgeon_133 at the release bars 30 checks; power 41.64 and 46.45 mW); every own check; handoff and read-back DONE (0 of 1,456 arcs apart); peak memory 19.1 and 17.1 GB; DEF equal to the working build's",0.296,0.000,0.110,0,0,2404815,67431,sign-off
 drc-full-1.5,2026-12-25,beffa56,"the kit's whole deck on the working build's final GDS (identical in layout to the release run's): 40 tables ended in 8,533 s, peak 12.6 GB; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c",,,,,0,2404815,,kit deck
 ci-1.5,2026-12-25,1f77bf2,"fresh clone, empty HOME: .ci/run, ci: 10 passed, 0 failed in 1,532 s on a shared machine (bench 344 s, coverage 520 s, mutants 1,204 s)",,,,,,,,CI
+drc-full-1.5-release,2026-12-26,8a213f5,"the kit's whole deck at the release commit on the release run's own final GDS (sha256 88fc789b5c15...): 40 tables ended in 7,686 s, maximal rules 7,673 s with 0 markers, peak 12.3 GB; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c; 0 failures",,,,,0,2404815,,kit deck
+ci-1.5-layout-part,2026-12-26,928f727,"fresh clone, empty HOME: .ci/run with make ci-layout beside the sign-off checks, ci: 10 passed, 0 failed in 1,144 s with only the kit deck's last table running (bench 402 s, coverage 530 s, mutants 1,135 s); 1,364 s beside the whole deck",,,,,,,,CI

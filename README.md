@@ -54,7 +54,7 @@ equal those that the working build recorded in runs/signoff.csv.
 | static IR drop | ≤ 3% per rail | 0.108% at 8.5 ns, 0.122% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
 | cells | about 30,000; at most 1.5 times the 60,000 planned | 55,909 logic cells (57,603 synthesized), 67,431 placed (406 spare, every group in its unit's region) | sign-off, own check |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the working build's GDS, identical in layout to the release run's (maximal 8,522 s); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else; the run on the release's own file is open | `make drc-full` |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the release run's own GDS at 8a213f5 (7,686 s, maximal rules 7,673 s, 0 markers there); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
 | density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 36.71% (windows 32.1 to 40.2%), Metal3 38.62%, Activ 39.15%, GatPoly 19.82%, every layer within (`scripts/density_windows.py` on the working build's final GDS) | own script |
 | coverage | 90% lines and branches | 95.8% lines, 96.6% branches (95.2% and 95.4% by the design's bench alone, at the release bars) | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (26 and 16 at the release bars); every survivor answered in the verification plan | sign-off |
@@ -72,10 +72,11 @@ Closed in 1.5:
 - ECO 2 folded into the sources; its configurations and patches retired.
 - The register file's spare group lies inside its region.
 - The counts' RTL check no longer keys on `reg_ack`; runs/signoff.csv is written by `--record`; the release run's concurrency follows measured peak memory.
+- The kit's full deck on the release run's own GDS, at the release commit (record "Release 1.5").
+- CI in about 20 minutes: 1,144 s on a fresh clone of 928f727 with an empty home, its three parts side by side (verification plan, "Runs left out of CI").
 
 Open:
 
-- The kit's full deck ran on the working build's GDS, identical in layout to the release run's, not on the release run's own file (about 2.4 hours, not fitted into the release session).
 - The gating of registers that load without need (P2 to P7, P9 of the power record) was built and checked on a branch and is not in 1.5 (design review, P-R1 and P-R6).
 - Repair buffers were not reduced (1.14 mW against 1.07), and high-activity nets got no rule of their own.
 - Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
@@ -104,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is
 
 | target | runs |
 |---|---|
-| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off; floorplan and RTL checks (design, reset and kernel bench) |
+| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off, floorplan and RTL checks (design, reset and kernel bench) in `make ci-layout`; the three parts run side by side |
 | `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells) |
 | `make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release` | the same with `gudgeon_133` at the release bars, as the release run makes it; `SIGNOFF_ARGS=--record` renews runs/signoff.csv; each run's peak memory goes to build/memory.txt |
 | `make drc-full` | the kit's whole DRC deck on the final GDS, every table's markers and run time (several hours) |
