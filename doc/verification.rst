@@ -1280,9 +1280,11 @@ load average, start and end              5.02, 4.06   1.19, 2.11
 Both ended in "ci: 10 passed, 0 failed", with lines 95.8% and branches
 96.6% over every bench (95.2% and 95.4% by the design's bench alone),
 mutants 27 of 30 and 17 of 20, the survivors of "Mutants of release 1.5",
-and the RTL checks with 39 checks bound in each run. No run has yet been made
-in which one part fails while the others pass, so CI's handling of a failed
-part is read from the recipe, not seen.
+and the RTL checks with 39 checks bound in each run. To see CI fail on one
+part alone, ``make ci PLACED_DEF=/nonexistent/placed.def`` ran on the same
+clone: the early sign-off stopped on the missing DEF, the sign-off checks and
+the counters' bench passed, and CI printed "ci: the layout part failed" and
+ended with status 2 after 1,096 s.
 
 Mutants of release 1.5
 ----------------------
