@@ -222,6 +222,8 @@ below −32,768 is counted in register FILTER_SATURATED. The saturation select
 travels with the sample through the output FIFO, so only samples taken by the
 receiver are counted.
 
+The filter takes a full buffer whether the run enable is set or not, so every
+row that the intake has completed is filtered and sent after RUN is cleared.
 Kernel writes and CONFIG writes are accepted only while the filter is stopped:
 run enable clear, the intake idle, no full buffer and the output FIFO empty.
 Any other such write is refused and sets error REFUSED.
@@ -510,8 +512,8 @@ compares the copy with the original in every cycle.
 View start
 ~~~~~~~~~~
 
-A gather view starts when the gather set is committed, rows 0 and 1 of the view
-are in the band, the last voxel of the previous view has left the U/V/W
+A gather view starts, whether the run enable is set or not, when the gather set
+is committed, rows 0 and 1 of the view are in the band, the last voxel of the previous view has left the U/V/W
 stage, and every request of the previous view has returned, so that no read of
 the new view can overtake a write-back of the old one. The enumerator then takes the shadow set as active, clears the commit,
 and computes planes 0 and 1 before pass 0. ``band_first`` starts the band's row

@@ -152,7 +152,6 @@ module gather (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
-        .run              (run),
         .p11              (p11),
         .p12              (p12),
         .p14              (p14),

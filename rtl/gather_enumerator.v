@@ -3,7 +3,6 @@ module gather_enumerator (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        run,
     input  wire [19:0] p11,
     input  wire [19:0] p12,
     input  wire [27:0] p14,
@@ -304,7 +303,7 @@ module gather_enumerator (
             geometry <= 1'b0;
             case (state)
                 V_IDLE: begin
-                    if (run && gather_committed && pipe_empty && rows_in) begin
+                    if (gather_committed && pipe_empty && rows_in) begin
                         take <= 1'b1;
                         in_view <= 1'b1;
                         state <= V_TAKE;

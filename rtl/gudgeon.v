@@ -296,7 +296,6 @@ module gudgeon #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
-        .run         (run),
         .gain        (gain),
         .row_full    (row_full),
         .row_sel     (row_sel),

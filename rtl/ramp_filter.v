@@ -5,7 +5,6 @@ module ramp_filter #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        run,
     input  wire [4:0]  gain,
     input  wire        row_full,
     input  wire        row_sel,
@@ -133,7 +132,7 @@ module ramp_filter #(
     wire start_ok = ~acc_full & (hold_empty | ~lanes_busy);
     wire group_start = row_open & issue_free & start_ok;
     wire last_start = (next_group == LAST_GROUP[6:0]);
-    wire take = run & row_full & ~row_open & ~kernel_dirty & ~fill_busy & (~issue_valid | (issue_addr[8:1] == 8'd0));
+    wire take = row_full & ~row_open & ~kernel_dirty & ~fill_busy & (~issue_valid | (issue_addr[8:1] == 8'd0));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
