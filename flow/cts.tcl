@@ -122,9 +122,9 @@ puts "tree taps for the SRAM clocks: [llength $taps]"
 
 # Each SRAM gets a buffer at its clock pins, fed from a tap of the tree by a second buffer beside the tap, so that the
 # long wire between the two loads no net of the tree. Up to twelve taps early enough for the advance are tried nearest
-# first, each timed, and the one whose advance lies nearest 0.5 ns without falling under 0.42 ns is kept; a try within
-# 0.04 ns ends the search. Delay cells at the pin buffer then take off what the advance has over 0.54 ns, each the one
-# of buf_1 and dlygate4sd1_1 that lands nearest the advance.
+# first, each timed, and the one whose advance lies nearest sram_advance (0.8 ns) without falling under 0.72 ns is
+# kept; a try within 0.04 ns ends the search. Delay cells at the pin buffer then take off what the advance has over
+# 0.84 ns, each the one of buf_1 and dlygate4sd1_1 that lands nearest the advance.
 proc sram_advance_now {inst pins} {
     estimate_parasitics -placement
     set registers [mean [lmap register [dout_registers $inst] {rising_arrival [$register getName]/CLK}]]

@@ -6,59 +6,6 @@ load_corner_stage cts
 read_built_constraints
 read_wire_values
 set_routing_layers -signal $routing_layers
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-# SRAM ANTENNA DIODES
-# The SRAM LEFs state no antenna values, so a checker passes nets across a macro's edge that can break the rule in the
-# GDS. Every SRAM input gets a diode beside its pin, and every gate that an SRAM drives gets one beside that gate.
-# Nets from tie cells are left out, since the tie's own diffusion discharges them.
-proc tied {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set macro_box [$inst getBBox]
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [tied $net]} continue
-        if {[$term isInputSignal]} {
-            set box [$term getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            # Pins face the channel on the SRAM's short side, so the diode stands just beyond the halo there.
-            if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-                set y [expr {[$macro_box yMin] - round(($halo + 4.0) * $dbu)}]
-            } else {
-                set y [expr {[$macro_box yMax] + round(($halo + 1.0) * $dbu)}]
-            }
-            add_diode $net $x $y
-        } elseif {[$term isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "SRAM antenna diodes: $diodes"
-global_connect
-detailed_placement
-check_placement -verbose
 
 # GLOBAL ROUTE
 # Capacity cuts on the lower layers keep Metal2 from crowding, which is what slows the detailed route most.
