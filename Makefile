@@ -104,7 +104,7 @@ ROUTE_COMMON := flow/timing.tcl scripts/scale_spef.py
 $(eval $(call stage_rule,cts,cts,$(FLOW_BUILD)/placed/placed.odb $(ROUTE_COMMON) tools/clock_tree.tcl))
 $(eval $(call stage_rule,global_route,route_global,$(FLOW_BUILD)/cts/cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage_rule,route,route_detail,$(FLOW_BUILD)/global_route/global_route.odb $(ROUTE_COMMON)))
-$(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON) flow/eco_fill_rules.json))
+$(eval $(call stage_rule,eco,eco,$(FLOW_BUILD)/route/route.odb $(ROUTE_COMMON) flow/fill_rules.json))
 $(eval $(call stage_rule,fill,fill,$(FLOW_BUILD)/eco/eco.odb flow/fill_rules.json))
 
 # The final views come from the metal fill after the ECO stage.

@@ -95,10 +95,10 @@ proc save_stage {stage} {
 # the logic their wires leave gaps of 2 to 5 um that only the 1 um shapes fitted (Metal2 at 33.9% in release 1.3). Metal5 takes only the wider shapes, 1.2 um apart, since its straps and the
 # fill would pass the 60% ceiling otherwise. TopMetal1 and TopMetal2 are the chip's over the block, but for the
 # supply straps, and get none.
-proc metal_fill {{rules fill_rules.json}} {
+proc metal_fill {} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    density_fill -rules $::flow_dir/$rules \
+    density_fill -rules $::flow_dir/fill_rules.json \
         -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 }
 

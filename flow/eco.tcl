@@ -17,11 +17,8 @@ set hold_margin 0.07
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 
 # FILLED TIMING
-# The fill shapes are deleted again once extracted, so that the ECO routes as the router left the layout. The view
-# is the fill of release 1.3 (eco_fill_rules.json), against which the routed layout of 1.3 was repaired, so that
-# the layout stays that of 1.3. The fill stage adds the Metal2 and Metal3 shapes of release 1.3.1 (fill_rules.json)
-# in the gaps that the older shapes could not take, and the own fill timing check judges the filled layout.
-metal_fill eco_fill_rules.json
+# The fill shapes are deleted again once extracted, so that the ECO routes as the router left the layout.
+metal_fill
 read_extracted_parasitics $build/eco/filled
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 report_stage_timing eco_before $build/eco/timing_before.rpt
