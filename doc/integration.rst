@@ -87,11 +87,12 @@ What the faster grade asks of the neighbours:
 
 - Full gather rate needs the DRAM controller's round trip, from an accepted
   request to its ``vox_in``, to stay within 48 cycles, which is 360 ns at
-  7.5 ns (408 ns at 8.5 ns). Above that the block keeps 51 requests
-  outstanding and the rate falls to 51 per round trip plus three cycles. A
-  controller that needs 408 ns (55 cycles at 7.5 ns) gives a 360-view scan of
-  about 51.7 s, no faster than the 8.5 ns grade, so the grade's 45.8 s holds
-  only with the shorter round trip.
+  7.5 ns (408 ns at 8.5 ns). Above that the rate falls to 51 requests per
+  round trip plus three cycles, so at a round trip of R cycles about
+  51·R/(R + 3) requests are outstanding. A controller that needs 408 ns
+  (55 cycles at 7.5 ns) gives a 360-view scan of about 51.7 s, no faster than
+  the 8.5 ns grade, so the grade's 45.8 s holds only with the shorter round
+  trip.
 - ``rst_n`` must be held low for at least 256 clk cycles: 2.18 us at 8.5 ns,
   1.92 us at 7.5 ns. The controller's longest read latency must stay under
   1.7 us (200 cycles at 8.5 ns, 227 at 7.5 ns), so that every read issued
@@ -347,8 +348,10 @@ synchronizer in each domain that they clear.
   refused (0xC1 or 0xC2), and RING_STATUS.COMPUTE_READY tells the host when the
   compute side is out of reset.
 
-After ``ring_rst_n`` the ring node ignores ``ring_in`` until it has seen
-``ring_in_valid`` low, so a packet cut by the reset is never taken as a header.
+After ``ring_rst_n`` rises, the host must keep ``ring_in_valid`` low for 4
+ring_clk cycles, whatever the phase of the release. The ring node leaves
+reset two or three ring_clk edges after the rise and drops a run that it finds
+under way, so a packet cut by the reset is never taken as a header.
 After ``rst_n`` the host waits for COMPUTE_READY, writes the kernel, CONFIG, the
 row set and the gather set with their commits, and then sets CTRL.RUN. The
 block waits for the next ``det_first`` and ``band_first``. For every later view

@@ -173,14 +173,16 @@ Stream rules
   in which ``det_ready`` is high. All 384 samples of a started row are taken,
   with any number of idle cycles between them. ``det_ready`` falls in the cycle
   after a row starts and rises again when the next row can be taken.
-- ``frow_`` and ``band_`` are valid/ready streams. ``frow_data`` and the flags
-  hold while ``frow_valid`` is high and ``frow_ready`` low.
+- ``frow_`` and ``band_`` are valid/ready streams. Once ``frow_valid`` is
+  high, it holds with ``frow_data`` and the flags until the sample is taken.
 - ``vox_``: reads return in request order with no back-pressure. The controller
   writes the value on ``vox_out`` back in its own fixed slot, so ``vox_out``
-  carries no address. At most 51 requests are outstanding. A ``vox_in_valid``
-  with no request outstanding is ignored and sets error VOX_UNEXPECTED. The
-  controller's longest read latency is 200 cycles; full rate needs a round trip
-  within 48 cycles.
+  carries no address. Once ``vox_req_valid`` is high, it holds with
+  ``vox_req_addr`` until the request is taken. At most 51 requests are
+  outstanding. A ``vox_in_valid`` with no request outstanding is ignored. It
+  sets error VOX_UNEXPECTED while the port is open, and no error while the
+  port is closed after ``rst_n``. The controller's longest read latency is 200
+  cycles; full rate needs a round trip within 48 cycles.
 - After ``rst_n`` every port is closed until RUN is set. The intake then drops
   samples up to the next ``det_first``, and the band fill up to the next
   ``band_first``. Clearing RUN closes ``det_`` and ``band_`` at the next row
@@ -249,7 +251,7 @@ opcode    meaning
 0x82      read done; bytes 4 to 7 hold the value
 0xC1      write refused (compute side in reset, or refused by the register)
 0xC2      read refused (compute side in reset)
-0xC0      unknown opcode; other bytes as received
+0xC0      unknown opcode, at any address; other bytes as received
 ========= =========================================================
 
 - A request (opcode bit 7 clear) with a hop count other than 0 is forwarded
@@ -261,22 +263,30 @@ opcode    meaning
 - A request with hop count 0 is this node's. It is not forwarded. Once its run
   has ended after exactly 8 bytes the node serves it and sends the response
   (hop count 0, the same address, data as above) as 8 bytes followed by an idle
-  cycle, as soon as no forwarded packet is passing. A write response, and a
-  refused one, echoes the request's data. The first response byte leaves 8 or
-  9 ring_clk cycles after the request's last byte for a compute register, and
-  4 cycles after it for the node's own register or a refusal. A run of another length
-  with hop count 0 is discarded and sets MALFORMED.
+  cycle, as soon as no forwarded packet is passing. A write response and a
+  refused response (0xC1, 0xC2) echo the request's data. The first response
+  byte leaves 8 or 9 ring_clk cycles after the request's last byte for a
+  compute register, a write that it refuses included. It leaves 4 cycles
+  after it for the node's own register, for an unknown opcode, which the node
+  answers itself, and for a request that finds the compute side in reset. A
+  run of another length with hop count 0 is discarded and sets MALFORMED.
 - While a request is served or its response is pending or being sent, a new
   request for this node, or any packet that arrives while the response is
-  being sent, is discarded and sets OVERRUN.
+  being sent, is discarded and sets OVERRUN. This holds for a run of any
+  length with hop count 0, which then sets OVERRUN alone and not MALFORMED. A
+  packet that arrives within 2 cycles of the response's first or last byte
+  may be discarded with OVERRUN or taken.
 - Addresses 0xFF00 and up are the node's own and are answered without the
   compute domain. Other addresses go through the handshake to the register
   file. While the compute side of the handshake is in reset they are answered
   at once with 0xC1 or 0xC2; a request caught in the handshake by a compute
   reset is answered with 0xC1 or 0xC2 too.
-- After ``ring_rst_n`` the node ignores input until ``ring_in_valid`` has been
-  low for a cycle. A run of one byte has no opcode and is taken as a request.
-  Addresses 0xFF01 to 0xFFFF read zero and ignore writes.
+- After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low for 4 ring_clk
+  cycles, whatever the phase of the release. The node leaves reset two or three
+  ring_clk edges after the rise, and a run that starts within those 4 cycles
+  may be dropped with no response and no status bit.
+- A run of one byte has no opcode and is taken as a request. Addresses 0xFF01
+  to 0xFFFF read zero and ignore writes.
 
 The host keeps one request outstanding on the ring and waits for its response.
 A write takes about 25 ring_clk cycles through this node, so a 512-word kernel
@@ -306,9 +316,12 @@ address name             access content
 ======= ================ ====== =================================================
 0x0000  CTRL             R/W    bit 0 RUN
 0x0001  CONFIG           R/W    bits 4:0 GAIN; writable only while stopped
-0x0002  STATUS           R      bit 0 STOPPED, bit 1 ROW_COMMITTED, bit 2
-                                GATHER_COMMITTED, bit 3 INTAKE_BUSY, bit 4
-                                FILTER_BUSY, bit 5 GATHER_BUSY
+0x0002  STATUS           R      bit 0 STOPPED: RUN clear, intake idle, no full
+                                row buffer and the filter output FIFO empty
+                                (the gather may still be busy); bit 1
+                                ROW_COMMITTED, bit 2 GATHER_COMMITTED, bit 3
+                                INTAKE_BUSY, bit 4 FILTER_BUSY, bit 5
+                                GATHER_BUSY
 0x0003  ERROR            R/W1C  bit 0 REFUSED, bit 1 SET_REFUSED, bit 2
                                 GEOMETRY, bit 3 DET_FRAME, bit 4 BAND_FRAME,
                                 bit 5 VOX_UNEXPECTED, bit 6 VIEW
@@ -319,28 +332,31 @@ address name             access content
 0x0005  VOXEL_SATURATED  RC, W  bits 15:0: new values sent on ``vox_out`` whose
                                 old + cont was above 2^31 − 1 or below −2^31;
                                 stops at 0xFFFF; cleared by any read or write
-0x0010  ROW_COMMIT       R/W    write 1: commit the row set; reads the commit
+0x0010  ROW_COMMIT       R/W    write bit 0 set: commit the row set; reads the
+                                commit
 0x0011  THRESHOLD        R/W    16 bits, Q4.12
 0x0012  MU               R/W    16 bits, Q0.16 attenuation per sample
 0x0013  DIST             R/W    15 bits, Q11.4 source-detector distance, pixels
 0x0014  U0               R/W    13 bits, Q9.4 detector centre column, pixels
 0x0015  V0               R/W    12 bits, Q8.4 detector centre row, pixels
-0x0020  GATHER_COMMIT    R/W    write 1: commit the gather set; reads the commit
+0x0020  GATHER_COMMIT    R/W    write bit 0 set: commit the gather set; reads
+                                the commit
 0x0021  P11 .. P34       R/W    projection matrix at 0x0021 to 0x002C, row-major
                                 (P11, P12, P13, P14, P21, ..., P34); P_i1..P_i3
                                 signed 20 bits Q3.16, P_i4 signed 28 bits Q11.16
 0x002D  VOL_LO           R/W    volume window low corner: bits 7:0 x_lo, 15:8
                                 y_lo, 23:16 z_lo; gather set
-0x002E  VOL_HI           R/W    high corner, inclusive, same fields; reset value
-                                0x00FFFFFF; gather set
+0x002E  VOL_HI           R/W    high corner, inclusive, same fields, each of
+                                which must not be below its low field; reset
+                                value 0x00FFFFFF; gather set
 0x1000  KERNEL           W      0x1000 + k writes h[k], k = 0..511, signed 16
                                 bits; only while stopped; reads zero
 ======= ================ ====== =================================================
 
 A read of a register marked RC clears it (see "Saturation counts").
-Reading a set register returns its shadow value. Writing 1 to a commit
-register sets the commit, and any write to a set or commit register while that
-set is committed is refused. The commit is cleared by the unit that takes the
+Reading a set register returns its shadow value. A write with bit 0 set to a
+commit register sets the commit, and any write to a set or commit register
+while that set is committed is refused. The commit is cleared by the unit that takes the
 set. An error event in the same cycle as a write-1-to-clear leaves the bit
 set. A write to a read-only register is ignored and answered 0x81.
 RUN, the commits and GAIN are cleared by ``rst_n``; the shadow and active

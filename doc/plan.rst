@@ -53,7 +53,10 @@ to nearest with ties away from zero::
 ``rdiv(n, d)`` for d > 0 is the rounded quotient ``sign(n) * floor((2|n| + d) /
 (2d))``. ``isqrt(n)`` for n >= 0 is the square root rounded to nearest:
 ``f + (n - f*f > f ? 1 : 0)`` with ``f = floor(sqrt(n))``. ``clamp(n, lo, hi)``
-saturates. ``sat16``, ``sat32`` saturate to signed 16 and 32 bits.
+saturates. ``sat16``, ``sat32`` saturate to signed 16 and 32 bits. Each
+formula below rounds at every step as written, and its result is the one that
+these steps give, which can differ from the nearest value of the exact
+quantity.
 
 Intake
 ------
@@ -288,7 +291,8 @@ retired when the enumerator has left that pass and no voxel of that pass (or an
 earlier one) remains at or before the band-read stage. ``band_ready`` is low
 while the target SRAM is not free. Framing errors (``band_last`` out of place, ``band_first`` not
 on row 0) set BAND_FRAME, and the fill drops input up to the next
-``band_first``.
+``band_first``. A row that carries a misplaced ``band_first`` is dropped with
+the rest and starts no view.
 
 Passes and the enumerator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,15 +632,16 @@ by ``ring_rst_n``, and the ring-side end by either, each through a synchronizer
 of its own clock, so a reset of one domain alone clears both ends of a transfer.
 
 ``rst_n`` clears the configuration and every compute unit. The ports stay closed
-(``det_ready``, ``band_ready`` and ``vox_req_valid`` low, ``vox_in`` ignored)
-until the run enable is set. The intake and the band fill then drop input up to
+(``det_ready``, ``band_ready`` and ``vox_req_valid`` low, ``vox_in`` ignored
+with no error) until the run enable is set. The intake and the band fill then drop input up to
 the next ``det_first`` and ``band_first``. Its minimum length is 256 clk cycles
 (2.18 us): the DRAM controller's longest read latency is 200 cycles, so every
 read issued before the reset has returned, and been dropped, before it ends.
 
-``ring_rst_n`` clears the ring node and both ends of the handshake. After it the
-node ignores ``ring_in`` until it has seen ``ring_in_valid`` low, so the tail of
-a packet cut by the reset is never taken as a header. A request that was in the
+``ring_rst_n`` clears the ring node and both ends of the handshake. The node's
+input valid flags reset high, and it leaves reset two or three ring_clk edges
+after the rise, so it takes no run that is under way then and the tail of a
+packet cut by the reset is never taken as a header. A request that was in the
 handshake when either reset struck is either done whole or not at all. Its
 minimum length is 2 ring_clk cycles (80 ns), which lets the synchronizer in each
 domain see it over a full clock period.
