@@ -93,6 +93,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The request toggle enters a two-stage synchronizer on clk. One compute period bounds its skew against the request data.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_req_sync.stage1*]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_req_sync.stage1*]
+# The ring side's up flag enters a two-stage synchronizer on clk, bounded like the request toggle that the ring reset clears with it.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_ring_up_sync.stage1*]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_ring.u_handshake.u_ring_up_sync.stage1*]
 # The held request fields change only with a new request, which waits for the acknowledge, and the compute side reads them only after the synchronized toggle.
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_handshake.held_addr* u_ring.u_handshake.held_wdata*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_handshake.held_addr* u_ring.u_handshake.held_wdata*}] -to [get_clocks clk]
@@ -101,6 +104,9 @@ set_false_path -hold -from [get_cells {u_ring.u_handshake.held_write* u_ring.u_h
 # The acknowledge toggle enters a two-stage synchronizer on ring_clk.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ack_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ack_sync.stage1*]
+# The compute side's up flag enters a two-stage synchronizer on ring_clk, bounded like the acknowledge toggle that the compute reset clears with it.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ready_sync.stage1*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring.u_handshake.u_ready_sync.stage1*]
 # The held answer changes only with the next request, and the ring side loads it only after the synchronized acknowledge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells {u_ring.u_handshake.hold_rdata* u_ring.u_handshake.hold_refused*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_ring.u_handshake.hold_rdata* u_ring.u_handshake.hold_refused*}] -to [get_clocks ring_clk]

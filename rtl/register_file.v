@@ -91,9 +91,6 @@ module register_file (
     localparam VOL_WHOLE = 24'hFFFFFF;
 
     // REQUEST
-    // The request pulse comes from a register that a ring reset can clear at
-    // any time, so it is taken into this one flop and everything below acts on
-    // the flop. A request is then performed whole or not at all.
     reg req_taken;
 
     always @(posedge clk or negedge rst_n) begin

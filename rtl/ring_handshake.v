@@ -9,12 +9,12 @@ module ring_handshake (
     input  wire        launch_write,
     input  wire [15:0] launch_addr,
     input  wire [31:0] launch_wdata,
-    output reg         end_ready,
-    output reg         done,
+    output wire        compute_ready,
+    output wire        done,
     output reg  [31:0] done_rdata,
     output reg         done_refused,
 
-    output reg         reg_req,
+    output wire        reg_req,
     output wire        reg_write,
     output wire [15:0] reg_addr,
     output wire [31:0] reg_wdata,
@@ -23,18 +23,28 @@ module ring_handshake (
     input  wire        reg_refused
 );
 
+    reg        ring_up;
     reg        req_toggle;
     reg        ack_seen;
+    reg        ack_done;
     reg        held_write;
     reg [15:0] held_addr;
     reg [31:0] held_wdata;
     wire       ack_sync;
     wire       ack_event;
+    wire       ring_ready;
     wire       req_sync;
+    reg        compute_up;
     reg        req_seen;
+    reg        req_pulse;
     reg        ack_toggle;
     reg [31:0] hold_rdata;
     reg        hold_refused;
+
+    // Each end is cleared asynchronously by its own domain's reset alone and
+    // learns of the other domain's reset from that domain's up flag. Neither
+    // end clears the other's toggle, so after a reset the receiver takes the
+    // toggle's level as it finds it.
 
     // RING SIDE
     sync_bit u_ack_sync (
@@ -44,22 +54,34 @@ module ring_handshake (
         .data_out (ack_sync)
     );
 
+    sync_bit u_ready_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_end_rst_n),
+        .data_in  (compute_up),
+        .data_out (compute_ready)
+    );
+
     assign ack_event = ack_sync ^ ack_seen;
 
     always @(posedge ring_clk or negedge ring_end_rst_n) begin
         if (!ring_end_rst_n) begin
-            end_ready  <= 1'b0;
+            ring_up    <= 1'b0;
             req_toggle <= 1'b0;
             ack_seen   <= 1'b0;
-            done       <= 1'b0;
+            ack_done   <= 1'b0;
         end else begin
-            end_ready <= 1'b1;
+            ring_up <= 1'b1;
             if (launch)
                 req_toggle <= ~req_toggle;
             ack_seen <= ack_sync;
-            done     <= ack_event;
+            ack_done <= ack_event;
         end
     end
+
+    // A compute reset clears compute_up with ack_toggle. The answer is one
+    // stage behind compute_ready, so an acknowledge that the reset moved
+    // always meets compute_ready low.
+    assign done = ack_done & compute_ready;
 
     // The request fields have no reset, so a reset of either domain cannot
     // change them while the compute side is still reading them.
@@ -88,18 +110,34 @@ module ring_handshake (
         .data_out (req_sync)
     );
 
+    sync_bit u_ring_up_sync (
+        .clk      (clk),
+        .rst_n    (compute_end_rst_n),
+        .data_in  (ring_up),
+        .data_out (ring_ready)
+    );
+
+    // compute_up rises a cycle after req_seen has taken the synchronized
+    // req_toggle, so the level found after a reset is never a request.
     always @(posedge clk or negedge compute_end_rst_n) begin
         if (!compute_end_rst_n) begin
+            compute_up <= 1'b0;
             req_seen   <= 1'b0;
-            reg_req    <= 1'b0;
+            req_pulse  <= 1'b0;
             ack_toggle <= 1'b0;
         end else begin
-            req_seen <= req_sync;
-            reg_req  <= req_sync ^ req_seen;
+            compute_up <= ring_ready;
+            req_seen   <= req_sync;
+            req_pulse  <= compute_up & (req_sync ^ req_seen);
             if (reg_ack)
                 ack_toggle <= ~ack_toggle;
         end
     end
+
+    // A ring reset clears ring_up with req_toggle. The request is one stage
+    // behind ring_ready, so a toggle that the reset moved always meets
+    // ring_ready low.
+    assign reg_req = req_pulse & ring_ready;
 
     always @(posedge clk) begin
         if (reg_ack) begin

@@ -38,12 +38,9 @@ module ring_node (
     localparam RING_STATUS = 16'hFF00;
 
     // RESETS
-    wire both_rst_n;
     wire node_rst_n;
     wire ring_end_rst_n;
     wire compute_end_rst_n;
-
-    assign both_rst_n = rst_n & ring_rst_n;
 
     reset_sync u_node_rst_sync (
         .clk       (ring_clk),
@@ -54,14 +51,14 @@ module ring_node (
 
     reset_sync u_ring_end_rst_sync (
         .clk       (ring_clk),
-        .rst_in_n  (both_rst_n),
+        .rst_in_n  (ring_rst_n),
         .test_mode (test_mode),
         .rst_out_n (ring_end_rst_n)
     );
 
     reset_sync u_compute_end_rst_sync (
         .clk       (clk),
-        .rst_in_n  (both_rst_n),
+        .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (compute_end_rst_n)
     );
@@ -107,11 +104,10 @@ module ring_node (
 
     // HANDSHAKE
     wire        launch;
-    wire        end_ready;
+    wire        compute_ready;
     wire        done;
     wire [31:0] done_rdata;
     wire        done_refused;
-    wire        compute_ready;
     wire [31:0] req_word;
 
     ring_handshake u_handshake (
@@ -123,7 +119,7 @@ module ring_node (
         .launch_write      (req_op == OP_WRITE),
         .launch_addr       (req_addr),
         .launch_wdata      (req_word),
-        .end_ready         (end_ready),
+        .compute_ready     (compute_ready),
         .done              (done),
         .done_rdata        (done_rdata),
         .done_refused      (done_refused),
@@ -134,15 +130,6 @@ module ring_node (
         .reg_ack           (reg_ack),
         .reg_rdata         (reg_rdata),
         .reg_refused       (reg_refused)
-    );
-
-    // The ready flag is cleared asynchronously by a compute reset, so it is
-    // resampled before the packet logic uses it.
-    sync_bit u_ready_sync (
-        .clk      (ring_clk),
-        .rst_n    (node_rst_n),
-        .data_in  (end_ready),
-        .data_out (compute_ready)
     );
 
     // CLASSIFY

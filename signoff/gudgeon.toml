@@ -107,8 +107,8 @@ reason = "the scan flops and chains are put in by the layout flow after the floo
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_handshake.req_toggle", "u_ring.u_handshake.ack_toggle"]
-reason = "request and acknowledge toggles of the ring handshake, each into a two-stage synchronizer of the other clock"
+from = ["u_ring.u_handshake.req_toggle", "u_ring.u_handshake.ack_toggle", "u_ring.u_handshake.ring_up", "u_ring.u_handshake.compute_up"]
+reason = "request and acknowledge toggles and the up flags of the ring handshake's two ends, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,7 +119,7 @@ reason = "request and response words held still while the toggle that announces 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-stage reset synchronizer of every domain it clears"
+reason = "asynchronous resets, each released through two-stage reset synchronizers of its own domain, the only one it clears"
 
 [[crossing]]
 scheme = "other"

@@ -1663,12 +1663,15 @@ bind gather_enum_plane check_plane_loads u_check_loads (
 // cycle, and the handshake holds that value from the next cycle on.
 // The performed request is found from the ring handshake, not from reg_ack, the flop that
 // the RTL's clear uses too: a new toggle at the request synchronizer's output is performed
-// two clk edges later, unless the handshake's compute side or the register file is reset
-// in between.
+// two clk edges later if the compute end was up at the first edge and the ring side's
+// ready flag was high at the second, unless the handshake's compute side or the register
+// file is reset in between.
 module check_saturation_counts (
     input wire        clk,
     input wire        rst_n,
     input wire        handshake_rst_n,
+    input wire        compute_up,
+    input wire        ring_ready,
     input wire        req_sync,
     input wire        reg_write,
     input wire [15:0] reg_addr,
@@ -1702,7 +1705,7 @@ module check_saturation_counts (
             arrived <= 0;
         end else begin
             toggle_seen <= req_sync;
-            arrived <= req_sync != toggle_seen;
+            arrived <= compute_up && req_sync != toggle_seen;
         end
     end
 
@@ -1710,7 +1713,7 @@ module check_saturation_counts (
         if (!rst_n)
             taken <= 0;
         else
-            taken <= arrived;
+            taken <= arrived && ring_ready;
     end
 
     // COUNTS
@@ -1797,6 +1800,8 @@ bind gudgeon check_saturation_counts u_check_saturation_counts (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .handshake_rst_n (u_ring.compute_end_rst_n),
+    .compute_up      (u_ring.u_handshake.compute_up),
+    .ring_ready      (u_ring.u_handshake.ring_ready),
     .req_sync        (u_ring.u_handshake.req_sync),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
