@@ -336,8 +336,9 @@ What the budgets assume of the neighbours:
 Resets and start-up
 -------------------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in each domain that they clear.
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. Each clears its own clock domain only, and the other domain
+learns of it through the ring handshake's synchronized up flags.
 
 - ``rst_n`` must be held low for at least 256 clk cycles (2.18 us), so that
   every voxel read issued before it has returned and been dropped.

@@ -113,9 +113,8 @@ against the FIFO depth and the band fill's row look-ahead.
 The clocks reach only clock pins, through the tree. ``rst_n`` and
 ``ring_rst_n`` drive the reset synchronizers and, through the synchronizers'
 test-mode bypass, the asynchronous reset of every register in their domain.
-``rst_n`` also opens the register file's four clock gates during reset, and
-the two resets meet in one AND gate for the synchronizers at the ring's
-handshake. ``scan_en`` drives the scan enable of every register and the test
+``rst_n`` also opens the register file's four clock gates during reset.
+``scan_en`` drives the scan enable of every register and the test
 enable of every clock gate with no logic, ``test_mode`` the bypasses and the
 ``scan_out`` gates, and each ``scan_in`` the scan input of the first register
 of its chain.

@@ -623,9 +623,22 @@ In mode ``func`` both clocks run at their periods with ``scan_en`` and
 
 Each reset is asserted asynchronously and released through a two-stage reset
 synchronizer of its domain, bypassed while ``test_mode`` is 1 so that scan
-controls it. The compute-side end of the ring handshake is reset by ``rst_n`` or
-by ``ring_rst_n``, and the ring-side end by either, each through a synchronizer
-of its own clock, so a reset of one domain alone clears both ends of a transfer.
+controls it. A reset clears the registers of its own domain and no others, and
+that holds for the two ends of the ring handshake as well:
+
+- Each end has an up flag, which its own reset clears together with its
+  toggle. The other end takes the flag through a two-stage synchronizer.
+- An end acts on the other end's toggle only while that flag reads high. The
+  toggle's event needs one stage more than the flag, so a toggle moved by a
+  reset always finds the flag already low.
+- Neither end clears the other's toggle. After a reset the compute end takes
+  the request toggle's level as it finds it before it raises its flag, and the
+  ring end waits for an answer only to a request launched while the compute
+  end's flag was high. The level found is never taken for a request or an
+  answer.
+
+The compute end raises its flag a cycle after it has seen the ring end's flag
+high, so RING_STATUS.COMPUTE_READY reads 1 only while both ends are up.
 
 ``rst_n`` clears the configuration and every compute unit. The ports stay closed
 (``det_ready``, ``band_ready`` and ``vox_req_valid`` low, ``vox_in`` ignored)
@@ -634,12 +647,13 @@ the next ``det_first`` and ``band_first``. Its minimum length is 256 clk cycles
 (2.18 us): the DRAM controller's longest read latency is 200 cycles, so every
 read issued before the reset has returned, and been dropped, before it ends.
 
-``ring_rst_n`` clears the ring node and both ends of the handshake. After it the
-node ignores ``ring_in`` until it has seen ``ring_in_valid`` low, so the tail of
-a packet cut by the reset is never taken as a header. A request that was in the
-handshake when either reset struck is either done whole or not at all. Its
-minimum length is 2 ring_clk cycles (80 ns), which lets the synchronizer in each
-domain see it over a full clock period.
+``ring_rst_n`` clears the ring node and the ring end of the handshake. After it
+the node ignores ``ring_in`` until it has seen ``ring_in_valid`` low, so the
+tail of a packet cut by the reset is never taken as a header. A request that
+was in the handshake when either reset struck is either done whole or not at
+all. Its minimum length is 2 ring_clk cycles (80 ns), which lets the ring's
+reset synchronizers see it over a full clock period and the compute end see
+the ring end's flag low for several of its cycles.
 
 Clock gates
 ~~~~~~~~~~~
@@ -939,8 +953,8 @@ The tree's cells and nets are dont_touch, so that the repairs of the
 placement, clock tree and global route stages leave it as built. A tree built
 after the placement stage's repair would need the same protection from the
 later repairs, and one built before lets that repair time the rest of the
-design with the tree in place. The two resets of the handshake have five and
-six sinks and are left to repair.
+design with the tree in place. The two resets of the handshake have eight
+sinks each and are left to repair.
 
 ====================== ======== ====== ====== ============================== ==============
 reset                  clock    sinks  levels buffers                        insertion (ns)

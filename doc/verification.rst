@@ -730,7 +730,9 @@ uses too. A fault in that flop then moved the RTL's clear and the check's
 together, and only the bench could see it. The check now finds the performed
 cycle from the ring handshake alone. Each new toggle at the output of the
 request's synchronizer in the ``clk`` domain (``u_ring.u_handshake.req_sync``)
-is performed two ``clk`` edges later, unless the handshake's compute side
+is performed two ``clk`` edges later if the compute end was up (``compute_up``)
+at the first edge and the ring end's synchronized up flag (``ring_ready``) was
+high at the second, unless the handshake's compute side
 (``compute_end_rst_n``) or the register file is reset in between. The check
 reads neither ``reg_req`` nor ``reg_ack``. It also requires the handshake to
 hold the value of a read of a count (``hold_rdata``) from the next cycle on.
