@@ -562,8 +562,8 @@ counters: | $(BUILD)
 
 # CI runs three parts side by side, since none reads what another writes: sign-off's checks of the copy; the
 # counters' bench; and the layout part (ci-layout), which is the flow through placement with equivalence, the early
-# sign-off, the floorplan and spare cells, and the RTL checks in the design's, the reset and the kernel bench alone.
-# Each part writes its own log, and CI fails if any part fails. The two other parts together take less time than the
+# sign-off, the floorplan and spare cells, the RTL checks in the design's, the reset and the kernel bench alone, and
+# the reset crossings of the synthesized netlist. Each part writes its own log, and CI fails if any part fails. The two other parts together take less time than the
 # sign-off checks, so they add no wall time of their own.
 ci: grade-design ci-config | $(BUILD)
 	rm -f $(RUNTIME)
@@ -588,16 +588,19 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-rtl RTL_CHECKS_BENCHES="reset_tb kernel_tb"
+	$(MAKE) check-resets-selftest
+	$(MAKE) check-resets
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/equivalence
 
 # OWN CHECKS
-# What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, and the
-# SRAMs' early clock. The netlist and layout default to the placed design and can be given on the command line.
+# What sign-off does not measure: scan shift through every chain, unknown control outputs after reset, the SRAMs'
+# early clock and reset crossings. The netlist and layout default to the placed design and can be given on the
+# command line.
 .PHONY: check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing fill-timing-max-resistance check-own \
-	check-own-selftest
-OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-spares
+	check-own-selftest check-resets check-resets-selftest
+OWN_CHECKS := check-scan check-xprop check-clocks check-ports check-rtl check-fill-timing check-spares check-resets
 CHECKS_BUILD := $(abspath $(BUILD))/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed/placed.v
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.txt
@@ -673,11 +676,41 @@ fill-timing-max-resistance: | $(BUILD)
 	python3 scripts/fill_timing.py --def $(FILL_DEF) --sdc $(CHECK_MODES) --corners slow --variants filled \
 		--max-resistance --out $(CHECKS_BUILD)/fill_timing_max_resistance --run '$(call check_timing,{script})'
 
+# Reset crossings: no register that one reset pin clears asynchronously may reach through logic a register that the
+# pin does not clear, but for the first flop of a synchronizer fed directly. The netlist defaults to the synthesized one;
+# every path is written to resets_paths.txt.
+RESETS_NETLIST ?= $(SYNTH_NETLIST)
+RESETS_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+check-resets: $(RESETS_NETLIST) | $(BUILD)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_resets.py $(RESETS_NETLIST) --liberty $(RESETS_LIBERTY) --rtl $(CHECK_RTL) --top $(TOP) \
+		--paths $(CHECKS_BUILD)/resets_paths.txt
+
+# The fixture's answer flag, cleared by both resets, reaches the waiting flag and an unreset opcode through logic, and a
+# flop of the other clock feeds a synchronizer directly. The copy whose flag only the ring reset clears must pass.
+RESETS_FIXTURE := scripts/fixtures/resets_handshake.v
+RESETS_FIXTURE_ARGS := --liberty $(RESETS_LIBERTY) --rtl rtl/sync_bit.v rtl/reset_sync.v \
+	scripts/fixtures/resets_handshake_rtl.v --top resets_fixture
+check-resets-selftest: | $(BUILD)
+	mkdir -p $(SELFTEST)
+	python3 scripts/check_resets.py $(RESETS_FIXTURE) $(RESETS_FIXTURE_ARGS) > $(SELFTEST)/resets.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL  rst_n: done_reg {ring_rst_n rst_n} -> waiting_reg {ring_rst_n}, 1 logic cell$$" $(SELFTEST)/resets.log
+	grep -q "^FAIL  rst_n: done_reg {ring_rst_n rst_n} -> op_reg {ring_rst_n} by clock ring_clk, 1 logic cell$$" \
+		$(SELFTEST)/resets.log
+	grep -q "^ok    rst_n: toggle_reg {rst_n} -> u_ack_sync.stage1_reg {ring_rst_n}, a synchronizer fed directly$$" \
+		$(SELFTEST)/resets.log
+	grep -q "^FAIL  2 register pairs " $(SELFTEST)/resets.log
+	sed 's/RESET_B(end_rst_n)/RESET_B(ring_rst_n)/' $(RESETS_FIXTURE) > $(SELFTEST)/resets_mended.v
+	python3 scripts/check_resets.py $(SELFTEST)/resets_mended.v $(RESETS_FIXTURE_ARGS) > $(SELFTEST)/resets_mended.log 2>&1 \
+		|| { cat $(SELFTEST)/resets_mended.log; exit 1; }
+	@echo "the reset check refuses the flag that both resets clear and passes it cleared by the ring reset alone"
+
 check-own: $(OWN_CHECKS)
 
 # Each check must fail on its bad fixture, and for the reason that the fixture was made for.
 SELFTEST := $(CHECKS_BUILD)/selftest
-check-own-selftest: | $(BUILD)
+check-own-selftest: check-resets-selftest | $(BUILD)
 	mkdir -p $(SELFTEST)
 	python3 scripts/sim_scan.py --netlist scripts/fixtures/scan_inverted_chain.v --cells $(CHECK_CELLS) \
 		--models $(CHECK_MODELS) --out $(SELFTEST)/scan --simulate '$(call check_simulate,{files},{top})' \

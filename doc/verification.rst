@@ -129,6 +129,23 @@ cover the rest, each with a bad fixture that it must fail on
 - ``make check-floorplan``: the placed design and the flow settings against the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers).
+- ``make check-resets``: reset crossings in the synthesized netlist, which
+  CI's layout part runs as well.
+
+The reset check looks for crossings between the two reset pins, ``rst_n``
+and ``ring_rst_n``. A register's reset set holds the pins that reach its
+asynchronous clear or set through logic and through the reset synchronizers,
+whose flops pass on the pins at their own reset and data inputs. A register
+without a reset, an SRAM and a clock gate's enable latch take the reset of
+their clock (``rst_n`` on ``clk``, ``ring_rst_n`` on ``ring_clk``), traced to
+its port through the clock gates. ``test_mode`` and ``scan_en`` are held low,
+so a scan multiplexer is followed to its functional input. A register whose
+set holds a pin must not reach the data or enable input of a register whose
+set lacks it, through logic or a bare wire. The one exception is the first
+flop of a ``sync_bit`` or ``reset_sync`` instance fed directly (buffers
+only). Pin directions, functions and asynchronous pins come from the kit's
+typical Liberty files. Each violation is listed with both registers and their
+reset sets.
 
 Mutants and coverage
 --------------------
@@ -1243,12 +1260,13 @@ With the power changes of release 1.5, CI took 1,532 s on a fresh clone of
 1,206 s and the steps after them about 316 s. From 928f727 the steps after the
 sign-off checks form their own part, ``make ci-layout`` (the flow through
 placement with equivalence, the early sign-off, the floorplan and spare-cell
-checks with their self-test, and the RTL checks in the design's, the reset
-and the kernel bench). It runs side by side with the sign-off checks and the counters'
+checks with their self-test, the RTL checks in the design's, the reset and
+the kernel bench, and the reset crossing check with its self-test). It runs side by side with the sign-off checks and the counters'
 bench, since none of the three reads what another writes: the sign-off checks
 write build/signoff_ci, the counters' bench build/checks/counters, and the
-layout part build/flow, build/equivalence, build/signoff_early and
-build/checks/rtl. Each part writes its own log in build/ci, and CI fails if
+layout part build/flow, build/equivalence, build/signoff_early,
+build/checks/rtl, build/checks/resets_paths.txt and the reset check's
+self-test logs in build/checks/selftest. Each part writes its own log in build/ci, and CI fails if
 any part fails. The counters' bench and the layout part together take less
 than the sign-off checks, so the wall time is that of the sign-off checks,
 whose mutant check binds. The copy keeps the five zero-tap runs: a trial

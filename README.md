@@ -105,8 +105,8 @@ The test command, which CI runs through `.ci/run`, is
 
 | target | runs |
 |---|---|
-| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off, floorplan and RTL checks (design, reset and kernel bench) in `make ci-layout`; the three parts run side by side |
-| `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells) |
+| `make ci` | lock and design of both grades; bench, coverage and mutants of `gudgeon_133` without the counters' stop run; the model's count check and every run of the counters' bench with the RTL checks bound (`make counters`); placement at 7.5 ns with equivalence and early sign-off, floorplan and RTL checks (design, reset and kernel bench) and the reset crossing check in `make ci-layout`; the three parts run side by side |
+| `make -k -j2 signoff` | the layout to GDS, then sign-off of `gudgeon` and `gudgeon_133`, each with its own checks (scan, unknowns after reset, clocks, ports, RTL checks, fill timing, spare cells, reset crossings) |
 | `make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release` | the same with `gudgeon_133` at the release bars, as the release run makes it; `SIGNOFF_ARGS=--record` renews runs/signoff.csv; each run's peak memory goes to build/memory.txt |
 | `make drc-full` | the kit's whole DRC deck on the final GDS, every table's markers and run time (several hours) |
 | `make power-table POWER_RUN="build/signoff/gudgeon build/signoff/gudgeon_133"` | power by group, unit, clock gate, register, net and clock tree level from sign-off folders (build/power/power.rst) |
