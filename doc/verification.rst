@@ -138,10 +138,12 @@ asynchronous clear or set through logic and through the reset synchronizers,
 whose flops pass on the pins at their own reset and data inputs. A register
 without a reset, an SRAM and a clock gate's enable latch take the reset of
 their clock (``rst_n`` on ``clk``, ``ring_rst_n`` on ``ring_clk``), traced to
-its port through the clock gates. ``test_mode`` and ``scan_en`` are held low,
-so a scan multiplexer is followed to its functional input. A register whose
-set holds a pin must not reach the data or enable input of a register whose
-set lacks it, through logic or a bare wire. The one exception is the first
+its port through the clock gates, where they are the second register of a
+path. ``test_mode`` and ``scan_en`` are held low, so a scan multiplexer is
+followed to its functional input. A register that a pin clears
+asynchronously must not reach the data or enable input of a register whose
+set lacks that pin, through logic or a bare wire. A register without a reset
+starts no such path, since no reset changes it. The one exception is the first
 flop of a ``sync_bit`` or ``reset_sync`` instance fed directly (buffers
 only). Pin directions, functions and asynchronous pins come from the kit's
 typical Liberty files. Each violation is listed with both registers and their

@@ -768,12 +768,13 @@ for path, kind in synchronizer_paths(args.top, ""):
     first_flops[matches[0]] = kind
 
 # VIOLATIONS
-# For each reset pin, the nets that a register it clears reaches through logic; then, from each endpoint of a register
-# that it does not clear, back to those registers with the fewest logic cells between.
+# For each reset pin, the nets that a register it clears asynchronously reaches through logic; then, from each endpoint
+# of a register that it does not clear, back to those registers with the fewest logic cells between. A register
+# without a reset is never a source, since no reset changes it, and as an endpoint it belongs to its clock's reset.
 violations = []
 exempt = []
 for pin in RESET_PINS:
-    sources = {name for name in registers if pin in reset_set[name]}
+    sources = {name for name in registers if pin in reset_set[name] and name not in by_clock}
     tainted = set()
     work = [net for name in sources for net in registers[name].outputs]
     while work:
@@ -891,9 +892,7 @@ if args.paths:
 if violations:
     report(violations, "FAIL  ", None)
     pairs = {(source, target) for _, source, target, _, _ in violations}
-    unreset = {(source, target) for source, target in pairs if source in by_clock}
-    print(f"FAIL  {len(pairs)} register pairs where a reset pin clears the first register and not the second, "
-          f"{len(pairs) - len(unreset)} of them from registers that the pin clears asynchronously and {len(unreset)} "
-          f"from registers without a reset")
+    print(f"FAIL  {len(pairs)} register pairs where a reset pin clears the first register asynchronously and not "
+          f"the second")
     sys.exit(1)
-print("ok    no register that one reset pin clears reaches through logic a register that it does not clear")
+print("ok    no register that one reset pin clears asynchronously reaches through logic a register that it does not clear")
