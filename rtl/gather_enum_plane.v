@@ -38,7 +38,7 @@ module gather_enum_plane (
     localparam S_DIVQ  = 5'd3;
     localparam S_WAITQ = 5'd4;
     localparam S_INCQ  = 5'd5;
-    localparam S_SATQ  = 5'd6;
+    localparam S_SIGNQ = 5'd6;
     localparam S_MACC  = 5'd7;
     localparam S_ABSB  = 5'd8;
     localparam S_NTHR  = 5'd9;
@@ -185,7 +185,7 @@ module gather_enum_plane (
                 alu_x = {9'd0, quotient[32:1]};
                 alu_y = {40'd0, quotient[0]};
             end
-            S_SATQ: begin
+            S_SIGNQ: begin
                 alu_x = (sel == 2'd2) ? {41{1'b1}} : 41'd0;
                 alu_sub = neg;
             end
@@ -272,14 +272,12 @@ module gather_enum_plane (
         endcase
     end
 
-    // SATURATION
+    // COEFFICIENT RANGE
+    // A coefficient outside signed 32 bits makes the plane invalid, and the engine
+    // goes straight to stepping q as for q3 <= 0.
     wire        mag_over;
-    wire [31:0] sat_ab;
-    wire [40:0] sat_c;
 
     assign mag_over = overflow | acc[32] | (acc[31] & (~neg | (acc[30:0] != 31'd0)));
-    assign sat_ab = neg ? 32'h80000000 : 32'h7fffffff;
-    assign sat_c = neg ? {{9{1'b1}}, 32'h7fffffff} : {9'd0, 32'h7ffffffe};
 
     // THRESHOLD RESULT
     reg        thr_write;
@@ -325,10 +323,10 @@ module gather_enum_plane (
                     end
                 end
                 S_INCQ: begin
-                    state <= S_SATQ;
+                    state <= S_SIGNQ;
                 end
-                S_SATQ: begin
-                    state <= (sel == 2'd2) ? S_MACC : S_ABSQ;
+                S_SIGNQ: begin
+                    state <= mag_over ? S_STEP : (sel == 2'd2) ? S_MACC : S_ABSQ;
                 end
                 S_MACC: begin
                     if (cnt == 3'd0 && mphase == 2'd2) begin
@@ -420,7 +418,7 @@ module gather_enum_plane (
     wire       uh_load;
     wire       s_load;
 
-    assign multiply = (state == S_SATQ) & (sel == 2'd2);
+    assign multiply = (state == S_SIGNQ) & (sel == 2'd2);
     assign product_end = (state == S_MACC) & (cnt == 3'd0);
     assign clear_u = (state == S_ABSA) & a_zero;
 
@@ -438,8 +436,8 @@ module gather_enum_plane (
     assign zl_load = product_end & (mphase == 2'd1);
     assign right_load = product_end & (mphase == 2'd2);
     assign den_load = (state == S_CHECK) | (state == S_ABSB) | (state == S_ABSA);
-    assign a_load = (state == S_SATQ) & (sel == 2'd0);
-    assign b_load = (state == S_SATQ) & (sel == 2'd1);
+    assign a_load = (state == S_SIGNQ) & (sel == 2'd0);
+    assign b_load = (state == S_SIGNQ) & (sel == 2'd1);
     assign ul_load = clear_u | ((state == S_FINU) & ~sel[0]);
     assign uh_load = clear_u | ((state == S_FINU) & sel[0]);
     assign s_load = clear_u | (state == S_FINS);
@@ -493,13 +491,13 @@ module gather_enum_plane (
     end
 
     always @(posedge acc_clk) begin
-        acc <= ((state == S_SATQ) & mag_over) ? sat_c : alu_sum;
+        acc <= alu_sum;
     end
 
     // The count wraps from 0 to 7 by itself.
     always @(posedge mul_clk) begin
-        cnt <= (state == S_SATQ) ? 3'd7 : cnt - 3'd1;
-        if (state == S_SATQ) begin
+        cnt <= (state == S_SIGNQ) ? 3'd7 : cnt - 3'd1;
+        if (state == S_SIGNQ) begin
             mcand <= {{8{plane_b[31]}}, plane_b};
             mplier <= y_lo;
         end else if (cnt == 3'd0) begin
@@ -524,11 +522,11 @@ module gather_enum_plane (
     end
 
     always @(posedge a_clk) begin
-        plane_a <= mag_over ? sat_ab : alu_sum[31:0];
+        plane_a <= alu_sum[31:0];
     end
 
     always @(posedge b_clk) begin
-        plane_b <= mag_over ? sat_ab : alu_sum[31:0];
+        plane_b <= alu_sum[31:0];
     end
 
     always @(posedge ul_clk) begin
@@ -569,7 +567,7 @@ module gather_enum_plane (
             S_ABSQ: begin
                 neg <= ~q_abc[40];
             end
-            S_SATQ: begin
+            S_SIGNQ: begin
                 if (sel == 2'd2) begin
                     mphase <= 2'd0;
                 end
@@ -609,6 +607,11 @@ module gather_enum_plane (
         end
 
         if (state == S_CHECK && (q3[27] || q3 == 28'd0)) begin
+            sel <= 2'd0;
+        end
+
+        if (state == S_SIGNQ && mag_over) begin
+            plane_valid <= 1'b0;
             sel <= 2'd0;
         end
 

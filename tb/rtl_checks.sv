@@ -686,8 +686,8 @@ module check_plane_values (
         return n < 0 ? -r : r;
     endfunction
 
-    function automatic longint sat32(longint n);
-        return n > 64'sd2147483647 ? 64'sd2147483647 : n < -64'sd2147483648 ? -64'sd2147483648 : n;
+    function automatic bit fits32(longint n);
+        return n <= 64'sd2147483647 && n >= -64'sd2147483648;
     endfunction
 
     function automatic longint threshold(longint n, longint b);
@@ -734,6 +734,7 @@ module check_plane_values (
         longint rzl;
         longint lo;
         longint hi;
+        bit     valid;
         if (!rst_n) begin
             k = 0;
             was_busy = 0;
@@ -741,12 +742,16 @@ module check_plane_values (
             if (init)
                 k = 0;
             if (was_busy && !busy) begin
-                compare("validity", longint'(plane_valid), longint'(q[2] > 0));
-                if (q[2] > 0) begin
+                valid = q[2] > 0;
+                if (valid) begin
+                    a = rdiv(-q[0] * 65536, q[2]);
+                    b = rdiv(-q[1] * 65536, q[2]);
+                    c = rdiv(-q[3] * 65536, q[2]);
+                    valid = fits32(a) && fits32(b) && fits32(c);
+                end
+                compare("validity", longint'(plane_valid), longint'(valid));
+                if (valid) begin
                     planes++;
-                    a = sat32(rdiv(-q[0] * 65536, q[2]));
-                    b = sat32(rdiv(-q[1] * 65536, q[2]));
-                    c = sat32(rdiv(-q[3] * 65536, q[2]));
                     zl = c + a * longint'(x_lo) + b * longint'(y_lo) - 1;
                     rzl = c + a * longint'(x_hi) + b * longint'(y_lo) - 1;
                     lo = longint'(z_lo) * 65536 - 1;
@@ -1067,9 +1072,6 @@ module check_plane_loads (
     input wire [1:0]  sel,
     input wire [1:0]  mphase,
     input wire [40:0] alu_sum,
-    input wire        mag_over,
-    input wire [31:0] sat_ab,
-    input wire [40:0] sat_c,
     input wire        a_zero,
     input wire        thr_write,
     input wire [8:0]  thr_value,
@@ -1101,7 +1103,7 @@ module check_plane_loads (
     input wire [8:0]  plane_thl,
     input wire [8:0]  plane_thr
 );
-    localparam S_CHECK = 5'd1, S_ABSQ = 5'd2, S_INCQ = 5'd5, S_SATQ = 5'd6, S_MACC = 5'd7, S_ABSB = 5'd8,
+    localparam S_CHECK = 5'd1, S_ABSQ = 5'd2, S_INCQ = 5'd5, S_SIGNQ = 5'd6, S_MACC = 5'd7, S_ABSB = 5'd8,
                S_NTHR = 5'd9, S_ABSA = 5'd12, S_NU = 5'd13, S_ABSN = 5'd14, S_FINU = 5'd17, S_SB = 5'd18,
                S_FINS = 5'd21, S_STEP = 5'd22;
     localparam WIDTH = 28 * 3 + 36 + 41 + 40 + 8 + 3 + 41 * 2 + 32 * 3 + 24 * 3 + 9 * 4;
@@ -1145,11 +1147,11 @@ module check_plane_loads (
             case (state)
                 S_CHECK: e_den = {4'd0, q3};
                 S_ABSQ, S_INCQ, S_NTHR, S_NU, S_ABSN, S_SB: e_acc = alu_sum;
-                S_SATQ: begin
-                    if (sel == 2'd0) e_a = mag_over ? sat_ab : alu_sum[31:0];
-                    if (sel == 2'd1) e_b = mag_over ? sat_ab : alu_sum[31:0];
+                S_SIGNQ: begin
+                    if (sel == 2'd0) e_a = alu_sum[31:0];
+                    if (sel == 2'd1) e_b = alu_sum[31:0];
                     if (sel == 2'd2) begin
-                        e_acc = mag_over ? sat_c : alu_sum;
+                        e_acc = alu_sum;
                         e_mcand = {{8{plane_b[31]}}, plane_b};
                         e_mplier = y_lo;
                         e_cnt = 3'd7;
@@ -1620,9 +1622,6 @@ bind gather_enum_plane check_plane_loads u_check_loads (
     .sel        (sel),
     .mphase     (mphase),
     .alu_sum    (alu_sum),
-    .mag_over   (mag_over),
-    .sat_ab     (sat_ab),
-    .sat_c      (sat_c),
     .a_zero     (a_zero),
     .thr_write  (thr_write),
     .thr_value  (thr_value),
