@@ -299,10 +299,10 @@ voxel coordinates X = (x, y, z, 1), each 0 to 255. For detector row k
 (plane k, 0 to 255)::
 
     q_j = p2j - k*p3j                                 j = 1..4, exact
-    plane k is valid when q_3 > 0
-    a_k = sat32(rdiv(-q_1 * 2^16, q_3))
-    b_k = sat32(rdiv(-q_2 * 2^16, q_3))
-    c_k = sat32(rdiv(-q_4 * 2^16, q_3))
+    a_k = rdiv(-q_1 * 2^16, q_3)
+    b_k = rdiv(-q_2 * 2^16, q_3)
+    c_k = rdiv(-q_4 * 2^16, q_3)
+    plane k is valid when q_3 > 0 and a_k, b_k, c_k lie in [-2^31, 2^31 - 1]
     Z_k(x, y)  = c_k + a_k*x + b_k*y                  exact
     zb_k(x, y) = clamp(ceil(Z_k / 2^16), z_lo, z_hi + 1)
 
@@ -310,12 +310,29 @@ The volume window (x_lo..x_hi, y_lo..y_hi, z_lo..z_hi, inclusive, part of the
 gather set) selects the region that is reconstructed; it is the whole cube
 after reset. Pass r (0 to 254) covers, in this order, y = y_lo..y_hi, then
 x = x_lo..x_hi, then z = zb_r(x, y) up to zb_{r+1}(x, y) − 1. The upper bound of pass r is the lower
-bound of pass r+1 by construction, so every voxel is visited at most once per
-view. A pass with an invalid plane emits nothing and sets error GEOMETRY. Passes
-run 0 to 254 for every view.
+bound of pass r+1. A pass with an invalid plane emits nothing and sets error
+GEOMETRY. Passes run 0 to 254 for every view.
+
+A voxel is visited at most once per view as long as zb_k(x, y) does not fall
+from one valid plane to the next. Column (x, y) meets detector row k (V = kW)
+at the height −(q_1·x + q_2·y + q_4)/q_3, and where W > 0 this height rises
+with k, because dv/dz = q_3/W and q_3 > 0 on a valid plane. A valid plane holds
+the rounded quotients themselves, so Z_k is that height times 2^16 with an
+error of at most (1 + x + y)/2, under 2^-8 voxel. A saturated coefficient would
+not keep this bound, so a plane that needs one is invalid.
+
+Rounding alone can still put zb_{k+1} below zb_k at a voxel on the detector,
+but only where q_3(k) + q_3(k+1) > 2^17·W / (1 + x + y), that is, where the two
+rows lie closer than about 2^-7 voxel along z. Because W >= 2^16 on the
+detector, this cannot happen while q_3 <= 2^23 on every plane, which holds for
+every matrix with p33 >= −30,840. A steeper p33 within the field widths can
+swap two bounds in this way, and the voxel between them is then read in two
+passes.
 
 The three divisions of a plane are made by a serial divider in the background
-during the pass before they are needed. On each line the enumerator clips x to
+during the pass before they are needed. A quotient that overflows the divider,
+or exceeds signed 32 bits once rounded, marks the plane invalid, and the engine
+skips the rest of that plane. On each line the enumerator clips x to
 the columns where zb_{r+1} > z_lo and zb_r <= z_hi, with a conservative bound
 stepped per line from per-pass values, so no cycle is spent on a column
 outside the volume. A column inside the clip with an empty z range costs one
@@ -332,7 +349,7 @@ largest value that it can hold. The bounds follow from the ranges above.
   bits. After plane 255 the engine still steps them to k = 256. That value is
   never read, because no later plane of the view is computed and the next view
   loads them again.
-- a, b and c are signed 32-bit and x, y <= 255, so the magnitude of c + a·x + b·y is at most 511·2^31
+- a, b and c of a valid plane are signed 32-bit and x, y <= 255, so the magnitude of c + a·x + b·y is at most 511·2^31
   < 2^40. Every height, height minus one, line start and partial sum of the
   shift-and-add products (c + a·x' + b·y' with x', y' <= 255) fits signed 41
   bits.
