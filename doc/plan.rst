@@ -302,7 +302,7 @@ voxel coordinates X = (x, y, z, 1), each 0 to 255. For detector row k
     a_k = rdiv(-q_1 * 2^16, q_3)
     b_k = rdiv(-q_2 * 2^16, q_3)
     c_k = rdiv(-q_4 * 2^16, q_3)
-    plane k is valid when q_3 > 0 and a_k, b_k, c_k lie in [-2^31, 2^31 - 1]
+    plane k is valid when 0 < q_3 < 2^23 and a_k, b_k, c_k lie in [-2^31, 2^31 - 1]
     Z_k(x, y)  = c_k + a_k*x + b_k*y                  exact
     zb_k(x, y) = clamp(ceil(Z_k / 2^16), z_lo, z_hi + 1)
 
@@ -313,21 +313,18 @@ x = x_lo..x_hi, then z = zb_r(x, y) up to zb_{r+1}(x, y) − 1. The upper bound 
 bound of pass r+1. A pass with an invalid plane emits nothing and sets error
 GEOMETRY. Passes run 0 to 254 for every view.
 
-A voxel is visited at most once per view as long as zb_k(x, y) does not fall
-from one valid plane to the next. Column (x, y) meets detector row k (V = kW)
-at the height −(q_1·x + q_2·y + q_4)/q_3, and where W > 0 this height rises
-with k, because dv/dz = q_3/W and q_3 > 0 on a valid plane. A valid plane holds
-the rounded quotients themselves, so Z_k is that height times 2^16 with an
-error of at most (1 + x + y)/2, under 2^-8 voxel. A saturated coefficient would
-not keep this bound, so a plane that needs one is invalid.
-
-Rounding alone can still put zb_{k+1} below zb_k at a voxel on the detector,
-but only where q_3(k) + q_3(k+1) > 2^17·W / (1 + x + y), that is, where the two
-rows lie closer than about 2^-7 voxel along z. Because W >= 2^16 on the
-detector, this cannot happen while q_3 <= 2^23 on every plane, which holds for
-every matrix with p33 >= −30,840. A steeper p33 within the field widths can
-swap two bounds in this way, and the voxel between them is then read in two
-passes.
+Every voxel on the detector is read at most once per view, because zb_k(x, y)
+does not fall from one valid plane to the next at such a voxel. Column (x, y)
+meets detector row k (V = kW) at the height −(q_1·x + q_2·y + q_4)/q_3, and
+where W > 0 this height rises with k, because dv/dz = q_3/W. A valid plane
+holds the rounded quotients themselves, so Z_k is that height times 2^16 with
+an error of at most (1 + x + y)/2, under 2^-8 voxel. Two consecutive bounds can
+therefore swap only where q_3(k) + q_3(k+1) > 2^17·W / (1 + x + y). On the
+detector W >= 2^16, so q_3 < 2^23 on both planes rules this out. A plane with
+q_3 of 2^23 or more (over 128 detector rows a voxel along z where W >= 1), or
+with a coefficient beyond 32 bits, is therefore invalid. Where W <= 0 the
+heights fall with k, and a voxel there can be enumerated in more than one
+pass, but it is off the detector and never read.
 
 The three divisions of a plane are made by a serial divider in the background
 during the pass before they are needed. A quotient that overflows the divider,

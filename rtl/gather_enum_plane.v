@@ -272,6 +272,11 @@ module gather_enum_plane (
         endcase
     end
 
+    // PLANE RANGE
+    // A plane steeper than 2^23 in q3 (more than 128 detector rows a voxel where W >= 1) is invalid, since the
+    // rounded bounds of two such planes can cross at a voxel on the detector.
+    wire q3_ok = ~q3[27] & (q3 != 28'd0) & (q3[26:23] == 4'd0);
+
     // COEFFICIENT RANGE
     // A coefficient outside signed 32 bits makes the plane invalid, and the engine
     // goes straight to stepping q as for q3 <= 0.
@@ -309,7 +314,7 @@ module gather_enum_plane (
                     end
                 end
                 S_CHECK: begin
-                    state <= (q3[27] || q3 == 28'd0) ? S_STEP : S_ABSQ;
+                    state <= q3_ok ? S_ABSQ : S_STEP;
                 end
                 S_ABSQ: begin
                     state <= S_DIVQ;
@@ -561,7 +566,7 @@ module gather_enum_plane (
     always @(posedge gclk) begin
         case (state)
             S_CHECK: begin
-                plane_valid <= ~q3[27] & (q3 != 28'd0);
+                plane_valid <= q3_ok;
                 sel <= 2'd0;
             end
             S_ABSQ: begin
@@ -606,7 +611,7 @@ module gather_enum_plane (
             sel <= 2'd0;
         end
 
-        if (state == S_CHECK && (q3[27] || q3 == 28'd0)) begin
+        if (state == S_CHECK && !q3_ok) begin
             sel <= 2'd0;
         end
 

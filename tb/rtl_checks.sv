@@ -742,7 +742,7 @@ module check_plane_values (
             if (init)
                 k = 0;
             if (was_busy && !busy) begin
-                valid = q[2] > 0;
+                valid = q[2] > 0 && q[2] < (longint'(1) <<< 23);
                 if (valid) begin
                     a = rdiv(-q[0] * 65536, q[2]);
                     b = rdiv(-q[1] * 65536, q[2]);
