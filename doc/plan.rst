@@ -305,10 +305,10 @@ voxel coordinates X = (x, y, z, 1), each 0 to 255. For detector row k
 (plane k, 0 to 255)::
 
     q_j = p2j - k*p3j                                 j = 1..4, exact
-    plane k is valid when q_3 > 0
-    a_k = sat32(rdiv(-q_1 * 2^16, q_3))
-    b_k = sat32(rdiv(-q_2 * 2^16, q_3))
-    c_k = sat32(rdiv(-q_4 * 2^16, q_3))
+    a_k = rdiv(-q_1 * 2^16, q_3)
+    b_k = rdiv(-q_2 * 2^16, q_3)
+    c_k = rdiv(-q_4 * 2^16, q_3)
+    plane k is valid when 0 < q_3 < 2^23 and a_k, b_k, c_k lie in [-2^31, 2^31 - 1]
     Z_k(x, y)  = c_k + a_k*x + b_k*y                  exact
     zb_k(x, y) = clamp(ceil(Z_k / 2^16), z_lo, z_hi + 1)
 
@@ -316,12 +316,26 @@ The volume window (x_lo..x_hi, y_lo..y_hi, z_lo..z_hi, inclusive, part of the
 gather set) selects the region that is reconstructed; it is the whole cube
 after reset. Pass r (0 to 254) covers, in this order, y = y_lo..y_hi, then
 x = x_lo..x_hi, then z = zb_r(x, y) up to zb_{r+1}(x, y) − 1. The upper bound of pass r is the lower
-bound of pass r+1 by construction, so every voxel is visited at most once per
-view. A pass with an invalid plane emits nothing and sets error GEOMETRY. Passes
-run 0 to 254 for every view.
+bound of pass r+1. A pass with an invalid plane emits nothing and sets error
+GEOMETRY. Passes run 0 to 254 for every view.
+
+Every voxel on the detector is read at most once per view, because zb_k(x, y)
+does not fall from one valid plane to the next at such a voxel. Column (x, y)
+meets detector row k (V = kW) at the height −(q_1·x + q_2·y + q_4)/q_3, and
+where W > 0 this height rises with k, because dv/dz = q_3/W. A valid plane
+holds the rounded quotients themselves, so Z_k is that height times 2^16 with
+an error of at most (1 + x + y)/2, under 2^-8 voxel. Two consecutive bounds can
+therefore swap only where q_3(k) + q_3(k+1) > 2^17·W / (1 + x + y). On the
+detector W >= 2^16, so q_3 < 2^23 on both planes rules this out. A plane with
+q_3 of 2^23 or more (over 128 detector rows a voxel along z where W >= 1), or
+with a coefficient beyond 32 bits, is therefore invalid. Where W <= 0 the
+heights fall with k, and a voxel there can be enumerated in more than one
+pass, but it is off the detector and never read.
 
 The three divisions of a plane are made by a serial divider in the background
-during the pass before they are needed. On each line the enumerator clips x to
+during the pass before they are needed. A quotient that overflows the divider,
+or exceeds signed 32 bits once rounded, marks the plane invalid, and the engine
+skips the rest of that plane. On each line the enumerator clips x to
 the columns where zb_{r+1} > z_lo and zb_r <= z_hi, with a conservative bound
 stepped per line from per-pass values, so no cycle is spent on a column
 outside the volume. A column inside the clip with an empty z range costs one
@@ -338,7 +352,7 @@ largest value that it can hold. The bounds follow from the ranges above.
   bits. After plane 255 the engine still steps them to k = 256. That value is
   never read, because no later plane of the view is computed and the next view
   loads them again.
-- a, b and c are signed 32-bit and x, y <= 255, so the magnitude of c + a·x + b·y is at most 511·2^31
+- a, b and c of a valid plane are signed 32-bit and x, y <= 255, so the magnitude of c + a·x + b·y is at most 511·2^31
   < 2^40. Every height, height minus one, line start and partial sum of the
   shift-and-add products (c + a·x' + b·y' with x', y' <= 255) fits signed 41
   bits.
