@@ -293,25 +293,28 @@ class Plane:
     a: int
     b: int
     c: int
-    saturated: int  # how many of a, b, c saturated
+    saturated: int  # how many of a, b, c leave 32 bits
 
 
+# A plane is valid when q3 > 0 and a, b and c each fit in 32 bits. The bounds of
+# consecutive passes then follow the exact quotients and cannot cross where those do.
 def plane(matrix, k):
     q = [matrix[4 + j] - k * matrix[8 + j] for j in range(4)]
     if q[2] <= 0:
         return Plane(False, 0, 0, 0, 0)
-    raw = [rdiv(-q[j] * ONE, q[2]) for j in (0, 1, 3)]
-    a, b, c = (sat32(value) for value in raw)
-    saturated = sum(1 for value in raw if value != sat32(value))
-    return Plane(True, a, b, c, saturated)
+    a, b, c = (rdiv(-q[j] * ONE, q[2]) for j in (0, 1, 3))
+    saturated = sum(saturates32(value) for value in (a, b, c))
+    if saturated:
+        return Plane(False, 0, 0, 0, saturated)
+    return Plane(True, a, b, c, 0)
 
 
 def view_planes(matrix):
     return [plane(matrix, k) for k in range(VIEW_ROWS)]
 
 
-def geometry_error(planes):
-    return not all(p.valid for p in planes)
+def geometry_error(planes, passes=PASSES):
+    return not all(pass_valid(planes, r) for r in range(passes))
 
 
 def plane_height(p, x, y):
@@ -329,8 +332,8 @@ def pass_valid(planes, r):
 
 # ENUMERATOR
 
-def enumerate_view(planes, window):
-    for r in range(PASSES):
+def enumerate_view(planes, window, passes=PASSES):
+    for r in range(passes):
         if not pass_valid(planes, r):
             continue
         for y in range(window.y_lo, window.y_hi + 1):
@@ -378,6 +381,80 @@ def project(matrix, x, y, z):
     u = rnd(U * rw, 24)
     v = rnd(V * rw, 24)
     return Projection(U, V, W, True, rw, u, v, 0 <= u < (1 << 17))
+
+
+# BAND FILL
+
+@dataclass
+class BandView:
+    start: int      # stream index of its band_first
+    rows: list      # rows that arrived whole, 512 values each
+    error: int      # stream index of the framing error that cut it, or None
+
+
+@dataclass
+class BandFill:
+    views: list             # every view that a band_first began, in stream order
+    errors: list            # stream indices of framing errors
+    drops: list             # (first, end) of each run taken and dropped after an error
+
+    def running(self):
+        # views with two rows or more start and run passes 0 to len(rows) - 2
+        return [view for view in self.views if len(view.rows) >= 2]
+
+
+def band_fill(words):
+    # Rows and views as the fill takes a band stream. A framing error ends the view
+    # and everything up to the next band_first is dropped.
+    views = []
+    errors = []
+    drops = []
+    view = None
+    row = []
+    dropping = False
+    drop_from = 0
+    for index, word in enumerate(words):
+        first = bool(word >> 17 & 1)
+        last = bool(word >> 16 & 1)
+        value = signed16(word)
+        if dropping:
+            if not first:
+                continue
+            if index > drop_from:
+                drops.append((drop_from, index))
+            view = BandView(index, [], None)
+            views.append(view)
+            row = []
+            dropping = False
+        elif view is None:
+            if not first:
+                errors.append(index)
+                dropping = True
+                drop_from = index + 1
+                continue
+            view = BandView(index, [], None)
+            views.append(view)
+            row = []
+        j = len(row)
+        misplaced = (first and (j > 0 or view.rows)) or last != (j == ROW_LENGTH - 1)
+        if misplaced:
+            view.error = index
+            errors.append(index)
+            view = None
+            dropping = True
+            drop_from = index + 1
+            continue
+        row.append(value)
+        if last:
+            view.rows.append(row)
+            row = []
+            if len(view.rows) == VIEW_ROWS:
+                view = None
+    if dropping and len(words) > drop_from:
+        drops.append((drop_from, len(words)))
+    if view is not None and (row or view.rows):
+        raise ValueError("the band stream ends inside a view")
+    return BandFill(views, errors, drops)
 
 
 # BAND AND INTERPOLATION
@@ -434,12 +511,14 @@ class Visit:
 
 
 def gather_view(matrix, window, band_rows, volume):
-    # Old values come from volume and new ones go back into it in request order.
-    assert len(band_rows) == VIEW_ROWS
+    # Old values come from volume and new ones go back into it in request order. A view
+    # cut after m rows runs passes 0 to m - 2.
+    assert 2 <= len(band_rows) <= VIEW_ROWS
+    passes = len(band_rows) - 1
     band = [band_words(row) for row in band_rows]
     planes = view_planes(matrix)
     visits = []
-    for r, x, y, z in enumerate_view(planes, window):
+    for r, x, y, z in enumerate_view(planes, window, passes):
         p = project(matrix, x, y, z)
         if not p.on_detector:
             visits.append(Visit(r, x, y, z, p, 0, 0, 0, 0))
@@ -451,7 +530,7 @@ def gather_view(matrix, window, band_rows, volume):
         new = sat32(old + cont)
         volume[address] = new
         visits.append(Visit(r, x, y, z, p, value, cont, old, new, saturates32(old + cont)))
-    return visits, geometry_error(planes)
+    return visits, geometry_error(planes, passes)
 
 
 # VIEW COUNTS
@@ -492,7 +571,7 @@ class ViewCounts:
         self.passes += other.passes
 
 
-def view_counts(matrix, window):
+def view_counts(matrix, window, passes=PASSES):
     # the same integer formulas as enumerate_view and project, vectorised
     planes = view_planes(matrix)
     ys, xs = np.meshgrid(np.arange(window.y_lo, window.y_hi + 1, dtype=np.int64),
@@ -500,7 +579,7 @@ def view_counts(matrix, window):
                          indexing="ij")
     counts = ViewCounts()
     lower = _z_bounds(planes[0], window, xs, ys) if planes[0].valid else None
-    for r in range(PASSES):
+    for r in range(passes):
         upper = _z_bounds(planes[r + 1], window, xs, ys) if planes[r + 1].valid else None
         if pass_valid(planes, r):
             lengths = np.maximum(upper - lower, 0)

@@ -69,17 +69,25 @@ def steep_corner():
     return matrix, model.Window(246, 255, 0, 9, 240, 255)
 
 
-def saturated_last():
-    # plane 100 has q3 = 1 and the last valid plane is saturated: a = b = 2^31 - 1, c = -2^31
-    matrix = (row(0, 0, 100 * 64, 100 * 98304) + row(-(1 << 15), -(1 << 15), 6401, 26435456)
+def edge_last():
+    # plane 100 is the last valid one, with c = -2^31 exactly; plane 101 has q3 > 0 and
+    # c below -2^31, so passes 100 to 254 emit nothing. The window lies beside the next
+    # view's, so that no request of that view fits a pass of this one.
+    depth = 3000
+    slope = round(depth * (32768 + 128) / 499)
+    matrix = (row(0, 0, 100 * 64, 100 * 98304)
+              + row(-slope, -slope, depth + 100 * 64, (1 << 15) * depth + 100 * 98304)
               + row(0, 0, 64, 98304))
-    return matrix, model.Window(250, 255, 250, 255, 0, 255)
+    return matrix, model.Window(244, 249, 250, 255, 0, 255)
 
 
-def saturated_first():
-    # planes up to 99 are invalid and plane 100, the first valid one, has q3 = 1:
-    # a = b = -2^31 and c = 2^31 - 1, so the height at (255, 255) is near -509 * 2^31
-    matrix = (row(0, 0, -100 * 64, 100 * 98304) + row(1 << 15, 1 << 15, -6399, -6791296)
+def edge_first():
+    # planes up to 99 have q3 > 0 and c above 2^31 - 1, and plane 100, the first valid
+    # one, has c = 2^31 - 22, the largest that its q3 of 3000 gives inside 32 bits
+    depth = 3000
+    slope = round(depth * (32768 - 128) / 505)
+    matrix = (row(0, 0, -100 * 64, 100 * 98304)
+              + row(slope, slope, depth - 100 * 64, 1 - (1 << 15) * depth + 100 * 98304)
               + row(0, 0, -64, 98304))
     return matrix, model.Window(250, 255, 250, 255, 0, 255)
 
@@ -123,7 +131,7 @@ def edge_cases(rng):
                   (*far_edge_lines(), smooth_band(rng)), (*steep_corner(), extreme_band(rng))],
                  Volume(22, 0.4, 1 << 19)),
             Case("rv_saturate", gen_cases.WORKLOAD_GAIN, [],
-                 [(*saturated_last(), extreme_band(rng)), (*saturated_first(), smooth_band(rng))],
+                 [(*edge_last(), extreme_band(rng)), (*edge_first(), smooth_band(rng))],
                  Volume(23, 0.4, 1 << 19))]
 
 
