@@ -560,6 +560,26 @@ counters: | $(BUILD)
 	python3 model/check_counts.py
 	$(MAKE) check-rtl RTL_CHECKS_BENCHES=eco1_tb RTL_CHECKS_DESIGN_BENCH= RTL_CHECKS_BUILD=$(CHECKS_BUILD)/counters
 
+# VIEW BENCH
+# Every run of the view bench that the sign-off configuration lists, on the RTL. A run passes when the simulator
+# ends well and the log ends in BENCH PASS with no error line.
+VIEWS_BUILD := $(BUILD)/views
+.PHONY: bench-views
+bench-views: | $(BUILD)
+	mkdir -p $(VIEWS_BUILD)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+tb", "tb/view_tb.sv"]))' > $(VIEWS_BUILD)/files.f
+	for file in $(EXTRA_RTL) $(KIT_MODELS); do echo $$file; done >> $(VIEWS_BUILD)/files.f
+	python3 -c 'import tomllib; c = tomllib.load(open("signoff/$(TOP).toml", "rb")); print("\n".join(a for b in c["extra_bench"] if b["top"] == "view_tb" for a in b["plusargs"]))' > $(VIEWS_BUILD)/runs.txt
+	test -s $(VIEWS_BUILD)/runs.txt
+	status=0; while read -r args; do \
+		log=$(VIEWS_BUILD)/$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
+		$(call simulate,$(VIEWS_BUILD)/files.f,view_tb,$$args) > $$log 2>&1 < /dev/null; run=$$?; \
+		if [ $$run -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q "BENCH FAIL" $$log && ! grep -Eq '$(simulate_errors)' $$log; then \
+			echo "ok    $$args"; \
+		else echo "FAIL  $$args: see $$log"; grep -m 5 "MISMATCH" $$log; status=1; fi; \
+	done < $(VIEWS_BUILD)/runs.txt; exit $$status
+
 # CI runs three parts side by side, since none reads what another writes: sign-off's checks of the copy; the
 # counters' bench; and the layout part (ci-layout), which is the flow through placement with equivalence, the early
 # sign-off, the floorplan and spare cells, and the RTL checks in the design's, the reset and the kernel bench alone.
