@@ -431,7 +431,7 @@ eco1_voxel    W = 1.5 everywhere, 18 x 16 columns over z 0 to 255 in  73,728    
 eco1_mixed    5 x 4 columns over 171 passes (1.5 z a pass), 10% of    5,120     3,076
               the band at full scale, 60% of the old values placed
               to saturate and 10% to sum exactly to the limit
-rv_saturate   the review case of saturated planes                     18,432    250
+rv_saturate   the review case of planes at the edge of 32 bits        9,222     261
 eco1_stop     One row sent 129 times, taps of +16384 and -16384 in    66,048    66,048
               turn at GAIN 13, even buffer samples at 2000 and odd
               ones at zero. Every result saturates, at +32767 for
@@ -1317,3 +1317,108 @@ extra bench, caught 27 of 30 and 17 of 20. The survivors:
   count: the review case rv_edges catches 26 (a constant bit of the
   interpolation's rounding term) and the reset bench's test_mode run catches
   96 (``gather_fifo`` spare_valid never reset), as in release 1.3.
+
+Band framing and pass bounds
+----------------------------
+
+Release 1.6 changes two rules of the model (plan and specification, "Band"
+and "Passes and the enumerator"):
+
+- Planes. Plane k is valid when q3 > 0 and rdiv(-q_j * 2^16, q3) lies in 32
+  bits for j = 1, 2 and 4. No term is saturated any more. A pass with an
+  invalid plane emits nothing and sets GEOMETRY.
+- Band fill. ``band_fill`` takes the band stream as it is sent and returns
+  each view that a ``band_first`` began, with the rows that arrived whole, and
+  the runs of samples that the fill drops. A framing error (``band_last`` on a
+  sample other than 511, none on 511, ``band_first`` anywhere but sample 0 of
+  row 0, or none there) ends the view, and everything up to the next
+  ``band_first`` is dropped, the row with a misplaced ``band_first``
+  included. A view with m whole rows runs passes 0 to m-2, and one with fewer
+  than two never starts, so its gather set goes to the next view. GEOMETRY
+  counts only the passes that run.
+
+Changed cases
+~~~~~~~~~~~~~
+
+Every generator was run again into a scratch folder and the result compared
+with ``tests/cases``. Two cases changed and were written again in the tree:
+
+- gather_edges, ``summary.txt`` only. Planes 196 to 199 of its second view
+  have q3 > 0 and c outside 32 bits and are now invalid (60 silent passes for
+  56). None of their passes had a voxel on the detector, so the requests are
+  the same.
+- rv_saturate. Its planes saturated by design, and under the new rule both
+  views emitted nothing, which would also have left the counters' sparse run
+  waiting for events. The review script now puts c at the edge of 32 bits in
+  the last valid plane of one view and the first of the other (9,222 requests,
+  261 new values saturated), and ``tests/cases/eco1/rv_saturate`` follows it.
+  The locked bench still saturates the terms in its pass map. With one window
+  for both views it took the first 28 requests of the second view for pass 100
+  of the first, so the windows now lie side by side, and its pass map then
+  equals the model's for every request.
+
+Every other case is the same byte for byte.
+
+Cases and runs
+~~~~~~~~~~~~~~
+
+``model/gen_view_cases.py`` writes the cases in ``tests/cases/views``
+(described in their folder's README): vw_planes, the matrix of issue 36 over
+one whole view, and four band streams with framing errors. Three cut a view at
+m >= 2, by ``band_last`` early, by no ``band_last`` on sample 511 and by
+``band_first`` on a later row, and one cuts two views at m = 0 and m = 1. Each
+stream ends in a whole view. The generator stops unless vw_planes requests
+voxel 0x000b51 once with GEOMETRY set. With the saturating planes of release
+1.5 put back into the model it stops at "vw_planes: a voxel is requested
+twice".
+
+The design's bench takes whole views only, and its ``corner`` run ends with
+the last expected voxel and does not check GEOMETRY. The view bench
+``view_tb`` is the release bench with ``tb/view_streams.svh`` added. It loads
+the case itself (the run is set up with ``+gathercase=none``), runs it to the
+end of the band stream, checks every request and new value and the ERROR bits
+of ``error.hex``, and then clears RUN and waits for STOPPED. Each sample that
+the fill must drop has to be taken in the cycle in which it is presented.
+The retire check is off in the four streams with framing errors, because it
+maps stream row k to row k mod 256 of view k / 256.
+
+Both sign-off configurations list the five runs as extra bench runs, with
+``+test=corner +cases=tests/cases/views +gathercase=none +watchdog=400000``,
+``+viewcase=<case>`` and seeds 51 to 55. ``make bench-views`` runs them and
+fails if any fails.
+
+On the release RTL (7791a7c) every run fails:
+
+=============== ======= =========================================================
+case            cycles  first mismatches
+=============== ======= =========================================================
+vw_planes       140,410 ``vox: extra request 4096 at 000b51``, then the whole
+                        window again in pass 53, 4,096 extra requests
+vw_last_early   171,029 ``band: sample 2862, dropped after a framing error,
+                        waits for band_ready``; ``vox: request 80 address
+                        050008, expected 000000``, pass 4 of the cut view
+vw_last_missing 170,603 sample 1536 waits; request 32 at 020008, pass 1
+vw_first_late   171,058 sample 2050 waits; request 64 at 040008, pass 3
+vw_short        400,000 sample 102 waits; the cut view runs on rows never
+                        written (``vox: new value 0 (address 000000, old
+                        09a6b7ec) is xxxxxxxx``), and the watchdog stops the
+                        run with the band at sample 1637 of 133,221 and STATUS
+                        0, the gather set taken
+=============== ======= =========================================================
+
+The review run of rv_saturate fails on it as well, at ``vox: request 4619
+address 00faf4, expected c1fafe``: the release emits pass 100 of the first
+view, whose plane 101 has c below -2^31.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The error sample itself may wait for ``band_ready``, as any sample whose
+  target SRAM is not free. Only the samples after it are held to the rule.
+- No case has ``band_first`` on a sample other than 0 or a stream that starts
+  without ``band_first``. The model handles both.
+- No framing error comes with gaps on ``band_valid``, with back-pressure on
+  the requests or next to a reset.
+- The retire check is off where the streams carry framing errors. A row
+  overwritten early would show in the new values, which are checked, but a
+  breach of the slack alone would not.
