@@ -1410,6 +1410,34 @@ The review run of rv_saturate fails on it as well, at ``vox: request 4619
 address 00faf4, expected c1fafe``: the release emits pass 100 of the first
 view, whose plane 101 has c below -2^31.
 
+The mends were run before their merge, each on its own commit and both
+together (plane mend a26c5dd with band mend e5d6175), with the five view runs
+and the two runs of rv_saturate (the review run and the counters' sparse run):
+
+=============== ============ ============ ============ =======
+run             planes alone band alone   both         cycles
+=============== ============ ============ ============ =======
+vw_planes       pass         fails        pass         137,320
+vw_last_early   fails        pass         pass         140,232
+vw_last_missing fails        fails        fails        139,341
+vw_first_late   fails        pass         pass         139,947
+vw_short        fails        fails        fails        138,921
+rv_saturate     pass         fails        pass         197,222
+sparse          pass         fails        pass         197,227
+=============== ============ ============ ============ =======
+
+The cycles are those of the two mends together at 8.5 ns. vw_planes and
+vw_first_late also pass there at 7.5 ns. On both mends together,
+vw_last_missing and vw_short fail at one check alone, ``band: sample 1536``
+(and 1637), ``dropped after a framing error, waits for band_ready``, for one
+cycle; every request, new value and the ERROR bits are right. The fill forms
+``band_ready`` from the position of the next sample that it accepts, and
+after sample 511 that is the start of a row, which waits for its SRAM. A
+missing ``band_last`` on 511 is seen one cycle later, when the sample leaves
+the fill's input buffer, and only then does ``band_ready`` rise for the
+dropped samples. After ``band_last`` early the accept side is inside a row
+and no cycle is lost.
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1419,6 +1447,8 @@ What is not covered
   without ``band_first``. The model handles both.
 - No framing error comes with gaps on ``band_valid``, with back-pressure on
   the requests or next to a reset.
+- No case has a plane with q3 of 2^23 or more, nor one whose rounded bounds
+  cross those of the next plane. The model holds such a plane valid.
 - The retire check is off where the streams carry framing errors. A row
   overwritten early would show in the new values, which are checked, but a
   breach of the slack alone would not.
