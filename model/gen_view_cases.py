@@ -28,6 +28,13 @@ PLANES_MATRIX = [-4050, 226293, -669, 6455532, -7714, 126295, 55, -347277, 0, 0,
 PLANES_WINDOW = model.Window(81, 84, 11, 14, 0, 255)
 TWICE_READ = model.voxel_address(81, 11, 0)
 
+# STEEP PLANES
+# P33 = -2.0 puts 238 detector rows a voxel along z at column (233, 216), where the
+# rounded bounds of planes 177 and 178 swap and voxel (233, 216, 128) would be read in
+# passes 176 and 178. q3 reaches 2^23 at plane 63, so passes 62 to 254 emit nothing.
+STEEP_MATRIX = [0, 0, 0, 25165824, -142448, 292421, 167357, -33950200, 0, 0, -131072, 16875520]
+STEEP_WINDOW = model.Window(233, 236, 216, 219, 0, 255)
+
 # CUT AND WHOLE VIEWS
 # The cut view has voxels in passes 0 to 93, and q3 <= 0 from plane 200,
 # so that passes it must skip would emit voxels and set GEOMETRY. Its window lies
@@ -108,6 +115,8 @@ def build_cases():
     rng = random.Random(20261601)
     cases = [ViewCase("vw_planes", view_words(smooth_band(rng)), [(PLANES_MATRIX, PLANES_WINDOW)],
                       Volume(61, 0.1, 1 << 17), "whole view of the issue's matrix")]
+    cases.append(ViewCase("vw_steep", view_words(smooth_band(random.Random(3))), [(STEEP_MATRIX, STEEP_WINDOW)],
+                          Volume(37, 0.1, 1 << 17), "whole view of planes steeper than 2^23 in q3"))
     for seed, (kind, m) in enumerate((("last_early", 5), ("last_missing", 2), ("first_late", 4)), 62):
         cut_band = extreme_band(rng)
         whole_band = smooth_band(rng)
@@ -158,6 +167,17 @@ def check_case(case, fill, views, requests, error):
         if addresses.count(TWICE_READ) != 1 or not error & GEOMETRY:
             raise SystemExit(f"{case.name}: {TWICE_READ:06x} requested {addresses.count(TWICE_READ)} times, "
                              f"ERROR {error:02x}")
+        return
+    if case.name == "vw_steep":
+        # without the rule the view reads a voxel twice
+        bound = model.STEEP_Q3
+        model.STEEP_Q3 = 1 << 40
+        visits, _ = model.gather_view(STEEP_MATRIX, STEEP_WINDOW, views[0][2].rows, case.volume)
+        model.STEEP_Q3 = bound
+        unbounded = [model.voxel_address(v.x, v.y, v.z) for v in visits if v.projection.on_detector]
+        if len(set(unbounded)) == len(unbounded) or not error & GEOMETRY:
+            raise SystemExit(f"{case.name}: {len(unbounded)} requests without the rule, none twice, "
+                             f"or ERROR {error:02x}")
         return
     # every cut view has voxels in the passes that it skips
     for matrix, window, view, visits, _ in views:

@@ -296,11 +296,15 @@ class Plane:
     saturated: int  # how many of a, b, c leave 32 bits
 
 
-# A plane is valid when q3 > 0 and a, b and c each fit in 32 bits. The bounds of
-# consecutive passes then follow the exact quotients and cannot cross where those do.
+# A plane is valid when 0 < q3 < 2^23 and a, b and c each fit in 32 bits. The bounds of
+# consecutive passes then follow the exact quotients, within less than one voxel row
+# at every voxel on the detector, and cannot cross there.
+STEEP_Q3 = 1 << 23
+
+
 def plane(matrix, k):
     q = [matrix[4 + j] - k * matrix[8 + j] for j in range(4)]
-    if q[2] <= 0:
+    if q[2] <= 0 or q[2] >= STEEP_Q3:
         return Plane(False, 0, 0, 0, 0)
     a, b, c = (rdiv(-q[j] * ONE, q[2]) for j in (0, 1, 3))
     saturated = sum(saturates32(value) for value in (a, b, c))

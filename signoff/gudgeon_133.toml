@@ -198,7 +198,8 @@ plusargs = ["+test=corner +cases=tests/cases/power15 +rowcase=pw_middle +gatherc
 # VIEW CASES OF RELEASE 1.6
 # Band streams with framing errors (tests/cases/views): a view cut by band_last early, by band_last missing on sample
 # 511 and by band_first on a later row, each followed by a whole view, and views cut in rows 0 and 1 ahead of a whole
-# view, with every dropped sample taken at once. A whole view of a matrix whose planes leave 32 bits from plane 13.
+# view, with every dropped sample taken at once. A whole view of a matrix whose planes leave 32 bits from plane 13, and
+# one whose planes are steeper than 2^23 in q3 from plane 63.
 [[extra_bench]]
 top = "view_tb"
 files = ["tb/view_tb.sv"]
@@ -207,4 +208,5 @@ plusargs = ["+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw
             "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_last_early +watchdog=400000 +seed=52",
             "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_last_missing +watchdog=400000 +seed=53",
             "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_first_late +watchdog=400000 +seed=54",
-            "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_short +watchdog=400000 +seed=55"]
+            "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_short +watchdog=400000 +seed=55",
+            "+test=corner +cases=tests/cases/views +gathercase=none +viewcase=vw_steep +watchdog=400000 +seed=56"]
