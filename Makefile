@@ -659,6 +659,27 @@ check-rtl: | $(BUILD)
 	done < $(RTL_CHECKS_BUILD)/runs.txt; \
 	if [ $$status -eq 0 ]; then echo "RTL CHECKS PASS"; else echo "RTL CHECKS FAIL"; fi; exit $$status
 
+# The stream bench's runs of the sign-off configuration at four lanes, and its stop runs again at eight. Each log must
+# end in BENCH PASS with no error line.
+STREAM_BUILD := $(CHECKS_BUILD)/stream
+STREAM_WIDE_RUNS := +stop=
+.PHONY: stream-tests
+stream-tests: | $(BUILD)
+	mkdir -p $(STREAM_BUILD)
+	python3 scripts/rtl_check_runs.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) --benches stream_tb \
+		--no-design-bench --out $(STREAM_BUILD) $(KIT_MODELS)
+	sed 's/^stream_tb /4 /' $(STREAM_BUILD)/runs.txt > $(STREAM_BUILD)/lanes.txt
+	grep -e ' $(STREAM_WIDE_RUNS)' $(STREAM_BUILD)/runs.txt | sed 's/^stream_tb /8 /' >> $(STREAM_BUILD)/lanes.txt
+	status=0; while read -r lanes args; do \
+		log=$(STREAM_BUILD)/lanes$$lanes$$(echo " $$args" | tr -c 'a-z0-9=\n' '_').log; \
+		$(call simulate,$(STREAM_BUILD)/files_stream_tb.f,stream_tb,-GLANES=$$lanes $$args) > $$log 2>&1 < /dev/null; run=$$?; \
+		if [ $$run -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -q "BENCH FAIL" $$log && ! grep -Eq '$(simulate_errors)' $$log; then \
+			echo "ok    LANES=$$lanes $$args"; \
+		else echo "FAIL  LANES=$$lanes $$args: see $$log"; status=1; fi; \
+	done < $(STREAM_BUILD)/lanes.txt; \
+	if [ $$status -eq 0 ]; then echo "STREAM RUNS PASS"; else echo "STREAM RUNS FAIL"; fi; exit $$status
+
 # The layout as handed over, with its metal fill: sign-off's extraction leaves the floating fill out, and this check
 # stands in for the fill's share. The router extracts the layout with and without the fill, both from the DEF so that
 # every via keeps the kit's resistance, and the filled one must meet setup and hold in both modes at both corners.

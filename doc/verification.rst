@@ -1317,3 +1317,114 @@ extra bench, caught 27 of 30 and 17 of 20. The survivors:
   count: the review case rv_edges catches 26 (a constant bit of the
   interpolation's rounding term) and the reset bench's test_mode run catches
   96 (``gather_fifo`` spare_valid never reset), as in release 1.3.
+
+Stream rules at the ports
+-------------------------
+
+The stream bench ``stream_tb`` is the release bench with
+``tb/stream_scenarios.svh`` added, as the reset bench is, and with the DUT's
+lane count as a parameter of its own (LANES, 4 unless the simulator's command
+line sets it). It holds two rules at the ports: clearing RUN with rows taken in
+(interface specification, "Stream rules", and plan, "Ramp filter") and band
+framing errors (plan, "Band" and "View start"). Each run names its scenario
+with ``+stop=`` or ``+band=``. Both sign-off configurations list the eight runs
+below at four lanes as extra bench runs, and ``make stream-tests`` runs them and
+the three stop runs again at eight lanes. It fails unless every log ends in
+BENCH PASS with no error line.
+
+Clearing RUN
+~~~~~~~~~~~~
+
+The stop runs send the six rows of the intake case with a sample in one cycle
+of ten on average, about 3,800 cycles a row. At each stop the bench clears
+RUN, sees a KERNEL and a CONFIG write refused, and polls STATUS until a bound.
+By then every row taken in must have left on ``frow_``, bit-exact with its
+``frow_first`` and ``frow_last``, and STATUS must read STOPPED with no busy
+bit. The stopped block must accept a CONFIG and a KERNEL write of the values
+it holds, keep ``det_ready`` low, send nothing and read the same STATUS for
+2,000 cycles. RUN is then set again and the next rows must come out bit-exact.
+The last rows of a run are not stopped.
+
+The bound counts from the last sample of the stopped row: 30,000 cycles for
+the sweep and the take of the buffer, 576 for the first group, the kernel fill
+and the output FIFO, one row time of 262,144/LANES cycles, and 400 for two
+STATUS reads. With row k on ``frow_`` and row k + 1 full it counts from the
+first sample of row k on ``frow_``: two row times, 576 and 400.
+
+======= ================================ ============================================
+run     plusargs                         stops
+======= ================================ ============================================
+row     ``+rowcase=intake +stop=row      10 to 1,500 cycles after the first sample of
+        +seed=51``                       each of rows 0 to 4, at random
+sweep   ``+rowcase=intake +stop=sweep    10 to 15,000 cycles after the last sample of
+        +seed=52``                       each of rows 0 to 4, at random, with
+                                         STATUS.INTAKE_BUSY read set just before
+waiting ``+rowcase=intake +stop=waiting  with row k on ``frow_`` and row k + 1 full
+        +seed=53``                       (INTAKE_BUSY read clear after its last
+                                         sample), for k = 0 and 2; rows k and k + 1
+                                         must start 262,144/LANES cycles apart
+======= ================================ ============================================
+
+A filter that takes a full row buffer only with RUN set fails each of them at
+its first stop: STATUS reads 0x00 at the bound, with the row still in its
+buffer.
+
+Band framing errors
+~~~~~~~~~~~~~~~~~~~
+
+The band runs put rows cut by a framing error ahead of the gather case's band
+stream or inside it. From the sample after the error up to the next
+``band_first`` the bench counts the cycles in which a sample waits with
+``band_valid`` high and ``band_ready`` low. The two samples right after the
+error may wait a cycle each, because the fill sees the error only when it takes
+it from its two-sample input buffer, and until then ``band_ready`` follows the
+row (low for a cycle after sample 511). No later sample may wait, the drop must
+be taken within its length plus 200 cycles, and ERROR.BAND_FRAME must then be
+set.
+In the four runs on gather_corner, RUN goes out alone and the gather set is
+written and committed only after the drop. The case's view follows whole, with
+``band_first`` on its row 0, and its requests and new values must be bit-exact.
+
+========== ================================== ====================================================
+run        rows cut by the error              expected
+========== ================================== ====================================================
+overrun    row 0 of 512 samples without       the view after it, bit-exact
+           ``band_last``, then a row without
+           ``band_first``
+short      ``band_last`` on sample j of row 0 the same
+           (j from 0 to 510 at random), then
+           a row without ``band_first``
+refirst    rows 0 and 1 of the case's view,   the cut view runs pass 0 on the committed set (its
+           then a row with ``band_first`` on  24 requests), and the view runs whole on a second
+           its sample 0                       copy of the set
+unfinished row 0 of 101 samples               no ``vox_req_valid`` in the 60,000 cycles after
+           (``band_last`` on sample 100),     GATHER_COMMIT and STATUS.GATHER_COMMITTED still set;
+           then nothing                       the view then runs whole on that set
+cut        view 1 of gather_edges with        view 1's requests of passes 0 to m − 2, then all of
+           ``band_last`` on sample j of row m view 0's, and ERROR.GEOMETRY clear
+           (m from 60 to 102), a row without
+           flags, then view 0 whole, each
+           with its own gather set
+========== ================================== ====================================================
+
+The plusargs hold ``+test=corner`` and ``+gathercase=gather_corner`` (``gather_edges``
+for cut), ``+band=`` with the run's name and seeds 61 to 65. In the cut run
+the pass of each request is that of the case's pass map (section "Runs"). View
+1 holds requests in passes 58 to 101 and its planes are invalid from plane 200
+on, in passes that the cut leaves out, so GEOMETRY must stay clear.
+
+A fill that jumps to the next view on the error and waits there for the gather
+keeps ``band_ready`` low after the first samples of the drop, and every band
+run fails there. A gather that takes the rows of a cut view as filled starts
+the view of the unfinished run within 60,000 cycles, on band SRAM that no row
+wrote, and runs passes of the cut run past m − 2.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The stop runs at eight lanes are not in sign-off, which builds the DUT with
+  its default parameters.
+- The band runs check the ports only. The values of the pass of the refirst run
+  are those of the case's own pass 0, which reads the same rows, and no model
+  run of a cut view was made.
+- Clearing RUN while the gather holds a view whose rows are in is not run.
