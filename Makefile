@@ -659,10 +659,10 @@ check-rtl: | $(BUILD)
 	done < $(RTL_CHECKS_BUILD)/runs.txt; \
 	if [ $$status -eq 0 ]; then echo "RTL CHECKS PASS"; else echo "RTL CHECKS FAIL"; fi; exit $$status
 
-# The stream bench's runs of the sign-off configuration at four lanes, and its stop runs again at eight. Each log must
-# end in BENCH PASS with no error line.
+# The stream bench's runs of the sign-off configuration at four lanes, and its runs of the row case again at eight.
+# Each log must end in BENCH PASS with no error line.
 STREAM_BUILD := $(CHECKS_BUILD)/stream
-STREAM_WIDE_RUNS := +stop=
+STREAM_WIDE_RUNS := +rowcase=
 .PHONY: stream-tests
 stream-tests: | $(BUILD)
 	mkdir -p $(STREAM_BUILD)

@@ -1327,17 +1327,18 @@ lane count as a parameter of its own (LANES, 4 unless the simulator's command
 line sets it). It holds two rules at the ports: clearing RUN with rows taken in
 (interface specification, "Stream rules", and plan, "Ramp filter") and band
 framing errors (plan, "Band" and "View start"). Each run names its scenario
-with ``+stop=`` or ``+band=``. Both sign-off configurations list the eight runs
+with ``+stop=`` or ``+band=``. Both sign-off configurations list the nine runs
 below at four lanes as extra bench runs, and ``make stream-tests`` runs them and
-the three stop runs again at eight lanes. It fails unless every log ends in
-BENCH PASS with no error line.
+the three runs of the intake case again at eight lanes. It fails unless every
+log ends in BENCH PASS with no error line.
 
 Clearing RUN
 ~~~~~~~~~~~~
 
-The stop runs send the six rows of the intake case with a sample in one cycle
-of ten on average, about 3,800 cycles a row. At each stop the bench clears
-RUN, sees a KERNEL and a CONFIG write refused, and polls STATUS until a bound.
+The row, sweep and waiting runs send the six rows of the intake case with a
+sample in one cycle of ten on average, about 3,800 cycles a row. At each stop
+the bench clears RUN, sees a KERNEL and a CONFIG write refused, and polls
+STATUS until a bound.
 By then every row taken in must have left on ``frow_``, bit-exact with its
 ``frow_first`` and ``frow_last``, and STATUS must read STOPPED with no busy
 bit. The stopped block must accept a CONFIG and a KERNEL write of the values
@@ -1363,11 +1364,21 @@ waiting ``+rowcase=intake +stop=waiting  with row k on ``frow_`` and row k + 1 f
         +seed=53``                       (INTAKE_BUSY read clear after its last
                                          sample), for k = 0 and 2; rows k and k + 1
                                          must start 262,144/LANES cycles apart
+gather  ``+gathercase=gather_corner      with rows 0 to 3 of the view in the band and
+        +stop=gather +seed=54``          no gather set committed
 ======= ================================ ============================================
 
-A filter that takes a full row buffer only with RUN set fails each of them at
-its first stop: STATUS reads 0x00 at the bound, with the row still in its
-buffer.
+In the gather run RUN goes out alone, so the fill takes rows 0 to 3 of the view
+and then waits for the gather. Once RUN is cleared, the gather set is written
+and committed. Within 30,000 cycles the view must start and make exactly the 86
+requests of passes 0 to 2, bit-exact, and STATUS must read GATHER_BUSY with the
+set taken. The band port stays closed. RUN is then set again and the view must
+run to its end.
+
+A filter that takes a full row buffer only with RUN set fails the row, sweep
+and waiting runs at their first stop: STATUS reads 0x00 at the bound, with the
+row still in its buffer. A gather whose view start waits for RUN makes no
+request in the gather run.
 
 Band framing errors
 ~~~~~~~~~~~~~~~~~~~
@@ -1422,9 +1433,10 @@ wrote, and runs passes of the cut run past m − 2.
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- The stop runs at eight lanes are not in sign-off, which builds the DUT with
-  its default parameters.
+- The runs at eight lanes are not in sign-off, which builds the DUT with its
+  default parameters.
 - The band runs check the ports only. The values of the pass of the refirst run
   are those of the case's own pass 0, which reads the same rows, and no model
   run of a cut view was made.
-- Clearing RUN while the gather holds a view whose rows are in is not run.
+- RUN is not cleared while a view runs, nor with the filter and the gather
+  busy at once.

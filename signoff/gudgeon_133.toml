@@ -198,10 +198,11 @@ plusargs = ["+test=corner +cases=tests/cases/power15 +rowcase=pw_middle +gatherc
 # RUN AND BAND FRAMING AT THE PORTS
 # RUN cleared 10 to 1,500 cycles into a row, in the sweep after a row's last sample, and while a row is filtered with
 # the next one full: every row taken in leaves on frow_ and STATUS reads STOPPED within the row's bound, and RUN set
-# again goes on. Band framing errors ahead of a view (row 0 without band_last, band_last early, band_first on row 2,
-# a row of 101 samples and then nothing) and inside a running view: the fill takes the rest of the input at once, a
-# view cut before its row 2 never starts, and a view cut at row m runs passes 0 to m - 2. make stream-tests runs the
-# stops at eight lanes as well.
+# again goes on. RUN cleared with rows 0 to 3 of a view in the band and its gather set committed after: the view runs
+# passes 0 to 2. Band framing errors ahead of a view (row 0 without band_last, band_last early, band_first on row 2, a
+# row of 101 samples and then nothing) and inside a running view: the fill takes the rest of the input at once, a view
+# cut before its row 2 never starts, and a view cut at row m runs passes 0 to m - 2. make stream-tests runs the row case
+# at eight lanes as well.
 [[extra_bench]]
 top = "stream_tb"
 files = ["tb/stream_tb.sv"]
@@ -209,6 +210,7 @@ inc = ["tb"]
 plusargs = ["+test=corner +rowcase=intake +gathercase=none +stop=row +watchdog=800000 +seed=51",
             "+test=corner +rowcase=intake +gathercase=none +stop=sweep +watchdog=800000 +seed=52",
             "+test=corner +rowcase=intake +gathercase=none +stop=waiting +watchdog=700000 +seed=53",
+            "+test=corner +gathercase=gather_corner +stop=gather +watchdog=250000 +seed=54",
             "+test=corner +gathercase=gather_corner +band=overrun +watchdog=250000 +seed=61",
             "+test=corner +gathercase=gather_corner +band=short +watchdog=250000 +seed=62",
             "+test=corner +gathercase=gather_corner +band=refirst +watchdog=250000 +seed=63",

@@ -162,8 +162,8 @@
         n_band += count;
     endtask
 
-    // The gather set leaves phase 0, so that RUN goes out alone, and is written once the
-    // drop is over.
+    // The gather set leaves phase 0, so that RUN goes out alone, and the scenario writes
+    // it later.
     task automatic hold_gather_set();
         int kept;
         kept = 0;
@@ -221,7 +221,7 @@
                 drop_to = cut_sample + 513;
             end
             // rows 0 and 1 of the view, then a row with band_first. The cut view runs
-            // pass 0 on the gather set, and the view again takes a second copy of it.
+            // pass 0 on the gather set, and the whole view then takes a second copy of it.
             "refirst": begin
                 hold_gather_set();
                 band_insert(0, 1536);
@@ -366,6 +366,41 @@
         n_band = view_band_end;
     endtask
 
+    // RUN cleared with rows 0 to 3 of a view in the band and no gather set committed. The
+    // set committed then starts the view, whose passes 0 to 2 run on the rows that are
+    // in, and the band port stays closed until RUN is set again.
+    localparam int ST_GATHER_BUSY = 5;
+
+    task automatic stop_before_view();
+        int          requests, limit;
+        logic [31:0] status;
+        while (bd_idx < 4 * 512)
+            @(negedge clk);
+        wait_cycles(500);
+        if (bd_idx != 4 * 512)
+            mismatch($sformatf("stop gather: %0d band samples taken with no gather set committed, expected rows 0 to 3", bd_idx));
+        host_write({A_CTRL, 32'h0});
+        stop_cyc = cyc;
+        for (int i = 0; i < n_set_writes; i++)
+            host_write(set_writes[i]);
+        requests = pass_end[0][2];
+        limit = cyc + 30000;
+        while (vx_out_idx < requests && cyc < limit)
+            @(negedge clk);
+        wait_cycles(2000);
+        reg_read(A_STATUS, status);
+        $display("BENCH stop gather: RUN cleared at cycle %0d, %0d requests and %0d band samples by cycle %0d, STATUS %08h",
+                 stop_cyc, vx_req_idx, bd_idx, cyc, status);
+        if (vx_req_idx != requests || vx_out_idx != requests)
+            mismatch($sformatf("stop gather: %0d requests and %0d new values with RUN clear, expected the %0d of passes 0 to 2",
+                               vx_req_idx, vx_out_idx, requests));
+        if (bd_idx != 4 * 512)
+            mismatch($sformatf("stop gather: %0d band samples taken with RUN clear, expected rows 0 to 3", bd_idx));
+        if (!status[ST_GATHER_BUSY] || status[ST_GATHER_COMMITTED])
+            mismatch($sformatf("stop gather: STATUS reads %08h, the view has not taken its set or has ended", status));
+        host_write({A_CTRL, 32'h1});
+    endtask
+
     initial begin
         void'($value$plusargs("stop=%s", stop_scenario));
         void'($value$plusargs("band=%s", band_scenario));
@@ -375,7 +410,14 @@
             mismatch("stream: give one of +stop and +band");
             finish_bench();
         end
-        if (stop_scenario != "") begin
+        if (stop_scenario == "gather") begin
+            if (n_views == 0 || !passes_known) begin
+                mismatch("stop gather: the gather case gives no pass map");
+                finish_bench();
+            end
+            hold_gather_set();
+            vx_cap = -1;
+        end else if (stop_scenario != "") begin
             if (n_rows < 3) begin
                 mismatch("stop: the row case needs at least three rows");
                 finish_bench();
@@ -391,6 +433,7 @@
             "row":     stop_in_rows();
             "sweep":   stop_in_sweeps();
             "waiting": stop_with_row_waiting();
+            "gather":  stop_before_view();
             default: begin
                 mismatch($sformatf("stop: unknown scenario '%s'", stop_scenario));
                 finish_bench();
