@@ -186,6 +186,11 @@ Stream rules
   ``band_first``. Clearing RUN closes ``det_`` and ``band_`` at the next row
   boundary; work in progress finishes as far as its inputs allow, and setting
   RUN again goes on from there.
+- A framing error on ``band_`` sets BAND_FRAME, and the band fill then takes
+  every sample with ``band_ready`` high up to the next ``band_first``, which
+  starts row 0 of the next view. The view cut by the error runs only the passes
+  whose two rows arrived whole, and none if fewer than two rows did ("Band" in
+  the plan and specification).
 
 Where requests meet
 -------------------

@@ -286,9 +286,28 @@ each sample costs one write. An SRAM is free for its next row once the row it
 holds is retired. Row k of a view is last read by pass min(k, 254), and it is
 retired when the enumerator has left that pass and no voxel of that pass (or an
 earlier one) remains at or before the band-read stage. ``band_ready`` is low
-while the target SRAM is not free. Framing errors (``band_last`` out of place, ``band_first`` not
-on row 0) set BAND_FRAME, and the fill drops input up to the next
-``band_first``.
+while the target SRAM is not free.
+
+A framing error is ``band_last`` on a sample other than 511 or missing on
+sample 511, or ``band_first`` anywhere but sample 0 of row 0 of a view or
+missing there. It sets BAND_FRAME, and the fill drops input up to the next
+``band_first``, the rest of the row in error included. While dropping, the fill
+writes no SRAM and holds ``band_ready`` high, so every sample is taken at once.
+The next ``band_first`` starts row 0 of the next view, unless it carries
+``band_last`` as well, which is a framing error that starts no view.
+
+The view in which the error came is cut at row m, the row in error, so its rows
+0 to m − 1 are whole. The fill tells the enumerator the count of whole rows and
+that no more rows of the view will come. With m >= 2 the view runs passes 0 to
+m − 2 as it would have without the error and then ends. Passes m − 1 to 254
+emit nothing, read nothing and set no GEOMETRY. With m < 2 the view never
+starts, and a committed gather set stays committed for the next view. No pass
+reads a row that did not arrive whole.
+
+After a cut, row 0 of the next view waits until the enumerator has left the cut
+view and no voxel of it remains at or before the band-read stage, which can be
+later than its SRAM is free. The wait keeps the rows of the next view out of the
+whole-row count that the enumerator tests while it ends the cut view.
 
 Passes and the enumerator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +331,8 @@ after reset. Pass r (0 to 254) covers, in this order, y = y_lo..y_hi, then
 x = x_lo..x_hi, then z = zb_r(x, y) up to zb_{r+1}(x, y) − 1. The upper bound of pass r is the lower
 bound of pass r+1 by construction, so every voxel is visited at most once per
 view. A pass with an invalid plane emits nothing and sets error GEOMETRY. Passes
-run 0 to 254 for every view.
+run 0 to 254 for every view whose rows all arrive. A view cut by a band framing
+error runs fewer passes or none, as "Band" gives.
 
 The three divisions of a plane are made by a serial divider in the background
 during the pass before they are needed. On each line the enumerator clips x to
@@ -515,7 +535,8 @@ are in the band, the last voxel of the previous view has left the U/V/W
 stage, and every request of the previous view has returned, so that no read of
 the new view can overtake a write-back of the old one. The enumerator then takes the shadow set as active, clears the commit,
 and computes planes 0 and 1 before pass 0. ``band_first`` starts the band's row
-count and does not switch the set.
+count and does not switch the set. A view whose band was cut before row 2 is
+skipped without taking the set, and the enumerator waits for the next view.
 
 Cell budget
 -----------

@@ -72,6 +72,7 @@ module gather (
     wire        pipe_empty;
     wire        stall;
     wire [17:0] filled_seq;
+    wire        band_cut;
     wire [17:0] view_base;
     wire [17:0] cur_seq;
     wire        enum_valid;
@@ -139,6 +140,7 @@ module gather (
         .band_last      (band_last),
         .front_seq      (front_seq),
         .filled_seq     (filled_seq),
+        .band_cut       (band_cut),
         .fill_active    (fill_active),
         .fill_sram      (fill_sram),
         .fill_we        (fill_we),
@@ -170,6 +172,7 @@ module gather (
         .gather_take      (gather_take),
         .pipe_empty       (pipe_empty),
         .filled_seq       (filled_seq),
+        .band_cut         (band_cut),
         .view_base        (view_base),
         .cur_seq          (cur_seq),
         .vox_valid        (enum_valid),

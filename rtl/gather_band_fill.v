@@ -11,6 +11,7 @@ module gather_band_fill (
     input  wire        band_last,
     input  wire [17:0] front_seq,       // seq of the oldest row still needed by the gather
     output wire [17:0] filled_seq,
+    output wire        band_cut,        // no more rows of the view of filled_seq will come
     output wire        fill_active,
     output wire [1:0]  fill_sram,
     output wire        fill_we,
@@ -63,12 +64,14 @@ module gather_band_fill (
 
     // ROW STATE
     reg        dropping;        // waiting for band_first
+    reg        held;            // the next view waits until the gather has left the cut view
     reg [17:0] seq;             // row being filled
     reg [8:0]  sample;          // index of the next sample in the row
     reg [15:0] hold;
     reg        last_word;       // word 511 goes out in the next cycle
     reg [1:0]  last_sram;
     reg [17:0] filled;
+    reg        cut;
 
     // Take front_seq through a register so that its path stays inside the gather, which is safe because it only grows.
     reg [17:0] front;
@@ -110,16 +113,22 @@ module gather_band_fill (
     assign next_view = {seq[17:8] + 10'd1, 8'd0};
 
     wire starts_row;
+    wire fault;
     wire frame_error;
+    wire row_error;
     wire take_sample;
     wire write_word;
 
+    // fault is formed from registers alone, so pop, which waits for the row
+    // test, stays the last input of the error and the take. A band_first that
+    // also carries band_last starts no view, and the fill goes on dropping.
     assign starts_row = dropping ? head_first : (sample == 9'd0);
-    assign pop = (count != 2'd0) & (~starts_row | writable);
-    assign frame_error = pop & ~dropping &
-                         ((head_first & ~((sample == 9'd0) & (seq[7:0] == 8'd0))) |
-                          (head_last ^ (sample == 9'd511)));
-    assign take_sample = pop & ~frame_error & (~dropping | head_first);
+    assign fault = dropping ? (head_first & head_last) :
+                   ((head_first ^ ((sample == 9'd0) & (seq[7:0] == 8'd0))) | (head_last ^ (sample == 9'd511)));
+    assign pop = (count != 2'd0) & ~(held & head_first) & (~starts_row | writable);
+    assign frame_error = pop & fault;
+    assign row_error = frame_error & ~dropping;
+    assign take_sample = pop & ~fault & (~dropping | head_first);
     assign write_word = take_sample & ~dropping & (sample != 9'd0);
 
     // HOLDING REGISTER
@@ -136,6 +145,17 @@ module gather_band_fill (
         hold <= head_data;
     end
 
+    // After a framing error the next view's band_first waits until the gather
+    // has left the cut view. A row of the next view in filled_seq would let
+    // the enumerator start a pass of the cut view on a row that never came.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= 1'b0;
+        end else begin
+            held <= row_error | (held & (front[17:8] != seq[17:8]));
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dropping <= 1'b1;
@@ -146,7 +166,7 @@ module gather_band_fill (
         end else begin
             last_word <= write_word & (sample == 9'd511);
             last_sram <= seq[1:0];
-            if (frame_error) begin
+            if (row_error) begin
                 dropping <= 1'b1;
                 seq <= next_view;
                 sample <= 9'd0;
@@ -187,11 +207,10 @@ module gather_band_fill (
 
     assign acc_dropping_next = frame_error ? 1'b1 : (take_sample && dropping) ? 1'b0 : acc_dropping;
 
-    // ready for each branch of the update below: a row reopened after a frame
+    // ready for each branch of the update below: input dropped after a frame
     // error, a row started, a sample taken inside a row, or no move
-    wire reopen_row = run & acc_writable & (next_view == acc_seq);
     wire inside_row = acc_sample != 9'd511;
-    wire held_open  = (~acc_dropping & (acc_sample != 9'd0)) | (run & acc_writable);
+    wire held_open  = (~acc_dropping & (acc_sample != 9'd0)) | (run & (acc_dropping | acc_writable));
 
     genvar c;
     generate
@@ -205,13 +224,10 @@ module gather_band_fill (
             always @(*) begin
                 acc_seq_next = acc_seq;
                 acc_sample_next = acc_sample;
-                if (frame_error) begin
-                    acc_seq_next = next_view;
-                    acc_sample_next = 9'd0;
-                end else if (take_sample && dropping) begin
+                if (take_sample && dropping) begin
                     acc_seq_next = seq;
                     acc_sample_next = {7'd0, count_next} + 9'd1;
-                end else if (push && !acc_dropping) begin
+                end else if (push && !acc_dropping && !frame_error) begin
                     acc_sample_next = acc_sample + 9'd1;
                     if (acc_sample == 9'd511) begin
                         acc_seq_next = acc_seq + 18'd1;
@@ -219,7 +235,7 @@ module gather_band_fill (
                 end
             end
 
-            wire opens = frame_error ? reopen_row :
+            wire opens = frame_error ? run :
                          (take_sample & dropping) ? 1'b1 :
                          (push & ~acc_dropping) ? inside_row : held_open;
 
@@ -257,6 +273,8 @@ module gather_band_fill (
     reg [8:0]  out_addr;
     reg [31:0] out_data;
     reg        out_error;
+    reg        out_cut;
+    reg        out_start;           // band_first taken in the previous cycle
     reg        out_last;            // word 511 went out in the previous cycle
 
     always @(posedge clk or negedge rst_n) begin
@@ -266,10 +284,15 @@ module gather_band_fill (
             out_we <= 1'b0;
             out_addr <= 9'd0;
             out_error <= 1'b0;
+            out_cut <= 1'b0;
+            out_start <= 1'b0;
             out_last <= 1'b0;
             filled <= 18'd0;
+            cut <= 1'b0;
         end else begin
             out_error <= frame_error;
+            out_cut <= row_error;
+            out_start <= take_sample & dropping;
             out_last <= last_word;
             if (last_word) begin
                 out_active <= 1'b1;
@@ -282,10 +305,18 @@ module gather_band_fill (
                 out_we <= write_word;
                 out_addr <= sample - 9'd1;
             end
-            if (frame_error) begin
-                filled <= next_view;
-            end else if (out_last) begin
-                filled <= filled + 18'd1;
+            // The cut shows two cycles after the error, when filled holds every
+            // row finished before it.
+            if (out_start) begin
+                filled <= seq;
+                cut <= 1'b0;
+            end else begin
+                if (out_last) begin
+                    filled <= filled + 18'd1;
+                end
+                if (out_cut) begin
+                    cut <= 1'b1;
+                end
             end
         end
     end
@@ -305,6 +336,7 @@ module gather_band_fill (
 
     assign band_ready = ready;
     assign filled_seq = filled;
+    assign band_cut = cut;
     assign fill_active = out_active;
     assign fill_sram = out_sram;
     assign fill_we = out_we;

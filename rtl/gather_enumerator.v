@@ -21,6 +21,7 @@ module gather_enumerator (
     output wire        gather_take,
     input  wire        pipe_empty,
     input  wire [17:0] filled_seq,
+    input  wire        band_cut,
     output wire [17:0] view_base,
     output wire [17:0] cur_seq,
     output wire        vox_valid,
@@ -46,6 +47,7 @@ module gather_enumerator (
     localparam V_READY  = 4'd7;
     localparam V_RUN    = 4'd8;
     localparam V_END    = 4'd9;
+    localparam V_STOP   = 4'd10;
 
     // WINDOW
     wire [7:0] x_lo;
@@ -78,16 +80,22 @@ module gather_enumerator (
     reg        take;
     reg        in_view;
     reg        geometry;
+    reg        cut_taken;       // the band's cut has ended or skipped its view
 
     wire       engine_busy;
     wire       line_idle;
     wire       column_idle;
     wire signed [17:0] lead;
     wire       rows_in;
+    wire       rows_lost;
 
     // rows r and r + 1 of the pass to start are complete
     assign lead = filled_seq - {base[17:8], pass} - 18'd2;
     assign rows_in = (lead >= 18'sd0);
+
+    // A cut leaves filled_seq in the cut view, so rows that are not in by then
+    // never come. The view ends there, or is skipped before rows 0 and 1.
+    assign rows_lost = band_cut & ~cut_taken & ~rows_in;
 
     // PLANE ENGINE
     wire        engine_init;
@@ -299,15 +307,20 @@ module gather_enumerator (
             take <= 1'b0;
             in_view <= 1'b0;
             geometry <= 1'b0;
+            cut_taken <= 1'b0;
         end else begin
             take <= 1'b0;
             geometry <= 1'b0;
+            cut_taken <= band_cut & cut_taken;
             case (state)
                 V_IDLE: begin
                     if (run && gather_committed && pipe_empty && rows_in) begin
                         take <= 1'b1;
                         in_view <= 1'b1;
                         state <= V_TAKE;
+                    end else if (rows_lost) begin
+                        base <= {base[17:8] + 10'd1, 8'd0};
+                        cut_taken <= 1'b1;
                     end
                 end
                 V_TAKE: begin
@@ -336,6 +349,8 @@ module gather_enumerator (
                     if (pass_start) begin
                         geometry <= ~pass_ok;
                         state <= pass_ok ? V_RUN : V_END;
+                    end else if (rows_lost) begin
+                        state <= V_STOP;
                     end
                 end
                 V_RUN: begin
@@ -351,6 +366,17 @@ module gather_enumerator (
                         pass <= 8'd0;
                         base <= {base[17:8] + 10'd1, 8'd0};
                         in_view <= 1'b0;
+                        state <= V_IDLE;
+                    end
+                end
+                // The engine may still compute the plane after the last pass, and
+                // a view start must not load its q while it steps them.
+                V_STOP: begin
+                    if (column_idle && !engine_busy) begin
+                        pass <= 8'd0;
+                        base <= {base[17:8] + 10'd1, 8'd0};
+                        in_view <= 1'b0;
+                        cut_taken <= 1'b1;
                         state <= V_IDLE;
                     end
                 end
