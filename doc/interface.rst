@@ -188,8 +188,9 @@ Stream rules
   boundary; work in progress finishes as far as its inputs allow, and setting
   RUN again goes on from there.
 - A framing error on ``band_`` sets BAND_FRAME, and the band fill then takes
-  every sample with ``band_ready`` high up to the next ``band_first``, which
-  starts row 0 of the next view. The view cut by the error runs only the passes
+  every sample up to the next ``band_first``, which starts row 0 of the next
+  view. ``band_ready`` is high all that time but for at most one cycle right
+  after the sample in error. The view cut by the error runs only the passes
   whose two rows arrived whole, and none if fewer than two rows did ("Band" in
   the plan and specification).
 

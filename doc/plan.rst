@@ -297,8 +297,10 @@ A framing error is ``band_last`` on a sample other than 511 or missing on
 sample 511, or ``band_first`` anywhere but sample 0 of row 0 of a view or
 missing there. It sets BAND_FRAME, and the fill drops input up to the next
 ``band_first``, the rest of the row in error included, so a row that carries a
-misplaced ``band_first`` is dropped and starts no view. While dropping, the fill
-writes no SRAM and holds ``band_ready`` high, so every sample is taken at once.
+misplaced ``band_first`` is dropped and starts no view. The fill sees the error
+a cycle after it takes the sample in error, so ``band_ready`` can be low in that
+one cycle. From then on it writes no SRAM and holds ``band_ready`` high up to the
+next ``band_first``, so every sample is taken at once.
 The next ``band_first`` starts row 0 of the next view, unless it carries
 ``band_last`` as well, which is a framing error that starts no view.
 

@@ -1400,7 +1400,8 @@ the last expected voxel and does not check GEOMETRY. The view bench
 the case itself (the run is set up with ``+gathercase=none``), runs it to the
 end of the band stream, checks every request and new value and the ERROR bits
 of ``error.hex``, and then clears RUN and waits for STOPPED. Each sample that
-the fill must drop has to be taken in the cycle in which it is presented.
+the fill must drop has to be taken in the cycle in which it is presented, but
+the first of each drop, which may wait one cycle.
 The retire check is off in the four streams with framing errors, because it
 maps stream row k to row k mod 256 of view k / 256.
 
@@ -1528,10 +1529,10 @@ Band framing errors
 The band runs put rows cut by a framing error ahead of the gather case's band
 stream or inside it. From the sample after the error up to the next
 ``band_first`` the bench counts the cycles in which a sample waits with
-``band_valid`` high and ``band_ready`` low. The two samples right after the
-error may wait a cycle each, because the fill sees the error only when it takes
-it from its two-sample input buffer, and until then ``band_ready`` follows the
-row (low for a cycle after sample 511). No later sample may wait, the drop must
+``band_valid`` high and ``band_ready`` low. The first sample after the error
+may wait one cycle, because the fill sees the error a cycle after it takes the
+sample in error, and until then ``band_ready`` follows the row (low for a cycle
+after sample 511). No later sample may wait, the drop must
 be taken within its length plus 200 cycles, and ERROR.BAND_FRAME must then be
 set.
 In the four runs on gather_corner, RUN goes out alone and the gather set is

@@ -135,19 +135,19 @@
     // After each error the fill must take every sample up to the next band_first at once.
     int drop_from = -1;             // the sample with the error, by band index
     int drop_to = -1;               // the band_first that ends the drop
-    int drop_stalls = 0;            // from the third sample after the error
+    int drop_stalls = 0;            // from the second sample after the error
     int drop_waits = 0;             // from the first
     int view_band_end = 0;          // end of the band stream that the case's views release
     logic [47:0] set_writes [0:15];
     int          n_set_writes = 0;
 
-    // The two samples after the error may each wait a cycle with band_ready as it was
-    // before the error, since the fill sees the error only when it takes it from its
-    // two-sample buffer (at the end of a row band_ready is low for a cycle).
+    // The first sample after the error may wait one cycle with band_ready as it was
+    // before the error, since the fill sees the error a cycle after it takes the
+    // sample in error (at the end of a row band_ready is low for a cycle).
     always @(posedge clk)
         if (band_valid === 1'b1 && band_ready !== 1'b1 && bd_src > drop_from && bd_src < drop_to) begin
             drop_waits++;
-            if (bd_src > drop_from + 2)
+            if (bd_src > drop_from + 1)
                 drop_stalls++;
         end
 
@@ -317,10 +317,10 @@
                                band_scenario, bd_idx - drop_from - 1, drop_to - drop_from - 1, cyc - start, drop_waits));
             finish_bench();
         end
-        $display("BENCH band %s: %0d samples dropped after the error at sample %0d, band_ready low in %0d cycles, %0d from the third",
+        $display("BENCH band %s: %0d samples dropped after the error at sample %0d, band_ready low in %0d cycles, %0d from the second",
                  band_scenario, drop_to - drop_from - 1, drop_from, drop_waits, drop_stalls);
-        if (drop_stalls != 0 || drop_waits > 2)
-            mismatch($sformatf("band %s: band_ready low in %0d cycles with band_valid high while dropping, %0d from the third sample",
+        if (drop_stalls != 0 || drop_waits > 1)
+            mismatch($sformatf("band %s: band_ready low in %0d cycles with band_valid high while dropping, %0d from the second sample",
                                band_scenario, drop_waits, drop_stalls));
         reg_read(A_ERROR, error);
         if (!error[ER_BAND_FRAME])

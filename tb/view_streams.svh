@@ -86,14 +86,27 @@
         return 0;
     endfunction
 
-    // A sample still held at the rising edge was not taken in that cycle.
+    function automatic bit first_dropped(int index);
+        for (int d = 0; d < n_drops; d++)
+            if (index == drop_mem[1 + 2 * d])
+                return 1;
+        return 0;
+    endfunction
+
+    // A sample still held at the rising edge was not taken in that cycle. The fill sees an error a cycle after it
+    // takes the sample in error, so the first dropped sample of a run may wait that one cycle.
+    int drop_waits = 0;
     always @(posedge clk)
         if (view_loaded && rst_n === 1'b1 && band_valid && dropped(bd_src)) begin
-            if (!bd_holding)
+            if (!bd_holding) begin
                 drop_seen++;
-            else begin
+                drop_waits = 0;
+            end else begin
                 drop_stalls++;
-                mismatch($sformatf("band: sample %0d, dropped after a framing error, waits for band_ready", bd_src));
+                drop_waits++;
+                if (!first_dropped(bd_src) || drop_waits > 1)
+                    mismatch($sformatf("band: sample %0d, dropped after a framing error, waits for band_ready",
+                                       bd_src));
             end
         end
 
