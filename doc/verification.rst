@@ -1346,9 +1346,9 @@ Band framing and pass bounds
 Release 1.6 changes two rules of the model (plan and specification, "Band"
 and "Passes and the enumerator"):
 
-- Planes. Plane k is valid when q3 > 0 and rdiv(-q_j * 2^16, q3) lies in 32
-  bits for j = 1, 2 and 4. No term is saturated any more. A pass with an
-  invalid plane emits nothing and sets GEOMETRY.
+- Planes. Plane k is valid when 0 < q3 < 2^23 and rdiv(-q_j * 2^16, q3) lies
+  in 32 bits for j = 1, 2 and 4. No term is saturated any more. A pass with
+  an invalid plane emits nothing and sets GEOMETRY.
 - Band fill. ``band_fill`` takes the band stream as it is sent and returns
   each view that a ``band_first`` began, with the rows that arrived whole, and
   the runs of samples that the fill drops. A framing error (``band_last`` on a
@@ -1386,13 +1386,16 @@ Cases and runs
 
 ``model/gen_view_cases.py`` writes the cases in ``tests/cases/views``
 (described in their folder's README): vw_planes, the matrix of issue 36 over
-one whole view, and four band streams with framing errors. Three cut a view at
+one whole view, vw_steep, a whole view of planes steeper than 2^23 in q3 from
+plane 63, and four band streams with framing errors. Three cut a view at
 m >= 2, by ``band_last`` early, by no ``band_last`` on sample 511 and by
 ``band_first`` on a later row, and one cuts two views at m = 0 and m = 1. Each
 stream ends in a whole view. The generator stops unless vw_planes requests
 voxel 0x000b51 once with GEOMETRY set. With the saturating planes of release
 1.5 put back into the model it stops at "vw_planes: a voxel is requested
-twice".
+twice". It also stops unless vw_steep, with the q3 bound left out of the
+model, reads a voxel twice (0x80d8e9, in passes 176 and 178) and sets
+GEOMETRY with the bound.
 
 The design's bench takes whole views only, and its ``corner`` run ends with
 the last expected voxel and does not check GEOMETRY. The view bench
@@ -1405,14 +1408,14 @@ the first of each drop, which may wait one cycle.
 The retire check is off in the four streams with framing errors, because it
 maps stream row k to row k mod 256 of view k / 256.
 
-Both sign-off configurations list the five runs as extra bench runs, with
+Both sign-off configurations list the six runs as extra bench runs, with
 ``+test=corner +cases=tests/cases/views +gathercase=none +watchdog=400000``,
-``+viewcase=<case>`` and seeds 51 to 55. ``make bench-views`` runs them and
+``+viewcase=<case>`` and seeds 51 to 56. ``make bench-views`` runs them and
 fails if any fails.
 
 On the release RTL (7791a7c) every run fails:
 
-=============== ======= ==================================================
+=============== ======= =========================================================
 case            cycles  first mismatches
 =============== ======= =========================================================
 vw_planes       140,410 ``vox: extra request 4096 at 000b51``, then the whole
@@ -1433,34 +1436,27 @@ The review run of rv_saturate fails on it as well, at ``vox: request 4619
 address 00faf4, expected c1fafe``: the release emits pass 100 of the first
 view, whose plane 101 has c below -2^31.
 
-The mends were run before their merge, each on its own commit and both
-together (plane mend a26c5dd with band mend e5d6175), with the five view runs
-and the two runs of rv_saturate (the review run and the counters' sparse run):
+vw_steep came with the q3 bound, after the others. On the plane engine
+without the bound (13920f7) it fails with 18 extra requests, among them
+``vox: extra request 3 at 80d8e9`` and ``extra request 5 at 80d8e9``, and
+``ERROR reads 00000000 at the end, expected 00000004``.
 
-=============== ============ ============ ============ =======
-run             planes alone band alone   both         cycles
-=============== ============ ============ ============ =======
-vw_planes       pass         fails        pass         137,320
-vw_last_early   fails        pass         pass         140,232
-vw_last_missing fails        fails        fails        139,341
-vw_first_late   fails        pass         pass         139,947
-vw_short        fails        fails        fails        138,921
-rv_saturate     pass         fails        pass         197,222
-sparse          pass         fails        pass         197,227
-=============== ============ ============ ============ =======
+On the merged RTL (02fb99d) ``make bench-views`` passes all six runs. The
+first dropped sample waits one cycle in vw_last_missing and vw_short, where
+``band_last`` is missing on sample 511 and ``band_ready`` follows the row for
+the cycle in which the fill takes the error in; no other dropped sample waits.
 
-The cycles are those of the two mends together at 8.5 ns. vw_planes and
-vw_first_late also pass there at 7.5 ns. On both mends together,
-vw_last_missing and vw_short fail at one check alone, ``band: sample 1536``
-(and 1637), ``dropped after a framing error, waits for band_ready``, for one
-cycle; every request, new value and the ERROR bits are right. The fill forms
-``band_ready`` from the position of the next sample that it accepts, and
-after sample 511 that is the start of a row, which waits for its SRAM. A
-missing ``band_last`` on 511 is seen one cycle later, when the sample leaves
-the fill's input buffer, and only then does ``band_ready`` rise for the
-dropped samples. After ``band_last`` early the accept side is inside a row
-and no cycle is lost.
-=======
+========================= ======== ========= ======== ======
+case                      requests dropped   ERROR    waits
+========================= ======== ========= ======== ======
+vw_planes                 4,096    0         04       0
+vw_last_early             4,176    1,024     10       0
+vw_last_missing           4,128    1,024     10       1
+vw_first_late             4,160    1,535     10       0
+vw_short                  4,096    1,024     10       1
+vw_steep                  0        0         04       0
+========================= ======== ========= ======== ======
+
 Stream rules at the ports
 -------------------------
 
