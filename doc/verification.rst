@@ -412,7 +412,7 @@ the two counts of every case. ``model/gen_eco1_cases.py`` writes the ECO's
 cases into ``tests/cases/eco1`` (committed with the generator, as the other
 cases are), and adds three files to each case that the testbench reads. For the
 review case rv_saturate it rebuilds the case as the review script does, and
-stops if the requests differ from the committed ones.
+stops if the requests differ from the committed ones in ``tests/cases/review16``.
 
 The case eco1_stop holds one row, which the testbench sends 129 times in one
 view. The cosine weight changes with the row, so the generator filters the row
@@ -1363,21 +1363,26 @@ Changed cases
 ~~~~~~~~~~~~~
 
 Every generator was run again into a scratch folder and the result compared
-with ``tests/cases``. Two cases changed and were written again in the tree:
+with ``tests/cases``. Two cases come out differently, and both lie among the
+locked files, which stay as they were:
 
 - gather_edges, ``summary.txt`` only. Planes 196 to 199 of its second view
   have q3 > 0 and c outside 32 bits and are now invalid (60 silent passes for
   56). None of their passes had a voxel on the detector, so the requests are
-  the same.
+  the same. ``model/gen_cases.py`` now writes that summary with 60, and the
+  locked one keeps 56.
 - rv_saturate. Its planes saturated by design, and under the new rule both
   views emitted nothing, which would also have left the counters' sparse run
   waiting for events. The review script now puts c at the edge of 32 bits in
   the last valid plane of one view and the first of the other (9,222 requests,
-  261 new values saturated), and ``tests/cases/eco1/rv_saturate`` follows it.
-  The locked bench still saturates the terms in its pass map. With one window
-  for both views it took the first 28 requests of the second view for pass 100
-  of the first, so the windows now lie side by side, and its pass map then
-  equals the model's for every request.
+  261 new values saturated). It writes the case into ``tests/cases/review16``
+  (``--cases rv_saturate``), the review run and the counters' sparse run read
+  it there, and ``tests/cases/eco1/rv_saturate`` follows it. The locked
+  ``tests/cases/review/rv_saturate`` is no longer read. The locked bench still
+  saturates the terms in its pass map. With one window for both views it took
+  the first 28 requests of the second view for pass 100 of the first, so the
+  windows now lie side by side, and its pass map then equals the model's for
+  every request.
 
 Every other case is the same byte for byte.
 

@@ -182,9 +182,9 @@ def review_saturate():
     for case in review_cases.edge_cases(random.Random(7)):
         if case.name == "rv_saturate":
             results = gen_cases.case_results(case)
-            committed = (ROOT / "tests" / "cases" / "review" / "rv_saturate" / "vox.hex").read_text().split()
+            committed = (ROOT / "tests" / "cases" / "review16" / "rv_saturate" / "vox.hex").read_text().split()
             if committed != gen_cases.vox_lines(results.requests):
-                raise SystemExit("rv_saturate: the rebuilt requests differ from tests/cases/review")
+                raise SystemExit("rv_saturate: the rebuilt requests differ from tests/cases/review16")
             return results
     raise SystemExit("rv_saturate is not among the review cases")
 

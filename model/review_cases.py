@@ -150,11 +150,13 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--random", type=int, default=4)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--cases", nargs="+", help="write only the cases of these names")
     args = parser.parse_args()
     gen_cases.CASES = Path(args.out)
     rng = random.Random(args.seed)
     for case in edge_cases(rng) + random_cases(rng, args.random):
-        gen_cases.write_case(case)
+        if not args.cases or case.name in args.cases:
+            gen_cases.write_case(case)
     return 0
 
 

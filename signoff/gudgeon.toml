@@ -136,7 +136,7 @@ files = ["tb/gudgeon_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/review +gathercase=rv_edges +watchdog=3000000 +seed=11",
             "+test=corner +cases=tests/cases/review +gathercase=rv_signs +watchdog=3000000 +seed=12",
-            "+test=corner +cases=tests/cases/review +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
+            "+test=corner +cases=tests/cases/review16 +gathercase=rv_saturate +watchdog=3000000 +seed=13"]
 
 # SATURATION COUNTERS
 # The counters' own bench, under the rule of ECO 2 that a read clears as a write does: the counts at the ports against
@@ -150,7 +150,7 @@ files = ["tb/eco1_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_filter +gathercase=eco1_mixed +eco1=rows +watchdog=350000 +seed=21",
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +gathercase=eco1_voxel +eco1=voxel +watchdog=150000 +seed=22",
-            "+test=corner +cases=tests/cases/review +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
+            "+test=corner +cases=tests/cases/review16 +satcases=tests/cases/eco1 +gathercase=rv_saturate +eco1=sparse +watchdog=350000 +seed=23",
             "+test=corner +cases=tests/cases/eco1 +satcases=tests/cases/eco1 +rowcase=eco1_stop +gathercase=none +eco1=stop +watchdog=9000000 +seed=24",
             "+test=corner +cases=tests/cases/eco2 +satcases=tests/cases/eco2 +rowcase=eco2_views +gathercase=eco2_views +eco1=sample +watchdog=600000 +seed=25"]
 
