@@ -1390,8 +1390,8 @@ Cases and runs
 ~~~~~~~~~~~~~~
 
 ``model/gen_view_cases.py`` writes the cases in ``tests/cases/views``
-(described in their folder's README): vw_planes, the matrix of issue 36 over
-one whole view, vw_steep, a whole view of planes steeper than 2^23 in q3 from
+(described in their folder's README): vw_planes, a whole view of planes that
+leave 32 bits from plane 13, vw_steep, a whole view of planes steeper than 2^23 in q3 from
 plane 63, and four band streams with framing errors. Three cut a view at
 m >= 2, by ``band_last`` early, by no ``band_last`` on sample 511 and by
 ``band_first`` on a later row, and one cuts two views at m = 0 and m = 1. Each

@@ -114,7 +114,7 @@ def short_stream(cut_band, whole_band):
 def build_cases():
     rng = random.Random(20261601)
     cases = [ViewCase("vw_planes", view_words(smooth_band(rng)), [(PLANES_MATRIX, PLANES_WINDOW)],
-                      Volume(61, 0.1, 1 << 17), "whole view of the issue's matrix")]
+                      Volume(61, 0.1, 1 << 17), "whole view of planes that leave 32 bits from plane 13")]
     cases.append(ViewCase("vw_steep", view_words(smooth_band(random.Random(3))), [(STEEP_MATRIX, STEEP_WINDOW)],
                           Volume(37, 0.1, 1 << 17), "whole view of planes steeper than 2^23 in q3"))
     for seed, (kind, m) in enumerate((("last_early", 5), ("last_missing", 2), ("first_late", 4)), 62):
