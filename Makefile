@@ -695,7 +695,7 @@ stream-tests: | $(BUILD)
 	grep -e ' $(STREAM_WIDE_RUNS)' $(STREAM_BUILD)/runs.txt | sed 's/^stream_tb /8 /' >> $(STREAM_BUILD)/lanes.txt
 	status=0; while read -r lanes args; do \
 		log=$(STREAM_BUILD)/lanes$$lanes$$(echo " $$args" | tr -c 'a-z0-9=\n' '_').log; \
-		$(call simulate,$(STREAM_BUILD)/files_stream_tb.f,stream_tb,-GLANES=$$lanes $$args) > $$log 2>&1 < /dev/null; run=$$?; \
+		$(call simulate,$(STREAM_BUILD)/files_stream_tb.f,stream_tb,$(call simulate_parameter,LANES,$$lanes) $$args) > $$log 2>&1 < /dev/null; run=$$?; \
 		if [ $$run -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] \
 			&& ! grep -q "BENCH FAIL" $$log && ! grep -Eq '$(simulate_errors)' $$log; then \
 			echo "ok    LANES=$$lanes $$args"; \
