@@ -7,6 +7,31 @@ TopMetal2 is left wholly to the chip. The block runs ``clk`` at 8.5 ns (7.5 ns
 in the 133 MHz grade) and ``ring_clk`` at 40 ns, asynchronous to each other. It is signed off flat with
 its seven SRAMs inside, so the chip sees one cell with no macros of its own.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the outline, pins, timing budgets and register map of
+release 1.5 and mends four faults of its function. What the host and the
+neighbours see:
+
+- Clearing RUN no longer leaves work behind. Every row that the intake has
+  taken is filtered and sent on ``frow_``, a view whose first two rows are in
+  the band starts once its gather set is committed, and STATUS.STOPPED then
+  reads 1. A host that clears RUN at
+  the end of a scan gets the last row out and then STOPPED.
+- After a band framing error the block takes every sample up to the next
+  ``band_first`` with ``band_ready`` high, but for at most one cycle right
+  after the sample in error. The view cut by the error runs only the passes
+  whose two rows arrived whole, and a view cut before its row 2 never starts
+  and leaves the committed gather set for the next view.
+- A plane whose q3 reaches 2^23, or whose a, b or c needs more than 32 bits, is
+  invalid: its passes emit nothing and set GEOMETRY. A projection matrix of a
+  real scanner keeps q3 far below that bound (it would mean more than 128
+  detector rows for one voxel step in z), and no voxel is then read twice in a
+  view.
+- Each reset clears its own clock domain only (see "Resets and start-up"),
+  and every request still gets exactly one response.
+
 Release 1.4 and ECO 2
 ---------------------
 
@@ -371,8 +396,8 @@ from the reset pins, and opens the gates on ``scan_out``, which read 0 in
 ======= ========== ==========
 chain   clock      registers
 ======= ========== ==========
-0 to 5  clk        1,109 each
-6       clk        1,108
+0 to 5  clk        1,393 each
+6       clk        1,392
 7       ring_clk   188
 ======= ========== ==========
 
