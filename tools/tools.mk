@@ -33,8 +33,6 @@ equivalence_replace_job = tools/eqcheck_replace.yaml
 # $(1) file list, $(2) bench top, $(3) plusargs. The kit's models are run without their specify blocks, whose hold
 # checks fire at every edge of a simulation without delays.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 2 $(3)
-# $(1) parameter of the bench top, $(2) its value, as an argument of simulate
-simulate_parameter = -G$(1)=$(2)
 # Lines of a simulation log from $error, $fatal or a failed assertion, as an extended grep pattern. An $error does not
 # stop the run, so its log can still end in the bench's pass line.
 simulate_errors := ^(ERROR|FATAL):
