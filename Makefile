@@ -693,9 +693,11 @@ stream-tests: | $(BUILD)
 		--no-design-bench --out $(STREAM_BUILD) $(KIT_MODELS)
 	sed 's/^stream_tb /4 /' $(STREAM_BUILD)/runs.txt > $(STREAM_BUILD)/lanes.txt
 	grep -e ' $(STREAM_WIDE_RUNS)' $(STREAM_BUILD)/runs.txt | sed 's/^stream_tb /8 /' >> $(STREAM_BUILD)/lanes.txt
+	cp $(STREAM_BUILD)/files_stream_tb.f $(STREAM_BUILD)/files_4.f
+	{ echo "+define+STREAM_LANES=8"; cat $(STREAM_BUILD)/files_stream_tb.f; } > $(STREAM_BUILD)/files_8.f
 	status=0; while read -r lanes args; do \
 		log=$(STREAM_BUILD)/lanes$$lanes$$(echo " $$args" | tr -c 'a-z0-9=\n' '_').log; \
-		$(call simulate,$(STREAM_BUILD)/files_stream_tb.f,stream_tb,$(call simulate_parameter,LANES,$$lanes) $$args) > $$log 2>&1 < /dev/null; run=$$?; \
+		$(call simulate,$(STREAM_BUILD)/files_$$lanes.f,stream_tb,$$args) > $$log 2>&1 < /dev/null; run=$$?; \
 		if [ $$run -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] \
 			&& ! grep -q "BENCH FAIL" $$log && ! grep -Eq '$(simulate_errors)' $$log; then \
 			echo "ok    LANES=$$lanes $$args"; \

@@ -1466,9 +1466,10 @@ Stream rules at the ports
 -------------------------
 
 The stream bench ``stream_tb`` is the release bench with
-``tb/stream_scenarios.svh`` added, as the reset bench is, and with the DUT's
-lane count as a parameter of its own (LANES, 4 unless the simulator's command
-line sets it). It holds two rules at the ports: clearing RUN with rows taken in
+``tb/stream_scenarios.svh`` added, as the reset bench is. The DUT keeps its
+own four lanes unless the file list defines STREAM_LANES, which then sets the
+DUT's LANES and the bench's row time; sign-off builds its mutants without the
+parameter, so the bench passes none by default. It holds two rules at the ports: clearing RUN with rows taken in
 (interface specification, "Stream rules", and plan, "Ramp filter") and band
 framing errors (plan, "Band" and "View start"). Each run names its scenario
 with ``+stop=`` or ``+band=``. Both sign-off configurations list the nine runs

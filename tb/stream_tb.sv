@@ -1,14 +1,19 @@
 `timescale 1ns/1ps
 
-module stream_tb #(
-    parameter int LANES = 4     // passed to the DUT, 8 from the simulator's command line
-);
+module stream_tb;
 
     /* verilator lint_off WIDTHTRUNC */
     /* verilator lint_off WIDTHEXPAND */
     /* verilator lint_off ZERODLY */
 
     // BENCH CONSTANTS
+    // The DUT keeps its own lane count unless STREAM_LANES is defined, since sign-off's mutants are built without
+    // the parameter.
+`ifdef STREAM_LANES
+    localparam int LANES = `STREAM_LANES;
+`else
+    localparam int LANES = 4;
+`endif
     localparam int ROW_CYCLES = 262144 / LANES;
 
     localparam int DET_MAX  = 64 * 384;
@@ -88,9 +93,13 @@ module stream_tb #(
     wire         ring_out_valid;
     wire  [7:0]  ring_out_data;
 
-    gudgeon #(
+    gudgeon
+`ifdef STREAM_LANES
+    #(
         .LANES (LANES)
-    ) dut (
+    )
+`endif
+    dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
