@@ -80,7 +80,8 @@
       "+test=resets +seed=4",
       "+test=ringreset +seed=5",
       "+test=slowdram +seed=6",
-      "+test=corner +seed=7"
+      "+test=corner +seed=7",
+      "+test=corner +cases=tests/cases/review16 +gathercase=rv_depth +watchdog=1000000 +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -122,9 +122,12 @@ def random_view(rng):
 
 def edge_cases(rng):
     band = extreme_band(rng)
+    near_band = extreme_band(rng)
+    depth_band = smooth_band(rng)
+    column_band = extreme_band(rng)
     return [Case("rv_edges", gen_cases.WORKLOAD_GAIN, [],
-                 [(*far_column(), band), (*near_corner(), extreme_band(rng)),
-                  (*depth_edges(), smooth_band(rng)), (*column_511(), extreme_band(rng))],
+                 [(*far_column(), band), (*near_corner(), near_band),
+                  (*depth_edges(), depth_band), (*column_511(), column_band)],
                  Volume(21, 0.4, 1 << 19)),
             Case("rv_signs", gen_cases.WORKLOAD_GAIN, [],
                  [(*late_planes(), extreme_band(rng)), (*negative_ties(), extreme_band(rng)),
@@ -132,7 +135,9 @@ def edge_cases(rng):
                  Volume(22, 0.4, 1 << 19)),
             Case("rv_saturate", gen_cases.WORKLOAD_GAIN, [],
                  [(*edge_last(), extreme_band(rng)), (*edge_first(), smooth_band(rng))],
-                 Volume(23, 0.4, 1 << 19))]
+                 Volume(23, 0.4, 1 << 19)),
+            Case("rv_depth", gen_cases.WORKLOAD_GAIN, [], [(*depth_edges(), depth_band)],
+                 Volume(21, 0.4, 1 << 19))]
 
 
 def random_cases(rng, count):
