@@ -6,6 +6,83 @@ clone of it with build/ empty. The newest release comes first. Each section is
 kept as it was written while its release was current, so a later finding
 about an older release appears under the release that found it.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with four faults of its function mended and a new
+layout in the same outline. ``gudgeon`` (8.5 ns) and ``gudgeon_133`` (7.5 ns)
+sign off the same RTL, layout and GDS, with the power goals of 1.5 in their
+configurations.
+
+What changed
+~~~~~~~~~~~~
+
+- The filter takes a full row buffer, and the gather starts a view whose rows
+  0 and 1 are in, whether RUN is set or not. Clearing RUN left a completed row
+  unfiltered and STOPPED never came.
+- Band framing errors (plan, "Band"). The fill drops input up to the next
+  ``band_first`` with ``band_ready`` high, but for one cycle at most right
+  after the sample in error, and writes no SRAM. A view cut at row m runs
+  passes 0 to m-2, and one cut before row 2 never starts and leaves the
+  committed gather set for the next view. Before, the fill held
+  ``band_ready`` low until the gather had run the cut view, and a view could
+  start on band rows that never came.
+- Planes (plan, "Passes and the enumerator"). A plane is valid only when
+  0 < q3 < 2^23 and a, b and c fit in 32 bits. Saturated coefficients, and
+  rounding on planes steeper than 128 detector rows a voxel, could make the
+  bounds of two passes cross, and a voxel was then read twice in a view.
+- Resets (plan, "Clocks, resets and modes"). Each end of the ring handshake is
+  cleared by its own domain's reset alone and learns of the other's through a
+  synchronized up flag. The answer flag that ``rst_n`` cleared asynchronously
+  fed ring state that only ``ring_rst_n`` clears, and the request pulse that
+  ``ring_rst_n`` cleared fed the register file.
+- Flow. The global route no longer puts a diode at every SRAM pin and every
+  gate that an SRAM drives, since the SRAM LEFs state their antenna areas; the
+  repair stage times the layout with the fill that it gets; the comment at
+  the SRAM clock taps gives the 0.8 ns aim that the code uses.
+- Tests. The stream bench (``tb/stream_tb.sv``: RUN cleared with rows and
+  views taken in, band framing errors at the ports; ``make stream-tests`` at
+  four and eight lanes), the view bench (``tb/view_tb.sv``, six model-checked
+  cases in tests/cases/views; ``make bench-views``), the reset crossing check
+  (``make check-resets``, in the own checks and CI), the model's plane and
+  band rules, rv_saturate of the new rule and rv_depth in tests/cases/review16,
+  and rv_depth as an eighth run of the design's bench.
+- Documents. The interface specification, the plan and the integration notes
+  answer the review at the ports: the host's wait after ``ring_rst_n``, the
+  refusal and 0xC0 latencies, STOPPED, commit bits, stream holds, rounding
+  and others.
+
+Figures against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the whole sign-off of the working build (runs/signoff.csv, written by
+``--record``, at ac9ff86, whose RTL and layout the release commit keeps) and
+its own checks, against release 1.5's release run.
+
+=============================== =================== ===================
+figure                          release 1.5         release 1.6
+=============================== =================== ===================
+power at 8.5 / 7.5 ns           41.64 / 46.45 mW    42.11 / 46.97 mW
+workload energy, 8.5 / 7.5 ns   123,601 / 124,372   124,994 / 125,785 nJ
+setup at 8.5 / 7.5 ns           +1.296 / +0.296 ns  +1.255 / +0.255 ns
+hold, fast                      +0.110 ns           +0.111 ns
+setup with the fill, 7.5 ns     +0.266 ns           +0.238 ns
+hold with the fill, fast        +0.113 ns           +0.102 ns
+clock slew at typical           106.9 ps            112.2 ps
+synthesized / placed cells      57,603 / 67,431     57,575 / 67,671
+antenna diodes                  at the SRAM pins    0
+wire                            3,199,509 um        3,143,130 um
+static drop, 8.5 / 7.5 ns       0.108 / 0.122%      0.126 / 0.144%
+timing exceptions               24                  32
+scan_ms at 8.5 / 7.5 ns         51,858 / 45,757     51,858 / 45,757
+=============================== =================== ===================
+
+The power rises by 0.47 and 0.53 mW with the new layout and logic, within the
+goals of 43.5 and 48.5 mW. The eight new exceptions, four in each mode, bound
+the two up flags' synchronizers as the toggles' are bound, each with its
+reason in the SDC. Release 1.5's diodes were not counted apart; the 1.3
+layout had 466 (plan, "Cell budget").
+
 Release 1.5
 -----------
 

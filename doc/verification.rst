@@ -55,6 +55,12 @@ corner       The gather_corner case, whose planes fall along y (b < 0) and
              crossing and the one at x_lo only the threshold of the line end
              keeps the columns in the clip. The run ends with the last of the
              view's 1,658 requests, after about 26,000 cycles.
+rv_depth     The corner run on the review case rv_depth (tests/cases/review16),
+             the view of rv_edges whose W runs across 2^16 and 2^17 on its two
+             lines, with that case's band: 1,451 requests in 136,577 cycles.
+             It catches a constant bit of the interpolation's rounding term
+             (mutant 26 of the draw of release 1.6), which rv_edges caught
+             only as an extra run.
 last_group   Reset bench. The rounding case rounding_carry, then ``rst_n`` alone
              at its minimum length while the filter issues the last group of the
              row, so that issue_last_group is high, and the row again,
