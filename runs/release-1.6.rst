@@ -1,0 +1,66 @@
+Release 1.6
+===========
+
+Release 1.6 mends four faults of release 1.5's function (RUN cleared with work
+taken in, band framing recovery, pass bounds that could cross, a compute reset
+against a ring answer) and two false comments of the flow, and lays the block
+out again in the 1.1 outline.
+
+Layout
+------
+
+The flow changed in two places besides the RTL:
+
+- The global route put an antenna diode at every SRAM input and at every gate
+  that an SRAM drives, on the reason that the SRAM LEFs state no antenna
+  values. They state ANTENNAGATEAREA for every input and ANTENNADIFFAREA for
+  the outputs, so the diodes went. The global route then finds 50 violations
+  and its repair clears them; the detailed route ends with 0, and sign-off's
+  antenna check passes in both grades. The final layout holds no diode.
+- The repair stage timed the routed layout with release 1.3's fill view
+  (``flow/eco_fill_rules.json``), which kept the 1.3 to 1.5 layouts equal to
+  1.3's. It now times the layout with the fill that the fill stage adds.
+
+A first layout of the filter's mend alone (9370b61 with the flow changes) gave
++0.462 ns of setup at 7.5 ns and 0.076 ns of hold at the fast corner after the
+repair stage, with one diode, and ``gudgeon_133``'s sign-off passed every
+check but the record, whose figures were 1.5's. The layout of the merged RTL
+(bce881e) is the release layout:
+
+=============================== =================== ===================
+stage figure                    filter mend alone   release layout
+=============================== =================== ===================
+repair stage, setup / hold      +0.462 / +0.076 ns  +0.249 / +0.090 ns
+nets the repair stage changed   0                   1,711
+final, slow setup / hold        +0.462 / +0.272 ns  +0.248 / +0.356 ns
+final, fast hold                +0.076 ns           +0.115 ns
+=============================== =================== ===================
+
+The repair stage of the release layout found one SRAM enable pin over its
+slew limit on the extracted wires (``u_band_ram1.u_sram/A_MEN``), buffered it
+and repaired the rest to its margins, 1,711 nets in all. The flow took 227 s
+to the GDS at four threads.
+
+Sign-off
+--------
+
+The working build ran ``make -k -j2 signoff SIGNOFF_ARGS=--record`` three
+times:
+
+- At d53df59 both runs stopped at the lock check: the model's regeneration of
+  the cases had rewritten six locked files (the review folder's README and
+  rv_saturate, gather_edges' summary). They went back as locked, and the new
+  rule's rv_saturate went to tests/cases/review16 (bd4bb85).
+- At bd4bb85 both grades failed the mutant check alone: every mutant build
+  stopped at the stream bench's parameter override (``PINNOTFOUND`` at
+  ``tb/stream_tb.sv``), since sign-off builds its mutants of ``gudgeon``
+  without parameters. The bench now takes its lane count from a define in the
+  file list (ac9ff86).
+- At ac9ff86 SIGNOFF PASS for ``gudgeon`` and ``gudgeon_133`` (29 checks each,
+  the record written), and every own check passed in both grades. The peaks
+  were 18.4 and 18.5 GB over 1,743 and 1,724 s, beside the kit's deck.
+
+Its mutant check caught 26 of 30 and 17 of 20 over every bench, but 25 of 30
+by the design's bench alone, which is what a release counts. The survivors are
+answered in the verification plan ("Mutants of release 1.6"). rv_depth, an
+eighth run of the design's bench, catches mutant 26 (735a647).
