@@ -1468,6 +1468,22 @@ vw_short                  4,096    1,024     10       1
 vw_steep                  0        0         04       0
 ========================= ======== ========= ======== ======
 
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The error sample itself may wait for ``band_ready``, as any sample whose
+  target SRAM is not free. Only the samples after it are held to the rule.
+- No case has ``band_first`` on a sample other than 0 or a stream that starts
+  without ``band_first``. The model handles both.
+- No framing error comes with gaps on ``band_valid``, with back-pressure on
+  the requests or next to a reset.
+- vw_steep has planes with q3 of 2^23 or more from plane 63 on, but no
+  voxel of its window lies in the passes before them; a case with requests on
+  both sides of the bound was not made.
+- The retire check is off where the streams carry framing errors. A row
+  overwritten early would show in the new values, which are checked, but a
+  breach of the slack alone would not.
+
 Stream rules at the ports
 -------------------------
 
@@ -1584,18 +1600,6 @@ wrote, and runs passes of the cut run past m − 2.
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- The error sample itself may wait for ``band_ready``, as any sample whose
-  target SRAM is not free. Only the samples after it are held to the rule.
-- No case has ``band_first`` on a sample other than 0 or a stream that starts
-  without ``band_first``. The model handles both.
-- No framing error comes with gaps on ``band_valid``, with back-pressure on
-  the requests or next to a reset.
-- No case has a plane with q3 of 2^23 or more, nor one whose rounded bounds
-  cross those of the next plane. The model holds such a plane valid.
-- The retire check is off where the streams carry framing errors. A row
-  overwritten early would show in the new values, which are checked, but a
-  breach of the slack alone would not.
-
 - The runs at eight lanes are not in sign-off, which builds the DUT with its
   default parameters.
 - The band runs check the ports only. The values of the pass of the refirst run
@@ -1603,3 +1607,45 @@ What is not covered
   run of a cut view was made.
 - RUN is not cleared while a view runs, nor with the filter and the gather
   busy at once.
+
+Mutants of release 1.6
+----------------------
+
+The mends of release 1.6 moved sign-off's draw. The working build's whole
+sign-off (ac9ff86) caught 26 of 30 over all modules and 17 of 20 in control
+logic with every bench, lines 96.2% and branches 97.0%. By the design's own
+bench alone, which binds at a release, it caught 25 of 30 and 15 of 20. With
+rv_depth as the bench's eighth run (735a647), sign-off's lock, design, bench,
+coverage and mutants checks of ``gudgeon_133`` give 26 of 30 and 15 of 20 by
+the design's bench alone, lines 95.0% and branches 95.6%. The survivors over
+every bench:
+
+- 7, ``ramp_filter`` issue_last_group never reset, and 8, ``intake_fit`` bit 2
+  of s1_top stuck at 0 in mid_up: as in release 1.5, equivalent (last group
+  check, check S1).
+- 17, ``gather_enum_base`` phase stuck at 0 in the line gate's enable: as in
+  release 1.5 (check base line).
+- 12, new: the first stage of the request toggle's synchronizer
+  (``u_ring.u_handshake.u_req_sync.stage1``) inverted. Each end of the
+  handshake now takes the other's toggle level as it finds it after a reset
+  and acts only on a change of the level, with the change qualified by the
+  up flags. An inverted first stage inverts the level and every change of it
+  at once, so the compute end sees the same changes in the same cycles and
+  performs the same requests. The mutant is equivalent, and no test can catch
+  it; the prover did not try it, because the design holds a loop.
+- 98, ``intake_sweep`` mac_state bit 1 stuck at 0 in the idle state's hold
+  value: mutant 97 of release 1.5, equivalent.
+- 108, ``kwr_valid`` stuck at 0 in the enable of a zero map gate: mutant 107
+  of release 1.5, caught by the zero map check of the RTL checks, which the
+  sign-off runs do not bind.
+- 109, ``intake_sweep`` start stuck at 1 in the sweep's gate enable: mutant
+  108 of release 1.5 (check sweep hold).
+
+At the release bars two more survive in control logic, each caught by an
+extra bench: 97, ``gather_fifo`` spare_valid never reset (the reset bench's
+test_mode run), and 104, a constant bit of the enumerator's step of ``base``
+to the next view when a cut view is skipped (the view bench's vw_short).
+
+The release 1.4 counters' note that a read refused while only the compute side
+is in reset after ``ring_rst_n`` is not driven no longer applies: ``ring_rst_n``
+does not reset the compute side from release 1.6 on.
