@@ -64,3 +64,21 @@ Its mutant check caught 26 of 30 and 17 of 20 over every bench, but 25 of 30
 by the design's bench alone, which is what a release counts. The survivors are
 answered in the verification plan ("Mutants of release 1.6"). rv_depth, an
 eighth run of the design's bench, catches mutant 26 (735a647).
+
+The kit's deck
+--------------
+
+``make drc-full DRC_PARTS=5`` ran on the working build's final GDS (sha256
+fef18f14cfbf...), started beside the working sign-offs. All 40 tables ended in
+4,867 s, the maximal rules in 4,860 s with 0 markers, at a peak of 12.1 GB,
+and ``scripts/drc_tables.py`` reports 0 failures::
+
+    merged report                   2306  TM1.c 1, TM2.c 1, metal1_pin_Offgrid 2304
+    40 tables, 2306 markers, 0 failures
+
+The markers are the SRAMs' 2,304 offgrid pins and the TopMetal densities that
+the chip's fill brings, as in release 1.5. The deck's densities: Activ 39.15%,
+GatPoly 19.82%, Metal1 42.09%, Metal2 36.93%, Metal3 39.01%, Metal4 49.46%,
+Metal5 47.29%. ``scripts/density_windows.py`` gives the 800 um windows of
+Metal2 within 32.5% and 40.3%. The runner ends with a failure status where it
+finds a marker, so build/memory.txt lists the run as failed.

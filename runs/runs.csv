@@ -55,3 +55,4 @@ ci-1.5-layout-part,2026-12-26,928f727,"fresh clone, empty HOME: .ci/run with mak
 signoff-1.6-lock,2026-12-26,d53df59,"whole sign-off with --record, stopped: the lock check failed on six locked case files that the model's regeneration had rewritten (gather_edges summary, the review folder's rv_saturate and README); they went back as locked and the new rv_saturate to tests/cases/review16",,,,,,,,sign-off
 signoff-1.6-mutants,2026-12-26,bd4bb85,"whole sign-off with --record: SIGNOFF FAIL in both grades on mutants alone, every mutant build stopped at the stream bench's LANES override (PINNOTFOUND); 28 other checks passed",0.255,0.000,0.111,0,0,2404815,67671,sign-off
 signoff-1.6-working,2026-12-26,ac9ff86,"whole sign-off with --record: SIGNOFF PASS gudgeon and gudgeon_133 (29 checks each); every own check; power 42.11 and 46.97 mW; mutants 26 of 30 and 17 of 20 (25 of 30 by the design's bench alone, which led to rv_depth); peak memory 18.4 and 18.5 GB",0.255,0.000,0.111,0,0,2404815,67671,sign-off
+drc-full-1.6,2026-12-26,ac9ff86,"the kit's whole deck (make drc-full DRC_PARTS=5) on the working build's final GDS (sha256 fef18f14cfbf...), beside the working sign-offs: 40 tables ended in 4,867 s, maximal rules 4,860 s with 0 markers, peak 12.1 GB; markers only SRAM offgrid pins 2,304, TM1.c, TM2.c; 0 failures",,,,,0,2404815,,kit deck

@@ -56,7 +56,7 @@ on a fresh clone of the release commit is recorded there as well.
 | static IR drop | ≤ 3% per rail | 0.126% at 8.5 ns, 0.144% at 7.5 ns, fed only where a chip's TopMetal2 straps cross | sign-off |
 | cells | about 30,000; at most 1.5 times the 60,000 planned | 57,575 synthesized, 67,671 placed (406 spare, every group in its unit's region) | sign-off, own check |
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
-| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the release run's own GDS at 8a213f5 (7,686 s, maximal rules 7,673 s, 0 markers there); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
+| the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the working build's final GDS of the release layout (4,867 s, maximal rules 4,860 s, 0 markers there); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
 | density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 36.93% (windows 32.5 to 40.3%), Metal3 39.01%, Activ 39.15%, GatPoly 19.82%, every layer within (`scripts/density_windows.py` on the working build's final GDS) | own script |
 | coverage | 90% lines and branches | 95.8% lines, 96.6% branches (95.2% and 95.4% by the design's bench alone, at the release bars) | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (26 and 16 at the release bars); every survivor answered in the verification plan | sign-off |
