@@ -336,12 +336,12 @@ The bench stays at the ports, because sign-off also runs it on the netlists,
 where the RTL modules are flattened away, and does not let a bench reach
 inside the design. The facts above are therefore checked by ``tb/rtl_checks.sv``,
 which binds one checker into each RTL module concerned. ``make check-rtl`` runs
-the seven runs of the bench, its extra runs in the sign-off configuration and
+the eight runs of the bench, its extra runs in the sign-off configuration and
 the runs of the reset, kernel and counters' benches on the RTL with them in the
 simulator, and is one of the project's own checks that ``make signoff`` and CI
 run. Each checker prints one line when it is bound, a broken fact ends the run
 with ``$fatal``, and the target fails unless every run ends in BENCH PASS with
-all 39 checkers bound. All 22 runs pass with them. The checks of the power changes are
+all 39 checkers bound. All 23 runs pass with them. The checks of the power changes are
 described in section "Release 1.5 power changes". A checker
 clears what it tracks on the falling edge of its reset too, since a pulse in
 test mode can fall between two clock edges. Each check was seen to fail in a
@@ -376,9 +376,10 @@ detector         gather_pipe        column, fu, fv and on_detector equal the    
 coordinates                         full-width formulas of U, V, rW and r
 contribution     gather_interp      the contribution equals                     the rounding term left out
                                     rnd(rnd(val, 8)·rnd(rW², 16), 20)
-plane values     gather_enum_plane  q, a, b, corner heights, thresholds,        the crossing dividend shifted by one bit
-                                    crossings and slope equal the formulas at   (corner)
-                                    64 bits
+plane values     gather_enum_plane  validity (0 < q3 < 2^23, a, b, c within     the crossing dividend shifted by one bit
+                                    32 bits), q, a, b, corner heights,          (corner)
+                                    thresholds, crossings and slope equal the
+                                    formulas at 64 bits
 line starts      gather_enum_line   each descriptor's two start heights equal   plane r + 1 started from plane r's
                                     the loaded height + b·lines + a·columns     height (corner)
 column heights   gather_enum_column each stepped height equals start +          the slope zero-extended in a step
