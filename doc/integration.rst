@@ -31,6 +31,11 @@ neighbours see:
   view.
 - Each reset clears its own clock domain only (see "Resets and start-up"),
   and every request still gets exactly one response.
+- The timing models' arcs of the ``ring_clk`` inputs (``ring_in_data``,
+  ``ring_in_valid``, ``scan_in[7]``) lie up to 23.4 ps from the block's flat
+  timing at the slow corner, the setup arcs on the optimistic side. The ring's
+  budgets at its 40 ns period leave over 18 ns of setup slack at the chip, so
+  this is noted rather than mended (record "Release 1.6").
 
 Release 1.4 and ECO 2
 ---------------------

@@ -83,6 +83,25 @@ the two up flags' synchronizers as the toggles' are bound, each with its
 reason in the SDC. Release 1.5's diodes were not counted apart; the 1.3
 layout had 466 (plan, "Cell budget").
 
+Release run
+~~~~~~~~~~~
+
+From a fresh clone of 4c1b603 with build/ empty: ``make gds grade-design``
+(238 s), ``make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release`` (1,673 s),
+``make handoff`` (21 s) and ``make handoff-readback``. SIGNOFF PASS for
+``gudgeon`` (30 checks, record included) and for ``gudgeon_133`` at the
+release bars (30 checks), with 26 of 30 and 15 of 20 mutants and lines 95.0%
+and branches 95.6% by the design's own bench; every own check passed in both
+grades. The final DEF equals the working build's byte for byte and the GDS is
+identical in layout. The kit's full deck ran on the working build's GDS: all
+40 tables ended in 4,867 s, with only the SRAMs' 2,304 offgrid pins and
+TM1.c and TM2.c.
+
+The hand-off's timing read-back fails in both grades on 36 of 1,456 arcs, the
+``ring_clk`` inputs at the slow corner, which lie 20.3 to 23.4 ps from the
+block's flat timing against a bound of 5% or 20 ps; the supply and typical
+read-backs pass (record "Release 1.6").
+
 Release 1.5
 -----------
 

@@ -82,3 +82,52 @@ GatPoly 19.82%, Metal1 42.09%, Metal2 36.93%, Metal3 39.01%, Metal4 49.46%,
 Metal5 47.29%. ``scripts/density_windows.py`` gives the 800 um windows of
 Metal2 within 32.5% and 40.3%. The runner ends with a failure status where it
 finds a marker, so build/memory.txt lists the run as failed.
+
+Release run
+-----------
+
+From a fresh clone of 4c1b603 with build/ a link to an empty folder::
+
+    make gds grade-design
+    make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release
+    make handoff
+    make handoff-readback
+
+The layouts took 238 s, ``make signoff`` 1,673 s, ``make handoff`` 21 s and
+``make handoff-readback`` 25 s. The final DEF equals the working build's byte
+for byte, and the GDS equals it in every cell and shape (KLayout's layout
+comparison: 409 cells, identical), so the deck above stands for the release
+GDS too.
+
+======================================= ======================== ========================
+item                                    ``gudgeon`` (8.5 ns)     ``gudgeon_133`` (7.5 ns)
+======================================= ======================== ========================
+sign-off                                SIGNOFF PASS, 30 checks  SIGNOFF PASS at the
+                                        (record included)        release bars, 30 checks
+power, goals                            42.11 mW (≤ 43.5)        46.97 mW (≤ 48.5)
+workload energy, goal                   124,994 nJ (≤ 129,256)   125,785 nJ (≤ 129,885)
+setup / hold slack                      +1.255 / +0.111 ns       +0.255 / +0.111 ns
+coverage, lines and branches            96.2%, 97.0% (every      95.0%, 95.6% (the
+                                        bench)                   design's bench)
+mutants, all and control                26 of 30, 17 of 20       26 of 30, 15 of 20
+scan, four-state, RTL checks (23        PASS                     PASS
+runs), spare cells, reset crossings
+clocks, ports, fill timing              PASS                     PASS
+peak memory                             17.9 GB                  17.6 GB
+hand-off read-back                      FAIL, 36 of 1,456 arcs   FAIL, the same 36 arcs
+                                        apart; supply and
+                                        typical read-backs PASS
+======================================= ======================== ========================
+
+The hand-off's timing read-back fails in both grades on the same 36 arcs: the
+setup and hold of ``ring_in_data[7:0]``, and the hold of ``ring_in_valid``
+and ``scan_in[7]``, at the slow corner, in both modes, where the model lies 20.3
+to 23.4 ps from the block's flat timing against a bound of 5% or 20 ps
+(``ring_in_data[7]`` setup slack 18.8654 ns through the model, 18.8449 ns
+flat; hold 0.5560 and 0.5793 ns). Every other arc lies within the bound. These
+are the ``ring_clk`` inputs, whose capture registers sit on the ring clock's
+small tree; the record "Hand-off read-back" gave input setup at the slow corner
+within 18.9 ps on release 1.0.1, as the model at the clock pin cannot carry
+the credit for the clock path that a port's path shares with its reference.
+The cause was not traced further here, and no layout change was made for it;
+the read-back stays a listed miss with these figures.

@@ -33,9 +33,10 @@ where the power went and how it was recovered.
 
 ## Targets and results
 
-Figures of release 1.6 from the working build's whole sign-off, which wrote
-runs/signoff.csv, and its own checks (record "Release 1.6"). The release run
-on a fresh clone of the release commit is recorded there as well.
+Figures of release 1.6 (commit 4c1b603) from the working build's whole
+sign-off, which wrote runs/signoff.csv, and its own checks. The release run on
+a fresh clone of 4c1b603 gave the same figures, with the same DEF and GDS
+(release-1.6 in runs/runs.csv, record "Release 1.6").
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -63,9 +64,11 @@ on a fresh clone of the release commit is recorded there as well.
 
 ## Status
 
-Release 1.6 is the new base and the hand-off: release 1.5 with four faults of
-its function mended and a new layout in the same outline, every target of 1.5
-held, signed off as `gudgeon` and as `gudgeon_133` (record "Release 1.6").
+Release 1.6 (commit 4c1b603) is the new base and the hand-off: release 1.5
+with four faults of its function mended and a new layout in the same outline,
+every target of 1.5 held, signed off from a fresh clone as `gudgeon` and as
+`gudgeon_133` at the release bars (record "Release 1.6"). Its hand-off views
+were written, and their timing read-back fails on 36 arcs (below).
 
 Closed in 1.6:
 
@@ -78,6 +81,7 @@ Closed in 1.6:
 
 Open:
 
+- The hand-off's timing read-back fails in both grades on 36 of 1,456 arcs: the `ring_clk` inputs (`ring_in_data` setup and hold, `ring_in_valid` and `scan_in[7]` hold) at the slow corner lie 20.3 to 23.4 ps from the block's flat timing, against the read-back's bound of 5% or 20 ps. Every other arc, and the supply and typical read-backs, pass. The cause was not traced (record "Release 1.6").
 - `band_ready` can be low for one cycle right after the sample in error, while the fill takes the error in; the plan and the interface specification state it.
 - A voxel off the detector (W <= 0) can be enumerated in more than one pass; it is never read, and costs cycles only.
 - The view and stream benches run without the RTL checks bound, and the stream bench's eight-lane runs are in `make stream-tests`, not in sign-off, which builds the design at four lanes.
