@@ -129,5 +129,20 @@ are the ``ring_clk`` inputs, whose capture registers sit on the ring clock's
 small tree; the record "Hand-off read-back" gave input setup at the slow corner
 within 18.9 ps on release 1.0.1, as the model at the clock pin cannot carry
 the credit for the clock path that a port's path shares with its reference.
-The cause was not traced further here, and no layout change was made for it;
-the read-back stays a listed miss with these figures.
+Model minus flat timing, by clock and corner, in both modes (ps):
+
+========== ======== ================ ================
+inputs of  corner   setup            hold
+========== ======== ================ ================
+clk        slow     -2.5 to -2.1     +2.6 to +3.0
+clk        fast     -1.3 to -1.1     +1.6 to +1.7
+ring_clk   slow     -20.5 to -20.3   +23.2 to +23.4
+ring_clk   fast     -13.4 to -13.3   +15.4 to +15.5
+========== ======== ================ ================
+
+The offset is constant over every ``ring_clk`` input and opposite in setup
+and hold, so the model carries about 21 ps more ``ring_clk`` insertion delay
+at the slow corner than the flat timing does, while the ``clk`` inputs agree
+within 3 ps. The cause in the model's clock path was not traced further here,
+and no layout change was made for it; the read-back stays a listed miss with
+these figures.
