@@ -102,6 +102,11 @@ The hand-off's timing read-back fails in both grades on 36 of 1,456 arcs, the
 block's flat timing against a bound of 5% or 20 ps; the supply and typical
 read-backs pass (record "Release 1.6").
 
+CI (``.ci/run``) on a fresh clone of 96aaa24 with build/ empty and an empty
+home folder: "ci: 10 passed, 0 failed" in 1,065 s, with the view and stream
+runs in the sign-off checks of the copy and the reset check in the layout
+part.
+
 Release 1.5
 -----------
 

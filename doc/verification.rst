@@ -1315,6 +1315,16 @@ clone: the early sign-off stopped on the missing DEF, the sign-off checks and
 the counters' bench passed, and CI printed "ci: the layout part failed" and
 ended with status 2 after 1,096 s.
 
+Release 1.6 adds the view bench's six runs and the stream bench's nine to the
+copy, the design bench's eighth run (rv_depth), and the reset crossing check
+and its self-test to the layout part. On a fresh clone of 96aaa24 with an
+empty home folder, ``.ci/run`` ended in "ci: 10 passed, 0 failed" after
+1,065 s: the sign-off checks of the copy 1,059 s (bench 295 s, coverage
+478 s, mutants 1,057 s), the counters' bench 261 s and the layout part beside
+them, with the release run's own checks on the machine for its first minutes.
+Lines 95.0% and branches 95.6% by the design's bench alone, mutants 26 of 30
+and 15 of 20 by it.
+
 Mutants of release 1.5
 ----------------------
 

@@ -78,6 +78,7 @@ Closed in 1.6:
 - Each reset clears its own clock domain alone, and the ring handshake's ends learn of the other's reset through synchronized up flags; `make check-resets` finds no register that one reset clears asynchronously reaching state that it does not clear.
 - The flow's SRAM clock comment gives the aim that the code uses, the blanket SRAM antenna diodes are gone (the router's own repair leaves 0 violations, and sign-off's antenna check passes), and the repair stage times the layout with the fill that it gets.
 - The specification's three false statements and eleven gaps of the review at the ports.
+- CI with the new runs and the reset check: "ci: 10 passed, 0 failed" in 1,065 s on a fresh clone with an empty home (verification plan, "Runs left out of CI").
 
 Open:
 
