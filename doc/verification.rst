@@ -155,6 +155,19 @@ only). Pin directions, functions and asynchronous pins come from the kit's
 typical Liberty files. Each violation is listed with both registers and their
 reset sets.
 
+On the synthesized netlist of release 1.5 (7791a7c) the check fails with 109
+register pairs: the handshake's answer flag ``done``, which ``rst_n`` cleared
+through the ring end's reset, into ``waiting``, ``pending``, ``req_op`` and
+``req_data`` of the ring node, ``ack_seen`` and the acknowledge synchronizer
+into ``done_rdata`` and ``done_refused``, and the request pulse ``reg_req``,
+which ``ring_rst_n`` cleared through the compute end's reset, into the
+register file's ``req_taken`` with no logic between. On release 1.6 it
+passes, with the four toggle and up-flag synchronizers listed as fed
+directly. It takes about 5 s on a netlist of 57,600 cells. The self-test's
+fixture is a handshake of 14 cells whose answer flag both resets clear; the
+check must fail on it with the two paths named, and pass once the flag is
+cleared by the ring reset alone.
+
 Mutants and coverage
 --------------------
 
