@@ -27,7 +27,7 @@ The block is specified in the [plan and specification](doc/plan.rst) and the
 specification, the integration notes, the model and the tests since release
 1.5's fold, and its [plan](doc/eco2.rst) gives the gates, pins and spare that
 release 1.4 used and what of its machinery stands in 17f993b. The
-[release notes](doc/release-notes.rst) describe releases 1.0 to 1.5, and the
+[release notes](doc/release-notes.rst) describe releases 1.0 to 1.6, and the
 records "Power of release 1.4" and "Power recovery layout" in runs/ say
 where the power went and how it was recovered.
 
@@ -59,8 +59,8 @@ a fresh clone of 4c1b603 gave the same figures, with the same DEF and GDS
 | DRC, LVS | clean | sign-off's DRC 0 markers, LVS match | sign-off |
 | the kit's full DRC deck, maximal rules and antenna included | only the SRAMs' offgrid pins and the chip's TopMetal density | all 40 tables ended on the working build's final GDS of the release layout (4,867 s, maximal rules 4,860 s, 0 markers there); 2,304 SRAM offgrid pins, TM1.c, TM2.c, nothing else | `make drc-full` |
 | density of the filled layers | 35 to 60% global (Activ to 55%, GatPoly 15% least), 25 to 75% in 800 um windows | Metal2 36.93% (windows 32.5 to 40.3%), Metal3 39.01%, Activ 39.15%, GatPoly 19.82%, every layer within (`scripts/density_windows.py` on the working build's final GDS) | own script |
-| coverage | 90% lines and branches | 95.8% lines, 96.6% branches (95.2% and 95.4% by the design's bench alone, at the release bars) | sign-off |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (26 and 16 at the release bars); every survivor answered in the verification plan | sign-off |
+| coverage | 90% lines and branches | 96.2% lines, 97.0% branches (95.0% and 95.6% by the design's bench alone, at the release bars) | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (26 and 15 at the release bars); every survivor answered in the verification plan | sign-off |
 
 ## Status
 
