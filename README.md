@@ -158,6 +158,6 @@ targets in the Makefile's sections.
 | runs/ | table of runs, run records and the layout picture |
 | scripts/ | own checks with their bad fixtures, hand-off and record scripts |
 | signoff/ | sign-off configurations and locked limits of both grades, feed points of the drop |
-| tb/ | self-checking testbench, saturation counters' bench, reset bench, kernel bench, bound RTL checks, power probe |
+| tb/ | self-checking testbench, saturation counters' bench, reset bench, kernel bench, stream bench, view bench, bound RTL checks, power probe |
 | tests/ | generated test vectors (tests/cases/), the review bench's make include |
 | tools/ | everything that names a tool: make include, synthesis script, notes |
