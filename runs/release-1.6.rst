@@ -143,6 +143,12 @@ ring_clk   fast     -13.4 to -13.3   +15.4 to +15.5
 The offset is constant over every ``ring_clk`` input and opposite in setup
 and hold, so the model carries about 21 ps more ``ring_clk`` insertion delay
 at the slow corner than the flat timing does, while the ``clk`` inputs agree
-within 3 ps. The cause in the model's clock path was not traced further here,
-and no layout change was made for it; the read-back stays a listed miss with
-these figures.
+within 3 ps. The hand-off's arrival step points at where: at the slow corner
+0.145 ns of ``ring_clk``'s mean arrival of 0.637 ns lies before its root
+buffer, in the port's driving cell and the wire to the root, against 0.029 ns
+of 1.852 ns for ``clk`` and 0.023 ns for ``ring_clk`` in the record "Hand-off
+read-back". The tree builder placed the ring clock's root far from its pin in
+this layout, and the model, built without the port's driving cell, carries
+that share differently from the flat timing. It was not traced further, and
+no layout change was made for it, which would have needed another layout and
+release run; the read-back stays a listed miss with these figures.

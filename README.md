@@ -82,7 +82,7 @@ Closed in 1.6:
 
 Open:
 
-- The hand-off's timing read-back fails in both grades on 36 of 1,456 arcs: the `ring_clk` inputs (`ring_in_data` setup and hold, `ring_in_valid` and `scan_in[7]` hold) at the slow corner lie 20.3 to 23.4 ps from the block's flat timing, against the read-back's bound of 5% or 20 ps. Every other arc, and the supply and typical read-backs, pass. The cause was not traced (record "Release 1.6").
+- The hand-off's timing read-back fails in both grades on 36 of 1,456 arcs: the `ring_clk` inputs (`ring_in_data` setup and hold, `ring_in_valid` and `scan_in[7]` hold) at the slow corner lie 20.3 to 23.4 ps from the block's flat timing, against the read-back's bound of 5% or 20 ps. Every other arc, and the supply and typical read-backs, pass. 0.145 ns of `ring_clk`'s arrival lies before its root buffer in this layout (0.023 ns in earlier ones), which points at the root's place; not traced further (record "Release 1.6").
 - `band_ready` can be low for one cycle right after the sample in error, while the fill takes the error in; the plan and the interface specification state it.
 - A voxel off the detector (W <= 0) can be enumerated in more than one pass; it is never read, and costs cycles only.
 - The view and stream benches run without the RTL checks bound, and the stream bench's eight-lane runs are in `make stream-tests`, not in sign-off, which builds the design at four lanes.
