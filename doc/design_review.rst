@@ -877,3 +877,50 @@ the right results with four lanes in every case tried. The faults:
      - The map is recorded as the one exception, with its reason; the
        branch's registers are not in 1.5.
      - reset bench and four-state runs on the RTL and the netlist
+
+Review of the mends of release 1.6
+----------------------------------
+
+The four changes of release 1.6 (filter and view start with RUN clear, band
+framing recovery, plane validity, the handshake's resets) were worked through
+by hand against the plan and the RTL, with a random search of legal matrices
+in the model for swapped pass bounds. No serious or medium fault was found.
+The bound that keeps consecutive bounds apart was rederived with the rounding
+errors of both planes and holds for every voxel with W of 2^16 or more; the
+search found swaps only where W is 22,869 or less, off the detector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-R1
+     - A KERNEL write is taken and the SRAM word written, and ``rst_n`` falls
+       one clk cycle later, before the acknowledge toggle reaches a ring_clk
+       edge. The node answers 0xC1, which the specification called a refusal,
+       though the kernel SRAM keeps the word through the reset.
+     - minor
+     - Interface specification, "Ring protocol": a 0xC1 for a request caught
+       by a compute reset does not tell whether the write was taken, and the
+       host writes a KERNEL word again. Exactly one response is still given.
+     - none at the ports; the design bench's ringreset run covers registers
+       that ``rst_n`` clears
+   * - M-R2
+     - A framing error, then RUN cleared: ``band_ready`` stays low until RUN
+       is set again, where the text said it stays high up to the next
+       ``band_first``.
+     - minor
+     - The plan, the interface specification and the integration notes say
+       "while RUN is set"; RUN closes the port as at a row boundary.
+     - none; the band runs keep RUN set through the drop
+   * - M-R3
+     - A RING_STATUS read 40 ns after ``rst_n`` falls still reads
+       COMPUTE_READY = 1, against "reads 1 only while both ends are up".
+     - minor
+     - The plan allows the 2 or 3 ring_clk cycles of the synchronizer; a
+       request launched then is answered 0xC1 or 0xC2 through the lost path.
+     - reset bench and the design bench's resets run

@@ -20,8 +20,8 @@ neighbours see:
   reads 1. A host that clears RUN at
   the end of a scan gets the last row out and then STOPPED.
 - After a band framing error the block takes every sample up to the next
-  ``band_first`` with ``band_ready`` high, but for at most one cycle right
-  after the sample in error. The view cut by the error runs only the passes
+  ``band_first`` with ``band_ready`` high while RUN is set, but for at most
+  one cycle right after the sample in error. The view cut by the error runs only the passes
   whose two rows arrived whole, and a view cut before its row 2 never starts
   and leaves the committed gather set for the next view.
 - A plane whose q3 reaches 2^23, or whose a, b or c needs more than 32 bits, is

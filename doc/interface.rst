@@ -189,8 +189,9 @@ Stream rules
   RUN again goes on from there.
 - A framing error on ``band_`` sets BAND_FRAME, and the band fill then takes
   every sample up to the next ``band_first``, which starts row 0 of the next
-  view. ``band_ready`` is high all that time but for at most one cycle right
-  after the sample in error. The view cut by the error runs only the passes
+  view. While RUN is set, ``band_ready`` is high all that time but for at most
+  one cycle right after the sample in error; with RUN clear the port stays
+  closed. The view cut by the error runs only the passes
   whose two rows arrived whole, and none if fewer than two rows did ("Band" in
   the plan and specification).
 
@@ -285,7 +286,10 @@ opcode    meaning
   compute domain. Other addresses go through the handshake to the register
   file. While the compute side of the handshake is in reset they are answered
   at once with 0xC1 or 0xC2; a request caught in the handshake by a compute
-  reset is answered with 0xC1 or 0xC2 too.
+  reset is answered with 0xC1 or 0xC2 too. Such a 0xC1 does not tell whether
+  the register file took the write. A register that ``rst_n`` clears holds its
+  reset value either way, but a KERNEL word, which the kernel SRAM keeps
+  through ``rst_n``, may have been written, so the host writes it again.
 - After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low for 4 ring_clk
   cycles, whatever the phase of the release. The node leaves reset two or three
   ring_clk edges after the rise, and a run that starts within those 4 cycles

@@ -299,8 +299,9 @@ missing there. It sets BAND_FRAME, and the fill drops input up to the next
 ``band_first``, the rest of the row in error included, so a row that carries a
 misplaced ``band_first`` is dropped and starts no view. The fill sees the error
 a cycle after it takes the sample in error, so ``band_ready`` can be low in that
-one cycle. From then on it writes no SRAM and holds ``band_ready`` high up to the
-next ``band_first``, so every sample is taken at once.
+one cycle. From then on it writes no SRAM and, while the run enable is set,
+holds ``band_ready`` high up to the next ``band_first``, so every sample is
+taken at once.
 The next ``band_first`` starts row 0 of the next view, unless it carries
 ``band_last`` as well, which is a framing error that starts no view.
 
@@ -681,7 +682,9 @@ that holds for the two ends of the ring handshake as well:
   answer.
 
 The compute end raises its flag a cycle after it has seen the ring end's flag
-high, so RING_STATUS.COMPUTE_READY reads 1 only while both ends are up.
+high, so RING_STATUS.COMPUTE_READY reads 1 only while both ends are up, but
+for the 2 or 3 ring_clk cycles that a compute reset takes through the
+synchronizer. A request launched then is answered 0xC1 or 0xC2.
 
 ``rst_n`` clears the configuration and every compute unit. The ports stay closed
 (``det_ready``, ``band_ready`` and ``vox_req_valid`` low, ``vox_in`` ignored
