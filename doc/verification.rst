@@ -1389,32 +1389,27 @@ and "Passes and the enumerator"):
   than two never starts, so its gather set goes to the next view. GEOMETRY
   counts only the passes that run.
 
-Changed cases
-~~~~~~~~~~~~~
+Cases under the plane rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every generator was run again into a scratch folder and the result compared
-with ``tests/cases``. Two cases come out differently, and both lie among the
-locked files, which stay as they were:
+The case generators of ``model`` (gen_cases, review_cases with the commands
+of the review folders' READMEs, and gen_eco1, gen_eco2, gen_power15,
+gen_rounding and gen_view_cases) write their folders of ``tests/cases`` again
+byte for byte. Three things bear on the plane rule:
 
-- gather_edges, ``summary.txt`` only. Planes 196 to 199 of its second view
-  have q3 > 0 and c outside 32 bits and are now invalid (60 silent passes for
-  56). None of their passes had a voxel on the detector, so the requests are
-  the same. ``model/gen_cases.py`` now writes that summary with 60, and the
-  locked one keeps 56.
-- rv_saturate. Its planes saturated by design, and under the new rule both
-  views emitted nothing, which would also have left the counters' sparse run
-  waiting for events. The review script now puts c at the edge of 32 bits in
-  the last valid plane of one view and the first of the other (9,222 requests,
-  261 new values saturated). It writes the case into ``tests/cases/review16``
-  (``--cases rv_saturate``), the review run and the counters' sparse run read
-  it there, and ``tests/cases/eco1/rv_saturate`` follows it. The locked
-  ``tests/cases/review/rv_saturate`` is no longer read. The locked bench still
-  saturates the terms in its pass map. With one window for both views it took
-  the first 28 requests of the second view for pass 100 of the first, so the
-  windows now lie side by side, and its pass map then equals the model's for
-  every request.
-
-Every other case is the same byte for byte.
+- gather_edges. Planes 196 to 199 of its second view have q3 > 0 and c
+  outside 32 bits and are invalid, so that view has 60 invalid planes and 60
+  silent passes. None of their passes has a voxel on the detector.
+- rv_saturate, in ``tests/cases/review16``. c lies at the edge of 32 bits in
+  the last valid plane of one view and the first valid plane of the other
+  (9,222 requests, 261 new values saturated), and the two windows lie side by
+  side. The review run and the counters' sparse run read it, and
+  ``tests/cases/eco1/rv_saturate`` follows it. ``tests/cases/review`` holds
+  rv_edges and rv_signs only.
+- The bench's plane model (``build_geometry``) follows the plan: a plane whose
+  q3 lies outside (0, 2^23) or whose a, b or c leaves 32 bits is zeroed and
+  makes GEOMETRY expected, in the design's bench and in the stream bench's
+  expected GEOMETRY of a cut view.
 
 Cases and runs
 ~~~~~~~~~~~~~~

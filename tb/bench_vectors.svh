@@ -233,12 +233,8 @@
         return q;
     endfunction
 
-    function automatic longint sat32(longint n);
-        if (n > 64'sd2147483647)
-            return 64'sd2147483647;
-        if (n < -64'sd2147483648)
-            return -64'sd2147483648;
-        return n;
+    function automatic bit fits32(longint n);
+        return n <= 64'sd2147483647 && n >= -64'sd2147483648;
     endfunction
 
     function automatic longint sext(logic [31:0] data, int bits);
@@ -282,12 +278,14 @@
             for (int k = 0; k < 256; k++) begin
                 for (int j = 0; j < 4; j++)
                     q[j] = p2[j] - k * p3[j];
-                plane_ok[v][k] = q[2] > 0;
-                if (q[2] > 0) begin
-                    plane_a[v][k] = sat32(rdiv(-q[0] * 65536, q[2]));
-                    plane_b[v][k] = sat32(rdiv(-q[1] * 65536, q[2]));
-                    plane_c[v][k] = sat32(rdiv(-q[3] * 65536, q[2]));
-                end else begin
+                plane_ok[v][k] = q[2] > 0 && q[2] < (64'sd1 <<< 23);
+                if (plane_ok[v][k]) begin
+                    plane_a[v][k] = rdiv(-q[0] * 65536, q[2]);
+                    plane_b[v][k] = rdiv(-q[1] * 65536, q[2]);
+                    plane_c[v][k] = rdiv(-q[3] * 65536, q[2]);
+                    plane_ok[v][k] = fits32(plane_a[v][k]) && fits32(plane_b[v][k]) && fits32(plane_c[v][k]);
+                end
+                if (!plane_ok[v][k]) begin
                     plane_a[v][k] = 0;
                     plane_b[v][k] = 0;
                     plane_c[v][k] = 0;

@@ -86,7 +86,6 @@ Open:
 - `band_ready` can be low for one cycle right after the sample in error, while the fill takes the error in; the plan and the interface specification state it.
 - A voxel off the detector (W <= 0) can be enumerated in more than one pass; it is never read, and costs cycles only.
 - The view and stream benches run without the RTL checks bound, and the stream bench's eight-lane runs are in `make stream-tests`, not in sign-off, which builds the design at four lanes.
-- The locked gather_edges summary keeps release 1.5's count of invalid planes (56 silent passes), where the generator now writes 60; its vectors are the same. The locked tests/cases/review/rv_saturate is no longer read.
 - The gating of registers that load without need (P2 to P7, P9 of the power record) was built and checked on a branch and is not in the release (design review, P-R1 and P-R6).
 - Repair buffers were not reduced, and high-activity nets got no rule of their own.
 - Sign-off's frozen check of ECO 2 counted 5 nets rerouted where the DEFs differ in 4; its report names no net, so the fifth stays unknown (record "ECO 2 layout").
