@@ -107,6 +107,11 @@ home folder: "ci: 10 passed, 0 failed" in 1,065 s, with the view and stream
 runs in the sign-off checks of the copy and the reset check in the layout
 part.
 
+After the release, the locked bench's plane model, the gather_edges summary
+and the review folders follow the plane rule (76ac7cf); the RTL and layout are
+unchanged, and both grades sign off at that commit with the same figures
+(record "Locked files under the plane rule").
+
 Release 1.5
 -----------
 
