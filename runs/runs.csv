@@ -59,3 +59,4 @@ drc-full-1.6,2026-12-26,ac9ff86,"the kit's whole deck (make drc-full DRC_PARTS=5
 release-1.6,2026-12-26,4c1b603,"fresh clone: make gds grade-design, make -k -j2 signoff GRADE_SIGNOFF_ARGS=--release (PASS gudgeon 30 checks, PASS gudgeon_133 at the release bars 30 checks; power 42.11 and 46.97 mW); every own check; handoff done, read-back FAIL in both grades on 36 of 1,456 arcs (ring_clk inputs at the slow corner, 20.3 to 23.4 ps against 20 ps), supply and typical read-backs PASS; peak memory 17.9 and 17.6 GB; DEF equal to the working build's, GDS identical in layout",0.255,0.000,0.111,0,0,2404815,67671,sign-off
 ci-1.6,2026-12-26,96aaa24,"fresh clone, empty HOME: .ci/run, ci: 10 passed, 0 failed in 1,065 s (sign-off checks of the copy 1,059 s: bench 295 s, coverage 478 s, mutants 1,057 s, with the view and stream runs; counters 261 s; layout part with the reset check beside them)",,,,,,,,CI
 locked-plane-rule,2026-12-26,76ac7cf,"working checkout, new: make gds grade-design (every stage again, final DEF equal to release 1.6's), make -k -j2 signoff: PASS gudgeon and gudgeon_133 (30 checks each), every own check; lock PASS; check-rtl 23 runs, stream-tests 12, bench-views 6 pass; mutants 26 of 30 and 17 of 20, lines 96.2%, branches 97.0%; peak memory 18.3 and 17.4 GB",0.255,0.000,0.111,0,0,2404815,67671,sign-off
+ci-plane-rule,2026-12-26,287e89e,"fresh clone, empty HOME: .ci/run, ci: 10 passed, 0 failed in 989 s",,,,,,,,CI
